@@ -1,0 +1,755 @@
+Interface
+=========
+
+The sender answers read commands from initiators on eight gigabit Ethernet
+ports, fetches the data over the host link and returns it in data frames
+followed by one status frame per command. The management processor reaches
+the registers through the SPI port. This manual gives everything that can be
+seen at those ports and registers.
+
+Block-transport frames
+----------------------
+
+Every frame is an Ethernet II frame with EtherType 0x88B5. Multi-byte fields
+are sent most significant byte first. The 14-byte Ethernet header is followed
+by an 18-byte transport header, so every frame has a 32-byte header. The
+first transport byte holds the version (bits 7 to 4, value 1) and the frame
+type (bits 3 to 0).
+
+.. list-table:: Frame types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Direction
+   * - 1
+     - read command
+     - initiator to sender
+   * - 2
+     - data
+     - sender to initiator
+   * - 3
+     - status
+     - sender to initiator
+
+Read command
+~~~~~~~~~~~~
+
+A read command is a minimum-size frame (64 bytes with FCS). Bytes after the
+transport header are padding and are ignored. The destination address must be
+the port's own MAC address. The source address becomes the destination of
+every reply.
+
+.. list-table:: Read command transport header
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+     - Meaning
+   * - 0
+     - 1
+     - version, type
+     - 0x11
+   * - 1
+     - 1
+     - flags
+     - bits 1 to 0 PI mode, bit 2 block size (0 for 512, 1 for 4,096),
+       bits 7 to 3 zero
+   * - 2
+     - 2
+     - command id
+     - chosen by the initiator, echoed in every reply
+   * - 4
+     - 8
+     - LBA
+     - first logical block, bits 63 to 48 zero
+   * - 12
+     - 2
+     - block count
+     - 1 to 65,535
+   * - 14
+     - 2
+     - application tag
+     - inserted, or compared under the mask
+   * - 16
+     - 2
+     - application tag mask
+     - a set bit takes part in the comparison
+
+.. list-table:: PI modes
+   :header-rows: 1
+
+   * - Value
+     - Mode
+     - Host stream per block
+     - Frame payload per block
+   * - 0
+     - insert
+     - data
+     - data and PI
+   * - 1
+     - verify and strip
+     - data and PI
+     - data
+   * - 2
+     - verify and pass
+     - data and PI
+     - data and PI
+
+A command with type 1 and version 1 that breaks any rule of this section is
+answered with status MALFORMED. Frames of another EtherType or another
+destination address are dropped by the MAC and counted.
+
+Protection information
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each logical block of 512 or 4,096 data bytes carries an 8-byte PI field
+directly after its data.
+
+.. list-table:: PI field
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 2
+     - guard, CRC-16 over the block's data
+   * - 2
+     - 2
+     - application tag
+   * - 4
+     - 4
+     - reference tag
+
+The guard is CRC-16 with polynomial 0x8BB7, initial value zero, no reflection
+and no final inversion, taken over the data bytes in stream order. Its check
+value over the ASCII string 123456789 is 0xD0DB. The reference tag follows
+Type 1 protection: block i of a command (counting from 0) carries the low 32
+bits of LBA + i.
+
+In insert mode the sender writes the guard it computes, the command's
+application tag and the expected reference tag. In the two verify modes it
+checks, for each block in order, the guard, then the application tag under
+the mask, then the reference tag. A block whose application tag is 0xFFFF is
+not checked at all. The first failing check ends the command with the
+matching status.
+
+Data frame
+~~~~~~~~~~
+
+The sender cuts each command's output stream into payloads of P bytes, where
+P is the PAYLOAD_SIZE register sampled when the command starts. Only the last
+payload of a command may be shorter. Payload edges fall at any byte of a
+block. The last data frame ends on a block edge because the stream ends
+there.
+
+.. list-table:: Data frame transport header
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+     - Meaning
+   * - 0
+     - 1
+     - version, type
+     - 0x12
+   * - 1
+     - 1
+     - flags
+     - bit 0 set in the last data frame of the command
+   * - 2
+     - 2
+     - command id
+     - from the command
+   * - 4
+     - 4
+     - payload offset
+     - byte offset of the payload in the output stream
+   * - 8
+     - 2
+     - payload length
+     - 1 to 1,482 bytes
+   * - 10
+     - 2
+     - sequence
+     - frame number within the command, from 0
+   * - 12
+     - 6
+     - reserved
+     - zero
+
+A data frame is sent only after every block that it touches has passed its
+checks. No frame carrying data of a failed block leaves the port.
+
+Status frame
+~~~~~~~~~~~~
+
+Every accepted command ends with exactly one status frame, after its data
+frames. A rejected command gets one status frame and no data. A status frame
+is a minimum-size frame.
+
+.. list-table:: Status frame transport header
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+     - Meaning
+   * - 0
+     - 1
+     - version, type
+     - 0x13
+   * - 1
+     - 1
+     - flags
+     - zero
+   * - 2
+     - 2
+     - command id
+     - from the command
+   * - 4
+     - 1
+     - status
+     - see below
+   * - 5
+     - 1
+     - reserved
+     - zero
+   * - 6
+     - 4
+     - good bytes
+     - output bytes before the failing block, or all bytes on success
+   * - 10
+     - 4
+     - detail
+     - depends on the status
+   * - 14
+     - 4
+     - reserved
+     - zero
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+     - Detail
+   * - 0x00
+     - GOOD
+     - every block delivered
+     - zero
+   * - 0x01
+     - GUARD
+     - guard mismatch
+     - received guard in bits 31 to 16, computed guard in bits 15 to 0
+   * - 0x02
+     - REF_TAG
+     - reference tag mismatch
+     - received reference tag
+   * - 0x03
+     - APP_TAG
+     - application tag mismatch under the mask
+     - received tag in bits 31 to 16
+   * - 0x04
+     - ECC
+     - uncorrectable reorder buffer word
+     - zero
+   * - 0x05
+     - RETRIES
+     - a host read failed three times
+     - zero
+   * - 0x06
+     - PATH_DOWN
+     - host link lost or not up
+     - zero
+   * - 0x07
+     - TABLE_FULL
+     - 32 commands already open on the port
+     - zero
+   * - 0x08
+     - MALFORMED
+     - command breaks a format rule
+     - zero
+   * - 0x09
+     - ABORTED
+     - the port's transmit side was reset
+     - zero
+
+For GUARD, REF_TAG, APP_TAG and ECC, good bytes counts the output bytes of
+the blocks before the failing one. For RETRIES it counts the output bytes of
+the blocks completed before the failed read. For PATH_DOWN, ABORTED and the
+two rejections it is zero.
+
+Ordering
+~~~~~~~~
+
+A port serves its commands in arrival order. The data frames and status
+frame of one command are never interleaved with those of another accepted
+command. A status for a rejected command (TABLE_FULL, MALFORMED, or PATH_DOWN
+while the link is down) is sent between two accepted commands' replies and
+can therefore overtake the replies of earlier accepted commands. Up to eight
+rejections can wait on a port, and a further rejected command is dropped and
+counted.
+
+Host link
+---------
+
+The host link joins the sender to the shelf controller. The receive
+direction has 16 data lanes, a frame lane and a forwarded clock, the transmit
+direction 4 data lanes, a frame lane and a forwarded clock. Every lane runs
+at 600 Mb/s with a 300 MHz DDR clock.
+
+Words and lanes
+~~~~~~~~~~~~~~~
+
+The receive direction carries one 64-bit word and one 4-bit frame code in
+every 150 MHz word time. Lane i carries word bits 4i+3 to 4i, bit 4i first.
+The frame lane carries the frame code, bit 0 first. The transmit direction
+carries a 16-bit word and a 4-bit frame code per word time in the same way on
+its 4 lanes. In payload words, stream byte k of the word sits in bits 8k+7 to
+8k.
+
+.. list-table:: Frame codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Word
+   * - 0x0
+     - IDLE
+     - zero
+   * - 0x3
+     - HEADER
+     - piece header, or first word of a read request
+   * - 0x5
+     - PAYLOAD
+     - piece payload, or middle word of a read request
+   * - 0x6
+     - TRAILER
+     - piece trailer, or last word of a read request
+   * - 0x9
+     - CONTROL
+     - link control
+
+Every pair of valid codes differs in at least two bits. Any other code, a
+PAYLOAD or TRAILER word outside a piece, a HEADER inside a piece, or a piece
+whose trailer does not follow its last payload word is a framing error, and
+the receiver declares framing lost.
+
+Training
+~~~~~~~~
+
+While training, every lane of a direction, the frame lane included, repeats
+the nibbles 0xF, 0x0, 0x0, 0x0. The sender asks for training by sending the
+control word TRAIN_REQ in every word time, and the shelf controller keeps
+sending the training pattern until it sees LINK_UP. After training, the
+sender sends LINK_UP eight times and then idles. Training centres every lane
+in its bit time and aligns whole bits in a 12-bit window, so it removes up to
+three bit times of lane-to-lane skew.
+
+.. list-table:: Control words, sender to shelf controller
+   :header-rows: 1
+
+   * - Word 0
+     - Name
+     - Word 1
+   * - 0x0001
+     - TRAIN_REQ
+     - zero
+   * - 0x0002
+     - LINK_UP
+     - epoch in bits 1 to 0
+
+Control words from the shelf controller are ignored.
+
+Read request
+~~~~~~~~~~~~
+
+A read request is eight 16-bit words (HEADER, six PAYLOAD, TRAILER). Word k
+carries request bits 16k+15 to 16k.
+
+.. list-table:: Read request
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8 to 0
+     - tag
+     - port in bits 8 to 6, slot in bits 5 to 0
+   * - 11 to 9
+     - generation
+     - incremented at every issue of the tag
+   * - 13 to 12
+     - epoch
+     - the sender's link epoch
+   * - 14
+     - PI present
+     - the host stream carries PI (verify modes)
+   * - 15
+     - block size
+     - 0 for 512, 1 for 4,096 data bytes
+   * - 21 to 16
+     - words
+     - chunk length, 1 to 40 words
+   * - 31 to 22
+     - reserved
+     - zero
+   * - 79 to 32
+     - LBA
+     - first block of the command
+   * - 111 to 80
+     - offset
+     - byte offset of the chunk in the command's host stream
+   * - 127 to 112
+     - check
+     - CRC-16/CCITT of bits 111 to 0
+
+The host stream of a command is its blocks in order, each with its PI field
+in the verify modes and without it in insert mode. The sender splits it into
+chunks of 320 bytes, the last chunk of a command shorter.
+
+Completion pieces
+~~~~~~~~~~~~~~~~~
+
+The shelf controller answers each read with one or more pieces. A piece is a
+HEADER word, 1 to 40 PAYLOAD words and a TRAILER word.
+
+.. list-table:: Piece header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8 to 0
+     - tag
+   * - 11 to 9
+     - generation, copied from the request
+   * - 13 to 12
+     - epoch, copied from the request
+   * - 19 to 14
+     - word offset in the chunk, 0 to 39
+   * - 25 to 20
+     - word count, 1 to 40
+   * - 47 to 26
+     - zero
+   * - 63 to 48
+     - check, CRC-16/CCITT of bits 47 to 0
+
+The trailer word carries in bits 31 to 0 the CRC-32 of IEEE 802.3 over the
+payload bytes in stream order, and zero in bits 63 to 32. Both CRC-16/CCITT
+checks use polynomial 0x1021 and initial value 0xFFFF, shift the field in
+from its highest bit down, and are neither reflected nor inverted.
+
+The receiver drops a piece whose header check fails, whose tag is not open,
+whose generation or epoch differs from the open read, or whose word range
+leaves the chunk. It writes nothing of such a piece. A piece that passes is
+written to the reorder buffer at once and is counted only when its trailer
+matches. The first failed trailer of an issue makes the sender issue the tag
+again with the next generation. A read that is not complete within
+TAG_TIMEOUT microseconds is issued again too. The third failed issue ends the
+command with status RETRIES.
+
+Shelf controller obligations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Obligation
+     - Figure
+   * - pieces of one read cover its words exactly once
+     - required
+   * - completions shuffled only within the 32 oldest open reads of a port
+     - required
+   * - average piece size at full load
+     - 16 words or more (assumed)
+   * - host latency plus the return time of the window at line rate
+     - below 83.7 us (assumed)
+   * - training pattern sent from TRAIN_REQ until LINK_UP
+     - required
+
+SPI port
+--------
+
+The SPI port is a mode 0 slave (SCK idles low, data sampled on the rising
+edge) for SCK up to 10 MHz. Each transaction holds CS_N low for 56 SCK
+cycles and sends the most significant bit first.
+
+.. list-table:: SPI transaction
+   :header-rows: 1
+
+   * - Bits
+     - MOSI
+     - MISO
+   * - 55
+     - 1 for read, 0 for write
+     - zero
+   * - 54 to 40
+     - word address
+     - zero
+   * - 39 to 32
+     - turnaround, ignored
+     - zero
+   * - 31 to 0
+     - write data
+     - read data
+
+MISO moves to its next bit as soon as the sender has detected the rising SCK
+edge on which the master sampled the previous bit. The master therefore has
+almost a whole SCK period of setup time. A write takes effect at the 56th
+rising edge. A transaction that ends early has no effect.
+
+Registers
+---------
+
+Registers are 32 bits wide and word addressed. Unused bits read as zero.
+Counters count up, wrap at 2^32 and clear only at power-on.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x52525331
+     - device identifier
+   * - 0x001
+     - VERSION
+     - RO
+     - build
+     - bits 31 to 16 version, bit 0 set in the update image
+   * - 0x002
+     - CONTROL
+     - RW
+     - 0x3
+     - bit 0 accept commands, bit 1 run the host link
+   * - 0x003
+     - STATUS
+     - RO
+     -
+     - bits 2 to 0 PLL locks (tx, core, link), bit 3 link up, bits 5 to 4
+       epoch, bits 15 to 8 receive clock running per port, bit 16 link clock
+       running
+   * - 0x004
+     - PAYLOAD_SIZE
+     - RW
+     - 1482
+     - P in bytes, 256 to 1,482, other values ignored
+   * - 0x005
+     - TAG_TIMEOUT
+     - RW
+     - 500
+     - microseconds, 1 to 65,535
+   * - 0x006
+     - SOFT_RESET
+     - WO
+     -
+     - write 1 to reset a domain alone: bits 7 to 0 rx_clk[n], bit 8
+       tx_clk, bit 9 core_clk, bit 10 link_rx_clk, bit 11 link_tx_clk
+   * - 0x007
+     - RELOAD
+     - WO
+     -
+     - writing 0x5AFEB007 reloads the configuration
+   * - 0x008
+     - LINK_CONTROL
+     - WO
+     -
+     - bit 0 retrains the link
+   * - 0x009
+     - MDIO_COMMAND
+     - RW
+     - 0
+     - bit 31 start, bit 30 read, bits 25 to 21 PHY, bits 20 to 16
+       register, bits 15 to 0 write data
+   * - 0x00A
+     - MDIO_STATUS
+     - RO
+     -
+     - bit 31 busy, bits 15 to 0 read data
+   * - 0x00B
+     - PHY_RESET
+     - RW
+     - 1
+     - bit 0 drives the PHY reset (1 holds the PHYs in reset)
+   * - 0x010
+     - LINK_RETRAINS
+     - RO
+     - 0
+     - counter
+   * - 0x011
+     - FRAMING_ERRORS
+     - RO
+     - 0
+     - counter
+   * - 0x012
+     - HEADER_ERRORS
+     - RO
+     - 0
+     - counter
+   * - 0x013
+     - LINK_LOSSES
+     - RO
+     - 0
+     - counter
+   * - 0x020
+     - ERRLOG_COUNT
+     - RO
+     - 0
+     - entries waiting, 0 to 64
+   * - 0x021
+     - ERRLOG_ENTRY0
+     - RO
+     -
+     - oldest entry: bits 26 to 24 port, bits 23 to 16 status, bits 15 to 0
+       command id
+   * - 0x022
+     - ERRLOG_ENTRY1
+     - RO
+     -
+     - oldest entry: good bytes
+   * - 0x023
+     - ERRLOG_ENTRY2
+     - RO
+     -
+     - oldest entry: detail
+   * - 0x024
+     - ERRLOG_POP
+     - WO
+     -
+     - any write removes the oldest entry
+   * - 0x025
+     - ERRLOG_OVERFLOWS
+     - RO
+     - 0
+     - entries lost to a full log
+
+Port n has a block of registers at 0x100 + 0x20 n.
+
+.. list-table:: Port registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - MAC_LOW
+     - RW
+     - 0x0000000n
+     - MAC address bytes 2 to 5
+   * - 0x01
+     - MAC_HIGH
+     - RW
+     - 0x0200
+     - MAC address bytes 0 and 1
+   * - 0x02
+     - PORT_CONTROL
+     - RW
+     - 1
+     - bit 0 accept commands
+   * - 0x03
+     - PORT_STATUS
+     - RO
+     -
+     - bits 5 to 0 open commands, bit 8 receive clock running
+   * - 0x08
+     - RX_FRAMES
+     - RO
+     - 0
+     - good frames delivered to the parser
+   * - 0x09
+     - RX_FCS_ERRORS
+     - RO
+     - 0
+     - frames with a bad FCS
+   * - 0x0A
+     - RX_DROPPED
+     - RO
+     - 0
+     - frames filtered out or lost to a full FIFO
+   * - 0x0B
+     - COMMANDS
+     - RO
+     - 0
+     - commands accepted
+   * - 0x0C
+     - REJECTS
+     - RO
+     - 0
+     - commands rejected
+   * - 0x0D
+     - DATA_FRAMES
+     - RO
+     - 0
+     - data frames written for sending
+   * - 0x0E
+     - STATUS_FRAMES
+     - RO
+     - 0
+     - status frames written for sending
+   * - 0x0F
+     - GUARD_ERRORS
+     - RO
+     - 0
+     - blocks failing the guard check
+   * - 0x10
+     - REF_TAG_ERRORS
+     - RO
+     - 0
+     - blocks failing the reference tag check
+   * - 0x11
+     - APP_TAG_ERRORS
+     - RO
+     - 0
+     - blocks failing the application tag check
+   * - 0x12
+     - ECC_CORRECTED
+     - RO
+     - 0
+     - reorder words corrected
+   * - 0x13
+     - ECC_UNCORRECTABLE
+     - RO
+     - 0
+     - reorder words not correctable
+   * - 0x14
+     - RETRIES
+     - RO
+     - 0
+     - host reads issued again
+   * - 0x15
+     - STALE_PIECES
+     - RO
+     - 0
+     - pieces dropped for generation, epoch or range
+   * - 0x16
+     - LINK_CRC_ERRORS
+     - RO
+     - 0
+     - pieces with a bad trailer
+   * - 0x17
+     - TAG_TIMEOUTS
+     - RO
+     - 0
+     - host reads that timed out
+   * - 0x18
+     - TX_FRAMES
+     - RO
+     - 0
+     - frames sent
+   * - 0x19
+     - TX_DROPPED
+     - RO
+     - 0
+     - frames dropped at a flush
