@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+BUILD ?= build
+TOP := rrs_top
+DEVICE := --85k --package CABGA554 --speed 8
+LPF := constraints/rrs.lpf
+SEED ?= 1
+SEEDS ?= $(SEED) 2 3 4
+
+PKG := rtl/common/rrs_pkg.sv
+RTL := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*/*.sv)))
+ECP5_MODELS := $(sort $(wildcard tb/ecp5/*.sv))
+
+.PHONY: test lint model-test check-pins synth pack model pnr ooc tb sim-short rate \
+        coverage netlist-smoke icarus bitstream mutation release clean
+
+# continuous integration set
+test: lint model-test check-pins sim-short synth pack mutation
+	@scripts/summary.py $(BUILD)/results
+
+lint:
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh lint $(BUILD)/results -- \
+	  verilator --lint-only -Wall -Wno-MULTITOP --timing -Itb/ecp5 --top-module $(TOP) $(RTL) $(ECP5_MODELS)
+
+model-test:
+	@mkdir -p $(BUILD)/results
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+	scripts/run_check.sh model-test $(BUILD)/results -- \
+	  $(MAKE) -C model/tests BUILD=$(abspath $(BUILD))/model run
+
+check-pins:
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh check-pins $(BUILD)/results -- \
+	  python3 scripts/check_pins.py --lpf $(LPF) --top rtl/top/rrs_top.sv
+
+# synthesis and packing
+$(BUILD)/synth/$(TOP).json: $(RTL) scripts/synth.tcl
+	@mkdir -p $(BUILD)/synth
+	yosys -c scripts/synth.tcl -l $(BUILD)/synth/yosys.log -- $(BUILD)/synth $(TOP) $(RTL) > /dev/null
+
+synth: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh synth $(BUILD)/results -- \
+	  python3 scripts/synth_report.py $(BUILD)/synth/yosys.log
+
+pack: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(BUILD)/results $(BUILD)/pack
+	scripts/run_check.sh pack $(BUILD)/results -- \
+	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log
+
+# protocol models, outside CI
+model:
+	bash murphi/run.sh $(BUILD)/murphi
+
+# full place and route: committed seed and three others side by side
+pnr: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(BUILD)/pnr
+	for seed in $(SEEDS); do \
+	  scripts/pnr.sh $< $(LPF) $(BUILD)/pnr/seed$$seed $$seed & \
+	done; wait
+	python3 scripts/pnr_report.py --committed $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+
+ooc:
+	scripts/ooc.sh $(BUILD)/ooc
+
+bitstream: pnr
+	scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream
+
+clean:
+	rm -rf $(BUILD)/*

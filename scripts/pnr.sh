@@ -1,0 +1,16 @@
+#!/usr/bin/env bash
+# usage: pnr.sh NETLIST LPF OUTDIR SEED
+set -eu
+netlist=$1
+lpf=$2
+out=$3
+seed=$4
+mkdir -p "$out"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$netlist" --lpf "$lpf" \
+  --placer static --seed "$seed" \
+  --textcfg "$out/rrs_top.config" \
+  --report "$out/report.json" --detailed-timing-report \
+  --write "$out/routed.json" \
+  --log "$out/nextpnr.log" > /dev/null 2>&1 || echo "nextpnr exit $? for seed $seed" > "$out/failed"
