@@ -35,8 +35,9 @@ type (bits 3 to 0).
 Read command
 ~~~~~~~~~~~~
 
-A read command is a minimum-size frame (64 bytes with FCS). Bytes after the
-transport header are padding and are ignored. The destination address must be
+A read command is normally a minimum-size frame (64 bytes with FCS). Bytes
+after the transport header are padding and are ignored, so a longer command
+frame is accepted too. The destination address must be
 the port's own MAC address. The source address becomes the destination of
 every reply.
 
@@ -97,9 +98,15 @@ every reply.
      - data and PI
      - data and PI
 
-A command with type 1 and version 1 that breaks any rule of this section is
-answered with status MALFORMED. Frames of another EtherType or another
-destination address are dropped by the MAC and counted.
+A frame whose first transport byte is not 0x11 gets no reply and is counted
+in RX_DROPPED, as are frames of another EtherType or another destination
+address. A read command is checked in this order, and the first rule it
+breaks gives its rejection:
+
+1. A command that breaks a format rule of this section gets MALFORMED.
+2. While the host link is down, or while CONTROL bit 0 or the port's
+   PORT_CONTROL bit 0 is clear, a command gets PATH_DOWN.
+3. A command that finds 32 commands open on its port gets TABLE_FULL.
 
 Protection information
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +182,7 @@ there.
    * - 10
      - 2
      - sequence
-     - frame number within the command, from 0
+     - frame number within the command, from 0, modulo 65,536
    * - 12
      - 6
      - reserved
@@ -281,7 +288,7 @@ is a minimum-size frame.
 
 For GUARD, REF_TAG, APP_TAG and ECC, good bytes counts the output bytes of
 the blocks before the failing one. For RETRIES it counts the output bytes of
-the blocks completed before the failed read. For PATH_DOWN, ABORTED and the
+the blocks whose host bytes all lie before the chunk whose read failed. For PATH_DOWN, ABORTED and the
 two rejections it is zero.
 
 Ordering
@@ -440,7 +447,8 @@ HEADER word, 1 to 40 PAYLOAD words and a TRAILER word.
      - check, CRC-16/CCITT of bits 47 to 0
 
 The trailer word carries in bits 31 to 0 the CRC-32 of IEEE 802.3 over the
-payload bytes in stream order, and zero in bits 63 to 32. Both CRC-16/CCITT
+payload bytes in stream order (reflected, initial value 0xFFFFFFFF, final
+inversion, check value 0xCBF43926), and zero in bits 63 to 32. Both CRC-16/CCITT
 checks use polynomial 0x1021 and initial value 0xFFFF, shift the field in
 from its highest bit down, and are neither reflected nor inverted.
 
@@ -451,7 +459,11 @@ written to the reorder buffer at once and is counted only when its trailer
 matches. The first failed trailer of an issue makes the sender issue the tag
 again with the next generation. A read that is not complete within
 TAG_TIMEOUT microseconds is issued again too. The third failed issue ends the
-command with status RETRIES.
+command with status RETRIES. A piece of the old generation that reaches the receiver
+before the reissued read is written and counted (in LINK_CRC_ERRORS when its
+trailer is bad), and one that arrives later is dropped as stale. Which of the
+two happens depends on timing, so these counters are exact only for pieces
+that arrive well before or well after a reissue.
 
 Shelf controller obligations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,7 +519,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and word addressed. Unused bits read as zero.
-Counters count up, wrap at 2^32 and clear only at power-on.
+Counters count up, wrap at 2^32 and clear only at power-on. Every status other
+than GOOD, rejections included, adds an entry to the error log.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -692,12 +705,12 @@ Port n has a block of registers at 0x100 + 0x20 n.
      - DATA_FRAMES
      - RO
      - 0
-     - data frames written for sending
+     - data frames committed for sending
    * - 0x0E
      - STATUS_FRAMES
      - RO
      - 0
-     - status frames written for sending
+     - status frames committed for sending
    * - 0x0F
      - GUARD_ERRORS
      - RO
@@ -737,7 +750,7 @@ Port n has a block of registers at 0x100 + 0x20 n.
      - LINK_CRC_ERRORS
      - RO
      - 0
-     - pieces with a bad trailer
+     - pieces written with a bad trailer, of any generation
    * - 0x17
      - TAG_TIMEOUTS
      - RO

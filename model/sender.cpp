@@ -1,0 +1,381 @@
+#include "rrs_model.h"
+
+#include <stdexcept>
+
+namespace rrs {
+
+namespace {
+
+struct ChunkResult {
+  bool failed = false;
+  uint32_t retries = 0;
+  uint32_t stale_pieces = 0;
+  uint32_t link_crc_errors = 0;
+  uint32_t tag_timeouts = 0;
+  uint32_t header_errors = 0;
+  bool exact = true;
+  bool faulty = false;
+};
+
+// retry rules of one chunk
+ChunkResult play_chunk(const Command& command, uint32_t chunk) {
+  ChunkResult result;
+  unsigned words = chunk_words(command.fields, chunk);
+
+  for (unsigned attempt = 0;; ++attempt) {
+    const Issue& issue = issue_plan(command, chunk, attempt);
+    std::vector<Piece> pieces = issue_pieces(issue, words);
+    if (issue.fault != IssueFault::None && issue.fault_piece >= pieces.size())
+      throw std::invalid_argument("fault_piece beyond the pieces of its issue");
+
+    if (issue.fault == IssueFault::None) {
+      if (issue.stale_duplicates) {
+        result.exact = false;
+        result.faulty = true;
+      }
+      return result;
+    }
+
+    result.faulty = true;
+    if (issue.fault == IssueFault::BadCrc) {
+      ++result.link_crc_errors;
+    } else {
+      ++result.tag_timeouts;
+      if (issue.fault == IssueFault::BadHeader)
+        ++result.header_errors;
+    }
+
+    if (attempt == 2) {
+      result.failed = true;
+      if (issue.stale_duplicates)
+        result.exact = false;
+      return result;
+    }
+    ++result.retries;
+    result.stale_pieces += issue.stale_duplicates;
+  }
+}
+
+struct PiCheck {
+  Status status = Status::Good;
+  uint32_t detail = 0;
+};
+
+PiCheck check_pi(const Command& command, uint32_t block, uint16_t computed_guard) {
+  std::array<uint8_t, 8> pi = host_pi(command, block);
+  uint16_t guard = static_cast<uint16_t>(pi[0] << 8 | pi[1]);
+  uint16_t app_tag = static_cast<uint16_t>(pi[2] << 8 | pi[3]);
+  uint32_t ref_tag = uint32_t(pi[4]) << 24 | uint32_t(pi[5]) << 16 | uint32_t(pi[6]) << 8 | pi[7];
+  const ReadCommand& fields = command.fields;
+
+  PiCheck check;
+  if (app_tag == 0xFFFF)
+    return check;
+
+  if (guard != computed_guard) {
+    check.status = Status::Guard;
+    check.detail = uint32_t(guard) << 16 | computed_guard;
+  } else if ((app_tag ^ fields.app_tag) & fields.app_mask) {
+    check.status = Status::AppTag;
+    check.detail = uint32_t(app_tag) << 16;
+  } else if (ref_tag != static_cast<uint32_t>(fields.lba + block)) {
+    check.status = Status::RefTag;
+    check.detail = ref_tag;
+  }
+  return check;
+}
+
+uint16_t data_guard(uint64_t lba, unsigned bytes) {
+  uint16_t state = 0;
+  for (unsigned word = 0; word < bytes / 8; ++word)
+    state = crc16_t10dif_word(state, block_data_word(lba, word), 0, 8);
+  return state;
+}
+
+}  // namespace
+
+Outcome predict(const Command& command, unsigned payload_size) {
+  const ReadCommand& fields = command.fields;
+  if (payload_size < kPayloadMin || payload_size > kPayloadMax)
+    throw std::invalid_argument("payload size outside 256 to 1482");
+  if (fields.block_count == 0 || (fields.flags & 3) == 3)
+    throw std::invalid_argument("prediction of a malformed command");
+
+  Outcome outcome;
+  uint32_t chunks = chunk_count(fields);
+  uint64_t host_block = host_block_bytes(fields);
+  uint64_t output_block = output_block_bytes(fields);
+  bool verify = fields.pi_mode() != PiMode::Insert;
+
+  // first chunk that fails three issues
+  uint32_t failed_chunk = chunks;
+  for (uint32_t chunk = 0; chunk < chunks; ++chunk) {
+    if (play_chunk(command, chunk).failed) {
+      failed_chunk = chunk;
+      break;
+    }
+  }
+  uint64_t stop = uint64_t(failed_chunk) * kChunkBytes;
+  uint64_t host_total = host_stream_bytes(fields);
+  if (stop > host_total)
+    stop = host_total;
+
+  // blocks in stream order, ECC ahead of the PI checks within a block
+  uint64_t end_position = host_total;
+  bool ended = false;
+  for (uint32_t block = 0; block < fields.block_count && !ended; ++block) {
+    uint64_t start = block * host_block;
+    if (start >= stop)
+      break;
+
+    auto ecc = command.ecc_words.lower_bound(start / 8);
+    if (ecc != command.ecc_words.end() && *ecc * 8 < start + host_block && *ecc * 8 < stop) {
+      outcome.status = Status::Ecc;
+      outcome.good_bytes = static_cast<uint32_t>(block * output_block);
+      end_position = *ecc * 8;
+      ended = true;
+      break;
+    }
+    if (start + host_block > stop)
+      break;
+
+    if (verify) {
+      PiCheck check = check_pi(command, block, data_guard(fields.lba + block, block_data_bytes(fields)));
+      if (check.status != Status::Good) {
+        outcome.status = check.status;
+        outcome.detail = check.detail;
+        outcome.good_bytes = static_cast<uint32_t>(block * output_block);
+        end_position = start + host_block - kPiBytes;
+        ended = true;
+      }
+    }
+  }
+
+  if (!ended && failed_chunk < chunks) {
+    outcome.status = Status::Retries;
+    outcome.good_bytes = static_cast<uint32_t>(stop / host_block * output_block);
+    end_position = stop;
+    ended = true;
+  }
+
+  switch (outcome.status) {
+    case Status::Guard: outcome.guard_errors = 1; break;
+    case Status::AppTag: outcome.app_tag_errors = 1; break;
+    case Status::RefTag: outcome.ref_tag_errors = 1; break;
+    default: break;
+  }
+
+  // link counters up to the chunk that ends the command
+  uint32_t last_chunk = ended ? static_cast<uint32_t>(end_position / kChunkBytes) : chunks - 1;
+  for (uint32_t chunk = 0; chunk < chunks; ++chunk) {
+    ChunkResult result = play_chunk(command, chunk);
+    if (chunk > last_chunk) {
+      if (result.faulty)
+        outcome.counters_exact = false;
+      continue;
+    }
+    outcome.retries += result.retries;
+    outcome.stale_pieces += result.stale_pieces;
+    outcome.link_crc_errors += result.link_crc_errors;
+    outcome.tag_timeouts += result.tag_timeouts;
+    outcome.header_errors += result.header_errors;
+    if (!result.exact)
+      outcome.counters_exact = false;
+  }
+
+  // committed data frames
+  if (outcome.status == Status::Good) {
+    uint64_t total = output_stream_bytes(fields);
+    outcome.good_bytes = static_cast<uint32_t>(total);
+    outcome.data_frames = static_cast<uint32_t>((total + payload_size - 1) / payload_size);
+  } else {
+    outcome.data_frames = outcome.good_bytes / payload_size;
+  }
+  return outcome;
+}
+
+// port
+Port::Port(int index, uint64_t mac) : index_(index), mac_(mac ? mac : default_port_mac(index)) {}
+
+void Port::set_payload_size(unsigned bytes) {
+  if (bytes >= kPayloadMin && bytes <= kPayloadMax)
+    payload_size_ = bytes;
+}
+
+Offered Port::submit(const Command& command, bool link_up) {
+  return offer_frame(build_command_frame(mac_, command.fields), link_up, &command);
+}
+
+Offered Port::offer_frame(const Bytes& frame, bool link_up, const Command* faults) {
+  // MAC receive filter
+  if (frame.size() < 64 || frame.size() > 1518) {
+    ++rx_dropped_;
+    return Offered::Dropped;
+  }
+  Frame parsed = parse_frame(frame);
+  if (!parsed.fcs_ok) {
+    ++rx_fcs_errors_;
+    return Offered::Dropped;
+  }
+  if (parsed.destination != mac_ || parsed.ether_type != kEtherType) {
+    ++rx_dropped_;
+    return Offered::Dropped;
+  }
+  ++rx_frames_;
+
+  // parser
+  ReadCommand fields;
+  ParseResult result = parse_command_header(frame.data(), fields);
+  if (result == ParseResult::NotCommand) {
+    ++rx_dropped_;
+    return Offered::Ignored;
+  }
+
+  Status reject = Status::Good;
+  if (result == ParseResult::Malformed)
+    reject = Status::Malformed;
+  else if (!link_up)
+    reject = Status::PathDown;
+  else if (open_ >= kCommandEntries)
+    reject = Status::TableFull;
+
+  if (reject != Status::Good) {
+    Rejection rejection;
+    rejection.cid = fields.cid;
+    rejection.status = reject;
+    rejection.status_frame = build_status_frame(mac_, fields.initiator_mac, fields.cid, reject, 0, 0);
+    rejections_.push_back(rejection);
+    return Offered::Rejected;
+  }
+
+  Entry entry;
+  if (faults)
+    entry.command = *faults;
+  entry.command.fields = fields;
+  entry.payload_size = payload_size_;
+  entry.outcome = predict(entry.command, payload_size_);
+  entry.any_prefix = false;
+  accepted_.push_back(entry);
+  ++open_;
+  return Offered::Accepted;
+}
+
+void Port::note_closed(unsigned count) {
+  open_ = count > open_ ? 0 : open_ - count;
+}
+
+// link loss or transmit reset, timing decides which frames and errors came first
+void Port::end_command(size_t index, Status status) {
+  Entry& entry = accepted_.at(index);
+  Outcome& outcome = entry.outcome;
+  outcome.status = status;
+  outcome.good_bytes = 0;
+  outcome.detail = 0;
+  outcome.guard_errors = 0;
+  outcome.ref_tag_errors = 0;
+  outcome.app_tag_errors = 0;
+  outcome.counters_exact = false;
+  entry.any_prefix = true;
+}
+
+Reply Port::reply(size_t index) const {
+  const Entry& entry = accepted_.at(index);
+  const ReadCommand& fields = entry.command.fields;
+  Reply reply;
+  reply.command = entry.command;
+  reply.payload_size = entry.payload_size;
+  reply.outcome = entry.outcome;
+  reply.any_prefix = entry.any_prefix;
+
+  // frames that would be committed had the command not been ended from outside
+  Outcome own = entry.any_prefix ? predict(entry.command, entry.payload_size) : entry.outcome;
+  uint64_t total = output_stream_bytes(fields);
+  for (uint32_t sequence = 0; sequence < own.data_frames; ++sequence) {
+    uint64_t offset = uint64_t(sequence) * entry.payload_size;
+    uint64_t length = total - offset < entry.payload_size ? total - offset : entry.payload_size;
+    Bytes payload = output_bytes(entry.command, offset, length);
+    bool last = own.status == Status::Good && offset + length == total;
+    reply.data_frames.push_back(build_data_frame(mac_, fields.initiator_mac, fields.cid,
+                                                 static_cast<uint32_t>(offset), payload.data(),
+                                                 static_cast<uint16_t>(length),
+                                                 static_cast<uint16_t>(sequence), last));
+  }
+  reply.status_frame = build_status_frame(mac_, fields.initiator_mac, fields.cid,
+                                          entry.outcome.status, entry.outcome.good_bytes,
+                                          entry.outcome.detail);
+  return reply;
+}
+
+PortCounters Port::counters() const {
+  PortCounters counters;
+  counters.rx_frames = rx_frames_;
+  counters.rx_fcs_errors = rx_fcs_errors_;
+  counters.rx_dropped = rx_dropped_;
+  counters.commands = static_cast<uint32_t>(accepted_.size());
+  counters.rejects = static_cast<uint32_t>(rejections_.size());
+  for (const Entry& entry : accepted_) {
+    const Outcome& outcome = entry.outcome;
+    counters.data_frames += outcome.data_frames;
+    counters.guard_errors += outcome.guard_errors;
+    counters.ref_tag_errors += outcome.ref_tag_errors;
+    counters.app_tag_errors += outcome.app_tag_errors;
+    counters.retries += outcome.retries;
+    counters.stale_pieces += outcome.stale_pieces;
+    counters.link_crc_errors += outcome.link_crc_errors;
+    counters.tag_timeouts += outcome.tag_timeouts;
+    if (!outcome.counters_exact)
+      counters.exact = false;
+  }
+  counters.status_frames = counters.commands + counters.rejects;
+  counters.tx_frames = counters.data_frames + counters.status_frames;
+  return counters;
+}
+
+uint32_t Port::header_errors() const {
+  uint32_t count = 0;
+  for (const Entry& entry : accepted_)
+    count += entry.outcome.header_errors;
+  return count;
+}
+
+std::vector<ErrlogEntry> Port::errlog() const {
+  std::vector<ErrlogEntry> entries;
+  for (const Entry& entry : accepted_) {
+    if (entry.outcome.status == Status::Good)
+      continue;
+    entries.push_back({index_, entry.outcome.status, entry.command.fields.cid,
+                       entry.outcome.good_bytes, entry.outcome.detail});
+  }
+  for (const Rejection& rejection : rejections_)
+    entries.push_back({index_, rejection.status, rejection.cid, 0, 0});
+  return entries;
+}
+
+// sender
+Sender::Sender() {
+  for (int port = 0; port < kPorts; ++port)
+    ports_[port] = Port(port);
+}
+
+void Sender::set_payload_size(unsigned bytes) {
+  for (Port& port : ports_)
+    port.set_payload_size(bytes);
+}
+
+uint32_t Sender::header_errors() const {
+  uint32_t count = 0;
+  for (const Port& port : ports_)
+    count += port.header_errors();
+  return count;
+}
+
+std::vector<ErrlogEntry> Sender::errlog() const {
+  std::vector<ErrlogEntry> entries;
+  for (const Port& port : ports_) {
+    std::vector<ErrlogEntry> own = port.errlog();
+    entries.insert(entries.end(), own.begin(), own.end());
+  }
+  return entries;
+}
+
+}  // namespace rrs
