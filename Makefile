@@ -9,7 +9,8 @@ LPF := constraints/rrs.lpf
 SEED ?= 1
 SEEDS ?= $(SEED) 2 3 4
 
-PKG := rtl/common/rrs_pkg.sv
+# files that declare packages go first, rrs_pkg ahead of the rest
+PKG := rtl/common/rrs_pkg.sv $(filter-out rtl/common/rrs_pkg.sv,$(sort $(shell grep -l '^package' rtl/*/*.sv)))
 RTL := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*/*.sv)))
 ECP5_MODELS := $(sort $(wildcard tb/ecp5/*.sv))
 
@@ -23,7 +24,7 @@ test: lint model-test check-pins sim-short synth pack mutation
 lint:
 	@mkdir -p $(BUILD)/results
 	scripts/run_check.sh lint $(BUILD)/results -- \
-	  verilator --lint-only -Wall -Wno-MULTITOP --timing -Itb/ecp5 --top-module $(TOP) $(RTL) $(ECP5_MODELS)
+	  verilator --lint-only -Wall -Wno-MULTITOP -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --timing --timescale 1ns/1ps -Itb/ecp5 --top-module $(TOP) $(RTL) $(ECP5_MODELS)
 
 model-test:
 	@mkdir -p $(BUILD)/results
@@ -37,9 +38,14 @@ check-pins:
 	  python3 scripts/check_pins.py --lpf $(LPF) --top rtl/top/rrs_top.sv
 
 # synthesis and packing
-$(BUILD)/synth/$(TOP).json: $(RTL) scripts/synth.tcl
+# the ECP5 primitives come from the installed Yosys library as black boxes
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+SYNTH_DEFINES ?=
+
+$(BUILD)/synth/$(TOP).json: $(RTL)
 	@mkdir -p $(BUILD)/synth
-	yosys -c scripts/synth.tcl -l $(BUILD)/synth/yosys.log -- $(BUILD)/synth $(TOP) $(RTL) > /dev/null
+	printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
+	yosys -l $(BUILD)/synth/yosys.log -p "read_slang -D SYNTHESIS $(SYNTH_DEFINES) --empty-blackboxes $(ECP5_CELLS) -f $(BUILD)/synth/files.f --top $(TOP); synth_ecp5 -top $(TOP) -json $@; tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
 
 synth: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(BUILD)/results

@@ -481,8 +481,21 @@ Shelf controller obligations
      - 16 words or more (assumed)
    * - host latency plus the return time of the window at line rate
      - below 83.7 us (assumed)
+   * - once a request for a tag has been received, no piece of an earlier
+       request for that tag is started
+     - required
+   * - every read received before a retrain is dropped
+     - required
    * - training pattern sent from TRAIN_REQ until LINK_UP
      - required
+   * - request wait in the sender, link transit both ways and event wait
+     - below 1 us in all (assumed)
+
+The generation has 3 bits, so a late piece of an issue eight issues old would
+match. The first two obligations and the 1 us figure keep such a piece out,
+because TAG_TIMEOUT is at least 1 us and a timeout of N us never expires in
+less than N us. The protocol-model chapter gives the cases that break without
+them.
 
 SPI port
 --------

@@ -1,0 +1,392 @@
+Protocol models
+===============
+
+The host-link read protocol and the request engine's slot pipeline are
+checked with two Murphi models before their RTL is written. Both run under
+rumur as explicit-state searches. ``make model`` runs ``murphi/run.sh``, which
+generates C with rumur, compiles it with ``gcc -O2 -mcx16`` and runs each
+verifier with a limit of 300 s. A model passes only when the verifier exits
+cleanly, prints its "No error found." line and exactly one line of state and
+rule counts, and prints no error trace. A missing tool, a failed compile or a
+timeout fails the run. Build products are placed in ``build/murphi/``.
+
+Deadlock detection is set to ``stuck``, so a state from which no rule can
+fire is an error. The host-link model also has a liveness property, which
+rumur checks as "from every reachable state a state with the property can be
+reached".
+
+Host-link model
+---------------
+
+``murphi/link_protocol.m`` models one port of the request engine, the link
+receiver with its copy of the tag table and its reorder RAM, the read-request
+and piece channels of the link, the event FIFO and the shelf controller. Every
+channel is a FIFO.
+
+.. list-table:: Size of the host-link model
+   :header-rows: 1
+
+   * - Item
+     - Modelled
+     - Device
+   * - slots per port
+     - 2
+     - 64
+   * - words per chunk
+     - 2, last chunk of a command 1
+     - 40
+   * - piece size
+     - 1 or 2 words
+     - 1 to 40 words
+   * - generation
+     - 3 bits
+     - 3 bits
+   * - epoch
+     - 2 bits
+     - 2 bits
+   * - commands
+     - 2 (2 chunks and 1 chunk)
+     - 32 open per port
+   * - issues per chunk
+     - 3
+     - 3
+   * - read requests in flight, shelf reads, pieces in flight, events
+     - 2, 2, 1, 1
+     - FIFO depths of the link
+   * - faulty pieces (bad CRC, bad header, lost)
+     - 2 per run
+     - unbounded
+   * - link losses, core resets
+     - 1 each per run
+     - unbounded
+
+The engine allocates chunks to slots in order, issues each with the next
+generation, takes events, reissues on the first bad CRC of the current issue
+and on a timeout, and ends a command with RETRIES after its third failed
+issue. A link loss ends every open command with PATH_DOWN, increments the
+epoch and clears the receiver's table, the channels and the shelf
+controller's reads. A core reset increments the epoch, ends every open
+command and clears the engine's slot table and generations, while the link,
+the receiver's table and the event FIFO keep their contents. The shelf
+controller splits every read into pieces in any order and may corrupt a
+payload, corrupt a header or lose a piece.
+
+Every RAM word carries the chunk and the issue that wrote it, and a piece
+with a bad CRC writes a garbage marker. An event that a state does not expect
+is an explicit error. The events that the protocol drops are a stale epoch, a
+stale generation, and any event for a free or void slot.
+
+.. list-table:: Properties of the host-link model
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - the busy slots are exactly the chunks between the head and the
+       allocation pointer, a slot is freed only by consumption, an open slot
+       belongs to an open command
+   * - data
+     - every word of a consumed chunk was written by the current issue of
+       that chunk with a good CRC
+   * - order
+     - chunks are consumed in allocation order
+   * - status
+     - no command ends twice, and every command can always still end
+       (liveness)
+   * - protocol errors
+     - no event for a complete chunk, no word marked twice, no request
+       channel overflow
+   * - deadlock
+     - stuck states are errors
+
+Slot-pipeline model
+-------------------
+
+``murphi/slot_pipeline.m`` models the core-side table of slot state (state,
+generation, retry count, word bitmap) as a RAM with one read and one write
+port and one cycle of read latency, and the read-modify-write pipeline that
+updates it, one rule per core_clk cycle. Every writer of the table goes
+through the same pipeline, so the table has one write port. An operation
+enters stage 1 in the cycle that it is accepted.
+
+.. list-table:: Slot pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - RAM read address is the slot of the operation
+   * - 2
+     - RAM data arrives and the forwarding mux selects the newest copy of
+       the slot, then the new state is computed
+   * - 3
+     - RAM write, ready or free flag raised, request issued
+
+Four operations use the pipeline: a piece event, a timeout from the timer
+table, the consumption of the head chunk (slot free) and a new issue on the
+allocation slot. The consumer sees a slot through a ready flag raised in
+stage 3, and the allocator sees a slot through a free flag raised in stage 3.
+Each flag is cleared when its operation enters stage 1.
+
+A reference copy of the table applies every operation whole, in arrival
+order. The model checks that every stage 3 write equals the reference, which
+covers lost marks, stale marks counted, and a missed or doubled reissue. It
+also checks that a chunk is never reported complete with an unmarked word,
+that a ready flag stands only for a complete or void slot and that a free flag
+stands only for a free slot. An idle cycle is always possible, and no
+operation waits on another, so the pipeline cannot deadlock.
+
+The model has 2 slots, 2 words per chunk, a 1-bit generation (an event is of
+the current or of the previous issue), and 2 issues per chunk. Events are
+drawn only for open slots. Timeouts are drawn for any slot that is not free,
+because the timer table is separate and can name a slot whose completion is
+still in the pipeline.
+
+Results
+-------
+
+Both models were run with ``make model`` (``murphi/run.sh``) on a 15-thread
+host.
+
+.. list-table:: Final runs
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - link_protocol
+     - 1,549,086
+     - 5,821,220
+     - 17 s
+   * - slot_pipeline
+     - 3,461,352
+     - 47,502,304
+     - 22 s
+
+The first version of the host-link model, with two pieces and two events in
+flight, two chunks per command and no fault budget, explored more than 200
+million states in 300 s without finishing and was cut to the size above.
+The slot pipeline with 3 issues per chunk explored 60 million states in
+280 s without finishing and was cut to 2 issues, which still reaches the
+void path after the last issue.
+
+The runs below were made on copies with one constant or one line changed.
+Each found the error named, which shows that the property it shows bites.
+
+.. list-table:: Variants of the host-link model
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - generation 2 bits
+     - no error, 1,546,464 states
+   * - generation 1 bit
+     - data error: a new chunk is issued on a freed slot while a piece of
+       the last issue of its voided chunk is in flight
+   * - shelf controller keeps superseded reads, generation 1 bit
+     - data error, word from another issue
+   * - timeouts without the round-trip rule, generation 1 bit
+     - data error, word from another issue
+   * - timeout rule without the event FIFO clause, generation 1 bit
+     - data error: an event waits in the event FIFO while two timeouts bring
+       the generation back to its value
+   * - shelf controller keeps superseded reads, 3 shelf reads
+     - deadlock (see rule L6)
+   * - engine ignores the event epoch
+     - data error after a core reset
+   * - engine ignores the event generation
+     - data error after a timeout
+   * - receiver ignores the generation, superseding shelf controller
+     - no error, 8,635,752 states
+   * - receiver ignores the generation, shelf controller keeps old reads
+     - data error, word from another issue
+   * - core reset leaves the request channel, issues do not wait for room
+     - request channel overflow
+
+.. list-table:: Variants of the slot-pipeline model
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - no forwarding
+     - write differs: an event in the cycle after an issue of the same slot
+       reads the free state and its mark is lost
+   * - no stage 3 forwarding
+     - write differs: a stale event in the cycle after a bad-CRC event reads
+       the old generation and its mark is counted
+   * - no forwarding of the previous write
+     - write differs: an event two cycles after an issue reads the RAM in
+       the cycle of the write and gets the old contents
+   * - ready raised on every write of a complete state
+     - a timeout on a just-completed slot writes it again after the
+       consumer has taken it, so the slot is handed over twice
+
+Rules of the protocol
+---------------------
+
+The models hold with the following rules. They are part of the
+specification.
+
+.. list-table:: Host-link rules
+   :header-rows: 1
+
+   * - Rule
+     - Text
+   * - L1
+     - The request engine writes the receiver's table entry (generation,
+       epoch, chunk length, open) before the read request can leave, at
+       every issue.
+   * - L2
+     - The receiver drops a piece with a bad header check, a tag that is not
+       open, a generation or epoch that differs from its table, or a word
+       range outside the chunk. A passing piece is written at once and its
+       event enters the event FIFO with the last RAM write.
+   * - L3
+     - The engine acts on an event only when its epoch equals the engine's
+       epoch, the slot is open and its generation equals the slot's
+       generation. Events for a free or void slot, or of an old generation
+       or epoch, are dropped and counted (STALE_PIECES). An event with a
+       matching generation for a complete slot, or a mark of a word that is
+       already marked, is a shelf-controller fault.
+   * - L4
+     - Once the shelf controller has received a read request for a tag, it
+       never starts a piece of an earlier request for that tag. At a link
+       retrain it drops every read received before the training.
+   * - L5
+     - A tag timeout fires only after the read request, every piece sent
+       before the shelf controller received it and every event of those
+       pieces have gone through. Because TAG_TIMEOUT is at least 1 us, the
+       request FIFO wait, the link transit both ways and the event FIFO wait
+       together must stay below 1 us (assumed figure), and the timer must
+       never expire early (a timeout of N us waits at least N whole
+       microseconds).
+   * - L6
+     - The shelf controller accepts every read request without waiting for
+       its return path, because it holds at most one read per tag (rule L4).
+       The engine may then hold an event while the request FIFO is full, and
+       the loop through the request FIFO, the shelf controller, the piece
+       channel and the event FIFO cannot stop. A shelf controller that waits
+       for room on its return path can deadlock this loop.
+   * - L7
+     - A void slot takes no events and no timeouts. When a command ends
+       with RETRIES or PATH_DOWN, its open slots become void at once and its
+       chunks not yet allocated are allocated void.
+   * - L8
+     - A core reset increments the epoch and may clear the generations. The
+       receiver's table is not cleared, so pieces of reads issued before the
+       reset are still written into free slots and their events are dropped
+       by the epoch check.
+
+With rules L4 and L5 a late piece can be taken as current only if the tag is
+issued eight times while the piece or its event is still in transit. Of
+those issues only the allocation of a new chunk on a slot freed by a void
+chunk needs no event and no timeout, and one slot is reallocated at most once
+per 64 chunks of its port. The model reaches at most six issues of a slot, so
+the 3-bit wrap itself is not reached. The 2-bit run passes and the 1-bit run
+fails, which gives a margin of one bit over the modelled size.
+
+.. list-table:: Slot-pipeline rules
+   :header-rows: 1
+
+   * - Rule
+     - Text
+   * - P1
+     - Every write of the slot table (event, timeout, free, issue) passes
+       through the one read-modify-write pipeline of three stages.
+   * - P2
+     - Stage 2 takes the slot state from the stage 3 write data when stage 3
+       holds the same slot, else from the write of the previous cycle when it
+       was the same slot, else from the RAM.
+   * - P3
+     - The ready flag of a slot is raised only by a write that changes the
+       state from open to complete or void, and cleared when the consumption
+       enters stage 1. The free flag is raised by the write of the
+       consumption and cleared when the new issue enters stage 1.
+   * - P4
+     - A timeout is checked against the forwarded state in stage 2 and does
+       nothing unless the slot is open.
+
+Not modelled
+------------
+
+The models leave out the following, which the testbench has to cover.
+
+- More than one port, the other 62 slots, chunks longer than 2 words and the
+  32-read shuffle window. The window is never the limit at 2 slots.
+- A 3-bit generation wrap in the host-link model, as explained above.
+- More than one link loss and one core reset per run, so the 2-bit epoch
+  never wraps. Four epoch increments take at least four register writes over
+  SPI, which is far longer than the round trip of rule L5.
+- More than two faulty pieces per run, and a corrupt header that passes its
+  check.
+- The event overtaking its data when the link clock stops. The model writes
+  the RAM and posts the event in one step, which is the fix.
+- The crossing of the receiver's table update. Rule L1 is taken as atomic.
+- Command aborts from the protection-information engine.
+- The status sent when a core reset ends a command. The framer is reset too,
+  so the model only checks that every command ends once.
+- In the slot-pipeline model, 3 issues per chunk and a generation wider than
+  1 bit.
+
+Directed tests
+--------------
+
+Every counterexample above becomes a directed top-level test. The stimulus is
+given on the host link. Each test expects the checks of the reference model
+to pass and the named counters to change as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Expected result
+   * - stale_after_bad_crc
+     - Insert mode. A two-piece chunk. Piece 0 with a bad trailer, then the
+       stale piece 1 of the same generation with a good trailer, then both
+       pieces of the reissue.
+     - The chunk is sent once with the data of the reissue and a good
+       guard. RETRIES +1.
+   * - burst_over_three_pieces
+     - Three pieces of one issue with bad trailers, back to back.
+     - One reissue only (RETRIES +1), and the command ends GOOD.
+   * - late_piece_after_timeout
+     - TAG_TIMEOUT 1. Hold a read until its timeout, then send its pieces
+       before the pieces of the reissue.
+     - Old pieces dropped, the command ends GOOD. TAG_TIMEOUTS +1.
+   * - piece_waits_in_event_fifo
+     - TAG_TIMEOUT 1. Stall the core side of the event FIFO for just under
+       1 us with a good piece of a read in it, while the read times out.
+     - The late event is dropped, no chunk completes from it.
+   * - reuse_after_retries
+     - A command whose second chunk fails three issues, followed by a
+       second command on the same slots, with the last piece of the third
+       issue sent after the new read.
+     - First command ends RETRIES, second ends GOOD with its own data.
+   * - core_reset_in_flight
+     - One read open. Core reset through SOFT_RESET. A new command whose
+       first chunk reuses the slot, then the old read's piece, then the new
+       pieces.
+     - The old piece is dropped by epoch. The new command ends GOOD with its
+       own data.
+   * - link_loss_in_flight
+     - Stop the link clock with reads and events in flight. Retrain, then
+       the shelf controller sends pieces of the old reads.
+     - Every open command ends PATH_DOWN once. Old pieces dropped.
+   * - back_to_back_marks
+     - Two one-word pieces of one chunk in consecutive words of the link,
+       and again with one idle word between them.
+     - Both words marked, the chunk completes and is sent.
+   * - stale_event_after_bad_crc
+     - A piece with a bad trailer immediately followed by a stale piece of
+       the same issue with a good trailer.
+     - The stale piece is not counted. One reissue.
+   * - timeout_at_completion
+     - TAG_TIMEOUT set so that the timeout falls in the cycle in which the
+       last piece of the chunk is counted.
+     - The chunk is sent once. No reissue, no second hand-over of the slot.
+   * - request_path_full
+     - Hold the link transmitter so the read-request FIFO fills, while
+       pieces with bad trailers arrive for several tags.
+     - Events keep being taken, every command ends.
