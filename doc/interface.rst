@@ -260,7 +260,7 @@ is a minimum-size frame.
    * - 0x03
      - APP_TAG
      - application tag mismatch under the mask
-     - received tag in bits 31 to 16
+     - received tag in bits 31 to 16, zero in bits 15 to 0
    * - 0x04
      - ECC
      - uncorrectable reorder buffer word
