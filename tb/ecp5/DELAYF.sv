@@ -1,10 +1,11 @@
 `timescale 1ns/1ps
 /* verilator lint_save */
 /* verilator lint_off PROCASSINIT */
-/* verilator lint_off WIDTHEXPAND */
-/* verilator lint_off WIDTHTRUNC */
-/* verilator lint_off ZERODLY */
+/* verilator lint_off UNUSEDPARAM */
 
+// The tap delay of 25 ps is an assumed figure. Every edge is scheduled in its
+// own process, because Verilator's intra-assignment delay drops edges that
+// follow each other more closely than the delay (above 66 taps at 600 Mb/s).
 module DELAYF #(
   parameter DEL_MODE = "USER_DEFINED",
   parameter DEL_VALUE = 0
@@ -17,11 +18,6 @@ module DELAYF #(
   output CFLAG
 );
 
-  // The tap delay of 25 ps is an assumed figure. Only DEL_MODE "USER_DEFINED"
-  // is modelled, every other mode starts at zero taps. LOADN low loads
-  // DEL_VALUE, a rising MOVE adds one tap (DIRECTION low) or removes one
-  // (DIRECTION high), and CFLAG is high when the next move would pass the end
-  // of the 128-tap line.
   localparam real TAP_NS = 0.025;
   localparam int  START_TAPS = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
 
@@ -37,8 +33,17 @@ module DELAYF #(
       if (taps < 127) taps <= taps + 1;
     end
 
+  task automatic pass_edge(input logic value, input realtime delay);
+    fork
+      begin
+        #(delay);
+        delayed <= value;
+      end
+    join_none
+  endtask
+
   always @(A)
-    delayed <= #(taps * TAP_NS) A;
+    pass_edge(A, taps * TAP_NS);
 
   assign Z = delayed;
   assign CFLAG = (DIRECTION === 1'b1) ? (taps == 0) : (taps == 127);

@@ -19,8 +19,18 @@ module DELAYG #(
 
   reg delayed = 1'b0;
 
+  // one process per edge, as in DELAYF
+  task automatic pass_edge(input logic value);
+    fork
+      begin
+        #(TAPS * TAP_NS);
+        delayed <= value;
+      end
+    join_none
+  endtask
+
   always @(A)
-    delayed <= #(TAPS * TAP_NS) A;
+    pass_edge(A);
 
   assign Z = delayed;
 

@@ -1,0 +1,613 @@
+Host link
+=========
+
+The host link unit (``host_link``) owns both directions of the LVDS link to
+the shelf controller. The receive side trains and deskews 17 lanes, decodes
+the frame codes, checks every completion piece against its own copy of the
+tag table, ECC-encodes the payload and writes it into the eight reorder
+slices, and posts one event per piece to the request engine. The transmit
+side sends link control and the read requests. A monitor in clk_core raises
+and drops ``link_up`` and asks for the retrain reset.
+
+.. list-table:: Clock domains of the unit
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Logic
+   * - eclk of the receive side
+     - 300 MHz
+     - ``link_rx_clk`` pin through ECLKSYNCB
+     - IDDRX2F
+   * - clk_link_rx
+     - 150 MHz
+     - CLKDIVF (DIV 2.0) of that edge clock
+     - training, decoder, piece checks, tag table copy, write bus
+   * - eclk_link_tx
+     - 300 MHz
+     - PLL C through ECLKSYNCB
+     - ODDRX2F
+   * - clk_link_tx
+     - 150 MHz
+     - CLKDIVF (DIV 2.0) of eclk_link_tx
+     - transmitter
+   * - clk_core
+     - 87.5 MHz
+     - PLL B
+     - monitor, gearing start, core side of the FIFOs
+
+Receive I/O cells and clocking
+------------------------------
+
+The forwarded clock enters on the PCLKT pin of bank 6 and drives an
+ECLKSYNCB, whose output is the edge clock of every receive cell. A CLKDIVF
+divides it by two into clk_link_rx. Each of the 16 data lanes and the frame
+lane passes a DELAYF in dynamic mode and an IDDRX2F, which delivers four bits
+per clk_link_rx cycle with Q0 the earliest. Lane i gives word bits 4i+3 to
+4i, and lane 16 gives the frame code.
+
+The x2 cells need the edge clock and the divider to start together. At
+every reset of the link_rx domain, ``link_gear_sync`` (in clk_core, because
+clk_link_rx stops meanwhile) stops the edge clock, resets CLKDIVF and the
+IDDRX2F cells, releases them, and starts the edge clock again, holding each
+step for eight core cycles. The same sequence runs for the transmit side at
+every reset of the link_tx domain. Word alignment is done in the fabric, so
+ALIGNWD is tied low.
+
+Training and deskew
+-------------------
+
+Training runs after every release of the link_rx reset, while the shelf
+controller repeats the nibbles F, 0, 0, 0 on every lane. It has three steps.
+
+1. Sweep. All 17 delay lines are loaded with tap 0 and moved up one tap at a
+   time to tap 127. At each tap every lane is observed for 32 words after 8
+   words of settling. The pattern repeats every four words, so a lane whose
+   nibble differs from the nibble four words earlier has an error at that
+   tap. Each lane keeps the start and length of its longest error-free run
+   of taps.
+2. Centring. Every lane is loaded with tap 0 again and moved up to the
+   middle of its longest run. A lane whose run is shorter than 8 taps fails
+   the training, which then starts again from the sweep.
+3. Bit alignment. Each lane keeps the last 20 received bits, and a slip of 0
+   to 11 picks four of them, which is the 12-bit window. The frame lane tries
+   slips 4 to 7 and takes the one at which every aligned nibble is F or 0.
+   Every data lane then tries slips 0 to 11 and takes the one at which its
+   aligned nibble equals the frame lane's for 16 words. If some data lane
+   finds no slip, the frame lane moves a whole word earlier (slip minus 4)
+   and later (slip plus 4) in turn and the data lanes try again. After a
+   third failure the training starts again from the sweep.
+
+.. list-table:: Training figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - DELAYF tap (assumed)
+     - 25 ps, 128 taps, 3.2 ns in all
+   * - bit time
+     - 1,667 ps, 67 taps
+   * - smallest accepted eye
+     - 8 taps
+   * - duration of one pass
+     - about 6,400 clk_link_rx cycles (43 us) when the first frame slip fits
+
+The sweep range is 1.9 bit times, so it holds at least one whole eye at any
+phase of the forwarded clock. Centring then adds up to 1.9 bit times per
+lane on top of up to four bit times of board skew (three plus a fraction),
+so the lanes can spread over up to six whole bits after centring. Any such
+spread fits the 12-bit window at one of the three frame slips, which is why
+the frame lane is moved by a whole word on a failure.
+
+The receiver does not track drift after training. A lane that drifts out of
+its eye causes a framing error or a bad trailer, and lost framing retrains
+the link.
+
+Decoder
+-------
+
+After training the decoder ignores the training pattern until it sees eight
+IDLE words in a row (the pattern never holds more than three) or a HEADER or
+CONTROL word. From then on framing is lost, and stays lost until the next
+link_rx reset, on any of these words:
+
+* a code other than IDLE, HEADER, PAYLOAD, TRAILER and CONTROL,
+* a HEADER, IDLE or CONTROL word inside a piece,
+* a PAYLOAD or TRAILER word outside a piece,
+* a 41st PAYLOAD word, or a TRAILER word with no PAYLOAD word before it.
+
+A piece therefore fills consecutive word times. The piece checks add one
+more framing error, a TRAILER word that does not follow exactly the number
+of PAYLOAD words given by a header that passed its check. CONTROL words from
+the shelf controller are dropped.
+
+Piece checks
+------------
+
+``link_piece`` takes the decoded words in a fixed pipeline. A piece fills
+consecutive word times, so every payload word has a fixed distance from its
+header and trailer.
+
+.. list-table:: Piece pipeline, clk_link_rx
+   :header-rows: 1
+
+   * - Stage
+     - Header word
+     - Payload word
+     - Trailer word
+   * - decoder input
+     - tag table read
+     -
+     -
+   * - A (decoder output)
+     - header check computed, table output registered
+     - trailer CRC-32 updated
+     - CRC-32 compared
+   * - B
+     - table entry compared, chunk base address computed
+     - ECC encoded
+     - piece event formed
+   * - C
+     - piece accepted or dropped
+     - write address assigned
+     -
+   * - W1, W2
+     -
+     - reorder write bus registers
+     - event registers
+
+A piece is dropped, and nothing of it is written, when any of these holds.
+
+.. list-table:: Piece checks
+   :header-rows: 1
+
+   * - Check
+     - Event kind
+   * - CRC-16/CCITT of header bits 47 to 0 differs from bits 63 to 48, or
+       bits 47 to 26 are not zero
+     - EV_HEADER
+   * - tag not open in the table copy
+     - EV_STALE
+   * - generation or epoch differs from the table copy
+     - EV_STALE
+   * - word count zero, or offset plus count beyond the chunk length in the
+       table copy
+     - EV_STALE
+
+A piece that passes is written at once, whatever its trailer says, and its
+event is EV_PIECE with ``crc_ok`` set when the trailer holds the CRC-32 of the
+payload in bits 31 to 0 and zero in bits 63 to 32. Every event carries the
+tag, generation, epoch, offset and count of its header. For EV_HEADER these
+fields are unreliable, and only the kind is meaningful.
+
+Tag table copy
+--------------
+
+The receiver keeps one entry per tag (open, generation, epoch, chunk length
+in words) in one EBR of 512 entries. An issue from the core is taken from
+the issue FIFO, written into the table, and passed to the read-request FIFO
+one cycle later, so the entry is always written before the request can
+leave. The table is read from the decoder's input, a cycle ahead of the
+header reaching the checks, and its output is registered once more, because
+the EBR is used without its output register. An issue is not taken in a
+cycle in which a header is looked up, so the table never reads and writes in
+the same cycle.
+
+Every reset of the link_rx domain, and so every retrain, clears the table in
+512 cycles (3.4 us), during which no issue is taken. Training takes far
+longer, so every tag is closed before the first piece can arrive. A core
+reset does not clear the table, and the request engine drops the events of
+old reads by their epoch.
+
+Write bus and event path
+------------------------
+
+Payload words are ECC-encoded in stage B and pass two registers (W1 and the
+bus outputs ``ro_we``, ``ro_waddr``, ``ro_wdata``) on the way to the slices.
+The address is ``slot * 40 + offset`` for the first word and counts up, and
+``ro_we`` has one bit per port (tag bits 8 to 6). The piece event is formed
+while the trailer is in stage B and the last payload word in stage C, and it
+passes the same two registers, so it is written into the event FIFO in the
+cycle of the last RAM write. A stopped link clock therefore stops the data
+and the event together.
+
+.. list-table:: Crossings of the unit
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Kind
+     - Depth
+   * - issues
+     - clk_core to clk_link_rx
+     - cdc_fifo, LUT RAM
+     - 4
+   * - read requests
+     - clk_link_rx to clk_link_tx
+     - cdc_fifo, LUT RAM
+     - 4
+   * - piece events
+     - clk_link_rx to clk_core
+     - cdc_fifo, one EBR
+     - 512
+   * - reorder data
+     - clk_link_rx to clk_core
+     - reorder slice RAM, ordered by the event FIFO
+     -
+   * - trained, framing lost, activity, link_rx reset
+     - clk_link_rx to clk_core
+     - cdc_sync
+     -
+   * - trained
+     - clk_link_rx to clk_link_tx
+     - cdc_sync
+     -
+   * - epoch
+     - clk_core to clk_link_tx
+     - cdc_sync, quasi-static
+     -
+   * - link_rx and link_tx resets
+     - to clk_core (gearing start)
+     - cdc_sync
+     -
+
+The issue and request FIFOs are kept short because a read request must
+reach the wire well within the shortest tag timeout (1 us). With both FIFOs
+full, a request waits behind at most ten others (four in each FIFO, one being
+prepared and one being sent). A request occupies the transmitter for nine
+cycles, so the wait is at most 600 ns plus the two crossings. The event
+FIFO is deep so that the request engine can stall briefly. An event that
+finds it full is dropped, the words stay written, and the tag times out.
+
+Transmitter
+-----------
+
+The transmitter sends CONTROL messages of two words (word 0, then word 1).
+While the receiver is not trained it repeats TRAIN_REQ. Once the training is
+done it sends LINK_UP with the epoch eight times, and then IDLE words and
+read requests. It goes back to TRAIN_REQ when the receiver loses its
+training, which happens at every retrain. The epoch for LINK_UP comes from
+the request engine through two flops per bit, which is safe because the
+epoch changes only while the link is down, long before LINK_UP is sent.
+
+A read request is taken from the link_rx to link_tx FIFO. The check
+(CRC-16/CCITT of bits 111 to 0) is computed over 7 cycles, one 16-bit word
+per cycle from the top, while the previous request is sent. The eight words
+follow, and a request occupies the transmitter for nine cycles, so it can
+send 16.7 million requests per second.
+
+The forwarded clock is the pattern 1010 through an ODDRX2F, so it is edge
+aligned with the data. The shelf controller must place its own sampling
+point. It can align its word boundary on the repeated TRAIN_REQ message, in
+which the frame lane carries 0x9 in every word and lane 0 carries 1 in word
+0 only.
+
+Link monitor
+------------
+
+The monitor runs in clk_core. A counter in clk_link_rx toggles a level every
+four cycles, and the monitor sees it through two flops. When the level has
+not changed for 40 core cycles (457 ns), the link clock counts as stopped.
+``link_up`` rises when the receiver is trained and falls in the cycle after
+any of these, each of which also asks for the retrain reset:
+
+* the link clock stopped,
+* framing was lost,
+* ``retrain`` was pulsed,
+* the link_rx domain was reset by the reset controller.
+
+``link_rx_reset_req`` stays high until the monitor sees the link_rx reset
+asserted. Training starts again when the reset is released.
+
+.. list-table:: Monitor figures
+   :header-rows: 1
+
+   * - Event
+     - link_up falls after
+   * - link clock stopped
+     - 457 ns plus two core cycles (499 ns in the unit testbench)
+   * - framing lost
+     - three core cycles after the link_rx cycle that lost it (93 ns)
+   * - retrain pulse
+     - one core cycle
+
+.. list-table:: Statistics pulses, clk_core
+   :header-rows: 1
+
+   * - Pulse
+     - Cause
+   * - link_retrain
+     - every retrain request, whatever the cause
+   * - link_lost
+     - the link went down without a retrain pulse
+   * - framing_error
+     - framing was lost
+   * - header_error
+     - an EV_HEADER event left the event FIFO
+
+Reorder slice
+-------------
+
+A slice holds 64 slots of 40 words, 2,560 words of 72 bits, in five pairs of
+512x36 EBR. Word address ``slot * 40 + word`` selects the pair with bits 11
+to 9 and the word in the pair with bits 8 to 0. Writes come from the
+reorder write bus on clk_link_rx. The read port runs on clk_core. On a read
+every pair registers its output, and the pairs that are not addressed clear
+that register through the EBR's synchronous reset, so the pair select is a
+72-bit OR of five words into a second register. Read data is valid two
+cycles after ``rd_en``, and holds until the next read. Yosys maps a slice to
+10 DP16KD and 154 LUT4.
+
+ECC
+---
+
+Each reorder word is a Hsiao (72,64) code word, with the data in bits 63 to
+0 and the check bits in 71 to 64. Check bit r is the even parity of the data
+bits whose column has bit r set. The 64 data columns are the 56 columns of
+weight 3 and eight columns of weight 5, so every check bit covers 26 data
+bits.
+
+.. list-table:: Check matrix columns, data bit to column (hex)
+   :header-rows: 1
+
+   * - Data bits
+     - Columns
+   * - 0 to 7
+     - 07 0B 13 23 43 83 0D 15
+   * - 8 to 15
+     - 25 45 85 19 29 49 89 31
+   * - 16 to 23
+     - 51 91 61 A1 C1 0E 16 26
+   * - 24 to 31
+     - 46 86 1A 2A 4A 8A 32 52
+   * - 32 to 39
+     - 92 62 A2 C2 1C 2C 4C 8C
+   * - 40 to 47
+     - 34 54 94 64 A4 C4 38 58
+   * - 48 to 55
+     - 98 68 A8 C8 70 B0 D0 E0
+   * - 56 to 63
+     - 1F 3E 7C F8 F1 E3 C7 8F
+
+The decoder forms the syndrome, the received check bits XOR the check bits
+of the received data. A zero syndrome is a clean word. A syndrome equal to a
+data column flips that data bit, and a syndrome of weight one is an error
+in a check bit. Both set ``corrected``. Every other non-zero syndrome sets
+``uncorrectable``, which covers every double error because they have even
+weight. The decoder is combinational.
+
+Link load
+---------
+
+The link carries 9.6 Gb/s, or 150 million 64-bit words per second. At line
+rate a port delivers 1,482 payload bytes per 1,538-byte wire frame, 120.4
+MB/s, so eight ports take 963.6 MB/s of frame payload. The host stream per
+block differs by mode. In the verify modes it holds the 8-byte PI field of
+every block, in insert mode only the data. Every piece adds a header and a
+trailer word. The figures below are for 512-byte blocks. 4,096-byte blocks
+need less.
+
+.. list-table:: Receive load at line rate on all eight ports
+   :header-rows: 1
+
+   * - Mode
+     - Host bytes per frame payload byte
+     - Host stream
+     - Payload words
+     - 16-word pieces (assumed average)
+     - 40-word pieces
+   * - insert
+     - 512/520
+     - 948.8 MB/s
+     - 118.6 M/s
+     - 133.4 M/s, 88.9%
+     - 124.5 M/s, 83.0%
+   * - verify and strip
+     - 520/512
+     - 978.6 MB/s
+     - 122.3 M/s
+     - 137.6 M/s, 91.7%
+     - 128.4 M/s, 85.6%
+   * - verify and pass
+     - 1
+     - 963.6 MB/s
+     - 120.4 M/s
+     - 135.5 M/s, 90.3%
+     - 126.5 M/s, 84.3%
+
+The transmit direction needs one request per chunk. In strip mode whole
+320-byte chunks need 3.06 million requests per second (18% of the
+transmitter), and single-block commands of two chunks (320 and 200 bytes)
+need 3.76 million (23%).
+
+I/O timing budgets
+------------------
+
+Training removes the static skew of every receive lane, so the receive
+budget holds only what can change after training or within one bit. Figures
+marked assumed are not taken from a datasheet or a board measurement and
+must be replaced when those are available.
+
+.. list-table:: Receive budget per lane, 600 Mb/s
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - bit time
+     - 1,667
+   * - shelf controller jitter and duty-cycle distortion (assumed)
+     - 250
+   * - board intersymbol interference and crosstalk (assumed)
+     - 150
+   * - forwarded clock jitter at the edge clock (assumed)
+     - 100
+   * - IDDRX2F setup and hold window (assumed)
+     - 300
+   * - half a DELAYF tap (assumed 25 ps tap)
+     - 13
+   * - drift after training, no tracking (assumed)
+     - 300
+   * - total
+     - 1,113
+   * - margin
+     - 554
+
+.. list-table:: Transmit budget at the sender's pins, 600 Mb/s
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - bit time
+     - 1,667
+   * - skew between ODDRX2F outputs of bank 3 (assumed)
+     - 200
+   * - PLL C jitter (assumed)
+     - 100
+   * - duty-cycle distortion of the edge clock (assumed)
+     - 100
+   * - data-valid window left to the shelf controller
+     - 1,267
+
+Board skew on the transmit pairs, and the placement of the sampling point,
+are the shelf controller's.
+
+Verification
+------------
+
+The unit testbench (``tb/unit/link/tb_host_link.sv``) drives the LVDS pins
+of ``host_link`` through the ECP5 primitive models, with eight reorder slices
+on the write bus and a model of the reset controller. Its shelf controller
+skews every lane by 0.06 ns plus up to 3.5 bit times, different per lane,
+adds 100 ps of random jitter to every edge, sends the training pattern until
+it decodes LINK_UP, checks every read request and its check word, and answers
+each round of 24 reads with pieces of 1 to 12 words, shuffled across all 24
+reads, with IDLE gaps between pieces.
+
+.. list-table:: Unit testbench checks
+   :header-rows: 1
+
+   * - Stimulus
+     - Check
+   * - 40 random words, every single and one double bit error per bit
+     - ECC corrects every single error and flags the double errors
+   * - power-on training, then after a clock stop, lost framing and a retrain
+     - ``link_up`` rises, eight LINK_UP messages with the epoch
+   * - issues of four rounds
+     - every read request on the transmit lanes equals its issue, and its
+       check word matches an independent CRC-16/CCITT
+   * - shuffled pieces
+     - every write of the bus is a clean ECC code word with the expected data
+       at the expected slice and address, and no other word is written
+   * - every EV_PIECE entering the event FIFO
+     - it is in the cycle of the piece's last RAM write
+   * - one bad trailer, one corrupt header, one stale generation per round
+     - events EV_PIECE with crc_ok clear, EV_HEADER and EV_STALE, no writes
+       for the last two
+   * - a piece of a tag issued before a retrain, same generation and epoch
+     - EV_STALE, because the retrain cleared the table
+   * - end of the first two rounds
+     - every written word read back through the slices and decoded
+   * - link clock stopped (reset controller slow on purpose)
+     - ``link_up`` falls within 1 us
+   * - invalid frame code, retrain pulse
+     - ``link_up`` falls within 1 us, link_lost, link_retrain,
+       framing_error and header_error counted exactly
+
+It is run with ``make -f tb/unit/link/Makefile sim`` on six seeds, each of
+which must print its PASS line. ``make -f tb/unit/link/Makefile faults``
+plants seven faults, one at a time, in copies of the RTL, and fails unless
+the testbench fails on each: generation not compared, event one stage ahead
+of its last write, header check ignored, a duplicate ECC column, a wrong
+initial value of the request check, a stopped clock ignored by the monitor,
+and lane alignment not checked in training.
+
+The testbench does not cover the gearing start sequence against real
+silicon behaviour (the models start in step anyway), a full event FIFO,
+drift after training, reset of the link_tx domain alone, or more than 24
+reads in flight.
+
+Results
+-------
+
+Synthesis is Yosys ``synth_ecp5`` of each module alone. Timing is
+nextpnr-ecp5 out of context, speed grade 8, seed 1, with the I/O cells left
+out, so it covers register-to-register paths only.
+
+.. list-table:: Utilization against the estimates
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - LUT RAM cells
+     - EBR
+     - Estimate
+   * - host_link, all of it
+     - 3,116
+     - 360
+     - 52
+     - 2
+     - 4,000 LUTs, 4 EBR
+   * - of which link_train
+     - 1,994
+     - 314
+     -
+     -
+     -
+   * - of which link_piece
+     - 744
+     - 27
+     -
+     - 1
+     -
+   * - reorder_slice, each
+     - 154
+     -
+     -
+     - 10
+     - 1,200 LUTs, 10 EBR
+
+A CCU2C and a LUT RAM cell each take the place of two LUT4, so the link
+counts as about 3,940 LUTs, close to its estimate. Training is the largest
+part because every one of the 17 lanes keeps its own eye search and 12-way
+bit select.
+
+.. list-table:: Out-of-context timing
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Path delay
+     - Aim
+   * - link_train
+     - clk_link_rx
+     - 4.41 ns
+     - 5.00 ns
+   * - link_decoder
+     - clk_link_rx
+     - 3.50 ns
+     - 5.00 ns
+   * - link_piece
+     - clk_link_rx
+     - 5.21 ns
+     - 5.00 ns, missed
+   * - link_tx
+     - clk_link_tx
+     - 4.66 ns
+     - 5.00 ns
+   * - link_monitor
+     - clk_core
+     - 2.53 ns
+     - 7.60 ns
+   * - reorder_slice read
+     - clk_core
+     - 6.39 ns
+     - 7.60 ns
+
+The worst path of ``link_piece`` is the tag table EBR straight into a
+register, 4.26 ns of EBR clock-to-output and 0.95 ns of routing, with no
+logic. Yosys does not use the DP16KD output register, and the aim can only be
+met by instantiating the DP16KD with its output register. The path meets the
+150 MHz clock (6.67 ns). The write side of the slice is not timed out of
+context, because its inputs are ports there.

@@ -1,0 +1,519 @@
+RGMII MAC
+=========
+
+Each port has its own MAC (``mac_port``). It receives command frames from the
+PHY over RGMII, keeps the first 32 bytes of every accepted frame in a receive
+frame FIFO for the command parser, and sends the frames that the response
+framer commits to its TX frame buffer. The MAC runs in three clock domains:
+``clk_rx`` (the PHY's RXC), ``clk_tx`` with ``clk_tx_shift`` for TXC, and
+``clk_core``. Only gigabit operation is supported. A PHY that links at 10 or
+100 Mb/s sends each nibble on both clock edges, so no SFD is ever decoded and
+the port stays silent.
+
+``mac_port`` holds the I/O cells and ``mac_port_logic`` everything behind
+them. The logic is split into ``mac_rx`` and ``mac_rx_fifo`` on the receive
+side and ``mac_tx_buffer`` and ``mac_tx`` on the transmit side.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Use
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - ``clk_rx``
+     - receive pins, ``rgmii_rxc`` is the same net as ``clk_rx``
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - ``clk_tx``
+     - transmit pins, TXC from ``clk_tx_shift``
+   * - ``port_mac[47:0]``
+     - ``clk_core``
+     - station address, byte 0 (first on the wire) in bits 47 to 40
+   * - ``rxf_valid``, ``rxf_data[31:0]``, ``rxf_last``, ``rxf_ready``
+     - ``clk_core``
+     - eight words per frame, frame byte 4i in bits 31 to 24 of word i
+   * - ``txb_we``, ``txb_waddr[9:0]``, ``txb_wdata[63:0]``
+     - ``clk_core``
+     - TX frame buffer write port
+   * - ``txb_commit[10:0]``, ``txb_consumed[10:0]``
+     - ``clk_core``
+     - ring word pointers with wrap bit
+   * - ``txb_flush_req``, ``txb_flush_ack``, ``txb_tx_reset``
+     - ``clk_core``
+     - flush handshake and buffer reset status
+   * - ``rx_frame``, ``rx_fcs_error``, ``rx_dropped``, ``tx_frame``,
+       ``tx_dropped``
+     - ``clk_core``
+     - statistics pulses
+
+Receive path
+------------
+
+RXD and RX_CTL each pass a DELAYG in ``SCLK_CENTERED`` mode into an
+IDDRX1F clocked by ``clk_rx``. The low nibble is taken on the rising edge and
+the high nibble on the falling edge. RX_DV is the rising-edge value of
+RX_CTL and RX_ER the exclusive or of both values.
+
+A frame starts at the byte 0xD5 after one or more preamble bytes (0x55), or
+directly after idle. Any other byte while RX_DV is high makes the receiver
+wait for idle. All bytes after the SFD, the FCS included, go through the
+CRC-32, and the frame is good when the register ends at the residue
+0xDEBB20E3 and RX_ER was never asserted. Bytes 0 to 31 are packed into eight
+words and written into the FIFO slot behind the last committed frame. At the
+end of the frame the slot is committed or abandoned, so a bad or filtered
+frame leaves nothing behind.
+
+.. list-table:: Frame outcomes
+   :header-rows: 1
+
+   * - Condition, first match
+     - Result
+     - Pulse
+   * - bad FCS, or RX_ER in the frame
+     - abandoned
+     - ``rx_fcs_error``
+   * - destination not ``port_mac``, EtherType not 0x88B5, length (FCS
+       included) outside 64 to 1,518 bytes
+     - abandoned
+     - ``rx_dropped``
+   * - fewer than two free FIFO slots at the SFD, no station address received
+       yet, or a FIFO clear in progress
+     - abandoned
+     - ``rx_dropped``
+   * - otherwise
+     - committed
+     - ``rx_frame`` when its last word is read
+
+``port_mac`` crosses into ``clk_rx`` through ``cdc_handshake`` and is offered
+again after every transfer, about every 10 cycles. The receiver takes a new
+value only between frames. Its active copy is kept through an rx reset alone,
+so a frame that starts in the first cycle after the reset is filtered against
+the address held before the reset. It is cleared when ``rst_rx`` and ``rst_core`` are asserted
+together, and frames are dropped until the next transfer arrives.
+
+Receive frame FIFO
+------------------
+
+The FIFO is one EBR organized as 512 words of 33 bits (32 data bits and the
+last-word mark), which gives 64 slots of 8 words. Both pointers count frames,
+so the committed write pointer moves by one Gray step per good frame and the
+read pointer by one step per frame read. The committed pointer crosses to
+``clk_core`` and the read pointer to ``clk_rx``, each through ``cdc_sync``. A
+new frame is accepted only while two slots are free, because the commit of
+the previous frame can still be on its way into the pointer, so at most 63
+frames are stored. The read side keeps a two-word queue behind the EBR, so
+``rxf_data`` comes from a flip-flop and one word per cycle is delivered.
+
+A minimum-size frame takes 84 byte times on the wire (64 bytes, 8 bytes of
+preamble and SFD, 12 bytes of gap), which is 671.9 ns with RXC 100 ppm fast.
+Two good ends are therefore at least 671.9 ns apart. After a good end the
+commit reaches the read side within 2 rx and 4 core cycles (62 ns), the eight
+words are read in 8 core cycles (91 ns) when the parser takes one word per
+cycle, and the freed slot reaches the write side within 4 rx cycles (32 ns).
+The slot is free again 185 ns after the good end, so at most one committed
+frame waits at any time and the two-slot rule is never reached at line rate.
+A parser that stops reading altogether is covered for 61 further frames (41 us
+at line rate) before the first frame is dropped.
+
+Resets follow the rule that a Gray pointer is cleared only while the other
+side ignores it.
+
+* An rx reset alone rewinds the write side to the last committed frame. The
+  committed pointer is not reset, so every stored frame is still delivered.
+* A core reset clears the FIFO. The read side raises a clear request, and
+  the write side abandons its frame, clears its pointers and acknowledges
+  four cycles later. The read side then clears its own pointer, drops the
+  request four cycles later and resumes after eight more. Stored frames are
+  lost and not counted.
+* When the rx side is held in reset (its clock may be stopped), the reset
+  counts as the acknowledgement and the write pointers are cleared
+  asynchronously by ``rst_rx`` and the clear request together. The read side
+  never waits for ``clk_rx``.
+
+Station address, clear requests and both pointers are listed with the other
+crossings below.
+
+TX frame buffer
+---------------
+
+The buffer is a ring of 1,024 words of 64 bits (8 KB) in four EBRs, written
+from ``clk_core`` and read on ``clk_tx``. A record is one descriptor word
+(bits 10 to 0 hold the frame length without FCS, 32 to 1,514) followed by
+ceil(length/8) words of frame bytes, byte k in bits 8(k%8)+7 to 8(k%8) of word
+1+k/8. ``txb_commit`` and ``txb_consumed`` are word pointers with a wrap bit.
+
+The commit pointer crosses as a Gray-coded shadow that steps one word per
+core cycle towards ``txb_commit``, so the transmit side, which samples faster,
+never sees more than one step at a time. A 1,514-byte record (191 words) is
+therefore visible 2.2 us after its commit. The transmit side reads the
+descriptor, and starts the frame only when the whole record lies before the
+commit pointer and 12 idle bytes have passed since the last frame. It sends
+seven bytes 0x55, the SFD, the frame bytes, zero padding up to 60 bytes and
+the FCS, least significant byte first. With records waiting, frames follow
+each other with exactly 12 idle bytes.
+
+``txb_consumed`` moves only over frames whose FCS has been sent. The
+transmit side steps its Gray-coded pointer one word per two ``clk_tx``
+cycles (62.5 million steps per second, below the 87.5 MHz sampling rate),
+and the core side takes the synchronized value only after it has stood still
+for five cycles, which happens only at a frame end. ``txb_consumed`` thus
+moves in whole frames, 3.1 us after the end of a 1,514-byte frame at most.
+
+Writes with ``txb_tx_reset`` high are ignored.
+
+Flush
+~~~~~
+
+While ``txb_flush_req`` is high the transmit side finishes the frame in
+progress (preamble already sent) and stops. The core side then samples
+``txb_commit``, moves the commit shadow there and sets ``txb_consumed`` to
+it. Both pointers jump in one step, which is safe because both sides ignore
+them until the sequence ends. The transmit side walks the dropped records,
+giving one ``tx_dropped`` pulse each, takes the new position and reports
+back, and ``txb_flush_ack`` rises eight core cycles later with
+``txb_consumed`` equal to the sampled ``txb_commit``. The MAC stays idle until
+``txb_flush_req`` falls, and ``txb_flush_ack`` falls in the next cycle.
+Frames committed after the sample are kept and sent after the flush.
+
+The acknowledgement comes about 0.3 us after the end of the frame in
+progress, plus 40 ns for each dropped record. Status frames (9 words) limit
+this to 4.5 us for a full buffer, and the smallest records (5 words) to
+8.2 us.
+
+Transmit resets
+~~~~~~~~~~~~~~~
+
+``txb_tx_reset`` rises within three core cycles of an asserted ``rst_tx``
+and at every core reset. The same stop and jump sequence then runs without
+the walk. A tx reset cuts the frame on the wire, which the link partner
+discards on its FCS, and drops every committed frame. A core reset lets the
+frame in progress finish and moves both pointers to the value of
+``txb_commit`` after the reset. ``txb_tx_reset`` falls when the pointers
+agree, and ``txb_consumed`` then equals ``txb_commit``. Frames dropped by a
+reset are not counted. If ``clk_tx`` is stopped the core side waits in the
+sequence with ``txb_tx_reset`` high, and a flush requested meanwhile is
+acknowledged after the transmit side has recovered.
+
+Counters
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse
+     - Source
+     - Event
+   * - ``rx_frame``
+     - ``clk_core``
+     - last word of a frame accepted by the parser
+   * - ``rx_fcs_error``
+     - ``clk_rx``
+     - frame with a bad FCS or RX_ER
+   * - ``rx_dropped``
+     - ``clk_rx``
+     - frame filtered or refused by the FIFO
+   * - ``tx_frame``
+     - ``clk_tx``
+     - FCS of a frame sent
+   * - ``tx_dropped``
+     - ``clk_tx``
+     - record dropped at a flush
+
+Pulses from ``clk_rx`` and ``clk_tx`` pass a small pending counter that
+releases at most one pulse every eight source cycles into ``cdc_pulse``,
+which keeps inside its rate of one pulse per four core cycles. The receive
+counters hold 15 events and ``tx_dropped`` 255, more than the 204 records the
+buffer can hold. Only a burst of RX_DV fragments a few bytes long can fill a
+receive counter, and its excess events are lost. Events of a domain in reset
+are lost, and so are pulses that arrive while ``rst_core`` is asserted.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - FIFO committed pointer, 7 bits
+     - rx, core
+     - Gray code, ``cdc_sync``, step assertion
+   * - FIFO read pointer, 7 bits
+     - core, rx
+     - Gray code, ``cdc_sync``, step assertion
+   * - FIFO memory
+     - rx write, core read
+     - guarded by the committed pointer
+   * - FIFO clear request
+     - core, rx
+     - level, ``cdc_sync``, and asynchronous clear with ``rst_rx``
+   * - FIFO clear acknowledge, ``rst_rx``
+     - rx, core
+     - levels, ``cdc_sync``
+   * - ``port_mac``
+     - core, rx
+     - ``cdc_handshake``, 48 bits
+   * - TX commit shadow, 11 bits
+     - core, tx
+     - Gray code, ``cdc_sync``, step assertion
+   * - TX consumed pointer, 11 bits
+     - tx, core
+     - Gray code, ``cdc_sync``, step assertion
+   * - TX buffer memory
+     - core write, tx read
+     - guarded by the commit shadow
+   * - stop request, jump, drop count
+     - core, tx
+     - levels, ``cdc_sync``, four-phase
+   * - stopped, done, ``rst_tx``
+     - tx, core
+     - levels, ``cdc_sync``
+   * - ``rx_fcs_error``, ``rx_dropped``, ``tx_frame``, ``tx_dropped``
+     - rx or tx, core
+     - ``cdc_pulse``
+
+In simulation every Gray crossing stops with a fatal error when its
+synchronized value moves by more than one Gray step in one destination cycle
+while the destination uses it. The assertion is checked while both sides
+run and switched off during a clear or jump.
+
+A Gray-coded bus is safe only while the routed delays of its bits differ by
+less than one source clock period (8 ns, or 11.4 ns for the core side). In
+the out-of-context runs below no crossing path is longer than 2.3 ns.
+
+I/O timing
+----------
+
+The PHY must be set up with its RX clock delay on and its TX clock delay off,
+because the FPGA centres TXC itself and relies on the PHY to centre RXC.
+Figures marked assumed are not taken from a data sheet of the chosen PHY or
+from the board and must be confirmed there.
+
+Receive
+~~~~~~~
+
+RXC reaches the IDDRX1F cells over a primary clock net from its PCLKT pin.
+The DELAYG in ``SCLK_CENTERED`` mode (39 taps in nextpnr-ecp5) delays the data
+by about the clock insertion delay, so the eye that is centred at the pins is
+also centred at the capture flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+     - Source
+   * - data valid around each RXC edge at the PHY pins
+     - 1.20
+     - 1.20
+     - assumed, RGMII v2.0 figures for a source with internal delay
+   * - board skew, RXC against RXD and RX_CTL
+     - -0.10
+     - -0.10
+     - assumed
+   * - window at the FPGA pins
+     - 1.10
+     - 1.10
+     -
+   * - IDDRX1F with DELAYG ``SCLK_CENTERED``, clock on a PCLKT pin
+     - 0.52
+     - 0.52
+     - assumed, to be replaced by the ECP5 data sheet's
+       GDDRX1_RX.SCLK.Centered figures (External Switching
+       Characteristics)
+   * - margin
+     - 0.58
+     - 0.58
+     -
+
+Transmit
+~~~~~~~~
+
+TXD and TX_CTL leave ODDRX1F cells clocked by ``clk_tx``, so they change at
+both ``clk_tx`` edges. TXC leaves an ODDRX1F with D0 = 1 and D1 = 0 clocked by
+``clk_tx_shift``, so its edges fall 2.0 ns after the data changes, in the
+middle of each 4 ns bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+     - Source
+   * - TXC edge against data change, ideal
+     - 2.00
+     - 2.00
+     -
+   * - phase error between the 0 and 90 degree PLL outputs
+     - -0.10
+     - -0.10
+     - assumed
+   * - PLL output jitter
+     - -0.10
+     - -0.10
+     - assumed
+   * - skew of the two primary nets at the I/O cells
+     - -0.20
+     - -0.20
+     - assumed
+   * - output skew within one bank
+     - -0.20
+     - -0.20
+     - assumed
+   * - board skew, TXC against TXD and TX_CTL
+     - -0.10
+     - -0.10
+     - assumed
+   * - window at the PHY pins
+     - 1.30
+     - 1.30
+     -
+   * - PHY input requirement with TX delay off
+     - 1.00
+     - 1.00
+     - assumed, RGMII v2.0 receiver figures
+   * - margin
+     - 0.30
+     - 0.30
+     -
+
+Implementation
+--------------
+
+``mac_port_logic`` was placed and routed alone with nextpnr-ecp5 in
+out-of-context mode (``--85k --package CABGA554 --speed 8``), with the 125 MHz
+domains constrained to 6 ns and the core domain to 7.6 ns. The I/O cells need
+pads and are not part of that run. All four seeds met every target.
+
+.. list-table:: Maximum frequency, MHz
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_rx`` (166.7)
+     - ``clk_tx`` (166.7)
+     - ``clk_core`` (131.6)
+   * - 1
+     - 225.8
+     - 172.4
+     - 166.6
+   * - 2
+     - 209.6
+     - 166.9
+     - 180.0
+   * - 3
+     - 211.4
+     - 193.8
+     - 165.5
+   * - 4
+     - 191.4
+     - 173.9
+     - 171.2
+
+On three seeds the ``clk_tx`` limit is the path from the TX buffer EBR to its
+first fabric register. Yosys maps the buffer without the EBR output
+register, so the 4.26 ns clock-to-output of the EBR leaves 1.7 ns for routing.
+The longest ``clk_core`` path runs from the FIFO EBR into the output queue.
+
+.. list-table:: Resources per port
+   :header-rows: 1
+
+   * - 
+     - LUT
+     - FF
+     - EBR
+   * - estimate
+     - 2,000
+     - 
+     - 5
+   * - ``mac_port_logic``, nextpnr
+     - 1,271
+     - 1,048
+     - 5
+   * - ``mac_port``, yosys ``synth_ecp5``
+     - 951 LUT4 and 110 CCU2C
+     - 1,048
+     - 5
+
+``mac_port`` adds 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F cells.
+
+Verification
+------------
+
+``tb/unit/mac/tb_mac_port.sv`` is a self-checking testbench for ``mac_port``
+with the project's ECP5 I/O models. A PHY model drives RGMII with RXC 2 ns
+after the data and drifts RXC between -125 and +125 ppm against ``clk_tx``. A
+framer model writes records into the TX buffer and a monitor decodes the
+RGMII output on the TXC edges. The crossing library's metastability model is
+enabled, so the synchronizers take random values for bits that change close
+to an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Checked
+   * - mixed traffic both ways
+     - good frames of 64 to 1,518 bytes, bad FCS, wrong address, wrong
+       EtherType, 63 and 1,519 bytes, RX_ER, at line rate; TX lengths 32
+       to 1,514 with padding, FCS and 12-byte gaps
+   * - FIFO full
+     - 63 frames kept with the parser stopped, 3 dropped
+   * - rx reset
+     - reset in mid-frame with 3 frames stored, and a frame that starts in
+       the first cycle after a reset
+   * - flush
+     - frame in progress completes, 5 records dropped and counted,
+       ``txb_consumed`` equals ``txb_commit`` at the acknowledgement
+   * - tx reset
+     - frame cut on the wire, buffer resynchronized, a frame written in the
+       first cycle after ``txb_tx_reset`` falls
+   * - core reset
+     - with traffic both ways, the frame in progress completes, outputs idle
+       in the first cycle after the reset
+   * - address change
+     - new ``port_mac`` accepted and the old one filtered
+   * - long run
+     - 150 minimum-size frames in and 20 frames of 1,514 bytes out at line
+       rate, both pointer wraps
+   * - idle flush
+     - flush with nothing committed
+   * - rx clock stopped
+     - core reset while ``clk_rx`` is stopped and ``rst_rx`` held, the read
+       side does not wait and the stored frames are gone
+
+Throughout, the testbench checks every delivered word, every byte on the
+wire, the counters after each phase, that ``txb_consumed`` never passes
+``txb_commit``, never moves back and stops only at frame ends, the flush
+handshake, and that no control output is unknown after the first reset.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Command (in ``tb/unit/mac``)
+     - Result
+   * - ``make lint``
+     - no warnings with ``-Wall``
+   * - ``make sim``
+     - pass, Verilator
+   * - ``make seeds``
+     - 20 seeds pass
+   * - ``make icarus``
+     - pass, four-state
+   * - ``make faults``
+     - all three planted faults caught: a wrong expected receive word, a
+       two-bit jump forced on the commit shadow, a wrong expected transmit
+       byte
+   * - ``make synth``, ``make ooc SEED=1`` to ``4``
+     - see Implementation
+
+Not covered: the DELAYG model has no delay in these modes, so the I/O budgets
+are not simulated; frames longer than 2,047 bytes; saturation of the pending
+event counters; a flush or a core reset that meets a tx reset; a stopped
+``clk_tx``; in-band link status, which the receiver ignores; the exact frame
+at which a new ``port_mac`` takes effect.

@@ -1,0 +1,261 @@
+module host_link
+  import rrs_pkg::*;
+(
+  input  logic         link_rx_clk,
+  input  logic         link_rx_frame,
+  input  logic [15:0]  link_rx_data,
+  output logic         link_tx_clk,
+  output logic         link_tx_frame,
+  output logic [3:0]   link_tx_data,
+
+  input  logic         eclk_link_tx,
+  output logic         clk_link_rx,
+  output logic         clk_link_tx,
+  input  logic         clk_core,
+  // the resets clear crossing logic asynchronously and the rest synchronously
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic         rst_link_rx,
+  input  logic         rst_link_tx,
+  input  logic         rst_core,
+  /* verilator lint_on SYNCASYNCNET */
+
+  input  logic         issue_valid,
+  input  issue_t       issue,
+  output logic         issue_ready,
+  output logic         event_valid,
+  output piece_event_t event_data,
+  input  logic         event_ready,
+  input  logic [1:0]   epoch,
+  output logic         link_up,
+  input  logic         retrain,
+  output logic         link_rx_reset_req,
+  output link_stats_t  link_stats,
+
+  output logic [7:0]   ro_we,
+  output logic [11:0]  ro_waddr,
+  output logic [71:0]  ro_wdata
+);
+
+  localparam int LANES = 17;
+
+  logic                  rx_eclk_stop;
+  logic                  rx_gear_reset;
+  logic                  tx_eclk_stop;
+  logic                  tx_gear_reset;
+  logic                  delay_loadn;
+  logic                  delay_direction;
+  logic [LANES-1:0]      delay_move;
+  logic [LANES-1:0][3:0] lane_bits;
+
+  logic                  trained;
+  logic [3:0]            train_code;
+  logic [63:0]           train_word;
+  logic                  stream_valid;
+  logic [3:0]            stream_code;
+  logic [63:0]           stream_word;
+  logic                  sequence_lost;
+  logic                  piece_framing_error;
+  logic                  framing_lost;
+  logic [2:0]            activity;
+
+  logic                  rx_issue_valid;
+  issue_t                rx_issue;
+  logic                  rx_issue_ready;
+  logic                  request_valid;
+  issue_t                request;
+  logic                  request_ready;
+  logic                  tx_request_valid;
+  issue_t                tx_request;
+  logic                  tx_request_ready;
+  logic                  rx_event_valid;
+  piece_event_t          rx_event;
+  // A full event FIFO drops the event, and the tag then times out. The
+  // request engine takes an event every cycle, so this is not expected.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                  rx_event_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]            tx_code;
+  logic [15:0]           tx_word;
+
+  // gearing start, run from clk_core because the geared clocks stop meanwhile
+  link_gear_sync rx_gear (
+    .clk_core     (clk_core),
+    .rst_core     (rst_core),
+    .domain_reset (rst_link_rx),
+    .eclk_stop    (rx_eclk_stop),
+    .gear_reset   (rx_gear_reset)
+  );
+
+  link_gear_sync tx_gear (
+    .clk_core     (clk_core),
+    .rst_core     (rst_core),
+    .domain_reset (rst_link_tx),
+    .eclk_stop    (tx_eclk_stop),
+    .gear_reset   (tx_gear_reset)
+  );
+
+  // receive
+  link_rx_io #(.LANES(LANES)) rx_io (
+    .link_rx_clk     (link_rx_clk),
+    .link_rx_frame   (link_rx_frame),
+    .link_rx_data    (link_rx_data),
+    .eclk_stop       (rx_eclk_stop),
+    .gear_reset      (rx_gear_reset),
+    .clk_link_rx     (clk_link_rx),
+    .delay_loadn     (delay_loadn),
+    .delay_direction (delay_direction),
+    .delay_move      (delay_move),
+    .lane_bits       (lane_bits)
+  );
+
+  link_train #(.LANES(LANES)) train (
+    .clk_link_rx     (clk_link_rx),
+    .rst_link_rx     (rst_link_rx),
+    .lane_bits       (lane_bits),
+    .delay_loadn     (delay_loadn),
+    .delay_direction (delay_direction),
+    .delay_move      (delay_move),
+    .trained         (trained),
+    .code            (train_code),
+    .word            (train_word)
+  );
+
+  link_decoder decoder (
+    .clk_link_rx  (clk_link_rx),
+    .rst_link_rx  (rst_link_rx),
+    .trained      (trained),
+    .code_in      (train_code),
+    .word_in      (train_word),
+    .valid        (stream_valid),
+    .code         (stream_code),
+    .word         (stream_word),
+    .framing_lost (sequence_lost)
+  );
+
+  always_ff @(posedge clk_link_rx)
+    if (rst_link_rx)
+      framing_lost <= 1'b0;
+    else if (sequence_lost || piece_framing_error)
+      framing_lost <= 1'b1;
+
+  // clock activity for the monitor
+  always_ff @(posedge clk_link_rx)
+    if (rst_link_rx)
+      activity <= '0;
+    else
+      activity <= activity + 3'd1;
+
+  // issue path, core to link_rx, where the tag table copy is written first
+  // and kept short for the same reason
+  cdc_fifo #(.WIDTH($bits(issue_t)), .ADDR_BITS(2)) issue_fifo (
+    .wclk    (clk_core),
+    .wrst    (rst_core),
+    .w_valid (issue_valid),
+    .w_data  (issue),
+    .w_ready (issue_ready),
+    .rclk    (clk_link_rx),
+    .rrst    (rst_link_rx),
+    .r_valid (rx_issue_valid),
+    .r_data  (rx_issue),
+    .r_ready (rx_issue_ready)
+  );
+
+  link_piece piece (
+    .clk_link_rx    (clk_link_rx),
+    .rst_link_rx    (rst_link_rx),
+    .next_code      (train_code),
+    .next_tag       (train_word[8:0]),
+    .stream_valid   (stream_valid),
+    .stream_code    (stream_code),
+    .stream_word    (stream_word),
+    .issue_valid    (rx_issue_valid),
+    .issue          (rx_issue),
+    .issue_ready    (rx_issue_ready),
+    .request_valid  (request_valid),
+    .request        (request),
+    .request_ready  (request_ready),
+    .ro_we          (ro_we),
+    .ro_waddr       (ro_waddr),
+    .ro_wdata       (ro_wdata),
+    .event_valid    (rx_event_valid),
+    .event_data     (rx_event),
+    .framing_error  (piece_framing_error)
+  );
+
+  // link_rx to link_tx, kept short because a read request must reach the
+  // wire well within the shortest tag timeout
+  cdc_fifo #(.WIDTH($bits(issue_t)), .ADDR_BITS(2)) request_fifo (
+    .wclk    (clk_link_rx),
+    .wrst    (rst_link_rx),
+    .w_valid (request_valid),
+    .w_data  (request),
+    .w_ready (request_ready),
+    .rclk    (clk_link_tx),
+    .rrst    (rst_link_tx),
+    .r_valid (tx_request_valid),
+    .r_data  (tx_request),
+    .r_ready (tx_request_ready)
+  );
+
+  // piece events, link_rx to core, one EBR deep
+  cdc_fifo #(.WIDTH($bits(piece_event_t)), .ADDR_BITS(9)) event_fifo (
+    .wclk    (clk_link_rx),
+    .wrst    (rst_link_rx),
+    .w_valid (rx_event_valid),
+    .w_data  (rx_event),
+    .w_ready (rx_event_ready),
+    .rclk    (clk_core),
+    .rrst    (rst_core),
+    .r_valid (event_valid),
+    .r_data  (event_data),
+    .r_ready (event_ready)
+  );
+
+  // transmit
+  link_tx_io tx_io (
+    .eclk_link_tx  (eclk_link_tx),
+    .eclk_stop     (tx_eclk_stop),
+    .gear_reset    (tx_gear_reset),
+    .clk_link_tx   (clk_link_tx),
+    .tx_code       (tx_code),
+    .tx_word       (tx_word),
+    .link_tx_clk   (link_tx_clk),
+    .link_tx_frame (link_tx_frame),
+    .link_tx_data  (link_tx_data)
+  );
+
+  link_tx tx (
+    .clk_link_tx   (clk_link_tx),
+    .rst_link_tx   (rst_link_tx),
+    .trained       (trained),
+    .epoch         (epoch),
+    .request_valid (tx_request_valid),
+    .request       (tx_request),
+    .request_ready (tx_request_ready),
+    .tx_code       (tx_code),
+    .tx_word       (tx_word)
+  );
+
+  // link monitor
+  link_monitor monitor (
+    .clk_core           (clk_core),
+    .rst_core           (rst_core),
+    .link_rx_reset      (rst_link_rx),
+    .activity           (activity[2]),
+    .trained            (trained),
+    .framing_lost       (framing_lost),
+    .retrain            (retrain),
+    .link_up            (link_up),
+    .link_rx_reset_req  (link_rx_reset_req),
+    .stat_retrain       (link_stats.link_retrain),
+    .stat_framing_error (link_stats.framing_error),
+    .stat_link_lost     (link_stats.link_lost)
+  );
+
+  always_ff @(posedge clk_core)
+    if (rst_core)
+      link_stats.header_error <= 1'b0;
+    else
+      link_stats.header_error <= event_valid && event_ready && event_data.kind == EV_HEADER;
+
+endmodule

@@ -1,0 +1,280 @@
+module link_train #(
+  parameter int LANES  = 17,
+  parameter int SETTLE = 8,
+  parameter int DWELL  = 32,
+  parameter int MIN_EYE = 8
+) (
+  input  logic                  clk_link_rx,
+  input  logic                  rst_link_rx,
+  input  logic [LANES-1:0][3:0] lane_bits,
+
+  output logic                  delay_loadn,
+  output logic                  delay_direction,
+  output logic [LANES-1:0]      delay_move,
+
+  output logic                  trained,
+  output logic [3:0]            code,
+  output logic [63:0]           word
+);
+
+  localparam int FRAME = LANES - 1;
+  localparam int ALIGN_DWELL = 16;
+
+  typedef enum logic [3:0] {
+    SWEEP_LOAD,
+    SWEEP_SETTLE,
+    SWEEP_DWELL,
+    SWEEP_EVAL,
+    SWEEP_MOVE,
+    CENTRE_LOAD,
+    CENTRE_MOVE,
+    FRAME_SETTLE,
+    FRAME_CHECK,
+    LANE_SETTLE,
+    LANE_CHECK,
+    DONE
+  } state_e;
+
+  state_e state;
+  logic [7:0] count;
+  logic [7:0] tap;
+  logic [3:0] slip_try;
+  logic [3:0] frame_base;
+  logic [1:0] frame_attempt;
+
+  logic [LANES-1:0][19:0] history;
+  logic [LANES-1:0][3:0]  slip;
+  logic [LANES-1:0][3:0]  aligned;
+  logic [LANES-1:0]       error;
+  logic [LANES-1:0]       locked;
+  logic                   frame_marker_seen;
+
+  logic [LANES-1:0][6:0] run_start;
+  logic [LANES-1:0][7:0] run_length;
+  logic [LANES-1:0][6:0] best_start;
+  logic [LANES-1:0][7:0] best_length;
+  logic [LANES-1:0][6:0] centre_steps;
+  logic [LANES-1:0]      eye_open;
+  logic                  eyes_open;
+
+  // bit history, newest nibble in bits 19..16
+  always_ff @(posedge clk_link_rx)
+    for (int i = 0; i < LANES; i++)
+      history[i] <= {lane_bits[i], history[i][19:4]};
+
+  // whole-bit slip, 0 to 11 bit times of added delay
+  always_ff @(posedge clk_link_rx)
+    for (int i = 0; i < LANES; i++)
+      aligned[i] <= history[i][(4'd11 - slip[i]) + 4 +: 4];
+
+  always_ff @(posedge clk_link_rx) begin
+    for (int i = 0; i < LANES; i++)
+      eye_open[i] <= best_length[i] >= 8'(MIN_EYE);
+    eyes_open <= &eye_open;
+  end
+
+  assign delay_direction = 1'b0;
+
+  always_ff @(posedge clk_link_rx)
+    if (rst_link_rx) begin
+      state       <= SWEEP_LOAD;
+      count       <= '0;
+      tap         <= '0;
+      slip_try    <= '0;
+      frame_base  <= '0;
+      frame_attempt <= '0;
+      slip        <= '0;
+      locked      <= '0;
+      error       <= '0;
+      delay_loadn <= 1'b0;
+      delay_move  <= '0;
+      trained     <= 1'b0;
+      run_start   <= '0;
+      run_length  <= '0;
+      best_start  <= '0;
+      best_length <= '0;
+      frame_marker_seen <= 1'b0;
+    end else begin
+      count <= count + 8'd1;
+
+      case (state)
+        // sweep every lane's delay from tap 0 to 127
+        SWEEP_LOAD: begin
+          delay_loadn <= 1'b0;
+          tap         <= '0;
+          run_length  <= '0;
+          best_length <= '0;
+          slip        <= '0;
+          locked      <= '0;
+          if (count == 8'd3) begin
+            delay_loadn <= 1'b1;
+            count       <= '0;
+            state       <= SWEEP_SETTLE;
+          end
+        end
+
+        SWEEP_SETTLE:
+          if (count == 8'(SETTLE - 1)) begin
+            count <= '0;
+            error <= '0;
+            state <= SWEEP_DWELL;
+          end
+
+        // the pattern repeats every four words, so any change is an error
+        SWEEP_DWELL: begin
+          for (int i = 0; i < LANES; i++)
+            if (history[i][19:16] != history[i][3:0])
+              error[i] <= 1'b1;
+          if (count == 8'(DWELL - 1))
+            state <= SWEEP_EVAL;
+        end
+
+        // longest error-free run of taps per lane
+        SWEEP_EVAL: begin
+          for (int i = 0; i < LANES; i++)
+            if (error[i])
+              run_length[i] <= '0;
+            else begin
+              run_length[i] <= run_length[i] + 8'd1;
+              if (run_length[i] == 0)
+                run_start[i] <= tap[6:0];
+              if (run_length[i] >= best_length[i]) begin
+                best_length[i] <= run_length[i] + 8'd1;
+                best_start[i]  <= (run_length[i] == 0) ? tap[6:0] : run_start[i];
+              end
+            end
+          count <= '0;
+          if (tap == 8'd127)
+            state <= CENTRE_LOAD;
+          else begin
+            delay_move <= '1;
+            state      <= SWEEP_MOVE;
+          end
+        end
+
+        SWEEP_MOVE:
+          if (count == 8'd1) begin
+            delay_move <= '0;
+            tap        <= tap + 8'd1;
+            count      <= '0;
+            state      <= SWEEP_SETTLE;
+          end
+
+        // back to tap 0, then up to the centre of each lane's eye
+        CENTRE_LOAD: begin
+          delay_loadn <= 1'b0;
+          tap         <= '0;
+          for (int i = 0; i < LANES; i++)
+            centre_steps[i] <= best_start[i] + best_length[i][7:1];
+          if (count == 8'd3) begin
+            delay_loadn <= 1'b1;
+            count       <= '0;
+            state       <= eyes_open ? CENTRE_MOVE : SWEEP_LOAD;
+          end
+        end
+
+        CENTRE_MOVE: begin
+          for (int i = 0; i < LANES; i++) begin
+            delay_move[i] <= (count[1:0] == 2'd0) && centre_steps[i] != 0;
+            if (count[1:0] == 2'd3 && centre_steps[i] != 0)
+              centre_steps[i] <= centre_steps[i] - 7'd1;
+          end
+          if (count[1:0] == 2'd3)
+            tap <= tap + 8'd1;
+          if (tap[7] && count[1:0] == 2'd3) begin
+            count    <= '0;
+            slip_try <= 4'd4;
+            state    <= FRAME_SETTLE;
+          end
+        end
+
+        // frame lane first, at slip 4 to 7, on the nibble that holds the F
+        FRAME_SETTLE: begin
+          slip[FRAME] <= slip_try;
+          frame_marker_seen <= 1'b0;
+          error[FRAME] <= 1'b0;
+          if (count == 8'd7) begin
+            count <= '0;
+            state <= FRAME_CHECK;
+          end
+        end
+
+        FRAME_CHECK: begin
+          if (aligned[FRAME] == 4'hF)
+            frame_marker_seen <= 1'b1;
+          else if (aligned[FRAME] != 4'h0)
+            error[FRAME] <= 1'b1;
+          if (count == 8'(ALIGN_DWELL - 1)) begin
+            count <= '0;
+            if (!error[FRAME] && frame_marker_seen) begin
+              locked[FRAME] <= 1'b1;
+              frame_base    <= slip_try;
+              frame_attempt <= '0;
+              slip_try      <= '0;
+              state         <= LANE_SETTLE;
+            end else if (slip_try == 4'd7)
+              state <= SWEEP_LOAD;
+            else begin
+              slip_try <= slip_try + 4'd1;
+              state    <= FRAME_SETTLE;
+            end
+          end
+        end
+
+        // every data lane tries slips 0 to 11 against the frame lane
+        LANE_SETTLE: begin
+          for (int i = 0; i < FRAME; i++)
+            if (!locked[i]) begin
+              slip[i]  <= slip_try;
+              error[i] <= 1'b0;
+            end
+          if (count == 8'd7) begin
+            count <= '0;
+            state <= LANE_CHECK;
+          end
+        end
+
+        LANE_CHECK: begin
+          for (int i = 0; i < FRAME; i++)
+            if (aligned[i] != aligned[FRAME])
+              error[i] <= 1'b1;
+          if (count == 8'(ALIGN_DWELL - 1)) begin
+            count <= '0;
+            for (int i = 0; i < FRAME; i++)
+              if (!locked[i] && !error[i])
+                locked[i] <= 1'b1;
+            if (slip_try == 4'd11)
+              state <= DONE;
+            else begin
+              slip_try <= slip_try + 4'd1;
+              state    <= LANE_SETTLE;
+            end
+          end
+        end
+
+        // Centring adds up to 1.9 bit times per lane, so the lanes can spread
+        // over more than the window holds around the first frame slip. The frame
+        // lane then moves a whole word earlier or later and the lanes try again.
+        default:
+          if (&locked)
+            trained <= 1'b1;
+          else begin
+            count         <= '0;
+            slip_try      <= '0;
+            locked        <= '0;
+            locked[FRAME] <= 1'b1;
+            frame_attempt <= frame_attempt + 2'd1;
+            slip[FRAME]   <= (frame_attempt == 2'd0) ? frame_base - 4'd4 : frame_base + 4'd4;
+            state         <= (frame_attempt == 2'd2) ? SWEEP_LOAD : LANE_SETTLE;
+          end
+      endcase
+    end
+
+  // aligned word
+  always_ff @(posedge clk_link_rx) begin
+    code <= aligned[FRAME];
+    for (int i = 0; i < FRAME; i++)
+      word[4*i +: 4] <= aligned[i];
+  end
+
+endmodule

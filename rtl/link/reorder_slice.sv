@@ -1,0 +1,47 @@
+module reorder_slice (
+  input  logic        clk_link_rx,
+  input  logic        we,
+  input  logic [11:0] waddr,
+  input  logic [71:0] wdata,
+
+  input  logic        clk_core,
+  input  logic        rd_en,
+  input  logic [11:0] raddr,
+  output logic [71:0] rd_data
+);
+
+  localparam int PAIRS = 5;
+
+  // pair p holds words 512p to 512p+511, so address bits 11..9 pick the pair
+  logic [PAIRS-1:0][71:0] pair_data;
+  logic [71:0] selected;
+  logic        read_valid;
+
+  // The pairs that are not addressed clear their output register on the read
+  // (the EBR's synchronous reset), so the pair select is a plain OR.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic [71:0] ram [512];
+
+    always_ff @(posedge clk_link_rx)
+      if (we && waddr[11:9] == 3'(p))
+        ram[waddr[8:0]] <= wdata;
+
+    always_ff @(posedge clk_core)
+      if (rd_en)
+        pair_data[p] <= (raddr[11:9] == 3'(p)) ? ram[raddr[8:0]] : '0;
+  end
+
+  // pair select
+  always_comb begin
+    selected = '0;
+    for (int p = 0; p < PAIRS; p++)
+      selected = selected | pair_data[p];
+  end
+
+  always_ff @(posedge clk_core) begin
+    read_valid <= rd_en;
+    if (read_valid)
+      rd_data <= selected;
+  end
+
+endmodule

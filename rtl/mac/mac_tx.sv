@@ -1,0 +1,296 @@
+module mac_tx
+  import mac_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  output logic        read_enable,
+  output logic [9:0]  read_address,
+  input  logic [63:0] read_data,
+
+  input  logic [10:0] commit_gray,
+  input  logic        stop_request,
+  input  logic        jump,
+  input  logic        drop_count,
+  output logic [10:0] consumed_gray,
+  output logic        stopped,
+  output logic        done,
+
+  output logic [7:0]  tx_byte,
+  output logic        tx_en,
+
+  output logic        frame_sent,
+  output logic        frame_dropped
+);
+
+  typedef enum logic [3:0] {
+    STOPPED,
+    SETTLE,
+    WALK,
+    WALK_READ,
+    SET,
+    DONE,
+    IDLE,
+    DESCRIPTOR,
+    CHECK,
+    PREAMBLE,
+    DATA,
+    PAD,
+    FCS
+  } state_e;
+
+  state_e      state;
+  logic [2:0]  wait_count;
+  logic [10:0] commit_bin;
+  logic        stop_tx;
+  logic        jump_tx;
+  logic        drop_tx;
+  logic        position_valid;
+  logic [10:0] position;
+  logic [10:0] finished;
+  logic [10:0] consumed_bin;
+  logic [10:0] consumed_next;
+  logic        step_phase;
+  logic [10:0] length;
+  logic [8:0]  need;
+  logic [8:0]  record_words;
+  logic [10:0] available;
+  logic        fits;
+  logic [10:0] count;
+  logic [9:0]  word_address;
+  logic [63:0] shift;
+  logic [3:0]  gap;
+  logic        running;
+
+  logic [7:0]  a_byte;
+  logic        a_en;
+  logic        a_crc;
+  logic        a_fcs;
+  logic [1:0]  a_fcs_index;
+  logic [31:0] crc;
+
+  cdc_sync #(.WIDTH(3)) control_cross (.clk(clk), .rst(rst), .d({stop_request, jump, drop_count}),
+                                       .q({stop_tx, jump_tx, drop_tx}));
+
+  assign running = state == IDLE || state == DESCRIPTOR || state == CHECK || state == PREAMBLE ||
+                   state == DATA || state == PAD || state == FCS;
+
+  mac_gray_sync #(.WIDTH(11)) commit_cross (.clk(clk), .gray(commit_gray), .check(running), .bin(commit_bin));
+
+  // registered, position never moves in the cycles before they are used
+  always_ff @(posedge clk) begin
+    available <= commit_bin - position;
+    fits      <= available >= 11'(need);
+  end
+
+  assign record_words = 9'd1 + 9'(read_data[10:3]) + 9'(read_data[2:0] != 3'd0);
+
+  // frame and flush sequencing
+  always_ff @(posedge clk)
+    if (rst) begin
+      state          <= STOPPED;
+      stopped        <= 1'b1;
+      done           <= 1'b0;
+      position_valid <= 1'b0;
+      read_enable    <= 1'b0;
+      a_en           <= 1'b0;
+      a_crc          <= 1'b0;
+      a_fcs          <= 1'b0;
+      gap            <= '0;
+      frame_sent     <= 1'b0;
+      frame_dropped  <= 1'b0;
+    end else begin
+      read_enable   <= 1'b0;
+      a_en          <= 1'b0;
+      a_crc         <= 1'b0;
+      a_fcs         <= 1'b0;
+      frame_sent    <= 1'b0;
+      frame_dropped <= 1'b0;
+      if (gap != 4'd0)
+        gap <= gap - 1'b1;
+
+      case (state)
+        STOPPED:
+          if (jump_tx) begin
+            state      <= SETTLE;
+            wait_count <= '0;
+          end
+        SETTLE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 3'd7) begin
+            if (drop_tx && position_valid)
+              state <= WALK;
+            else
+              state <= SET;
+          end
+        end
+
+        // count the records that the flush drops
+        WALK:
+          if (position == commit_bin)
+            state <= SET;
+          else begin
+            read_enable  <= 1'b1;
+            read_address <= position[9:0];
+            wait_count   <= '0;
+            state        <= WALK_READ;
+          end
+        WALK_READ: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 3'd2)
+            need <= record_words;
+          if (wait_count == 3'd3) begin
+            frame_dropped <= 1'b1;
+            position      <= available < 11'(need) ? commit_bin : position + 11'(need);
+            state         <= WALK;
+          end
+        end
+
+        SET: begin
+          position       <= commit_bin;
+          finished       <= commit_bin;
+          position_valid <= 1'b1;
+          done           <= 1'b1;
+          state          <= DONE;
+        end
+        DONE:
+          if (!stop_tx) begin
+            stopped <= 1'b0;
+            done    <= 1'b0;
+            state   <= IDLE;
+          end else if (!jump_tx) begin
+            done  <= 1'b0;
+            state <= STOPPED;
+          end
+
+        IDLE:
+          if (stop_tx) begin
+            stopped <= 1'b1;
+            state   <= STOPPED;
+          end else if (commit_bin != position) begin
+            read_enable  <= 1'b1;
+            read_address <= position[9:0];
+            wait_count   <= '0;
+            state        <= DESCRIPTOR;
+          end
+        DESCRIPTOR: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 3'd2) begin
+            length <= read_data[10:0];
+            need   <= record_words;
+          end
+          if (wait_count == 3'd3)
+            state <= CHECK;
+        end
+
+        // start only a frame that is wholly committed
+        CHECK:
+          if (stop_tx)
+            state <= IDLE;
+          else if (fits && gap == 4'd0) begin
+            read_enable  <= 1'b1;
+            read_address <= position[9:0] + 10'd1;
+            word_address <= position[9:0] + 10'd2;
+            count        <= '0;
+            a_byte       <= PREAMBLE_BYTE;
+            a_en         <= 1'b1;
+            state        <= PREAMBLE;
+          end
+        PREAMBLE: begin
+          count  <= count + 1'b1;
+          a_byte <= count == 11'd6 ? SFD_BYTE : PREAMBLE_BYTE;
+          a_en   <= 1'b1;
+          if (count == 11'd6) begin
+            count <= '0;
+            shift <= read_data;
+            if (length == 11'd0)
+              state <= PAD;
+            else
+              state <= DATA;
+          end
+        end
+
+        DATA: begin
+          a_byte <= shift[7:0];
+          a_en   <= 1'b1;
+          a_crc  <= 1'b1;
+          count  <= count + 1'b1;
+          if (count[2:0] == 3'd0) begin
+            read_enable  <= 1'b1;
+            read_address <= word_address;
+            word_address <= word_address + 1'b1;
+          end
+          shift <= count[2:0] == 3'd7 ? read_data : {8'h00, shift[63:8]};
+          if (count == length - 1'b1) begin
+            if (count < 11'(TX_PAD_BYTES - 1))
+              state <= PAD;
+            else begin
+              count <= '0;
+              state <= FCS;
+            end
+          end
+        end
+        PAD: begin
+          a_byte <= 8'h00;
+          a_en   <= 1'b1;
+          a_crc  <= 1'b1;
+          count  <= count + 1'b1;
+          if (count == 11'(TX_PAD_BYTES - 1)) begin
+            count <= '0;
+            state <= FCS;
+          end
+        end
+        FCS: begin
+          a_fcs       <= 1'b1;
+          a_fcs_index <= count[1:0];
+          a_en        <= 1'b1;
+          count       <= count + 1'b1;
+          if (count[1:0] == 2'd3) begin
+            position   <= position + 11'(need);
+            finished   <= position + 11'(need);
+            frame_sent <= 1'b1;
+            gap        <= 4'(TX_IPG_BYTES);
+            state      <= IDLE;
+          end
+        end
+        default:
+          state <= STOPPED;
+      endcase
+    end
+
+  // consumed pointer, one gray step every second cycle so the core side can
+  // follow it at 87.5 MHz
+  assign consumed_next = consumed_bin + 1'b1;
+
+  always_ff @(posedge clk)
+    if (rst)
+      step_phase <= 1'b0;
+    else
+      step_phase <= ~step_phase;
+
+  always_ff @(posedge clk)
+    if (state == SET) begin
+      consumed_bin  <= commit_bin;
+      consumed_gray <= commit_bin ^ (commit_bin >> 1);
+    end else if (running && step_phase && consumed_bin != finished) begin
+      consumed_bin  <= consumed_next;
+      consumed_gray <= consumed_next ^ (consumed_next >> 1);
+    end
+
+  // crc and output register
+  always_ff @(posedge clk)
+    if (!a_crc && !a_fcs)
+      crc <= CRC_INIT;
+    else if (a_crc)
+      crc <= crc32_byte(crc, a_byte);
+
+  always_ff @(posedge clk)
+    if (rst)
+      tx_en <= 1'b0;
+    else
+      tx_en <= a_en;
+
+  always_ff @(posedge clk)
+    tx_byte <= a_fcs ? ~crc[8*a_fcs_index +: 8] : a_byte;
+
+endmodule
