@@ -17,6 +17,9 @@ ECP5_MODELS := $(sort $(wildcard tb/ecp5/*.sv))
 .PHONY: test lint model-test check-pins synth pack model pnr ooc tb sim-short rate \
         coverage netlist-smoke icarus bitstream mutation release clean
 
+include tb/top/tb.mk
+include scripts/flow.mk
+
 # continuous integration set
 test: lint model-test check-pins sim-short synth pack mutation
 	@scripts/summary.py $(BUILD)/results
@@ -24,7 +27,7 @@ test: lint model-test check-pins sim-short synth pack mutation
 lint:
 	@mkdir -p $(BUILD)/results
 	scripts/run_check.sh lint $(BUILD)/results -- \
-	  verilator --lint-only -Wall -Wno-MULTITOP -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --timing --timescale 1ns/1ps -Itb/ecp5 --top-module $(TOP) $(RTL) $(ECP5_MODELS)
+	  verilator --lint-only -Wall -Wno-MULTITOP -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --timescale 1ns/1ps -Itb/ecp5 --top-module $(TOP) $(RTL) $(ECP5_MODELS)
 
 model-test:
 	@mkdir -p $(BUILD)/results

@@ -1,0 +1,295 @@
+Verification
+============
+
+The top-level testbench runs ``rrs_top`` in Verilator with its real pins and
+the project's behavioural models of the ECP5 primitives (``tb/ecp5``). The
+design is built with ``--timing``, because the PLL, delay and gearing models
+use delays, and a C++ main loop advances time. Time is kept in picoseconds.
+At every step the loop takes the earlier of the model's next time slot and
+the next pin event of the testbench models, applies the pin events of that
+time, evaluates the design and then lets every model look at the outputs.
+Each test runs in its own process, so tests run in parallel and a crash
+fails only its own test.
+
+Every expected frame, status, counter and error log entry comes from the
+reference model (``model/``), and so does the host data that the shelf
+controller model returns. The testbench decides only what the model leaves
+open: when the link is up, which commands a link loss or a reset ends, and
+which frames were on the wire at that time.
+
+Models on the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Pins
+     - Behaviour
+   * - RGMII PHY, eight
+     - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd``
+     - Own 125 MHz receive clock per port, started 1 us after ``phy_reset_n``
+       rises. The offset starts anywhere in +-100 ppm and moves by up to
+       25 ppm every 20 us, never beyond 100 ppm. Data on both edges, RXC
+       delayed by 2 ns in the PHY (RGMII-ID). Seven preamble bytes, SFD,
+       the frame with FCS, 12 or more idle bytes. RX_ER can be set on one
+       byte. A clock can be stopped and restarted.
+   * - RGMII receiver, eight
+     - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
+     - Takes TXD and TX_CTL at both TXC edges and rebuilds each frame. Fails
+       on TX_ER, on data that moves less than 1 ns before or after a TXC edge
+       during a frame, on a preamble other than seven bytes and SFD, on a bad
+       FCS, on a frame below 64 bytes and on a gap below 12 bytes.
+   * - Shelf controller
+     - ``link_rx_*`` (driven), ``link_tx_*`` (taken)
+     - Forwards a 300 MHz clock with a 35 ppm offset. Each of the 17 lanes
+       has its own skew between 0 and 3.4 bit times, one lane at each end.
+       Sends the training pattern from TRAIN_REQ until LINK_UP. Takes the
+       transmit lanes half a bit after each forwarded clock edge, finds the
+       word phase on the repeated TRAIN_REQ message and checks every read
+       request (check word, frame codes, fields against the model, slot
+       order, generation step). Answers each read after the host latency,
+       in pieces of 8 to 40 words in random order, shuffled among the 32
+       oldest open reads of the port (random, in order, or youngest first
+       in groups of 32). Faults from the model's schedule: bad trailer, bad
+       header check, lost piece, stale duplicates after the reissue. Other
+       faults: a burst of bad trailers, a tag bit flipped under the old
+       check, pieces of an old epoch sent after a retrain or a core reset,
+       a frame code 0xF, a PAYLOAD word outside a piece, a stopped clock
+       (also a set number of words after a trailer), and a held host.
+   * - SPI master
+     - ``spi_*``
+     - Mode 0 at 10 MHz, 56 clocks per transaction. MISO is taken at the
+       rising SCK edge itself, a whole period after the slave moved it, the
+       latest point that the interface allows. Transactions can be ended
+       early.
+   * - Reset probes
+     - ``rst_rx``, ``rst_tx``, ``rst_core``, ``rst_link_rx``,
+       ``rst_link_tx`` inside ``rrs_top``
+     - Read only, so that a test can start a frame in the first receive
+       cycle after a reset ends and can tell which frames met a reset.
+
+The embedded assertions of the RTL (the Gray-pointer checks of every
+dual-clock FIFO and of the MAC buffers) are compiled in, and an ``$error``
+from any of them fails the test.
+
+Checks
+------
+
+Every frame that leaves a port is compared byte for byte with the model.
+The replies of accepted commands are checked in exact order, and rejections
+by content, because a rejection may overtake earlier replies. For a command
+that a link loss or a transmit reset ends, any prefix of its data frames
+may appear, followed by its own status or by PATH_DOWN (ABORTED after a
+transmit reset), and no data frame may start more than 2.5 us after the
+event. After a core reset a command that was open may also end with no
+status at all, because the interface leaves that open. At the end of every
+test the SPI master reads the 18 counters and PORT_STATUS of every port, the
+four link counters, STATUS and the whole error log, and compares them with
+the model.
+
+.. list-table:: Counter checks
+   :header-rows: 1
+
+   * - Counter
+     - Expected value
+   * - RX_FRAMES, RX_FCS_ERRORS, RX_DROPPED, COMMANDS, REJECTS, STATUS_FRAMES
+     - model, exact (RX counters only bounded on a port reset in mid-frame)
+   * - DATA_FRAMES, GUARD, REF_TAG and APP_TAG errors, RETRIES,
+       STALE_PIECES, LINK_CRC_ERRORS, TAG_TIMEOUTS
+     - model when it is exact, plus the old-epoch pieces that the test sent
+   * - ECC_CORRECTED, ECC_UNCORRECTABLE
+     - zero, because no fault can reach the reorder RAM from the pins
+   * - TX_FRAMES
+     - frames seen on the wire (within one after a transmit reset)
+   * - TX_DROPPED
+     - DATA_FRAMES + STATUS_FRAMES - TX_FRAMES, and zero without a flush
+   * - HEADER_ERRORS
+     - model
+   * - LINK_LOSSES, FRAMING_ERRORS
+     - losses and framing faults caused by the test
+   * - LINK_RETRAINS
+     - LINK_UP sequences seen by the shelf controller, less one
+
+Tests
+-----
+
+.. list-table:: Continuous integration set
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Test
+     - Stimulus
+     - Checks beyond frames, counters and error log
+   * - selftest
+     - the pin models against each other without the design: PHY into
+       receiver, shelf controller against a small link end, SPI master
+       against an oversampling slave, and once against a slave whose MISO
+       is late
+     - frames come back whole, TX_ER reported, pieces cover every read
+       once with the model's data, window rule, one reissue and one stale
+       piece, register round trip, the late slave must fail
+   * - short_frames
+     - P = 256, minimum-size commands back to back on every port, every
+       mode, one block each
+     -
+   * - stalls
+     - host latency 12 to 20 us, port 0 given more data than the wire
+       drains, host held for 30 us in mid-traffic
+     -
+   * - modes_p256, modes_p257, modes_p1482
+     - every PI mode with 512- and 4,096-byte blocks on every port, LBAs
+       that cross 2^32
+     - payload edges in every byte lane
+   * - guard_errors, ref_tag_errors, app_tag_errors
+     - P = 257, fault in the first block, the last block and a block split
+       across frames, both verify modes, and a 4,096-byte last block
+     - no frame of a failed block, good bytes and detail
+   * - escape
+     - application tag 0xFFFF on faulty and clean blocks, and a fault in
+       another block of the same command
+     - the escaped block is not checked
+   * - link_crc_retry
+     - bad trailer on one piece of an issue, some commands twice
+     - reissue with the next generation
+   * - retries_exhausted
+     - three bad trailers on one chunk
+     - RETRIES status and good bytes
+   * - lost_piece_timeout
+     - a lost piece and a bad header check, TAG_TIMEOUT 60 us
+     - timeout, reissue, HEADER_ERRORS
+   * - burst_over_three_pieces
+     - bad trailers on three pieces of one issue, back to back
+     - RETRIES 1, LINK_CRC_ERRORS + STALE_PIECES 3, command GOOD
+   * - stale_after_bad_crc
+     - insert mode, two-piece chunk, bad trailer on piece 0, then the stale
+       piece 1 of that generation, then the reissue
+     - chunk sent once with the reissue's data
+   * - stale_event_after_bad_crc
+     - a good piece of the same issue straight after a bad trailer
+     - RETRIES 1, LINK_CRC_ERRORS 1, STALE_PIECES at most 1
+   * - late_piece_after_timeout
+     - TAG_TIMEOUT 1, first issue of a chunk held 3 us, its pieces sent
+       ahead of the reissue's
+     - old pieces dropped and counted stale, TAG_TIMEOUTS 1, RETRIES 1
+   * - reuse_after_retries
+     - three failed issues of a chunk, the last one's stale piece sent after
+       a new read of the same slot (65-chunk second command)
+     - RETRIES status, second command GOOD with its own data
+   * - link_loss_in_flight
+     - link clock stopped with reads open, their pieces sent again under the
+       old epoch after the retrain
+     - PATH_DOWN once per open command within 50 us, old pieces dropped
+   * - back_to_back_marks
+     - one-word pieces in consecutive word times, then with one idle word
+       between them
+     - chunks complete
+   * - timeout_at_completion
+     - TAG_TIMEOUT 1, first issue of each command delayed by 0.3 to 1.2 us
+     - every chunk sent once, RETRIES equals TAG_TIMEOUTS
+   * - malformed
+     - reserved flags, PI mode 3, LBA bits 63 to 48, block count 0, version
+       0x21, another address, another EtherType, bad FCS, 1,519 and 60-byte
+       frames, a command in a 1,518-byte frame
+     - MALFORMED statuses, MAC filter counters
+   * - table_full
+     - host held, 34 commands on one port
+     - 32 open in PORT_STATUS, TABLE_FULL for the last two
+   * - link_clock_stop, link_clock_stop_4k
+     - heavy traffic on every port, 512-byte strip or 4,096-byte pass, link
+       clock stopped, restarted after 10 us
+     - last error status within 50 us of the last clock edge, retrain,
+       traffic after it
+   * - framing_lost, framing_lost_4k
+     - as above with a frame code 0xF, or a PAYLOAD word outside a piece
+     - same, measured from the faulty word
+   * - clock_stop_after_piece
+     - slots filled with other data first, clock stopped 0 to 5 words after
+       a trailer
+     - no frame with old slot contents
+   * - header_flip_complete_slot
+     - insert mode, tag bit flipped so that a piece for slot 5 reads slot 4
+     - the piece writes nothing, timeout and reissue
+   * - reset_rx
+     - for each port, SOFT_RESET in mid-frame, then again with a command
+       held until the first receive cycle after the reset ends
+     - frames stored before the reset answered, no spliced command
+   * - reset_tx, reset_core, reset_link_rx, reset_link_tx
+     - SOFT_RESET of one domain in mid-traffic, commands queued across it
+     - ABORTED or PATH_DOWN where the clock and reset chapter says so,
+       traffic after the reset
+   * - core_reset_in_flight
+     - host held with a read open, core reset, new command, old completion
+       sent after the new read request
+     - old-epoch pieces dropped, new data correct
+   * - stopped_clock_core_reset
+     - link clock stopped, core reset, then one PHY clock stopped and a
+       core reset
+     - registers answer, PATH_DOWN while the link is down, other ports
+       work, STATUS clock flags
+   * - spi_registers
+     - reset values, ignored values, unused bits, writes ended early, a
+       write to a counter
+     -
+   * - accept_control
+     - PORT_CONTROL and CONTROL accept bits cleared
+     - PATH_DOWN rejections, traffic after they are set again
+   * - reload_key
+     - wrong keys, then the key
+     - ``reload_n`` low once for 1 us
+
+.. list-table:: Rate runs (``make rate``)
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Test
+     - Stimulus
+     - Pass condition
+   * - rate_blocks
+     - 1.2 ms of 32-block commands, 512-byte blocks, every mode in turn on
+       every port, host latency 20 to 22 us, youngest-first shuffle in
+       groups of 32, pieces of 16 to 40 words
+     - every port busy on the wire for at least 99% of the time from its
+       first frame to its last
+   * - rate_single_block
+     - 0.6 ms of single-block commands, 30 kept open per port
+     - as above
+
+A port's rate is the wire time of its frames (frame, preamble and 12 bytes
+of gap, 8 ns a byte) divided by the time from the start of its first frame
+to the end of its last. The run also reports the payload rate, which is at
+most 125 MB/s x 1,482 / 1,538 = 120.4 MB/s with full frames.
+
+Running
+-------
+
+``make tb`` builds the simulator into ``build/tb/sim`` and the self-test.
+``make sim-short`` runs the set in ``tests/cases/short.txt`` and writes one
+line per test (``PASS name`` or ``FAIL name``) to ``build/results/tb.result``.
+A crash, a time-out or a missing line is a failure. Tests listed in
+``tests/known_misses.txt`` are run and recorded, and do not fail the target,
+but a listed test that passes does. ``make rate`` runs
+``tests/cases/rate.txt``. ``make coverage`` runs the CI set on a build with
+line coverage, merges the data with ``verilator_coverage`` and fails below
+90% of the lines under ``rtl/``. One test is run by hand with
+``build/tb/sim/Vtb_top --test NAME [--seed N] [--verbose]``, and every log is
+kept in ``build/tb/logs``.
+
+Not covered
+-----------
+
+* MDIO and the PHY reset timing beyond the level of ``phy_reset_n``.
+* ECC errors in the reorder RAM, which cannot be caused from the pins, and
+  the ECC status.
+* The fullness of the TX frame buffers at a link loss is inferred from the
+  traffic, not observed.
+* Frames that a PHY sends at 10 or 100 Mb/s, and RX_ER on a command frame.
+* Timing of the real I/O, which the pin models do not have: the testbench
+  shows the RGMII and LVDS data relations and the SPI sampling point of the
+  models only.
+* The error log beyond 64 entries, and counter wrap.
+* Two of the protocol-model cases, piece_waits_in_event_fifo and
+  request_path_full, need a stall inside the design (the event FIFO's core
+  side, the link transmitter) that the pins cannot cause.
+* timeout_at_completion sweeps the answer time across the timeout and
+  cannot show that the exact cycle was hit.

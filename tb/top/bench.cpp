@@ -1,0 +1,644 @@
+#include "bench.h"
+
+#include <algorithm>
+#include <cmath>
+
+namespace tb {
+
+namespace {
+
+const char* const kCounterNames[18] = {
+    "RX_FRAMES",      "RX_FCS_ERRORS",  "RX_DROPPED",        "COMMANDS",      "REJECTS",
+    "DATA_FRAMES",    "STATUS_FRAMES",  "GUARD_ERRORS",      "REF_TAG_ERRORS", "APP_TAG_ERRORS",
+    "ECC_CORRECTED",  "ECC_UNCORRECTABLE", "RETRIES",        "STALE_PIECES",  "LINK_CRC_ERRORS",
+    "TAG_TIMEOUTS",   "TX_FRAMES",      "TX_DROPPED"};
+
+enum Counter {
+  kRxFrames, kRxFcsErrors, kRxDropped, kCommands, kRejects, kDataFrames, kStatusFrames,
+  kGuardErrors, kRefTagErrors, kAppTagErrors, kEccCorrected, kEccUncorrectable, kRetries,
+  kStalePieces, kLinkCrcErrors, kTagTimeouts, kTxFrames, kTxDropped
+};
+
+}  // namespace
+
+Bench::Bench(Device& device, const BenchOptions& bench_options)
+    : kernel(device, pins),
+      options(bench_options),
+      random(bench_options.seed),
+      shelf(kernel, random, bench_options.shelf),
+      spi(kernel) {
+  Log::get().set_time_source(&kernel);
+  Log::get().set_verbose(options.verbose);
+  for (int port = 0; port < 8; ++port) {
+    macs_[port] = rrs::default_port_mac(port);
+    phy_tx.push_back(std::make_unique<PhyTransmitter>(kernel, port, random));
+    phy_rx.push_back(std::make_unique<PhyReceiver>(kernel, port));
+    phy_tx[port]->set_drift(options.drift);
+    next_cid_[port] = uint16_t(0x100 * port + 1);
+    phy_tx[port]->on_start = [this](const PhyTransmitter::Frame& frame, Time when) {
+      submitted_[frame.tag]->start = when;
+    };
+    phy_tx[port]->on_end = [this](const PhyTransmitter::Frame& frame, Time when) {
+      submitted_[frame.tag]->end = when;
+      decide(*submitted_[frame.tag]);
+    };
+    phy_rx[port]->on_frame = [this, port](const rrs::Bytes& frame, Time start, Time end) {
+      on_frame(port, frame, start, end);
+    };
+  }
+
+  kernel.watch([this](const Pins& before) { track_resets(before); });
+
+  // PHYs leave reset a microsecond after PHY_RESET is cleared
+  kernel.watch([this](const Pins& before) {
+    if (pins.phy_reset_n && !before.phy_reset_n && !phys_started_) {
+      phys_started_ = true;
+      kernel.after(kUs, [this] {
+        for (auto& phy : phy_tx) phy->start();
+      });
+    }
+  });
+}
+
+void Bench::start_clocks() {
+  osc_next_ = 5000.0;
+  kernel.at(Time(osc_next_), [this] { osc_edge(); });
+  shelf.start();
+}
+
+void Bench::osc_edge() {
+  pins.osc_clk ^= 1;
+  osc_next_ += 20000.0 * (1.0 + options.osc_ppm * 1e-6);
+  kernel.at(static_cast<Time>(std::llround(osc_next_)), [this] { osc_edge(); });
+}
+
+// registers
+
+uint32_t Bench::read(uint16_t address) {
+  bool done = false;
+  uint32_t value = 0;
+  spi.transfer(true, address, 0, [&](uint32_t data) { value = data; done = true; });
+  if (!kernel.run_until([&] { return done; }, kernel.now() + 50 * kUs))
+    TB_ERROR("SPI read of 0x%03x did not finish", address);
+  return value;
+}
+
+void Bench::write(uint16_t address, uint32_t data) {
+  bool done = false;
+  spi.transfer(false, address, data, [&](uint32_t) { done = true; });
+  if (!kernel.run_until([&] { return done; }, kernel.now() + 50 * kUs))
+    TB_ERROR("SPI write of 0x%03x did not finish", address);
+}
+
+void Bench::write_partial(uint16_t address, uint32_t data, unsigned bits) {
+  bool done = false;
+  spi.transfer(false, address, data, [&](uint32_t) { done = true; }, bits);
+  kernel.run_until([&] { return done; }, kernel.now() + 50 * kUs);
+}
+
+void Bench::set_payload_size(unsigned bytes) {
+  write(reg::kPayloadSize, bytes);
+  model.set_payload_size(bytes);
+}
+
+bool Bench::wait_link_up(Time limit) {
+  Time end = kernel.now() + limit;
+  if (!kernel.run_until([&] { return shelf.link_up(); }, end)) {
+    TB_ERROR("host link not up after %.1f us", limit / 1e6);
+    return false;
+  }
+  while (kernel.now() < end) {
+    uint32_t status = read(reg::kStatus);
+    if (status & 0x8) return true;
+  }
+  TB_ERROR("STATUS link up bit not set after %.1f us", limit / 1e6);
+  return false;
+}
+
+bool Bench::bring_up() {
+  start_clocks();
+  kernel.run_for(4 * kUs);
+
+  uint32_t id = read(reg::kId);
+  if (id != reg::kIdValue) {
+    TB_ERROR("ID reads 0x%08x, expected 0x%08x", id, reg::kIdValue);
+    return false;
+  }
+  write(reg::kPhyReset, 0);
+
+  // own addresses, so frames for the reset value are filtered out
+  for (int port = 0; port < 8; ++port) {
+    macs_[port] = 0x02AB00000000ull | (uint64_t(0x10 + port) << 8) | uint64_t(random() & 0xFF);
+    write(reg::port(port, reg::kMacLow), uint32_t(macs_[port]));
+    write(reg::port(port, reg::kMacHigh), uint32_t(macs_[port] >> 32));
+    model.port(port).set_mac(macs_[port]);
+  }
+  set_payload_size(options.payload_size);
+  write(reg::kTagTimeout, options.tag_timeout_us);
+
+  uint32_t low = read(reg::port(5, reg::kMacLow));
+  if (low != uint32_t(macs_[5])) TB_ERROR("port 5 MAC_LOW reads 0x%08x, wrote 0x%08x", low, uint32_t(macs_[5]));
+  uint32_t size = read(reg::kPayloadSize);
+  if (size != options.payload_size) TB_ERROR("PAYLOAD_SIZE reads %u, wrote %u", size, options.payload_size);
+
+  bool up = wait_link_up(300 * kUs);
+  TB_INFO("bring-up done, link %s, epoch %u", up ? "up" : "down", shelf.epoch());
+  return up && Log::get().errors() == 0;
+}
+
+// commands
+
+rrs::Command Bench::command(rrs::PiMode mode, bool block_4k, uint64_t lba, uint16_t blocks,
+                            uint16_t app_tag, uint16_t app_mask) {
+  rrs::Command command;
+  command.fields.set_mode(mode, block_4k);
+  command.fields.lba = lba;
+  command.fields.block_count = blocks;
+  command.fields.app_tag = app_tag;
+  command.fields.app_mask = app_mask;
+  return command;
+}
+
+std::shared_ptr<Submitted> Bench::send(int port, const rrs::Command& command, unsigned ipg) {
+  auto submitted = std::make_shared<Submitted>();
+  submitted->port = port;
+  submitted->command = command;
+  submitted->command.fields.initiator_mac = initiator_mac(port);
+  if (submitted->command.fields.cid == 0) submitted->command.fields.cid = next_cid_[port]++;
+  submitted->frame = rrs::build_command_frame(macs_[port], submitted->command.fields);
+  submitted_.push_back(submitted);
+
+  PhyTransmitter::Frame frame;
+  frame.bytes = submitted->frame;
+  frame.ipg = ipg;
+  frame.tag = submitted_.size() - 1;
+  phy_tx[port]->send(std::move(frame));
+  return submitted;
+}
+
+std::shared_ptr<Submitted> Bench::send_raw(int port, const rrs::Bytes& bytes, unsigned ipg, int error_byte) {
+  auto submitted = std::make_shared<Submitted>();
+  submitted->port = port;
+  submitted->raw = true;
+  submitted->frame = bytes;
+  if (bytes.size() >= 32) rrs::parse_command_header(bytes.data(), submitted->command.fields);
+  submitted_.push_back(submitted);
+
+  PhyTransmitter::Frame frame;
+  frame.bytes = bytes;
+  frame.ipg = ipg;
+  frame.error_byte = error_byte;
+  frame.tag = submitted_.size() - 1;
+  phy_tx[port]->send(std::move(frame));
+  return submitted;
+}
+
+void Bench::decide(Submitted& submitted) {
+  submitted.decided = true;
+  int port = submitted.port;
+
+  // a frame that meets a receive-domain reset is lost as a whole
+  if (pins.probe_rst_rx & (1u << port) || rx_reset_seen(port, submitted.start, submitted.end)) {
+    submitted.lost = true;
+    TB_INFO("port %d command frame cut by a receive reset, not offered to the model", port);
+    return;
+  }
+
+  bool link = shelf.link_up() && link_open && port_open[port];
+  rrs::Port& model_port = model.port(port);
+  if (submitted.raw) {
+    submitted.offered = model_port.offer_frame(submitted.frame, link, nullptr);
+  } else {
+    submitted.offered = model_port.submit(submitted.command, link);
+  }
+
+  Board& board = boards_[port];
+  if (Log::get().verbose())
+    TB_INFO("port %d command 0x%04x %s", port, submitted.command.fields.cid,
+            submitted.offered == rrs::Offered::Accepted ? "accepted" :
+            submitted.offered == rrs::Offered::Rejected ? "rejected" : "not a command");
+  if (submitted.offered == rrs::Offered::Accepted) {
+    submitted.index = model_port.accepted_count() - 1;
+    Expected expected;
+    expected.index = submitted.index;
+    board.accepted.push_back(std::move(expected));
+    const rrs::Outcome& outcome = model_port.outcome(submitted.index);
+    shelf.add_command(port, submitted.command, outcome.status != rrs::Status::Good);
+  } else if (submitted.offered == rrs::Offered::Rejected) {
+    board.rejections.push_back(model_port.rejections().back());
+  }
+}
+
+bool Bench::rx_reset_seen(int port, Time start, Time end) const {
+  for (const auto& window : rx_reset_windows_[port])
+    if (window.first <= end + 24 * kNs && window.second > start) return true;
+  return false;
+}
+
+void Bench::track_resets(const Pins& before) {
+  uint8_t changed = pins.probe_rst_rx ^ before.probe_rst_rx;
+  for (int port = 0; port < 8; ++port) {
+    if (!(changed & (1u << port))) continue;
+    if (pins.probe_rst_rx & (1u << port))
+      rx_reset_windows_[port].push_back({kernel.now(), kNever});
+    else if (!rx_reset_windows_[port].empty())
+      rx_reset_windows_[port].back().second = kernel.now();
+  }
+}
+
+// replies
+
+void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
+  Board& board = boards_[port];
+  ++board.frames;
+  board.wire_bytes += bytes.size() + 8 + 12;
+  if (!board.first_frame) board.first_frame = start;
+  board.last_frame = end;
+  rrs::Frame frame = rrs::parse_frame(bytes);
+  rrs::Port& model_port = model.port(port);
+
+  if (frame.type == 2) {
+    ++board.data_frames;
+    board.data_bytes += frame.payload_length;
+  }
+
+  for (;;) {
+    if (board.cursor >= board.accepted.size()) break;
+    Expected& expected = board.accepted[board.cursor];
+    if (!expected.reply) expected.reply = model_port.reply(expected.index);
+    const rrs::Reply& reply = *expected.reply;
+    bool late = expected.open_at_event && start > expected.event_time + 2500 * kNs;
+
+    if (expected.next_data < reply.data_frames.size() && bytes == reply.data_frames[expected.next_data]) {
+      if (late)
+        TB_ERROR("port %d data frame of command 0x%04x started %.2f us after the event that ends it",
+                 port, reply.command.fields.cid, (start - expected.event_time) / 1e6);
+      ++expected.next_data;
+      return;
+    }
+
+    bool all_data = expected.next_data == reply.data_frames.size() || reply.any_prefix;
+    if (bytes == reply.status_frame && all_data) {
+      if (late && reply.outcome.status != expected.alternative)
+        TB_ERROR("port %d status %s of command 0x%04x started %.2f us after the event that ends it",
+                 port, rrs::status_name(reply.outcome.status), reply.command.fields.cid,
+                 (start - expected.event_time) / 1e6);
+      if (expected.open_at_event) board.last_error_status_end = std::max(board.last_error_status_end, end);
+      board.last_status_end = end;
+      model_port.note_closed(1);
+      expected.reply.reset();
+      ++board.cursor;
+      return;
+    }
+
+    if (expected.open_at_event) {
+      rrs::Bytes ended = rrs::build_status_frame(macs_[port], reply.command.fields.initiator_mac,
+                                                 reply.command.fields.cid, expected.alternative, 0, 0);
+      if (bytes == ended) {
+        if (start < expected.event_time)
+          TB_ERROR("port %d %s status of command 0x%04x started before the event", port,
+                   rrs::status_name(expected.alternative), reply.command.fields.cid);
+        model_port.end_command(expected.index, expected.alternative);
+        shelf.end_command(port, expected.index);
+        board.last_error_status_end = std::max(board.last_error_status_end, end);
+        board.last_status_end = end;
+        model_port.note_closed(1);
+        expected.reply.reset();
+        ++board.cursor;
+        return;
+      }
+      // any error status for a command that may also end silently
+      if (expected.may_vanish && frame.type == 3 && frame.cid == reply.command.fields.cid &&
+          frame.status != rrs::Status::Good) {
+        model_port.end_command(expected.index, frame.status);
+        shelf.end_command(port, expected.index);
+        board.last_error_status_end = std::max(board.last_error_status_end, end);
+        board.last_status_end = end;
+        model_port.note_closed(1);
+        expected.reply.reset();
+        ++board.cursor;
+        return;
+      }
+    }
+    if (!expected.may_vanish) break;
+    expected.vanished = true;
+    expected.reply.reset();
+    model_port.end_command(expected.index, rrs::Status::Aborted);
+    shelf.end_command(port, expected.index);
+    model_port.note_closed(1);
+    ++board.cursor;
+  }
+
+  for (auto it = board.rejections.begin(); it != board.rejections.end(); ++it) {
+    if (bytes == it->status_frame) {
+      board.rejections.erase(it);
+      board.last_status_end = end;
+      return;
+    }
+  }
+
+  ++board.unexpected;
+  TB_ERROR("port %d unexpected frame: %s", port, rrs::describe_frame(bytes).c_str());
+  if (board.cursor < board.accepted.size()) {
+    Expected& expected = board.accepted[board.cursor];
+    if (!expected.reply) expected.reply = model_port.reply(expected.index);
+    const rrs::Reply& reply = *expected.reply;
+    if (expected.next_data < reply.data_frames.size())
+      TB_ERROR("port %d expected data frame: %s", port,
+               rrs::describe_frame(reply.data_frames[expected.next_data]).c_str());
+    else
+      TB_ERROR("port %d expected status frame: %s", port, rrs::describe_frame(reply.status_frame).c_str());
+    // a status frame of the expected command ends it, so later commands are still checked
+    if (frame.type == 3 && frame.cid == reply.command.fields.cid) {
+      expected.reply.reset();
+      ++board.cursor;
+      model_port.note_closed(1);
+    }
+  } else if (!board.rejections.empty()) {
+    TB_ERROR("port %d expected one of %zu rejections, first %s", port, board.rejections.size(),
+             rrs::describe_frame(board.rejections.front().status_frame).c_str());
+  }
+}
+
+void Bench::mark_open_commands(Time when, rrs::Status status, bool may_vanish) {
+  for (auto& board : boards_)
+    for (size_t i = board.cursor; i < board.accepted.size(); ++i) {
+      board.accepted[i].open_at_event = true;
+      board.accepted[i].event_time = when;
+      board.accepted[i].alternative = status;
+      board.accepted[i].may_vanish = may_vanish;
+    }
+}
+
+void Bench::forget_vanished() {
+  for (int port = 0; port < 8; ++port) {
+    Board& board = boards_[port];
+    while (board.cursor < board.accepted.size() && board.accepted[board.cursor].may_vanish) {
+      Expected& expected = board.accepted[board.cursor];
+      expected.vanished = true;
+      expected.reply.reset();
+      model.port(port).end_command(expected.index, rrs::Status::Aborted);
+      shelf.end_command(port, expected.index);
+      model.port(port).note_closed(1);
+      ++board.cursor;
+    }
+  }
+}
+
+unsigned Bench::open_accepted(int port) const {
+  return unsigned(boards_[port].accepted.size() - boards_[port].cursor);
+}
+
+bool Bench::quiet() const {
+  for (int port = 0; port < 8; ++port) {
+    const Board& board = boards_[port];
+    if (board.cursor < board.accepted.size() || !board.rejections.empty()) return false;
+    if (!phy_tx[port]->idle() || phy_rx[port]->in_frame()) return false;
+  }
+  for (const auto& submitted : submitted_)
+    if (!submitted->decided) return false;
+  return true;
+}
+
+bool Bench::wait_sent(Time limit) {
+  bool done = kernel.run_until([&] {
+    for (auto& phy : phy_tx)
+      if (!phy->idle()) return false;
+    return true;
+  }, kernel.now() + limit);
+  if (!done) TB_ERROR("command frames still queued at the PHYs after %.1f us", limit / 1e6);
+  return done;
+}
+
+bool Bench::wait_replies(Time limit) {
+  if (kernel.run_until([&] { return quiet(); }, kernel.now() + limit)) return true;
+  for (int port = 0; port < 8; ++port) {
+    const Board& board = boards_[port];
+    if (board.cursor < board.accepted.size()) {
+      const Expected& expected = board.accepted[board.cursor];
+      rrs::Reply reply = model.port(port).reply(expected.index);
+      TB_ERROR("port %d still waits for command 0x%04x (%zu of %zu open), %zu of %zu data frames seen",
+               port, reply.command.fields.cid, board.accepted.size() - board.cursor, board.accepted.size(),
+               expected.next_data, reply.data_frames.size());
+    }
+    if (!board.rejections.empty())
+      TB_ERROR("port %d still waits for %zu rejections, first %s", port, board.rejections.size(),
+               rrs::describe_frame(board.rejections.front().status_frame).c_str());
+  }
+  return false;
+}
+
+// end of test
+
+bool Bench::check_counters() {
+  bool all_exact = true;
+  uint32_t header_errors = 0;
+  for (int port = 0; port < 8; ++port) {
+    rrs::PortCounters expected = model.port(port).counters();
+    header_errors += model.port(port).header_errors();
+    all_exact = all_exact && expected.exact;
+    uint32_t value[18];
+    for (int i = 0; i < 18; ++i) value[i] = read(reg::port(port, uint16_t(reg::kRxFrames + i)));
+
+    auto check = [&](int counter, uint32_t want) {
+      auto custom = custom_.find(port * 32 + counter);
+      if (custom != custom_.end()) {
+        custom->second(value);
+        return;
+      }
+      if (value[counter] != want)
+        TB_ERROR("port %d %s reads %u, expected %u", port, kCounterNames[counter], value[counter], want);
+    };
+    auto unchecked = [&](int counter) {
+      Log::get().note_unchecked(std::string(kCounterNames[counter]) + " after an outside end");
+    };
+
+    if (rx_loose_[port]) {
+      Log::get().note_unchecked("RX counters of a port reset in mid-frame");
+      if (value[kRxFrames] < expected.rx_frames)
+        TB_ERROR("port %d RX_FRAMES %u below %u", port, value[kRxFrames], expected.rx_frames);
+    } else {
+      check(kRxFrames, expected.rx_frames);
+      check(kRxFcsErrors, expected.rx_fcs_errors);
+      check(kRxDropped, expected.rx_dropped);
+    }
+    check(kCommands, expected.commands);
+    check(kRejects, expected.rejects);
+    check(kStatusFrames, expected.status_frames);
+    check(kEccCorrected, 0);
+    check(kEccUncorrectable, 0);
+
+    if (expected.exact) {
+      check(kDataFrames, expected.data_frames);
+      check(kGuardErrors, expected.guard_errors);
+      check(kRefTagErrors, expected.ref_tag_errors);
+      check(kAppTagErrors, expected.app_tag_errors);
+      check(kRetries, expected.retries);
+      check(kStalePieces, expected.stale_pieces + uint32_t(shelf.replayed_pieces_sent(port)));
+      check(kLinkCrcErrors, expected.link_crc_errors);
+      check(kTagTimeouts, expected.tag_timeouts);
+    } else {
+      if (value[kDataFrames] < boards_[port].data_frames)
+        TB_ERROR("port %d DATA_FRAMES %u below the %llu seen", port, value[kDataFrames],
+                 static_cast<unsigned long long>(boards_[port].data_frames));
+      for (int counter : {kGuardErrors, kRefTagErrors, kAppTagErrors, kRetries, kStalePieces,
+                          kLinkCrcErrors, kTagTimeouts})
+        unchecked(counter);
+    }
+
+    uint32_t frames = uint32_t(boards_[port].frames);
+    if (tx_loose_) {
+      Log::get().note_unchecked("TX_FRAMES and TX_DROPPED within one frame after a transmit reset");
+      if (value[kTxFrames] + 1 < frames || value[kTxFrames] > frames + 1)
+        TB_ERROR("port %d TX_FRAMES reads %u, %u frames seen", port, value[kTxFrames], frames);
+    } else {
+      check(kTxFrames, frames);
+      uint32_t written = value[kDataFrames] + value[kStatusFrames];
+      if (written != value[kTxFrames] + value[kTxDropped])
+        TB_ERROR("port %d DATA_FRAMES + STATUS_FRAMES = %u, TX_FRAMES + TX_DROPPED = %u", port, written,
+                 value[kTxFrames] + value[kTxDropped]);
+      if (expected.exact) check(kTxDropped, 0);
+    }
+
+    uint32_t status = read(reg::port(port, reg::kPortStatus));
+    if ((status & 0x3F) != 0) TB_ERROR("port %d PORT_STATUS open commands %u at the end", port, status & 0x3F);
+    bool running = !phy_tx[port]->clock_stopped();
+    if (((status >> 8) & 1) != running)
+      TB_ERROR("port %d PORT_STATUS receive clock running %u", port, (status >> 8) & 1);
+  }
+
+  uint32_t header = read(reg::kHeaderErrors);
+  if (all_exact && header != header_errors)
+    TB_ERROR("HEADER_ERRORS reads %u, expected %u", header, header_errors);
+  uint32_t losses = read(reg::kLinkLosses);
+  uint32_t framing = read(reg::kFramingErrors);
+  uint32_t retrains = read(reg::kLinkRetrains);
+  if (link_loose_) {
+    Log::get().note_unchecked("LINK_LOSSES, FRAMING_ERRORS and LINK_RETRAINS after a link-domain reset");
+    TB_INFO("LINK_LOSSES %u, FRAMING_ERRORS %u, LINK_RETRAINS %u, LINK_UP sequences %u", losses, framing,
+            retrains, shelf.link_ups());
+  } else {
+    if (losses != expected_losses_) TB_ERROR("LINK_LOSSES reads %u, expected %u", losses, expected_losses_);
+    if (framing != expected_framing_)
+      TB_ERROR("FRAMING_ERRORS reads %u, expected %u", framing, expected_framing_);
+    if (retrains + 1 != shelf.link_ups())
+      TB_ERROR("LINK_RETRAINS reads %u, the shelf controller saw %u LINK_UP sequences", retrains,
+               shelf.link_ups());
+    if (retrains < expected_retrains_)
+      TB_ERROR("LINK_RETRAINS reads %u, at least %u expected", retrains, expected_retrains_);
+  }
+
+  uint32_t status = read(reg::kStatus);
+  uint32_t clocks = 0;
+  for (int port = 0; port < 8; ++port)
+    if (!phy_tx[port]->clock_stopped()) clocks |= 1u << port;
+  if ((status & 7) != 7) TB_ERROR("STATUS PLL locks 0x%x", status & 7);
+  if (((status >> 3) & 1) != shelf.link_up()) TB_ERROR("STATUS link up %u", (status >> 3) & 1);
+  if (shelf.link_up() && ((status >> 4) & 3) != shelf.epoch())
+    TB_ERROR("STATUS epoch %u, LINK_UP carried %u", (status >> 4) & 3, shelf.epoch());
+  if (((status >> 8) & 0xFF) != clocks) TB_ERROR("STATUS receive clocks 0x%02x, expected 0x%02x", (status >> 8) & 0xFF, clocks);
+  if (((status >> 16) & 1) != !shelf.clock_stopped()) TB_ERROR("STATUS link clock running %u", (status >> 16) & 1);
+  return true;
+}
+
+bool Bench::check_errlog() {
+  struct Pending {
+    std::vector<rrs::ErrlogEntry> accepted;
+    std::vector<bool> optional;
+    size_t next = 0;
+    std::vector<rrs::ErrlogEntry> rejections;
+  };
+  std::array<Pending, 8> pending;
+  size_t total = 0;
+  for (int port = 0; port < 8; ++port) {
+    const rrs::Port& model_port = model.port(port);
+    for (size_t i = 0; i < model_port.accepted_count(); ++i) {
+      const rrs::Outcome& outcome = model_port.outcome(i);
+      if (outcome.status == rrs::Status::Good) continue;
+      rrs::Reply reply = model_port.reply(i);
+      pending[port].accepted.push_back({port, outcome.status, reply.command.fields.cid, outcome.good_bytes,
+                                        outcome.detail});
+      bool vanished = i < boards_[port].accepted.size() && boards_[port].accepted[i].vanished;
+      pending[port].optional.push_back(vanished);
+    }
+    for (const auto& rejection : model_port.rejections())
+      pending[port].rejections.push_back({port, rejection.status, rejection.cid, 0, 0});
+    total += pending[port].accepted.size() + pending[port].rejections.size();
+  }
+
+  uint32_t count = read(reg::kErrlogCount);
+  uint32_t overflows = read(reg::kErrlogOverflows);
+  size_t optional = 0;
+  for (const auto& own : pending)
+    for (bool flag : own.optional) optional += flag;
+  size_t want = std::min<size_t>(total, 64);
+  if (count > want || count < std::min<size_t>(total - optional, 64))
+    TB_ERROR("ERRLOG_COUNT reads %u, expected %zu (%zu of them optional)", count, want, optional);
+  if (total <= 64 && overflows != 0) TB_ERROR("ERRLOG_OVERFLOWS reads %u, expected 0", overflows);
+  if (total > 64 && optional == 0 && overflows != total - want)
+    TB_ERROR("ERRLOG_OVERFLOWS reads %u, expected %zu", overflows, total - want);
+  if (total > 64) Log::get().note_unchecked("error log contents beyond 64 entries");
+
+  for (uint32_t i = 0; i < std::min<uint32_t>(count, 64); ++i) {
+    uint32_t first = read(reg::kErrlogEntry0);
+    uint32_t good = read(reg::kErrlogEntry1);
+    uint32_t detail = read(reg::kErrlogEntry2);
+    write(reg::kErrlogPop, 1);
+    int port = (first >> 24) & 7;
+    auto status = static_cast<rrs::Status>((first >> 16) & 0xFF);
+    uint16_t cid = uint16_t(first & 0xFFFF);
+    if (first >> 27) TB_ERROR("error log entry with bits 31..27 set: 0x%08x", first);
+
+    Pending& own = pending[port];
+    bool matched = false;
+    for (size_t k = own.next; k < own.accepted.size(); ++k) {
+      const rrs::ErrlogEntry& e = own.accepted[k];
+      bool same = e.cid == cid && (own.optional[k] ? status != rrs::Status::Good
+                                                   : e.status == status && e.good_bytes == good && e.detail == detail);
+      if (same) {
+        own.next = k + 1;
+        matched = true;
+        break;
+      }
+      if (!own.optional[k]) break;
+    }
+    if (matched) continue;
+    auto it = std::find_if(own.rejections.begin(), own.rejections.end(), [&](const rrs::ErrlogEntry& e) {
+      return e.status == status && e.cid == cid && good == 0 && detail == 0;
+    });
+    if (it != own.rejections.end()) {
+      own.rejections.erase(it);
+      continue;
+    }
+    TB_ERROR("error log entry port %d %s cid 0x%04x good %u detail 0x%08x not expected", port,
+             rrs::status_name(status), cid, good, detail);
+    if (own.next < own.accepted.size()) {
+      const rrs::ErrlogEntry& e = own.accepted[own.next];
+      TB_ERROR("  next expected: %s cid 0x%04x good %u detail 0x%08x", rrs::status_name(e.status), e.cid,
+               e.good_bytes, e.detail);
+    }
+  }
+  if (total <= 64)
+    for (int port = 0; port < 8; ++port) {
+      Pending& own = pending[port];
+      size_t missing = own.rejections.size();
+      for (size_t k = own.next; k < own.accepted.size(); ++k)
+        if (!own.optional[k]) ++missing;
+      if (missing) TB_ERROR("port %d error log misses %zu entries", port, missing);
+    }
+  uint32_t after = read(reg::kErrlogCount);
+  if (after != 0) TB_ERROR("ERRLOG_COUNT reads %u after popping every entry", after);
+  return true;
+}
+
+bool Bench::final_check() {
+  kernel.run_for(5 * kUs);
+  if (!quiet()) TB_ERROR("replies still outstanding at the final check");
+  check_counters();
+  check_errlog();
+  TB_INFO("SPI: MISO stable %.1f ns before the sampling edge at worst", spi.worst_setup_ns());
+  for (const auto& item : Log::get().unchecked()) TB_INFO("not checked: %s", item.c_str());
+  return Log::get().errors() == 0;
+}
+
+}  // namespace tb

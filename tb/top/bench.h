@@ -1,0 +1,195 @@
+#pragma once
+
+#include <array>
+#include <functional>
+#include <map>
+#include <memory>
+#include <optional>
+#include <string>
+#include <vector>
+
+#include "kernel.h"
+#include "rgmii.h"
+#include "rrs_model.h"
+#include "shelf.h"
+#include "spi.h"
+
+namespace tb {
+
+// register map
+namespace reg {
+constexpr uint16_t kId = 0x000;
+constexpr uint16_t kVersion = 0x001;
+constexpr uint16_t kControl = 0x002;
+constexpr uint16_t kStatus = 0x003;
+constexpr uint16_t kPayloadSize = 0x004;
+constexpr uint16_t kTagTimeout = 0x005;
+constexpr uint16_t kSoftReset = 0x006;
+constexpr uint16_t kReload = 0x007;
+constexpr uint16_t kLinkControl = 0x008;
+constexpr uint16_t kMdioCommand = 0x009;
+constexpr uint16_t kMdioStatus = 0x00A;
+constexpr uint16_t kPhyReset = 0x00B;
+constexpr uint16_t kLinkRetrains = 0x010;
+constexpr uint16_t kFramingErrors = 0x011;
+constexpr uint16_t kHeaderErrors = 0x012;
+constexpr uint16_t kLinkLosses = 0x013;
+constexpr uint16_t kErrlogCount = 0x020;
+constexpr uint16_t kErrlogEntry0 = 0x021;
+constexpr uint16_t kErrlogEntry1 = 0x022;
+constexpr uint16_t kErrlogEntry2 = 0x023;
+constexpr uint16_t kErrlogPop = 0x024;
+constexpr uint16_t kErrlogOverflows = 0x025;
+
+constexpr uint16_t port(int index, uint16_t offset) { return uint16_t(0x100 + 0x20 * index + offset); }
+constexpr uint16_t kMacLow = 0x00;
+constexpr uint16_t kMacHigh = 0x01;
+constexpr uint16_t kPortControl = 0x02;
+constexpr uint16_t kPortStatus = 0x03;
+constexpr uint16_t kRxFrames = 0x08;            // first of the 18 port counters
+constexpr uint16_t kTxDropped = 0x19;
+
+constexpr uint32_t kIdValue = 0x52525331;
+}  // namespace reg
+
+struct BenchOptions {
+  uint64_t seed = 1;
+  ShelfConfig shelf;
+  unsigned payload_size = 1482;
+  unsigned tag_timeout_us = 60;
+  bool verbose = false;
+  bool drift = true;
+  double osc_ppm = 20.0;
+};
+
+// a command frame on its way and what became of it
+struct Submitted {
+  int port = 0;
+  rrs::Command command;
+  bool raw = false;
+  rrs::Bytes frame;
+  rrs::Offered offered = rrs::Offered::Dropped;
+  bool decided = false;
+  bool lost = false;                             // cut by a receive reset, not offered
+  size_t index = 0;                              // accepted index on the port
+  Time start = 0;
+  Time end = 0;
+};
+
+class Bench {
+ public:
+  Bench(Device& device, const BenchOptions& options);
+
+  // bring-up and register access
+  bool bring_up();
+  uint32_t read(uint16_t address);
+  void write(uint16_t address, uint32_t data);
+  void write_partial(uint16_t address, uint32_t data, unsigned bits);
+  bool wait_link_up(Time limit);
+  void set_payload_size(unsigned bytes);
+
+  // commands
+  rrs::Command command(rrs::PiMode mode, bool block_4k, uint64_t lba, uint16_t blocks,
+                       uint16_t app_tag = 0x1234, uint16_t app_mask = 0xFFFF);
+  std::shared_ptr<Submitted> send(int port, const rrs::Command& command, unsigned ipg = 12);
+  std::shared_ptr<Submitted> send_raw(int port, const rrs::Bytes& frame, unsigned ipg = 12,
+                                      int error_byte = -1);
+  bool wait_sent(Time limit);                    // every queued command frame has left the PHYs
+  bool wait_replies(Time limit);                 // and every reply has been seen
+  bool quiet() const;
+
+  // events that end open commands from outside
+  void mark_open_commands(Time when, rrs::Status status, bool may_vanish = false);
+  void forget_vanished();                        // open commands that may end without a status
+  void loosen_link_counters() { link_loose_ = true; }
+  // replaces the default check of one port counter (index from RX_FRAMES)
+  void custom_check(int port, int counter, std::function<void(const uint32_t* values)> check) {
+    custom_[port * 32 + counter] = std::move(check);
+  }
+  void expect_cut_frames(Time until) { cut_frames_until_ = until; }
+  void loosen_rx_counters(int port) { rx_loose_[port] = true; }
+  void loosen_tx_frames() { tx_loose_ = true; }
+  void expect_link_loss(bool framing) { ++expected_losses_; if (framing) ++expected_framing_; }
+  void expect_retrain() { ++expected_retrains_; }
+
+  // end of test
+  bool final_check();
+  Time last_status_end(int port) const { return boards_[port].last_status_end; }
+  Time last_error_status_end(int port) const { return boards_[port].last_error_status_end; }
+  uint64_t data_bytes(int port) const { return boards_[port].data_bytes; }
+  uint64_t frames_seen(int port) const { return boards_[port].frames; }
+  uint64_t wire_bytes(int port) const { return boards_[port].wire_bytes; }
+  Time first_frame(int port) const { return boards_[port].first_frame; }
+  Time last_frame(int port) const { return boards_[port].last_frame; }
+  unsigned open_accepted(int port) const;
+  size_t accepted(int port) const { return boards_[port].accepted.size(); }
+
+  uint64_t port_mac(int port) const { return macs_[port]; }
+  uint64_t initiator_mac(int port) const { return 0x020000000100ull + unsigned(port); }
+
+  Pins pins;
+  Kernel kernel;
+  BenchOptions options;
+  Random random;
+  Shelf shelf;
+  SpiMaster spi;
+  std::vector<std::unique_ptr<PhyTransmitter>> phy_tx;
+  std::vector<std::unique_ptr<PhyReceiver>> phy_rx;
+  rrs::Sender model;
+  bool link_open = true;                         // CONTROL accept bit
+  std::array<bool, 8> port_open{{true, true, true, true, true, true, true, true}};
+
+ private:
+  struct Expected {
+    size_t index = 0;
+    std::optional<rrs::Reply> reply;
+    size_t next_data = 0;
+    bool open_at_event = false;
+    Time event_time = 0;
+    rrs::Status alternative = rrs::Status::Good;
+    bool may_vanish = false;
+    bool vanished = false;
+  };
+
+  struct Board {
+    std::vector<Expected> accepted;
+    size_t cursor = 0;
+    std::vector<rrs::Rejection> rejections;
+    uint64_t frames = 0;
+    uint64_t data_frames = 0;
+    uint64_t data_bytes = 0;
+    uint64_t wire_bytes = 0;
+    Time first_frame = 0;
+    Time last_frame = 0;
+    Time last_status_end = 0;
+    Time last_error_status_end = 0;
+    uint64_t unexpected = 0;
+  };
+
+  void start_clocks();
+  void osc_edge();
+  void on_frame(int port, const rrs::Bytes& frame, Time start, Time end);
+  void decide(Submitted& submitted);
+  bool rx_reset_seen(int port, Time start, Time end) const;
+  void track_resets(const Pins& before);
+  bool check_counters();
+  bool check_errlog();
+
+  std::array<uint64_t, 8> macs_{};
+  std::array<Board, 8> boards_;
+  std::array<uint16_t, 8> next_cid_{};
+  std::array<bool, 8> rx_loose_{};
+  std::array<std::vector<std::pair<Time, Time>>, 8> rx_reset_windows_;
+  std::vector<std::shared_ptr<Submitted>> submitted_;
+  bool tx_loose_ = false;
+  bool link_loose_ = false;
+  std::map<int, std::function<void(const uint32_t*)>> custom_;
+  Time cut_frames_until_ = 0;
+  double osc_next_ = 0.0;
+  bool phys_started_ = false;
+  unsigned expected_losses_ = 0;
+  unsigned expected_framing_ = 0;
+  unsigned expected_retrains_ = 0;
+};
+
+}  // namespace tb

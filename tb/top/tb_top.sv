@@ -1,0 +1,71 @@
+`timescale 1ns/1ps
+
+module tb_top (
+  input  logic        osc_clk,
+  input  logic [7:0]  rgmii_rxc,
+  input  logic [7:0]  rgmii_rx_ctl,
+  input  logic [31:0] rgmii_rxd,
+  output logic [7:0]  rgmii_txc,
+  output logic [7:0]  rgmii_tx_ctl,
+  output logic [31:0] rgmii_txd,
+  output logic        mdc,
+  input  logic        mdio_pull_low,
+  output logic        mdio_level,
+  output logic        phy_reset_n,
+  input  logic        link_rx_clk,
+  input  logic        link_rx_frame,
+  input  logic [15:0] link_rx_data,
+  output logic        link_tx_clk,
+  output logic        link_tx_frame,
+  output logic [3:0]  link_tx_data,
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        reload_n,
+
+  output logic [7:0]  probe_rst_rx,
+  output logic        probe_rst_tx,
+  output logic        probe_rst_core,
+  output logic        probe_rst_link_rx,
+  output logic        probe_rst_link_tx
+);
+
+  // MDIO is open drain with a board pull-up
+  wire mdio;
+  pullup (mdio);
+  assign mdio = mdio_pull_low ? 1'b0 : 1'bz;
+  assign mdio_level = mdio;
+
+  rrs_top dut (
+    .osc_clk       (osc_clk),
+    .rgmii_rxc     (rgmii_rxc),
+    .rgmii_rx_ctl  (rgmii_rx_ctl),
+    .rgmii_rxd     (rgmii_rxd),
+    .rgmii_txc     (rgmii_txc),
+    .rgmii_tx_ctl  (rgmii_tx_ctl),
+    .rgmii_txd     (rgmii_txd),
+    .mdc           (mdc),
+    .mdio          (mdio),
+    .phy_reset_n   (phy_reset_n),
+    .link_rx_clk   (link_rx_clk),
+    .link_rx_frame (link_rx_frame),
+    .link_rx_data  (link_rx_data),
+    .link_tx_clk   (link_tx_clk),
+    .link_tx_frame (link_tx_frame),
+    .link_tx_data  (link_tx_data),
+    .spi_sck       (spi_sck),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (spi_miso),
+    .reload_n      (reload_n)
+  );
+
+  // domain resets, so that a test can place an access in the first cycle after one ends
+  assign probe_rst_rx      = dut.rst_rx;
+  assign probe_rst_tx      = dut.rst_tx;
+  assign probe_rst_core    = dut.rst_core;
+  assign probe_rst_link_rx = dut.rst_link_rx;
+  assign probe_rst_link_tx = dut.rst_link_tx;
+
+endmodule

@@ -1,0 +1,835 @@
+#include "tests.h"
+
+#include <algorithm>
+#include <cmath>
+
+namespace tb {
+
+namespace {
+
+using rrs::PiMode;
+using rrs::Status;
+
+constexpr PiMode kModes[3] = {PiMode::Insert, PiMode::Strip, PiMode::Pass};
+
+// every command reads its own volume range, so no two see the same data
+uint64_t g_next_lba = 0x00007FFFFFF00000ull;
+
+uint64_t take_lba(unsigned blocks) {
+  uint64_t lba = g_next_lba;
+  g_next_lba += blocks + 7;
+  return lba;
+}
+
+rrs::Command make(Bench& bench, PiMode mode, bool block_4k, uint16_t blocks, uint16_t mask = 0xFFFF) {
+  return bench.command(mode, block_4k, take_lba(blocks), blocks, uint16_t(0x4000 + (bench.random() & 0x3FFF)), mask);
+}
+
+bool done(Bench& bench, Time limit) {
+  bool ok = bench.wait_replies(limit);
+  return ok && Log::get().errors() == 0;
+}
+
+// link loss: every command open at the loss must end with an error status
+// within 50 us, measured to the end of the last status frame on each port
+bool check_loss_bound(Bench& bench, Time loss, const char* what) {
+  bool ok = bench.wait_replies(200 * kUs);
+  double worst = 0.0;
+  for (int port = 0; port < 8; ++port) {
+    Time end = bench.last_error_status_end(port);
+    if (end == 0) continue;
+    double us = (double(end) - double(loss)) / 1e6;
+    worst = std::max(worst, us);
+    if (us > 50.0) TB_ERROR("%s: port %d last error status ends %.2f us after the loss", what, port, us);
+  }
+  TB_INFO("%s: last error status ends %.2f us after the loss (bound 50 us)", what, worst);
+  return ok;
+}
+
+void heavy_traffic(Bench& bench, PiMode mode, bool block_4k, unsigned commands, uint16_t blocks) {
+  for (int port = 0; port < 8; ++port)
+    for (unsigned i = 0; i < commands; ++i) bench.send(port, make(bench, mode, block_4k, blocks));
+}
+
+bool recover(Bench& bench) {
+  if (!bench.wait_link_up(400 * kUs)) return false;
+  for (int port = 0; port < 8; ++port)
+    bench.send(port, make(bench, kModes[port % 3], port % 2, uint16_t(port % 2 ? 1 : 3)));
+  return done(bench, 300 * kUs);
+}
+
+// tests
+
+bool short_frames(Bench& bench) {
+  bench.set_payload_size(256);
+  for (int round = 0; round < 6; ++round)
+    for (int port = 0; port < 8; ++port)
+      bench.send(port, make(bench, kModes[(round + port) % 3], false, 1), 12);
+  return done(bench, 400 * kUs);
+}
+
+bool stalls(Bench& bench) {
+  bench.shelf.config().latency = 12 * kUs;
+  bench.shelf.config().latency_jitter = 8 * kUs;
+  // port 0 gets more than the wire can drain, so its engine waits on the buffer
+  for (int i = 0; i < 4; ++i) bench.send(0, make(bench, PiMode::Strip, false, 24));
+  for (int port = 1; port < 8; ++port)
+    for (int i = 0; i < 3; ++i) bench.send(port, make(bench, kModes[i], i == 2, uint16_t(i == 2 ? 1 : 4)));
+  bench.kernel.run_for(40 * kUs);
+  bench.shelf.hold(true);
+  bench.kernel.run_for(30 * kUs);
+  bench.shelf.hold(false);
+  return done(bench, 900 * kUs);
+}
+
+bool modes(Bench& bench, unsigned payload) {
+  bench.set_payload_size(payload);
+  for (int port = 0; port < 8; ++port)
+    for (int i = 0; i < 6; ++i) {
+      int k = (i + port) % 6;
+      bool block_4k = k >= 3;
+      bench.send(port, make(bench, kModes[k % 3], block_4k, uint16_t(block_4k ? 1 : 3 + port % 3)));
+    }
+  return done(bench, 900 * kUs);
+}
+
+bool modes_p256(Bench& bench) { return modes(bench, 256); }
+bool modes_p257(Bench& bench) { return modes(bench, 257); }
+bool modes_p1482(Bench& bench) { return modes(bench, 1482); }
+
+// a PI fault in the first block, the last block and a block split across frames
+bool pi_fault(Bench& bench, uint8_t fault, uint16_t mask) {
+  bench.set_payload_size(257);
+  int port = 0;
+  for (PiMode mode : {PiMode::Strip, PiMode::Pass})
+    for (uint32_t block : {0u, 3u, 1u}) {
+      rrs::Command command = make(bench, mode, false, 4, mask);
+      command.block_faults[block] = fault;
+      bench.send(port, command);
+      bench.send(port, make(bench, mode, false, 2, mask));
+      port = (port + 1) % 8;
+    }
+  // and once with 4,096-byte blocks, last block
+  rrs::Command command = make(bench, PiMode::Strip, true, 2, mask);
+  command.block_faults[1] = fault;
+  bench.send(6, command);
+  bench.send(7, make(bench, PiMode::Pass, true, 1, mask));
+  return done(bench, 900 * kUs);
+}
+
+bool guard_errors(Bench& bench) { return pi_fault(bench, rrs::kFaultGuard, 0xFFFF); }
+bool ref_tag_errors(Bench& bench) { return pi_fault(bench, rrs::kFaultRefTag, 0xFFFF); }
+bool app_tag_errors(Bench& bench) { return pi_fault(bench, rrs::kFaultAppTag, 0x0FF0); }
+
+bool escape(Bench& bench) {
+  bench.set_payload_size(300);
+  for (int port = 0; port < 4; ++port) {
+    PiMode mode = port % 2 ? PiMode::Pass : PiMode::Strip;
+    rrs::Command command = make(bench, mode, false, 4);
+    command.block_faults[port % 4] = rrs::kFaultEscape | rrs::kFaultGuard | rrs::kFaultRefTag;
+    command.block_faults[(port + 2) % 4] = rrs::kFaultEscape;
+    bench.send(port, command);
+    // the escape does not hide a fault in another block
+    rrs::Command other = make(bench, mode, false, 3);
+    other.block_faults[0] = rrs::kFaultEscape;
+    other.block_faults[2] = rrs::kFaultGuard;
+    bench.send(port + 4, other);
+  }
+  return done(bench, 600 * kUs);
+}
+
+rrs::Issue crc_issue(unsigned fault_piece, unsigned stale = 0) {
+  rrs::Issue issue;
+  issue.pieces = {{0, 10}, {10, 20}, {30, 10}};
+  issue.fault = rrs::IssueFault::BadCrc;
+  issue.fault_piece = fault_piece;
+  issue.stale_duplicates = stale;
+  return issue;
+}
+
+bool link_crc_retry(Bench& bench) {
+  for (int port = 0; port < 8; ++port) {
+    rrs::Command command = make(bench, kModes[port % 3], false, 6);
+    command.issues[1].push_back(crc_issue(port % 3));
+    if (port % 2) command.issues[3].push_back(crc_issue(0));
+    bench.send(port, command);
+    bench.send(port, make(bench, kModes[(port + 1) % 3], false, 2));
+  }
+  return done(bench, 600 * kUs);
+}
+
+bool retries_exhausted(Bench& bench) {
+  for (int port = 0; port < 4; ++port) {
+    rrs::Command command = make(bench, kModes[port % 3], port == 3, uint16_t(port == 3 ? 1 : 6));
+    uint32_t chunk = port == 3 ? 5 : 2;
+    for (int attempt = 0; attempt < 3; ++attempt) command.issues[chunk].push_back(crc_issue(unsigned(attempt % 3)));
+    bench.send(port, command);
+    bench.send(port, make(bench, PiMode::Strip, false, 2));
+  }
+  return done(bench, 600 * kUs);
+}
+
+bool lost_piece_timeout(Bench& bench) {
+  for (int port = 0; port < 4; ++port) {
+    rrs::Command command = make(bench, kModes[port % 3], false, 5);
+    rrs::Issue issue;
+    issue.pieces = {{0, 20}, {20, 20}};
+    issue.fault = port % 2 ? rrs::IssueFault::BadHeader : rrs::IssueFault::Lost;
+    issue.fault_piece = 1;
+    command.issues[2].push_back(issue);
+    bench.send(port, command);
+  }
+  return done(bench, 600 * kUs);
+}
+
+// review row 2, second case: one burst over three pieces of one issue is one retry
+bool burst_over_three_pieces(Bench& bench) {
+  bench.shelf.config().bad_crc_burst = 3;
+  rrs::Command command = make(bench, PiMode::Insert, false, 4);
+  command.issues[1].push_back(crc_issue(0));
+  bench.send(2, command);
+  bench.custom_check(2, 12, [](const uint32_t* v) {
+    if (v[12] != 1) TB_ERROR("port 2 RETRIES reads %u after one burst, expected 1", v[12]);
+  });
+  // the two later bad pieces count as link CRC errors or as stale, whichever comes first
+  auto pieces = [](const uint32_t* v) {
+    if (v[13] + v[14] != 3)
+      TB_ERROR("port 2 STALE_PIECES %u + LINK_CRC_ERRORS %u, expected 3 in all", v[13], v[14]);
+  };
+  bench.custom_check(2, 13, pieces);
+  bench.custom_check(2, 14, [](const uint32_t*) {});
+  return done(bench, 300 * kUs);
+}
+
+// review row 2, the counterexample: a bad trailer on piece 0, the stale piece 1
+// of the same generation, then the reissue
+bool stale_after_bad_crc(Bench& bench) {
+  bench.shelf.config().shuffle = Shuffle::InOrder;
+  for (int port = 0; port < 8; port += 2) {
+    rrs::Command command = make(bench, PiMode::Insert, false, 3);
+    rrs::Issue issue;
+    issue.pieces = {{0, 20}, {20, 20}};
+    issue.fault = rrs::IssueFault::BadCrc;
+    issue.fault_piece = 0;
+    issue.stale_duplicates = 1;
+    command.issues[1].push_back(issue);
+    bench.send(port, command);
+  }
+  return done(bench, 300 * kUs);
+}
+
+// a bad trailer followed at once by a good piece of the same issue
+bool stale_event_after_bad_crc(Bench& bench) {
+  bench.shelf.config().good_after_bad = true;
+  rrs::Command command = make(bench, PiMode::Insert, false, 3);
+  rrs::Issue issue;
+  issue.pieces = {{0, 20}, {20, 20}};
+  issue.fault = rrs::IssueFault::BadCrc;
+  issue.fault_piece = 0;
+  command.issues[1].push_back(issue);
+  bench.send(6, command);
+  bench.custom_check(6, 12, [](const uint32_t* v) {
+    if (v[12] != 1) TB_ERROR("port 6 RETRIES reads %u, expected 1", v[12]);
+  });
+  bench.custom_check(6, 13, [](const uint32_t* v) {
+    if (v[13] > 1) TB_ERROR("port 6 STALE_PIECES reads %u, at most 1 expected", v[13]);
+  });
+  bench.custom_check(6, 14, [](const uint32_t* v) {
+    if (v[14] != 1) TB_ERROR("port 6 LINK_CRC_ERRORS reads %u, expected 1", v[14]);
+  });
+  return done(bench, 300 * kUs);
+}
+
+// TAG_TIMEOUT 1: the first issue of chunk 1 is held past its timeout, and its
+// pieces go out ahead of the reissue
+bool late_piece_after_timeout(Bench& bench) {
+  bench.write(reg::kTagTimeout, 1);
+  bench.shelf.config().latency = 200 * kNs;
+  bench.shelf.config().latency_jitter = 0;
+  bench.shelf.config().split = false;
+  bench.shelf.config().allow_timeouts = true;
+  bench.shelf.config().delayed_chunk = 1;
+  bench.shelf.config().delay = 3 * kUs;
+  bench.send(1, make(bench, PiMode::Strip, false, 2));
+  bool ok = done(bench, 100 * kUs);
+  uint32_t stale = uint32_t(bench.shelf.stale_pieces_sent(1));
+  bench.custom_check(1, 12, [](const uint32_t* v) {
+    if (v[12] != 1) TB_ERROR("port 1 RETRIES reads %u, expected 1", v[12]);
+  });
+  bench.custom_check(1, 15, [](const uint32_t* v) {
+    if (v[15] != 1) TB_ERROR("port 1 TAG_TIMEOUTS reads %u, expected 1", v[15]);
+  });
+  bench.custom_check(1, 13, [stale](const uint32_t* v) {
+    if (v[13] != stale) TB_ERROR("port 1 STALE_PIECES reads %u, %u late pieces were sent", v[13], stale);
+  });
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok;
+}
+
+// the last piece of a third failed issue arrives after a new read of the same slot
+bool reuse_after_retries(Bench& bench) {
+  bench.shelf.config().shuffle = Shuffle::InOrder;
+  rrs::Command first = make(bench, PiMode::Strip, false, 1);
+  for (int attempt = 0; attempt < 3; ++attempt) {
+    rrs::Issue issue;
+    issue.pieces = {{0, 15}, {15, 10}};
+    issue.fault = rrs::IssueFault::BadCrc;
+    issue.fault_piece = 0;
+    issue.stale_duplicates = attempt == 2 ? 1 : 0;
+    first.issues[1].push_back(issue);
+  }
+  bench.send(5, first);
+  // 65 chunks, so the second command comes back to the failed chunk's slot
+  bench.send(5, make(bench, PiMode::Strip, false, 40));
+  return done(bench, 600 * kUs);
+}
+
+// reads in flight at a link-clock stop; their pieces come back under the old epoch
+bool link_loss_in_flight(Bench& bench) {
+  bench.shelf.config().replay_old_epoch = true;
+  bench.shelf.config().latency = 8 * kUs;
+  heavy_traffic(bench, PiMode::Insert, false, 1, 8);
+  bench.wait_sent(20 * kUs);
+  bench.kernel.run_until([&] { return bench.shelf.open_reads(0) > 4; }, bench.kernel.now() + 40 * kUs);
+  bench.shelf.stop_clock();
+  bench.kernel.run_for(20 * kNs);
+  Time loss = bench.shelf.clock_stop_time();
+  bench.mark_open_commands(loss, Status::PathDown);
+  bench.expect_link_loss(false);
+  bool ok = check_loss_bound(bench, loss, "link loss with reads in flight");
+  bench.kernel.run_for(5 * kUs);
+  bench.shelf.restart_clock();
+  ok = recover(bench) && ok;
+  uint64_t replayed = 0;
+  for (int port = 0; port < 8; ++port) replayed += bench.shelf.replayed_pieces_sent(port);
+  if (replayed == 0) TB_ERROR("no piece of the old epoch was sent");
+  TB_INFO("%llu pieces of the old epoch sent after the retrain", static_cast<unsigned long long>(replayed));
+  return ok;
+}
+
+// one-word pieces in consecutive word times, then with one idle word between
+bool back_to_back_marks(Bench& bench) {
+  bench.shelf.config().min_piece = 1;
+  bench.shelf.config().max_piece = 1;
+  bench.shelf.config().shuffle = Shuffle::InOrder;
+  bench.send(3, make(bench, PiMode::Pass, false, 2));
+  bool ok = done(bench, 200 * kUs);
+  bench.shelf.config().idle_between_pieces = 1;
+  bench.send(3, make(bench, PiMode::Strip, false, 2));
+  return done(bench, 200 * kUs) && ok;
+}
+
+// TAG_TIMEOUT 1 with host latencies swept across it, so that some timeouts
+// meet the last piece of their chunk
+bool timeout_at_completion(Bench& bench) {
+  bench.write(reg::kTagTimeout, 1);
+  bench.shelf.config().split = false;
+  bench.shelf.config().allow_timeouts = true;
+  bench.shelf.config().latency_jitter = 0;
+  bool ok = true;
+  bench.shelf.config().latency = 200 * kNs;
+  bench.shelf.config().delayed_chunk = 0;
+  for (int step = 0; step < 12; ++step) {
+    bench.shelf.config().delay = Time(300 + 80 * step) * kNs;
+    bench.send(step % 8, make(bench, PiMode::Insert, false, 1));
+    ok = bench.wait_replies(100 * kUs) && ok;
+  }
+  for (int port = 0; port < 8; ++port)
+    bench.custom_check(port, 12, [port](const uint32_t* v) {
+      if (v[12] != v[15]) TB_ERROR("port %d RETRIES %u and TAG_TIMEOUTS %u differ", port, v[12], v[15]);
+    });
+  for (int port = 0; port < 8; ++port)
+    for (int counter : {13, 15}) bench.custom_check(port, counter, [](const uint32_t*) {});
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok && Log::get().errors() == 0;
+}
+
+bool malformed(Bench& bench) {
+  for (int port = 0; port < 8; ++port) {
+    uint64_t mac = bench.port_mac(port);
+    rrs::ReadCommand fields = make(bench, PiMode::Strip, false, 1).fields;
+    fields.initiator_mac = bench.initiator_mac(port);
+    fields.cid = uint16_t(0xE000 + port * 16);
+    auto raw = [&](rrs::ReadCommand f, uint16_t cid) {
+      f.cid = cid;
+      bench.send_raw(port, rrs::build_command_frame(mac, f));
+    };
+
+    bench.send(port, make(bench, PiMode::Insert, false, 1));
+    rrs::ReadCommand f = fields;
+    switch (port % 4) {
+      case 0: f.flags = 0x08; break;                         // reserved flag bit
+      case 1: f.flags = 0x03; break;                         // PI mode 3
+      case 2: f.lba |= 1ull << 48; break;                    // LBA bits 63..48
+      default: f.block_count = 0; break;
+    }
+    raw(f, uint16_t(fields.cid + 1));
+    f = fields;
+    f.flags = uint8_t(0x80 >> (port % 5));                   // flags bit 7..3
+    raw(f, uint16_t(fields.cid + 2));
+
+    // not a command: no reply, counted as dropped
+    f = fields;
+    f.version_type = 0x21;
+    raw(f, uint16_t(fields.cid + 3));
+
+    // MAC filter: another address, another EtherType, bad FCS, too long, too short
+    rrs::Bytes other = rrs::build_command_frame(mac ^ 0x0100, fields);
+    bench.send_raw(port, other);
+    rrs::Bytes type = rrs::build_command_frame(mac, fields);
+    type.resize(type.size() - 4);
+    type[13] ^= 0x01;
+    bench.send_raw(port, rrs::finish_frame(type));
+    rrs::Bytes bad = rrs::build_command_frame(mac, fields);
+    bad[20] ^= 0x40;
+    bench.send_raw(port, bad);
+    bench.send_raw(port, rrs::build_command_frame(mac, fields, 1519));
+    rrs::Bytes whole = rrs::build_command_frame(mac, fields);
+    rrs::Bytes runt(whole.begin(), whole.begin() + 56);
+    uint32_t fcs = rrs::crc32_ieee(runt.data(), runt.size());
+    for (int i = 0; i < 4; ++i) runt.push_back(uint8_t(fcs >> (8 * i)));
+    bench.send_raw(port, runt);
+
+    // a command in a full-length frame is still a command
+    f = fields;
+    f.cid = uint16_t(fields.cid + 4);
+    bench.send_raw(port, rrs::build_command_frame(mac, f, 1518));
+    bench.send(port, make(bench, PiMode::Pass, false, 2));
+  }
+  return done(bench, 600 * kUs);
+}
+
+bool table_full(Bench& bench) {
+  bench.shelf.hold(true);
+  for (int i = 0; i < 34; ++i) bench.send(3, make(bench, kModes[i % 3], false, 1));
+  for (int i = 0; i < 4; ++i) bench.send(5, make(bench, kModes[i % 3], false, 1));
+  bench.wait_sent(100 * kUs);
+  bench.kernel.run_for(5 * kUs);
+  uint32_t open = bench.read(reg::port(3, reg::kPortStatus)) & 0x3F;
+  if (open != 32) TB_ERROR("port 3 PORT_STATUS shows %u open commands with the host held, expected 32", open);
+  bench.shelf.hold(false);
+  bench.kernel.run_for(20 * kUs);
+  bench.send(3, make(bench, PiMode::Strip, false, 1));
+  return done(bench, 900 * kUs);
+}
+
+bool link_stop(Bench& bench, bool block_4k) {
+  bench.set_payload_size(1482);
+  bench.shelf.config().latency = 1 * kUs;
+  bench.shelf.config().latency_jitter = 1 * kUs;
+  heavy_traffic(bench, block_4k ? PiMode::Pass : PiMode::Strip, block_4k, 2, uint16_t(block_4k ? 6 : 48));
+  bench.wait_sent(20 * kUs);
+  bench.kernel.run_for(60 * kUs);
+
+  bench.shelf.stop_clock();
+  bench.kernel.run_for(20 * kNs);
+  Time loss = bench.shelf.clock_stop_time();
+  bench.mark_open_commands(loss, Status::PathDown);
+  bench.expect_link_loss(false);
+  bool ok = check_loss_bound(bench, loss, block_4k ? "link clock stop, 4,096-byte blocks" : "link clock stop");
+
+  bench.kernel.run_for(10 * kUs);
+  bench.shelf.restart_clock();
+  return recover(bench) && ok;
+}
+
+bool link_clock_stop(Bench& bench) { return link_stop(bench, false); }
+bool link_clock_stop_4k(Bench& bench) { return link_stop(bench, true); }
+
+bool framing(Bench& bench, bool block_4k) {
+  bench.set_payload_size(1482);
+  bench.shelf.config().latency = 1 * kUs;
+  heavy_traffic(bench, block_4k ? PiMode::Pass : PiMode::Strip, block_4k, 2, uint16_t(block_4k ? 6 : 48));
+  bench.wait_sent(20 * kUs);
+  bench.kernel.run_for(60 * kUs);
+
+  if (block_4k)
+    bench.shelf.inject_orphan_payload();
+  else
+    bench.shelf.inject_bad_code();
+  bench.kernel.run_until([&] { return bench.shelf.framing_fault_time() != 0; }, bench.kernel.now() + 20 * kUs);
+  Time loss = bench.shelf.framing_fault_time();
+  bench.mark_open_commands(loss, Status::PathDown);
+  bench.expect_link_loss(true);
+  bool ok = check_loss_bound(bench, loss, block_4k ? "lost framing (PAYLOAD outside a piece)" : "lost framing (code 0xF)");
+  return recover(bench) && ok;
+}
+
+bool framing_lost(Bench& bench) { return framing(bench, false); }
+bool framing_lost_4k(Bench& bench) { return framing(bench, true); }
+
+// review row 5: the clock stops a few words after a piece's trailer; slots hold
+// older data, so a chunk read before its words are written shows in a frame
+bool clock_stop_after_piece(Bench& bench) {
+  bench.shelf.config().shuffle = Shuffle::InOrder;
+  bench.shelf.config().split = false;
+  bench.shelf.config().latency = 1 * kUs;
+  bench.shelf.config().latency_jitter = 0;
+  bool ok = true;
+  for (unsigned words = 0; words < 6 && ok; ++words) {
+    bench.send(0, make(bench, PiMode::Strip, false, 40));
+    if (!done(bench, 400 * kUs)) return false;
+
+    bench.send(0, make(bench, PiMode::Insert, false, 8));
+    bench.kernel.run_until([&] { return bench.shelf.open_reads(0) > 0; }, bench.kernel.now() + 50 * kUs);
+    bench.shelf.stop_clock_after_trailer(words);
+    bench.kernel.run_until([&] { return bench.shelf.clock_stopped(); }, bench.kernel.now() + 50 * kUs);
+    bench.kernel.run_for(20 * kNs);
+    Time loss = bench.shelf.clock_stop_time();
+    bench.mark_open_commands(loss, Status::PathDown);
+    bench.expect_link_loss(false);
+    ok = check_loss_bound(bench, loss, "clock stop after a trailer") && ok;
+    TB_INFO("clock stopped %u words after a trailer", words);
+    bench.kernel.run_for(5 * kUs);
+    bench.shelf.restart_clock();
+    ok = bench.wait_link_up(400 * kUs) && ok;
+  }
+  return ok && Log::get().errors() == 0;
+}
+
+// review row 11: the tag of a piece for slot 5 reads slot 4, which is complete
+bool header_flip_complete_slot(Bench& bench) {
+  bench.shelf.config().header_fault_flips_tag = true;
+  bench.shelf.config().shuffle = Shuffle::InOrder;
+  rrs::Command command = make(bench, PiMode::Insert, false, 8);
+  rrs::Issue issue;
+  issue.pieces = {{0, 8}, {8, 32}};
+  issue.fault = rrs::IssueFault::BadHeader;
+  issue.fault_piece = 1;
+  command.issues[5].push_back(issue);
+  bench.send(1, command);
+  return done(bench, 400 * kUs);
+}
+
+// one domain reset alone, in mid-traffic; a held command frame starts in the
+// first receive cycle after the reset ends
+bool reset_rx(Bench& bench) {
+  bool ok = true;
+  for (int port = 0; port < 8; ++port) {
+    // reset in mid-frame: the frame in progress is lost, stored frames are answered
+    for (int i = 0; i < 6; ++i) bench.send(port, make(bench, kModes[i % 3], false, 1));
+    bench.kernel.run_until([&] { return bench.phy_tx[port]->queued() <= 4; }, bench.kernel.now() + 20 * kUs);
+    bench.kernel.run_for(200 * kNs);
+    bench.write(reg::kSoftReset, 1u << port);
+    bench.loosen_rx_counters(port);
+
+    // reset with a frame waiting at the PHY
+    ok = bench.wait_sent(30 * kUs) && ok;
+    bool hold = true;
+    bool seen = false;
+    Time released = 0, started = 0;
+    bench.phy_tx[port]->set_start_gate([&, port] {
+      bool in_reset = (bench.pins.probe_rst_rx >> port) & 1;
+      if (in_reset) seen = true;
+      if (seen && !in_reset && !released) released = bench.kernel.now();
+      return !hold || (seen && !in_reset);
+    });
+    auto held = bench.send(port, make(bench, PiMode::Strip, false, 1));
+    bench.kernel.run_for(1 * kUs);
+    bench.write(reg::kSoftReset, 1u << port);
+    bench.kernel.run_until([&] { return held->start != 0; }, bench.kernel.now() + 20 * kUs);
+    started = held->start;
+    hold = false;
+    if (!seen) TB_ERROR("port %d receive reset never seen on the probe", port);
+    TB_INFO("port %d: held command starts at %.3f us, at the first PHY edge after the reset release seen at %.3f us",
+            port, started / 1e6, released / 1e6);
+    bench.send(port, make(bench, PiMode::Pass, false, 2));
+    ok = done(bench, 200 * kUs) && ok;
+    bench.phy_tx[port]->set_start_gate(nullptr);
+    if (held->lost) TB_ERROR("port %d command in the first cycle after the reset was cut", port);
+  }
+  return ok;
+}
+
+bool reset_tx(Bench& bench) {
+  bench.set_payload_size(1482);
+  heavy_traffic(bench, PiMode::Strip, false, 2, 12);
+  bench.wait_sent(20 * kUs);
+  bench.kernel.run_for(30 * kUs);
+  bench.write(reg::kSoftReset, 1u << 8);
+  Time when = bench.spi.last_write_edge();
+  bench.mark_open_commands(when, Status::Aborted);
+  bench.expect_cut_frames(when + 20 * kUs);
+  for (auto& rx : bench.phy_rx) rx->tolerate_until = when + 20 * kUs;
+  bench.loosen_tx_frames();
+
+  // commands queued during the reset are answered once it ends
+  for (int port = 0; port < 8; ++port) bench.send(port, make(bench, kModes[port % 3], false, 2));
+  bool ok = done(bench, 900 * kUs);
+  for (int port = 0; port < 8; ++port) bench.send(port, make(bench, kModes[(port + 1) % 3], true, 1));
+  return done(bench, 300 * kUs) && ok;
+}
+
+bool reset_core(Bench& bench) {
+  heavy_traffic(bench, PiMode::Strip, false, 2, 8);
+  bench.wait_sent(20 * kUs);
+  bench.kernel.run_for(20 * kUs);
+  bench.write(reg::kSoftReset, 1u << 9);
+  Time when = bench.spi.last_write_edge();
+  bench.mark_open_commands(when, Status::Aborted, true);
+  bench.shelf.drop_open_reads();
+  bench.loosen_link_counters();
+  for (auto& rx : bench.phy_rx) rx->tolerate_until = when + 20 * kUs;
+  bench.loosen_tx_frames();
+
+  // a command frame during the reset waits in the receive FIFO and is taken in the first cycle after it
+  for (int port = 0; port < 8; ++port) bench.send(port, make(bench, kModes[port % 3], false, 1));
+  bench.kernel.run_for(60 * kUs);
+  bench.forget_vanished();
+  return done(bench, 400 * kUs);
+}
+
+bool reset_link(Bench& bench, bool receive) {
+  // lost read requests are issued again when their tag times out
+  bench.shelf.config().allow_timeouts = !receive;
+  heavy_traffic(bench, PiMode::Pass, false, 1, 16);
+  bench.wait_sent(20 * kUs);
+  bench.kernel.run_for(20 * kUs);
+  bench.write(reg::kSoftReset, receive ? 1u << 10 : 1u << 11);
+  Time when = bench.spi.last_write_edge();
+  if (receive) bench.mark_open_commands(when, Status::PathDown);
+  bench.loosen_link_counters();
+  bench.kernel.run_for(5 * kUs);
+  bool ok = bench.wait_replies(300 * kUs);
+  return recover(bench) && ok;
+}
+
+bool reset_link_rx(Bench& bench) { return reset_link(bench, true); }
+bool reset_link_tx(Bench& bench) { return reset_link(bench, false); }
+
+// review row 12: the late completion of a read issued before a core reset
+bool core_reset_in_flight(Bench& bench) {
+  bench.shelf.config().shuffle = Shuffle::InOrder;
+  bench.shelf.config().split = false;
+  bench.shelf.hold(true);
+  bench.send(4, make(bench, PiMode::Insert, false, 2));
+  bench.wait_sent(10 * kUs);
+  bench.kernel.run_until([&] { return bench.shelf.open_reads(4) > 0; }, bench.kernel.now() + 20 * kUs);
+  bench.write(reg::kSoftReset, 1u << 9);
+  bench.mark_open_commands(bench.spi.last_write_edge(), Status::Aborted, true);
+  bench.shelf.replay_open_reads();
+  bench.loosen_link_counters();
+
+  uint64_t before = bench.shelf.requests();
+  bench.kernel.run_for(5 * kUs);
+  bench.send(4, make(bench, PiMode::Insert, false, 2));
+  bench.kernel.run_until([&] { return bench.shelf.requests() > before; }, bench.kernel.now() + 50 * kUs);
+  bench.shelf.hold(false);
+  bench.kernel.run_for(40 * kUs);
+  bench.forget_vanished();
+  return done(bench, 200 * kUs);
+}
+
+// review row 13: a stopped clock must not hold the core reset
+bool stopped_clock_core_reset(Bench& bench) {
+  bench.shelf.stop_clock();
+  bench.expect_link_loss(false);
+  bench.kernel.run_for(10 * kUs);
+  bench.write(reg::kSoftReset, 1u << 9);
+  bench.loosen_link_counters();
+  bench.kernel.run_for(5 * kUs);
+  uint32_t id = bench.read(reg::kId);
+  if (id != reg::kIdValue) TB_ERROR("ID reads 0x%08x with the link clock stopped after a core reset", id);
+  uint32_t status = bench.read(reg::kStatus);
+  if (status & (1u << 16)) TB_ERROR("STATUS shows the link clock running while it is stopped");
+  for (int port = 0; port < 8; ++port) bench.send(port, make(bench, PiMode::Strip, false, 1));
+  bool ok = done(bench, 100 * kUs);
+  bench.shelf.restart_clock();
+  ok = recover(bench) && ok;
+
+  bench.phy_tx[3]->stop_clock();
+  bench.kernel.run_for(5 * kUs);
+  bench.write(reg::kSoftReset, 1u << 9);
+  bench.kernel.run_for(5 * kUs);
+  status = bench.read(reg::kStatus);
+  if ((status >> 8) & (1u << 3)) TB_ERROR("STATUS shows port 3 receive clock running while it is stopped");
+  for (int port = 0; port < 8; ++port)
+    if (port != 3) bench.send(port, make(bench, PiMode::Pass, false, 1));
+  ok = done(bench, 200 * kUs) && ok;
+  bench.phy_tx[3]->restart_clock();
+  bench.kernel.run_for(5 * kUs);
+  bench.send(3, make(bench, PiMode::Insert, false, 1));
+  return done(bench, 200 * kUs) && ok;
+}
+
+bool spi_registers(Bench& bench) {
+  auto expect = [&](uint16_t address, uint32_t want, const char* what) {
+    uint32_t value = bench.read(address);
+    if (value != want) TB_ERROR("%s reads 0x%08x, expected 0x%08x", what, value, want);
+  };
+  expect(reg::kControl, 0x3, "CONTROL");
+  expect(reg::kPhyReset, 0x0, "PHY_RESET after the bring-up write");
+  expect(reg::port(2, reg::kPortControl), 0x1, "PORT_CONTROL");
+
+  // out-of-range values are ignored, unused bits read zero
+  bench.write(reg::kPayloadSize, 255);
+  expect(reg::kPayloadSize, bench.options.payload_size, "PAYLOAD_SIZE after writing 255");
+  bench.write(reg::kPayloadSize, 1483);
+  expect(reg::kPayloadSize, bench.options.payload_size, "PAYLOAD_SIZE after writing 1483");
+  bench.write(reg::kControl, 0xFFFFFFFF);
+  expect(reg::kControl, 0x3, "CONTROL after writing all ones");
+  bench.write(reg::port(6, reg::kMacHigh), 0xFFFF02AB);
+  expect(reg::port(6, reg::kMacHigh), 0x02AB, "MAC_HIGH after writing 0xFFFF02AB");
+  bench.write(reg::port(6, reg::kMacHigh), uint32_t(bench.port_mac(6) >> 32));
+
+  // a transaction that ends early has no effect
+  bench.write_partial(reg::kTagTimeout, 777, 40);
+  bench.write_partial(reg::kTagTimeout, 777, 55);
+  expect(reg::kTagTimeout, bench.options.tag_timeout_us, "TAG_TIMEOUT after writes ended early");
+
+  // counters are read only
+  bench.write(reg::port(1, reg::kRxFrames), 1234);
+  expect(reg::port(1, reg::kRxFrames), 0, "RX_FRAMES after a write");
+
+  // commands still work at the new settings
+  bench.set_payload_size(700);
+  for (int port = 0; port < 8; ++port) bench.send(port, make(bench, kModes[port % 3], false, 2));
+  return done(bench, 300 * kUs);
+}
+
+bool accept_control(Bench& bench) {
+  bench.write(reg::port(4, reg::kPortControl), 0);
+  bench.port_open[4] = false;
+  bench.send(4, make(bench, PiMode::Strip, false, 1));
+  bench.send(2, make(bench, PiMode::Strip, false, 1));
+  bench.kernel.run_for(3 * kUs);
+  // the accept bit is one of the parser's checks, like link down
+  bool ok = done(bench, 100 * kUs);
+  bench.write(reg::port(4, reg::kPortControl), 1);
+  bench.port_open[4] = true;
+  bench.write(reg::kControl, 0x2);
+  bench.link_open = false;
+  for (int port = 0; port < 8; ++port) bench.send(port, make(bench, PiMode::Pass, false, 1));
+  ok = done(bench, 100 * kUs) && ok;
+  bench.write(reg::kControl, 0x3);
+  bench.link_open = true;
+  for (int port = 0; port < 8; ++port) bench.send(port, make(bench, PiMode::Insert, false, 1));
+  return done(bench, 200 * kUs) && ok;
+}
+
+bool reload_key(Bench& bench) {
+  Time low_start = 0, low_end = 0;
+  unsigned pulses = 0;
+  bench.kernel.watch([&](const Pins& before) {
+    if (!bench.pins.reload_n && before.reload_n) {
+      low_start = bench.kernel.now();
+      ++pulses;
+    }
+    if (bench.pins.reload_n && !before.reload_n) low_end = bench.kernel.now();
+  });
+  bench.write(reg::kReload, 0x5AFEB006);
+  bench.write(reg::kReload, 0xB0075AFE);
+  bench.kernel.run_for(3 * kUs);
+  if (pulses) TB_ERROR("reload_n pulsed after a wrong key");
+  bench.write(reg::kReload, 0x5AFEB007);
+  Time key = bench.spi.last_write_edge();
+  bench.kernel.run_for(3 * kUs);
+  if (pulses != 1 || !low_end) {
+    TB_ERROR("reload_n did not pulse once after the key (%u pulses)", pulses);
+    return false;
+  }
+  double width = (double(low_end) - double(low_start)) / 1e6;
+  double delay = (double(low_start) - double(key)) / 1e6;
+  TB_INFO("reload_n low for %.3f us, %.3f us after the key write", width, delay);
+  if (width < 1.0 || width > 2.0) TB_ERROR("reload_n low for %.3f us, expected at least 1 us and at most 2 us", width);
+  return Log::get().errors() == 0;
+}
+
+// rate runs
+
+bool rate(Bench& bench, bool single_block) {
+  bench.set_payload_size(1482);
+  bench.shelf.config().shuffle = Shuffle::Reverse32;
+  bench.shelf.config().latency = 20 * kUs;
+  bench.shelf.config().latency_jitter = 2 * kUs;
+  bench.shelf.config().min_piece = 16;
+  bench.shelf.config().max_piece = 40;
+
+  // every mode, 512-byte blocks, commands kept queued so that no port runs dry
+  const Time run = single_block ? 600 * kUs : 1200 * kUs;
+  const unsigned backlog = single_block ? 30 : 4;
+  std::array<unsigned, 8> sent{};
+  Time start = bench.kernel.now();
+  while (bench.kernel.now() < start + run) {
+    for (int port = 0; port < 8; ++port)
+      while (bench.open_accepted(port) + bench.phy_tx[port]->queued() < backlog) {
+        PiMode mode = kModes[(port + sent[port] / 4) % 3];
+        bench.send(port, make(bench, mode, false, uint16_t(single_block ? 1 : 32)));
+        ++sent[port];
+      }
+    bench.kernel.run_for(5 * kUs);
+  }
+  bool ok = done(bench, 2000 * kUs);
+
+  // wire time of every frame with preamble and 12 bytes of gap, 8 ns a byte,
+  // against the span from the first frame's start to the last frame's end
+  bool fast = true;
+  for (int port = 0; port < 8; ++port) {
+    double span = (double(bench.last_frame(port)) - double(bench.first_frame(port))) * 1e-12;
+    double busy = double(bench.wire_bytes(port)) * 8e-9;
+    double payload = double(bench.data_bytes(port)) / span;
+    TB_INFO("port %d: %llu frames, %llu wire bytes x 8 ns = %.1f us busy in %.1f us, %.2f%% of line rate, "
+            "payload %.1f MB/s (full frames give 125 x 1482 / 1538 = 120.4 MB/s)",
+            port, static_cast<unsigned long long>(bench.frames_seen(port)),
+            static_cast<unsigned long long>(bench.wire_bytes(port)), busy * 1e6, span * 1e6,
+            100.0 * busy / span, payload / 1e6);
+    if (busy < 0.99 * span) {
+      TB_ERROR("port %d below line rate: %.2f%% busy", port, 100.0 * busy / span);
+      fast = false;
+    }
+  }
+  return ok && fast;
+}
+
+bool rate_blocks(Bench& bench) { return rate(bench, false); }
+bool rate_single_block(Bench& bench) { return rate(bench, true); }
+
+}  // namespace
+
+const std::vector<TestCase>& test_cases() {
+  static const std::vector<TestCase> cases = {
+      {"short_frames", short_frames},
+      {"stalls", stalls},
+      {"modes_p256", modes_p256},
+      {"modes_p257", modes_p257},
+      {"modes_p1482", modes_p1482},
+      {"guard_errors", guard_errors},
+      {"ref_tag_errors", ref_tag_errors},
+      {"app_tag_errors", app_tag_errors},
+      {"escape", escape},
+      {"link_crc_retry", link_crc_retry},
+      {"retries_exhausted", retries_exhausted},
+      {"lost_piece_timeout", lost_piece_timeout},
+      {"burst_over_three_pieces", burst_over_three_pieces},
+      {"stale_after_bad_crc", stale_after_bad_crc},
+      {"stale_event_after_bad_crc", stale_event_after_bad_crc},
+      {"late_piece_after_timeout", late_piece_after_timeout},
+      {"reuse_after_retries", reuse_after_retries},
+      {"link_loss_in_flight", link_loss_in_flight},
+      {"back_to_back_marks", back_to_back_marks},
+      {"timeout_at_completion", timeout_at_completion},
+      {"malformed", malformed},
+      {"table_full", table_full},
+      {"link_clock_stop", link_clock_stop},
+      {"link_clock_stop_4k", link_clock_stop_4k},
+      {"framing_lost", framing_lost},
+      {"framing_lost_4k", framing_lost_4k},
+      {"clock_stop_after_piece", clock_stop_after_piece},
+      {"header_flip_complete_slot", header_flip_complete_slot},
+      {"reset_rx", reset_rx},
+      {"reset_tx", reset_tx},
+      {"reset_core", reset_core},
+      {"reset_link_rx", reset_link_rx},
+      {"reset_link_tx", reset_link_tx},
+      {"core_reset_in_flight", core_reset_in_flight},
+      {"stopped_clock_core_reset", stopped_clock_core_reset},
+      {"spi_registers", spi_registers},
+      {"accept_control", accept_control},
+      {"reload_key", reload_key},
+      {"rate_blocks", rate_blocks},
+      {"rate_single_block", rate_single_block},
+  };
+  return cases;
+}
+
+}  // namespace tb
