@@ -200,9 +200,12 @@ Domain reset       Effect
                    buffer loses its contents and reports ``txb_tx_reset``, and every request that has
                    frames in a TX buffer ends with an error status.
 ``clk_core``       Resets the parsers, framers, request engine, engines and packetizers, and ends every
-                   request. The epoch increments, so completions of the old requests are dropped. The
-                   registers, counters and error log keep their values (``rst_core_por``). Every
-                   crossing between the core and another domain is flushed.
+                   request without a status, so the initiator's own timeout covers it. Commands waiting
+                   in the receive FIFOs and frames that arrive during the reset are dropped. The epoch
+                   increments, so completions of the old requests are dropped. The link monitor
+                   restarts with the link down and raises it again as soon as it sees the receiver
+                   trained, without a retrain, and commands get PATH_DOWN until then. The registers, counters and error log keep their values
+                   (``rst_core_por``). Every crossing between the core and another domain is flushed.
 ``clk_link_rx``    Happens at every retrain. Resets the link receiver, training, deskew, the receiver's
                    tag table and the reorder write bus. The core sees the link go down (``link_up``
                    low), and the issue and event crossings are flushed.

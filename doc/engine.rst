@@ -1,0 +1,430 @@
+Protection-information engine and response framing
+===================================================
+
+Two protection-information engines (``pi_engine``) serve four ports each, engine 0
+ports 0 to 3 and engine 1 ports 4 to 7. Each engine reads complete chunks from its
+ports' reorder slices, corrects them with the ECC, runs the guard CRC and the tag
+checks, and inserts, strips or passes the PI field. Its output is a stream of whole
+64-bit words tagged with the port. The packetizer behind each engine
+(``packetizer``) cuts that stream into frame payloads of P bytes and builds the
+data frame headers. The response framer of each port (``resp_framer``) owns the
+port's TX frame buffer. It writes the frames, commits them, writes the status
+frames and handles link loss and transmit resets. Block and PI sizes are multiples
+of 8 bytes and chunks are word-aligned, so inside the engine every block starts in
+byte lane 0 and the PI field is one whole word.
+
+Engine pipeline
+---------------
+
+The engine works on one chunk at a time and issues one slot per cycle. A slot is a
+read of one host word, an inserted PI word, or one of the bookkeeping slots that
+start and end a command. Slots never stall once issued, because a chunk is only
+started when the output FIFO and the port's TX ring have room for everything it
+can produce.
+
+.. list-table:: Engine stages
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - issue
+     - round-robin choice of a port, slot flags from the block position, ``rd_en`` and ``raddr``
+   * - 1, 2
+     - slice
+     - RAM output register and pair select inside the reorder slice
+   * - 3
+     - select
+     - 4-to-1 slice select, ECC syndrome of the selected word
+   * - 4
+     - correct
+     - ECC correction and flags from the registered syndrome
+   * - 5
+     - term
+     - CRC data term, application and reference tag compares
+   * - 6
+     - check
+     - CRC loop, guard compare, inserted PI word
+   * - 7
+     - retire
+     - check order, pass or failure, context update, FIFO write
+
+The ECC decision is the one of ``ecc_decode``, split at the syndrome
+(``pi_ecc``). The single-stage decoder is about nine LUT levels deep and limited
+the engine to 120 MHz out of context. The split version is proven equal to
+``ecc_decode`` for all 2^72 code words by a Yosys SAT miter
+(``tb/unit/engine/ecc_equiv.ys``).
+
+The output FIFO holds 512 entries of 72 bits in two EBRs. Each entry is one of the
+following.
+
+.. list-table:: Engine output entries
+   :header-rows: 1
+
+   * - Kind
+     - Data
+     - Meaning
+   * - START, info 0
+     - initiator MAC, command id
+     - first entry of a command
+   * - START, info 1
+     - output bytes of the command
+     - second entry of a command
+   * - DATA
+     - output word
+     - info bit 0 set when a passed block ends with this word
+   * - MARK
+     - none
+     - a passed block ends here (verify and strip)
+   * - END
+     - good bytes, detail
+     - info holds the status code, last entry of a command
+
+Per-port context
+----------------
+
+The issue stage keeps the host word position in the current block for each port.
+The retire stage keeps the rest. A port has at most one chunk in the pipeline, and
+its next chunk is not chosen before the previous one has retired and been popped,
+so every stage reads a context that no other slot of the port is changing.
+
+.. list-table:: Port context
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Held by
+   * - block position, host words
+     - 10
+     - issue
+   * - saved guard CRC
+     - 16
+     - retire
+   * - saved CRC advanced over 64 bits
+     - 16
+     - retire
+   * - expected reference tag
+     - 32
+     - retire
+   * - good bytes (output bytes of passed blocks)
+     - 32
+     - retire
+   * - busy, pop due, ended
+     - 3
+     - retire
+
+Mode, block size, LBA, application tag and mask are read from ``desc[p]``, which
+stays valid until ``desc_pop``. The chunk, the last flag and the byte count of the
+command come from ``head[p]`` and ``desc[p]``, so no host byte count is kept.
+
+CRC carry
+---------
+
+The guard is CRC-16 with polynomial 0x8BB7 over 64 bits per cycle. The CRC of a
+word is linear in the state and in the data, so it is computed as the data matrix
+applied to the word, registered one stage ahead, XORed with the state matrix applied
+to the running state. The loop is the 16x16 state matrix and one XOR. Its rows have
+at most 13 ones, so the loop is two to three LUT levels.
+
+The loop register clears in every cycle that carries no data word, as a synchronous
+reset. A block start is therefore always preceded by such a cycle (the PI word, the
+inserted PI slot, the chunk selection cycle or a start slot), and the loop needs no
+start mux. A block that resumes in a new chunk enters through the data term. The
+retire stage saves the state at the end of the chunk together with the state
+already advanced over 64 bits, and the first data word of the next chunk adds the
+advanced value to its data term. When the PI word is the first word of a chunk, the
+guard is compared against the saved state.
+
+The CRC loop alone closes at 258 MHz or more out of context (``ooc_crc``).
+
+PI operations
+-------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Block end
+     - Output per block
+   * - insert
+     - one inserted slot after the last data word
+     - data and the new PI word
+   * - verify and strip
+     - the PI word is checked and dropped, a MARK entry follows
+     - data
+   * - verify and pass
+     - the PI word is checked and sent with the pass flag
+     - data and PI
+
+The inserted PI word holds the computed guard, the command's application tag and
+the low 32 bits of LBA plus the block index, each most significant byte first. In
+the verify modes the checks of a block run in this order: an uncorrectable ECC word
+anywhere in the block, the guard, the application tag under the mask, the reference
+tag. A received application tag of 0xFFFF turns off the guard and both tag checks
+of the block. An uncorrectable ECC word still fails it.
+
+The first failure of a command emits an END entry with the status, the good bytes
+(output bytes of the passed blocks) and the detail, pulses ``abort[p]`` and the
+matching statistics pulse, and marks the port ended. Every later slot of the
+command is dropped at retire. The chunk in flight is popped once it has retired,
+and every further chunk of the command is popped without a read until one with
+``last`` set has gone, which also pops the descriptor. The request engine may
+present the voided rest of the command either behind the current head or in its
+place. Both work because the engine only counts on the last flag.
+
+A void chunk with status RETRIES ends the command with that status and the good
+bytes of the blocks completed before it. A void chunk with PATH_DOWN ends it with
+good bytes zero. While ``link_up`` is low every chunk, complete or not, is treated
+as a void chunk with PATH_DOWN and ``abort[p]`` is pulsed. This ends every open
+command within the link-loss bound even when its data had already arrived. A void
+chunk with status GOOD on a command that has not ended is not expected and ends
+the command with ABORTED.
+
+ECC corrected and uncorrectable words are counted for every word read, including
+words of a command that has already failed.
+
+Packetizer rotation
+-------------------
+
+The packetizer handles one engine entry at a time, in stream order, and keeps a
+context per port: P sampled at the command's second START entry, the payload bytes
+left in the open frame, the command bytes not yet in a frame, the payload offset
+and sequence number of the frame, the initiator MAC and command id, and up to seven
+held bytes with their count h.
+
+A stream word is rotated by h byte lanes. Lanes below h of the ring word come from
+the held bytes and the rest from the rotated word, and the rotated word's low h
+lanes become the new held bytes. Within a frame h stays constant, so one word in
+gives one ring word out. When a frame ends inside a word, the frame's last ring
+word is written (two when the held and new bytes exceed eight), then the
+descriptor and the four header words of the next frame, during which the same word
+is rotated again by 8 - n lanes (n is the number of its bytes in the old frame).
+Its remaining bytes then start the next frame at lane 0. A last frame made only of
+such left-over bytes is written from the held bytes alone. The bytes beyond the
+frame length in a last ring word are zero.
+
+The header of a frame is written before its payload, because its length is
+min(P, bytes left) and its last flag is known when it opens. The packetizer passes
+each ring word to the port's framer as an append operation. The word that ends a
+frame carries a frame-end mark, and a passed block end becomes a PASS operation
+after the block's last word.
+
+Commit rule
+-----------
+
+The framer remembers the ring position after the last complete frame. A PASS moves
+``txb_commit`` to that position, so a frame is committed exactly when the block
+holding its last byte has passed, and with it every block it touches. Committed
+frames are those whose payload ends at or before the good bytes of the command.
+
+Discard and status
+------------------
+
+An END with a status other than GOOD rewinds the write position to
+``txb_commit``, which drops every uncommitted frame of the command, and writes the
+status frame there. An END with GOOD writes the status frame after the last data
+frame, which the last PASS has already committed. A status frame is a 32-byte
+record (the MAC pads it), committed as soon as its last word is written. Every
+non-GOOD status frame is also offered to the error log, and the framer waits for
+the log to take the previous entry before it starts another one.
+
+Between two accepted commands the framer drains the parser's reject queue. A
+rejected command gets a status frame and an error log entry but is not tracked,
+because it holds no table entry.
+
+The framer tracks the ring end of the status frame of every accepted command in a
+32-entry table with the command id and initiator MAC. When ``txb_consumed`` has
+passed that end, ``cmd_closed`` is pulsed once for the command.
+
+Link-loss flush
+---------------
+
+When ``link_up`` falls the framer finishes the status frame it is writing, raises
+``txb_flush_req`` and waits for ``txb_flush_ack``. Four cycles after the
+acknowledgement it reads ``txb_consumed``, closes the tracked commands whose status
+frames were sent, drops its uncommitted words and marks the command in progress as
+doomed. It then lowers the request, waits for the acknowledgement to fall, and
+writes a new PATH_DOWN status frame (good bytes zero) for every tracked command
+whose status frame was dropped. A doomed command writes no more data and ends with
+PATH_DOWN whatever status the engine gives it. Commands not yet started are ended
+by the engine with PATH_DOWN, so no command is reported twice.
+
+This needs ``txb_consumed`` to show the end of the last frame actually sent while
+``txb_flush_ack`` is high, with the jump to ``txb_commit`` made when the request
+falls. A MAC that jumps before the acknowledgement makes every dropped status
+frame look sent.
+
+A transmit reset (``txb_tx_reset``) empties the ring. The framer stops, holds its
+pointers at zero while the reset lasts, then writes an ABORTED status frame for
+every tracked command and dooms the command in progress with ABORTED.
+
+Space and ordering
+------------------
+
+A chunk is started only when the output FIFO has 128 free entries and the port's
+ring has 96 words plus two per queued entry of that port free. A chunk produces at
+most 44 entries (two starts, 40 words, one inserted PI, one end), and q queued
+entries need at most 1.2 q + 7 ring words, so neither the FIFO nor a ring can
+overflow. A port whose ring is full stops getting chunks but never stalls the
+packetizer. Only a framer that is writing a status frame or flushing holds the
+packetizer, for a bounded number of cycles.
+
+The longest uncommitted stretch of a ring is one protected block plus the P - 1
+bytes of the frame that began before it. With 4,104-byte blocks and P = 1,482 that
+is 5,585 payload bytes in at most five frames, or 725 words with descriptors and
+headers. This and the 96-word reserve leave 203 words of the 1,024-word ring for
+committed frames, so a port cannot wait on its own uncommitted data.
+
+Load budget
+-----------
+
+At line rate with P = 1,482 a port sends 1,482 payload bytes per 1,538 bytes on
+the wire, 120.4 MB/s. The engine spends one cycle per host word, one per inserted
+PI word, one selection cycle per chunk and three slots per command.
+
+.. list-table:: Engine load, four ports at line rate
+   :header-rows: 1
+
+   * - Case
+     - Host words per second
+     - Engine cycles per second
+     - Share of 87.5 MHz
+   * - verify and strip, 512-byte blocks
+     - 61.2 M
+     - 62.7 M
+     - 72%
+   * - insert, 512-byte blocks
+     - 59.3 M
+     - 61.7 M
+     - 71%
+   * - verify and pass, 512-byte blocks
+     - 60.2 M
+     - 61.7 M
+     - 71%
+   * - one-block commands, verify and pass
+     - 49.2 M
+     - 53.0 M
+     - 61%
+
+One-block commands take 660 bytes on the wire (one 576-byte data frame and an
+84-byte status frame), 189,400 commands per second per port, at 70 cycles each.
+The packetizer needs one cycle per output word, five per frame header, one per
+block end and at most one more per frame edge, which is at most 72% of the cycles
+at P = 1,482 and 71% at P = 256.
+
+Timing and resources
+--------------------
+
+Each unit was synthesized alone with ``synth_ecp5`` and placed and routed out of
+context with a 116 MHz target (``tb/unit/engine/ooc.sh SEED``)::
+
+    yosys -p "read_slang <sources> --top <unit>; synth_ecp5 -top <unit> -json <unit>.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 116 \
+      --seed <seed> --json <unit>.json
+
+.. list-table:: Out-of-context results, nextpnr-ecp5 0.11, speed 8
+   :header-rows: 1
+
+   * - Unit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Critical path
+   * - CRC loop alone (``ooc_crc``)
+     - 258.1 MHz
+     - 275.5 MHz
+     - 270.1 MHz
+     - state register through the state matrix
+   * - ``pi_engine``
+     - 133.3 MHz
+     - 134.3 MHz
+     - 125.9 MHz
+     - check results through the retire decision to the reference tag (seed 3)
+   * - ``packetizer``
+     - 133.3 MHz
+     - 124.1 MHz
+     - 127.6 MHz
+     - port context through the next-value logic to the header word count (seed 2)
+   * - ``resp_framer``
+     - 151.3 MHz
+     - 146.1 MHz
+     - 155.4 MHz
+     - tracking table head through the sent test to the flush control (seed 1)
+
+Every unit meets 116 MHz (8.6 ns) on all three seeds. The engine and the packetizer
+reach 7.6 ns on some seeds only, at 7.9 ns and 8.1 ns in the worst case.
+
+.. list-table:: Utilization against the estimates
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 (logic, carry, RAM)
+     - FFs
+     - EBRs
+     - Estimate
+   * - ``pi_engine``
+     - 3,107
+     - 1,367
+     - 2
+     - 4,000 LUTs, 2 EBRs
+   * - ``packetizer``
+     - 2,403
+     - 1,116
+     - 0
+     - 1,500 LUTs, 2 EBRs
+   * - ``resp_framer``
+     - 1,242
+     - 465
+     - 0
+     - 1,200 LUTs and 1 EBR with the parser
+
+The engine and packetizer of one engine take 5,510 LUTs against 5,500 for the
+pair. The packetizer alone is over its share because every field of its four port
+contexts passes a 4-to-1 read mux. The framer with the parser (about 280 LUTs and
+one EBR) is about 320 LUTs over its estimate per port, mostly in the tracking
+table (228 LUTs of distributed RAM) and the status frame composer.
+
+Verification
+------------
+
+``tb/unit/engine/run.sh`` lints the three units with ``verilator -Wall``, runs the
+ECC equivalence proof, and runs the unit testbench ``tb_engine`` (Verilator). The
+testbench drives one engine, its packetizer and four framers with a behavioural
+request engine, reorder slices and MAC. It computes every expected frame byte
+itself, with a bit-serial CRC whose check value over "123456789" (0xD0DB) is tested
+first. It checks each frame the MAC reads, the error log entries, ``cmd_closed``
+and the tag error counts, and that no word is written into committed ring space.
+
+The scenarios cover the three modes with both block sizes at P = 1,482, 256 and
+257, a guard, application tag and reference tag error in the first block, the last
+block and a middle block split across frames for both verify modes and block
+sizes, a last frame made only of left-over bytes (P = 259), an uncorrectable ECC
+word, a corrected word, the 0xFFFF escape with a bad guard, two and three errors in
+one block, RETRIES in a middle chunk and in the first chunk, rejects between
+commands, a slow MAC that fills the rings, link loss at four points of a busy run
+behind a slow MAC, and a transmit reset of one port. Under link loss and reset
+the outcome depends on timing, so there each frame is checked against its own
+command and every command must get exactly one status frame.
+
+Each check was seen to fail once on a bad input: the testbench on a framer that
+commits every finished frame, on a wrong CRC polynomial and on a rotation lane mask
+off by one, the CRC self-test on a wrong reference polynomial, and the equivalence
+proof on a corrected flag without the single check-bit case.
+
+Known limits
+------------
+
+- The testbench runs one engine with a behavioural request engine and MAC. The real
+  request engine, slices and MAC have not been connected.
+- The link-loss flush relies on the MAC keeping ``txb_consumed`` at the last frame
+  sent while ``txb_flush_ack`` is high. The consumed pointer is read four cycles
+  after the acknowledgement, which assumes the two synchronizers differ by less.
+- A status frame of a rejected command that is dropped by a flush or a transmit
+  reset is not sent again.
+- A command whose status frame is sent again after a flush gets a second error log
+  entry.
+- ``cmd_closed`` is pulsed when the status frame has been read in full, which is
+  later than the frame's start on the wire.
+- The packetizer and the framer are over their LUT estimates.
+- Timing was only run out of context. The full device adds routing delay.

@@ -1,0 +1,370 @@
+module resp_framer
+  import rrs_pkg::*;
+  import pi_pkg::*;
+#(
+  parameter logic [2:0] PORT = 3'd0
+) (
+  input  logic        clk_core,
+  input  logic        rst_core,
+
+  input  logic [47:0] port_mac,
+  input  logic        link_up,
+
+  input  logic        op_valid,
+  input  frame_op_t   op,
+  output logic        op_ready,
+
+  input  logic        reject_valid,
+  input  reject_t     reject,
+  output logic        reject_ready,
+  output logic        cmd_closed,
+
+  output logic        txb_we,
+  output logic [9:0]  txb_waddr,
+  output logic [63:0] txb_wdata,
+  output logic [10:0] txb_commit,
+  input  logic [10:0] txb_consumed,
+  output logic        txb_flush_req,
+  input  logic        txb_flush_ack,
+  input  logic        txb_tx_reset,
+
+  output logic [10:0] ring_free,
+
+  output logic        data_frame,
+  output logic        status_frame,
+  output logic        errlog_valid,
+  output errlog_t     errlog,
+  input  logic        errlog_ready
+);
+
+  typedef enum logic [2:0] {
+    MODE_RUN, MODE_FLUSH, MODE_SETTLE, MODE_CLOSE, MODE_RELEASE, MODE_RESEND, MODE_RESET
+  } mode_e;
+
+  typedef struct packed {
+    logic [15:0] cid;
+    logic [47:0] initiator_mac;
+  } track_t;
+
+  localparam int SETTLE_CYCLES = 4;
+
+  mode_e       mode;
+  logic [10:0] write_ptr;
+  logic [10:0] frame_end;
+  logic [10:0] used;
+  logic        link_seen;
+  logic        loss_pending;
+  logic [2:0]  settle;
+
+  // current command
+  logic        cmd_open;
+  logic        doomed;
+  status_e     doom_status;
+  logic [15:0] cur_cid;
+  logic [47:0] cur_initiator;
+
+  // status frame writer
+  logic        sf_active;
+  logic [2:0]  sf_word;
+  logic [15:0] sf_cid;
+  logic [47:0] sf_initiator;
+  status_e     sf_status;
+  logic [31:0] sf_good;
+  logic [31:0] sf_detail;
+  logic [63:0] sf_data;
+  logic        log_due;
+
+  // accepted commands whose status frame is in the ring
+  logic [10:0] track_end [32];
+  track_t      track_ram [32];
+  logic [5:0]  track_head;
+  logic [5:0]  track_tail;
+  logic [5:0]  resend_index;
+  status_e     resend_status;
+  logic [10:0] end_first;
+  track_t      track_resend;
+  logic        head_sent;
+
+  assign used        = write_ptr - txb_consumed;
+  assign end_first    = track_end[track_head[4:0]];
+  assign track_resend = track_ram[resend_index[4:0]];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] since_end;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign since_end = txb_consumed - end_first;
+  assign head_sent = track_head != track_tail && !since_end[10];
+
+  always_comb
+    case (sf_word)
+      3'd0: sf_data = {53'd0, 11'd32};
+      3'd1: sf_data = pack_bytes(sf_initiator[47:40], sf_initiator[39:32], sf_initiator[31:24],
+                                 sf_initiator[23:16], sf_initiator[15:8], sf_initiator[7:0],
+                                 port_mac[47:40], port_mac[39:32]);
+      3'd2: sf_data = pack_bytes(port_mac[31:24], port_mac[23:16], port_mac[15:8], port_mac[7:0],
+                                 ETHERTYPE[15:8], ETHERTYPE[7:0], {VERSION, TYPE_STATUS}, 8'h00);
+      3'd3: sf_data = pack_bytes(sf_cid[15:8], sf_cid[7:0], sf_status, 8'h00,
+                                 sf_good[31:24], sf_good[23:16], sf_good[15:8], sf_good[7:0]);
+      default: sf_data = pack_bytes(sf_detail[31:24], sf_detail[23:16], sf_detail[15:8],
+                                    sf_detail[7:0], 8'h00, 8'h00, 8'h00, 8'h00);
+    endcase
+
+  // op acceptance
+  status_e end_status;
+  logic    log_free;
+  logic    room_word;
+  logic    room_frame;
+  logic    run_idle;
+  logic    take_reject;
+  logic    loss;
+
+  assign end_status = doomed ? doom_status : status_e'({4'd0, op.status});
+  assign log_free   = !errlog_valid && !log_due;
+  assign loss       = link_seen && !link_up;
+  assign run_idle   = mode == MODE_RUN && !sf_active && !txb_tx_reset && !loss && !loss_pending;
+  assign take_reject = run_idle && !cmd_open && reject_valid && room_frame && log_free;
+
+  always_comb begin
+    op_ready = 1'b0;
+    if (run_idle && !take_reject)
+      case (op.kind)
+        OP_WRITE: op_ready = doomed || room_word;
+        OP_END:   op_ready = room_frame && (end_status == ST_GOOD || log_free);
+        default:  op_ready = 1'b1;
+      endcase
+  end
+
+  assign reject_ready = take_reject;
+
+  logic op_take;
+  assign op_take = op_valid && op_ready;
+
+  always_ff @(posedge clk_core) begin
+    txb_we       <= 1'b0;
+    data_frame   <= 1'b0;
+    status_frame <= 1'b0;
+    cmd_closed   <= 1'b0;
+
+    if (rst_core) begin
+      mode          <= MODE_RESET;
+      write_ptr     <= '0;
+      frame_end     <= '0;
+      txb_commit    <= '0;
+      txb_flush_req <= 1'b0;
+      link_seen     <= 1'b0;
+      loss_pending  <= 1'b0;
+      cmd_open      <= 1'b0;
+      doomed        <= 1'b0;
+      sf_active     <= 1'b0;
+      track_head    <= '0;
+      track_tail    <= '0;
+      errlog_valid  <= 1'b0;
+      log_due       <= 1'b0;
+    end else begin
+      link_seen <= link_up;
+      if (loss && mode != MODE_RESET)
+        loss_pending <= 1'b1;
+
+      // the error log entry repeats the status frame fields
+      if (log_due) begin
+        log_due      <= 1'b0;
+        errlog_valid <= 1'b1;
+        errlog       <= '{port: PORT, status: sf_status, cid: sf_cid, good_bytes: sf_good,
+                          detail: sf_detail};
+      end else if (errlog_valid && errlog_ready)
+        errlog_valid <= 1'b0;
+
+      // status frame words
+      if (sf_active) begin
+        txb_we    <= 1'b1;
+        txb_waddr <= write_ptr[9:0];
+        txb_wdata <= sf_data;
+        write_ptr <= write_ptr + 11'd1;
+        sf_word   <= sf_word + 3'd1;
+        if (sf_word == 3'd4) begin
+          sf_active  <= 1'b0;
+          txb_commit <= write_ptr + 11'd1;
+          frame_end  <= write_ptr + 11'd1;
+        end
+      end
+
+      case (mode)
+        MODE_RUN: begin
+          if (head_sent) begin
+            track_head <= track_head + 6'd1;
+            cmd_closed <= 1'b1;
+          end
+
+          if (take_reject) begin
+            sf_active    <= 1'b1;
+            sf_word      <= '0;
+            sf_cid       <= reject.cid;
+            sf_initiator <= reject.initiator_mac;
+            sf_status    <= reject.status;
+            sf_good      <= '0;
+            sf_detail    <= '0;
+            status_frame <= 1'b1;
+            log_due      <= 1'b1;
+          end else if (op_take)
+            case (op.kind)
+              OP_WRITE:
+                if (!doomed) begin
+                  txb_we    <= 1'b1;
+                  txb_waddr <= write_ptr[9:0];
+                  txb_wdata <= op.data;
+                  write_ptr <= write_ptr + 11'd1;
+                  if (op.last) begin
+                    frame_end  <= write_ptr + 11'd1;
+                    data_frame <= 1'b1;
+                  end
+                end
+
+              OP_PASS:
+                if (!doomed)
+                  txb_commit <= frame_end;
+
+              OP_START: begin
+                cmd_open      <= 1'b1;
+                doomed        <= 1'b0;
+                cur_initiator <= op.data[63:16];
+                cur_cid       <= op.data[15:0];
+              end
+
+              default: begin
+                cmd_open     <= 1'b0;
+                doomed       <= 1'b0;
+                sf_active    <= 1'b1;
+                sf_word      <= '0;
+                sf_cid       <= cur_cid;
+                sf_initiator <= cur_initiator;
+                sf_status    <= end_status;
+                sf_good      <= doomed ? 32'd0 : op.data[63:32];
+                sf_detail    <= doomed ? 32'd0 : op.data[31:0];
+                status_frame <= 1'b1;
+                // a failed command loses every frame it has not committed
+                if (end_status != ST_GOOD) begin
+                  write_ptr <= txb_commit;
+                  frame_end <= txb_commit;
+                  log_due   <= 1'b1;
+                end
+                track_end[track_tail[4:0]] <= (end_status != ST_GOOD ? txb_commit : write_ptr)
+                                              + 11'd5;
+                track_ram[track_tail[4:0]] <= '{cid: cur_cid, initiator_mac: cur_initiator};
+                track_tail <= track_tail + 6'd1;
+              end
+            endcase
+
+          if (txb_tx_reset)
+            mode <= MODE_RESET;
+          else if ((loss || loss_pending) && !sf_active) begin
+            mode          <= MODE_FLUSH;
+            loss_pending  <= 1'b0;
+            txb_flush_req <= 1'b1;
+          end
+        end
+
+        // the mac ends the frame on the wire and stops
+        MODE_FLUSH: begin
+          settle <= '0;
+          if (txb_tx_reset)
+            mode <= MODE_RESET;
+          else if (txb_flush_ack)
+            mode <= MODE_SETTLE;
+        end
+
+        // consumed crosses on its own synchronizer, so it is read a few cycles after ack
+        MODE_SETTLE: begin
+          settle <= settle + 3'd1;
+          if (txb_tx_reset)
+            mode <= MODE_RESET;
+          else if (settle == 3'(SETTLE_CYCLES - 1)) begin
+            mode      <= MODE_CLOSE;
+            write_ptr <= txb_commit;
+            frame_end <= txb_commit;
+            if (cmd_open) begin
+              doomed      <= 1'b1;
+              doom_status <= ST_PATH_DOWN;
+            end
+          end
+        end
+
+        MODE_CLOSE:
+          if (txb_tx_reset)
+            mode <= MODE_RESET;
+          else if (head_sent) begin
+            track_head <= track_head + 6'd1;
+            cmd_closed <= 1'b1;
+          end else begin
+            resend_index  <= track_head;
+            resend_status <= ST_PATH_DOWN;
+            txb_flush_req <= 1'b0;
+            mode          <= MODE_RELEASE;
+          end
+
+        MODE_RELEASE:
+          if (txb_tx_reset)
+            mode <= MODE_RESET;
+          else if (!txb_flush_ack)
+            mode <= MODE_RESEND;
+
+        // every tracked command lost its status frame and gets a new one
+        MODE_RESEND:
+          if (txb_tx_reset)
+            mode <= MODE_RESET;
+          else if (!sf_active) begin
+            if (resend_index == track_tail)
+              mode <= MODE_RUN;
+            else if (room_frame && log_free) begin
+              sf_active    <= 1'b1;
+              sf_word      <= '0;
+              sf_cid       <= track_resend.cid;
+              sf_initiator <= track_resend.initiator_mac;
+              sf_status    <= resend_status;
+              sf_good      <= '0;
+              sf_detail    <= '0;
+              status_frame <= 1'b1;
+              log_due      <= 1'b1;
+              track_end[resend_index[4:0]] <= write_ptr + 11'd5;
+              resend_index <= resend_index + 6'd1;
+            end
+          end
+
+        // the ring is empty after a tx reset and the pointers restart at zero
+        MODE_RESET: begin
+          sf_active     <= 1'b0;
+          txb_flush_req <= 1'b0;
+          loss_pending  <= 1'b0;
+          write_ptr     <= '0;
+          frame_end     <= '0;
+          txb_commit    <= '0;
+          txb_we        <= 1'b0;
+          if (!txb_tx_reset) begin
+            mode          <= MODE_RESEND;
+            resend_index  <= track_head;
+            resend_status <= ST_ABORTED;
+            if (cmd_open) begin
+              doomed      <= 1'b1;
+              doom_status <= ST_ABORTED;
+            end
+          end
+        end
+
+        default: mode <= MODE_RESET;
+      endcase
+    end
+  end
+
+  // Ring space is registered one word short, because one more word can be written
+  // while the flags are one cycle old.
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      ring_free  <= '0;
+      room_word  <= 1'b0;
+      room_frame <= 1'b0;
+    end else begin
+      ring_free  <= 11'd1024 - used;
+      room_word  <= used <= 11'd1022;
+      room_frame <= used <= 11'd1018;
+    end
+
+endmodule
