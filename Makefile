@@ -17,9 +17,6 @@ ECP5_MODELS := $(sort $(wildcard tb/ecp5/*.sv))
 .PHONY: test lint model-test check-pins synth pack model pnr ooc tb sim-short rate \
         coverage netlist-smoke icarus bitstream mutation release clean
 
-include tb/top/tb.mk
-include scripts/flow.mk
-
 # continuous integration set
 test: lint model-test check-pins sim-short synth pack mutation
 	@scripts/summary.py $(BUILD)/results
@@ -72,11 +69,8 @@ pnr: $(BUILD)/synth/$(TOP).json
 	done; wait
 	python3 scripts/pnr_report.py --committed $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
-ooc:
-	scripts/ooc.sh $(BUILD)/ooc
-
-bitstream: pnr
-	scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream
-
 clean:
 	rm -rf $(BUILD)/*
+
+include tb/top/tb.mk
+include scripts/flow.mk

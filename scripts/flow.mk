@@ -1,0 +1,126 @@
+.PHONY: icarus netlist-smoke bitstream ooc synth-staged pnr-staged
+
+YOSYS_DATDIR := $(shell yosys-config --datdir)
+ECP5_SIM := $(YOSYS_DATDIR)/ecp5
+
+# four-state run of the elaborated top level
+# Icarus cannot read the RTL itself, so Yosys elaborates it (proc only, no optimisation) and
+# simlib.v supplies the internal cells that write_verilog leaves as instances ($bwmux)
+ICARUS_BUILD := $(BUILD)/icarus
+
+$(ICARUS_BUILD)/$(TOP)_elab.v: $(RTL)
+	@mkdir -p $(ICARUS_BUILD)
+	printf '%s\n' $(RTL) > $(ICARUS_BUILD)/files.f
+	yosys -q -l $(ICARUS_BUILD)/yosys.log -p "read_slang -D SYNTHESIS --empty-blackboxes $(ECP5_CELLS) \
+	  -f $(ICARUS_BUILD)/files.f --top $(TOP); proc; write_verilog -noattr $@" > /dev/null
+
+$(ICARUS_BUILD)/tb_four_state.vvp: $(ICARUS_BUILD)/$(TOP)_elab.v $(ECP5_MODELS) tb/icarus/tb_four_state.sv
+	iverilog -g2012 -o $@ -s tb_four_state $< $(YOSYS_DATDIR)/simlib.v $(ECP5_MODELS) \
+	  tb/icarus/tb_four_state.sv > $(ICARUS_BUILD)/iverilog.log 2>&1
+
+icarus: $(ICARUS_BUILD)/tb_four_state.vvp
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh icarus $(BUILD)/results -- bash -c "set -o pipefail; \
+	  timeout 1800 vvp -n $< | tee $(ICARUS_BUILD)/sim.log; \
+	  grep -q '^PASS tb_four_state' $(ICARUS_BUILD)/sim.log && ! grep -q '^ERROR' $(ICARUS_BUILD)/sim.log"
+
+# synthesized netlist in the top-level testbench
+# every cell needs exactly one model: the fabric cells from the installed ECP5 library, the PLL
+# and the i/o primitives from tb/ecp5, and the MDIO tristate from simcells.v
+# cells_sim.v reads cells_ff.vh and cells_io.vh twice (directly and through common_sim.vh), so
+# NO_INCLUDES drops both, and the count of models is taken from the preprocessed sources
+NETLIST_BUILD := $(BUILD)/netlist
+NETLIST_MODELS := $(ECP5_SIM)/cells_sim.v $(YOSYS_DATDIR)/simcells.v $(ECP5_MODELS)
+NETLIST_SOURCES := $(NETLIST_BUILD)/$(TOP)_netlist.v $(NETLIST_MODELS) $(TB_DIR)/tb_top.sv
+NETLIST_DEFINES := +define+NO_INCLUDES -I$(ECP5_SIM)
+NETLIST_TESTS ?= spi_registers
+
+$(NETLIST_BUILD)/$(TOP)_netlist.v: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(NETLIST_BUILD)
+	yosys -q -p "read_json $<; write_verilog -noattr $@" > /dev/null
+
+$(NETLIST_BUILD)/models.txt: $(BUILD)/synth/$(TOP).json $(NETLIST_SOURCES)
+	python3 -c 'import json, sys; modules = json.load(open(sys.argv[1]))["modules"].values(); \
+	  print(*sorted({cell["type"] for module in modules if "blackbox" not in module.get("attributes", {}) \
+	                 for cell in module["cells"].values()}), sep="\n")' $< > $(NETLIST_BUILD)/cell_types.txt
+	verilator -E -P $(NETLIST_DEFINES) $(NETLIST_SOURCES) > $(NETLIST_BUILD)/sources.pp
+	awk 'match($$0, /^[ \t]*module[ \t]+\\?[^ \t(;#]+/) {name = substr($$0, RSTART, RLENGTH); \
+	       sub(/^[ \t]*module[ \t]+\\?/, "", name); count[name]++} \
+	     name != "" && /(^|[^A-Za-z0-9_$$])(always|assign)([^A-Za-z0-9_$$]|$$)/ {active[name] = 1} \
+	     /^[ \t]*endmodule/ {name = ""} \
+	     END {for (n in count) print count[n], n, (n in active) ? "behavioural" : "stub"}' \
+	  $(NETLIST_BUILD)/sources.pp | sort -k 2 > $(NETLIST_BUILD)/models.tmp
+	awk '$$1 != 1 {print "module " $$2 " is defined " $$1 " times"; bad = 1} END {exit bad}' $(NETLIST_BUILD)/models.tmp
+	awk 'NR == FNR {kind[$$2] = $$3; next} !($$1 in kind) {print "cell " $$1 " has no model"; bad = 1} \
+	     kind[$$1] == "stub" {print "cell " $$1 " has only a stub model"; bad = 1} END {exit bad}' \
+	  $(NETLIST_BUILD)/models.tmp $(NETLIST_BUILD)/cell_types.txt
+	mv $(NETLIST_BUILD)/models.tmp $@
+
+$(NETLIST_BUILD)/sim/Vtb_top: $(NETLIST_BUILD)/models.txt $(NETLIST_SOURCES) $(TB_BENCH) $(wildcard $(TB_DIR)/*.h) \
+    $(TB_MODEL_LIB)
+	$(if $(TB_VERILATOR),,$(error netlist-smoke needs the top-level testbench rules of tb/top/tb.mk))
+	$(TB_VERILATOR) --Mdir $(NETLIST_BUILD)/sim $(NETLIST_DEFINES) $(NETLIST_SOURCES) $(abspath $(TB_BENCH)) \
+	  > $(NETLIST_BUILD)/verilator.log 2>&1
+
+netlist-smoke: $(NETLIST_BUILD)/sim/Vtb_top
+	@mkdir -p $(BUILD)/results $(NETLIST_BUILD)/logs
+	scripts/run_check.sh netlist-smoke $(BUILD)/results -- bash -c 'status=0; \
+	  for test in $(NETLIST_TESTS); do \
+	    timeout 3600 $< --test $$test > $(NETLIST_BUILD)/logs/$$test.log 2>&1; \
+	    if grep -q "^PASS $$test$$" $(NETLIST_BUILD)/logs/$$test.log; then echo "PASS $$test"; \
+	    else echo "FAIL $$test"; tail -n 20 $(NETLIST_BUILD)/logs/$$test.log; status=1; fi; \
+	  done; exit $$status'
+
+# golden and update images
+# the golden image is the committed seed of pnr, the update image a synthesis of its own with
+# UPDATE_IMAGE set, routed on the committed seed
+UPDATE_BUILD := $(BUILD)/update
+
+$(UPDATE_BUILD)/synth/$(TOP).json: $(RTL)
+	@mkdir -p $(UPDATE_BUILD)/synth
+	printf '%s\n' $(RTL) > $(UPDATE_BUILD)/synth/files.f
+	yosys -l $(UPDATE_BUILD)/synth/yosys.log -p "read_slang -D SYNTHESIS $(SYNTH_DEFINES) -G UPDATE_IMAGE=1 \
+	  --empty-blackboxes $(ECP5_CELLS) -f $(UPDATE_BUILD)/synth/files.f --top $(TOP); \
+	  synth_ecp5 -top $(TOP) -json $@; tee -o $(UPDATE_BUILD)/synth/stat.txt stat" > /dev/null
+
+$(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config: $(UPDATE_BUILD)/synth/$(TOP).json
+	scripts/pnr.sh $< $(LPF) $(@D) $(SEED)
+
+# the single update run cannot pass the report's second-seed rule, so only its own problems count
+bitstream: pnr-staged $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh bitstream $(BUILD)/results -- bash -c "\
+	  python3 scripts/pnr_report.py --committed $(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) > $(UPDATE_BUILD)/pnr/report.txt; \
+	  grep -q '^runs meeting every clock' $(UPDATE_BUILD)/pnr/report.txt && \
+	  ! grep -E 'problem:|not among the runs|does not meet timing' $(UPDATE_BUILD)/pnr/report.txt && \
+	  scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream"
+
+# units alone, out of context, against clocks a third faster than the real ones
+ooc:
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh ooc $(BUILD)/results -- env SEED=$(SEED) scripts/ooc.sh $(BUILD)/ooc $(RTL)
+
+# content-stamped stages
+# a build folder can outlive its checkout, and a fresh checkout has new dates, so these redo
+# synthesis and place and route only when the content of their inputs changes
+SYNTH_STAGE := synth --tag "$(SYNTH_DEFINES) $(shell yosys -V)" --output $(BUILD)/synth/$(TOP).json \
+  $(RTL) $(ECP5_CELLS)
+
+synth-staged:
+	if BUILD=$(BUILD) scripts/stage.py check $(SYNTH_STAGE); then \
+	  touch $(BUILD)/synth/$(TOP).json; \
+	else \
+	  rm -f $(BUILD)/synth/$(TOP).json; \
+	  $(MAKE) --no-print-directory synth && BUILD=$(BUILD) scripts/stage.py record $(SYNTH_STAGE); \
+	fi
+
+PNR_CONFIGS := $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
+PNR_STAGE := pnr --tag "$(SEEDS) $(shell nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9.]*')" \
+  $(addprefix --output ,$(PNR_CONFIGS)) $(BUILD)/synth/$(TOP).json $(LPF) scripts/pnr.sh
+
+pnr-staged: synth-staged
+	if BUILD=$(BUILD) scripts/stage.py check $(PNR_STAGE); then \
+	  touch $(PNR_CONFIGS); \
+	else \
+	  $(MAKE) --no-print-directory pnr && BUILD=$(BUILD) scripts/stage.py record $(PNR_STAGE); \
+	fi
