@@ -15,7 +15,8 @@ RTL := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*/*.sv)))
 ECP5_MODELS := $(sort $(wildcard tb/ecp5/*.sv))
 
 .PHONY: test lint model-test check-pins synth pack model pnr ooc tb sim-short rate \
-        coverage netlist-smoke icarus bitstream mutation release clean
+        coverage netlist-smoke icarus bitstream mutation mutant-check-rtl mutant-check-constraints \
+        release clean
 
 # continuous integration set
 test: lint model-test check-pins sim-short synth pack mutation
@@ -34,8 +35,9 @@ model-test:
 
 check-pins:
 	@mkdir -p $(BUILD)/results
-	scripts/run_check.sh check-pins $(BUILD)/results -- \
-	  python3 scripts/check_pins.py --lpf $(LPF) --top rtl/top/rrs_top.sv
+	scripts/run_check.sh check-pins $(BUILD)/results -- bash -c \
+	  "python3 scripts/check_pins.py --lpf $(LPF) --top rtl/top/rrs_top.sv && \
+	   python3 scripts/pinplan.py -o - | diff - $(LPF)"
 
 # synthesis and packing
 # the ECP5 primitives come from the installed Yosys library as black boxes
@@ -56,6 +58,15 @@ pack: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(BUILD)/results $(BUILD)/pack
 	scripts/run_check.sh pack $(BUILD)/results -- \
 	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log
+
+# planted faults, each must make a check fail
+mutation:
+	@mkdir -p $(BUILD)/results
+	python3 scripts/mutate.py run --work $(abspath $(BUILD))/mutation --results $(BUILD)/mutation-results
+	cp $(BUILD)/mutation-results/mutation.result $(BUILD)/results/
+
+mutant-check-rtl: lint sim-short
+mutant-check-constraints: check-pins
 
 # protocol models, outside CI
 model:

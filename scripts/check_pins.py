@@ -20,6 +20,8 @@ DIFFERENTIAL = {"LVDS"}
 
 CLOCK_FREQUENCY = {"osc_clk": 25.0, "link_rx_clk": 300.0}
 CLOCK_FREQUENCY.update({f"rgmii_rxc[{n}]": 125.0 for n in range(8)})
+NET_FREQUENCY = {"clk_tx": 125.0, "clk_tx_shift": 125.0, "clk_core": 87.5, "eclk_link_tx": 300.0,
+                 "clk_link_tx": 150.0, "clk_link_rx": 150.0}
 PCLK_PORTS = [f"rgmii_rxc[{n}]" for n in range(8)] + ["link_rx_clk"]
 OSC_PORT = "osc_clk"
 OSC_FUNCTION = "LRC_GPLL0T_IN"
@@ -250,6 +252,11 @@ def main():
             error(f"{port}: no FREQUENCY PORT constraint")
         elif abs(frequency_port[port] - value) > 1e-6:
             error(f"{port}: FREQUENCY {frequency_port[port]} MHz, expected {value} MHz")
+    for net, value in NET_FREQUENCY.items():
+        if net not in frequency_net:
+            error(f"{net}: no FREQUENCY NET constraint")
+        elif abs(frequency_net[net] - value) > 1e-6:
+            error(f"{net}: FREQUENCY {frequency_net[net]} MHz, expected {value} MHz")
 
     if errors:
         for message in errors:

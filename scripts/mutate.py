@@ -23,7 +23,7 @@ RTL_OPERATORS = [
 ]
 CONSTRAINT_OPERATORS = [
     ("change_io_type", re.compile(r"IO_TYPE=LVDS\b"), "IO_TYPE=LVCMOS25"),
-    ("halve_frequency", re.compile(r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([\d.]+) MHz"), None),
+    ("halve_frequency", re.compile(r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([\d.]+) MHZ", re.I), None),
     ("move_site", re.compile(r"SITE \"([A-Z]+)(\d+)\""), None),
 ]
 
@@ -34,7 +34,7 @@ def apply(operator, pattern, replacement, text):
     if operator == "flip_bit_constant":
         return pattern.sub(lambda m: "1'b" + ("1" if m.group(1) == "0" else "0"), text, count=1)
     if operator == "halve_frequency":
-        return pattern.sub(lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} MHz",
+        return pattern.sub(lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} MHZ",
                            text, count=1)
     if operator == "move_site":
         return pattern.sub(lambda m: f"SITE \"{m.group(1)}{int(m.group(2)) + 1}\"", text, count=1)
@@ -93,6 +93,7 @@ def run(args):
     results = Path(args.results)
     results.mkdir(parents=True, exist_ok=True)
     failures = 0
+    verdicts = []
     for row in rows:
         name = f"mutant-{row['id']}"
         work = Path(args.work) / name
@@ -110,6 +111,7 @@ def run(args):
         index = int(row["line"]) - 1
         if index >= len(lines) or lines[index].rstrip("\n") != row["original"]:
             print(f"FAIL {name}: line {row['line']} of {row['file']} no longer matches the table")
+            verdicts.append(f"FAIL {name}")
             failures += 1
             continue
         lines[index] = row["mutated"] + "\n"
@@ -124,6 +126,8 @@ def run(args):
         print(f"{verdict} {name} ({row['operator']} at {row['file']}:{row['line']}): "
               f"{'caught' if killed else 'not caught'}")
         failures += 0 if killed else 1
+        verdicts.append(f"{verdict} {name}")
+    (results / "mutation.result").write_text("\n".join(verdicts) + "\n")
     return 1 if failures else 0
 
 

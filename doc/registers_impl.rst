@@ -1,0 +1,390 @@
+Register unit
+=============
+
+The register unit (``reg_unit``) is the SPI slave of the management processor.
+It holds the register map of the Interface chapter, the statistics counters,
+the error log, the MDIO master, the keyed reload and the soft reset requests.
+It runs on clk_core and is reset by rst_core_por alone, so a soft reset of the
+core domain leaves the registers, counters and error log as they were.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - clk_core, rst_core_por
+     - in
+     - 1
+     - core clock, power-on reset
+   * - spi_sck, spi_cs_n, spi_mosi
+     - in
+     - 1
+     - SPI pins, asynchronous
+   * - spi_miso
+     - out
+     - 1
+     - SPI data to the master, driven low while CS_N is high
+   * - cfg
+     - out
+     - config_t
+     - CONTROL, PAYLOAD_SIZE, TAG_TIMEOUT and every PORT_CONTROL bit 0
+   * - port_mac
+     - out
+     - 8 x 48
+     - {MAC_HIGH[15:0], MAC_LOW}, address byte 0 in bits 47 to 40
+   * - pll_lock_tx, pll_lock_core, pll_lock_link
+     - in
+     - 1
+     - STATUS bits 2, 1 and 0, asynchronous
+   * - rx_clk_running, link_clk_running
+     - in
+     - 8, 1
+     - clock monitor flags, asynchronous
+   * - link_up, epoch, open_count
+     - in
+     - 1, 2, 8 x 6
+     - clk_core status
+   * - port_stats, link_stats
+     - in
+     - 8 x port_stats_t, link_stats_t
+     - one-cycle event pulses
+   * - errlog_valid, errlog_entry, errlog_ready
+     - in, in, out
+     - 8, 8 x errlog_t, 8
+     - one valid/ready stream per framer
+   * - soft_reset
+     - out
+     - 12
+     - one-cycle pulses, same bit order as SOFT_RESET
+   * - retrain
+     - out
+     - 1
+     - one-cycle pulse from LINK_CONTROL bit 0
+   * - reload_n
+     - out
+     - 1
+     - low for 1.46 us after the reload key, to PROGRAMN
+   * - mdc, mdio_out, mdio_oe, mdio_in
+     - out, out, out, in
+     - 1
+     - MDIO master, the pad is placed in the top level
+   * - phy_reset_n
+     - out
+     - 1
+     - low while PHY_RESET bit 0 is set
+
+The parameters BUILD_VERSION (VERSION bits 31 to 16) and UPDATE_IMAGE
+(VERSION bit 0) are set when the image is built. The asynchronous inputs pass
+through ``cdc_sync``. The soft reset and retrain pulses come from SPI writes,
+which are more than 400 clk_core cycles apart at 10 MHz.
+
+SPI slave
+---------
+
+SCK, CS_N and MOSI are sampled by two-flop synchronizers in clk_core, and a
+third flop on SCK detects its rising edge. In the cycle in which a rising edge
+is seen, the synchronized MOSI bit is shifted in. MOSI passes through the same
+synchronizer as SCK, and the master changes it half an SCK period away from
+the rising edge, so the bit is stable when it is taken.
+
+After the 16th rising edge the address and the read flag are registered and a
+read is started. Every read has finished within 18 cycles, well inside the
+eight SCK periods of the turnaround (70 cycles at 10 MHz). The rising edge on
+which the master samples bit k moves MISO to bit k - 1 as soon as the edge
+is seen. MISO comes from a flop with no logic behind it, and it shows zero
+through bit 32. The 24th edge loads bit 31 of the read data. A write is
+applied in the second cycle after the 56th edge is seen. A transaction that
+ends early has no effect.
+
+MISO timing at 10 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The master samples MISO on its next rising SCK edge, 100 ns after the edge
+that moved it. The capture step covers one clk_core period (11.43 ns) plus a
+metastability window of an eighth of a period, the window of the synchronizer
+model in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ns
+     - Source
+   * - SCK trace, master to FPGA
+     - 1.0
+     - assumed
+   * - SCK input buffer and routing to the first synchronizer flop
+     - 2.5
+     - assumed
+   * - capture by the first flop, one period plus the window
+     - 12.86
+     - design
+   * - second synchronizer flop
+     - 11.43
+     - design
+   * - edge detect into the MISO flop
+     - 11.43
+     - design
+   * - clock to output, routing and LVCMOS33 output buffer
+     - 7.0
+     - assumed
+   * - MISO trace, FPGA to master
+     - 1.0
+     - assumed
+   * - MISO valid at the master after its SCK edge
+     - 47.2
+     -
+   * - master setup time
+     - 10.0
+     - assumed
+   * - slack against the next edge at 100 ns
+     - 42.8
+     -
+
+The earliest change of MISO at the master is 34.4 ns after its SCK edge with
+the same figures, or 22.9 ns if every pad and trace delay were zero. Either is
+well above a master hold time of 5 ns (assumed). The duty cycle does not
+enter the budget because both edges are rising ones.
+
+The master must also meet the following figures at the pins, which follow
+from the sampling period and cover about 2 ns of skew between the SCK, CS_N
+and MOSI paths (assumed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Minimum
+   * - SCK high time, SCK low time
+     - 25 ns
+   * - CS_N low to the first rising SCK edge
+     - 15 ns
+   * - last rising SCK edge to CS_N high
+     - 15 ns
+   * - CS_N high between transactions
+     - 25 ns
+
+MISO is never released, so no other slave may share the MISO line (assumed
+board arrangement).
+
+Register access
+---------------
+
+Writes to read-only registers and to unused addresses are ignored, and unused
+addresses read as zero. The points that the register map leaves open are
+resolved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Behaviour
+   * - STATUS
+     - bit 2 is the tx PLL lock, bit 1 the core PLL lock, bit 0 the link PLL
+       lock
+   * - TAG_TIMEOUT
+     - a write of 0 or of a value above 65,535 is ignored
+   * - SOFT_RESET, LINK_CONTROL, RELOAD, ERRLOG_POP
+     - read as zero
+   * - MDIO_COMMAND
+     - bit 31 reads as the busy flag and the other fields read back as
+       written. A write while busy is ignored.
+   * - ERRLOG_ENTRY0 to ERRLOG_ENTRY2
+     - read as zero while the log is empty
+
+MAC_LOW, MAC_HIGH and PORT_CONTROL are held in flip-flops for the outputs
+and read back from a copy in the error log memory, because a mux over 392
+flip-flops would cost about 300 LUTs. After power-on a sequencer writes the
+reset values into the copy in about 32 cycles, and every SPI write to one of
+these registers updates the copy within four cycles.
+
+Statistics counters
+-------------------
+
+The 148 counters (8 ports of 18 and 4 link counters) are numbered as
+18 x port + field, in the order of the register map, and the link counters
+follow as 144 to 147. Each count is 32 bits in a block RAM. The event pulses
+are registered on entry, and each counter has its own 8-bit LFSR
+(x^8 + x^6 + x^5 + x^4 + 1, XNOR feedback, period 255). The LFSR steps on
+every event and is cleared only at power-on. It costs one LUT, where a binary
+pending counter would cost eight.
+
+A scanner visits the counters in turn, one per cycle. Each visit is a
+read-modify-write in a seven-stage pipeline, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Action
+   * - 0
+     - read the count and the last LFSR value, take the LFSR state of the
+       selected position in every block of 16 counters
+   * - 1
+     - select the block
+   * - 2
+     - decode the LFSR state into 0 to 254 through a ROM
+   * - 3, 4
+     - subtract the last value modulo 255
+   * - 5
+     - add to the count
+   * - 6
+     - write the count and the new last value
+
+The selects are one-hot AND-OR terms, which map to about half the LUTs of an
+indexed mux. In the first pass after power-on the stored count and last value
+are taken as zero, so the memories need no initial contents.
+
+A counter read from SPI is served by a read-modify-write of its own. The
+scanner stops, six slots stay empty, the read is inserted, six more slots
+stay empty, and the scanner goes on where it stopped. The write of one
+operation on a counter therefore always comes before the read of the next one
+on the same counter, and the block RAM never sees a read and a write of one
+address in the same cycle. An overlap would not lose events either, because
+every operation works from the count and last value of one earlier write and
+its own snapshot is newer. The write that lands last then holds the exact
+total.
+
+A counter is visited at least once every 148 + 13r cycles, where r is the
+number of counter reads in between. A read needs 16 SCK periods, and with the
+SCK high and low times given above two reads are at least 70 cycles apart. At
+most three reads then fit between two visits, and the interval is at most 187
+cycles. No more than 187 events separate two visits, fewer than the LFSR
+period of 255, even when a counter pulses in every cycle (ecc_corrected can).
+At 10 MHz the interval is at most 174 cycles. Only an SCK above about 40 MHz
+could break the bound. The testbench checks in every cycle that fewer than
+255 events separate two visits of any counter.
+
+A read returns the exact count of every pulse that reached the unit up to and
+including the 8th clk_core cycle after the cycle in which the 16th rising SCK
+edge is seen, and of none after it. Counting goes on meanwhile, so a read of
+a busy counter is a snapshot taken at that point.
+
+Error log
+---------
+
+The log holds 64 entries of three 32-bit words in the lower half of a block
+RAM. A pointer steps through the framers' streams while the log is idle, so
+the grant is round-robin. An entry takes four cycles. Its words are written
+straight from the granted stream while ready is low, and ready is asserted in
+the cycle of the third word, which is the transfer. A stream whose valid
+falls before then (its framer was reset) leaves nothing behind. ERRLOG_COUNT
+includes an entry once all three words are written. An entry offered to a
+full log is accepted, dropped and counted in ERRLOG_OVERFLOWS, which wraps at
+2^32. Entries are kept in the order of acceptance. ERRLOG_POP removes the
+oldest entry and does nothing to an empty log. The upper half of the RAM
+holds the copy of the port registers, and a pending copy write holds off the
+next grant until it is written.
+
+MDIO master
+-----------
+
+The master sends clause 22 frames of 32 preamble ones, start, opcode, PHY and
+register address, turnaround and 16 data bits. MDC is clk_core divided by 36
+(2.43 MHz, 206 ns high and 206 ns low) and runs only during a frame. MDIO
+changes with the falling MDC edge, so it has 206 ns of setup and hold at the
+PHY. In a read the master releases MDIO from the first turnaround bit. The
+PHY may drive each data bit up to 300 ns after the rising MDC edge, and the
+master takes it at the next rising edge through a two-flop synchronizer,
+which sees the pin about 23 ns earlier. That leaves about 85 ns of margin
+before board delays. Between frames MDIO is released and the board pull-up
+holds it high.
+
+PHY_RESET resets to 1, so the PHYs stay in reset until software clears bit 0.
+
+Reload and the golden image
+---------------------------
+
+A write of 0x5AFEB007 to RELOAD drives reload_n low for 128 cycles (1.46 us).
+The board wires reload_n to PROGRAMN, and the device then reconfigures from
+the configuration flash. Any other value, a write to another address or a
+transaction that ends early has no effect.
+
+The flash holds two images. The golden image sits at address 0 and is loaded
+at every power-up. Its bitstream sets the next boot address to the update
+image (ecppack --bootaddr), so a keyed reload from the golden image starts
+the update image. The update image's bitstream sets the next boot address back
+to 0, so a keyed reload from the update image, or a power cycle, returns to
+the golden image. A field update that loads but does not work therefore
+cannot strand the shelf, because a power cycle brings back the golden image.
+The management processor reads VERSION bit 0 to see which image runs. The two
+images are built from the same sources with UPDATE_IMAGE set to 0 and 1.
+
+Resources and timing
+--------------------
+
+The unit alone was synthesized with yosys (synth_ecp5) and placed and routed
+with nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context at a
+clk_core target of 7.6 ns, on seeds 1, 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Budget
+   * - LUTs and carry halves (TRELLIS_COMB)
+     - 2,454
+     - 2,500
+   * - flip-flops
+     - 2,934
+     -
+   * - block RAMs (DP16KD)
+     - 4
+     - 4
+   * - clk_core Fmax, seeds 1, 2, 3
+     - 164.0, 165.2, 164.3 MHz
+     - 131.6 MHz (7.6 ns)
+
+The block RAMs hold the counts, the last LFSR values, the LFSR decode ROM,
+and the error log with the port register copy. Before packing, yosys gives
+the counters about 1,200 LUTs, the error log 680, the register file and read
+path 420, the SPI slave 90 and the MDIO master 80. The worst path (6.10 ns) runs
+from a block RAM output through one LUT into a register, and 4.26 ns of it is
+the RAM's clock to output. Out of context the inputs and outputs are
+unconstrained and the placement is compact, so the figures will be worse in
+the full design. The nextpnr report covers setup only, and hold was not
+analysed.
+
+Verification
+------------
+
+The unit testbench (Verilator, tb/unit/regs) drives the pins through a
+behavioural SPI master at 10 MHz with a 45/55 duty cycle and the assumed pad
+and trace delays of the budget table. The master takes each MISO bit at
+47.3 ns after the previous SCK edge, the latest point the budget allows, and
+checks that it has not changed by its own edge. Each transaction starts at a
+random phase to the core clock. The testbench checks the following:
+
+* the reset value and access type of every register, range checks, unused
+  addresses and transactions cut short,
+* the soft reset and retrain pulses, and RELOAD with the right key, two wrong
+  ones, the key at another address and a key write cut short, with the
+  reload_n pulse width,
+* all 148 counters against a reference count, with sparse pulses,
+  ecc_corrected in every cycle, and every counter in every cycle under back
+  to back counter reads, reads while counting against the exact count at the
+  snapshot point given above, and a wrap past 2^32,
+* the error log with all framers at once, round-robin order, overflow,
+  popping an empty log, entries arriving while it is read and entries
+  withdrawn before and in their transfer cycle,
+* MDIO writes and reads against a PHY model that answers 300 ns after MDC,
+  with checks of the MDC period, high and low times, setup and hold and bus
+  contention.
+
+It runs with random initial values in every flop and memory, on several
+seeds, and again with the metastability model of ``cdc_sync``. A script plants
+nine faults in copies of the RTL and requires the testbench to fail on each.
+A shorter pause around an inserted counter read was tried as a fault and is
+equivalent, for the reason given under Statistics counters. A four-state run
+in Icarus checks that no output is unknown after reset.
+
+Not checked: the unit in the full design's timing, the real pad and board
+delays, a PHY or SPI master other than the models, the boot address
+arrangement on a device (no bitstream was built here) and gate-level
+simulation.

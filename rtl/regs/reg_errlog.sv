@@ -1,0 +1,149 @@
+module reg_errlog
+  import rrs_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic [PORTS-1:0]    entry_valid,
+  input  errlog_t [PORTS-1:0] entry,
+  output logic [PORTS-1:0]    entry_ready,
+
+  input  logic                copy_valid,
+  input  logic [4:0]          copy_address,
+  input  logic [31:0]         copy_data,
+  output logic                copy_ready,
+
+  input  logic                pop,
+  input  logic                read_req,
+  input  logic                read_copy,
+  input  logic [4:0]          read_index,
+  output logic                read_done,
+  output logic [31:0]         read_data,
+  output logic [6:0]          count,
+  output logic [31:0]         overflows
+);
+
+  localparam int ENTRIES = 64;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WORD0,
+    WORD1,
+    WORD2
+  } log_state_e;
+
+  // the pointer steps through the ports while idle, which makes the grant round-robin. the
+  // words are written straight from the granted port while ready is low, since the framer
+  // holds its entry until the transfer in WORD2. a framer that drops valid early (its own
+  // reset) leaves no entry.
+  log_state_e       state;
+  logic [PORTS-1:0] pointer;
+  logic             drop;
+  logic [5:0]       head, tail;
+
+  logic granted_valid;
+  assign granted_valid = |(entry_valid & pointer);
+  assign entry_ready   = state == WORD2 && !rst ? pointer : '0;
+
+  // one-hot select per port and word, which maps to far fewer LUTs than an indexed mux
+  logic [2:0][PORTS-1:0] word_select;
+  logic [31:0]           word_data;
+
+  logic [PORTS-1:0][31:0] port_word;
+
+  for (genvar p = 0; p < PORTS; p++) begin : port_words
+    assign port_word[p] = ({5'd0, entry[p].port, entry[p].status, entry[p].cid} & {32{word_select[0][p]}}) |
+                          (entry[p].good_bytes & {32{word_select[1][p]}}) |
+                          (entry[p].detail & {32{word_select[2][p]}});
+  end
+
+  always_comb begin
+    word_data = '0;
+    for (int p = 0; p < PORTS; p++) word_data |= port_word[p];
+  end
+
+  logic        write_enable;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+  logic        commit;
+  log_state_e  next_state;
+  logic [6:0]  next_count;
+  logic        popping;
+
+  assign popping    = pop && count != 0;
+  assign next_count = count + 7'(commit) - 7'(popping);
+
+  // a copy write waits for the entry in progress and holds off the next grant
+  always_comb begin
+    next_state = IDLE;
+    case (state)
+      IDLE:    if (granted_valid && !copy_valid) next_state = WORD0;
+      WORD0:   if (granted_valid) next_state = WORD1;
+      WORD1:   if (granted_valid) next_state = WORD2;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= {tail, state == WORD0 ? 2'd0 : state == WORD1 ? 2'd1 : 2'd2};
+    write_data    <= word_data;
+
+    if (rst) begin
+      state        <= IDLE;
+      pointer      <= PORTS'(1);
+      head         <= '0;
+      tail         <= '0;
+      count        <= '0;
+      overflows    <= '0;
+      write_enable <= 1'b0;
+      commit       <= 1'b0;
+      word_select  <= '0;
+    end else begin
+      state        <= next_state;
+      write_enable <= state != IDLE && granted_valid && !drop;
+      commit       <= state == WORD2 && granted_valid && !drop;
+
+      if (state == IDLE) drop <= next_count == 7'(ENTRIES);
+      if (next_state == IDLE) pointer <= {pointer[PORTS-2:0], pointer[PORTS-1]};
+
+      word_select[0] <= next_state == WORD0 ? pointer : '0;
+      word_select[1] <= next_state == WORD1 ? pointer : '0;
+      word_select[2] <= next_state == WORD2 ? pointer : '0;
+
+      // an entry counts once its last word is in the memory
+      if (state == WORD2 && granted_valid && drop) overflows <= overflows + 32'd1;
+      if (commit) tail <= tail + 6'd1;
+      if (popping) head <= head + 6'd1;
+      count <= next_count;
+    end
+  end
+
+  // entries of three words in the lower half, the copy of the port registers above
+  logic [31:0] ram [512];
+  logic [31:0] ram_data;
+  logic        read_pending;
+  logic        read_empty;
+  logic [8:0]  read_address;
+
+  assign copy_ready   = !write_enable;
+  assign read_address = read_copy ? {4'b1000, read_index} : {1'b0, head, read_index[1:0]};
+
+  always_ff @(posedge clk) begin
+    if (write_enable || copy_valid)
+      ram[write_enable ? {1'b0, write_address} : {4'b1000, copy_address}] <= write_enable ? write_data
+                                                                                         : copy_data;
+    ram_data <= ram[read_address];
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      read_pending <= 1'b0;
+      read_done    <= 1'b0;
+    end else begin
+      read_pending <= read_req;
+      read_empty   <= count == 0 && !read_copy;
+      read_done    <= read_pending;
+      if (read_pending) read_data <= read_empty ? 32'd0 : ram_data;
+    end
+
+endmodule

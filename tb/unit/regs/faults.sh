@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# usage: faults.sh OUTDIR [NUMBER...]
+set -u
+out=${1:?usage: faults.sh OUTDIR [NUMBER...]}
+shift
+only=" $* "
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+mkdir -p "$out"
+
+faults=(
+  "regs/reg_counters.sv|delta   <= difference - lfsr_t'(borrow);|delta   <= difference;|lfsr wrap not corrected"
+  "regs/reg_counters.sv|pulses[PORT_COUNTERS * p + PORT_COUNTERS - 1 - i];|pulses[PORT_COUNTERS * p + i];|event fields in reverse order"
+  "regs/reg_counters.sv|stored1 <= init[2] ? '0 : count_data1;|stored1 <= count_data1;|counter memory not cleared at power-on"
+  "regs/reg_spi_slave.sv|assign rise = sck \&\& !sck_last;|assign rise = sck_last \&\& !sck_late;|edge detect one cycle late"
+  "regs/reg_unit.sv|localparam int          RELOAD_LOW  = 128;|localparam int          RELOAD_LOW  = 80;|reload pulse below 1 us"
+  "regs/reg_errlog.sv|drop <= next_count == 7'(ENTRIES);|drop <= next_count == 7'(ENTRIES - 1);|log full one entry early"
+  "regs/reg_mdio.sv|parameter int HALF_PERIOD = 18|parameter int HALF_PERIOD = 17|MDC above 2.5 MHz"
+  "regs/reg_unit.sv|2'd1:    copy_data <= {16'd0, write_data[15:0]};|2'd1:    copy_data <= write_data;|MAC_HIGH read back unmasked"
+  "regs/reg_errlog.sv|commit       <= state == WORD2 \&\& granted_valid \&\& !drop;|commit       <= state == WORD2 \&\& !drop;|withdrawn entry counted"
+)
+
+status=0
+index=0
+for fault in "${faults[@]}"; do
+  index=$((index + 1))
+  if [ "$only" != "  " ] && [[ "$only" != *" $index "* ]]; then
+    continue
+  fi
+  IFS='|' read -r file before after name <<< "$fault"
+  dir="$out/fault$index"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp -r "$root/rtl" "$dir/rtl"
+  python3 - "$dir/rtl/$file" "$before" "$after" <<'PY' || { echo "FAIL fault $index ($name): line not found"; status=1; continue; }
+import sys
+path, before, after = sys.argv[1:4]
+before = before.replace('\\&', '&')
+after = after.replace('\\&', '&')
+text = open(path).read()
+if text.count(before) != 1:
+    sys.exit(1)
+open(path, 'w').write(text.replace(before, after))
+PY
+  # the late edge detect needs its extra flop
+  if [ "$name" = "edge detect one cycle late" ]; then
+    python3 - "$dir/rtl/$file" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+text = text.replace("  logic sck_last;\n", "  logic sck_last, sck_late;\n  always_ff @(posedge clk) sck_late <= sck_last;\n", 1)
+open(path, 'w').write(text)
+PY
+  fi
+  if make -s -C "$here" RTL="$dir/rtl" BUILD="$dir" WARN=-Wno-fatal sim > "$dir/run.log" 2>&1; then
+    echo "FAIL fault $index ($name): testbench passed"
+    status=1
+  elif grep -q "PASS reg_unit_tb" "$dir/run.log"; then
+    echo "FAIL fault $index ($name): testbench printed PASS"
+    status=1
+  elif ! grep -q "FAIL\|failures\|time-out" "$dir/run.log"; then
+    echo "FAIL fault $index ($name): did not build or run, see $dir/run.log"
+    status=1
+  else
+    echo "caught fault $index ($name): $(grep -m1 'FAIL' "$dir/run.log")"
+  fi
+done
+exit $status
