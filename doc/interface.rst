@@ -525,14 +525,20 @@ cycles and sends the most significant bit first.
 
 MISO moves to its next bit as soon as the sender has detected the rising SCK
 edge on which the master sampled the previous bit. The master therefore has
-almost a whole SCK period of setup time. A write takes effect at the 56th
+almost a whole SCK period of setup time. SCK must stay high and low for at
+least 25 ns each, CS_N must fall at least 15 ns before the first rising SCK
+edge and rise at least 15 ns after the last, and CS_N must stay high for at
+least 25 ns between transactions. A write takes effect at the 56th
 rising edge. A transaction that ends early has no effect.
 
 Registers
 ---------
 
 Registers are 32 bits wide and word addressed. Unused bits read as zero.
-Counters count up, wrap at 2^32 and clear only at power-on. Every status other
+Counters count up, wrap at 2^32 and clear only at power-on. A counter read
+returns every event up to the eighth core cycle after the last address bit,
+so an event that meets a read is counted in that read or in the next one.
+The ERRLOG_ENTRY registers read zero while the log is empty. Every status other
 than GOOD, rejections included, adds an entry to the error log.
 
 .. list-table:: Global registers
@@ -562,8 +568,8 @@ than GOOD, rejections included, adds an entry to the error log.
      - STATUS
      - RO
      -
-     - bits 2 to 0 PLL locks (tx, core, link), bit 3 link up, bits 5 to 4
-       epoch, bits 15 to 8 receive clock running per port, bit 16 link clock
+     - bit 0 tx PLL lock, bit 1 core PLL lock, bit 2 link PLL lock, bit 3
+       link up, bits 5 to 4 epoch, bits 15 to 8 receive clock running per port, bit 16 link clock
        running
    * - 0x004
      - PAYLOAD_SIZE
@@ -574,7 +580,7 @@ than GOOD, rejections included, adds an entry to the error log.
      - TAG_TIMEOUT
      - RW
      - 500
-     - microseconds, 1 to 65,535
+     - microseconds, 1 to 65,535, a write of 0 is ignored
    * - 0x006
      - SOFT_RESET
      - WO
@@ -595,8 +601,9 @@ than GOOD, rejections included, adds an entry to the error log.
      - MDIO_COMMAND
      - RW
      - 0
-     - bit 31 start, bit 30 read, bits 25 to 21 PHY, bits 20 to 16
-       register, bits 15 to 0 write data
+     - bit 31 start (reads as busy), bit 30 read, bits 25 to 21 PHY, bits
+       20 to 16 register, bits 15 to 0 write data, a write while busy is
+       ignored
    * - 0x00A
      - MDIO_STATUS
      - RO
