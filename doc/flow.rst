@@ -116,31 +116,187 @@ three places.
    * - ``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``, ``TRELLIS_FF``,
        ``TRELLIS_DPR16X4``
      - the installed ``ecp5/cells_sim.v``, read where it lies
-   * - ``DP16KD``
-     - none with behaviour (see below)
-   * - ``EHXPLLL``, ``IDDRX1F``, ``ODDRX1F``, ``DELAYG``, ``IDDRX2F``,
-       ``ODDRX2F``, ``ECLKSYNCB``, ``CLKDIVF``, ``DELAYF``
+   * - ``DP16KD``, ``EHXPLLL``, ``IDDRX1F``, ``ODDRX1F``, ``DELAYG``,
+       ``IDDRX2F``, ``ODDRX2F``, ``ECLKSYNCB``, ``CLKDIVF``, ``DELAYF``
      - ``tb/ecp5``
    * - ``$_TBUF_`` (MDIO)
      - the installed ``simcells.v``
 
-The installed ``cells_sim.v`` reads ``cells_ff.vh`` and ``cells_io.vh``
-twice, once directly and once through ``common_sim.vh``, which defines 33
-modules twice. The flow sets ``NO_INCLUDES`` to leave both copies out, since
-no cell of the netlist needs them. Before the build, the flow lists the cell
-types of the netlist from the JSON and counts the module definitions in the
-preprocessed sources (``verilator -E``). Every module must be defined exactly
-once, and every cell type must have a definition that contains an ``always``
-or ``assign`` statement, or the target fails. The installed library defines
-``DP16KD`` with its parameters and ports only, and a netlist whose block RAMs
-all read zero cannot pass the testbench, so ``netlist-smoke`` fails on this
-rule until ``DP16KD`` has a behavioural model. The netlist uses it in 36-bit,
-18-bit, 9-bit and 9-to-18-bit modes, without output registers and with
-NORMAL and READBEFOREWRITE write modes. The
-tests in ``NETLIST_TESTS`` (default ``spi_registers``) then run one after
-another, and each must print its ``PASS`` line within an hour. The netlist
-keeps the top-level names ``rst_rx``, ``rst_tx``, ``rst_core``,
+The installed ``cells_sim.v`` defines ``DP16KD`` with its parameters and
+ports only, so a netlist built on it reads zero from every block RAM. The
+flow therefore reads a copy of ``cells_sim.v`` without that module
+(``build/netlist/cells_sim_fabric.v``, made by ``awk``), and
+``tb/ecp5/DP16KD.sv`` takes its place. The installed file also reads
+``cells_ff.vh`` and ``cells_io.vh`` twice, once directly and once through
+``common_sim.vh``, which defines 33 modules twice. The flow sets
+``NO_INCLUDES`` to leave both copies out, since no cell of the netlist needs
+them. Before the build, the flow lists the cell types of the netlist from the
+JSON and counts the module definitions in the preprocessed sources
+(``verilator -E``). Every module must be defined exactly once, and every cell
+type must have a definition that contains an ``always`` or ``assign``
+statement, or the target fails. Reading the unfiltered ``cells_sim.v`` fails
+this rule with ``module DP16KD is defined 2 times``.
+
+The tests in ``NETLIST_TESTS`` (default ``spi_registers``) then run one
+after another, and each must print its ``PASS`` line within an hour. The
+netlist keeps the top-level names ``rst_rx``, ``rst_tx``, ``rst_core``,
 ``rst_link_rx`` and ``rst_link_tx``, which the testbench probes.
+
+Block RAM model
+~~~~~~~~~~~~~~~
+
+The model keeps the 18,432 bits of the block as 2,048 units of 9 bits, in
+the layout that the Yosys ECP5 memory mapping assumes. A word of 9 bits or
+more takes consecutive units, its lowest data bits in the lowest unit. Words
+of 1, 2 and 4 bits use bits 7:0 of each unit, the lowest address in the
+lowest bits, so the ninth bit of a unit is reached only at 9 bits and more.
+Data enter on ``DIx[w-1:0]`` and leave on ``DOx[w-1:0]``, and the unused
+output pins read zero.
+
+.. list-table:: Port widths
+   :header-rows: 1
+
+   * - Width
+     - Words
+     - Address pins
+     - Other low address pins
+   * - 1, 2, 4
+     - 16,384, 8,192, 4,096
+     - ``ADx[13:0]``, ``ADx[13:1]``, ``ADx[13:2]``
+     - none, ignored
+   * - 9
+     - 2,048
+     - ``ADx[13:3]``
+     - ignored
+   * - 18
+     - 1,024
+     - ``ADx[13:4]``
+     - ``ADx[0]`` and ``ADx[1]`` enable the writes of bits 8:0 and 17:9
+   * - 36 (port A writes, port B reads)
+     - 512
+     - ``ADA[13:5]``, ``ADB[13:5]``
+     - ``ADA[3:0]`` enable the four 9-bit lanes, low lane first
+
+A width of 36 on port A makes the block pseudo dual-port. Port A then only
+writes, with bits 17:0 on ``DIA`` and bits 35:18 on ``DIB``, and port B only
+reads. At a read width of 36 bits 17:0 leave on ``DOA`` and bits 35:18 on
+``DOB``, timed by port B, as the Yosys mapping wires them. The public
+``PDPW16KD`` primitive numbers its output pins the other way round (its
+``DO[17:0]`` are ``DOB``), but the netlist uses ``DP16KD`` alone.
+
+A port acts at the rising edge of its clock (``CLKxMUX`` set to ``INV``
+selects the falling edge) when ``CEx`` is high and ``CSx[2:0]`` equals
+``CSDECODE_x``. A read loads the output latch. With ``WEx`` high the port
+writes its enabled lanes, and the latch holds (``NORMAL``), takes the word
+as it stands after the write (``WRITETHROUGH``) or the word before it
+(``READBEFOREWRITE``). With ``REGMODE_x`` set to ``OUTREG``, ``DOx`` comes
+from an output register that takes the latch at every clock edge with
+``OCEx`` high. ``RSTx`` clears the latch and the output register. With
+``RESETMODE`` set to ``SYNC`` the clear happens at a clock edge whatever
+``CEx`` is, and the write of that edge is dropped, which is what the Yosys
+mapping of this block assumes. With ``ASYNC`` the clear is immediate.
+``INITVAL_00`` to ``INITVAL_3F`` load the block at time zero. Each holds 16
+words of 20 bits, and bits 17:0 of word n of ``INITVAL_k`` are the 18-bit
+word 16k + n. Memory, latches and registers start at zero otherwise.
+
+A read on one port of bits that the other port writes at the same instant
+returns the old contents in the model, because the writes are nonblocking.
+The silicon does not define this case, and Yosys adds its own bypass logic
+wherever the RTL depends on it.
+
+The netlist of the current RTL has 145 block RAMs in these settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Widths (A/B)
+     - Write modes
+     - ``RESETMODE``
+     - Blocks
+   * - 36/36
+     - not set
+     - ``SYNC`` (``RSTB`` driven)
+     - 80
+   * - 36/36
+     - not set
+     - ``ASYNC`` (``RSTB`` tied low)
+     - 30
+   * - 18/18
+     - ``READBEFOREWRITE``
+     - ``ASYNC`` (``RSTB`` tied low)
+     - 33
+   * - 9/9, 9/18
+     - ``READBEFOREWRITE``
+     - ``ASYNC`` (``RSTB`` tied low)
+     - 1 each
+
+Every block has ``REGMODE`` ``NOREG``, ``CSDECODE`` ``0b000`` with the chip
+selects tied low, ``GSR`` ``DISABLED`` and the clocks not inverted. One block
+has initial contents. The model stops the simulation with ``$fatal`` on a
+width, ``REGMODE``, ``WRITEMODE`` or ``RESETMODE`` that it does not know,
+and Verilator rejects any parameter that it does not declare, such as the
+per-pin ``DIx``, ``ADx`` and ``DOx`` inversions.
+
+``tb/unit/dp16kd`` tests the model against a reference array of 18,432 bits
+that places every width on its own. Twelve blocks run side by side for
+200 us, each with random enables, addresses, data, lane enables, resets,
+output enables and chip selects on clocks of 100 MHz and 71.4 MHz whose
+edges never meet, and one block with both ports on one clock. Port B first
+reads every word, to check the initial contents. Every output is compared at
+each falling edge of its clock, and each block must show at least 10,000
+comparisons and 2,000 outputs that are not zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Widths (A/B)
+     - Settings
+   * - ``pdp36_sync``, ``pdp36_async``
+     - 36/36
+     - resets on port B, ``SYNC`` and ``ASYNC``, the first with initial contents
+   * - ``dp18_before``
+     - 18/18
+     - ``READBEFOREWRITE`` on both ports, initial contents
+   * - ``dp18_shared``
+     - 18/18
+     - one clock, ``NORMAL`` and ``WRITETHROUGH``, resets
+   * - ``dp9_before``, ``dp9_18``
+     - 9/9, 9/18
+     - ``READBEFOREWRITE``, initial contents
+   * - ``pdp36_9``, ``pdp36_18``, ``pdp36_4``
+     - 36/9, 36/18, 36/4
+     - resets, output register on port B of the last
+   * - ``dp1_4``, ``dp2_18``
+     - 1/4, 2/18
+     - ``WRITETHROUGH`` and ``READBEFOREWRITE``, initial contents
+   * - ``dp18_9_outreg``
+     - 18/9
+     - output registers, chip selects ``0b101`` and ``0b010``, resets
+
+``make -C tb/unit/dp16kd sim`` runs it in Verilator, ``icarus`` in Icarus
+Verilog and ``faults`` plants six faults in copies of the model, one at a
+time, and fails unless the testbench catches each of them: the halves of a
+36-bit read swapped, the upper lane enable of an 18-bit write ignored,
+``READBEFOREWRITE`` acting as ``NORMAL``, the upper half of each initial
+word shifted by one bit, the lanes of a narrow read reversed and a
+synchronous reset ignored.
+
+The following are not modelled or not checked:
+
+* The layout of the narrow widths, the data pins used below 9 bits and the
+  order of the ``CSDECODE`` bits follow the Yosys mapping and the Lattice
+  ECP5 memory usage guide, and are not confirmed on a device. The netlist
+  uses no width below 9 and no chip select.
+* ``GSR`` and ``ASYNC_RESET_RELEASE`` have no effect, and an asynchronous
+  reset is released at once.
+* The output register takes the latch regardless of ``CEx`` and clears at a
+  reset regardless of ``OCEx``. The netlist has no output registers.
+* When both ports write the same 9-bit unit at one instant, one write wins
+  in an order that the simulator picks. Two narrow writes to different bits
+  of one unit at one instant can lose one of them.
+* There is no timing, and a write and a read on different clocks are never
+  closer than the ordering of simulation events.
 
 Golden and update images
 ------------------------

@@ -25,15 +25,26 @@ icarus: $(ICARUS_BUILD)/tb_four_state.vvp
 	  grep -q '^PASS tb_four_state' $(ICARUS_BUILD)/sim.log && ! grep -q '^ERROR' $(ICARUS_BUILD)/sim.log"
 
 # synthesized netlist in the top-level testbench
-# every cell needs exactly one model: the fabric cells from the installed ECP5 library, the PLL
-# and the i/o primitives from tb/ecp5, and the MDIO tristate from simcells.v
+# every cell needs exactly one model: the fabric cells from the installed ECP5 library, the block
+# RAM, the PLL and the i/o primitives from tb/ecp5, and the MDIO tristate from simcells.v
 # cells_sim.v reads cells_ff.vh and cells_io.vh twice (directly and through common_sim.vh), so
 # NO_INCLUDES drops both, and the count of models is taken from the preprocessed sources
 NETLIST_BUILD := $(BUILD)/netlist
-NETLIST_MODELS := $(ECP5_SIM)/cells_sim.v $(YOSYS_DATDIR)/simcells.v $(ECP5_MODELS)
+NETLIST_FABRIC := $(NETLIST_BUILD)/cells_sim_fabric.v
+NETLIST_MODELS := $(NETLIST_FABRIC) $(YOSYS_DATDIR)/simcells.v $(ECP5_MODELS)
 NETLIST_SOURCES := $(NETLIST_BUILD)/$(TOP)_netlist.v $(NETLIST_MODELS) $(TB_DIR)/tb_top.sv
 NETLIST_DEFINES := +define+NO_INCLUDES -I$(ECP5_SIM)
 NETLIST_TESTS ?= spi_registers
+
+# the installed DP16KD has ports and parameters only, so a copy of cells_sim.v without it (and
+# without its blackbox attribute) is read, and tb/ecp5/DP16KD.sv takes its place
+$(NETLIST_FABRIC): $(ECP5_SIM)/cells_sim.v
+	@mkdir -p $(NETLIST_BUILD)
+	awk '/^\(\* blackbox \*\)[ \t]*$$/ {held = $$0; next} \
+	     /^module[ \t]+DP16KD[ \t(]/ {held = ""; skip = 1} \
+	     held != "" {print held; held = ""} \
+	     !skip {print} \
+	     /^endmodule/ {skip = 0}' $< > $@
 
 $(NETLIST_BUILD)/$(TOP)_netlist.v: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(NETLIST_BUILD)
