@@ -218,6 +218,14 @@ The framer remembers the ring position after the last complete frame. A PASS mov
 holding its last byte has passed, and with it every block it touches. Committed
 frames are those whose payload ends at or before the good bytes of the command.
 
+The ``data_frame`` and ``status_frame`` pulses count frames at their commit, so a
+frame discarded with a failed command or at a flush is never counted. One PASS can
+commit several frames (a 4,096-byte block at P = 256 spans 17), so the framer
+counts the complete frames written since the last commit and paces their pulses
+out one per cycle. Frames take at least five cycles to write, so the backlog never
+grows. A status frame is counted when its last word is written, unless a transmit
+reset is in progress.
+
 Discard and status
 ------------------
 
@@ -244,16 +252,16 @@ When ``link_up`` falls the framer finishes the status frame it is writing, raise
 ``txb_flush_req`` and waits for ``txb_flush_ack``. Four cycles after the
 acknowledgement it reads ``txb_consumed``, closes the tracked commands whose status
 frames were sent, drops its uncommitted words and marks the command in progress as
-doomed. It then lowers the request, waits for the acknowledgement to fall, and
+doomed. It commits nothing while the request is high. It then lowers the request, waits for the acknowledgement to fall, and
 writes a new PATH_DOWN status frame (good bytes zero) for every tracked command
 whose status frame was dropped. A doomed command writes no more data and ends with
 PATH_DOWN whatever status the engine gives it. Commands not yet started are ended
 by the engine with PATH_DOWN, so no command is reported twice.
 
-This needs ``txb_consumed`` to show the end of the last frame actually sent while
-``txb_flush_ack`` is high, with the jump to ``txb_commit`` made when the request
-falls. A MAC that jumps before the acknowledgement makes every dropped status
-frame look sent.
+The MAC keeps ``txb_consumed`` at the end of the last frame actually sent for as
+long as ``txb_flush_ack`` is high, and moves it to the end of the dropped region
+only when the acknowledgement falls after the request. Frames committed while
+the request is high are held and sent after the flush.
 
 A transmit reset (``txb_tx_reset``) empties the ring. The framer stops, holds its
 pointers at zero while the reset lasts, then writes an ABORTED status frame for
@@ -347,12 +355,13 @@ context with a 116 MHz target (``tb/unit/engine/ooc.sh SEED``)::
      - 127.6 MHz
      - port context through the next-value logic to the header word count (seed 2)
    * - ``resp_framer``
-     - 151.3 MHz
-     - 146.1 MHz
-     - 155.4 MHz
-     - tracking table head through the sent test to the flush control (seed 1)
+     - 140.0 MHz
+     - 144.6 MHz
+     - not run
+     - tracking table head through the sent test to the resend index (seed 1)
 
-Every unit meets 116 MHz (8.6 ns) on all three seeds. The engine and the packetizer
+Every unit meets 116 MHz (8.6 ns) on every seed run. The framer was run again on
+seeds 1 and 2 only after the frame counters moved to the commit. The engine and the packetizer
 reach 7.6 ns on some seeds only, at 7.9 ns and 8.1 ns in the worst case.
 
 .. list-table:: Utilization against the estimates
@@ -374,15 +383,15 @@ reach 7.6 ns on some seeds only, at 7.9 ns and 8.1 ns in the worst case.
      - 0
      - 1,500 LUTs, 2 EBRs
    * - ``resp_framer``
-     - 1,242
-     - 465
+     - 1,361
+     - 481
      - 0
      - 1,200 LUTs and 1 EBR with the parser
 
 The engine and packetizer of one engine take 5,510 LUTs against 5,500 for the
 pair. The packetizer alone is over its share because every field of its four port
 contexts passes a 4-to-1 read mux. The framer with the parser (about 280 LUTs and
-one EBR) is about 320 LUTs over its estimate per port, mostly in the tracking
+one EBR) is about 440 LUTs over its estimate per port, mostly in the tracking
 table (228 LUTs of distributed RAM) and the status frame composer.
 
 Verification
@@ -394,7 +403,10 @@ testbench drives one engine, its packetizer and four framers with a behavioural
 request engine, reorder slices and MAC. It computes every expected frame byte
 itself, with a bit-serial CRC whose check value over "123456789" (0xD0DB) is tested
 first. It checks each frame the MAC reads, the error log entries, ``cmd_closed``
-and the tag error counts, and that no word is written into committed ring space.
+and the tag error counts, that no word is written into committed ring space, and
+at the end of every phase that the ``data_frame`` and ``status_frame`` pulses of
+each port equal the frames the MAC sent plus those dropped at a flush or lost at a
+transmit reset.
 
 The scenarios cover the three modes with both block sizes at P = 1,482, 256 and
 257, a guard, application tag and reference tag error in the first block, the last
@@ -408,7 +420,8 @@ the outcome depends on timing, so there each frame is checked against its own
 command and every command must get exactly one status frame.
 
 Each check was seen to fail once on a bad input: the testbench on a framer that
-commits every finished frame, on a wrong CRC polynomial and on a rotation lane mask
+commits every finished frame, the frame count on a framer that counts data frames
+when they are written, on a wrong CRC polynomial and on a rotation lane mask
 off by one, the CRC self-test on a wrong reference polynomial, and the equivalence
 proof on a corrected flag without the single check-bit case.
 
@@ -417,9 +430,6 @@ Known limits
 
 - The testbench runs one engine with a behavioural request engine and MAC. The real
   request engine, slices and MAC have not been connected.
-- The link-loss flush relies on the MAC keeping ``txb_consumed`` at the last frame
-  sent while ``txb_flush_ack`` is high. The consumed pointer is read four cycles
-  after the acknowledgement, which assumes the two synchronizers differ by less.
 - A status frame of a rejected command that is dropped by a flush or a transmit
   reset is not sent again.
 - A command whose status frame is sent again after a flush gets a second error log

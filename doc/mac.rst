@@ -161,34 +161,54 @@ cycles (62.5 million steps per second, below the 87.5 MHz sampling rate),
 and the core side takes the synchronized value only after it has stood still
 for five cycles, which happens only at a frame end. ``txb_consumed`` thus
 moves in whole frames, 3.1 us after the end of a 1,514-byte frame at most.
+A flush or a reset shortens this wait, as described below.
 
 Writes with ``txb_tx_reset`` high are ignored.
 
 Flush
 ~~~~~
 
-While ``txb_flush_req`` is high the transmit side finishes the frame in
-progress (preamble already sent) and stops. The core side then samples
-``txb_commit``, moves the commit shadow there and sets ``txb_consumed`` to
-it. Both pointers jump in one step, which is safe because both sides ignore
-them until the sequence ends. The transmit side walks the dropped records,
-giving one ``tx_dropped`` pulse each, takes the new position and reports
-back, and ``txb_flush_ack`` rises eight core cycles later with
-``txb_consumed`` equal to the sampled ``txb_commit``. The MAC stays idle until
-``txb_flush_req`` falls, and ``txb_flush_ack`` falls in the next cycle.
-Frames committed after the sample are kept and sent after the flush.
+A flush drops every frame that was committed when the MAC first sees
+``txb_flush_req`` high and has not started on the wire. The handshake keeps
+two rules that the response framer depends on:
 
-The acknowledgement comes about 0.3 us after the end of the frame in
-progress, plus 40 ns for each dropped record. Status frames (9 words) limit
-this to 4.5 us for a full buffer, and the smallest records (5 words) to
-8.2 us.
+* While ``txb_flush_ack`` is high, ``txb_consumed`` holds the end of the last
+  frame actually sent. It moves to the end of the dropped region in the cycle
+  in which ``txb_flush_ack`` falls, one cycle after ``txb_flush_req`` falls.
+* Frames committed while ``txb_flush_req`` is high are held and are sent
+  after the flush.
+
+The core side samples ``txb_commit`` as the end of the dropped region in the
+first cycle of the request and asks the transmit side to stop. The transmit
+side finishes the frame in progress (preamble already sent), moves its
+consumed pointer straight to the end of that frame and then raises its
+stopped flag. The core side waits four cycles after seeing the flag, so that
+every bit of the consumed pointer has settled, and latches it into
+``txb_consumed``. It then moves the commit shadow to the sampled position.
+The transmit side walks the dropped records, giving one ``tx_dropped`` pulse
+each, takes the new position and reports back, and ``txb_flush_ack`` rises
+eight core cycles later. The MAC stays idle until ``txb_flush_req`` falls.
+
+Both Gray pointers jump during this sequence. This is safe because the side
+that reads a pointer ignores it from the stop request until the value has
+been stable for at least three of its own cycles, so the jump acts as a
+value passed by handshake. Outside the sequence both pointers move one step
+at a time.
+
+The walk reads one descriptor every four ``clk_tx`` cycles (32 ns), the
+buffer read latency plus one register that keeps the length adder off the
+address path. The acknowledgement therefore comes about 0.3 us after the end
+of the frame in progress plus 32 ns for each dropped record. Status frames
+(9 words) give 3.6 us for a full buffer and the smallest records (5 words)
+6.5 us.
 
 Transmit resets
 ~~~~~~~~~~~~~~~
 
 ``txb_tx_reset`` rises within three core cycles of an asserted ``rst_tx``
 and at every core reset. The same stop and jump sequence then runs without
-the walk. A tx reset cuts the frame on the wire, which the link partner
+the walk, with ``txb_commit`` sampled when the transmit side has stopped and
+``txb_consumed`` set to it at the jump. A tx reset cuts the frame on the wire, which the link partner
 discards on its FCS, and drops every committed frame. A core reset lets the
 frame in progress finish and moves both pointers to the value of
 ``txb_commit`` after the reset. ``txb_tx_reset`` falls when the pointers
@@ -389,7 +409,9 @@ Implementation
 ``mac_port_logic`` was placed and routed alone with nextpnr-ecp5 in
 out-of-context mode (``--85k --package CABGA554 --speed 8``), with the 125 MHz
 domains constrained to 6 ns and the core domain to 7.6 ns. The I/O cells need
-pads and are not part of that run. All four seeds met every target.
+pads and are not part of that run. Seed 3 reaches exactly the 6 ns
+``clk_tx`` target, which nextpnr reports as a failure at the rounded
+figure, and the other seeds meet every target.
 
 .. list-table:: Maximum frequency, MHz
    :header-rows: 1
@@ -399,23 +421,23 @@ pads and are not part of that run. All four seeds met every target.
      - ``clk_tx`` (166.7)
      - ``clk_core`` (131.6)
    * - 1
-     - 225.8
-     - 172.4
-     - 166.6
+     - 207.9
+     - 180.6
+     - 172.7
    * - 2
-     - 209.6
-     - 166.9
-     - 180.0
+     - 220.5
+     - 174.2
+     - 185.2
    * - 3
-     - 211.4
-     - 193.8
-     - 165.5
+     - 219.8
+     - 166.7
+     - 160.4
    * - 4
-     - 191.4
-     - 173.9
-     - 171.2
+     - 198.1
+     - 174.1
+     - 182.9
 
-On three seeds the ``clk_tx`` limit is the path from the TX buffer EBR to its
+On seed 3 the ``clk_tx`` limit is the path from the TX buffer EBR to its
 first fabric register. Yosys maps the buffer without the EBR output
 register, so the 4.26 ns clock-to-output of the EBR leaves 1.7 ns for routing.
 The longest ``clk_core`` path runs from the FIFO EBR into the output queue.
@@ -432,12 +454,12 @@ The longest ``clk_core`` path runs from the FIFO EBR into the output queue.
      - 
      - 5
    * - ``mac_port_logic``, nextpnr
-     - 1,271
-     - 1,048
+     - 1,348
+     - 1,063
      - 5
    * - ``mac_port``, yosys ``synth_ecp5``
-     - 951 LUT4 and 110 CCU2C
-     - 1,048
+     - 1,039 LUT4 and 110 CCU2C
+     - 1,063
      - 5
 
 ``mac_port`` adds 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F cells.
@@ -469,7 +491,9 @@ to an edge.
        the first cycle after a reset
    * - flush
      - frame in progress completes, 5 records dropped and counted,
-       ``txb_consumed`` equals ``txb_commit`` at the acknowledgement
+       ``txb_consumed`` at the end of the last frame sent while
+       ``txb_flush_ack`` is high and at the dropped region's end after it
+       falls, a frame committed during the request held and sent afterwards
    * - tx reset
      - frame cut on the wire, buffer resynchronized, a frame written in the
        first cycle after ``txb_tx_reset`` falls

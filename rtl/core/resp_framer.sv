@@ -53,6 +53,9 @@ module resp_framer
   logic [10:0] frame_end;
   logic [10:0] used;
   logic        link_seen;
+  logic [7:0]  frames_written;
+  logic [7:0]  frames_due;
+  logic [7:0]  frames_committed;
   logic        loss_pending;
   logic [2:0]  settle;
 
@@ -141,7 +144,6 @@ module resp_framer
 
   always_ff @(posedge clk_core) begin
     txb_we       <= 1'b0;
-    data_frame   <= 1'b0;
     status_frame <= 1'b0;
     cmd_closed   <= 1'b0;
 
@@ -182,9 +184,10 @@ module resp_framer
         write_ptr <= write_ptr + 11'd1;
         sf_word   <= sf_word + 3'd1;
         if (sf_word == 3'd4) begin
-          sf_active  <= 1'b0;
-          txb_commit <= write_ptr + 11'd1;
-          frame_end  <= write_ptr + 11'd1;
+          sf_active    <= 1'b0;
+          txb_commit   <= write_ptr + 11'd1;
+          frame_end    <= write_ptr + 11'd1;
+          status_frame <= mode != MODE_RESET && !txb_tx_reset;
         end
       end
 
@@ -203,7 +206,6 @@ module resp_framer
             sf_status    <= reject.status;
             sf_good      <= '0;
             sf_detail    <= '0;
-            status_frame <= 1'b1;
             log_due      <= 1'b1;
           end else if (op_take)
             case (op.kind)
@@ -213,10 +215,8 @@ module resp_framer
                   txb_waddr <= write_ptr[9:0];
                   txb_wdata <= op.data;
                   write_ptr <= write_ptr + 11'd1;
-                  if (op.last) begin
-                    frame_end  <= write_ptr + 11'd1;
-                    data_frame <= 1'b1;
-                  end
+                  if (op.last)
+                    frame_end <= write_ptr + 11'd1;
                 end
 
               OP_PASS:
@@ -240,7 +240,6 @@ module resp_framer
                 sf_status    <= end_status;
                 sf_good      <= doomed ? 32'd0 : op.data[63:32];
                 sf_detail    <= doomed ? 32'd0 : op.data[31:0];
-                status_frame <= 1'b1;
                 // a failed command loses every frame it has not committed
                 if (end_status != ST_GOOD) begin
                   write_ptr <= txb_commit;
@@ -322,7 +321,6 @@ module resp_framer
               sf_status    <= resend_status;
               sf_good      <= '0;
               sf_detail    <= '0;
-              status_frame <= 1'b1;
               log_due      <= 1'b1;
               track_end[resend_index[4:0]] <= write_ptr + 11'd5;
               resend_index <= resend_index + 6'd1;
@@ -353,6 +351,36 @@ module resp_framer
       endcase
     end
   end
+
+  // Data frames are counted when committed. A commit can cover several frames,
+  // so the pulses are paced out one per cycle.
+  always_comb begin
+    frames_committed = '0;
+    if (sf_active && sf_word == 3'd4 && mode != MODE_RESET && !txb_tx_reset)
+      frames_committed = frames_written;
+    else if (mode == MODE_RUN && !take_reject && op_take && op.kind == OP_PASS && !doomed)
+      frames_committed = frames_written;
+  end
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      frames_written <= '0;
+      frames_due     <= '0;
+      data_frame     <= 1'b0;
+    end else begin
+      data_frame <= frames_due != '0;
+      frames_due <= frames_due - 8'(frames_due != '0) + frames_committed;
+
+      if (frames_committed != '0 || mode == MODE_RESET || mode == MODE_SETTLE)
+        frames_written <= '0;
+      else if (mode == MODE_RUN && !take_reject && op_take && !doomed)
+        case (op.kind)
+          OP_WRITE: frames_written <= frames_written + 8'(op.last);
+          OP_PASS:  frames_written <= '0;
+          OP_START: ;
+          default:  if (end_status != ST_GOOD) frames_written <= '0;
+        endcase
+    end
 
   // Ring space is registered one word short, because one more word can be written
   // while the flags are one cycle old.

@@ -27,7 +27,10 @@ module mac_tx
     STOPPED,
     SETTLE,
     WALK,
+    WALK_RAM,
+    WALK_REGISTER,
     WALK_READ,
+    WALK_STEP,
     SET,
     DONE,
     IDLE,
@@ -56,6 +59,7 @@ module mac_tx
   logic [8:0]  record_words;
   logic [10:0] available;
   logic        fits;
+  logic        walk_end;
   logic [10:0] count;
   logic [9:0]  word_address;
   logic [63:0] shift;
@@ -82,6 +86,9 @@ module mac_tx
     available <= commit_bin - position;
     fits      <= available >= 11'(need);
   end
+
+  // a whole ring (1,024 words) is a legal distance, more means a record ran past commit
+  assign walk_end = available == 11'd0 || (available[10] && available[9:0] != 10'd0);
 
   assign record_words = 9'd1 + 9'(read_data[10:3]) + 9'(read_data[2:0] != 3'd0);
 
@@ -118,32 +125,39 @@ module mac_tx
         SETTLE: begin
           wait_count <= wait_count + 1'b1;
           if (wait_count == 3'd7) begin
-            if (drop_tx && position_valid)
+            if (drop_tx && position_valid && position != commit_bin)
               state <= WALK;
             else
               state <= SET;
           end
         end
 
-        // count the records that the flush drops
-        WALK:
-          if (position == commit_bin)
-            state <= SET;
-          else begin
-            read_enable  <= 1'b1;
-            read_address <= position[9:0];
-            wait_count   <= '0;
-            state        <= WALK_READ;
-          end
+        // count the records that the flush drops, one descriptor read per
+        // four cycles. The next read is issued before the end test, which
+        // runs on the registered distance.
+        WALK: begin
+          read_enable  <= 1'b1;
+          read_address <= position[9:0];
+          state        <= WALK_RAM;
+        end
+        WALK_RAM:
+          state <= WALK_REGISTER;
+        WALK_REGISTER:
+          if (walk_end) begin
+            position <= commit_bin;
+            state    <= SET;
+          end else
+            state <= WALK_READ;
         WALK_READ: begin
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == 3'd2)
-            need <= record_words;
-          if (wait_count == 3'd3) begin
-            frame_dropped <= 1'b1;
-            position      <= available < 11'(need) ? commit_bin : position + 11'(need);
-            state         <= WALK;
-          end
+          frame_dropped <= 1'b1;
+          need          <= record_words;
+          state         <= WALK_STEP;
+        end
+        WALK_STEP: begin
+          position     <= position + 11'(need);
+          read_enable  <= 1'b1;
+          read_address <= position[9:0] + 10'(need);
+          state        <= WALK_RAM;
         end
 
         SET: begin
@@ -259,7 +273,9 @@ module mac_tx
     end
 
   // consumed pointer, one gray step every second cycle so the core side can
-  // follow it at 87.5 MHz
+  // follow it at 87.5 MHz. At a stop it jumps to the last frame end, which is
+  // safe because the core side ignores it from its stop request until it has
+  // seen stopped and waited for the value to settle.
   assign consumed_next = consumed_bin + 1'b1;
 
   always_ff @(posedge clk)
@@ -272,6 +288,9 @@ module mac_tx
     if (state == SET) begin
       consumed_bin  <= commit_bin;
       consumed_gray <= commit_bin ^ (commit_bin >> 1);
+    end else if (state == IDLE && stop_tx) begin
+      consumed_bin  <= finished;
+      consumed_gray <= finished ^ (finished >> 1);
     end else if (running && step_phase && consumed_bin != finished) begin
       consumed_bin  <= consumed_next;
       consumed_gray <= consumed_next ^ (consumed_next >> 1);

@@ -28,6 +28,7 @@ module mac_tx_buffer (
   typedef enum logic [2:0] {
     RUN,
     STOP,
+    SAMPLE,
     JUMP,
     SETTLE,
     FLUSHED,
@@ -41,6 +42,9 @@ module mac_tx_buffer (
   logic [2:0]  wait_count;
   logic [10:0] commit_bin;
   logic [10:0] commit_next;
+  logic [10:0] drop_target;
+  logic [10:0] jump_target;
+  logic        flushing;
   logic [10:0] consumed_sync;
   logic [10:0] consumed_last;
   logic [1:0]  consumed_still;
@@ -76,14 +80,24 @@ module mac_tx_buffer (
       consumed_still <= consumed_still + 1'b1;
   end
 
+  // A flush drops what was committed when the request was first seen, and
+  // frames committed later are held for after the flush. The resynchronization
+  // after a reset takes txb_commit as it stands.
+  always_ff @(posedge clk_core)
+    if (state == RUN)
+      drop_target <= txb_commit;
+
+  assign flushing    = drop_count && !txb_tx_reset;
+  assign jump_target = flushing ? drop_target : txb_commit;
+
   // the commit pointer crosses one word per cycle, so the gray code never
   // moves more than one step between two tx samples
   assign commit_next = commit_bin + 1'b1;
 
   always_ff @(posedge clk_core)
-    if (state == STOP && stopped_core && !done_core) begin
-      commit_bin  <= txb_commit;
-      commit_gray <= txb_commit ^ (txb_commit >> 1);
+    if (state == SAMPLE && wait_count == 3'd3) begin
+      commit_bin  <= jump_target;
+      commit_gray <= jump_target ^ (jump_target >> 1);
     end else if (state == RUN && commit_bin != txb_commit) begin
       commit_bin  <= commit_next;
       commit_gray <= commit_next ^ (commit_next >> 1);
@@ -120,10 +134,20 @@ module mac_tx_buffer (
         end
         STOP:
           if (stopped_core && !done_core) begin
+            state      <= SAMPLE;
+            wait_count <= '0;
+          end
+
+        // the tx side moved consumed to its last frame end before it raised
+        // stopped, and the gray value settles within three cycles
+        SAMPLE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 3'd3) begin
             state        <= JUMP;
             jump         <= 1'b1;
-            txb_consumed <= txb_commit;
+            txb_consumed <= flushing ? consumed_sync : jump_target;
           end
+        end
         JUMP:
           if (done_core) begin
             state      <= SETTLE;
@@ -138,7 +162,6 @@ module mac_tx_buffer (
             end else begin
               state        <= RELEASE;
               stop_request <= 1'b0;
-              jump         <= 1'b0;
             end
           end
         end
@@ -150,18 +173,22 @@ module mac_tx_buffer (
           if (!txb_flush_req) begin
             txb_flush_ack <= 1'b0;
             drop_count    <= 1'b0;
-            jump          <= 1'b0;
             if (txb_tx_reset || tx_reset_core) begin
               state <= STOP;
+              jump  <= 1'b0;
             end else begin
               state        <= RELEASE;
               stop_request <= 1'b0;
+              txb_consumed <= commit_bin;
             end
           end
         end
+        // jump stays high until the tx side runs, because a jump seen low
+        // before the stop request sends it back to stopped
         RELEASE:
           if (!stopped_core) begin
             state        <= RUN;
+            jump         <= 1'b0;
             drop_count   <= 1'b0;
             txb_tx_reset <= 1'b0;
           end

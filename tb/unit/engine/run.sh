@@ -2,7 +2,7 @@
 # usage: tb/unit/engine/run.sh, from the repository root
 set -euo pipefail
 
-out=build/engine
+out=${ENGINE_BUILD:-build/engine}
 mkdir -p "$out"
 rtl="rtl/common/rrs_pkg.sv rtl/core/pi_pkg.sv rtl/link/ecc_secded.sv rtl/core/crc16_t10.sv
      rtl/core/pi_crc.sv rtl/core/pi_ecc.sv rtl/core/pi_engine.sv rtl/core/packetizer.sv

@@ -163,6 +163,7 @@ module tb_engine;
   int           flushes = 0;
   int           resends = 0;
   logic         tx_reset_force [4];
+  logic         tx_reset_seen [4] = '{default: 1'b0};
 
   // expected frames, bytes in one queue per port
   byte unsigned expect_bytes [4][$];
@@ -715,6 +716,20 @@ module tb_engine;
     checked_frames++;
   endtask
 
+  // frames counted by the framer against frames sent or dropped by the mac
+  int frames_counted [4] = '{default: 0};
+  int frames_sent    [4] = '{default: 0};
+  int frames_dropped [4] = '{default: 0};
+
+  function automatic int records_between(int p, logic [10:0] from, logic [10:0] to);
+    int count = 0;
+    while (from != to && count < 1024) begin
+      from = from + 11'(1 + (int'(ring[p][from[9:0]][10:0]) + 7) / 8);
+      count++;
+    end
+    return count;
+  endfunction
+
   for (genvar p = 0; p < 4; p++) begin : g_mac
     int          frame_start;
     int          frame_length;
@@ -739,9 +754,14 @@ module tb_engine;
       end
 
       commit_seen <= txb_commit[p];
+      tx_reset_seen[p] <= tx_reset_force[p];
+
+      frames_counted[p] += int'(data_frame[p]) + int'(status_frame[p]);
 
       // a tx reset loses the frame on the wire and the ring
       if (tx_reset_force[p]) begin
+        if (!tx_reset_seen[p])
+          frames_dropped[p] += records_between(p, consumed, commit_seen);
         mac_busy[p] = 0;
         consumed <= '0;
         commit_seen <= '0;
@@ -750,12 +770,14 @@ module tb_engine;
         mac_busy[p]--;
         if (mac_busy[p] == 0) begin
           check_frame(p, frame_length, frame_start);
+          frames_sent[p]++;
           consumed <= consumed + 11'(1 + (frame_length + 7) / 8);
         end
       end else if (txb_flush_req[p]) begin
         if (!ack) flushes++;
         ack <= 1'b1;
       end else if (ack) begin
+        frames_dropped[p] += records_between(p, consumed, txb_commit[p]);
         consumed <= txb_commit[p];
         ack <= 1'b0;
       end else if (consumed != txb_commit[p] && !rst) begin
@@ -830,6 +852,12 @@ module tb_engine;
                  expect_closed[p]);
       errors++;
     end
+    for (int p = 0; p < 4; p++)
+      if (frames_counted[p] != frames_sent[p] + frames_dropped[p]) begin
+        $display("  port %0d counted %0d frames, %0d sent and %0d dropped", p, frames_counted[p],
+                 frames_sent[p], frames_dropped[p]);
+        errors++;
+      end
     $display("phase %-28s %7d cycles, %0d frames checked, %0d errors", name, cycle - start,
              checked_frames, errors);
     if (loose) begin

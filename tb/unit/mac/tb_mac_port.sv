@@ -543,6 +543,9 @@ module tb_mac_port;
   initial begin
     int sent_before;
     int dropped_before;
+    logic [10:0] flush_start;
+    logic [10:0] flush_target;
+    logic [10:0] flush_consumed;
     int wire_before;
     int gaps_before;
 
@@ -612,27 +615,39 @@ module tb_mac_port;
     rx_wait_drained("rx reset");
     check_counters("rx reset");
 
-    // flush with frames queued behind the one on the wire
-    sent_before = wire_frames;
+    // flush with frames queued behind the one on the wire, and one frame
+    // committed while the request is high, which must be held
+    sent_before  = wire_frames;
+    flush_start  = write_pointer;
     for (int i = 0; i < 6; i++)
       tx_send(1000, next_tag());
+    flush_target = write_pointer;
     wait (in_frame);
     @(posedge clk_core) txb_flush_req <= 1'b1;
+    tx_send(90, next_tag());
     wait_ack(1'b1);
     @(posedge clk_core);
-    if (txb_consumed != txb_commit)
-      fail($sformatf("flush: consumed %h, commit %h", txb_consumed, txb_commit));
-    dropped_before = tx_expect_length.size();
-    if (dropped_before == 0 || wire_frames - sent_before > 2)
+    if (txb_consumed != 11'(flush_start + 11'(126 * (wire_frames - sent_before))))
+      fail($sformatf("flush: consumed %h at the ack after %0d frames sent from %h", txb_consumed,
+                     wire_frames - sent_before, flush_start));
+    dropped_before = tx_expect_length.size() - 1;
+    if (dropped_before <= 0 || wire_frames - sent_before > 2)
       fail($sformatf("flush sent %0d and dropped %0d frames", wire_frames - sent_before, dropped_before));
     expect_tx_dropped += dropped_before;
     expect_tx_frame   -= dropped_before;
-    tx_forget_queue();
+    for (int i = 0; i < dropped_before; i++)
+      tx_pop_head();
+    flush_consumed = txb_consumed;
     repeat (30) @(posedge clk_core);
     if (wire_frames - sent_before != 6 - dropped_before || in_frame)
       fail("frame sent while flushing");
+    if (txb_consumed != flush_consumed)
+      fail("consumed moved while the flush was acknowledged");
     @(posedge clk_core) txb_flush_req <= 1'b0;
     wait_ack(1'b0);
+    if (txb_consumed != flush_target)
+      fail($sformatf("flush: consumed %h after the ack fell, dropped region ends at %h", txb_consumed,
+                     flush_target));
     for (int i = 0; i < 3; i++)
       tx_send(80 + i, next_tag());
     tx_wait_sent("after flush");
