@@ -300,7 +300,9 @@ command. A status for a rejected command (TABLE_FULL, MALFORMED, or PATH_DOWN
 while the link is down) is sent between two accepted commands' replies and
 can therefore overtake the replies of earlier accepted commands. Up to eight
 rejections can wait on a port, and a further rejected command is dropped and
-counted.
+counted. A status frame of a rejected command that has not started on the
+wire when the link is lost or the transmit side is reset is dropped and not
+sent again, so the initiator's own timeout covers that command.
 
 Host link
 ---------

@@ -134,7 +134,7 @@ an error status on its port within 50 us. The core-clock monitor declares the
 link lost within 2 us. Every frame that has not started on the wire is then
 dropped, committed or not, so each port has at most the frame in progress to
 finish before the status frames. The MAC drops the committed frames record by
-record after the frame in progress, at 40 ns a record, and the worst case is
+record after the frame in progress, at 32 ns a record, and the worst case is
 a ring full of the smallest records.
 
 .. list-table:: Worst case per port
@@ -147,15 +147,15 @@ a ring full of the smallest records.
    * - frame already on the wire, 1,538 bytes at 8 ns
      - 12.3 us
    * - dropping the committed frames that had not started
-     - 8.2 us
+     - 6.5 us
    * - PATH_DOWN status frames for 32 open commands, 84 bytes each
      - 21.5 us
    * - status frames for 8 queued rejections, 84 bytes each
      - 5.4 us
    * - total
-     - 49.4 us
+     - 47.7 us
 
-The margin is 0.6 us. The queued rejections count only if the framer sends
+The margin is 2.3 us. The queued rejections count only if the framer sends
 them ahead of the last PATH_DOWN status, and the drop time counts in full only
 if the ring holds nothing but the smallest records, so the two worst cases
 rarely meet. The link-loss tests measure the bound on the pins.
