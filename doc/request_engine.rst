@@ -1,0 +1,358 @@
+Command parser and request engine
+=================================
+
+Each port has a command parser that checks the read commands delivered by its
+MAC and keeps them in a command table. One request engine takes the accepted
+commands of all eight ports, splits each command's host stream into chunks,
+issues one host read per chunk, follows the completion pieces in a per-slot
+word bitmap and hands the chunks to the protection-information engines in
+order. The RTL is in ``rtl/core/cmd_parser.sv``, ``rtl/core/request_engine.sv``
+and ``rtl/core/request_slots.sv``.
+
+Command parser
+--------------
+
+The parser reads the eight 32-bit words that the MAC delivers for each frame
+(frame byte 4i in bits 31 to 24 of word i). The words are written straight
+into the command table at the write entry, and the entry is kept only when the
+command is accepted. The table holds 64 entries of eight words in one 512x36
+block, twice the 32 open commands, so the entry being written never overlaps
+an entry that is still waiting to be read. Accepted entries are read out in
+order, words 1 to 7 into the descriptor register that drives ``cmd``.
+
+The verdict is taken at the last word, in this order.
+
+.. list-table:: Parse rules
+   :header-rows: 1
+
+   * - Condition
+     - Result
+   * - the frame ends at a word other than the eighth
+     - dropped, ``rx_dropped``
+   * - first transport byte other than 0x11
+     - dropped, ``rx_dropped``
+   * - PI mode 3, a flag bit 7 to 3 set, LBA bit 63 to 48 set, or block
+       count zero
+     - rejected with MALFORMED
+   * - ``link_up`` low, CONTROL bit 0 clear, or the port's accept bit clear
+     - rejected with PATH_DOWN
+   * - 32 commands open
+     - rejected with TABLE_FULL
+   * - otherwise
+     - accepted, ``cmd_accepted``
+
+A command is open from its acceptance to its ``cmd_closed`` pulse, and
+``open_count`` gives the number. A disabled port answers PATH_DOWN because the
+initiator then turns to its other path, as it does for a lost host link.
+Rejections wait in an 8-entry queue for the framer. A rejection that finds the
+queue full is dropped and counted in ``rx_dropped`` only, because no status
+frame is sent for it. The parser never holds off the MAC.
+
+Request engine
+--------------
+
+Command queue
+~~~~~~~~~~~~~
+
+The engine takes a port's command once the port has fewer than 32 commands in
+its queue, so every command that the parser accepts normally reaches the
+engine within a few cycles. The descriptors of all ports share one RAM of
+36-bit words, five words per entry, in three blocks. Word 0 holds the LBA and
+word 1 the rest of what the chunker and the read request need. The intake
+picks a port, writes its five words in turn straight from ``cmd`` and raises
+``cmd_ready`` with the last word.
+
+``desc[p]`` is loaded from the oldest entry of port p that has not ended and
+falls with ``desc_pop``. The chunker of each port loads the next entry, and
+the issue builder reads words 0 and 1 for every read request. The three share
+the read port, the builder first.
+
+Chunks, slots and tags
+~~~~~~~~~~~~~~~~~~~~~~
+
+The host stream of a command is ``block_count`` blocks of 512 or 4,096 bytes,
+plus 8 bytes per block in the two verify modes. It is cut into chunks of 40
+words (320 bytes), and the last chunk holds the rest. Chunk n of a port uses
+slot n mod 64 and the tag is {port, slot}. Slots are allocated and freed in
+order, and a chunk's record (command entry, chunk index, words, first, last,
+void and its status) is written into a per-slot record RAM when the slot is
+allocated.
+
+The allocator serves the ports round robin. For the chosen port it works out
+the next chunk into registers and offers it to the slot pipeline. A slot is
+free once the consumption of its previous chunk has been written by the
+pipeline. Nothing but void chunks is allocated while ``link_up`` is low.
+
+Generations and epoch
+~~~~~~~~~~~~~~~~~~~~~
+
+Every slot has a 3-bit generation that the pipeline increments at every read
+issued for the slot, whether a new chunk or a reissue. A void allocation does
+not change it. The 2-bit epoch is cleared only by ``rst_core_por`` and is
+incremented when ``rst_core`` is released and when ``link_up`` falls. Read
+requests carry the slot's generation and the current epoch. A piece event is
+acted on only when its epoch equals the engine's epoch, the slot is open and
+its generation equals the slot's.
+
+A request that waits while its chunk is consumed or lost, or while its
+command is aborted, is dropped before it leaves. Its generation then goes
+unused, so the next generation seen on the link for that slot can be two
+ahead. The check is registered, so a request can still leave in the cycle
+after its chunk was consumed or in the two cycles after the abort, and its
+pieces are then dropped as stale.
+
+Slot pipeline
+~~~~~~~~~~~~~
+
+The slot table holds, for each of the 512 slots, the state (free, open, done,
+void), generation, issue count, lap bit, command entry, length and the 40-bit
+word bitmap, in one 512x72 RAM with one write port and one registered read
+port. Every write passes through one read-modify-write pipeline, which is
+the structure checked by the slot-pipeline model in the protocol models
+chapter.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - one operation is taken and its slot is the RAM read address
+   * - 2
+     - the newest copy of the slot is chosen and the new state computed
+   * - 3
+     - the RAM is written, the write-behind copy is kept, flags and
+       statistics are raised and read requests are queued
+
+Stage 2 takes the slot from the stage 3 write data when stage 3 holds the same
+slot, else from the write of the previous cycle when it was the same slot,
+else from the RAM. Both bypasses are needed. The RAM may return anything when
+a slot is read and written in the same cycle, which the second bypass covers.
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - Operation
+     - Source
+     - Effect
+   * - event
+     - ``event_data``
+     - marks the piece's words, or fails the issue on a bad trailer
+   * - timeout
+     - timer scan
+     - fails the issue if the slot is open with the timed generation
+   * - consume
+     - head pop
+     - slot free
+   * - issue
+     - allocator
+     - slot open with the next generation, or void, bitmap preset
+
+A timeout is taken first. Events and the other operations then alternate when
+both wait, so allocation bursts cannot hold pieces back for long. No
+operation waits once taken, so the pipeline cannot deadlock. Operations that
+can queue a read request are taken only while the 8-entry request queue has
+room for them and for those already in the pipeline, and allocations stop at
+half the queue. ``event_ready`` is therefore low for a few cycles when
+reissues pile up, which the link's event FIFO absorbs. A header-error event is
+taken without entering the pipeline.
+
+Bitmaps and completion
+~~~~~~~~~~~~~~~~~~~~~~
+
+At issue the bits at and above the chunk length are set, so the chunk is
+complete when all 40 bits are set. A good piece sets the bits of its word
+range. A piece that would set a bit already set is a shelf-controller fault
+and is counted as stale without being applied. Completion moves the slot from
+open to done.
+
+The consumer sees a slot through a per-port 64x2 ready table. An entry holds
+the lap bit of the chunk that last completed, failed or was consumed in the
+slot, and a failed flag. A head is ready when the lap bit matches the wrap bit
+of the head pointer, so no clear is needed when the head moves on. An entry is
+written only by the change from open to done or void, by a void allocation
+and by the consumption write. The tables are swept for 64 cycles after a core
+reset, with the pipeline idle.
+
+Heads
+~~~~~
+
+``head[p]`` is the record of the oldest unpopped slot of port p. It is valid
+once the slot is allocated and either ready or void. A chunk is void when its
+record is void, when it failed its third issue, when it lies in the range lost
+at a link loss, or when an earlier chunk of the same command was popped void
+or the command was aborted. The status of a void chunk is, in this order, the
+status that voided the command first, RETRIES for a failed chunk, the
+record's status, and PATH_DOWN for a lost chunk.
+
+Timeouts and retries
+~~~~~~~~~~~~~~~~~~~~
+
+A separate 512-entry timer table holds an armed bit, the generation and a
+17-bit microsecond stamp for each slot. An entry is armed when its read
+request leaves the engine, so the wait in front of the link does not count.
+The scan reads one slot per cycle, every slot each 512 cycles (5.9 us), and
+compares it two cycles later. It fires when the slot is live and the stamp is
+more than TAG_TIMEOUT strobes old, which is never less than TAG_TIMEOUT
+microseconds. It then disarms the entry and queues a timeout operation. A
+slot armed between its scan read and the fire is skipped for that round, and
+so is a slot that fires while an earlier timeout still waits for the
+pipeline. The strobe comes from a counter of 87 and 88 cycles in turn.
+
+The first bad trailer of an issue, or its timeout, issues the slot again at
+once with the next generation and a preset bitmap, so later pieces of the old
+issue are stale. The third failed issue voids the slot and ends the command
+with RETRIES.
+
+.. list-table:: Statistics per port
+   :header-rows: 1
+
+   * - Pulse
+     - Counted when
+   * - ``retry``
+     - a reissued read leaves the engine
+   * - ``link_crc_error``
+     - a piece of the current issue has a bad trailer
+   * - ``tag_timeout``
+     - a timeout fails an open issue
+   * - ``stale_piece``
+     - an EV_STALE event, or a piece of another epoch or generation, or for
+       a slot that is not open, or that overlaps marked words
+
+Ending commands
+~~~~~~~~~~~~~~~
+
+When a chunk fails its third issue, its command ends with RETRIES. The
+chunker stops if it is chunking that command and allocates one void chunk
+with ``last`` set. The first such command of a port is remembered until its
+descriptor is popped, and failures of its other open chunks then void them
+instead of reissuing. Chunks of the command before the failed one are still
+delivered when they complete, so the good bytes are those of the blocks ahead
+of the failed chunk.
+
+``abort[p]`` fails the oldest command of port p. Its remaining chunks are void
+with status GOOD, the chunker stops if it is on that command, its failures
+void their slots and no queued request of it leaves. An abort in the cycle of
+the ``desc_pop`` that ends the command has no effect.
+
+When ``link_up`` falls, the range of slots allocated so far on every port is
+marked lost and is presented void with PATH_DOWN. The chunker voids the
+command it is on, and every command taken before the link came back up is
+allocated as one void chunk. The timer skips lost slots and the epoch
+increment makes their late pieces stale.
+
+Host-latency allowance
+~~~~~~~~~~~~~~~~~~~~~~
+
+At line rate a port sends 1,482 payload bytes per 1,538 wire bytes, which is
+120.45 MB/s of output. The host stream is larger in strip mode by 520/512, so
+strip mode needs 122.33 MB/s from the host, and a 320-byte chunk lasts
+2.616 us. Pass mode (2.657 us) and insert mode (2.698 us) are slower.
+
+Under the worst shuffle within 32 tags, chunk n arrives after chunk n+31. The
+slot of chunk n+31 is freed when chunk n-33 has been consumed, which is 32
+chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
+83.7 us for its latency plus the return time of the window.
+
+The engine's own delays come off that figure. A pop reaches the allocator
+after at most 5 cycles, the allocation takes 3 cycles, the pipeline 2 and the
+request builder about 8, and a completing event makes the head ready after 3.
+With all eight ports allocating and events alternating, the wait for the
+allocator and the pipeline adds at most 48 cycles. That is about 70 cycles
+(0.8 us), so the allowance left for the shelf controller is 82.9 us.
+
+For single-block commands in strip mode a command is two chunks and 652 wire
+bytes (5.216 us), so 64 slots hold 32 commands and the same reasoning gives
+16 command times, 83.5 us. The 32-entry command queues of the parser and the
+engine cover this.
+
+Resources
+~~~~~~~~~
+
+.. list-table:: Synthesis with synth_ecp5
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - Distributed RAM
+     - Flip-flops
+     - EBR
+     - Estimate
+   * - command parser
+     - 162
+     - 9
+     - 17
+     - 352
+     - 1
+     - 1,200 LUTs and 1 EBR with the framer
+   * - request engine
+     - 4,817
+     - 362
+     - 48
+     - 2,895
+     - 7
+     - 2,500 LUTs and 4 EBR
+
+The engine's EBRs are the command queue (3), the slot table (2), the chunk
+records (1) and the timer table (1). The engine is about twice its LUT
+estimate. About 960 LUTs go to the intake, which has to select one of eight
+168-bit descriptors (the difference when the intake is tied to one port), and
+about 1,400 flip-flops hold the eight ``desc`` outputs. Both follow from the
+engine holding its own copy of every descriptor.
+
+Out of context (nextpnr-ecp5, speed 8, ``clk_core`` constrained to 7.6 ns)
+the engine reaches 88.8 MHz with seed 1 and 92.4 MHz with seed 2, so it meets
+87.5 MHz but not the 7.6 ns target. The worst path starts at the slot-table
+RAM output (4.1 ns clock to output without the EBR output register) and runs
+through the stage 2 bypass and state logic into the stage 3 registers.
+
+Verification
+------------
+
+``tb/unit/request`` holds a self-checking Verilator testbench for each unit,
+and ``make`` there runs lint, both testbenches, the planted faults, synthesis
+and an out-of-context place and route of the engine.
+
+The parser testbench sends every parse rule, path-down and disabled ports,
+a full table, a full reject queue, 3,000 random commands with back-pressure
+and link changes, and a core reset in mid-frame followed at once by a
+command. It checks every descriptor and rejection in order, ``open_count``
+and the statistics.
+
+The engine testbench has 150 commands per port of mixed sizes and modes. Its
+shelf controller answers each read in one to four pieces in random order and
+picks the read at random among the 32 oldest open reads of the port. It sends
+bad trailers, sometimes followed at once by a good piece of the same issue,
+loses pieces, curses some chunks so that every issue fails, sends EV_STALE and
+EV_HEADER events and old pieces of earlier issues and epochs, and its
+consumer aborts commands. It then drops the link twice, once for 5 cycles,
+slows the consumer until all 64 slots fill, and resets the core in mid-
+traffic. It checks every read request (tag order, generation step, epoch,
+fields, no read while the link is down or after an abort), every head (slot
+order, fields, completeness of data chunks, the cause of the first void
+status of each command), that every command ends, that no open read outlives
+the timeout by more than a scan round, and the four statistics. The timeout
+count is checked within a range, because a third failure by timeout is not
+visible outside the engine.
+
+Each planted fault in ``faults.sh`` must make a testbench fail.
+
+Known weaknesses
+----------------
+
+- The out-of-context timing of the engine is not met at 7.6 ns (11.3 ns
+  worst path). The fix is a register on the slot-table read data, which makes
+  the read latency two cycles and needs a second write-behind copy in the
+  stage 2 bypass. The slot-pipeline model covers a latency of one cycle only.
+- The wide RAMs (command queue, slot table) have no output register either,
+  and the queue read path is the next worst path.
+- The engine uses about twice its LUT estimate and three more EBRs than
+  estimated.
+- The statistics after the core reset are not checked, because events lost in
+  the reset make them unpredictable.
+- The engine testbench checks the status of a void chunk by its cause but
+  does not predict good bytes, which is left to the top-level test.
+- A reissue that is queued while its command is aborted can still have been
+  counted in ``link_crc_error`` or ``tag_timeout`` for the failure that caused
+  it.

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# usage: faults.sh OUTDIR
+# Plants one fault per copy of the request rtl and expects a testbench to fail on each.
+set -u
+out=${1:?usage: faults.sh OUTDIR}
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+mkdir -p "$out"
+
+# file|bench|before|after|name
+faults=(
+  "cmd_parser.sv|parser|rxf_data[1:0] == 2'd3|rxf_data[1:0] == 2'd2|PI mode 3 accepted"
+  "cmd_parser.sv|parser|assign table_full  = open_count[5];|assign table_full  = open_count == 6'd31;|table full one command early"
+  "request_slots.sv|engine|if (s3_valid \&\& s3_tag == s2.tag)|if (1'b0)|no stage 3 forwarding"
+  "request_slots.sv|engine|else if (wb_valid \&\& wb_tag == s2.tag)|else if (1'b0)|no write-behind forwarding"
+  "request_slots.sv|engine|s2.epoch_ok \&\& current.state == S_OPEN \&\& s2.gen == current.gen;|s2.epoch_ok \&\& current.state == S_OPEN;|event generation ignored"
+  "request_slots.sv|engine|look_age > {1'b0, tag_timeout_us};|look_age > {2'b0, tag_timeout_us[15:1]};|timeout at half the setting"
+  "request_engine.sv|engine|in_loss[p] = loss_active[p] \&\& head_ptr[p] != loss_end[p];|in_loss[p] = 1'b0;|chunks kept across a link loss"
+  "request_engine.sv|engine|end else if (head_pop[p] \&\& head_valid[p] \&\& head_void[p] \&\& !sticky_void[p]) begin|end else if (1'b0) begin|void chunk does not end the command"
+)
+
+status=0
+index=0
+for fault in "${faults[@]}"; do
+  index=$((index + 1))
+  IFS='|' read -r file bench before after name <<< "$fault"
+  dir="$out/fault$index"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp -r "$root/rtl" "$dir/rtl"
+  python3 - "$dir/rtl/core/$file" "$before" "$after" <<'PY' || { echo "FAIL fault $index ($name): line not found"; status=1; continue; }
+import sys
+path, before, after = sys.argv[1:4]
+before = before.replace('\\&', '&')
+after = after.replace('\\&', '&')
+text = open(path).read()
+if text.count(before) != 1:
+    sys.exit(1)
+open(path, 'w').write(text.replace(before, after))
+PY
+  if [ "$bench" = parser ]; then
+    sources="$dir/rtl/common/rrs_pkg.sv $dir/rtl/core/cmd_parser.sv $here/tb_cmd_parser.sv"
+    top=tb_cmd_parser
+  else
+    sources="$dir/rtl/common/rrs_pkg.sv $dir/rtl/core/request_slots.sv $dir/rtl/core/request_engine.sv $here/tb_request_engine.sv"
+    top=tb_request_engine
+  fi
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style "$here/lint.vlt" $sources \
+       --top-module $top -Mdir "$dir/obj" -o sim > "$dir/build.log" 2>&1; then
+    echo "FAIL fault $index ($name): does not build"
+    status=1
+    continue
+  fi
+  if timeout 900 "$dir/obj/sim" +seed=1 > "$dir/sim.log" 2>&1 && grep -q '^PASS' "$dir/sim.log"; then
+    echo "FAIL fault $index ($name): not caught"
+    status=1
+  else
+    echo "caught fault $index ($name): $(grep -m1 -E 'ERROR|FAIL|Error' "$dir/sim.log")"
+  fi
+done
+exit $status
