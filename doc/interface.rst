@@ -571,7 +571,9 @@ than GOOD, rejections included, adds an entry to the error log.
      - RO
      -
      - bit 0 tx PLL lock, bit 1 core PLL lock, bit 2 link PLL lock, bit 3
-       link up, bits 5 to 4 epoch, bits 15 to 8 receive clock running per port, bit 16 link clock
+       link up, bits 5 to 4 the epoch that read requests carry now (LINK_UP
+       carries the epoch at training, and a core reset changes it without a
+       new LINK_UP), bits 15 to 8 receive clock running per port, bit 16 link clock
        running
    * - 0x004
      - PAYLOAD_SIZE

@@ -82,8 +82,14 @@ by content, because a rejection may overtake earlier replies. For a command
 that a link loss or a transmit reset ends, any prefix of its data frames
 may appear, followed by its own status or by PATH_DOWN (ABORTED after a
 transmit reset), and no data frame may start more than 2.5 us after the
-event. After a core reset a command that was open may also end with no
-status at all, because the interface leaves that open. At the end of every
+event. A core reset ends every open command without a status. Of such a
+command only frames that start within 2.5 us of the event may appear, and it
+must leave no error log entry. A command frame that is on the wire while
+``rst_core`` is high gets no reply.
+
+A frame that a transmit reset cuts is accepted only if it was on the wire
+when ``rst_tx`` rose, and ``rst_tx`` must not rise before the last bit of the
+SOFT_RESET write. Every such frame must arrive cut. At the end of every
 test the SPI master reads the 18 counters and PORT_STATUS of every port, the
 four link counters, STATUS and the whole error log, and compares them with
 the model.
@@ -95,6 +101,9 @@ the model.
      - Expected value
    * - RX_FRAMES, RX_FCS_ERRORS, RX_DROPPED, COMMANDS, REJECTS, STATUS_FRAMES
      - model, exact (RX counters only bounded on a port reset in mid-frame)
+   * - RX_DROPPED, STATUS_FRAMES after a core reset
+     - RX_DROPPED adds the command frames that met the reset and ended after
+       it, STATUS_FRAMES leaves out the commands that the reset ended
    * - DATA_FRAMES, GUARD, REF_TAG and APP_TAG errors, RETRIES,
        STALE_PIECES, LINK_CRC_ERRORS, TAG_TIMEOUTS
      - model when it is exact, plus the old-epoch pieces that the test sent
@@ -214,14 +223,26 @@ Tests
      - for each port, SOFT_RESET in mid-frame, then again with a command
        held until the first receive cycle after the reset ends
      - frames stored before the reset answered, no spliced command
-   * - reset_tx, reset_core, reset_link_rx, reset_link_tx
+   * - reset_tx
+     - transmit reset in mid-traffic, the write started when a frame has
+       just begun on the wire, commands queued across it
+     - ABORTED where the clock and reset chapter says so, the frames on the
+       wire at the reset cut and no others, traffic after the reset
+   * - reset_core
+     - core reset in mid-traffic, a command frame started while ``rst_core``
+       is high on the even ports and in the first receive cycle after it
+       falls on the odd ports
+     - open commands end without a status, no reply to the frames that met
+       the reset, the odd ports' commands answered, no retrain
+   * - reset_link_rx, reset_link_tx
      - SOFT_RESET of one domain in mid-traffic, commands queued across it
-     - ABORTED or PATH_DOWN where the clock and reset chapter says so,
-       traffic after the reset
+     - PATH_DOWN where the clock and reset chapter says so, traffic after
+       the reset
    * - core_reset_in_flight
      - host held with a read open, core reset, new command, old completion
        sent after the new read request
-     - old-epoch pieces dropped, new data correct
+     - old-epoch pieces dropped, new data correct, no status for the open
+       command
    * - stopped_clock_core_reset
      - link clock stopped, core reset, then one PHY clock stopped and a
        core reset

@@ -204,6 +204,15 @@ void Bench::decide(Submitted& submitted) {
     return;
   }
 
+  // the receive FIFO clear at the end of a core reset drops the frame, which counts in
+  // RX_DROPPED unless it ended while rst_core was still high
+  if (const auto* window = core_reset_seen(submitted.start, submitted.end)) {
+    submitted.lost = true;
+    if (submitted.end > window->second) ++core_dropped_[port];
+    TB_INFO("port %d command frame met a core reset, not offered to the model", port);
+    return;
+  }
+
   bool link = shelf.link_up() && link_open && port_open[port];
   rrs::Port& model_port = model.port(port);
   if (submitted.raw) {
@@ -235,6 +244,12 @@ bool Bench::rx_reset_seen(int port, Time start, Time end) const {
   return false;
 }
 
+const std::pair<Time, Time>* Bench::core_reset_seen(Time start, Time end) const {
+  for (const auto& window : core_reset_windows_)
+    if (window.first <= end && window.second > start) return &window;
+  return nullptr;
+}
+
 void Bench::track_resets(const Pins& before) {
   uint8_t changed = pins.probe_rst_rx ^ before.probe_rst_rx;
   for (int port = 0; port < 8; ++port) {
@@ -244,6 +259,31 @@ void Bench::track_resets(const Pins& before) {
     else if (!rx_reset_windows_[port].empty())
       rx_reset_windows_[port].back().second = kernel.now();
   }
+
+  if (pins.probe_rst_core && !before.probe_rst_core) {
+    core_reset_start_ = kernel.now();
+    core_reset_windows_.push_back({kernel.now(), kNever});
+  }
+  if (!pins.probe_rst_core && before.probe_rst_core && !core_reset_windows_.empty()) {
+    core_reset_end_ = kernel.now();
+    core_reset_windows_.back().second = kernel.now();
+  }
+
+  // a SOFT_RESET write takes effect at its last bit, so rst_tx may not rise earlier
+  if (pins.probe_rst_tx && !before.probe_rst_tx && tx_reset_armed_ != kNever) {
+    if (spi.last_write_edge() < tx_reset_armed_)
+      TB_ERROR("rst_tx asserted before the last bit of the SOFT_RESET write");
+    tx_reset_armed_ = kNever;
+    for (auto& receiver : phy_rx) {
+      if (receiver->in_frame()) ++frames_in_tx_reset_;
+      receiver->allow_cut();
+    }
+  }
+}
+
+void Bench::expect_tx_reset() {
+  tx_reset_armed_ = kernel.now();
+  frames_in_tx_reset_ = 0;
 }
 
 // replies
@@ -279,7 +319,7 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
 
     bool all_data = expected.next_data == reply.data_frames.size() || reply.any_prefix;
     if (bytes == reply.status_frame && all_data) {
-      if (late && reply.outcome.status != expected.alternative)
+      if (late && (expected.silent || reply.outcome.status != expected.alternative))
         TB_ERROR("port %d status %s of command 0x%04x started %.2f us after the event that ends it",
                  port, rrs::status_name(reply.outcome.status), reply.command.fields.cid,
                  (start - expected.event_time) / 1e6);
@@ -291,7 +331,7 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
       return;
     }
 
-    if (expected.open_at_event) {
+    if (expected.open_at_event && !expected.silent) {
       rrs::Bytes ended = rrs::build_status_frame(macs_[port], reply.command.fields.initiator_mac,
                                                  reply.command.fields.cid, expected.alternative, 0, 0);
       if (bytes == ended) {
@@ -307,20 +347,8 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
         ++board.cursor;
         return;
       }
-      // any error status for a command that may also end silently
-      if (expected.may_vanish && frame.type == 3 && frame.cid == reply.command.fields.cid &&
-          frame.status != rrs::Status::Good) {
-        model_port.end_command(expected.index, frame.status);
-        shelf.end_command(port, expected.index);
-        board.last_error_status_end = std::max(board.last_error_status_end, end);
-        board.last_status_end = end;
-        model_port.note_closed(1);
-        expected.reply.reset();
-        ++board.cursor;
-        return;
-      }
     }
-    if (!expected.may_vanish) break;
+    if (!expected.silent) break;
     expected.vanished = true;
     expected.reply.reset();
     model_port.end_command(expected.index, rrs::Status::Aborted);
@@ -360,20 +388,29 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
   }
 }
 
-void Bench::mark_open_commands(Time when, rrs::Status status, bool may_vanish) {
+void Bench::mark_open_commands(Time when, rrs::Status status) {
   for (auto& board : boards_)
     for (size_t i = board.cursor; i < board.accepted.size(); ++i) {
       board.accepted[i].open_at_event = true;
       board.accepted[i].event_time = when;
       board.accepted[i].alternative = status;
-      board.accepted[i].may_vanish = may_vanish;
+    }
+}
+
+// only a frame already on its way may still appear for a command open at a core reset
+void Bench::mark_core_reset(Time when) {
+  for (auto& board : boards_)
+    for (size_t i = board.cursor; i < board.accepted.size(); ++i) {
+      board.accepted[i].open_at_event = true;
+      board.accepted[i].event_time = when;
+      board.accepted[i].silent = true;
     }
 }
 
 void Bench::forget_vanished() {
   for (int port = 0; port < 8; ++port) {
     Board& board = boards_[port];
-    while (board.cursor < board.accepted.size() && board.accepted[board.cursor].may_vanish) {
+    while (board.cursor < board.accepted.size() && board.accepted[board.cursor].silent) {
       Expected& expected = board.accepted[board.cursor];
       expected.vanished = true;
       expected.reply.reset();
@@ -460,11 +497,14 @@ bool Bench::check_counters() {
     } else {
       check(kRxFrames, expected.rx_frames);
       check(kRxFcsErrors, expected.rx_fcs_errors);
-      check(kRxDropped, expected.rx_dropped);
+      check(kRxDropped, expected.rx_dropped + core_dropped_[port]);
     }
     check(kCommands, expected.commands);
     check(kRejects, expected.rejects);
-    check(kStatusFrames, expected.status_frames);
+    // the model counts a status for every accepted command, a core reset ends some without one
+    uint32_t vanished = 0;
+    for (const auto& own : boards_[port].accepted) vanished += own.vanished;
+    check(kStatusFrames, expected.status_frames - vanished);
     check(kEccCorrected, 0);
     check(kEccUncorrectable, 0);
 
@@ -534,8 +574,9 @@ bool Bench::check_counters() {
     if (!phy_tx[port]->clock_stopped()) clocks |= 1u << port;
   if ((status & 7) != 7) TB_ERROR("STATUS PLL locks 0x%x", status & 7);
   if (((status >> 3) & 1) != shelf.link_up()) TB_ERROR("STATUS link up %u", (status >> 3) & 1);
-  if (shelf.link_up() && ((status >> 4) & 3) != shelf.epoch())
-    TB_ERROR("STATUS epoch %u, LINK_UP carried %u", (status >> 4) & 3, shelf.epoch());
+  if (shelf.link_up() && ((status >> 4) & 3) != shelf.current_epoch())
+    TB_ERROR("STATUS epoch %u, the newest read request or LINK_UP carried %u", (status >> 4) & 3,
+             shelf.current_epoch());
   if (((status >> 8) & 0xFF) != clocks) TB_ERROR("STATUS receive clocks 0x%02x, expected 0x%02x", (status >> 8) & 0xFF, clocks);
   if (((status >> 16) & 1) != !shelf.clock_stopped()) TB_ERROR("STATUS link clock running %u", (status >> 16) & 1);
   return true;
@@ -544,7 +585,6 @@ bool Bench::check_counters() {
 bool Bench::check_errlog() {
   struct Pending {
     std::vector<rrs::ErrlogEntry> accepted;
-    std::vector<bool> optional;
     size_t next = 0;
     std::vector<rrs::ErrlogEntry> rejections;
   };
@@ -555,11 +595,10 @@ bool Bench::check_errlog() {
     for (size_t i = 0; i < model_port.accepted_count(); ++i) {
       const rrs::Outcome& outcome = model_port.outcome(i);
       if (outcome.status == rrs::Status::Good) continue;
+      if (i < boards_[port].accepted.size() && boards_[port].accepted[i].vanished) continue;
       rrs::Reply reply = model_port.reply(i);
       pending[port].accepted.push_back({port, outcome.status, reply.command.fields.cid, outcome.good_bytes,
                                         outcome.detail});
-      bool vanished = i < boards_[port].accepted.size() && boards_[port].accepted[i].vanished;
-      pending[port].optional.push_back(vanished);
     }
     for (const auto& rejection : model_port.rejections())
       pending[port].rejections.push_back({port, rejection.status, rejection.cid, 0, 0});
@@ -568,14 +607,10 @@ bool Bench::check_errlog() {
 
   uint32_t count = read(reg::kErrlogCount);
   uint32_t overflows = read(reg::kErrlogOverflows);
-  size_t optional = 0;
-  for (const auto& own : pending)
-    for (bool flag : own.optional) optional += flag;
   size_t want = std::min<size_t>(total, 64);
-  if (count > want || count < std::min<size_t>(total - optional, 64))
-    TB_ERROR("ERRLOG_COUNT reads %u, expected %zu (%zu of them optional)", count, want, optional);
+  if (count != want) TB_ERROR("ERRLOG_COUNT reads %u, expected %zu", count, want);
   if (total <= 64 && overflows != 0) TB_ERROR("ERRLOG_OVERFLOWS reads %u, expected 0", overflows);
-  if (total > 64 && optional == 0 && overflows != total - want)
+  if (total > 64 && overflows != total - want)
     TB_ERROR("ERRLOG_OVERFLOWS reads %u, expected %zu", overflows, total - want);
   if (total > 64) Log::get().note_unchecked("error log contents beyond 64 entries");
 
@@ -590,19 +625,13 @@ bool Bench::check_errlog() {
     if (first >> 27) TB_ERROR("error log entry with bits 31..27 set: 0x%08x", first);
 
     Pending& own = pending[port];
-    bool matched = false;
-    for (size_t k = own.next; k < own.accepted.size(); ++k) {
-      const rrs::ErrlogEntry& e = own.accepted[k];
-      bool same = e.cid == cid && (own.optional[k] ? status != rrs::Status::Good
-                                                   : e.status == status && e.good_bytes == good && e.detail == detail);
-      if (same) {
-        own.next = k + 1;
-        matched = true;
-        break;
+    if (own.next < own.accepted.size()) {
+      const rrs::ErrlogEntry& e = own.accepted[own.next];
+      if (e.cid == cid && e.status == status && e.good_bytes == good && e.detail == detail) {
+        ++own.next;
+        continue;
       }
-      if (!own.optional[k]) break;
     }
-    if (matched) continue;
     auto it = std::find_if(own.rejections.begin(), own.rejections.end(), [&](const rrs::ErrlogEntry& e) {
       return e.status == status && e.cid == cid && good == 0 && detail == 0;
     });
@@ -621,9 +650,7 @@ bool Bench::check_errlog() {
   if (total <= 64)
     for (int port = 0; port < 8; ++port) {
       Pending& own = pending[port];
-      size_t missing = own.rejections.size();
-      for (size_t k = own.next; k < own.accepted.size(); ++k)
-        if (!own.optional[k]) ++missing;
+      size_t missing = own.rejections.size() + own.accepted.size() - own.next;
       if (missing) TB_ERROR("port %d error log misses %zu entries", port, missing);
     }
   uint32_t after = read(reg::kErrlogCount);

@@ -99,14 +99,15 @@ class Bench {
   bool quiet() const;
 
   // events that end open commands from outside
-  void mark_open_commands(Time when, rrs::Status status, bool may_vanish = false);
-  void forget_vanished();                        // open commands that may end without a status
+  void mark_open_commands(Time when, rrs::Status status);
+  void mark_core_reset(Time when);               // open commands end without a status
+  void forget_vanished();
+  void expect_tx_reset();                        // before the SOFT_RESET write
   void loosen_link_counters() { link_loose_ = true; }
   // replaces the default check of one port counter (index from RX_FRAMES)
   void custom_check(int port, int counter, std::function<void(const uint32_t* values)> check) {
     custom_[port * 32 + counter] = std::move(check);
   }
-  void expect_cut_frames(Time until) { cut_frames_until_ = until; }
   void loosen_rx_counters(int port) { rx_loose_[port] = true; }
   void loosen_tx_frames() { tx_loose_ = true; }
   void expect_link_loss(bool framing) { ++expected_losses_; if (framing) ++expected_framing_; }
@@ -123,6 +124,9 @@ class Bench {
   Time last_frame(int port) const { return boards_[port].last_frame; }
   unsigned open_accepted(int port) const;
   size_t accepted(int port) const { return boards_[port].accepted.size(); }
+  Time core_reset_start() const { return core_reset_start_; }
+  Time core_reset_end() const { return core_reset_end_; }
+  unsigned frames_in_tx_reset() const { return frames_in_tx_reset_; }
 
   uint64_t port_mac(int port) const { return macs_[port]; }
   uint64_t initiator_mac(int port) const { return 0x020000000100ull + unsigned(port); }
@@ -147,7 +151,7 @@ class Bench {
     bool open_at_event = false;
     Time event_time = 0;
     rrs::Status alternative = rrs::Status::Good;
-    bool may_vanish = false;
+    bool silent = false;
     bool vanished = false;
   };
 
@@ -171,6 +175,7 @@ class Bench {
   void on_frame(int port, const rrs::Bytes& frame, Time start, Time end);
   void decide(Submitted& submitted);
   bool rx_reset_seen(int port, Time start, Time end) const;
+  const std::pair<Time, Time>* core_reset_seen(Time start, Time end) const;
   void track_resets(const Pins& before);
   bool check_counters();
   bool check_errlog();
@@ -180,11 +185,16 @@ class Bench {
   std::array<uint16_t, 8> next_cid_{};
   std::array<bool, 8> rx_loose_{};
   std::array<std::vector<std::pair<Time, Time>>, 8> rx_reset_windows_;
+  std::vector<std::pair<Time, Time>> core_reset_windows_;
+  std::array<uint32_t, 8> core_dropped_{};
   std::vector<std::shared_ptr<Submitted>> submitted_;
   bool tx_loose_ = false;
   bool link_loose_ = false;
   std::map<int, std::function<void(const uint32_t*)>> custom_;
-  Time cut_frames_until_ = 0;
+  Time tx_reset_armed_ = kNever;
+  unsigned frames_in_tx_reset_ = 0;
+  Time core_reset_start_ = 0;
+  Time core_reset_end_ = 0;
   double osc_next_ = 0.0;
   bool phys_started_ = false;
   unsigned expected_losses_ = 0;

@@ -174,7 +174,8 @@ void PhyReceiver::end_frame() {
   frame_end_ = last_rise_;
   ++frames_;
 
-  bool tolerated = frame_end_ <= tolerate_until;
+  bool tolerated = frame_start_ == cut_start_;
+  cut_start_ = kNever;
   auto fail = [&](const std::string& text) {
     if (tolerated) {
       ++cut_frames;

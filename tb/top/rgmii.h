@@ -76,11 +76,12 @@ class PhyReceiver {
   std::function<void(const rrs::Bytes&, Time start, Time end)> on_frame;
   std::function<void(Time start)> on_start;
 
-  // frames cut by a transmit reset before this time are noted, not failed
-  Time tolerate_until = 0;
+  // the frame now on the wire may end cut by a transmit reset, and is then noted, not failed
+  void allow_cut() { cut_start_ = in_frame_ ? frame_start_ : kNever; }
   uint64_t cut_frames = 0;
 
   bool in_frame() const { return in_frame_; }
+  Time frame_start() const { return frame_start_; }
   uint64_t frames() const { return frames_; }
   Time last_activity() const { return last_activity_; }
   double worst_setup_ns() const { return worst_setup_ / 1000.0; }
@@ -105,6 +106,7 @@ class PhyReceiver {
   rrs::Bytes bytes_;
   Time frame_start_ = 0;
   Time frame_end_ = 0;
+  Time cut_start_ = kNever;
   bool first_frame_ = true;
   uint64_t frames_ = 0;
   Time last_activity_ = 0;

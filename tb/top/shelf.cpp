@@ -282,12 +282,12 @@ void Shelf::send_duplicates(HostRead& failed) {
   reads_.push_back(std::move(stale));
 }
 
+// the piece on the wire is finished, because cutting it would be a framing error
 void Shelf::drop_open_reads() {
   for (auto& queue : pending_) {
     for (HostRead* read : queue) read->done = true;
     queue.clear();
   }
-  piece_words_.clear();
 }
 
 void Shelf::replay_open_reads() {
@@ -371,6 +371,7 @@ void Shelf::receive_word(uint8_t code, uint16_t word) {
           if (state_ == State::Training) {
             state_ = State::Up;
             epoch_ = word & 3;
+            request_since_up_ = false;
             ++link_ups_;
             last_link_up_ = kernel_.now();
             if (Log::get().verbose()) TB_INFO("shelf: LINK_UP, epoch %u", epoch_);
@@ -473,6 +474,8 @@ void Shelf::handle_request(const rrs::RequestWords& words) {
     TB_ERROR("shelf: read request while the sender asks for training: %s", request_text(request).c_str());
   if (request.epoch != epoch_ && Log::get().verbose())
     TB_INFO("shelf: read request epoch %u, LINK_UP epoch %u", request.epoch, epoch_);
+  request_epoch_ = request.epoch;
+  request_since_up_ = true;
 
   int port = request.tag >> 6;
   unsigned slot = request.tag & 63;

@@ -72,6 +72,8 @@ class Shelf {
   bool link_up() const { return state_ == State::Up; }
   bool training() const { return state_ == State::Training; }
   unsigned epoch() const { return epoch_; }
+  // epoch of the newest read request, or of LINK_UP when none came since
+  unsigned current_epoch() const { return request_since_up_ ? request_epoch_ : epoch_; }
   unsigned link_ups() const { return link_ups_; }
   Time last_link_up() const { return last_link_up_; }
 
@@ -178,6 +180,8 @@ class Shelf {
 
   State state_ = State::Idle;
   unsigned epoch_ = 0;
+  unsigned request_epoch_ = 0;
+  bool request_since_up_ = false;
   unsigned link_ups_ = 0;
   unsigned link_up_words_ = 0;
   Time last_link_up_ = 0;

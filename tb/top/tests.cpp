@@ -546,37 +546,72 @@ bool reset_tx(Bench& bench) {
   heavy_traffic(bench, PiMode::Strip, false, 2, 12);
   bench.wait_sent(20 * kUs);
   bench.kernel.run_for(30 * kUs);
+
+  // the write lasts 5.7 us, so a full data frame that has just started is still on the wire at its last bit
+  bench.kernel.run_until([&] {
+    for (auto& rx : bench.phy_rx)
+      if (rx->in_frame() && bench.kernel.now() - rx->frame_start() < kUs) return true;
+    return false;
+  }, bench.kernel.now() + 100 * kUs);
+  bench.expect_tx_reset();
   bench.write(reg::kSoftReset, 1u << 8);
   Time when = bench.spi.last_write_edge();
   bench.mark_open_commands(when, Status::Aborted);
-  bench.expect_cut_frames(when + 20 * kUs);
-  for (auto& rx : bench.phy_rx) rx->tolerate_until = when + 20 * kUs;
   bench.loosen_tx_frames();
+  if (bench.frames_in_tx_reset() == 0) TB_ERROR("rst_tx did not rise, or rose with no frame on the wire");
 
   // commands queued during the reset are answered once it ends
   for (int port = 0; port < 8; ++port) bench.send(port, make(bench, kModes[port % 3], false, 2));
   bool ok = done(bench, 900 * kUs);
   for (int port = 0; port < 8; ++port) bench.send(port, make(bench, kModes[(port + 1) % 3], true, 1));
-  return done(bench, 300 * kUs) && ok;
+  ok = done(bench, 300 * kUs) && ok;
+
+  // every frame on the wire at the reset is cut
+  uint64_t cut = 0;
+  for (auto& rx : bench.phy_rx) cut += rx->cut_frames;
+  if (cut != bench.frames_in_tx_reset())
+    TB_ERROR("%llu frames cut, %u were on the wire when rst_tx rose", static_cast<unsigned long long>(cut),
+             bench.frames_in_tx_reset());
+  return ok && Log::get().errors() == 0;
 }
 
 bool reset_core(Bench& bench) {
   heavy_traffic(bench, PiMode::Strip, false, 2, 8);
   bench.wait_sent(20 * kUs);
   bench.kernel.run_for(20 * kUs);
+
+  // even ports start a command frame while rst_core is high, odd ports in the
+  // first receive cycle after it falls
+  Time armed = bench.kernel.now();
+  std::vector<std::shared_ptr<Submitted>> held;
+  for (int port = 0; port < 8; ++port) {
+    bench.phy_tx[port]->set_start_gate([&bench, port, armed] {
+      if (port % 2) return !bench.pins.probe_rst_core && bench.core_reset_end() > armed;
+      return bench.pins.probe_rst_core != 0;
+    });
+    held.push_back(bench.send(port, make(bench, kModes[port % 3], false, 1)));
+  }
+  unsigned link_ups = bench.shelf.link_ups();
   bench.write(reg::kSoftReset, 1u << 9);
-  Time when = bench.spi.last_write_edge();
-  bench.mark_open_commands(when, Status::Aborted, true);
+  bench.mark_core_reset(bench.spi.last_write_edge());
   bench.shelf.drop_open_reads();
-  bench.loosen_link_counters();
-  for (auto& rx : bench.phy_rx) rx->tolerate_until = when + 20 * kUs;
   bench.loosen_tx_frames();
 
-  // a command frame during the reset waits in the receive FIFO and is taken in the first cycle after it
-  for (int port = 0; port < 8; ++port) bench.send(port, make(bench, kModes[port % 3], false, 1));
+  bool ok = bench.wait_sent(20 * kUs);
+  for (int port = 0; port < 8; ++port) {
+    bench.phy_tx[port]->set_start_gate(nullptr);
+    const Submitted& command = *held[port];
+    TB_INFO("port %d: command starts %.3f us after rst_core %s", port,
+            (double(command.start) - double(port % 2 ? bench.core_reset_end() : bench.core_reset_start())) / 1e6,
+            port % 2 ? "fell" : "rose");
+    if (port % 2 == 0 && !command.lost) TB_ERROR("port %d command frame missed the core reset", port);
+    if (port % 2 && command.lost) TB_ERROR("port %d command frame meant for after the core reset met it", port);
+  }
   bench.kernel.run_for(60 * kUs);
   bench.forget_vanished();
-  return done(bench, 400 * kUs);
+  ok = done(bench, 400 * kUs) && ok;
+  if (bench.shelf.link_ups() != link_ups) TB_ERROR("the host link was trained again after the core reset");
+  return ok;
 }
 
 bool reset_link(Bench& bench, bool receive) {
@@ -606,9 +641,8 @@ bool core_reset_in_flight(Bench& bench) {
   bench.wait_sent(10 * kUs);
   bench.kernel.run_until([&] { return bench.shelf.open_reads(4) > 0; }, bench.kernel.now() + 20 * kUs);
   bench.write(reg::kSoftReset, 1u << 9);
-  bench.mark_open_commands(bench.spi.last_write_edge(), Status::Aborted, true);
+  bench.mark_core_reset(bench.spi.last_write_edge());
   bench.shelf.replay_open_reads();
-  bench.loosen_link_counters();
 
   uint64_t before = bench.shelf.requests();
   bench.kernel.run_for(5 * kUs);
