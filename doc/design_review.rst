@@ -9,7 +9,7 @@ requirements, follows in the same form. Later changes to the architecture
 add rows.
 
 The last column names the test or run that shows the fix. A test that has not
-yet been written or run is marked open, and the same entry appears in the
+been run, or that fails, is marked so, and the same entry appears in the
 known issues of the README.
 
 .. list-table:: Findings on the architecture plan
@@ -30,8 +30,9 @@ known issues of the README.
      - Every frame not yet started on the wire is dropped at link loss,
        committed or not, and every command whose status frame had not
        started gets PATH_DOWN. Worst case 2 + 12.3 + 21.5 = 35.8 us.
-     - open: link-clock stop with every TX buffer full, 512- and 4,096-byte
-       blocks, and the same for lost framing
+     - top-level tests link_clock_stop, link_clock_stop_4k, framing_lost and
+       framing_lost_4k, which measure the last error status against 50 us
+       (17.6 us at most in the last run)
    * - 2
      - A bad-CRC piece of generation 5 causes a reissue as generation 6, but
        a good piece of generation 5 that passed the receiver's check before
@@ -43,8 +44,9 @@ known issues of the README.
        per-slot word bitmap replaces the word count. Only the first bad
        report of a generation reissues. The receiver's copy of the tag table
        is updated before the read request leaves.
-     - open: Murphi counterexample as a top-level test in insert mode, and a
-       burst over three pieces expecting one retry
+     - link_protocol.m, and the top-level tests stale_after_bad_crc and
+       burst_over_three_pieces (the second is a listed miss on its stale-piece
+       count)
    * - 3
      - rx_clk[2] resets while the parser has read 24 of 64 bytes of a
        command, and the parser completes it with bytes of the next frame.
@@ -53,8 +55,8 @@ known issues of the README.
        its good end. A write-side reset rewinds to the last frame boundary
        and leaves the read side alone. A tx_clk reset ends every command with
        frames in the TX buffer with ABORTED.
-     - open: reset of each domain alone in mid-traffic, with a command in the
-       first cycle after the reset ends
+     - top-level tests reset_rx, reset_tx, reset_core, reset_link_rx and
+       reset_link_tx (reset_tx and reset_core are listed misses)
    * - 4
      - A core reset alone clears a commit pointer from 37 to 0, five Gray
        bits at once, and the tx_clk side can capture 24 and send stale
@@ -63,9 +65,9 @@ known issues of the README.
      - A pointer is never cleared while the other side can sample it. The
        resetting side stops the other, both pointers are cleared, and each
        side resumes after the acknowledgement.
-     - open: assertion on every dual-clock FIFO that the synchronized
-       pointer moves by at most one Gray step per destination cycle, under
-       each domain reset in mid-traffic
+     - the pointer assertions in cdc_fifo and the MAC's Gray synchronizers,
+       active in every top-level reset test, and the cdc_fifo unit testbench
+       with a binary pointer planted as a fault
    * - 5
      - The piece event was posted when the last word left the receiver, two
        bus registers ahead of the RAM. If link_rx_clk stops on the next edge
@@ -74,8 +76,8 @@ known issues of the README.
      - high
      - The event passes the same registers as the data and enters its FIFO
        in the cycle of the last RAM write.
-     - open: link clock stopped in the cycle after a piece's last word, for
-       every pipeline position
+     - top-level test clock_stop_after_piece (one pipeline position per run,
+       not every position)
    * - 6
      - With 32 slots freed in order and completions shuffled within 32
        tags, chunk n can arrive after chunk n+31, which was issued only when
@@ -83,23 +85,24 @@ known issues of the README.
      - high
      - 64 slots of 320 bytes per port, a 9-bit tag, and a latency allowance
        of 83.7 us less the window return time.
-     - open: full-length line-rate run, eight ports, every mode, worst
-       shuffle within 32 tags
+     - slot_pipeline.m for the window rule; the full-length line-rate run
+       (make rate) has not been run
    * - 7
      - Single-block commands cost 652 wire bytes each, so 16 open commands
        cover 83 us and a port reached 79% of line rate at 100 us host
        latency.
      - medium
      - 32 open commands per port in one EBR.
-     - open: line-rate run with single-block commands
+     - the single-block rate run (make rate) has not been run
    * - 8
      - MISO changed on the falling SCK edge seen through a synchronizer, an
        edge detector and an output register (34 ns), which left about 10 ns
        at 10 MHz.
      - medium
      - MISO moves to the next bit once the sampling edge has been detected.
-     - open: SPI timing budget and a testbench master that samples MISO at
-       the latest edge the budget allows
+     - the SPI budget in the register chapter, the register unit testbench
+       and every top-level test's SPI master, which samples MISO at the latest
+       point the budget allows
    * - 9
      - Three ports in bank 1 put an RXC on a GR_PCLK pin, which reaches the
        clock mux through about 2 ns of fabric routing against about 1 ns of
@@ -107,13 +110,14 @@ known issues of the README.
      - medium
      - Two ports in each of banks 7, 0, 1 and 2, with every RXC on a PCLKT
        pin.
-     - open: pin plan check and the RGMII receive budget from routed delays
+     - scripts/check_pins.py in CI; the RGMII receive budget from routed
+       delays is open
    * - 10
      - The oscillator pin feeds only the lower-right PLL directly, so the
        other PLLs take it over a primary clock: 14 primary nets, not 13.
      - low
      - osc_clk is counted as a primary net, 14 of 16 used.
-     - open: global clock report of the routed design
+     - the routed designs' utilisation reports (14 DCCA in use)
 
 .. list-table:: Second set of cases
    :header-rows: 1
@@ -133,7 +137,7 @@ known issues of the README.
      - The piece header carries its own CRC-16 check. The header check and
        the offset and count bounds are decided before any RAM write, and a
        failing piece writes nothing. The tag timeout recovers the lost piece.
-     - open: top-level test with a header bit flip aimed at a complete slot
+     - top-level test header_flip_complete_slot
    * - 12
      - The core domain alone is reset while a read is outstanding. The link
        stays up, so the epoch would not change, and a new command can reuse
@@ -143,8 +147,7 @@ known issues of the README.
      - The epoch register is cleared only at power-on and is incremented at
        every core reset as well as at every link loss. Events carry the
        epoch, and the receiver's copy is updated before the first new read.
-     - open: core reset with a read outstanding and its completion delivered
-       after the new command's read
+     - top-level test core_reset_in_flight (a listed miss)
    * - 13
      - link_rx_clk stops and the core domain is then reset. A reset
        handshake that waits for the other side's acknowledgement never
@@ -154,8 +157,9 @@ known issues of the README.
      - Each external clock is monitored from the oscillator clock. A domain
        whose clock has stopped is held in reset asynchronously, and that
        counts as its acknowledgement, so the running side never waits.
-     - open: stop link_rx_clk, reset the core, then read registers and send
-       commands; the same with one stopped RXC
+     - top-level test stopped_clock_core_reset (link clock only, a listed
+       miss), and the cdc_fifo unit test with one clock stopped while the
+       other side resets
    * - 14
      - A field update loads with a good bitstream CRC but does not work, for
        example its SPI port does not answer. Dual boot falls back only when
@@ -166,4 +170,5 @@ known issues of the README.
        the update image as the next boot address, so its keyed reload starts
        the update. The update names the golden image as its next boot
        address, so a reload or a power cycle returns to golden.
-     - open: bitstream build of both images with their boot addresses
+     - make bitstream, which reads both images back to check their boot
+       addresses (not yet run at full size)
