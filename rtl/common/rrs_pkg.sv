@@ -5,13 +5,11 @@ package rrs_pkg;
   localparam int PORTS_PER_ENGINE = 4;
   localparam int SLOTS          = 64;            // reorder slots per port
   localparam int CHUNK_WORDS    = 40;            // 320 bytes
-  localparam int SLICE_WORDS    = SLOTS * CHUNK_WORDS;
-  localparam int CMD_ENTRIES    = 32;            // open commands per port
-  localparam int TXB_WORDS      = 1024;          // 8 KB tx frame buffer, 64-bit words
-  localparam int HEADER_BYTES   = 32;
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int SLICE_WORDS    = SLOTS * CHUNK_WORDS;   // unit testbenches
+  /* verilator lint_on UNUSEDPARAM */
   localparam int PAYLOAD_MIN    = 256;
   localparam int PAYLOAD_MAX    = 1482;
-  localparam int REORDER_READ_LATENCY = 2;       // slice read port, rd_en to rd_data
 
   // block transport
   localparam logic [15:0] ETHERTYPE = 16'h88B5;
@@ -47,8 +45,6 @@ package rrs_pkg;
     FC_TRAILER = 4'h6,
     FC_CONTROL = 4'h9
   } frame_code_e;
-
-  localparam logic [3:0] TRAIN_NIBBLE_0 = 4'hF;  // training repeats F,0,0,0 on every lane
 
   localparam logic [15:0] CTRL_TRAIN_REQ = 16'h0001;
   localparam logic [15:0] CTRL_LINK_UP   = 16'h0002;

@@ -33,10 +33,10 @@ module DELAYF #(
       if (taps < 127) taps <= taps + 1;
     end
 
-  task automatic pass_edge(input logic value, input realtime delay);
+  task automatic pass_edge(input logic value, input realtime edge_delay);
     fork
       begin
-        #(delay);
+        #(edge_delay);
         delayed <= value;
       end
     join_none
