@@ -89,7 +89,9 @@ Generations and epoch
 Every slot has a 3-bit generation that the pipeline increments at every read
 issued for the slot, whether a new chunk or a reissue. A void allocation does
 not change it. The 2-bit epoch is cleared only by ``rst_core_por`` and is
-incremented when ``rst_core`` is released and when ``link_up`` falls. Read
+incremented when ``rst_core`` is released and when ``link_up`` falls outside a
+core reset. The link monitor drops ``link_up`` while the core is in reset, and
+that fall is not counted, so a core reset advances the epoch by exactly one. Read
 requests carry the slot's generation and the current epoch. A piece event is
 acted on only when its epoch equals the engine's epoch, the slot is open and
 its generation equals the slot's.
@@ -99,7 +101,7 @@ command is aborted, is dropped before it leaves. Its generation then goes
 unused, so the next generation seen on the link for that slot can be two
 ahead. The check is registered, so a request can still leave in the cycle
 after its chunk was consumed or in the two cycles after the abort, and its
-pieces are then dropped as stale.
+pieces are then ignored by the engine.
 
 Slot pipeline
 ~~~~~~~~~~~~~
@@ -201,7 +203,7 @@ pipeline. The strobe comes from a counter of 87 and 88 cycles in turn.
 
 The first bad trailer of an issue, or its timeout, issues the slot again at
 once with the next generation and a preset bitmap, so later pieces of the old
-issue are stale. The third failed issue voids the slot and ends the command
+issue are ignored. The third failed issue voids the slot and ends the command
 with RETRIES.
 
 .. list-table:: Statistics per port
@@ -212,12 +214,19 @@ with RETRIES.
    * - ``retry``
      - a reissued read leaves the engine
    * - ``link_crc_error``
-     - a piece of the current issue has a bad trailer
+     - an EV_PIECE event has a bad trailer, whatever its generation, epoch
+       or slot state
    * - ``tag_timeout``
      - a timeout fails an open issue
    * - ``stale_piece``
-     - an EV_STALE event, or a piece of another epoch or generation, or for
-       a slot that is not open, or that overlaps marked words
+     - an EV_STALE event, an EV_PIECE event with a good trailer and another
+       epoch, or a good piece of the open issue that overlaps marked words
+
+An EV_PIECE event of the current epoch is written by the receiver, so it is
+not stale when the engine ignores it. This covers a piece of an older
+generation that passed the receiver before its copy was updated, and a late
+piece of a chunk that was voided, aborted or consumed. Such a piece is counted
+only in ``link_crc_error`` when its trailer is bad.
 
 Ending commands
 ~~~~~~~~~~~~~~~
@@ -238,8 +247,9 @@ the ``desc_pop`` that ends the command has no effect.
 When ``link_up`` falls, the range of slots allocated so far on every port is
 marked lost and is presented void with PATH_DOWN. The chunker voids the
 command it is on, and every command taken before the link came back up is
-allocated as one void chunk. The timer skips lost slots and the epoch
-increment makes their late pieces stale.
+allocated as one void chunk. The timer skips lost slots, and the retrain
+clears the receiver's table, so late pieces of the lost slots arrive as
+EV_STALE.
 
 Host-latency allowance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -354,5 +364,7 @@ Known weaknesses
 - The engine testbench checks the status of a void chunk by its cause but
   does not predict good bytes, which is left to the top-level test.
 - A reissue that is queued while its command is aborted can still have been
-  counted in ``link_crc_error`` or ``tag_timeout`` for the failure that caused
-  it.
+  counted in ``tag_timeout`` for the timeout that caused it.
+- The interface specification does not say whether a late piece of a voided
+  or consumed chunk is stale. The engine does not count it, because the
+  receiver wrote it, and the top-level reference model agrees.

@@ -60,6 +60,8 @@ module request_engine
 
   // epoch and link loss
   // The epoch lives in the power-on domain so that a core reset can advance it.
+  // The monitor drops link_up while the core is in reset, which is not a link
+  // loss, so a core reset advances the epoch once, at its release.
   logic core_reset_seen;
   logic link_up_seen;
 
@@ -71,7 +73,7 @@ module request_engine
     end else begin
       core_reset_seen <= rst_core;
       link_up_seen    <= link_up;
-      if ((core_reset_seen && !rst_core) || (link_up_seen && !link_up))
+      if ((core_reset_seen && !rst_core) || (link_up_seen && !link_up && !rst_core && !core_reset_seen))
         epoch <= epoch + 2'd1;
     end
   end

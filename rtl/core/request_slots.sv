@@ -391,6 +391,7 @@ module request_slots
   logic        failed;
   logic        stale;
   logic        crc_error;
+  logic        bad_trailer;
   logic        timed_out;
   logic [39:0] marked;
   logic        acts;
@@ -417,28 +418,35 @@ module request_slots
       current = table_rdata;
 
     result    = current;
-    completes = 1'b0;
-    reissue   = 1'b0;
-    failed    = 1'b0;
-    stale     = 1'b0;
-    crc_error = 1'b0;
-    timed_out = 1'b0;
-    marked    = current.marks | s2.mask;
-    acts      = 1'b0;
+    completes   = 1'b0;
+    reissue     = 1'b0;
+    failed      = 1'b0;
+    stale       = 1'b0;
+    crc_error   = 1'b0;
+    bad_trailer = 1'b0;
+    timed_out   = 1'b0;
+    marked      = current.marks | s2.mask;
+    acts        = 1'b0;
 
     case (s2.op)
+      // A piece that the receiver wrote is stale only for its epoch or an
+      // overlap, so late pieces of a reissued, voided or consumed chunk are
+      // ignored without a count. Every bad trailer is a link CRC error.
       OP_EVENT: begin
-        acts = s2.piece && s2.epoch_ok && current.state == S_OPEN && s2.gen == current.gen;
-        if (!acts || (s2.crc_ok && (current.marks & s2.mask) != '0))
+        acts      = s2.piece && s2.epoch_ok && current.state == S_OPEN && s2.gen == current.gen;
+        crc_error = s2.piece && !s2.crc_ok;
+        if (!s2.piece || (!s2.epoch_ok && s2.crc_ok))
           stale = 1'b1;
-        else if (s2.crc_ok) begin
+        else if (acts && s2.crc_ok && (current.marks & s2.mask) != '0)
+          stale = 1'b1;
+        else if (acts && s2.crc_ok) begin
           result.marks = marked;
           if (&marked) begin
             result.state = S_DONE;
             completes    = 1'b1;
           end
-        end else
-          crc_error = 1'b1;
+        end else if (acts)
+          bad_trailer = 1'b1;
       end
       OP_TIMEOUT:
         timed_out = current.state == S_OPEN && s2.gen == current.gen;
@@ -457,7 +465,7 @@ module request_slots
     endcase
 
     // a failed issue is issued again, up to three issues, unless its command has ended
-    if (crc_error || timed_out) begin
+    if (bad_trailer || timed_out) begin
       if (current.tries != 2'd3 &&
           !(s2_abort_active && current.entry == s2_abort_entry) &&
           !(s2_ended_active && current.entry == s2_ended_entry)) begin

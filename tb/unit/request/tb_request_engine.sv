@@ -360,7 +360,7 @@ module tb_request_engine;
       event_queue.push_back(e); event_kind_queue.push_back(0); event_read_queue.push_back(r);
       if (r.next_piece == r.bad_piece) begin
         // now and then a good piece of the same issue follows the bad one at once,
-        // which the engine must count as stale because the bad trailer ended the issue
+        // which the engine must ignore because the bad trailer ended the issue
         if (r.next_piece + 1 < r.piece_offset.size() && r.next_piece + 1 != r.lost_piece &&
             $urandom_range(0, 1)) begin
           e.offset = 6'(r.piece_offset[r.next_piece + 1]);
@@ -387,26 +387,24 @@ module tb_request_engine;
     int s = int'(e.tag[5:0]);
     if (debug && int'(e.tag) == debug_tag)
       $display("%0d event kind %0d gen %0d offset %0d count %0d crc %0b", cycle, kind, e.gen, e.offset, e.count, e.crc_ok);
+    // every written piece with a bad trailer is a link CRC error, and a good
+    // one is stale only for its epoch
     case (kind)
-      0: begin
-        if (r.gen == slot_gen[p][s] && r.epoch == epoch_model && slot_command[p][s] == r.c) begin
+      0, 1, 4: begin
+        if (kind == 0 && r.gen == slot_gen[p][s] && r.epoch == epoch_model && slot_command[p][s] == r.c) begin
           if (e.crc_ok) begin
             for (int w = 0; w < int'(e.count); w++) slot_marks[p][s][int'(e.offset) + w] = 1'b1;
-          end else begin
-            expect_crc[p]++;
+          end else
             slot_bad[p][s] = 1;
-          end
-        end else if (slot_command[p][s] == null && r.gen == slot_gen[p][s] && r.epoch == epoch_model &&
-                     cycle - slot_pop_cycle[p][s] <= 6) begin
-          // popped void just now, the engine may still take it before the slot is freed
-          expect_stale_extra[p]++;
-          if (!e.crc_ok) expect_crc_extra[p]++;
-        end else begin
+        end
+        if (!e.crc_ok)
+          expect_crc[p]++;
+        else if (r.epoch != epoch_model) begin
           expect_stale[p]++;
-          if (debug_stale) $display("%0d bench stale kind 0 tag %0d gen %0d", cycle, e.tag, e.gen);
+          if (debug_stale) $display("%0d bench stale kind %0d tag %0d gen %0d", cycle, kind, e.tag, e.gen);
         end
       end
-      1, 2, 4: begin
+      2: begin
         expect_stale[p]++;
         if (debug_stale) $display("%0d bench stale kind %0d tag %0d gen %0d", cycle, kind, e.tag, e.gen);
       end
@@ -508,8 +506,9 @@ module tb_request_engine;
   always @(posedge clk_core) begin
     cycle++;
 
-    // epoch model: a link loss and the end of a core reset advance it
-    if (epoch_known && ((link_up_before && !link_up) || (rst_core_before && !rst_core)))
+    // epoch model: a link loss outside a core reset and the end of a core reset advance it
+    if (epoch_known && ((link_up_before && !link_up && !rst_core && !rst_core_before) ||
+                        (rst_core_before && !rst_core)))
       epoch_model = (epoch_model + 1) % 4;
     link_up_before <= link_up;
     rst_core_before <= rst_core;
