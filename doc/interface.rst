@@ -769,12 +769,15 @@ Port n has a block of registers at 0x100 + 0x20 n.
      - STALE_PIECES
      - RO
      - 0
-     - pieces dropped for generation, epoch or range
+     - pieces dropped by the receiver (tag not open, generation, epoch or
+       range), and pieces written with a good trailer that belong to another
+       epoch or repeat words already received
    * - 0x16
      - LINK_CRC_ERRORS
      - RO
      - 0
-     - pieces written with a bad trailer, of any generation
+     - pieces written with a bad trailer, whatever their generation, epoch
+       or slot state
    * - 0x17
      - TAG_TIMEOUTS
      - RO
