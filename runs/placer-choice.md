@@ -20,15 +20,17 @@ overlaps had reached 2% long before. HeAP legalized the same netlist:
     Info: HeAP Placer Time: 460.91s
 
 router1 then routed slowly. After 35 minutes seed 2 still had 80,376
-overused arcs and seed 1 had 130,732:
+overused arcs and seed 1 had 130,732, and after about 59 minutes they still
+had 47,467 and 80,057, when both runs were stopped:
 
     Info:     419000 |   120321     296335 |  304   696 |     80376|       5.79    2148.27|
+    Info:     594000 |   186650     401774 |  504   493 |     47467|      15.79    3535.02|
 
 | Setting | Result on the full design |
 |---|---|
 | `--placer static` | no convergence after 40 min (RAM overlap 26 to 33%), stopped |
 | `--placer heap` | legal placement in 7.7 min |
-| router1 | 80,000 to 130,000 overused arcs left after 35 min |
+| router1 | 47,000 to 80,000 overused arcs left after 59 min, stopped |
 
 The flow (`scripts/pnr.sh`) now uses `--placer heap --router router2`. The
 router2 result is recorded with the next full run.
