@@ -201,7 +201,8 @@ Domain reset       Effect
                    frames in a TX buffer ends with an error status.
 ``clk_core``       Resets the parsers, framers, request engine, engines and packetizers, and ends every
                    request without a status, so the initiator's own timeout covers it. Commands waiting
-                   in the receive FIFOs and frames that arrive during the reset are dropped. The epoch
+                   in the receive FIFOs and frames whose start-of-frame delimiter arrives
+                   during the reset are dropped. The epoch
                    increments, so completions of the old requests are dropped. The link monitor
                    restarts with the link down and raises it again as soon as it sees the receiver
                    trained, without a retrain, and commands get PATH_DOWN until then. The registers, counters and error log keep their values

@@ -123,11 +123,17 @@ side ignores it.
 
 * An rx reset alone rewinds the write side to the last committed frame. The
   committed pointer is not reset, so every stored frame is still delivered.
-* A core reset clears the FIFO. The read side raises a clear request, and
+* A core reset clears the FIFO. ``rst_core`` sets the clear request, and
   the write side abandons its frame, clears its pointers and acknowledges
-  four cycles later. The read side then clears its own pointer, drops the
-  request four cycles later and resumes after eight more. Stored frames are
-  lost and not counted.
+  four cycles later. The read side clears its own pointer when it sees the
+  acknowledgement and holds the request for four more cycles. This part of
+  the handshake runs on ``clk_core`` while ``rst_core`` is still asserted and
+  takes at most 12 core cycles (136 ns), which fits in the 19 cycles for which
+  ``reset_ctrl`` holds ``rst_core``. The request then falls in the first core
+  cycle after the reset and the write side resumes at most 35 ns after the
+  reset ends, before the SFD of a frame that starts in the first rx cycle
+  after the reset. The read side resumes eight core cycles after the request
+  falls. Stored frames are lost and not counted.
 * When the rx side is held in reset (its clock may be stopped), the reset
   counts as the acknowledgement and the write pointers are cleared
   asynchronously by ``rst_rx`` and the clear request together. The read side

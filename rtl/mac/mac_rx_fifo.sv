@@ -17,11 +17,9 @@ module mac_rx_fifo (
   output logic        delivered
 );
 
-  typedef enum logic [2:0] {
-    CLEAR_START,
-    CLEAR_REQUEST,
-    CLEAR_HOLD,
-    CLEAR_SETTLE,
+  typedef enum logic [1:0] {
+    CLEAR,
+    SETTLE,
     RUN
   } state_e;
 
@@ -46,6 +44,8 @@ module mac_rx_fifo (
   logic        ack_rx;
   logic        ack_core;
   logic        rx_reset_core;
+  logic        clear_acked;
+  logic [3:0]  clear_held;
   logic [1:0]  settle_rx;
   logic        check_rx;
   state_e      state;
@@ -117,32 +117,28 @@ module mac_rx_fifo (
                                            .bin(commit_sync));
 
   // pair clear: stop the write side, clear both pointers, release
+  assign clear_acked = ack_core || rx_reset_core;
+
+  // rst_core sets the request and the acknowledgement is counted during the
+  // reset, so the write side resumes a few rx cycles after the reset ends. An
+  // acknowledgement left over from the previous clear does no harm because
+  // the read pointer has not moved since.
+  always_ff @(posedge clk_core)
+    clear_held <= {clear_held[2:0], clear_request && clear_acked};
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      state         <= CLEAR_START;
-      clear_request <= 1'b0;
+      state         <= CLEAR;
+      clear_request <= 1'b1;
       wait_count    <= '0;
     end else
       case (state)
-        CLEAR_START:
-          if (!ack_core || rx_reset_core) begin
-            state         <= CLEAR_REQUEST;
-            clear_request <= 1'b1;
-          end
-        CLEAR_REQUEST:
-          if (ack_core || rx_reset_core) begin
-            state      <= CLEAR_HOLD;
-            wait_count <= '0;
-          end
-        CLEAR_HOLD: begin
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == 3'd3) begin
-            state         <= CLEAR_SETTLE;
+        CLEAR:
+          if (&clear_held) begin
+            state         <= SETTLE;
             clear_request <= 1'b0;
-            wait_count    <= '0;
           end
-        end
-        CLEAR_SETTLE: begin
+        SETTLE: begin
           wait_count <= wait_count + 1'b1;
           if (wait_count == 3'd7)
             state <= RUN;
@@ -157,7 +153,7 @@ module mac_rx_fifo (
   assign read_next   = read_bin + 1'b1;
 
   always_ff @(posedge clk_core)
-    if (state == CLEAR_REQUEST && (ack_core || rx_reset_core)) begin
+    if (clear_request && clear_acked) begin
       read_bin   <= '0;
       read_gray  <= '0;
       read_index <= '0;

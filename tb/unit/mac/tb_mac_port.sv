@@ -191,14 +191,37 @@ module tb_mac_port;
     rx_optional.push_back(optional);
   endtask
 
-  task automatic phy_send(input int error_at);
-    repeat (7)
+  task automatic phy_frame(input int preamble, input int error_at);
+    repeat (preamble)
       phy_byte(8'h55, 1'b1, 1'b0);
     phy_byte(8'hD5, 1'b1, 1'b0);
     foreach (rx_bytes[i])
       phy_byte(rx_bytes[i], 1'b1, i == error_at);
     repeat (12)
       phy_byte(8'h00, 1'b0, 1'b0);
+  endtask
+
+  task automatic phy_send(input int error_at);
+    phy_frame(7, error_at);
+  endtask
+
+  // first preamble byte taken at the first rxc edge after rst_core falls
+  realtime phy_rise;
+
+  always @(posedge phy_clk)
+    phy_rise = $realtime;
+
+  task automatic phy_send_after_core_reset();
+    @(negedge rst_core);
+    if ($realtime - phy_rise < 2.0) begin
+      // rxc of the current phy cycle is still to come, so drive the byte at once
+      rgmii_rxd    <= 4'h5;
+      rgmii_rx_ctl <= 1'b1;
+      @(negedge phy_clk);
+      rgmii_rxd    <= 4'h5;
+      phy_frame(6, -1);
+    end else
+      phy_frame(7, -1);
   endtask
 
   // one frame of each kind, sent and predicted
@@ -780,6 +803,41 @@ module tb_mac_port;
     rx_wait_drained("rx clock stop");
     tx_wait_sent("rx clock stop");
     check_counters("rx clock stop");
+
+    // a frame that starts in the first rx cycle after a core reset ends is
+    // delivered, and the frame stored before the reset is lost
+    for (int i = 0; i < 6; i++) begin
+      ready_mode = 0;
+      rx_good(64, next_tag());
+      expect_rx_frame--;
+      rx_expect.delete();
+      rx_optional.delete();
+      repeat (30) @(posedge phy_clk);
+      #(0.3 + 1.9 * i) rst_core = 1'b1;
+      write_pointer = '0;
+      frame_end[0] = 1'b1;
+      txb_commit   <= '0;
+      rx_make(port_mac, ETYPE, 64, next_tag(), 1'b0);
+      rx_expect_frame(1'b0);
+      expect_rx_frame++;
+      fork
+        begin
+          repeat (i % 2 == 0 ? 12 : 19) @(posedge clk_core);
+          rst_core <= 1'b0;
+        end
+        begin
+          @(negedge rst_core);
+          @(posedge rgmii_rxc);
+          if (rgmii_rx_ctl !== 1'b1)
+            fail("frame not on the pins in the first rx cycle after the core reset");
+        end
+        phy_send_after_core_reset();
+      join
+      ready_mode = 1;
+      wait (!txb_tx_reset);
+      rx_wait_drained("frame after core reset");
+      check_counters("frame after core reset");
+    end
 
     $display("%t rx frames delivered %0d, wire frames %0d, gaps at line rate %0d",
              $realtime, rx_delivered, wire_frames, line_rate_gaps);
