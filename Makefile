@@ -18,8 +18,12 @@ ECP5_MODELS := $(sort $(wildcard tb/ecp5/*.sv))
         coverage netlist-smoke icarus bitstream mutation mutant-check-rtl mutant-check-constraints \
         release clean
 
-# continuous integration set
-test: lint model-test check-pins sim-short synth pack mutation
+# continuous integration set: every check runs even when an earlier one fails
+CHECKS := lint model-test check-pins sim-short synth pack mutation
+
+test:
+	@rm -rf $(BUILD)/results
+	-$(MAKE) -k -j3 $(CHECKS)
 	@scripts/summary.py $(BUILD)/results
 
 lint:

@@ -94,6 +94,7 @@ def run(args):
     results.mkdir(parents=True, exist_ok=True)
     failures = 0
     verdicts = []
+    jobs = []
     for row in rows:
         name = f"mutant-{row['id']}"
         work = Path(args.work) / name
@@ -116,12 +117,15 @@ def run(args):
             continue
         lines[index] = row["mutated"] + "\n"
         target.write_text("".join(lines))
-        target_make = "mutant-check-" + row["check"]
-        log = results / f"{name}.log"
-        with log.open("w") as handle:
-            status = subprocess.run(["make", "-C", str(work), target_make, f"BUILD={work}/build"],
-                                    stdout=handle, stderr=subprocess.STDOUT).returncode
-        killed = status != 0
+        log = (results / f"{name}.log").open("w")
+        command = ["make", "-C", str(work), "mutant-check-" + row["check"], f"BUILD={work}/build",
+                   f"TB_JOBS={args.jobs}"]
+        jobs.append((name, row, log, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)))
+
+    # mutants run side by side
+    for name, row, log, process in jobs:
+        killed = process.wait() != 0
+        log.close()
         verdict = "PASS" if killed else "FAIL"
         print(f"{verdict} {name} ({row['operator']} at {row['file']}:{row['line']}): "
               f"{'caught' if killed else 'not caught'}")
@@ -141,6 +145,7 @@ def main():
     r = sub.add_parser("run")
     r.add_argument("--work", required=True)
     r.add_argument("--results", required=True)
+    r.add_argument("--jobs", type=int, default=5, help="simulation jobs per mutant")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 
