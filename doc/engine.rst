@@ -237,9 +237,10 @@ record (the MAC pads it), committed as soon as its last word is written. Every
 non-GOOD status frame is also offered to the error log, and the framer waits for
 the log to take the previous entry before it starts another one.
 
-Between two accepted commands the framer drains the parser's reject queue. A
-rejected command gets a status frame and an error log entry but is not tracked,
-because it holds no table entry.
+Between two accepted commands the framer drains the parser's reject queue,
+except after a link loss as described below. A rejected command gets a status
+frame and an error log entry but is not tracked, because it holds no table
+entry.
 
 The framer tracks the ring end of the status frame of every accepted command in a
 32-entry table with the command id and initiator MAC. When ``txb_consumed`` has
@@ -257,6 +258,25 @@ writes a new PATH_DOWN status frame (good bytes zero) for every tracked command
 whose status frame was dropped. A doomed command writes no more data and ends with
 PATH_DOWN whatever status the engine gives it. Commands not yet started are ended
 by the engine with PATH_DOWN, so no command is reported twice.
+
+Entries that left the engine before the loss can still hold whole commands
+(a single-block command in verify and pass mode is 68 entries) with checked data and a GOOD end. The
+framer therefore keeps an outage flag from the loss until the flush has ended
+and ``link_up`` is high again, or until 4,095 cycles (46.8 us) after the flush
+while the link stays down, so that the PATH_DOWN rejections of new commands are
+not held for as long as the link is down. A command that starts while the flag is set or
+``link_up`` is low is doomed with PATH_DOWN at its START, so it writes no data
+frame. No rejection is taken while the flag is set, because every command that
+reaches the framer in that time was open at the loss and its PATH_DOWN status
+must not wait behind rejections. The parser accepts nothing while ``link_up`` is
+low, so no new command is doomed.
+
+This relies on ``link_up`` staying low until the commands that were open at
+the loss have their statuses written. A retrain takes at least one training
+pass (about 43 us), and the statuses are written within a few microseconds of
+the flush, at most about 21 us after the loss. A command that was past the
+engine at the loss but reaches the framer only after ``link_up`` has risen
+again would still be sent in full.
 
 The MAC keeps ``txb_consumed`` at the end of the last frame actually sent for as
 long as ``txb_flush_ack`` is high, and moves it to the end of the dropped region
@@ -419,8 +439,23 @@ behind a slow MAC, and a transmit reset of one port. Under link loss and reset
 the outcome depends on timing, so there each frame is checked against its own
 command and every command must get exactly one status frame.
 
+Six further link losses run single-block and three-block commands in verify and
+pass mode (P = 1,482) behind a MAC that sends at the wire's own rate, with
+``link_up`` low for 4,000 cycles (45.7 us). The error log is stalled for 1,500
+cycles before each loss, so a framer waits at a failed command's end and holds the
+packetizer while the engine runs ahead. At one of the six losses every port has a
+whole command in the output FIFO. Three PATH_DOWN rejections are queued on each
+port at the loss. Every command open at the loss must end PATH_DOWN with no data
+frame that starts after the loss, and no rejection may start before the last of
+those statuses. The testbench also reports the time from the loss to the last
+PATH_DOWN status, at most 1,457 cycles (16.7 us) with the model's immediate flush
+acknowledgement, and fails above 48 us.
+
 Each check was seen to fail once on a bad input: the testbench on a framer that
-commits every finished frame, the frame count on a framer that counts data frames
+commits every finished frame, the link-loss order on a framer that takes
+rejections right after the flush (rejections ahead of 8 or 9 open commands) and on
+one that does not doom commands started after the loss (a data frame and a GOOD
+status after the loss on every port), the frame count on a framer that counts data frames
 when they are written, on a wrong CRC polynomial and on a rotation lane mask
 off by one, the CRC self-test on a wrong reference polynomial, and the equivalence
 proof on a corrected flag without the single check-bit case.
@@ -432,6 +467,11 @@ Known limits
   request engine, slices and MAC have not been connected.
 - A status frame of a rejected command that is dropped by a flush or a transmit
   reset is not sent again.
+- After a link loss the framer dooms commands and holds rejections only until
+  ``link_up`` is high again. A command that was past the engine at the loss but
+  reaches the framer after the link is back is sent in full.
+- While the link is down, rejections wait in the parser's queue, and a ninth
+  rejected command is dropped without a status.
 - A command whose status frame is sent again after a flush gets a second error log
   entry.
 - ``cmd_closed`` is pulsed when the status frame has been read in full, which is

@@ -300,9 +300,15 @@ command. A status for a rejected command (TABLE_FULL, MALFORMED, or PATH_DOWN
 while the link is down) is sent between two accepted commands' replies and
 can therefore overtake the replies of earlier accepted commands. Up to eight
 rejections can wait on a port, and a further rejected command is dropped and
-counted. A status frame of a rejected command that has not started on the
-wire when the link is lost or the transmit side is reset is dropped and not
-sent again, so the initiator's own timeout covers that command.
+counted. When the host link is lost, every accepted command that has not
+ended yet ends with PATH_DOWN and no further data frame, even if its data
+had already been checked. Rejections are held from the loss until the link
+is up again, or for at most 46.8 us after the flush while it stays down, so
+their status frames follow the PATH_DOWN statuses of the commands that were
+open at the loss. A status frame of a rejected command
+that has not started on the wire when the link is lost or the transmit side
+is reset is dropped and not sent again, so the initiator's own timeout
+covers that command.
 
 Host link
 ---------

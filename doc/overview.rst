@@ -134,8 +134,16 @@ an error status on its port within 50 us. The core-clock monitor declares the
 link lost within 2 us. Every frame that has not started on the wire is then
 dropped, committed or not, so each port has at most the frame in progress to
 finish before the status frames. The MAC drops the committed frames record by
-record after the frame in progress, at 32 ns a record, and the worst case is
-a ring full of the smallest records.
+record after the frame in progress, at 32 ns a record, and acknowledges the
+flush about 0.3 us after the frame in progress ends. The worst case is a ring
+full of the smallest records (204 records of 5 words).
+
+After the flush the framer writes a PATH_DOWN status for every open command
+and sends no data frame of an open command, including commands whose data had
+already passed the engine. It takes no rejection from the loss until the link
+is up again, so no rejection status is sent ahead of the last PATH_DOWN
+status. Rejection statuses that were in the ring at the loss are dropped with
+the other frames and cost only their drop time, which the drop row covers.
 
 .. list-table:: Worst case per port
    :header-rows: 1
@@ -146,19 +154,25 @@ a ring full of the smallest records.
      - 2 us
    * - frame already on the wire, 1,538 bytes at 8 ns
      - 12.3 us
-   * - dropping the committed frames that had not started
+   * - flush acknowledgement after the frame in progress
+     - 0.3 us
+   * - dropping the committed frames, 204 records at 32 ns
      - 6.5 us
    * - PATH_DOWN status frames for 32 open commands, 84 bytes each
      - 21.5 us
-   * - status frames for 8 queued rejections, 84 bytes each
-     - 5.4 us
+   * - rejections ahead of the last PATH_DOWN status
+     - 0 us
    * - total
-     - 47.7 us
+     - 42.6 us
 
-The margin is 2.3 us. The queued rejections count only if the framer sends
-them ahead of the last PATH_DOWN status, and the drop time counts in full only
-if the ring holds nothing but the smallest records, so the two worst cases
-rarely meet. The link-loss tests measure the bound on the pins.
+The bound holds with a margin of 7.4 us. The rejection row is zero only while
+``link_up`` stays low until the last PATH_DOWN status is written, which is
+about 21 us after the loss, against at least one 43 us training pass before
+``link_up`` can rise again. If the link came back sooner, up to eight queued
+rejections (5.4 us) could come first, and the total would be 48.0 us. The
+engine unit testbench checks the order and measures the time from the loss to
+the last PATH_DOWN status with an immediate flush acknowledgement. The
+link-loss tests measure the bound on the pins.
 
 Clock nets
 ----------

@@ -57,6 +57,8 @@ module resp_framer
   logic [7:0]  frames_due;
   logic [7:0]  frames_committed;
   logic        loss_pending;
+  logic        outage;
+  logic [11:0] outage_left;
   logic [2:0]  settle;
 
   // current command
@@ -125,7 +127,7 @@ module resp_framer
   assign log_free   = !errlog_valid && !log_due;
   assign loss       = link_seen && !link_up;
   assign run_idle   = mode == MODE_RUN && !sf_active && !txb_tx_reset && !loss && !loss_pending;
-  assign take_reject = run_idle && !cmd_open && reject_valid && room_frame && log_free;
+  assign take_reject = run_idle && !outage && !cmd_open && reject_valid && room_frame && log_free;
 
   always_comb begin
     op_ready = 1'b0;
@@ -155,6 +157,8 @@ module resp_framer
       txb_flush_req <= 1'b0;
       link_seen     <= 1'b0;
       loss_pending  <= 1'b0;
+      outage        <= 1'b0;
+      outage_left   <= '0;
       cmd_open      <= 1'b0;
       doomed        <= 1'b0;
       sf_active     <= 1'b0;
@@ -166,6 +170,20 @@ module resp_framer
       link_seen <= link_up;
       if (loss && mode != MODE_RESET)
         loss_pending <= 1'b1;
+
+      // Commands that reach the framer from the loss until the link is back were open
+      // at the loss, so they end PATH_DOWN and no rejection is taken ahead of them. The
+      // hold also ends 4,095 cycles (46.8 us) after the flush, so a link that stays down
+      // does not keep the PATH_DOWN rejections of new commands waiting.
+      if (loss) begin
+        outage      <= 1'b1;
+        outage_left <= '1;
+      end else if (mode == MODE_RUN && !loss_pending) begin
+        if (link_up || outage_left == '0)
+          outage <= 1'b0;
+        if (outage_left != '0)
+          outage_left <= outage_left - 1'b1;
+      end
 
       // the error log entry repeats the status frame fields
       if (log_due) begin
@@ -225,7 +243,8 @@ module resp_framer
 
               OP_START: begin
                 cmd_open      <= 1'b1;
-                doomed        <= 1'b0;
+                doomed        <= outage || !link_up;
+                doom_status   <= ST_PATH_DOWN;
                 cur_initiator <= op.data[63:16];
                 cur_cid       <= op.data[15:0];
               end

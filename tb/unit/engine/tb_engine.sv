@@ -163,6 +163,23 @@ module tb_engine;
   int           flushes = 0;
   int           resends = 0;
   logic         tx_reset_force [4];
+
+  // strict link loss: every command open at the loss ends PATH_DOWN with no data, and
+  // no rejection goes out ahead of its status
+  bit           strict = 0;
+  bit           mac_real = 0;
+  int           link_down_cycles = 400;
+  int           loss_cycle = -1;
+  int           strict_cids [4][$];
+  bit           open_at_loss [int];
+  int           open_left [4];
+  int           loss_span [4];
+  int           worst_span = 0;
+  int           whole_behind = 0;
+  int           frame_began [4];
+  int           ends_written [4];
+  int           starts_taken [4];
+  int           reject_hold = 0;
   logic         tx_reset_seen [4] = '{default: 1'b0};
 
   // expected frames, bytes in one queue per port
@@ -216,8 +233,9 @@ module tb_engine;
     foreach (frame[i]) reject_bytes[port].push_back(frame[i]);
     reject_len[port].push_back(frame.size());
     reject_queue[port].push_back('{initiator_mac: dest, cid: cid, status: status});
-    expect_log[port].push_back('{port: 3'(port), status: status, cid: cid, good_bytes: 0,
-                                 detail: 0});
+    if (!loose)
+      expect_log[port].push_back('{port: 3'(port), status: status, cid: cid, good_bytes: 0,
+                                   detail: 0});
   endtask
 
   // one command: host stream, chunks, expected frames and status
@@ -375,6 +393,8 @@ module tb_engine;
     loose_detail[cid] = detail;
     next_seq[cid] = 0;
     status_seen[cid] = 0;
+    if (strict)
+      strict_cids[port].push_back(cid);
     if (loose) begin
       foreach (out_stream[i]) stream_store.push_back(out_stream[i]);
       loose_open++;
@@ -497,8 +517,9 @@ module tb_engine;
         void'(commands[p].pop_front());
       end
 
-      // abort voids the rest of the oldest command, with or without the head
-      if (abort_req[p] && commands[p].size() != 0) begin
+      // abort voids the rest of the oldest command, with or without the head, and has no
+      // effect in the cycle of the desc_pop that ends the command
+      if (abort_req[p] && !(desc_valid[p] && desc_pop[p]) && commands[p].size() != 0) begin
         int     id;
         chunk_t merged;
         chunk_t keep[$];
@@ -568,7 +589,8 @@ module tb_engine;
     for (int p = 0; p < 4; p++) begin
       reject_valid[p] = reject_queue[p].size() != 0;
       reject[p] = reject_queue[p].size() != 0 ? reject_queue[p][0] : '0;
-      errlog_ready[p] = cycle % 3 != 0;
+      errlog_ready[p] = cycle % 3 != 0 &&
+                        !(strict && cycle >= link_drop_at - 1500 && cycle < link_drop_at + 50);
     end
 
   always @(posedge clk)
@@ -610,6 +632,39 @@ module tb_engine;
     int          length = got.size() - 32;
     logic [31:0] word0 = {got[18], got[19], got[20], got[21]};
     logic [31:0] word1 = {got[22], got[23], got[24], got[25]};
+    if (reject_len[p].size() != 0 && got.size() == reject_len[p][0] &&
+        cid == {reject_bytes[p][16], reject_bytes[p][17]}) begin
+      if (strict && frame_began[p] > loss_cycle && open_left[p] != 0) begin
+        $display("%0d: port %0d rejection %h ahead of %0d open commands", cycle, p, cid,
+                 open_left[p]);
+        errors++;
+      end
+      for (int k = 0; k < got.size(); k++)
+        if (got[k] != reject_bytes[p][k]) begin
+          $display("%0d: port %0d rejection %h byte %0d wrong", cycle, p, cid, k);
+          errors++;
+          break;
+        end
+      repeat (got.size()) void'(reject_bytes[p].pop_front());
+      void'(reject_len[p].pop_front());
+      checked_frames++;
+      return;
+    end
+    if (open_at_loss.exists(cid) && frame_began[p] > loss_cycle) begin
+      if (got[14] == 8'h12) begin
+        $display("%0d: port %0d data frame of command %0d after the loss", cycle, p, cid);
+        errors++;
+      end else if (got[18] != ST_PATH_DOWN) begin
+        $display("%0d: port %0d command %0d ends %0d after the loss", cycle, p, cid, got[18]);
+        errors++;
+      end
+    end
+    if (open_at_loss.exists(cid) && got[14] == 8'h13) begin
+      open_at_loss.delete(cid);
+      open_left[p]--;
+      if (open_left[p] == 0)
+        loss_span[p] = cycle - loss_cycle;
+    end
     if (!stream_base.exists(cid)) begin
       $display("%0d: port %0d frame of unknown command %0d", cycle, p, cid);
       errors++;
@@ -788,10 +843,24 @@ module tb_engine;
           errors++;
           frame_length = 32;
         end
-        mac_busy[p] = 1 + (frame_length + 20) / mac_bytes_per_cycle;
+        frame_began[p] = cycle;
+        // 87.5 MHz core cycles for preamble, padded frame, FCS and gap at 8 ns a byte
+        if (mac_real)
+          mac_busy[p] = ((frame_length < 60 ? 60 : frame_length) + 24) * 8000 / 11428 + 1;
+        else
+          mac_busy[p] = 1 + (frame_length + 20) / mac_bytes_per_cycle;
       end
     end
   end
+
+  always @(posedge clk)
+    for (int p = 0; p < 4; p++) begin
+      if (u_engine.write_valid && u_engine.write_entry.kind == ENTRY_END &&
+          u_engine.write_entry.port == 2'(p))
+        ends_written[p]++;
+      if (op_valid[p] && op_ready[p] && op.kind == OP_START)
+        starts_taken[p]++;
+    end
 
   // engine output stream checks
   always @(posedge clk)
@@ -807,10 +876,31 @@ module tb_engine;
   int ref_before [4];
   int loss_delays[4] = '{3000, 7000, 12000, 20000};
   int tx_reset_at = -1;
+  int strict_delays[6] = '{600, 1100, 1700, 2300, 3100, 4000};
 
   always @(posedge clk) begin
     if (cycle == link_drop_at) link_up <= 1'b0;
-    if (cycle == link_drop_at + 400) link_up <= 1'b1;
+    if (cycle == link_drop_at + link_down_cycles) link_up <= 1'b1;
+    if (strict && cycle == link_drop_at) begin
+      loss_cycle = cycle;
+      for (int p = 0; p < 4; p++) begin
+        open_left[p] = 0;
+        loss_span[p] = 0;
+        foreach (strict_cids[p][i])
+          if (status_seen[strict_cids[p][i]] == 0) begin
+            open_at_loss[strict_cids[p][i]] = 1;
+            open_left[p]++;
+          end
+        strict_cids[p].delete();
+        if (ends_written[p] > starts_taken[p]) begin
+          whole_behind += ends_written[p] - starts_taken[p];
+          $display("  port %0d: %0d whole commands past the engine at the loss", p,
+                   ends_written[p] - starts_taken[p]);
+        end
+        for (int i = 0; i < reject_hold; i++)
+          add_reject(p, 16'hF000 + 16'(p * 16 + i), ST_PATH_DOWN);
+      end
+    end
     if (cycle == tx_reset_at) tx_reset_force[1] <= 1'b1;
     if (cycle == tx_reset_at + 40) tx_reset_force[1] <= 1'b0;
   end
@@ -860,6 +950,19 @@ module tb_engine;
       end
     $display("phase %-28s %7d cycles, %0d frames checked, %0d errors", name, cycle - start,
              checked_frames, errors);
+    if (strict) begin
+      for (int p = 0; p < 4; p++) begin
+        if (open_left[p] != 0) begin
+          $display("  port %0d: %0d commands open at the loss without a status", p,
+                   open_left[p]);
+          errors++;
+        end
+        if (loss_span[p] > worst_span)
+          worst_span = loss_span[p];
+      end
+      $display("  last PATH_DOWN sent after %0d %0d %0d %0d cycles", loss_span[0], loss_span[1],
+               loss_span[2], loss_span[3]);
+    end
     if (loose) begin
       $display("  statuses good %0d guard %0d path down %0d aborted %0d, flushes %0d, resent %0d",
                loose_count[0], loose_count[1], loose_count[6], loose_count[9], flushes, resends);
@@ -969,6 +1072,38 @@ module tb_engine;
         want(p, pi_mode_e'((i + p) % 3), i[0], i[0] ? 2 : 6, FAULT_NONE, 0, 0);
     tx_reset_at = cycle + 2500;
     run_phase("tx reset of port 1");
+
+    // Single-block commands at the wire's own rate. The error log stalls before the
+    // loss, so a framer holds the packetizer at a failed command's end and whole commands
+    // wait in the engine's output FIFO when the link drops. The link stays down as long
+    // as a first training pass.
+    strict = 1;
+    mac_real = 1;
+    payload_size = 11'd1482;
+    link_down_cycles = 4000;
+    reject_hold = 3;
+    foreach (strict_delays[d]) begin
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 10; i++)
+          want(p, PI_PASS, 1'b0, (i % 4 == 0) ? 3 : 1, (i % 3 == 1) ? FAULT_GUARD : FAULT_NONE,
+               0, 0);
+      link_drop_at = cycle + strict_delays[d];
+      run_phase($sformatf("strict link loss after %0d", strict_delays[d]));
+    end
+    if (whole_behind == 0) begin
+      $display("no command was past the engine at a loss");
+      errors++;
+    end
+    $display("worst last PATH_DOWN %0d cycles (%0d ns) after the loss", worst_span,
+             worst_span * 11428 / 1000);
+    if (worst_span * 11428 / 1000 > 48000) begin
+      $display("link-loss bound missed");
+      errors++;
+    end
+    strict = 0;
+    mac_real = 0;
+    link_down_cycles = 400;
+    reject_hold = 0;
     loose = 0;
     mac_bytes_per_cycle = 8;
     for (int p = 0; p < 4; p++) begin
