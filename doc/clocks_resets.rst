@@ -203,7 +203,7 @@ Domain reset       Effect
                    request without a status, so the initiator's own timeout covers it. Commands waiting
                    in the receive FIFOs and frames whose start-of-frame delimiter arrives
                    during the reset are dropped. The epoch
-                   increments, so completions of the old requests are dropped. The link monitor
+                   increments, and the link receiver clears its tag table, so completions of the old requests are dropped. The link monitor
                    restarts with the link down and raises it again as soon as it sees the receiver
                    trained, without a retrain, and commands get PATH_DOWN until then. The registers, counters and error log keep their values
                    (``rst_core_por``). Every crossing between the core and another domain is flushed.

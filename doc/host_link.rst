@@ -191,14 +191,35 @@ one cycle later, so the entry is always written before the request can
 leave. The table is read from the decoder's input, a cycle ahead of the
 header reaching the checks, and its output is registered once more, because
 the EBR is used without its output register. An issue is not taken in a
-cycle in which a header is looked up, so the table never reads and writes in
-the same cycle.
+cycle in which a header is looked up, so an issue write never meets a
+lookup. Only the clear described below can write while a header is looked
+up.
 
 Every reset of the link_rx domain, and so every retrain, clears the table in
 512 cycles (3.4 us), during which no issue is taken. Training takes far
-longer, so every tag is closed before the first piece can arrive. A core
-reset does not clear the table, and the request engine drops the events of
-old reads by their epoch.
+longer, so every tag is closed before the first piece can arrive.
+
+A core reset clears the table as well, because the epoch alone cannot keep
+the pieces of old reads out. The epoch wraps after four core resets, and
+four SOFT_RESET writes over SPI take about 23 us, well inside the time that
+the shelf controller may hold a read. A core reset does not retrain the
+link, and the shelf controller keeps its reads. ``rst_core`` reaches
+clk_link_rx through a cdc_sync (``core_reset``) of the same depth as the
+flush request of the issue FIFO. A new issue can pass that FIFO only after
+the whole flush handshake that follows the release of the core reset, which
+makes the clear start before the first issue of the new core reaches the
+table. The clear holds address 0 while ``core_reset`` is high and then
+sweeps the table in 512 cycles (3.4 us). No issue is taken meanwhile.
+
+Pieces keep arriving during a clear that follows a core reset. A header
+that is looked up while the clear runs is taken as not open, because its
+entry may not be cleared yet or may be the one being written, so the piece
+is dropped with EV_STALE. After the clear, pieces of reads issued before
+the reset are dropped as not open until their tag is issued again. That
+issue carries the next generation, because the request engine keeps its
+generations across a core reset, and the shelf controller starts no piece
+of the older read once it has the newer one (rules L4 and L8 in the
+protocol models).
 
 Write bus and event path
 ------------------------
@@ -237,6 +258,10 @@ and the event together.
      -
    * - trained, framing lost, activity, link_rx reset
      - clk_link_rx to clk_core
+     - cdc_sync
+     -
+   * - core reset (table clear)
+     - clk_core to clk_link_rx
      - cdc_sync
      -
    * - trained
@@ -506,6 +531,13 @@ reads, with IDLE gaps between pieces.
        for the last two
    * - a piece of a tag issued before a retrain, same generation and epoch
      - EV_STALE, because the retrain cleared the table
+   * - a read held by the shelf controller over four core resets that bring
+       the epoch back, a new tag issued in the first core cycle after the
+       last reset, pieces of the held read during the table clear, after it
+       and after its tag is issued with the next generation
+     - EV_STALE and no writes for every piece of the held read, the new
+       tag's read request on the wire no earlier than 3,413 ns after the
+       reset ends, both new reads written, no TRAIN_REQ and no LINK_UP
    * - end of the first two rounds
      - every written word read back through the slices and decoded
    * - link clock stopped (reset controller slow on purpose)
@@ -516,11 +548,12 @@ reads, with IDLE gaps between pieces.
 
 It is run with ``make -f tb/unit/link/Makefile sim`` on six seeds, each of
 which must print its PASS line. ``make -f tb/unit/link/Makefile faults``
-plants seven faults, one at a time, in copies of the RTL, and fails unless
+plants nine faults, one at a time, in copies of the RTL, and fails unless
 the testbench fails on each: generation not compared, event one stage ahead
 of its last write, header check ignored, a duplicate ECC column, a wrong
 initial value of the request check, a stopped clock ignored by the monitor,
-and lane alignment not checked in training.
+lane alignment not checked in training, the table kept at a core reset, and
+a lookup during the clear taken from the RAM.
 
 The testbench does not cover the gearing start sequence against real
 silicon behaviour (the models start in step anyway), a full event FIFO,
@@ -544,7 +577,7 @@ out, so it covers register-to-register paths only.
      - EBR
      - Estimate
    * - host_link, all of it
-     - 3,116
+     - 3,123
      - 360
      - 52
      - 2
@@ -556,7 +589,7 @@ out, so it covers register-to-register paths only.
      -
      -
    * - of which link_piece
-     - 744
+     - 748
      - 27
      -
      - 1
@@ -569,7 +602,7 @@ out, so it covers register-to-register paths only.
      - 1,200 LUTs, 10 EBR
 
 A CCU2C and a LUT RAM cell each take the place of two LUT4, so the link
-counts as about 3,940 LUTs, close to its estimate. Training is the largest
+counts as about 3,950 LUTs, close to its estimate. Training is the largest
 part because every one of the 17 lanes keeps its own eye search and 12-way
 bit select.
 
@@ -590,7 +623,7 @@ bit select.
      - 5.00 ns
    * - link_piece
      - clk_link_rx
-     - 5.21 ns
+     - 5.02 ns
      - 5.00 ns, missed
    * - link_tx
      - clk_link_tx
@@ -606,7 +639,7 @@ bit select.
      - 7.60 ns
 
 The worst path of ``link_piece`` is the tag table EBR straight into a
-register, 4.26 ns of EBR clock-to-output and 0.95 ns of routing, with no
+register, 4.26 ns of EBR clock-to-output and 0.76 ns of routing, with no
 logic. Yosys does not use the DP16KD output register, and the aim can only be
 met by instantiating the DP16KD with its output register. The path meets the
 150 MHz clock (6.67 ns). The write side of the slice is not timed out of

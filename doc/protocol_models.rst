@@ -273,10 +273,13 @@ specification.
        with RETRIES or PATH_DOWN, its open slots become void at once and its
        chunks not yet allocated are allocated void.
    * - L8
-     - A core reset increments the epoch and may clear the generations. The
-       receiver's table is not cleared, so pieces of reads issued before the
-       reset are still written into free slots and their events are dropped
-       by the epoch check.
+     - A core reset increments the epoch and clears the receiver's table
+       (every entry not open) before the receiver takes a new issue.
+       The request engine keeps its generations across a core reset, and
+       the first issue of a slot after the reset carries the next
+       generation. Pieces of reads issued before the reset, including those
+       that arrive during the clear, are dropped as not open until their tag
+       is issued again, and by their generation after that (rule L4).
 
 With rules L4 and L5 a late piece can be taken as current only if the tag is
 issued eight times while the piece or its event is still in transit. Of

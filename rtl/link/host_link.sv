@@ -57,6 +57,7 @@ module host_link
   logic                  piece_framing_error;
   logic                  framing_lost;
   logic [2:0]            activity;
+  logic                  core_reset;
 
   logic                  rx_issue_valid;
   issue_t                rx_issue;
@@ -160,9 +161,20 @@ module host_link
     .r_ready (rx_issue_ready)
   );
 
+  // The core reset reaches link_piece through the same two stages as the
+  // issue FIFO's flush request, and a new issue needs the whole flush
+  // handshake after the release, so the table clear always starts first.
+  cdc_sync core_reset_cross (
+    .clk (clk_link_rx),
+    .rst (rst_link_rx),
+    .d   (rst_core),
+    .q   (core_reset)
+  );
+
   link_piece piece (
     .clk_link_rx    (clk_link_rx),
     .rst_link_rx    (rst_link_rx),
+    .core_reset     (core_reset),
     .next_code      (train_code),
     .next_tag       (train_word[8:0]),
     .stream_valid   (stream_valid),

@@ -4,6 +4,7 @@ module link_piece
 (
   input  logic         clk_link_rx,
   input  logic         rst_link_rx,
+  input  logic         core_reset,
 
   input  logic [3:0]   next_code,
   input  logic [8:0]   next_tag,
@@ -46,6 +47,8 @@ module link_piece
   (* no_rw_check *) entry_t table_ram [512];
   entry_t     table_read;
   entry_t     table_entry;
+  logic       read_closed;
+  logic       entry_closed;
   logic       lookup;
   logic       clearing;
   logic [8:0] clear_address;
@@ -57,10 +60,10 @@ module link_piece
   // The table is read from the decoder's input, a cycle ahead of stage A,
   // and its output is registered once more, because the EBR has no output
   // register here and its clock-to-output delay fills most of a cycle. An
-  // issue is written only when no header is being looked up, so the RAM never
-  // reads and writes in one cycle. The request leaves a cycle later.
+  // issue is written only when no header is being looked up, so an issue
+  // never meets a lookup in the RAM. The request leaves a cycle later.
   assign lookup = next_code == FC_HEADER;
-  assign issue_ready = !rst_link_rx && !clearing && !pending && !lookup;
+  assign issue_ready = !rst_link_rx && !core_reset && !clearing && !pending && !lookup;
 
   always_comb begin
     table_we    = clearing || (issue_valid && issue_ready);
@@ -73,14 +76,22 @@ module link_piece
     if (table_we)
       table_ram[table_waddr] <= table_wdata;
 
+  // A lookup during a clear can read an entry that is not cleared yet, or
+  // the address being cleared, so its entry is taken as closed. The flag is
+  // applied at the compare and not on the EBR output, which is the slowest
+  // path of the unit.
   always_ff @(posedge clk_link_rx) begin
-    table_read  <= table_ram[next_tag];
-    table_entry <= table_read;
+    table_read   <= table_ram[next_tag];
+    read_closed  <= clearing || core_reset;
+    table_entry  <= table_read;
+    entry_closed <= read_closed;
   end
 
   // A retrain resets the domain, which closes every tag before training ends.
+  // A core reset closes them too, because the epoch alone wraps after four
+  // core resets while the shelf controller can still hold the old reads.
   always_ff @(posedge clk_link_rx)
-    if (rst_link_rx) begin
+    if (rst_link_rx || core_reset) begin
       clearing      <= 1'b1;
       clear_address <= '0;
     end else if (clearing) begin
@@ -168,9 +179,9 @@ module link_piece
     c_word        <= b_word[25:0];
     c_code        <= b_code;
     c_header_ok   <= b_check == b_word[63:48] && b_word[47:26] == '0;
-    c_entry_match <= table_entry.open && table_entry.gen == b_word[11:9] &&
-                     table_entry.epoch == b_word[13:12] && b_word[25:20] != '0 &&
-                     b_range_end <= {1'b0, table_entry.words};
+    c_entry_match <= table_entry.open && !entry_closed &&
+                     table_entry.gen == b_word[11:9] && table_entry.epoch == b_word[13:12] &&
+                     b_word[25:20] != '0 && b_range_end <= {1'b0, table_entry.words};
     c_base        <= {b_word[5:0], 5'd0} + {3'd0, b_word[5:0], 3'd0} + {6'd0, b_word[19:14]};
   end
 

@@ -14,6 +14,8 @@ faults=(
   "rtl/link/link_tx.sv|check           <= 16'hFFFF;|check           <= 16'h0000;|request check initial value"
   "rtl/link/link_monitor.sv|clock_stopped <= !reset_sync|clock_stopped <= 1'b0 \&\& !reset_sync|stopped clock ignored"
   "rtl/link/link_train.sv|if (aligned\[i\] != aligned\[FRAME\])|if (aligned[i] == 4'h5)|lane alignment not checked"
+  "rtl/link/link_piece.sv|if (rst_link_rx .. core_reset) begin|if (rst_link_rx) begin|table kept at a core reset"
+  "rtl/link/link_piece.sv|table_entry.open \&\& !entry_closed \&\&|table_entry.open \&\&|lookup during a clear not closed"
 )
 
 status=0

@@ -213,8 +213,9 @@ module tb_host_link;
 
   // shelf controller: transmit lane decoder
   typedef struct {
-    issue_t     fields;
+    issue_t      fields;
     logic [15:0] check;
+    realtime     arrival;
   } request_t;
 
   request_t   requests_seen [$];
@@ -269,6 +270,7 @@ module tb_host_link;
           request.fields.lba        = message[79:32];
           request.fields.offset     = message[111:80];
           request.check             = message[127:112];
+          request.arrival           = $realtime;
           if (message[31:22] != 0)
             fail("read request reserved bits set");
           if (ref_crc16(message, 112) != message[127:112])
@@ -459,6 +461,24 @@ module tb_host_link;
     @(posedge clk_core);
     while (!issue_ready) @(posedge clk_core);
     issue_valid <= 1'b0;
+  endtask
+
+  task automatic wait_request(input int count, input string what);
+    fork
+      begin : wait_requests
+        while (requests_seen.size() < count) #(100);
+      end
+      begin : time_limit
+        #(20000);
+        fail($sformatf("read request missing %s", what));
+      end
+    join_any
+    disable fork;
+  endtask
+
+  task automatic core_reset_pulse();
+    @(posedge clk_core) rst_core <= 1'b1;
+    repeat (18) @(posedge clk_core);
   endtask
 
   task automatic wait_link_up(input realtime limit, input string what);
@@ -748,6 +768,96 @@ module tb_host_link;
     link_up_words = 0;
     wait_link_up(300000.0, "after a retrain request");
     traffic_round(3, 1'b0);
+
+    // Four core resets bring the epoch back while the shelf controller holds
+    // a read, and no retrain happens. The read's pieces must find its tag
+    // closed, both during the table clear and after it.
+    begin
+      issue_t  held;
+      issue_t  reissue;
+      issue_t  fresh;
+      int      trains;
+      int      link_ups;
+      int      seen;
+      realtime released;
+
+      held.tag        = {3'd7, 6'd20};
+      held.gen        = 3'd2;
+      held.epoch      = epoch;
+      held.pi_present = 1'b0;
+      held.block_4k   = 1'b0;
+      held.words      = 6'(CHUNK_WORDS);
+      held.lba        = 48'h5678_0000_0000;
+      held.offset     = 32'h0001_0000;
+      seen = requests_seen.size();
+      issue_read(held);
+      wait_request(seen + 1, "before the core resets");
+      trains = train_req_words;
+      link_ups = link_up_words;
+
+      // each reset starts before the clear of the one before it ends
+      for (int k = 0; k < 3; k++) begin
+        core_reset_pulse();
+        rst_core <= 1'b0;
+        epoch <= epoch + 2'd1;
+        #(1000);
+      end
+
+      // a new tag issued in the first cycle after the fourth reset ends
+      fresh = held;
+      fresh.tag = {3'd6, 6'd20};
+      core_reset_pulse();
+      rst_core <= 1'b0;
+      epoch <= epoch + 2'd1;
+      issue_valid <= 1'b1;
+      issue <= fresh;
+      released = $realtime;
+      fork
+        begin
+          @(posedge clk_core);
+          while (!issue_ready) @(posedge clk_core);
+          issue_valid <= 1'b0;
+        end
+      join_none
+
+      // pieces during the clear and after it, before the tag is issued again
+      #(300);
+      queue_piece(held, 0, 4, 4);
+      while (send_queue.size() != 0) #(100);
+      wait_link_up(5000.0, "after the core resets");
+      #(4000);
+      queue_piece(held, 4, 12, 4);
+      queue_piece(held, 16, 24, 4);
+      wait_request(seen + 2, "after the core resets");
+      $display("%0t read request %0.0f ns after the core reset", $realtime,
+               requests_seen[seen + 1].arrival - released);
+      if (requests_seen[seen + 1].fields != fresh)
+        fail("read request after the core resets differs from its issue");
+      else if (requests_seen[seen + 1].arrival - released < 3413.0)
+        fail("read request issued during the table clear");
+      while (send_queue.size() != 0) #(100);
+      #(2000);
+      if (expected_events.size() != 0)
+        fail("piece of a read held over the core resets not stale");
+      expected_events.delete();
+
+      // the next generation on the same tag, with an old piece after it
+      reissue = held;
+      reissue.gen = held.gen + 3'd1;
+      issue_read(reissue);
+      wait_request(seen + 3, "of the reissue");
+      queue_piece(held, 0, 8, 4);
+      queue_piece(reissue, 0, 20, 0);
+      queue_piece(reissue, 20, 20, 0);
+      queue_piece(fresh, 0, 40, 0);
+      while (send_queue.size() != 0) #(100);
+      #(3000);
+      if (expected_events.size() != 0)
+        fail($sformatf("%0d expected events missing after the core resets", expected_events.size()));
+      expected_events.delete();
+      if (train_req_words != trains) fail("the link retrained at a core reset");
+      if (link_up_words != link_ups) fail("LINK_UP sent at a core reset");
+    end
 
     if (stat_link_lost != 2) fail($sformatf("link_lost counted %0d, expected 2", stat_link_lost));
     if (stat_retrain != 3) fail($sformatf("link_retrain counted %0d, expected 3", stat_retrain));
