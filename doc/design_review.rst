@@ -5,8 +5,9 @@ The architecture was reviewed before design work by reviewers who had only
 the requirements and the plan. Each finding below came with a failing case
 worked through the plan, and each was fixed in the plan before the RTL was
 written. A second set of cases, found later by reading the plan and the
-requirements, follows in the same form. Later changes to the architecture
-add rows.
+requirements, follows in the same form. The changes that the design made to
+the plan were reviewed the same way, and the third table holds those
+findings.
 
 The last column names the test or run that shows the fix. A test that has not
 been run, or that fails, is marked so, and the same entry appears in the
@@ -172,3 +173,56 @@ known issues of the README.
        address, so a reload or a power cycle returns to golden.
      - make bitstream, which reads both images back to check their boot
        addresses (not yet run at full size)
+
+.. list-table:: Findings on the changes to the plan
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A read on slot 5 is held by the shelf controller while four core
+       resets bring the 2-bit epoch back to its value. No retrain happens,
+       so the receiver's entry still matches, the old pieces are written and
+       their events complete the slot, which the request engine still holds
+       open, and a later command's chunk 5 is served the old data.
+     - high
+     - The link receiver clears its tag table at every core reset and takes
+       no issue until the clear is done. The request engine keeps its
+       generations across a core reset, so the next issue of the slot has a
+       new generation.
+     - link unit testbench case with four core resets and a held read, and
+       two planted faults (table kept, lookup during the clear left open)
+   * - 16
+     - A rejection status committed behind the frame in progress is dropped
+       at a link loss and never sent again, so that initiator gets no status
+       within 50 us.
+     - medium
+     - None yet. Re-sending needs the rejections tracked like accepted
+       commands. The interface manual states that such a status is dropped
+       and that the initiator's own timeout covers the command.
+     - listed in the known issues of the README
+   * - 17
+     - At a link loss the engine's output FIFO can hold a whole checked
+       command behind the open one. Its START reaches the framer after the
+       flush, so its data frame and GOOD status are sent ahead of the
+       remaining PATH_DOWN statuses and add 4.6 us.
+     - high
+     - A command that starts at the framer during the outage is doomed with
+       PATH_DOWN and sends no data.
+     - engine unit testbench link-loss phase with whole commands in the
+       FIFO, shown to fail without the fix
+   * - 18
+     - The link-loss budget of 47.7 us left out the flush acknowledgement
+       (0.3 us) and the rejections that the framer could take after the
+       flush ahead of the last PATH_DOWN status (5.4 us), so it was not a
+       bound.
+     - medium
+     - Rejections are held from the loss until the link is up again, or for
+       at most 46.8 us after the flush. The budget is 42.6 us with every
+       term.
+     - engine unit testbench order check, and the four top-level link-loss
+       tests (17.6 us at most measured on the pins)
