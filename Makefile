@@ -84,6 +84,10 @@ pnr: $(BUILD)/synth/$(TOP).json
 	done; wait
 	python3 scripts/pnr_report.py --committed $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
+# every stage from a clean checkout
+release:
+	$(MAKE) -k test model ooc pnr rate coverage netlist-smoke icarus bitstream
+
 clean:
 	rm -rf $(BUILD)/*
 
