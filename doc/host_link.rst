@@ -100,6 +100,14 @@ so the lanes can spread over up to six whole bits after centring. Any such
 spread fits the 12-bit window at one of the three frame slips, which is why
 the frame lane is moved by a whole word on a failure.
 
+The sweep sees an eye edge only as a nibble that changes from word to word,
+so it depends on the IDDRX2F setup and hold window (assumed 300 ps) and on
+jitter to make a sample near an edge unstable. The eye found is therefore
+about 1,367 ps (54 taps) wide on a jitter-free lane. The ECP5 models of the
+testbenches take a random bit for a D edge inside that window, because a
+model that samples an edge cleanly leaves the sweep with a 127-tap eye and
+a centre that can sit on the edge.
+
 The receiver does not track drift after training. A lane that drifts out of
 its eye causes a framing error or a bad trailer, and lost framing retrains
 the link.

@@ -2,6 +2,7 @@
 /* verilator lint_save */
 /* verilator lint_off PROCASSINIT */
 /* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off ZERODLY */
 
 // The tap delay of 25 ps is an assumed figure. Every edge is scheduled in its
 // own process, because Verilator's intra-assignment delay drops edges that

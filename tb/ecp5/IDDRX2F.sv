@@ -3,6 +3,8 @@
 /* verilator lint_off PROCASSINIT */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off MULTIDRIVEN */
+/* verilator lint_off BLKSEQ */
 
 module IDDRX2F #(
   parameter GSR = "ENABLED"
@@ -27,17 +29,42 @@ module IDDRX2F #(
   reg [3:0] shift = 4'b0000;
   reg [3:0] word = 4'b0000;
 
+  // A D edge inside the setup and hold window (the assumed 300 ps of the
+  // receive budget) gives a random bit, as in silicon. Without it a jitter-free
+  // edge on the ECLK edge is taken cleanly, and the training sweep never sees it.
+  localparam real SETUP_NS = 0.150;
+  localparam real HOLD_NS = 0.150;
+
+  realtime d_change = -1.0e6;
+  realtime sample_time = -1.0e6;
+  reg      closed = 1'b0;
+
   initial {Q3, Q2, Q1, Q0} = 4'b0000;
 
   always @(posedge ECLK or negedge ECLK or posedge RST)
     if (RST === 1'b1) begin
       shift <= 4'b0000;
       word <= 4'b0000;
+      closed = 1'b0;
     end else begin
-      shift <= {D, shift[3:1]};
-      if (ECLK === 1'b0 && SCLK === 1'b0)
-        word <= {D, shift[3:1]};
+      automatic logic bit_taken = ($realtime - d_change < SETUP_NS) ? 1'($urandom) : D;
+      sample_time = $realtime;
+      closed = ECLK === 1'b0 && SCLK === 1'b0;
+      shift <= {bit_taken, shift[3:1]};
+      if (closed)
+        word <= {bit_taken, shift[3:1]};
     end
+
+  // hold violation, the newest bit becomes random
+  always @(D) begin
+    d_change = $realtime;
+    if (d_change - sample_time < HOLD_NS) begin
+      automatic logic bit_taken = 1'($urandom);
+      shift[3] <= bit_taken;
+      if (closed)
+        word[3] <= bit_taken;
+    end
+  end
 
   always @(posedge SCLK or posedge RST)
     if (RST === 1'b1)
