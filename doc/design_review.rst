@@ -147,8 +147,11 @@ known issues of the README.
      - high
      - The epoch register is cleared only at power-on and is incremented at
        every core reset as well as at every link loss. Events carry the
-       epoch, and the receiver's copy is updated before the first new read.
-     - top-level test core_reset_in_flight (a listed miss)
+       epoch. The request engine keeps its generations across a core reset
+       and the receiver clears its tag table, so the slot's next issue has a
+       new generation (see row 15).
+     - link_protocol.m with four core resets per run, and the top-level
+       test core_reset_in_flight
    * - 13
      - link_rx_clk stops and the core domain is then reset. A reset
        handshake that waits for the other side's acknowledgement never
@@ -194,8 +197,10 @@ known issues of the README.
        no issue until the clear is done. The request engine keeps its
        generations across a core reset, so the next issue of the slot has a
        new generation.
-     - link unit testbench case with four core resets and a held read, and
-       two planted faults (table kept, lookup during the clear left open)
+     - link_protocol.m, which fails on data with the old rule and passes with
+       the new one at four core resets, and the link unit testbench case with
+       four core resets and a held read, with two planted faults (table kept,
+       lookup during the clear left open)
    * - 16
      - A rejection status committed behind the frame in progress is dropped
        at a link loss and never sent again, so that initiator gets no status

@@ -57,7 +57,7 @@ channel is a FIFO.
      - 2 per run
      - unbounded
    * - link losses, core resets
-     - 1 each per run
+     - 1 and 4 per run
      - unbounded
 
 The engine allocates chunks to slots in order, issues each with the next
@@ -66,10 +66,22 @@ and on a timeout, and ends a command with RETRIES after its third failed
 issue. A link loss ends every open command with PATH_DOWN, increments the
 epoch and clears the receiver's table, the channels and the shelf
 controller's reads. A core reset increments the epoch, ends every open
-command and clears the engine's slot table and generations, while the link,
-the receiver's table and the event FIFO keep their contents. The shelf
-controller splits every read into pieces in any order and may corrupt a
-payload, corrupt a header or lose a piece.
+command and frees every slot, and the engine keeps its generations. The
+receiver clears its table in one step at some point after the reset and
+takes no issue until then. Pieces that arrive in between are looked up in
+the old table. The link, the shelf controller's reads and the event FIFO keep
+their contents across a core reset. The device flushes the event crossing,
+and keeping the events is the harder case for the checks. Four core resets,
+or three and the link loss, bring the 2-bit epoch back to its value while the
+shelf controller still holds a read. The shelf controller splits every read
+into pieces in any order and may corrupt a payload, corrupt a header or lose
+a piece.
+
+Two constants select the core-reset rule. ``CLEAR_TABLE_AT_RESET`` clears
+the receiver's table and holds the issues until the clear, and
+``CLEAR_GEN_AT_RESET`` clears the generations. Rule L8 has the first set and
+the second clear. The earlier rule, with the generations cleared and the
+table kept, is the opposite setting.
 
 Every RAM word carries the chunk and the issue that wrote it, and a piece
 with a bad CRC writes a garbage marker. An event that a state does not expect
@@ -95,7 +107,7 @@ stale generation, and any event for a free or void slot.
        (liveness)
    * - protocol errors
      - no event for a complete chunk, no word marked twice, no request
-       channel overflow
+       channel overflow, no open slot while the table clear is pending
    * - deadlock
      - stuck states are errors
 
@@ -145,8 +157,10 @@ still in the pipeline.
 Results
 -------
 
-Both models were run with ``make model`` (``murphi/run.sh``) on a 15-thread
-host.
+Both models were run with ``bash murphi/run.sh build/murphi2``, which is
+the script of ``make model`` with another build directory, on a 15-thread
+host that carried other jobs (load about 12). The times of the same model
+varied by about a fifth between runs.
 
 .. list-table:: Final runs
    :header-rows: 1
@@ -156,13 +170,13 @@ host.
      - Rules fired
      - Time
    * - link_protocol
-     - 1,549,086
-     - 5,821,220
-     - 17 s
+     - 18,204,680
+     - 81,140,645
+     - 153 s
    * - slot_pipeline
      - 3,461,352
      - 47,502,304
-     - 22 s
+     - 27 s
 
 The first version of the host-link model, with two pieces and two events in
 flight, two chunks per command and no fault budget, explored more than 200
@@ -171,8 +185,56 @@ The slot pipeline with 3 issues per chunk explored 60 million states in
 280 s without finishing and was cut to 2 issues, which still reaches the
 void path after the last issue.
 
-The runs below were made on copies with one constant or one line changed.
-Each found the error named, which shows that the property it shows bites.
+Raising the core resets from one to four took the host-link model from
+1,549,086 to 18,204,680 states and from about 20 s to between 150 s and
+180 s. The epoch keeps its device width of 2 bits. Should the model have to
+grow, a 1-bit epoch with two core resets also wraps and needs 5,220,105
+states (54 s).
+
+The runs below were made on copies of the model with one constant or one
+line changed. Each error found shows that the property named bites.
+
+.. list-table:: Variants of the core-reset rule
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - earlier rule (generations cleared, table kept)
+     - data error, word from another issue (536,001 states, 2 s). The
+       shelf controller holds the read of chunk 0 on slot 0 (generation 1,
+       epoch 0), and four core resets bring the epoch back to 0. The first
+       issue of slot 0 afterwards is generation 1 in epoch 0 again, and a
+       piece of the held read, sent before the shelf controller takes the
+       new request, is written and completes chunk 2.
+   * - earlier rule, one core reset
+     - no error, 1,549,086 states
+   * - earlier rule, three core resets
+     - data error, word never written. An event of the held read waits in
+       the event FIFO across the link loss and three core resets and marks
+       the new chunk.
+   * - table cleared, generations cleared
+     - data error, word from another issue. It fails in the same way when
+       the core reset also flushes the event FIFO.
+   * - table kept, generations kept
+     - no error, 10,064,763 states
+   * - engine ignores the event epoch
+     - no error, 18,204,680 states
+   * - core reset leaves the request channel, issues do not wait for room
+     - request channel overflow
+   * - epoch 1 bit, two core resets
+     - no error, 5,220,105 states
+   * - epoch 1 bit, two core resets, earlier rule
+     - data error, word from another issue
+
+The model needs the kept generations. With them, a piece that still
+matches a kept table entry before its tag is issued again writes only a free
+slot, whose event is dropped, and the first issue after the reset writes a
+new generation into the table before its request leaves. So the model does
+not show that the table clear is needed once the generations are kept. Without the engine's epoch check the state count is the same, so that
+check decides no case of the model either.
+
+The runs below were made on the version of the model with one core reset
+and the earlier rule, and were not repeated.
 
 .. list-table:: Variants of the host-link model
    :header-rows: 1
@@ -201,8 +263,6 @@ Each found the error named, which shows that the property it shows bites.
      - no error, 8,635,752 states
    * - receiver ignores the generation, shelf controller keeps old reads
      - data error, word from another issue
-   * - core reset leaves the request channel, issues do not wait for room
-     - request channel overflow
 
 .. list-table:: Variants of the slot-pipeline model
    :header-rows: 1
@@ -318,9 +378,14 @@ The models leave out the following, which the testbench has to cover.
 - More than one port, the other 62 slots, chunks longer than 2 words and the
   32-read shuffle window. The window is never the limit at 2 slots.
 - A 3-bit generation wrap in the host-link model, as explained above.
-- More than one link loss and one core reset per run, so the 2-bit epoch
-  never wraps. Four epoch increments take at least four register writes over
-  SPI, which is far longer than the round trip of rule L5.
+- More than one link loss and four core resets per run. The 2-bit epoch
+  wraps once in the model, and a second wrap is not reached.
+- The timing of the table clear. The table is cleared in one step, and the
+  sweep, which drops every piece looked up while it runs, is not modelled.
+- The flush of the issue and event crossings at a core reset. The model
+  keeps both.
+- The link monitor's link-down time after a core reset. Commands can arrive
+  at once.
 - More than two faulty pieces per run, and a corrupt header that passes its
   check.
 - The event overtaking its data when the link clock stops. The model writes
@@ -368,11 +433,18 @@ to pass and the named counters to change as stated.
        issue sent after the new read.
      - First command ends RETRIES, second ends GOOD with its own data.
    * - core_reset_in_flight
-     - One read open. Core reset through SOFT_RESET. A new command whose
-       first chunk reuses the slot, then the old read's piece, then the new
-       pieces.
-     - The old piece is dropped by epoch. The new command ends GOOD with its
-       own data.
+     - One read open and held. Core reset through SOFT_RESET. A piece of the
+       old read after the table clear, then a new command whose first chunk
+       reuses the slot, then the rest of the old read and the new pieces.
+     - The old piece before the new issue is dropped by the receiver as not
+       open, and the later ones by their generation, all as EV_STALE with no
+       RAM write. The new command ends GOOD with its own data.
+   * - core_reset_epoch_wrap
+     - One read open and held. Four core resets through SOFT_RESET. A new
+       command whose first chunk reuses the slot, with pieces of the held
+       read before and after its read request, then the new pieces.
+     - Every piece of the held read is dropped as EV_STALE. The new command
+       ends GOOD with its own data.
    * - link_loss_in_flight
      - Stop the link clock with reads and events in flight. Retrain, then
        the shelf controller sends pieces of the old reads.

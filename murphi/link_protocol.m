@@ -7,7 +7,7 @@ const
   CHUNKS: 3;
   TRIES: 3;
   LINK_LOSSES: 1;
-  CORE_RESETS: 1;
+  CORE_RESETS: 4;
   PIECE_FAULTS: 2;
   REQUEST_DEPTH: 2;
   READ_DEPTH: 2;
@@ -18,8 +18,10 @@ const
   SUPERSEDE: true;
   -- a timeout waits until the request, earlier pieces and their events have gone through
   TIMEOUT_AFTER_ROUND_TRIP: true;
+  -- a core reset clears the receiver's table, and no issue is taken until the clear is done
+  CLEAR_TABLE_AT_RESET: true;
   -- a core reset clears the generation table
-  CLEAR_GEN_AT_RESET: true;
+  CLEAR_GEN_AT_RESET: false;
 
 type
   Slot: 0..SLOTS-1;
@@ -111,6 +113,7 @@ var
 
   -- link receiver
   copy: array [Slot] of CopyEntry;
+  clearing: boolean;
   ram: array [Slot] of array [Word] of RamWord;
   events: array [0..EVENT_DEPTH-1] of Event;
   event_count: 0..EVENT_DEPTH;
@@ -291,12 +294,17 @@ begin
   event_count := event_count - 1;
 end;
 
-procedure clear_link();
+procedure clear_table();
 begin
   for s: Slot do
     undefine copy[s];
     copy[s].open := false;
   end;
+end;
+
+procedure clear_link();
+begin
+  clear_table();
   undefine requests;
   request_count := 0;
   undefine pieces;
@@ -330,6 +338,7 @@ begin
   undefine ram;
   undefine events;
   event_count := 0;
+  clearing := false;
   clear_link();
 end;
 
@@ -345,7 +354,7 @@ end;
 
 rule "allocate chunk"
   next_alloc < first_chunk(accepted) & slot[alloc_slot].state = S_FREE &
-  request_count < REQUEST_DEPTH
+  request_count < REQUEST_DEPTH & !clearing
 ==>
 var c: Command;
 begin
@@ -503,6 +512,10 @@ begin
   next_head := next_alloc;
   alloc_slot := 0;
   head_slot := 0;
+
+  if CLEAR_TABLE_AT_RESET then
+    clearing := true;
+  endif;
 end;
 
 -- shelf controller
@@ -589,6 +602,15 @@ endruleset;
 
 -- link receiver
 
+-- until the clear starts, pieces are still looked up in the old table
+rule "table clear"
+  clearing
+==>
+begin
+  clear_table();
+  clearing := false;
+end;
+
 rule "receive piece"
   link_up & piece_count > 0 & event_count < EVENT_DEPTH
 ==>
@@ -656,6 +678,9 @@ invariant "an open chunk belongs to an open command"
   forall s: Slot do
     (slot[s].state = S_OPEN) -> command[command_of(slot[s].chunk)] = C_OPEN
   endforall;
+
+invariant "no open slot during the table clear"
+  clearing -> forall s: Slot do slot[s].state != S_OPEN endforall;
 
 invariant "complete chunk has every word marked"
   forall s: Slot do
