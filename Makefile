@@ -66,8 +66,7 @@ pack: $(BUILD)/synth/$(TOP).json
 # planted faults, each must make a check fail
 mutation:
 	@mkdir -p $(BUILD)/results
-	python3 scripts/mutate.py run --work $(abspath $(BUILD))/mutation --results $(BUILD)/mutation-results
-	cp $(BUILD)/mutation-results/mutation.result $(BUILD)/results/
+	python3 scripts/mutate.py run --work $(abspath $(BUILD))/mutation --results $(BUILD)/results
 
 mutant-check-rtl: lint sim-short
 mutant-check-constraints: check-pins

@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 TABLE = Path("tests/mutation/table.csv")
+EQUIVALENT = Path("tests/mutation/equivalent.txt")
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
 
 # fixed operator list: name, pattern, replacement
@@ -92,11 +93,19 @@ def run(args):
         return 1
     results = Path(args.results)
     results.mkdir(parents=True, exist_ok=True)
+    equivalent = set()
+    if EQUIVALENT.exists():
+        for line in EQUIVALENT.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                equivalent.add(line.split()[0])
     failures = 0
     verdicts = []
     jobs = []
     for row in rows:
         name = f"mutant-{row['id']}"
+        if row["id"] in equivalent:
+            print(f"{name} ({row['operator']} at {row['file']}:{row['line']}): shown equivalent, not run")
+            continue
         work = Path(args.work) / name
         if work.exists():
             shutil.rmtree(work)
