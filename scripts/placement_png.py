@@ -10,19 +10,17 @@ SCALE = 6
 WIDTH, HEIGHT = 127, 96
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
-# colour per unit, matched on the first hierarchy level of the cell name
+# colour per unit, matched on the instance path of the cell name
 UNITS = [
-    ("mac", (220, 60, 60)),
-    ("parser", (240, 150, 40)),
-    ("framer", (240, 200, 40)),
-    ("request", (150, 90, 200)),
-    ("link", (40, 120, 220)),
-    ("slice", (60, 180, 200)),
-    ("reorder", (60, 180, 200)),
-    ("engine", (40, 170, 70)),
-    ("packetizer", (130, 200, 60)),
-    ("regs", (200, 100, 160)),
-    ("reg_unit", (200, 100, 160)),
+    (".u_mac.", (220, 60, 60)),
+    (".u_parser.", (240, 150, 40)),
+    (".u_framer.", (240, 200, 40)),
+    ("u_request.", (150, 90, 200)),
+    ("u_link.", (40, 120, 220)),
+    (".u_slice.", (60, 180, 200)),
+    (".u_engine.", (40, 170, 70)),
+    (".u_packetizer.", (130, 200, 60)),
+    ("u_regs.", (200, 100, 160)),
 ]
 OTHER = (150, 150, 150)
 RAM = (20, 20, 20)
@@ -31,12 +29,8 @@ RAM = (20, 20, 20)
 def colour(name, cell_type):
     if cell_type == "DP16KD":
         return RAM
-    lowered = name.lower()
     for key, rgb in UNITS:
-        if key in lowered.split(".")[0] or lowered.startswith(key):
-            return rgb
-    for key, rgb in UNITS:
-        if key in lowered:
+        if key in name or name.startswith(key):
             return rgb
     return OTHER
 
@@ -51,8 +45,7 @@ def main():
         if not m:
             continue
         x, y = int(m.group(1)), int(m.group(2))
-        hier = cell.get("attributes", {}).get("hdlname", name)
-        rgb = colour(hier.replace(" ", "."), cell["type"])
+        rgb = colour(name, cell["type"])
         counts.setdefault((x, y), {}).setdefault(rgb, 0)
         counts[(x, y)][rgb] += 1
 
