@@ -590,7 +590,10 @@ than GOOD, rejections included, adds an entry to the error log.
      - TAG_TIMEOUT
      - RW
      - 500
-     - microseconds, 1 to 65,535, a write of 0 is ignored
+     - microseconds, 1 to 65,535, a write of 0 is ignored; below about
+       155 a read can time out at full load while the shelf controller is
+       still answering it, because the 512 chunks that can be open take 143
+       to 154 us of link time
    * - 0x006
      - SOFT_RESET
      - WO

@@ -206,6 +206,14 @@ once with the next generation and a preset bitmap, so later pieces of the old
 issue are ignored. The third failed issue voids the slot and ends the command
 with RETRIES.
 
+TAG_TIMEOUT must be longer than the link needs to return every open read, or
+clean reads time out under load. The eight ports can have 512 chunks of 320
+bytes open at once. A chunk takes 42 word times on the receive direction as
+one piece and 45 with the assumed average piece of 16 words, so returning all
+of them takes 143 to 154 us at 150 MHz. A shorter TAG_TIMEOUT can fire while
+the shelf controller is still sending correctly. The reset value of 500 us
+covers this and the host latency.
+
 .. list-table:: Statistics per port
    :header-rows: 1
 

@@ -25,6 +25,11 @@ rrs::Command make(Bench& bench, PiMode mode, bool block_4k, uint16_t blocks, uin
   return bench.command(mode, block_4k, take_lba(blocks), blocks, uint16_t(0x4000 + (bench.random() & 0x3FFF)), mask);
 }
 
+// Full load needs TAG_TIMEOUT at its reset value. The sender can have 512 reads
+// open, and the link takes about 150 us to return them, so the bench's 60 us
+// would time out clean reads.
+constexpr unsigned kFullLoadTagTimeout = 500;
+
 bool done(Bench& bench, Time limit) {
   bool ok = bench.wait_replies(limit);
   return ok && Log::get().errors() == 0;
@@ -69,6 +74,7 @@ bool short_frames(Bench& bench) {
 }
 
 bool stalls(Bench& bench) {
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
   bench.shelf.config().latency = 12 * kUs;
   bench.shelf.config().latency_jitter = 8 * kUs;
   // port 0 gets more than the wire can drain, so its engine waits on the buffer
@@ -79,18 +85,23 @@ bool stalls(Bench& bench) {
   bench.shelf.hold(true);
   bench.kernel.run_for(30 * kUs);
   bench.shelf.hold(false);
-  return done(bench, 900 * kUs);
+  bool ok = done(bench, 900 * kUs);
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok;
 }
 
 bool modes(Bench& bench, unsigned payload) {
   bench.set_payload_size(payload);
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
   for (int port = 0; port < 8; ++port)
     for (int i = 0; i < 6; ++i) {
       int k = (i + port) % 6;
       bool block_4k = k >= 3;
       bench.send(port, make(bench, kModes[k % 3], block_4k, uint16_t(block_4k ? 1 : 3 + port % 3)));
     }
-  return done(bench, 900 * kUs);
+  bool ok = done(bench, 900 * kUs);
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok;
 }
 
 bool modes_p256(Bench& bench) { return modes(bench, 256); }

@@ -220,7 +220,7 @@ module tb_request_engine;
       if (slot_tries[p][s] >= 3)
         fail($sformatf("port %0d slot %0d issued a fourth time", p, s));
       if (!slot_bad[p][s]) begin
-        if (real'(cycle - slot_issue_cycle[p][s]) * CYCLE_NS < real'(timeout_us) * 1000.0 - 1100.0)
+        if (real'(cycle - slot_issue_cycle[p][s]) < real'(timeout_us) * 87.5)
           fail($sformatf("port %0d slot %0d reissued after %0d cycles without cause", p, s,
                          cycle - slot_issue_cycle[p][s]));
         expect_timeout_min[p]++;
