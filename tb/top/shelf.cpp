@@ -225,7 +225,10 @@ void Shelf::load_piece(HostRead& read) {
   bool faulty = !read.stale && index == read.plan.fault_piece;
   bool bad_crc = (faulty && read.plan.fault == rrs::IssueFault::BadCrc) || read.bad_left > 0;
   if (faulty && bad_crc) read.bad_left = config_.bad_crc_burst;
-  if (bad_crc) --read.bad_left;
+  if (bad_crc) {
+    --read.bad_left;
+    ++bad_trailers_sent_[read.port];
+  }
   bool bad_header = faulty && read.plan.fault == rrs::IssueFault::BadHeader;
   auto words = rrs::build_piece(header, read.chunk_bytes.data(), bad_crc,
                                 bad_header && !config_.header_fault_flips_tag);

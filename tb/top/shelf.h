@@ -94,6 +94,7 @@ class Shelf {
   uint64_t requests() const { return requests_; }
   uint64_t retries_seen() const { return retries_seen_; }
   uint64_t stale_pieces_sent(int port) const { return stale_sent_[port]; }
+  uint64_t bad_trailers_sent(int port) const { return bad_trailers_sent_[port]; }
   uint64_t replayed_pieces_sent(int port) const { return replayed_sent_[port]; }
   uint64_t pieces_sent() const { return pieces_sent_; }
   uint64_t payload_words_sent() const { return payload_words_sent_; }
@@ -161,6 +162,7 @@ class Shelf {
   uint64_t payload_words_sent_ = 0;
   uint64_t words_sent_ = 0;
   std::array<uint64_t, 8> stale_sent_{};
+  std::array<uint64_t, 8> bad_trailers_sent_{};
   std::array<uint64_t, 8> replayed_sent_{};
   HostRead* piece_owner_ = nullptr;
   unsigned idle_left_ = 0;

@@ -202,10 +202,18 @@ bool burst_over_three_pieces(Bench& bench) {
   bench.custom_check(2, 12, [](const uint32_t* v) {
     if (v[12] != 1) TB_ERROR("port 2 RETRIES reads %u after one burst, expected 1", v[12]);
   });
-  // the two later bad pieces count as link CRC errors or as stale, whichever comes first
-  auto pieces = [](const uint32_t* v) {
-    if (v[13] + v[14] != 3)
-      TB_ERROR("port 2 STALE_PIECES %u + LINK_CRC_ERRORS %u, expected 3 in all", v[13], v[14]);
+  // every bad piece that went out counts as a link CRC error or as stale, whichever comes
+  // first; the shelf starts no piece of the old issue once it has the reissue, so the burst
+  // can end after two pieces
+  Shelf& shelf = bench.shelf;
+  auto pieces = [&shelf](const uint32_t* v) {
+    uint64_t sent = shelf.bad_trailers_sent(2);
+    if (sent < 2)
+      TB_ERROR("port 2 got %llu bad pieces, the burst needs at least 2",
+               static_cast<unsigned long long>(sent));
+    if (v[13] + v[14] != sent)
+      TB_ERROR("port 2 STALE_PIECES %u + LINK_CRC_ERRORS %u, expected %llu in all", v[13], v[14],
+               static_cast<unsigned long long>(sent));
   };
   bench.custom_check(2, 13, pieces);
   bench.custom_check(2, 14, [](const uint32_t*) {});
