@@ -25,8 +25,6 @@ routing, so no clock is reported as met and no bitstream exists.
 ## Timing after placement
 
 These are nextpnr's estimates after placement, before routing, for seed 1.
-The same estimates came from a second placement with `--placer-heap-beta
-0.7`, and the clk_core figure was identical to the hundredth of a MHz.
 
 | Clock | Target (MHz) | Estimate (MHz) |
 |---|---|---|
@@ -51,7 +49,8 @@ router2 did not converge. The overused wires fell from 73,239 to about
     Info:     iter=16 wires=997987 overused=18692 overuse=18965 archfail=NA
 
 The other seeds behaved the same (about 15,000 to 18,000 overused wires after
-13 to 18 iterations). router1 on an earlier netlist had 47,000 to 80,000
+13 to 18 iterations, rising again to 19,000 to 22,000 by iteration 19, when
+the runs were stopped). router1 on an earlier netlist had 47,000 to 80,000
 overused arcs after an hour (`placer-choice.md`).
 
 ## Causes found and not found
@@ -63,10 +62,12 @@ logic is packed into about 85% of the fabric. The ECP5-85 has the same PLC2 tile
 congestion that stops the router is made by the placement, not by the
 device. Why HeAP leaves these columns empty was not found in this run.
 
-The identical clk_core estimate from two different placements points to a
-path whose length does not depend on placement, for example one that starts
-or ends at a cell in a fixed site. nextpnr prints its critical paths only
-after routing, so the path was not identified.
+Two further placements of seed 1 with `--placer-heap-beta 0.7` and `0.6`,
+meant to spread the logic, started their refinement with exactly the
+wirelength and timing cost of the default placement (601,736 and 4,421), so
+the option did not change the HeAP result, and the right-hand columns stayed
+empty. nextpnr prints its critical paths only after routing, so the paths
+behind the clk_core estimate were not identified.
 
 The out-of-context runs (`ooc-run1.md`) show the request engine at 89.8 MHz
 against 116.7 MHz, so clk_core cannot close with the request engine as it is
