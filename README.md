@@ -50,4 +50,63 @@ Debian's rumur. `build/` holds every product and is never committed.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The figures below name the commit of the run that made them. Where a later
+commit changed the RTL, the figure was not made again unless this says so.
+
+### Met
+
+| Item | Figure | Run |
+|---|---|---|
+| specification, interface, review table | `doc/`, 18 review rows with their fixes | committed |
+| CI run time | 10 min 43 s for `bash .ci/run` on a fresh clone (15 cores) | 0b89516 |
+| Murphi models | link_protocol 18,204,680 states in 153 s, slot_pipeline 3,461,352 states in 27 s, no error | `make model` at 2ae124f |
+| reference model unit tests | 56 passed, 0 failed | `make test` (CI) |
+| lint | `verilator --lint-only -Wall` clean on the whole design | `make test` (CI) |
+| pins | 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make test` (CI) |
+| synthesis | 35,922 LUT4, 2,713 CCU2C, 539 LUT RAM, 29,246 FF, 145 DP16KD, 0 multipliers | `make synth` at e875e49 |
+| packing for LFE5U-85F-8BG554 | passes | `make test` (CI) |
+| top-level testbench | 38 of 39 pass (37 tests and the model self-test), 1 listed miss | `make test` at 0b89516 |
+| link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests, `make test` |
+| planted faults | 3 of 3 run mutants caught (2 RTL, 1 constraint), 1 shown equivalent and not run | `make test` at 0b89516 |
+| line coverage | 94.6% of RTL lines | `make coverage`, once, on the RTL before commit 9318906 |
+| netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` on the RTL of about commit 835742b |
+| four-state run | no unknown control output after reset | `make icarus` on the RTL before commit 9318906 |
+| units alone, out of context | 11 of 13 unit clocks a third faster than their clock | `make ooc` at c8376b0, `runs/ooc-run1.md` |
+
+### Not met and open
+
+These are the known issues, each with its reason.
+
+1. The full design does not route. router2 does not converge on any of four
+   seeds (about 16,000 overused wires after 18 iterations), so no clock,
+   hold figure or routed crossing delay exists, and no bitstream has been
+   packed. After placement nextpnr estimates clk_core at 57.4 MHz against
+   87.5, clk_tx at 102.2 against 125 and clk_link_rx at 111.1 against 150
+   (`runs/pnr-run1.md`, commit e875e49). The placement leaves the die's
+   right-hand columns nearly empty, which makes the congestion.
+2. The request engine reaches 89.8 MHz out of context against 116.7, and
+   link_piece 199.1 against 200 (`runs/ooc-run1.md`). Both paths start at a
+   block RAM without its output register. The request engine's fix needs the
+   slot-pipeline Murphi model extended to a read latency of two.
+3. The full-length rate runs (`make rate`) have not been run, so line rate
+   in every mode is not shown.
+4. One top-level test fails and stays in as a listed miss
+   (`tests/known_misses.txt`): reset_tx, whose bench ends every open command
+   at a transmit reset, while the specification ends only the commands with
+   frames in a TX buffer.
+5. A rejection status that is dropped at a link loss or a transmit reset is
+   not sent again, so that initiator depends on its own timeout (review row
+   16).
+6. Resources against the estimates: the request engine uses about 6,500
+   logic cells and 7 EBRs against 2,500 LUTs and 4 EBRs, the packetizer
+   about 2,400 against 1,500, and the design 145 EBRs against the
+   specification's 132 (the plan's 148 is derived in `doc/overview.rst`).
+7. Coverage, the netlist smoke test and the four-state run were last run on
+   earlier RTL and were not repeated on the final commit.
+8. The RGMII receive budget and the clock-crossing delays are not checked
+   against routed delays, because nothing routed. Every I/O budget rests on
+   assumed PHY, board and device figures, marked as such in the chapters.
+9. The Murphi models do not reach a wrap of the 3-bit generation, the slot
+   pipeline model covers a RAM read latency of one only, and the link model
+   does not show that the tag-table clear at a core reset is needed (the
+   link unit testbench does).
