@@ -38,6 +38,8 @@ module IDDRX2F #(
   realtime d_change = -1.0e6;
   realtime sample_time = -1.0e6;
   reg      closed = 1'b0;
+  reg      bit_taken;
+  reg      hold_bit;
 
   initial {Q3, Q2, Q1, Q0} = 4'b0000;
 
@@ -47,7 +49,7 @@ module IDDRX2F #(
       word <= 4'b0000;
       closed = 1'b0;
     end else begin
-      automatic logic bit_taken = ($realtime - d_change < SETUP_NS) ? 1'($urandom) : D;
+      bit_taken = ($realtime - d_change < SETUP_NS) ? 1'($urandom & 1) : D;
       sample_time = $realtime;
       closed = ECLK === 1'b0 && SCLK === 1'b0;
       shift <= {bit_taken, shift[3:1]};
@@ -59,10 +61,10 @@ module IDDRX2F #(
   always @(D) begin
     d_change = $realtime;
     if (d_change - sample_time < HOLD_NS) begin
-      automatic logic bit_taken = 1'($urandom);
-      shift[3] <= bit_taken;
+      hold_bit = 1'($urandom & 1);
+      shift[3] <= hold_bit;
       if (closed)
-        word[3] <= bit_taken;
+        word[3] <= hold_bit;
     end
   end
 
