@@ -127,7 +127,8 @@ synth-staged:
 
 PNR_CONFIGS := $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
 PNR_STAGE := pnr --tag "$(SEEDS) $(shell nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9.]*')" \
-  $(addprefix --output ,$(PNR_CONFIGS)) $(BUILD)/synth/$(TOP).json $(LPF) scripts/pnr.sh
+  $(addprefix --output ,$(PNR_CONFIGS)) $(BUILD)/synth/$(TOP).json $(LPF) scripts/pnr.sh \
+  constraints/floorplan.py
 
 pnr-staged: synth-staged
 	if BUILD=$(BUILD) scripts/stage.py check $(PNR_STAGE); then \

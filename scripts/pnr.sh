@@ -10,6 +10,7 @@ mkdir -p "$out"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer heap --router router2 --seed "$seed" \
+  --pre-place constraints/floorplan.py \
   --textcfg "$out/rrs_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
