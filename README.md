@@ -58,19 +58,19 @@ commit changed the RTL, the figure was not made again unless this says so.
 | Item | Figure | Run |
 |---|---|---|
 | specification, interface, review table | `doc/`, 18 review rows with their fixes | committed |
-| CI run time | 10 min 43 s for `bash .ci/run` on a fresh clone (15 cores) | 0b89516 |
+| CI run time | 12 min 14 s for `bash .ci/run` on a fresh clone (15 cores) | 131c63a |
 | Murphi models | link_protocol 18,204,680 states in 153 s, slot_pipeline 3,461,352 states in 27 s, no error | `make model` at 2ae124f |
 | reference model unit tests | 56 passed, 0 failed | `make test` (CI) |
 | lint | `verilator --lint-only -Wall` clean on the whole design | `make test` (CI) |
 | pins | 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make test` (CI) |
 | synthesis | 35,922 LUT4, 2,713 CCU2C, 539 LUT RAM, 29,246 FF, 145 DP16KD, 0 multipliers | `make synth` at e875e49 |
 | packing for LFE5U-85F-8BG554 | passes | `make test` (CI) |
-| top-level testbench | 38 of 39 pass (37 tests and the model self-test), 1 listed miss | `make test` at 0b89516 |
+| top-level testbench | 38 of 39 pass (37 tests and the model self-test), 1 listed miss | `make test` at 131c63a |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests, `make test` |
-| planted faults | 3 of 3 run mutants caught (2 RTL, 1 constraint), 1 shown equivalent and not run | `make test` at 0b89516 |
-| line coverage | 94.6% of RTL lines | `make coverage`, once, on the RTL before commit 9318906 |
-| netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` on the RTL of about commit 835742b |
-| four-state run | no unknown control output after reset | `make icarus` on the RTL before commit 9318906 |
+| planted faults | 3 of 3 run mutants caught (2 RTL, 1 constraint), 1 shown equivalent and not run | `make test` at 131c63a |
+| line coverage | 95.4% of RTL lines (2,830 of 2,968) | `make coverage` at 34128ff |
+| netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 34128ff |
+| four-state run | no unknown control output after reset | `make icarus` at 131c63a |
 | units alone, out of context | 11 of 13 unit clocks a third faster than their clock | `make ooc` at c8376b0, `runs/ooc-run1.md` |
 
 ### Not met and open
@@ -101,8 +101,8 @@ These are the known issues, each with its reason.
    logic cells and 7 EBRs against 2,500 LUTs and 4 EBRs, the packetizer
    about 2,400 against 1,500, and the design 145 EBRs against the
    specification's 132 (the plan's 148 is derived in `doc/overview.rst`).
-7. Coverage, the netlist smoke test and the four-state run were last run on
-   earlier RTL and were not repeated on the final commit.
+7. The netlist smoke test runs one test (spi_registers) on the netlist, not
+   the short set.
 8. The RGMII receive budget and the clock-crossing delays are not checked
    against routed delays, because nothing routed. Every I/O budget rests on
    assumed PHY, board and device figures, marked as such in the chapters.
