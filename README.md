@@ -77,13 +77,17 @@ commit changed the RTL, the figure was not made again unless this says so.
 
 These are the known issues, each with its reason.
 
-1. The full design does not route. router2 does not converge on any of four
-   seeds (about 16,000 overused wires after 18 iterations), so no clock,
+1. The full design does not route. With the default placement router2 does
+   not converge on any of four seeds (about 16,000 overused wires after 18
+   iterations), because HeAP leaves the die's right-hand columns nearly
+   empty. With the floorplan of the architecture (each engine with its
+   slices and parsers in its own half, now in `scripts/pnr.sh`) the overuse
+   falls to 2,185 wires at iteration 25 and then rises again. So no clock,
    hold figure or routed crossing delay exists, and no bitstream has been
    packed. After placement nextpnr estimates clk_core at 57.4 MHz against
    87.5, clk_tx at 102.2 against 125 and clk_link_rx at 111.1 against 150
-   (`runs/pnr-run1.md`, commit e875e49). The placement leaves the die's
-   right-hand columns nearly empty, which makes the congestion.
+   without the floorplan (`runs/pnr-run1.md`, netlist of commit e875e49,
+   seed 1).
 2. The request engine reaches 89.8 MHz out of context against 116.7, and
    link_piece 199.1 against 200 (`runs/ooc-run1.md`). Both paths start at a
    block RAM without its output register. The request engine's fix needs the

@@ -73,6 +73,37 @@ The out-of-context runs (`ooc-run1.md`) show the request engine at 89.8 MHz
 against 116.7 MHz, so clk_core cannot close with the request engine as it is
 even once the design routes.
 
+## Floorplan attempt
+
+The architecture's floorplan puts slices 0 to 3 and engine 0 in one half of
+the die and slices 4 to 7 and engine 1 in the other.
+`constraints/floorplan.py` (a nextpnr `--pre-place` script) holds engine
+0, its packetizer and framers, slices 0 to 3 and parsers 0 to 3 to columns 2
+to 62, and their partners to columns 63 to 124. The same netlist, seed 1,
+`--placer heap --router router2`:
+
+| | Default placement | Floorplan |
+|---|---|---|
+| wirelength at the start of refinement | 601,736 | 518,117 |
+| wirelength after refinement (last report) | 471,269 | 416,649 |
+| clk_core estimate after placement | 57.37 MHz | 53.67 MHz |
+| clk_tx estimate after placement | 102.24 MHz | 115.45 MHz |
+| clk_link_rx estimate after placement | 111.10 MHz | 79.15 MHz |
+| overused wires, router2 iteration 4 | 26,116 | 17,445 |
+| overused wires, router2 iteration 10 | 16,504 | 5,050 |
+| overused wires, router2 iteration 20 | about 17,000 | 2,469 |
+| lowest overuse seen | about 15,000 | 2,185 (iteration 25) |
+
+The floorplan cut the congestion by about a factor of seven, but router2
+still did not finish: after its lowest point the overuse rose again, to
+4,880 at iteration 38, when the run was stopped to land the
+work. The remaining congestion was not located.
+
+The floorplan is now part of `scripts/pnr.sh`. It trades some clk_link_rx
+and clk_core estimate for routability, so the timing closure still has to
+come from the units (the request engine first) and from placing the link
+receiver's training logic next to bank 6.
+
 ## Not run or not checked
 
 Routing, the routed timing of every clock, hold, the routed delays of the
