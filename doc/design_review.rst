@@ -1,8 +1,8 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had only
-the requirements and the plan. Each finding below came with a failing case
+The architecture was reviewed before design work with only the requirements
+and the plan at hand. Each finding below came with a failing case
 worked through the plan, and each was fixed in the plan before the RTL was
 written. A second set of cases, found later by reading the plan and the
 requirements, follows in the same form. The changes that the design made to
