@@ -19,12 +19,14 @@ ECP5_MODELS := $(sort $(wildcard tb/ecp5/*.sv))
         release clean
 
 # continuous integration set: every check runs even when an earlier one fails
-CHECKS := lint model-test check-pins sim-short synth pack mutation
+CHECKS := lint model-test check-pins sim-short synth pack mutation pnr-report-check
+# result file of each check (sim-short records its tests in tb.result)
+CHECK_RESULTS := $(patsubst sim-short,tb,$(CHECKS))
 
 test:
 	@rm -rf $(BUILD)/results
 	-$(MAKE) -k -j3 $(CHECKS)
-	@scripts/summary.py $(BUILD)/results
+	@scripts/summary.py $(BUILD)/results $(CHECK_RESULTS)
 
 lint:
 	@mkdir -p $(BUILD)/results

@@ -1,20 +1,76 @@
-# halves of the die for the two engines, their slices, framers and ports
-ctx.createRectangularRegion("left_half", 2, 2, 62, 92)
-ctx.createRectangularRegion("right_half", 63, 2, 124, 92)
+# block RAM floorplan, run by nextpnr before placement
+# The ports' RAMs sit in the top EBR row in port order under their pins, the reorder
+# slices side by side in the two lower rows with engine 0's slices on the left, and the
+# engines, the request engine and the register unit in the middle row. The logic is left
+# to the placer, which follows its RAMs and pins. Region constraints on the logic are not
+# used, because HeAP cannot legalise a wide-multiplexer or carry cluster whose cells fall
+# on both sides of a region edge.
+import collections
 
-left = ["g_engine[0].", "g_slice[0].", "g_slice[1].", "g_slice[2].", "g_slice[3].",
-        "g_port[0].u_parser", "g_port[1].u_parser", "g_port[2].u_parser", "g_port[3].u_parser"]
-right = ["g_engine[1].", "g_slice[4].", "g_slice[5].", "g_slice[6].", "g_slice[7].",
-         "g_port[4].u_parser", "g_port[5].u_parser", "g_port[6].u_parser", "g_port[7].u_parser"]
+sites = collections.defaultdict(list)
+bel_at = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        loc = ctx.getBelLocation(bel)
+        sites[loc.y].append(loc.x)
+        bel_at[(loc.x, loc.y)] = bel
+for y in sites:
+    sites[y].sort()
+top_row, middle_row, lower_row, bottom_row = sorted(sites)
+mid_x = 63
 
-counts = {"left_half": 0, "right_half": 0}
+rams = collections.defaultdict(list)
 for name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL", "CLKDIVF", "ECLKSYNCB",
-                     "TRELLIS_ECLKBUF", "DELAYF", "DELAYG"):
-        continue
-    for region, prefixes in (("left_half", left), ("right_half", right)):
-        if any(name.startswith(prefix) for prefix in prefixes):
-            ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
-            break
-print("floorplan:", counts)
+    if cell.type == "DP16KD":
+        rams[name.split("$")[0].rsplit(".", 1)[0]].append(name)
+
+
+def unit_rams(prefix):
+    return sorted(n for unit, names in rams.items() if unit.startswith(prefix) for n in names)
+
+
+plan = {}
+
+
+def put(names, slots):
+    if len(slots) < len(names):
+        raise RuntimeError("no room for %d block RAMs of %s" % (len(names), names[0]))
+    for name, slot in zip(names, slots):
+        plan[name] = slot
+
+
+def half(y, right):
+    return [x for x in sites[y] if (x > mid_x) == right]
+
+
+# ports along the top row, six sites each
+for port in range(8):
+    put(unit_rams("g_port[%d]." % port), [(x, top_row) for x in sites[top_row][6 * port:6 * port + 6]])
+
+# slices, five sites in each lower row, after the link receiver's RAMs at the left edge
+for s in range(8):
+    right = s >= 4
+    first = 5 * (s % 4) + (0 if right else 4)
+    slots = [(x, lower_row) for x in half(lower_row, right)[first:first + 5]]
+    slots += [(x, bottom_row) for x in half(bottom_row, right)[first:first + 5]]
+    put(unit_rams("g_slice[%d]." % s), slots)
+put(unit_rams("u_link."), [(x, y) for y in (lower_row, bottom_row) for x in half(y, False)[:2]])
+
+
+# engines in their halves of the middle row, the request engine and registers between them
+def near(names, x_centre):
+    taken = set(plan.values())
+    free = sorted((x for x in sites[middle_row] if (x, middle_row) not in taken),
+                  key=lambda x: abs(x - x_centre))
+    put(names, [(x, middle_row) for x in free[:len(names)]])
+
+
+near(unit_rams("g_engine[0]."), 31)
+near(unit_rams("g_engine[1]."), 95)
+near(unit_rams("u_request."), 60)
+near(unit_rams("u_regs."), 75)
+near(sorted(n for names in rams.values() for n in names if n not in plan), 63)
+
+for name, (x, y) in plan.items():
+    ctx.bindBel(bel_at[(x, y)], ctx.cells[name], STRENGTH_USER)
+print("floorplan: %d block RAMs placed" % len(plan))

@@ -25,7 +25,8 @@ Stages
      - the synthesis report finds no error
    * - ``pnr``
      - ``scripts/pnr.sh`` on the committed seed and three others
-     - every clock and hold met on the committed seed and one more
+     - every clock, hold and crossing bound met on the committed seed and
+       one more
    * - ``icarus``
      - Yosys elaboration, ``iverilog -g2012``, ``vvp``
      - no control output unknown after the power-on reset, ID reads back
@@ -44,6 +45,135 @@ Stages
 
 The rules of ``icarus``, ``netlist-smoke``, ``bitstream``, ``ooc`` and the
 staged targets are in ``scripts/flow.mk``.
+
+Place and route report
+----------------------
+
+``scripts/pnr_report.py`` judges each seed of ``make pnr`` on the last timing
+report after routing in its ``nextpnr.log``. A seed is met when every clock
+reaches its frequency in the clock plan, no hold violation is reported and
+every cross-domain delay is within the bound of its clock pair. ``make pnr``
+passes when the committed seed and at least one other seed are met. A figure
+that is missing or cannot be parsed fails the seed, and so does a clock pair
+that has no bound.
+
+Clock-crossing bounds
+~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 does not time paths between unrelated clocks, but it prints the
+longest path of each clock pair (``Max delay``), from the launching clock
+edge to the capturing cell with setup included. The report holds that delay
+against the bound of the pair.
+
+A Gray-coded pointer stays valid while its bits arrive less than one source
+period apart (RGMII MAC, Clock crossings), and because every bit's delay lies
+between zero and the longest delay, the longest delay bounds the skew. A
+``cdc_fifo`` flush also needs its request flag, one synchronizer stage ahead
+of the cleared pointer, to land within one destination period of it (Clocks
+and resets, Clock-crossing library), so ``cdc_fifo`` pointers are held to the
+shorter of the two periods. Levels, pulses, handshakes and reset releases are
+held to one destination period, because their latencies are counted in
+destination cycles from the first synchronizer stage. The log gives only the
+worst path of a pair, so a pair that carries several crossings is held to the
+tightest of their bounds.
+
+In the table, ``clk_rx[n]`` stands for each of the eight receive clocks, and
+the unclocked start points are input pins and PLL lock outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 50 14
+
+   * - From
+     - To
+     - Crossings
+     - Bound (ns)
+   * - ``clk_rx[n]``
+     - ``clk_core``
+     - committed pointer, clear acknowledge and ``rst_rx``, statistics events
+     - 8.00
+   * - ``clk_core``
+     - ``clk_rx[n]``
+     - read pointer, clear request, port MAC address, soft reset
+     - 8.00
+   * - ``clk_core``
+     - ``clk_tx``
+     - commit shadow, TX control, soft reset
+     - 8.00
+   * - ``clk_tx``
+     - ``clk_core``
+     - consumed pointer, TX buffer status, statistics events
+     - 8.00
+   * - ``clk_core``
+     - ``clk_link_rx``
+     - issue FIFO, piece event FIFO return, tag table reset, soft reset
+     - 6.67
+   * - ``clk_link_rx``
+     - ``clk_core``
+     - piece event FIFO, issue FIFO return, link status levels
+     - 6.67
+   * - ``clk_link_rx``
+     - ``clk_link_tx``
+     - request FIFO, trained flag
+     - 6.67
+   * - ``clk_link_tx``
+     - ``clk_link_rx``
+     - request FIFO return
+     - 6.67
+   * - ``clk_core``
+     - ``clk_link_tx``
+     - epoch, soft reset
+     - 6.67
+   * - ``clk_link_tx``
+     - ``clk_core``
+     - ``rst_link_tx`` for the gearing start
+     - 11.43
+   * - ``clk_osc``
+     - ``clk_core``
+     - clock monitor flags, power-on reset
+     - 11.43
+   * - ``clk_osc``
+     - ``clk_tx``, ``clk_rx[n]``
+     - power-on reset
+     - 8.00
+   * - ``clk_osc``
+     - ``clk_link_rx``, ``clk_link_tx``
+     - power-on reset
+     - 6.67
+   * - ``clk_rx[n]``, ``clk_link_rx``
+     - ``clk_osc``
+     - clock monitor beat
+     - 40.00
+   * - unclocked
+     - ``clk_core``
+     - SPI and MDIO input pins, PLL locks
+     - 11.43
+
+Check of the report
+~~~~~~~~~~~~~~~~~~~
+
+``make pnr-report-check`` is part of ``make test`` and takes about 20 s. It
+runs the report on a small design, ``tests/cases/pnr_report/crossing_top.sv``,
+which has the clock and reset structure of ``rrs_top`` (``clocks``,
+``reset_ctrl`` and both edge clock dividers) and the issue, request and piece
+event FIFOs, a ``cdc_handshake``, a ``cdc_pulse`` and the SPI pin synchronizer
+on the same clock nets and pins. ``scripts/pnr_report_check.sh`` synthesizes
+it, routes it with ``scripts/pnr.sh`` on seeds 1 to 4 and requires the report
+to pass. It then raises the ``clk_link_rx`` to ``clk_core`` delay in a copy of
+the seed 1 log to 7.20 ns and requires the report to fail on that crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Runs
+     - Result
+   * - seeds 1 to 4
+     - every seed met, the longest crossing 2.40 ns (``clk_osc`` to
+       ``clk_link_rx``, seed 2) against 6.67 ns
+   * - seed 1 raised from 1.62 to 7.20 ns, seeds 2 to 4
+     - ``crossing clk_link_rx -> clk_core 7.20 ns exceeds its bound of 6.67
+       ns``, the committed seed fails
 
 Four-state run
 --------------
@@ -397,6 +527,17 @@ products, so that make's date rules see them as current.
 Not covered
 -----------
 
+* The crossing bounds have been applied to routed logs of the small design
+  only. Of ``rrs_top``, only the placement estimates of the first place and
+  route run were read, and every clock pair in them has a bound. Only the
+  worst path of each clock pair is bounded, and the skew of a Gray-coded
+  pointer is bounded through its longest delay, not measured.
+* nextpnr-ecp5 has no timing arc from the write clock of a LUT RAM or
+  block RAM to its read data, so data written on one clock and read on
+  another is not in any cross-domain delay. Its safety rests on the write
+  happening no later than the pointer that announces it.
+* Output paths and the skew between the SPI input pins are left to the
+  interface budgets and are not bounded by the report.
 * The four-state run starts from the elaborated RTL, not from the RTL text,
   so a difference between slang's and another simulator's reading of the
   source is not seen. Only one stimulus is run, with the link untrained and

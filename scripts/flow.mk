@@ -136,3 +136,10 @@ pnr-staged: synth-staged
 	else \
 	  $(MAKE) --no-print-directory pnr && BUILD=$(BUILD) scripts/stage.py record $(PNR_STAGE); \
 	fi
+
+# place and route report on the small crossing design, routed seeds and a raised copy
+.PHONY: pnr-report-check
+
+pnr-report-check:
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh pnr-report-check $(BUILD)/results -- scripts/pnr_report_check.sh $(BUILD)/pnr_report_check

@@ -3,6 +3,7 @@ import sys
 from pathlib import Path
 
 results = Path(sys.argv[1])
+expected = sys.argv[2:]
 known = set()
 known_file = Path("tests/known_misses.txt")
 if known_file.exists():
@@ -16,6 +17,10 @@ files = sorted(results.glob("*.result"))
 if not files:
     print(f"no results in {results}")
     sys.exit(1)
+# a check whose rule stopped before it could record a verdict counts as failed
+for stem in expected:
+    if not (results / f"{stem}.result").exists():
+        failed.append(f"{stem} (no result recorded)")
 for path in files:
     for line in path.read_text().splitlines():
         if not line.strip():
