@@ -28,7 +28,8 @@ The test command is `make test`. It lints the RTL with Verilator, runs the
 reference model's unit tests, checks the pins against the Trellis database,
 runs the short top-level testbench against the model, synthesizes the whole
 design, packs it for the device, and checks that each planted fault of the
-mutation table is caught. Every check runs even when an earlier one fails,
+mutation table is caught, and checks the place-and-route report on a small
+routed crossing design. Every check runs even when an earlier one fails,
 and the closing line counts the checks and tests that passed and failed.
 `bash .ci/run` installs the packages it needs and runs `make test`.
 
@@ -71,23 +72,25 @@ commit changed the RTL, the figure was not made again unless this says so.
 | line coverage | 95.4% of RTL lines (2,830 of 2,968) | `make coverage` at 34128ff |
 | netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 34128ff |
 | four-state run | no unknown control output after reset | `make icarus` at 131c63a |
+| full design routed | 4 of 4 seeds with no overused wire and no hold violation reported; setup not met (see below) | `make pnr` at 286834a, `runs/pnr-run2.md` |
+| crossing report check | passes on a routed crossing design and fails on a copy with one delay raised | `make test` (CI) |
 | units alone, out of context | 11 of 13 unit clocks a third faster than their clock | `make ooc` at c8376b0, `runs/ooc-run1.md` |
 
 ### Not met and open
 
 These are the known issues, each with its reason.
 
-1. The full design does not route. With the default placement router2 does
-   not converge on any of four seeds (about 16,000 overused wires after 18
-   iterations), because HeAP leaves the die's right-hand columns nearly
-   empty. With the floorplan of the architecture (each engine with its
-   slices and parsers in its own half, now in `scripts/pnr.sh`) the overuse
-   falls to 2,185 wires at iteration 25 and then rises again. So no clock,
-   hold figure or routed crossing delay exists, and no bitstream has been
-   packed. After placement nextpnr estimates clk_core at 57.4 MHz against
-   87.5, clk_tx at 102.2 against 125 and clk_link_rx at 111.1 against 150
-   without the floorplan (`runs/pnr-run1.md`, netlist of commit e875e49,
-   seed 1).
+1. No clock of the core, the transmit side or the host link meets its target
+   in the full design. It places and routes on all four seeds with no
+   overused wire, but after routing clk_core reaches 61.8 to 64.3 MHz
+   against 87.5, clk_link_rx 80.0 to 84.5 against 150, clk_link_tx 119.8 to
+   137.1 against 150, clk_tx 73.1 to 92.5 against 125, and the worst receive
+   clock 116.3 to 126.9 against 125 (`runs/pnr-run2.md`, commit 286834a,
+   `make pnr`). The worst paths are the reorder write bus to 80 RAMs, reset
+   nets that Yosys merged across units, and core logic stretched over the
+   die. Crossings exceed their bounds on every seed (clk_core to
+   clk_link_rx 6.77 to 9.47 ns against 6.67), so no bitstream has been
+   packed.
 2. The request engine reaches 89.8 MHz out of context against 116.7, and
    link_piece 199.1 against 200 (`runs/ooc-run1.md`). Both paths start at a
    block RAM without its output register. The request engine's fix needs the
@@ -107,9 +110,9 @@ These are the known issues, each with its reason.
    specification's 132 (the plan's 148 is derived in `doc/overview.rst`).
 7. The netlist smoke test runs one test (spi_registers) on the netlist, not
    the short set.
-8. The RGMII receive budget and the clock-crossing delays are not checked
-   against routed delays, because nothing routed. Every I/O budget rests on
-   assumed PHY, board and device figures, marked as such in the chapters.
+8. The RGMII receive budget is not checked against routed delays. Every I/O
+   budget rests on assumed PHY, board and device figures, marked as such in
+   the chapters.
 9. The Murphi models do not reach a wrap of the 3-bit generation, the slot
    pipeline model covers a RAM read latency of one only, and the link model
    does not show that the tag-table clear at a core reset is needed (the

@@ -4,7 +4,8 @@ The netlist of commit e875e49 (`make synth`, Yosys 0.69 `synth_ecp5`) was
 placed and routed with `scripts/pnr.sh` (nextpnr-ecp5 0.11, `--85k --package
 CABGA554 --speed 8 --placer heap --router router2`) on the committed seed 1
 and on seeds 2, 3 and 4, side by side. A placement-only run of seed 1
-(`--no-route`) gave the picture `placement-run1.png`. No run finished
+(`--no-route`) gave a placement picture, since replaced by that of the
+first routed run (`pnr-run2.md`). No run finished
 routing, so no clock is reported as met and no bitstream exists.
 
 ## Utilization
