@@ -149,7 +149,7 @@ header and trailer.
      -
      -
    * - A (decoder output)
-     - header check computed, table output registered
+     - header check computed, table entry in the EBR output register
      - trailer CRC-32 updated
      - CRC-32 compared
    * - B
@@ -162,8 +162,12 @@ header and trailer.
      -
    * - W1, W2
      -
-     - reorder write bus registers
+     - write bus registers, W2 once per half of the die
      - event registers
+   * - S (in each slice)
+     -
+     - slice bus register, RAM written at the end of the cycle
+     - third event register, event written into its FIFO
 
 A piece is dropped, and nothing of it is written, when any of these holds.
 
@@ -197,11 +201,17 @@ in words) in one EBR of 512 entries. An issue from the core is taken from
 the issue FIFO, written into the table, and passed to the read-request FIFO
 one cycle later, so the entry is always written before the request can
 leave. The table is read from the decoder's input, a cycle ahead of the
-header reaching the checks, and its output is registered once more, because
-the EBR is used without its output register. An issue is not taken in a
-cycle in which a header is looked up, so an issue write never meets a
-lookup. Only the clear described below can write while a header is looked
-up.
+header reaching the checks, and the entry waits in the EBR's output register
+(``REGMODE_B`` set to ``OUTREG``) for the compare in stage B. Without that
+register the EBR's clock-to-output delay is 4.25 ns, which leaves no room
+for the route into the next register at the out-of-context aim of 5 ns.
+Yosys does not map the output register, so ``link_piece`` instantiates the
+DP16KD, with both ports 1,024 x 18 and 512 entries used. The cell library
+that the flow reads for the ECP5 primitives (``cells_bb.v``) has no DP16KD,
+so ``rtl/link/ecp5_blackboxes.sv`` declares it for synthesis only. An issue
+is not taken in a cycle in which a header is looked up, so an issue write
+never meets a lookup. Only the clear described below can write while a
+header is looked up.
 
 Every reset of the link_rx domain, and so every retrain, clears the table in
 512 cycles (3.4 us), during which no issue is taken. Training takes far
@@ -232,14 +242,60 @@ protocol models).
 Write bus and event path
 ------------------------
 
-Payload words are ECC-encoded in stage B and pass two registers (W1 and the
-bus outputs ``ro_we``, ``ro_waddr``, ``ro_wdata``) on the way to the slices.
-The address is ``slot * 40 + offset`` for the first word and counts up, and
-``ro_we`` has one bit per port (tag bits 8 to 6). The piece event is formed
-while the trailer is in stage B and the last payload word in stage C, and it
-passes the same two registers, so it is written into the event FIFO in the
-cycle of the last RAM write. A stopped link clock therefore stops the data
-and the event together.
+Payload words are ECC-encoded in stage B and pass three registers on the way
+to the RAMs: W1, W2 and a register inside each slice (S). The address is
+``slot * 40 + offset`` for the first word and counts up, and ``ro_we`` has one
+bit per port (tag bits 8 to 6).
+
+The 80 slice RAMs fill EBR rows across the whole die, slices 0 to 3 in the
+half of engine 0 and slices 4 to 7 in the other. W2 therefore holds one copy
+of address and data per half (``ro_waddr[h]``, ``ro_wdata[h]``, h being the
+engine), and each slice registers the copy of its half beside its own ten
+RAMs. A W2 copy drives the four slice registers of its half, and each slice
+register drives only its own RAMs, so while the floorplan holds the RAMs of
+every slice in its half, no net of the bus spans the die in one cycle. The
+copies hold equal values and Yosys would merge them, so their ``always_ff``
+blocks carry the ``keep`` attribute.
+
+.. list-table:: Write bus registers
+   :header-rows: 1
+
+   * - Register
+     - Copies
+     - Flip-flops each
+     - Drives
+   * - W1
+     - 1
+     - 92
+     - both W2 copies
+   * - W2, ``ro_we``
+     - 1
+     - 8
+     - one slice register each
+   * - W2, address and data
+     - 2
+     - 84
+     - four slice registers
+   * - S
+     - 8
+     - 85
+     - ten DP16KD of its slice
+
+The piece event is formed while the trailer is in stage B and the last
+payload word in stage C, and it passes three registers too. It is written
+into the event FIFO on the clock edge on which the slice writes the piece's
+last word into its RAM. The event path must keep exactly as many registers
+as the write path, because only then does a stopped link clock stop the data
+and the event together, so that the core never sees an event whose words are
+still in the pipeline.
+
+The slice register has no reset, because a reset net would span the die
+again. When the link clock stops, the words held in W2 and S are written at
+the first two edges after the clock returns, while the link_rx domain is
+still in reset. They go to the addresses for which their headers were
+checked, and their events are lost with the flush of the event FIFO. No tag
+can be issued again before the link retrains, so no newer data can be
+overwritten.
 
 .. list-table:: Crossings of the unit
    :header-rows: 1
@@ -365,12 +421,13 @@ Reorder slice
 A slice holds 64 slots of 40 words, 2,560 words of 72 bits, in five pairs of
 512x36 EBR. Word address ``slot * 40 + word`` selects the pair with bits 11
 to 9 and the word in the pair with bits 8 to 0. Writes come from the
-reorder write bus on clk_link_rx. The read port runs on clk_core. On a read
+slice's own register of the write bus (S) on clk_link_rx. The read port runs
+on clk_core. On a read
 every pair registers its output, and the pairs that are not addressed clear
 that register through the EBR's synchronous reset, so the pair select is a
 72-bit OR of five words into a second register. Read data is valid two
 cycles after ``rd_en``, and holds until the next read. Yosys maps a slice to
-10 DP16KD and 154 LUT4.
+10 DP16KD, 154 LUT4 and 158 flip-flops, 85 of them the bus register.
 
 ECC
 ---
@@ -510,7 +567,8 @@ Verification
 
 The unit testbench (``tb/unit/link/tb_host_link.sv``) drives the LVDS pins
 of ``host_link`` through the ECP5 primitive models, with eight reorder slices
-on the write bus and a model of the reset controller. Its shelf controller
+on the two halves of the write bus, as in the top level, and a model of the
+reset controller. Its shelf controller
 skews every lane by 0.06 ns plus up to 3.5 bit times, different per lane,
 adds 100 ps of random jitter to every edge, sends the training pattern until
 it decodes LINK_UP, checks every read request and its check word, and answers
@@ -524,16 +582,21 @@ reads, with IDLE gaps between pieces.
      - Check
    * - 40 random words, every single and one double bit error per bit
      - ECC corrects every single error and flags the double errors
-   * - power-on training, then after a clock stop, lost framing and a retrain
+   * - power-on training, then after every clock stop, lost framing and a
+       retrain
      - ``link_up`` rises, eight LINK_UP messages with the epoch
    * - issues of four rounds
      - every read request on the transmit lanes equals its issue, and its
        check word matches an independent CRC-16/CCITT
    * - shuffled pieces
-     - every write of the bus is a clean ECC code word with the expected data
-       at the expected slice and address, and no other word is written
+     - every write at the RAM write port of a slice (after S) is a clean ECC
+       code word with the expected data at the expected slice and address,
+       no other word is written, and both W2 copies are equal in every cycle
    * - every EV_PIECE entering the event FIFO
-     - it is in the cycle of the piece's last RAM write
+     - it is in the cycle in which its slice writes the piece's last word
+   * - every EV_PIECE taken by the core
+     - every word of the piece has been written into its slice since the
+       piece was sent, with the expected data
    * - one bad trailer, one corrupt header, one stale generation per round
      - events EV_PIECE with crc_ok clear, EV_HEADER and EV_STALE, no writes
        for the last two
@@ -548,20 +611,29 @@ reads, with IDLE gaps between pieces.
        reset ends, both new reads written, no TRAIN_REQ and no LINK_UP
    * - end of the first two rounds
      - every written word read back through the slices and decoded
-   * - link clock stopped (reset controller slow on purpose)
-     - ``link_up`` falls within 1 us
+   * - link clock stopped 0 to 5 cycles after a piece's trailer leaves W1,
+       once for each count, with the reset controller slow on purpose
+     - ``link_up`` falls within 1 us, the event is taken for some counts and
+       lost for others (both must occur), and never ahead of its words
    * - invalid frame code, retrain pulse
      - ``link_up`` falls within 1 us, link_lost, link_retrain,
        framing_error and header_error counted exactly
 
 It is run with ``make -f tb/unit/link/Makefile sim`` on six seeds, each of
 which must print its PASS line. ``make -f tb/unit/link/Makefile faults``
-plants nine faults, one at a time, in copies of the RTL, and fails unless
-the testbench fails on each: generation not compared, event one stage ahead
-of its last write, header check ignored, a duplicate ECC column, a wrong
+plants eleven faults, one at a time, in copies of the RTL, and fails unless
+the testbench fails on each: generation not compared, event a cycle ahead of
+its last RAM write, header check ignored, a duplicate ECC column, a wrong
 initial value of the request check, a stopped clock ignored by the monitor,
-lane alignment not checked in training, the table kept at a core reset, and
-a lookup during the clear taken from the RAM.
+lane alignment not checked in training, the table kept at a core reset, a
+lookup during the clear taken from the RAM, the table read without the EBR
+output register, and the second half of the write bus not driven.
+
+The copies of the write bus exist only after synthesis, so they are counted
+in the synthesized full netlist with ``make -f tb/unit/link/Makefile
+bus-copies NETLIST=build/synth/rrs_top.json``. It fails unless every slice
+has its own 85 bus flip-flops and the two W2 copies have 84 each, none of
+them shared.
 
 The testbench does not cover the gearing start sequence against real
 silicon behaviour (the models start in step anyway), a full event FIFO,
@@ -582,35 +654,40 @@ out, so it covers register-to-register paths only.
      - LUT4
      - CCU2C
      - LUT RAM cells
+     - Flip-flops
      - EBR
      - Estimate
    * - host_link, all of it
-     - 3,123
+     - 3,142
      - 360
      - 52
+     - 2,823
      - 2
      - 4,000 LUTs, 4 EBR
    * - of which link_train
      - 1,994
      - 314
      -
+     - 1,283
      -
      -
    * - of which link_piece
-     - 748
+     - 755
      - 27
      -
+     - 726
      - 1
      -
    * - reorder_slice, each
      - 154
      -
      -
+     - 158
      - 10
      - 1,200 LUTs, 10 EBR
 
 A CCU2C and a LUT RAM cell each take the place of two LUT4, so the link
-counts as about 3,950 LUTs, close to its estimate. Training is the largest
+counts as about 3,970 LUTs, close to its estimate. Training is the largest
 part because every one of the 17 lanes keeps its own eye search and 12-way
 bit select.
 
@@ -631,8 +708,8 @@ bit select.
      - 5.00 ns
    * - link_piece
      - clk_link_rx
-     - 5.02 ns
-     - 5.00 ns, missed
+     - 4.78 ns
+     - 5.00 ns
    * - link_tx
      - clk_link_tx
      - 4.66 ns
@@ -643,12 +720,52 @@ bit select.
      - 7.60 ns
    * - reorder_slice read
      - clk_core
-     - 6.39 ns
+     - 6.45 ns
      - 7.60 ns
+   * - reorder_slice write, bus register to RAM
+     - clk_link_rx
+     - 3.32 ns
+     - 5.00 ns
 
-The worst path of ``link_piece`` is the tag table EBR straight into a
-register, 4.26 ns of EBR clock-to-output and 0.76 ns of routing, with no
-logic. Yosys does not use the DP16KD output register, and the aim can only be
-met by instantiating the DP16KD with its output register. The path meets the
-150 MHz clock (6.67 ns). The write side of the slice is not timed out of
-context, because its inputs are ports there.
+The worst path of ``link_piece`` starts at the table's EBR output register
+(0.72 ns clock-to-output), runs through the entry compare and ends at
+``c_entry_match``, 1.70 ns of logic and 3.07 ns of routing. With the EBR
+unregistered the worst path was 5.02 ns, 4.26 ns of clock-to-output and 0.76
+ns of routing into a register. The path from W2 into the slice register
+spans half the die, so it is timed only in the full design.
+
+In the full design, placed with an earlier floorplan that held the logic of
+each engine's slices in its half of the die by region constraints (nextpnr
+``--placer heap``, estimates before routing), no net of the write bus spans
+more than 59 of the die's 126 columns. The floorplan now fixes the RAM sites
+instead, with each slice's ten RAMs side by side, and these figures were not
+made again with it.
+
+.. list-table:: Write bus in the full design after placement, estimated
+   :header-rows: 1
+
+   * - Net
+     - Fan-out
+     - Columns spanned
+     - Route delay
+   * - W2 address and data to the slice registers
+     - 4
+     - 53 to 59
+     - 5.08 to 5.39 ns
+   * - slice register to its own RAMs
+     - 5 or 10
+     - 48 to 56
+     - 3.84 to 4.53 ns
+   * - W1 to W2
+     - 2
+     - 20 to 25
+     - 2.42 to 2.48 ns
+
+The figures cover seeds 1 and 2. nextpnr prints no paths before routing, so
+the slowest clk_link_rx paths were found by a path search over its net
+estimates with fixed cell delays. They do not belong to the write bus. They
+run from ``rst_link_rx`` and the decoder input through the issue handshake
+of ``link_piece`` and the read side of the issue FIFO (9.6 ns on seed 1,
+10.6 ns on seed 2), in line with nextpnr's clk_link_rx estimates of 106.1
+and 96.5 MHz. The flip-flop that drives ``rst_link_rx`` was placed 90
+columns away from the training logic on seed 1.

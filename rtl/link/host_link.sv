@@ -31,9 +31,10 @@ module host_link
   output logic         link_rx_reset_req,
   output link_stats_t  link_stats,
 
-  output logic [7:0]   ro_we,
-  output logic [11:0]  ro_waddr,
-  output logic [71:0]  ro_wdata
+  // reorder write bus, address and data once per half of the die
+  output logic [7:0]       ro_we,
+  output logic [1:0][11:0] ro_waddr,
+  output logic [1:0][71:0] ro_wdata
 );
 
   localparam int LANES = 17;

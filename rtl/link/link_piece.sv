@@ -19,9 +19,9 @@ module link_piece
   output issue_t       request,
   input  logic         request_ready,
 
-  output logic [7:0]   ro_we,
-  output logic [11:0]  ro_waddr,
-  output logic [71:0]  ro_wdata,
+  output logic [7:0]       ro_we,
+  output logic [1:0][11:0] ro_waddr,
+  output logic [1:0][71:0] ro_wdata,
 
   output logic         event_valid,
   output piece_event_t event_data,
@@ -44,8 +44,6 @@ module link_piece
   assign a_trailer = stream_valid && stream_code == FC_TRAILER;
 
   // tag table copy
-  (* no_rw_check *) entry_t table_ram [512];
-  entry_t     table_read;
   entry_t     table_entry;
   logic       read_closed;
   logic       entry_closed;
@@ -58,10 +56,11 @@ module link_piece
   logic       pending;
 
   // The table is read from the decoder's input, a cycle ahead of stage A,
-  // and its output is registered once more, because the EBR has no output
-  // register here and its clock-to-output delay fills most of a cycle. An
-  // issue is written only when no header is being looked up, so an issue
-  // never meets a lookup in the RAM. The request leaves a cycle later.
+  // and the EBR's own output register holds the entry for stage B, because
+  // the clock-to-output delay of an unregistered EBR fills most of a cycle.
+  // Yosys does not map that register, so the block is instantiated. An issue
+  // is written only when no header is being looked up, so an issue never
+  // meets a lookup in the RAM. The request leaves a cycle later.
   assign lookup = next_code == FC_HEADER;
   assign issue_ready = !rst_link_rx && !core_reset && !clearing && !pending && !lookup;
 
@@ -72,18 +71,81 @@ module link_piece
                                     words: issue.words};
   end
 
-  always_ff @(posedge clk_link_rx)
-    if (table_we)
-      table_ram[table_waddr] <= table_wdata;
+  // 1024 x 18 on both ports, the tag in address bits 12 to 4 and both byte
+  // enables of port A (bits 1 and 0) set
+  logic [13:0] table_write_address;
+  logic [13:0] table_read_address;
+  logic [17:0] table_in;
+
+  // port A output and the top bits of port B are unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] table_out;
+  logic [17:0] table_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign table_write_address = {1'b0, table_waddr, 4'b0011};
+  assign table_read_address  = {1'b0, next_tag, 4'b0000};
+  assign table_in            = 18'(table_wdata);
+  assign table_entry         = table_out[$bits(entry_t)-1:0];
+
+  DP16KD #(
+    .DATA_WIDTH_A        (18),
+    .DATA_WIDTH_B        (18),
+    .REGMODE_A           ("NOREG"),
+    .REGMODE_B           ("OUTREG"),
+    .RESETMODE           ("SYNC"),
+    .ASYNC_RESET_RELEASE ("SYNC"),
+    .WRITEMODE_A         ("NORMAL"),
+    .WRITEMODE_B         ("NORMAL"),
+    .CSDECODE_A          ("0b000"),
+    .CSDECODE_B          ("0b000"),
+    .GSR                 ("AUTO")
+  ) table_ram (
+    .CLKA (clk_link_rx), .CEA (1'b1), .OCEA (1'b1), .WEA (table_we), .RSTA (1'b0),
+    .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+    .ADA13 (table_write_address[13]), .ADA12 (table_write_address[12]),
+    .ADA11 (table_write_address[11]), .ADA10 (table_write_address[10]),
+    .ADA9 (table_write_address[9]), .ADA8 (table_write_address[8]),
+    .ADA7 (table_write_address[7]), .ADA6 (table_write_address[6]),
+    .ADA5 (table_write_address[5]), .ADA4 (table_write_address[4]),
+    .ADA3 (table_write_address[3]), .ADA2 (table_write_address[2]),
+    .ADA1 (table_write_address[1]), .ADA0 (table_write_address[0]),
+    .DIA17 (table_in[17]), .DIA16 (table_in[16]), .DIA15 (table_in[15]), .DIA14 (table_in[14]),
+    .DIA13 (table_in[13]), .DIA12 (table_in[12]), .DIA11 (table_in[11]), .DIA10 (table_in[10]),
+    .DIA9 (table_in[9]), .DIA8 (table_in[8]), .DIA7 (table_in[7]), .DIA6 (table_in[6]),
+    .DIA5 (table_in[5]), .DIA4 (table_in[4]), .DIA3 (table_in[3]), .DIA2 (table_in[2]),
+    .DIA1 (table_in[1]), .DIA0 (table_in[0]),
+    .CLKB (clk_link_rx), .CEB (1'b1), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
+    .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+    .ADB13 (table_read_address[13]), .ADB12 (table_read_address[12]),
+    .ADB11 (table_read_address[11]), .ADB10 (table_read_address[10]),
+    .ADB9 (table_read_address[9]), .ADB8 (table_read_address[8]),
+    .ADB7 (table_read_address[7]), .ADB6 (table_read_address[6]),
+    .ADB5 (table_read_address[5]), .ADB4 (table_read_address[4]),
+    .ADB3 (table_read_address[3]), .ADB2 (table_read_address[2]),
+    .ADB1 (table_read_address[1]), .ADB0 (table_read_address[0]),
+    .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+    .DIB11 (1'b0), .DIB10 (1'b0), .DIB9 (1'b0), .DIB8 (1'b0), .DIB7 (1'b0), .DIB6 (1'b0),
+    .DIB5 (1'b0), .DIB4 (1'b0), .DIB3 (1'b0), .DIB2 (1'b0), .DIB1 (1'b0), .DIB0 (1'b0),
+    .DOB17 (table_out[17]), .DOB16 (table_out[16]), .DOB15 (table_out[15]),
+    .DOB14 (table_out[14]), .DOB13 (table_out[13]), .DOB12 (table_out[12]),
+    .DOB11 (table_out[11]), .DOB10 (table_out[10]), .DOB9 (table_out[9]), .DOB8 (table_out[8]),
+    .DOB7 (table_out[7]), .DOB6 (table_out[6]), .DOB5 (table_out[5]), .DOB4 (table_out[4]),
+    .DOB3 (table_out[3]), .DOB2 (table_out[2]), .DOB1 (table_out[1]), .DOB0 (table_out[0]),
+    .DOA17 (table_unused[17]), .DOA16 (table_unused[16]), .DOA15 (table_unused[15]),
+    .DOA14 (table_unused[14]), .DOA13 (table_unused[13]), .DOA12 (table_unused[12]),
+    .DOA11 (table_unused[11]), .DOA10 (table_unused[10]), .DOA9 (table_unused[9]),
+    .DOA8 (table_unused[8]), .DOA7 (table_unused[7]), .DOA6 (table_unused[6]),
+    .DOA5 (table_unused[5]), .DOA4 (table_unused[4]), .DOA3 (table_unused[3]),
+    .DOA2 (table_unused[2]), .DOA1 (table_unused[1]), .DOA0 (table_unused[0])
+  );
 
   // A lookup during a clear can read an entry that is not cleared yet, or
   // the address being cleared, so its entry is taken as closed. The flag is
   // applied at the compare and not on the EBR output, which is the slowest
   // path of the unit.
   always_ff @(posedge clk_link_rx) begin
-    table_read   <= table_ram[next_tag];
     read_closed  <= clearing || core_reset;
-    table_entry  <= table_read;
     entry_closed <= read_closed;
   end
 
@@ -217,7 +279,10 @@ module link_piece
     end else if (c_payload)
       write_address <= write_address + 12'd1;
 
-  // write bus, two registers
+  // write bus
+  // W2 has one copy per half of the die (slices 0 to 3 and 4 to 7), and each
+  // slice registers its half's copy again beside its RAMs, so no bus net spans
+  // the die in one cycle. keep stops Yosys from merging the two W2 copies.
   logic [7:0]  w1_we;
   logic [11:0] w1_waddr;
   logic [71:0] w1_wdata;
@@ -234,23 +299,34 @@ module link_piece
   always_ff @(posedge clk_link_rx) begin
     w1_waddr <= write_address;
     w1_wdata <= c_code;
-    ro_waddr <= w1_waddr;
-    ro_wdata <= w1_wdata;
   end
 
+  (* keep *)
+  always_ff @(posedge clk_link_rx)
+    for (int h = 0; h < 2; h++) begin
+      ro_waddr[h] <= w1_waddr;
+      ro_wdata[h] <= w1_wdata;
+    end
+
   // The event is formed while the trailer is in stage B and the last payload
-  // word in stage C, so it reaches the FIFO with the last RAM write.
+  // word in stage C. It passes three registers, as the data does with the
+  // slice's own register, so it enters the FIFO on the edge that writes the
+  // last word into the RAM, and a stopped link clock stops both together.
   logic         w1_event_valid;
+  logic         w2_event_valid;
   piece_event_t w1_event;
+  piece_event_t w2_event;
 
   always_ff @(posedge clk_link_rx)
     if (rst_link_rx) begin
       w1_event_valid <= 1'b0;
+      w2_event_valid <= 1'b0;
       event_valid    <= 1'b0;
       framing_error  <= 1'b0;
     end else begin
       w1_event_valid <= b_trailer;
-      event_valid    <= w1_event_valid;
+      w2_event_valid <= w1_event_valid;
+      event_valid    <= w2_event_valid;
       framing_error  <= b_trailer && piece_header_ok && b_payload_count != piece_count;
     end
 
@@ -258,7 +334,8 @@ module link_piece
     w1_event <= '{kind: piece_kind, tag: piece_tag, gen: piece_gen, epoch: piece_epoch,
                   offset: piece_offset, count: piece_count,
                   crc_ok: piece_kind == EV_PIECE && b_crc_ok};
-    event_data <= w1_event;
+    w2_event   <= w1_event;
+    event_data <= w2_event;
   end
 
 endmodule

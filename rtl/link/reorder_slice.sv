@@ -12,6 +12,20 @@ module reorder_slice (
 
   localparam int PAIRS = 5;
 
+  // own register of the write bus
+  // The slices of one half see the same bus, and keep stops Yosys from
+  // merging their registers into one that drives the whole half.
+  logic        write_enable;
+  logic [11:0] write_address;
+  logic [71:0] write_data;
+
+  (* keep *)
+  always_ff @(posedge clk_link_rx) begin
+    write_enable  <= we;
+    write_address <= waddr;
+    write_data    <= wdata;
+  end
+
   // pair p holds words 512p to 512p+511, so address bits 11..9 pick the pair
   logic [PAIRS-1:0][71:0] pair_data;
   logic [71:0] selected;
@@ -23,8 +37,8 @@ module reorder_slice (
     logic [71:0] ram [512];
 
     always_ff @(posedge clk_link_rx)
-      if (we && waddr[11:9] == 3'(p))
-        ram[waddr[8:0]] <= wdata;
+      if (write_enable && write_address[11:9] == 3'(p))
+        ram[write_address[8:0]] <= write_data;
 
     always_ff @(posedge clk_core)
       if (rd_en)

@@ -242,8 +242,8 @@ module rrs_top
 
   // host link and reorder slices
   logic [PORTS-1:0] ro_we;
-  logic [11:0]      ro_waddr;
-  logic [71:0]      ro_wdata;
+  logic [1:0][11:0] ro_waddr;
+  logic [1:0][71:0] ro_wdata;
 
   host_link u_link (
     .link_rx_clk,
@@ -283,8 +283,8 @@ module rrs_top
     reorder_slice u_slice (
       .clk_link_rx,
       .we      (ro_we[p]),
-      .waddr   (ro_waddr),
-      .wdata   (ro_wdata),
+      .waddr   (ro_waddr[p / PORTS_PER_ENGINE]),
+      .wdata   (ro_wdata[p / PORTS_PER_ENGINE]),
       .clk_core,
       .rd_en   (slice_rd_en[p]),
       .raddr   (slice_raddr[p / PORTS_PER_ENGINE]),

@@ -1,5 +1,6 @@
 # host link unit flow, run from the repository root:
 #   make -f tb/unit/link/Makefile lint sim faults synth timing
+#   make -f tb/unit/link/Makefile bus-copies NETLIST=build/synth/rrs_top.json
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
@@ -8,19 +9,19 @@ SEEDS ?= 1 2 3 4 5 6
 DEVICE := --85k --package CABGA554 --speed 8
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-LINK_RTL := rtl/common/rrs_pkg.sv rtl/link/link_crc_pkg.sv rtl/link/ecc_secded.sv \
+LINK_RTL := rtl/common/rrs_pkg.sv rtl/link/link_crc_pkg.sv rtl/link/ecc_secded.sv rtl/link/ecp5_blackboxes.sv \
   rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv \
   rtl/link/link_rx_io.sv rtl/link/link_tx_io.sv rtl/link/link_gear_sync.sv \
   rtl/link/link_train.sv rtl/link/link_decoder.sv rtl/link/link_piece.sv \
   rtl/link/link_tx.sv rtl/link/link_monitor.sv rtl/link/reorder_slice.sv rtl/link/host_link.sv
 
 SIM_MODELS := tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/ecp5/DELAYF.sv \
-  tb/ecp5/IDDRX2F.sv tb/ecp5/ODDRX2F.sv
+  tb/ecp5/IDDRX2F.sv tb/ecp5/ODDRX2F.sv tb/ecp5/DP16KD.sv
 
-VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -O2 -j 8 \
+VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -O2 -j 6 \
   -Wno-fatal -Wno-lint -Wno-style --top-module tb_host_link
 
-.PHONY: lint sim faults synth timing
+.PHONY: lint sim faults synth timing bus-copies
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module host_link \
@@ -64,3 +65,9 @@ timing:
 	  > /dev/null 2>&1 || true
 	python3 tb/unit/link/timing_report.py $(BUILD) link_train link_decoder link_piece link_tx \
 	  link_monitor reorder_slice
+
+# write bus registers of every slice and half in a synthesized full netlist
+NETLIST ?= build/synth/rrs_top.json
+
+bus-copies:
+	python3 tb/unit/link/bus_copies.py $(NETLIST)

@@ -6,6 +6,7 @@ module tb_host_link;
   localparam realtime BIT = 1.667;
   localparam realtime CORE_HALF = 5.714;
   localparam int REQUESTS = 24;
+  localparam int CLOCK_STOPS = 6;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -39,28 +40,37 @@ module tb_host_link;
   logic         retrain = 1'b0;
   logic         link_rx_reset_req;
   link_stats_t  link_stats;
-  logic [7:0]   ro_we;
-  logic [11:0]  ro_waddr;
-  logic [71:0]  ro_wdata;
+  logic [7:0]       ro_we;
+  logic [1:0][11:0] ro_waddr;
+  logic [1:0][71:0] ro_wdata;
 
   host_link dut (.*);
 
-  // reorder slices behind the write bus
+  // reorder slices behind the write bus, as in the top level
   logic [7:0]       rd_en = '0;
   logic [11:0]      raddr = '0;
   logic [71:0]      rd_data [8];
+
+  // RAM write ports of the slices, after their own bus register
+  logic [7:0]       ram_we;
+  logic [11:0]      ram_waddr [8];
+  logic [71:0]      ram_wdata [8];
 
   for (genvar p = 0; p < 8; p++) begin : g_slice
     reorder_slice slice (
       .clk_link_rx (clk_link_rx),
       .we          (ro_we[p]),
-      .waddr       (ro_waddr),
-      .wdata       (ro_wdata),
+      .waddr       (ro_waddr[p / 4]),
+      .wdata       (ro_wdata[p / 4]),
       .clk_core    (clk_core),
       .rd_en       (rd_en[p]),
       .raddr       (raddr),
       .rd_data     (rd_data[p])
     );
+
+    assign ram_we[p]    = slice.write_enable;
+    assign ram_waddr[p] = slice.write_address;
+    assign ram_wdata[p] = slice.write_data;
   end
 
   int errors = 0;
@@ -327,6 +337,8 @@ module tb_host_link;
   logic [63:0] expected_data [8][2560];
   bit          expected_written [8][2560];
   bit          written [8][2560];
+  bit          in_ram [8][2560];
+  logic [71:0] ram_word [8][2560];
   int          events_seen = 0;
   int          writes_seen = 0;
 
@@ -373,59 +385,86 @@ module tb_host_link;
     expect_event.crc_ok = (fault == 0);
     expected_events.push_back(expect_event);
 
+    // a word sent again must reach the RAM again before its event
     if (fault <= 1)
       for (int k = 0; k < count; k++) begin
         int address = int'(request.tag[5:0]) * CHUNK_WORDS + offset + k;
         expected_data[request.tag[8:6]][address] = words[k];
         expected_written[request.tag[8:6]][address] = 1;
+        in_ram[request.tag[8:6]][address] = 0;
       end
   endtask
 
-  // write bus check, ECC decoded by the design's own decoder
-  logic [63:0] write_data;
-  logic        write_corrected;
-  logic        write_uncorrectable;
+  // write check at the RAM write ports, ECC decoded by the design's own decoder
+  logic [63:0] write_data [8];
+  logic [7:0]  write_corrected;
+  logic [7:0]  write_uncorrectable;
 
-  ecc_decode write_check (
-    .code          (ro_wdata),
-    .data          (write_data),
-    .corrected     (write_corrected),
-    .uncorrectable (write_uncorrectable)
-  );
+  for (genvar p = 0; p < 8; p++) begin : g_write_check
+    ecc_decode write_check (
+      .code          (ram_wdata[p]),
+      .data          (write_data[p]),
+      .corrected     (write_corrected[p]),
+      .uncorrectable (write_uncorrectable[p])
+    );
+  end
 
   always @(posedge clk_link_rx) begin
     int port;
     port = -1;
+
+    // both copies of the bus carry the same word
+    if (ro_waddr[0] != ro_waddr[1] || ro_wdata[0] != ro_wdata[1])
+      fail("the two copies of the write bus differ");
+
     for (int p = 0; p < 8; p++)
-      if (ro_we[p]) begin
+      if (ram_we[p]) begin
         if (port >= 0) fail("two slices written at once");
         port = p;
       end
     if (port >= 0) begin
       writes_seen++;
-      if (ro_wdata[71:64] != ecc_secded_pkg::ecc_check(ro_wdata[63:0]) || write_corrected ||
-          write_uncorrectable)
-        fail("write bus code word is not clean");
-      if (!expected_written[port][ro_waddr])
-        fail($sformatf("unexpected write port %0d address %0d", port, ro_waddr));
-      else if (ro_wdata[63:0] != expected_data[port][ro_waddr])
-        fail($sformatf("write port %0d address %0d data %h, expected %h", port, ro_waddr,
-                       ro_wdata[63:0], expected_data[port][ro_waddr]));
-      written[port][ro_waddr] = 1;
+      if (ram_wdata[port][71:64] != ecc_secded_pkg::ecc_check(ram_wdata[port][63:0]) ||
+          write_corrected[port] || write_uncorrectable[port])
+        fail("write code word is not clean");
+      if (!expected_written[port][ram_waddr[port]])
+        fail($sformatf("unexpected write port %0d address %0d", port, ram_waddr[port]));
+      else if (ram_wdata[port][63:0] != expected_data[port][ram_waddr[port]])
+        fail($sformatf("write port %0d address %0d data %h, expected %h", port, ram_waddr[port],
+                       ram_wdata[port][63:0], expected_data[port][ram_waddr[port]]));
+      written[port][ram_waddr[port]] = 1;
+      in_ram[port][ram_waddr[port]] = 1;
+      ram_word[port][ram_waddr[port]] = ram_wdata[port];
     end
 
-    // the event enters its FIFO in the cycle of the piece's last RAM write
+    // The event enters its FIFO in the cycle in which the slice writes the
+    // piece's last word, so both land on the same clock edge.
     if (dut.rx_event_valid && dut.rx_event_ready && dut.rx_event.kind == EV_PIECE) begin
       int last;
       last = int'(dut.rx_event.tag[5:0]) * CHUNK_WORDS + int'(dut.rx_event.offset) +
              int'(dut.rx_event.count) - 1;
-      if (port != int'(dut.rx_event.tag[8:6]) || int'(ro_waddr) != last)
-        fail($sformatf("event for tag %0d offset %0d count %0d not with its last write",
+      if (port != int'(dut.rx_event.tag[8:6]) || int'(ram_waddr[port]) != last)
+        fail($sformatf("event for tag %0d offset %0d count %0d not with its last RAM write",
                        dut.rx_event.tag, dut.rx_event.offset, dut.rx_event.count));
     end
-    if (dut.rx_event_valid && !dut.rx_event_ready)
+    // an event held over a clock stop meets the FIFO in reset, and is dropped
+    if (dut.rx_event_valid && !dut.rx_event_ready && !rst_link_rx)
       fail("event FIFO full");
   end
+
+  // every word of a piece is in the RAM when the core takes its event
+  always @(posedge clk_core)
+    if (event_valid && event_ready && event_data.kind == EV_PIECE) begin
+      int port;
+      port = int'(event_data.tag[8:6]);
+      for (int k = 0; k < int'(event_data.count); k++) begin
+        int address;
+        address = int'(event_data.tag[5:0]) * CHUNK_WORDS + int'(event_data.offset) + k;
+        if (!in_ram[port][address] || ram_word[port][address][63:0] != expected_data[port][address])
+          fail($sformatf("event for tag %0d offset %0d count %0d ahead of word %0d in the RAM",
+                         event_data.tag, event_data.offset, event_data.count, address));
+      end
+    end
 
   // core side event check
   always @(posedge clk_core)
@@ -720,18 +759,56 @@ module tb_host_link;
     traffic_round(1, 1'b1);
     read_back();
 
-    // link clock stop
-    stub_clock_on = 0;
-    rx_clock_running = 0;
-    measure_link_down("the link clock stopped");
-    #(3000);
-    stub_clock_on = 1;
-    rx_clock_running = 1;
-    training_pattern = 1;
-    link_up_words = 0;
-    wait_link_up(300000.0, "after the clock returned");
-    #(2000);
-    if (link_up_words != 8) fail("LINK_UP after clock return");
+    // The link clock stops 0 to 5 cycles after a piece's trailer leaves W1,
+    // with its last words in the write pipeline, and the link retrains each
+    // time. The event may be lost with the words, but it must not reach the
+    // core ahead of them. Both outcomes must occur.
+    begin
+      int taken = 0;
+      int lost = 0;
+      for (int cycles = 0; cycles < CLOCK_STOPS; cycles++) begin
+        issue_t probe;
+        int     seen;
+        probe.tag        = {3'(cycles * 3), 6'(30 + cycles)};
+        probe.gen        = 3'd1;
+        probe.epoch      = epoch;
+        probe.pi_present = 1'b0;
+        probe.block_4k   = 1'b0;
+        probe.words      = 6'(CHUNK_WORDS);
+        probe.lba        = 48'h9ABC_0000_0000 + 48'(cycles);
+        probe.offset     = 32'h0002_0000;
+        seen = requests_seen.size();
+        issue_read(probe);
+        wait_request(seen + 1, "of the clock stop probe");
+
+        queue_piece(probe, 0, 8, 0);
+        @(posedge dut.piece.w1_event_valid);
+        repeat (cycles) @(posedge clk_link_rx);
+        stub_clock_on = 0;
+        rx_clock_running = 0;
+        measure_link_down("the link clock stopped");
+        if (expected_events.size() == 0) begin
+          taken++;
+          $display("%0t clock stopped %0d cycles after W1, piece event taken", $realtime, cycles);
+        end else begin
+          lost++;
+          $display("%0t clock stopped %0d cycles after W1, piece event lost", $realtime, cycles);
+        end
+        expected_events.delete();
+        while (send_queue.size() != 0) void'(send_queue.pop_front());
+
+        #(3000);
+        stub_clock_on = 1;
+        rx_clock_running = 1;
+        training_pattern = 1;
+        link_up_words = 0;
+        wait_link_up(300000.0, "after the clock returned");
+        #(2000);
+        if (link_up_words != 8) fail("LINK_UP after clock return");
+      end
+      if (taken == 0 || lost == 0)
+        fail($sformatf("clock stops gave %0d events taken and %0d lost", taken, lost));
+    end
 
     // the table copy was cleared by the retrain, so an old tag is stale now
     begin
@@ -859,8 +936,10 @@ module tb_host_link;
       if (link_up_words != link_ups) fail("LINK_UP sent at a core reset");
     end
 
-    if (stat_link_lost != 2) fail($sformatf("link_lost counted %0d, expected 2", stat_link_lost));
-    if (stat_retrain != 3) fail($sformatf("link_retrain counted %0d, expected 3", stat_retrain));
+    if (stat_link_lost != CLOCK_STOPS + 1)
+      fail($sformatf("link_lost counted %0d, expected %0d", stat_link_lost, CLOCK_STOPS + 1));
+    if (stat_retrain != CLOCK_STOPS + 2)
+      fail($sformatf("link_retrain counted %0d, expected %0d", stat_retrain, CLOCK_STOPS + 2));
     if (stat_framing != 1) fail($sformatf("framing_error counted %0d, expected 1", stat_framing));
     if (stat_header != 2) fail($sformatf("header_error counted %0d, expected 2", stat_header));
 

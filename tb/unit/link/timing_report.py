@@ -14,7 +14,7 @@ for top in sys.argv[2:]:
         failed = True
         continue
     # nextpnr prints every clock once after placement and once after routing
-    found = re.findall(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text)
+    found = re.findall(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text)
     clocks = {}
     for clock, achieved, verdict, target in found:
         clocks[clock] = (float(achieved), verdict, float(target))
