@@ -46,6 +46,48 @@ Stages
 The rules of ``icarus``, ``netlist-smoke``, ``bitstream``, ``ooc`` and the
 staged targets are in ``scripts/flow.mk``.
 
+Floorplan
+---------
+
+``constraints/floorplan.py`` runs in nextpnr before placement and puts every
+block RAM on a fixed site. The logic is not constrained. HeAP places it after
+its RAMs and pins, and it cannot legalise a carry, wide-multiplexer or LUT-RAM
+cluster whose cells fall on both sides of a region edge, which rules out
+region constraints drawn along the instance hierarchy.
+
+The LFE5U-85F has four EBR rows of 52 sites (rows 22, 46, 70 and 82 of the
+die). The sites are given out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Unit
+     - Row
+     - Sites
+   * - MAC and parser of port n
+     - 22
+     - the six sites 6n to 6n+5 from the left, under the port's pins
+   * - reorder slices 0 to 3
+     - 70 and 82
+     - five adjacent sites in each row, left half, in slice order
+   * - reorder slices 4 to 7
+     - 70 and 82
+     - five adjacent sites in each row, right half, in slice order
+   * - host link
+     - 70 and 82
+     - the two leftmost sites of each row, next to bank 6
+   * - engines 0 and 1
+     - 46
+     - nearest to columns 31 and 95
+   * - request engine, register unit
+     - 46
+     - nearest to columns 60 and 75
+
+Each engine's slices are in its own half, and the write bus gives each half
+its own copy (Host link, "Write bus and event path"), so no bus net crosses
+the die.
+
 Place and route report
 ----------------------
 
