@@ -50,13 +50,15 @@ Models on the pins
        request (check word, frame codes, fields against the model, slot
        order, generation step). Answers each read after the host latency,
        in pieces of 8 to 40 words in random order, shuffled among the 32
-       oldest open reads of the port (random, in order, or youngest first
-       in groups of 32). Faults from the model's schedule: bad trailer, bad
-       header check, lost piece, stale duplicates after the reissue. Other
-       faults: a burst of bad trailers, a tag bit flipped under the old
-       check, pieces of an old epoch sent after a retrain or a core reset,
-       a frame code 0xF, a PAYLOAD word outside a piece, a stopped clock
-       (also a set number of words after a trailer), and a held host.
+       oldest open reads of the port (random, in order, youngest first in
+       groups of 32, or youngest first with each group held until its
+       youngest read is ready). Faults from the model's schedule: bad
+       trailer, bad header check, lost piece, stale duplicates after the
+       reissue. Other faults: a burst of bad trailers, a tag bit flipped
+       under the old check, pieces of an old epoch sent after a retrain or
+       a core reset, a frame code 0xF, a PAYLOAD word outside a piece, a
+       stopped clock (also a set number of words after a trailer), and a
+       held host.
    * - SPI master
      - ``spi_*``
      - Mode 0 at 10 MHz, 56 clocks per transaction. MISO is taken at the
@@ -82,7 +84,21 @@ by content, because a rejection may overtake earlier replies. For a command
 that a link loss or a transmit reset ends, any prefix of its data frames
 may appear, followed by its own status or by PATH_DOWN (ABORTED after a
 transmit reset), and no data frame may start more than 2.5 us after the
-event. A core reset ends every open command without a status. Of such a
+event. A link loss ends every open command.
+
+A transmit reset ends only the commands that have frames in a TX buffer,
+which are the commands whose status frame is in the ring and the one that
+the framer is writing. The pins do not show the ring, so the testbench sorts
+the commands open at the reset into three groups. A command with a frame
+seen before the reset, or with the frame that the reset cut, must end with
+ABORTED. A command whose first chunk the shelf controller had not finished
+sending when ``rst_tx`` rose cannot have reached the framer, so it must go
+on and send its whole reply. Any other command may do either, and its first
+frame after the reset decides which. On each port the commands that end must
+come before those that go on. A command that has sent its status frame is
+closed and must get no second one.
+
+A core reset ends every open command without a status. Of such a
 command only frames that start within 2.5 us of the event may appear, and it
 must leave no error log entry. A command frame that is on the wire while
 ``rst_core`` is high gets no reply.
@@ -101,6 +117,9 @@ the model.
      - Expected value
    * - RX_FRAMES, RX_FCS_ERRORS, RX_DROPPED, COMMANDS, REJECTS, STATUS_FRAMES
      - model, exact (RX counters only bounded on a port reset in mid-frame)
+   * - STATUS_FRAMES after a transmit reset
+     - model, plus at most one for each command that ended with ABORTED,
+       whose own status frame may have been committed and then dropped
    * - RX_DROPPED, STATUS_FRAMES after a core reset
      - RX_DROPPED adds the command frames that met the reset and ended after
        it, STATUS_FRAMES leaves out the commands that the reset ended
@@ -224,10 +243,15 @@ Tests
        held until the first receive cycle after the reset ends
      - frames stored before the reset answered, no spliced command
    * - reset_tx
-     - transmit reset in mid-traffic, the write started when a frame has
-       just begun on the wire, commands queued across it
-     - ABORTED where the clock and reset chapter says so, the frames on the
-       wire at the reset cut and no others, traffic after the reset
+     - TAG_TIMEOUT 500 us, transmit reset in mid-traffic, the write started
+       when a frame has just begun on the wire, commands queued across it
+     - ABORTED for the commands with frames in a TX buffer, the others
+       answered in full, the frames on the wire at the reset cut and no
+       others, traffic after the reset
+   * - reset_tx_after_status
+     - a transmit reset aimed 0 to 3.2 us after the end of a status frame
+       that follows a 1,352-byte data frame, 14 steps
+     - no second status for the command, STATUS_FRAMES exact
    * - reset_core
      - core reset in mid-traffic, a command frame started while ``rst_core``
        is high on the even ports and in the first receive cycle after it
@@ -261,25 +285,61 @@ Tests
 
 .. list-table:: Rate runs (``make rate``)
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 28 72
 
    * - Test
-     - Stimulus
-     - Pass condition
+     - Commands
    * - rate_blocks
      - 1.2 ms of 32-block commands, 512-byte blocks, every mode in turn on
-       every port, host latency 20 to 22 us, youngest-first shuffle in
-       groups of 32, pieces of 16 to 40 words
-     - every port busy on the wire for at least 99% of the time from its
-       first frame to its last
+       every port (the mode changes every four commands), four kept per port
+   * - rate_insert, rate_strip, rate_pass
+     - as rate_blocks, one mode on every port
+   * - rate_insert_4k, rate_strip_4k, rate_pass_4k
+     - 1.2 ms of 4-block commands, 4,096-byte blocks, one mode on every
+       port, four kept per port
    * - rate_single_block
-     - 0.6 ms of single-block commands, 30 kept open per port
-     - as above
+     - 0.6 ms of single-block commands, 512-byte blocks, every mode in turn,
+       32 kept open per port
+   * - rate_single_insert, rate_single_strip, rate_single_pass
+     - as rate_single_block, one mode on every port
+   * - rate_single_insert_4k, rate_single_strip_4k, rate_single_pass_4k
+     - as rate_single_block with one 4,096-byte block, one mode on every
+       port, 31 kept open per port
+   * - rate_single_strip_edge
+     - as rate_single_strip with a host latency of 30 to 32 us, which puts
+       the longest windows within 3% of the shelf controller's 83.7 us
+       obligation
+
+Every run uses P = 1,482, TAG_TIMEOUT 500 us, pieces of 16 to 40 words and,
+unless stated, a host latency of 20 to 22 us. The shelf controller holds
+each aligned group of 32 reads of a port until its youngest read is ready
+and then answers it youngest first, so that read n follows read n+31 in
+every group. A single-block initiator sends its next command as soon as a
+status frame arrives and keeps 32 open, the size of the command table. With
+4,096-byte blocks it keeps 31. The sender frees a table entry only when
+``txb_consumed`` has passed the status frame, up to about 2 us after the
+frame has left when it follows a long data frame, so a 32nd command sent on
+that status meets TABLE_FULL, which the reference model does not predict.
 
 A port's rate is the wire time of its frames (frame, preamble and 12 bytes
-of gap, 8 ns a byte) divided by the time from the start of its first frame
-to the end of its last. The run also reports the payload rate, which is at
-most 125 MB/s x 1,482 / 1,538 = 120.4 MB/s with full frames.
+of gap, 8 ns a byte) divided by the time from the start of the first frame
+to the end of the last. It is taken over the frames that start after the
+shelf controller has sent the port's first 64 reads. The sender issues those
+64 reads at once, and the oldest read of a held group comes last, so a port
+can wait for up to a whole window between its first and second command. The
+rate over the whole run is reported too. A run passes when every port is
+busy for at least 99% of that time and on every port a read was overtaken by
+31 younger ones, which shows that the worst shuffle was reached.
+
+Each run also reports the payload rate, which is at most 125 MB/s x 1,482 /
+1,538 = 120.4 MB/s with full frames, and for each port the longest window.
+That is the time from the request of a group's youngest read to the last
+piece of the group, the host latency plus the return time of the window that
+the shelf controller obligations bound at 83.7 us. It is taken at the shelf
+controller from the arrival of the request to the hand-off of the last
+piece, so it is up to about 0.5 us shorter than seen from the sender. A port
+that falls below line rate while its window exceeded that bound cannot be
+judged, and the run fails with a message that says so.
 
 Running
 -------
@@ -290,9 +350,11 @@ line per test (``PASS name`` or ``FAIL name``) to ``build/results/tb.result``.
 A crash, a time-out or a missing line is a failure. Tests listed in
 ``tests/known_misses.txt`` are run and recorded, and do not fail the target,
 but a listed test that passes does. ``make rate`` runs
-``tests/cases/rate.txt``. ``make coverage`` runs the CI set on a build with
-line coverage, merges the data with ``verilator_coverage`` and fails below
-90% of the lines under ``rtl/``. One test is run by hand with
+``tests/cases/rate.txt`` with a time-out of one hour for each run and
+writes its logs and ``rate.result`` to ``build/tb/rate``. ``make coverage``
+runs the CI set on a build with line coverage, merges the data with
+``verilator_coverage`` and fails below 90% of the lines under ``rtl/``. One
+test is run by hand with
 ``build/tb/sim/Vtb_top --test NAME [--seed N] [--verbose]``, and every log is
 kept in ``build/tb/logs``.
 
@@ -314,3 +376,13 @@ Not covered
   side, the link transmitter) that the pins cannot cause.
 * timeout_at_completion sweeps the answer time across the timeout and
   cannot show that the exact cycle was hit.
+* At a transmit reset the testbench cannot tell a command that had frames
+  in a TX buffer from one that did not, unless a frame of it was seen or the
+  shelf controller had not yet sent its first chunk. Such a command is
+  accepted either ending with ABORTED or going on in full. A rejection
+  status cut by the reset is not modelled.
+* No top-level test starts a transfer in the first cycle after ``rst_tx``
+  falls, because the sender decides when a frame starts. The MAC's own
+  testbench writes a frame in that cycle.
+* The rate runs use one host latency per run, and the start of each run,
+  where every port issues 64 reads at once, is reported but not judged.

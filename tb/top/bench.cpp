@@ -274,16 +274,62 @@ void Bench::track_resets(const Pins& before) {
     if (spi.last_write_edge() < tx_reset_armed_)
       TB_ERROR("rst_tx asserted before the last bit of the SOFT_RESET write");
     tx_reset_armed_ = kNever;
-    for (auto& receiver : phy_rx) {
-      if (receiver->in_frame()) ++frames_in_tx_reset_;
-      receiver->allow_cut();
+    tx_reset_start_ = kernel.now();
+    for (int port = 0; port < 8; ++port) {
+      tx_cut_[port] = phy_rx[port]->in_frame();
+      if (tx_cut_[port]) ++frames_in_tx_reset_;
+      phy_rx[port]->allow_cut();
     }
   }
 }
 
 void Bench::expect_tx_reset() {
   tx_reset_armed_ = kernel.now();
+  tx_reset_start_ = kNever;
   frames_in_tx_reset_ = 0;
+  tx_cut_ = {};
+}
+
+// The framer ends the commands whose status frame is in the ring and the one it is
+// writing, and every later command goes on. From the pins, a command with a frame
+// seen or cut must have been in the ring, and one whose first chunk the shelf had not
+// sent when rst_tx rose cannot have been. Any other command may go either way, but
+// those that end must come before those that go on.
+void Bench::mark_tx_reset() {
+  if (!kernel.run_until([&] { return tx_reset_start_ != kNever; }, kernel.now() + 5 * kUs)) {
+    TB_ERROR("rst_tx did not rise after the SOFT_RESET write");
+    return;
+  }
+  Time when = spi.last_write_edge();
+  for (int port = 0; port < 8; ++port) {
+    Board& board = boards_[port];
+    size_t open = board.accepted.size();
+    size_t must_end = board.cursor;
+    for (size_t i = board.cursor; i < open; ++i)
+      if (board.accepted[i].next_data > 0) must_end = i + 1;
+    if (tx_cut_[port] && board.rejections.empty() && board.cursor < open)
+      must_end = std::max(must_end, board.cursor + 1);
+    size_t must_go_on = open;
+    for (size_t i = board.cursor; i < open; ++i)
+      if (shelf.first_chunk_sent(port, board.accepted[i].index) > tx_reset_start_) {
+        must_go_on = i;
+        break;
+      }
+    if (must_go_on < must_end)
+      TB_ERROR("port %d: a frame of command %zu was seen before the shelf had sent its first chunk", port,
+               must_end - 1);
+
+    for (size_t i = board.cursor; i < open; ++i) {
+      Expected& expected = board.accepted[i];
+      expected.open_at_event = i < must_go_on;
+      expected.either = i >= must_end && i < must_go_on;
+      expected.event_time = when;
+      expected.alternative = rrs::Status::Aborted;
+    }
+    if (open > board.cursor)
+      TB_INFO("port %d: %zu commands open at the transmit reset, %zu must end, %zu may end, %zu must go on", port,
+              open - board.cursor, must_end - board.cursor, must_go_on - must_end, open - must_go_on);
+  }
 }
 
 // replies
@@ -296,17 +342,34 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
   board.last_frame = end;
   rrs::Frame frame = rrs::parse_frame(bytes);
   rrs::Port& model_port = model.port(port);
+  if (Log::get().verbose())
+    TB_INFO("port %d frame from %.3f us: %s", port, start / 1e6, rrs::describe_frame(bytes).c_str());
 
   if (frame.type == 2) {
     ++board.data_frames;
     board.data_bytes += frame.payload_length;
   }
+  board.wire.push_back({start, end, uint32_t(bytes.size() + 8 + 12), frame.type == 2 ? frame.payload_length : 0u});
 
   for (;;) {
     if (board.cursor >= board.accepted.size()) break;
     Expected& expected = board.accepted[board.cursor];
     if (!expected.reply) expected.reply = model_port.reply(expected.index);
     const rrs::Reply& reply = *expected.reply;
+
+    // a frame of its own reply shows that the transmit reset found nothing of this
+    // command in the ring, so neither this one nor any later one has ended
+    if (expected.either &&
+        ((expected.next_data < reply.data_frames.size() && bytes == reply.data_frames[expected.next_data]) ||
+         bytes == reply.status_frame)) {
+      for (size_t i = board.cursor; i < board.accepted.size(); ++i)
+        if (board.accepted[i].either) {
+          board.accepted[i].either = false;
+          board.accepted[i].open_at_event = false;
+        }
+      if (Log::get().verbose())
+        TB_INFO("port %d command 0x%04x goes on after the transmit reset", port, reply.command.fields.cid);
+    }
     bool late = expected.open_at_event && start > expected.event_time + 2500 * kNs;
 
     if (expected.next_data < reply.data_frames.size() && bytes == reply.data_frames[expected.next_data]) {
@@ -340,6 +403,7 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
                    rrs::status_name(expected.alternative), reply.command.fields.cid);
         model_port.end_command(expected.index, expected.alternative);
         shelf.end_command(port, expected.index);
+        if (expected.alternative == rrs::Status::Aborted) ++tx_aborted_[port];
         board.last_error_status_end = std::max(board.last_error_status_end, end);
         board.last_status_end = end;
         model_port.note_closed(1);
@@ -504,7 +568,16 @@ bool Bench::check_counters() {
     // the model counts a status for every accepted command, a core reset ends some without one
     uint32_t vanished = 0;
     for (const auto& own : boards_[port].accepted) vanished += own.vanished;
-    check(kStatusFrames, expected.status_frames - vanished);
+    // a status frame that a transmit reset drops unsent was committed, and so was the ABORTED one after it
+    if (tx_aborted_[port]) {
+      Log::get().note_unchecked("STATUS_FRAMES within the commands that a transmit reset ended");
+      uint32_t least = expected.status_frames - vanished;
+      if (value[kStatusFrames] < least || value[kStatusFrames] > least + tx_aborted_[port])
+        TB_ERROR("port %d STATUS_FRAMES reads %u, expected %u to %u", port, value[kStatusFrames], least,
+                 least + tx_aborted_[port]);
+    } else {
+      check(kStatusFrames, expected.status_frames - vanished);
+    }
     check(kEccCorrected, 0);
     check(kEccUncorrectable, 0);
 

@@ -103,6 +103,8 @@ class Bench {
   void mark_core_reset(Time when);               // open commands end without a status
   void forget_vanished();
   void expect_tx_reset();                        // before the SOFT_RESET write
+  // after it: a command open at the reset ends with ABORTED if it had frames in its TX buffer, else goes on
+  void mark_tx_reset();
   void loosen_link_counters() { link_loose_ = true; }
   // replaces the default check of one port counter (index from RX_FRAMES)
   void custom_check(int port, int counter, std::function<void(const uint32_t* values)> check) {
@@ -122,11 +124,19 @@ class Bench {
   uint64_t wire_bytes(int port) const { return boards_[port].wire_bytes; }
   Time first_frame(int port) const { return boards_[port].first_frame; }
   Time last_frame(int port) const { return boards_[port].last_frame; }
+  struct WireFrame {
+    Time start;
+    Time end;
+    uint32_t wire_bytes;                         // frame with preamble and 12 bytes of gap
+    uint32_t payload;
+  };
+  const std::vector<WireFrame>& wire_frames(int port) const { return boards_[port].wire; }
   unsigned open_accepted(int port) const;
   size_t accepted(int port) const { return boards_[port].accepted.size(); }
   Time core_reset_start() const { return core_reset_start_; }
   Time core_reset_end() const { return core_reset_end_; }
   unsigned frames_in_tx_reset() const { return frames_in_tx_reset_; }
+  Time tx_reset_start() const { return tx_reset_start_; }
 
   uint64_t port_mac(int port) const { return macs_[port]; }
   uint64_t initiator_mac(int port) const { return 0x020000000100ull + unsigned(port); }
@@ -151,6 +161,7 @@ class Bench {
     bool open_at_event = false;
     Time event_time = 0;
     rrs::Status alternative = rrs::Status::Good;
+    bool either = false;                         // may also go on in full, decided by its first frame
     bool silent = false;
     bool vanished = false;
   };
@@ -165,6 +176,7 @@ class Bench {
     uint64_t wire_bytes = 0;
     Time first_frame = 0;
     Time last_frame = 0;
+    std::vector<WireFrame> wire;
     Time last_status_end = 0;
     Time last_error_status_end = 0;
     uint64_t unexpected = 0;
@@ -192,7 +204,10 @@ class Bench {
   bool link_loose_ = false;
   std::map<int, std::function<void(const uint32_t*)>> custom_;
   Time tx_reset_armed_ = kNever;
+  Time tx_reset_start_ = kNever;
   unsigned frames_in_tx_reset_ = 0;
+  std::array<bool, 8> tx_cut_{};
+  std::array<uint32_t, 8> tx_aborted_{};
   Time core_reset_start_ = 0;
   Time core_reset_end_ = 0;
   double osc_next_ = 0.0;

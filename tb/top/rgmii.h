@@ -82,6 +82,7 @@ class PhyReceiver {
 
   bool in_frame() const { return in_frame_; }
   Time frame_start() const { return frame_start_; }
+  const rrs::Bytes& bytes_so_far() const { return bytes_; }   // preamble and SFD included
   uint64_t frames() const { return frames_; }
   Time last_activity() const { return last_activity_; }
   double worst_setup_ns() const { return worst_setup_ / 1000.0; }

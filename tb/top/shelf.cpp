@@ -50,6 +50,12 @@ void Shelf::add_command(int port, const rrs::Command& command, bool may_stop) {
   ports_[port].commands.push_back(command);
   ports_[port].may_stop.push_back(may_stop);
   ports_[port].ended.push_back(false);
+  ports_[port].first_chunk_sent.push_back(kNever);
+}
+
+Time Shelf::first_chunk_sent(int port, size_t command) const {
+  const auto& sent = ports_[port].first_chunk_sent;
+  return command < sent.size() ? sent[command] : kNever;
 }
 
 void Shelf::end_command(int port, size_t index) {
@@ -197,6 +203,9 @@ HostRead* Shelf::choose_read(int port) {
       return eligible.front();
     case Shuffle::Random:
       return eligible[random_() % eligible.size()];
+    case Shuffle::Held32:
+      if (!group_released(port, oldest / kShuffleWindow)) return nullptr;
+      [[fallthrough]];
     case Shuffle::Reverse32: {
       // youngest first inside aligned groups of 32 reads, so read n can follow n+31
       uint64_t group = oldest / kShuffleWindow;
@@ -208,6 +217,32 @@ HostRead* Shelf::choose_read(int port) {
     }
   }
   return nullptr;
+}
+
+// a group goes once its youngest read is ready, or, after the last command, once
+// every chunk of the port has been requested and the group's reads are ready
+bool Shelf::group_released(int port, uint64_t group) {
+  if (group < released_groups_[port]) return true;
+  Time now = kernel_.now();
+  bool release = false;
+  uint64_t youngest = group * kShuffleWindow + kShuffleWindow - 1;
+  for (HostRead* read : pending_[port])
+    if (read->sequence == youngest && read->ready <= now) release = true;
+  if (!release && last_commands_ && all_requested(port)) {
+    release = true;
+    for (HostRead* read : pending_[port])
+      if (read->sequence / kShuffleWindow == group && read->ready > now) release = false;
+  }
+  if (release) released_groups_[port] = group + 1;
+  return release;
+}
+
+bool Shelf::all_requested(int port) const {
+  const PortCommands& own = ports_[port];
+  uint32_t chunk = own.cursor_chunk;
+  for (size_t index = own.cursor_command; index < own.commands.size(); ++index, chunk = 0)
+    if (!own.ended[index] && chunk < rrs::chunk_count(own.commands[index].fields)) return false;
+  return true;
 }
 
 void Shelf::load_piece(HostRead& read) {
@@ -259,6 +294,28 @@ void Shelf::load_piece(HostRead& read) {
   if (bad_crc && read.bad_left == 0) read.next_piece = read.pieces.size();
   if (read.next_piece >= read.pieces.size()) {
     read.done = true;
+    if (!read.stale) {
+      Time now = kernel_.now();
+      auto& sent = ports_[read.port].first_chunk_sent;
+      if (read.chunk == 0 && read.command < sent.size()) sent[read.command] = std::min(sent[read.command], now);
+      if (read.sequence < 64 && ++first_window_count_[read.port] == 64) first_window_sent_[read.port] = now;
+
+      // window and overtake figures after the first window
+      int port = read.port;
+      uint64_t group = read.sequence / kShuffleWindow;
+      if (read.sequence >= 64) {
+        if (newest_done_[port] > read.sequence)
+          longest_overtake_[port] = std::max(longest_overtake_[port], newest_done_[port] - read.sequence);
+        if (++group_done_[port][group] == kShuffleWindow) {
+          auto youngest = group_youngest_[port].find(group);
+          if (youngest != group_youngest_[port].end())
+            longest_window_[port] = std::max(longest_window_[port], now - youngest->second);
+          group_done_[port].erase(group);
+          group_youngest_[port].erase(group);
+        }
+      }
+      newest_done_[port] = std::max(newest_done_[port], read.sequence);
+    }
     auto& queue = pending_[read.port];
     queue.erase(std::find(queue.begin(), queue.end(), &read));
   }
@@ -562,6 +619,8 @@ void Shelf::handle_request(const rrs::RequestWords& words) {
   const rrs::Command& command = commands.commands[read->command];
   read->plan = rrs::issue_plan(command, read->chunk, read->attempt);
   read->sequence = sequence_[port]++;
+  if (read->sequence % kShuffleWindow == kShuffleWindow - 1)
+    group_youngest_[port][read->sequence / kShuffleWindow] = read->arrival;
   read->chunk_bytes = rrs::host_bytes(command, request.offset, size_t(request.words) * 8);
   Time jitter = config_.latency_jitter ? random_() % config_.latency_jitter : 0;
   read->ready = kernel_.now() + config_.latency + jitter;

@@ -12,7 +12,10 @@
 
 namespace tb {
 
-enum class Shuffle { InOrder, Random, Reverse32 };
+// Reverse32 sends the youngest ready read of the oldest group of 32 first. Held32
+// also holds each group until its youngest read is ready, so that read n follows
+// n+31 at every group and not only when reads pile up.
+enum class Shuffle { InOrder, Random, Reverse32, Held32 };
 
 struct ShelfConfig {
   Time latency = 2 * kUs;                    // request seen to first piece allowed
@@ -100,6 +103,17 @@ class Shelf {
   uint64_t payload_words_sent() const { return payload_words_sent_; }
   uint64_t words_sent() const { return words_sent_; }
   size_t open_reads(int port) const { return pending_[port].size(); }
+  // last piece of chunk 0 of an accepted command handed to the link, kNever before
+  Time first_chunk_sent(int port, size_t command) const;
+  // every piece of the port's first 64 reads handed to the link, the window that the sender issues at once
+  Time first_window_sent(int port) const { return first_window_sent_[port]; }
+  // after the first window: the longest time from the request of a group's youngest read to the last
+  // piece of the group (host latency plus the return time of the window), and the most reads that
+  // completed ahead of an older one
+  Time longest_window(int port) const { return longest_window_[port]; }
+  uint64_t longest_overtake(int port) const { return longest_overtake_[port]; }
+  // no further command will come, so Held32 lets a group go once the known commands are requested
+  void last_commands_sent() { last_commands_ = true; }
   const std::vector<HostRead>& history() const { return history_; }
   double skew_bits(int lane) const { return skew_[lane] / kBitPs; }
 
@@ -116,6 +130,7 @@ class Shelf {
     std::vector<rrs::Command> commands;
     std::vector<bool> may_stop;
     std::vector<bool> ended;
+    std::vector<Time> first_chunk_sent;
     size_t cursor_command = 0;
     uint32_t cursor_chunk = 0;
     int last_slot = -1;
@@ -127,6 +142,8 @@ class Shelf {
   void emit(uint8_t code, uint64_t word);
   bool next_piece_word(uint8_t& code, uint64_t& word);
   HostRead* choose_read(int port);
+  bool group_released(int port, uint64_t group);
+  bool all_requested(int port) const;
   void load_piece(HostRead& read);
 
   // receive side, sender to controller
@@ -164,6 +181,15 @@ class Shelf {
   std::array<uint64_t, 8> stale_sent_{};
   std::array<uint64_t, 8> bad_trailers_sent_{};
   std::array<uint64_t, 8> replayed_sent_{};
+  std::array<uint64_t, 8> released_groups_{};
+  bool last_commands_ = false;
+  std::array<std::map<uint64_t, unsigned>, 8> group_done_;
+  std::array<std::map<uint64_t, Time>, 8> group_youngest_;
+  std::array<uint64_t, 8> newest_done_{};
+  std::array<Time, 8> longest_window_{};
+  std::array<uint64_t, 8> longest_overtake_{};
+  std::array<unsigned, 8> first_window_count_{};
+  std::array<Time, 8> first_window_sent_{kNever, kNever, kNever, kNever, kNever, kNever, kNever, kNever};
   HostRead* piece_owner_ = nullptr;
   unsigned idle_left_ = 0;
 

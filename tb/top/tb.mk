@@ -36,7 +36,7 @@ sim-short: tb
 rate: tb
 	python3 $(TB_DIR)/run.py --sim $(TB_BUILD)/sim/Vtb_top --cases tests/cases/rate.txt \
 	  --known /dev/null --logs $(TB_BUILD)/rate --results $(TB_BUILD)/rate/rate.result \
-	  --jobs $(TB_JOBS) --timeout 14400
+	  --jobs $(TB_JOBS) --timeout 3600
 
 coverage: $(TB_BUILD)/cov/Vtb_top $(TB_BUILD)/selftest
 	rm -rf $(TB_BUILD)/coverage

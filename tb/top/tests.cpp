@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <iterator>
 
 namespace tb {
 
@@ -11,6 +12,7 @@ using rrs::PiMode;
 using rrs::Status;
 
 constexpr PiMode kModes[3] = {PiMode::Insert, PiMode::Strip, PiMode::Pass};
+constexpr const char* kModeNames[3] = {"insert", "verify and strip", "verify and pass"};
 
 // every command reads its own volume range, so no two see the same data
 uint64_t g_next_lba = 0x00007FFFFFF00000ull;
@@ -562,6 +564,7 @@ bool reset_rx(Bench& bench) {
 
 bool reset_tx(Bench& bench) {
   bench.set_payload_size(1482);
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
   heavy_traffic(bench, PiMode::Strip, false, 2, 12);
   bench.wait_sent(20 * kUs);
   bench.kernel.run_for(30 * kUs);
@@ -574,8 +577,7 @@ bool reset_tx(Bench& bench) {
   }, bench.kernel.now() + 100 * kUs);
   bench.expect_tx_reset();
   bench.write(reg::kSoftReset, 1u << 8);
-  Time when = bench.spi.last_write_edge();
-  bench.mark_open_commands(when, Status::Aborted);
+  bench.mark_tx_reset();
   bench.loosen_tx_frames();
   if (bench.frames_in_tx_reset() == 0) TB_ERROR("rst_tx did not rise, or rose with no frame on the wire");
 
@@ -591,6 +593,67 @@ bool reset_tx(Bench& bench) {
   if (cut != bench.frames_in_tx_reset())
     TB_ERROR("%llu frames cut, %u were on the wire when rst_tx rose", static_cast<unsigned long long>(cut),
              bench.frames_in_tx_reset());
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok && Log::get().errors() == 0;
+}
+
+// A transmit reset just after a status frame has ended on the wire. The command
+// has its status, so it must get no second one.
+bool reset_tx_after_status(Bench& bench) {
+  bench.set_payload_size(1482);
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+
+  // time from the start of the SOFT_RESET write to rst_tx, from one reset without traffic,
+  // with the SPI master idle so that the write starts at once
+  bench.kernel.run_for(1 * kUs);
+  bench.expect_tx_reset();
+  Time begin = bench.kernel.now();
+  bench.write(reg::kSoftReset, 1u << 8);
+  bench.mark_tx_reset();
+  Time lead = bench.tx_reset_start() - begin;
+  bench.kernel.run_for(10 * kUs);
+  TB_INFO("rst_tx rises %.3f us after the SOFT_RESET write starts", lead / 1e6);
+
+  bool ok = true;
+  const Time offsets[] = {0, 40, 80, 120, 160, 200, 300, 400, 600, 800, 1200, 1600, 2400, 3200};
+  for (int step = 0; step < int(std::size(offsets)); ++step) {
+    int port = step % 8;
+    Time offset = offsets[step] * kNs;
+    PhyReceiver& receiver = *bench.phy_rx[port];
+
+    // 14 blocks in pass mode end with a 1,352-byte frame, long enough to aim the write
+    bench.send(port, make(bench, PiMode::Pass, false, 14));
+    bool last = bench.kernel.run_until([&] {
+      const rrs::Bytes& bytes = receiver.bytes_so_far();
+      return receiver.in_frame() && bytes.size() >= 40 && bytes[8 + 14] == 0x12 && (bytes[8 + 15] & 1);
+    }, bench.kernel.now() + 200 * kUs);
+    if (!last) {
+      TB_ERROR("port %d: no last data frame", port);
+      return false;
+    }
+    const rrs::Bytes& bytes = receiver.bytes_so_far();
+    unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
+    Time status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + 72 * 8 * kNs;
+    Time write_at = status_end + offset - lead;
+    if (write_at < bench.kernel.now()) {
+      TB_ERROR("port %d: the last frame was seen too late to aim the reset", port);
+      return false;
+    }
+    bench.kernel.run_until([&] { return bench.kernel.now() >= write_at; }, write_at + kUs);
+    Time data_start = receiver.frame_start();
+    bench.expect_tx_reset();
+    bench.write(reg::kSoftReset, 1u << 8);
+    bench.mark_tx_reset();
+    bench.loosen_tx_frames();
+    if (bench.last_status_end(port) > data_start)
+      TB_INFO("port %d: rst_tx rose %.3f us after the end of the status frame (aimed at %.3f us)", port,
+              (double(bench.tx_reset_start()) - double(bench.last_status_end(port))) / 1e6, offset / 1e6);
+    else
+      TB_INFO("port %d: rst_tx rose before the end of the status frame (aimed at %.3f us after it)", port,
+              offset / 1e6);
+    ok = done(bench, 300 * kUs) && ok;
+  }
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
   return ok && Log::get().errors() == 0;
 }
 
@@ -790,52 +853,132 @@ bool reload_key(Bench& bench) {
 
 // rate runs
 
-bool rate(Bench& bench, bool single_block) {
+struct RateRun {
+  int mode;                                      // index into kModes, or -1 to change mode every 4 commands
+  bool block_4k;
+  uint16_t blocks;
+  unsigned backlog;                              // commands kept open or queued per port
+  Time length;
+  Time latency = 20 * kUs;
+};
+
+bool rate(Bench& bench, const RateRun& run) {
   bench.set_payload_size(1482);
-  bench.shelf.config().shuffle = Shuffle::Reverse32;
-  bench.shelf.config().latency = 20 * kUs;
+  bench.shelf.config().shuffle = Shuffle::Held32;
+  bench.shelf.config().latency = run.latency;
   bench.shelf.config().latency_jitter = 2 * kUs;
   bench.shelf.config().min_piece = 16;
   bench.shelf.config().max_piece = 40;
+  TB_INFO("rate run: %s, %s blocks, %u-block commands, %u kept per port, %.0f us of commands, host latency "
+          "%.0f to %.0f us", run.mode < 0 ? "every mode in turn" : kModeNames[run.mode],
+          run.block_4k ? "4,096-byte" : "512-byte", run.blocks, run.backlog, run.length / 1e6, run.latency / 1e6,
+          (run.latency + 2 * kUs) / 1e6);
 
-  // every mode, 512-byte blocks, commands kept queued so that no port runs dry
-  const Time run = single_block ? 600 * kUs : 1200 * kUs;
-  const unsigned backlog = single_block ? 30 : 4;
+  // commands kept queued so that no port runs dry, the next one sent as soon as a status arrives
   std::array<unsigned, 8> sent{};
   Time start = bench.kernel.now();
-  while (bench.kernel.now() < start + run) {
+  while (bench.kernel.now() < start + run.length) {
     for (int port = 0; port < 8; ++port)
-      while (bench.open_accepted(port) + bench.phy_tx[port]->queued() < backlog) {
-        PiMode mode = kModes[(port + sent[port] / 4) % 3];
-        bench.send(port, make(bench, mode, false, uint16_t(single_block ? 1 : 32)));
+      while (bench.open_accepted(port) + bench.phy_tx[port]->queued() < run.backlog) {
+        PiMode mode = kModes[run.mode < 0 ? (port + sent[port] / 4) % 3 : unsigned(run.mode)];
+        bench.send(port, make(bench, mode, run.block_4k, run.blocks));
         ++sent[port];
       }
-    bench.kernel.run_for(5 * kUs);
+    bench.kernel.run_for(500 * kNs);
   }
+  bench.shelf.last_commands_sent();
   bool ok = done(bench, 2000 * kUs);
 
-  // wire time of every frame with preamble and 12 bytes of gap, 8 ns a byte,
-  // against the span from the first frame's start to the last frame's end
+  // Wire time of the frames (preamble, frame and 12 bytes of gap, 8 ns a byte)
+  // against the span from the first one's start to the last one's end. At the
+  // start every port issues 64 reads at once, and under the youngest-first shuffle
+  // the oldest of them returns only after the rest of its group, so line rate is
+  // judged only over the frames that start after the shelf has sent the whole
+  // first window. The figure over the whole run is reported as well.
   bool fast = true;
+  double worst = 100.0;
   for (int port = 0; port < 8; ++port) {
-    double span = (double(bench.last_frame(port)) - double(bench.first_frame(port))) * 1e-12;
-    double busy = double(bench.wire_bytes(port)) * 8e-9;
-    double payload = double(bench.data_bytes(port)) / span;
-    TB_INFO("port %d: %llu frames, %llu wire bytes x 8 ns = %.1f us busy in %.1f us, %.2f%% of line rate, "
-            "payload %.1f MB/s (full frames give 125 x 1482 / 1538 = 120.4 MB/s)",
-            port, static_cast<unsigned long long>(bench.frames_seen(port)),
-            static_cast<unsigned long long>(bench.wire_bytes(port)), busy * 1e6, span * 1e6,
-            100.0 * busy / span, payload / 1e6);
-    if (busy < 0.99 * span) {
-      TB_ERROR("port %d below line rate: %.2f%% busy", port, 100.0 * busy / span);
+    const auto& frames = bench.wire_frames(port);
+    Time settled = bench.shelf.first_window_sent(port);
+    auto first = std::find_if(frames.begin(), frames.end(),
+                              [settled](const Bench::WireFrame& frame) { return frame.start >= settled; });
+    if (frames.empty() || settled == kNever || first == frames.end()) {
+      TB_ERROR("port %d: no frame after the first window was sent (%zu frames)", port, frames.size());
+      fast = false;
+      continue;
+    }
+    auto measure = [&](std::vector<Bench::WireFrame>::const_iterator from, double& percent, double& payload,
+                       double& span, Time& gap, Time& gap_at) {
+      uint64_t wire = 0, data = 0;
+      gap = 0;
+      gap_at = 0;
+      for (auto it = from; it != frames.end(); ++it) {
+        wire += it->wire_bytes;
+        data += it->payload;
+        if (it != from) {
+          Time idle = it->start - std::prev(it)->end;
+          if (idle > gap) {
+            gap = idle;
+            gap_at = std::prev(it)->end;
+          }
+        }
+      }
+      span = double(frames.back().end - from->start) * 1e-12;
+      percent = 100.0 * double(wire) * 8e-9 / span;
+      payload = double(data) / span / 1e6;
+    };
+    double all_percent, all_payload, all_span, percent, payload, span;
+    Time all_gap, all_gap_at, gap, gap_at;
+    measure(frames.begin(), all_percent, all_payload, all_span, all_gap, all_gap_at);
+    measure(first, percent, payload, span, gap, gap_at);
+    TB_INFO("port %d: %u commands, %zu frames in %.1f us, %.2f%% of line rate, payload %.1f MB/s, longest gap "
+            "%.2f us at %.3f us", port, sent[port], frames.size(), all_span * 1e6, all_percent, all_payload,
+            all_gap / 1e6, all_gap_at / 1e6);
+    TB_INFO("port %d: after the first window (%.3f us): %zu frames in %.1f us, %.2f%% of line rate, payload "
+            "%.1f MB/s, longest gap %.2f us at %.3f us", port, settled / 1e6, size_t(frames.end() - first),
+            span * 1e6, percent, payload, gap / 1e6, gap_at / 1e6);
+    double window = bench.shelf.longest_window(port) / 1e6;
+    TB_INFO("port %d: longest window %.1f us (host latency and return of 32 reads), a read overtaken by up to %llu",
+            port, window, static_cast<unsigned long long>(bench.shelf.longest_overtake(port)));
+    if (bench.shelf.longest_overtake(port) < 31)
+      TB_ERROR("port %d: no read was overtaken by 31 younger ones, so the worst shuffle was not reached", port);
+    if (percent < 99.0 && window > 83.7) {
+      TB_ERROR("port %d below line rate: %.2f%% busy after the first window, with the shelf beyond its 83.7 us "
+               "obligation, so the run cannot judge the port", port, percent);
+      fast = false;
+    } else if (percent < 99.0) {
+      TB_ERROR("port %d below line rate: %.2f%% busy after the first window", port, percent);
       fast = false;
     }
+    worst = std::min(worst, percent);
   }
+  TB_INFO("slowest port %.2f%% of line rate after the first window (pass at 99%%), payload at full frames "
+          "125 x 1482 / 1538 = 120.4 MB/s", worst);
   return ok && fast;
 }
 
-bool rate_blocks(Bench& bench) { return rate(bench, false); }
-bool rate_single_block(Bench& bench) { return rate(bench, true); }
+constexpr Time kBlockRun = 1200 * kUs;
+constexpr Time kSingleRun = 600 * kUs;
+
+bool rate_blocks(Bench& bench) { return rate(bench, {-1, false, 32, 4, kBlockRun}); }
+bool rate_single_block(Bench& bench) { return rate(bench, {-1, false, 1, 32, kSingleRun}); }
+bool rate_insert(Bench& bench) { return rate(bench, {0, false, 32, 4, kBlockRun}); }
+bool rate_strip(Bench& bench) { return rate(bench, {1, false, 32, 4, kBlockRun}); }
+bool rate_pass(Bench& bench) { return rate(bench, {2, false, 32, 4, kBlockRun}); }
+bool rate_insert_4k(Bench& bench) { return rate(bench, {0, true, 4, 4, kBlockRun}); }
+bool rate_strip_4k(Bench& bench) { return rate(bench, {1, true, 4, 4, kBlockRun}); }
+bool rate_pass_4k(Bench& bench) { return rate(bench, {2, true, 4, 4, kBlockRun}); }
+bool rate_single_insert(Bench& bench) { return rate(bench, {0, false, 1, 32, kSingleRun}); }
+bool rate_single_strip(Bench& bench) { return rate(bench, {1, false, 1, 32, kSingleRun}); }
+bool rate_single_pass(Bench& bench) { return rate(bench, {2, false, 1, 32, kSingleRun}); }
+// A 4,096-byte command ends with a long frame, and the sender frees its table entry up to
+// about 2 us after the status frame has left, so a command sent on that status can meet
+// TABLE_FULL with 32 kept open. 31 cover more than 1 ms of wire time.
+bool rate_single_insert_4k(Bench& bench) { return rate(bench, {0, true, 1, 31, kSingleRun}); }
+bool rate_single_strip_4k(Bench& bench) { return rate(bench, {1, true, 1, 31, kSingleRun}); }
+bool rate_single_pass_4k(Bench& bench) { return rate(bench, {2, true, 1, 31, kSingleRun}); }
+// host latency raised until the longest windows come within 3% of the shelf's obligation
+bool rate_single_strip_edge(Bench& bench) { return rate(bench, {1, false, 1, 32, kSingleRun, 30 * kUs}); }
 
 }  // namespace
 
@@ -871,6 +1014,7 @@ const std::vector<TestCase>& test_cases() {
       {"header_flip_complete_slot", header_flip_complete_slot},
       {"reset_rx", reset_rx},
       {"reset_tx", reset_tx},
+      {"reset_tx_after_status", reset_tx_after_status},
       {"reset_core", reset_core},
       {"reset_link_rx", reset_link_rx},
       {"reset_link_tx", reset_link_tx},
@@ -881,6 +1025,19 @@ const std::vector<TestCase>& test_cases() {
       {"reload_key", reload_key},
       {"rate_blocks", rate_blocks},
       {"rate_single_block", rate_single_block},
+      {"rate_insert", rate_insert},
+      {"rate_strip", rate_strip},
+      {"rate_pass", rate_pass},
+      {"rate_insert_4k", rate_insert_4k},
+      {"rate_strip_4k", rate_strip_4k},
+      {"rate_pass_4k", rate_pass_4k},
+      {"rate_single_insert", rate_single_insert},
+      {"rate_single_strip", rate_single_strip},
+      {"rate_single_pass", rate_single_pass},
+      {"rate_single_insert_4k", rate_single_insert_4k},
+      {"rate_single_strip_4k", rate_single_strip_4k},
+      {"rate_single_pass_4k", rate_single_pass_4k},
+      {"rate_single_strip_edge", rate_single_strip_edge},
   };
   return cases;
 }
