@@ -57,7 +57,9 @@ known issues of the README.
        and leaves the read side alone. A tx_clk reset ends every command with
        frames in the TX buffer with ABORTED.
      - top-level tests reset_rx, reset_tx, reset_core, reset_link_rx and
-       reset_link_tx (reset_tx and reset_core are listed misses)
+       reset_link_tx pass; reset_tx_after_status (a second status sent when
+       the tx_clk reset falls within about 2 us of a status frame) is a
+       listed miss
    * - 4
      - A core reset alone clears a commit pointer from 37 to 0, five Gray
        bits at once, and the tx_clk side can capture 24 and send stale
@@ -94,7 +96,8 @@ known issues of the README.
        latency.
      - medium
      - 32 open commands per port in one EBR.
-     - the single-block rate run (make rate) has not been run
+     - rate_single_* runs of make rate, at least 99.4% of line rate on every
+       port in every mode with both block sizes (commit 286834a)
    * - 8
      - MISO changed on the falling SCK edge seen through a synchronizer, an
        edge detector and an output register (34 ns), which left about 10 ns

@@ -66,9 +66,10 @@ commit changed the RTL, the figure was not made again unless this says so.
 | pins | 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make test` (CI) |
 | synthesis | 35,922 LUT4, 2,713 CCU2C, 539 LUT RAM, 29,246 FF, 145 DP16KD, 0 multipliers | `make synth` at e875e49 |
 | packing for LFE5U-85F-8BG554 | passes | `make test` (CI) |
-| top-level testbench | 38 of 39 pass (37 tests and the model self-test), 1 listed miss | `make test` at 131c63a |
+| top-level testbench | 39 of 40 pass (38 tests and the model self-test); reset_tx_after_status is the listed miss | `make sim-short` at 2bae1a9 with the bench of a692f5c |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests, `make test` |
 | planted faults | 3 of 3 run mutants caught (2 RTL, 1 constraint), 1 shown equivalent and not run | `make test` at 131c63a |
+| line rate | 15 of 15 runs hold at least 99.3% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones | `make rate` at 286834a and 2bae1a9, `runs/rate-run1.md` |
 | line coverage | 95.4% of RTL lines (2,830 of 2,968) | `make coverage` at 34128ff |
 | netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 34128ff |
 | four-state run | no unknown control output after reset | `make icarus` at 131c63a |
@@ -95,12 +96,16 @@ These are the known issues, each with its reason.
    link_piece 199.1 against 200 (`runs/ooc-run1.md`). Both paths start at a
    block RAM without its output register. The request engine's fix needs the
    slot-pipeline Murphi model extended to a read latency of two.
-3. The full-length rate runs (`make rate`) have not been run, so line rate
-   in every mode is not shown.
-4. One top-level test fails and stays in as a listed miss
-   (`tests/known_misses.txt`): reset_tx, whose bench ends every open command
-   at a transmit reset, while the specification ends only the commands with
-   frames in a TX buffer.
+3. A transmit reset that falls within about 2 us after a status frame has
+   left sends a second status (ABORTED) for that command, because the
+   framer resends every command whose status frame the TX consumed pointer
+   has not yet passed. The top-level test reset_tx_after_status shows it and
+   stays in as the listed miss (`tests/known_misses.txt`).
+4. With single 4,096-byte blocks the design answers TABLE_FULL to a 32nd
+   open command where the reference model accepts it, because a table entry
+   is freed up to about 2 us after the status frame has left. The interface
+   manual does not say when a command stops counting as open, so the rate
+   runs keep 31 such commands open (`runs/rate-run1.md`).
 5. A rejection status that is dropped at a link loss or a transmit reset is
    not sent again, so that initiator depends on its own timeout (review row
    16).
