@@ -116,10 +116,12 @@ Slot-pipeline model
 
 ``murphi/slot_pipeline.m`` models the core-side table of slot state (state,
 generation, retry count, word bitmap) as a RAM with one read and one write
-port and one cycle of read latency, and the read-modify-write pipeline that
-updates it, one rule per core_clk cycle. Every writer of the table goes
-through the same pipeline, so the table has one write port. An operation
-enters stage 1 in the cycle that it is accepted.
+port and two cycles of read latency (the block RAM's register and a second
+register behind it), and the read-modify-write pipeline that updates it, one
+rule per core_clk cycle. Every writer of the table goes through the same
+pipeline, so the table has one write port. The operation that a rule brings
+is in stage 1 in that cycle, and the RAM reads its slot at the clock edge
+that ends the rule.
 
 .. list-table:: Slot pipeline
    :header-rows: 1
@@ -128,11 +130,23 @@ enters stage 1 in the cycle that it is accepted.
      - Work
    * - 1
      - RAM read address is the slot of the operation
+   * - read
+     - RAM data is registered, the slot is compared with the operations in
+       stage 2, stage 3 and the first write-behind register, and the results
+       are registered
    * - 2
-     - RAM data arrives and the forwarding mux selects the newest copy of
-       the slot, then the new state is computed
+     - the forwarding mux selects the newest copy of the slot by the
+       registered compares, then the new state is computed
    * - 3
      - RAM write, ready or free flag raised, request issued
+
+Stage 2 takes the slot from the stage 3 write data, else from the first
+write-behind register (the write of the previous cycle), else from the second
+(the write of the cycle before that), else from the RAM output register. The
+second write-behind register covers the read made in the cycle of a write to
+the same slot. The model's RAM returns the old contents then, but that data is
+left undefined because the bypass replaces it, and the verifier would stop on
+a read of it, so its value does not matter.
 
 Four operations use the pipeline: a piece event, a timeout from the timer
 table, the consumption of the head chunk (slot free) and a new issue on the
@@ -141,26 +155,34 @@ stage 3, and the allocator sees a slot through a free flag raised in stage 3.
 Each flag is cleared when its operation enters stage 1.
 
 A reference copy of the table applies every operation whole, in arrival
-order. The model checks that every stage 3 write equals the reference, which
-covers lost marks, stale marks counted, and a missed or doubled reissue. It
-also checks that a chunk is never reported complete with an unmarked word,
-that a ready flag stands only for a complete or void slot and that a free flag
-stands only for a free slot. An idle cycle is always possible, and no
-operation waits on another, so the pipeline cannot deadlock.
+order, and the rule guards read it. A second copy applies the same operations
+in the same order as they leave stage 2, and the model checks that every
+stage 2 result, which stage 3 writes, equals it. This covers lost marks, stale
+marks counted, and a missed or doubled reissue. The model also checks that a
+chunk is never reported complete with an unmarked word, that a ready flag
+stands only for a complete or void slot and that a free flag stands only for
+a free slot. An idle cycle is always possible, and no operation waits on
+another, so the pipeline cannot deadlock.
 
 The model has 2 slots, 2 words per chunk, a 1-bit generation (an event is of
 the current or of the previous issue), and 2 issues per chunk. Events are
 drawn only for open slots. Timeouts are drawn for any slot that is not free,
 because the timer table is separate and can name a slot whose completion is
-still in the pipeline.
+still in the pipeline. Fields that no later step reads are left undefined, so
+that they do not multiply the states: the RAM data of an operation whose slot
+a bypass will replace, the word of an event with a bad trailer, and in stage 3
+the kind of operation other than a consumption.
 
 Results
 -------
 
-Both models were run with ``bash murphi/run.sh build/murphi2``, which is
-the script of ``make model`` with another build directory, on a 15-thread
-host that carried other jobs (load about 12). The times of the same model
-varied by about a fifth between runs.
+The host-link model was run with ``bash murphi/run.sh build/murphi2``, which
+is the script of ``make model`` with another build directory, on a 15-thread
+host that carried other jobs (load about 12). The slot-pipeline model with the
+read latency of two was run with ``make model BUILD=build/rq2`` on the same
+host at a load of about 15, and that run gave the host-link model 157 s. The
+times of the same model varied by about a fifth between runs, and by a factor
+of three under heavier load.
 
 .. list-table:: Final runs
    :header-rows: 1
@@ -174,16 +196,23 @@ varied by about a fifth between runs.
      - 81,140,645
      - 153 s
    * - slot_pipeline
-     - 3,461,352
-     - 47,502,304
-     - 27 s
+     - 5,221,600
+     - 71,553,208
+     - 53 s
 
 The first version of the host-link model, with two pieces and two events in
 flight, two chunks per command and no fault budget, explored more than 200
 million states in 300 s without finishing and was cut to the size above.
 The slot pipeline with 3 issues per chunk explored 60 million states in
 280 s without finishing and was cut to 2 issues, which still reaches the
-void path after the last issue.
+void path after the last issue. With the read latency of one the model had
+3,461,352 states. The second cycle of latency first gave more than 46 million
+states in 300 s without finishing. Checking the result in stage 2 instead of
+carrying the expected entry to stage 3, and taking the operation of a rule as
+the stage 1 contents of that cycle instead of holding it in a register for
+one more cycle, gave 16,921,992 states (561 s at a load of about 45). Leaving
+the unread fields undefined brought it to the 5,221,600 states above, which
+took 178 s at that load.
 
 Raising the core resets from one to four took the host-link model from
 1,549,086 to 18,204,680 states and from about 20 s to between 150 s and
@@ -269,18 +298,26 @@ and the earlier rule, and were not repeated.
 
    * - Change
      - Result
-   * - no forwarding
-     - write differs: an event in the cycle after an issue of the same slot
-       reads the free state and its mark is lost
-   * - no stage 3 forwarding
-     - write differs: a stale event in the cycle after a bad-CRC event reads
-       the old generation and its mark is counted
-   * - no forwarding of the previous write
-     - write differs: an event two cycles after an issue reads the RAM in
-       the cycle of the write and gets the old contents
-   * - ready raised on every write of a complete state
-     - a timeout on a just-completed slot writes it again after the
-       consumer has taken it, so the slot is handed over twice
+   * - no stage 3 forwarding (``FORWARD_WRITE``)
+     - write differs (107 states): an event in the cycle after an issue of
+       the same slot reads the free state and its mark is lost
+   * - no forwarding of the first write-behind register
+       (``FORWARD_BEHIND_1``)
+     - write differs (1,568 states): an issue of slot 0, an issue of slot 1,
+       then a stale event of slot 0, which reads the RAM before the first
+       issue is written and writes the free state back
+   * - no forwarding of the second write-behind register
+       (``FORWARD_BEHIND_2``)
+     - write differs (5,089 states): an issue, a piece of word 0 in the next
+       cycle, three idle cycles, the piece of word 1 that completes the
+       chunk, two idle cycles and a timeout of the slot. The timeout reads
+       the RAM in the cycle in which the completing piece is written, gets
+       the open state and reissues a complete chunk
+   * - ready raised on every write of a complete or void state
+     - invariant "ready only for a complete or void slot" fails (79,678
+       states): the third failure voids the slot, a timeout writes the void
+       state again after the consumer has taken the slot, and the slot is
+       handed over a second time
 
 Rules of the protocol
 ---------------------
@@ -356,11 +393,14 @@ fails, which gives a margin of one bit over the modelled size.
      - Text
    * - P1
      - Every write of the slot table (event, timeout, free, issue) passes
-       through the one read-modify-write pipeline of three stages.
+       through the one read-modify-write pipeline (stage 1, read stage,
+       stage 2, stage 3), and no stage ever waits.
    * - P2
      - Stage 2 takes the slot state from the stage 3 write data when stage 3
        holds the same slot, else from the write of the previous cycle when it
-       was the same slot, else from the RAM.
+       was the same slot, else from the write of the cycle before that when
+       it was the same slot, else from the RAM. A RAM read latency of N
+       cycles needs N write-behind registers.
    * - P3
      - The ready flag of a slot is raised only by a write that changes the
        state from open to complete or void, and cleared when the consumption
@@ -394,8 +434,8 @@ The models leave out the following, which the testbench has to cover.
 - Command aborts from the protection-information engine.
 - The status sent when a core reset ends a command. The framer is reset too,
   so the model only checks that every command ends once.
-- In the slot-pipeline model, 3 issues per chunk and a generation wider than
-  1 bit.
+- In the slot-pipeline model, 3 issues per chunk, a generation wider than
+  1 bit, and the request queue with its room rule.
 
 Directed tests
 --------------

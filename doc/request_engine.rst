@@ -65,7 +65,10 @@ picks a port, writes its five words in turn straight from ``cmd`` and raises
 ``desc[p]`` is loaded from the oldest entry of port p that has not ended and
 falls with ``desc_pop``. The chunker of each port loads the next entry, and
 the issue builder reads words 0 and 1 for every read request. The three share
-the read port, the builder first.
+the read port, the builder first. The write and the read data are registered
+once more in the fabric, so a read takes two cycles and each word is written
+a cycle after the intake presents it. An entry is read only after the write
+pointer has passed it, which is at least two cycles after its last write.
 
 Chunks, slots and tags
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -79,9 +82,11 @@ void and its status) is written into a per-slot record RAM when the slot is
 allocated.
 
 The allocator serves the ports round robin. For the chosen port it works out
-the next chunk into registers and offers it to the slot pipeline. A slot is
-free once the consumption of its previous chunk has been written by the
-pipeline. Nothing but void chunks is allocated while ``link_up`` is low.
+the next chunk into registers and offers it to the slot pipeline. The port
+requests are registered, so a port that has just been served sits out one
+cycle. A slot is free once the consumption of its previous chunk has been
+written by the pipeline. Nothing but void chunks is allocated while
+``link_up`` is low.
 
 Generations and epoch
 ~~~~~~~~~~~~~~~~~~~~~
@@ -99,18 +104,24 @@ its generation equals the slot's.
 A request that waits while its chunk is consumed or lost, or while its
 command is aborted, is dropped before it leaves. Its generation then goes
 unused, so the next generation seen on the link for that slot can be two
-ahead. The check is registered, so a request can still leave in the cycle
-after its chunk was consumed or in the two cycles after the abort, and its
-pieces are then ignored by the engine.
+ahead. A request carries the lap bit of its chunk, so a request whose slot
+has been freed and allocated to a later chunk while it waited is dropped
+too. The check is made in two registered steps, and pops and link loss of
+the last two cycles are taken in directly, so no request leaves for a chunk
+that is gone. An abort is seen two cycles late, so a request can still leave
+in the two cycles after the abort, and its pieces are then ignored by the
+engine.
 
 Slot pipeline
 ~~~~~~~~~~~~~
 
 The slot table holds, for each of the 512 slots, the state (free, open, done,
 void), generation, issue count, lap bit, command entry, length and the 40-bit
-word bitmap, in one 512x72 RAM with one write port and one registered read
-port. Every write passes through one read-modify-write pipeline, which is
-the structure checked by the slot-pipeline model in the protocol models
+word bitmap, in one 512x72 RAM with one write port and one read port. The
+read data is registered in the block RAM and once more in the fabric, so a
+read takes two cycles and the block RAM's clock-to-output does not reach the
+state logic. Every write passes through one read-modify-write pipeline, which
+is the structure checked by the slot-pipeline model in the protocol models
 chapter.
 
 .. list-table:: Pipeline stages
@@ -120,16 +131,24 @@ chapter.
      - Work
    * - 1
      - one operation is taken and its slot is the RAM read address
+   * - read
+     - the RAM data is registered, the word mask is built and the slot is
+       compared with the three operations ahead of it
    * - 2
      - the newest copy of the slot is chosen and the new state computed
    * - 3
-     - the RAM is written, the write-behind copy is kept, flags and
+     - the RAM is written, the write-behind copies are kept, flags and
        statistics are raised and read requests are queued
 
 Stage 2 takes the slot from the stage 3 write data when stage 3 holds the same
-slot, else from the write of the previous cycle when it was the same slot,
-else from the RAM. Both bypasses are needed. The RAM may return anything when
-a slot is read and written in the same cycle, which the second bypass covers.
+slot, else from the write of the previous cycle, else from the write of the
+cycle before that, else from the RAM. All three bypasses are needed. The RAM
+data was read two cycles before stage 2, so it lacks the two writes made
+since, and the RAM may return anything when a slot is read and written in the
+same cycle, which the last bypass covers. The three slot compares are made in
+the read stage against the operations that stage 3 and the two write-behind
+registers will hold one cycle later, and are registered, so the bypass select
+comes from flip-flops.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -153,11 +172,11 @@ a slot is read and written in the same cycle, which the second bypass covers.
 A timeout is taken first. Events and the other operations then alternate when
 both wait, so allocation bursts cannot hold pieces back for long. No
 operation waits once taken, so the pipeline cannot deadlock. Operations that
-can queue a read request are taken only while the 8-entry request queue has
-room for them and for those already in the pipeline, and allocations stop at
-half the queue. ``event_ready`` is therefore low for a few cycles when
-reissues pile up, which the link's event FIFO absorbs. A header-error event is
-taken without entering the pipeline.
+can queue a read request are taken only while the 16-entry request queue has
+room for them and for those in the three stages ahead of stage 3, and
+allocations stop at half the queue. ``event_ready`` is therefore low for a
+few cycles when reissues pile up, which the link's event FIFO absorbs. A
+header-error event is taken without entering the pipeline.
 
 Bitmaps and completion
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -174,7 +193,9 @@ slot, and a failed flag. A head is ready when the lap bit matches the wrap bit
 of the head pointer, so no clear is needed when the head moves on. An entry is
 written only by the change from open to done or void, by a void allocation
 and by the consumption write. The tables are swept for 64 cycles after a core
-reset, with the pipeline idle.
+reset, with the pipeline idle. The head's entry is read into a register, so
+it trails a pop by one cycle. The head record is reloaded after every pop,
+which takes longer, so the stale entry is never used.
 
 Heads
 ~~~~~
@@ -194,7 +215,7 @@ A separate 512-entry timer table holds an armed bit, the generation and a
 17-bit microsecond stamp for each slot. An entry is armed when its read
 request leaves the engine, so the wait in front of the link does not count.
 The scan reads one slot per cycle, every slot each 512 cycles (5.9 us), and
-compares it two cycles later. It fires when the slot is live and the stamp is
+compares it three cycles later. It fires when the slot is live and the stamp is
 more than TAG_TIMEOUT strobes old, which is never less than TAG_TIMEOUT
 microseconds. It then disarms the entry and queues a timeout operation. A
 slot armed between its scan read and the fire is skipped for that round, and
@@ -273,11 +294,11 @@ chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 83.7 us for its latency plus the return time of the window.
 
 The engine's own delays come off that figure. A pop reaches the allocator
-after at most 5 cycles, the allocation takes 3 cycles, the pipeline 2 and the
-request builder about 8, and a completing event makes the head ready after 3.
+after at most 7 cycles, the allocation takes 3 cycles, the pipeline 3 and the
+request builder about 9, and a completing event makes the head ready after 5.
 With all eight ports allocating and events alternating, the wait for the
-allocator and the pipeline adds at most 48 cycles. That is about 70 cycles
-(0.8 us), so the allowance left for the shelf controller is 82.9 us.
+allocator and the pipeline adds at most 48 cycles. That is about 75 cycles
+(0.86 us), so the allowance left for the shelf controller is 82.8 us.
 
 For single-block commands in strip mode a command is two chunks and 652 wire
 bytes (5.216 us), so 64 slots hold 32 commands and the same reasoning gives
@@ -305,25 +326,43 @@ Resources
      - 1
      - 1,200 LUTs and 1 EBR with the framer
    * - request engine
-     - 4,817
-     - 362
+     - 4,900
+     - 354
      - 48
-     - 2,895
+     - 3,339
      - 7
      - 2,500 LUTs and 4 EBR
 
 The engine's EBRs are the command queue (3), the slot table (2), the chunk
-records (1) and the timer table (1). The engine is about twice its LUT
-estimate. About 960 LUTs go to the intake, which has to select one of eight
-168-bit descriptors (the difference when the intake is tied to one port), and
-about 1,400 flip-flops hold the eight ``desc`` outputs. Both follow from the
-engine holding its own copy of every descriptor.
+records (1) and the timer table (1). The descriptors alone (8 ports, 32
+entries, 168 bits) need 2.3 blocks, and the slot table is 59 bits wide, so
+neither fits in fewer. The engine is about twice its LUT estimate. About 930
+LUTs go to the intake, which has to select one of eight 168-bit descriptors
+(the difference when the intake is tied to one port), and about 1,400
+flip-flops hold the eight ``desc`` outputs. Both follow from the engine
+holding its own copy of every descriptor. The place and route of the engine
+alone packs it into 6,248 logic cells.
 
-Out of context (nextpnr-ecp5, speed 8, ``clk_core`` constrained to 7.6 ns)
-the engine reaches 88.8 MHz with seed 1 and 92.4 MHz with seed 2, so it meets
-87.5 MHz but not the 7.6 ns target. The worst path starts at the slot-table
-RAM output (4.1 ns clock to output without the EBR output register) and runs
-through the stage 2 bypass and state logic into the stage 3 registers.
+``make ooc`` places and routes the engine alone with nextpnr-ecp5
+``--out-of-context`` against 116.7 MHz, a third above ``clk_core``.
+
+.. list-table:: Engine out of context, 116.7 MHz target
+   :header-rows: 1
+
+   * - Seed
+     - Fmax (MHz)
+   * - 1
+     - 120.88
+   * - 2
+     - 124.91
+   * - 3
+     - 130.33
+   * - 4
+     - 126.25
+
+The worst path on seed 1 (8.27 ns) runs from the registered chunker
+requests through the round-robin pick of the queue read port into the
+chunker state. The stage 2 paths of the slot pipeline follow at about 7.5 ns.
 
 Verification
 ------------
@@ -352,21 +391,23 @@ order, fields, completeness of data chunks, the cause of the first void
 status of each command), that every command ends, that no open read outlives
 the timeout by more than a scan round, and the four statistics. The timeout
 count is checked within a range, because a third failure by timeout is not
-visible outside the engine.
+visible outside the engine. After the clean traffic, a directed phase sends
+the two pieces of one chunk 1 to 6 cycles apart with nothing else in the
+pipeline, so that the second piece takes the slot from stage 3, from either
+write-behind register and from the RAM in turn, and checks that the chunk is
+handed over within 300 cycles.
 
-Each planted fault in ``faults.sh`` must make a testbench fail.
+Each planted fault in ``faults.sh`` must make a testbench fail. ``make
+seeds`` runs both testbenches with seeds 1 to 20.
 
 Known weaknesses
 ----------------
 
-- The out-of-context timing of the engine is not met at 7.6 ns (11.3 ns
-  worst path). The fix is a register on the slot-table read data, which makes
-  the read latency two cycles and needs a second write-behind copy in the
-  stage 2 bypass. The slot-pipeline model covers a latency of one cycle only.
-- The wide RAMs (command queue, slot table) have no output register either,
-  and the queue read path is the next worst path.
+- The engine meets the 116.7 MHz of ``make ooc`` but not the 7.6 ns
+  (131.6 MHz) of ``ooc_clock.py``, which the ``ooc`` target of
+  ``tb/unit/request`` checks. Its worst path is 8.27 ns on seed 1.
 - The engine uses about twice its LUT estimate and three more EBRs than
-  estimated.
+  estimated. Most of the excess is the intake and the ``desc`` registers.
 - The statistics after the core reset are not checked, because events lost in
   the reset make them unpredictable.
 - The engine testbench checks the status of a void chunk by its cause but

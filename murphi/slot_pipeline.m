@@ -6,9 +6,11 @@ const
 
   -- stage 3 write data forwarded into stage 2
   FORWARD_WRITE: true;
-  -- the write of the cycle before forwarded into stage 2, because the ram returns old data
-  -- when one address is read and written in the same cycle
-  FORWARD_WRITTEN: true;
+  -- the writes of the two cycles before forwarded into stage 2, because the ram output
+  -- register holds data read two cycles earlier, and the ram returns old data when one
+  -- address is read and written in the same cycle
+  FORWARD_BEHIND_1: true;
+  FORWARD_BEHIND_2: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -35,22 +37,28 @@ type
     crc_ok: boolean;
     completes: boolean;
     data: Entry;
-    expected: Entry;
+    -- slot matches, registered in the read stage for use in stage 2
+    hit_write: boolean;
+    hit_behind_1: boolean;
+    hit_behind_2: boolean;
   end;
 
 var
   ram: array [Slot] of Entry;
-  s1: Stage;
+  read: Stage;
   s2: Stage;
   s3: Stage;
-  written: Stage;
+  behind_1: Stage;
+  behind_2: Stage;
   ready: array [Slot] of boolean;
   free: array [Slot] of boolean;
   head_slot: Slot;
   alloc_slot: Slot;
 
-  -- reference table, every operation applied whole in arrival order
+  -- reference tables, every operation applied whole in arrival order, at entry for the
+  -- rule guards and at stage 2 for the check of the pipeline's result
   reference: array [Slot] of Entry;
+  committed: array [Slot] of Entry;
 
 procedure clean(var e: Entry);
 begin
@@ -117,21 +125,20 @@ begin
   return n;
 end;
 
+-- one clock edge, with the operation that stage 1 presents to the ram in this cycle
 procedure clock(input: Stage);
 var read_data: Entry;
     current: Entry;
+    expected: Entry;
     result: Stage;
 begin
   -- ram read of stage 1, before this edge's write
-  if s1.valid then
-    read_data := ram[s1.slot];
+  if input.valid then
+    read_data := ram[input.slot];
   endif;
 
   -- stage 3 write
   if s3.valid then
-    if !(s3.data = s3.expected) then
-      error "table write differs from the reference";
-    endif;
     ram[s3.slot] := s3.data;
     if s3.op = OP_CONSUME then
       free[s3.slot] := true;
@@ -152,10 +159,13 @@ begin
   result.valid := false;
   if s2.valid then
     current := s2.data;
-    if FORWARD_WRITTEN & written.valid & written.slot = s2.slot then
-      current := written.data;
+    if FORWARD_BEHIND_2 & s2.hit_behind_2 then
+      current := behind_2.data;
     endif;
-    if FORWARD_WRITE & s3.valid & s3.slot = s2.slot then
+    if FORWARD_BEHIND_1 & s2.hit_behind_1 then
+      current := behind_1.data;
+    endif;
+    if FORWARD_WRITE & s2.hit_write then
       current := s3.data;
     endif;
     result := s2;
@@ -165,38 +175,61 @@ begin
     -- write of the same state would hand the consumer the slot a second time
     result.completes := current.state = S_OPEN &
                         (result.data.state = S_DONE | result.data.state = S_VOID);
+
+    expected := apply(s2.op, s2.gen, s2.word, s2.crc_ok, committed[s2.slot]);
+    if !(result.data = expected) then
+      error "table write differs from the reference";
+    endif;
+    committed[s2.slot] := expected;
   endif;
 
-  written := s3;
-  if written.valid then
-    undefine written.op;
-    undefine written.gen;
-    undefine written.word;
-    undefine written.crc_ok;
-    undefine written.completes;
-    undefine written.expected;
+  -- slot matches of the read stage against the stages that it meets in stage 2
+  if read.valid then
+    read.hit_write := s2.valid & s2.slot = read.slot;
+    read.hit_behind_1 := s3.valid & s3.slot = read.slot;
+    read.hit_behind_2 := behind_1.valid & behind_1.slot = read.slot;
+  endif;
+
+  -- shift, and forget the fields that later stages do not use
+  behind_2 := behind_1;
+  behind_1 := s3;
+  if behind_1.valid then
+    undefine behind_1.op;
+    undefine behind_1.completes;
+  else
+    undefine behind_1;
+    behind_1.valid := false;
   endif;
   s3 := result;
   if s3.valid then
+    -- stage 3 needs the operation only to tell a consumption
+    if s3.op != OP_CONSUME then
+      s3.op := OP_EVENT;
+    endif;
     undefine s3.gen;
     undefine s3.word;
     undefine s3.crc_ok;
+    undefine s3.hit_write;
+    undefine s3.hit_behind_1;
+    undefine s3.hit_behind_2;
   endif;
-  s2 := s1;
-  if s1.valid then
-    s2.data := read_data;
-  endif;
-  s1 := input;
-  if !written.valid then
-    undefine written;
-    written.valid := false;
+  s2 := read;
+  read := input;
+  if input.valid then
+    read.data := read_data;
+
+    -- ram data that a bypass will replace is never used
+    if (FORWARD_WRITE & s2.valid & s2.slot = read.slot) |
+       (FORWARD_BEHIND_1 & s3.valid & s3.slot = read.slot) |
+       (FORWARD_BEHIND_2 & behind_1.valid & behind_1.slot = read.slot) then
+      undefine read.data;
+    endif;
   endif;
 end;
 
-procedure enter(var input: Stage);
+procedure enter(input: Stage);
 begin
   reference[input.slot] := apply(input.op, input.gen, input.word, input.crc_ok, reference[input.slot]);
-  input.expected := reference[input.slot];
   clock(input);
 end;
 
@@ -210,14 +243,17 @@ begin
     free[s] := true;
   end;
   reference := ram;
-  undefine s1;
-  s1.valid := false;
+  committed := ram;
+  undefine read;
+  read.valid := false;
   undefine s2;
   s2.valid := false;
   undefine s3;
   s3.valid := false;
-  undefine written;
-  written.valid := false;
+  undefine behind_1;
+  behind_1.valid := false;
+  undefine behind_2;
+  behind_2.valid := false;
   head_slot := 0;
   alloc_slot := 0;
 end;
@@ -248,8 +284,11 @@ ruleset s: Slot; stale: boolean; word: Word; crc_ok: boolean do
     else
       input.gen := reference[s].gen;
     endif;
-    input.word := word;
     input.crc_ok := crc_ok;
+    -- a bad trailer marks no word
+    if crc_ok then
+      input.word := word;
+    endif;
     enter(input);
   end;
 endruleset;

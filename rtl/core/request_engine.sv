@@ -50,12 +50,19 @@ module request_engine
     endcase
   endfunction
 
+  function automatic logic [2:0] lowest_set(input logic [7:0] bits);
+    logic [2:0] index = '0;
+    for (int i = 7; i >= 0; i--)
+      if (bits[i])
+        index = 3'(i);
+    return index;
+  endfunction
+
+  // the first request after the last grant, without a rotate; the result is
+  // a don't care when nothing is requested
   function automatic logic [2:0] round_robin(input logic [7:0] request, input logic [2:0] last);
-    logic [2:0] pick = last;
-    for (int i = 8; i >= 1; i--)
-      if (request[3'(last + 3'(i))])
-        pick = 3'(last + 3'(i));
-    return pick;
+    logic [7:0] upper = request & (8'hFE << last);
+    return upper != '0 ? lowest_set(upper) : lowest_set(request);
   endfunction
 
   // epoch and link loss
@@ -116,6 +123,9 @@ module request_engine
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The write is registered, and the read data is registered once more in
+  // the fabric, to keep the port select and the block RAM's clock-to-output
+  // off the logic around it.
   (* no_rw_check *)
   logic [35:0]  desc_ram [0:8*32*DESC_WORDS-1];
   logic         desc_we;
@@ -124,12 +134,14 @@ module request_engine
   logic         desc_re;
   logic [10:0]  desc_raddr;
   logic [35:0]  desc_rdata;
+  logic [35:0]  desc_rdata_q;
 
   always_ff @(posedge clk_core) begin
     if (desc_we)
       desc_ram[desc_waddr] <= desc_wdata;
     if (desc_re)
       desc_rdata <= desc_ram[desc_raddr];
+    desc_rdata_q <= desc_rdata;
   end
 
   function automatic logic [10:0] desc_address(input logic [2:0] port, input logic [4:0] entry,
@@ -140,11 +152,7 @@ module request_engine
   logic [7:0][5:0] queue_write;
   logic [7:0][5:0] queue_chunk;
   logic [7:0][5:0] queue_oldest;
-  logic [7:0]      queue_full;
-
-  always_comb
-    for (int p = 0; p < 8; p++)
-      queue_full[p] = queue_write[p] == {~queue_oldest[p][5], queue_oldest[p][4:0]};
+  logic [7:0]      queue_room;
 
   // intake
   // The port is chosen first and its descriptor is written a word at a time
@@ -158,19 +166,34 @@ module request_engine
   logic         intake_done;
   logic [179:0] intake_desc;
 
+  // Room is registered, and a port that has just been taken waits a cycle
+  // for its write pointer to move on.
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 8; p++)
+      queue_room[p] <= !rst_core && queue_write[p] != {~queue_oldest[p][5], queue_oldest[p][4:0]} &&
+                       !(intake_done && intake_port == 3'(p));
+
   always_comb begin
     for (int p = 0; p < 8; p++)
-      intake_request[p] = cmd_valid[p] && !queue_full[p];
+      intake_request[p] = cmd_valid[p] && queue_room[p];
     intake_pick = round_robin(intake_request, intake_port);
     intake_done = intake_busy && intake_word == 3'(DESC_WORDS - 1);
     cmd_ready = '0;
     cmd_ready[intake_port] = intake_done;
   end
 
+  // The last word is written a cycle after the write pointer moves, which
+  // is before any reader can have been granted the entry.
   assign intake_desc = pack_desc(cmd[intake_port]);
-  assign desc_we     = intake_busy;
-  assign desc_waddr  = desc_address(intake_port, queue_write[intake_port][4:0], intake_word);
-  assign desc_wdata  = intake_desc[36*intake_word +: 36];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      desc_we <= 1'b0;
+    else
+      desc_we <= intake_busy;
+    desc_waddr <= desc_address(intake_port, queue_write[intake_port][4:0], intake_word);
+    desc_wdata <= intake_desc[36*intake_word +: 36];
+  end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -206,6 +229,10 @@ module request_engine
   logic [4:0] job_entry;
   logic [2:0] job_word;
   logic [2:0] job_end;
+  logic       fetch_valid;
+  job_e       fetch_kind;
+  logic [2:0] fetch_port;
+  logic [2:0] fetch_word;
   logic       data_valid;
   job_e       data_kind;
   logic [2:0] data_port;
@@ -230,12 +257,14 @@ module request_engine
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      job_active <= 1'b0;
-      chunk_last <= '0;
-      desc_last  <= '0;
-      data_valid <= 1'b0;
+      job_active  <= 1'b0;
+      chunk_last  <= '0;
+      desc_last   <= '0;
+      fetch_valid <= 1'b0;
+      data_valid  <= 1'b0;
     end else begin
-      data_valid <= job_active;
+      fetch_valid <= job_active;
+      data_valid  <= fetch_valid;
       if (job_start) begin
         job_active <= 1'b1;
         if (builder_wants) begin
@@ -268,9 +297,12 @@ module request_engine
   end
 
   always_ff @(posedge clk_core) begin
-    data_kind <= job_kind;
-    data_port <= job_port;
-    data_word <= job_word;
+    fetch_kind <= job_kind;
+    fetch_port <= job_port;
+    fetch_word <= job_word;
+    data_kind  <= fetch_kind;
+    data_port  <= fetch_port;
+    data_word  <= fetch_word;
   end
 
   // job bookkeeping: a requester stays quiet from its grant to its data
@@ -288,13 +320,18 @@ module request_engine
     for (int p = 0; p < 8; p++)
       for (int w = 0; w < DESC_WORDS; w++)
         if (data_valid && data_kind == JOB_DESC && data_port == 3'(p) && data_word == 3'(w))
-          desc_words[p][36*w +: 36] <= desc_rdata;
+          desc_words[p][36*w +: 36] <= desc_rdata_q;
 
   always_comb
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < 8; p++)
       desc[p] = unpack_desc(desc_words[p]);
-      desc_wants[p] = !desc_valid[p] && !desc_reading[p] && queue_oldest[p] != queue_write[p];
-    end
+
+  // The requests of the readers are registered. A granted request is dropped
+  // at once, because the flag that stops it is set a cycle later.
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 8; p++)
+      desc_wants[p] <= !rst_core && !desc_valid[p] && !desc_reading[p] &&
+                       queue_oldest[p] != queue_write[p] && !(desc_granted && desc_pick == 3'(p));
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -387,8 +424,8 @@ module request_engine
     else
       chunk_loaded <= data_valid && data_kind == JOB_CHUNK;
     chunk_loaded_port <= data_port;
-    loaded_words      <= stream_words(desc_rdata[63-36:48-36], desc_rdata[66-36],
-                                      desc_rdata[65-36:64-36] != 2'(PI_INSERT));
+    loaded_words      <= stream_words(desc_rdata_q[63-36:48-36], desc_rdata_q[66-36],
+                                      desc_rdata_q[65-36:64-36] != 2'(PI_INSERT));
   end
 
   // allocator
@@ -404,11 +441,16 @@ module request_engine
   logic        slot_alloc_ready;
   logic [7:0]  slot_free;
 
+  // The requests are registered, and the port just served sits out a cycle
+  // while its pointers move on.
   always_comb
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < 8; p++)
       slot_free[p] = (alloc_ptr[p] - freed_ptr[p]) != 7'd64;
-      alloc_wants[p] = chunk_state[p] == CHUNK_RUN && slot_free[p] && (link_up || chunk_void[p]);
-    end
+
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 8; p++)
+      alloc_wants[p] <= !rst_core && chunk_state[p] == CHUNK_RUN && slot_free[p] && (link_up || chunk_void[p]) &&
+                        !(alloc_fire && alloc_port == 3'(p));
 
   assign alloc_pick  = round_robin(alloc_wants, alloc_last);
   assign alloc_left  = left_ram[alloc_port];
@@ -438,8 +480,8 @@ module request_engine
   assign alloc_final = chunk_void[alloc_port] || alloc_left <= 26'(CHUNK_WORDS);
 
   // the stream table has one write port, which a chunker load takes first
-  assign chunk_load_busy = (job_active && job_kind == JOB_CHUNK) || (data_valid && data_kind == JOB_CHUNK) ||
-                           chunk_loaded;
+  assign chunk_load_busy = (job_active && job_kind == JOB_CHUNK) || (fetch_valid && fetch_kind == JOB_CHUNK) ||
+                           (data_valid && data_kind == JOB_CHUNK) || chunk_loaded;
   assign alloc_request   = alloc_state == ALLOC_OFFER && (link_up || offer_void) && !chunk_load_busy;
   assign alloc_fire      = alloc_request && slot_alloc_ready;
 
@@ -465,6 +507,8 @@ module request_engine
     end
   end
 
+  // The rest is taken as if the chunk were full. It is wrong only after the
+  // last chunk, and the next command reloads the stream table before use.
   always_ff @(posedge clk_core) begin
     if (alloc_state == ALLOC_PREP) begin
       offer_void  <= chunk_void[alloc_port];
@@ -474,7 +518,7 @@ module request_engine
       offer_words <= alloc_words;
       offer_first <= chunk_first[alloc_port];
       offer_final <= alloc_final;
-      offer_left  <= alloc_left - 26'(alloc_words);
+      offer_left  <= alloc_left - 26'(CHUNK_WORDS);
       offer_tag   <= {alloc_port, alloc_ptr[alloc_port][5:0]};
       offer_lap   <= alloc_ptr[alloc_port][6];
     end
@@ -525,11 +569,14 @@ module request_engine
   logic [4:0]       result_entry;
 
   always_comb
-    for (int p = 0; p < 8; p++) begin
-      chunk_wants[p] = chunk_state[p] == CHUNK_IDLE && queue_chunk[p] != queue_write[p];
+    for (int p = 0; p < 8; p++)
       result_fail_hit[p] = result_valid && result_port == 3'(p) &&
                            chunk_state[p] == CHUNK_RUN && result_entry == chunk_entry[p];
-    end
+
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 8; p++)
+      chunk_wants[p] <= !rst_core && chunk_state[p] == CHUNK_IDLE && queue_chunk[p] != queue_write[p] &&
+                        !(chunk_granted && chunk_pick == 3'(p));
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -628,6 +675,7 @@ module request_engine
   logic [2:0]  request_gen;
   logic [1:0]  request_epoch;
   logic        request_retry;
+  logic        request_lap;
   logic        request_ready;
   logic        arm_ready;
 
@@ -638,11 +686,15 @@ module request_engine
   logic [2:0]  build_gen;
   logic [1:0]  build_epoch;
   logic        build_retry;
+  logic        build_lap;
   logic [4:0]  build_entry;
   logic        record_for_build;
   logic [7:0]  head_record_wants;
   logic [2:0]  head_record_last;
   logic [2:0]  head_record_pick;
+  logic        head_record_take;
+  logic        head_record_pending;
+  logic [8:0]  head_record_addr;
   logic        head_record_fire;
   logic        head_record_back;
   logic [2:0]  head_record_port;
@@ -650,23 +702,34 @@ module request_engine
   assign request_ready = build_state == BUILD_IDLE;
   // A request whose slot was consumed or lost, or whose command was aborted,
   // while it waited is dropped, so no read leaves for a chunk that is gone.
+  // The lap bit of the chunk tells a slot that has been allocated again.
   logic       build_wanted;
   logic [2:0] build_port;
-  logic [5:0] build_distance;
-  logic [6:0] build_span;
+  logic [6:0] build_start;
+  logic [6:0] build_end;
+  logic       build_popped;
+  logic       build_popped_before;
 
-  // The check is registered for timing, so a request can still leave in the
-  // cycle after its chunk was consumed or in the two cycles after an abort of
-  // its command. Its pieces are then dropped as stale.
+  // The check takes two registered steps, first the port's pointers and then
+  // the window. Pops are caught by the slot compare of the last two cycles,
+  // and a link loss by link_up, so that a request cannot leave once its chunk
+  // has been consumed or lost. A request can still leave in the two cycles
+  // after an abort of its command, and its pieces are then dropped as stale.
   logic build_live;
 
-  assign build_port     = build_tag[8:6];
-  assign build_distance = build_tag[5:0] - live_start[build_port][5:0];
-  assign build_span     = alloc_ptr[build_port] - live_start[build_port];
+  assign build_port   = build_tag[8:6];
+  assign build_popped = head_pop[build_port] && head_valid[build_port] &&
+                        head_ptr[build_port][5:0] == build_tag[5:0];
 
-  always_ff @(posedge clk_core)
-    build_live <= {1'b0, build_distance} < build_span && build_epoch == epoch &&
-                  !(abort_active[build_port] && abort_entry[build_port] == build_entry);
+  always_ff @(posedge clk_core) begin
+    build_start         <= live_start[build_port];
+    build_end           <= alloc_ptr[build_port];
+    build_popped_before <= build_popped;
+    build_live          <= {1'b0, 6'(build_tag[5:0] - build_start[5:0])} < 7'(build_end - build_start) &&
+                           build_lap == (build_start[6] ^ (build_tag[5:0] < build_start[5:0])) &&
+                           !build_popped && !build_popped_before && link_up && build_epoch == epoch &&
+                           !(abort_active[build_port] && abort_entry[build_port] == build_entry);
+  end
 
   assign build_wanted = build_live && link_up;
   assign issue_valid  = build_state == BUILD_OFFER && build_wanted && arm_ready;
@@ -675,13 +738,13 @@ module request_engine
   assign builder_entry = build_entry;
   assign record_for_build = build_state == BUILD_RECORD;
 
+  // A head picks its record address a cycle ahead and reads when the builder
+  // leaves the port free.
   always_comb begin
     head_record_pick = round_robin(head_record_wants, head_record_last);
-    head_record_fire = !record_for_build && head_record_wants != '0;
-    if (record_for_build)
-      record_raddr = build_tag;
-    else
-      record_raddr = {head_record_pick, head_ptr[head_record_pick][5:0]};
+    head_record_fire = head_record_pending && !record_for_build;
+    head_record_take = head_record_wants != '0 && (!head_record_pending || head_record_fire);
+    record_raddr     = record_for_build ? build_tag : head_record_addr;
   end
 
   always_ff @(posedge clk_core) begin
@@ -696,6 +759,7 @@ module request_engine
             build_gen   <= request_gen;
             build_epoch <= request_epoch;
             build_retry <= request_retry;
+            build_lap   <= request_lap;
           end
         BUILD_RECORD:
           build_state <= BUILD_WAIT;
@@ -737,11 +801,11 @@ module request_engine
     end
     if (data_valid && data_kind == JOB_ISSUE) begin
       if (data_word == 3'd0)
-        issue.lba[35:0] <= desc_rdata;
+        issue.lba[35:0] <= desc_rdata_q;
       else begin
-        issue.lba[47:36]  <= desc_rdata[11:0];
-        issue.pi_present  <= desc_rdata[65-36:64-36] != 2'(PI_INSERT);
-        issue.block_4k    <= desc_rdata[66-36];
+        issue.lba[47:36]  <= desc_rdata_q[11:0];
+        issue.pi_present  <= desc_rdata_q[65-36:64-36] != 2'(PI_INSERT);
+        issue.block_4k    <= desc_rdata_q[66-36];
       end
     end
     if (build_state == BUILD_WAIT)
@@ -769,7 +833,6 @@ module request_engine
 
   always_comb
     for (int p = 0; p < 8; p++) begin
-      head_record_wants[p] = !head_loaded[p] && !head_reading[p] && head_ptr[p] != alloc_ptr[p];
       in_loss[p] = loss_active[p] && head_ptr[p] != loss_end[p];
       head_void[p] = sticky_void[p] || head_record_void[p] || in_loss[p] ||
                      (head_ready[p] && head_failed[p]);
@@ -787,13 +850,25 @@ module request_engine
                   status: head_void[p] ? void_status(head_code[p]) : ST_GOOD};
     end
 
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 8; p++)
+      head_record_wants[p] <= !rst_core && !head_loaded[p] && !head_reading[p] && head_ptr[p] != alloc_ptr[p] &&
+                              !(head_record_take && head_record_pick == 3'(p));
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      head_record_back <= 1'b0;
+      head_record_pending <= 1'b0;
+      head_record_back    <= 1'b0;
     end else begin
+      if (head_record_take)
+        head_record_pending <= 1'b1;
+      else if (head_record_fire)
+        head_record_pending <= 1'b0;
       head_record_back <= head_record_fire;
-      head_record_port <= head_record_pick;
     end
+    if (head_record_take)
+      head_record_addr <= {head_record_pick, head_ptr[head_record_pick][5:0]};
+    head_record_port <= head_record_addr[8:6];
   end
 
   always_ff @(posedge clk_core) begin
@@ -804,7 +879,7 @@ module request_engine
       sticky_void      <= '0;
       head_record_last <= '0;
     end else begin
-      if (head_record_fire)
+      if (head_record_take)
         head_record_last <= head_record_pick;
 
       for (int p = 0; p < 8; p++) begin
@@ -823,7 +898,7 @@ module request_engine
           head_ptr[p]    <= head_ptr[p] + 7'd1;
           head_loaded[p] <= 1'b0;
         end else begin
-          if (head_record_fire && head_record_pick == 3'(p))
+          if (head_record_take && head_record_pick == 3'(p))
             head_reading[p] <= 1'b1;
           if (head_record_back && head_record_port == 3'(p)) begin
             head_reading[p]     <= 1'b0;
@@ -877,6 +952,7 @@ module request_engine
     .request_gen,
     .request_epoch,
     .request_retry,
+    .request_lap,
     .request_ready,
     .head_ready,
     .head_failed,

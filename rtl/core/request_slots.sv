@@ -38,6 +38,7 @@ module request_slots
   output logic [2:0]      request_gen,
   output logic [1:0]      request_epoch,
   output logic            request_retry,
+  output logic            request_lap,
   input  logic            request_ready,
 
   output logic [7:0]      head_ready,
@@ -71,12 +72,27 @@ module request_slots
     logic        piece;
     logic        epoch_ok;
     logic        crc_ok;
-    logic [39:0] mask;
+    logic [5:0]  offset;
+    logic [5:0]  count;
     logic        lap;
     logic [4:0]  entry;
     logic [5:0]  words;
     logic        void_chunk;
   } op_t;
+
+  typedef struct packed {
+    op_e         op;
+    logic [8:0]  tag;
+    logic [2:0]  gen;
+    logic        piece;
+    logic        epoch_ok;
+    logic        crc_ok;
+    logic [39:0] mask;
+    logic        lap;
+    logic [4:0]  entry;
+    logic [5:0]  words;
+    logic        void_chunk;
+  } work_t;
 
   // Bits at and above the chunk length start marked, so a full map means
   // complete. The thermometer is built from two 3-bit halves to keep the
@@ -101,9 +117,11 @@ module request_slots
   logic take_alloc;
   logic take_event;
 
-  // slot table, one write and one registered read
-  // A read in the cycle of a write to the same slot may return anything,
-  // because stage 2 takes that slot from the write-behind copy.
+  // slot table, one write and a read of two cycles
+  // The read data is registered once more in the fabric to keep the block
+  // RAM's clock-to-output off stage 2. A read in the cycle of a write to the
+  // same slot may return anything, because stage 2 takes that slot from the
+  // second write-behind copy.
   (* no_rw_check *)
   slot_t      table_ram [0:511];
   logic       table_we;
@@ -111,11 +129,13 @@ module request_slots
   slot_t      table_wdata;
   logic [8:0] table_raddr;
   slot_t      table_rdata;
+  slot_t      table_rdata_q;
 
   always_ff @(posedge clk_core) begin
     if (table_we)
       table_ram[table_waddr] <= table_wdata;
-    table_rdata <= table_ram[table_raddr];
+    table_rdata   <= table_ram[table_raddr];
+    table_rdata_q <= table_rdata;
   end
 
   // microsecond strobe, 87 and 88 cycles in turn at 87.5 MHz
@@ -162,12 +182,19 @@ module request_slots
     timer_rdata <= timer_ram[scan_index];
   end
 
-  // scan, one slot per cycle in four steps: read, register, compare, act
+  // scan, one slot per cycle in five steps: read, register, subtract, compare, act
   logic        read_valid;
   logic [8:0]  read_tag;
   logic        look_valid;
   logic [8:0]  look_tag;
   timer_t      look;
+  logic        judge_valid;
+  logic [8:0]  judge_tag;
+  logic [2:0]  judge_gen;
+  logic [16:0] judge_stamp;
+  logic [5:0]  judge_distance;
+  logic [6:0]  judge_span;
+  logic [16:0] judge_age;
   logic        fire_due;
   logic [8:0]  fire_tag;
   logic [2:0]  fire_gen;
@@ -182,13 +209,13 @@ module request_slots
   logic [16:0] look_age;
 
   // arms written since the slot was read, which make its entry out of date
-  logic [2:0]       arm_seen;
-  logic [2:0][8:0]  arm_seen_tag;
+  logic [3:0]       arm_seen;
+  logic [3:0][8:0]  arm_seen_tag;
   logic             fire_stale;
 
   always_comb begin
     fire_stale = 1'b0;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       if (arm_seen[i] && arm_seen_tag[i] == fire_tag)
         fire_stale = 1'b1;
   end
@@ -212,16 +239,18 @@ module request_slots
       scan_index      <= '0;
       read_valid      <= 1'b0;
       look_valid      <= 1'b0;
+      judge_valid     <= 1'b0;
       fire_due        <= 1'b0;
       timeout_pending <= 1'b0;
       arm_seen        <= '0;
     end else begin
-      scan_index <= scan_index + 9'd1;
-      read_valid <= 1'b1;
-      look_valid <= read_valid;
-      fire_due   <= look_valid && look.armed && {1'b0, look_distance} < look_span &&
-                    look_age > {1'b0, tag_timeout_us};
-      arm_seen   <= {arm_seen[1:0], arm_valid && arm_ready};
+      scan_index  <= scan_index + 9'd1;
+      read_valid  <= 1'b1;
+      look_valid  <= read_valid;
+      judge_valid <= look_valid && look.armed;
+      fire_due    <= judge_valid && {1'b0, judge_distance} < judge_span &&
+                     judge_age > {1'b0, tag_timeout_us};
+      arm_seen    <= {arm_seen[2:0], arm_valid && arm_ready};
 
       if (fire)
         timeout_pending <= 1'b1;
@@ -229,13 +258,19 @@ module request_slots
         timeout_pending <= 1'b0;
     end
 
-    read_tag     <= scan_index;
-    look_tag     <= read_tag;
-    look         <= timer_rdata;
-    fire_tag     <= look_tag;
-    fire_gen     <= look.gen;
-    fire_stamp   <= look.stamp;
-    arm_seen_tag <= {arm_seen_tag[1:0], arm_tag};
+    read_tag       <= scan_index;
+    look_tag       <= read_tag;
+    look           <= timer_rdata;
+    judge_tag      <= look_tag;
+    judge_gen      <= look.gen;
+    judge_stamp    <= look.stamp;
+    judge_distance <= look_distance;
+    judge_span     <= look_span;
+    judge_age      <= look_age;
+    fire_tag       <= judge_tag;
+    fire_gen       <= judge_gen;
+    fire_stamp     <= judge_stamp;
+    arm_seen_tag   <= {arm_seen_tag[2:0], arm_tag};
     if (fire) begin
       timeout_tag <= fire_tag;
       timeout_gen <= fire_gen;
@@ -268,14 +303,15 @@ module request_slots
   end
 
   // request queue
-  localparam int REQUEST_DEPTH = 8;
+  // sixteen entries fill the distributed RAM that eight would use
+  localparam int REQUEST_DEPTH = 16;
 
-  logic [14:0] request_ram [0:REQUEST_DEPTH-1];
-  logic [2:0]  request_head;
-  logic [2:0]  request_tail;
-  logic [3:0]  request_level;
+  logic [15:0] request_ram [0:REQUEST_DEPTH-1];
+  logic [3:0]  request_head;
+  logic [3:0]  request_tail;
+  logic [4:0]  request_level;
   logic        request_push;
-  logic [14:0] request_wdata;
+  logic [15:0] request_wdata;
   logic        request_pop;
   logic        request_room;
   logic        alloc_room;
@@ -286,8 +322,8 @@ module request_slots
   // Room is registered for timing, so it also counts the op taken in the
   // cycle it was computed.
   always_ff @(posedge clk_core) begin
-    request_room <= {1'b0, request_level} + {3'd0, pushes_in_flight} + 5'd1 < 5'(REQUEST_DEPTH);
-    alloc_room   <= {1'b0, request_level} + {3'd0, pushes_in_flight} + 5'd1 < 5'(REQUEST_DEPTH / 2);
+    request_room <= {1'b0, request_level} + {4'd0, pushes_in_flight} + 6'd1 < 6'(REQUEST_DEPTH);
+    alloc_room   <= {1'b0, request_level} + {4'd0, pushes_in_flight} + 6'd1 < 6'(REQUEST_DEPTH / 2);
   end
 
   // the ready flags are swept for 64 cycles after a reset, with the pipeline idle
@@ -295,8 +331,10 @@ module request_slots
   logic       sweep_active;
 
   // stage 1: arbitration and ram read
+  logic  fetch_valid;
+  op_t   fetch;
   logic  s2_valid;
-  op_t   s2;
+  work_t s2;
   logic  s3_valid;
   op_e   s3_op;
   logic [8:0] s3_tag;
@@ -311,6 +349,7 @@ module request_slots
   logic  wb_valid;
   logic [8:0] wb_tag;
   slot_t wb_data;
+  slot_t wb2_data;
 
   op_t   next_op;
 
@@ -351,7 +390,6 @@ module request_slots
       next_op.entry      = alloc_entry;
       next_op.words      = alloc_words;
       next_op.void_chunk = alloc_void;
-      next_op.mask       = above(alloc_words);
     end else begin
       next_op.op       = OP_EVENT;
       next_op.tag      = event_data.tag;
@@ -359,7 +397,8 @@ module request_slots
       next_op.piece    = event_data.kind == EV_PIECE;
       next_op.epoch_ok = event_data.epoch == epoch;
       next_op.crc_ok   = event_data.crc_ok;
-      next_op.mask     = above(event_data.offset) & ~above(6'(event_data.offset + event_data.count));
+      next_op.offset   = event_data.offset;
+      next_op.count    = event_data.count;
     end
   end
 
@@ -371,16 +410,40 @@ module request_slots
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      s2_valid    <= 1'b0;
+      fetch_valid <= 1'b0;
       consume_ptr <= '0;
       other_turn  <= 1'b0;
     end else begin
-      other_turn <= take_event;
-      s2_valid <= take_timeout || take_consume || take_alloc || (take_event && !event_header);
+      other_turn  <= take_event;
+      fetch_valid <= take_timeout || take_consume || take_alloc || (take_event && !event_header);
       if (take_consume)
         consume_ptr[consume_port] <= consume_ptr[consume_port] + 7'd1;
     end
-    s2 <= next_op;
+    fetch <= next_op;
+  end
+
+  // read stage: word mask and the slot matches for the bypass
+  // Each match is taken against the stage that the slot meets in stage 2, so
+  // the bypass select in stage 2 comes straight from flip-flops.
+  logic [39:0] fetch_mask;
+  logic        hit_s3;
+  logic        hit_wb;
+  logic        hit_wb2;
+
+  assign fetch_mask = fetch.op == OP_ISSUE ? above(fetch.words)
+                                           : above(fetch.offset) & ~above(6'(fetch.offset + fetch.count));
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      s2_valid <= 1'b0;
+    else
+      s2_valid <= fetch_valid;
+    s2      <= '{op: fetch.op, tag: fetch.tag, gen: fetch.gen, piece: fetch.piece, epoch_ok: fetch.epoch_ok,
+                 crc_ok: fetch.crc_ok, mask: fetch_mask, lap: fetch.lap, entry: fetch.entry,
+                 words: fetch.words, void_chunk: fetch.void_chunk};
+    hit_s3  <= s2_valid && s2.tag == fetch.tag;
+    hit_wb  <= s3_valid && s3_tag == fetch.tag;
+    hit_wb2 <= wb_valid && wb_tag == fetch.tag;
   end
 
   // stage 2: newest copy of the slot, then the new state
@@ -403,19 +466,21 @@ module request_slots
   logic       s2_ended_active;
 
   always_ff @(posedge clk_core) begin
-    s2_abort_active <= abort_active[next_op.tag[8:6]];
-    s2_abort_entry  <= abort_entry[next_op.tag[8:6]];
-    s2_ended_active <= ended_valid[next_op.tag[8:6]];
-    s2_ended_entry  <= ended_entry[next_op.tag[8:6]];
+    s2_abort_active <= abort_active[fetch.tag[8:6]];
+    s2_abort_entry  <= abort_entry[fetch.tag[8:6]];
+    s2_ended_active <= ended_valid[fetch.tag[8:6]];
+    s2_ended_entry  <= ended_entry[fetch.tag[8:6]];
   end
 
   always_comb begin
-    if (s3_valid && s3_tag == s2.tag)
+    if (hit_s3)
       current = s3_data;
-    else if (wb_valid && wb_tag == s2.tag)
+    else if (hit_wb)
       current = wb_data;
+    else if (hit_wb2)
+      current = wb2_data;
     else
-      current = table_rdata;
+      current = table_rdata_q;
 
     result    = current;
     completes   = 1'b0;
@@ -481,7 +546,7 @@ module request_slots
     end
   end
 
-  // stage 3: write, write-behind copy, flags and requests
+  // stage 3: write, write-behind copies, flags and requests
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       s3_valid <= 1'b0;
@@ -503,13 +568,15 @@ module request_slots
     s3_timeout   <= timed_out;
     wb_tag       <= s3_tag;
     wb_data      <= s3_data;
+    wb2_data     <= wb_data;
   end
 
   assign table_we    = s3_valid;
   assign table_waddr = s3_tag;
   assign table_wdata = s3_data;
 
-  assign pushes_in_flight = 2'(s2_valid && s2.op != OP_CONSUME) + 2'(s3_valid && s3_op != OP_CONSUME);
+  assign pushes_in_flight = 2'(fetch_valid && fetch.op != OP_CONSUME) + 2'(s2_valid && s2.op != OP_CONSUME) +
+                            2'(s3_valid && s3_op != OP_CONSUME);
 
   // ready and lap flags, one small ram per port
   // Each entry holds the lap of the chunk that last completed or was consumed in
@@ -535,18 +602,25 @@ module request_slots
   assign flag_waddr = sweep_active ? sweep_index : s3_tag[5:0];
   assign flag_wdata = sweep_active ? 2'b01 : {s3_failed, s3_data.lap};
 
+  // The head's flags are registered, so they trail a pop by a cycle. The
+  // engine reloads the head record after every pop, which takes longer.
+  logic [7:0][1:0] flag_head;
+
   for (genvar p = 0; p < 8; p++) begin : flags
     logic [1:0] flag_ram [0:63];
-    logic [1:0] flag_head;
 
     always_ff @(posedge clk_core)
       if (sweep_active || (flag_we && s3_tag[8:6] == 3'(p)))
         flag_ram[flag_waddr] <= flag_wdata;
 
-    assign flag_head      = flag_ram[head_ptr[p][5:0]];
-    assign head_ready[p]  = !sweep_active && flag_head[0] == head_ptr[p][6];
-    assign head_failed[p] = flag_head[1];
+    assign flag_head[p] = flag_ram[head_ptr[p][5:0]];
   end
+
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 8; p++) begin
+      head_ready[p]  <= !sweep_active && flag_head[p][0] == head_ptr[p][6];
+      head_failed[p] <= flag_head[p][1];
+    end
 
   // free pointers advance with the consumption writes
   always_ff @(posedge clk_core) begin
@@ -558,10 +632,10 @@ module request_slots
 
   // requests
   assign request_push  = s3_valid && s3_reissue;
-  assign request_wdata = {s3_tag, s3_data.gen, epoch, s3_op != OP_ISSUE};
+  assign request_wdata = {s3_tag, s3_data.gen, epoch, s3_op != OP_ISSUE, s3_data.lap};
   assign request_pop   = request_valid && request_ready;
-  assign request_valid = request_level != 4'd0;
-  assign {request_tag, request_gen, request_epoch, request_retry} = request_ram[request_head];
+  assign request_valid = request_level != 5'd0;
+  assign {request_tag, request_gen, request_epoch, request_retry, request_lap} = request_ram[request_head];
 
   always_ff @(posedge clk_core)
     if (request_push)
@@ -574,10 +648,10 @@ module request_slots
       request_level <= '0;
     end else begin
       if (request_push)
-        request_tail <= request_tail + 3'd1;
+        request_tail <= request_tail + 4'd1;
       if (request_pop)
-        request_head <= request_head + 3'd1;
-      request_level <= request_level + {3'd0, request_push} - {3'd0, request_pop};
+        request_head <= request_head + 4'd1;
+      request_level <= request_level + {4'd0, request_push} - {4'd0, request_pop};
     end
   end
 

@@ -5,6 +5,7 @@ ROOT   := ../../..
 BUILD  ?= $(ROOT)/build/request
 SEED   ?= 1
 DEVICE := --85k --package CABGA554 --speed 8
+JOBS   ?= 6
 
 PKG    := $(ROOT)/rtl/common/rrs_pkg.sv
 PARSER := $(PKG) $(ROOT)/rtl/core/cmd_parser.sv
@@ -20,12 +21,12 @@ lint:
 
 $(BUILD)/sim/tb_cmd_parser: $(PARSER) tb_cmd_parser.sv lint.vlt
 	@mkdir -p $(BUILD)/sim
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style lint.vlt --top-module tb_cmd_parser \
+	verilator --binary -j $(JOBS) --timing -Wno-fatal -Wno-lint -Wno-style lint.vlt --top-module tb_cmd_parser \
 	  -Mdir $(BUILD)/sim/obj_parser -o ../tb_cmd_parser $(PARSER) tb_cmd_parser.sv > $(BUILD)/sim/parser_build.log 2>&1
 
 $(BUILD)/sim/tb_request_engine: $(ENGINE) tb_request_engine.sv lint.vlt
 	@mkdir -p $(BUILD)/sim
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style lint.vlt --top-module tb_request_engine \
+	verilator --binary -j $(JOBS) --timing -Wno-fatal -Wno-lint -Wno-style lint.vlt --top-module tb_request_engine \
 	  -Mdir $(BUILD)/sim/obj_engine -o ../tb_request_engine $(ENGINE) tb_request_engine.sv > $(BUILD)/sim/engine_build.log 2>&1
 
 sim: $(BUILD)/sim/tb_cmd_parser $(BUILD)/sim/tb_request_engine

@@ -11,10 +11,11 @@ mkdir -p "$out"
 faults=(
   "cmd_parser.sv|parser|rxf_data[1:0] == 2'd3|rxf_data[1:0] == 2'd2|PI mode 3 accepted"
   "cmd_parser.sv|parser|assign table_full  = open_count[5];|assign table_full  = open_count == 6'd31;|table full one command early"
-  "request_slots.sv|engine|if (s3_valid \&\& s3_tag == s2.tag)|if (1'b0)|no stage 3 forwarding"
-  "request_slots.sv|engine|else if (wb_valid \&\& wb_tag == s2.tag)|else if (1'b0)|no write-behind forwarding"
+  "request_slots.sv|engine|if (hit_s3)|if (1'b0)|no stage 3 forwarding"
+  "request_slots.sv|engine|else if (hit_wb)|else if (1'b0)|no first write-behind forwarding"
+  "request_slots.sv|engine|else if (hit_wb2)|else if (1'b0)|no second write-behind forwarding"
   "request_slots.sv|engine|s2.epoch_ok \&\& current.state == S_OPEN \&\& s2.gen == current.gen;|s2.epoch_ok \&\& current.state == S_OPEN;|event generation ignored"
-  "request_slots.sv|engine|look_age > {1'b0, tag_timeout_us};|look_age > {2'b0, tag_timeout_us[15:1]};|timeout at half the setting"
+  "request_slots.sv|engine|judge_age > {1'b0, tag_timeout_us};|judge_age > {2'b0, tag_timeout_us[15:1]};|timeout at half the setting"
   "request_engine.sv|engine|in_loss[p] = loss_active[p] \&\& head_ptr[p] != loss_end[p];|in_loss[p] = 1'b0;|chunks kept across a link loss"
   "request_engine.sv|engine|end else if (head_pop[p] \&\& head_valid[p] \&\& head_void[p] \&\& !sticky_void[p]) begin|end else if (1'b0) begin|void chunk does not end the command"
 )
@@ -45,7 +46,7 @@ PY
     sources="$dir/rtl/common/rrs_pkg.sv $dir/rtl/core/request_slots.sv $dir/rtl/core/request_engine.sv $here/tb_request_engine.sv"
     top=tb_request_engine
   fi
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style "$here/lint.vlt" $sources \
+  if ! verilator --binary -j "${JOBS:-6}" --timing -Wno-fatal -Wno-lint -Wno-style "$here/lint.vlt" $sources \
        --top-module $top -Mdir "$dir/obj" -o sim > "$dir/build.log" 2>&1; then
     echo "FAIL fault $index ($name): does not build"
     status=1

@@ -613,9 +613,8 @@ module tb_request_engine;
 
   always @(posedge clk_core)
     if (debug && dut.slots.s2_valid && dut.slots.s2.tag == 9'(debug_tag))
-      $display("%0d s2 op %0d ram %0d/%0d s3 %0b wb %0b", cycle, dut.slots.s2.op, dut.slots.table_rdata.state,
-               dut.slots.table_rdata.gen, dut.slots.s3_valid && dut.slots.s3_tag == dut.slots.s2.tag,
-               dut.slots.wb_valid && dut.slots.wb_tag == dut.slots.s2.tag);
+      $display("%0d s2 op %0d ram %0d/%0d s3 %0b wb %0b wb2 %0b", cycle, dut.slots.s2.op, dut.slots.table_rdata_q.state,
+               dut.slots.table_rdata_q.gen, dut.slots.hit_s3, dut.slots.hit_wb, dut.slots.hit_wb2);
   always @(posedge clk_core)
     if (debug && dut.slots.table_we && dut.slots.table_waddr == 9'(debug_tag))
       $display("%0d write state %0d gen %0d", cycle, dut.slots.table_wdata.state, dut.slots.table_wdata.gen);
@@ -718,6 +717,60 @@ module tb_request_engine;
     end
   endtask
 
+  // two pieces of one chunk that enter the engine 1 to 6 cycles apart, so
+  // that the second meets the first in stage 3, in either write-behind
+  // register or in the RAM; the chunk must be handed over long before a timeout
+  task automatic spaced_pieces();
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      automatic Command c = new_command(0);
+      automatic Read r;
+      automatic piece_event_t e;
+      automatic longint sent;
+
+      host_enabled = 0;
+      c.d.pi_mode = PI_INSERT;
+      c.d.block_4k = 1'b0;
+      c.d.block_count = 16'd1;
+      c.words = stream_words(c.d);
+      c.chunks = (c.words + 39) / 40;
+      pending[0].push_back(c);
+      while (open_reads[0].size() == 0) @(posedge clk_core);
+      r = open_reads[0][0];
+      if (r.c != c || r.chunk != 0) begin
+        fail("spaced pieces: first read is not the directed chunk");
+        return;
+      end
+
+      e = '0;
+      e.kind = EV_PIECE;
+      e.tag = {3'd0, 6'(r.slot)};
+      e.gen = 3'(r.gen);
+      e.epoch = 2'(r.epoch);
+      e.crc_ok = 1'b1;
+      e.offset = 6'd0;
+      e.count = 6'd20;
+      event_queue.push_back(e); event_kind_queue.push_back(0); event_read_queue.push_back(r);
+      if (spacing > 1) begin
+        while (event_queue.size() != 0) @(posedge clk_core);
+        wait_cycles(spacing - 2);
+      end
+      e.offset = 6'd20;
+      e.count = 6'(r.words - 20);
+      event_queue.push_back(e); event_kind_queue.push_back(0); event_read_queue.push_back(r);
+      r.next_piece = r.piece_offset.size();
+      open_reads[0].delete(0);
+      old_reads[0].push_back(r);
+      sent = cycle;
+
+      while (c.popped == 0 && cycle - sent < 300) @(posedge clk_core);
+      if (c.popped == 0)
+        fail($sformatf("spaced pieces: chunk not handed over %0d cycles after its pieces %0d cycles apart",
+                       cycle - sent, spacing));
+      host_enabled = 1;
+      drain("spaced pieces", 100000);
+    end
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("commands=%d", commands_per_port)) ;
@@ -760,6 +813,10 @@ module tb_request_engine;
     add_commands(commands_per_port / 3);
     drain("clean", 400000);
     check_counters("clean");
+
+    // pieces of one chunk at set spacings
+    spaced_pieces();
+    check_counters("spaced pieces");
 
     // faults, stale pieces, aborts and retries
     fault_percent = 6;
