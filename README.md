@@ -60,7 +60,7 @@ commit changed the RTL, the figure was not made again unless this says so.
 |---|---|---|
 | specification, interface, review table | `doc/`, 18 review rows with their fixes | committed |
 | CI run time | 12 min 14 s for `bash .ci/run` on a fresh clone (15 cores) | 131c63a |
-| Murphi models | link_protocol 18,204,680 states in 153 s, slot_pipeline 3,461,352 states in 27 s, no error | `make model` at 2ae124f |
+| Murphi models | link_protocol 18,204,680 states in 157 s, slot_pipeline (read latency two) 5,221,600 states in 53 s, no error | `make model` with the slot model of f9c8263 |
 | reference model unit tests | 56 passed, 0 failed | `make test` (CI) |
 | lint | `verilator --lint-only -Wall` clean on the whole design | `make test` (CI) |
 | pins | 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make test` (CI) |
@@ -75,7 +75,7 @@ commit changed the RTL, the figure was not made again unless this says so.
 | four-state run | no unknown control output after reset | `make icarus` at 131c63a |
 | full design routed | 4 of 4 seeds with no overused wire and no hold violation reported; setup not met (see below) | `make pnr` at 286834a, `runs/pnr-run2.md` |
 | crossing report check | passes on a routed crossing design and fails on a copy with one delay raised | `make test` (CI) |
-| units alone, out of context | 11 of 13 unit clocks a third faster than their clock | `make ooc` at c8376b0, `runs/ooc-run1.md` |
+| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (request engine 120.9 MHz and link_piece 209.4 MHz against 116.7 and 200, the others as in `runs/ooc-run1.md`) | `make ooc` at c8376b0, request engine at f9c8263, link units at 2bae1a9 |
 
 ### Not met and open
 
@@ -92,10 +92,10 @@ These are the known issues, each with its reason.
    die. Crossings exceed their bounds on every seed (clk_core to
    clk_link_rx 6.77 to 9.47 ns against 6.67), so no bitstream has been
    packed.
-2. The request engine reaches 89.8 MHz out of context against 116.7, and
-   link_piece 199.1 against 200 (`runs/ooc-run1.md`). Both paths start at a
-   block RAM without its output register. The request engine's fix needs the
-   slot-pipeline Murphi model extended to a read latency of two.
+2. The request engine's unit testbench has its own out-of-context target of
+   7.6 ns (131.6 MHz), stricter than the 116.7 MHz of `make ooc`, and the
+   engine misses it (120.9 MHz on seed 1), so the last step of `make` in
+   `tb/unit/request` fails.
 3. A transmit reset that falls within about 2 us after a status frame has
    left sends a second status (ABORTED) for that command, because the
    framer resends every command whose status frame the TX consumed pointer
@@ -109,8 +109,9 @@ These are the known issues, each with its reason.
 5. A rejection status that is dropped at a link loss or a transmit reset is
    not sent again, so that initiator depends on its own timeout (review row
    16).
-6. Resources against the estimates: the request engine uses about 6,500
-   logic cells and 7 EBRs against 2,500 LUTs and 4 EBRs, the packetizer
+6. Resources against the estimates: the request engine uses about 6,250
+   logic cells and 7 EBRs against 2,500 LUTs and 4 EBRs (about 930 LUTs
+   select one of eight 168-bit descriptors at the intake), the packetizer
    about 2,400 against 1,500, and the design 145 EBRs against the
    specification's 132 (the plan's 148 is derived in `doc/overview.rst`).
 7. The netlist smoke test runs one test (spi_registers) on the netlist, not
@@ -119,6 +120,8 @@ These are the known issues, each with its reason.
    budget rests on assumed PHY, board and device figures, marked as such in
    the chapters.
 9. The Murphi models do not reach a wrap of the 3-bit generation, the slot
-   pipeline model covers a RAM read latency of one only, and the link model
-   does not show that the tag-table clear at a core reset is needed (the
-   link unit testbench does).
+   pipeline model leaves out the request queue, its room rule and the lap
+   and builder checks, and the link model does not show that the tag-table
+   clear at a core reset is needed (the link unit testbench does). The slot
+   model's new counterexample (a timeout read in the cycle of the completing
+   write) is covered by the unit testbench, not by a top-level test.
