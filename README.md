@@ -59,7 +59,7 @@ commit changed the RTL, the figure was not made again unless this says so.
 | Item | Figure | Run |
 |---|---|---|
 | specification, interface, review table | `doc/`, 18 review rows with their fixes | committed |
-| CI run time | 12 min 14 s for `bash .ci/run` on a fresh clone (15 cores) | 131c63a |
+| CI run time | 12 min 42 s for `bash .ci/run` on a fresh clone (15 cores, shared with other runs), 48 passed, 0 failed | 8cc09ce |
 | Murphi models | link_protocol 18,204,680 states in 157 s, slot_pipeline (read latency two) 5,221,600 states in 53 s, no error | `make model` with the slot model of f9c8263 |
 | reference model unit tests | 56 passed, 0 failed | `make test` (CI) |
 | lint | `verilator --lint-only -Wall` clean on the whole design | `make test` (CI) |
