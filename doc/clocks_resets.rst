@@ -101,8 +101,9 @@ Reset              Clock             Asserted by
 
 The register unit gives each soft reset as a ``clk_core`` pulse. The
 controller holds every request for 15 ``clk_core`` cycles, so that it reaches
-the target domain whatever the phase of its clock, and the target domain
-leaves reset three of its own cycles after the request ends.
+the target domain whatever the phase of its clock. The controller releases the
+domain reset three of the domain's own cycles after the request ends, and the
+units leave reset two cycles after that (see Reset distribution).
 ``link_rx_reset_req`` is a level and holds ``rst_link_rx`` for as long as it
 is high. ``rst_core_por`` resets the register unit, the counters and the
 epoch, so a core soft reset does not clear them.
@@ -110,7 +111,10 @@ epoch, so a core soft reset does not clear them.
 A reset request is always a flip-flop output or an OR of flip-flop outputs
 from different domains. Such a signal can pulse low for a moment when two of
 its inputs change together, which only restarts the release count, so it is
-safe as an asynchronous set.
+safe as an asynchronous set. Every flip-flop behind a request belongs to that
+request alone: each domain has its own replica of the power-on reset beside
+its clock monitor hold and its soft-reset hold, so the whole request can be
+placed next to the domain's release stages.
 
 .. list-table:: reset_ctrl ports
    :header-rows: 1
@@ -159,6 +163,55 @@ safe as an asynchronous set.
    * - ``pll_locked[2:0]``
      - out
      - lock of PLL A, B and C, not synchronized
+
+Reset distribution
+------------------
+
+The controller's domain resets drive no logic directly. Every unit takes its
+own copy of each domain reset that it uses from ``reset_copy``
+(``rtl/common/reset_copy.sv``), and the MAC makes its copies itself. A copy is
+two flip-flops on the domain clock. The first is set by the controller's reset
+and the second by the first, so an assertion passes through both without a
+clock edge, and a domain whose clock has stopped still goes into reset. The
+release is synchronous and reaches the unit two domain cycles after the
+controller's output falls, which is five cycles after the last request falls.
+Exactly one copy lies between every consumer and the controller, so every
+consumer of a domain leaves reset on the same clock edge, and the rules given
+under Reset of one domain alone hold between the units as they did with one net.
+
+Each copy drives only its own unit, so the placer keeps it there, and the first
+flip-flop is free to sit between the controller and the unit. Both hops are
+timed paths of the domain clock. The copies of a domain have identical inputs,
+so Yosys would merge them back into one flip-flop that drives the whole die.
+Their flip-flops carry the ``keep`` attribute to prevent this.
+
+A reset that is used in another domain comes from a copy of its own, so the
+crossing path starts at a flip-flop next to its destination. In each MAC these
+are ``rst_rx`` into the ``clk_core`` acknowledge synchronizer of the receive
+FIFO, ``rst_tx`` into the ``clk_core`` status synchronizer of the TX frame
+buffer, and ``rst_core`` into the clear of the station address flag in
+``clk_rx``. The host link has one copy per domain, and that copy also drives
+the link's crossings of ``rst_core`` and ``rst_link_rx``.
+
+================  ===============================================================  ======
+Domain reset      Taken by                                                         Copies
+================  ===============================================================  ======
+``rst_rx[n]``     MAC n receive side, MAC n ``rst_rx`` crossing                    16
+``rst_tx``        MAC n transmit side, MAC n ``rst_tx`` crossing                   16
+``rst_core``      MAC n core side, MAC n ``rst_core`` crossing, parser n,          38
+                  framer n, engines 0 and 1, packetizers 0 and 1, request
+                  engine, host link
+``rst_core_por``  request engine, register unit, reset controller                  3
+``rst_link_rx``   host link                                                        1
+``rst_link_tx``   host link                                                        1
+================  ===============================================================  ======
+
+The synthesized netlist must hold 148 flip-flops from ``reset_copy.sv``, each
+with ``keep``, and 15 ``keep`` flip-flops in the reset controller (the 13
+power-on replicas and the controller's own copy of ``rst_core_por``). Every
+domain reset output of the controller must drive copies only, apart from the
+first stage of that inline copy. ``tb/unit/cdc/reset_copies.py`` checks these
+figures in a synthesized netlist.
 
 Clock monitors
 --------------
@@ -221,7 +274,7 @@ the first cycle after the reset ends.
 Clock-crossing library
 ----------------------
 
-Every crossing uses one of the four modules in ``rtl/common``.
+Every crossing uses one of the four ``cdc_`` modules in ``rtl/common``.
 
 =================  ====================================================================================
 Module             Use and rules
@@ -292,7 +345,8 @@ trained flag, epoch              link rx/core, tx    level, 2-bit value         
 SPI and MDIO input pins          pins, core          levels, oversampled             ``cdc_sync``
 status flags and PLL locks       osc/PLLs, core      levels                          ``cdc_sync``
 clock monitor beats              rx n, link rx, osc  level                           ``cdc_sync``
-domain resets                    osc/core, all       asynchronous assertion          three-stage release in each domain
+domain resets                    osc/core, all       asynchronous assertion          three-stage release in the controller,
+                                                                                     then a two-stage copy in each unit
 ===============================  ==================  ==============================  =========================================
 
 Primitive models

@@ -1,6 +1,7 @@
 module mac_rx_fifo (
   input  logic        clk_rx,
   input  logic        rst_rx,
+  input  logic        rst_rx_cross,
   input  logic        w_en,
   input  logic [2:0]  w_index,
   input  logic [32:0] w_data,
@@ -110,7 +111,9 @@ module mac_rx_fifo (
   assign check_rx = settle_rx == 2'd3;
 
   // read side
-  cdc_sync #(.WIDTH(2)) ack_cross (.clk(clk_core), .rst(1'b0), .d({ack_rx, rst_rx}),
+  // rst_rx_cross is a copy of rst_rx that is released in the same cycle and
+  // placed beside this synchronizer
+  cdc_sync #(.WIDTH(2)) ack_cross (.clk(clk_core), .rst(1'b0), .d({ack_rx, rst_rx_cross}),
                                    .q({ack_core, rx_reset_core}));
 
   mac_gray_sync #(.WIDTH(7)) commit_cross (.clk(clk_core), .gray(commit_gray), .check(state == RUN),

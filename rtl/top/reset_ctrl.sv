@@ -30,6 +30,7 @@ module reset_ctrl (
   localparam int SILENT_LIMIT = 15;
   localparam int RESTART_CYCLES = 31;
   localparam int SOFT_CYCLES = 15; // core cycles a soft request is held
+  localparam int DOMAINS = 13;     // rx 0..7, tx, core, core por, link rx, link tx
 
   // power-on reset, osc domain
   logic                          unlocked;
@@ -51,6 +52,43 @@ module reset_ctrl (
       if (&por_count)
         por <= 1'b0;
     end
+
+  // one replica of por for each domain request
+  // The replicas let every request start at flip-flops of its own, which the
+  // placer keeps next to that domain's release stages wherever they go.
+  logic [DOMAINS-1:0] por_request;
+
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_por
+    /* verilator lint_off PROCASSINIT */
+    logic replica = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk_osc or posedge unlocked)
+      if (unlocked)
+        replica <= 1'b1;
+      else if (por && &por_count)
+        replica <= 1'b0;
+
+    assign por_request[d] = replica;
+  end
+
+  // own copy of rst_core_por, released in the same cycle as the copies in the
+  // other units (reset_copy)
+  /* verilator lint_off PROCASSINIT */
+  logic core_por_relay = 1'b1;
+  logic core_por_local = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge rst_core_por)
+    if (rst_core_por) core_por_relay <= 1'b1;
+    else              core_por_relay <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge core_por_relay)
+    if (core_por_relay) core_por_local <= 1'b1;
+    else                core_por_local <= 1'b0;
 
   // clock monitors
   // Each monitored clock runs a free counter without reset, because the
@@ -110,7 +148,7 @@ module reset_ctrl (
   );
 
   cdc_sync #(.WIDTH(MONITORED)) sync_running (
-    .clk(clk_core), .rst(rst_core_por), .d(~stopped),
+    .clk(clk_core), .rst(core_por_local), .d(~stopped),
     .q({link_rx_clock_running, rx_clock_running})
   );
 
@@ -129,8 +167,8 @@ module reset_ctrl (
   for (genvar s = 0; s < SOFT; s++) begin : g_soft
     logic [$clog2(SOFT_CYCLES+1)-1:0] remaining;
 
-    always_ff @(posedge clk_core or posedge rst_core_por)
-      if (rst_core_por) begin
+    always_ff @(posedge clk_core or posedge core_por_local)
+      if (core_por_local) begin
         remaining <= '0;
         soft_hold[s] <= 1'b0;
       end else begin
@@ -148,20 +186,18 @@ module reset_ctrl (
   // Release is synchronous, three cycles of the domain clock after the last
   // request falls. The stages start set, so a domain whose clock never runs
   // comes up in reset.
-  localparam int DOMAINS = 13;     // rx 0..7, tx, core, core por, link rx, link tx
-
   logic [DOMAINS-1:0] domain_clock;
   logic [DOMAINS-1:0] request;
   logic [DOMAINS-1:0] domain_reset;
 
   assign domain_clock = {clk_link_tx, clk_link_rx, clk_core, clk_core, clk_tx, clk_rx};
 
-  assign request = {por | soft_hold[11],
-                    por | hold[8] | soft_hold[10],
-                    por,
-                    por | soft_hold[9],
-                    por | soft_hold[8],
-                    {8{por}} | hold[7:0] | soft_hold[7:0]};
+  assign request = {por_request[12] | soft_hold[11],
+                    por_request[11] | hold[8] | soft_hold[10],
+                    por_request[10],
+                    por_request[9] | soft_hold[9],
+                    por_request[8] | soft_hold[8],
+                    por_request[7:0] | hold[7:0] | soft_hold[7:0]};
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_release
     /* verilator lint_off PROCASSINIT */

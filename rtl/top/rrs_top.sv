@@ -96,6 +96,9 @@ module rrs_top
     .link_rx_clock_running
   );
 
+  // Every unit takes its own copies of the domain resets (reset_copy), which
+  // keeps each reset net inside its unit. The MAC makes its copies itself.
+
   // statistics
   port_stats_t [PORTS-1:0] port_stats;
   link_stats_t             link_stats;
@@ -164,9 +167,13 @@ module rrs_top
       .tx_dropped    (port_stats[p].tx_dropped)
     );
 
+    logic parser_reset;
+
+    reset_copy u_parser_reset (.clk(clk_core), .domain_reset(rst_core), .rst(parser_reset));
+
     cmd_parser u_parser (
       .clk_core,
-      .rst_core,
+      .rst_core      (parser_reset),
       .rxf_valid     (rxf_valid[p]),
       .rxf_data      (rxf_data[p]),
       .rxf_last      (rxf_last[p]),
@@ -211,10 +218,16 @@ module rrs_top
   logic [PORTS-1:0] link_crc_error;
   logic [PORTS-1:0] tag_timeout;
 
+  logic request_reset;
+  logic request_reset_por;
+
+  reset_copy u_request_reset (.clk(clk_core), .domain_reset(rst_core), .rst(request_reset));
+  reset_copy u_request_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(request_reset_por));
+
   request_engine u_request (
     .clk_core,
-    .rst_core,
-    .rst_core_por,
+    .rst_core       (request_reset),
+    .rst_core_por   (request_reset_por),
     .cmd_valid,
     .cmd,
     .cmd_ready,
@@ -245,6 +258,14 @@ module rrs_top
   logic [1:0][11:0] ro_waddr;
   logic [1:0][71:0] ro_wdata;
 
+  logic link_rx_reset;
+  logic link_tx_reset;
+  logic link_core_reset;
+
+  reset_copy u_link_rx_reset (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(link_rx_reset));
+  reset_copy u_link_tx_reset (.clk(clk_link_tx), .domain_reset(rst_link_tx), .rst(link_tx_reset));
+  reset_copy u_link_core_reset (.clk(clk_core), .domain_reset(rst_core), .rst(link_core_reset));
+
   host_link u_link (
     .link_rx_clk,
     .link_rx_frame,
@@ -256,9 +277,9 @@ module rrs_top
     .clk_link_rx,
     .clk_link_tx,
     .clk_core,
-    .rst_link_rx,
-    .rst_link_tx,
-    .rst_core,
+    .rst_link_rx       (link_rx_reset),
+    .rst_link_tx       (link_tx_reset),
+    .rst_core          (link_core_reset),
     .issue_valid,
     .issue,
     .issue_ready,
@@ -322,9 +343,15 @@ module rrs_top
       assign engine_mac[i]     = port_mac[BASE + i];
     end
 
+    logic engine_reset;
+    logic packetizer_reset;
+
+    reset_copy u_engine_reset (.clk(clk_core), .domain_reset(rst_core), .rst(engine_reset));
+    reset_copy u_packetizer_reset (.clk(clk_core), .domain_reset(rst_core), .rst(packetizer_reset));
+
     pi_engine u_engine (
       .clk_core,
-      .rst_core,
+      .rst_core          (engine_reset),
       .link_up,
       .head_valid        (head_valid[BASE +: 4]),
       .head              (engine_head),
@@ -349,7 +376,7 @@ module rrs_top
 
     packetizer u_packetizer (
       .clk_core,
-      .rst_core,
+      .rst_core     (packetizer_reset),
       .payload_size (cfg.payload_size),
       .port_mac     (engine_mac),
       .in_valid     (entry_valid),
@@ -363,9 +390,13 @@ module rrs_top
     for (genvar i = 0; i < 4; i++) begin : g_framer
       localparam int P = BASE + i;
 
+      logic framer_reset;
+
+      reset_copy u_framer_reset (.clk(clk_core), .domain_reset(rst_core), .rst(framer_reset));
+
       resp_framer #(.PORT(3'(P))) u_framer (
         .clk_core,
-        .rst_core,
+        .rst_core      (framer_reset),
         .port_mac      (port_mac[P]),
         .link_up,
         .op_valid      (op_valid[i]),
@@ -407,12 +438,16 @@ module rrs_top
   end
 
   // registers
+  logic regs_reset_por;
+
+  reset_copy u_regs_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(regs_reset_por));
+
   reg_unit #(
     .BUILD_VERSION (BUILD_VERSION),
     .UPDATE_IMAGE  (UPDATE_IMAGE)
   ) u_regs (
     .clk_core,
-    .rst_core_por,
+    .rst_core_por     (regs_reset_por),
     .spi_sck,
     .spi_cs_n,
     .spi_mosi,

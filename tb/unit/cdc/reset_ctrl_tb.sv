@@ -73,6 +73,36 @@ module reset_ctrl_tb;
         fail($sformatf("reset %0d released %0.3f ns after its clock edge", d, $realtime - last_edge[d]));
   end
 
+  // two unit copies of every domain reset
+  logic [12:0] copy_a, copy_b;
+  int          edges [13];
+  int          release_edge [13];
+
+  for (genvar d = 0; d < 13; d++) begin : g_copy
+    reset_copy copy_a_unit (.clk(clocks_of[d]), .domain_reset(resets[d]), .rst(copy_a[d]));
+    reset_copy copy_b_unit (.clk(clocks_of[d]), .domain_reset(resets[d]), .rst(copy_b[d]));
+
+    initial edges[d] = 0;
+    always @(posedge clocks_of[d]) edges[d]++;
+    always @(negedge resets[d]) release_edge[d] = edges[d];
+
+    // a copy follows its domain reset at once, with or without a clock
+    always @(posedge resets[d]) begin
+      #0.05;
+      if (copy_a[d] !== 1'b1 || copy_b[d] !== 1'b1)
+        fail($sformatf("copy of reset %0d not asserted with it", d));
+    end
+
+    // and is released exactly two domain clock edges later, both copies together
+    always @(negedge copy_a[d]) begin
+      if (resets[d] !== 1'b0 || edges[d] - release_edge[d] != 2)
+        fail($sformatf("copy of reset %0d released %0d edges after the reset", d, edges[d] - release_edge[d]));
+      #0.05;
+      if (copy_b[d] !== 1'b0)
+        fail($sformatf("copies of reset %0d released apart", d));
+    end
+  end
+
   // no reset may drop before every PLL has locked
   always @(resets)
     if (pll_locked !== 3'b111 && resets !== '1 && $realtime > 0)
@@ -123,6 +153,8 @@ module reset_ctrl_tb;
     $display("%0t PLLs locked", $time);
     #3000;
     expect_resets('0, "after power-on");
+    if (copy_a !== '0 || copy_b !== '0)
+      fail($sformatf("copies after power-on %b %b", copy_a, copy_b));
     if (rx_clock_running !== '1 || link_rx_clock_running !== 1'b1)
       fail("clock running flags after power-on");
 
@@ -181,8 +213,11 @@ module reset_ctrl_tb;
     #3000;
     expect_resets('0, "link rx clock running again");
 
+    if (copy_a !== '0 || copy_b !== '0)
+      fail($sformatf("copies at the end %b %b", copy_a, copy_b));
+
     // unknown values on any reset or flag
-    if ((^{resets, rx_clock_running, link_rx_clock_running}) === 1'bx)
+    if ((^{resets, copy_a, copy_b, rx_clock_running, link_rx_clock_running}) === 1'bx)
       fail($sformatf("unknown reset or flag: %b %b %b", resets, rx_clock_running, link_rx_clock_running));
 
     if (errors == 0) $display("PASS: clocks and resets");

@@ -5,7 +5,7 @@
 set -u
 simulator=${1:-icarus}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/top/cdc
+out=${CDC_OUT:-$root/build/top/cdc}
 mkdir -p "$out"
 rtl=$root/rtl/common
 tb=$root/tb/unit/cdc
@@ -106,7 +106,8 @@ single() {
 # shellcheck disable=SC2086
 if single models ecp5_models_tb "$tb/ecp5_models_tb.sv"; then echo "pass  ecp5 models"; else echo "FAIL  ecp5 models"; status=1; fi
 
-if single resets reset_ctrl_tb "$tb/reset_ctrl_tb.sv" "$top/clocks.sv" "$top/reset_ctrl.sv" "$rtl/cdc_sync.sv"; then
+if single resets reset_ctrl_tb "$tb/reset_ctrl_tb.sv" "$top/clocks.sv" "$top/reset_ctrl.sv" "$rtl/cdc_sync.sv" \
+  "$rtl/reset_copy.sv"; then
   echo "pass  clocks and resets"
 else
   echo "FAIL  clocks and resets"; status=1
@@ -116,19 +117,26 @@ plant_reset() {
   name=$1
   file=$2
   expression=$3
-  sed "$expression" "$top/$file" > "$out/$name.sv"
-  if cmp -s "$top/$file" "$out/$name.sv"; then echo "FAIL: fault $name did not change the source"; return 1; fi
-  if [ "$file" = clocks.sv ]; then set -- "$out/$name.sv" "$top/reset_ctrl.sv"; else set -- "$top/clocks.sv" "$out/$name.sv"; fi
+  if [ "$file" = reset_copy.sv ]; then source=$rtl/$file; else source=$top/$file; fi
+  sed "$expression" "$source" > "$out/$name.sv"
+  if cmp -s "$source" "$out/$name.sv"; then echo "FAIL: fault $name did not change the source"; return 1; fi
+  case $file in
+    clocks.sv)     set -- "$out/$name.sv" "$top/reset_ctrl.sv" "$rtl/reset_copy.sv" ;;
+    reset_ctrl.sv) set -- "$top/clocks.sv" "$out/$name.sv" "$rtl/reset_copy.sv" ;;
+    *)             set -- "$top/clocks.sv" "$top/reset_ctrl.sv" "$out/$name.sv" ;;
+  esac
   if single "$name" reset_ctrl_tb "$tb/reset_ctrl_tb.sv" "$@" "$rtl/cdc_sync.sv"; then
     echo "FAIL: fault $name not caught"; return 1
   fi
   echo "caught fault $name: $(grep -m1 -iE '(^ERROR|%Error|^FAIL)' "$out/$name.log")"
 }
 
-plant_reset por_not_to_link_tx reset_ctrl.sv 's/assign request = {por | soft_hold\[11\],/assign request = {soft_hold[11],/' || status=1
+plant_reset por_not_to_link_tx reset_ctrl.sv 's/assign request = {por_request\[12\] | soft_hold\[11\],/assign request = {soft_hold[11],/' || status=1
 plant_reset tx_released_on_core reset_ctrl.sv 's/assign domain_clock = {clk_link_tx, clk_link_rx, clk_core, clk_core, clk_tx, clk_rx};/assign domain_clock = {clk_link_tx, clk_link_rx, clk_core, clk_core, clk_core, clk_rx};/' || status=1
-plant_reset link_monitor_unused reset_ctrl.sv 's/por | hold\[8\] | soft_hold\[10\],/por | soft_hold[10],/' || status=1
+plant_reset link_monitor_unused reset_ctrl.sv 's/por_request\[11\] | hold\[8\] | soft_hold\[10\],/por_request[11] | soft_hold[10],/' || status=1
 plant_reset shift_phase_zero clocks.sv 's/\.CLKOS_CPHASE(3),/.CLKOS_CPHASE(2),/' || status=1
+plant_reset copy_needs_clock reset_copy.sv 's/always_ff @(posedge clk or posedge domain_reset)/always_ff @(posedge clk)/' || status=1
+plant_reset copy_one_stage reset_copy.sv 's/assign rst = copy;/assign rst = relay;/' || status=1
 
 [ $status = 0 ] && echo "PASS: unit tests and planted faults" || echo "FAIL: unit tests"
 exit $status

@@ -8,7 +8,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 PKG    := $(ROOT)/rtl/common/rrs_pkg.sv $(ROOT)/rtl/mac/mac_pkg.sv
-CDC    := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv)
+CDC    := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv reset_copy.sv)
 MAC    := $(filter-out %/mac_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/mac/*.sv)))
 SRC    := $(PKG) $(CDC) $(MAC)
 MODELS := $(addprefix $(ROOT)/tb/ecp5/,DELAYG.sv IDDRX1F.sv ODDRX1F.sv)

@@ -523,6 +523,25 @@ module tb_mac_port;
     if (outputs_defined && rgmii_tx_ctl === 1'bx)
       fail("unknown tx_ctl");
 
+  // the port's copies of one domain reset change together and never drop ahead of it
+  always @(posedge rgmii_rxc) begin
+    #0.1;
+    if (dut.port_logic.rx_reset !== dut.port_logic.rx_reset_cross || (rst_rx && !dut.port_logic.rx_reset))
+      fail("rx reset copies apart");
+  end
+
+  always @(posedge clk_tx) begin
+    #0.1;
+    if (dut.port_logic.tx_reset !== dut.port_logic.tx_reset_cross || (rst_tx && !dut.port_logic.tx_reset))
+      fail("tx reset copies apart");
+  end
+
+  always @(posedge clk_core) begin
+    #0.1;
+    if (dut.port_logic.core_reset !== dut.port_logic.core_reset_rx || (rst_core && !dut.port_logic.core_reset))
+      fail("core reset copies apart");
+  end
+
   // sampled on clock edges, as the framer would
   task automatic wait_ack(input logic level);
     do
