@@ -64,6 +64,7 @@ module ecp5_models_tb;
 
   integer errors = 0;
   integer words = 0;
+  integer window_hits = 0;
 
   // checks
   reg [3:0]  rx_history [0:7];
@@ -115,19 +116,29 @@ module ecp5_models_tb;
       $display("FAIL: received word %h matches no sent word", rx_word);
       errors = errors + 1;
     end
+    // The data edge starts 0.633 ns ahead of the sampling edge and moves 25 ps a
+    // step. Up to step 19 it stays outside the 150 ps setup window and every word
+    // must arrive intact; from step 20 it is inside, and the model must corrupt some.
     for (int step = 0; step < 24; step++) begin
       repeat (4) begin
         @(posedge sclk_rx);
         #0.1;
         words = words + 1;
         if (rx_word !== tx_history[(tx_count - 1 - rx_latency) % 8]) begin
-          $display("FAIL: x2 word %h, expected %h at tap step %0d", rx_word,
-                   tx_history[(tx_count - 1 - rx_latency) % 8], step);
-          errors = errors + 1;
+          if (step < 20) begin
+            $display("FAIL: x2 word %h, expected %h at tap step %0d", rx_word,
+                     tx_history[(tx_count - 1 - rx_latency) % 8], step);
+            errors = errors + 1;
+          end else
+            window_hits = window_hits + 1;
         end
       end
       move = 1'b1;
       #1 move = 1'b0;
+    end
+    if (window_hits == 0) begin
+      $display("FAIL: no word corrupted with the data edge inside the setup window");
+      errors = errors + 1;
     end
 
     // x1 loop
@@ -147,7 +158,8 @@ module ecp5_models_tb;
     if (pad_o !== 1'b0) errors = errors + 1;
 
     if (errors == 0)
-      $display("PASS: %0d x2 words at latency %0d, tap moves to %0d", words, rx_latency, delay.taps);
+      $display("PASS: %0d x2 words at latency %0d, tap moves to %0d, %0d corrupted inside the window",
+               words, rx_latency, delay.taps, window_hits);
     else
       $display("FAIL: %0d errors", errors);
     $finish;
