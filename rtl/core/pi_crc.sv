@@ -9,22 +9,33 @@ module pi_crc (
   output logic [15:0] crc_advanced
 );
 
-  // The CRC of a word is split into a data term, registered one stage ahead, and
+  // The CRC of a word is split into a data term, registered two stages ahead, and
   // the state term, so the loop is the 16x16 state matrix and one XOR. A loop
   // cycle without a data word clears the state, so a block start needs no mux in
   // the loop. A block resumed from a port context enters through seed, which
   // holds the saved state already advanced over 64 bits.
-  logic [15:0] data_term;
-  logic [15:0] term;
+  logic [3:0][15:0] part;
+  logic [15:0]      seed_held;
+  logic [15:0]      term;
 
-  crc16_t10 u_data_term (
-    .state (16'h0000),
-    .data  (data),
-    .next  (data_term)
-  );
+  // data term per 16-bit quarter, so each stage is two LUT levels deep
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [15:0] quarter_term;
 
-  always_ff @(posedge clk)
-    term <= data_term ^ seed;
+    crc16_t10 u_data_term (
+      .state (16'h0000),
+      .data  (64'(data[16*q +: 16]) << (16 * q)),
+      .next  (quarter_term)
+    );
+
+    always_ff @(posedge clk)
+      part[q] <= quarter_term;
+  end
+
+  always_ff @(posedge clk) begin
+    seed_held <= seed;
+    term      <= part[0] ^ part[1] ^ part[2] ^ part[3] ^ seed_held;
+  end
 
   crc16_t10 u_state_term (
     .state (crc),

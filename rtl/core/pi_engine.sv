@@ -84,12 +84,16 @@ module pi_engine
 
   // issue
   typedef enum logic [2:0] {
-    ISSUE_IDLE, ISSUE_START_A, ISSUE_START_B, ISSUE_WORDS, ISSUE_INSERT, ISSUE_END, ISSUE_VOID
+    ISSUE_IDLE, ISSUE_LOAD, ISSUE_START_A, ISSUE_START_B, ISSUE_WORDS, ISSUE_INSERT, ISSUE_END,
+    ISSUE_VOID
   } issue_state_e;
 
   issue_state_e state;
   logic [1:0]   cur_port;
-  logic [5:0]   cur_words;
+  logic [5:0]   words_left;
+  logic         one_left;
+  logic         first_word;
+  logic         resume;
   logic         cur_last;
   logic         cur_void;
   logic         cur_verify;
@@ -97,11 +101,17 @@ module pi_engine
   logic         cur_forced;
   status_e      cur_status;
   logic [9:0]   cur_pos;
-  logic [5:0]   cur_word;
+  logic         at_pi;
+  logic         at_last_data;
   logic [11:0]  cur_addr;
   logic         words_done;
   logic [1:0]   last_served;
   slot_t        issue_slot;
+
+  // position flags saved with the block position
+  logic [3:0]   saved_pi;
+  logic [3:0]   saved_last_data;
+  logic [3:0]   saved_mid;
 
   logic [3:0]   candidate;
   logic         pick_valid;
@@ -122,60 +132,93 @@ module pi_engine
       end
   end
 
+  // The choice is registered and checked again when it is taken, in the last issue
+  // cycle of the chunk before it. The chunk's fields are loaded in the cycle after.
+  logic       chosen_valid;
+  logic [1:0] chosen;
+  logic       finishing;
+  logic       take;
+
+  always_ff @(posedge clk_core)
+    if (rst_core)
+      chosen_valid <= 1'b0;
+    else begin
+      chosen_valid <= pick_valid;
+      chosen       <= pick;
+    end
+
   logic [9:0] data_words;
-  logic       word_pi;
-  logic       word_last_data;
-  logic       word_last;
   logic       needs_insert;
+  logic       block_done;
+  logic       next_pi;
+  logic       next_last_data;
 
   assign data_words     = cur_4k ? 10'd512 : 10'd64;
-  assign word_pi        = cur_verify && cur_pos == data_words;
-  assign word_last_data = cur_pos == data_words - 10'd1;
-  assign word_last      = cur_word == cur_words - 6'd1;
-  assign needs_insert   = word_last_data && !cur_verify;
+  assign needs_insert   = at_last_data && !cur_verify;
+  assign block_done     = at_pi || needs_insert;
+  assign next_pi        = !block_done && cur_verify && at_last_data;
+  assign next_last_data = !block_done && cur_pos == data_words - 10'd2;
 
-  logic [3:0] issue_busy_set;
-  logic       issue_done;
+  always_comb
+    case (state)
+      ISSUE_IDLE, ISSUE_END, ISSUE_VOID: finishing = 1'b1;
+      ISSUE_WORDS:  finishing = one_left && !needs_insert && !cur_last;
+      ISSUE_INSERT: finishing = words_done && !cur_last;
+      default:      finishing = 1'b0;
+    endcase
+
+  assign take = finishing && chosen_valid && candidate[chosen];
 
   always_ff @(posedge clk_core) begin
-    issue_busy_set <= '0;
-    issue_done     <= 1'b0;
-    rd_en          <= '0;
-    issue_slot     <= '0;
+    rd_en      <= '0;
+    issue_slot <= '0;
 
     if (rst_core) begin
-      state       <= ISSUE_IDLE;
-      last_served <= '0;
+      state           <= ISSUE_IDLE;
+      last_served     <= '0;
+      block_pos       <= '0;
+      saved_pi        <= '0;
+      saved_last_data <= '0;
+      saved_mid       <= '0;
     end else begin
+      if (take) begin
+        last_served <= chosen;
+        cur_port    <= chosen;
+      end
+
       case (state)
         ISSUE_IDLE:
-          if (pick_valid) begin
-            issue_busy_set[pick] <= 1'b1;
-            last_served <= pick;
-            cur_port    <= pick;
-            cur_words   <= head[pick].words;
-            cur_last    <= head[pick].last;
-            cur_void    <= head[pick].void_chunk;
-            cur_verify  <= desc[pick].pi_mode != PI_INSERT;
-            cur_4k      <= desc[pick].block_4k;
-            cur_forced  <= !head[pick].void_chunk && !link_up;
-            if (!head[pick].void_chunk)
-              cur_status <= ST_PATH_DOWN;
-            else if (head[pick].status == ST_GOOD)
-              cur_status <= ST_ABORTED;
-            else
-              cur_status <= head[pick].status;
-            cur_pos    <= head[pick].first ? 10'd0 : block_pos[pick];
-            cur_word   <= '0;
-            cur_addr   <= {1'b0, head[pick].slot, 5'd0} + {3'd0, head[pick].slot, 3'd0};
-            words_done <= 1'b0;
-            if (head[pick].first)
-              state <= ISSUE_START_A;
-            else if (head[pick].void_chunk || !link_up)
-              state <= ISSUE_VOID;
-            else
-              state <= ISSUE_WORDS;
-          end
+          if (take)
+            state <= ISSUE_LOAD;
+
+        ISSUE_LOAD: begin
+          words_left   <= head[cur_port].words;
+          one_left     <= head[cur_port].words == 6'd1;
+          first_word   <= 1'b1;
+          resume       <= !head[cur_port].first && saved_mid[cur_port];
+          cur_last     <= head[cur_port].last;
+          cur_void     <= head[cur_port].void_chunk;
+          cur_verify   <= desc[cur_port].pi_mode != PI_INSERT;
+          cur_4k       <= desc[cur_port].block_4k;
+          cur_forced   <= !head[cur_port].void_chunk && !link_up;
+          if (!head[cur_port].void_chunk)
+            cur_status <= ST_PATH_DOWN;
+          else if (head[cur_port].status == ST_GOOD)
+            cur_status <= ST_ABORTED;
+          else
+            cur_status <= head[cur_port].status;
+          cur_pos      <= head[cur_port].first ? 10'd0 : block_pos[cur_port];
+          at_pi        <= !head[cur_port].first && saved_pi[cur_port];
+          at_last_data <= !head[cur_port].first && saved_last_data[cur_port];
+          cur_addr     <= {1'b0, head[cur_port].slot, 5'd0} + {3'd0, head[cur_port].slot, 3'd0};
+          words_done   <= 1'b0;
+          if (head[cur_port].first)
+            state <= ISSUE_START_A;
+          else if (head[cur_port].void_chunk || !link_up)
+            state <= ISSUE_VOID;
+          else
+            state <= ISSUE_WORDS;
+        end
 
         ISSUE_START_A: begin
           issue_slot.kind <= SLOT_START_A;
@@ -192,21 +235,32 @@ module pi_engine
         ISSUE_WORDS: begin
           issue_slot.kind       <= SLOT_READ;
           issue_slot.port       <= cur_port;
-          issue_slot.pi         <= word_pi;
-          issue_slot.restore    <= cur_word == '0 && cur_pos != '0 && !word_pi;
-          issue_slot.pi_resume  <= cur_word == '0 && word_pi;
-          issue_slot.chunk_last <= word_last && !needs_insert && !cur_last;
+          issue_slot.pi         <= at_pi;
+          issue_slot.restore    <= first_word && resume && !at_pi;
+          issue_slot.pi_resume  <= first_word && at_pi;
+          issue_slot.chunk_last <= one_left && !needs_insert && !cur_last;
           rd_en[cur_port] <= 1'b1;
-          raddr    <= cur_addr;
-          cur_addr <= cur_addr + 12'd1;
-          cur_word <= cur_word + 6'd1;
-          cur_pos  <= (word_pi || needs_insert) ? 10'd0 : cur_pos + 10'd1;
-          words_done <= word_last;
+          raddr        <= cur_addr;
+          cur_addr     <= cur_addr + 12'd1;
+          first_word   <= 1'b0;
+          words_left   <= words_left - 6'd1;
+          one_left     <= words_left == 6'd2;
+          cur_pos      <= block_done ? 10'd0 : cur_pos + 10'd1;
+          at_pi        <= next_pi;
+          at_last_data <= next_last_data;
+          words_done   <= one_left;
           if (needs_insert)
             state <= ISSUE_INSERT;
-          else if (word_last)
-            state <= cur_last ? ISSUE_END : ISSUE_IDLE;
-          issue_done <= word_last && !needs_insert && !cur_last;
+          else if (one_left)
+            state <= cur_last ? ISSUE_END : take ? ISSUE_LOAD : ISSUE_IDLE;
+
+          // the block position carries into the port's next chunk
+          if (one_left && !needs_insert && !cur_last) begin
+            block_pos[cur_port]       <= block_done ? 10'd0 : cur_pos + 10'd1;
+            saved_pi[cur_port]        <= next_pi;
+            saved_last_data[cur_port] <= next_last_data;
+            saved_mid[cur_port]       <= !block_done;
+          end
         end
 
         ISSUE_INSERT: begin
@@ -216,16 +270,20 @@ module pi_engine
           if (!words_done)
             state <= ISSUE_WORDS;
           else
-            state <= cur_last ? ISSUE_END : ISSUE_IDLE;
-          issue_done <= words_done && !cur_last;
+            state <= cur_last ? ISSUE_END : take ? ISSUE_LOAD : ISSUE_IDLE;
+          if (words_done && !cur_last) begin
+            block_pos[cur_port]       <= '0;
+            saved_pi[cur_port]        <= 1'b0;
+            saved_last_data[cur_port] <= 1'b0;
+            saved_mid[cur_port]       <= 1'b0;
+          end
         end
 
         ISSUE_END: begin
           issue_slot.kind       <= SLOT_END;
           issue_slot.port       <= cur_port;
           issue_slot.chunk_last <= 1'b1;
-          state      <= ISSUE_IDLE;
-          issue_done <= 1'b1;
+          state <= take ? ISSUE_LOAD : ISSUE_IDLE;
         end
 
         ISSUE_VOID: begin
@@ -234,8 +292,7 @@ module pi_engine
           issue_slot.chunk_last <= 1'b1;
           issue_slot.forced     <= cur_forced;
           issue_slot.status     <= cur_status;
-          state      <= ISSUE_IDLE;
-          issue_done <= 1'b1;
+          state <= take ? ISSUE_LOAD : ISSUE_IDLE;
         end
 
         default: state <= ISSUE_IDLE;
@@ -243,38 +300,40 @@ module pi_engine
     end
   end
 
-  // block position is written back once the chunk is issued
-  always_ff @(posedge clk_core)
-    if (rst_core)
-      block_pos <= '0;
-    else if (issue_done)
-      block_pos[cur_port] <= cur_pos;
-
-  // slice read, latency 2 in the slice and 1 in the select register with the syndrome
+  // slice read, latency 2 in the slice, then the select register
   slot_t       slot_1;
   slot_t       slot_2;
-  slot_t       slot_r;
-  logic [63:0] read_code;
-  logic [71:0] read_select;
-  logic [7:0]  read_syndrome;
-
-  assign read_select = rd_data[slot_2.port];
+  slot_t       slot_s;
+  logic [71:0] read_word;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       slot_1 <= '0;
       slot_2 <= '0;
-      slot_r <= '0;
+      slot_s <= '0;
     end else begin
       slot_1 <= issue_slot;
       slot_2 <= slot_1;
-      slot_r <= slot_2;
+      slot_s <= slot_2;
     end
-    read_code     <= read_select[63:0];
-    read_syndrome <= ecc_secded_pkg::ecc_check(read_select[63:0]) ^ read_select[71:64];
+    read_word <= rd_data[slot_2.port];
   end
 
-  // ecc
+  // ecc syndrome
+  slot_t       slot_y;
+  logic [63:0] read_code;
+  logic [7:0]  read_syndrome;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      slot_y <= '0;
+    else
+      slot_y <= slot_s;
+    read_code     <= read_word[63:0];
+    read_syndrome <= ecc_secded_pkg::ecc_check(read_word[63:0]) ^ read_word[71:64];
+  end
+
+  // ecc correction
   slot_t       slot_e;
   logic [63:0] decoded;
   logic        decoded_corrected;
@@ -296,14 +355,38 @@ module pi_engine
     if (rst_core)
       slot_e <= '0;
     else
-      slot_e <= slot_r;
+      slot_e <= slot_y;
     e_data          <= decoded;
-    e_corrected     <= slot_r.kind == SLOT_READ && decoded_corrected;
-    e_uncorrectable <= slot_r.kind == SLOT_READ && decoded_uncorrectable;
-    e_seed          <= slot_r.restore ? saved_advanced[slot_r.port] : 16'h0000;
+    e_corrected     <= slot_y.kind == SLOT_READ && decoded_corrected;
+    e_uncorrectable <= slot_y.kind == SLOT_READ && decoded_uncorrectable;
+    e_seed          <= slot_y.restore ? saved_advanced[slot_y.port] : 16'h0000;
   end
 
-  // crc term and tag checks
+  // crc partial terms, and the port's tags for the compares
+  slot_t       slot_p;
+  logic [63:0] p_data;
+  logic        p_corrected;
+  logic        p_uncorrectable;
+  logic [15:0] p_app_tag;
+  logic [15:0] p_app_mask;
+  logic [31:0] p_ref_expected;
+  logic [15:0] p_saved_crc;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      slot_p <= '0;
+    else
+      slot_p <= slot_e;
+    p_data          <= e_data;
+    p_corrected     <= e_corrected;
+    p_uncorrectable <= e_uncorrectable;
+    p_app_tag       <= desc[slot_e.port].app_tag;
+    p_app_mask      <= desc[slot_e.port].app_mask;
+    p_ref_expected  <= ref_expected[slot_e.port];
+    p_saved_crc     <= saved_crc[slot_e.port];
+  end
+
+  // crc term and tag compares
   slot_t       slot_t_;
   logic [63:0] t_data;
   logic        t_word;
@@ -313,32 +396,34 @@ module pi_engine
   logic        t_escape;
   logic        t_ref_ok;
   logic        t_resume_ok;
+  logic [15:0] t_saved_crc;
   logic [15:0] crc;
   logic [15:0] crc_advanced;
 
-  logic [15:0] e_guard;
-  logic [15:0] e_app;
-  logic [31:0] e_ref;
+  logic [15:0] p_guard;
+  logic [15:0] p_app;
+  logic [31:0] p_ref;
 
-  assign e_guard = {e_data[7:0], e_data[15:8]};
-  assign e_app   = {e_data[23:16], e_data[31:24]};
-  assign e_ref   = {e_data[39:32], e_data[47:40], e_data[55:48], e_data[63:56]};
+  assign p_guard = {p_data[7:0], p_data[15:8]};
+  assign p_app   = {p_data[23:16], p_data[31:24]};
+  assign p_ref   = {p_data[39:32], p_data[47:40], p_data[55:48], p_data[63:56]};
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       slot_t_ <= '0;
       t_word  <= 1'b0;
     end else begin
-      slot_t_ <= slot_e;
-      t_word  <= slot_e.kind == SLOT_READ && !slot_e.pi;
+      slot_t_ <= slot_p;
+      t_word  <= slot_p.kind == SLOT_READ && !slot_p.pi;
     end
-    t_data          <= e_data;
-    t_corrected     <= e_corrected;
-    t_uncorrectable <= e_uncorrectable;
-    t_app_ok    <= ((e_app ^ desc[slot_e.port].app_tag) & desc[slot_e.port].app_mask) == 16'h0000;
-    t_escape    <= e_app == 16'hFFFF;
-    t_ref_ok    <= e_ref == ref_expected[slot_e.port];
-    t_resume_ok <= e_guard == saved_crc[slot_e.port];
+    t_data          <= p_data;
+    t_corrected     <= p_corrected;
+    t_uncorrectable <= p_uncorrectable;
+    t_app_ok    <= ((p_app ^ p_app_tag) & p_app_mask) == 16'h0000;
+    t_escape    <= p_app == 16'hFFFF;
+    t_ref_ok    <= p_ref == p_ref_expected;
+    t_resume_ok <= p_guard == p_saved_crc;
+    t_saved_crc <= p_saved_crc;
   end
 
   pi_crc u_crc (
@@ -350,24 +435,47 @@ module pi_engine
     .crc_advanced (crc_advanced)
   );
 
-  // guard compare and inserted PI word
+  // guard compare and inserted PI word, with the checks combined in check order
   /* verilator lint_off UNUSEDSIGNAL */
   slot_t       slot_o;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] o_data;
   logic        o_corrected;
   logic        o_uncorrectable;
-  logic        o_guard_ok;
-  logic        o_app_ok;
-  logic        o_escape;
-  logic        o_ref_ok;
+  logic        o_fail;
+  logic        o_pass;
+  status_e     o_status;
   logic [15:0] o_computed;
+  logic        o_strip;
+  logic [31:0] o_block_bytes;
+  logic [31:0] o_total_bytes;
 
   logic [15:0] t_app_tag;
   logic [31:0] t_ref;
+  pi_mode_e    t_mode;
+  logic        t_4k;
+  logic [15:0] t_blocks;
+  logic        guard_ok;
+  logic        checks_ok;
+  status_e     check_status;
 
+  assign t_mode    = desc[slot_t_.port].pi_mode;
+  assign t_4k      = desc[slot_t_.port].block_4k;
+  assign t_blocks  = desc[slot_t_.port].block_count;
   assign t_app_tag = desc[slot_t_.port].app_tag;
   assign t_ref     = ref_expected[slot_t_.port];
+  assign guard_ok  = slot_t_.pi_resume ? t_resume_ok : crc == {t_data[7:0], t_data[15:8]};
+  assign checks_ok = t_escape || (guard_ok && t_app_ok && t_ref_ok);
+
+  always_comb
+    if (t_uncorrectable)
+      check_status = ST_ECC;
+    else if (!t_escape && !guard_ok)
+      check_status = ST_GUARD;
+    else if (!t_escape && !t_app_ok)
+      check_status = ST_APP_TAG;
+    else
+      check_status = ST_REF_TAG;
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
@@ -381,125 +489,88 @@ module pi_engine
       o_data <= t_data;
     o_corrected     <= t_corrected;
     o_uncorrectable <= t_uncorrectable;
-    o_guard_ok <= slot_t_.pi_resume ? t_resume_ok : crc == {t_data[7:0], t_data[15:8]};
-    o_computed <= slot_t_.pi_resume ? saved_crc[slot_t_.port] : crc;
-    o_app_ok   <= t_app_ok;
-    o_escape   <= t_escape;
-    o_ref_ok   <= t_ref_ok;
+    o_fail     <= slot_t_.kind == SLOT_READ && (t_uncorrectable || (slot_t_.pi && !checks_ok));
+    o_pass     <= slot_t_.kind == SLOT_INSERT ||
+                  (slot_t_.kind == SLOT_READ && slot_t_.pi && !t_uncorrectable && checks_ok);
+    o_status   <= check_status;
+    o_computed <= slot_t_.pi_resume ? t_saved_crc : crc;
+
+    // command sizes, read a stage early to keep them off the retire decision
+    o_strip       <= t_mode == PI_STRIP;
+    o_block_bytes <= (t_4k ? 32'd4096 : 32'd512) +
+                     (t_mode != PI_STRIP ? 32'd8 : 32'd0);
+    o_total_bytes <= (t_4k ? {4'd0, t_blocks, 12'd0} : {7'd0, t_blocks, 9'd0}) +
+                     (t_mode != PI_STRIP ? {13'd0, t_blocks, 3'd0} : 32'd0);
   end
 
-  // retire
+  // retire decision
   logic [1:0]  port_o;
-  /* verilator lint_off UNUSEDSIGNAL */
-  cmd_desc_t   desc_o;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic        dead;
-  logic [31:0] block_bytes;
-  logic [31:0] total_bytes;
+  logic        live;
   logic        emit;
-  pi_entry_t   entry;
+  entry_kind_e kind;
+  logic [3:0]  info;
   logic        passed;
   logic        failed;
-  status_e     fail_status;
+  logic        use_good;
   logic [31:0] fail_detail;
+  logic [63:0] word;
 
   assign port_o = slot_o.port;
-  assign desc_o = desc[port_o];
   assign dead   = ended[port_o];
+  assign live   = !dead && slot_o.kind inside {SLOT_READ, SLOT_INSERT, SLOT_END, SLOT_VOID};
+  assign failed = !dead && o_fail;
+  assign passed = !dead && o_pass;
+  assign emit   = live || slot_o.kind == SLOT_START_A || slot_o.kind == SLOT_START_B;
 
   always_comb begin
-    block_bytes = desc_o.block_4k ? 32'd4096 : 32'd512;
-    if (desc_o.pi_mode != PI_STRIP)
-      block_bytes = block_bytes + 32'd8;
-    total_bytes = desc_o.block_4k ? {4'd0, desc_o.block_count, 12'd0} : {7'd0, desc_o.block_count, 9'd0};
-    if (desc_o.pi_mode != PI_STRIP)
-      total_bytes = total_bytes + {13'd0, desc_o.block_count, 3'd0};
+    kind     = ENTRY_DATA;
+    info     = 4'd0;
+    use_good = 1'b0;
+    case (slot_o.kind)
+      SLOT_START_A: kind = ENTRY_START;
+      SLOT_START_B: begin
+        kind = ENTRY_START;
+        info = 4'd1;
+      end
+      SLOT_END: begin
+        kind     = ENTRY_END;
+        info     = ST_GOOD[3:0];
+        use_good = 1'b1;
+      end
+      SLOT_VOID: begin
+        kind     = ENTRY_END;
+        info     = slot_o.status[3:0];
+        use_good = slot_o.status == ST_RETRIES;
+      end
+      default:
+        if (o_fail) begin
+          kind     = ENTRY_END;
+          info     = o_status[3:0];
+          use_good = 1'b1;
+        end else if (o_pass) begin
+          if (o_strip && slot_o.kind == SLOT_READ)
+            kind = ENTRY_MARK;
+          else
+            info = 4'd1;
+        end
+    endcase
   end
 
-  always_comb begin
-    emit        = 1'b0;
-    entry       = '{port: port_o, kind: ENTRY_DATA, info: 4'd0, data: o_data};
-    passed      = 1'b0;
-    failed      = 1'b0;
-    fail_status = ST_GOOD;
-    fail_detail = '0;
-
-    case (slot_o.kind)
-      SLOT_READ:
-        if (!dead) begin
-          if (o_uncorrectable) begin
-            failed      = 1'b1;
-            fail_status = ST_ECC;
-          end else if (!slot_o.pi) begin
-            emit = 1'b1;
-          end else if (!o_escape && !o_guard_ok) begin
-            failed      = 1'b1;
-            fail_status = ST_GUARD;
-            fail_detail = {o_data[7:0], o_data[15:8], o_computed};
-          end else if (!o_escape && !o_app_ok) begin
-            failed      = 1'b1;
-            fail_status = ST_APP_TAG;
-            fail_detail = {o_data[23:16], o_data[31:24], 16'h0000};
-          end else if (!o_escape && !o_ref_ok) begin
-            failed      = 1'b1;
-            fail_status = ST_REF_TAG;
-            fail_detail = {o_data[39:32], o_data[47:40], o_data[55:48], o_data[63:56]};
-          end else begin
-            passed = 1'b1;
-            emit   = 1'b1;
-            if (desc_o.pi_mode == PI_STRIP)
-              entry.kind = ENTRY_MARK;
-            else
-              entry.info = 4'd1;
-          end
-        end
-
-      SLOT_INSERT:
-        if (!dead) begin
-          passed     = 1'b1;
-          emit       = 1'b1;
-          entry.info = 4'd1;
-        end
-
-      SLOT_START_A: begin
-        emit       = 1'b1;
-        entry.kind = ENTRY_START;
-        entry.data = {desc_o.initiator_mac, desc_o.cid};
-      end
-
-      SLOT_START_B: begin
-        emit       = 1'b1;
-        entry.kind = ENTRY_START;
-        entry.info = 4'd1;
-        entry.data = {32'd0, total_bytes};
-      end
-
-      SLOT_END:
-        if (!dead) begin
-          emit       = 1'b1;
-          entry.kind = ENTRY_END;
-          entry.info = ST_GOOD[3:0];
-          entry.data = {good_bytes[port_o], 32'd0};
-        end
-
-      SLOT_VOID:
-        if (!dead) begin
-          emit       = 1'b1;
-          entry.kind = ENTRY_END;
-          entry.info = slot_o.status[3:0];
-          entry.data = {slot_o.status == ST_RETRIES ? good_bytes[port_o] : 32'd0, 32'd0};
-        end
-
-      default: ;
+  always_comb
+    case (o_status)
+      ST_GUARD:   fail_detail = {o_data[7:0], o_data[15:8], o_computed};
+      ST_APP_TAG: fail_detail = {o_data[23:16], o_data[31:24], 16'h0000};
+      ST_REF_TAG: fail_detail = {o_data[39:32], o_data[47:40], o_data[55:48], o_data[63:56]};
+      default:    fail_detail = '0;
     endcase
 
-    if (failed) begin
-      emit       = 1'b1;
-      entry.kind = ENTRY_END;
-      entry.info = fail_status[3:0];
-      entry.data = {good_bytes[port_o], fail_detail};
-    end
-  end
+  always_comb
+    case (slot_o.kind)
+      SLOT_START_A: word = {desc[port_o].initiator_mac, desc[port_o].cid};
+      SLOT_START_B: word = {32'd0, o_total_bytes};
+      default:      word = o_data;
+    endcase
 
   always_comb begin
     retire_chunk_last = '0;
@@ -508,20 +579,12 @@ module pi_engine
     retire_end[port_o] = failed || (!dead && (slot_o.kind == SLOT_END || slot_o.kind == SLOT_VOID));
   end
 
-  // retire context
-  always_ff @(posedge clk_core) begin
-    if (slot_o.kind == SLOT_START_A) begin
-      good_bytes[port_o]   <= '0;
-      ref_expected[port_o] <= desc_o.lba[31:0];
-    end else if (passed) begin
-      good_bytes[port_o]   <= good_bytes[port_o] + block_bytes;
-      ref_expected[port_o] <= ref_expected[port_o] + 32'd1;
-    end
+  // crc state saved at the end of a chunk
+  always_ff @(posedge clk_core)
     if (retire_chunk_last[port_o]) begin
       saved_crc[port_o]      <= crc;
       saved_advanced[port_o] <= crc_advanced;
     end
-  end
 
   // port state
   always_ff @(posedge clk_core) begin
@@ -532,7 +595,7 @@ module pi_engine
       abort   <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (issue_busy_set[p])
+        if (take && chosen == 2'(p))
           busy[p] <= 1'b1;
         else if (pop_now[p])
           busy[p] <= 1'b0;
@@ -552,6 +615,66 @@ module pi_engine
     end
   end
 
+  // Retire write, one cycle after the decision. The good bytes are read here, so an
+  // END sees the block that passed in the cycle before it.
+  logic            write_valid;
+  logic [1:0]      r_port;
+  entry_kind_e     r_kind;
+  logic [3:0]      r_info;
+  logic [63:0]     r_word;
+  logic [31:0]     r_detail;
+  logic            r_failed;
+  status_e         r_status;
+  logic            r_use_good;
+  logic            r_passed;
+  logic            r_start;
+  logic [31:0]     r_block_bytes;
+  logic            r_corrected;
+  logic            r_uncorrectable;
+  pi_entry_t       write_entry;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      write_valid     <= 1'b0;
+      r_failed        <= 1'b0;
+      r_passed        <= 1'b0;
+      r_start         <= 1'b0;
+      r_corrected     <= 1'b0;
+      r_uncorrectable <= 1'b0;
+    end else begin
+      write_valid     <= emit;
+      r_failed        <= failed;
+      r_passed        <= passed;
+      r_start         <= slot_o.kind == SLOT_START_A;
+      r_corrected     <= slot_o.kind == SLOT_READ && o_corrected;
+      r_uncorrectable <= slot_o.kind == SLOT_READ && o_uncorrectable;
+    end
+    r_port        <= port_o;
+    r_kind        <= kind;
+    r_info        <= info;
+    r_word        <= word;
+    r_detail      <= fail_detail;
+    r_status      <= o_status;
+    r_use_good    <= use_good;
+    r_block_bytes <= o_block_bytes;
+  end
+
+  always_comb begin
+    write_entry = '{port: r_port, kind: r_kind, info: r_info, data: r_word};
+    if (r_kind == ENTRY_END)
+      write_entry.data = {r_use_good ? good_bytes[r_port] : 32'd0, r_failed ? r_detail : 32'd0};
+  end
+
+  // retire context
+  always_ff @(posedge clk_core)
+    if (r_start) begin
+      good_bytes[r_port]   <= '0;
+      ref_expected[r_port] <= desc[r_port].lba[31:0];
+    end else if (r_passed) begin
+      good_bytes[r_port]   <= good_bytes[r_port] + r_block_bytes;
+      ref_expected[r_port] <= ref_expected[r_port] + 32'd1;
+    end
+
   // statistics
   always_ff @(posedge clk_core) begin
     guard_error       <= '0;
@@ -560,59 +683,61 @@ module pi_engine
     ecc_corrected     <= '0;
     ecc_uncorrectable <= '0;
     if (!rst_core) begin
-      guard_error[port_o]       <= failed && fail_status == ST_GUARD;
-      ref_tag_error[port_o]     <= failed && fail_status == ST_REF_TAG;
-      app_tag_error[port_o]     <= failed && fail_status == ST_APP_TAG;
-      ecc_corrected[port_o]     <= slot_o.kind == SLOT_READ && o_corrected;
-      ecc_uncorrectable[port_o] <= slot_o.kind == SLOT_READ && o_uncorrectable;
+      guard_error[r_port]       <= r_failed && r_status == ST_GUARD;
+      ref_tag_error[r_port]     <= r_failed && r_status == ST_REF_TAG;
+      app_tag_error[r_port]     <= r_failed && r_status == ST_APP_TAG;
+      ecc_corrected[r_port]     <= r_corrected;
+      ecc_uncorrectable[r_port] <= r_uncorrectable;
     end
   end
 
   // output fifo
-  logic            write_valid;
-  pi_entry_t       write_entry;
+  // The reserve keeps the FIFO from filling, so a read never meets the write address
+  // and Yosys can leave out its collision bypass on the read data.
+  (* no_rw_check *)
   pi_entry_t       fifo_ram [FIFO_DEPTH];
   logic [9:0]      write_ptr;
   logic [9:0]      read_ptr;
-  logic [9:0]      fill;
+  logic [9:0]      read_next;
+  logic            empty;
   logic            ram_valid;
   pi_entry_t       ram_entry;
   logic            advance;
   logic            ram_read;
   logic            taken;
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core)
-      write_valid <= 1'b0;
-    else
-      write_valid <= emit;
-    write_entry <= entry;
-  end
-
   always_ff @(posedge clk_core)
     if (write_valid)
       fifo_ram[write_ptr[8:0]] <= write_entry;
 
-  assign fill     = write_ptr - read_ptr;
   assign advance  = ram_valid && (!out_valid || out_ready);
-  assign ram_read = fill != '0 && (!ram_valid || advance);
+  assign ram_read = !empty && (!ram_valid || advance);
   assign taken    = out_valid && out_ready;
 
   always_ff @(posedge clk_core)
     if (ram_read)
       ram_entry <= fifo_ram[read_ptr[8:0]];
 
+  // the empty flag compares against the read pointer's next value, kept in its own register
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       write_ptr <= '0;
       read_ptr  <= '0;
+      read_next <= 10'd1;
+      empty     <= 1'b1;
       ram_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       if (write_valid)
         write_ptr <= write_ptr + 10'd1;
-      if (ram_read)
-        read_ptr <= read_ptr + 10'd1;
+      if (ram_read) begin
+        read_ptr  <= read_next;
+        read_next <= read_next + 10'd1;
+      end
+      if (write_valid)
+        empty <= 1'b0;
+      else if (ram_read)
+        empty <= read_next == write_ptr;
       if (ram_read)
         ram_valid <= 1'b1;
       else if (advance)
@@ -634,11 +759,11 @@ module pi_engine
       fifo_room <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        queued[p] <= queued[p] + 9'(write_valid && write_entry.port == 2'(p))
+        queued[p] <= queued[p] + 9'(write_valid && r_port == 2'(p))
                                - 9'(taken && out.port == 2'(p));
         ring_ok[p] <= {1'b0, ring_free[p]} >= 12'(RING_RESERVE) + {2'b0, queued[p], 1'b0};
       end
-      fifo_room <= fill <= 10'(FIFO_DEPTH - FIFO_RESERVE);
+      fifo_room <= 10'(write_ptr - read_ptr) <= 10'(FIFO_DEPTH - FIFO_RESERVE);
     end
   end
 

@@ -4,7 +4,7 @@ set -euo pipefail
 
 seed=${1:-1}
 root=$(pwd)
-out=build/engine/ooc
+out=${ENGINE_BUILD:-build/engine}/ooc
 mkdir -p "$out"
 status=0
 rtl=""
@@ -16,6 +16,14 @@ done
 
 for top in ooc_crc pi_engine packetizer resp_framer; do
   yosys -q -l "$out/$top.synth.log" -p "read_slang $rtl --top $top; synth_ecp5 -top $top -json $out/$top.json" > /dev/null
+
+  # the engine and the packetizer keep every path within five LUT levels
+  case "$top" in
+    pi_engine|packetizer)
+      echo "$top levels:"
+      python3 tb/unit/engine/levels.py "$out/$top.json" --show 3 || status=1 ;;
+  esac
+
   rm -f "$out/$top.seed$seed.log"
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 116 --seed "$seed" \
     --json "$out/$top.json" --log "$out/$top.seed$seed.log" > /dev/null 2>&1 || true

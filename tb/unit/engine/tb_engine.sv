@@ -86,10 +86,25 @@ module tb_engine;
     .op_valid, .op, .op_ready
   );
 
+  // The engine's ring check counts the entries still queued in the engine and covers
+  // the rest, those in the packetizer's skid register too, with its reserve. A framer
+  // must therefore never hold the packetizer for ring space.
+  int space_holds = 0;
+
   for (genvar p = 0; p < 4; p++) begin : g_framer
     always @(posedge clk)
       if (status_frame[p] && u_framer.mode == 3'd5)
         resends++;
+
+    always @(posedge clk)
+      if (!rst && op_valid[p] && u_framer.run_idle && !u_framer.take_reject &&
+          ((op.kind == OP_WRITE && !u_framer.doomed && !u_framer.room_word) ||
+           (op.kind == OP_END && !u_framer.room_frame))) begin
+        if (space_holds < 5)
+          $display("%0d: port %0d holds the packetizer for ring space", cycle, p);
+        space_holds++;
+        errors++;
+      end
 
     resp_framer #(.PORT (3'(p))) u_framer (
       .clk_core (clk), .rst_core (rst), .port_mac (port_mac[p]), .link_up (link_up),
@@ -869,6 +884,13 @@ module tb_engine;
       errors++;
     end
 
+  // the output FIFO never fills, which its RAM mapping relies on
+  always @(posedge clk)
+    if (!rst && u_engine.write_valid && 10'(u_engine.write_ptr - u_engine.read_ptr) >= 10'd512) begin
+      $display("%0d: engine output FIFO overflow", cycle);
+      errors++;
+    end
+
   // scenarios
   int link_drop_at = -1;
   int guard_before [4];
@@ -1141,6 +1163,7 @@ module tb_engine;
       end
     end
 
+    $display("packetizer held for ring space in %0d cycles", space_holds);
     if (errors != 0 || checked_frames == 0) begin
       $display("FAIL: %0d errors, %0d frames checked", errors, checked_frames);
       $fatal(1, "FAIL");
