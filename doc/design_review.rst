@@ -55,11 +55,17 @@ known issues of the README.
      - The receive FIFO stores whole frames and releases a frame only after
        its good end. A write-side reset rewinds to the last frame boundary
        and leaves the read side alone. A tx_clk reset ends every command with
-       frames in the TX buffer with ABORTED.
+       frames in the TX buffer with ABORTED. The framer keeps each command
+       until its status frame has left and, after a tx_clk reset, writes
+       ABORTED only for those beyond the sent position that the MAC reports.
+       The MAC reports the position from before the reset, which lags the
+       wire by up to 2.6 us, until it is changed to hold the end of the last
+       frame sent.
      - top-level tests reset_rx, reset_tx, reset_core, reset_link_rx and
-       reset_link_tx pass; reset_tx_after_status (a second status sent when
-       the tx_clk reset falls within about 2 us of a status frame) is a
-       listed miss
+       reset_link_tx pass; reset_tx_after_status (resets from 40 ns before
+       to 3.2 us after a status frame's end, one of them cutting only its
+       last FCS byte) is a listed miss on the present MAC and passes with
+       the MAC changed
    * - 4
      - A core reset alone clears a commit pointer from 37 to 0, five Gray
        bits at once, and the tx_clk side can capture 24 and send stale
@@ -209,10 +215,15 @@ known issues of the README.
        at a link loss and never sent again, so that initiator gets no status
        within 50 us.
      - medium
-     - None yet. Re-sending needs the rejections tracked like accepted
-       commands. The interface manual states that such a status is dropped
-       and that the initiator's own timeout covers the command.
-     - listed in the known issues of the README
+     - The framer keeps each rejection in a 16-entry table until its status
+       frame has left, and writes a dropped one again with its own status
+       and no second error log entry. After a link loss it follows the
+       hold, up to 46.8 us after the flush, because it must not delay the
+       PATH_DOWN statuses of accepted commands. The 50 us bound covers the
+       accepted commands only.
+     - top-level test rejection_behind_frame, a rejection behind a
+       1,352-byte frame at a transmit reset and at a link loss (sent again
+       2.0 us and 57.9 us after the event), which fails without the fix
    * - 17
      - At a link loss the engine's output FIFO can hold a whole checked
        command behind the open one. Its START reaches the framer after the

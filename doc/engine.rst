@@ -22,6 +22,13 @@ start and end a command. Slots never stall once issued, because a chunk is only
 started when the output FIFO and the port's TX ring have room for everything it
 can produce.
 
+The round-robin choice of the next port is registered one cycle ahead. It is
+taken in the last issue cycle of the current chunk, after the chosen port's
+flags are checked again, and the chosen chunk's fields are loaded from
+``head[p]`` and ``desc[p]`` in the cycle after. Back-to-back chunks therefore
+still cost one cycle between them, as a single selection cycle did, while no
+path runs from the port flags through the choice into the chunk fields.
+
 .. list-table:: Engine stages
    :header-rows: 1
 
@@ -30,31 +37,49 @@ can produce.
      - Work
    * - 0
      - issue
-     - round-robin choice of a port, slot flags from the block position, ``rd_en`` and ``raddr``
+     - round-robin choice and chunk load, slot flags, ``rd_en`` and ``raddr``
    * - 1, 2
      - slice
      - RAM output register and pair select inside the reorder slice
    * - 3
      - select
-     - 4-to-1 slice select, ECC syndrome of the selected word
+     - 4-to-1 slice select
    * - 4
+     - syndrome
+     - ECC syndrome of the selected word
+   * - 5
      - correct
      - ECC correction and flags from the registered syndrome
-   * - 5
+   * - 6
+     - partial
+     - CRC data term of each 16-bit quarter, port's tags and saved CRC read
+   * - 7
      - term
      - CRC data term, application and reference tag compares
-   * - 6
+   * - 8
      - check
-     - CRC loop, guard compare, inserted PI word
-   * - 7
+     - CRC loop, guard compare, checks combined in check order, inserted PI word
+   * - 9
      - retire
-     - check order, pass or failure, context update, FIFO write
+     - pass or failure, end of command, pops and ``abort[p]``
+   * - 10
+     - write
+     - entry with the good bytes, good bytes and reference tag update, FIFO write
+
+Every stage is at most five LUT levels deep, as counted in Timing and resources.
 
 The ECC decision is the one of ``ecc_decode``, split at the syndrome
 (``pi_ecc``). The single-stage decoder is about nine LUT levels deep and limited
-the engine to 120 MHz out of context. The split version is proven equal to
+the engine to 120 MHz out of context. The corrected flag is a table of the 256
+syndromes, read with a shift so that Yosys does not turn it into a ROM and move
+the syndrome register behind it. The split version is proven equal to
 ``ecc_decode`` for all 2^72 code words by a Yosys SAT miter
 (``tb/unit/engine/ecc_equiv.ys``).
+
+The retire stage decides from flags that the check stage has already combined
+(``o_fail``, ``o_pass`` and the status in check order), so the decision is two
+LUT levels after the ``ended`` flag of the port. The write stage reads the good
+bytes for an END entry, so an END sees a block that passed one cycle before it.
 
 The output FIFO holds 512 entries of 72 bits in two EBRs. Each entry is one of the
 following.
@@ -84,10 +109,14 @@ following.
 Per-port context
 ----------------
 
-The issue stage keeps the host word position in the current block for each port.
-The retire stage keeps the rest. A port has at most one chunk in the pipeline, and
-its next chunk is not chosen before the previous one has retired and been popped,
-so every stage reads a context that no other slot of the port is changing.
+The issue stage keeps the host word position in the current block for each port,
+with three flags derived from it (at the PI word, at the last data word, inside a
+block), so that a chunk starts without comparing the position. The retire and
+write stages keep the rest. A port has at most one chunk in the pipeline, and its
+next chunk is not chosen before the previous one has retired and been popped, so
+every stage reads a context that no other slot of the port is changing. Inside a
+chunk the reference tag is written at the write stage of a PI word and read at
+the partial stage of the port's next PI word, at least 64 slots later.
 
 .. list-table:: Port context
    :header-rows: 1
@@ -98,6 +127,9 @@ so every stage reads a context that no other slot of the port is changing.
    * - block position, host words
      - 10
      - issue
+   * - block position flags
+     - 3
+     - issue
    * - saved guard CRC
      - 16
      - retire
@@ -106,10 +138,10 @@ so every stage reads a context that no other slot of the port is changing.
      - retire
    * - expected reference tag
      - 32
-     - retire
+     - write
    * - good bytes (output bytes of passed blocks)
      - 32
-     - retire
+     - write
    * - busy, pop due, ended
      - 3
      - retire
@@ -123,9 +155,11 @@ CRC carry
 
 The guard is CRC-16 with polynomial 0x8BB7 over 64 bits per cycle. The CRC of a
 word is linear in the state and in the data, so it is computed as the data matrix
-applied to the word, registered one stage ahead, XORed with the state matrix applied
-to the running state. The loop is the 16x16 state matrix and one XOR. Its rows have
-at most 13 ones, so the loop is two to three LUT levels.
+applied to the word, registered ahead of the loop, XORed with the state matrix
+applied to the running state. The data term takes two stages: the partial terms of
+the four 16-bit quarters of the word, then their XOR with the seed. The loop is the
+16x16 state matrix and one XOR. Its rows have at most 13 ones, so the loop is two
+to three LUT levels.
 
 The loop register clears in every cycle that carries no data word, as a synchronous
 reset. A block start is therefore always preceded by such a cycle (the PI word, the
@@ -136,7 +170,7 @@ already advanced over 64 bits, and the first data word of the next chunk adds th
 advanced value to its data term. When the PI word is the first word of a chunk, the
 guard is compared against the saved state.
 
-The CRC loop alone closes at 258 MHz or more out of context (``ooc_crc``).
+The CRC loop alone closes at 313 MHz or more out of context (``ooc_crc``).
 
 PI operations
 -------------
@@ -210,6 +244,29 @@ each ring word to the port's framer as an append operation. The word that ends a
 frame carries a frame-end mark, and a passed block end becomes a PASS operation
 after the block's last word.
 
+Packetizer pipeline
+-------------------
+
+Entries enter through a two-entry skid register, so ``in_ready`` is a flip-flop and
+no path runs from the engine's output register into the sequencer's decision. The
+sequencer works on the context of one port, held in a working register. An entry
+of another port first swaps the working register with that port's saved context,
+which takes one cycle, about once per chunk.
+
+The sequencer never compares the bytes left in the frame. Three flags are kept with
+them (at most 8 left, exactly 8 left, and a frame end that needs two ring words)
+and are updated whenever the count drops by 8. The values that open a frame (its
+length, the bytes left after the held ones, the command bytes after the frame and
+their flags) are registered during the five header cycles, because the entry and
+the fields they are computed from stay the same from the cycle before the header
+to its last word.
+
+The sequencer only describes each operation. A build stage in the next cycle
+rotates the word, merges the port's held bytes, which it keeps itself, and clears
+the lanes beyond the frame end. The output register and a skid register behind it
+let neither the sequencer nor the build stage wait on a framer's ``op_ready``. The
+sequencer stops only while the build stage and the skid register are both full.
+
 Commit rule
 -----------
 
@@ -224,7 +281,8 @@ commit several frames (a 4,096-byte block at P = 256 spans 17), so the framer
 counts the complete frames written since the last commit and paces their pulses
 out one per cycle. Frames take at least five cycles to write, so the backlog never
 grows. A status frame is counted when its last word is written, unless a transmit
-reset is in progress.
+reset is in progress, and a status frame written again after a flush or a transmit
+reset is counted again.
 
 Discard and status
 ------------------
@@ -237,27 +295,38 @@ record (the MAC pads it), committed as soon as its last word is written. Every
 non-GOOD status frame is also offered to the error log, and the framer waits for
 the log to take the previous entry before it starts another one.
 
-Between two accepted commands the framer drains the parser's reject queue,
-except after a link loss as described below. A rejected command gets a status
-frame and an error log entry but is not tracked, because it holds no table
-entry.
+A rejected command gets a status frame and an error log entry. The framer writes
+rejection status frames between two accepted commands, except after a link loss as
+described below.
 
-The framer tracks the ring end of the status frame of every accepted command in a
-32-entry table with the command id and initiator MAC. When ``txb_consumed`` has
-passed that end, ``cmd_closed`` is pulsed once for the command.
+The framer keeps every command until its status frame has left the wire, so that
+it can write the status frame again if a flush or a transmit reset drops it.
+Accepted commands go into a 32-entry table at their END. Rejections move from the
+parser's 8-entry queue into a 16-entry table whenever it has a free entry. An entry
+holds the command id, the initiator MAC (and for a rejection its status) and the
+ring end of its status frame. Each table has a head, a send and a tail pointer.
+Entries from head to send have a status frame in the ring, and entries from send to
+tail wait for one. Once the sent position has passed an entry's ring end, the entry
+is released, and for an accepted command ``cmd_closed`` is pulsed once. The sent
+position is ``txb_consumed``, except after a transmit reset as described below. A
+fourth pointer marks the rejections that have had an error log entry, so a
+rejection written again gets none.
 
 Link-loss flush
 ---------------
 
 When ``link_up`` falls the framer finishes the status frame it is writing, raises
 ``txb_flush_req`` and waits for ``txb_flush_ack``. Four cycles after the
-acknowledgement it reads ``txb_consumed``, closes the tracked commands whose status
+acknowledgement it reads ``txb_consumed``, releases the entries whose status
 frames were sent, drops its uncommitted words and marks the command in progress as
-doomed. It commits nothing while the request is high. It then lowers the request, waits for the acknowledgement to fall, and
-writes a new PATH_DOWN status frame (good bytes zero) for every tracked command
-whose status frame was dropped. A doomed command writes no more data and ends with
+doomed. It commits nothing while the request is high. It then moves both send
+pointers back to the heads, lowers the request, waits for the acknowledgement to
+fall, and writes a new PATH_DOWN status frame (good bytes zero) for every accepted
+command left in its table. A doomed command writes no more data and ends with
 PATH_DOWN whatever status the engine gives it. Commands not yet started are ended
-by the engine with PATH_DOWN, so no command is reported twice.
+by the engine with PATH_DOWN, so no command is reported twice. The rejections left
+in the table are written again with their own status, after the hold described
+below.
 
 Entries that left the engine before the loss can still hold whole commands
 (a single-block command in verify and pass mode is 68 entries) with checked data and a GOOD end. The
@@ -266,9 +335,9 @@ and ``link_up`` is high again, or until 4,095 cycles (46.8 us) after the flush
 while the link stays down, so that the PATH_DOWN rejections of new commands are
 not held for as long as the link is down. A command that starts while the flag is set or
 ``link_up`` is low is doomed with PATH_DOWN at its START, so it writes no data
-frame. No rejection is taken while the flag is set, because every command that
-reaches the framer in that time was open at the loss and its PATH_DOWN status
-must not wait behind rejections. The parser accepts nothing while ``link_up`` is
+frame. No rejection status frame is written while the flag is set, because every
+command that reaches the framer in that time was open at the loss and its PATH_DOWN
+status must not wait behind rejections. The parser accepts nothing while ``link_up`` is
 low, so no new command is doomed.
 
 This relies on ``link_up`` staying low until the commands that were open at
@@ -283,9 +352,36 @@ long as ``txb_flush_ack`` is high, and moves it to the end of the dropped region
 only when the acknowledgement falls after the request. Frames committed while
 the request is high are held and sent after the flush.
 
-A transmit reset (``txb_tx_reset``) empties the ring. The framer stops, holds its
-pointers at zero while the reset lasts, then writes an ABORTED status frame for
-every tracked command and dooms the command in progress with ABORTED.
+Transmit reset
+--------------
+
+A transmit reset (``txb_tx_reset``) empties the ring. The framer stops and holds its
+pointers at zero while the reset lasts. It takes ``txb_consumed`` from the first
+cycle of the reset as the sent position, and while ``txb_tx_reset`` stays high it
+takes every later value except zero. Zero is the restart point, to which the MAC
+moves ``txb_consumed`` at its jump, and it says nothing about what was sent. When
+``txb_tx_reset`` falls, the framer releases the entries whose status frames lie
+before the sent position, moves both send pointers back to the heads, writes an
+ABORTED status frame for every accepted command left, writes the status frames of
+the rejections left once it is back in normal operation, and dooms the command in
+progress with ABORTED. A command therefore gets a
+second status only if its status frame was sent but lies beyond the sent position.
+
+A transmit reset that comes during a flush, before the send pointers have been
+moved back, keeps the position from the first cycle of the reset. In a flush the
+MAC moves its pointer over the frames that it drops, so later values can lie beyond
+status frames that never left. ``ring_free`` reads zero while the reset lasts, so
+the engine starts no chunk for the port.
+
+How close the sent position comes to the wire depends on the MAC. The MAC steps
+``txb_consumed`` over a frame only after the frame has ended, at one word per
+16 ns, and the steps over a long frame delay those over the frames behind it. A
+status frame that follows a 1,514-byte frame is passed about 2.6 us after it has
+left. The steps stop at the reset, and the core side takes no new value until its
+jump. An exact position needs a MAC that keeps stepping through the reset, counts
+a frame as sent only once its last FCS byte has reached the output register, and
+holds the end of the last frame sent in ``txb_consumed`` from its jump until
+``txb_tx_reset`` falls.
 
 Space and ordering
 ------------------
@@ -293,10 +389,26 @@ Space and ordering
 A chunk is started only when the output FIFO has 128 free entries and the port's
 ring has 96 words plus two per queued entry of that port free. A chunk produces at
 most 44 entries (two starts, 40 words, one inserted PI, one end), and q queued
-entries need at most 1.2 q + 7 ring words, so neither the FIFO nor a ring can
-overflow. A port whose ring is full stops getting chunks but never stalls the
-packetizer. Only a framer that is writing a status frame or flushing holds the
-packetizer, for a bounded number of cycles.
+entries need at most 1.2 q + 7 ring words.
+
+An entry counts as queued from its FIFO write until the packetizer's skid register
+takes it. The check therefore misses the words of the two entries in the skid
+register, of three operations between the sequencer and the framer (build stage,
+output and skid registers), and of three ring writes that ``ring_free`` and the
+registered check have not yet seen. At a chunk start the port needs at most
+1.2 (q + 44 + 2) + 7 + 3 + 3 = 1.2 q + 68.2 words against at least 96 + 2 q free,
+which leaves 27.8 words at q = 0. Even at the largest output of a single entry,
+eight words (a frame end over two ring words, the next header and a flush word),
+the two entries in the skid register leave 14. A port whose ring is full stops
+getting chunks but never stalls the packetizer. Only a framer that is writing a
+status frame, flushing or in a transmit reset holds the packetizer, the last for as
+long as the reset lasts.
+
+The skid register only takes entries out of the FIFO earlier. When a chunk is
+started the FIFO holds at most 384 entries, so with that chunk's 44 and the 11
+slots still in the pipeline it never holds more than 440 of its 512. Its RAM is
+therefore mapped without the bypass that a read of the address being written
+would need (``no_rw_check``).
 
 The longest uncommitted stretch of a ring is one protected block plus the P - 1
 bytes of the frame that began before it. With 4,104-byte blocks and P = 1,482 that
@@ -338,8 +450,9 @@ PI word, one selection cycle per chunk and three slots per command.
 One-block commands take 660 bytes on the wire (one 576-byte data frame and an
 84-byte status frame), 189,400 commands per second per port, at 70 cycles each.
 The packetizer needs one cycle per output word, five per frame header, one per
-block end and at most one more per frame edge, which is at most 72% of the cycles
-at P = 1,482 and 71% at P = 256.
+block end, at most one more per frame edge and one per change of port (at most one
+per chunk, 1.5 million per second), which is at most 74% of the cycles at
+P = 1,482 and 73% at P = 256.
 
 Timing and resources
 --------------------
@@ -360,29 +473,64 @@ context with a 116 MHz target (``tb/unit/engine/ooc.sh SEED``)::
      - Seed 3
      - Critical path
    * - CRC loop alone (``ooc_crc``)
-     - 258.1 MHz
-     - 275.5 MHz
-     - 270.1 MHz
+     - 326.5 MHz
+     - 313.4 MHz
+     - 321.5 MHz
      - state register through the state matrix
-   * - ``pi_engine``
+   * - ``resp_framer``
+     - 143.3 MHz
+     - 141.6 MHz
+     - not run
+     - status frame flag through the op acceptance to the tracking table write (seed 1)
+
+Every unit meets 116 MHz (8.6 ns) on every seed run. The framer was run again on
+seeds 1 and 2 only, after the rejection table was added. Before it, the same
+commands gave 153.4 MHz on both seeds. 
+The engine and the packetizer are held to 150 MHz (6.67 ns) out of context and to
+five LUT levels, because the routed full design stretches their nets between the
+RAMs, the slices and the neighbouring units. The engine's worst path there had
+14.35 ns of routing over 10 cells (Full design routed, worst paths). Both units
+were run through the project's out-of-context flow (``scripts/ooc.sh``, seeds 1 to
+3) with its clock file asking for 150 MHz instead of the committed 116.7 MHz,
+before the pipeline changes (commit 8cc09ce) and after them.
+
+.. list-table:: Out-of-context results at a 150 MHz target
+   :header-rows: 1
+
+   * - Unit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Critical path
+   * - ``pi_engine`` before
      - 133.3 MHz
      - 134.3 MHz
      - 125.9 MHz
-     - check results through the retire decision to the reference tag (seed 3)
-   * - ``packetizer``
+     - ring flag through the chunk choice to the chunk status (seed 1, 7.50 ns)
+   * - ``pi_engine``
+     - 181.9 MHz
+     - 176.7 MHz
+     - 179.6 MHz
+     - output FIFO RAM to the output register, 4.26 ns of 5.50 ns the RAM's clock-to-output (seed 1)
+   * - ``packetizer`` before
      - 133.3 MHz
      - 124.1 MHz
      - 127.6 MHz
-     - port context through the next-value logic to the header word count (seed 2)
-   * - ``resp_framer``
-     - 140.0 MHz
-     - 144.6 MHz
-     - not run
-     - tracking table head through the sent test to the resend index (seed 1)
+     - port context through the next-value logic to the header word count (seed 2, 8.06 ns)
+   * - ``packetizer``
+     - 165.8 MHz
+     - 165.7 MHz
+     - 166.7 MHz
+     - head entry through the sequencer decision to the skid and context enables (6.03 ns)
 
-Every unit meets 116 MHz (8.6 ns) on every seed run. The framer was run again on
-seeds 1 and 2 only after the frame counters moved to the commit. The engine and the packetizer
-reach 7.6 ns on some seeds only, at 7.9 ns and 8.1 ns in the worst case.
+The other worst engine paths after the changes are the good bytes adder of the
+write stage (seed 2, 5.66 ns) and the command byte count of the check stage (seed
+3, 5.57 ns). Every path of the two units is at most five LUT levels deep, counted
+on the synthesized netlist as one level per routed net into a LUT, a carry chain,
+a wide-mux select or a LUT RAM read (``tb/unit/engine/levels.py``, which
+``tb/unit/engine/ooc.sh`` runs on both units and which fails above five). Before
+the changes the engine had 402 end points deeper than five levels, up to seven,
+and the packetizer 1,015, up to eight.
 
 .. list-table:: Utilization against the estimates
    :header-rows: 1
@@ -393,26 +541,30 @@ reach 7.6 ns on some seeds only, at 7.9 ns and 8.1 ns in the worst case.
      - EBRs
      - Estimate
    * - ``pi_engine``
-     - 3,107
-     - 1,367
+     - 2,974
+     - 1,657
      - 2
      - 4,000 LUTs, 2 EBRs
    * - ``packetizer``
-     - 2,403
-     - 1,116
+     - 2,158
+     - 1,426
      - 0
      - 1,500 LUTs, 2 EBRs
    * - ``resp_framer``
-     - 1,361
-     - 481
+     - 1,626
+     - 535
      - 0
      - 1,200 LUTs and 1 EBR with the parser
 
-The engine and packetizer of one engine take 5,510 LUTs against 5,500 for the
-pair. The packetizer alone is over its share because every field of its four port
-contexts passes a 4-to-1 read mux. The framer with the parser (about 280 LUTs and
-one EBR) is about 440 LUTs over its estimate per port, mostly in the tracking
-table (228 LUTs of distributed RAM) and the status frame composer.
+The engine's and the packetizer's rows give the placed TRELLIS_COMB and TRELLIS_FF
+counts of seed 1 of the 150 MHz runs, 5,132 cells for the pair against 5,500
+estimated. Before the changes they were 3,201 and 1,367, and 2,437 and 1,116. The
+packetizer alone is over its share, mostly in its four saved port contexts and the
+working context's next-value logic. The framer's row gives the placed TRELLIS_COMB
+and TRELLIS_FF counts of seed 1. The framer with the parser (about 280 LUTs and one
+EBR) is about 710 LUTs over its estimate per port, mostly in the two tables (59
+distributed 16x4 RAMs) and the status frame composer. The rejection table added 181
+LUTs and 41 flip-flops, against 1,445 and 494 before it in the same run.
 
 Verification
 ------------
@@ -439,6 +591,15 @@ behind a slow MAC, and a transmit reset of one port. Under link loss and reset
 the outcome depends on timing, so there each frame is checked against its own
 command and every command must get exactly one status frame.
 
+Two assertions hold in every phase. No framer may hold the packetizer for ring
+space, that is leave an append waiting without ``room_word`` or an END without
+``room_frame`` while it is running, which checks the engine's ring rule with the
+entries in the packetizer's skid register. The engine's output FIFO must never
+fill, which its RAM mapping relies on. The slow-MAC phase brings the rings to the
+engine's reserve. With the reserve lowered to 48 words the testbench still passes,
+and at 32 words the ring assertion fails, for the design before the skid register
+as well.
+
 Six further link losses run single-block and three-block commands in verify and
 pass mode (P = 1,482) behind a MAC that sends at the wire's own rate, with
 ``link_up`` low for 4,000 cycles (45.7 us). The error log is stalled for 1,500
@@ -457,24 +618,45 @@ rejections right after the flush (rejections ahead of 8 or 9 open commands) and 
 one that does not doom commands started after the loss (a data frame and a GOOD
 status after the loss on every port), the frame count on a framer that counts data frames
 when they are written, on a wrong CRC polynomial and on a rotation lane mask
-off by one, the CRC self-test on a wrong reference polynomial, and the equivalence
-proof on a corrected flag without the single check-bit case.
+off by one, the CRC self-test on a wrong reference polynomial, the equivalence
+proof on a corrected flag without the single check-bit case, the ring assertion on
+an engine with a 16-word ring reserve, the FIFO assertion on an engine without
+the FIFO reserve, and the level count on the netlists of both units before the
+changes.
+
+The framer's transmit-reset release and its rejection table are exercised against
+the real MAC by the top-level tests ``reset_tx_after_status`` and
+``rejection_behind_frame``. The unit testbench passes with both in place.
 
 Known limits
 ------------
 
 - The testbench runs one engine with a behavioural request engine and MAC. The real
   request engine, slices and MAC have not been connected.
-- A status frame of a rejected command that is dropped by a flush or a transmit
-  reset is not sent again.
+- The MAC does not yet hold the end of the last frame sent in ``txb_consumed``
+  during a transmit reset. A command whose status frame left up to about 2.6 us
+  before the reset therefore gets a second status (ABORTED). The top-level test
+  ``reset_tx_after_status`` fails on this, and passes with the MAC change given in
+  the transmit reset section.
+- A rejection whose status frame a link loss drops is sent again only after the
+  hold, which lasts up to 46.8 us after the flush while the link stays down.
+- A port keeps at most 24 rejections (8 in the parser's queue and 16 in the
+  framer) until their status frames have left the wire. A further rejected command,
+  for example while the link is down, is dropped without a status.
 - After a link loss the framer dooms commands and holds rejections only until
   ``link_up`` is high again. A command that was past the engine at the loss but
   reaches the framer after the link is back is sent in full.
-- While the link is down, rejections wait in the parser's queue, and a ninth
-  rejected command is dropped without a status.
-- A command whose status frame is sent again after a flush gets a second error log
-  entry.
+- An accepted command whose status frame is sent again after a flush or a transmit
+  reset gets a second error log entry. A rejection sent again does not.
 - ``cmd_closed`` is pulsed when the status frame has been read in full, which is
   later than the frame's start on the wire.
 - The packetizer and the framer are over their LUT estimates.
-- Timing was only run out of context. The full device adds routing delay.
+- A rejection's status frame is written between two commands without being counted
+  by the engine's ring check, so rejections written after the first chunk of the
+  next command was started can hold the packetizer for ring space until the MAC has
+  sent committed frames. The testbench does not reach this case.
+- The engine's output FIFO RAM drives the output register directly, so its
+  clock-to-output of about 4.2 ns is the largest single delay left in the engine.
+- Timing was only run out of context, and the level count on the synthesized
+  netlist. The engine and the packetizer have not been placed and routed in the
+  full design since their pipelines changed. The full device adds routing delay.

@@ -196,7 +196,8 @@ Status frame
 
 Every accepted command ends with exactly one status frame, after its data
 frames. A rejected command gets one status frame and no data. A status frame
-is a minimum-size frame.
+is a minimum-size frame. The one exception follows a transmit reset, as the
+ordering rules below describe.
 
 .. list-table:: Status frame transport header
    :header-rows: 1
@@ -298,17 +299,25 @@ A port serves its commands in arrival order. The data frames and status
 frame of one command are never interleaved with those of another accepted
 command. A status for a rejected command (TABLE_FULL, MALFORMED, or PATH_DOWN
 while the link is down) is sent between two accepted commands' replies and
-can therefore overtake the replies of earlier accepted commands. Up to eight
-rejections can wait on a port, and a further rejected command is dropped and
-counted. When the host link is lost, every accepted command that has not
-ended yet ends with PATH_DOWN and no further data frame, even if its data
-had already been checked. Rejections are held from the loss until the link
-is up again, or for at most 46.8 us after the flush while it stays down, so
-their status frames follow the PATH_DOWN statuses of the commands that were
-open at the loss. A status frame of a rejected command
-that has not started on the wire when the link is lost or the transmit side
-is reset is dropped and not sent again, so the initiator's own timeout
-covers that command.
+can therefore overtake the replies of earlier accepted commands. A port
+keeps up to 24 rejected commands until their status frames have been sent,
+and a further rejected command is dropped and counted in RX_DROPPED. When the
+host link is lost, every accepted command that has not ended yet ends with
+PATH_DOWN and no further data frame, even if its data had already been
+checked. Rejections are held from the loss until the link is up again, or for
+at most 46.8 us after the flush while it stays down, so their status frames
+follow the PATH_DOWN statuses of the commands that were open at the loss.
+
+A transmit reset cuts the frame on the wire and drops every frame that was
+waiting. The command whose frames were being written at the reset, and every
+command before it whose status frame had not been sent whole, end with
+ABORTED and no further data frame. Later commands are served in full. A link
+loss or a transmit reset drops every status frame that has not been sent
+whole, and such a status is sent again: PATH_DOWN or ABORTED for an accepted
+command, and its own status for a rejected command, after the hold when the
+link was lost. A command whose status frame was sent whole up to 2.6 us
+before a transmit reset can get a second status frame, ABORTED, which comes
+ahead of every later frame of the port. The initiator ignores it.
 
 Host link
 ---------

@@ -143,7 +143,8 @@ and sends no data frame of an open command, including commands whose data had
 already passed the engine. It takes no rejection from the loss until the link
 is up again, so no rejection status is sent ahead of the last PATH_DOWN
 status. Rejection statuses that were in the ring at the loss are dropped with
-the other frames and cost only their drop time, which the drop row covers.
+the other frames, which costs only their drop time (the drop row covers it),
+and are written again after the hold.
 
 .. list-table:: Worst case per port
    :header-rows: 1

@@ -249,9 +249,19 @@ Tests
        answered in full, the frames on the wire at the reset cut and no
        others, traffic after the reset
    * - reset_tx_after_status
-     - a transmit reset aimed 0 to 3.2 us after the end of a status frame
-       that follows a 1,352-byte data frame, 14 steps
-     - no second status for the command, STATUS_FRAMES exact
+     - a transmit reset aimed 40 ns before to 3.2 us after the end of a
+       status frame that follows a 1,352-byte data frame, 36 steps, 2 ns
+       apart from 32 ns before to 8 ns after the end
+     - no second status for a command whose status frame was sent whole,
+       ABORTED for one whose status frame was cut, at least one status
+       frame whole, one cut in its last FCS byte and one cut earlier,
+       STATUS_FRAMES exact
+   * - rejection_behind_frame
+     - a MALFORMED command answered behind a 1,352-byte data frame on the
+       wire, then a transmit reset (port 2) and a link loss (port 5)
+     - the command ahead ends ABORTED or PATH_DOWN, the rejection's status
+       frame is sent once after the event, STATUS_FRAMES the model's count
+       plus the two dropped status frames
    * - reset_core
      - core reset in mid-traffic, a command frame started while ``rst_core``
        is high on the even ports and in the first receive cycle after it

@@ -46,7 +46,8 @@ module resp_framer
     logic [47:0] initiator_mac;
   } track_t;
 
-  localparam int SETTLE_CYCLES = 4;
+  localparam int SETTLE_CYCLES  = 4;
+  localparam int REJECT_ENTRIES = 16;
 
   mode_e       mode;
   logic [10:0] write_ptr;
@@ -79,26 +80,54 @@ module resp_framer
   logic [63:0] sf_data;
   logic        log_due;
 
-  // accepted commands whose status frame is in the ring
+  // Accepted commands from their END until their status frame has been sent.
+  // Entries from head to send have a status frame in the ring, those from send
+  // to tail wait to be written again after a flush or a tx reset.
   logic [10:0] track_end [32];
   track_t      track_ram [32];
   logic [5:0]  track_head;
+  logic [5:0]  track_send;
   logic [5:0]  track_tail;
-  logic [5:0]  resend_index;
   status_e     resend_status;
-  logic [10:0] end_first;
   track_t      track_resend;
   logic        head_sent;
 
-  assign used        = write_ptr - txb_consumed;
-  assign end_first    = track_end[track_head[4:0]];
-  assign track_resend = track_ram[resend_index[4:0]];
+  // Rejections, moved out of the parser's queue as soon as there is room. The
+  // entries from send to logged had a status frame that was dropped.
+  reject_t     reject_ram [REJECT_ENTRIES];
+  logic [10:0] reject_end [REJECT_ENTRIES];
+  logic [4:0]  reject_head;
+  logic [4:0]  reject_send;
+  logic [4:0]  reject_logged;
+  logic [4:0]  reject_tail;
+  logic        reject_full;
+  reject_t     reject_next;
+  logic        reject_due;
+  logic        reject_first;
+  logic        reject_sent;
+
+  // end of the frames known to have left the wire
+  logic [10:0] sent_point;
+  logic [10:0] sent_held;
+  logic        hold_sent;
+  logic        follow_sent;
+
+  assign used         = write_ptr - txb_consumed;
+  assign sent_point   = hold_sent ? sent_held : txb_consumed;
+  assign track_resend = track_ram[track_send[4:0]];
+  assign reject_full  = reject_tail == {!reject_head[4], reject_head[3:0]};
+  assign reject_due   = reject_send != reject_tail;
+  assign reject_first = reject_send == reject_logged;
+  assign reject_next  = reject_ram[reject_send[3:0]];
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0] since_end;
+  logic [10:0] since_reject;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign since_end = txb_consumed - end_first;
-  assign head_sent = track_head != track_tail && !since_end[10];
+  assign since_end    = sent_point - track_end[track_head[4:0]];
+  assign since_reject = sent_point - reject_end[reject_head[3:0]];
+  assign head_sent    = track_head != track_send && !since_end[10];
+  assign reject_sent  = reject_head != reject_send && !since_reject[10];
 
   always_comb
     case (sf_word)
@@ -127,7 +156,10 @@ module resp_framer
   assign log_free   = !errlog_valid && !log_due;
   assign loss       = link_seen && !link_up;
   assign run_idle   = mode == MODE_RUN && !sf_active && !txb_tx_reset && !loss && !loss_pending;
-  assign take_reject = run_idle && !outage && !cmd_open && reject_valid && room_frame && log_free;
+
+  // a rejection whose status frame was dropped goes again without a log entry
+  assign take_reject = run_idle && !outage && !cmd_open && room_frame && reject_due &&
+                       (log_free || !reject_first);
 
   always_comb begin
     op_ready = 1'b0;
@@ -139,7 +171,7 @@ module resp_framer
       endcase
   end
 
-  assign reject_ready = take_reject;
+  assign reject_ready = !reject_full && !rst_core;
 
   logic op_take;
   assign op_take = op_valid && op_ready;
@@ -163,7 +195,15 @@ module resp_framer
       doomed        <= 1'b0;
       sf_active     <= 1'b0;
       track_head    <= '0;
+      track_send    <= '0;
       track_tail    <= '0;
+      reject_head   <= '0;
+      reject_send   <= '0;
+      reject_logged <= '0;
+      reject_tail   <= '0;
+      hold_sent     <= 1'b0;
+      follow_sent   <= 1'b0;
+      sent_held     <= '0;
       errlog_valid  <= 1'b0;
       log_due       <= 1'b0;
     end else begin
@@ -183,6 +223,12 @@ module resp_framer
           outage <= 1'b0;
         if (outage_left != '0)
           outage_left <= outage_left - 1'b1;
+      end
+
+      // rejection intake
+      if (reject_valid && !reject_full) begin
+        reject_ram[reject_tail[3:0]] <= reject;
+        reject_tail <= reject_tail + 5'd1;
       end
 
       // the error log entry repeats the status frame fields
@@ -215,16 +261,22 @@ module resp_framer
             track_head <= track_head + 6'd1;
             cmd_closed <= 1'b1;
           end
+          if (reject_sent)
+            reject_head <= reject_head + 5'd1;
 
           if (take_reject) begin
             sf_active    <= 1'b1;
             sf_word      <= '0;
-            sf_cid       <= reject.cid;
-            sf_initiator <= reject.initiator_mac;
-            sf_status    <= reject.status;
+            sf_cid       <= reject_next.cid;
+            sf_initiator <= reject_next.initiator_mac;
+            sf_status    <= reject_next.status;
             sf_good      <= '0;
             sf_detail    <= '0;
-            log_due      <= 1'b1;
+            log_due      <= reject_first;
+            reject_end[reject_send[3:0]] <= write_ptr + 11'd5;
+            reject_send  <= reject_send + 5'd1;
+            if (reject_first)
+              reject_logged <= reject_logged + 5'd1;
           end else if (op_take)
             case (op.kind)
               OP_WRITE:
@@ -268,6 +320,7 @@ module resp_framer
                 track_end[track_tail[4:0]] <= (end_status != ST_GOOD ? txb_commit : write_ptr)
                                               + 11'd5;
                 track_ram[track_tail[4:0]] <= '{cid: cur_cid, initiator_mac: cur_initiator};
+                track_send <= track_send + 6'd1;
                 track_tail <= track_tail + 6'd1;
               end
             endcase
@@ -296,9 +349,10 @@ module resp_framer
           if (txb_tx_reset)
             mode <= MODE_RESET;
           else if (settle == 3'(SETTLE_CYCLES - 1)) begin
-            mode      <= MODE_CLOSE;
-            write_ptr <= txb_commit;
-            frame_end <= txb_commit;
+            mode          <= MODE_CLOSE;
+            write_ptr     <= txb_commit;
+            frame_end     <= txb_commit;
+            resend_status <= ST_PATH_DOWN;
             if (cmd_open) begin
               doomed      <= 1'b1;
               doom_status <= ST_PATH_DOWN;
@@ -306,15 +360,21 @@ module resp_framer
           end
         end
 
+        // close what was sent, then put the rest back to be written again
         MODE_CLOSE:
           if (txb_tx_reset)
             mode <= MODE_RESET;
-          else if (head_sent) begin
-            track_head <= track_head + 6'd1;
-            cmd_closed <= 1'b1;
+          else if (head_sent || reject_sent) begin
+            if (head_sent) begin
+              track_head <= track_head + 6'd1;
+              cmd_closed <= 1'b1;
+            end
+            if (reject_sent)
+              reject_head <= reject_head + 5'd1;
           end else begin
-            resend_index  <= track_head;
-            resend_status <= ST_PATH_DOWN;
+            track_send    <= track_head;
+            reject_send   <= reject_head;
+            hold_sent     <= 1'b0;
             txb_flush_req <= 1'b0;
             mode          <= MODE_RELEASE;
           end
@@ -325,12 +385,12 @@ module resp_framer
           else if (!txb_flush_ack)
             mode <= MODE_RESEND;
 
-        // every tracked command lost its status frame and gets a new one
+        // every tracked command that lost its status frame gets a new one
         MODE_RESEND:
           if (txb_tx_reset)
             mode <= MODE_RESET;
           else if (!sf_active) begin
-            if (resend_index == track_tail)
+            if (track_send == track_tail)
               mode <= MODE_RUN;
             else if (room_frame && log_free) begin
               sf_active    <= 1'b1;
@@ -341,12 +401,14 @@ module resp_framer
               sf_good      <= '0;
               sf_detail    <= '0;
               log_due      <= 1'b1;
-              track_end[resend_index[4:0]] <= write_ptr + 11'd5;
-              resend_index <= resend_index + 6'd1;
+              track_end[track_send[4:0]] <= write_ptr + 11'd5;
+              track_send   <= track_send + 6'd1;
             end
           end
 
-        // the ring is empty after a tx reset and the pointers restart at zero
+        // The ring is empty after a tx reset and the pointers restart at zero. The
+        // MAC moves txb_consumed to the restart point at its jump, and that value
+        // says nothing about what was sent, so it is not taken.
         MODE_RESET: begin
           sf_active     <= 1'b0;
           txb_flush_req <= 1'b0;
@@ -355,9 +417,12 @@ module resp_framer
           frame_end     <= '0;
           txb_commit    <= '0;
           txb_we        <= 1'b0;
-          if (!txb_tx_reset) begin
-            mode          <= MODE_RESEND;
-            resend_index  <= track_head;
+          if (txb_tx_reset) begin
+            if (follow_sent && txb_consumed != txb_commit)
+              sent_held <= txb_consumed;
+          end else begin
+            mode          <= MODE_CLOSE;
+            hold_sent     <= 1'b1;
             resend_status <= ST_ABORTED;
             if (cmd_open) begin
               doomed      <= 1'b1;
@@ -368,6 +433,17 @@ module resp_framer
 
         default: mode <= MODE_RESET;
       endcase
+
+      // The sent position is read again during the reset only if no flush was under
+      // way, because a flush moves the transmit side past the frames it drops.
+      if (txb_tx_reset && mode != MODE_RESET) begin
+        write_ptr   <= '0;
+        frame_end   <= '0;
+        txb_commit  <= '0;
+        follow_sent <= mode == MODE_RUN || mode == MODE_RESEND || hold_sent;
+        if (!hold_sent)
+          sent_held <= txb_consumed;
+      end
     end
   end
 
@@ -409,7 +485,7 @@ module resp_framer
       room_word  <= 1'b0;
       room_frame <= 1'b0;
     end else begin
-      ring_free  <= 11'd1024 - used;
+      ring_free  <= mode == MODE_RESET ? '0 : 11'd1024 - used;
       room_word  <= used <= 11'd1022;
       room_frame <= used <= 11'd1018;
     end

@@ -425,6 +425,7 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
     if (bytes == it->status_frame) {
       board.rejections.erase(it);
       board.last_status_end = end;
+      board.last_rejection_end = end;
       return;
     }
   }
@@ -569,7 +570,7 @@ bool Bench::check_counters() {
     uint32_t vanished = 0;
     for (const auto& own : boards_[port].accepted) vanished += own.vanished;
     // a status frame that a transmit reset drops unsent was committed, and so was the ABORTED one after it
-    if (tx_aborted_[port]) {
+    if (tx_aborted_[port] && !custom_.count(port * 32 + kStatusFrames)) {
       Log::get().note_unchecked("STATUS_FRAMES within the commands that a transmit reset ended");
       uint32_t least = expected.status_frames - vanished;
       if (value[kStatusFrames] < least || value[kStatusFrames] > least + tx_aborted_[port])

@@ -119,6 +119,7 @@ class Bench {
   bool final_check();
   Time last_status_end(int port) const { return boards_[port].last_status_end; }
   Time last_error_status_end(int port) const { return boards_[port].last_error_status_end; }
+  Time last_rejection_end(int port) const { return boards_[port].last_rejection_end; }
   uint64_t data_bytes(int port) const { return boards_[port].data_bytes; }
   uint64_t frames_seen(int port) const { return boards_[port].frames; }
   uint64_t wire_bytes(int port) const { return boards_[port].wire_bytes; }
@@ -179,6 +180,7 @@ class Bench {
     std::vector<WireFrame> wire;
     Time last_status_end = 0;
     Time last_error_status_end = 0;
+    Time last_rejection_end = 0;
     uint64_t unexpected = 0;
   };
 

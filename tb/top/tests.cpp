@@ -597,8 +597,10 @@ bool reset_tx(Bench& bench) {
   return ok && Log::get().errors() == 0;
 }
 
-// A transmit reset just after a status frame has ended on the wire. The command
-// has its status, so it must get no second one.
+// A transmit reset around the end of a status frame on the wire. A command whose
+// status frame was sent whole must get no second one, and one whose status frame
+// was cut must end ABORTED. The 2 ns steps move the reset over the tx_clk cycles
+// of the frame's last bytes, and one of them must cut only the last FCS byte.
 bool reset_tx_after_status(Bench& bench) {
   bench.set_payload_size(1482);
   bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
@@ -615,10 +617,12 @@ bool reset_tx_after_status(Bench& bench) {
   TB_INFO("rst_tx rises %.3f us after the SOFT_RESET write starts", lead / 1e6);
 
   bool ok = true;
-  const Time offsets[] = {0, 40, 80, 120, 160, 200, 300, 400, 600, 800, 1200, 1600, 2400, 3200};
-  for (int step = 0; step < int(std::size(offsets)); ++step) {
+  std::vector<int> offsets = {0, 40, 80, 120, 160, 200, 300, 400, 600, 800, 1200, 1600, 2400, 3200, -40};
+  for (int ns = -32; ns <= 8; ns += 2) offsets.push_back(ns);
+  unsigned whole = 0, last_byte_cut = 0, cut = 0;
+  for (int step = 0; step < int(offsets.size()); ++step) {
     int port = step % 8;
-    Time offset = offsets[step] * kNs;
+    int64_t offset = int64_t(offsets[step]) * int64_t(kNs);
     PhyReceiver& receiver = *bench.phy_rx[port];
 
     // 14 blocks in pass mode end with a 1,352-byte frame, long enough to aim the write
@@ -634,7 +638,7 @@ bool reset_tx_after_status(Bench& bench) {
     const rrs::Bytes& bytes = receiver.bytes_so_far();
     unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
     Time status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + 72 * 8 * kNs;
-    Time write_at = status_end + offset - lead;
+    Time write_at = Time(int64_t(status_end) + offset) - lead;
     if (write_at < bench.kernel.now()) {
       TB_ERROR("port %d: the last frame was seen too late to aim the reset", port);
       return false;
@@ -647,14 +651,112 @@ bool reset_tx_after_status(Bench& bench) {
     bench.loosen_tx_frames();
     if (bench.last_status_end(port) > data_start)
       TB_INFO("port %d: rst_tx rose %.3f us after the end of the status frame (aimed at %.3f us)", port,
-              (double(bench.tx_reset_start()) - double(bench.last_status_end(port))) / 1e6, offset / 1e6);
+              (double(bench.tx_reset_start()) - double(bench.last_status_end(port))) / 1e6, double(offset) / 1e6);
     else
       TB_INFO("port %d: rst_tx rose before the end of the status frame (aimed at %.3f us after it)", port,
-              offset / 1e6);
+              double(offset) / 1e6);
+
+    // what the reset left of the status frame, 64 bytes with FCS when whole
+    bench.kernel.run_until([&] { return !receiver.in_frame(); }, bench.kernel.now() + kUs);
+    const rrs::Bytes& wire = receiver.bytes_so_far();
+    if (wire.size() > 8 + 14 && wire[8 + 14] == 0x13) {
+      if (wire.size() == 8 + 64) ++whole;
+      else if (wire.size() == 8 + 63) ++last_byte_cut;
+      else ++cut;
+    }
     ok = done(bench, 300 * kUs) && ok;
   }
+  TB_INFO("status frames at the reset: %u whole, %u cut in the last FCS byte, %u cut earlier", whole,
+          last_byte_cut, cut);
+  if (!whole || !last_byte_cut || !cut)
+    TB_ERROR("the steps did not reach each outcome of the status frame, so the boundary was not tried");
   bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
   return ok && Log::get().errors() == 0;
+}
+
+// Review row 16: a rejection whose status frame is committed behind the frame on
+// the wire, then a transmit reset (port 2) and a link loss (port 5). The accepted
+// command ahead of it ends with the event's status, and the rejection's status
+// frame must still be sent, once.
+bool rejection_behind_frame(Bench& bench) {
+  bench.set_payload_size(1482);
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+  bench.kernel.run_for(1 * kUs);
+  bool ok = true;
+  for (bool tx_reset : {true, false}) {
+    int port = tx_reset ? 2 : 5;
+    PhyReceiver& receiver = *bench.phy_rx[port];
+
+    // 14 blocks in pass mode end with a 1,352-byte frame, 10.9 us on the wire
+    auto command = bench.send(port, make(bench, PiMode::Pass, false, 14));
+    bool last = bench.kernel.run_until([&] {
+      const rrs::Bytes& bytes = receiver.bytes_so_far();
+      return receiver.in_frame() && bytes.size() >= 40 && bytes[8 + 14] == 0x12 && (bytes[8 + 15] & 1);
+    }, bench.kernel.now() + 200 * kUs);
+    if (!last) {
+      TB_ERROR("port %d: no last data frame", port);
+      return false;
+    }
+
+    // a reserved flag bit gives MALFORMED; the command ahead has ended at the framer,
+    // so the rejection is taken at once and its status frame waits in the ring
+    rrs::ReadCommand fields = make(bench, PiMode::Strip, false, 1).fields;
+    fields.initiator_mac = bench.initiator_mac(port);
+    fields.cid = uint16_t(0xE100 + port);
+    fields.flags = 0x08;
+    auto rejected = bench.send_raw(port, rrs::build_command_frame(bench.port_mac(port), fields));
+    bench.kernel.run_until([&] { return rejected->decided; }, bench.kernel.now() + 5 * kUs);
+    if (rejected->offered != rrs::Offered::Rejected) {
+      TB_ERROR("port %d: the malformed command was not rejected", port);
+      return false;
+    }
+    bench.kernel.run_for(500 * kNs);
+
+    Time event;
+    if (tx_reset) {
+      bench.expect_tx_reset();
+      bench.write(reg::kSoftReset, 1u << 8);
+      bench.mark_tx_reset();
+      bench.loosen_tx_frames();
+      event = bench.tx_reset_start();
+      ok = done(bench, 300 * kUs) && ok;
+    } else {
+      bench.shelf.stop_clock();
+      bench.kernel.run_for(20 * kNs);
+      event = bench.shelf.clock_stop_time();
+      bench.mark_open_commands(event, Status::PathDown);
+      bench.expect_link_loss(false);
+      ok = check_loss_bound(bench, event, "link loss with a rejection in the ring") && ok;
+    }
+
+    // the event dropped the accepted command's status frame, and the rejection's behind it
+    Status ended = bench.model.port(port).outcome(command->index).status;
+    Status want = tx_reset ? Status::Aborted : Status::PathDown;
+    if (ended != want)
+      TB_ERROR("port %d: the command ahead of the rejection ended %s, not %s, so its status frame was not "
+               "dropped", port, rrs::status_name(ended), rrs::status_name(want));
+    Time seen = bench.last_rejection_end(port);
+    if (seen == 0)
+      TB_ERROR("port %d: no status frame for the rejection", port);
+    else if (seen <= event)
+      TB_ERROR("port %d: the rejection's status frame ended %.3f us before the %s", port,
+               (double(event) - double(seen)) / 1e6, tx_reset ? "transmit reset" : "link loss");
+    else
+      TB_INFO("port %d: the rejection's status frame ends %.3f us after the %s", port,
+              (double(seen) - double(event)) / 1e6, tx_reset ? "transmit reset" : "link loss");
+
+    // both lost status frames were committed, and so were the two sent after the event
+    bench.custom_check(port, 6, [&bench, port](const uint32_t* v) {
+      uint32_t want_frames = bench.model.port(port).counters().status_frames + 2;
+      if (v[6] != want_frames) TB_ERROR("port %d STATUS_FRAMES reads %u, expected %u", port, v[6], want_frames);
+    });
+  }
+
+  bench.kernel.run_for(5 * kUs);
+  bench.shelf.restart_clock();
+  ok = recover(bench) && ok;
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok;
 }
 
 bool reset_core(Bench& bench) {
@@ -1015,6 +1117,7 @@ const std::vector<TestCase>& test_cases() {
       {"reset_rx", reset_rx},
       {"reset_tx", reset_tx},
       {"reset_tx_after_status", reset_tx_after_status},
+      {"rejection_behind_frame", rejection_behind_frame},
       {"reset_core", reset_core},
       {"reset_link_rx", reset_link_rx},
       {"reset_link_tx", reset_link_tx},
