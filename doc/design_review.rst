@@ -58,14 +58,12 @@ known issues of the README.
        frames in the TX buffer with ABORTED. The framer keeps each command
        until its status frame has left and, after a tx_clk reset, writes
        ABORTED only for those beyond the sent position that the MAC reports.
-       The MAC reports the position from before the reset, which lags the
-       wire by up to 2.6 us, until it is changed to hold the end of the last
-       frame sent.
+       During the reset the MAC holds the end of the last frame sent whole
+       in txb_consumed.
      - top-level tests reset_rx, reset_tx, reset_core, reset_link_rx and
        reset_link_tx pass; reset_tx_after_status (resets from 40 ns before
        to 3.2 us after a status frame's end, one of them cutting only its
-       last FCS byte) is a listed miss on the present MAC and passes with
-       the MAC changed
+       last FCS byte) passes
    * - 4
      - A core reset alone clears a commit pointer from 37 to 0, five Gray
        bits at once, and the tx_clk side can capture 24 and send stale

@@ -373,15 +373,13 @@ MAC moves its pointer over the frames that it drops, so later values can lie bey
 status frames that never left. ``ring_free`` reads zero while the reset lasts, so
 the engine starts no chunk for the port.
 
-How close the sent position comes to the wire depends on the MAC. The MAC steps
-``txb_consumed`` over a frame only after the frame has ended, at one word per
-16 ns, and the steps over a long frame delay those over the frames behind it. A
-status frame that follows a 1,514-byte frame is passed about 2.6 us after it has
-left. The steps stop at the reset, and the core side takes no new value until its
-jump. An exact position needs a MAC that keeps stepping through the reset, counts
-a frame as sent only once its last FCS byte has reached the output register, and
-holds the end of the last frame sent in ``txb_consumed`` from its jump until
-``txb_tx_reset`` falls.
+The sent position is exact. The MAC steps ``txb_consumed`` over a frame only
+after the frame has ended, at one word per 16 ns, so in normal running it lags
+the wire (about 2.6 us for a status frame behind a 1,514-byte frame). Through a
+transmit reset it keeps stepping, counts a frame as sent only once its last FCS
+byte has reached the output register, and holds the end of the last frame sent
+whole in ``txb_consumed`` until ``txb_tx_reset`` falls (RGMII MAC, "Transmit
+resets").
 
 Space and ordering
 ------------------
@@ -633,11 +631,9 @@ Known limits
 
 - The testbench runs one engine with a behavioural request engine and MAC. The real
   request engine, slices and MAC have not been connected.
-- The MAC does not yet hold the end of the last frame sent in ``txb_consumed``
-  during a transmit reset. A command whose status frame left up to about 2.6 us
-  before the reset therefore gets a second status (ABORTED). The top-level test
-  ``reset_tx_after_status`` fails on this, and passes with the MAC change given in
-  the transmit reset section.
+- A sent position of exactly zero is ignored, because it is the restart point of
+  the pointers, so a command whose status frame ends exactly where the pointer
+  wraps to zero can still get a second status (ABORTED).
 - A rejection whose status frame a link loss drops is sent again only after the
   hold, which lasts up to 46.8 us after the flush while the link stays down.
 - A port keeps at most 24 rejections (8 in the parser's queue and 16 in the

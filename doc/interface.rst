@@ -315,9 +315,7 @@ ABORTED and no further data frame. Later commands are served in full. A link
 loss or a transmit reset drops every status frame that has not been sent
 whole, and such a status is sent again: PATH_DOWN or ABORTED for an accepted
 command, and its own status for a rejected command, after the hold when the
-link was lost. A command whose status frame was sent whole up to 2.6 us
-before a transmit reset can get a second status frame, ABORTED, which comes
-ahead of every later frame of the port. The initiator ignores it.
+link was lost.
 
 Host link
 ---------

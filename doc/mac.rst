@@ -218,8 +218,14 @@ the walk, with ``txb_commit`` sampled when the transmit side has stopped and
 discards on its FCS, and drops every committed frame. A core reset lets the
 frame in progress finish and moves both pointers to the value of
 ``txb_commit`` after the reset. ``txb_tx_reset`` falls when the pointers
-agree, and ``txb_consumed`` then equals ``txb_commit``. Frames dropped by a
-reset are not counted. If ``clk_tx`` is stopped the core side waits in the
+agree, and ``txb_consumed`` then equals ``txb_commit``. After a tx reset
+taken from normal running, the transmit side keeps stepping its consumed
+pointer through the reset, and a frame counts as sent only once its last FCS
+byte is in the output register. The core side samples only after that
+pointer has settled, so from the jump until ``txb_tx_reset`` falls
+``txb_consumed`` holds the end of the last frame sent whole, which the framer
+uses to resend ABORTED for exactly the commands whose status frame was not
+sent. Frames dropped by a reset are not counted. If ``clk_tx`` is stopped the core side waits in the
 sequence with ``txb_tx_reset`` high, and a flush requested meanwhile is
 acknowledged after the transmit side has recovered.
 

@@ -51,6 +51,7 @@ module mac_tx
   logic        position_valid;
   logic [10:0] position;
   logic [10:0] finished;
+  logic [10:0] last_end;
   logic [10:0] consumed_bin;
   logic [10:0] consumed_next;
   logic        step_phase;
@@ -115,6 +116,10 @@ module mac_tx
       frame_dropped <= 1'b0;
       if (gap != 4'd0)
         gap <= gap - 1'b1;
+
+      // a frame counts as sent once its last byte is in the output register
+      if (frame_sent)
+        finished <= position;
 
       case (state)
         STOPPED:
@@ -261,7 +266,6 @@ module mac_tx
           count       <= count + 1'b1;
           if (count[1:0] == 2'd3) begin
             position   <= position + 11'(need);
-            finished   <= position + 11'(need);
             frame_sent <= 1'b1;
             gap        <= 4'(TX_IPG_BYTES);
             state      <= IDLE;
@@ -272,14 +276,16 @@ module mac_tx
       endcase
     end
 
-  // consumed pointer, one gray step every second cycle so the core side can
+  // Consumed pointer, one gray step every second cycle so the core side can
   // follow it at 87.5 MHz. At a stop it jumps to the last frame end, which is
   // safe because the core side ignores it from its stop request until it has
-  // seen stopped and waited for the value to settle.
+  // seen stopped and waited for the value to settle. The steps go on through a
+  // reset, so the core side can read the end of the last frame sent.
   assign consumed_next = consumed_bin + 1'b1;
+  assign last_end      = frame_sent ? position : finished;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (state == SET)
       step_phase <= 1'b0;
     else
       step_phase <= ~step_phase;
@@ -288,10 +294,10 @@ module mac_tx
     if (state == SET) begin
       consumed_bin  <= commit_bin;
       consumed_gray <= commit_bin ^ (commit_bin >> 1);
-    end else if (state == IDLE && stop_tx) begin
-      consumed_bin  <= finished;
-      consumed_gray <= finished ^ (finished >> 1);
-    end else if (running && step_phase && consumed_bin != finished) begin
+    end else if (state == IDLE && stop_tx && !rst) begin
+      consumed_bin  <= last_end;
+      consumed_gray <= last_end ^ (last_end >> 1);
+    end else if (step_phase && consumed_bin != finished) begin
       consumed_bin  <= consumed_next;
       consumed_gray <= consumed_next ^ (consumed_next >> 1);
     end

@@ -51,6 +51,9 @@ module mac_tx_buffer (
   logic        stopped_core;
   logic        done_core;
   logic        tx_reset_core;
+  logic        keep_sent;
+  logic        consumed_settled;
+  logic        sample_done;
 
   // frame buffer, writes refused while the pointers are being resynchronized
   always_ff @(posedge clk_core)
@@ -80,6 +83,11 @@ module mac_tx_buffer (
       consumed_still <= consumed_still + 1'b1;
   end
 
+  // After a tx reset taken from RUN the sample waits until the tx side has
+  // stepped its pointer to the end of the last frame it sent.
+  assign consumed_settled = consumed_still == 2'd3 && consumed_sync == consumed_last;
+  assign sample_done      = state == SAMPLE && wait_count == 3'd3 && (!keep_sent || consumed_settled);
+
   // A flush drops what was committed when the request was first seen, and
   // frames committed later are held for after the flush. The resynchronization
   // after a reset takes txb_commit as it stands.
@@ -95,7 +103,7 @@ module mac_tx_buffer (
   assign commit_next = commit_bin + 1'b1;
 
   always_ff @(posedge clk_core)
-    if (state == SAMPLE && wait_count == 3'd3) begin
+    if (sample_done) begin
       commit_bin  <= jump_target;
       commit_gray <= jump_target ^ (jump_target >> 1);
     end else if (state == RUN && commit_bin != txb_commit) begin
@@ -114,6 +122,7 @@ module mac_tx_buffer (
       txb_tx_reset  <= 1'b1;
       txb_consumed  <= '0;
       wait_count    <= '0;
+      keep_sent     <= 1'b0;
     end else if (tx_reset_core && state != FLUSHED) begin
       state         <= STOP;
       stop_request  <= 1'b1;
@@ -121,6 +130,8 @@ module mac_tx_buffer (
       drop_count    <= txb_flush_req;
       txb_flush_ack <= 1'b0;
       txb_tx_reset  <= 1'b1;
+      if (state == RUN)
+        keep_sent <= 1'b1;
     end else
       case (state)
         RUN: begin
@@ -138,14 +149,17 @@ module mac_tx_buffer (
             wait_count <= '0;
           end
 
-        // the tx side moved consumed to its last frame end before it raised
-        // stopped, and the gray value settles within three cycles
+        // The tx side moved consumed to its last frame end before it raised
+        // stopped, and the gray value settles within three cycles. After a tx
+        // reset taken from RUN, txb_consumed holds the end of the last frame
+        // sent until txb_tx_reset falls.
         SAMPLE: begin
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == 3'd3) begin
+          if (wait_count != 3'd3)
+            wait_count <= wait_count + 1'b1;
+          if (sample_done) begin
             state        <= JUMP;
             jump         <= 1'b1;
-            txb_consumed <= flushing ? consumed_sync : jump_target;
+            txb_consumed <= flushing || keep_sent ? consumed_sync : jump_target;
           end
         end
         JUMP:
@@ -191,6 +205,8 @@ module mac_tx_buffer (
             jump         <= 1'b0;
             drop_count   <= 1'b0;
             txb_tx_reset <= 1'b0;
+            txb_consumed <= commit_bin;
+            keep_sent    <= 1'b0;
           end
         default:
           state <= STOP;
