@@ -91,7 +91,7 @@ controller repeats the nibbles F, 0, 0, 0 on every lane. It has three steps.
    * - smallest accepted eye
      - 8 taps
    * - duration of one pass
-     - about 6,400 clk_link_rx cycles (43 us) when the first frame slip fits
+     - about 6,500 clk_link_rx cycles (43 us) when the first frame slip fits
 
 The sweep range is 1.9 bit times, so it holds at least one whole eye at any
 phase of the forwarded clock. Centring then adds up to 1.9 bit times per
@@ -117,8 +117,9 @@ Decoder
 
 After training the decoder ignores the training pattern until it sees eight
 IDLE words in a row (the pattern never holds more than three) or a HEADER or
-CONTROL word. From then on framing is lost, and stays lost until the next
-link_rx reset, on any of these words:
+CONTROL word. An IDLE word here must be all zero, which the training unit
+flags in a register beside the word. From then on framing is lost, and stays
+lost until the next link_rx reset, on any of these words:
 
 * a code other than IDLE, HEADER, PAYLOAD, TRAILER and CONTROL,
 * a HEADER, IDLE or CONTROL word inside a piece,
@@ -135,7 +136,11 @@ Piece checks
 
 ``link_piece`` takes the decoded words in a fixed pipeline. A piece fills
 consecutive word times, so every payload word has a fixed distance from its
-header and trailer.
+header and trailer. Every check is split over the stages so that, as
+written, no path between two registers of clk_link_rx needs more than three
+LUT levels. The header check and the data part of the payload CRC are
+linear, so they are formed in parts from the decoder's input and summed a
+stage later, and only the state part of the CRC stays in its loop.
 
 .. list-table:: Piece pipeline, clk_link_rx
    :header-rows: 1
@@ -145,17 +150,18 @@ header and trailer.
      - Payload word
      - Trailer word
    * - decoder input
-     - tag table read
-     -
-     -
+     - tag table read, header check formed in two halves, zero test
+     - data part of the CRC-32 formed in four parts
+     - zero test of bits 63 to 32
    * - A (decoder output)
-     - header check computed, table entry in the EBR output register
-     - trailer CRC-32 updated
-     - CRC-32 compared
+     - header check compared, table entry in the EBR output register, range
+       end and slot base added
+     - data part of the CRC-32 summed
+     -
    * - B
-     - table entry compared, chunk base address computed
-     - ECC encoded
-     - piece event formed
+     - table entry compared in three parts, chunk base address added
+     - CRC-32 updated, ECC encoded
+     - CRC-32 compared in four bytes, piece event formed
    * - C
      - piece accepted or dropped
      - write address assigned
@@ -163,7 +169,7 @@ header and trailer.
    * - W1, W2
      -
      - write bus registers, W2 once per half of the die
-     - event registers
+     - event registers, trailer result added in W2
    * - S (in each slice)
      -
      - slice bus register, RAM written at the end of the cycle
@@ -198,10 +204,16 @@ Tag table copy
 
 The receiver keeps one entry per tag (open, generation, epoch, chunk length
 in words) in one EBR of 512 entries. An issue from the core is taken from
-the issue FIFO, written into the table, and passed to the read-request FIFO
-one cycle later, so the entry is always written before the request can
-leave. The table is read from the decoder's input, a cycle ahead of the
-header reaching the checks, and the entry waits in the EBR's output register
+the issue FIFO into a holding register, written into the table from there,
+and offered to the read-request FIFO from the same register after the write,
+so the entry is always written before the request can leave. The ready of
+the issue FIFO is a flip-flop, cleared at once by the link_rx reset and a
+cycle after ``core_reset`` rises, and the table's write enable depends only
+on registers and the lookup decode. Neither the FIFO handshake nor a reset
+therefore reaches the RAM through logic within one cycle. An issue takes at
+least four cycles in this way, against nine per request in the transmitter.
+The table is read from the decoder's input, a cycle ahead of the header
+reaching the checks, and the entry waits in the EBR's output register
 (``REGMODE_B`` set to ``OUTREG``) for the compare in stage B. Without that
 register the EBR's clock-to-output delay is 4.25 ns, which leaves no room
 for the route into the next register at the out-of-context aim of 5 ns.
@@ -209,12 +221,12 @@ Yosys does not map the output register, so ``link_piece`` instantiates the
 DP16KD, with both ports 1,024 x 18 and 512 entries used. The cell library
 that the flow reads for the ECP5 primitives (``cells_bb.v``) has no DP16KD,
 so ``rtl/link/ecp5_blackboxes.sv`` declares it for synthesis only. An issue
-is not taken in a cycle in which a header is looked up, so an issue write
+is not written in a cycle in which a header is looked up, so an issue write
 never meets a lookup. Only the clear described below can write while a
 header is looked up.
 
 Every reset of the link_rx domain, and so every retrain, clears the table in
-512 cycles (3.4 us), during which no issue is taken. Training takes far
+512 cycles (3.4 us), during which no issue is written. Training takes far
 longer, so every tag is closed before the first piece can arrive.
 
 A core reset clears the table as well, because the epoch alone cannot keep
@@ -227,7 +239,10 @@ flush request of the issue FIFO. A new issue can pass that FIFO only after
 the whole flush handshake that follows the release of the core reset, which
 makes the clear start before the first issue of the new core reaches the
 table. The clear holds address 0 while ``core_reset`` is high and then
-sweeps the table in 512 cycles (3.4 us). No issue is taken meanwhile.
+sweeps the table in 512 cycles (3.4 us). No issue is written meanwhile, and
+an issue that waits in the holding register when ``core_reset`` rises, or
+that is taken in the cycle after, is dropped with the rest of the old core's
+issues.
 
 Pieces keep arriving during a clear that follows a core reset. A header
 that is looked up while the clear runs is taken as not open, because its
@@ -282,12 +297,13 @@ blocks carry the ``keep`` attribute.
      - ten DP16KD of its slice
 
 The piece event is formed while the trailer is in stage B and the last
-payload word in stage C, and it passes three registers too. It is written
-into the event FIFO on the clock edge on which the slice writes the piece's
-last word into its RAM. The event path must keep exactly as many registers
-as the write path, because only then does a stopped link clock stop the data
-and the event together, so that the core never sees an event whose words are
-still in the pipeline.
+payload word in stage C, and it passes three registers too. The result of
+the trailer's CRC-32 compare joins it in W2. It is written into the event
+FIFO on the clock edge on which the slice writes the piece's last word into
+its RAM. The event path must keep exactly as many registers as the write
+path, because only then does a stopped link clock stop the data and the
+event together, so that the core never sees an event whose words are still
+in the pipeline.
 
 The slice register has no reset, because a reset net would span the die
 again. When the link clock stops, the words held in W2 and S are written at
@@ -343,9 +359,11 @@ overwritten.
 
 The issue and request FIFOs are kept short because a read request must
 reach the wire well within the shortest tag timeout (1 us). With both FIFOs
-full, a request waits behind at most ten others (four in each FIFO, one being
-prepared and one being sent). A request occupies the transmitter for nine
-cycles, so the wait is at most 600 ns plus the two crossings. The event
+full, a request waits behind at most twelve others: three beside it in the
+memory of the issue FIFO, four in the memory of the request FIFO, one in the
+output register of each FIFO, one in the holding register, one being
+prepared and one being sent. A request occupies the transmitter for nine
+cycles, so the wait is at most 720 ns plus the two crossings. The event
 FIFO is deep so that the request engine can stall briefly. An event that
 finds it full is dropped, the words stay written, and the tag times out.
 
@@ -362,9 +380,18 @@ epoch changes only while the link is down, long before LINK_UP is sent.
 
 A read request is taken from the link_rx to link_tx FIFO. The check
 (CRC-16/CCITT of bits 111 to 0) is computed over 7 cycles, one 16-bit word
-per cycle from the top, while the previous request is sent. The eight words
+per cycle from the top, while the previous request is sent. The request
+register turns by one word per cycle, so the word being checked is always at
+the top and seven steps bring the register back into place. The words after
+the header leave from the bottom of a shift register. The eight words
 follow, and a request occupies the transmitter for nine cycles, so it can
 send 16.7 million requests per second.
+
+``request_ready`` is a flip-flop, set for the next cycle when the
+transmitter runs and holds no request, because the read side of the request
+FIFO adds three LUT levels behind it. A request taken in the cycle in which
+the receiver loses its training is dropped with the one being prepared, as
+every request in flight is dropped at a link loss.
 
 The forwarded clock is the pattern 1010 through an ODDRX2F, so it is edge
 aligned with the data. The shelf controller must place its own sampling
@@ -621,13 +648,23 @@ reads, with IDLE gaps between pieces.
 
 It is run with ``make -f tb/unit/link/Makefile sim`` on six seeds, each of
 which must print its PASS line. ``make -f tb/unit/link/Makefile faults``
-plants eleven faults, one at a time, in copies of the RTL, and fails unless
+plants thirteen faults, one at a time, in copies of the RTL, and fails unless
 the testbench fails on each: generation not compared, event a cycle ahead of
 its last RAM write, header check ignored, a duplicate ECC column, a wrong
 initial value of the request check, a stopped clock ignored by the monitor,
 lane alignment not checked in training, the table kept at a core reset, a
 lookup during the clear taken from the RAM, the table read without the EBR
-output register, and the second half of the write bus not driven.
+output register, the second half of the write bus not driven, the data part
+of the payload CRC taken a cycle late, and a holding register that does not
+hold its issue.
+
+``make -f tb/unit/link/Makefile depth`` synthesizes the units and counts the
+LUT levels between registers of clk_link_rx and clk_link_tx in each of
+link_train, link_decoder, link_piece and link_tx with
+``tb/unit/link/logic_depth.py``. It fails on a path of more than four
+levels. A LUT4, a carry chain, a LUT RAM read and the select input of a wide
+multiplexer each count one level, because each is entered from the general
+routing.
 
 The copies of the write bus exist only after synthesis, so they are counted
 in the synthesized full netlist with ``make -f tb/unit/link/Makefile
@@ -644,8 +681,8 @@ Results
 -------
 
 Synthesis is Yosys ``synth_ecp5`` of each module alone. Timing is
-nextpnr-ecp5 out of context, speed grade 8, seed 1, with the I/O cells left
-out, so it covers register-to-register paths only.
+nextpnr-ecp5 out of context, speed grade 8, with the I/O cells left out, so
+it covers register-to-register paths only.
 
 .. list-table:: Utilization against the estimates
    :header-rows: 1
@@ -658,24 +695,24 @@ out, so it covers register-to-register paths only.
      - EBR
      - Estimate
    * - host_link, all of it
-     - 3,142
-     - 360
+     - 3,057
+     - 362
      - 52
-     - 2,823
+     - 3,202
      - 2
      - 4,000 LUTs, 4 EBR
    * - of which link_train
-     - 1,994
-     - 314
+     - 2,355
+     - 313
      -
-     - 1,283
+     - 1,454
      -
      -
    * - of which link_piece
-     - 755
-     - 27
+     - 732
+     - 30
      -
-     - 726
+     - 926
      - 1
      -
    * - reorder_slice, each
@@ -687,11 +724,41 @@ out, so it covers register-to-register paths only.
      - 1,200 LUTs, 10 EBR
 
 A CCU2C and a LUT RAM cell each take the place of two LUT4, so the link
-counts as about 3,970 LUTs, close to its estimate. Training is the largest
-part because every one of the 17 lanes keeps its own eye search and 12-way
-bit select.
+counts as about 3,890 LUTs, close to its estimate. Training is the largest
+part because every one of the 17 lanes keeps its own eye search and bit
+select.
 
-.. list-table:: Out-of-context timing
+.. list-table:: LUT levels between registers, each unit alone
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Deepest path
+     - Register inputs at that depth
+   * - link_train
+     - clk_link_rx
+     - 3
+     - 342
+   * - link_decoder
+     - clk_link_rx
+     - 3
+     - 6
+   * - link_piece
+     - clk_link_rx
+     - 4
+     - 31
+   * - link_tx
+     - clk_link_tx
+     - 3
+     - 29
+
+No path of ``link_piece`` needs more than three levels as written. ABC9
+maps every path against the deepest one of the netlist and trades depth for
+area on the shorter ones, so some parity trees of the header check, the
+ECC and the CRC come out with four, and a change elsewhere in the unit can
+move them between three and four.
+
+.. list-table:: Out-of-context timing, seed 1
    :header-rows: 1
 
    * - Module
@@ -700,19 +767,19 @@ bit select.
      - Aim
    * - link_train
      - clk_link_rx
-     - 4.41 ns
+     - 4.02 ns
      - 5.00 ns
    * - link_decoder
      - clk_link_rx
-     - 3.50 ns
+     - 2.98 ns
      - 5.00 ns
    * - link_piece
      - clk_link_rx
-     - 4.78 ns
+     - 3.84 ns
      - 5.00 ns
    * - link_tx
      - clk_link_tx
-     - 4.66 ns
+     - 3.37 ns
      - 5.00 ns
    * - link_monitor
      - clk_core
@@ -727,12 +794,49 @@ bit select.
      - 3.32 ns
      - 5.00 ns
 
-The worst path of ``link_piece`` starts at the table's EBR output register
-(0.72 ns clock-to-output), runs through the entry compare and ends at
-``c_entry_match``, 1.70 ns of logic and 3.07 ns of routing. With the EBR
-unregistered the worst path was 5.02 ns, 4.26 ns of clock-to-output and 0.76
-ns of routing into a register. The path from W2 into the slice register
-spans half the die, so it is timed only in the full design.
+The link spreads over about 60 columns in the full design, which costs more
+than the third that the 5 ns aim leaves, so the link units are also placed
+and routed against 230 MHz (4.35 ns) on two seeds, each module synthesized
+alone and placed out of context as ``scripts/ooc.sh`` does, with the target
+raised.
+
+.. list-table:: Link clocks against 230 MHz
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Seed 1
+     - Seed 2
+   * - link_train
+     - clk_link_rx
+     - 248.5 MHz
+     - 236.5 MHz
+   * - link_decoder
+     - clk_link_rx
+     - 335.8 MHz
+     - 345.7 MHz
+   * - link_piece
+     - clk_link_rx
+     - 260.6 MHz
+     - 233.7 MHz
+   * - link_tx
+     - clk_link_tx
+     - 296.5 MHz
+     - 311.5 MHz
+
+The worst paths are routing more than logic. In ``link_piece`` the path
+runs from the table's EBR output register (0.72 ns clock-to-output) through
+the range compare into ``c_range_ok``, 4.28 ns on seed 2 with 2.83 ns of
+routing. In ``link_train`` it runs from ``count`` or ``slip`` into the
+centring step counters and the bit select of all 17 lanes, three levels
+with about 3.1 ns of routing.
+
+In the synthesized full design the same logic comes out deeper, because
+Yosys flattens the design and ABC9 maps it against the deepest path of the
+whole die. On clk_link_rx the deepest link paths then have six levels (the
+sequence check of the decoder) and on clk_link_tx five (inside the request
+FIFO). The unit figures above hold in the full design only when the link
+units are mapped on their own.
 
 In the full design, placed with an earlier floorplan that held the logic of
 each engine's slices in its half of the die by region constraints (nextpnr
@@ -761,11 +865,4 @@ made again with it.
      - 20 to 25
      - 2.42 to 2.48 ns
 
-The figures cover seeds 1 and 2. nextpnr prints no paths before routing, so
-the slowest clk_link_rx paths were found by a path search over its net
-estimates with fixed cell delays. They do not belong to the write bus. They
-run from ``rst_link_rx`` and the decoder input through the issue handshake
-of ``link_piece`` and the read side of the issue FIFO (9.6 ns on seed 1,
-10.6 ns on seed 2), in line with nextpnr's clk_link_rx estimates of 106.1
-and 96.5 MHz. The flip-flop that drives ``rst_link_rx`` was placed 90
-columns away from the training logic on seed 1.
+The figures cover seeds 1 and 2.

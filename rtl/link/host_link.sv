@@ -51,6 +51,7 @@ module host_link
   logic                  trained;
   logic [3:0]            train_code;
   logic [63:0]           train_word;
+  logic                  train_word_zero;
   logic                  stream_valid;
   logic [3:0]            stream_code;
   logic [63:0]           stream_word;
@@ -119,7 +120,8 @@ module host_link
     .delay_move      (delay_move),
     .trained         (trained),
     .code            (train_code),
-    .word            (train_word)
+    .word            (train_word),
+    .word_zero       (train_word_zero)
   );
 
   link_decoder decoder (
@@ -128,6 +130,7 @@ module host_link
     .trained      (trained),
     .code_in      (train_code),
     .word_in      (train_word),
+    .word_zero_in (train_word_zero),
     .valid        (stream_valid),
     .code         (stream_code),
     .word         (stream_word),
@@ -177,7 +180,7 @@ module host_link
     .rst_link_rx    (rst_link_rx),
     .core_reset     (core_reset),
     .next_code      (train_code),
-    .next_tag       (train_word[8:0]),
+    .next_word      (train_word),
     .stream_valid   (stream_valid),
     .stream_code    (stream_code),
     .stream_word    (stream_word),

@@ -29,7 +29,7 @@ package link_crc_pkg;
 
   // The serial loops above map to long XOR chains. Both steps are linear, so
   // each output bit is written instead as the parity of a constant selection
-  // of {data, state}, which synthesis builds as a balanced tree.
+  // of {data, state}, which leaves synthesis free to balance the tree.
   typedef logic [31:0][95:0] crc32_masks_t;
   typedef logic [15:0][63:0] crc16_masks_t;
 
@@ -61,14 +61,40 @@ package link_crc_pkg;
     return masks;
   endfunction
 
+  // one 16-bit word of the request check
+  typedef logic [15:0][31:0] crc16_word_masks_t;
+
+  function automatic crc16_word_masks_t crc16_word_masks();
+    crc16_word_masks_t masks = '0;
+    logic [31:0]       unit;
+    logic [15:0]       out;
+    for (int i = 0; i < 32; i++) begin
+      unit = 32'd1 << i;
+      out = crc16_ccitt(unit[15:0], {48'd0, unit[31:16]}, 16);
+      for (int j = 0; j < 16; j++)
+        masks[j][i] = out[j];
+    end
+    return masks;
+  endfunction
+
   localparam crc32_masks_t CRC32_MASKS = crc32_masks();
   localparam crc16_masks_t CRC16_HEADER_MASKS = crc16_header_masks();
+  localparam crc16_word_masks_t CRC16_WORD_MASKS = crc16_word_masks();
 
-  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [63:0] data);
-    logic [31:0] state;
+  // The payload CRC is split into its two linear parts, so that the data part
+  // can be formed a cycle ahead and only the state part stays in the loop.
+  function automatic logic [31:0] crc32_data(input logic [63:0] data);
+    logic [31:0] part;
     for (int j = 0; j < 32; j++)
-      state[j] = ^({data, crc} & CRC32_MASKS[j]);
-    return state;
+      part[j] = ^(data & CRC32_MASKS[j][95:32]);
+    return part;
+  endfunction
+
+  function automatic logic [31:0] crc32_state(input logic [31:0] crc);
+    logic [31:0] part;
+    for (int j = 0; j < 32; j++)
+      part[j] = ^(crc & CRC32_MASKS[j][31:0]);
+    return part;
   endfunction
 
   // bit 48 of a mask holds the contribution of the initial value
@@ -76,6 +102,13 @@ package link_crc_pkg;
     logic [15:0] check;
     for (int j = 0; j < 16; j++)
       check[j] = ^(header & CRC16_HEADER_MASKS[j][47:0]) ^ CRC16_HEADER_MASKS[j][48];
+    return check;
+  endfunction
+
+  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [15:0] data);
+    logic [15:0] check;
+    for (int j = 0; j < 16; j++)
+      check[j] = ^({data, crc} & CRC16_WORD_MASKS[j]);
     return check;
   endfunction
 

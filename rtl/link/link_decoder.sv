@@ -7,6 +7,7 @@ module link_decoder
   input  logic        trained,
   input  logic [3:0]  code_in,
   input  logic [63:0] word_in,
+  input  logic        word_zero_in,
 
   output logic        valid,
   output logic [3:0]  code,
@@ -27,10 +28,14 @@ module link_decoder
   logic [3:0] idle_count;
   logic       in_piece;
   logic [5:0] payload_count;
+  logic       payload_none;
+  logic       payload_full;
   logic       known_code;
   logic       starts_run;
   logic       sequence_error;
 
+  // flags for an empty and a full piece, kept beside payload_count so that
+  // the sequence check needs no compare of the count
   always_comb begin
     known_code = code_in inside {FC_IDLE, FC_HEADER, FC_PAYLOAD, FC_TRAILER, FC_CONTROL};
 
@@ -38,8 +43,8 @@ module link_decoder
     sequence_error = 1'b0;
     case (code_in)
       FC_HEADER:  sequence_error = in_piece;
-      FC_PAYLOAD: sequence_error = !in_piece || payload_count == 6'(CHUNK_WORDS);
-      FC_TRAILER: sequence_error = !in_piece || payload_count == 6'd0;
+      FC_PAYLOAD: sequence_error = !in_piece || payload_full;
+      FC_TRAILER: sequence_error = !in_piece || payload_none;
       default:    sequence_error = in_piece;
     endcase
 
@@ -52,6 +57,8 @@ module link_decoder
       idle_count    <= '0;
       in_piece      <= 1'b0;
       payload_count <= '0;
+      payload_none  <= 1'b1;
+      payload_full  <= 1'b0;
       framing_lost  <= 1'b0;
       valid         <= 1'b0;
     end else begin
@@ -65,11 +72,13 @@ module link_decoder
         // LINK_UP, and the pattern never holds more than three IDLE codes in a row
         WAIT_PATTERN_END:
           if (starts_run) begin
-            state      <= RUN;
-            in_piece   <= code_in == FC_HEADER;
+            state         <= RUN;
+            in_piece      <= code_in == FC_HEADER;
             payload_count <= '0;
-            valid      <= 1'b1;
-          end else if (code_in == FC_IDLE && word_in == '0) begin
+            payload_none  <= 1'b1;
+            payload_full  <= 1'b0;
+            valid         <= 1'b1;
+          end else if (code_in == FC_IDLE && word_zero_in) begin
             idle_count <= idle_count + 4'd1;
             if (idle_count == 4'(PATTERN_END_IDLES - 1))
               state <= RUN;
@@ -86,9 +95,14 @@ module link_decoder
               FC_HEADER: begin
                 in_piece      <= 1'b1;
                 payload_count <= '0;
+                payload_none  <= 1'b1;
+                payload_full  <= 1'b0;
               end
-              FC_PAYLOAD:
+              FC_PAYLOAD: begin
                 payload_count <= payload_count + 6'd1;
+                payload_none  <= 1'b0;
+                payload_full  <= payload_count == 6'(CHUNK_WORDS - 1);
+              end
               FC_TRAILER:
                 in_piece <= 1'b0;
               default: ;

@@ -7,7 +7,7 @@ module link_piece
   input  logic         core_reset,
 
   input  logic [3:0]   next_code,
-  input  logic [8:0]   next_tag,
+  input  logic [63:0]  next_word,
   input  logic         stream_valid,
   input  logic [3:0]   stream_code,
   input  logic [63:0]  stream_word,
@@ -53,22 +53,63 @@ module link_piece
   logic       table_we;
   logic [8:0] table_waddr;
   entry_t     table_wdata;
-  logic       pending;
 
-  // The table is read from the decoder's input, a cycle ahead of stage A,
-  // and the EBR's own output register holds the entry for stage B, because
-  // the clock-to-output delay of an unregistered EBR fills most of a cycle.
-  // Yosys does not map that register, so the block is instantiated. An issue
-  // is written only when no header is being looked up, so an issue never
-  // meets a lookup in the RAM. The request leaves a cycle later.
-  assign lookup = next_code == FC_HEADER;
-  assign issue_ready = !rst_link_rx && !core_reset && !clearing && !pending && !lookup;
+  // An issue waits in a holding register, is written into the table from
+  // there, and then leaves from the same register as the read request, so
+  // the FIFO handshake never reaches the RAM's write enable in one cycle. The
+  // table is read from the decoder's input, a cycle ahead of stage A, and the
+  // EBR's own output register holds the entry for stage B, because the
+  // clock-to-output delay of an unregistered EBR fills most of a cycle. Yosys
+  // does not map that register, so the block is instantiated. An issue is
+  // written only when no header is being looked up, so an issue never meets a
+  // lookup in the RAM.
+  logic   held;
+  logic   written;
+  logic   issue_write;
+  issue_t hold;
+
+  assign lookup      = next_code == FC_HEADER;
+  assign issue_write = held && !written && !clearing && !core_reset && !lookup;
+
+  // issue_ready is a flip-flop, so that neither the reset nor core_reset
+  // reaches the read side of the issue FIFO through logic. It follows
+  // core_reset a cycle late, and an issue taken in that cycle is dropped
+  // from the holding register.
+  always_ff @(posedge clk_link_rx or posedge rst_link_rx)
+    if (rst_link_rx)
+      issue_ready <= 1'b0;
+    else
+      issue_ready <= !core_reset && !held && !(issue_valid && issue_ready);
+
+  always_ff @(posedge clk_link_rx)
+    if (rst_link_rx) begin
+      held    <= 1'b0;
+      written <= 1'b0;
+    end else if (written) begin
+      if (request_ready) begin
+        held    <= 1'b0;
+        written <= 1'b0;
+      end
+    end else if (held) begin
+      if (issue_write)
+        written <= 1'b1;
+      else if (core_reset)
+        held <= 1'b0;
+    end else if (issue_valid && issue_ready)
+      held <= 1'b1;
+
+  always_ff @(posedge clk_link_rx)
+    if (!held)
+      hold <= issue;
+
+  assign request_valid = written;
+  assign request       = hold;
 
   always_comb begin
-    table_we    = clearing || (issue_valid && issue_ready);
-    table_waddr = clearing ? clear_address : issue.tag;
-    table_wdata = clearing ? '0 : '{open: 1'b1, gen: issue.gen, epoch: issue.epoch,
-                                    words: issue.words};
+    table_we    = clearing || issue_write;
+    table_waddr = clearing ? clear_address : hold.tag;
+    table_wdata = clearing ? '0 : '{open: 1'b1, gen: hold.gen, epoch: hold.epoch,
+                                    words: hold.words};
   end
 
   // 1024 x 18 on both ports, the tag in address bits 12 to 4 and both byte
@@ -84,7 +125,7 @@ module link_piece
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign table_write_address = {1'b0, table_waddr, 4'b0011};
-  assign table_read_address  = {1'b0, next_tag, 4'b0000};
+  assign table_read_address  = {1'b0, next_word[8:0], 4'b0000};
   assign table_in            = 18'(table_wdata);
   assign table_entry         = table_out[$bits(entry_t)-1:0];
 
@@ -162,27 +203,35 @@ module link_piece
         clearing <= 1'b0;
     end
 
-  always_ff @(posedge clk_link_rx)
-    if (rst_link_rx)
-      pending <= 1'b0;
-    else if (issue_valid && issue_ready)
-      pending <= 1'b1;
-    else if (request_ready)
-      pending <= 1'b0;
+  // Terms formed from the decoder's input. The header check and the data
+  // part of the payload CRC are linear, so each is formed in parts and summed
+  // a stage later. The initial value of the header check enters both halves
+  // and is taken out of the upper one again.
+  logic [3:0][31:0] a_data_part;
+  logic [15:0]      a_check_low;
+  logic [15:0]      a_check_high;
+  logic             a_header_zero;
+  logic             a_trailer_zero;
 
-  always_ff @(posedge clk_link_rx)
-    if (issue_valid && issue_ready)
-      request <= issue;
-
-  assign request_valid = pending;
+  always_ff @(posedge clk_link_rx) begin
+    for (int q = 0; q < 4; q++)
+      a_data_part[q] <= crc32_data(next_word & (64'hFFFF << 16 * q));
+    a_check_low    <= crc16_header({24'd0, next_word[23:0]});
+    a_check_high   <= crc16_header({next_word[47:24], 24'd0}) ^ crc16_header('0);
+    a_header_zero  <= next_word[47:26] == '0;
+    a_trailer_zero <= next_word[63:32] == '0;
+  end
 
   // stage B
   logic        b_header, b_payload, b_trailer;
   logic [63:0] b_word;
-  logic [15:0] b_check;
-  logic        b_crc_ok;
-  logic [31:0] crc;
+  logic        b_header_ok;
+  logic [31:0] b_data_crc;
+  logic        b_trailer_zero;
   logic [5:0]  b_payload_count;
+  logic [6:0]  b_range_end;
+  logic        b_count_zero;
+  logic [11:0] b_slot_base;
 
   always_ff @(posedge clk_link_rx)
     if (rst_link_rx) begin
@@ -196,14 +245,13 @@ module link_piece
     end
 
   always_ff @(posedge clk_link_rx) begin
-    b_word   <= stream_word;
-    b_check  <= crc16_header(stream_word[47:0]);
-    b_crc_ok <= ~crc == stream_word[31:0] && stream_word[63:32] == '0;
-
-    if (a_header)
-      crc <= 32'hFFFFFFFF;
-    else if (a_payload)
-      crc <= crc32_word(crc, stream_word);
+    b_word         <= stream_word;
+    b_header_ok    <= (a_check_low ^ a_check_high) == stream_word[63:48] && a_header_zero;
+    b_data_crc     <= a_data_part[0] ^ a_data_part[1] ^ a_data_part[2] ^ a_data_part[3];
+    b_trailer_zero <= a_trailer_zero;
+    b_range_end    <= {1'b0, stream_word[19:14]} + {1'b0, stream_word[25:20]};
+    b_count_zero   <= stream_word[25:20] == '0;
+    b_slot_base    <= {1'b0, stream_word[5:0], 5'd0} + {3'd0, stream_word[5:0], 3'd0};
 
     if (a_header)
       b_payload_count <= '0;
@@ -211,22 +259,37 @@ module link_piece
       b_payload_count <= b_payload_count + 6'd1;
   end
 
-  // stage C: header decision, ECC
+  // payload CRC, updated in stage B and compared with the trailer in four bytes
+  logic [31:0] crc;
+  logic [3:0]  c_crc_match;
+  logic        c_trailer_zero;
+
+  always_ff @(posedge clk_link_rx) begin
+    if (b_header)
+      crc <= 32'hFFFFFFFF;
+    else if (b_payload)
+      crc <= crc32_state(crc) ^ b_data_crc;
+
+    for (int i = 0; i < 4; i++)
+      c_crc_match[i] <= ~crc[8*i +: 8] == b_word[8*i +: 8];
+    c_trailer_zero <= b_trailer_zero;
+  end
+
+  // stage C: header checks in parts, ECC
   logic        c_header, c_payload;
   logic        c_header_ok;
-  logic        c_entry_match;
+  logic        c_open;
+  logic        c_generation_ok;
+  logic        c_range_ok;
   logic [25:0] c_word;
   logic [11:0] c_base;
   logic [71:0] c_code;
   logic [71:0] b_code;
-  logic [6:0]  b_range_end;
 
   ecc_encode encoder (
     .data (b_word),
     .code (b_code)
   );
-
-  assign b_range_end = {1'b0, b_word[19:14]} + {1'b0, b_word[25:20]};
 
   always_ff @(posedge clk_link_rx)
     if (rst_link_rx) begin
@@ -238,13 +301,13 @@ module link_piece
     end
 
   always_ff @(posedge clk_link_rx) begin
-    c_word        <= b_word[25:0];
-    c_code        <= b_code;
-    c_header_ok   <= b_check == b_word[63:48] && b_word[47:26] == '0;
-    c_entry_match <= table_entry.open && !entry_closed &&
-                     table_entry.gen == b_word[11:9] && table_entry.epoch == b_word[13:12] &&
-                     b_word[25:20] != '0 && b_range_end <= {1'b0, table_entry.words};
-    c_base        <= {b_word[5:0], 5'd0} + {3'd0, b_word[5:0], 3'd0} + {6'd0, b_word[19:14]};
+    c_word          <= b_word[25:0];
+    c_code          <= b_code;
+    c_header_ok     <= b_header_ok;
+    c_open          <= table_entry.open && !entry_closed;
+    c_generation_ok <= table_entry.gen == b_word[11:9] && table_entry.epoch == b_word[13:12];
+    c_range_ok      <= !b_count_zero && b_range_end <= {1'b0, table_entry.words};
+    c_base          <= b_slot_base + {6'd0, b_word[19:14]};
   end
 
   // piece context, valid from the cycle after the header leaves stage C
@@ -257,6 +320,9 @@ module link_piece
   logic [5:0]  piece_offset;
   logic [5:0]  piece_count;
   logic [11:0] write_address;
+  logic        c_entry_match;
+
+  assign c_entry_match = c_open && c_generation_ok && c_range_ok;
 
   always_ff @(posedge clk_link_rx)
     if (rst_link_rx) begin
@@ -330,12 +396,13 @@ module link_piece
       framing_error  <= b_trailer && piece_header_ok && b_payload_count != piece_count;
     end
 
+  // the trailer result joins in W2, when the trailer is in stage C
   always_ff @(posedge clk_link_rx) begin
     w1_event <= '{kind: piece_kind, tag: piece_tag, gen: piece_gen, epoch: piece_epoch,
-                  offset: piece_offset, count: piece_count,
-                  crc_ok: piece_kind == EV_PIECE && b_crc_ok};
-    w2_event   <= w1_event;
-    event_data <= w2_event;
+                  offset: piece_offset, count: piece_count, crc_ok: piece_kind == EV_PIECE};
+    w2_event        <= w1_event;
+    w2_event.crc_ok <= w1_event.crc_ok && &c_crc_match && c_trailer_zero;
+    event_data      <= w2_event;
   end
 
 endmodule

@@ -14,11 +14,17 @@ module link_train #(
 
   output logic                  trained,
   output logic [3:0]            code,
-  output logic [63:0]           word
+  output logic [63:0]           word,
+  output logic                  word_zero
 );
 
   localparam int FRAME = LANES - 1;
   localparam int ALIGN_DWELL = 16;
+
+  // count holds the longest timed state, which keeps its compares narrow
+  localparam int WAIT_A = (DWELL > ALIGN_DWELL) ? DWELL : ALIGN_DWELL;
+  localparam int WAIT_B = (SETTLE + 1 > 8) ? SETTLE + 1 : 8;
+  localparam int COUNT_BITS = $clog2((WAIT_A > WAIT_B) ? WAIT_A : WAIT_B);
 
   typedef enum logic [3:0] {
     SWEEP_LOAD,
@@ -36,7 +42,13 @@ module link_train #(
   } state_e;
 
   state_e state;
-  logic [7:0] count;
+  logic [COUNT_BITS-1:0] count;
+  logic       ending;
+  logic       last;
+  logic       tap_end;
+  logic       frame_slip_end;
+  logic       lane_slip_end;
+  logic       all_locked;
   logic [7:0] tap;
   logic [3:0] slip_try;
   logic [3:0] frame_base;
@@ -56,22 +68,64 @@ module link_train #(
   logic [LANES-1:0][6:0] centre_steps;
   logic [LANES-1:0]      eye_open;
   logic                  eyes_open;
+  logic [LANES-1:0]      changed;
+  logic [LANES-1:0]      differs;
+  logic [LANES-1:0]      run_empty;
+  logic [LANES-1:0]      run_longer;
+  logic [LANES-1:0]      centre_left;
 
   // bit history, newest nibble in bits 19..16
   always_ff @(posedge clk_link_rx)
     for (int i = 0; i < LANES; i++)
       history[i] <= {lane_bits[i], history[i][19:4]};
 
-  // whole-bit slip, 0 to 11 bit times of added delay
+  // whole-bit slip, 0 to 11 bit times of added delay, taken from bit 15 - slip
   always_ff @(posedge clk_link_rx)
     for (int i = 0; i < LANES; i++)
-      aligned[i] <= history[i][(4'd11 - slip[i]) + 4 +: 4];
+      aligned[i] <= history[i][{1'b0, ~slip[i]} +: 4];
 
   always_ff @(posedge clk_link_rx) begin
     for (int i = 0; i < LANES; i++)
       eye_open[i] <= best_length[i] >= 8'(MIN_EYE);
     eyes_open <= &eye_open;
   end
+
+  // Compares that the state machine needs are registered here, from values
+  // that are stable for at least a cycle before they are used, so that no
+  // lane decision waits for a wide compare.
+  always_ff @(posedge clk_link_rx) begin
+    for (int i = 0; i < LANES; i++) begin
+      changed[i]     <= history[i][19:16] != history[i][3:0];
+      differs[i]     <= aligned[i] != aligned[FRAME];
+      run_empty[i]   <= run_length[i] == '0;
+      run_longer[i]  <= run_length[i] >= best_length[i];
+      centre_left[i] <= centre_steps[i] != '0;
+    end
+    tap_end        <= tap == 8'd127;
+    frame_slip_end <= slip_try == 4'd7;
+    lane_slip_end  <= slip_try == 4'd11;
+    all_locked     <= &locked;
+  end
+
+  // last is set in the cycle in which count reaches the final count of a
+  // timed state. Every transition clears count, so the flag is formed a cycle
+  // early from count and the state alone.
+  always_comb
+    case (state)
+      SWEEP_LOAD, CENTRE_LOAD:   ending = count == COUNT_BITS'(2);
+      SWEEP_SETTLE:              ending = count == COUNT_BITS'(SETTLE - 1);
+      SWEEP_DWELL:               ending = count == COUNT_BITS'(DWELL - 2);
+      SWEEP_MOVE, DONE:          ending = count == '0;
+      FRAME_SETTLE, LANE_SETTLE: ending = count == COUNT_BITS'(6);
+      FRAME_CHECK, LANE_CHECK:   ending = count == COUNT_BITS'(ALIGN_DWELL - 2);
+      default:                   ending = 1'b0;
+    endcase
+
+  always_ff @(posedge clk_link_rx)
+    if (rst_link_rx)
+      last <= 1'b0;
+    else
+      last <= ending;
 
   assign delay_direction = 1'b0;
 
@@ -95,7 +149,7 @@ module link_train #(
       best_length <= '0;
       frame_marker_seen <= 1'b0;
     end else begin
-      count <= count + 8'd1;
+      count <= count + 1'b1;
 
       case (state)
         // sweep every lane's delay from tap 0 to 127
@@ -106,15 +160,16 @@ module link_train #(
           best_length <= '0;
           slip        <= '0;
           locked      <= '0;
-          if (count == 8'd3) begin
+          if (last) begin
             delay_loadn <= 1'b1;
             count       <= '0;
             state       <= SWEEP_SETTLE;
           end
         end
 
+        // one cycle longer than SETTLE, because the change flags are registered
         SWEEP_SETTLE:
-          if (count == 8'(SETTLE - 1)) begin
+          if (last) begin
             count <= '0;
             error <= '0;
             state <= SWEEP_DWELL;
@@ -122,11 +177,11 @@ module link_train #(
 
         // the pattern repeats every four words, so any change is an error
         SWEEP_DWELL: begin
-          for (int i = 0; i < LANES; i++)
-            if (history[i][19:16] != history[i][3:0])
-              error[i] <= 1'b1;
-          if (count == 8'(DWELL - 1))
+          error <= error | changed;
+          if (last) begin
+            count <= '0;
             state <= SWEEP_EVAL;
+          end
         end
 
         // longest error-free run of taps per lane
@@ -136,15 +191,15 @@ module link_train #(
               run_length[i] <= '0;
             else begin
               run_length[i] <= run_length[i] + 8'd1;
-              if (run_length[i] == 0)
+              if (run_empty[i])
                 run_start[i] <= tap[6:0];
-              if (run_length[i] >= best_length[i]) begin
+              if (run_longer[i]) begin
                 best_length[i] <= run_length[i] + 8'd1;
-                best_start[i]  <= (run_length[i] == 0) ? tap[6:0] : run_start[i];
+                best_start[i]  <= run_empty[i] ? tap[6:0] : run_start[i];
               end
             end
           count <= '0;
-          if (tap == 8'd127)
+          if (tap_end)
             state <= CENTRE_LOAD;
           else begin
             delay_move <= '1;
@@ -153,7 +208,7 @@ module link_train #(
         end
 
         SWEEP_MOVE:
-          if (count == 8'd1) begin
+          if (last) begin
             delay_move <= '0;
             tap        <= tap + 8'd1;
             count      <= '0;
@@ -166,17 +221,18 @@ module link_train #(
           tap         <= '0;
           for (int i = 0; i < LANES; i++)
             centre_steps[i] <= best_start[i] + best_length[i][7:1];
-          if (count == 8'd3) begin
+          if (last) begin
             delay_loadn <= 1'b1;
             count       <= '0;
             state       <= eyes_open ? CENTRE_MOVE : SWEEP_LOAD;
           end
         end
 
+        // one move every four cycles, placed after the centre_left update
         CENTRE_MOVE: begin
           for (int i = 0; i < LANES; i++) begin
-            delay_move[i] <= (count[1:0] == 2'd0) && centre_steps[i] != 0;
-            if (count[1:0] == 2'd3 && centre_steps[i] != 0)
+            delay_move[i] <= (count[1:0] == 2'd1) && centre_left[i];
+            if (count[1:0] == 2'd3 && centre_left[i])
               centre_steps[i] <= centre_steps[i] - 7'd1;
           end
           if (count[1:0] == 2'd3)
@@ -193,7 +249,7 @@ module link_train #(
           slip[FRAME] <= slip_try;
           frame_marker_seen <= 1'b0;
           error[FRAME] <= 1'b0;
-          if (count == 8'd7) begin
+          if (last) begin
             count <= '0;
             state <= FRAME_CHECK;
           end
@@ -204,7 +260,7 @@ module link_train #(
             frame_marker_seen <= 1'b1;
           else if (aligned[FRAME] != 4'h0)
             error[FRAME] <= 1'b1;
-          if (count == 8'(ALIGN_DWELL - 1)) begin
+          if (last) begin
             count <= '0;
             if (!error[FRAME] && frame_marker_seen) begin
               locked[FRAME] <= 1'b1;
@@ -212,7 +268,7 @@ module link_train #(
               frame_attempt <= '0;
               slip_try      <= '0;
               state         <= LANE_SETTLE;
-            end else if (slip_try == 4'd7)
+            end else if (frame_slip_end)
               state <= SWEEP_LOAD;
             else begin
               slip_try <= slip_try + 4'd1;
@@ -228,7 +284,7 @@ module link_train #(
               slip[i]  <= slip_try;
               error[i] <= 1'b0;
             end
-          if (count == 8'd7) begin
+          if (last) begin
             count <= '0;
             state <= LANE_CHECK;
           end
@@ -236,14 +292,14 @@ module link_train #(
 
         LANE_CHECK: begin
           for (int i = 0; i < FRAME; i++)
-            if (aligned[i] != aligned[FRAME])
+            if (differs[i])
               error[i] <= 1'b1;
-          if (count == 8'(ALIGN_DWELL - 1)) begin
+          if (last) begin
             count <= '0;
             for (int i = 0; i < FRAME; i++)
               if (!locked[i] && !error[i])
                 locked[i] <= 1'b1;
-            if (slip_try == 4'd11)
+            if (lane_slip_end)
               state <= DONE;
             else begin
               slip_try <= slip_try + 4'd1;
@@ -255,26 +311,42 @@ module link_train #(
         // Centring adds up to 1.9 bit times per lane, so the lanes can spread
         // over more than the window holds around the first frame slip. The frame
         // lane then moves a whole word earlier or later and the lanes try again.
-        default:
-          if (&locked)
-            trained <= 1'b1;
-          else begin
-            count         <= '0;
-            slip_try      <= '0;
-            locked        <= '0;
-            locked[FRAME] <= 1'b1;
-            frame_attempt <= frame_attempt + 2'd1;
-            slip[FRAME]   <= (frame_attempt == 2'd0) ? frame_base - 4'd4 : frame_base + 4'd4;
-            state         <= (frame_attempt == 2'd2) ? SWEEP_LOAD : LANE_SETTLE;
+        // The decision waits a cycle for all_locked.
+        DONE:
+          if (last) begin
+            if (all_locked)
+              trained <= 1'b1;
+            else begin
+              count         <= '0;
+              slip_try      <= '0;
+              locked        <= '0;
+              locked[FRAME] <= 1'b1;
+              frame_attempt <= frame_attempt + 2'd1;
+              slip[FRAME]   <= (frame_attempt == 2'd0) ? frame_base - 4'd4 : frame_base + 4'd4;
+              state         <= (frame_attempt == 2'd2) ? SWEEP_LOAD : LANE_SETTLE;
+            end
           end
+
+        default: ;
       endcase
     end
 
-  // aligned word
+  // aligned word, one register more than needed, so that the zero flag of
+  // the word can be formed in two steps
+  logic [3:0]       aligned_code;
+  logic [63:0]      aligned_word;
+  logic [FRAME-1:0] nibble_zero;
+
   always_ff @(posedge clk_link_rx) begin
-    code <= aligned[FRAME];
-    for (int i = 0; i < FRAME; i++)
-      word[4*i +: 4] <= aligned[i];
+    aligned_code <= aligned[FRAME];
+    for (int i = 0; i < FRAME; i++) begin
+      aligned_word[4*i +: 4] <= aligned[i];
+      nibble_zero[i]         <= aligned[i] == '0;
+    end
+
+    code      <= aligned_code;
+    word      <= aligned_word;
+    word_zero <= &nibble_zero;
   end
 
 endmodule

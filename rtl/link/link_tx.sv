@@ -18,22 +18,23 @@ module link_tx
 
   localparam int LINK_UP_COUNT = 8;
 
+  // RUN and SEND share bit 1, which gates request_ready
   typedef enum logic [1:0] {
-    TRAIN,
-    LINK_UP,
-    RUN,
-    SEND
+    TRAIN   = 2'd0,
+    LINK_UP = 2'd1,
+    RUN     = 2'd2,
+    SEND    = 2'd3
   } state_e;
 
   state_e       state;
   logic         trained_sync;
   logic [1:0]   epoch_sync;
   logic [3:0]   count;
-  logic [127:0] message;
+  logic [111:0] message;
 
-  logic         prepared;
+  logic [6:0]   prepare_steps;
   logic         preparing;
-  logic [2:0]   prepare_count;
+  logic         prepared;
   logic [111:0] prepare_message;
   logic [15:0]  check;
 
@@ -53,31 +54,52 @@ module link_tx
     .q   (epoch_sync)
   );
 
+  assign preparing = prepare_steps[0];
+
+  // request_ready is a flip-flop, because the read side of the request FIFO
+  // adds three levels behind it. It is set for the next cycle when the
+  // transmitter runs and no request is taken, being prepared or waiting. A
+  // request taken in the cycle in which the training is lost is dropped with
+  // the one being prepared.
+  always_ff @(posedge clk_link_tx or posedge rst_link_tx)
+    if (rst_link_tx)
+      request_ready <= 1'b0;
+    else
+      request_ready <= trained_sync && (state[1] || (state == LINK_UP && &count)) &&
+                       !(request_valid && request_ready) && !preparing &&
+                       (!prepared || state == RUN);
+
   // check over request bits 111..0, one 16-bit word per cycle from the top,
   // while the previous request is sent
-  assign request_ready = !rst_link_tx && trained_sync && !preparing && !prepared &&
-                         (state == RUN || state == SEND);
-
   always_ff @(posedge clk_link_tx)
     if (rst_link_tx || !trained_sync) begin
-      preparing <= 1'b0;
-      prepared  <= 1'b0;
-    end else if (request_valid && request_ready) begin
-      preparing       <= 1'b1;
-      prepare_count   <= 3'd6;
-      check           <= 16'hFFFF;
+      prepare_steps <= '0;
+      prepared      <= 1'b0;
+    end else if (request_valid && request_ready)
+      prepare_steps <= '1;
+    else if (preparing) begin
+      prepare_steps <= prepare_steps >> 1;
+      if (!prepare_steps[1])
+        prepared <= 1'b1;
+    end else if (prepared && state == RUN)
+      prepared <= 1'b0;
+
+  // The message is loaded in every cycle without a request in hand, so the
+  // load does not wait for the handshake. It turns by one word per step, so
+  // the word being checked is always on top, and seven steps bring it back.
+  always_ff @(posedge clk_link_tx)
+    if (preparing)
+      prepare_message <= {prepare_message[95:0], prepare_message[111:96]};
+    else if (!prepared)
       prepare_message <= {request.offset, request.lba, 10'd0, request.words,
                           request.block_4k, request.pi_present, request.epoch,
                           request.gen, request.tag};
-    end else if (preparing) begin
-      check         <= crc16_ccitt(check, {48'd0, prepare_message[16*prepare_count +: 16]}, 16);
-      prepare_count <= prepare_count - 3'd1;
-      if (prepare_count == 3'd0) begin
-        preparing <= 1'b0;
-        prepared  <= 1'b1;
-      end
-    end else if (prepared && state == RUN)
-      prepared <= 1'b0;
+
+  always_ff @(posedge clk_link_tx)
+    if (preparing)
+      check <= crc16_word(check, prepare_message[111:96]);
+    else if (!prepared)
+      check <= 16'hFFFF;
 
   // message sequencer
   always_ff @(posedge clk_link_tx)
@@ -116,18 +138,24 @@ module link_tx
           end else if (prepared) begin
             tx_code <= FC_HEADER;
             tx_word <= prepare_message[15:0];
-            message <= {check, prepare_message};
             count   <= 4'd1;
             state   <= SEND;
           end
 
-        default: begin
-          tx_code <= (count == 4'd7) ? FC_TRAILER : FC_PAYLOAD;
-          tx_word <= message[16*count[2:0] +: 16];
-          if (count == 4'd7)
+        SEND: begin
+          tx_code <= (count[2:0] == 3'd7) ? FC_TRAILER : FC_PAYLOAD;
+          tx_word <= message[15:0];
+          if (count[2:0] == 3'd7)
             state <= RUN;
         end
       endcase
     end
+
+  // words 1 to 7 of the request leave from the bottom of a shift register
+  always_ff @(posedge clk_link_tx)
+    if (state == RUN && prepared)
+      message <= {check, prepare_message[111:16]};
+    else
+      message <= {16'd0, message[111:16]};
 
 endmodule

@@ -1,5 +1,5 @@
 # host link unit flow, run from the repository root:
-#   make -f tb/unit/link/Makefile lint sim faults synth timing
+#   make -f tb/unit/link/Makefile lint sim faults synth timing depth
 #   make -f tb/unit/link/Makefile bus-copies NETLIST=build/synth/rrs_top.json
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -21,7 +21,7 @@ SIM_MODELS := tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/ecp5/DELAYF.sv \
 VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -O2 -j 6 \
   -Wno-fatal -Wno-lint -Wno-style --top-module tb_host_link
 
-.PHONY: lint sim faults synth timing bus-copies
+.PHONY: lint sim faults synth timing depth bus-copies
 
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module host_link \
@@ -65,6 +65,14 @@ timing:
 	  > /dev/null 2>&1 || true
 	python3 tb/unit/link/timing_report.py $(BUILD) link_train link_decoder link_piece link_tx \
 	  link_monitor reorder_slice
+
+# LUT levels between the registers of the link clocks, each unit alone
+depth: synth
+	@fail=0; for top in link_train link_decoder link_piece; do \
+	  python3 tb/unit/link/logic_depth.py $(BUILD)/$$top.json 4 clk_link_rx || fail=1; \
+	done; \
+	python3 tb/unit/link/logic_depth.py $(BUILD)/link_tx.json 4 clk_link_tx || fail=1; \
+	exit $$fail
 
 # write bus registers of every slice and half in a synthesized full netlist
 NETLIST ?= build/synth/rrs_top.json
