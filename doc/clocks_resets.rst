@@ -190,23 +190,24 @@ crossing path starts at a flip-flop next to its destination. In each MAC these
 are ``rst_rx`` into the ``clk_core`` acknowledge synchronizer of the receive
 FIFO, ``rst_tx`` into the ``clk_core`` status synchronizer of the TX frame
 buffer, and ``rst_core`` into the clear of the station address flag in
-``clk_rx``. The host link has one copy per domain, and that copy also drives
-the link's crossings of ``rst_core`` and ``rst_link_rx``.
+``clk_rx``. The host link spans the die from bank 6 to bank 3, so it takes a
+copy per block and per crossing: training, piece checks, monitor, each side of
+its three FIFOs and each gearing synchronizer.
 
 ================  ===============================================================  ======
 Domain reset      Taken by                                                         Copies
 ================  ===============================================================  ======
 ``rst_rx[n]``     MAC n receive side, MAC n ``rst_rx`` crossing                    16
 ``rst_tx``        MAC n transmit side, MAC n ``rst_tx`` crossing                   16
-``rst_core``      MAC n core side, MAC n ``rst_core`` crossing, parser n,          38
+``rst_core``      MAC n core side, MAC n ``rst_core`` crossing, parser n,          43
                   framer n, engines 0 and 1, packetizers 0 and 1, request
                   engine, host link
 ``rst_core_por``  request engine, register unit, reset controller                  3
-``rst_link_rx``   host link                                                        1
-``rst_link_tx``   host link                                                        1
+``rst_link_rx``   host link                                                        7
+``rst_link_tx``   host link                                                        3
 ================  ===============================================================  ======
 
-The synthesized netlist must hold 148 flip-flops from ``reset_copy.sv``, each
+The synthesized netlist must hold 176 flip-flops from ``reset_copy.sv``, each
 with ``keep``, and 15 ``keep`` flip-flops in the reset controller (the 13
 power-on replicas and the controller's own copy of ``rst_core_por``). Every
 domain reset output of the controller must drive copies only, apart from the

@@ -52,6 +52,29 @@ module host_link
   logic [3:0]            train_code;
   logic [63:0]           train_word;
   logic                  train_word_zero;
+
+  // own copies of the domain resets, one per block and one per crossing use
+  logic train_reset, piece_reset, issue_read_reset, request_write_reset, event_write_reset;
+  logic request_read_reset, tx_reset;
+  logic issue_write_reset, event_read_reset, monitor_reset, rx_gear_core_reset, tx_gear_core_reset;
+  logic rx_gear_domain_reset, tx_gear_domain_reset, monitor_link_reset, core_reset_sample;
+
+  reset_copy train_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(train_reset));
+  reset_copy piece_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(piece_reset));
+  reset_copy issue_read_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(issue_read_reset));
+  reset_copy request_write_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(request_write_reset));
+  reset_copy event_write_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(event_write_reset));
+  reset_copy request_read_copy (.clk(clk_link_tx), .domain_reset(rst_link_tx), .rst(request_read_reset));
+  reset_copy tx_copy (.clk(clk_link_tx), .domain_reset(rst_link_tx), .rst(tx_reset));
+  reset_copy issue_write_copy (.clk(clk_core), .domain_reset(rst_core), .rst(issue_write_reset));
+  reset_copy event_read_copy (.clk(clk_core), .domain_reset(rst_core), .rst(event_read_reset));
+  reset_copy monitor_copy (.clk(clk_core), .domain_reset(rst_core), .rst(monitor_reset));
+  reset_copy rx_gear_core_copy (.clk(clk_core), .domain_reset(rst_core), .rst(rx_gear_core_reset));
+  reset_copy tx_gear_core_copy (.clk(clk_core), .domain_reset(rst_core), .rst(tx_gear_core_reset));
+  reset_copy rx_gear_domain_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(rx_gear_domain_reset));
+  reset_copy tx_gear_domain_copy (.clk(clk_link_tx), .domain_reset(rst_link_tx), .rst(tx_gear_domain_reset));
+  reset_copy monitor_link_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(monitor_link_reset));
+  reset_copy core_reset_copy (.clk(clk_core), .domain_reset(rst_core), .rst(core_reset_sample));
   logic                  stream_valid;
   logic [3:0]            stream_code;
   logic [63:0]           stream_word;
@@ -83,16 +106,16 @@ module host_link
   // gearing start, run from clk_core because the geared clocks stop meanwhile
   link_gear_sync rx_gear (
     .clk_core     (clk_core),
-    .rst_core     (rst_core),
-    .domain_reset (rst_link_rx),
+    .rst_core     (rx_gear_core_reset),
+    .domain_reset (rx_gear_domain_reset),
     .eclk_stop    (rx_eclk_stop),
     .gear_reset   (rx_gear_reset)
   );
 
   link_gear_sync tx_gear (
     .clk_core     (clk_core),
-    .rst_core     (rst_core),
-    .domain_reset (rst_link_tx),
+    .rst_core     (tx_gear_core_reset),
+    .domain_reset (tx_gear_domain_reset),
     .eclk_stop    (tx_eclk_stop),
     .gear_reset   (tx_gear_reset)
   );
@@ -113,7 +136,7 @@ module host_link
 
   link_train #(.LANES(LANES)) train (
     .clk_link_rx     (clk_link_rx),
-    .rst_link_rx     (rst_link_rx),
+    .rst_link_rx     (train_reset),
     .lane_bits       (lane_bits),
     .delay_loadn     (delay_loadn),
     .delay_direction (delay_direction),
@@ -126,7 +149,7 @@ module host_link
 
   link_decoder decoder (
     .clk_link_rx  (clk_link_rx),
-    .rst_link_rx  (rst_link_rx),
+    .rst_link_rx  (train_reset),
     .trained      (trained),
     .code_in      (train_code),
     .word_in      (train_word),
@@ -138,14 +161,14 @@ module host_link
   );
 
   always_ff @(posedge clk_link_rx)
-    if (rst_link_rx)
+    if (train_reset)
       framing_lost <= 1'b0;
     else if (sequence_lost || piece_framing_error)
       framing_lost <= 1'b1;
 
   // clock activity for the monitor
   always_ff @(posedge clk_link_rx)
-    if (rst_link_rx)
+    if (train_reset)
       activity <= '0;
     else
       activity <= activity + 3'd1;
@@ -154,12 +177,12 @@ module host_link
   // and kept short for the same reason
   cdc_fifo #(.WIDTH($bits(issue_t)), .ADDR_BITS(2)) issue_fifo (
     .wclk    (clk_core),
-    .wrst    (rst_core),
+    .wrst    (issue_write_reset),
     .w_valid (issue_valid),
     .w_data  (issue),
     .w_ready (issue_ready),
     .rclk    (clk_link_rx),
-    .rrst    (rst_link_rx),
+    .rrst    (issue_read_reset),
     .r_valid (rx_issue_valid),
     .r_data  (rx_issue),
     .r_ready (rx_issue_ready)
@@ -170,14 +193,14 @@ module host_link
   // handshake after the release, so the table clear always starts first.
   cdc_sync core_reset_cross (
     .clk (clk_link_rx),
-    .rst (rst_link_rx),
-    .d   (rst_core),
+    .rst (piece_reset),
+    .d   (core_reset_sample),
     .q   (core_reset)
   );
 
   link_piece piece (
     .clk_link_rx    (clk_link_rx),
-    .rst_link_rx    (rst_link_rx),
+    .rst_link_rx    (piece_reset),
     .core_reset     (core_reset),
     .next_code      (train_code),
     .next_word      (train_word),
@@ -202,12 +225,12 @@ module host_link
   // wire well within the shortest tag timeout
   cdc_fifo #(.WIDTH($bits(issue_t)), .ADDR_BITS(2)) request_fifo (
     .wclk    (clk_link_rx),
-    .wrst    (rst_link_rx),
+    .wrst    (request_write_reset),
     .w_valid (request_valid),
     .w_data  (request),
     .w_ready (request_ready),
     .rclk    (clk_link_tx),
-    .rrst    (rst_link_tx),
+    .rrst    (request_read_reset),
     .r_valid (tx_request_valid),
     .r_data  (tx_request),
     .r_ready (tx_request_ready)
@@ -216,12 +239,12 @@ module host_link
   // piece events, link_rx to core, one EBR deep
   cdc_fifo #(.WIDTH($bits(piece_event_t)), .ADDR_BITS(9)) event_fifo (
     .wclk    (clk_link_rx),
-    .wrst    (rst_link_rx),
+    .wrst    (event_write_reset),
     .w_valid (rx_event_valid),
     .w_data  (rx_event),
     .w_ready (rx_event_ready),
     .rclk    (clk_core),
-    .rrst    (rst_core),
+    .rrst    (event_read_reset),
     .r_valid (event_valid),
     .r_data  (event_data),
     .r_ready (event_ready)
@@ -242,7 +265,7 @@ module host_link
 
   link_tx tx (
     .clk_link_tx   (clk_link_tx),
-    .rst_link_tx   (rst_link_tx),
+    .rst_link_tx   (tx_reset),
     .trained       (trained),
     .epoch         (epoch),
     .request_valid (tx_request_valid),
@@ -255,8 +278,8 @@ module host_link
   // link monitor
   link_monitor monitor (
     .clk_core           (clk_core),
-    .rst_core           (rst_core),
-    .link_rx_reset      (rst_link_rx),
+    .rst_core           (monitor_reset),
+    .link_rx_reset      (monitor_link_reset),
     .activity           (activity[2]),
     .trained            (trained),
     .framing_lost       (framing_lost),
@@ -269,7 +292,7 @@ module host_link
   );
 
   always_ff @(posedge clk_core)
-    if (rst_core)
+    if (monitor_reset)
       link_stats.header_error <= 1'b0;
     else
       link_stats.header_error <= event_valid && event_ready && event_data.kind == EV_HEADER;

@@ -258,14 +258,6 @@ module rrs_top
   logic [1:0][11:0] ro_waddr;
   logic [1:0][71:0] ro_wdata;
 
-  logic link_rx_reset;
-  logic link_tx_reset;
-  logic link_core_reset;
-
-  reset_copy u_link_rx_reset (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(link_rx_reset));
-  reset_copy u_link_tx_reset (.clk(clk_link_tx), .domain_reset(rst_link_tx), .rst(link_tx_reset));
-  reset_copy u_link_core_reset (.clk(clk_core), .domain_reset(rst_core), .rst(link_core_reset));
-
   host_link u_link (
     .link_rx_clk,
     .link_rx_frame,
@@ -277,9 +269,9 @@ module rrs_top
     .clk_link_rx,
     .clk_link_tx,
     .clk_core,
-    .rst_link_rx       (link_rx_reset),
-    .rst_link_tx       (link_tx_reset),
-    .rst_core          (link_core_reset),
+    .rst_link_rx,
+    .rst_link_tx,
+    .rst_core,
     .issue_valid,
     .issue,
     .issue_ready,

@@ -8,10 +8,10 @@ import sys
 COPIES = {
     "rst_rx": 16,
     "rst_tx": 16,
-    "rst_core": 38,
+    "rst_core": 43,
     "rst_core_por": 2,
-    "rst_link_rx": 1,
-    "rst_link_tx": 1,
+    "rst_link_rx": 7,
+    "rst_link_tx": 3,
 }
 CONTROLLER_KEEP = 15    # power-on replicas and the controller's own rst_core_por copy
 CONTROLLER_LOADS = {"rst_core_por": 1}
