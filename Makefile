@@ -57,8 +57,10 @@ $(BUILD)/synth/$(TOP).json: $(RTL)
 
 synth: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(BUILD)/results
-	scripts/run_check.sh synth $(BUILD)/results -- \
-	  python3 scripts/synth_report.py $(BUILD)/synth/yosys.log
+	scripts/run_check.sh synth $(BUILD)/results -- bash -c \
+	  "python3 scripts/synth_report.py $(BUILD)/synth/yosys.log && \
+	   python3 tb/unit/cdc/reset_copies.py $(BUILD)/synth/$(TOP).json && \
+	   python3 tb/unit/link/bus_copies.py $(BUILD)/synth/$(TOP).json"
 
 pack: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(BUILD)/results $(BUILD)/pack

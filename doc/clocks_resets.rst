@@ -207,7 +207,7 @@ Domain reset      Taken by                                                      
 ``rst_link_tx``   host link                                                        3
 ================  ===============================================================  ======
 
-The synthesized netlist must hold 176 flip-flops from ``reset_copy.sv``, each
+The synthesized netlist must hold 174 flip-flops from ``reset_copy.sv``, each
 with ``keep``, and 15 ``keep`` flip-flops in the reset controller (the 13
 power-on replicas and the controller's own copy of ``rst_core_por``). Every
 domain reset output of the controller must drive copies only, apart from the

@@ -10,7 +10,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 LINK_RTL := rtl/common/rrs_pkg.sv rtl/link/link_crc_pkg.sv rtl/link/ecc_secded.sv rtl/link/ecp5_blackboxes.sv \
-  rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv \
+  rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv rtl/common/reset_copy.sv \
   rtl/link/link_rx_io.sv rtl/link/link_tx_io.sv rtl/link/link_gear_sync.sv \
   rtl/link/link_train.sv rtl/link/link_decoder.sv rtl/link/link_piece.sv \
   rtl/link/link_tx.sv rtl/link/link_monitor.sv rtl/link/reorder_slice.sv rtl/link/host_link.sv
@@ -24,7 +24,7 @@ VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -O2 -j 6 \
 .PHONY: lint sim faults synth timing depth bus-copies
 
 lint:
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module host_link \
+	verilator --lint-only -Wall -Wno-SYNCASYNCNET --timing --timescale 1ns/1ps --top-module host_link \
 	  tb/unit/link/lint.vlt $(LINK_RTL) tb/ecp5/*.sv
 
 $(BUILD)/sim/Vtb_host_link: $(LINK_RTL) $(SIM_MODELS) tb/unit/link/tb_host_link.sv
