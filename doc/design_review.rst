@@ -243,3 +243,56 @@ known issues of the README.
        term.
      - engine unit testbench order check, and the four top-level link-loss
        tests (17.6 us at most measured on the pins)
+   * - 19
+     - The shelf controller answers every read in 83.5 us under the worst
+       shuffle, inside the 83.7 us that the interface's obligations give it.
+       The request engine already takes 0.86 us of that figure (82.8 us
+       left), and no budget takes off the link's own wait: up to 720 ns
+       behind twelve requests, the request's own 60 ns and two FIFO
+       crossings out, and the piece pipeline and event crossing back, about
+       0.9 us in all. Chunk n is then ready about 85.2 us after the slot of
+       chunk n+31 was freed, against 83.7 us, and the port idles about
+       1.5 us in every 32 chunks (98% of line rate).
+     - medium
+     - The allowance takes off the link's worst wait as well as the
+       engine's, about 81.9 us, and the interface gives the shelf controller
+       that figure.
+     - none yet (the rate runs use a host latency of 20 to 22 us)
+   * - 20
+     - TAG_TIMEOUT is 1 us and a reissue waits behind twelve requests. It
+       reaches the shelf controller 720 ns, two crossings and its own eight
+       words (53 ns) after its timer was armed. A 40-word piece of the old
+       read that was started just before takes 42 word times (280 ns) more,
+       so the 1 us that the interface's obligations give to the request
+       wait, the transit both ways and the event wait is spent before any
+       transit, and the timer can fire with that piece or its event in
+       flight, which rule L5 of the protocol models excludes.
+     - low
+     - TAG_TIMEOUT takes no value below 2 us, or the obligation states the
+       sender's share (about 0.85 us) and the shelf controller's apart, with
+       the model's L5 limit raised to match.
+     - none yet
+   * - 21
+     - A GOOD status frame leaves the wire behind a 1,514-byte frame, and
+       the link is lost in the 2.6 us before ``txb_consumed`` passes it.
+       A transmit reset then comes during the flush. The MAC starts the
+       reset from STOP, so it does not keep the sent position, and the
+       framer keeps the value from the first cycle of the reset, which lies
+       before that status frame. The command gets a second status, ABORTED,
+       which the interface's status rules no longer allow.
+     - low
+     - The MAC keeps the sent position for a reset that finds it in STOP or
+       SAMPLE, before its jump, and the framer follows it in MODE_FLUSH as
+       it does in MODE_RUN.
+     - none yet
+   * - 22
+     - The reset tests time the access in the first cycle after a reset from
+       the controller's outputs (``dut.rst_core``, ``dut.rst_rx``), but every
+       unit now leaves reset through its own copy two domain cycles later.
+       In reset_core and reset_rx the access therefore meets units still in
+       reset, and no test makes an access in the first cycle after the
+       units' reset ends, as the specification's reset tests require.
+     - low
+     - The bench probes one unit copy of each domain reset and times the
+       access from its release.
+     - none yet
