@@ -58,70 +58,93 @@ commit changed the RTL, the figure was not made again unless this says so.
 
 | Item | Figure | Run |
 |---|---|---|
-| specification, interface, review table | `doc/`, 18 review rows with their fixes | committed |
-| CI run time | 12 min 42 s for `bash .ci/run` on a fresh clone (15 cores, shared with other runs), 48 passed, 0 failed | 8cc09ce |
+| specification, interface, review table | `doc/`, 22 review rows, rows 19 to 22 still open (item 6 below) | committed |
+| CI run time | 22 min 57 s for `bash .ci/run` on a fresh clone, with four place-and-route runs and the rate runs sharing the 15 cores (12 min 42 s at 8cc09ce with less load), 50 passed, 0 failed | 4036495 |
 | Murphi models | link_protocol 18,204,680 states in 157 s, slot_pipeline (read latency two) 5,221,600 states in 53 s, no error | `make model` with the slot model of f9c8263 |
 | reference model unit tests | 56 passed, 0 failed | `make test` (CI) |
 | lint | `verilator --lint-only -Wall` clean on the whole design | `make test` (CI) |
 | pins | 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make test` (CI) |
-| synthesis | 35,922 LUT4, 2,713 CCU2C, 539 LUT RAM, 29,246 FF, 145 DP16KD, 0 multipliers | `make synth` at e875e49 |
+| synthesis | 36,681 LUT4, 2,910 CCU2C, 735 LUT RAM, 32,787 FF, 145 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` at 214c94d |
 | packing for LFE5U-85F-8BG554 | passes | `make test` (CI) |
-| top-level testbench | 39 of 40 pass (38 tests and the model self-test); reset_tx_after_status is the listed miss | `make sim-short` at 2bae1a9 with the bench of a692f5c |
+| top-level testbench | 41 of 41 pass (40 tests and the model self-test), no listed miss | `make sim-short` at 214c94d, and in CI at 4036495 |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests, `make test` |
-| planted faults | 3 of 3 run mutants caught (2 RTL, 1 constraint), 1 shown equivalent and not run | `make test` at 131c63a |
-| line rate | 15 of 15 runs hold at least 99.3% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones | `make rate` at 286834a and 2bae1a9, `runs/rate-run1.md` |
+| planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1 and 2 left the table when their lines were removed, and row 5 was drawn | `make test` at 4036495 |
+| line rate | 14 of 15 runs hold at least 99.3% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones (all 15 at 286834a and 2bae1a9) | `make rate` at 214c94d, `runs/rate-run1.md` |
 | line coverage | 95.4% of RTL lines (2,830 of 2,968) | `make coverage` at 34128ff |
 | netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 34128ff |
 | four-state run | no unknown control output after reset | `make icarus` at 131c63a |
-| full design routed | 4 of 4 seeds with no overused wire and no hold violation reported; setup not met (see below) | `make pnr` at 286834a, `runs/pnr-run2.md` |
+| full design routed | 4 of 4 seeds with no overused wire, no hold violation reported and every crossing within its bound; clk_link_tx met on all seeds; setup of other clocks not met (see below) | `make pnr` at 214c94d, `runs/pnr-run3.md` (first routed run `runs/pnr-run2.md`) |
 | crossing report check | passes on a routed crossing design and fails on a copy with one delay raised | `make test` (CI) |
-| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (request engine 120.9 MHz and link_piece 209.4 MHz against 116.7 and 200, the others as in `runs/ooc-run1.md`) | `make ooc` at c8376b0, request engine at f9c8263, link units at 2bae1a9 |
+| units alone, out of context | 13 of 13 unit clocks a third faster than their clock; engine 176.7 to 181.9 MHz and packetizer 165.7 to 166.7 MHz against their own 150 MHz runs, link units 233.7 to 345.7 MHz against 230 | `make ooc` at c8376b0 (`runs/ooc-run1.md`), request engine at f9c8263, engine, packetizer and link units with raised targets at 5e4a039 and a3ba748 |
 
 ### Not met and open
 
 These are the known issues, each with its reason.
 
-1. No clock of the core, the transmit side or the host link meets its target
-   in the full design. It places and routes on all four seeds with no
-   overused wire, but after routing clk_core reaches 61.8 to 64.3 MHz
-   against 87.5, clk_link_rx 80.0 to 84.5 against 150, clk_link_tx 119.8 to
-   137.1 against 150, clk_tx 73.1 to 92.5 against 125, and the worst receive
-   clock 116.3 to 126.9 against 125 (`runs/pnr-run2.md`, commit 286834a,
-   `make pnr`). The worst paths are the reorder write bus to 80 RAMs, reset
-   nets that Yosys merged across units, and core logic stretched over the
-   die. Crossings exceed their bounds on every seed (clk_core to
-   clk_link_rx 6.77 to 9.47 ns against 6.67), so no bitstream has been
-   packed.
+1. clk_core misses its target on every seed, and clk_link_rx, clk_tx and
+   the worst receive clock on some. After routing clk_core reaches 70.7 to
+   77.3 MHz against 87.5, clk_link_rx 128.6 to 159.8 against 150, clk_tx
+   123.4 to 134.1 against 125 and rgmii_rxc[6] 117.2 to 122.3 against 125 on
+   seeds 1, 3 and 4 (`runs/pnr-run3.md`, commit 214c94d, `make pnr`), so no
+   seed meets every clock and no bitstream has been packed. clk_link_tx
+   meets its target and every crossing is within its bound on all four
+   seeds. The worst clk_core path is link_up fanning out from one flop to
+   every parser, framer and engine; clk_link_rx is limited by cdc_fifo logic
+   depth, clk_tx on two seeds by the hop from the reset controller to the
+   MACs' copies, and rgmii_rxc[6] by the receive parser's depth. This is the
+   second attempt at closure (the first is `runs/pnr-run2.md`).
 2. The request engine's unit testbench has its own out-of-context target of
    7.6 ns (131.6 MHz), stricter than the 116.7 MHz of `make ooc`, and the
    engine misses it (120.9 MHz on seed 1), so the last step of `make` in
    `tb/unit/request` fails.
-3. A transmit reset that falls within about 2 us after a status frame has
-   left sends a second status (ABORTED) for that command, because the
-   framer resends every command whose status frame the TX consumed pointer
-   has not yet passed. The top-level test reset_tx_after_status shows it and
-   stays in as the listed miss (`tests/known_misses.txt`).
-4. With single 4,096-byte blocks the design answers TABLE_FULL to a 32nd
+3. A rejection status dropped at a link loss is sent again only after the
+   hold that lets the accepted commands' PATH_DOWN statuses go first (57.9 us
+   after the loss in rejection_behind_frame). The 50 us bound is the
+   specification's for outstanding requests, which a rejected command never
+   became. A port keeps at most 24 rejections, and a 25th is dropped without
+   a status.
+4. The rate run rate_single_strip_edge fails at 214c94d. Its host latency of
+   30 to 32 us now gives windows of up to 87.2 us, beyond the shelf's 83.7 us
+   obligation, because the added pipeline stages lengthen the sender's own
+   part of the window, so the run cannot judge ports 0 and 5 (98.22% and
+   98.70% of line rate). It passed at 286834a with 99.30%. The run's host
+   latency must be set again from the new allowance, which first needs
+   review row 19 settled.
+5. With single 4,096-byte blocks the design answers TABLE_FULL to a 32nd
    open command where the reference model accepts it, because a table entry
    is freed up to about 2 us after the status frame has left. The interface
    manual does not say when a command stops counting as open, so the rate
    runs keep 31 such commands open (`runs/rate-run1.md`).
-5. A rejection status that is dropped at a link loss or a transmit reset is
-   not sent again, so that initiator depends on its own timeout (review row
-   16).
-6. Resources against the estimates: the request engine uses about 6,250
+6. Four review findings on the latest changes are open, none yet covered by
+   a test (review rows 19 to 22): the host-latency allowance leaves out the
+   link's own delay of about 0.9 us, the 1 us minimum tag timeout can fire
+   with a piece in flight, a transmit reset during a flush can still send a
+   second status, and the reset tests time the first access from the reset
+   controller instead of from the units' own copies, two cycles later.
+7. Resources against the estimates: the request engine uses about 6,250
    logic cells and 7 EBRs against 2,500 LUTs and 4 EBRs (about 930 LUTs
    select one of eight 168-bit descriptors at the intake), the packetizer
-   about 2,400 against 1,500, and the design 145 EBRs against the
-   specification's 132 (the plan's 148 is derived in `doc/overview.rst`).
-7. The netlist smoke test runs one test (spi_registers) on the netlist, not
+   about 2,160 against 1,500, each framer about 1,630 LUTs with its
+   rejection table, and the design 145 EBRs against the specification's 132
+   (the plan's 148 is derived in `doc/overview.rst`).
+8. The netlist smoke test runs one test (spi_registers) on the netlist, not
    the short set.
-8. The RGMII receive budget is not checked against routed delays. Every I/O
+9. The RGMII receive budget is not checked against routed delays. Every I/O
    budget rests on assumed PHY, board and device figures, marked as such in
    the chapters.
-9. The Murphi models do not reach a wrap of the 3-bit generation, the slot
-   pipeline model leaves out the request queue, its room rule and the lap
-   and builder checks, and the link model does not show that the tag-table
-   clear at a core reset is needed (the link unit testbench does). The slot
-   model's new counterexample (a timeout read in the cycle of the completing
-   write) is covered by the unit testbench, not by a top-level test.
+10. The Murphi models do not reach a wrap of the 3-bit generation, the slot
+    pipeline model leaves out the request queue, its room rule and the lap
+    and builder checks, and the link model does not show that the tag-table
+    clear at a core reset is needed (the link unit testbench does). The slot
+    model's new counterexample (a timeout read in the cycle of the completing
+    write) is covered by the unit testbench, not by a top-level test.
+11. Yosys flattens the design, and its mapper deepens short paths toward the
+    deepest one, so link paths held to four levels alone come out at five to
+    six levels in the full netlist. A trial synthesis that kept the link
+    units as their own hierarchy held them at four, but that is not part of
+    the flow and was not placed and routed.
+12. Region constraints on the logic could not be used. HeAP stopped with no
+    legal site for a wide-multiplexer or LUT-RAM cell both with each engine's
+    half of the die as a region and with a column band per port, although
+    cells joined by dedicated wires were kept in one region. The floorplan
+    therefore fixes only the block RAM sites.

@@ -138,3 +138,25 @@ wire time.
   their margin beyond the 83.7 us window is unknown.
 - Idle words between pieces and pieces below 16 words were not used.
 - The single-block margin was measured in strip mode only.
+
+## Rerun at 214c94d
+
+`make rate TB_JOBS=6` on a clean checkout of commit 214c94d, after the
+engine, packetizer, request engine and host link were pipelined deeper and
+the framer gained its rejection table. 14 of 15 runs passed, each slowest
+port between 99.39% (rate_strip_4k) and 100.00%. rate_single_strip_edge
+failed:
+
+```
+port 0: after the first window (318.030 us): 221 frames in 584.9 us, 98.22% of line rate, payload 96.3 MB/s, longest gap 5.46 us at 519.004 us
+port 0: longest window 87.2 us (host latency and return of 32 reads), a read overtaken by up to 31
+ERROR port 0 below line rate: 98.22% busy after the first window, with the shelf beyond its 83.7 us obligation, so the run cannot judge the port
+```
+
+Port 5 failed the same way (98.70%, window 85.7 us). With the same host
+latency of 30 to 32 us the windows are now longer, because the added
+pipeline stages lengthen the sender's own part of each window, so the run no
+longer stays inside the obligation that it is meant to test against. The
+host latency of the edge run has to be derived again from the allowance once
+the link's own delay is counted in it (review row 19). The run stays in as a
+failing run.
