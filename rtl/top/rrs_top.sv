@@ -171,6 +171,13 @@ module rrs_top
 
     reset_copy u_parser_reset (.clk(clk_core), .domain_reset(rst_core), .rst(parser_reset));
 
+    // own copy of link_up, one cycle after the monitor like every other consumer's
+    logic parser_link_up;
+
+    (* keep *)
+    always_ff @(posedge clk_core)
+      parser_link_up <= link_up;
+
     cmd_parser u_parser (
       .clk_core,
       .rst_core      (parser_reset),
@@ -180,7 +187,7 @@ module rrs_top
       .rxf_ready     (rxf_ready[p]),
       .enable        (cfg.enable),
       .port_enable   (cfg.port_enable[p]),
-      .link_up,
+      .link_up       (parser_link_up),
       .cmd_valid     (cmd_valid[p]),
       .cmd           (cmd[p]),
       .cmd_ready     (cmd_ready[p]),
@@ -224,6 +231,12 @@ module rrs_top
   reset_copy u_request_reset (.clk(clk_core), .domain_reset(rst_core), .rst(request_reset));
   reset_copy u_request_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(request_reset_por));
 
+  logic request_link_up;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    request_link_up <= link_up;
+
   request_engine u_request (
     .clk_core,
     .rst_core       (request_reset),
@@ -237,7 +250,7 @@ module rrs_top
     .event_valid,
     .event_data,
     .event_ready,
-    .link_up,
+    .link_up        (request_link_up),
     .head_valid,
     .head,
     .head_pop,
@@ -341,10 +354,16 @@ module rrs_top
     reset_copy u_engine_reset (.clk(clk_core), .domain_reset(rst_core), .rst(engine_reset));
     reset_copy u_packetizer_reset (.clk(clk_core), .domain_reset(rst_core), .rst(packetizer_reset));
 
+    logic engine_link_up;
+
+    (* keep *)
+    always_ff @(posedge clk_core)
+      engine_link_up <= link_up;
+
     pi_engine u_engine (
       .clk_core,
       .rst_core          (engine_reset),
-      .link_up,
+      .link_up           (engine_link_up),
       .head_valid        (head_valid[BASE +: 4]),
       .head              (engine_head),
       .head_pop          (head_pop[BASE +: 4]),
@@ -386,11 +405,17 @@ module rrs_top
 
       reset_copy u_framer_reset (.clk(clk_core), .domain_reset(rst_core), .rst(framer_reset));
 
+      logic framer_link_up;
+
+      (* keep *)
+      always_ff @(posedge clk_core)
+        framer_link_up <= link_up;
+
       resp_framer #(.PORT(3'(P))) u_framer (
         .clk_core,
         .rst_core      (framer_reset),
         .port_mac      (port_mac[P]),
-        .link_up,
+        .link_up       (framer_link_up),
         .op_valid      (op_valid[i]),
         .op,
         .op_ready      (op_ready[i]),
@@ -434,6 +459,12 @@ module rrs_top
 
   reset_copy u_regs_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(regs_reset_por));
 
+  logic regs_link_up;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    regs_link_up <= link_up;
+
   reg_unit #(
     .BUILD_VERSION (BUILD_VERSION),
     .UPDATE_IMAGE  (UPDATE_IMAGE)
@@ -451,7 +482,7 @@ module rrs_top
     .pll_lock_link    (pll_locked[2]),
     .rx_clk_running   (rx_clock_running),
     .link_clk_running (link_rx_clock_running),
-    .link_up,
+    .link_up          (regs_link_up),
     .epoch,
     .open_count,
     .port_stats,
