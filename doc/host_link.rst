@@ -416,6 +416,11 @@ any of these, each of which also asks for the retrain reset:
 ``link_rx_reset_req`` stays high until the monitor sees the link_rx reset
 asserted. Training starts again when the reset is released.
 
+Every core unit outside the link (each parser, framer and engine, the
+request engine and the register unit) takes its own registered copy of
+``link_up`` in the top level, so all of them see the link go down on the same
+edge, one core cycle after the figures below.
+
 .. list-table:: Monitor figures
    :header-rows: 1
 
