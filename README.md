@@ -66,13 +66,13 @@ commit changed the RTL, the figure was not made again unless this says so.
 | pins | 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make test` (CI) |
 | synthesis | 36,681 LUT4, 2,910 CCU2C, 735 LUT RAM, 32,787 FF, 145 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` at 214c94d |
 | packing for LFE5U-85F-8BG554 | passes | `make test` (CI) |
-| top-level testbench | 41 of 41 pass (40 tests and the model self-test), no listed miss | `make sim-short` at 214c94d, and in CI at 4036495 |
+| top-level testbench | 41 of 41 pass (40 tests and the model self-test), no listed miss | `make sim-short` at 214c94d and f7354ed, and in CI at 4036495 |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests, `make test` |
 | planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1 and 2 left the table when their lines were removed, and row 5 was drawn | `make test` at 4036495 |
 | line rate | 14 of 15 runs hold at least 99.3% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones (all 15 at 286834a and 2bae1a9) | `make rate` at 214c94d, `runs/rate-run1.md` |
-| line coverage | 95.4% of RTL lines (2,830 of 2,968) | `make coverage` at 34128ff |
+| line coverage | 95.8% of RTL lines (3,182 of 3,322) | `make coverage` at 214c94d |
 | netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 34128ff |
-| four-state run | no unknown control output after reset | `make icarus` at 131c63a |
+| four-state run | no unknown control output after reset | `make icarus` at 214c94d |
 | full design routed | 4 of 4 seeds with no overused wire, no hold violation reported and every crossing within its bound; clk_link_tx met on all seeds; setup of other clocks not met (see below) | `make pnr` at 214c94d, `runs/pnr-run3.md` (first routed run `runs/pnr-run2.md`) |
 | crossing report check | passes on a routed crossing design and fails on a copy with one delay raised | `make test` (CI) |
 | units alone, out of context | 13 of 13 unit clocks a third faster than their clock; engine 176.7 to 181.9 MHz and packetizer 165.7 to 166.7 MHz against their own 150 MHz runs, link units 233.7 to 345.7 MHz against 230 | `make ooc` at c8376b0 (`runs/ooc-run1.md`), request engine at f9c8263, engine, packetizer and link units with raised targets at 5e4a039 and a3ba748 |
