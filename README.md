@@ -73,7 +73,7 @@ commit changed the RTL, the figure was not made again unless this says so.
 | line coverage | 95.8% of RTL lines (3,182 of 3,322) | `make coverage` at 214c94d |
 | netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 34128ff |
 | four-state run | no unknown control output after reset | `make icarus` at 214c94d |
-| full design routed | 4 of 4 seeds with no overused wire, no hold violation reported and every crossing within its bound; clk_link_tx met on all seeds; setup of other clocks not met (see below) | `make pnr` at 214c94d, `runs/pnr-run3.md` (first routed run `runs/pnr-run2.md`) |
+| full design routed | 4 of 4 seeds with no overused wire, no hold violation reported and every crossing within its bound; on seeds 1 and 2 every clock but clk_core meets its target | `make pnr` at f7354ed, `runs/pnr-run4.md` (earlier runs `runs/pnr-run2.md`, `runs/pnr-run3.md`) |
 | crossing report check | passes on a routed crossing design and fails on a copy with one delay raised | `make test` (CI) |
 | units alone, out of context | 13 of 13 unit clocks a third faster than their clock; engine 176.7 to 181.9 MHz and packetizer 165.7 to 166.7 MHz against their own 150 MHz runs, link units 233.7 to 345.7 MHz against 230 | `make ooc` at c8376b0 (`runs/ooc-run1.md`), request engine at f9c8263, engine, packetizer and link units with raised targets at 5e4a039 and a3ba748 |
 
@@ -81,18 +81,17 @@ commit changed the RTL, the figure was not made again unless this says so.
 
 These are the known issues, each with its reason.
 
-1. clk_core misses its target on every seed, and clk_link_rx, clk_tx and
-   the worst receive clock on some. After routing clk_core reaches 70.7 to
-   77.3 MHz against 87.5, clk_link_rx 128.6 to 159.8 against 150, clk_tx
-   123.4 to 134.1 against 125 and rgmii_rxc[6] 117.2 to 122.3 against 125 on
-   seeds 1, 3 and 4 (`runs/pnr-run3.md`, commit 214c94d, `make pnr`), so no
-   seed meets every clock and no bitstream has been packed. clk_link_tx
-   meets its target and every crossing is within its bound on all four
-   seeds. The worst clk_core path is link_up fanning out from one flop to
-   every parser, framer and engine; clk_link_rx is limited by cdc_fifo logic
-   depth, clk_tx on two seeds by the hop from the reset controller to the
-   MACs' copies, and rgmii_rxc[6] by the receive parser's depth. This is the
-   second attempt at closure (the first is `runs/pnr-run2.md`).
+1. clk_core misses its target on every seed: after routing it reaches 74.2
+   to 81.6 MHz against 87.5 (`runs/pnr-run4.md`, commit f7354ed, `make
+   pnr`), the best figure of three attempts (61.8 to 64.3 MHz at 286834a in
+   `runs/pnr-run2.md`, 70.7 to 77.3 MHz at 214c94d in `runs/pnr-run3.md`).
+   Its worst paths now run from a framer's op_ready through the framer's
+   logic into the packetizer's registers (10 cells) and from the request
+   engine's intake select across the die to a parser (one net 5.3 ns). On
+   seeds 1 and 2 every other clock meets its target; on seed 3 clk_tx
+   (120.4 MHz) and on seed 4 clk_link_rx (128.5) and rgmii_rxc[6] (117.5)
+   miss. Every crossing is within its bound on all seeds. No seed meets
+   every clock, so no bitstream has been packed.
 2. The request engine's unit testbench has its own out-of-context target of
    7.6 ns (131.6 MHz), stricter than the 116.7 MHz of `make ooc`, and the
    engine misses it (120.9 MHz on seed 1), so the last step of `make` in

@@ -80,5 +80,5 @@ levels.
 ## Not run or not checked
 
 The bitstream (timing not met), the RGMII receive budget from routed delays,
-and the rate runs on the routed netlist. `placement.png` now shows seed 1 of
-this run.
+and the rate runs on the routed netlist. The placement picture of this run was
+replaced by that of `pnr-run4.md`.
