@@ -19,7 +19,7 @@ SPI.
 | `tb/` | behavioural ECP5 primitive models (`tb/ecp5`), the top-level testbench (`tb/top`), unit testbenches (`tb/unit`), the four-state testbench (`tb/icarus`) |
 | `doc/` | specification and design chapters (reStructuredText), starting with `overview.rst` and `interface.rst` |
 | `scripts/` | flow and check scripts |
-| `runs/` | records of the place-and-route runs |
+| `runs/` | records of the place-and-route, out-of-context and rate runs |
 | `tests/` | test lists (`tests/cases`), the mutation table and the known misses |
 
 ## Build and test
@@ -27,9 +27,9 @@ SPI.
 The test command is `make test`. It lints the RTL with Verilator, runs the
 reference model's unit tests, checks the pins against the Trellis database,
 runs the short top-level testbench against the model, synthesizes the whole
-design, packs it for the device, and checks that each planted fault of the
-mutation table is caught, and checks the place-and-route report on a small
-routed crossing design. Every check runs even when an earlier one fails,
+design and counts its reset and write-bus copies, packs it for the device,
+checks that each planted fault of the mutation table is caught, and checks
+the place-and-route report on a small routed crossing design. Every check runs even when an earlier one fails,
 and the closing line counts the checks and tests that passed and failed.
 `bash .ci/run` installs the packages it needs and runs `make test`.
 
