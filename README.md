@@ -59,7 +59,7 @@ commit changed the RTL, the figure was not made again unless this says so.
 | Item | Figure | Run |
 |---|---|---|
 | specification, interface, review table | `doc/`, 22 review rows, rows 19 to 22 still open (item 6 below) | committed |
-| CI run time | 22 min 57 s for `bash .ci/run` on a fresh clone, with four place-and-route runs and the rate runs sharing the 15 cores (12 min 42 s at 8cc09ce with less load), 50 passed, 0 failed | 4036495 |
+| CI run time | 18 min 35 s for `bash .ci/run` on a fresh clone (15 cores, shared with a netlist build), 50 passed, 0 failed | a3983f9 |
 | Murphi models | link_protocol 18,204,680 states in 157 s, slot_pipeline (read latency two) 5,221,600 states in 53 s, no error | `make model` with the slot model of f9c8263 |
 | reference model unit tests | 56 passed, 0 failed | `make test` (CI) |
 | lint | `verilator --lint-only -Wall` clean on the whole design | `make test` (CI) |
