@@ -71,7 +71,7 @@ commit changed the RTL, the figure was not made again unless this says so.
 | planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1 and 2 left the table when their lines were removed, and row 5 was drawn | `make test` at 4036495 |
 | line rate | 14 of 15 runs hold at least 99.3% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones (all 15 at 286834a and 2bae1a9) | `make rate` at 214c94d, `runs/rate-run1.md` |
 | line coverage | 95.8% of RTL lines (3,182 of 3,322) | `make coverage` at 214c94d |
-| netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 34128ff |
+| netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 214c94d |
 | four-state run | no unknown control output after reset | `make icarus` at 214c94d |
 | full design routed | 4 of 4 seeds with no overused wire, no hold violation reported and every crossing within its bound; on seeds 1 and 2 every clock but clk_core meets its target | `make pnr` at f7354ed, `runs/pnr-run4.md` (earlier runs `runs/pnr-run2.md`, `runs/pnr-run3.md`) |
 | crossing report check | passes on a routed crossing design and fails on a copy with one delay raised | `make test` (CI) |
