@@ -207,12 +207,11 @@ Domain reset      Taken by                                                      
 ``rst_link_tx``   host link                                                        3
 ================  ===============================================================  ======
 
-The synthesized netlist must hold 174 flip-flops from ``reset_copy.sv``, each
-with ``keep``, and 15 ``keep`` flip-flops in the reset controller (the 13
-power-on replicas and the controller's own copy of ``rst_core_por``). Every
-domain reset output of the controller must drive copies only, apart from the
-first stage of that inline copy. ``tb/unit/cdc/reset_copies.py`` checks these
-figures in a synthesized netlist.
+The synthesized netlist must hold 176 flip-flops from ``reset_copy.sv``, each
+with ``keep``, and 13 ``keep`` flip-flops in the reset controller (the
+power-on replicas). Every domain reset output of the controller must drive
+copies only. ``tb/unit/cdc/reset_copies.py`` checks these figures in a
+synthesized netlist.
 
 Clock monitors
 --------------

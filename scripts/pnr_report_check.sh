@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 # synthesis of the crossing design
 printf '%s\n' rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv rtl/common/cdc_handshake.sv \
-  rtl/common/cdc_pulse.sv rtl/top/clocks.sv rtl/top/reset_ctrl.sv $cases/crossing_top.sv > "$out/files.f"
+  rtl/common/cdc_pulse.sv rtl/common/reset_copy.sv rtl/top/clocks.sv rtl/top/reset_ctrl.sv $cases/crossing_top.sv > "$out/files.f"
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v \
   -f $out/files.f --top crossing_top; synth_ecp5 -top crossing_top -json $out/crossing_top.json" > /dev/null
 

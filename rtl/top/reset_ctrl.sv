@@ -73,22 +73,10 @@ module reset_ctrl (
     assign por_request[d] = replica;
   end
 
-  // own copy of rst_core_por, released in the same cycle as the copies in the
-  // other units (reset_copy)
-  /* verilator lint_off PROCASSINIT */
-  logic core_por_relay = 1'b1;
-  logic core_por_local = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  // own copy of rst_core_por, released in the same cycle as the other units' copies
+  logic core_por_local;
 
-  (* keep *)
-  always_ff @(posedge clk_core or posedge rst_core_por)
-    if (rst_core_por) core_por_relay <= 1'b1;
-    else              core_por_relay <= 1'b0;
-
-  (* keep *)
-  always_ff @(posedge clk_core or posedge core_por_relay)
-    if (core_por_relay) core_por_local <= 1'b1;
-    else                core_por_local <= 1'b0;
+  reset_copy u_core_por_copy (.clk(clk_core), .domain_reset(rst_core_por), .rst(core_por_local));
 
   // clock monitors
   // Each monitored clock runs a free counter without reset, because the

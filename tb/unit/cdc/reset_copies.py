@@ -9,12 +9,11 @@ COPIES = {
     "rst_rx": 16,
     "rst_tx": 16,
     "rst_core": 43,
-    "rst_core_por": 2,
+    "rst_core_por": 3,
     "rst_link_rx": 7,
     "rst_link_tx": 3,
 }
-CONTROLLER_KEEP = 15    # power-on replicas and the controller's own rst_core_por copy
-CONTROLLER_LOADS = {"rst_core_por": 1}
+CONTROLLER_KEEP = 13    # power-on replicas
 
 
 def main():
@@ -76,20 +75,15 @@ def main():
             problems.append(f"no net {reset}")
             continue
         taken = 0
-        inline = 0
         for bit in nets[reset]["bits"]:
             for sink, port in sinks.get(bit, []):
                 if sink in first and port == "LSR":
                     taken += 1
-                elif sink in controller and port == "LSR":
-                    inline += 1
                 else:
                     problems.append(f"{reset} drives {sink}.{port} directly")
         print(f"{reset:14s} {taken:3d} copies")
         if taken != count:
             problems.append(f"{reset} has {taken} copies, expected {count}")
-        if inline != CONTROLLER_LOADS.get(reset, 0):
-            problems.append(f"{reset} sets {inline} flip-flops of the controller's own copies")
 
     print(f"{len(copies)} copy flip-flops, {len(copies) - len(unkept)} with keep, "
           f"{len(controller)} keep flip-flops in the controller")
