@@ -16,7 +16,7 @@ ECP5_MODELS := $(sort $(wildcard tb/ecp5/*.sv))
 
 .PHONY: test lint model-test check-pins synth pack model pnr ooc tb sim-short rate \
         coverage netlist-smoke icarus bitstream mutation mutant-check-rtl mutant-check-constraints \
-        release clean
+        release pnr-check model-check rate-check coverage-check clean
 
 # continuous integration set: every check runs even when an earlier one fails
 CHECKS := lint model-test check-pins sim-short synth pack mutation pnr-report-check
@@ -50,10 +50,19 @@ check-pins:
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNTH_DEFINES ?=
 
+# the link, reorder and MAC units keep their own hierarchy, because ABC on the flattened design
+# deepens their short paths toward the deepest one of the core
+KEEP_UNITS := link_decoder link_piece link_train link_tx reorder_slice mac_rx mac_tx mac_tx_buffer \
+  mac_rx_fifo cdc_fifo
+KEEP_SELECT := $(foreach unit,$(KEEP_UNITS),$(unit)\$$*)
+
 $(BUILD)/synth/$(TOP).json: $(RTL)
 	@mkdir -p $(BUILD)/synth
 	printf '%s\n' $(RTL) > $(BUILD)/synth/files.f
-	yosys -l $(BUILD)/synth/yosys.log -p "read_slang -D SYNTHESIS $(SYNTH_DEFINES) --empty-blackboxes $(ECP5_CELLS) -f $(BUILD)/synth/files.f --top $(TOP); synth_ecp5 -top $(TOP) -json $@; tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
+	yosys -l $(BUILD)/synth/yosys.log -p "read_slang -D SYNTHESIS $(SYNTH_DEFINES) --keep-hierarchy \
+	  --empty-blackboxes $(ECP5_CELLS) -f $(BUILD)/synth/files.f --top $(TOP); hierarchy -top $(TOP); \
+	  setattr -mod -set keep_hierarchy 1 $(KEEP_SELECT); synth_ecp5 -top $(TOP) -json $@; \
+	  tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
 
 synth: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(BUILD)/results
@@ -87,9 +96,35 @@ pnr: $(BUILD)/synth/$(TOP).json
 	done; wait
 	python3 scripts/pnr_report.py --committed $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
-# every stage from a clean checkout
+# every stage from a clean checkout, each with its verdict in build/results
+# synthesis runs once ahead so that the stages that share its netlist can run side by side, the
+# routing and the netlist build start first because they take longest, and the images come last
+RELEASE_RESULTS := $(CHECK_RESULTS) pnr netlist-smoke model ooc rate coverage icarus bitstream
+
 release:
-	$(MAKE) -k test model ooc pnr rate coverage netlist-smoke icarus bitstream
+	rm -rf $(BUILD)/results
+	$(MAKE) synth-staged
+	-$(MAKE) -k -j8 TB_JOBS=4 pnr-check update-pnr netlist-smoke $(CHECKS)
+	-$(MAKE) -k -j5 TB_JOBS=6 model-check ooc rate-check coverage-check icarus
+	-$(MAKE) bitstream
+	scripts/summary.py $(BUILD)/results $(RELEASE_RESULTS)
+
+pnr-check: pnr-staged
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh pnr $(BUILD)/results -- \
+	  python3 scripts/pnr_report.py --committed $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+
+model-check:
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh model $(BUILD)/results -- $(MAKE) --no-print-directory model
+
+rate-check:
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh rate $(BUILD)/results -- $(MAKE) --no-print-directory rate
+
+coverage-check:
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh coverage $(BUILD)/results -- $(MAKE) --no-print-directory coverage
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,4 +1,4 @@
-.PHONY: icarus netlist-smoke bitstream ooc synth-staged pnr-staged
+.PHONY: icarus netlist-smoke bitstream ooc synth-staged pnr-staged update-pnr
 
 YOSYS_DATDIR := $(shell yosys-config --datdir)
 ECP5_SIM := $(YOSYS_DATDIR)/ecp5
@@ -91,11 +91,14 @@ $(UPDATE_BUILD)/synth/$(TOP).json: $(RTL)
 	@mkdir -p $(UPDATE_BUILD)/synth
 	printf '%s\n' $(RTL) > $(UPDATE_BUILD)/synth/files.f
 	yosys -l $(UPDATE_BUILD)/synth/yosys.log -p "read_slang -D SYNTHESIS $(SYNTH_DEFINES) -G UPDATE_IMAGE=1 \
-	  --empty-blackboxes $(ECP5_CELLS) -f $(UPDATE_BUILD)/synth/files.f --top $(TOP); \
+	  --keep-hierarchy --empty-blackboxes $(ECP5_CELLS) -f $(UPDATE_BUILD)/synth/files.f --top $(TOP); \
+	  hierarchy -top $(TOP); setattr -mod -set keep_hierarchy 1 $(KEEP_SELECT); \
 	  synth_ecp5 -top $(TOP) -json $@; tee -o $(UPDATE_BUILD)/synth/stat.txt stat" > /dev/null
 
 $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config: $(UPDATE_BUILD)/synth/$(TOP).json
 	scripts/pnr.sh $< $(LPF) $(@D) $(SEED)
+
+update-pnr: $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
 
 # the single update run cannot pass the report's second-seed rule, so only its own problems count
 bitstream: pnr-staged $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
@@ -114,7 +117,7 @@ ooc:
 # content-stamped stages
 # a build folder can outlive its checkout, and a fresh checkout has new dates, so these redo
 # synthesis and place and route only when the content of their inputs changes
-SYNTH_STAGE := synth --tag "$(SYNTH_DEFINES) $(shell yosys -V)" --output $(BUILD)/synth/$(TOP).json \
+SYNTH_STAGE := synth --tag "$(SYNTH_DEFINES) $(KEEP_UNITS) $(shell yosys -V)" --output $(BUILD)/synth/$(TOP).json \
   $(RTL) $(ECP5_CELLS)
 
 synth-staged:
