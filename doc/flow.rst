@@ -21,7 +21,7 @@ Stages
      - Command
      - Accepted when
    * - ``synth``
-     - ``read_slang -D SYNTHESIS``, ``synth_ecp5``
+     - ``read_slang -D SYNTHESIS --keep-hierarchy``, ``synth_ecp5``
      - the synthesis report finds no error
    * - ``pnr``
      - ``scripts/pnr.sh`` on the committed seed and three others
@@ -45,6 +45,43 @@ Stages
 
 The rules of ``icarus``, ``netlist-smoke``, ``bitstream``, ``ooc`` and the
 staged targets are in ``scripts/flow.mk``.
+
+Synthesis hierarchy
+-------------------
+
+``read_slang --keep-hierarchy`` elaborates every module on its own, and
+``synth_ecp5`` then flattens all modules except those that carry the
+``keep_hierarchy`` attribute. The Makefile sets it on the modules named in
+``KEEP_UNITS``: the link receive units (``link_decoder``, ``link_piece``,
+``link_train``), ``link_tx``, ``reorder_slice``, and the MAC units
+(``mac_rx``, ``mac_tx``, ``mac_tx_buffer``, ``mac_rx_fifo``) with every
+``cdc_fifo``. ABC maps a flat design against its single deepest path, so on
+the flat netlist it deepened the short paths of the fast clocks toward the
+depth of the core. The core units stay flattened, because keeping them too
+added about 12% to the LUT count and did not shorten clk_core's paths. A kept
+module keeps its ports, so no logic is shared or removed across its edge.
+
+The checks that search the netlist for a cell by name open the kept modules
+first, so they see the same names on a flat or a hierarchical netlist.
+
+Release
+-------
+
+``make release`` runs every stage from one checkout and prints one verdict
+per stage from ``build/results``. It removes the earlier verdicts, runs the
+content-stamped synthesis once, and then runs its stages in two waves so that
+each has its own cores:
+
+1. place and route on the four seeds with the report check (``pnr-check``),
+   the update image's routing, the netlist smoke test and the continuous
+   integration set;
+2. the model check, the out-of-context runs, the rate runs, coverage and the
+   four-state run.
+
+The images are packed last, from the golden routing of the committed seed
+and the update routing. Every stage runs even when an earlier one fails, and
+the release fails if any verdict is missing or is a ``FAIL`` that
+is not listed in ``tests/known_misses.txt``.
 
 Floorplan
 ---------
