@@ -175,12 +175,41 @@ module host_link
 
   // issue path, core to link_rx, where the tag table copy is written first
   // and kept short for the same reason
+  // The request engine sits in the middle of the die and link_piece near the
+  // link pins, so the issue crosses that distance between two registers of a
+  // two-entry slice. Without it the FIFO's LUT RAM was placed midway and its
+  // read address took up to 7.6 ns of the 6.67 ns clk_link_rx period.
+  logic   slice_valid;
+  issue_t slice_issue;
+  logic   slice_ready;
+  logic   spare_valid;
+  issue_t spare_issue;
+  logic   slice_open;
+
+  assign issue_ready = slice_open && !spare_valid;
+
+  always_ff @(posedge clk_core)
+    if (issue_write_reset) begin
+      slice_open  <= 1'b0;
+      slice_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!slice_open)
+      slice_open <= 1'b1;
+    else if (!slice_valid || slice_ready) begin
+      slice_valid <= spare_valid || issue_valid;
+      slice_issue <= spare_valid ? spare_issue : issue;
+      spare_valid <= 1'b0;
+    end else if (issue_valid && !spare_valid) begin
+      spare_valid <= 1'b1;
+      spare_issue <= issue;
+    end
+
   cdc_fifo #(.WIDTH($bits(issue_t)), .ADDR_BITS(2)) issue_fifo (
     .wclk    (clk_core),
     .wrst    (issue_write_reset),
-    .w_valid (issue_valid),
-    .w_data  (issue),
-    .w_ready (issue_ready),
+    .w_valid (slice_valid),
+    .w_data  (slice_issue),
+    .w_ready (slice_ready),
     .rclk    (clk_link_rx),
     .rrst    (issue_read_reset),
     .r_valid (rx_issue_valid),

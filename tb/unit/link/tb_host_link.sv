@@ -502,6 +502,16 @@ module tb_host_link;
     issue_valid <= 1'b0;
   endtask
 
+  // The drop waits 1 ns past the edge that takes the issue. A forked process
+  // can run its nonblocking assignment ahead of the design's flip-flops, which
+  // then see issue_valid low at that edge.
+  task automatic drop_issue_when_taken();
+    @(posedge clk_core);
+    while (!issue_ready) @(posedge clk_core);
+    #(1);
+    issue_valid <= 1'b0;
+  endtask
+
   task automatic wait_request(input int count, input string what);
     fork
       begin : wait_requests
@@ -890,11 +900,7 @@ module tb_host_link;
       issue <= fresh;
       released = $realtime;
       fork
-        begin
-          @(posedge clk_core);
-          while (!issue_ready) @(posedge clk_core);
-          issue_valid <= 1'b0;
-        end
+        drop_issue_when_taken();
       join_none
 
       // pieces during the clear and after it, before the tag is issued again
