@@ -267,6 +267,15 @@ the lanes beyond the frame end. The output register and a skid register behind i
 let neither the sequencer nor the build stage wait on a framer's ``op_ready``. The
 sequencer stops only while the build stage and the skid register are both full.
 
+The packetizer is placed beside its engine and each framer under its port's pins,
+so the operations cross the die. Each framer takes them through its own two-entry
+intake register (``pipe_skid``), whose ``op_ready`` is a flip-flop. The wires run
+from the packetizer's output register to the intake register and from the intake's
+ready flag to the packetizer's output enable, and the framer's acceptance logic
+acts only on the intake's output. An operation waits one cycle more on its way to
+the ring, and nothing else changes, because each framer still takes its
+operations in order and the intake is reset with the framer.
+
 Commit rule
 -----------
 
@@ -391,13 +400,13 @@ entries need at most 1.2 q + 7 ring words.
 
 An entry counts as queued from its FIFO write until the packetizer's skid register
 takes it. The check therefore misses the words of the two entries in the skid
-register, of three operations between the sequencer and the framer (build stage,
-output and skid registers), and of three ring writes that ``ring_free`` and the
-registered check have not yet seen. At a chunk start the port needs at most
-1.2 (q + 44 + 2) + 7 + 3 + 3 = 1.2 q + 68.2 words against at least 96 + 2 q free,
-which leaves 27.8 words at q = 0. Even at the largest output of a single entry,
-eight words (a frame end over two ring words, the next header and a flush word),
-the two entries in the skid register leave 14. A port whose ring is full stops
+register, of five operations between the sequencer and the ring (build stage,
+output and skid registers, and the two entries of the framer's intake), and of
+three ring writes that ``ring_free`` and the registered check have not yet seen. At
+a chunk start the port needs at most 1.2 (q + 44 + 2) + 7 + 5 + 3 = 1.2 q + 70.2
+words against at least 96 + 2 q free, which leaves 25.8 words at q = 0. Even at the
+largest output of a single entry, eight words (a frame end over two ring words, the
+next header and a flush word), the two entries in the skid register leave 12. A port whose ring is full stops
 getting chunks but never stalls the packetizer. Only a framer that is writing a
 status frame, flushing or in a transmit reset holds the packetizer, the last for as
 long as the reset lasts.
@@ -589,10 +598,11 @@ behind a slow MAC, and a transmit reset of one port. Under link loss and reset
 the outcome depends on timing, so there each frame is checked against its own
 command and every command must get exactly one status frame.
 
-Two assertions hold in every phase. No framer may hold the packetizer for ring
-space, that is leave an append waiting without ``room_word`` or an END without
-``room_frame`` while it is running, which checks the engine's ring rule with the
-entries in the packetizer's skid register. The engine's output FIFO must never
+Two assertions hold in every phase. No framer may hold an operation for ring
+space, that is leave an append waiting at the output of its intake without
+``room_word`` or an END without ``room_frame`` while it is running, which checks
+the engine's ring rule with the entries in the packetizer's skid register and the
+framer's intake. The engine's output FIFO must never
 fill, which its RAM mapping relies on. The slow-MAC phase brings the rings to the
 engine's reserve. With the reserve lowered to 48 words the testbench still passes,
 and at 32 words the ring assertion fails, for the design before the skid register
@@ -606,8 +616,10 @@ packetizer while the engine runs ahead. At one of the six losses every port has 
 whole command in the output FIFO. Three PATH_DOWN rejections are queued on each
 port at the loss. Every command open at the loss must end PATH_DOWN with no data
 frame that starts after the loss, and no rejection may start before the last of
-those statuses. The testbench also reports the time from the loss to the last
-PATH_DOWN status, at most 1,457 cycles (16.7 us) with the model's immediate flush
+those statuses. A frame that the MAC starts in the cycle after ``link_up`` falls
+is not counted as after the loss, because the framer's flush request is a register
+and cannot stop it. The testbench also reports the time from the loss to the last
+PATH_DOWN status, at most 1,484 cycles (17.0 us) with the model's immediate flush
 acknowledgement, and fails above 48 us.
 
 Each check was seen to fail once on a bad input: the testbench on a framer that

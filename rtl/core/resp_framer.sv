@@ -143,6 +143,24 @@ module resp_framer
                                     sf_detail[7:0], 8'h00, 8'h00, 8'h00, 8'h00);
     endcase
 
+  // op intake
+  // The packetizer sits beside its engine and the framer under its port's pins, so
+  // the ops pass a register at each end and op_ready is a flip-flop.
+  logic      queued_valid;
+  frame_op_t queued;
+  logic      queued_ready;
+
+  pipe_skid #(.WIDTH($bits(frame_op_t))) u_op_intake (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .in_valid  (op_valid),
+    .in_data   (op),
+    .in_ready  (op_ready),
+    .out_valid (queued_valid),
+    .out_data  (queued),
+    .out_ready (queued_ready)
+  );
+
   // op acceptance
   status_e end_status;
   logic    log_free;
@@ -152,7 +170,7 @@ module resp_framer
   logic    take_reject;
   logic    loss;
 
-  assign end_status = doomed ? doom_status : status_e'({4'd0, op.status});
+  assign end_status = doomed ? doom_status : status_e'({4'd0, queued.status});
   assign log_free   = !errlog_valid && !log_due;
   assign loss       = link_seen && !link_up;
   assign run_idle   = mode == MODE_RUN && !sf_active && !txb_tx_reset && !loss && !loss_pending;
@@ -162,19 +180,19 @@ module resp_framer
                        (log_free || !reject_first);
 
   always_comb begin
-    op_ready = 1'b0;
+    queued_ready = 1'b0;
     if (run_idle && !take_reject)
-      case (op.kind)
-        OP_WRITE: op_ready = doomed || room_word;
-        OP_END:   op_ready = room_frame && (end_status == ST_GOOD || log_free);
-        default:  op_ready = 1'b1;
+      case (queued.kind)
+        OP_WRITE: queued_ready = doomed || room_word;
+        OP_END:   queued_ready = room_frame && (end_status == ST_GOOD || log_free);
+        default:  queued_ready = 1'b1;
       endcase
   end
 
   assign reject_ready = !reject_full && !rst_core;
 
   logic op_take;
-  assign op_take = op_valid && op_ready;
+  assign op_take = queued_valid && queued_ready;
 
   always_ff @(posedge clk_core) begin
     txb_we       <= 1'b0;
@@ -278,14 +296,14 @@ module resp_framer
             if (reject_first)
               reject_logged <= reject_logged + 5'd1;
           end else if (op_take)
-            case (op.kind)
+            case (queued.kind)
               OP_WRITE:
                 if (!doomed) begin
                   txb_we    <= 1'b1;
                   txb_waddr <= write_ptr[9:0];
-                  txb_wdata <= op.data;
+                  txb_wdata <= queued.data;
                   write_ptr <= write_ptr + 11'd1;
-                  if (op.last)
+                  if (queued.last)
                     frame_end <= write_ptr + 11'd1;
                 end
 
@@ -297,8 +315,8 @@ module resp_framer
                 cmd_open      <= 1'b1;
                 doomed        <= outage || !link_up;
                 doom_status   <= ST_PATH_DOWN;
-                cur_initiator <= op.data[63:16];
-                cur_cid       <= op.data[15:0];
+                cur_initiator <= queued.data[63:16];
+                cur_cid       <= queued.data[15:0];
               end
 
               default: begin
@@ -309,8 +327,8 @@ module resp_framer
                 sf_cid       <= cur_cid;
                 sf_initiator <= cur_initiator;
                 sf_status    <= end_status;
-                sf_good      <= doomed ? 32'd0 : op.data[63:32];
-                sf_detail    <= doomed ? 32'd0 : op.data[31:0];
+                sf_good      <= doomed ? 32'd0 : queued.data[63:32];
+                sf_detail    <= doomed ? 32'd0 : queued.data[31:0];
                 // a failed command loses every frame it has not committed
                 if (end_status != ST_GOOD) begin
                   write_ptr <= txb_commit;
@@ -453,7 +471,7 @@ module resp_framer
     frames_committed = '0;
     if (sf_active && sf_word == 3'd4 && mode != MODE_RESET && !txb_tx_reset)
       frames_committed = frames_written;
-    else if (mode == MODE_RUN && !take_reject && op_take && op.kind == OP_PASS && !doomed)
+    else if (mode == MODE_RUN && !take_reject && op_take && queued.kind == OP_PASS && !doomed)
       frames_committed = frames_written;
   end
 
@@ -469,8 +487,8 @@ module resp_framer
       if (frames_committed != '0 || mode == MODE_RESET || mode == MODE_SETTLE)
         frames_written <= '0;
       else if (mode == MODE_RUN && !take_reject && op_take && !doomed)
-        case (op.kind)
-          OP_WRITE: frames_written <= frames_written + 8'(op.last);
+        case (queued.kind)
+          OP_WRITE: frames_written <= frames_written + 8'(queued.last);
           OP_PASS:  frames_written <= '0;
           OP_START: ;
           default:  if (end_status != ST_GOOD) frames_written <= '0;

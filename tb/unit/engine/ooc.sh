@@ -8,9 +8,9 @@ out=${ENGINE_BUILD:-build/engine}/ooc
 mkdir -p "$out"
 status=0
 rtl=""
-for file in rtl/common/rrs_pkg.sv rtl/core/pi_pkg.sv rtl/link/ecc_secded.sv rtl/core/crc16_t10.sv \
-            rtl/core/pi_crc.sv rtl/core/pi_ecc.sv rtl/core/pi_engine.sv rtl/core/packetizer.sv \
-            rtl/core/resp_framer.sv tb/unit/engine/ooc_crc.sv; do
+for file in rtl/common/rrs_pkg.sv rtl/common/pipe_skid.sv rtl/core/pi_pkg.sv rtl/link/ecc_secded.sv \
+            rtl/core/crc16_t10.sv rtl/core/pi_crc.sv rtl/core/pi_ecc.sv rtl/core/pi_engine.sv \
+            rtl/core/packetizer.sv rtl/core/resp_framer.sv tb/unit/engine/ooc_crc.sv; do
   rtl="$rtl $root/$file"
 done
 

@@ -4,9 +4,9 @@ set -euo pipefail
 
 out=${ENGINE_BUILD:-build/engine}
 mkdir -p "$out"
-rtl="rtl/common/rrs_pkg.sv rtl/core/pi_pkg.sv rtl/link/ecc_secded.sv rtl/core/crc16_t10.sv
-     rtl/core/pi_crc.sv rtl/core/pi_ecc.sv rtl/core/pi_engine.sv rtl/core/packetizer.sv
-     rtl/core/resp_framer.sv"
+rtl="rtl/common/rrs_pkg.sv rtl/common/pipe_skid.sv rtl/core/pi_pkg.sv rtl/link/ecc_secded.sv
+     rtl/core/crc16_t10.sv rtl/core/pi_crc.sv rtl/core/pi_ecc.sv rtl/core/pi_engine.sv
+     rtl/core/packetizer.sv rtl/core/resp_framer.sv"
 
 for top in pi_engine packetizer resp_framer; do
   verilator --lint-only -Wall tb/unit/engine/lint.vlt $rtl --top-module $top

@@ -87,8 +87,8 @@ module tb_engine;
   );
 
   // The engine's ring check counts the entries still queued in the engine and covers
-  // the rest, those in the packetizer's skid register too, with its reserve. A framer
-  // must therefore never hold the packetizer for ring space.
+  // the rest, those in the packetizer's skid register and the framer's op intake too,
+  // with its reserve. A framer must therefore never hold an op for ring space.
   int space_holds = 0;
 
   for (genvar p = 0; p < 4; p++) begin : g_framer
@@ -97,9 +97,9 @@ module tb_engine;
         resends++;
 
     always @(posedge clk)
-      if (!rst && op_valid[p] && u_framer.run_idle && !u_framer.take_reject &&
-          ((op.kind == OP_WRITE && !u_framer.doomed && !u_framer.room_word) ||
-           (op.kind == OP_END && !u_framer.room_frame))) begin
+      if (!rst && u_framer.queued_valid && u_framer.run_idle && !u_framer.take_reject &&
+          ((u_framer.queued.kind == OP_WRITE && !u_framer.doomed && !u_framer.room_word) ||
+           (u_framer.queued.kind == OP_END && !u_framer.room_frame))) begin
         if (space_holds < 5)
           $display("%0d: port %0d holds the packetizer for ring space", cycle, p);
         space_holds++;
@@ -185,6 +185,9 @@ module tb_engine;
   bit           mac_real = 0;
   int           link_down_cycles = 400;
   int           loss_cycle = -1;
+  // The framer reacts to link_up in the cycle after it falls, and a frame that the MAC
+  // starts in that same cycle was committed before the loss could be seen.
+  int           react_cycle = -1;
   int           strict_cids [4][$];
   bit           open_at_loss [int];
   int           open_left [4];
@@ -649,7 +652,7 @@ module tb_engine;
     logic [31:0] word1 = {got[22], got[23], got[24], got[25]};
     if (reject_len[p].size() != 0 && got.size() == reject_len[p][0] &&
         cid == {reject_bytes[p][16], reject_bytes[p][17]}) begin
-      if (strict && frame_began[p] > loss_cycle && open_left[p] != 0) begin
+      if (strict && frame_began[p] > react_cycle && open_left[p] != 0) begin
         $display("%0d: port %0d rejection %h ahead of %0d open commands", cycle, p, cid,
                  open_left[p]);
         errors++;
@@ -665,7 +668,7 @@ module tb_engine;
       checked_frames++;
       return;
     end
-    if (open_at_loss.exists(cid) && frame_began[p] > loss_cycle) begin
+    if (open_at_loss.exists(cid) && frame_began[p] > react_cycle) begin
       if (got[14] == 8'h12) begin
         $display("%0d: port %0d data frame of command %0d after the loss", cycle, p, cid);
         errors++;
@@ -905,6 +908,7 @@ module tb_engine;
     if (cycle == link_drop_at + link_down_cycles) link_up <= 1'b1;
     if (strict && cycle == link_drop_at) begin
       loss_cycle = cycle;
+      react_cycle = cycle + 1;
       for (int p = 0; p < 4; p++) begin
         open_left[p] = 0;
         loss_span[p] = 0;
