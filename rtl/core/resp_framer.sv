@@ -145,16 +145,31 @@ module resp_framer
 
   // op intake
   // The packetizer sits beside its engine and the framer under its port's pins, so
-  // the ops pass a register at each end and op_ready is a flip-flop.
-  logic      queued_valid;
-  frame_op_t queued;
-  logic      queued_ready;
+  // the ops pass a register at each end and op_ready is a flip-flop. The kind and
+  // status are decoded ahead of the intake to keep the acceptance logic shallow.
+  typedef struct packed {
+    logic      write;
+    logic      pass;
+    logic      start;
+    logic      finish;
+    logic      good;
+    frame_op_t op;
+  } intake_t;
 
-  pipe_skid #(.WIDTH($bits(frame_op_t))) u_op_intake (
+  intake_t arriving;
+  intake_t queued;
+  logic    queued_valid;
+  logic    queued_ready;
+
+  assign arriving = '{write: op.kind == OP_WRITE, pass: op.kind == OP_PASS,
+                      start: op.kind == OP_START, finish: op.kind == OP_END,
+                      good: op.status == 4'd0, op: op};
+
+  pipe_skid #(.WIDTH($bits(intake_t))) u_op_intake (
     .clk       (clk_core),
     .rst       (rst_core),
     .in_valid  (op_valid),
-    .in_data   (op),
+    .in_data   (arriving),
     .in_ready  (op_ready),
     .out_valid (queued_valid),
     .out_data  (queued),
@@ -163,36 +178,73 @@ module resp_framer
 
   // op acceptance
   status_e end_status;
+  logic    end_good;
   logic    log_free;
   logic    room_word;
   logic    room_frame;
   logic    run_idle;
+  logic    reject_pick;
   logic    take_reject;
+  logic    take_write;
+  logic    take_pass;
+  logic    take_start;
+  logic    take_end;
   logic    loss;
 
-  assign end_status = doomed ? doom_status : status_e'({4'd0, queued.status});
+  // doom_status is never ST_GOOD, so a doomed command never ends good
+  assign end_status = doomed ? doom_status : status_e'({4'd0, queued.op.status});
+  assign end_good   = !doomed && queued.good;
   assign log_free   = !errlog_valid && !log_due;
   assign loss       = link_seen && !link_up;
   assign run_idle   = mode == MODE_RUN && !sf_active && !txb_tx_reset && !loss && !loss_pending;
 
   // a rejection whose status frame was dropped goes again without a log entry
-  assign take_reject = run_idle && !outage && !cmd_open && room_frame && reject_due &&
+  assign reject_pick = !outage && !cmd_open && room_frame && reject_due &&
                        (log_free || !reject_first);
+  assign take_reject = run_idle && reject_pick;
 
-  always_comb begin
-    queued_ready = 1'b0;
-    if (run_idle && !take_reject)
-      case (queued.kind)
-        OP_WRITE: queued_ready = doomed || room_word;
-        OP_END:   queued_ready = room_frame && (end_status == ST_GOOD || log_free);
-        default:  queued_ready = 1'b1;
-      endcase
-  end
+  // A rejection can only be ahead of a START, because WRITE, PASS and END come while
+  // a command is open. Only take_start therefore waits on the rejection logic.
+  assign take_write   = queued_valid && queued.write && run_idle && (doomed || room_word);
+  assign take_pass    = queued_valid && queued.pass && run_idle;
+  assign take_start   = queued_valid && queued.start && run_idle && !reject_pick;
+  assign take_end     = queued_valid && queued.finish && run_idle && room_frame &&
+                        (end_good || log_free);
+  assign queued_ready = take_write || take_pass || take_start || take_end;
 
   assign reject_ready = !reject_full && !rst_core;
 
-  logic op_take;
-  assign op_take = queued_valid && queued_ready;
+  // Data registers load whenever their owner is idle, so only the flags below wait
+  // on the acceptance logic. The status frame fields are picked by mode and cmd_open,
+  // because an END is taken only while a command is open and a rejection only while
+  // none is.
+  always_ff @(posedge clk_core) begin
+    txb_waddr <= write_ptr[9:0];
+    txb_wdata <= sf_active ? sf_data : queued.op.data;
+
+    if (!cmd_open) begin
+      cur_initiator <= queued.op.data[63:16];
+      cur_cid       <= queued.op.data[15:0];
+    end
+
+    if (!sf_active) begin
+      if (mode == MODE_RESEND) begin
+        sf_cid       <= track_resend.cid;
+        sf_initiator <= track_resend.initiator_mac;
+        sf_status    <= resend_status;
+      end else if (cmd_open) begin
+        sf_cid       <= cur_cid;
+        sf_initiator <= cur_initiator;
+        sf_status    <= end_status;
+      end else begin
+        sf_cid       <= reject_next.cid;
+        sf_initiator <= reject_next.initiator_mac;
+        sf_status    <= reject_next.status;
+      end
+      sf_good   <= mode == MODE_RUN && cmd_open && !doomed ? queued.op.data[63:32] : '0;
+      sf_detail <= mode == MODE_RUN && cmd_open && !doomed ? queued.op.data[31:0] : '0;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     txb_we       <= 1'b0;
@@ -261,8 +313,6 @@ module resp_framer
       // status frame words
       if (sf_active) begin
         txb_we    <= 1'b1;
-        txb_waddr <= write_ptr[9:0];
-        txb_wdata <= sf_data;
         write_ptr <= write_ptr + 11'd1;
         sf_word   <= sf_word + 3'd1;
         if (sf_word == 3'd4) begin
@@ -285,63 +335,45 @@ module resp_framer
           if (take_reject) begin
             sf_active    <= 1'b1;
             sf_word      <= '0;
-            sf_cid       <= reject_next.cid;
-            sf_initiator <= reject_next.initiator_mac;
-            sf_status    <= reject_next.status;
-            sf_good      <= '0;
-            sf_detail    <= '0;
             log_due      <= reject_first;
             reject_end[reject_send[3:0]] <= write_ptr + 11'd5;
             reject_send  <= reject_send + 5'd1;
             if (reject_first)
               reject_logged <= reject_logged + 5'd1;
-          end else if (op_take)
-            case (queued.kind)
-              OP_WRITE:
-                if (!doomed) begin
-                  txb_we    <= 1'b1;
-                  txb_waddr <= write_ptr[9:0];
-                  txb_wdata <= queued.data;
-                  write_ptr <= write_ptr + 11'd1;
-                  if (queued.last)
-                    frame_end <= write_ptr + 11'd1;
-                end
+          end
 
-              OP_PASS:
-                if (!doomed)
-                  txb_commit <= frame_end;
+          if (take_write && !doomed) begin
+            txb_we    <= 1'b1;
+            write_ptr <= write_ptr + 11'd1;
+            if (queued.op.last)
+              frame_end <= write_ptr + 11'd1;
+          end
 
-              OP_START: begin
-                cmd_open      <= 1'b1;
-                doomed        <= outage || !link_up;
-                doom_status   <= ST_PATH_DOWN;
-                cur_initiator <= queued.data[63:16];
-                cur_cid       <= queued.data[15:0];
-              end
+          if (take_pass && !doomed)
+            txb_commit <= frame_end;
 
-              default: begin
-                cmd_open     <= 1'b0;
-                doomed       <= 1'b0;
-                sf_active    <= 1'b1;
-                sf_word      <= '0;
-                sf_cid       <= cur_cid;
-                sf_initiator <= cur_initiator;
-                sf_status    <= end_status;
-                sf_good      <= doomed ? 32'd0 : queued.data[63:32];
-                sf_detail    <= doomed ? 32'd0 : queued.data[31:0];
-                // a failed command loses every frame it has not committed
-                if (end_status != ST_GOOD) begin
-                  write_ptr <= txb_commit;
-                  frame_end <= txb_commit;
-                  log_due   <= 1'b1;
-                end
-                track_end[track_tail[4:0]] <= (end_status != ST_GOOD ? txb_commit : write_ptr)
-                                              + 11'd5;
-                track_ram[track_tail[4:0]] <= '{cid: cur_cid, initiator_mac: cur_initiator};
-                track_send <= track_send + 6'd1;
-                track_tail <= track_tail + 6'd1;
-              end
-            endcase
+          if (take_start) begin
+            cmd_open    <= 1'b1;
+            doomed      <= outage || !link_up;
+            doom_status <= ST_PATH_DOWN;
+          end
+
+          if (take_end) begin
+            cmd_open  <= 1'b0;
+            doomed    <= 1'b0;
+            sf_active <= 1'b1;
+            sf_word   <= '0;
+            // a failed command loses every frame it has not committed
+            if (!end_good) begin
+              write_ptr <= txb_commit;
+              frame_end <= txb_commit;
+              log_due   <= 1'b1;
+            end
+            track_end[track_tail[4:0]] <= (end_good ? write_ptr : txb_commit) + 11'd5;
+            track_ram[track_tail[4:0]] <= '{cid: cur_cid, initiator_mac: cur_initiator};
+            track_send <= track_send + 6'd1;
+            track_tail <= track_tail + 6'd1;
+          end
 
           if (txb_tx_reset)
             mode <= MODE_RESET;
@@ -413,11 +445,6 @@ module resp_framer
             else if (room_frame && log_free) begin
               sf_active    <= 1'b1;
               sf_word      <= '0;
-              sf_cid       <= track_resend.cid;
-              sf_initiator <= track_resend.initiator_mac;
-              sf_status    <= resend_status;
-              sf_good      <= '0;
-              sf_detail    <= '0;
               log_due      <= 1'b1;
               track_end[track_send[4:0]] <= write_ptr + 11'd5;
               track_send   <= track_send + 6'd1;
@@ -471,7 +498,7 @@ module resp_framer
     frames_committed = '0;
     if (sf_active && sf_word == 3'd4 && mode != MODE_RESET && !txb_tx_reset)
       frames_committed = frames_written;
-    else if (mode == MODE_RUN && !take_reject && op_take && queued.kind == OP_PASS && !doomed)
+    else if (take_pass && !doomed)
       frames_committed = frames_written;
   end
 
@@ -486,13 +513,11 @@ module resp_framer
 
       if (frames_committed != '0 || mode == MODE_RESET || mode == MODE_SETTLE)
         frames_written <= '0;
-      else if (mode == MODE_RUN && !take_reject && op_take && !doomed)
-        case (queued.kind)
-          OP_WRITE: frames_written <= frames_written + 8'(queued.last);
-          OP_PASS:  frames_written <= '0;
-          OP_START: ;
-          default:  if (end_status != ST_GOOD) frames_written <= '0;
-        endcase
+      else if (!doomed)
+        if (take_pass || (take_end && !queued.good))
+          frames_written <= '0;
+        else if (take_write && queued.op.last)
+          frames_written <= frames_written + 8'd1;
     end
 
   // Ring space is registered one word short, because one more word can be written

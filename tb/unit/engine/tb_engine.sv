@@ -90,6 +90,7 @@ module tb_engine;
   // the rest, those in the packetizer's skid register and the framer's op intake too,
   // with its reserve. A framer must therefore never hold an op for ring space.
   int space_holds = 0;
+  int order_errors = 0;
 
   for (genvar p = 0; p < 4; p++) begin : g_framer
     always @(posedge clk)
@@ -98,11 +99,23 @@ module tb_engine;
 
     always @(posedge clk)
       if (!rst && u_framer.queued_valid && u_framer.run_idle && !u_framer.take_reject &&
-          ((u_framer.queued.kind == OP_WRITE && !u_framer.doomed && !u_framer.room_word) ||
-           (u_framer.queued.kind == OP_END && !u_framer.room_frame))) begin
+          ((u_framer.queued.op.kind == OP_WRITE && !u_framer.doomed && !u_framer.room_word) ||
+           (u_framer.queued.op.kind == OP_END && !u_framer.room_frame))) begin
         if (space_holds < 5)
           $display("%0d: port %0d holds the packetizer for ring space", cycle, p);
         space_holds++;
+        errors++;
+      end
+
+    // the framer decides on a START only while no command is open and on the other
+    // kinds only while one is, so its op order must hold at the intake output
+    always @(posedge clk)
+      if (!rst && u_framer.queued_valid &&
+          (u_framer.queued.op.kind == OP_START) == u_framer.cmd_open) begin
+        if (order_errors < 5)
+          $display("%0d: port %0d has %s at the intake with cmd_open %0d", cycle, p,
+                   u_framer.queued.op.kind.name(), u_framer.cmd_open);
+        order_errors++;
         errors++;
       end
 
