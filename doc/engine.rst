@@ -276,6 +276,15 @@ acts only on the intake's output. An operation waits one cycle more on its way t
 the ring, and nothing else changes, because each framer still takes its
 operations in order and the intake is reset with the framer.
 
+The operation kind is decoded one-hot, and a status of zero flagged, before the
+intake register, and each kind has its own take signal. A rejection is taken only
+between commands, so START is the only operation that waits on the rejection
+logic. WRITE, PASS and END arrive only while a command is open, which the unit
+testbench asserts. A doomed command never ends good, because its status is
+PATH_DOWN or ABORTED. The write data and address, the status frame fields and the
+current command's initiator load in every cycle in which their owner is idle, and
+only their flags wait on the acceptance logic.
+
 Commit rule
 -----------
 
@@ -485,14 +494,16 @@ context with a 116 MHz target (``tb/unit/engine/ooc.sh SEED``)::
      - 321.5 MHz
      - state register through the state matrix
    * - ``resp_framer``
-     - 143.3 MHz
-     - 141.6 MHz
+     - 160.3 MHz
+     - 158.1 MHz
      - not run
-     - status frame flag through the op acceptance to the tracking table write (seed 1)
+     - tracking table head through the sent check to the rejection send pointer (seed 1, 6.24 ns)
 
-Every unit meets 116 MHz (8.6 ns) on every seed run. The framer was run again on
-seeds 1 and 2 only, after the rejection table was added. Before it, the same
-commands gave 153.4 MHz on both seeds. 
+Every unit meets 116 MHz (8.6 ns) on every seed run. The framer was run on seeds 1
+and 2 only, at commit 2e2f22f. The same commands gave 143.3 and 141.6 MHz before
+its per-kind take signals and op intake, and 153.4 MHz on both seeds before the
+rejection table. The framer is held to five LUT levels like the engine and the
+packetizer, because its op acceptance fans out to most of its registers.
 The engine and the packetizer are held to 150 MHz (6.67 ns) out of context and to
 five LUT levels, because the routed full design stretches their nets between the
 RAMs, the slices and the neighbouring units. The engine's worst path there had
@@ -535,7 +546,8 @@ write stage (seed 2, 5.66 ns) and the command byte count of the check stage (see
 3, 5.57 ns). Every path of the two units is at most five LUT levels deep, counted
 on the synthesized netlist as one level per routed net into a LUT, a carry chain,
 a wide-mux select or a LUT RAM read (``tb/unit/engine/levels.py``, which
-``tb/unit/engine/ooc.sh`` runs on both units and which fails above five). Before
+``tb/unit/engine/ooc.sh`` runs on these two units and the framer and which fails
+above five). Before
 the changes the engine had 402 end points deeper than five levels, up to seven,
 and the packetizer 1,015, up to eight.
 
@@ -558,8 +570,8 @@ and the packetizer 1,015, up to eight.
      - 0
      - 1,500 LUTs, 2 EBRs
    * - ``resp_framer``
-     - 1,626
-     - 535
+     - 1,611
+     - 685
      - 0
      - 1,200 LUTs and 1 EBR with the parser
 
@@ -569,9 +581,11 @@ estimated. Before the changes they were 3,201 and 1,367, and 2,437 and 1,116. Th
 packetizer alone is over its share, mostly in its four saved port contexts and the
 working context's next-value logic. The framer's row gives the placed TRELLIS_COMB
 and TRELLIS_FF counts of seed 1. The framer with the parser (about 280 LUTs and one
-EBR) is about 710 LUTs over its estimate per port, mostly in the two tables (59
+EBR) is about 690 LUTs over its estimate per port, mostly in the two tables (59
 distributed 16x4 RAMs) and the status frame composer. The rejection table added 181
-LUTs and 41 flip-flops, against 1,445 and 494 before it in the same run.
+LUTs and 41 flip-flops, against 1,445 and 494 before it in the same run. The op
+intake and the decoded kind added 150 flip-flops, against 1,626 LUTs and 535
+flip-flops before them.
 
 Verification
 ------------
@@ -598,12 +612,14 @@ behind a slow MAC, and a transmit reset of one port. Under link loss and reset
 the outcome depends on timing, so there each frame is checked against its own
 command and every command must get exactly one status frame.
 
-Two assertions hold in every phase. No framer may hold an operation for ring
+Three assertions hold in every phase. No framer may hold an operation for ring
 space, that is leave an append waiting at the output of its intake without
 ``room_word`` or an END without ``room_frame`` while it is running, which checks
 the engine's ring rule with the entries in the packetizer's skid register and the
 framer's intake. The engine's output FIFO must never
-fill, which its RAM mapping relies on. The slow-MAC phase brings the rings to the
+fill, which its RAM mapping relies on. A START may reach a framer's intake output
+only while no command is open there, and every other operation only while one is,
+which the framer's take signals rely on. The slow-MAC phase brings the rings to the
 engine's reserve. With the reserve lowered to 48 words the testbench still passes,
 and at 32 words the ring assertion fails, for the design before the skid register
 as well.
@@ -631,8 +647,10 @@ when they are written, on a wrong CRC polynomial and on a rotation lane mask
 off by one, the CRC self-test on a wrong reference polynomial, the equivalence
 proof on a corrected flag without the single check-bit case, the ring assertion on
 an engine with a 16-word ring reserve, the FIFO assertion on an engine without
-the FIFO reserve, and the level count on the netlists of both units before the
-changes.
+the FIFO reserve, the order assertion on a framer that does not close a command at
+its END, and the level count on the netlists of the engine and the packetizer
+before their pipeline changes and of the framer before its per-kind take signals
+(287 end points deeper than five levels, up to seven).
 
 The framer's transmit-reset release and its rejection table are exercised against
 the real MAC by the top-level tests ``reset_tx_after_status`` and

@@ -17,9 +17,9 @@ done
 for top in ooc_crc pi_engine packetizer resp_framer; do
   yosys -q -l "$out/$top.synth.log" -p "read_slang $rtl --top $top; synth_ecp5 -top $top -json $out/$top.json" > /dev/null
 
-  # the engine and the packetizer keep every path within five LUT levels
+  # the engine, the packetizer and the framer keep every path within five LUT levels
   case "$top" in
-    pi_engine|packetizer)
+    pi_engine|packetizer|resp_framer)
       echo "$top levels:"
       python3 tb/unit/engine/levels.py "$out/$top.json" --show 3 || status=1 ;;
   esac
