@@ -87,11 +87,12 @@ CLOCK_DELAY = re.compile(rf"Clock to clock delay ({EVENT})\s+-> ({EVENT})\s*: (-
 CROSS = re.compile(rf"Max delay ({EVENT})\s+-> ({EVENT})\s*: ([\d.]+) ns")
 PATH_HEAD = re.compile(r"Critical path report for (?:clock '[^']+'|cross-domain path '([^']+)' -> '([^']+)')")
 PATH_POINT = re.compile(r"\b(?:Source|Sink) (\S+)$")
-PATH_END = re.compile(r"[\d.]+ ns logic, [\d.]+ ns routing")
+PATH_END = re.compile(r"-?[\d.]+ ns logic, -?[\d.]+ ns routing")
 UTIL = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%")
 GLOBAL = re.compile(r"routing clock net (\S+) using global (\d+)")
 HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
-HOLD = re.compile(r"Hold/min time violation for ")
+HOLD = re.compile(r"Hold/min time violation for (?:clock '([^']+)'|path '([^']+)' -> '([^']+)')")
+SEGMENT = re.compile(r"^Info:\s+(?:clk-to-clk|clk-skew|clk-to-q|source|logic|routing|setup|hold)\s+(-?[\d.]+)\s+(-?[\d.]+)")
 MISSING_NET = re.compile(r"net '([^']+)' does not exist in design, ignoring clock constraint")
 FIGURES = ("Max frequency for", "Max delay", "Clock to clock delay", "Hold/min")
 
@@ -134,11 +135,12 @@ def new_report(stage):
 
 
 def parse_log(text):
-    log = {"reports": [], "util": {}, "globals": set(), "hold": 0, "hold_lines": [],
+    log = {"reports": [], "util": {}, "globals": set(), "hold": 0, "hold_lines": [], "hold_paths": [],
            "missing_nets": [], "errors": [], "unparsed": [], "finished": False}
     stage = "placement"
     report = None
     path = None
+    hold_path = None
     in_util = False
 
     def close():
@@ -169,6 +171,17 @@ def parse_log(text):
         if "Device utilisation:" in line:
             in_util = True
             log["util"] = {}
+            continue
+
+        # hold violation paths, the running total of the last segment is the slack
+        if hold_path is not None:
+            match = SEGMENT.match(line)
+            if match:
+                hold_path["slack"] = float(match.group(2))
+                continue
+            if PATH_END.search(line):
+                log["hold_paths"].append(hold_path)
+                hold_path = None
             continue
 
         # critical path sections
@@ -212,8 +225,10 @@ def parse_log(text):
         if match:
             log["hold"] += int(match.group(1))
             continue
-        if HOLD.search(line):
-            log["hold_lines"].append(body)
+        match = HOLD.search(line)
+        if match:
+            log["hold_lines"].append(body.removeprefix("ERROR:").strip())
+            hold_path = {"clock": match.group(1), "slack": None}
             continue
 
         if any(figure in line for figure in FIGURES):
@@ -274,6 +289,133 @@ def judge(report, problems):
     return clocks, crossings, outputs
 
 
+SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
+SDF_TRIPLE = r"\((-?[\d.]+):-?[\d.]+:(-?[\d.]+)\)"
+SDF_INTERCONNECT = re.compile(rf"^\s*\(INTERCONNECT (\S+) (\S+) {SDF_TRIPLE}")
+SDF_IOPATH = re.compile(rf"^\s*\(IOPATH (\S+) (\S+) {SDF_TRIPLE}")
+SDF_SETUPHOLD = re.compile(rf"^\s*\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) \([-\d.:]+\) {SDF_TRIPLE}\)")
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def cell_port(text):
+    cell, port = unescape(text).rsplit("/", 1)
+    return cell, port
+
+
+def parse_sdf(path):
+    """Interconnect, cell arc and hold figures of nextpnr's SDF, in ns."""
+    sdf = {"wire": {}, "arcs": {}, "hold": {}}
+    instance = ""
+    with open(path) as text:
+        for line in text:
+            match = SDF_INTERCONNECT.match(line)
+            if match:
+                sink = cell_port(match.group(2))
+                sdf["wire"][sink] = (cell_port(match.group(1)), float(match.group(3)) / 1000,
+                                     float(match.group(4)) / 1000)
+                continue
+            match = SDF_INSTANCE.match(line)
+            if match:
+                instance = unescape(match.group(1))
+                continue
+            match = SDF_IOPATH.match(line)
+            if match:
+                sdf["arcs"].setdefault((instance, match.group(2)), []).append(
+                    (match.group(1), float(match.group(3)) / 1000, float(match.group(4)) / 1000))
+                continue
+            match = SDF_SETUPHOLD.match(line)
+            if match:
+                key = (instance, unescape(match.group(1)))
+                check = (unescape(match.group(3)), match.group(2), float(match.group(5)) / 1000)
+                if check not in sdf["hold"].setdefault(key, []):
+                    sdf["hold"][key].append(check)
+    return sdf
+
+
+def clock_path(sdf, driver, memo, depth=0):
+    """Root of a clock and the shortest and longest delay from it to this driver pin."""
+    if driver in memo:
+        return memo[driver]
+    result = (driver, 0.0, 0.0)
+    if depth < 64:
+        found = []
+        for source_port, arc_min, arc_max in sdf["arcs"].get(driver, []):
+            wire = sdf["wire"].get((driver[0], source_port))
+            if wire is None:
+                continue
+            root, low, high = clock_path(sdf, wire[0], memo, depth + 1)
+            found.append((root, low + wire[2] + arc_min, high + wire[2] + arc_max))
+        roots = {item[0] for item in found}
+        if len(roots) == 1:
+            result = (roots.pop(), min(item[1] for item in found), max(item[2] for item in found))
+        elif roots:
+            result = (None, 0.0, 0.0)
+    memo[driver] = result
+    return result
+
+
+def hold_figures(timings, sdf, problems):
+    """Worst hold slack per capturing clock, after nextpnr's own sums.
+
+    Arrival is nextpnr's shortest arrival at the pin, which holds the route of the launching
+    clock's last net. The capturing clock adds the route of its own last net and the pin's hold
+    time. Two clock nets that trace back through cell arcs to one root are related, and each
+    then adds its delay from that root. nextpnr itself checks related clocks with the clock
+    delay of the cells alone, so its figure and this one differ there.
+    """
+    drivers = {}
+    endpoints = []
+    for net in timings:
+        for endpoint in net["endpoints"]:
+            if net["event"] == "<async>" or endpoint["event"] == "<async>":
+                continue
+            key = (endpoint["cell"], endpoint["port"])
+            edge, capture_net = endpoint["event"].split(" ", 1)
+            checks = [check for check in sdf["hold"].get(key, []) if check[1] == edge]
+            if not checks:
+                problems.append(f"hold: no hold check for {key[0]}.{key[1]} in the SDF")
+                continue
+            clock_port, _, hold = checks[0]
+            wire = sdf["wire"].get((key[0], clock_port))
+            if wire is None:
+                problems.append(f"hold: no clock route to {key[0]}.{clock_port} in the SDF")
+                continue
+            drivers.setdefault(capture_net, wire[0])
+            endpoints.append((net["event"], endpoint, key, hold, wire))
+
+    memo = {}
+    figures = {}
+    untraced = set()
+    for launch, endpoint, key, hold, wire in endpoints:
+        launch_net = launch.split(" ", 1)[1]
+        capture_net = endpoint["event"].split(" ", 1)[1]
+        shift = 0.0
+        if launch_net != capture_net:
+            if launch_net not in drivers:
+                untraced.add(launch_net)
+                continue
+            launch_root, launch_low, _ = clock_path(sdf, drivers[launch_net], memo)
+            capture_root, _, capture_high = clock_path(sdf, wire[0], memo)
+            if launch_root is None or launch_root != capture_root:
+                continue
+            shift = launch_low - capture_high
+        slack = endpoint["delay"][0] + shift - wire[2] - hold
+        clock = event_name(endpoint["event"])
+        figure = figures.setdefault(clock, {"slack": slack, "endpoint": f"{key[0]}.{key[1]}",
+                                            "launch": event_name(launch), "violations": 0, "paths": 0})
+        figure["paths"] += 1
+        if slack <= 0:
+            figure["violations"] += 1
+        if slack < figure["slack"]:
+            figure.update(slack=slack, endpoint=f"{key[0]}.{key[1]}", launch=event_name(launch))
+    for net in sorted(untraced):
+        problems.append(f"hold: launching clock {event_name('posedge ' + net)} cannot be traced")
+    return figures
+
+
 def parse(run):
     run = Path(run)
     result = {"run": run.name, "problems": []}
@@ -311,11 +453,49 @@ def parse(run):
     clocks, crossings, outputs = judge(report, problems)
 
     if log["hold"] or log["hold_lines"]:
-        problems.append(f"hold: {max(log['hold'], len(log['hold_lines']))} violations")
+        problems.append(f"hold: nextpnr reports {max(log['hold'], len(log['hold_lines']))} violations")
+    hold = judge_hold(run, log, report, problems)
     result.update(stage=report["stage"], clocks=clocks, crossings=crossings, outputs=outputs,
                   util=log["util"], globals=sorted(log["globals"]), hold=log["hold"],
-                  hold_lines=log["hold_lines"][:10])
+                  hold_lines=log["hold_lines"][:10], hold_slack=hold)
     return result
+
+
+def judge_hold(run, log, report, problems):
+    """Worst hold slack of every clock from report.json and the SDF, checked against the log."""
+    try:
+        timings = json.loads((run / "report.json").read_text())["detailed_net_timings"]
+    except (OSError, ValueError, KeyError):
+        problems.append("hold: no detailed net timings in report.json")
+        return {}
+    if not (run / "routed.sdf").exists():
+        problems.append("hold: no routed.sdf")
+        return {}
+    figures = hold_figures(timings, parse_sdf(run / "routed.sdf"), problems)
+
+    for net in report["fmax"]:
+        clock = clock_name(net)
+        if not any(name.split(" ")[0] == clock for name in figures):
+            problems.append(f"hold: no hold figure for clock {clock}")
+    for clock, figure in sorted(figures.items()):
+        if figure["slack"] <= 0:
+            problems.append(f"hold: {clock} worst slack {figure['slack']:.2f} ns at {figure['endpoint']} "
+                            f"from {figure['launch']}, {figure['violations']} paths at or below zero")
+
+    # nextpnr lists its worst violations first, and on a single clock its sum is the same as ours
+    seen = set()
+    for path in log["hold_paths"]:
+        if path["clock"] is None:
+            continue
+        clock = event_name(path["clock"])
+        if clock in seen:
+            continue
+        seen.add(clock)
+        figure = figures.get(clock)
+        if path["slack"] is None or figure is None or abs(figure["slack"] - path["slack"]) > 0.011:
+            ours = f"{figure['slack']:.2f} ns" if figure else "none"
+            problems.append(f"hold: nextpnr gives {clock} a slack of {path['slack']} ns, the report {ours}")
+    return figures
 
 
 def show(result):
@@ -336,7 +516,10 @@ def show(result):
         print(f"    {source:16s} {destination:16s} {delay:6.2f} {bound_text}  {', '.join(names)}")
     for source, delay, endpoints in result["outputs"]:
         print(f"    {source:16s} {'output':16s} {delay:6.2f}    not bounded here")
-    print(f"  hold: {result['hold']} violations reported")
+    print(f"  hold, worst slack per capturing clock (nextpnr reports {result['hold']} violations)")
+    print(f"    {'clock':24s} {'slack':>6s} {'paths':>6s}  worst endpoint")
+    for clock, figure in sorted(result["hold_slack"].items()):
+        print(f"    {clock:24s} {figure['slack']:6.2f} {figure['paths']:6d}  {figure['endpoint']}")
     for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "EHXPLLL", "DCCA"):
         if name in result["util"]:
             used, total = result["util"][name]

@@ -28,6 +28,7 @@ echo "PASS the report accepts the routed seeds"
 # seed 1 with the clk_link_rx to clk_core delay raised to 7.20 ns, above its bound of 6.67 ns
 # (one clk_link_rx period), in the placement estimate and in the routed report
 mkdir -p "$out/raised/seed1"
+cp "$out/seed1/report.json" "$out/seed1/routed.sdf" "$out/raised/seed1/"
 sed -E 's/^(Info: Max delay posedge \$glbnet\$clk_link_rx +-> posedge \$glbnet\$clk_core +: )[0-9.]+ ns$/\17.20 ns/' \
   "$out/seed1/nextpnr.log" > "$out/raised/seed1/nextpnr.log"
 if cmp -s "$out/seed1/nextpnr.log" "$out/raised/seed1/nextpnr.log"; then
@@ -47,3 +48,73 @@ if ! grep -q 'problem: crossing clk_link_rx -> clk_core 7.20 ns exceeds its boun
   exit 1
 fi
 echo "PASS the report rejects the raised copy"
+
+# hold, three copies of seed 1 and a routed design
+# a clk_core hold violation as nextpnr prints one, which the report must name and find at odds
+# with its own figure
+mkdir -p "$out/hold_line/seed1"
+cp "$out/seed1/report.json" "$out/seed1/routed.sdf" "$out/hold_line/seed1/"
+awk '/Program finished normally/ {
+       print "Info: 1 Hold/min time violations (showing 10 worst paths):"
+       print "ERROR: Hold/min time violation for clock '\''posedge $glbnet$clk_core'\'':"
+       print "Info:       type curr  total name"
+       print "Info:   clk-to-q  0.33  0.33 Source held_TRELLIS_FF_Q.Q"
+       print "Info:    routing  0.02  0.35 Net held (10,10) -> (10,10)"
+       print "Info:                          Sink next_TRELLIS_FF_Q.M"
+       print "Info:       hold -0.40 -0.05 Source next_TRELLIS_FF_Q.M"
+       print "Info: 0.33 ns logic, -0.38 ns routing"
+     } {print}' "$out/seed1/nextpnr.log" > "$out/hold_line/seed1/nextpnr.log"
+python3 scripts/pnr_report.py --committed 1 "$out/hold_line/seed1" "$out"/seed{2,3,4} > "$out/hold_line/report.txt" || true
+cat "$out/hold_line/report.txt"
+if ! grep -q 'problem: hold: nextpnr reports 1 violations' "$out/hold_line/report.txt" ||
+   ! grep -q 'problem: hold: nextpnr gives clk_core a slack of -0.05 ns, the report' "$out/hold_line/report.txt" ||
+   ! grep -q 'committed seed does not meet timing' "$out/hold_line/report.txt"; then
+  echo "FAIL the report does not reject the copy with a nextpnr hold violation"
+  exit 1
+fi
+echo "PASS the report rejects the copy with a nextpnr hold violation"
+
+# no SDF, so no hold time for any pin
+mkdir -p "$out/no_sdf/seed1"
+cp "$out/seed1/nextpnr.log" "$out/seed1/report.json" "$out/no_sdf/seed1/"
+python3 scripts/pnr_report.py --committed 1 "$out/no_sdf/seed1" "$out"/seed{2,3,4} > "$out/no_sdf/report.txt" || true
+cat "$out/no_sdf/report.txt"
+if ! grep -q 'problem: hold: no routed.sdf' "$out/no_sdf/report.txt" ||
+   ! grep -q 'committed seed does not meet timing' "$out/no_sdf/report.txt"; then
+  echo "FAIL the report does not reject the copy without an SDF"
+  exit 1
+fi
+echo "PASS the report rejects the copy without an SDF"
+
+# no clk_link_tx endpoint in the net timings, so that clock has no hold figure
+mkdir -p "$out/no_figure/seed1"
+cp "$out/seed1/nextpnr.log" "$out/seed1/routed.sdf" "$out/no_figure/seed1/"
+python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+for net in report["detailed_net_timings"]:
+    net["endpoints"] = [e for e in net["endpoints"] if not e["event"].endswith("$glbnet$clk_link_tx")]
+json.dump(report, open(sys.argv[2], "w"))' "$out/seed1/report.json" "$out/no_figure/seed1/report.json"
+python3 scripts/pnr_report.py --committed 1 "$out/no_figure/seed1" "$out"/seed{2,3,4} > "$out/no_figure/report.txt" || true
+cat "$out/no_figure/report.txt"
+if ! grep -q 'problem: hold: no hold figure for clock clk_link_tx' "$out/no_figure/report.txt" ||
+   ! grep -q 'committed seed does not meet timing' "$out/no_figure/report.txt"; then
+  echo "FAIL the report does not reject the copy without a clk_link_tx hold figure"
+  exit 1
+fi
+echo "PASS the report rejects the copy without a clk_link_tx hold figure"
+
+# routed design whose clk_core is osc_clk delayed through eight LUTs, a hold violation that
+# nextpnr does not report because it counts only the LUT delays between related clocks, and
+# with the wrong sign
+mkdir -p "$out/hold_top"
+yosys -q -l "$out/hold_top/yosys.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v \
+  $cases/hold_top.sv --top hold_top; synth_ecp5 -top hold_top -json $out/hold_top/hold_top.json" > /dev/null
+scripts/pnr.sh "$out/hold_top/hold_top.json" $cases/hold_top.lpf "$out/hold_top/seed1" 1
+python3 scripts/pnr_report.py --committed 1 "$out/hold_top/seed1" > "$out/hold_top/report.txt" || true
+cat "$out/hold_top/report.txt"
+if ! grep -q 'problem: hold: clk_core worst slack -[0-9.]* ns at capture_TRELLIS_FF_Q.M from clk_osc' "$out/hold_top/report.txt" ||
+   ! grep -q 'committed seed does not meet timing' "$out/hold_top/report.txt"; then
+  echo "FAIL the report does not reject the late capture clock"
+  exit 1
+fi
+echo "PASS the report rejects the late capture clock"
