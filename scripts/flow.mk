@@ -143,3 +143,11 @@ pnr-staged: synth-staged
 pnr-report-check:
 	@mkdir -p $(BUILD)/results
 	scripts/run_check.sh pnr-report-check $(BUILD)/results -- scripts/pnr_report_check.sh $(BUILD)/pnr_report_check
+
+# RGMII receive budget from the routes of the committed seed
+.PHONY: rgmii-budget
+
+rgmii-budget:
+	@mkdir -p $(BUILD)/results
+	scripts/run_check.sh rgmii-budget $(BUILD)/results -- \
+	  python3 scripts/rgmii_budget.py --lpf $(LPF) --work $(BUILD)/rgmii/seed$(SEED) $(BUILD)/pnr/seed$(SEED)

@@ -6,11 +6,7 @@ lpf=$2
 out=$3
 seed=$4
 mkdir -p "$out"
-rm -f "$out/failed"
 
-# the SDF gives the hold times and clock routes of the hold figures, and rgmii_routes.py
-# records the routed delays of the RGMII receive pins
-export RGMII_ROUTES="$out/rgmii_routes.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer heap --router router2 --seed "$seed" \
@@ -18,6 +14,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --textcfg "$out/rrs_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/routed.sdf" \
-  --post-route scripts/rgmii_routes.py \
   --write "$out/routed.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1 || echo "nextpnr exit $? for seed $seed" > "$out/failed"

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from pnr_report import parse_sdf  # noqa: E402
+
+PORTS = 8
+DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
+
+# assumed figures in ns, as in the receive table of the MAC document (I/O timing)
+PHY_WINDOW = 1.20
+BOARD_SKEW = 0.10
+IDDR_REQUIREMENT = 0.52
+
+
+def pins(port):
+    return [f"rgmii_rxd[{4 * port + bit}]" for bit in range(4)] + [f"rgmii_rx_ctl[{port}]"]
+
+
+def extract(run, lpf, work):
+    """Routes of the receive pins and an SDF from the routed design, through nextpnr."""
+    routed = run / "routed.json"
+    if not routed.exists():
+        return f"no {routed}"
+    work.mkdir(parents=True, exist_ok=True)
+    for name in ("rgmii_routes.json", "routed.sdf"):
+        (work / name).unlink(missing_ok=True)
+    command = ["nextpnr-ecp5", *DEVICE, "--json", str(routed), "--lpf", str(lpf),
+               "--no-pack", "--no-place", "--no-route", "--sdf", str(work / "routed.sdf"),
+               "--run", str(Path(__file__).with_name("rgmii_routes.py").resolve()),
+               "--log", str(work / "nextpnr.log")]
+    environment = dict(os.environ, RGMII_ROUTES=str(work / "rgmii_routes.json"))
+    status = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL,
+                            stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        return f"nextpnr exit {status} on {routed}, see {work / 'nextpnr.log'}"
+    return None
+
+
+def find_sink(routes, driver, driver_port, port, cell=None):
+    for net in routes["nets"]:
+        if net["driver"] == driver and net["driver_port"] == driver_port:
+            for sink in net["sinks"]:
+                if sink["port"] == port and cell in (None, sink["cell"]):
+                    return sink
+    return None
+
+
+def port_budget(port, routes, sdf, problems):
+    label = f"port {port}"
+
+    # clock, pad to its global buffer and on to each capture cell
+    pad_route = find_sink(routes, f"rgmii_rxc[{port}]$tr_io", "O", "CLKI")
+    if pad_route is None:
+        problems.append(f"{label}: no route from the rgmii_rxc[{port}] pad to a global buffer")
+        return None
+    if not pad_route["complete"]:
+        problems.append(f"{label}: the rgmii_rxc[{port}] route to its global buffer does not reach the pad")
+        return None
+    buffer = pad_route["cell"]
+    buffer_arcs = sdf["arcs"].get((buffer, "CLKO"), [])
+    if not buffer_arcs:
+        problems.append(f"{label}: no CLKI to CLKO delay of {buffer} in the SDF")
+        return None
+
+    tree, data = [], []
+    for pin in pins(port):
+        pad_sink = find_sink(routes, f"{pin}$tr_io", "O", "PADDI")
+        if pad_sink is None:
+            problems.append(f"{label}: no route from the {pin} pad to its i/o logic")
+            continue
+        cell = pad_sink["cell"]
+        mode = routes["iologic"].get(cell, {}).get("MODE")
+        if mode != "IDDRX1_ODDRX1":
+            problems.append(f"{label}: {cell} does not hold an IDDRX1F (mode {mode})")
+        feed_sink = find_sink(routes, cell, "INDD", "DI", cell)
+        clock_sink = find_sink(routes, buffer, "CLKO", "CLK", cell)
+        if feed_sink is None:
+            problems.append(f"{label}: no route from the delay of {pin} to its IDDRX1F")
+        elif clock_sink is None:
+            problems.append(f"{label}: no route from {buffer} to the clock of {cell}")
+        elif not (pad_sink["complete"] and feed_sink["complete"]):
+            problems.append(f"{label}: the route of {pin} to its IDDRX1F does not reach the pad")
+        else:
+            data.append(pad_sink["delay"] + feed_sink["delay"])
+            tree.append(clock_sink["delay"])
+    if len(data) != 5:
+        return None
+
+    # a later clock takes from hold and a later data pin from setup, and neither is credited
+    buffer_low = min(arc[1] for arc in buffer_arcs)
+    buffer_high = max(arc[2] for arc in buffer_arcs)
+    clock_early = pad_route["delay"] + buffer_low + min(tree)
+    clock_late = pad_route["delay"] + buffer_high + max(tree)
+    window = PHY_WINDOW - BOARD_SKEW
+    setup = window - IDDR_REQUIREMENT - max(0.0, max(data) - clock_early)
+    hold = window - IDDR_REQUIREMENT - max(0.0, clock_late - min(data))
+    return {"port": port, "buffer": buffer, "pad_to_buffer": pad_route["delay"], "pad_pips": pad_route["pips"],
+            "buffer_delay": buffer_high, "tree": max(tree), "clock": clock_late,
+            "data_min": min(data), "data_max": max(data), "setup": setup, "hold": hold}
+
+
+def rst_table(rows):
+    heads = ["Port", "RXC pad to buffer", "Buffer", "Buffer to IDDRX1F (traced pips)", "Clock",
+             "Data pad to IDDRX1F", "Setup margin", "Hold margin"]
+    lines = [".. list-table:: Receive clock and data routes, ns", "   :header-rows: 1", ""]
+    body = [heads] + [[str(row["port"]), f"{row['pad_to_buffer']:.2f} ({row['pad_pips']} pips)",
+                       f"{row['buffer_delay']:.2f}", f"{row['tree']:.2f}", f"{row['clock']:.2f}",
+                       f"{row['data_min']:.2f} to {row['data_max']:.2f}",
+                       f"{row['setup']:.2f}", f"{row['hold']:.2f}"] for row in rows]
+    for cells in body:
+        lines += [("   * - " if index == 0 else "     - ") + cell for index, cell in enumerate(cells)]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run", nargs="?", help="seed folder of make pnr, left out to reuse --work")
+    parser.add_argument("--lpf", help="constraints the run was routed with")
+    parser.add_argument("--work", required=True, help="folder for the routes and the SDF")
+    parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
+    args = parser.parse_args()
+    work = Path(args.work)
+
+    if args.run:
+        if not args.lpf:
+            parser.error("a run needs --lpf")
+        error = extract(Path(args.run), Path(args.lpf), work)
+        if error:
+            print(f"problem: {error}")
+            return 1
+    try:
+        routes = json.loads((work / "rgmii_routes.json").read_text())
+        sdf = parse_sdf(work / "routed.sdf")
+    except (OSError, ValueError) as error:
+        print(f"problem: {error}")
+        return 1
+
+    problems = []
+    rows = [port_budget(port, routes, sdf, problems) for port in range(PORTS)]
+    rows = [row for row in rows if row is not None]
+    for row in rows:
+        if row["setup"] < 0 or row["hold"] < 0:
+            problems.append(f"port {row['port']}: margin {row['setup']:.2f} ns setup, {row['hold']:.2f} ns hold")
+
+    if args.rst:
+        print(rst_table(rows))
+    else:
+        print(f"RGMII receive budget of {args.run or work}, ns")
+        print(f"{'port':>4s} {'pad-buf':>8s} {'pips':>5s} {'buffer':>7s} {'tree':>6s} {'clock':>6s} "
+              f"{'data':>11s} {'setup':>6s} {'hold':>6s}")
+        for row in rows:
+            print(f"{row['port']:4d} {row['pad_to_buffer']:8.2f} {row['pad_pips']:5d} {row['buffer_delay']:7.2f} "
+                  f"{row['tree']:6.2f} {row['clock']:6.2f} {row['data_min']:5.2f}-{row['data_max']:<5.2f} "
+                  f"{row['setup']:6.2f} {row['hold']:6.2f}")
+    for problem in problems:
+        print(f"problem: {problem}")
+    if problems or len(rows) != PORTS:
+        print("RGMII receive budget incomplete or not met")
+        return 1
+    print("RGMII receive budget met on every port")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
