@@ -12,11 +12,8 @@ printf '%s\n' rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv rtl/common/cdc_hands
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v \
   -f $out/files.f --top crossing_top; synth_ecp5 -top crossing_top -json $out/crossing_top.json" > /dev/null
 
-# seeds 1 to 4 through pnr.sh
-for seed in 1 2 3 4; do
-  scripts/pnr.sh "$out/crossing_top.json" $cases/crossing_top.lpf "$out/seed$seed" $seed &
-done
-wait
+# seeds 1 to 4 through pnr.sh, three at a time
+printf '%s\n' 1 2 3 4 | xargs -P 3 -I @ scripts/pnr.sh "$out/crossing_top.json" $cases/crossing_top.lpf "$out/seed@" @
 
 # routed seeds must pass
 if ! python3 scripts/pnr_report.py --committed 1 "$out"/seed{1,2,3,4} | tee "$out/report.txt"; then
@@ -118,3 +115,52 @@ if ! grep -q 'problem: hold: clk_core worst slack -[0-9.]* ns at capture_TRELLIS
   exit 1
 fi
 echo "PASS the report rejects the late capture clock"
+
+# RGMII receive budget on the eight receive ports alone, placed on the pins of rrs_top
+rgmii=$out/rgmii
+mkdir -p "$rgmii"
+grep -E '"rgmii_(rx|tx_ctl)' constraints/rrs.lpf > "$rgmii/rgmii_top.lpf"
+yosys -q -l "$rgmii/yosys.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v \
+  $cases/rgmii_top.sv --top rgmii_top; synth_ecp5 -top rgmii_top -json $rgmii/rgmii_top.json" > /dev/null
+scripts/pnr.sh "$rgmii/rgmii_top.json" "$rgmii/rgmii_top.lpf" "$rgmii/seed1" 1
+if ! python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/budget" "$rgmii/seed1" | tee "$rgmii/budget.txt"; then
+  echo "FAIL the RGMII budget rejects the routed receive ports"
+  exit 1
+fi
+echo "PASS the RGMII budget accepts the routed receive ports"
+
+# the routed design without the route from the rgmii_rxc[3] pad to its global buffer
+mkdir -p "$rgmii/cut"
+python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+nets = design["modules"]["top"]["netnames"]
+del nets["rgmii_rxc[3]$TRELLIS_IO_IN"]["attributes"]["ROUTING"]
+json.dump(design, open(sys.argv[2], "w"))' "$rgmii/seed1/routed.json" "$rgmii/cut/routed.json"
+python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/cut/budget" "$rgmii/cut" > "$rgmii/cut/budget.txt" || true
+cat "$rgmii/cut/budget.txt"
+if ! grep -q 'problem: port 3: the rgmii_rxc\[3\] route to its global buffer does not reach the pad' "$rgmii/cut/budget.txt" ||
+   ! grep -q 'RGMII receive budget incomplete or not met' "$rgmii/cut/budget.txt"; then
+  echo "FAIL the RGMII budget does not reject the missing RXC route"
+  exit 1
+fi
+echo "PASS the RGMII budget rejects the missing RXC route"
+
+# the routes with 1.50 ns more on the rgmii_rxc[2] pad to its global buffer, which leaves a
+# negative hold margin on port 2
+mkdir -p "$rgmii/late"
+cp "$rgmii/budget/routed.sdf" "$rgmii/late/"
+python3 -c 'import json, sys
+routes = json.load(open(sys.argv[1]))
+for net in routes["nets"]:
+    if net["driver"] == "rgmii_rxc[2]$tr_io":
+        for sink in net["sinks"]:
+            sink["delay"] += 1.5
+json.dump(routes, open(sys.argv[2], "w"))' "$rgmii/budget/rgmii_routes.json" "$rgmii/late/rgmii_routes.json"
+python3 scripts/rgmii_budget.py --work "$rgmii/late" > "$rgmii/late/budget.txt" || true
+cat "$rgmii/late/budget.txt"
+if ! grep -q 'problem: port 2: margin [0-9.]* ns setup, -[0-9.]* ns hold' "$rgmii/late/budget.txt" ||
+   ! grep -q 'RGMII receive budget incomplete or not met' "$rgmii/late/budget.txt"; then
+  echo "FAIL the RGMII budget does not reject the late RXC"
+  exit 1
+fi
+echo "PASS the RGMII budget rejects the late RXC"
