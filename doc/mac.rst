@@ -363,6 +363,120 @@ also centred at the capture flip-flops.
      - 0.58
      -
 
+Receive routes
+~~~~~~~~~~~~~~
+
+The data sheet figure above covers the I/O cells with the clock on the
+dedicated path from a PCLKT pin, so the routed design is checked for what its
+routes add. ``make rgmii-budget`` loads the routed design of the committed seed
+into nextpnr-ecp5 without placing or routing it, writes its SDF and sums the
+pip delays of three routes on every port: RXC from its pad to its DCCA, the
+primary clock from the DCCA to each IDDRX1F, and each RXD and RX_CTL from its
+pad to its IDDRX1F. A clock that arrives later than the data is taken from the
+hold margin and data that arrive later than the clock from the setup margin,
+and neither is credited to the other side. This charges the dedicated clock
+route a second time, which takes 0.10 to 0.20 ns from the hold margin of a port
+on that route. The target fails on a missing or incomplete route, a receive pin
+without an IDDRX1F, or a negative margin.
+
+nextpnr gives no figure for the input buffers, the DELAYG, the IDDRX1F setup
+and hold, or the DCCA, whose SDF delay is zero. It also times the primary
+clock net as zero, and its global router binds the spine and tap wires without
+pips, so the clock column holds only the pips that can be traced back from each
+IDDRX1F to the first spine wire. These parts of the insertion delay are left to
+the data sheet figure.
+
+The figures below come from seed 1 of ``make pnr-staged`` at commit 3ee85f4
+(``SEEDS`` 1 to 4, the link, reorder and MAC units kept as their own
+hierarchy), read from that run's ``pnr/seed1`` folder with
+``python3 scripts/rgmii_budget.py --lpf constraints/rrs.lpf``, the command that
+``make rgmii-budget`` runs. That run did not meet setup on every clock, and
+``make rgmii-budget`` replaces the figures at a release.
+
+.. list-table:: Receive clock and data routes, ns
+   :header-rows: 1
+
+   * - Port
+     - RXC pad to buffer
+     - Buffer
+     - Buffer to IDDRX1F (traced pips)
+     - Clock
+     - Data pad to IDDRX1F
+     - Setup margin
+     - Hold margin
+   * - 0
+     - 0.25 (5 pips)
+     - 0.00
+     - 0.10
+     - 0.35
+     - 0.15 to 0.15
+     - 0.58
+     - 0.38
+   * - 1
+     - 0.25 (5 pips)
+     - 0.00
+     - 0.10
+     - 0.35
+     - 0.15 to 0.15
+     - 0.58
+     - 0.38
+   * - 2
+     - 0.25 (5 pips)
+     - 0.00
+     - 0.10
+     - 0.35
+     - 0.15 to 0.15
+     - 0.58
+     - 0.38
+   * - 3
+     - 0.25 (5 pips)
+     - 0.00
+     - 0.10
+     - 0.35
+     - 0.15 to 0.15
+     - 0.58
+     - 0.38
+   * - 4
+     - 1.47 (11 pips)
+     - 0.00
+     - 0.10
+     - 1.57
+     - 0.15 to 0.15
+     - 0.58
+     - -0.84
+   * - 5
+     - 0.25 (5 pips)
+     - 0.00
+     - 0.00
+     - 0.25
+     - 0.15 to 0.15
+     - 0.58
+     - 0.48
+   * - 6
+     - 0.25 (5 pips)
+     - 0.00
+     - 0.00
+     - 0.25
+     - 0.15 to 0.15
+     - 0.58
+     - 0.48
+   * - 7
+     - 0.25 (5 pips)
+     - 0.00
+     - 0.10
+     - 0.35
+     - 0.15 to 0.15
+     - 0.58
+     - 0.38
+
+Port 4 is left with -0.84 ns of hold margin on all four seeds of that run. Its
+RXC pin E13 (PCLKT1_1) has no dedicated route to a DCCA in the nextpnr-ecp5
+device database, which offers only the PLL reference inputs and the general
+routing from that pad, so RXC leaves through the fabric and reaches DCCA TDCC3
+over 11 pips (1.47 ns). The other seven ports take 5 pips (0.25 ns). Every
+data pin reaches its IDDRX1F in 0.15 ns, so setup keeps the full 0.58 ns. The
+fix belongs to the pin plan and is open.
+
 Transmit
 ~~~~~~~~
 
