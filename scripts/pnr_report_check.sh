@@ -123,11 +123,23 @@ grep -E '"rgmii_(rx|tx_ctl)' constraints/rrs.lpf > "$rgmii/rgmii_top.lpf"
 yosys -q -l "$rgmii/yosys.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $(yosys-config --datdir)/ecp5/cells_bb.v \
   $cases/rgmii_top.sv --top rgmii_top; synth_ecp5 -top rgmii_top -json $rgmii/rgmii_top.json" > /dev/null
 scripts/pnr.sh "$rgmii/rgmii_top.json" "$rgmii/rgmii_top.lpf" "$rgmii/seed1" 1
-if ! python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/budget" "$rgmii/seed1" | tee "$rgmii/budget.txt"; then
-  echo "FAIL the RGMII budget rejects the routed receive ports"
+
+# E13 (port 4) has no route to a DCCA through its PCLKT input in the nextpnr-ecp5 database, so
+# the budget must fail on that port's general route and on nothing else
+status=0
+python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/budget" "$rgmii/seed1" > "$rgmii/budget.txt" || status=$?
+cat "$rgmii/budget.txt"
+if [ "$(grep -c -E '^ +[0-7] +PCLKT ' "$rgmii/budget.txt")" != 7 ] || grep '^problem:' "$rgmii/budget.txt" | grep -v -q '^problem: port 4: '; then
+  echo "FAIL the RGMII budget rejects a receive port other than port 4"
   exit 1
 fi
-echo "PASS the RGMII budget accepts the routed receive ports"
+echo "PASS the RGMII budget accepts ports 0 to 3 and 5 to 7"
+if [ "$status" = 0 ] ||
+   ! grep -q 'problem: port 4: rgmii_rxc\[4\] reaches its DCCA at X[0-9]*/Y[0-9]*/[A-Z]*DCC[0-9]* through general routing' "$rgmii/budget.txt"; then
+  echo "FAIL the RGMII budget does not reject the general route of port 4"
+  exit 1
+fi
+echo "PASS the RGMII budget rejects the general route of port 4"
 
 # the routed design without the route from the rgmii_rxc[3] pad to its global buffer
 mkdir -p "$rgmii/cut"

@@ -63,6 +63,12 @@ def port_budget(port, routes, sdf, problems):
         problems.append(f"{label}: the rgmii_rxc[{port}] route to its global buffer does not reach the pad")
         return None
     buffer = pad_route["cell"]
+
+    # a route through general routing is outside the data sheet figure and varies with placement
+    if not pad_route.get("pclk", False):
+        problems.append(f"{label}: rgmii_rxc[{port}] reaches its DCCA at {pad_route.get('bel')} through "
+                        f"general routing ({pad_route['pips']} pips), not through its PCLKT input")
+
     buffer_arcs = sdf["arcs"].get((buffer, "CLKO"), [])
     if not buffer_arcs:
         problems.append(f"{label}: no CLKI to CLKO delay of {buffer} in the SDF")
@@ -101,6 +107,7 @@ def port_budget(port, routes, sdf, problems):
     setup = window - IDDR_REQUIREMENT - max(0.0, max(data) - clock_early)
     hold = window - IDDR_REQUIREMENT - max(0.0, clock_late - min(data))
     return {"port": port, "buffer": buffer, "pad_to_buffer": pad_route["delay"], "pad_pips": pad_route["pips"],
+            "pclk": pad_route.get("pclk", False),
             "buffer_delay": buffer_high, "tree": max(tree), "clock": clock_late,
             "data_min": min(data), "data_max": max(data), "setup": setup, "hold": hold}
 
@@ -109,7 +116,8 @@ def rst_table(rows):
     heads = ["Port", "RXC pad to buffer", "Buffer", "Buffer to IDDRX1F (traced pips)", "Clock",
              "Data pad to IDDRX1F", "Setup margin", "Hold margin"]
     lines = [".. list-table:: Receive clock and data routes, ns", "   :header-rows: 1", ""]
-    body = [heads] + [[str(row["port"]), f"{row['pad_to_buffer']:.2f} ({row['pad_pips']} pips)",
+    body = [heads] + [[str(row["port"]), f"{row['pad_to_buffer']:.2f} ({row['pad_pips']} pips"
+                       + ("" if row["pclk"] else ", general routing") + ")",
                        f"{row['buffer_delay']:.2f}", f"{row['tree']:.2f}", f"{row['clock']:.2f}",
                        f"{row['data_min']:.2f} to {row['data_max']:.2f}",
                        f"{row['setup']:.2f}", f"{row['hold']:.2f}"] for row in rows]
@@ -152,10 +160,12 @@ def main():
         print(rst_table(rows))
     else:
         print(f"RGMII receive budget of {args.run or work}, ns")
-        print(f"{'port':>4s} {'pad-buf':>8s} {'pips':>5s} {'buffer':>7s} {'tree':>6s} {'clock':>6s} "
-              f"{'data':>11s} {'setup':>6s} {'hold':>6s}")
+        print(f"{'port':>4s} {'path':>7s} {'pad-buf':>8s} {'pips':>5s} {'buffer':>7s} {'tree':>6s} "
+              f"{'clock':>6s} {'data':>11s} {'setup':>6s} {'hold':>6s}")
         for row in rows:
-            print(f"{row['port']:4d} {row['pad_to_buffer']:8.2f} {row['pad_pips']:5d} {row['buffer_delay']:7.2f} "
+            path = "PCLKT" if row["pclk"] else "general"
+            print(f"{row['port']:4d} {path:>7s} {row['pad_to_buffer']:8.2f} {row['pad_pips']:5d} "
+                  f"{row['buffer_delay']:7.2f} "
                   f"{row['tree']:6.2f} {row['clock']:6.2f} {row['data_min']:5.2f}-{row['data_max']:<5.2f} "
                   f"{row['setup']:6.2f} {row['hold']:6.2f}")
     for problem in problems:

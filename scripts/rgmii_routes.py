@@ -13,16 +13,18 @@ def receive_cell(name):
 def walk(net, source, sink):
     total = 0.0
     pips = 0
+    pclk = False
     cursor = sink
     wires = net.wires
     while True:
+        pclk = pclk or "/G_JPCLKT" in str(cursor)
         if cursor == source:
-            return total, pips, True
+            return total, pips, pclk, True
         if cursor not in wires:
-            return total, pips, False
+            return total, pips, pclk, False
         pip = wires[cursor].pip
         if not pip:
-            return total, pips, False
+            return total, pips, pclk, False
         total += ctx.getDelayNS(ctx.getPipDelay(pip).maxDelay())
         pips += 1
         cursor = ctx.getPipSrcWire(pip)
@@ -57,9 +59,11 @@ for name, net in ctx.nets:
     record = {"net": name, "driver": driver.cell.name, "driver_type": driver.cell.type,
               "driver_port": driver.port, "sinks": []}
     for user in sinks:
-        delay, pips, complete = walk(net, source, ctx.getBelPinWire(user.cell.bel, user.port))
-        record["sinks"].append({"cell": user.cell.name, "type": user.cell.type, "port": user.port,
-                                "delay": round(delay, 4), "pips": pips, "complete": complete})
+        delay, pips, pclk, complete = walk(net, source, ctx.getBelPinWire(user.cell.bel, user.port))
+        record["sinks"].append({"cell": user.cell.name, "bel": str(user.cell.bel), "type": user.cell.type,
+                                "port": user.port,
+                                "delay": round(delay, 4), "pips": pips, "pclk": pclk,
+                                "complete": complete})
     nets.append(record)
 
 # i/o logic modes, to show where the DDR capture sits
