@@ -141,6 +141,21 @@ if [ "$status" = 0 ] ||
 fi
 echo "PASS the RGMII budget rejects the general route of port 4"
 
+# the same design with the rgmii_rxc[4] buffer on TDCC3, one of the three DCCAs that the PCLKT1_1
+# clock wire feeds, still reaches it through general routing
+mkdir -p "$rgmii/tdcc3"
+RGMII_DCCA=X67/Y0/TDCC3 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$rgmii/rgmii_top.json" --lpf "$rgmii/rgmii_top.lpf" --placer heap --router router2 --seed 1 \
+  --pre-place $cases/rgmii_dcca.py --write "$rgmii/tdcc3/routed.json" --log "$rgmii/tdcc3/nextpnr.log" > "$rgmii/tdcc3/nextpnr.out" 2>&1 || true
+python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/tdcc3/budget" "$rgmii/tdcc3" > "$rgmii/tdcc3/budget.txt" || true
+cat "$rgmii/tdcc3/budget.txt"
+if ! grep -q 'rgmii_dcca: .* on X67/Y0/TDCC3' "$rgmii/tdcc3/nextpnr.out" ||
+   ! grep -q 'problem: port 4: rgmii_rxc\[4\] reaches its DCCA at X67/Y0/TDCC3 through general routing' "$rgmii/tdcc3/budget.txt"; then
+  echo "FAIL port 4 with its buffer on TDCC3 is not seen on general routing"
+  exit 1
+fi
+echo "PASS port 4 with its buffer on TDCC3 is seen on general routing"
+
 # the routed design without the route from the rgmii_rxc[3] pad to its global buffer
 mkdir -p "$rgmii/cut"
 python3 -c 'import json, sys
