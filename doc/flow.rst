@@ -92,12 +92,26 @@ Place and route report
 ----------------------
 
 ``scripts/pnr_report.py`` judges each seed of ``make pnr`` on the last timing
-report after routing in its ``nextpnr.log``. A seed is met when every clock
-reaches its frequency in the clock plan, no hold violation is reported and
-every cross-domain delay is within the bound of its clock pair. ``make pnr``
-passes when the committed seed and at least one other seed are met. A figure
-that is missing or cannot be parsed fails the seed, and so does a clock pair
-that has no bound.
+report after routing in its ``nextpnr.log``, on its ``report.json`` and on the
+``routed.sdf`` that ``scripts/pnr.sh`` writes. A seed is met when every clock
+reaches its frequency in the clock plan, every clock has a positive worst hold
+slack and every cross-domain delay is within the bound of its clock pair.
+``make pnr`` passes when the committed seed and at least one other seed are
+met. A figure that is missing or cannot be parsed fails the seed, and so does
+a clock pair that has no bound.
+
+nextpnr prints a hold path only when it fails and gives no hold slack in its
+JSON report, so the report computes the slack itself. For every register input
+in the detailed net timings it takes nextpnr's shortest data arrival and
+subtracts the route of the capturing clock's last net and the pin's hold time,
+both read from the SDF. When the launching and capturing clocks trace back
+through cell arcs to one root, as a clock and a LUT-delayed copy of it do, the
+shortest launch delay and the longest capture delay from that root are added
+as well, because nextpnr counts only the cell delays between such clocks and
+misses the violation. Paths between unrelated clocks are left to the crossing
+bounds. The worst slack of each capturing clock is printed, and the seed fails
+on a clock without a figure, a slack at or below zero, or a nextpnr hold path
+whose slack differs from the report's by more than 0.01 ns.
 
 Clock-crossing bounds
 ~~~~~~~~~~~~~~~~~~~~~
@@ -194,15 +208,20 @@ the unclocked start points are input pins and PLL lock outputs.
 Check of the report
 ~~~~~~~~~~~~~~~~~~~
 
-``make pnr-report-check`` is part of ``make test`` and takes about 20 s. It
+``make pnr-report-check`` is part of ``make test`` and takes about 75 s. It
 runs the report on a small design, ``tests/cases/pnr_report/crossing_top.sv``,
 which has the clock and reset structure of ``rrs_top`` (``clocks``,
 ``reset_ctrl`` and both edge clock dividers) and the issue, request and piece
 event FIFOs, a ``cdc_handshake``, a ``cdc_pulse`` and the SPI pin synchronizer
 on the same clock nets and pins. ``scripts/pnr_report_check.sh`` synthesizes
 it, routes it with ``scripts/pnr.sh`` on seeds 1 to 4 and requires the report
-to pass. It then raises the ``clk_link_rx`` to ``clk_core`` delay in a copy of
-the seed 1 log to 7.20 ns and requires the report to fail on that crossing.
+to pass. It then requires the report to fail on altered copies of seed 1 and
+on ``hold_top.sv``, whose ``clk_core`` is ``osc_clk`` delayed through eight
+LUTs. The last cases route ``rgmii_top.sv``, the eight receive ports of
+``rrs_top`` with their I/O cells on the same pins, and run the RGMII receive
+budget on it (RGMII MAC, Receive routes).
+
+The results below are from ``make pnr-report-check`` at commit 1da62e5.
 
 .. list-table::
    :header-rows: 1
@@ -211,11 +230,29 @@ the seed 1 log to 7.20 ns and requires the report to fail on that crossing.
    * - Runs
      - Result
    * - seeds 1 to 4
-     - every seed met, the longest crossing 2.40 ns (``clk_osc`` to
-       ``clk_link_rx``, seed 2) against 6.67 ns
-   * - seed 1 raised from 1.62 to 7.20 ns, seeds 2 to 4
+     - every seed met, the longest crossing 2.64 ns (``clk_osc`` to
+       ``clk_rx[0]``, seed 1) against 8.00 ns, the worst hold slack 0.41 ns
+   * - seed 1 with the ``clk_link_rx`` to ``clk_core`` delay raised from
+       1.38 to 7.20 ns
      - ``crossing clk_link_rx -> clk_core 7.20 ns exceeds its bound of 6.67
        ns``, the committed seed fails
+   * - seed 1 with a ``clk_core`` hold violation of -0.05 ns added to the log
+     - fails on the violation and on its slack, against 0.41 ns from the
+       report
+   * - seed 1 without ``routed.sdf``, and without the ``clk_link_tx``
+       endpoints in ``report.json``
+     - fails on the missing SDF and on the missing ``clk_link_tx`` figure
+   * - ``hold_top``, seed 1
+     - ``clk_core`` hold slack -3.78 ns from ``clk_osc``, which nextpnr does
+       not report
+   * - ``rgmii_top``, seed 1
+     - ports 0 to 3 and 5 to 7 pass, port 4 fails on general routing
+   * - ``rgmii_top``, seed 1, the port 4 buffer moved to TDCC3
+     - port 4 still on general routing, hold margin -0.84 ns
+   * - ``rgmii_top``, seed 1, without the ``rgmii_rxc[3]`` route, and with
+       1.50 ns added to the ``rgmii_rxc[2]`` route
+     - fail on the incomplete route of port 3 and on -1.12 ns of hold margin
+       on port 2
 
 Four-state run
 --------------

@@ -377,7 +377,10 @@ hold margin and data that arrive later than the clock from the setup margin,
 and neither is credited to the other side. This charges the dedicated clock
 route a second time, which takes 0.10 to 0.20 ns from the hold margin of a port
 on that route. The target fails on a missing or incomplete route, a receive pin
-without an IDDRX1F, or a negative margin.
+without an IDDRX1F, or a negative margin. It also fails a port whose RXC route
+to its DCCA does not pass the PCLKT clock wire of its pin (``G_JPCLKT``), at
+any margin, because the IDDRX1F figure assumes that path and a route through
+general routing changes with placement.
 
 nextpnr gives no figure for the input buffers, the DELAYG, the IDDRX1F setup
 and hold, or the DCCA, whose SDF delay is zero. It also times the primary
@@ -437,7 +440,7 @@ hierarchy), read from that run's ``pnr/seed1`` folder with
      - 0.58
      - 0.38
    * - 4
-     - 1.47 (11 pips)
+     - 1.47 (11 pips, general routing)
      - 0.00
      - 0.10
      - 1.57
@@ -469,13 +472,69 @@ hierarchy), read from that run's ``pnr/seed1`` folder with
      - 0.58
      - 0.38
 
-Port 4 is left with -0.84 ns of hold margin on all four seeds of that run. Its
-RXC pin E13 (PCLKT1_1) has no dedicated route to a DCCA in the nextpnr-ecp5
-device database, which offers only the PLL reference inputs and the general
-routing from that pad, so RXC leaves through the fabric and reaches DCCA TDCC3
-over 11 pips (1.47 ns). The other seven ports take 5 pips (0.25 ns). Every
-data pin reaches its IDDRX1F in 0.15 ns, so setup keeps the full 0.58 ns. The
-fix belongs to the pin plan and is open.
+Port 4 fails on all four seeds of that run, on its route and on its hold
+margin. Its RXC pin E13 is PCLKT1_1 (PIO A at X69/Y0). In the Project Trellis
+database that nextpnr-ecp5 0.11.1 is built from, the other three PCLKT pins of
+banks 0 and 1 are tied to the clock input of their DLLDEL site in the middle
+tiles of the top edge (D13 at X71/Y0 drives ``X68/Y0/JPADDI``, for example),
+and from there ``JINCK`` and a ``G_JPCLKT`` wire reach three top DCCAs. For
+E13 that tie is missing. ``X69/Y0/JPADDI`` has no driver, although the wires
+after it are present and ``G_JPCLKT11`` feeds TDCC3, TDCC6 and TDCC8. From the
+E13 pad nextpnr can reach only the I/O logic, the A input of the DLLDELD at
+X69/Y0, the PLL reference inputs and general routing.
+
+nextpnr places the DCCA that it inserts for a clock where a short route from
+the driver exists, and otherwise by distance. No DCCA has such a route from
+E13, and the shortest path in the database takes 8 pips through a CIB into a
+PCLKCIB input of the top DCCAs (``G_JTRQPCLKCIB0`` at X74/Y1). The router
+chooses its own general route, so the delay follows the placement, as the
+runs below show. The ``rgmii_top`` rows are seed 1 of the design that
+``make pnr-report-check`` routes, at commit 1da62e5. The moved buffers were
+bound before placement by ``tests/cases/pnr_report/rgmii_dcca.py`` with
+``RGMII_DCCA`` set to the bel.
+
+.. list-table:: Route of ``rgmii_rxc[4]`` to its DCCA
+   :header-rows: 1
+
+   * - Run
+     - DCCA
+     - Entry
+     - Pips
+     - Delay (ns)
+     - Hold margin (ns)
+   * - ``rrs_top`` at 3ee85f4, seeds 1 to 4
+     - TDCC3, placed by nextpnr
+     - ``G_JTLQPCLKCIB1``
+     - 11
+     - 1.47
+     - -0.84
+   * - ``rgmii_top``
+     - TDCC1, placed by nextpnr
+     - ``G_JTLQPCLKCIB0``
+     - 9
+     - 0.57
+     - 0.06
+   * - ``rgmii_top``
+     - TDCC3, bound
+     - ``G_JTLQPCLKCIB1``
+     - 11
+     - 1.47
+     - -0.84
+   * - ``rgmii_top``
+     - TDCC5, bound
+     - ``G_JTRQPCLKCIB0``
+     - 10
+     - 1.27
+     - -0.64
+
+No placement of the DCCA gives E13 its dedicated route, so neither the
+constraints nor the RTL can fix port 4 with this nextpnr-ecp5, and its budget
+fails. The only other way from the pad onto ``G_JPCLKT11`` passes through the
+DLLDELD, whose delay is set by a DDRDLLA code for a 90 degree clock shift.
+That would change the receive capture scheme and has not been tried. The
+missing tie from the E13 pad to ``X69/Y0/JPADDI`` has to be added to the
+device database and nextpnr-ecp5 rebuilt with it before port 4 can be routed
+as the pin plan intends.
 
 Transmit
 ~~~~~~~~
