@@ -13,5 +13,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --pre-place constraints/floorplan.py \
   --textcfg "$out/rrs_top.config" \
   --report "$out/report.json" --detailed-timing-report \
+  --sdf "$out/routed.sdf" \
   --write "$out/routed.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1 || echo "nextpnr exit $? for seed $seed" > "$out/failed"
