@@ -99,13 +99,13 @@ pnr: $(BUILD)/synth/$(TOP).json
 # every stage from a clean checkout, each with its verdict in build/results
 # synthesis runs once ahead so that the stages that share its netlist can run side by side, the
 # routing and the netlist build start first because they take longest, and the images come last
-RELEASE_RESULTS := $(CHECK_RESULTS) pnr netlist-smoke model ooc rate coverage icarus bitstream
+RELEASE_RESULTS := $(CHECK_RESULTS) pnr netlist-smoke model ooc rate coverage icarus rgmii-budget bitstream
 
 release:
 	rm -rf $(BUILD)/results
 	$(MAKE) synth-staged
 	-$(MAKE) -k -j8 TB_JOBS=4 pnr-check update-pnr netlist-smoke $(CHECKS)
-	-$(MAKE) -k -j5 TB_JOBS=6 model-check ooc rate-check coverage-check icarus
+	-$(MAKE) -k -j6 TB_JOBS=6 model-check ooc rate-check coverage-check icarus rgmii-budget
 	-$(MAKE) bitstream
 	scripts/summary.py $(BUILD)/results $(RELEASE_RESULTS)
 

@@ -75,8 +75,8 @@ each has its own cores:
 1. place and route on the four seeds with the report check (``pnr-check``),
    the update image's routing, the netlist smoke test and the continuous
    integration set;
-2. the model check, the out-of-context runs, the rate runs, coverage and the
-   four-state run.
+2. the model check, the out-of-context runs, the rate runs, coverage, the
+   four-state run and the RGMII receive budget of the committed seed.
 
 The images are packed last, from the golden routing of the committed seed
 and the update routing. Every stage runs even when an earlier one fails, and
