@@ -66,6 +66,14 @@ words and written into the FIFO slot behind the last committed frame. At the
 end of the frame the slot is committed or abandoned, so a bad or filtered
 frame leaves nothing behind.
 
+The parser runs one cycle behind the DDR input register. The byte compares
+(SFD, preamble, both EtherType bytes) and the position flags taken from the
+byte count are registered a cycle ahead of their use, and the checks of a
+finished frame are registered in the end state, so the result pulse comes
+one cycle after that state. This keeps the parser to three LUT levels
+between flip-flops, which the MAC unit testbench checks on the synthesized
+receiver.
+
 .. list-table:: Frame outcomes
    :header-rows: 1
 
@@ -110,10 +118,10 @@ frames are stored. The read side keeps a two-word queue behind the EBR, so
 A minimum-size frame takes 84 byte times on the wire (64 bytes, 8 bytes of
 preamble and SFD, 12 bytes of gap), which is 671.9 ns with RXC 100 ppm fast.
 Two good ends are therefore at least 671.9 ns apart. After a good end the
-commit reaches the read side within 2 rx and 4 core cycles (62 ns), the eight
+commit reaches the read side within 3 rx and 4 core cycles (70 ns), the eight
 words are read in 8 core cycles (91 ns) when the parser takes one word per
 cycle, and the freed slot reaches the write side within 4 rx cycles (32 ns).
-The slot is free again 185 ns after the good end, so at most one committed
+The slot is free again 193 ns after the good end, so at most one committed
 frame waits at any time and the two-slot rule is never reached at line rate.
 A parser that stops reading altogether is covered for 61 further frames (41 us
 at line rate) before the first frame is dropped.

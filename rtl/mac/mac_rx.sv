@@ -37,6 +37,13 @@ module mac_rx
   logic [7:0]  rx_byte;
   logic        rx_dv;
   logic        rx_er;
+  logic [7:0]  data;
+  logic        data_dv;
+  logic        data_er;
+  logic        data_sfd;
+  logic        data_preamble;
+  logic        data_type_high;
+  logic        data_type_low;
   logic        mac_pending_valid;
   logic [47:0] mac_active;
   logic        mac_known;
@@ -51,14 +58,32 @@ module mac_rx
   logic        type_ok;
   logic        rx_error;
   logic        start;
+  logic        advance;
+  logic        in_header;
+  logic        at_type_high;
+  logic        at_type_low;
+  logic        at_word_end;
+  logic        judge;
   logic        fcs_ok;
   logic        length_ok;
+  logic        accept;
 
   // ddr byte, low nibble on the rising edge
   always_ff @(posedge clk) begin
     rx_byte <= {rxd_fall, rxd_rise};
     rx_dv   <= ctl_rise;
     rx_er   <= ctl_rise ^ ctl_fall;
+  end
+
+  // byte compares one stage ahead of the parser
+  always_ff @(posedge clk) begin
+    data           <= rx_byte;
+    data_dv        <= rx_dv;
+    data_er        <= rx_er;
+    data_sfd       <= rx_byte == SFD_BYTE;
+    data_preamble  <= rx_byte == PREAMBLE_BYTE;
+    data_type_high <= rx_byte == ETHERTYPE[15:8];
+    data_type_low  <= rx_byte == ETHERTYPE[7:0];
   end
 
   // station address, mac_data holds until the next transfer
@@ -82,10 +107,8 @@ module mac_rx
     else if (mac_load)
       mac_known <= 1'b1;
 
-  assign start = rx_dv && rx_byte == SFD_BYTE && (state == IDLE || state == PREAMBLE);
-
-  assign fcs_ok    = crc == CRC_RESIDUE && !rx_error;
-  assign length_ok = count >= 11'(RX_FRAME_MIN) && count <= 11'(RX_FRAME_MAX);
+  assign start   = data_dv && data_sfd && (state == IDLE || state == PREAMBLE);
+  assign advance = state == FRAME && data_dv;
 
   // frame state
   always_ff @(posedge clk)
@@ -94,24 +117,24 @@ module mac_rx
     else
       case (state)
         WAIT_IDLE:
-          if (!rx_dv)
+          if (!data_dv)
             state <= IDLE;
         IDLE, PREAMBLE:
           if (start)
             state <= FRAME;
-          else if (!rx_dv)
+          else if (!data_dv)
             state <= IDLE;
-          else if (rx_byte == PREAMBLE_BYTE)
+          else if (data_preamble)
             state <= PREAMBLE;
           else
             state <= WAIT_IDLE;
         FRAME:
-          if (!rx_dv)
+          if (!data_dv)
             state <= FINISH;
         FINISH:
-          if (!rx_dv)
+          if (!data_dv)
             state <= IDLE;
-          else if (rx_byte == PREAMBLE_BYTE)
+          else if (data_preamble)
             state <= PREAMBLE;
           else
             state <= WAIT_IDLE;
@@ -120,29 +143,38 @@ module mac_rx
       endcase
 
   // header checks, fcs and length
+  // The count compares are registered as flags for the next byte.
   always_ff @(posedge clk)
     if (start) begin
-      count     <= '0;
-      crc       <= CRC_INIT;
-      dest_ok   <= 1'b1;
-      type_ok   <= 1'b0;
-      rx_error  <= 1'b0;
-      mac_shift <= mac_active;
-      keep      <= mac_known && fifo_room && !fifo_stop;
-    end else if (state == FRAME && rx_dv) begin
-      crc  <= crc32_byte(crc, rx_byte);
-      word <= {word[15:0], rx_byte};
+      count        <= '0;
+      in_header    <= 1'b1;
+      at_type_high <= 1'b0;
+      at_type_low  <= 1'b0;
+      at_word_end  <= 1'b0;
+      crc          <= CRC_INIT;
+      dest_ok      <= 1'b1;
+      type_ok      <= 1'b0;
+      rx_error     <= 1'b0;
+      mac_shift    <= mac_active;
+      keep         <= mac_known && fifo_room && !fifo_stop;
+    end else if (advance) begin
+      crc  <= crc32_byte(crc, data);
+      word <= {word[15:0], data};
       if (count != '1)
         count <= count + 1'b1;
-      if (count < 11'd6) begin
-        dest_ok   <= dest_ok && rx_byte == mac_shift[47:40];
+      in_header    <= count < 11'd5;
+      at_type_high <= count == 11'd11;
+      at_type_low  <= count == 11'd12;
+      at_word_end  <= count < 11'd31 && count[1:0] == 2'd2;
+      if (in_header) begin
+        dest_ok   <= dest_ok && data == mac_shift[47:40];
         mac_shift <= {mac_shift[39:0], 8'h00};
       end
-      if (count == 11'd12)
-        type_high_ok <= rx_byte == ETHERTYPE[15:8];
-      if (count == 11'd13)
-        type_ok <= type_high_ok && rx_byte == ETHERTYPE[7:0];
-      if (rx_er)
+      if (at_type_high)
+        type_high_ok <= data_type_high;
+      if (at_type_low)
+        type_ok <= type_high_ok && data_type_low;
+      if (data_er)
         rx_error <= 1'b1;
       if (fifo_stop)
         keep <= 1'b0;
@@ -153,12 +185,20 @@ module mac_rx
     if (rst)
       fifo_we <= 1'b0;
     else
-      fifo_we <= state == FRAME && rx_dv && keep && !fifo_stop &&
-                 count < 11'd32 && count[1:0] == 2'd3;
+      fifo_we <= advance && keep && !fifo_stop && at_word_end;
 
   always_ff @(posedge clk) begin
     fifo_index <= count[4:2];
-    fifo_data  <= {count[4:2] == 3'd7, word, rx_byte};
+    fifo_data  <= {count[4:2] == 3'd7, word, data};
+  end
+
+  // The checks of a finished frame are registered in FINISH and the result
+  // leaves a cycle later. The next frame cannot write the fifo before then.
+  always_ff @(posedge clk) begin
+    judge     <= !rst && state == FINISH;
+    fcs_ok    <= crc == CRC_RESIDUE && !rx_error;
+    length_ok <= count >= 11'(RX_FRAME_MIN) && count <= 11'(RX_FRAME_MAX);
+    accept    <= keep && !fifo_stop && dest_ok && type_ok;
   end
 
   // frame result
@@ -171,10 +211,10 @@ module mac_rx
       fifo_commit <= 1'b0;
       fcs_error   <= 1'b0;
       dropped     <= 1'b0;
-      if (state == FINISH) begin
+      if (judge) begin
         if (!fcs_ok)
           fcs_error <= 1'b1;
-        else if (keep && !fifo_stop && dest_ok && type_ok && length_ok)
+        else if (accept && length_ok)
           fifo_commit <= 1'b1;
         else
           dropped <= 1'b1;

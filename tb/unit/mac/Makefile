@@ -13,9 +13,9 @@ MAC    := $(filter-out %/mac_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/mac/*.sv)))
 SRC    := $(PKG) $(CDC) $(MAC)
 MODELS := $(addprefix $(ROOT)/tb/ecp5/,DELAYG.sv IDDRX1F.sv ODDRX1F.sv)
 
-.PHONY: all lint sim seeds faults icarus synth ooc clean
+.PHONY: all lint sim seeds faults icarus synth depth ooc clean
 
-all: lint sim faults icarus synth ooc
+all: lint sim faults icarus synth depth ooc
 
 lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps lint.vlt --top-module mac_port $(SRC) $(MODELS)
@@ -53,6 +53,15 @@ $(BUILD)/mac_port.json: $(SRC)
 
 synth: $(BUILD)/mac_port.json
 	grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|IDDRX1F|ODDRX1F|DELAYG' $(BUILD)/mac_port_stat.txt
+
+# receive parser at most three lut levels between flops
+$(BUILD)/mac_rx.json: $(PKG) $(ROOT)/rtl/mac/mac_rx.sv
+	@mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/synth_rx.log -p "read_slang -D SYNTHESIS $^ --top mac_rx; \
+	  synth_ecp5 -top mac_rx -json $@" > /dev/null
+
+depth: $(BUILD)/mac_rx.json
+	python3 $(ROOT)/tb/unit/link/logic_depth.py $< 3 clk
 
 # the i/o cells need pads, so the timing run takes the logic behind them
 $(BUILD)/mac_port_logic.json: $(SRC)
