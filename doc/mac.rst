@@ -169,6 +169,11 @@ seven bytes 0x55, the SFD, the frame bytes, zero padding up to 60 bytes and
 the FCS, least significant byte first. With records waiting, frames follow
 each other with exactly 12 idle bytes.
 
+A buffer read takes three ``clk_tx`` cycles. The EBR output is taken by a
+plain register before ``read_data``, because the EBR clock-to-output (about
+4.3 ns without its output register) leaves too little of the 8 ns period for
+routing to the transmit logic.
+
 ``txb_consumed`` moves only over frames whose FCS has been sent. The
 transmit side steps its Gray-coded pointer one word per two ``clk_tx``
 cycles (62.5 million steps per second, below the 87.5 MHz sampling rate),
@@ -209,12 +214,12 @@ been stable for at least three of its own cycles, so the jump acts as a
 value passed by handshake. Outside the sequence both pointers move one step
 at a time.
 
-The walk reads one descriptor every four ``clk_tx`` cycles (32 ns), the
-buffer read latency plus one register that keeps the length adder off the
-address path. The acknowledgement therefore comes about 0.3 us after the end
-of the frame in progress plus 32 ns for each dropped record. Status frames
-(9 words) give 3.6 us for a full buffer and the smallest records (5 words)
-6.5 us.
+The walk reads one descriptor every five ``clk_tx`` cycles (40 ns), the
+buffer read latency of three cycles plus one register that keeps the length
+adder off the address path. The acknowledgement therefore comes about 0.3 us
+after the end of the frame in progress plus 40 ns for each dropped record.
+Status frames (9 words) give 4.6 us for a full buffer and the smallest
+records (5 words) 8.2 us.
 
 Transmit resets
 ~~~~~~~~~~~~~~~

@@ -23,11 +23,12 @@ module mac_tx
   output logic        frame_dropped
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     STOPPED,
     SETTLE,
     WALK,
     WALK_RAM,
+    WALK_OUTPUT,
     WALK_REGISTER,
     WALK_READ,
     WALK_STEP,
@@ -49,6 +50,7 @@ module mac_tx
   logic        jump_tx;
   logic        drop_tx;
   logic        position_valid;
+  logic        pending;
   logic [10:0] position;
   logic [10:0] finished;
   logic [10:0] last_end;
@@ -56,6 +58,8 @@ module mac_tx
   logic [10:0] consumed_next;
   logic        step_phase;
   logic [10:0] length;
+  logic [10:0] length_last;
+  logic        word_load;
   logic [8:0]  need;
   logic [8:0]  record_words;
   logic [10:0] available;
@@ -65,6 +69,8 @@ module mac_tx
   logic [9:0]  word_address;
   logic [63:0] shift;
   logic [3:0]  gap;
+  logic        gap_over;
+  logic        consumed_behind;
   logic        running;
 
   logic [7:0]  a_byte;
@@ -88,6 +94,16 @@ module mac_tx
     fits      <= available >= 11'(need);
   end
 
+  // Cleared in the cycle after a frame end, because position moves at the
+  // end of FCS and the first IDLE cycle would see the old compare.
+  always_ff @(posedge clk)
+    pending <= state != FCS && commit_bin != position;
+
+  // the shift register takes the next word in the cycle after this flag
+  always_ff @(posedge clk)
+    word_load <= (state == PREAMBLE && count[2:0] == 3'd5) ||
+                 (state == DATA && count[2:0] == 3'd6);
+
   // a whole ring (1,024 words) is a legal distance, more means a record ran past commit
   assign walk_end = available == 11'd0 || (available[10] && available[9:0] != 10'd0);
 
@@ -105,6 +121,7 @@ module mac_tx
       a_crc          <= 1'b0;
       a_fcs          <= 1'b0;
       gap            <= '0;
+      gap_over       <= 1'b1;
       frame_sent     <= 1'b0;
       frame_dropped  <= 1'b0;
     end else begin
@@ -116,6 +133,7 @@ module mac_tx
       frame_dropped <= 1'b0;
       if (gap != 4'd0)
         gap <= gap - 1'b1;
+      gap_over <= gap <= 4'd1;
 
       // a frame counts as sent once its last byte is in the output register
       if (frame_sent)
@@ -130,7 +148,7 @@ module mac_tx
         SETTLE: begin
           wait_count <= wait_count + 1'b1;
           if (wait_count == 3'd7) begin
-            if (drop_tx && position_valid && position != commit_bin)
+            if (drop_tx && position_valid && pending)
               state <= WALK;
             else
               state <= SET;
@@ -138,7 +156,7 @@ module mac_tx
         end
 
         // count the records that the flush drops, one descriptor read per
-        // four cycles. The next read is issued before the end test, which
+        // five cycles. The next read is issued before the end test, which
         // runs on the registered distance.
         WALK: begin
           read_enable  <= 1'b1;
@@ -146,6 +164,8 @@ module mac_tx
           state        <= WALK_RAM;
         end
         WALK_RAM:
+          state <= WALK_OUTPUT;
+        WALK_OUTPUT:
           state <= WALK_REGISTER;
         WALK_REGISTER:
           if (walk_end) begin
@@ -186,7 +206,7 @@ module mac_tx
           if (stop_tx) begin
             stopped <= 1'b1;
             state   <= STOPPED;
-          end else if (commit_bin != position) begin
+          end else if (pending) begin
             read_enable  <= 1'b1;
             read_address <= position[9:0];
             wait_count   <= '0;
@@ -194,11 +214,13 @@ module mac_tx
           end
         DESCRIPTOR: begin
           wait_count <= wait_count + 1'b1;
-          if (wait_count == 3'd2) begin
+          if (wait_count == 3'd3) begin
             length <= read_data[10:0];
             need   <= record_words;
           end
-          if (wait_count == 3'd3)
+          if (wait_count == 3'd4)
+            length_last <= length - 1'b1;
+          if (wait_count == 3'd4)
             state <= CHECK;
         end
 
@@ -206,7 +228,7 @@ module mac_tx
         CHECK:
           if (stop_tx)
             state <= IDLE;
-          else if (fits && gap == 4'd0) begin
+          else if (fits && gap_over) begin
             read_enable  <= 1'b1;
             read_address <= position[9:0] + 10'd1;
             word_address <= position[9:0] + 10'd2;
@@ -217,11 +239,12 @@ module mac_tx
           end
         PREAMBLE: begin
           count  <= count + 1'b1;
-          a_byte <= count == 11'd6 ? SFD_BYTE : PREAMBLE_BYTE;
+          a_byte <= count[2:0] == 3'd6 ? SFD_BYTE : PREAMBLE_BYTE;
           a_en   <= 1'b1;
-          if (count == 11'd6) begin
-            count <= '0;
+          if (word_load)
             shift <= read_data;
+          if (count[2:0] == 3'd6) begin
+            count <= '0;
             if (length == 11'd0)
               state <= PAD;
             else
@@ -239,8 +262,8 @@ module mac_tx
             read_address <= word_address;
             word_address <= word_address + 1'b1;
           end
-          shift <= count[2:0] == 3'd7 ? read_data : {8'h00, shift[63:8]};
-          if (count == length - 1'b1) begin
+          shift <= word_load ? read_data : {8'h00, shift[63:8]};
+          if (count == length_last) begin
             if (count < 11'(TX_PAD_BYTES - 1))
               state <= PAD;
             else begin
@@ -268,6 +291,7 @@ module mac_tx
             position   <= position + 11'(need);
             frame_sent <= 1'b1;
             gap        <= 4'(TX_IPG_BYTES);
+            gap_over   <= 1'b0;
             state      <= IDLE;
           end
         end
@@ -290,6 +314,12 @@ module mac_tx
     else
       step_phase <= ~step_phase;
 
+  // The compare is registered, so it is cleared in the cycle after a jump.
+  // After a step it is stale only in the phase that does not step.
+  always_ff @(posedge clk)
+    consumed_behind <= state != SET && !(state == IDLE && stop_tx && !rst) &&
+                       consumed_bin != finished;
+
   always_ff @(posedge clk)
     if (state == SET) begin
       consumed_bin  <= commit_bin;
@@ -297,7 +327,7 @@ module mac_tx
     end else if (state == IDLE && stop_tx && !rst) begin
       consumed_bin  <= last_end;
       consumed_gray <= last_end ^ (last_end >> 1);
-    end else if (step_phase && consumed_bin != finished) begin
+    end else if (step_phase && consumed_behind) begin
       consumed_bin  <= consumed_next;
       consumed_gray <= consumed_next ^ (consumed_next >> 1);
     end

@@ -37,6 +37,7 @@ module mac_tx_buffer (
 
   logic [63:0] ram [0:1023];
   logic [63:0] ram_word;
+  logic [63:0] ram_out;
 
   state_e      state;
   logic [2:0]  wait_count;
@@ -60,10 +61,13 @@ module mac_tx_buffer (
     if (txb_we && !txb_tx_reset)
       ram[txb_waddr] <= txb_wdata;
 
+  // The EBR output goes to a plain register first, because its clock to
+  // output takes half the clk_tx period. Reads therefore take three cycles.
   always_ff @(posedge clk_tx) begin
     if (read_enable)
       ram_word <= ram[read_address];
-    read_data <= ram_word;
+    ram_out   <= ram_word;
+    read_data <= ram_out;
   end
 
   // tx side status
