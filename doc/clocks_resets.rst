@@ -305,9 +305,20 @@ always shows an acknowledgement, which implements the stopped-clock rule. While
 one side is held in reset the other side sees a FIFO that is full (write side)
 or empty (read side), and its own resets still finish.
 
+The run flag, full and empty of each side are registered, so that no
+synchronized flag or pointer compare reaches the user's logic in the cycle in
+which it is sampled. The run flag takes the other side's synchronized flags one
+cycle late, which adds a stage to their path. Full and empty are compared one
+cycle ahead for both outcomes of the current cycle (a transfer or none), and
+the transfer selects one in the next cycle. The pointer compares therefore act
+a cycle after the run flag, and the flags still arrive first. Because the
+other side's pointer is seen a cycle later, the write side can wait one more
+cycle before it sees space and the read side before it sees data.
+
 ``cdc_fifo`` contains a simulation assertion (outside ``SYNTHESIS``). The
 synchronized pointer that the logic uses may only move forward, by no more than
-the other side's pointer moved in the last six cycles. That is at most one Gray
+the other side's pointer moved in the six cycles before. Each step is checked
+in the cycle in which it reaches full or empty, against that cycle's run flag. That is at most one Gray
 step per destination cycle when the source moves at most once per destination
 cycle, and a cleared pointer or a multi-bit change that is caught half way
 shows as a backward step or a step too far. The assertion uses ``$error``.

@@ -66,8 +66,18 @@ module cdc_fifo #(
     .d({w_request, w_acknowledge_out}), .q({w_request_seen, w_acknowledge_seen})
   );
 
-  assign w_run = !w_request && !w_acknowledge && !r_request_seen && !r_acknowledge_seen;
-  assign r_run = !r_request && !r_acknowledge && !w_request_seen && !w_acknowledge_seen;
+  // Run flags, registered so that the synchronized flags reach no logic of
+  // the user in the same cycle. They take the request and acknowledgement
+  // registers of their own side as they will be after this edge, and the
+  // other side's flags one cycle late, which acts as one more synchronizer
+  // stage for them.
+  always_ff @(posedge wclk or posedge wrst)
+    if (wrst) w_run <= 1'b0;
+    else      w_run <= !w_request && !r_request_seen && !r_acknowledge_seen;
+
+  always_ff @(posedge rclk or posedge rrst)
+    if (rrst) r_run <= 1'b0;
+    else      r_run <= !r_request && !w_request_seen && !w_acknowledge_seen;
 
   // pointers across
   logic [ADDR_BITS:0] w_binary, w_gray, r_binary, r_gray;
@@ -91,11 +101,30 @@ module cdc_fifo #(
     else      r_binary_seen <= to_binary(r_gray_seen);
 
   // write side
+  // Both outcomes of this cycle's write are compared against the read pointer
+  // seen now, and the write picks one in the next cycle. The pointer seen
+  // can be a cycle old, which errs towards full.
   logic full;
+  logic full_after_write;
+  logic full_after_hold;
+  logic wrote;
   logic write;
+  logic [ADDR_BITS:0] w_binary_next;
 
-  assign full = (w_binary[ADDR_BITS] != r_binary_seen[ADDR_BITS]) &&
-                (w_binary[ADDR_BITS-1:0] == r_binary_seen[ADDR_BITS-1:0]);
+  assign w_binary_next = w_binary + 1'b1;
+
+  always_ff @(posedge wclk or posedge wrst)
+    if (wrst) begin
+      full_after_write <= 1'b0;
+      full_after_hold  <= 1'b0;
+      wrote            <= 1'b0;
+    end else begin
+      full_after_write <= w_binary_next == (r_binary_seen ^ (ADDR_BITS + 1)'(DEPTH));
+      full_after_hold  <= w_binary == (r_binary_seen ^ (ADDR_BITS + 1)'(DEPTH));
+      wrote            <= write;
+    end
+
+  assign full    = wrote ? full_after_write : full_after_hold;
   assign w_ready = w_run && !full;
   assign write = w_valid && w_ready;
 
@@ -117,8 +146,8 @@ module cdc_fifo #(
         if (!r_request_seen)
           w_acknowledge <= 1'b0;
         if (write) begin
-          w_binary <= w_binary + 1'b1;
-          w_gray <= to_gray(w_binary + 1'b1);
+          w_binary <= w_binary_next;
+          w_gray <= to_gray(w_binary_next);
         end
       end
     end
@@ -128,11 +157,29 @@ module cdc_fifo #(
       memory[w_binary[ADDR_BITS-1:0]] <= w_data;
 
   // read side, one output register
+  // empty is registered the same way as full
   logic empty;
+  logic empty_after_load;
+  logic empty_after_hold;
+  logic took;
   logic load;
   logic loaded;
+  logic [ADDR_BITS:0] r_binary_next;
 
-  assign empty = (r_binary == w_binary_seen);
+  assign r_binary_next = r_binary + 1'b1;
+
+  always_ff @(posedge rclk or posedge rrst)
+    if (rrst) begin
+      empty_after_load <= 1'b1;
+      empty_after_hold <= 1'b1;
+      took             <= 1'b0;
+    end else begin
+      empty_after_load <= r_binary_next == w_binary_seen;
+      empty_after_hold <= r_binary == w_binary_seen;
+      took             <= load;
+    end
+
+  assign empty = took ? empty_after_load : empty_after_hold;
   assign r_valid = loaded && r_run;
   assign load = r_run && !empty && (!loaded || r_ready);
 
@@ -156,8 +203,8 @@ module cdc_fifo #(
         if (!w_request_seen)
           r_acknowledge <= 1'b0;
         if (load) begin
-          r_binary <= r_binary + 1'b1;
-          r_gray <= to_gray(r_binary + 1'b1);
+          r_binary <= r_binary_next;
+          r_gray <= to_gray(r_binary_next);
           loaded <= 1'b1;
         end else if (r_valid && r_ready)
           loaded <= 1'b0;
@@ -170,20 +217,23 @@ module cdc_fifo #(
 
 `ifndef SYNTHESIS
   // The pointer view that the logic uses may only step forward, by no more
-  // than the other side moved in the last six cycles. That is one Gray step
+  // than the other side moved in the six cycles before. That is one Gray step
   // per destination cycle when the source moves at most once per destination
   // cycle. A pointer cleared while the other side runs, or a multi-bit change
-  // caught half way, shows up as a backward step or a step too far.
+  // caught half way, shows up as a backward step or a step too far. The view
+  // reaches the logic through the full and empty registers, so each step is
+  // checked one cycle after it is seen, against the run flag of that cycle.
   int unsigned writes;
   int unsigned reads;
-  int unsigned writes_seen [6];
-  int unsigned reads_seen [6];
+  int unsigned writes_seen [7];
+  int unsigned reads_seen [7];
   logic [ADDR_BITS:0] w_binary_last, r_binary_last;
+  logic [ADDR_BITS:0] w_binary_before, r_binary_before;
 
   initial begin
     writes = 0;
     reads = 0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       writes_seen[i] = 0;
       reads_seen[i] = 0;
     end
@@ -194,22 +244,24 @@ module cdc_fifo #(
 
   always @(posedge rclk) begin : check_write_view
     logic [ADDR_BITS:0] step;
-    step = w_binary_seen - w_binary_last;
-    if (r_run && 32'(step) > writes - writes_seen[5])
-      $error("%m: write pointer view stepped from %0d to %0d", w_binary_last, w_binary_seen);
+    step = w_binary_last - w_binary_before;
+    if (r_run && 32'(step) > writes_seen[0] - writes_seen[6])
+      $error("%m: write pointer view stepped from %0d to %0d", w_binary_before, w_binary_last);
+    w_binary_before <= w_binary_last;
     w_binary_last <= w_binary_seen;
-    for (int i = 5; i > 0; i--)
+    for (int i = 6; i > 0; i--)
       writes_seen[i] <= writes_seen[i - 1];
     writes_seen[0] <= writes;
   end
 
   always @(posedge wclk) begin : check_read_view
     logic [ADDR_BITS:0] step;
-    step = r_binary_seen - r_binary_last;
-    if (w_run && 32'(step) > reads - reads_seen[5])
-      $error("%m: read pointer view stepped from %0d to %0d", r_binary_last, r_binary_seen);
+    step = r_binary_last - r_binary_before;
+    if (w_run && 32'(step) > reads_seen[0] - reads_seen[6])
+      $error("%m: read pointer view stepped from %0d to %0d", r_binary_before, r_binary_last);
+    r_binary_before <= r_binary_last;
     r_binary_last <= r_binary_seen;
-    for (int i = 5; i > 0; i--)
+    for (int i = 6; i > 0; i--)
       reads_seen[i] <= reads_seen[i - 1];
     reads_seen[0] <= reads;
   end

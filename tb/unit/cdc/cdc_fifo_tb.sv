@@ -126,11 +126,13 @@ module cdc_fifo_tb;
     end
 
   // no transfer while a side is in reset
-  always @(posedge wclk) if (wrst && w_ready) begin
+  // Checked on the falling edge, because a reset asserted in the same time
+  // step as a rising edge races the check against its own clear.
+  always @(negedge wclk) if (wrst && w_ready) begin
     $display("ERROR: %0t w_ready high in write reset", $time);
     errors++;
   end
-  always @(posedge rclk) if (rrst && r_valid) begin
+  always @(negedge rclk) if (rrst && r_valid) begin
     $display("ERROR: %0t r_valid high in read reset", $time);
     errors++;
   end
