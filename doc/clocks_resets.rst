@@ -175,9 +175,17 @@ and the second by the first, so an assertion passes through both without a
 clock edge, and a domain whose clock has stopped still goes into reset. The
 release is synchronous and reaches the unit two domain cycles after the
 controller's output falls, which is five cycles after the last request falls.
-Exactly one copy lies between every consumer and the controller, so every
+Every consumer of a domain sits behind the same number of copies, so every
 consumer of a domain leaves reset on the same clock edge, and the rules given
 under Reset of one domain alone hold between the units as they did with one net.
+
+``rst_tx`` goes to all eight MACs from one controller that is placed far from
+most of them. It passes a relay copy per two ports (``g_port_pair`` in
+``rrs_top``) before the ports' own copies, so the long hop ends at a
+flip-flop near the MACs. Its release therefore reaches the MACs four
+``clk_tx`` cycles after the controller's output falls, seven cycles after the
+last request. Assertion is still asynchronous through all four flip-flops.
+Only MACs take ``rst_tx``, so the rule above holds for it as well.
 
 Each copy drives only its own unit, so the placer keeps it there, and the first
 flip-flop is free to sit between the controller and the unit. Both hops are
@@ -198,7 +206,8 @@ its three FIFOs and each gearing synchronizer.
 Domain reset      Taken by                                                         Copies
 ================  ===============================================================  ======
 ``rst_rx[n]``     MAC n receive side, MAC n ``rst_rx`` crossing                    16
-``rst_tx``        MAC n transmit side, MAC n ``rst_tx`` crossing                   16
+``rst_tx``        MAC n transmit side, MAC n ``rst_tx`` crossing, each behind the  16
+                  relay of ports 2k and 2k+1 (4 relays)
 ``rst_core``      MAC n core side, MAC n ``rst_core`` crossing, parser n,          43
                   framer n, engines 0 and 1, packetizers 0 and 1, request
                   engine, host link
@@ -207,10 +216,12 @@ Domain reset      Taken by                                                      
 ``rst_link_tx``   host link                                                        3
 ================  ===============================================================  ======
 
-The synthesized netlist must hold 176 flip-flops from ``reset_copy.sv``, each
-with ``keep``, and 13 ``keep`` flip-flops in the reset controller (the
-power-on replicas). Every domain reset output of the controller must drive
-copies only. ``tb/unit/cdc/reset_copies.py`` checks these figures in a
+The synthesized netlist must hold 184 flip-flops from ``reset_copy.sv`` (88
+unit copies and 4 relays of two flip-flops), each with ``keep``, and 13
+``keep`` flip-flops in the reset controller (the power-on replicas). Every
+domain reset output of the controller must drive copies only, the first
+flip-flop of a copy must drive only its second one, a relay must drive only
+copies, and every copy of a domain must sit behind the same number of relays. ``tb/unit/cdc/reset_copies.py`` checks these figures in a
 synthesized netlist.
 
 Clock monitors

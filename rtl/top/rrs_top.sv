@@ -132,6 +132,15 @@ module rrs_top
 
   logic                    link_up;
 
+  // The controller sits far from the MACs, so rst_tx reaches the ports' own
+  // copies through one more copy per two ports, which is free to sit near
+  // them. Every rst_tx consumer is a MAC, so all still leave reset on one edge.
+  logic [PORTS/2-1:0] rst_tx_pair;
+
+  for (genvar g = 0; g < PORTS / 2; g++) begin : g_port_pair
+    reset_copy u_tx_relay (.clk(clk_tx), .domain_reset(rst_tx), .rst(rst_tx_pair[g]));
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     mac_port u_mac (
       .clk_rx        (rgmii_rxc[p]),
@@ -139,7 +148,7 @@ module rrs_top
       .clk_tx_shift,
       .clk_core,
       .rst_rx        (rst_rx[p]),
-      .rst_tx,
+      .rst_tx        (rst_tx_pair[p / 2]),
       .rst_core,
       .rgmii_rxc     (rgmii_rxc[p]),
       .rgmii_rx_ctl  (rgmii_rx_ctl[p]),

@@ -13,6 +13,10 @@ COPIES = {
     "rst_link_rx": 7,
     "rst_link_tx": 3,
 }
+# relay copies between the controller and the unit copies, and the unit copies behind each
+RELAYS = {
+    "rst_tx": (4, 4),
+}
 CONTROLLER_KEEP = 13    # power-on replicas
 
 
@@ -47,43 +51,97 @@ def main():
 
     problems = []
     copies = flops_from("rtl/common/reset_copy.sv")
-    expected = 2 * sum(COPIES.values())
+    relay_count = sum(count for count, _ in RELAYS.values())
+    expected = 2 * (sum(COPIES.values()) + relay_count)
     if len(copies) != expected:
         problems.append(f"{len(copies)} flip-flops from reset_copy.sv, expected {expected}")
     unkept = [name for name in copies if not cells[name]["attributes"].get("keep")]
     if unkept:
         problems.append(f"{len(unkept)} copy flip-flops without keep, first {unkept[0]}")
 
-    # a first stage is set from outside the copies, a second stage by a first stage
-    first = {name for name in copies if driver.get(cells[name]["connections"]["LSR"][0]) not in copies}
-    second = copies - first
-    chained = [name for name in second if driver.get(cells[name]["connections"]["LSR"][0]) not in first]
-    if len(first) != len(second) or chained:
-        problems.append(f"{len(first)} first and {len(second)} second stages, {len(chained)} set from elsewhere")
-    for name in first:
-        for sink, port in sinks[cells[name]["connections"]["Q"][0]]:
-            if sink in copies and port == "LSR" and sink in first:
-                problems.append(f"copy of a copy at {sink}")
+    def set_by(name):
+        return driver.get(cells[name]["connections"]["LSR"][0])
 
+    # Stage 0 is set from outside the copies and every further stage by the one
+    # before it, so even stages are first flip-flops and odd stages second ones.
+    stage = {}
+
+    def stage_of(name, seen=()):
+        if name not in stage:
+            source = set_by(name)
+            if source not in copies or source in seen:
+                stage[name] = 0
+            else:
+                stage[name] = stage_of(source, seen + (name,)) + 1
+        return stage[name]
+
+    for name in copies:
+        stage_of(name)
+    first = {name for name in copies if stage[name] % 2 == 0}
+    second = copies - first
+    if len(first) != len(second):
+        problems.append(f"{len(first)} first and {len(second)} second stages")
+
+    # a first flip-flop sets its own second one and nothing else
+    def loads(name):
+        return sinks[cells[name]["connections"]["Q"][0]]
+
+    for name in first:
+        taken = loads(name)
+        if len(taken) != 1 or taken[0][0] not in second or taken[0][1] != "LSR":
+            problems.append(f"first stage {name} drives {len(taken)} loads besides its second stage")
+    # a relay copy sets first stages only
+    for name in second:
+        taken = loads(name)
+        if any(sink in first for sink, _ in taken) and \
+                not all(sink in first and port == "LSR" for sink, port in taken):
+            problems.append(f"relay copy {name} drives logic besides copies")
     controller = {name for name in flops_from("rtl/top/reset_ctrl.sv") if cells[name]["attributes"].get("keep")}
     if len(controller) != CONTROLLER_KEEP:
         problems.append(f"{len(controller)} keep flip-flops from reset_ctrl.sv, expected {CONTROLLER_KEEP}")
 
-    # every domain reset of the controller drives first stages only
+    # every domain reset of the controller drives first stages only, through
+    # the same number of relays to every unit copy
+    def unit_copies(name):
+        copy = loads(name)[0][0] if loads(name) else None
+        if copy is None:
+            return [], []
+        behind = [sink for sink, port in loads(copy) if sink in first and port == "LSR"]
+        if not behind:
+            return [copy], []
+        found = []
+        for sink in behind:
+            found += unit_copies(sink)[0]
+        return found, [copy]
+
     for reset, count in COPIES.items():
         if reset not in nets:
             problems.append(f"no net {reset}")
             continue
-        taken = 0
+        relays, per_relay = RELAYS.get(reset, (0, 0))
+        taken = []
         for bit in nets[reset]["bits"]:
             for sink, port in sinks.get(bit, []):
                 if sink in first and port == "LSR":
-                    taken += 1
+                    taken.append(sink)
                 else:
                     problems.append(f"{reset} drives {sink}.{port} directly")
-        print(f"{reset:14s} {taken:3d} copies")
-        if taken != count:
-            problems.append(f"{reset} has {taken} copies, expected {count}")
+        reached = []
+        relayed = []
+        for name in taken:
+            found, relay = unit_copies(name)
+            reached += found
+            relayed += relay
+            if relay and len(found) != per_relay:
+                problems.append(f"{reset} relay {relay[0]} sets {len(found)} copies, expected {per_relay}")
+        depths = {stage[name] for name in reached}
+        print(f"{reset:14s} {len(relayed):3d} relays {len(reached):3d} copies")
+        if len(relayed) != relays:
+            problems.append(f"{reset} has {len(relayed)} relays, expected {relays}")
+        if len(reached) != count:
+            problems.append(f"{reset} has {len(reached)} copies, expected {count}")
+        if len(depths) > 1:
+            problems.append(f"{reset} copies sit at different depths {sorted(depths)}")
 
     print(f"{len(copies)} copy flip-flops, {len(copies) - len(unkept)} with keep, "
           f"{len(controller)} keep flip-flops in the controller")
