@@ -13,11 +13,11 @@ module mac_gray_sync #(
   // no reset: the pointer is only cleared while this side ignores it
   cdc_sync #(.WIDTH(WIDTH)) sync (.clk(clk), .rst(1'b0), .d(gray), .q(gray_sync));
 
-  always_comb begin
-    bin_next[WIDTH-1] = gray_sync[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--)
-      bin_next[i] = bin_next[i+1] ^ gray_sync[i];
-  end
+  // Each bit is its own parity tree rather than a chain, which takes one LUT
+  // level off the receive side of the frame FIFO.
+  always_comb
+    for (int i = 0; i < WIDTH; i++)
+      bin_next[i] = ^(gray_sync >> i);
 
   always_ff @(posedge clk)
     bin <= bin_next;
