@@ -185,7 +185,10 @@ most of them. It passes a relay copy per two ports (``g_port_pair`` in
 flip-flop near the MACs. Its release therefore reaches the MACs four
 ``clk_tx`` cycles after the controller's output falls, seven cycles after the
 last request. Assertion is still asynchronous through all four flip-flops.
-Only MACs take ``rst_tx``, so the rule above holds for it as well.
+Only MACs take ``rst_tx``, so the rule above holds for it as well. The
+receive resets have no relay, because each ``rst_rx[n]`` feeds only the two
+copies in its own MAC and no reset net was among the worst paths of the
+receive clocks in the routed runs.
 
 Each copy drives only its own unit, so the placer keeps it there, and the first
 flip-flop is free to sit between the controller and the unit. Both hops are
@@ -221,8 +224,8 @@ unit copies and 4 relays of two flip-flops), each with ``keep``, and 13
 ``keep`` flip-flops in the reset controller (the power-on replicas). Every
 domain reset output of the controller must drive copies only, the first
 flip-flop of a copy must drive only its second one, a relay must drive only
-copies, and every copy of a domain must sit behind the same number of relays. ``tb/unit/cdc/reset_copies.py`` checks these figures in a
-synthesized netlist.
+copies, and every copy of a domain must sit behind the same number of relays.
+``tb/unit/cdc/reset_copies.py`` checks these figures in a synthesized netlist.
 
 Clock monitors
 --------------
@@ -328,11 +331,12 @@ cycle before it sees space and the read side before it sees data.
 
 ``cdc_fifo`` contains a simulation assertion (outside ``SYNTHESIS``). The
 synchronized pointer that the logic uses may only move forward, by no more than
-the other side's pointer moved in the six cycles before. Each step is checked
-in the cycle in which it reaches full or empty, against that cycle's run flag. That is at most one Gray
-step per destination cycle when the source moves at most once per destination
-cycle, and a cleared pointer or a multi-bit change that is caught half way
-shows as a backward step or a step too far. The assertion uses ``$error``.
+the other side's pointer moved in the six cycles before. That is at most one
+Gray step per destination cycle when the source moves at most once per
+destination cycle, and a cleared pointer or a multi-bit change that is caught
+half way shows as a backward step or a step too far. Each step is checked in
+the cycle in which it reaches full or empty, against that cycle's run flag.
+The assertion uses ``$error``.
 Verilator stops on it, and Icarus prints a line that starts with ``ERROR``, so
 a testbench run must be failed on such a line.
 

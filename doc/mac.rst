@@ -172,7 +172,13 @@ each other with exactly 12 idle bytes.
 A buffer read takes three ``clk_tx`` cycles. The EBR output is taken by a
 plain register before ``read_data``, because the EBR clock-to-output (about
 4.3 ns without its output register) leaves too little of the 8 ns period for
-routing to the transmit logic.
+routing to the transmit logic. The transmitter also registers its compares a
+cycle ahead of their use: whether a record waits behind the commit shadow, the
+end of the interframe gap, the last data byte, the shift register load and
+whether the consumed pointer trails the finished position. The waiting flag
+is forced low in the cycle after the FCS, because the read position moves at
+the end of the FCS and the compare would still show the old record. The
+descriptor wait grows by one cycle to five.
 
 ``txb_consumed`` moves only over frames whose FCS has been sent. The
 transmit side steps its Gray-coded pointer one word per two ``clk_tx``
@@ -432,11 +438,12 @@ Implementation
 --------------
 
 ``mac_port_logic`` was placed and routed alone with nextpnr-ecp5 in
-out-of-context mode (``--85k --package CABGA554 --speed 8``), with the 125 MHz
-domains constrained to 6 ns and the core domain to 7.6 ns. The I/O cells need
-pads and are not part of that run. Seed 3 reaches exactly the 6 ns
-``clk_tx`` target, which nextpnr reports as a failure at the rounded
-figure, and the other seeds meet every target.
+out-of-context mode (``--85k --package CABGA554 --speed 8``) against the clock
+file of ``make ooc`` (``constraints/ooc/mac_port_logic.py``), which asks a
+third more than the real clocks: 166.7 MHz for ``clk_rx`` and ``clk_tx`` and
+116.7 MHz for ``clk_core``. The I/O cells need pads and are not part of that
+run. The figures below come from commit 4f4562c, synthesized flat as
+``scripts/ooc.sh`` does, with seeds 1 to 4.
 
 .. list-table:: Maximum frequency, MHz
    :header-rows: 1
@@ -444,28 +451,54 @@ figure, and the other seeds meet every target.
    * - Seed
      - ``clk_rx`` (166.7)
      - ``clk_tx`` (166.7)
-     - ``clk_core`` (131.6)
+     - ``clk_core`` (116.7)
    * - 1
-     - 207.9
-     - 180.6
-     - 172.7
+     - 221.4
+     - 170.7
+     - 184.3
    * - 2
-     - 220.5
-     - 174.2
-     - 185.2
+     - 215.2
+     - 175.7
+     - 174.3
    * - 3
-     - 219.8
-     - 166.7
-     - 160.4
+     - 219.6
+     - 174.0
+     - 178.3
    * - 4
-     - 198.1
-     - 174.1
-     - 182.9
+     - 235.1
+     - 165.7
+     - 175.2
 
-On seed 3 the ``clk_tx`` limit is the path from the TX buffer EBR to its
-first fabric register. Yosys maps the buffer without the EBR output
-register, so the 4.26 ns clock-to-output of the EBR leaves 1.7 ns for routing.
-The longest ``clk_core`` path runs from the FIFO EBR into the output queue.
+Seed 4 misses the ``clk_tx`` target by 0.04 ns. On every seed the longest
+``clk_tx`` path runs from the TX buffer EBR to its first fabric register
+(4.26 ns clock-to-output and 1.4 to 1.8 ns of routing), because Yosys maps the
+inferred buffer without the EBR output register. At the real 8 ns period that
+path has about 2 ns of slack. The longest ``clk_rx`` path runs from the
+parser state through the start decode into the station address shift register
+(seeds 1 to 3) or through the FIFO room compare (seed 4), and the longest
+``clk_core`` path runs from the FIFO EBR into the output queue.
+
+.. list-table:: LUT levels between flip-flops, commit 4f4562c
+   :header-rows: 1
+
+   * - Netlist
+     - ``clk_rx``
+     - ``clk_tx``
+     - ``clk_core``
+   * - ``mac_rx`` alone
+     - 3
+     -
+     -
+   * - ``mac_port_logic`` with ``mac_rx``, ``mac_tx``, ``mac_tx_buffer`` and
+       ``mac_rx_fifo`` kept
+     - 4
+     - 4
+     - 4
+
+The deepest receive path is the Gray to binary conversion of the FIFO read
+pointer, and the deepest transmit paths end at the output byte register.
+Before the pointer conversion was written as one parity tree per bit, the
+frame FIFO had five levels on ``clk_rx`` and ``clk_core``.
 
 .. list-table:: Resources per port
    :header-rows: 1
@@ -478,13 +511,13 @@ The longest ``clk_core`` path runs from the FIFO EBR into the output queue.
      - 2,000
      - 
      - 5
-   * - ``mac_port_logic``, nextpnr
-     - 1,348
-     - 1,063
+   * - ``mac_port_logic``, nextpnr, seed 1
+     - 1,270
+     - 1,180
      - 5
-   * - ``mac_port``, yosys ``synth_ecp5``
-     - 1,039 LUT4 and 110 CCU2C
-     - 1,063
+   * - ``mac_port_logic``, yosys ``synth_ecp5``
+     - 952 LUT4 and 112 CCU2C
+     - 1,180
      - 5
 
 ``mac_port`` adds 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F cells.
@@ -558,7 +591,12 @@ handshake, and that no control output is unknown after the first reset.
      - all three planted faults caught: a wrong expected receive word, a
        two-bit jump forced on the commit shadow, a wrong expected transmit
        byte
-   * - ``make synth``, ``make ooc SEED=1`` to ``4``
+   * - ``make depth``
+     - ``mac_rx`` synthesized alone has at most 3 LUT levels between
+       flip-flops (4 before the compares were registered), and
+       ``mac_port_logic`` with the MAC units kept at most 4 on ``clk_rx`` and
+       ``clk_tx`` (5 on ``clk_rx`` with the chained Gray conversion)
+   * - ``make synth``
      - see Implementation
 
 Not covered: the DELAYG model has no delay in these modes, so the I/O budgets

@@ -60,8 +60,19 @@ $(BUILD)/mac_rx.json: $(PKG) $(ROOT)/rtl/mac/mac_rx.sv
 	yosys -q -l $(BUILD)/synth_rx.log -p "read_slang -D SYNTHESIS $^ --top mac_rx; \
 	  synth_ecp5 -top mac_rx -json $@" > /dev/null
 
-depth: $(BUILD)/mac_rx.json
-	python3 $(ROOT)/tb/unit/link/logic_depth.py $< 3 clk
+# the whole port with the MAC units kept as in the top-level synthesis, at most four levels on
+# the 125 MHz clocks
+KEEP_UNITS := mac_rx mac_tx mac_tx_buffer mac_rx_fifo
+
+$(BUILD)/mac_port_kept.json: $(SRC)
+	@mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/synth_kept.log -p "read_slang -D SYNTHESIS --keep-hierarchy $(SRC) --top mac_port_logic; \
+	  hierarchy -top mac_port_logic; setattr -mod -set keep_hierarchy 1 $(foreach unit,$(KEEP_UNITS),$(unit)\$$*); \
+	  synth_ecp5 -top mac_port_logic -json $@" > /dev/null
+
+depth: $(BUILD)/mac_rx.json $(BUILD)/mac_port_kept.json
+	python3 $(ROOT)/tb/unit/link/logic_depth.py $(BUILD)/mac_rx.json 3 clk
+	python3 $(ROOT)/tb/unit/link/logic_depth.py $(BUILD)/mac_port_kept.json 4 clk_rx clk_tx
 
 # the i/o cells need pads, so the timing run takes the logic behind them
 $(BUILD)/mac_port_logic.json: $(SRC)
