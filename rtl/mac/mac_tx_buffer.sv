@@ -35,9 +35,16 @@ module mac_tx_buffer (
     RELEASE
   } state_e;
 
-  logic [63:0] ram [0:1023];
-  logic [63:0] ram_word;
-  logic [63:0] ram_out;
+  logic        ram_write;
+  logic [13:0] ram_write_address;
+  logic [13:0] ram_read_address;
+  logic [71:0] ram_in;
+
+  // port A output and the top two bits of each port B word are unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] ram_out;
+  logic [71:0] ram_port_a;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   state_e      state;
   logic [2:0]  wait_count;
@@ -57,17 +64,70 @@ module mac_tx_buffer (
   logic        sample_done;
 
   // frame buffer, writes refused while the pointers are being resynchronized
-  always_ff @(posedge clk_core)
-    if (txb_we && !txb_tx_reset)
-      ram[txb_waddr] <= txb_wdata;
+  assign ram_write         = txb_we && !txb_tx_reset;
+  assign ram_write_address = {txb_waddr, 4'b0011};
+  assign ram_read_address  = {read_address, 4'b0000};
 
-  // The EBR output goes to a plain register first, because its clock to
-  // output takes half the clk_tx period. Reads therefore take three cycles.
-  always_ff @(posedge clk_tx) begin
-    if (read_enable)
-      ram_word <= ram[read_address];
-    ram_out   <= ram_word;
-    read_data <= ram_out;
+  // The EBRs are instantiated with their output register, because Yosys maps
+  // an inferred buffer without it and the unregistered clock to output takes
+  // half the clk_tx period. A read takes three cycles with read_data.
+  for (genvar b = 0; b < 4; b++) begin : g_ram
+    assign ram_in[18*b +: 18] = {2'b00, txb_wdata[16*b +: 16]};
+
+    DP16KD #(
+      .DATA_WIDTH_A        (18),
+      .DATA_WIDTH_B        (18),
+      .REGMODE_A           ("NOREG"),
+      .REGMODE_B           ("OUTREG"),
+      .RESETMODE           ("SYNC"),
+      .ASYNC_RESET_RELEASE ("SYNC"),
+      .WRITEMODE_A         ("NORMAL"),
+      .WRITEMODE_B         ("NORMAL"),
+      .CSDECODE_A          ("0b000"),
+      .CSDECODE_B          ("0b000"),
+      .GSR                 ("AUTO")
+    ) ram (
+      .CLKA (clk_core), .CEA (1'b1), .OCEA (1'b1), .WEA (ram_write), .RSTA (1'b0),
+      .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+      .ADA13 (ram_write_address[13]), .ADA12 (ram_write_address[12]),
+      .ADA11 (ram_write_address[11]), .ADA10 (ram_write_address[10]),
+      .ADA9 (ram_write_address[9]), .ADA8 (ram_write_address[8]),
+      .ADA7 (ram_write_address[7]), .ADA6 (ram_write_address[6]),
+      .ADA5 (ram_write_address[5]), .ADA4 (ram_write_address[4]),
+      .ADA3 (ram_write_address[3]), .ADA2 (ram_write_address[2]),
+      .ADA1 (ram_write_address[1]), .ADA0 (ram_write_address[0]),
+      .DIA17 (ram_in[18*b+17]), .DIA16 (ram_in[18*b+16]), .DIA15 (ram_in[18*b+15]),
+      .DIA14 (ram_in[18*b+14]), .DIA13 (ram_in[18*b+13]), .DIA12 (ram_in[18*b+12]),
+      .DIA11 (ram_in[18*b+11]), .DIA10 (ram_in[18*b+10]), .DIA9 (ram_in[18*b+9]),
+      .DIA8 (ram_in[18*b+8]), .DIA7 (ram_in[18*b+7]), .DIA6 (ram_in[18*b+6]),
+      .DIA5 (ram_in[18*b+5]), .DIA4 (ram_in[18*b+4]), .DIA3 (ram_in[18*b+3]),
+      .DIA2 (ram_in[18*b+2]), .DIA1 (ram_in[18*b+1]), .DIA0 (ram_in[18*b]),
+      .DOA17 (ram_port_a[18*b+17]), .DOA16 (ram_port_a[18*b+16]), .DOA15 (ram_port_a[18*b+15]),
+      .DOA14 (ram_port_a[18*b+14]), .DOA13 (ram_port_a[18*b+13]), .DOA12 (ram_port_a[18*b+12]),
+      .DOA11 (ram_port_a[18*b+11]), .DOA10 (ram_port_a[18*b+10]), .DOA9 (ram_port_a[18*b+9]),
+      .DOA8 (ram_port_a[18*b+8]), .DOA7 (ram_port_a[18*b+7]), .DOA6 (ram_port_a[18*b+6]),
+      .DOA5 (ram_port_a[18*b+5]), .DOA4 (ram_port_a[18*b+4]), .DOA3 (ram_port_a[18*b+3]),
+      .DOA2 (ram_port_a[18*b+2]), .DOA1 (ram_port_a[18*b+1]), .DOA0 (ram_port_a[18*b]),
+      .CLKB (clk_tx), .CEB (read_enable), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
+      .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+      .ADB13 (ram_read_address[13]), .ADB12 (ram_read_address[12]),
+      .ADB11 (ram_read_address[11]), .ADB10 (ram_read_address[10]),
+      .ADB9 (ram_read_address[9]), .ADB8 (ram_read_address[8]),
+      .ADB7 (ram_read_address[7]), .ADB6 (ram_read_address[6]),
+      .ADB5 (ram_read_address[5]), .ADB4 (ram_read_address[4]),
+      .ADB3 (ram_read_address[3]), .ADB2 (ram_read_address[2]),
+      .ADB1 (ram_read_address[1]), .ADB0 (ram_read_address[0]),
+      .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0), .DIB11 (1'b0), .DIB10 (1'b0), .DIB9 (1'b0), .DIB8 (1'b0), .DIB7 (1'b0), .DIB6 (1'b0), .DIB5 (1'b0), .DIB4 (1'b0), .DIB3 (1'b0), .DIB2 (1'b0), .DIB1 (1'b0), .DIB0 (1'b0),
+      .DOB17 (ram_out[18*b+17]), .DOB16 (ram_out[18*b+16]), .DOB15 (ram_out[18*b+15]),
+      .DOB14 (ram_out[18*b+14]), .DOB13 (ram_out[18*b+13]), .DOB12 (ram_out[18*b+12]),
+      .DOB11 (ram_out[18*b+11]), .DOB10 (ram_out[18*b+10]), .DOB9 (ram_out[18*b+9]),
+      .DOB8 (ram_out[18*b+8]), .DOB7 (ram_out[18*b+7]), .DOB6 (ram_out[18*b+6]),
+      .DOB5 (ram_out[18*b+5]), .DOB4 (ram_out[18*b+4]), .DOB3 (ram_out[18*b+3]),
+      .DOB2 (ram_out[18*b+2]), .DOB1 (ram_out[18*b+1]), .DOB0 (ram_out[18*b])
+    );
+
+    always_ff @(posedge clk_tx)
+      read_data[16*b +: 16] <= ram_out[18*b +: 16];
   end
 
   // tx side status

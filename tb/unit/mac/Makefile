@@ -11,7 +11,9 @@ PKG    := $(ROOT)/rtl/common/rrs_pkg.sv $(ROOT)/rtl/mac/mac_pkg.sv
 CDC    := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv reset_copy.sv)
 MAC    := $(filter-out %/mac_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/mac/*.sv)))
 SRC    := $(PKG) $(CDC) $(MAC)
-MODELS := $(addprefix $(ROOT)/tb/ecp5/,DELAYG.sv IDDRX1F.sv ODDRX1F.sv)
+MODELS := $(addprefix $(ROOT)/tb/ecp5/,DELAYG.sv DP16KD.sv IDDRX1F.sv ODDRX1F.sv)
+# the block RAM declaration that read_slang needs, cells_bb.v has none
+BLACKBOXES := $(ROOT)/rtl/link/ecp5_blackboxes.sv
 
 .PHONY: all lint sim seeds faults icarus synth depth ooc clean
 
@@ -48,7 +50,7 @@ faults: $(BUILD)/sim/tb_mac_port
 
 $(BUILD)/mac_port.json: $(SRC)
 	@mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth.log -p "read_slang -D SYNTHESIS --empty-blackboxes $(CELLS) $(SRC) --top mac_port; \
+	yosys -q -l $(BUILD)/synth.log -p "read_slang -D SYNTHESIS --empty-blackboxes $(CELLS) $(BLACKBOXES) $(SRC) --top mac_port; \
 	  synth_ecp5 -top mac_port -json $@; tee -o $(BUILD)/mac_port_stat.txt stat" > /dev/null
 
 synth: $(BUILD)/mac_port.json
@@ -66,7 +68,7 @@ KEEP_UNITS := mac_rx mac_tx mac_tx_buffer mac_rx_fifo
 
 $(BUILD)/mac_port_kept.json: $(SRC)
 	@mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth_kept.log -p "read_slang -D SYNTHESIS --keep-hierarchy $(SRC) --top mac_port_logic; \
+	yosys -q -l $(BUILD)/synth_kept.log -p "read_slang -D SYNTHESIS --keep-hierarchy --empty-blackboxes $(CELLS) $(BLACKBOXES) $(SRC) --top mac_port_logic; \
 	  hierarchy -top mac_port_logic; setattr -mod -set keep_hierarchy 1 $(foreach unit,$(KEEP_UNITS),$(unit)\$$*); \
 	  synth_ecp5 -top mac_port_logic -json $@" > /dev/null
 
@@ -77,7 +79,7 @@ depth: $(BUILD)/mac_rx.json $(BUILD)/mac_port_kept.json
 # the i/o cells need pads, so the timing run takes the logic behind them
 $(BUILD)/mac_port_logic.json: $(SRC)
 	@mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth_logic.log -p "read_slang -D SYNTHESIS $(SRC) --top mac_port_logic; \
+	yosys -q -l $(BUILD)/synth_logic.log -p "read_slang -D SYNTHESIS --empty-blackboxes $(CELLS) $(BLACKBOXES) $(SRC) --top mac_port_logic; \
 	  synth_ecp5 -top mac_port_logic -json $@" > /dev/null
 
 ooc: $(BUILD)/mac_port_logic.json ooc_clocks.py

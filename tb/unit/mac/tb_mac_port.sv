@@ -66,6 +66,17 @@ module tb_mac_port;
   wire         tx_frame;
   wire         tx_dropped;
 
+  // The write port reaches the DUT 1 ns after the edge. The block RAM model
+  // takes its clock through a continuous assignment, and Verilator lets it
+  // see the assignments that the tasks below make on the same edge.
+  wire         txb_we_late;
+  wire  [9:0]  txb_waddr_late;
+  wire  [63:0] txb_wdata_late;
+
+  assign #1 txb_we_late    = txb_we;
+  assign #1 txb_waddr_late = txb_waddr;
+  assign #1 txb_wdata_late = txb_wdata;
+
   mac_port dut (
     .clk_rx(rgmii_rxc), .clk_tx(clk_tx), .clk_tx_shift(clk_tx_shift), .clk_core(clk_core),
     .rst_rx(rst_rx), .rst_tx(rst_tx), .rst_core(rst_core),
@@ -73,7 +84,7 @@ module tb_mac_port;
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .port_mac(port_mac),
     .rxf_valid(rxf_valid), .rxf_data(rxf_data), .rxf_last(rxf_last), .rxf_ready(rxf_ready),
-    .txb_we(txb_we), .txb_waddr(txb_waddr), .txb_wdata(txb_wdata), .txb_commit(txb_commit),
+    .txb_we(txb_we_late), .txb_waddr(txb_waddr_late), .txb_wdata(txb_wdata_late), .txb_commit(txb_commit),
     .txb_consumed(txb_consumed), .txb_flush_req(txb_flush_req), .txb_flush_ack(txb_flush_ack),
     .txb_tx_reset(txb_tx_reset),
     .rx_frame(rx_frame), .rx_fcs_error(rx_fcs_error), .rx_dropped(rx_dropped),
