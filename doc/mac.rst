@@ -169,16 +169,19 @@ seven bytes 0x55, the SFD, the frame bytes, zero padding up to 60 bytes and
 the FCS, least significant byte first. With records waiting, frames follow
 each other with exactly 12 idle bytes.
 
-A buffer read takes three ``clk_tx`` cycles. The EBR output is taken by a
-plain register before ``read_data``, because the EBR clock-to-output (about
-4.3 ns without its output register) leaves too little of the 8 ns period for
-routing to the transmit logic. The transmitter also registers its compares a
-cycle ahead of their use: whether a record waits behind the commit shadow, the
-end of the interframe gap, the last data byte, the shift register load and
-whether the consumed pointer trails the finished position. The waiting flag
-is forced low in the cycle after the FCS, because the read position moves at
-the end of the FCS and the compare would still show the old record. The
-descriptor wait grows by one cycle to five.
+The buffer is built from four DP16KD blocks in 1,024 x 18 mode, 16 bits of
+each word in each block. It is instantiated rather than inferred, because
+Yosys maps an inferred memory without the EBR output register, and without
+it the EBR clock-to-output (about 4.3 ns) leaves too little of the 8 ns
+period for routing. A read takes three ``clk_tx`` cycles: the EBR address
+register, its output register and ``read_data``.
+
+The transmitter registers its compares a cycle ahead of their use: whether a
+record waits behind the commit shadow, the end of the interframe gap, the
+last data byte, the shift register load and whether the consumed pointer
+trails the finished position. The waiting flag is forced low in the cycle
+after the FCS, because the read position moves at the end of the FCS and the
+compare would still show the old record. The descriptor wait is five cycles.
 
 ``txb_consumed`` moves only over frames whose FCS has been sent. The
 transmit side steps its Gray-coded pointer one word per two ``clk_tx``
@@ -334,7 +337,7 @@ run and switched off during a clear or jump.
 
 A Gray-coded bus is safe only while the routed delays of its bits differ by
 less than one source clock period (8 ns, or 11.4 ns for the core side). In
-the out-of-context runs below no crossing path is longer than 2.3 ns.
+the out-of-context runs below no crossing path is longer than 2.2 ns.
 
 I/O timing
 ----------
@@ -442,7 +445,7 @@ out-of-context mode (``--85k --package CABGA554 --speed 8``) against the clock
 file of ``make ooc`` (``constraints/ooc/mac_port_logic.py``), which asks a
 third more than the real clocks: 166.7 MHz for ``clk_rx`` and ``clk_tx`` and
 116.7 MHz for ``clk_core``. The I/O cells need pads and are not part of that
-run. The figures below come from commit 4f4562c, synthesized flat as
+run. The figures below come from commit 7d1f560, synthesized flat as
 ``scripts/ooc.sh`` does, with seeds 1 to 4.
 
 .. list-table:: Maximum frequency, MHz
@@ -453,54 +456,50 @@ run. The figures below come from commit 4f4562c, synthesized flat as
      - ``clk_tx`` (166.7)
      - ``clk_core`` (116.7)
    * - 1
-     - 221.4
-     - 170.7
-     - 184.3
+     - 231.5
+     - 211.5
+     - 185.8
    * - 2
-     - 215.2
-     - 175.7
-     - 174.3
+     - 228.5
+     - 192.6
+     - 176.2
    * - 3
-     - 219.6
-     - 174.0
-     - 178.3
+     - 222.0
+     - 195.4
+     - 159.1
    * - 4
-     - 235.1
-     - 165.7
-     - 175.2
+     - 224.1
+     - 210.3
+     - 158.1
 
-Seed 4 misses the ``clk_tx`` target by 0.04 ns. On every seed the longest
-``clk_tx`` path runs from the TX buffer EBR to its first fabric register
-(4.26 ns clock-to-output and 1.4 to 1.8 ns of routing), because Yosys maps the
-inferred buffer without the EBR output register. At the real 8 ns period that
-path has about 2 ns of slack. The longest ``clk_rx`` path runs from the
-parser state through the start decode into the station address shift register
-(seeds 1 to 3) or through the FIFO room compare (seed 4), and the longest
-``clk_core`` path runs from the FIFO EBR into the output queue.
+The longest ``clk_tx`` paths end at the transmitter's byte counter. Before the
+TX buffer used the EBR output register (commit 4f4562c), every seed was
+limited by the path from the EBR to its first fabric register (4.26 ns
+clock-to-output and 1.4 to 1.8 ns of routing), at 165.7 to 175.7 MHz, and seed
+4 missed the target. The longest ``clk_rx`` paths run from the parser state
+into the station address shift register or into the FIFO room compare, and
+the longest ``clk_core`` paths run from the FIFO EBR into the output queue.
 
-.. list-table:: LUT levels between flip-flops, commit 4f4562c
+.. list-table:: LUT levels between flip-flops, ``make depth`` at commit 7d1f560
    :header-rows: 1
 
    * - Netlist
      - ``clk_rx``
      - ``clk_tx``
-     - ``clk_core``
    * - ``mac_rx`` alone
      - 3
-     -
      -
    * - ``mac_port_logic`` with ``mac_rx``, ``mac_tx``, ``mac_tx_buffer`` and
        ``mac_rx_fifo`` kept
      - 4
      - 4
-     - 4
 
 The deepest receive path is the Gray to binary conversion of the FIFO read
 pointer, and the deepest transmit paths end at the output byte register.
-Before the pointer conversion was written as one parity tree per bit, the
-frame FIFO had five levels on ``clk_rx`` and ``clk_core``.
+With the conversion written as a chain of exclusive ors the frame FIFO had
+five levels on ``clk_rx``.
 
-.. list-table:: Resources per port
+.. list-table:: Resources per port, commit 7d1f560
    :header-rows: 1
 
    * - 
@@ -512,12 +511,12 @@ frame FIFO had five levels on ``clk_rx`` and ``clk_core``.
      - 
      - 5
    * - ``mac_port_logic``, nextpnr, seed 1
-     - 1,270
-     - 1,180
+     - 1,295
+     - 1,116
      - 5
    * - ``mac_port_logic``, yosys ``synth_ecp5``
-     - 952 LUT4 and 112 CCU2C
-     - 1,180
+     - 977 LUT4 and 112 CCU2C
+     - 1,116
      - 5
 
 ``mac_port`` adds 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F cells.
@@ -526,10 +525,13 @@ Verification
 ------------
 
 ``tb/unit/mac/tb_mac_port.sv`` is a self-checking testbench for ``mac_port``
-with the project's ECP5 I/O models. A PHY model drives RGMII with RXC 2 ns
-after the data and drifts RXC between -125 and +125 ppm against ``clk_tx``. A
-framer model writes records into the TX buffer and a monitor decodes the
-RGMII output on the TXC edges. The crossing library's metastability model is
+with the project's ECP5 I/O and block RAM models. A PHY model drives RGMII
+with RXC 2 ns after the data and drifts RXC between -125 and +125 ppm against
+``clk_tx``. A framer model writes records into the TX buffer, and a monitor
+decodes the RGMII output on the TXC edges. The write port reaches the
+buffer 1 ns after the ``clk_core`` edge, because Verilator otherwise lets the
+block RAM model, whose clock passes a continuous assignment, see the
+framer's assignments of the same edge. The crossing library's metastability model is
 enabled, so the synchronizers take random values for bits that change close
 to an edge.
 
