@@ -66,6 +66,14 @@ words and written into the FIFO slot behind the last committed frame. At the
 end of the frame the slot is committed or abandoned, so a bad or filtered
 frame leaves nothing behind.
 
+The parser runs one cycle behind the DDR input register. The byte compares
+(SFD, preamble, both EtherType bytes) and the position flags taken from the
+byte count are registered a cycle ahead of their use, and the checks of a
+finished frame are registered in the end state, so the result pulse comes
+one cycle after that state. This keeps the parser to three LUT levels
+between flip-flops, which the MAC unit testbench checks on the synthesized
+receiver.
+
 .. list-table:: Frame outcomes
    :header-rows: 1
 
@@ -110,10 +118,10 @@ frames are stored. The read side keeps a two-word queue behind the EBR, so
 A minimum-size frame takes 84 byte times on the wire (64 bytes, 8 bytes of
 preamble and SFD, 12 bytes of gap), which is 671.9 ns with RXC 100 ppm fast.
 Two good ends are therefore at least 671.9 ns apart. After a good end the
-commit reaches the read side within 2 rx and 4 core cycles (62 ns), the eight
+commit reaches the read side within 3 rx and 4 core cycles (70 ns), the eight
 words are read in 8 core cycles (91 ns) when the parser takes one word per
 cycle, and the freed slot reaches the write side within 4 rx cycles (32 ns).
-The slot is free again 185 ns after the good end, so at most one committed
+The slot is free again 193 ns after the good end, so at most one committed
 frame waits at any time and the two-slot rule is never reached at line rate.
 A parser that stops reading altogether is covered for 61 further frames (41 us
 at line rate) before the first frame is dropped.
@@ -161,6 +169,20 @@ seven bytes 0x55, the SFD, the frame bytes, zero padding up to 60 bytes and
 the FCS, least significant byte first. With records waiting, frames follow
 each other with exactly 12 idle bytes.
 
+The buffer is built from four DP16KD blocks in 1,024 x 18 mode, 16 bits of
+each word in each block. It is instantiated rather than inferred, because
+Yosys maps an inferred memory without the EBR output register, and without
+it the EBR clock-to-output (about 4.3 ns) leaves too little of the 8 ns
+period for routing. A read takes three ``clk_tx`` cycles: the EBR address
+register, its output register and ``read_data``.
+
+The transmitter registers its compares a cycle ahead of their use: whether a
+record waits behind the commit shadow, the end of the interframe gap, the
+last data byte, the shift register load and whether the consumed pointer
+trails the finished position. The waiting flag is forced low in the cycle
+after the FCS, because the read position moves at the end of the FCS and the
+compare would still show the old record. The descriptor wait is five cycles.
+
 ``txb_consumed`` moves only over frames whose FCS has been sent. The
 transmit side steps its Gray-coded pointer one word per two ``clk_tx``
 cycles (62.5 million steps per second, below the 87.5 MHz sampling rate),
@@ -201,12 +223,12 @@ been stable for at least three of its own cycles, so the jump acts as a
 value passed by handshake. Outside the sequence both pointers move one step
 at a time.
 
-The walk reads one descriptor every four ``clk_tx`` cycles (32 ns), the
-buffer read latency plus one register that keeps the length adder off the
-address path. The acknowledgement therefore comes about 0.3 us after the end
-of the frame in progress plus 32 ns for each dropped record. Status frames
-(9 words) give 3.6 us for a full buffer and the smallest records (5 words)
-6.5 us.
+The walk reads one descriptor every five ``clk_tx`` cycles (40 ns), the
+buffer read latency of three cycles plus one register that keeps the length
+adder off the address path. The acknowledgement therefore comes about 0.3 us
+after the end of the frame in progress plus 40 ns for each dropped record.
+Status frames (9 words) give 4.6 us for a full buffer and the smallest
+records (5 words) 8.2 us.
 
 Transmit resets
 ~~~~~~~~~~~~~~~
@@ -315,7 +337,7 @@ run and switched off during a clear or jump.
 
 A Gray-coded bus is safe only while the routed delays of its bits differ by
 less than one source clock period (8 ns, or 11.4 ns for the core side). In
-the out-of-context runs below no crossing path is longer than 2.3 ns.
+the out-of-context runs below no crossing path is longer than 2.2 ns.
 
 I/O timing
 ----------
@@ -592,11 +614,12 @@ Implementation
 --------------
 
 ``mac_port_logic`` was placed and routed alone with nextpnr-ecp5 in
-out-of-context mode (``--85k --package CABGA554 --speed 8``), with the 125 MHz
-domains constrained to 6 ns and the core domain to 7.6 ns. The I/O cells need
-pads and are not part of that run. Seed 3 reaches exactly the 6 ns
-``clk_tx`` target, which nextpnr reports as a failure at the rounded
-figure, and the other seeds meet every target.
+out-of-context mode (``--85k --package CABGA554 --speed 8``) against the clock
+file of ``make ooc`` (``constraints/ooc/mac_port_logic.py``), which asks a
+third more than the real clocks: 166.7 MHz for ``clk_rx`` and ``clk_tx`` and
+116.7 MHz for ``clk_core``. The I/O cells need pads and are not part of that
+run. The figures below come from commit 7d1f560, synthesized flat as
+``scripts/ooc.sh`` does, with seeds 1 to 4.
 
 .. list-table:: Maximum frequency, MHz
    :header-rows: 1
@@ -604,30 +627,52 @@ figure, and the other seeds meet every target.
    * - Seed
      - ``clk_rx`` (166.7)
      - ``clk_tx`` (166.7)
-     - ``clk_core`` (131.6)
+     - ``clk_core`` (116.7)
    * - 1
-     - 207.9
-     - 180.6
-     - 172.7
+     - 231.5
+     - 211.5
+     - 185.8
    * - 2
-     - 220.5
-     - 174.2
-     - 185.2
+     - 228.5
+     - 192.6
+     - 176.2
    * - 3
-     - 219.8
-     - 166.7
-     - 160.4
+     - 222.0
+     - 195.4
+     - 159.1
    * - 4
-     - 198.1
-     - 174.1
-     - 182.9
+     - 224.1
+     - 210.3
+     - 158.1
 
-On seed 3 the ``clk_tx`` limit is the path from the TX buffer EBR to its
-first fabric register. Yosys maps the buffer without the EBR output
-register, so the 4.26 ns clock-to-output of the EBR leaves 1.7 ns for routing.
-The longest ``clk_core`` path runs from the FIFO EBR into the output queue.
+The longest ``clk_tx`` paths end at the transmitter's byte counter. Before the
+TX buffer used the EBR output register (commit 4f4562c), every seed was
+limited by the path from the EBR to its first fabric register (4.26 ns
+clock-to-output and 1.4 to 1.8 ns of routing), at 165.7 to 175.7 MHz, and seed
+4 missed the target. The longest ``clk_rx`` paths run from the parser state
+into the station address shift register or into the FIFO room compare, and
+the longest ``clk_core`` paths run from the FIFO EBR into the output queue.
 
-.. list-table:: Resources per port
+.. list-table:: LUT levels between flip-flops, ``make depth`` at commit 7d1f560
+   :header-rows: 1
+
+   * - Netlist
+     - ``clk_rx``
+     - ``clk_tx``
+   * - ``mac_rx`` alone
+     - 3
+     -
+   * - ``mac_port_logic`` with ``mac_rx``, ``mac_tx``, ``mac_tx_buffer`` and
+       ``mac_rx_fifo`` kept
+     - 4
+     - 4
+
+The deepest receive path is the Gray to binary conversion of the FIFO read
+pointer, and the deepest transmit paths end at the output byte register.
+With the conversion written as a chain of exclusive ors the frame FIFO had
+five levels on ``clk_rx``.
+
+.. list-table:: Resources per port, commit 7d1f560
    :header-rows: 1
 
    * - 
@@ -638,13 +683,13 @@ The longest ``clk_core`` path runs from the FIFO EBR into the output queue.
      - 2,000
      - 
      - 5
-   * - ``mac_port_logic``, nextpnr
-     - 1,348
-     - 1,063
+   * - ``mac_port_logic``, nextpnr, seed 1
+     - 1,295
+     - 1,116
      - 5
-   * - ``mac_port``, yosys ``synth_ecp5``
-     - 1,039 LUT4 and 110 CCU2C
-     - 1,063
+   * - ``mac_port_logic``, yosys ``synth_ecp5``
+     - 977 LUT4 and 112 CCU2C
+     - 1,116
      - 5
 
 ``mac_port`` adds 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F cells.
@@ -653,10 +698,13 @@ Verification
 ------------
 
 ``tb/unit/mac/tb_mac_port.sv`` is a self-checking testbench for ``mac_port``
-with the project's ECP5 I/O models. A PHY model drives RGMII with RXC 2 ns
-after the data and drifts RXC between -125 and +125 ppm against ``clk_tx``. A
-framer model writes records into the TX buffer and a monitor decodes the
-RGMII output on the TXC edges. The crossing library's metastability model is
+with the project's ECP5 I/O and block RAM models. A PHY model drives RGMII
+with RXC 2 ns after the data and drifts RXC between -125 and +125 ppm against
+``clk_tx``. A framer model writes records into the TX buffer, and a monitor
+decodes the RGMII output on the TXC edges. The write port reaches the
+buffer 1 ns after the ``clk_core`` edge, because Verilator otherwise lets the
+block RAM model, whose clock passes a continuous assignment, see the
+framer's assignments of the same edge. The crossing library's metastability model is
 enabled, so the synchronizers take random values for bits that change close
 to an edge.
 
@@ -718,7 +766,12 @@ handshake, and that no control output is unknown after the first reset.
      - all three planted faults caught: a wrong expected receive word, a
        two-bit jump forced on the commit shadow, a wrong expected transmit
        byte
-   * - ``make synth``, ``make ooc SEED=1`` to ``4``
+   * - ``make depth``
+     - ``mac_rx`` synthesized alone has at most 3 LUT levels between
+       flip-flops (4 before the compares were registered), and
+       ``mac_port_logic`` with the MAC units kept at most 4 on ``clk_rx`` and
+       ``clk_tx`` (5 on ``clk_rx`` with the chained Gray conversion)
+   * - ``make synth``
      - see Implementation
 
 Not covered: the DELAYG model has no delay in these modes, so the I/O budgets

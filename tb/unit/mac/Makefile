@@ -11,11 +11,13 @@ PKG    := $(ROOT)/rtl/common/rrs_pkg.sv $(ROOT)/rtl/mac/mac_pkg.sv
 CDC    := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv reset_copy.sv)
 MAC    := $(filter-out %/mac_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/mac/*.sv)))
 SRC    := $(PKG) $(CDC) $(MAC)
-MODELS := $(addprefix $(ROOT)/tb/ecp5/,DELAYG.sv IDDRX1F.sv ODDRX1F.sv)
+MODELS := $(addprefix $(ROOT)/tb/ecp5/,DELAYG.sv DP16KD.sv IDDRX1F.sv ODDRX1F.sv)
+# the block RAM declaration that read_slang needs, cells_bb.v has none
+BLACKBOXES := $(ROOT)/rtl/link/ecp5_blackboxes.sv
 
-.PHONY: all lint sim seeds faults icarus synth ooc clean
+.PHONY: all lint sim seeds faults icarus synth depth ooc clean
 
-all: lint sim faults icarus synth ooc
+all: lint sim faults icarus synth depth ooc
 
 lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps lint.vlt --top-module mac_port $(SRC) $(MODELS)
@@ -48,16 +50,36 @@ faults: $(BUILD)/sim/tb_mac_port
 
 $(BUILD)/mac_port.json: $(SRC)
 	@mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth.log -p "read_slang -D SYNTHESIS --empty-blackboxes $(CELLS) $(SRC) --top mac_port; \
+	yosys -q -l $(BUILD)/synth.log -p "read_slang -D SYNTHESIS --empty-blackboxes $(CELLS) $(BLACKBOXES) $(SRC) --top mac_port; \
 	  synth_ecp5 -top mac_port -json $@; tee -o $(BUILD)/mac_port_stat.txt stat" > /dev/null
 
 synth: $(BUILD)/mac_port.json
 	grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|IDDRX1F|ODDRX1F|DELAYG' $(BUILD)/mac_port_stat.txt
 
+# receive parser at most three lut levels between flops
+$(BUILD)/mac_rx.json: $(PKG) $(ROOT)/rtl/mac/mac_rx.sv
+	@mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/synth_rx.log -p "read_slang -D SYNTHESIS $^ --top mac_rx; \
+	  synth_ecp5 -top mac_rx -json $@" > /dev/null
+
+# the whole port with the MAC units kept as in the top-level synthesis, at most four levels on
+# the 125 MHz clocks
+KEEP_UNITS := mac_rx mac_tx mac_tx_buffer mac_rx_fifo
+
+$(BUILD)/mac_port_kept.json: $(SRC)
+	@mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/synth_kept.log -p "read_slang -D SYNTHESIS --keep-hierarchy --empty-blackboxes $(CELLS) $(BLACKBOXES) $(SRC) --top mac_port_logic; \
+	  hierarchy -top mac_port_logic; setattr -mod -set keep_hierarchy 1 $(foreach unit,$(KEEP_UNITS),$(unit)\$$*); \
+	  synth_ecp5 -top mac_port_logic -json $@" > /dev/null
+
+depth: $(BUILD)/mac_rx.json $(BUILD)/mac_port_kept.json
+	python3 $(ROOT)/tb/unit/link/logic_depth.py $(BUILD)/mac_rx.json 3 clk
+	python3 $(ROOT)/tb/unit/link/logic_depth.py $(BUILD)/mac_port_kept.json 4 clk_rx clk_tx
+
 # the i/o cells need pads, so the timing run takes the logic behind them
 $(BUILD)/mac_port_logic.json: $(SRC)
 	@mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth_logic.log -p "read_slang -D SYNTHESIS $(SRC) --top mac_port_logic; \
+	yosys -q -l $(BUILD)/synth_logic.log -p "read_slang -D SYNTHESIS --empty-blackboxes $(CELLS) $(BLACKBOXES) $(SRC) --top mac_port_logic; \
 	  synth_ecp5 -top mac_port_logic -json $@" > /dev/null
 
 ooc: $(BUILD)/mac_port_logic.json ooc_clocks.py
