@@ -82,8 +82,11 @@ $(BUILD)/mac_port_logic.json: $(SRC)
 	yosys -q -l $(BUILD)/synth_logic.log -p "read_slang -D SYNTHESIS --empty-blackboxes $(CELLS) $(BLACKBOXES) $(SRC) --top mac_port_logic; \
 	  synth_ecp5 -top mac_port_logic -json $@" > /dev/null
 
-ooc: $(BUILD)/mac_port_logic.json ooc_clocks.py
-	nextpnr-ecp5 $(DEVICE) --out-of-context --json $< --pre-pack ooc_clocks.py --seed $(SEED) \
+# the same targets as the full out-of-context run
+OOC_CLOCKS := $(ROOT)/constraints/ooc/mac_port_logic.py
+
+ooc: $(BUILD)/mac_port_logic.json $(OOC_CLOCKS)
+	nextpnr-ecp5 $(DEVICE) --out-of-context --json $< --pre-pack $(OOC_CLOCKS) --seed $(SEED) \
 	  --report $(BUILD)/ooc_seed$(SEED).json --log $(BUILD)/ooc_seed$(SEED).log > /dev/null 2>&1
 	for clock in clk_rx clk_tx clk_core; do \
 	  grep -E "Max frequency for clock +'$$clock'" $(BUILD)/ooc_seed$(SEED).log | tail -1 | grep PASS; \
