@@ -373,12 +373,13 @@ MAC moves its pointer over the frames that it drops, so later values can lie bey
 status frames that never left. ``ring_free`` reads zero while the reset lasts, so
 the engine starts no chunk for the port.
 
-The sent position is exact. The MAC steps ``txb_consumed`` over a frame only
-after the frame has ended, at one word per 16 ns, so in normal running it lags
-the wire (about 2.6 us for a status frame behind a 1,514-byte frame). Through a
+The sent position is exact. The MAC steps ``txb_consumed`` over a frame while
+it is sent and passes its end only after the last FCS byte, so in normal running
+the position passes a status frame about 0.1 us after the frame has left. Through a
 transmit reset it keeps stepping, counts a frame as sent only once its last FCS
 byte has reached the output register, and holds the end of the last frame sent
-whole in ``txb_consumed`` until ``txb_tx_reset`` falls (RGMII MAC, "Transmit
+whole (or a word inside the frame that the reset cut, which compares the same
+with every frame end) in ``txb_consumed`` until ``txb_tx_reset`` falls (RGMII MAC, "Transmit
 resets").
 
 Space and ordering
@@ -644,8 +645,8 @@ Known limits
   reaches the framer after the link is back is sent in full.
 - An accepted command whose status frame is sent again after a flush or a transmit
   reset gets a second error log entry. A rejection sent again does not.
-- ``cmd_closed`` is pulsed when the status frame has been read in full, which is
-  later than the frame's start on the wire.
+- ``cmd_closed`` is pulsed about 0.1 us after the status frame has left the
+  wire. The parser delays it further before it frees the table entry.
 - The packetizer and the framer are over their LUT estimates.
 - A rejection's status frame is written between two commands without being counted
   by the engine's ring check, so rejections written after the first chunk of the

@@ -108,6 +108,15 @@ breaks gives its rejection:
    PORT_CONTROL bit 0 is clear, a command gets PATH_DOWN.
 3. A command that finds 32 commands open on its port gets TABLE_FULL.
 
+An accepted command counts as open until the last byte of its status frame
+has left the port, and it stops counting no later than 0.3 us after that byte.
+A new command is checked against the table when the last byte of its own
+frame has arrived. For a command that arrives within those 0.3 us either
+answer can come, because the receive and transmit sides run on separate
+clocks. An initiator that starts a command only after it has received a status
+frame will find that status frame's entry free, because a command frame
+lasts 0.58 us on the wire with its preamble.
+
 Protection information
 ~~~~~~~~~~~~~~~~~~~~~~
 

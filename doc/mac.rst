@@ -161,13 +161,17 @@ seven bytes 0x55, the SFD, the frame bytes, zero padding up to 60 bytes and
 the FCS, least significant byte first. With records waiting, frames follow
 each other with exactly 12 idle bytes.
 
-``txb_consumed`` moves only over frames whose FCS has been sent. The
-transmit side steps its Gray-coded pointer one word per two ``clk_tx``
-cycles (62.5 million steps per second, below the 87.5 MHz sampling rate),
-and the core side takes the synchronized value only after it has stood still
-for five cycles, which happens only at a frame end. ``txb_consumed`` thus
-moves in whole frames, 3.1 us after the end of a 1,514-byte frame at most.
-A flush or a reset shortens this wait, as described below.
+``txb_consumed`` never passes the end of a frame whose FCS has not been
+sent. The transmit side steps its Gray-coded pointer one word per two
+``clk_tx`` cycles (62.5 million steps per second, below the 87.5 MHz sampling
+rate). While a frame is on the wire the pointer follows it, one word behind
+the last data word sent, and it takes the last step to the frame end within
+two cycles of the last FCS byte reaching the output register. The core side
+takes the synchronized value once it has stood still for five cycles, so
+``txb_consumed`` passes the end of a status frame about 0.1 us after its last
+byte has left, whatever the length of the frame before it. The command's
+close and its table entry in the parser follow from this (Command parser and
+request engine, "Command parser").
 
 Writes with ``txb_tx_reset`` high are ignored.
 
@@ -223,9 +227,10 @@ taken from normal running, the transmit side keeps stepping its consumed
 pointer through the reset, and a frame counts as sent only once its last FCS
 byte is in the output register. The core side samples only after that
 pointer has settled, so from the jump until ``txb_tx_reset`` falls
-``txb_consumed`` holds the end of the last frame sent whole, which the framer
-uses to resend ABORTED for exactly the commands whose status frame was not
-sent. Frames dropped by a reset are not counted. If ``clk_tx`` is stopped the core side waits in the
+``txb_consumed`` holds the end of the last frame sent whole, or a word inside
+the frame that the reset cut. The framer compares it only with frame ends, so
+either value lets it resend ABORTED for exactly the commands whose status
+frame was not sent. Frames dropped by a reset are not counted. If ``clk_tx`` is stopped the core side waits in the
 sequence with ``txb_tx_reset`` high, and a flush requested meanwhile is
 acknowledged after the transmit side has recovered.
 

@@ -41,8 +41,13 @@ The verdict is taken at the last word, in this order.
    * - otherwise
      - accepted, ``cmd_accepted``
 
-A command is open from its acceptance to its ``cmd_closed`` pulse, and
-``open_count`` gives the number. A disabled port answers PATH_DOWN because the
+A command is open from its acceptance until 16 cycles (183 ns) after its
+``cmd_closed`` pulse, and ``open_count`` gives the number. The framer pulses
+``cmd_closed`` about 0.1 us after the status frame has left the wire, which can
+be ahead of the verdict on a command frame that ended on the wire with it. The
+delay keeps the entry taken for such a command, as the interface's open-command
+rule requires, and the top-level test open_boundary checks both sides of the
+rule. A disabled port answers PATH_DOWN because the
 initiator then turns to its other path, as it does for a lost host link.
 Rejections wait in an 8-entry queue for the framer. A rejection that finds the
 queue full is dropped and counted in ``rx_dropped`` only, because no status

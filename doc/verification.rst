@@ -223,6 +223,12 @@ Tests
    * - table_full
      - host held, 34 commands on one port
      - 32 open in PORT_STATUS, TABLE_FULL for the last two
+   * - open_boundary
+     - host held, 32 commands open on each of ports 0, 2, 5 and 7, then one
+       more command per port aimed to end 48 ns and 16 ns before the end of
+       the port's first status frame, and 0.3 us and 0.34 us after it
+     - the aim met within 12 ns, TABLE_FULL for the two early commands and
+       acceptance for the two late ones
    * - link_clock_stop, link_clock_stop_4k
      - heavy traffic on every port, 512-byte strip or 4,096-byte pass, link
        clock stopped, restarted after 10 us
@@ -325,11 +331,11 @@ unless stated, a host latency of 20 to 22 us. The shelf controller holds
 each aligned group of 32 reads of a port until its youngest read is ready
 and then answers it youngest first, so that read n follows read n+31 in
 every group. A single-block initiator sends its next command as soon as a
-status frame arrives and keeps 32 open, the size of the command table. With
-4,096-byte blocks it keeps 31. The sender frees a table entry only when
-``txb_consumed`` has passed the status frame, up to about 2 us after the
-frame has left when it follows a long data frame, so a 32nd command sent on
-that status meets TABLE_FULL, which the reference model does not predict.
+status frame arrives and keeps 32 open, the size of the command table. Such a
+command ends at least 0.58 us after the status frame, so by the interface's
+open-command rule it always finds the entry free. With 4,096-byte blocks the
+runs keep 31. That margin dates from a sent position that lagged a long data
+frame by up to 2 us, and the runs have not been repeated with 32.
 
 A port's rate is the wire time of its frames (frame, preamble and 12 bytes
 of gap, 8 ns a byte) divided by the time from the start of the first frame

@@ -15,6 +15,10 @@ using Bytes = std::vector<uint8_t>;
 // sizes
 constexpr int kPorts = 8;
 constexpr int kCommandEntries = 32;
+// A closed command may still count for this long after its status frame has left.
+// The design may answer either way inside the window, and the model says TABLE_FULL.
+constexpr uint64_t kCloseWindowPs = 300000;
+constexpr uint64_t kNoTimePs = ~0ull;
 constexpr int kRejectQueue = 8;
 constexpr unsigned kChunkBytes = 320;
 constexpr unsigned kChunkWords = 40;
@@ -268,9 +272,11 @@ class Port {
   void set_payload_size(unsigned bytes);
   unsigned payload_size() const { return payload_size_; }
 
-  Offered submit(const Command& command, bool link_up);
-  Offered offer_frame(const Bytes& frame, bool link_up, const Command* faults = nullptr);
-  void note_closed(unsigned count = 1);
+  // times in ps: arrival is the end of the command frame, status_end the end of a status frame
+  Offered submit(const Command& command, bool link_up, uint64_t arrival = kNoTimePs);
+  Offered offer_frame(const Bytes& frame, bool link_up, const Command* faults = nullptr,
+                      uint64_t arrival = kNoTimePs);
+  void note_closed(unsigned count = 1, uint64_t status_end = 0);
   void end_command(size_t index, Status status);
 
   unsigned open_commands() const { return open_; }
@@ -294,6 +300,7 @@ class Port {
   uint64_t mac_;
   unsigned payload_size_ = kPayloadMax;
   unsigned open_ = 0;
+  std::vector<uint64_t> closing_;
   std::vector<Entry> accepted_;
   std::vector<Rejection> rejections_;
   uint32_t rx_frames_ = 0;

@@ -1,5 +1,6 @@
 #include "rrs_model.h"
 
+#include <algorithm>
 #include <stdexcept>
 
 namespace rrs {
@@ -202,11 +203,11 @@ void Port::set_payload_size(unsigned bytes) {
     payload_size_ = bytes;
 }
 
-Offered Port::submit(const Command& command, bool link_up) {
-  return offer_frame(build_command_frame(mac_, command.fields), link_up, &command);
+Offered Port::submit(const Command& command, bool link_up, uint64_t arrival) {
+  return offer_frame(build_command_frame(mac_, command.fields), link_up, &command, arrival);
 }
 
-Offered Port::offer_frame(const Bytes& frame, bool link_up, const Command* faults) {
+Offered Port::offer_frame(const Bytes& frame, bool link_up, const Command* faults, uint64_t arrival) {
   // MAC receive filter
   if (frame.size() < 64 || frame.size() > 1518) {
     ++rx_dropped_;
@@ -236,8 +237,13 @@ Offered Port::offer_frame(const Bytes& frame, bool link_up, const Command* fault
     reject = Status::Malformed;
   else if (!link_up)
     reject = Status::PathDown;
-  else if (open_ >= kCommandEntries)
-    reject = Status::TableFull;
+  else {
+    // a closed command still counts until the window after its status frame has passed
+    closing_.erase(std::remove_if(closing_.begin(), closing_.end(),
+                                  [arrival](uint64_t end) { return arrival >= end && arrival - end >= kCloseWindowPs; }),
+                   closing_.end());
+    if (open_ + closing_.size() >= unsigned(kCommandEntries)) reject = Status::TableFull;
+  }
 
   if (reject != Status::Good) {
     Rejection rejection;
@@ -260,8 +266,10 @@ Offered Port::offer_frame(const Bytes& frame, bool link_up, const Command* fault
   return Offered::Accepted;
 }
 
-void Port::note_closed(unsigned count) {
-  open_ = count > open_ ? 0 : open_ - count;
+void Port::note_closed(unsigned count, uint64_t status_end) {
+  unsigned closed = count > open_ ? open_ : count;
+  open_ -= closed;
+  closing_.insert(closing_.end(), closed, status_end);
 }
 
 // link loss or transmit reset, timing decides which frames and errors came first

@@ -136,6 +136,27 @@ TEST(payload_size_register) {
   CHECK_EQ(port.reply(1).data_frames.size(), 2u);
 }
 
+TEST(open_until_window_after_status) {
+  rrs::Port port(4, rrs::default_port_mac(4));
+  for (int i = 0; i < rrs::kCommandEntries; ++i)
+    CHECK(port.submit(reference::make_command(PiMode::Strip, false, uint64_t(i) * 8, 1), true, 1000) ==
+          rrs::Offered::Accepted);
+
+  // the status frame of the first command ends at 10 us
+  const uint64_t status_end = 10000000;
+  CHECK(port.submit(reference::make_command(PiMode::Strip, false, 900, 1), true, status_end - 8000) ==
+        rrs::Offered::Rejected);
+  port.note_closed(1, status_end);
+  CHECK(port.submit(reference::make_command(PiMode::Strip, false, 910, 1), true,
+                    status_end + rrs::kCloseWindowPs - 1) == rrs::Offered::Rejected);
+  CHECK(port.submit(reference::make_command(PiMode::Strip, false, 920, 1), true,
+                    status_end + rrs::kCloseWindowPs) == rrs::Offered::Accepted);
+  CHECK(port.submit(reference::make_command(PiMode::Strip, false, 930, 1), true,
+                    status_end + 2 * rrs::kCloseWindowPs) == rrs::Offered::Rejected);
+  CHECK_EQ(port.rejections().size(), 3u);
+  CHECK(port.rejections()[1].status == rrs::Status::TableFull);
+}
+
 TEST(failed_command_frames) {
   // good bytes 3,640, so frames ending at 1,000 to 3,000 are committed and none is last
   rrs::Command command = reference::make_command(PiMode::Pass, false, 200, 10, 0x0BAD);

@@ -138,6 +138,20 @@ module cmd_parser
   end
 
   // open commands
+  // Closes are delayed by CLOSE_DELAY cycles before they free an entry. The close
+  // of a status frame comes ahead of the verdict on a command frame that ended
+  // with it on the wire, and that command must still find the entry taken.
+  localparam int CLOSE_DELAY = 16;
+
+  logic [CLOSE_DELAY-1:0] close_line;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      close_line <= '0;
+    else
+      close_line <= {close_line[CLOSE_DELAY-2:0], cmd_closed};
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       write_entry <= '0;
@@ -145,7 +159,7 @@ module cmd_parser
     end else begin
       if (verdict_accept)
         write_entry <= write_entry + 6'd1;
-      open_count <= open_count + {5'd0, verdict_accept} - {5'd0, cmd_closed};
+      open_count <= open_count + {5'd0, verdict_accept} - {5'd0, close_line[CLOSE_DELAY-1]};
     end
   end
 

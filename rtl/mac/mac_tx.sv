@@ -117,9 +117,14 @@ module mac_tx
       if (gap != 4'd0)
         gap <= gap - 1'b1;
 
-      // a frame counts as sent once its last byte is in the output register
+      // A frame counts as sent once its last byte is in the output register. Each
+      // data word whose last byte has gone out is released before that, so the
+      // consumed pointer trails the frame by one word and passes its end within two
+      // cycles of frame_sent. It never reaches the end of a frame that is cut.
       if (frame_sent)
         finished <= position;
+      else if (state == DATA && count[2:0] == 3'd7)
+        finished <= finished + 1'b1;
 
       case (state)
         STOPPED:
@@ -277,7 +282,9 @@ module mac_tx
     end
 
   // Consumed pointer, one gray step every second cycle so the core side can
-  // follow it at 87.5 MHz. At a stop it jumps to the last frame end, which is
+  // follow it at 87.5 MHz. It steps through a frame while the frame is being
+  // sent and up to its end once it has been sent. At a stop, which comes only
+  // between frames, it jumps to the last frame end, which is
   // safe because the core side ignores it from its stop request until it has
   // seen stopped and waited for the value to settle. The steps go on through a
   // reset, so the core side can read the end of the last frame sent.

@@ -216,9 +216,9 @@ void Bench::decide(Submitted& submitted) {
   bool link = shelf.link_up() && link_open && port_open[port];
   rrs::Port& model_port = model.port(port);
   if (submitted.raw) {
-    submitted.offered = model_port.offer_frame(submitted.frame, link, nullptr);
+    submitted.offered = model_port.offer_frame(submitted.frame, link, nullptr, submitted.end);
   } else {
-    submitted.offered = model_port.submit(submitted.command, link);
+    submitted.offered = model_port.submit(submitted.command, link, submitted.end);
   }
 
   Board& board = boards_[port];
@@ -388,7 +388,7 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
                  (start - expected.event_time) / 1e6);
       if (expected.open_at_event) board.last_error_status_end = std::max(board.last_error_status_end, end);
       board.last_status_end = end;
-      model_port.note_closed(1);
+      model_port.note_closed(1, end);
       expected.reply.reset();
       ++board.cursor;
       return;
@@ -406,7 +406,7 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
         if (expected.alternative == rrs::Status::Aborted) ++tx_aborted_[port];
         board.last_error_status_end = std::max(board.last_error_status_end, end);
         board.last_status_end = end;
-        model_port.note_closed(1);
+        model_port.note_closed(1, end);
         expected.reply.reset();
         ++board.cursor;
         return;
@@ -445,7 +445,7 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
     if (frame.type == 3 && frame.cid == reply.command.fields.cid) {
       expected.reply.reset();
       ++board.cursor;
-      model_port.note_closed(1);
+      model_port.note_closed(1, end);
     }
   } else if (!board.rejections.empty()) {
     TB_ERROR("port %d expected one of %zu rejections, first %s", port, board.rejections.size(),

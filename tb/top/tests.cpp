@@ -434,6 +434,104 @@ bool table_full(Bench& bench) {
   return done(bench, 900 * kUs);
 }
 
+// Every port in the list keeps 32 commands open with the host held, and one more
+// command is aimed so that its frame ends at the given offset from the end of the
+// port's first status frame. The status frame follows the last data frame of its
+// command after the 12-byte gap.
+struct OpenAim {
+  int port;
+  int64_t offset;
+};
+
+bool aim_at_first_status(Bench& bench, const std::vector<OpenAim>& aims) {
+  constexpr Time kCommandWire = (8 + 64) * 8 * kNs;
+  constexpr Time kStatusWire = (8 + 64) * 8 * kNs;
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+  bench.shelf.hold(true);
+  for (const OpenAim& aim : aims)
+    for (int i = 0; i < 32; ++i) bench.send(aim.port, make(bench, PiMode::Strip, false, 1));
+  bench.wait_sent(100 * kUs);
+  bench.kernel.run_for(5 * kUs);
+  for (const OpenAim& aim : aims) {
+    uint32_t open = bench.read(reg::port(aim.port, reg::kPortStatus)) & 0x3F;
+    if (open != 32) TB_ERROR("port %d PORT_STATUS shows %u open commands with the host held, expected 32", aim.port, open);
+  }
+
+  std::vector<Time> predicted(aims.size(), 0);
+  std::vector<std::shared_ptr<Submitted>> extra;
+  for (size_t i = 0; i < aims.size(); ++i) {
+    int port = aims[i].port;
+    int64_t offset = aims[i].offset;
+    PhyReceiver& receiver = *bench.phy_rx[port];
+    Time& status_end = predicted[i];
+    bench.phy_tx[port]->set_start_gate([&bench, &receiver, &status_end, offset, kCommandWire, kStatusWire] {
+      if (!status_end) {
+        const rrs::Bytes& bytes = receiver.bytes_so_far();
+        if (!receiver.in_frame() || bytes.size() < 40 || bytes[8 + 14] != 0x12 || !(bytes[8 + 15] & 1)) return false;
+        unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
+        status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + kStatusWire;
+      }
+      return int64_t(bench.kernel.now()) >= int64_t(status_end) + offset - int64_t(kCommandWire);
+    });
+    extra.push_back(bench.send(port, make(bench, PiMode::Pass, false, 1)));
+  }
+
+  // the first status frame on each port after the release
+  std::vector<Time> first_status(aims.size(), 0);
+  Time released = bench.kernel.now();
+  bench.shelf.hold(false);
+  bench.kernel.run_until([&] {
+    bool all = true;
+    for (size_t i = 0; i < aims.size(); ++i) {
+      Time end = bench.last_status_end(aims[i].port);
+      if (!first_status[i] && end > released) first_status[i] = end;
+      all = all && first_status[i] && extra[i]->decided;
+    }
+    return all;
+  }, bench.kernel.now() + 200 * kUs);
+
+  bool ok = true;
+  for (size_t i = 0; i < aims.size(); ++i) {
+    int port = aims[i].port;
+    bench.phy_tx[port]->set_start_gate(nullptr);
+    const Submitted& command = *extra[i];
+    Time status_end = first_status[i];
+    if (!command.decided || !status_end) {
+      TB_ERROR("port %d: the extra command or the first status frame never ended", port);
+      ok = false;
+      continue;
+    }
+    double seen = (double(command.end) - double(status_end)) / 1e3;
+    double aimed = double(aims[i].offset) / 1e3;
+    bool accepted = command.offered == rrs::Offered::Accepted;
+    TB_INFO("port %d: command ends %.1f ns after the first status frame (aimed at %.1f ns, predicted end off by %.1f ns), "
+            "expected %s", port, seen, aimed, (double(status_end) - double(predicted[i])) / 1e3,
+            accepted ? "accepted" : "TABLE_FULL");
+    if (std::fabs(seen - aimed) > 12.0) {
+      TB_ERROR("port %d: the extra command missed its aim by %.1f ns", port, seen - aimed);
+      ok = false;
+    }
+    bool free = seen >= double(rrs::kCloseWindowPs) / 1e3;
+    if (accepted != free) {
+      TB_ERROR("port %d: a command %.1f ns after the status frame was %s", port, seen,
+               accepted ? "accepted" : "rejected");
+      ok = false;
+    }
+  }
+  ok = done(bench, 900 * kUs) && ok;
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok;
+}
+
+// A command stops counting as open within the window after its status frame. One
+// extra command on each port meets 32 open: two end just before the first status
+// frame and get TABLE_FULL, two end at the window's end or just after and are accepted.
+bool open_boundary(Bench& bench) {
+  int64_t window = int64_t(rrs::kCloseWindowPs);
+  return aim_at_first_status(bench, {{0, -48 * int64_t(kNs)}, {2, -16 * int64_t(kNs)}, {5, window},
+                                     {7, window + 40 * int64_t(kNs)}});
+}
+
 bool link_stop(Bench& bench, bool block_4k) {
   bench.set_payload_size(1482);
   bench.shelf.config().latency = 1 * kUs;
@@ -1108,6 +1206,7 @@ const std::vector<TestCase>& test_cases() {
       {"timeout_at_completion", timeout_at_completion},
       {"malformed", malformed},
       {"table_full", table_full},
+      {"open_boundary", open_boundary},
       {"link_clock_stop", link_clock_stop},
       {"link_clock_stop_4k", link_clock_stop_4k},
       {"framing_lost", framing_lost},

@@ -478,13 +478,19 @@ module tb_mac_port;
       fail($sformatf("%s: consumed %h, commit %h", label, txb_consumed, write_pointer));
   endtask
 
-  // consumed never passes commit, moves forward only and stops at frame ends
+  // Consumed never passes commit and moves forward only. It follows a frame
+  // on the wire word by word, so it stands inside a frame only while one is
+  // being sent, and within 16 core cycles of its end.
   logic [10:0] last_consumed = '0;
+  int          core_idle = 0;
+
+  always @(posedge clk_core)
+    core_idle <= in_frame ? 0 : core_idle + 1;
 
   always @(posedge clk_core)
     if (!rst_core && !txb_tx_reset) begin
-      if (txb_consumed != last_consumed && !frame_end[txb_consumed])
-        fail($sformatf("consumed %h is not at a frame end", txb_consumed));
+      if (txb_consumed != last_consumed && !frame_end[txb_consumed] && core_idle > 16)
+        fail($sformatf("consumed %h inside a frame with the wire idle", txb_consumed));
       if (11'(txb_commit - txb_consumed) > 11'd1024)
         fail($sformatf("consumed %h ahead of commit %h", txb_consumed, txb_commit));
       if (11'(txb_consumed - last_consumed) > 11'd1024)

@@ -57,6 +57,13 @@ module tb_cmd_parser;
   int        reject_ready_percent = 100;
   logic      hold_close = 1'b0;
 
+  // the parser frees an entry CLOSE_DELAY cycles after cmd_closed
+  localparam int CLOSE_DELAY = 16;
+  logic [CLOSE_DELAY-1:0] close_line = '0;
+
+  always @(posedge clk_core)
+    close_line <= rst_core ? '0 : {close_line[CLOSE_DELAY-2:0], cmd_closed};
+
   // frame image
   function automatic logic [255:0] frame_image(input cmd_desc_t c, input logic [7:0] version_type,
                                                input logic [7:0] flags, input logic [15:0] lba_high);
@@ -127,10 +134,11 @@ module tb_cmd_parser;
     logic malformed = 1'b0;
     logic dropped = 1'b0;
 
-    // closes stop two cycles ahead, so the model's open count is settled
+    // closes stop ahead and the parser's close delay empties, so the model's open
+    // count is settled
     repeat ($urandom_range(0, 6)) @(posedge clk_core);
     hold_close = 1'b1;
-    repeat (2) @(posedge clk_core);
+    repeat (CLOSE_DELAY + 4) @(posedge clk_core);
     flags = {5'd0, c.block_4k, c.pi_mode};
     if (reject_ready_percent > 0)
       while (expect_reject.size() >= 8) @(posedge clk_core);
@@ -192,9 +200,9 @@ module tb_cmd_parser;
       if (cmd_accepted) seen_accepted++;
       if (cmd_rejected) seen_rejected++;
       if (rx_dropped) seen_dropped++;
-      if (cmd_closed) open_model--;
+      if (close_line[CLOSE_DELAY-1]) open_model--;
       open_track += int'(cmd_accepted) - int'(closed_before);
-      closed_before = cmd_closed;
+      closed_before = close_line[CLOSE_DELAY-1];
       if (int'(open_count) != open_track)
         fail($sformatf("open_count %0d expected %0d", open_count, open_track));
     end
