@@ -268,10 +268,13 @@ known issues of the README.
        transit, and the timer can fire with that piece or its event in
        flight, which rule L5 of the protocol models excludes.
      - low
-     - TAG_TIMEOUT takes no value below 2 us, or the obligation states the
-       sender's share (about 0.85 us) and the shelf controller's apart, with
-       the model's L5 limit raised to match.
-     - none yet
+     - TAG_TIMEOUT takes no value below 2 us, and writes of 0 and 1 are
+       ignored. The interface's figure for the request wait, the transit
+       both ways and the event wait is 2 us, of which the sender takes about
+       0.85 us.
+     - top-level test tag_timeout_minimum, which fails on the design before
+       the fix (a write of 1 was taken), and late_piece_after_timeout and
+       timeout_at_completion at TAG_TIMEOUT 2
    * - 21
      - A GOOD status frame leaves the wire behind a 1,514-byte frame, and
        the link is lost in the 2.6 us before ``txb_consumed`` passes it.

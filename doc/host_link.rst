@@ -358,7 +358,7 @@ overwritten.
      -
 
 The issue and request FIFOs are kept short because a read request must
-reach the wire well within the shortest tag timeout (1 us). With both FIFOs
+reach the wire well within the shortest tag timeout (2 us). With both FIFOs
 full, a request waits behind at most twelve others: three beside it in the
 memory of the issue FIFO, four in the memory of the request FIFO, one in the
 output register of each FIFO, one in the holding register, one being

@@ -513,13 +513,14 @@ Shelf controller obligations
    * - training pattern sent from TRAIN_REQ until LINK_UP
      - required
    * - request wait in the sender, link transit both ways and event wait
-     - below 1 us in all (assumed)
+     - below 2 us in all (assumed)
 
 The generation has 3 bits, so a late piece of an issue eight issues old would
-match. The first two obligations and the 1 us figure keep such a piece out,
-because TAG_TIMEOUT is at least 1 us and a timeout of N us never expires in
-less than N us. The protocol-model chapter gives the cases that break without
-them.
+match. The first two obligations and the 2 us figure keep such a piece out,
+because TAG_TIMEOUT is at least 2 us and a timeout of N us never expires in
+less than N us. The sender's own share of the figure is about 0.85 us, for a
+reissue that waits behind twelve requests. The protocol-model chapter gives
+the cases that break without them.
 
 SPI port
 --------
@@ -606,7 +607,7 @@ than GOOD, rejections included, adds an entry to the error log.
      - TAG_TIMEOUT
      - RW
      - 500
-     - microseconds, 1 to 65,535, a write of 0 is ignored; below about
+     - microseconds, 2 to 65,535, writes of 0 and 1 are ignored; below about
        155 a read can time out at full load while the shelf controller is
        still answering it, because the 512 chunks that can be open take 143
        to 154 us of link time

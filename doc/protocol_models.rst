@@ -353,9 +353,9 @@ specification.
    * - L5
      - A tag timeout fires only after the read request, every piece sent
        before the shelf controller received it and every event of those
-       pieces have gone through. Because TAG_TIMEOUT is at least 1 us, the
+       pieces have gone through. Because TAG_TIMEOUT is at least 2 us, the
        request FIFO wait, the link transit both ways and the event FIFO wait
-       together must stay below 1 us (assumed figure), and the timer must
+       together must stay below 2 us (assumed figure), and the timer must
        never expire early (a timeout of N us waits at least N whole
        microseconds).
    * - L6
@@ -460,12 +460,12 @@ to pass and the named counters to change as stated.
      - Three pieces of one issue with bad trailers, back to back.
      - One reissue only (RETRIES +1), and the command ends GOOD.
    * - late_piece_after_timeout
-     - TAG_TIMEOUT 1. Hold a read until its timeout, then send its pieces
+     - TAG_TIMEOUT 2. Hold a read until its timeout, then send its pieces
        before the pieces of the reissue.
      - Old pieces dropped, the command ends GOOD. TAG_TIMEOUTS +1.
    * - piece_waits_in_event_fifo
-     - TAG_TIMEOUT 1. Stall the core side of the event FIFO for just under
-       1 us with a good piece of a read in it, while the read times out.
+     - TAG_TIMEOUT 2. Stall the core side of the event FIFO for just under
+       2 us with a good piece of a read in it, while the read times out.
      - The late event is dropped, no chunk completes from it.
    * - reuse_after_retries
      - A command whose second chunk fails three issues, followed by a

@@ -197,7 +197,7 @@ Tests
      - a good piece of the same issue straight after a bad trailer
      - RETRIES 1, LINK_CRC_ERRORS 1, STALE_PIECES at most 1
    * - late_piece_after_timeout
-     - TAG_TIMEOUT 1, first issue of a chunk held 3 us, its pieces sent
+     - TAG_TIMEOUT 2, first issue of a chunk held 10 us, its pieces sent
        ahead of the reissue's
      - old pieces dropped and counted stale, TAG_TIMEOUTS 1, RETRIES 1
    * - reuse_after_retries
@@ -213,8 +213,13 @@ Tests
        between them
      - chunks complete
    * - timeout_at_completion
-     - TAG_TIMEOUT 1, first issue of each command delayed by 0.3 to 1.2 us
+     - TAG_TIMEOUT 2, first issue of each command delayed by 1.3 to 2.2 us
      - every chunk sent once, RETRIES equals TAG_TIMEOUTS
+   * - tag_timeout_minimum
+     - writes of 0 and 1 to TAG_TIMEOUT, then TAG_TIMEOUT 2 with one
+       single-block command on two ports at a time and a host latency of
+       0.1 us
+     - TAG_TIMEOUT keeps its value after the two writes, no timeout
    * - malformed
      - reserved flags, PI mode 3, LBA bits 63 to 48, block count 0, version
        0x21, another address, another EtherType, bad FCS, 1,519 and 60-byte

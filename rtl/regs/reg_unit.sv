@@ -175,7 +175,7 @@ module reg_unit
                 write_data[10:0] <= 11'(PAYLOAD_MAX))
               payload_size <= write_data[10:0];
           A_TAG_TIMEOUT:
-            if (write_data[31:16] == '0 && write_data[15:0] != '0)
+            if (write_data[31:16] == '0 && write_data[15:0] >= 16'd2)
               tag_timeout <= write_data[15:0];
           A_SOFT_RESET:
             soft_reset <= write_data[11:0];

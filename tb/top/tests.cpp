@@ -261,16 +261,17 @@ bool stale_event_after_bad_crc(Bench& bench) {
   return done(bench, 300 * kUs);
 }
 
-// TAG_TIMEOUT 1: the first issue of chunk 1 is held past its timeout, and its
-// pieces go out ahead of the reissue
+// TAG_TIMEOUT 2: the first issue of chunk 1 is held past its timeout, and its
+// pieces go out ahead of the reissue. Each timer is judged once per 512-cycle
+// scan, so the hold covers the timeout plus 5.9 us.
 bool late_piece_after_timeout(Bench& bench) {
-  bench.write(reg::kTagTimeout, 1);
+  bench.write(reg::kTagTimeout, 2);
   bench.shelf.config().latency = 200 * kNs;
   bench.shelf.config().latency_jitter = 0;
   bench.shelf.config().split = false;
   bench.shelf.config().allow_timeouts = true;
   bench.shelf.config().delayed_chunk = 1;
-  bench.shelf.config().delay = 3 * kUs;
+  bench.shelf.config().delay = 10 * kUs;
   bench.send(1, make(bench, PiMode::Strip, false, 2));
   bool ok = done(bench, 100 * kUs);
   uint32_t stale = uint32_t(bench.shelf.stale_pieces_sent(1));
@@ -340,10 +341,10 @@ bool back_to_back_marks(Bench& bench) {
   return done(bench, 200 * kUs) && ok;
 }
 
-// TAG_TIMEOUT 1 with host latencies swept across it, so that some timeouts
+// TAG_TIMEOUT 2 with host latencies swept across it, so that some timeouts
 // meet the last piece of their chunk
 bool timeout_at_completion(Bench& bench) {
-  bench.write(reg::kTagTimeout, 1);
+  bench.write(reg::kTagTimeout, 2);
   bench.shelf.config().split = false;
   bench.shelf.config().allow_timeouts = true;
   bench.shelf.config().latency_jitter = 0;
@@ -351,7 +352,7 @@ bool timeout_at_completion(Bench& bench) {
   bench.shelf.config().latency = 200 * kNs;
   bench.shelf.config().delayed_chunk = 0;
   for (int step = 0; step < 12; ++step) {
-    bench.shelf.config().delay = Time(300 + 80 * step) * kNs;
+    bench.shelf.config().delay = Time(1300 + 80 * step) * kNs;
     bench.send(step % 8, make(bench, PiMode::Insert, false, 1));
     ok = bench.wait_replies(100 * kUs) && ok;
   }
@@ -363,6 +364,33 @@ bool timeout_at_completion(Bench& bench) {
     for (int counter : {13, 15}) bench.custom_check(port, counter, [](const uint32_t*) {});
   bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
   return ok && Log::get().errors() == 0;
+}
+
+// Review row 20: TAG_TIMEOUT takes no value below 2 us, and at 2 us no read times
+// out while the shelf controller answers within its obligations. Two ports at a
+// time keep the return within the figure, four reads of 40 words.
+bool tag_timeout_minimum(Bench& bench) {
+  bench.write(reg::kTagTimeout, 7);
+  for (uint32_t value : {0u, 1u}) {
+    bench.write(reg::kTagTimeout, value);
+    uint32_t held = bench.read(reg::kTagTimeout);
+    if (held != 7) TB_ERROR("TAG_TIMEOUT reads %u after a write of %u, expected 7", held, value);
+  }
+  bench.write(reg::kTagTimeout, 2);
+  uint32_t minimum = bench.read(reg::kTagTimeout);
+  if (minimum != 2) TB_ERROR("TAG_TIMEOUT reads %u after a write of 2", minimum);
+
+  bench.shelf.config().latency = 100 * kNs;
+  bench.shelf.config().latency_jitter = 0;
+  bench.shelf.config().split = false;
+  bench.shelf.config().shuffle = Shuffle::InOrder;
+  for (int round = 0; round < 8; ++round) {
+    for (int port : {round, (round + 3) % 8}) bench.send(port, make(bench, kModes[(port + round) % 3], false, 1));
+    if (!bench.wait_replies(100 * kUs)) break;
+  }
+  bool ok = done(bench, 100 * kUs);
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok;
 }
 
 bool malformed(Bench& bench) {
@@ -1204,6 +1232,7 @@ const std::vector<TestCase>& test_cases() {
       {"link_loss_in_flight", link_loss_in_flight},
       {"back_to_back_marks", back_to_back_marks},
       {"timeout_at_completion", timeout_at_completion},
+      {"tag_timeout_minimum", tag_timeout_minimum},
       {"malformed", malformed},
       {"table_full", table_full},
       {"open_boundary", open_boundary},

@@ -569,8 +569,10 @@ module reg_unit_tb;
     spi_write(15'h005, 32'd65535);
     expect_read(15'h005, 32'd65535, "TAG_TIMEOUT");
     spi_write(15'h005, 32'd1);
-    expect_read(15'h005, 32'd1, "TAG_TIMEOUT");
-    if (cfg.tag_timeout_us !== 16'd1) fail("tag_timeout output");
+    expect_read(15'h005, 32'd65535, "TAG_TIMEOUT one ignored");
+    spi_write(15'h005, 32'd2);
+    expect_read(15'h005, 32'd2, "TAG_TIMEOUT");
+    if (cfg.tag_timeout_us !== 16'd2) fail("tag_timeout output");
 
     spi_write(15'h00B, 32'h0);
     expect_read(15'h00B, 32'h0, "PHY_RESET");
