@@ -287,7 +287,8 @@ known issues of the README.
      - The MAC keeps the sent position for a reset that finds it in STOP or
        SAMPLE, before its jump, and the framer follows it in MODE_FLUSH as
        it does in MODE_RUN.
-     - none yet
+     - top-level test tx_reset_in_flush (24 steps of loss and reset timing),
+       which fails on the design before the fix with a second ABORTED status
    * - 22
      - The reset tests time the access in the first cycle after a reset from
        the controller's outputs (``dut.rst_core``, ``dut.rst_rx``), but every

@@ -367,9 +367,12 @@ the rejections left once it is back in normal operation, and dooms the command i
 progress with ABORTED. A command therefore gets a
 second status only if its status frame was sent but lies beyond the sent position.
 
-A transmit reset that comes during a flush, before the send pointers have been
-moved back, keeps the position from the first cycle of the reset. In a flush the
-MAC moves its pointer over the frames that it drops, so later values can lie beyond
+A transmit reset that comes in the first state of a flush (waiting for the
+acknowledgement) follows the sent position as in normal running, because the
+MAC then holds the end of the last frame sent whole until the reset ends. A
+transmit reset later in the flush, before the send pointers have been moved
+back, keeps the position from the first cycle of the reset. By then the MAC has
+moved its pointer over the frames that it drops, so later values can lie beyond
 status frames that never left. ``ring_free`` reads zero while the reset lasts, so
 the engine starts no chunk for the port.
 

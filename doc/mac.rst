@@ -234,6 +234,12 @@ frame was not sent. Frames dropped by a reset are not counted. If ``clk_tx`` is 
 sequence with ``txb_tx_reset`` high, and a flush requested meanwhile is
 acknowledged after the transmit side has recovered.
 
+A tx reset that meets a flush before its jump (in STOP or SAMPLE) is handled
+like one taken from normal running. The flush has not read the consumed
+pointer yet, so the core side waits for it to settle and holds it in
+``txb_consumed``, as above. A reset after the
+jump keeps the value sampled at the jump, which is the same position.
+
 Counters
 --------
 

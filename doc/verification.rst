@@ -273,6 +273,12 @@ Tests
      - the command ahead ends ABORTED or PATH_DOWN, the rejection's status
        frame is sent once after the event, STATUS_FRAMES the model's count
        plus the two dropped status frames
+   * - tx_reset_in_flush
+     - TAG_TIMEOUT 500 us, a GOOD status frame behind a 1,352-byte data
+       frame, the link clock stopped so that ``link_up`` falls 40 ns,
+       120 ns or 1 us after the status frame's end, and a transmit reset
+       aimed 20 ns before to 140 ns after that fall, 24 steps
+     - no second status for the command, traffic after the retrain
    * - reset_core
      - core reset in mid-traffic, a command frame started while ``rst_core``
        is high on the even ports and in the first receive cycle after it

@@ -434,13 +434,14 @@ module resp_framer
         default: mode <= MODE_RESET;
       endcase
 
-      // The sent position is read again during the reset only if no flush was under
-      // way, because a flush moves the transmit side past the frames it drops.
+      // The sent position is read again during the reset unless the flush has
+      // passed its jump, because the jump moves the transmit side past the frames
+      // it drops. Until then the MAC keeps the end of the last frame sent.
       if (txb_tx_reset && mode != MODE_RESET) begin
         write_ptr   <= '0;
         frame_end   <= '0;
         txb_commit  <= '0;
-        follow_sent <= mode == MODE_RUN || mode == MODE_RESEND || hold_sent;
+        follow_sent <= mode == MODE_RUN || mode == MODE_FLUSH || mode == MODE_RESEND || hold_sent;
         if (!hold_sent)
           sent_held <= txb_consumed;
       end

@@ -73,8 +73,8 @@ module mac_tx_buffer (
   mac_gray_sync #(.WIDTH(11)) consumed_cross (.clk(clk_core), .gray(consumed_gray), .check(state == RUN),
                                               .bin(consumed_sync));
 
-  // the tx side steps consumed every 16 ns and stops only at a frame end, so a
-  // value seen in five samples running is a frame boundary
+  // the tx side steps consumed every 16 ns up to the end of the frames it has
+  // sent, and a value seen in five samples running is where it stands
   always_ff @(posedge clk_core) begin
     consumed_last <= consumed_sync;
     if (consumed_sync != consumed_last)
@@ -83,8 +83,9 @@ module mac_tx_buffer (
       consumed_still <= consumed_still + 1'b1;
   end
 
-  // After a tx reset taken from RUN the sample waits until the tx side has
-  // stepped its pointer to the end of the last frame it sent.
+  // After a tx reset taken before the jump the sample waits until the tx side
+  // has stepped its pointer to the end of the last frame it sent. A flush that
+  // the reset meets in STOP or SAMPLE has not yet read that position either.
   assign consumed_settled = consumed_still == 2'd3 && consumed_sync == consumed_last;
   assign sample_done      = state == SAMPLE && wait_count == 3'd3 && (!keep_sent || consumed_settled);
 
@@ -130,7 +131,7 @@ module mac_tx_buffer (
       drop_count    <= txb_flush_req;
       txb_flush_ack <= 1'b0;
       txb_tx_reset  <= 1'b1;
-      if (state == RUN)
+      if (state == RUN || state == STOP || state == SAMPLE)
         keep_sent <= 1'b1;
     end else
       case (state)
@@ -151,8 +152,8 @@ module mac_tx_buffer (
 
         // The tx side moved consumed to its last frame end before it raised
         // stopped, and the gray value settles within three cycles. After a tx
-        // reset taken from RUN, txb_consumed holds the end of the last frame
-        // sent until txb_tx_reset falls.
+        // reset taken before the jump, txb_consumed holds the end of the last
+        // frame sent until txb_tx_reset falls.
         SAMPLE: begin
           if (wait_count != 3'd3)
             wait_count <= wait_count + 1'b1;

@@ -800,6 +800,77 @@ bool reset_tx_after_status(Bench& bench) {
   return ok && Log::get().errors() == 0;
 }
 
+// Review row 21: a GOOD status frame has left behind a 1,352-byte data frame, the
+// link is lost while the sent position still lies before that status frame, and a
+// transmit reset comes during the flush. The command has its status and must get
+// no second one. link_up falls about 0.5 us after the link clock stops, so the
+// clock is stopped that much ahead of the loss it aims at.
+bool tx_reset_in_flush(Bench& bench) {
+  bench.set_payload_size(1482);
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+
+  bench.kernel.run_for(1 * kUs);
+  bench.expect_tx_reset();
+  Time begin = bench.kernel.now();
+  bench.write(reg::kSoftReset, 1u << 8);
+  bench.mark_tx_reset();
+  Time lead = bench.tx_reset_start() - begin;
+  bench.kernel.run_for(10 * kUs);
+
+  constexpr Time kLossLag = 500 * kNs;
+  const int loss_ns[] = {40, 120, 1000};
+  const int reset_ns[] = {-20, 0, 20, 40, 60, 80, 100, 140};
+  bool ok = true;
+  int step = 0;
+  for (int loss_after : loss_ns)
+    for (int reset_after : reset_ns) {
+      int port = step++ % 8;
+      PhyReceiver& receiver = *bench.phy_rx[port];
+      auto command = bench.send(port, make(bench, PiMode::Pass, false, 14));
+      bool last = bench.kernel.run_until([&] {
+        const rrs::Bytes& bytes = receiver.bytes_so_far();
+        return receiver.in_frame() && bytes.size() >= 40 && bytes[8 + 14] == 0x12 && (bytes[8 + 15] & 1);
+      }, bench.kernel.now() + 200 * kUs);
+      if (!last) {
+        TB_ERROR("port %d: no last data frame", port);
+        return false;
+      }
+      const rrs::Bytes& bytes = receiver.bytes_so_far();
+      unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
+      Time status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + 72 * 8 * kNs;
+      Time stop_at = status_end + Time(loss_after) * kNs - kLossLag;
+      Time write_at = Time(int64_t(status_end) + int64_t(loss_after + reset_after) * int64_t(kNs)) - lead;
+      if (write_at < bench.kernel.now() || stop_at < bench.kernel.now()) {
+        TB_ERROR("port %d: the last frame was seen too late to aim the loss and the reset", port);
+        return false;
+      }
+      bench.kernel.at(stop_at, [&bench] { bench.shelf.stop_clock(); });
+      bench.kernel.run_until([&] { return bench.kernel.now() >= write_at; }, write_at + kUs);
+      bench.expect_tx_reset();
+      bench.write(reg::kSoftReset, 1u << 8);
+      bench.mark_tx_reset();
+      bench.loosen_tx_frames();
+      Time loss = bench.shelf.clock_stop_time();
+      bench.mark_open_commands(loss, Status::PathDown);
+      bench.expect_link_loss(false);
+
+      Time sent = bench.last_status_end(port);
+      if (sent != 0 && sent > receiver.frame_start())
+        TB_INFO("port %d: status frame ends %.3f us before link_up falls (aimed %d ns), rst_tx %.3f us after it "
+                "(aimed %d ns)", port, (double(loss + kLossLag) - double(sent)) / 1e6, loss_after,
+                (double(bench.tx_reset_start()) - double(loss + kLossLag)) / 1e6, reset_after);
+      else
+        TB_INFO("port %d: the status frame was not seen whole before the reset", port);
+      ok = bench.wait_replies(200 * kUs) && ok;
+      bench.kernel.run_for(5 * kUs);
+      bench.shelf.restart_clock();
+      ok = bench.wait_link_up(400 * kUs) && ok;
+      ok = Log::get().errors() == 0 && ok;
+    }
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return recover(bench) && ok;
+}
+
 // Review row 16: a rejection whose status frame is committed behind the frame on
 // the wire, then a transmit reset (port 2) and a link loss (port 5). The accepted
 // command ahead of it ends with the event's status, and the rejection's status
@@ -1246,6 +1317,7 @@ const std::vector<TestCase>& test_cases() {
       {"reset_tx", reset_tx},
       {"reset_tx_after_status", reset_tx_after_status},
       {"rejection_behind_frame", rejection_behind_frame},
+      {"tx_reset_in_flush", tx_reset_in_flush},
       {"reset_core", reset_core},
       {"reset_link_rx", reset_link_rx},
       {"reset_link_tx", reset_link_tx},
