@@ -269,7 +269,10 @@ Domain reset       Effect
 
 The effect on each unit is given in that unit's own description. The
 testbench resets each domain alone, in mid-traffic, and starts a transfer in
-the first cycle after the reset ends.
+the first cycle after the reset ends. Units leave reset through their own
+copies two domain cycles after the controller's output falls, so the
+testbench times that cycle from a unit's copy: each port's receive MAC for
+``rx_clk[n]`` and port 0's command parser for ``clk_core``.
 
 Clock-crossing library
 ----------------------

@@ -298,5 +298,6 @@ known issues of the README.
        units' reset ends, as the specification's reset tests require.
      - low
      - The bench probes one unit copy of each domain reset and times the
-       access from its release.
-     - none yet
+       access from its release. No design fault was found.
+     - top-level tests reset_rx (each port's receive MAC copy) and reset_core
+       (port 0's parser copy), which pass before and after the bench change

@@ -251,7 +251,8 @@ Tests
      - the piece writes nothing, timeout and reissue
    * - reset_rx
      - for each port, SOFT_RESET in mid-frame, then again with a command
-       held until the first receive cycle after the reset ends
+       held until the first receive cycle after the receive MAC's own reset
+       copy is released
      - frames stored before the reset answered, no spliced command
    * - reset_tx
      - TAG_TIMEOUT 500 us, transmit reset in mid-traffic, the write started
@@ -280,9 +281,9 @@ Tests
        aimed 20 ns before to 140 ns after that fall, 24 steps
      - no second status for the command, traffic after the retrain
    * - reset_core
-     - core reset in mid-traffic, a command frame started while ``rst_core``
-       is high on the even ports and in the first receive cycle after it
-       falls on the odd ports
+     - core reset in mid-traffic, a command frame started while port 0's
+       parser copy of ``rst_core`` is high on the even ports and in the first
+       receive cycle after it falls on the odd ports
      - open commands end without a status, no reply to the frames that met
        the reset, the odd ports' commands answered, no retrain
    * - reset_link_rx, reset_link_tx

@@ -49,6 +49,8 @@ void SenderDevice::eval(Pins& pins, Time now) {
   pins.probe_rst_core = top.probe_rst_core;
   pins.probe_rst_link_rx = top.probe_rst_link_rx;
   pins.probe_rst_link_tx = top.probe_rst_link_tx;
+  pins.probe_unit_rst_rx = top.probe_unit_rst_rx;
+  pins.probe_unit_rst_core = top.probe_unit_rst_core;
 
   // an $error or $fatal in the RTL fails the test
   if (context_->gotError() || context_->gotFinish())

@@ -49,6 +49,8 @@ struct Pins {
   uint8_t probe_rst_core = 0;
   uint8_t probe_rst_link_rx = 0;
   uint8_t probe_rst_link_tx = 0;
+  uint8_t probe_unit_rst_rx = 0;               // a unit's own copy of each reset
+  uint8_t probe_unit_rst_core = 0;
 };
 
 inline void set_bit8(uint8_t& field, int bit, bool value) {

@@ -28,7 +28,9 @@ module tb_top (
   output logic        probe_rst_tx,
   output logic        probe_rst_core,
   output logic        probe_rst_link_rx,
-  output logic        probe_rst_link_tx
+  output logic        probe_rst_link_tx,
+  output logic [7:0]  probe_unit_rst_rx,
+  output logic        probe_unit_rst_core
 );
 
   // MDIO is open drain with a board pull-up
@@ -67,5 +69,13 @@ module tb_top (
   assign probe_rst_core    = dut.rst_core;
   assign probe_rst_link_rx = dut.rst_link_rx;
   assign probe_rst_link_tx = dut.rst_link_tx;
+
+  // Units leave reset through their own copies two domain cycles after the
+  // controller, so an access is timed from one of those copies: each port's
+  // receive MAC, and port 0's command parser.
+  for (genvar p = 0; p < 8; p++) begin : g_probe
+    assign probe_unit_rst_rx[p] = dut.g_port[p].u_mac.port_logic.rx_reset;
+  end
+  assign probe_unit_rst_core = dut.g_port[0].parser_reset;
 
 endmodule

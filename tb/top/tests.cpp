@@ -666,7 +666,7 @@ bool reset_rx(Bench& bench) {
     bool seen = false;
     Time released = 0, started = 0;
     bench.phy_tx[port]->set_start_gate([&, port] {
-      bool in_reset = (bench.pins.probe_rst_rx >> port) & 1;
+      bool in_reset = (bench.pins.probe_unit_rst_rx >> port) & 1;
       if (in_reset) seen = true;
       if (seen && !in_reset && !released) released = bench.kernel.now();
       return !hold || (seen && !in_reset);
@@ -967,8 +967,8 @@ bool reset_core(Bench& bench) {
   std::vector<std::shared_ptr<Submitted>> held;
   for (int port = 0; port < 8; ++port) {
     bench.phy_tx[port]->set_start_gate([&bench, port, armed] {
-      if (port % 2) return !bench.pins.probe_rst_core && bench.core_reset_end() > armed;
-      return bench.pins.probe_rst_core != 0;
+      if (port % 2) return !bench.pins.probe_unit_rst_core && bench.core_reset_end() > armed;
+      return bench.pins.probe_unit_rst_core != 0;
     });
     held.push_back(bench.send(port, make(bench, kModes[port % 3], false, 1)));
   }
