@@ -268,10 +268,13 @@ known issues of the README.
        transit, and the timer can fire with that piece or its event in
        flight, which rule L5 of the protocol models excludes.
      - low
-     - TAG_TIMEOUT takes no value below 2 us, or the obligation states the
-       sender's share (about 0.85 us) and the shelf controller's apart, with
-       the model's L5 limit raised to match.
-     - none yet
+     - TAG_TIMEOUT takes no value below 2 us, and writes of 0 and 1 are
+       ignored. The interface's figure for the request wait, the transit
+       both ways and the event wait is 2 us, of which the sender takes about
+       0.85 us.
+     - top-level test tag_timeout_minimum, which fails on the design before
+       the fix (a write of 1 was taken), and late_piece_after_timeout and
+       timeout_at_completion at TAG_TIMEOUT 2
    * - 21
      - A GOOD status frame leaves the wire behind a 1,514-byte frame, and
        the link is lost in the 2.6 us before ``txb_consumed`` passes it.
@@ -284,7 +287,8 @@ known issues of the README.
      - The MAC keeps the sent position for a reset that finds it in STOP or
        SAMPLE, before its jump, and the framer follows it in MODE_FLUSH as
        it does in MODE_RUN.
-     - none yet
+     - top-level test tx_reset_in_flush (24 steps of loss and reset timing),
+       which fails on the design before the fix with a second ABORTED status
    * - 22
      - The reset tests time the access in the first cycle after a reset from
        the controller's outputs (``dut.rst_core``, ``dut.rst_rx``), but every
@@ -294,5 +298,6 @@ known issues of the README.
        units' reset ends, as the specification's reset tests require.
      - low
      - The bench probes one unit copy of each domain reset and times the
-       access from its release.
-     - none yet
+       access from its release. No design fault was found.
+     - top-level tests reset_rx (each port's receive MAC copy) and reset_core
+       (port 0's parser copy), which pass before and after the bench change

@@ -197,7 +197,7 @@ Tests
      - a good piece of the same issue straight after a bad trailer
      - RETRIES 1, LINK_CRC_ERRORS 1, STALE_PIECES at most 1
    * - late_piece_after_timeout
-     - TAG_TIMEOUT 1, first issue of a chunk held 3 us, its pieces sent
+     - TAG_TIMEOUT 2, first issue of a chunk held 10 us, its pieces sent
        ahead of the reissue's
      - old pieces dropped and counted stale, TAG_TIMEOUTS 1, RETRIES 1
    * - reuse_after_retries
@@ -213,8 +213,13 @@ Tests
        between them
      - chunks complete
    * - timeout_at_completion
-     - TAG_TIMEOUT 1, first issue of each command delayed by 0.3 to 1.2 us
+     - TAG_TIMEOUT 2, first issue of each command delayed by 1.3 to 2.2 us
      - every chunk sent once, RETRIES equals TAG_TIMEOUTS
+   * - tag_timeout_minimum
+     - writes of 0 and 1 to TAG_TIMEOUT, then TAG_TIMEOUT 2 with one
+       single-block command on two ports at a time and a host latency of
+       0.1 us
+     - TAG_TIMEOUT keeps its value after the two writes, no timeout
    * - malformed
      - reserved flags, PI mode 3, LBA bits 63 to 48, block count 0, version
        0x21, another address, another EtherType, bad FCS, 1,519 and 60-byte
@@ -223,6 +228,12 @@ Tests
    * - table_full
      - host held, 34 commands on one port
      - 32 open in PORT_STATUS, TABLE_FULL for the last two
+   * - open_boundary
+     - host held, 32 commands open on each of ports 0, 2, 5 and 7, then one
+       more command per port aimed to end 48 ns and 16 ns before the end of
+       the port's first status frame, and 0.3 us and 0.34 us after it
+     - the aim met within 12 ns, TABLE_FULL for the two early commands and
+       acceptance for the two late ones
    * - link_clock_stop, link_clock_stop_4k
      - heavy traffic on every port, 512-byte strip or 4,096-byte pass, link
        clock stopped, restarted after 10 us
@@ -240,7 +251,8 @@ Tests
      - the piece writes nothing, timeout and reissue
    * - reset_rx
      - for each port, SOFT_RESET in mid-frame, then again with a command
-       held until the first receive cycle after the reset ends
+       held until the first receive cycle after the receive MAC's own reset
+       copy is released
      - frames stored before the reset answered, no spliced command
    * - reset_tx
      - TAG_TIMEOUT 500 us, transmit reset in mid-traffic, the write started
@@ -262,10 +274,16 @@ Tests
      - the command ahead ends ABORTED or PATH_DOWN, the rejection's status
        frame is sent once after the event, STATUS_FRAMES the model's count
        plus the two dropped status frames
+   * - tx_reset_in_flush
+     - TAG_TIMEOUT 500 us, a GOOD status frame behind a 1,352-byte data
+       frame, the link clock stopped so that ``link_up`` falls 40 ns,
+       120 ns or 1 us after the status frame's end, and a transmit reset
+       aimed 20 ns before to 140 ns after that fall, 24 steps
+     - no second status for the command, traffic after the retrain
    * - reset_core
-     - core reset in mid-traffic, a command frame started while ``rst_core``
-       is high on the even ports and in the first receive cycle after it
-       falls on the odd ports
+     - core reset in mid-traffic, a command frame started while port 0's
+       parser copy of ``rst_core`` is high on the even ports and in the first
+       receive cycle after it falls on the odd ports
      - open commands end without a status, no reply to the frames that met
        the reset, the odd ports' commands answered, no retrain
    * - reset_link_rx, reset_link_tx
@@ -325,11 +343,11 @@ unless stated, a host latency of 20 to 22 us. The shelf controller holds
 each aligned group of 32 reads of a port until its youngest read is ready
 and then answers it youngest first, so that read n follows read n+31 in
 every group. A single-block initiator sends its next command as soon as a
-status frame arrives and keeps 32 open, the size of the command table. With
-4,096-byte blocks it keeps 31. The sender frees a table entry only when
-``txb_consumed`` has passed the status frame, up to about 2 us after the
-frame has left when it follows a long data frame, so a 32nd command sent on
-that status meets TABLE_FULL, which the reference model does not predict.
+status frame arrives and keeps 32 open, the size of the command table. Such a
+command ends at least 0.58 us after the status frame, so by the interface's
+open-command rule it always finds the entry free. With 4,096-byte blocks the
+runs keep 31. That margin dates from a sent position that lagged a long data
+frame by up to 2 us, and the runs have not been repeated with 32.
 
 A port's rate is the wire time of its frames (frame, preamble and 12 bytes
 of gap, 8 ns a byte) divided by the time from the start of the first frame

@@ -261,16 +261,17 @@ bool stale_event_after_bad_crc(Bench& bench) {
   return done(bench, 300 * kUs);
 }
 
-// TAG_TIMEOUT 1: the first issue of chunk 1 is held past its timeout, and its
-// pieces go out ahead of the reissue
+// TAG_TIMEOUT 2: the first issue of chunk 1 is held past its timeout, and its
+// pieces go out ahead of the reissue. Each timer is judged once per 512-cycle
+// scan, so the hold covers the timeout plus 5.9 us.
 bool late_piece_after_timeout(Bench& bench) {
-  bench.write(reg::kTagTimeout, 1);
+  bench.write(reg::kTagTimeout, 2);
   bench.shelf.config().latency = 200 * kNs;
   bench.shelf.config().latency_jitter = 0;
   bench.shelf.config().split = false;
   bench.shelf.config().allow_timeouts = true;
   bench.shelf.config().delayed_chunk = 1;
-  bench.shelf.config().delay = 3 * kUs;
+  bench.shelf.config().delay = 10 * kUs;
   bench.send(1, make(bench, PiMode::Strip, false, 2));
   bool ok = done(bench, 100 * kUs);
   uint32_t stale = uint32_t(bench.shelf.stale_pieces_sent(1));
@@ -340,10 +341,10 @@ bool back_to_back_marks(Bench& bench) {
   return done(bench, 200 * kUs) && ok;
 }
 
-// TAG_TIMEOUT 1 with host latencies swept across it, so that some timeouts
+// TAG_TIMEOUT 2 with host latencies swept across it, so that some timeouts
 // meet the last piece of their chunk
 bool timeout_at_completion(Bench& bench) {
-  bench.write(reg::kTagTimeout, 1);
+  bench.write(reg::kTagTimeout, 2);
   bench.shelf.config().split = false;
   bench.shelf.config().allow_timeouts = true;
   bench.shelf.config().latency_jitter = 0;
@@ -351,7 +352,7 @@ bool timeout_at_completion(Bench& bench) {
   bench.shelf.config().latency = 200 * kNs;
   bench.shelf.config().delayed_chunk = 0;
   for (int step = 0; step < 12; ++step) {
-    bench.shelf.config().delay = Time(300 + 80 * step) * kNs;
+    bench.shelf.config().delay = Time(1300 + 80 * step) * kNs;
     bench.send(step % 8, make(bench, PiMode::Insert, false, 1));
     ok = bench.wait_replies(100 * kUs) && ok;
   }
@@ -363,6 +364,33 @@ bool timeout_at_completion(Bench& bench) {
     for (int counter : {13, 15}) bench.custom_check(port, counter, [](const uint32_t*) {});
   bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
   return ok && Log::get().errors() == 0;
+}
+
+// Review row 20: TAG_TIMEOUT takes no value below 2 us, and at 2 us no read times
+// out while the shelf controller answers within its obligations. Two ports at a
+// time keep the return within the figure, four reads of 40 words.
+bool tag_timeout_minimum(Bench& bench) {
+  bench.write(reg::kTagTimeout, 7);
+  for (uint32_t value : {0u, 1u}) {
+    bench.write(reg::kTagTimeout, value);
+    uint32_t held = bench.read(reg::kTagTimeout);
+    if (held != 7) TB_ERROR("TAG_TIMEOUT reads %u after a write of %u, expected 7", held, value);
+  }
+  bench.write(reg::kTagTimeout, 2);
+  uint32_t minimum = bench.read(reg::kTagTimeout);
+  if (minimum != 2) TB_ERROR("TAG_TIMEOUT reads %u after a write of 2", minimum);
+
+  bench.shelf.config().latency = 100 * kNs;
+  bench.shelf.config().latency_jitter = 0;
+  bench.shelf.config().split = false;
+  bench.shelf.config().shuffle = Shuffle::InOrder;
+  for (int round = 0; round < 8; ++round) {
+    for (int port : {round, (round + 3) % 8}) bench.send(port, make(bench, kModes[(port + round) % 3], false, 1));
+    if (!bench.wait_replies(100 * kUs)) break;
+  }
+  bool ok = done(bench, 100 * kUs);
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok;
 }
 
 bool malformed(Bench& bench) {
@@ -432,6 +460,104 @@ bool table_full(Bench& bench) {
   bench.kernel.run_for(20 * kUs);
   bench.send(3, make(bench, PiMode::Strip, false, 1));
   return done(bench, 900 * kUs);
+}
+
+// Every port in the list keeps 32 commands open with the host held, and one more
+// command is aimed so that its frame ends at the given offset from the end of the
+// port's first status frame. The status frame follows the last data frame of its
+// command after the 12-byte gap.
+struct OpenAim {
+  int port;
+  int64_t offset;
+};
+
+bool aim_at_first_status(Bench& bench, const std::vector<OpenAim>& aims) {
+  constexpr Time kCommandWire = (8 + 64) * 8 * kNs;
+  constexpr Time kStatusWire = (8 + 64) * 8 * kNs;
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+  bench.shelf.hold(true);
+  for (const OpenAim& aim : aims)
+    for (int i = 0; i < 32; ++i) bench.send(aim.port, make(bench, PiMode::Strip, false, 1));
+  bench.wait_sent(100 * kUs);
+  bench.kernel.run_for(5 * kUs);
+  for (const OpenAim& aim : aims) {
+    uint32_t open = bench.read(reg::port(aim.port, reg::kPortStatus)) & 0x3F;
+    if (open != 32) TB_ERROR("port %d PORT_STATUS shows %u open commands with the host held, expected 32", aim.port, open);
+  }
+
+  std::vector<Time> predicted(aims.size(), 0);
+  std::vector<std::shared_ptr<Submitted>> extra;
+  for (size_t i = 0; i < aims.size(); ++i) {
+    int port = aims[i].port;
+    int64_t offset = aims[i].offset;
+    PhyReceiver& receiver = *bench.phy_rx[port];
+    Time& status_end = predicted[i];
+    bench.phy_tx[port]->set_start_gate([&bench, &receiver, &status_end, offset, kCommandWire, kStatusWire] {
+      if (!status_end) {
+        const rrs::Bytes& bytes = receiver.bytes_so_far();
+        if (!receiver.in_frame() || bytes.size() < 40 || bytes[8 + 14] != 0x12 || !(bytes[8 + 15] & 1)) return false;
+        unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
+        status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + kStatusWire;
+      }
+      return int64_t(bench.kernel.now()) >= int64_t(status_end) + offset - int64_t(kCommandWire);
+    });
+    extra.push_back(bench.send(port, make(bench, PiMode::Pass, false, 1)));
+  }
+
+  // the first status frame on each port after the release
+  std::vector<Time> first_status(aims.size(), 0);
+  Time released = bench.kernel.now();
+  bench.shelf.hold(false);
+  bench.kernel.run_until([&] {
+    bool all = true;
+    for (size_t i = 0; i < aims.size(); ++i) {
+      Time end = bench.last_status_end(aims[i].port);
+      if (!first_status[i] && end > released) first_status[i] = end;
+      all = all && first_status[i] && extra[i]->decided;
+    }
+    return all;
+  }, bench.kernel.now() + 200 * kUs);
+
+  bool ok = true;
+  for (size_t i = 0; i < aims.size(); ++i) {
+    int port = aims[i].port;
+    bench.phy_tx[port]->set_start_gate(nullptr);
+    const Submitted& command = *extra[i];
+    Time status_end = first_status[i];
+    if (!command.decided || !status_end) {
+      TB_ERROR("port %d: the extra command or the first status frame never ended", port);
+      ok = false;
+      continue;
+    }
+    double seen = (double(command.end) - double(status_end)) / 1e3;
+    double aimed = double(aims[i].offset) / 1e3;
+    bool accepted = command.offered == rrs::Offered::Accepted;
+    TB_INFO("port %d: command ends %.1f ns after the first status frame (aimed at %.1f ns, predicted end off by %.1f ns), "
+            "expected %s", port, seen, aimed, (double(status_end) - double(predicted[i])) / 1e3,
+            accepted ? "accepted" : "TABLE_FULL");
+    if (std::fabs(seen - aimed) > 12.0) {
+      TB_ERROR("port %d: the extra command missed its aim by %.1f ns", port, seen - aimed);
+      ok = false;
+    }
+    bool free = seen >= double(rrs::kCloseWindowPs) / 1e3;
+    if (accepted != free) {
+      TB_ERROR("port %d: a command %.1f ns after the status frame was %s", port, seen,
+               accepted ? "accepted" : "rejected");
+      ok = false;
+    }
+  }
+  ok = done(bench, 900 * kUs) && ok;
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok;
+}
+
+// A command stops counting as open within the window after its status frame. One
+// extra command on each port meets 32 open: two end just before the first status
+// frame and get TABLE_FULL, two end at the window's end or just after and are accepted.
+bool open_boundary(Bench& bench) {
+  int64_t window = int64_t(rrs::kCloseWindowPs);
+  return aim_at_first_status(bench, {{0, -48 * int64_t(kNs)}, {2, -16 * int64_t(kNs)}, {5, window},
+                                     {7, window + 40 * int64_t(kNs)}});
 }
 
 bool link_stop(Bench& bench, bool block_4k) {
@@ -540,7 +666,7 @@ bool reset_rx(Bench& bench) {
     bool seen = false;
     Time released = 0, started = 0;
     bench.phy_tx[port]->set_start_gate([&, port] {
-      bool in_reset = (bench.pins.probe_rst_rx >> port) & 1;
+      bool in_reset = (bench.pins.probe_unit_rst_rx >> port) & 1;
       if (in_reset) seen = true;
       if (seen && !in_reset && !released) released = bench.kernel.now();
       return !hold || (seen && !in_reset);
@@ -674,6 +800,77 @@ bool reset_tx_after_status(Bench& bench) {
   return ok && Log::get().errors() == 0;
 }
 
+// Review row 21: a GOOD status frame has left behind a 1,352-byte data frame, the
+// link is lost while the sent position still lies before that status frame, and a
+// transmit reset comes during the flush. The command has its status and must get
+// no second one. link_up falls about 0.5 us after the link clock stops, so the
+// clock is stopped that much ahead of the loss it aims at.
+bool tx_reset_in_flush(Bench& bench) {
+  bench.set_payload_size(1482);
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+
+  bench.kernel.run_for(1 * kUs);
+  bench.expect_tx_reset();
+  Time begin = bench.kernel.now();
+  bench.write(reg::kSoftReset, 1u << 8);
+  bench.mark_tx_reset();
+  Time lead = bench.tx_reset_start() - begin;
+  bench.kernel.run_for(10 * kUs);
+
+  constexpr Time kLossLag = 500 * kNs;
+  const int loss_ns[] = {40, 120, 1000};
+  const int reset_ns[] = {-20, 0, 20, 40, 60, 80, 100, 140};
+  bool ok = true;
+  int step = 0;
+  for (int loss_after : loss_ns)
+    for (int reset_after : reset_ns) {
+      int port = step++ % 8;
+      PhyReceiver& receiver = *bench.phy_rx[port];
+      auto command = bench.send(port, make(bench, PiMode::Pass, false, 14));
+      bool last = bench.kernel.run_until([&] {
+        const rrs::Bytes& bytes = receiver.bytes_so_far();
+        return receiver.in_frame() && bytes.size() >= 40 && bytes[8 + 14] == 0x12 && (bytes[8 + 15] & 1);
+      }, bench.kernel.now() + 200 * kUs);
+      if (!last) {
+        TB_ERROR("port %d: no last data frame", port);
+        return false;
+      }
+      const rrs::Bytes& bytes = receiver.bytes_so_far();
+      unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
+      Time status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + 72 * 8 * kNs;
+      Time stop_at = status_end + Time(loss_after) * kNs - kLossLag;
+      Time write_at = Time(int64_t(status_end) + int64_t(loss_after + reset_after) * int64_t(kNs)) - lead;
+      if (write_at < bench.kernel.now() || stop_at < bench.kernel.now()) {
+        TB_ERROR("port %d: the last frame was seen too late to aim the loss and the reset", port);
+        return false;
+      }
+      bench.kernel.at(stop_at, [&bench] { bench.shelf.stop_clock(); });
+      bench.kernel.run_until([&] { return bench.kernel.now() >= write_at; }, write_at + kUs);
+      bench.expect_tx_reset();
+      bench.write(reg::kSoftReset, 1u << 8);
+      bench.mark_tx_reset();
+      bench.loosen_tx_frames();
+      Time loss = bench.shelf.clock_stop_time();
+      bench.mark_open_commands(loss, Status::PathDown);
+      bench.expect_link_loss(false);
+
+      Time sent = bench.last_status_end(port);
+      if (sent != 0 && sent > receiver.frame_start())
+        TB_INFO("port %d: status frame ends %.3f us before link_up falls (aimed %d ns), rst_tx %.3f us after it "
+                "(aimed %d ns)", port, (double(loss + kLossLag) - double(sent)) / 1e6, loss_after,
+                (double(bench.tx_reset_start()) - double(loss + kLossLag)) / 1e6, reset_after);
+      else
+        TB_INFO("port %d: the status frame was not seen whole before the reset", port);
+      ok = bench.wait_replies(200 * kUs) && ok;
+      bench.kernel.run_for(5 * kUs);
+      bench.shelf.restart_clock();
+      ok = bench.wait_link_up(400 * kUs) && ok;
+      ok = Log::get().errors() == 0 && ok;
+    }
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return recover(bench) && ok;
+}
+
 // Review row 16: a rejection whose status frame is committed behind the frame on
 // the wire, then a transmit reset (port 2) and a link loss (port 5). The accepted
 // command ahead of it ends with the event's status, and the rejection's status
@@ -770,8 +967,8 @@ bool reset_core(Bench& bench) {
   std::vector<std::shared_ptr<Submitted>> held;
   for (int port = 0; port < 8; ++port) {
     bench.phy_tx[port]->set_start_gate([&bench, port, armed] {
-      if (port % 2) return !bench.pins.probe_rst_core && bench.core_reset_end() > armed;
-      return bench.pins.probe_rst_core != 0;
+      if (port % 2) return !bench.pins.probe_unit_rst_core && bench.core_reset_end() > armed;
+      return bench.pins.probe_unit_rst_core != 0;
     });
     held.push_back(bench.send(port, make(bench, kModes[port % 3], false, 1)));
   }
@@ -1106,8 +1303,10 @@ const std::vector<TestCase>& test_cases() {
       {"link_loss_in_flight", link_loss_in_flight},
       {"back_to_back_marks", back_to_back_marks},
       {"timeout_at_completion", timeout_at_completion},
+      {"tag_timeout_minimum", tag_timeout_minimum},
       {"malformed", malformed},
       {"table_full", table_full},
+      {"open_boundary", open_boundary},
       {"link_clock_stop", link_clock_stop},
       {"link_clock_stop_4k", link_clock_stop_4k},
       {"framing_lost", framing_lost},
@@ -1118,6 +1317,7 @@ const std::vector<TestCase>& test_cases() {
       {"reset_tx", reset_tx},
       {"reset_tx_after_status", reset_tx_after_status},
       {"rejection_behind_frame", rejection_behind_frame},
+      {"tx_reset_in_flush", tx_reset_in_flush},
       {"reset_core", reset_core},
       {"reset_link_rx", reset_link_rx},
       {"reset_link_tx", reset_link_tx},
