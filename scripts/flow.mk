@@ -34,7 +34,8 @@ NETLIST_FABRIC := $(NETLIST_BUILD)/cells_sim_fabric.v
 NETLIST_MODELS := $(NETLIST_FABRIC) $(YOSYS_DATDIR)/simcells.v $(ECP5_MODELS)
 NETLIST_SOURCES := $(NETLIST_BUILD)/$(TOP)_netlist.v $(NETLIST_MODELS) $(TB_DIR)/tb_top.sv
 NETLIST_DEFINES := +define+NO_INCLUDES -I$(ECP5_SIM)
-NETLIST_TESTS ?= spi_registers
+NETLIST_TESTS ?= spi_registers short_frames
+NETLIST_JOBS ?= 4
 
 # the installed DP16KD has ports and parameters only, so a copy of cells_sim.v without it (and
 # without its blackbox attribute) is read, and tb/ecp5/DP16KD.sv takes its place
@@ -67,20 +68,27 @@ $(NETLIST_BUILD)/models.txt: $(BUILD)/synth/$(TOP).json $(NETLIST_SOURCES)
 	  $(NETLIST_BUILD)/models.tmp $(NETLIST_BUILD)/cell_types.txt
 	mv $(NETLIST_BUILD)/models.tmp $@
 
+# the netlist gives about 150 MB of C++, which Verilator joins into one file per job, and at -O2
+# that build took most of an hour, so the fast code is compiled at -O1 and the constructors at
+# -O0, and CFLAGS carries no -O, because it comes last on the compiler line and would override both
 $(NETLIST_BUILD)/sim/Vtb_top: $(NETLIST_BUILD)/models.txt $(NETLIST_SOURCES) $(TB_BENCH) $(wildcard $(TB_DIR)/*.h) \
     $(TB_MODEL_LIB)
-	$(if $(TB_VERILATOR),,$(error netlist-smoke needs the top-level testbench rules of tb/top/tb.mk))
-	$(TB_VERILATOR) --Mdir $(NETLIST_BUILD)/sim $(NETLIST_DEFINES) $(NETLIST_SOURCES) $(abspath $(TB_BENCH)) \
+	$(if $(TB_VERILATOR_COMMON),,$(error netlist-smoke needs the top-level testbench rules of tb/top/tb.mk))
+	rm -rf $(NETLIST_BUILD)/sim
+	$(TB_VERILATOR_COMMON) -j $(NETLIST_JOBS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1 OBJCACHE=$(OBJCACHE)" \
+	  -CFLAGS "-std=c++17 $(TB_INCLUDES)" \
+	  --Mdir $(NETLIST_BUILD)/sim $(NETLIST_DEFINES) $(NETLIST_SOURCES) $(abspath $(TB_BENCH)) \
 	  > $(NETLIST_BUILD)/verilator.log 2>&1
 
 netlist-smoke: $(NETLIST_BUILD)/sim/Vtb_top
-	@mkdir -p $(BUILD)/results $(NETLIST_BUILD)/logs
-	scripts/run_check.sh netlist-smoke $(BUILD)/results -- bash -c 'status=0; \
-	  for test in $(NETLIST_TESTS); do \
-	    timeout 3600 $< --test $$test > $(NETLIST_BUILD)/logs/$$test.log 2>&1; \
-	    if grep -q "^PASS $$test$$" $(NETLIST_BUILD)/logs/$$test.log; then echo "PASS $$test"; \
-	    else echo "FAIL $$test"; tail -n 20 $(NETLIST_BUILD)/logs/$$test.log; status=1; fi; \
-	  done; exit $$status'
+	$(if $(NETLIST_TESTS),,$(error NETLIST_TESTS is empty))
+	@mkdir -p $(BUILD)/results
+	printf '%s\n' $(NETLIST_TESTS) > $(NETLIST_BUILD)/tests.txt
+	scripts/run_check.sh netlist-smoke $(BUILD)/results -- \
+	  python3 $(TB_DIR)/run.py --sim $< --cases $(NETLIST_BUILD)/tests.txt --known /dev/null \
+	  --logs $(NETLIST_BUILD)/logs --results $(NETLIST_BUILD)/tests.result --jobs 2 --timeout 3600
+	cat $(BUILD)/results/netlist-smoke.log
 
 # golden and update images
 # the golden image is the committed seed of pnr, the update image a synthesis of its own with

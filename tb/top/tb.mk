@@ -7,11 +7,12 @@ TB_MODELS := $(filter-out $(TB_DIR)/selftest.cpp $(TB_DIR)/dut.cpp $(TB_DIR)/mai
 TB_MODEL_LIB := $(TB_BUILD)/model/librrsmodel.a
 OBJCACHE ?= $(shell command -v ccache)
 
-TB_VERILATOR := verilator --cc --exe --build --timing --timescale 1ns/1ps \
+TB_INCLUDES := -I$(abspath model) -I$(abspath $(TB_DIR))
+TB_VERILATOR_COMMON := verilator --cc --exe --build --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Itb/ecp5 --top-module tb_top \
-  -j $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OBJCACHE=$(OBJCACHE)" \
-  -CFLAGS "-std=c++17 -O2 -I$(abspath model) -I$(abspath $(TB_DIR))" \
   -LDFLAGS "$(abspath $(TB_MODEL_LIB))"
+TB_VERILATOR := $(TB_VERILATOR_COMMON) -j $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OBJCACHE=$(OBJCACHE)" \
+  -CFLAGS "-std=c++17 -O2 $(TB_INCLUDES)"
 
 $(TB_MODEL_LIB): $(wildcard model/*.cpp model/*.h)
 	$(MAKE) -C model BUILD=$(abspath $(TB_BUILD))/model
