@@ -35,7 +35,7 @@ NETLIST_MODELS := $(NETLIST_FABRIC) $(YOSYS_DATDIR)/simcells.v $(ECP5_MODELS)
 NETLIST_SOURCES := $(NETLIST_BUILD)/$(TOP)_netlist.v $(NETLIST_MODELS) $(TB_DIR)/tb_top.sv
 NETLIST_DEFINES := +define+NO_INCLUDES -I$(ECP5_SIM)
 NETLIST_TESTS ?= spi_registers short_frames
-NETLIST_JOBS ?= 4
+NETLIST_JOBS ?= 3
 
 # the installed DP16KD has ports and parameters only, so a copy of cells_sim.v without it (and
 # without its blackbox attribute) is read, and tb/ecp5/DP16KD.sv takes its place
@@ -51,10 +51,14 @@ $(NETLIST_BUILD)/$(TOP)_netlist.v: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(NETLIST_BUILD)
 	yosys -q -p "read_json $<; write_verilog -noattr $@" > /dev/null
 
+# units kept as their own hierarchy are modules of the netlist, so they are left out of the cells
+# to be modelled, and so is $scopeinfo, which only names a flattened scope and which write_verilog
+# leaves out
 $(NETLIST_BUILD)/models.txt: $(BUILD)/synth/$(TOP).json $(NETLIST_SOURCES)
-	python3 -c 'import json, sys; modules = json.load(open(sys.argv[1]))["modules"].values(); \
-	  print(*sorted({cell["type"] for module in modules if "blackbox" not in module.get("attributes", {}) \
-	                 for cell in module["cells"].values()}), sep="\n")' $< > $(NETLIST_BUILD)/cell_types.txt
+	python3 -c 'import json, sys; modules = json.load(open(sys.argv[1]))["modules"]; \
+	  design = {name for name, module in modules.items() if "blackbox" not in module.get("attributes", {})}; \
+	  cells = {cell["type"] for name in design for cell in modules[name]["cells"].values()}; \
+	  print(*sorted(cells - design - {"$$scopeinfo"}), sep="\n")' $< > $(NETLIST_BUILD)/cell_types.txt
 	verilator -E -P $(NETLIST_DEFINES) $(NETLIST_SOURCES) > $(NETLIST_BUILD)/sources.pp
 	awk 'match($$0, /^[ \t]*module[ \t]+\\?[^ \t(;#]+/) {name = substr($$0, RSTART, RLENGTH); \
 	       sub(/^[ \t]*module[ \t]+\\?/, "", name); count[name]++} \
@@ -68,22 +72,26 @@ $(NETLIST_BUILD)/models.txt: $(BUILD)/synth/$(TOP).json $(NETLIST_SOURCES)
 	  $(NETLIST_BUILD)/models.tmp $(NETLIST_BUILD)/cell_types.txt
 	mv $(NETLIST_BUILD)/models.tmp $@
 
-# the netlist gives about 150 MB of C++, which Verilator joins into one file per job, and at -O2
+# the netlist gives about 175 MB of C++, which Verilator joins into one file per job, and at -O2
 # that build took most of an hour, so the fast code is compiled at -O1 and the constructors at
 # -O0, and CFLAGS carries no -O, because it comes last on the compiler line and would override both
 $(NETLIST_BUILD)/sim/Vtb_top: $(NETLIST_BUILD)/models.txt $(NETLIST_SOURCES) $(TB_BENCH) $(wildcard $(TB_DIR)/*.h) \
     $(TB_MODEL_LIB)
 	$(if $(TB_VERILATOR_COMMON),,$(error netlist-smoke needs the top-level testbench rules of tb/top/tb.mk))
-	rm -rf $(NETLIST_BUILD)/sim
+	rm -rf $(NETLIST_BUILD)/sim $(NETLIST_BUILD)/build_time.txt
+	start=$$(date +%s); \
 	$(TB_VERILATOR_COMMON) -j $(NETLIST_JOBS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1 OBJCACHE=$(OBJCACHE)" \
 	  -CFLAGS "-std=c++17 $(TB_INCLUDES)" \
 	  --Mdir $(NETLIST_BUILD)/sim $(NETLIST_DEFINES) $(NETLIST_SOURCES) $(abspath $(TB_BENCH)) \
-	  > $(NETLIST_BUILD)/verilator.log 2>&1
+	  > $(NETLIST_BUILD)/verilator.log 2>&1; \
+	echo "netlist model built in $$(( $$(date +%s) - start )) s with $(NETLIST_JOBS) jobs on $$(date -u +%F)" \
+	  > $(NETLIST_BUILD)/build_time.txt
 
 netlist-smoke: $(NETLIST_BUILD)/sim/Vtb_top
 	$(if $(NETLIST_TESTS),,$(error NETLIST_TESTS is empty))
 	@mkdir -p $(BUILD)/results
+	cat $(NETLIST_BUILD)/build_time.txt
 	printf '%s\n' $(NETLIST_TESTS) > $(NETLIST_BUILD)/tests.txt
 	scripts/run_check.sh netlist-smoke $(BUILD)/results -- \
 	  python3 $(TB_DIR)/run.py --sim $< --cases $(NETLIST_BUILD)/tests.txt --known /dev/null \
