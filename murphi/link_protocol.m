@@ -682,6 +682,20 @@ invariant "an open chunk belongs to an open command"
 invariant "no open slot during the table clear"
   clearing -> forall s: Slot do slot[s].state != S_OPEN endforall;
 
+-- issues of the slot since the one that a piece or event belongs to
+function age(s: Slot; g: Gen): 0..GENS-1;
+begin
+  return (slot[s].gen + GENS - g) % GENS;
+end;
+
+invariant "a piece or event of this epoch is at most two issues old"
+  (forall i: 0..RETURN_DEPTH-1 do
+     (i < piece_count & pieces[i].epoch = epoch) -> age(pieces[i].slot, pieces[i].gen) <= 2
+   endforall) &
+  (forall i: 0..EVENT_DEPTH-1 do
+     (i < event_count & events[i].epoch = epoch) -> age(events[i].slot, events[i].gen) <= 2
+   endforall);
+
 invariant "complete chunk has every word marked"
   forall s: Slot do
     (slot[s].state = S_DONE) -> all_marked(s)
