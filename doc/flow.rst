@@ -277,8 +277,8 @@ Netlist smoke test
 
 Yosys writes the synthesized netlist (``build/synth/rrs_top.json``) as
 Verilog, and the top-level testbench of ``tb/top`` is built around it with
-the same Verilator command as for the RTL. The cells take their models from
-three places.
+the Verilator options of the RTL build, apart from the C++ optimisation and
+the job count. The cells take their models from three places.
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +309,51 @@ type must have a definition that contains an ``always`` or ``assign``
 statement, or the target fails. Reading the unfiltered ``cells_sim.v`` fails
 this rule with ``module DP16KD is defined 2 times``.
 
-The tests in ``NETLIST_TESTS`` (default ``spi_registers``) then run one
-after another, and each must print its ``PASS`` line within an hour. The
-netlist keeps the top-level names ``rst_rx``, ``rst_tx``, ``rst_core``,
-``rst_link_rx`` and ``rst_link_tx``, which the testbench probes.
+When synthesis keeps the link, reorder and MAC units as modules of their own,
+the netlist defines those modules as well as the top level. Cells whose type
+is one of them are left out of the list of cells to be modelled, and so is
+``$scopeinfo``, which only names a flattened scope and which
+``write_verilog`` leaves out.
+
+The netlist gives about 175 MB of C++. The build uses ``NETLIST_JOBS`` jobs
+(default 3), compiles the fast code at ``-O1`` and the constructors at
+``-O0``, and passes no ``-O`` in ``CFLAGS``. The RTL build passes ``-O2`` in
+``CFLAGS``, which comes after ``OPT_FAST`` and ``OPT_SLOW`` on the compiler
+line, so all of its code is compiled at ``-O2``. On the flattened netlist
+that made the build take about an hour, most of it in the compiler. The build
+writes its wall-clock time to ``build/netlist/build_time.txt``, and the
+target prints that line before the tests.
+
+The tests in ``NETLIST_TESTS`` (default ``spi_registers`` and
+``short_frames``) then run two at a time through ``tb/top/run.py``, and each
+must print its ``PASS`` line within an hour. The target prints the time of
+each test and of the whole run. ``short_frames`` sends reads on every port
+in every mode, so it takes data through the host link, the reorder slices,
+both engines and packetizers, the framers and the MACs. The netlist keeps
+the top-level names ``rst_rx``, ``rst_tx``, ``rst_core``, ``rst_link_rx``
+and ``rst_link_tx``, which the testbench probes.
+
+.. list-table:: Netlist smoke test with kept units
+   :header-rows: 1
+
+   * - Step
+     - Wall clock
+   * - synthesis (``build/synth/rrs_top.json``)
+     - 495 s
+   * - netlist model build, 3 jobs
+     - 915 s
+   * - ``spi_registers`` and ``short_frames`` side by side
+     - 179 s (170 s for ``short_frames``)
+   * - ``make netlist-smoke`` in all, after synthesis
+     - 1,108 s
+
+The synthesis was the kept-unit synthesis of commit 3ee85f4, and the netlist
+rules were those of commit 0ecb8f9 (``make netlist-smoke``). The tests ran
+with their default seeds, 0x2b9d4d346bd5f21c for ``spi_registers`` and
+0xf132c12480dcb979 for ``short_frames``, on the 15-thread build host at a
+load of about 20. A test that fails makes the target fail. With the expected
+reset value of CONTROL in ``spi_registers`` changed from 0x3 to 0x7 in a
+copy of the build, the target reported ``FAIL netlist-smoke`` after 217 s.
 
 Block RAM model
 ~~~~~~~~~~~~~~~

@@ -4,10 +4,45 @@ Protocol models
 The host-link read protocol and the request engine's slot pipeline are
 checked with two Murphi models before their RTL is written. Both run under
 rumur as explicit-state searches. ``make model`` runs ``murphi/run.sh``, which
-generates C with rumur, compiles it with ``gcc -O2 -mcx16`` and runs each
-verifier with a limit of 300 s. A model passes only when the verifier exits
-cleanly, prints its "No error found." line and exactly one line of state and
-rule counts, and prints no error trace. A missing tool, a failed compile or a
+makes three runs. A run takes a model, changes some of its constants in a
+copy, generates C with rumur, compiles it with ``gcc -O2 -mcx16`` and runs the
+verifier with a limit of 300 s. Run names given to ``murphi/run.sh`` select
+other runs.
+
+.. list-table:: Runs of the protocol models
+   :header-rows: 1
+
+   * - Run
+     - Model and constants
+     - Expected result
+     - In ``make model``
+   * - ``link_protocol``
+     - host-link model as written
+     - no error
+     - yes
+   * - ``link_protocol_gen1``
+     - host-link model, ``GENS`` 2 (1-bit generation), no link loss and no
+       core reset
+     - the error "consumed word from another issue"
+     - yes
+   * - ``link_protocol_gen2``
+     - host-link model, ``GENS`` 4 (2-bit generation)
+     - no error
+     - no
+   * - ``slot_pipeline``
+     - slot-pipeline model as written
+     - no error
+     - yes
+
+A run that expects no error passes only when the verifier exits cleanly,
+prints its "No error found." line and exactly one line of state and rule
+counts, and prints no error trace. A run that expects an error passes only
+when the verifier exits with an error, reports exactly one error with one
+trace and one count line, and that error is the expected one. Such a run uses
+one thread, so the search is breadth-first in a fixed order and finds the
+same, shortest trace every time. The other runs use ``MURPHI_THREADS``
+threads, or every hardware thread when it is unset. A constant that is not
+found exactly once in the model, a missing tool, a failed compile or a
 timeout fails the run. Build products are placed in ``build/murphi/``.
 
 Deadlock detection is set to ``stuck``, so a state from which no rule can
@@ -39,7 +74,7 @@ channel is a FIFO.
      - 1 or 2 words
      - 1 to 40 words
    * - generation
-     - 3 bits
+     - 3 bits (2 and 1 in the narrow runs)
      - 3 bits
    * - epoch
      - 2 bits
@@ -108,6 +143,9 @@ stale generation, and any event for a free or void slot.
    * - protocol errors
      - no event for a complete chunk, no word marked twice, no request
        channel overflow, no open slot while the table clear is pending
+   * - age
+     - a piece in the link or an event in the event FIFO of the current
+       epoch is at most two issues older than its slot
    * - deadlock
      - stuck states are errors
 
@@ -176,29 +214,44 @@ the kind of operation other than a consumption.
 Results
 -------
 
-The host-link model was run with ``bash murphi/run.sh build/murphi2``, which
-is the script of ``make model`` with another build directory, on a 15-thread
-host that carried other jobs (load about 12). The slot-pipeline model with the
-read latency of two was run with ``make model BUILD=build/rq2`` on the same
-host at a load of about 15, and that run gave the host-link model 157 s. The
-times of the same model varied by about a fifth between runs, and by a factor
-of three under heavier load.
+The runs below were made with ``MURPHI_THREADS=3 make model`` at commit
+35bebdf, on a 15-thread host that carried other jobs (load about 15), and
+``link_protocol_gen2`` with ``MURPHI_THREADS=3 bash murphi/run.sh
+build/murphi link_protocol_gen2`` on the same host afterwards. The whole of
+``make model`` took 451 s. Earlier runs of the same two models with every
+hardware thread took 153 s and 53 s at a load of about 12. The times of a
+model varied by about a fifth between runs, and by a factor of three under
+heavier load, so ``link_protocol`` with three threads comes close to its
+limit of 300 s on a busy host.
 
 .. list-table:: Final runs
    :header-rows: 1
 
-   * - Model
+   * - Run
+     - Result
      - States
      - Rules fired
      - Time
    * - link_protocol
+     - no error
      - 18,204,680
      - 81,140,645
-     - 153 s
+     - 257 s
+   * - link_protocol_gen1
+     - the expected error
+     - 135,517
+     - 426,287
+     - 3 s
+   * - link_protocol_gen2
+     - no error
+     - 18,164,452
+     - 80,993,301
+     - 259 s
    * - slot_pipeline
+     - no error
      - 5,221,600
      - 71,553,208
-     - 53 s
+     - 166 s
 
 The first version of the host-link model, with two pieces and two events in
 flight, two chunks per command and no fault budget, explored more than 200
@@ -378,14 +431,6 @@ specification.
        that arrive during the clear, are dropped as not open until their tag
        is issued again, and by their generation after that (rule L4).
 
-With rules L4 and L5 a late piece can be taken as current only if the tag is
-issued eight times while the piece or its event is still in transit. Of
-those issues only the allocation of a new chunk on a slot freed by a void
-chunk needs no event and no timeout, and one slot is reallocated at most once
-per 64 chunks of its port. The model reaches at most six issues of a slot, so
-the 3-bit wrap itself is not reached. The 2-bit run passes and the 1-bit run
-fails, which gives a margin of one bit over the modelled size.
-
 .. list-table:: Slot-pipeline rules
    :header-rows: 1
 
@@ -410,6 +455,93 @@ fails, which gives a margin of one bit over the modelled size.
      - A timeout is checked against the forwarded state in stage 2 and does
        nothing unless the slot is open.
 
+Generation wrap
+---------------
+
+A late piece or event is called k issues old when its slot has been issued
+k times since the issue that it belongs to. With a b-bit generation it
+matches the table again when k is a multiple of 2^b. The model has no clock,
+so it shows which sequences of issues let a late piece match, and the timing
+of the RTL bounds how many issues fit into the time in which a late piece
+can still be in flight.
+
+In the model a piece or event of the current epoch is never more than two
+issues old (the age property). With the bound lowered to one in a copy of the
+model of commit 35bebdf, the verifier run on one thread reports the property
+after 106,297 states. A piece is therefore never old enough for a 2-bit
+generation to match it, and every generation compare of the 2-bit model gives
+the same result as in the 3-bit one. ``link_protocol_gen2`` confirms this
+with no error in 18,164,452 states, a few less than the 3-bit run because
+generations that differ by four are the same state. It is left out of ``make
+model``, because it doubles the time and decides nothing new. A 1-bit
+generation does not hold. ``link_protocol_gen1`` leaves out the link loss and
+the core resets, so that the epoch never changes, and finds the following
+trace.
+
+1. Command 0 has chunk 0 on slot 0 and chunk 1 on slot 1. The shelf
+   controller takes the read of chunk 0 (generation 1), the tag times out,
+   and chunk 0 is issued again with generation 0.
+2. Before the shelf controller takes the new request, it sends a good
+   one-word piece of the first read.
+3. Chunk 1 fails three times by timeout, command 0 ends with RETRIES and both
+   slots become void. Chunk 0 is consumed and chunk 2 of command 1 is
+   allocated on slot 0 with generation 1.
+4. The piece of the first read reaches the receiver, matches the table, and
+   completes chunk 2 with the data of chunk 0.
+
+The same sequence fits the RTL. The third failure of another chunk of the
+command can fall within the link round trip after the timeout, and the
+allocation follows at once when the slot is the oldest of a port whose other
+63 slots are allocated. One bit is therefore too few in the device as well.
+The directed test ``reuse_after_retries`` sends a late piece after its slot
+has been allocated again in this way, and the device drops it.
+
+In the RTL, let issue g+1 of a slot be made at time t0. A piece of issue g
+that the shelf controller started before it received the request of issue
+g+1, and the event of such a piece, are looked up before t0 + 1 us, because
+the request wait in the sender, the link transit both ways and the event wait
+stay below 1 us (an assumed figure in "Interface", section "Shelf controller
+obligations"). After t0 the slot can be issued again only as follows.
+
+.. list-table:: Issues of a slot after t0
+   :header-rows: 1
+
+   * - Cause
+     - Earliest time
+     - Reason
+   * - retry after a bad trailer
+     - not before the late piece is looked up
+     - the pieces of a younger issue follow the late piece on the link and
+       in the event FIFO (rule L4)
+   * - timeout
+     - 1 us after the issue that it fails
+     - TAG_TIMEOUT is at least 1 us, is counted from when the request
+       leaves, and never expires early
+   * - allocation of a new chunk
+     - 731 ns after the previous allocation of the slot
+     - the 63 allocations of the port's other slots and the consumption of
+       the slot's chunk each take one slot-pipeline cycle (64 cycles of
+       11.43 ns)
+
+Within 1 us after t0 the slot is issued at most twice more, by an allocation
+at once and by another 731 ns later, so a late piece is at most three issues
+old. A 2-bit generation would hold with no margin, because a window just over
+1 us lets a timeout follow the first allocation and another allocation follow
+the timeout. The fastest way to eight issues is the retry at t0, an
+allocation, and then a timeout and an allocation every microsecond, which
+needs a window of 3 us. The 3-bit generation is therefore safe while the
+window stays below 3 us, three times the obligation. With TAG_TIMEOUT at its
+reset value of 500 us only allocations count, and eight issues need 4.39 us.
+
+The request engine drops a request whose chunk is consumed or lost, or whose
+command is aborted, while it waits ("Command parser and request engine",
+section "Generations and epoch"). Such an issue reaches neither the
+receiver's table nor the shelf controller, so it does not supersede a read
+that the shelf controller still holds, and it adds one to the age of that
+read's pieces. The bound above therefore also needs fewer than five issues
+of a slot in a row to be dropped while the shelf controller holds a read of
+it. Neither the model nor a test bounds that number.
+
 Not modelled
 ------------
 
@@ -417,7 +549,10 @@ The models leave out the following, which the testbench has to cover.
 
 - More than one port, the other 62 slots, chunks longer than 2 words and the
   32-read shuffle window. The window is never the limit at 2 slots.
-- A 3-bit generation wrap in the host-link model, as explained above.
+- Time. The model cannot show that the 3-bit generation is enough, which
+  rests on the timing argument of the section on the generation wrap.
+- Requests that the request engine drops before they leave. Every issue of
+  the model reaches the request channel.
 - More than one link loss and four core resets per run. The 2-bit epoch
   wraps once in the model, and a second wrap is not reached.
 - The timing of the table clear. The table is cleared in one step, and the
