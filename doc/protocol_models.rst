@@ -214,15 +214,16 @@ the kind of operation other than a consumption.
 Results
 -------
 
-The runs below were made with ``MURPHI_THREADS=3 make model`` at commit
-35bebdf, on a 15-thread host that carried other jobs (load about 15), and
-``link_protocol_gen2`` with ``MURPHI_THREADS=3 bash murphi/run.sh
+The runs below were made with ``MURPHI_THREADS=3 make model`` on the models
+of commit 35bebdf, on a 15-thread host that carried other jobs (load about
+15), and ``link_protocol_gen2`` with ``MURPHI_THREADS=3 bash murphi/run.sh
 build/murphi link_protocol_gen2`` on the same host afterwards. The whole of
-``make model`` took 451 s. Earlier runs of the same two models with every
-hardware thread took 153 s and 53 s at a load of about 12. The times of a
-model varied by about a fifth between runs, and by a factor of three under
-heavier load, so ``link_protocol`` with three threads comes close to its
-limit of 300 s on a busy host.
+``make model`` took 451 s. Earlier runs of the two models, before the age
+property was added, took 153 s and 53 s with every hardware thread at a load
+of about 12. The times of a model varied by about a fifth between runs, and
+by a factor of three under heavier load. A second ``MURPHI_THREADS=3 make
+model`` at 35bebdf (load about 16) failed, because ``link_protocol`` gave no
+result within 300 s, so three threads are not enough for it on a busy host.
 
 .. list-table:: Final runs
    :header-rows: 1
