@@ -6,7 +6,7 @@ checked with two Murphi models before their RTL is written. Both run under
 rumur as explicit-state searches. ``make model`` runs ``murphi/run.sh``, which
 makes three runs. A run takes a model, changes some of its constants in a
 copy, generates C with rumur, compiles it with ``gcc -O2 -mcx16`` and runs the
-verifier with a limit of 300 s. Run names given to ``murphi/run.sh`` select
+verifier with a limit of 1,200 s (``MURPHI_LIMIT``). Run names given to ``murphi/run.sh`` select
 other runs.
 
 .. list-table:: Runs of the protocol models
@@ -223,7 +223,8 @@ property was added, took 153 s and 53 s with every hardware thread at a load
 of about 12. The times of a model varied by about a fifth between runs, and
 by a factor of three under heavier load. A second ``MURPHI_THREADS=3 make
 model`` at 35bebdf (load about 16) failed, because ``link_protocol`` gave no
-result within 300 s, so three threads are not enough for it on a busy host.
+result within what was then a 300 s limit. The limit is now 1,200 s, because
+a release runs the models beside the rate runs and coverage.
 
 .. list-table:: Final runs
    :header-rows: 1

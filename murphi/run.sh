@@ -22,6 +22,9 @@ done
 # MURPHI_THREADS 0 lets the verifier take every hardware thread
 threads=${MURPHI_THREADS:-0}
 
+# a release runs the models beside other stages, which can triple their time
+limit=${MURPHI_LIMIT:-1200}
+
 # one line a run: name, model, expected result, constants changed from the model's own
 # the expected result is "pass" or the text of the one error that the verifier must report
 runs='
@@ -101,12 +104,12 @@ echo "$runs" | while IFS='|' read -r name file expect constants; do
     fi
 
     start=$(date +%s)
-    timeout 300 "$build/$name" </dev/null >"$log" 2>&1
+    timeout "$limit" "$build/$name" </dev/null >"$log" 2>&1
     status=$?
     seconds=$(( $(date +%s) - start ))
 
     if [ $status -eq 124 ]; then
-        echo "FAIL: $name: no result within 300 s" >&2
+        echo "FAIL: $name: no result within $limit s" >&2
         echo 1 >> "$build/failed"
         continue
     fi
