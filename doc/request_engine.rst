@@ -18,7 +18,8 @@ into the command table at the write entry, and the entry is kept only when the
 command is accepted. The table holds 64 entries of eight words in one 512x36
 block, twice the 32 open commands, so the entry being written never overlaps
 an entry that is still waiting to be read. Accepted entries are read out in
-order, words 1 to 7 into the descriptor register that drives ``cmd``.
+order, words 1 to 7 into the descriptor register, from which the parser hands
+the command to the engine as five 36-bit words (Command queue).
 
 The verdict is taken at the last word, in this order.
 
@@ -58,16 +59,72 @@ The engine takes a port's command once the port has fewer than 32 commands in
 its queue, so every command that the parser accepts normally reaches the
 engine within a few cycles. The descriptors of all ports share one RAM of
 36-bit words, five words per entry, in three blocks. Word 0 holds the LBA and
-word 1 the rest of what the chunker and the read request need. The intake
-picks a port, writes its five words in turn straight from ``cmd`` and raises
-``cmd_ready`` with the last word.
+word 1 the rest of what the chunker and the read request need. The parser
+sends the descriptor in that layout, so the engine needs no capture register.
+
+The parsers are spread over the die, so every signal between a parser and the
+engine leaves a flip-flop, and the receiving side puts at most a few LUT levels
+after it. The engine registers the eight ``cmd_valid`` before its round-robin
+pick and answers the chosen port with a one-cycle ``cmd_take`` from a register.
+The parser selects the word beside its own descriptor register.
+
+.. list-table:: Descriptor handover, one signal per port
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Bits
+     - Meaning
+   * - ``cmd_valid``
+     - parser to engine
+     - 1
+     - a descriptor waits, and its word 0 is on ``cmd_word``
+   * - ``cmd_word``
+     - parser to engine
+     - 36
+     - descriptor word
+   * - ``cmd_take``
+     - engine to parser
+     - 1
+     - one-cycle pulse, the engine takes the descriptor
+
+.. list-table:: Handover timing, cycle 0 being the edge that raises ``cmd_take``
+   :header-rows: 1
+
+   * - Edge
+     - Engine
+     - Parser
+   * - 0
+     - picks the port, counts the command as taken
+     - holds word 0
+   * - 1
+     - samples word 0
+     - clears ``cmd_valid``, puts out word 1
+   * - 2 to 4
+     - samples words 1 to 3
+     - puts out words 2 to 4
+   * - 5
+     - samples word 4, moves the write pointer
+     - back to word 0 of the next descriptor
+   * - 6
+     - can pick again
+     -
+
+The engine sees a taken port's ``cmd_valid`` low from edge 2, well inside the
+handover. A descriptor thus takes six cycles from pick to pick, one every
+69 ns over all ports, against one command per 84 ns from eight ports of
+minimum frames (84 bytes on the wire at 1 Gb/s). A parser starts reading its
+next table entry at edge 3, because the first table word lands in descriptor
+word 4 only two cycles later, after that word has gone out. Its next
+``cmd_valid`` rises at edge 11, so one port can hand over a command every 13
+cycles.
 
 ``desc[p]`` is loaded from the oldest entry of port p that has not ended and
 falls with ``desc_pop``. The chunker of each port loads the next entry, and
 the issue builder reads words 0 and 1 for every read request. The three share
 the read port, the builder first. The write and the read data are registered
 once more in the fabric, so a read takes two cycles and each word is written
-a cycle after the intake presents it. An entry is read only after the write
+a cycle after the intake samples it. An entry is read only after the write
 pointer has passed it, which is at least two cycles after its last write.
 
 Chunks, slots and tags
@@ -319,29 +376,29 @@ Resources
      - EBR
      - Estimate
    * - command parser
-     - 162
+     - 260
      - 9
      - 17
-     - 352
+     - 392
      - 1
      - 1,200 LUTs and 1 EBR with the framer
    * - request engine
-     - 4,900
+     - 4,255
      - 354
      - 48
-     - 3,339
+     - 3,355
      - 7
      - 2,500 LUTs and 4 EBR
 
 The engine's EBRs are the command queue (3), the slot table (2), the chunk
 records (1) and the timer table (1). The descriptors alone (8 ports, 32
 entries, 168 bits) need 2.3 blocks, and the slot table is 59 bits wide, so
-neither fits in fewer. The engine is about twice its LUT estimate. About 930
-LUTs go to the intake, which has to select one of eight 168-bit descriptors
-(the difference when the intake is tied to one port), and about 1,400
-flip-flops hold the eight ``desc`` outputs. Both follow from the engine
-holding its own copy of every descriptor. The place and route of the engine
-alone packs it into 6,248 logic cells.
+neither fits in fewer. The engine is 1.7 times its LUT estimate, and about
+1,400 of its flip-flops hold the eight ``desc`` outputs, because the engine
+holds its own copy of every descriptor. Selecting one of eight 180-bit
+descriptors at the intake took 4,900 LUT4 in the engine and 162 in each
+parser. The word-wide handover takes 4,255 and 260, so about 650 LUTs moved
+from the engine into the parsers and the design as a whole gained about 140.
 
 ``make ooc`` places and routes the engine alone with nextpnr-ecp5
 ``--out-of-context`` against 116.7 MHz, a third above ``clk_core``.
@@ -406,8 +463,8 @@ Known weaknesses
 - The engine meets the 116.7 MHz of ``make ooc`` but not the 7.6 ns
   (131.6 MHz) of ``ooc_clock.py``, which the ``ooc`` target of
   ``tb/unit/request`` checks. Its worst path is 8.27 ns on seed 1.
-- The engine uses about twice its LUT estimate and three more EBRs than
-  estimated. Most of the excess is the intake and the ``desc`` registers.
+- The engine uses 1.7 times its LUT estimate and three more EBRs than
+  estimated. Much of the excess is the ``desc`` registers.
 - The statistics after the core reset are not checked, because events lost in
   the reset make them unpredictable.
 - The engine testbench checks the status of a void chunk by its cause but

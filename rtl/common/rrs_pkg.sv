@@ -61,6 +61,31 @@ package rrs_pkg;
     logic [15:0] app_mask;
   } cmd_desc_t;
 
+  // A descriptor crosses from the parser and sits in the engine's queue as
+  // five 36-bit words. Word 0 holds the LBA and word 1 the rest of what the
+  // chunker and the read request need.
+  localparam int DESC_WORDS = 5;
+
+  function automatic logic [36*DESC_WORDS-1:0] pack_desc(input cmd_desc_t d);
+    return {12'd0, d.initiator_mac, d.cid, d.app_tag, d.app_mask, 5'd0,
+            d.block_4k, d.pi_mode, d.block_count, d.lba};
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic cmd_desc_t unpack_desc(input logic [36*DESC_WORDS-1:0] w);
+    cmd_desc_t d;
+    d.lba           = w[47:0];
+    d.block_count   = w[63:48];
+    d.pi_mode       = pi_mode_e'(w[65:64]);
+    d.block_4k      = w[66];
+    d.app_mask      = w[87:72];
+    d.app_tag       = w[103:88];
+    d.cid           = w[119:104];
+    d.initiator_mac = w[167:120];
+    return d;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // rejected command, parser to framer
   typedef struct packed {
     logic [47:0] initiator_mac;

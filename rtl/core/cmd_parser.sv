@@ -13,9 +13,9 @@ module cmd_parser
   input  logic       port_enable,
   input  logic       link_up,
 
-  output logic       cmd_valid,
-  output cmd_desc_t  cmd,
-  input  logic       cmd_ready,
+  output logic        cmd_valid,
+  output logic [35:0] cmd_word,
+  input  logic        cmd_take,
 
   output logic       reject_valid,
   output reject_t    reject,
@@ -200,13 +200,16 @@ module cmd_parser
   // table readout
   // Words 1 to 7 of the oldest waiting entry are read in turn and placed in the
   // descriptor register. Word 0 holds only the destination address.
+  cmd_desc_t  cmd;
   logic       loading;
   logic [2:0] load_word;
   logic [2:0] arrive_word;
   logic       arrive;
   logic       cmd_pop;
+  logic       sending;
+  logic [2:0] send_word;
 
-  assign cmd_pop     = cmd_valid && cmd_ready;
+  assign cmd_pop     = cmd_valid && cmd_take;
   assign table_raddr = {read_entry, load_word};
 
   always_ff @(posedge clk_core) begin
@@ -220,7 +223,10 @@ module cmd_parser
       arrive      <= loading;
       arrive_word <= load_word;
 
-      if (!loading && !cmd_valid && !arrive && read_entry != write_entry) begin
+      // The next entry may start loading during the handover, because its first
+      // table word lands in descriptor word 4 only after that word has gone out.
+      if (!loading && !cmd_valid && !arrive && (!sending || send_word >= 3'd3) &&
+          read_entry != write_entry) begin
         loading   <= 1'b1;
         load_word <= 3'd1;
       end else if (loading) begin
@@ -259,6 +265,33 @@ module cmd_parser
         end
         default: ;
       endcase
+    end
+  end
+
+  // descriptor handover
+  // Word 0 waits on cmd_word while the descriptor is valid. The take comes
+  // straight from an engine register and moves the select to word 1, and the
+  // rest follow one a cycle, which is when the engine samples them.
+  logic [2:0] next_word;
+  logic [36*DESC_WORDS-1:0] cmd_packed;
+
+  assign cmd_packed = pack_desc(cmd);
+  assign next_word  = cmd_pop ? 3'd1 : sending ? send_word : 3'd0;
+
+  always_ff @(posedge clk_core)
+    cmd_word <= cmd_packed[36*next_word +: 36];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      sending   <= 1'b0;
+      send_word <= 3'd2;
+    end else if (cmd_pop) begin
+      sending   <= 1'b1;
+      send_word <= 3'd2;
+    end else if (sending) begin
+      send_word <= send_word + 3'd1;
+      if (send_word == 3'(DESC_WORDS - 1))
+        sending <= 1'b0;
     end
   end
 

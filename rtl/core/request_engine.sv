@@ -5,9 +5,9 @@ module request_engine
   input  logic          rst_core,
   input  logic          rst_core_por,
 
-  input  logic [7:0]    cmd_valid,
-  input  cmd_desc_t     cmd [8],
-  output logic [7:0]    cmd_ready,
+  input  logic [7:0]        cmd_valid,
+  input  logic [7:0][35:0]  cmd_word,
+  output logic [7:0]        cmd_take,
 
   output logic          issue_valid,
   output issue_t        issue,
@@ -99,30 +99,7 @@ module request_engine
 
   // command queue
   // Descriptors of every port share one RAM of 36-bit words, five words per
-  // entry and 32 entries per port. The fields are reordered so that word 0
-  // holds the LBA and word 1 the rest of what the chunker and the issue need.
-  localparam int DESC_WORDS = 5;
-
-  function automatic logic [179:0] pack_desc(input cmd_desc_t d);
-    return {12'd0, d.initiator_mac, d.cid, d.app_tag, d.app_mask, 5'd0,
-            d.block_4k, d.pi_mode, d.block_count, d.lba};
-  endfunction
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic cmd_desc_t unpack_desc(input logic [179:0] w);
-    cmd_desc_t d;
-    d.lba           = w[47:0];
-    d.block_count   = w[63:48];
-    d.pi_mode       = pi_mode_e'(w[65:64]);
-    d.block_4k      = w[66];
-    d.app_mask      = w[87:72];
-    d.app_tag       = w[103:88];
-    d.cid           = w[119:104];
-    d.initiator_mac = w[167:120];
-    return d;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  // entry and 32 entries per port.
   // The write is registered, and the read data is registered once more in
   // the fabric, to keep the port select and the block RAM's clock-to-output
   // off the logic around it.
@@ -155,16 +132,22 @@ module request_engine
   logic [7:0]      queue_room;
 
   // intake
-  // The port is chosen first and its descriptor is written a word at a time
-  // straight from the parser, which holds it until the ready in the last word.
-  // This keeps the port select off the arbiter and needs no capture register.
-  logic         intake_busy;
-  logic [2:0]   intake_port;
-  logic [2:0]   intake_word;
-  logic [7:0]   intake_request;
-  logic [2:0]   intake_pick;
-  logic         intake_done;
-  logic [179:0] intake_desc;
+  // The valids are registered here and the take leaves a register, so the
+  // handshake adds no logic to the nets between the parsers and the engine.
+  // After a take the parser puts words 1 to 4 on cmd_word in the following
+  // cycles, and the word under intake_word is written a cycle later.
+  logic       intake_busy;
+  logic [2:0] intake_port;
+  logic [2:0] intake_word;
+  logic [7:0] intake_request;
+  logic [2:0] intake_pick;
+  logic       intake_done;
+  logic [7:0] cmd_waiting;
+
+  // A taken port's valid is seen low here two cycles after the take, which
+  // is well inside the intake.
+  always_ff @(posedge clk_core)
+    cmd_waiting <= rst_core ? '0 : cmd_valid;
 
   // Room is registered, and a port that has just been taken waits a cycle
   // for its write pointer to move on.
@@ -175,24 +158,26 @@ module request_engine
 
   always_comb begin
     for (int p = 0; p < 8; p++)
-      intake_request[p] = cmd_valid[p] && queue_room[p];
+      intake_request[p] = cmd_waiting[p] && queue_room[p];
     intake_pick = round_robin(intake_request, intake_port);
     intake_done = intake_busy && intake_word == 3'(DESC_WORDS - 1);
-    cmd_ready = '0;
-    cmd_ready[intake_port] = intake_done;
+  end
+
+  always_ff @(posedge clk_core) begin
+    cmd_take <= '0;
+    if (!rst_core && !intake_busy && intake_request != '0)
+      cmd_take[intake_pick] <= 1'b1;
   end
 
   // The last word is written a cycle after the write pointer moves, which
   // is before any reader can have been granted the entry.
-  assign intake_desc = pack_desc(cmd[intake_port]);
-
   always_ff @(posedge clk_core) begin
     if (rst_core)
       desc_we <= 1'b0;
     else
       desc_we <= intake_busy;
     desc_waddr <= desc_address(intake_port, queue_write[intake_port][4:0], intake_word);
-    desc_wdata <= intake_desc[36*intake_word +: 36];
+    desc_wdata <= cmd_word[intake_port];
   end
 
   always_ff @(posedge clk_core) begin

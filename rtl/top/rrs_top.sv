@@ -122,8 +122,8 @@ module rrs_top
   logic [PORTS-1:0]        parser_rx_dropped;
 
   logic [PORTS-1:0]        cmd_valid;
-  cmd_desc_t               cmd [PORTS];
-  logic [PORTS-1:0]        cmd_ready;
+  logic [PORTS-1:0][35:0]  cmd_word;
+  logic [PORTS-1:0]        cmd_take;
   logic [PORTS-1:0]        reject_valid;
   reject_t                 reject [PORTS];
   logic [PORTS-1:0]        reject_ready;
@@ -189,8 +189,8 @@ module rrs_top
       .port_enable   (cfg.port_enable[p]),
       .link_up       (parser_link_up),
       .cmd_valid     (cmd_valid[p]),
-      .cmd           (cmd[p]),
-      .cmd_ready     (cmd_ready[p]),
+      .cmd_word      (cmd_word[p]),
+      .cmd_take      (cmd_take[p]),
       .reject_valid  (reject_valid[p]),
       .reject        (reject[p]),
       .reject_ready  (reject_ready[p]),
@@ -242,8 +242,8 @@ module rrs_top
     .rst_core       (request_reset),
     .rst_core_por   (request_reset_por),
     .cmd_valid,
-    .cmd,
-    .cmd_ready,
+    .cmd_word,
+    .cmd_take,
     .issue_valid,
     .issue,
     .issue_ready,

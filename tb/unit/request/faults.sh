@@ -11,6 +11,7 @@ mkdir -p "$out"
 faults=(
   "cmd_parser.sv|parser|rxf_data[1:0] == 2'd3|rxf_data[1:0] == 2'd2|PI mode 3 accepted"
   "cmd_parser.sv|parser|assign table_full  = open_count[5];|assign table_full  = open_count == 6'd31;|table full one command early"
+  "cmd_parser.sv|parser|assign next_word  = cmd_pop ? 3'd1|assign next_word  = cmd_pop ? 3'd2|handover skips word 1"
   "request_slots.sv|engine|if (hit_s3)|if (1'b0)|no stage 3 forwarding"
   "request_slots.sv|engine|else if (hit_wb)|else if (1'b0)|no first write-behind forwarding"
   "request_slots.sv|engine|else if (hit_wb2)|else if (1'b0)|no second write-behind forwarding"
@@ -18,6 +19,8 @@ faults=(
   "request_slots.sv|engine|judge_age > {1'b0, tag_timeout_us};|judge_age > {2'b0, tag_timeout_us[15:1]};|timeout at half the setting"
   "request_engine.sv|engine|in_loss[p] = loss_active[p] \&\& head_ptr[p] != loss_end[p];|in_loss[p] = 1'b0;|chunks kept across a link loss"
   "request_engine.sv|engine|end else if (head_pop[p] \&\& head_valid[p] \&\& head_void[p] \&\& !sticky_void[p]) begin|end else if (1'b0) begin|void chunk does not end the command"
+  "request_engine.sv|engine|cmd_take[intake_pick] <= 1'b1;|cmd_take[intake_port] <= 1'b1;|take sent to the last port served"
+  "request_engine.sv|engine|queue_write[p] + 6'(intake_busy \&\& intake_port == 3'(p));|queue_write[p];|command under intake not doomed"
 )
 
 status=0

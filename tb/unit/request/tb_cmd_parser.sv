@@ -15,8 +15,8 @@ module tb_cmd_parser;
   logic        port_enable;
   logic        link_up;
   logic        cmd_valid;
-  cmd_desc_t   cmd;
-  logic        cmd_ready;
+  logic [35:0] cmd_word;
+  logic        cmd_take = 1'b0;
   logic        reject_valid;
   reject_t     reject;
   logic        reject_ready;
@@ -53,7 +53,9 @@ module tb_cmd_parser;
   int        close_credit = 0;
   int        open_track = 0;
   logic      closed_before = 1'b0;
-  int        cmd_ready_percent = 100;
+  int        take_percent = 100;
+  int        take_phase = 0;
+  logic [36*DESC_WORDS-1:0] taken_words;
   int        reject_ready_percent = 100;
   logic      hold_close = 1'b0;
 
@@ -171,13 +173,19 @@ module tb_cmd_parser;
     cmd_desc_t expected_cmd;
     reject_t expected_reject;
     if (!rst_core) begin
-      if (cmd_valid && cmd_ready) begin
-        if (expect_cmd.size() == 0)
-          fail("unexpected command");
-        else begin
-          expected_cmd = expect_cmd.pop_front();
-          if (cmd !== expected_cmd)
-            fail($sformatf("command mismatch got %h expected %h", cmd, expected_cmd));
+      // words arrive on the cycles after the take, as the engine samples them
+      if (take_phase >= 2 && cmd_valid)
+        fail("cmd_valid still high after the take");
+      if (take_phase != 0) begin
+        taken_words[36*(take_phase-1) +: 36] = cmd_word;
+        if (take_phase == DESC_WORDS) begin
+          if (expect_cmd.size() == 0)
+            fail("unexpected command");
+          else begin
+            expected_cmd = expect_cmd.pop_front();
+            if (taken_words !== pack_desc(expected_cmd) || unpack_desc(taken_words) !== expected_cmd)
+              fail($sformatf("command mismatch got %h expected %h", taken_words, pack_desc(expected_cmd)));
+          end
         end
       end
       if (reject_valid && reject_ready) begin
@@ -201,7 +209,15 @@ module tb_cmd_parser;
   end
 
   always @(posedge clk_core) begin
-    cmd_ready    <= $urandom_range(1, 100) <= cmd_ready_percent;
+    cmd_take <= 1'b0;
+    if (rst_core)
+      take_phase <= 0;
+    else if (take_phase != 0)
+      take_phase <= take_phase == DESC_WORDS ? 0 : take_phase + 1;
+    else if (cmd_valid && $urandom_range(1, 100) <= take_percent) begin
+      cmd_take <= 1'b1;
+      take_phase <= 1;
+    end
     reject_ready <= $urandom_range(1, 100) <= reject_ready_percent;
     cmd_closed   <= 1'b0;
     if (!rst_core && !hold_close && close_credit > 0 && $urandom_range(0, 3) == 0) begin
@@ -263,12 +279,12 @@ module tb_cmd_parser;
     check_counts("path down");
 
     // table full with the engine stalled
-    cmd_ready_percent = 0;
+    take_percent = 0;
     while (open_model < 32) send_command(GOOD);
     send_command(GOOD);
     send_command(GOOD);
     drain(20);
-    cmd_ready_percent = 100;
+    take_percent = 100;
     drain(400);
     check_counts("table full");
     close_credit = 5;
@@ -290,7 +306,7 @@ module tb_cmd_parser;
     // random traffic
     close_credit = open_model;
     drain(400);
-    cmd_ready_percent = 60;
+    take_percent = 60;
     reject_ready_percent = 70;
     for (int i = 0; i < 3000; i++) begin
       automatic int pick = $urandom_range(0, 99);

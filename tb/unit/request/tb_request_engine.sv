@@ -10,9 +10,9 @@ module tb_request_engine;
 
   logic          rst_core;
   logic          rst_core_por;
-  logic [7:0]    cmd_valid;
-  cmd_desc_t     cmd [8];
-  logic [7:0]    cmd_ready;
+  logic [7:0]       cmd_valid;
+  logic [7:0][35:0] cmd_word;
+  logic [7:0]       cmd_take;
   logic          issue_valid;
   issue_t        issue;
   logic          issue_ready;
@@ -502,6 +502,8 @@ module tb_request_engine;
   // stimulus and checks, all on the rising edge
   logic link_up_before = 1'b1;
   logic rst_core_before = 1'b1;
+  logic [36*DESC_WORDS-1:0] sending [8];
+  int send_word [8] = '{default: 0};
 
   always @(posedge clk_core) begin
     cycle++;
@@ -547,10 +549,12 @@ module tb_request_engine;
 
       // commands
       for (int p = 0; p < 8; p++)
-        if (cmd_valid[p] && cmd_ready[p]) begin
+        if (cmd_valid[p] && cmd_take[p]) begin
           automatic Command c = pending[p].pop_front();
           c.accept_cycle = cycle;
           open_commands[p].push_back(c);
+          sending[p] = pack_desc(c.d);
+          send_word[p] = 1;
         end
 
       // reads and events
@@ -575,9 +579,19 @@ module tb_request_engine;
     end
 
     // drive the next cycle
+    // Each port behaves like a parser: word 0 waits with the valid, and after
+    // a take the valid drops and words 1 to 4 follow one a cycle.
     for (int p = 0; p < 8; p++) begin
-      cmd_valid[p] <= pending[p].size() != 0 && !rst_core;
-      if (pending[p].size() != 0) cmd[p] <= pending[p][0].d;
+      if (rst_core)
+        send_word[p] = 0;
+      if (send_word[p] != 0) begin
+        cmd_valid[p] <= 1'b0;
+        cmd_word[p] <= sending[p][36*send_word[p] +: 36];
+        send_word[p] = send_word[p] == DESC_WORDS - 1 ? 0 : send_word[p] + 1;
+      end else begin
+        cmd_valid[p] <= pending[p].size() != 0 && !rst_core;
+        if (pending[p].size() != 0) cmd_word[p] <= pack_desc(pending[p][0].d)[35:0];
+      end
     end
 
     issue_ready <= $urandom_range(1, 100) <= issue_ready_percent;
@@ -797,7 +811,7 @@ module tb_request_engine;
     desc_pop = '0;
     abort = '0;
     tag_timeout_us = 16'(timeout_us);
-    for (int p = 0; p < 8; p++) cmd[p] = '0;
+    cmd_word = '0;
     wait_cycles(4);
     rst_core_por <= 1'b0;
     wait_cycles(2);
