@@ -137,6 +137,8 @@ module tb_request_engine;
   Read          event_read_queue [$];
 
   bit host_enabled = 1;
+  int handover_drop = -1;
+  longint drop_start = -1;
   bit pops_enabled = 1;
   int issue_ready_percent = 85;
   int pop_percent = 70;
@@ -555,7 +557,15 @@ module tb_request_engine;
           open_commands[p].push_back(c);
           sending[p] = pack_desc(c.d);
           send_word[p] = 1;
+          if (handover_drop >= 0)
+            drop_start = cycle + handover_drop;
         end
+
+      // link loss placed inside a handover
+      if (cycle == drop_start)
+        link_up <= 1'b0;
+      else if (cycle == drop_start + 2)
+        link_up <= 1'b1;
 
       // reads and events
       if (issue_valid && issue_ready)
@@ -785,6 +795,21 @@ module tb_request_engine;
     end
   endtask
 
+  // A two-cycle link loss starts 0 to 2 cycles after the take is seen, while
+  // the engine writes the descriptor and before its write pointer moves.
+  // The command counts as taken, so it must end with PATH_DOWN.
+  task automatic loss_in_handover();
+    for (int delay = 0; delay <= 2; delay++) begin
+      automatic Command c = new_command(0);
+      handover_drop = delay;
+      pending[0].push_back(c);
+      drain("loss in handover", 100000);
+      handover_drop = -1;
+      if (!c.in_void || c.first_void != ST_PATH_DOWN)
+        fail($sformatf("loss in handover: delay %0d, command not ended with PATH_DOWN", delay));
+    end
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("commands=%d", commands_per_port)) ;
@@ -831,6 +856,9 @@ module tb_request_engine;
     // pieces of one chunk at set spacings
     spaced_pieces();
     check_counters("spaced pieces");
+
+    loss_in_handover();
+    check_counters("loss in handover");
 
     // faults, stale pieces, aborts and retries
     fault_percent = 6;
