@@ -541,10 +541,15 @@ module request_engine
   assign record_wdata = '{void_chunk: offer_void, void_code: offer_code, entry: offer_entry,
                           index: offer_index, words: offer_words, first: offer_first, last: offer_final};
 
+  // The read data is registered once more in the fabric before any use, to
+  // keep the block RAM's clock-to-output off the head and issue logic.
+  record_t     record_out;
+
   always_ff @(posedge clk_core) begin
     if (alloc_fire)
       record_ram[record_waddr] <= record_wdata;
-    record_rdata <= record_ram[record_raddr];
+    record_out   <= record_ram[record_raddr];
+    record_rdata <= record_out;
   end
 
   // chunker state
@@ -664,7 +669,8 @@ module request_engine
   logic        request_ready;
   logic        arm_ready;
 
-  typedef enum logic [2:0] {BUILD_IDLE, BUILD_RECORD, BUILD_WAIT, BUILD_QUEUE, BUILD_DATA, BUILD_OFFER} build_e;
+  typedef enum logic [2:0] {BUILD_IDLE, BUILD_RECORD, BUILD_READ, BUILD_WAIT, BUILD_QUEUE, BUILD_DATA,
+                           BUILD_OFFER} build_e;
 
   build_e      build_state;
   logic [8:0]  build_tag;
@@ -681,7 +687,9 @@ module request_engine
   logic        head_record_pending;
   logic [8:0]  head_record_addr;
   logic        head_record_fire;
+  logic        head_record_read;
   logic        head_record_back;
+  logic [2:0]  head_record_read_port;
   logic [2:0]  head_record_port;
 
   assign request_ready = build_state == BUILD_IDLE;
@@ -747,6 +755,8 @@ module request_engine
             build_lap   <= request_lap;
           end
         BUILD_RECORD:
+          build_state <= BUILD_READ;
+        BUILD_READ:
           build_state <= BUILD_WAIT;
         BUILD_WAIT: begin
           build_state <= BUILD_QUEUE;
@@ -843,17 +853,20 @@ module request_engine
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       head_record_pending <= 1'b0;
+      head_record_read    <= 1'b0;
       head_record_back    <= 1'b0;
     end else begin
       if (head_record_take)
         head_record_pending <= 1'b1;
       else if (head_record_fire)
         head_record_pending <= 1'b0;
-      head_record_back <= head_record_fire;
+      head_record_read <= head_record_fire;
+      head_record_back <= head_record_read;
     end
     if (head_record_take)
       head_record_addr <= {head_record_pick, head_ptr[head_record_pick][5:0]};
-    head_record_port <= head_record_addr[8:6];
+    head_record_read_port <= head_record_addr[8:6];
+    head_record_port      <= head_record_read_port;
   end
 
   always_ff @(posedge clk_core) begin
