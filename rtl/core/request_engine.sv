@@ -825,10 +825,11 @@ module request_engine
   logic [7:0]       in_loss;
   logic [7:0]       head_void;
   logic [7:0][1:0]  head_code;
+  logic [7:0][6:0]  head_next;
+  logic [7:0][6:0]  alloc_next;
 
   always_comb
     for (int p = 0; p < 8; p++) begin
-      in_loss[p] = loss_active[p] && head_ptr[p] != loss_end[p];
       head_void[p] = sticky_void[p] || head_record_void[p] || in_loss[p] ||
                      (head_ready[p] && head_failed[p]);
       if (sticky_void[p])
@@ -911,6 +912,25 @@ module request_engine
       end
     end
   end
+
+  // loss range test
+  // in_loss equals loss_active && head_ptr != loss_end at every cycle. It is
+  // worked out from the next pointers into a register, to keep the pointer
+  // compare off the head outputs and the pop that returns from the PI engine.
+  always_comb
+    for (int p = 0; p < 8; p++) begin
+      head_next[p]  = head_ptr[p] + 7'(head_pop[p] && head_valid[p]);
+      alloc_next[p] = alloc_ptr[p] + 7'(alloc_fire && alloc_port == 3'(p));
+    end
+
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 8; p++)
+      if (rst_core)
+        in_loss[p] <= 1'b0;
+      else if (link_fall)
+        in_loss[p] <= head_next[p] != alloc_next[p];
+      else
+        in_loss[p] <= in_loss[p] && head_next[p] != loss_end[p];
 
   // slot pipeline
 

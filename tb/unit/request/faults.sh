@@ -17,7 +17,8 @@ faults=(
   "request_slots.sv|engine|else if (hit_wb2)|else if (1'b0)|no second write-behind forwarding"
   "request_slots.sv|engine|s2.epoch_ok \&\& current.state == S_OPEN \&\& s2.gen == current.gen;|s2.epoch_ok \&\& current.state == S_OPEN;|event generation ignored"
   "request_slots.sv|engine|judge_age > {1'b0, tag_timeout_us};|judge_age > {2'b0, tag_timeout_us[15:1]};|timeout at half the setting"
-  "request_engine.sv|engine|in_loss[p] = loss_active[p] \&\& head_ptr[p] != loss_end[p];|in_loss[p] = 1'b0;|chunks kept across a link loss"
+  "request_engine.sv|engine|in_loss[p] <= head_next[p] != alloc_next[p];|in_loss[p] <= 1'b0;|chunks kept across a link loss"
+  "request_engine.sv|engine|in_loss[p] <= in_loss[p] \&\& head_next[p] != loss_end[p];|in_loss[p] <= in_loss[p] \&\& head_ptr[p] != loss_end[p];|lost range one chunk long"
   "request_engine.sv|engine|end else if (head_pop[p] \&\& head_valid[p] \&\& head_void[p] \&\& !sticky_void[p]) begin|end else if (1'b0) begin|void chunk does not end the command"
   "request_engine.sv|engine|cmd_take[intake_pick] <= 1'b1;|cmd_take[intake_port] <= 1'b1;|take sent to the last port served"
   "request_engine.sv|engine|queue_write[p] + 6'(intake_busy \&\& intake_port == 3'(p));|queue_write[p];|command under intake not doomed"
@@ -49,7 +50,7 @@ PY
     sources="$dir/rtl/common/rrs_pkg.sv $dir/rtl/core/request_slots.sv $dir/rtl/core/request_engine.sv $here/tb_request_engine.sv"
     top=tb_request_engine
   fi
-  if ! verilator --binary -j "${JOBS:-6}" --timing -Wno-fatal -Wno-lint -Wno-style "$here/lint.vlt" $sources \
+  if ! verilator --binary -j "${JOBS:-3}" --timing -Wno-fatal -Wno-lint -Wno-style "$here/lint.vlt" $sources \
        --top-module $top -Mdir "$dir/obj" -o sim > "$dir/build.log" 2>&1; then
     echo "FAIL fault $index ($name): does not build"
     status=1

@@ -629,6 +629,13 @@ module tb_request_engine;
       end
   end
 
+  // registered loss test against its definition
+  always @(posedge clk_core)
+    if (!rst_core)
+      for (int p = 0; p < 8; p++)
+        if (dut.in_loss[p] != (dut.loss_active[p] && dut.head_ptr[p] != dut.loss_end[p]))
+          fail($sformatf("port %0d in_loss disagrees with the loss range", p));
+
   always @(posedge clk_core)
     if (debug && dut.slots.s3_valid && dut.slots.s3_tag == 9'(debug_tag))
       $display("%0d s3 op %0d state %0d gen %0d tries %0d reissue %0b failed %0b push %0b", cycle, dut.slots.s3_op,
