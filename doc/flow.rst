@@ -525,24 +525,69 @@ Out-of-context timing
 ---------------------
 
 ``scripts/ooc.sh`` synthesizes each core unit alone and places and routes it
-with ``nextpnr-ecp5 --out-of-context``, every unit as its own process. The
-clock targets are a third above the real clocks and are set in a pre-pack
-file under ``constraints/ooc``.
+with ``nextpnr-ecp5 --out-of-context``, every unit as its own process. A unit
+placed alone packs into a small region, while in the full design its
+neighbours, the block RAMs and the pins pull it apart. Every clock is
+therefore timed a third above its frequency, so that a unit keeps a quarter
+of its period for the routing that the full design adds.
+
+.. list-table:: Out-of-context targets
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Target
+     - Target period
+   * - ``clk_core``
+     - 87.5 MHz
+     - 11.43 ns
+     - 116.7 MHz
+     - 8.57 ns
+   * - ``clk_rx``, ``clk_tx``
+     - 125 MHz
+     - 8.00 ns
+     - 166.7 MHz
+     - 6.00 ns
+   * - ``clk_link_rx``
+     - 150 MHz
+     - 6.67 ns
+     - 200 MHz
+     - 5.00 ns
+
+The targets are set in the pre-pack files under ``constraints/ooc``, which
+``scripts/ooc.sh`` and the ``ooc`` target of ``tb/unit/request`` both read.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - Clock file
      - Clocks and targets
    * - ``pi_engine``, ``packetizer``, ``resp_framer``, ``request_engine``,
        ``cmd_parser``, ``reg_unit``
+     - ``core.py``
      - ``clk_core`` 116.7 MHz
    * - ``reorder_slice`` (read side)
+     - ``core.py``
      - ``clk_core`` 116.7 MHz
    * - ``mac_port_logic``
+     - ``mac_port_logic.py``
      - ``clk_rx`` and ``clk_tx`` 166.7 MHz, ``clk_core`` 116.7 MHz
    * - ``link_train``, ``link_decoder``, ``link_piece``
+     - ``link_rx.py``
      - ``clk_link_rx`` 200 MHz
+
+No unit has a raised target in these files. The protection-information
+engine and the packetizer are also run against 150 MHz, and the link receive
+units against 230 MHz, because their nets in the routed full design stretch
+further than the third allows (Protection-information engine and response
+framing, Timing and resources, and Host link, Results). Those runs are studies
+made with an edited clock file, and the units pass or fail ``make ooc`` on the
+figures above. The unit benches of the MAC port logic, the register unit and
+the link monitor time ``clk_core`` at 7.6 ns (131.6 MHz) with their own
+settings, which is stricter than the table and is not read from
+``constraints/ooc``.
 
 Out of context, the ports are not registered, so only paths from register to
 register are timed. The write side of ``reorder_slice`` has none (its inputs

@@ -5,7 +5,7 @@ ROOT   := ../../..
 BUILD  ?= $(ROOT)/build/request
 SEED   ?= 1
 DEVICE := --85k --package CABGA554 --speed 8
-JOBS   ?= 6
+JOBS   ?= 3
 
 PKG    := $(ROOT)/rtl/common/rrs_pkg.sv
 PARSER := $(PKG) $(ROOT)/rtl/core/cmd_parser.sv
@@ -46,7 +46,7 @@ seeds: $(BUILD)/sim/tb_cmd_parser $(BUILD)/sim/tb_request_engine
 
 # each planted fault must make a testbench fail
 faults:
-	./faults.sh $(BUILD)/faults
+	JOBS=$(JOBS) ./faults.sh $(BUILD)/faults
 
 $(BUILD)/cmd_parser.json: $(PARSER)
 	@mkdir -p $(BUILD)
@@ -62,10 +62,17 @@ synth: $(BUILD)/cmd_parser.json $(BUILD)/request_engine.json
 	grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4' $(BUILD)/cmd_parser_stat.txt
 	grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4' $(BUILD)/request_engine_stat.txt
 
-ooc: $(BUILD)/request_engine.json ooc_clock.py
-	nextpnr-ecp5 $(DEVICE) --out-of-context --json $< --pre-pack ooc_clock.py --seed $(SEED) \
-	  --report $(BUILD)/ooc_seed$(SEED).json --log $(BUILD)/ooc_seed$(SEED).log > /dev/null 2>&1 || true
-	grep -E "Max frequency for clock +'clk_core'" $(BUILD)/ooc_seed$(SEED).log | tail -1 | grep PASS
+# both units against the core clock file that scripts/ooc.sh uses
+CLOCKS := $(ROOT)/constraints/ooc/core.py
+
+ooc: $(BUILD)/cmd_parser.json $(BUILD)/request_engine.json $(CLOCKS)
+	for unit in cmd_parser request_engine; do \
+	  nextpnr-ecp5 $(DEVICE) --out-of-context --json $(BUILD)/$$unit.json --pre-pack $(CLOCKS) --seed $(SEED) \
+	    --report $(BUILD)/$${unit}_ooc_seed$(SEED).json --log $(BUILD)/$${unit}_ooc_seed$(SEED).log > /dev/null 2>&1 & \
+	done; wait
+	for unit in cmd_parser request_engine; do \
+	  grep -E "Max frequency for clock +'clk_core'" $(BUILD)/$${unit}_ooc_seed$(SEED).log | tail -1 | sed "s/^/$$unit: /" | grep PASS; \
+	done
 
 clean:
 	rm -rf $(BUILD)
