@@ -825,8 +825,10 @@ module request_engine
   logic [7:0]       in_loss;
   logic [7:0]       head_void;
   logic [7:0][1:0]  head_code;
-  logic [7:0][6:0]  head_next;
-  logic [7:0][6:0]  alloc_next;
+  logic [7:0]       head_popping;
+  logic [7:0]       alloc_firing;
+  logic [7:0][6:0]  head_step;
+  logic [7:0][6:0]  alloc_step;
 
   always_comb
     for (int p = 0; p < 8; p++) begin
@@ -915,12 +917,16 @@ module request_engine
 
   // loss range test
   // in_loss equals loss_active && head_ptr != loss_end at every cycle. It is
-  // worked out from the next pointers into a register, to keep the pointer
+  // worked out for the next pointers into a register, to keep the pointer
   // compare off the head outputs and the pop that returns from the PI engine.
+  // The compares use the pointers and their increments, and the late pop and
+  // allocation only select among them.
   always_comb
     for (int p = 0; p < 8; p++) begin
-      head_next[p]  = head_ptr[p] + 7'(head_pop[p] && head_valid[p]);
-      alloc_next[p] = alloc_ptr[p] + 7'(alloc_fire && alloc_port == 3'(p));
+      head_popping[p] = head_pop[p] && head_valid[p];
+      alloc_firing[p] = alloc_fire && alloc_port == 3'(p);
+      head_step[p]    = head_ptr[p] + 7'd1;
+      alloc_step[p]   = alloc_ptr[p] + 7'd1;
     end
 
   always_ff @(posedge clk_core)
@@ -928,9 +934,13 @@ module request_engine
       if (rst_core)
         in_loss[p] <= 1'b0;
       else if (link_fall)
-        in_loss[p] <= head_next[p] != alloc_next[p];
+        case ({head_popping[p], alloc_firing[p]})
+          2'b10:   in_loss[p] <= head_step[p] != alloc_ptr[p];
+          2'b01:   in_loss[p] <= head_ptr[p] != alloc_step[p];
+          default: in_loss[p] <= head_ptr[p] != alloc_ptr[p];
+        endcase
       else
-        in_loss[p] <= in_loss[p] && head_next[p] != loss_end[p];
+        in_loss[p] <= in_loss[p] && !(head_popping[p] && head_step[p] == loss_end[p]);
 
   // slot pipeline
 
