@@ -136,7 +136,10 @@ words (320 bytes), and the last chunk holds the rest. Chunk n of a port uses
 slot n mod 64 and the tag is {port, slot}. Slots are allocated and freed in
 order, and a chunk's record (command entry, chunk index, words, first, last,
 void and its status) is written into a per-slot record RAM when the slot is
-allocated.
+allocated. The record RAM has one read port, which the issue builder takes
+ahead of the heads. Its read data is registered once more in the fabric
+before any use, so a record read takes two cycles and the block RAM's
+clock-to-output does not reach the eight head registers or the offset adder.
 
 The allocator serves the ports round robin. For the chosen port it works out
 the next chunk into registers and offers it to the slot pipeline. The port
@@ -265,6 +268,12 @@ or the command was aborted. The status of a void chunk is, in this order, the
 status that voided the command first, RETRIES for a failed chunk, the
 record's status, and PATH_DOWN for a lost chunk.
 
+A head is loaded three cycles after its record read is granted. Every term of
+the void and status outputs is a register. The test of the head pointer
+against the lost range is worked out from the next head and allocation
+pointers, so only a few LUTs lie between those registers and the PI engine,
+whose pop returns to the head pointer in the same cycle.
+
 Timeouts and retries
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -352,10 +361,10 @@ chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 
 The engine's own delays come off that figure. A pop reaches the allocator
 after at most 7 cycles, the allocation takes 3 cycles, the pipeline 3 and the
-request builder about 9, and a completing event makes the head ready after 5.
+request builder about 10, and a completing event makes the head ready after 5.
 With all eight ports allocating and events alternating, the wait for the
-allocator and the pipeline adds at most 48 cycles. That is about 75 cycles
-(0.86 us), so the allowance left for the shelf controller is 82.8 us.
+allocator and the pipeline adds at most 48 cycles. That is about 76 cycles
+(0.87 us), so the allowance left for the shelf controller is 82.8 us.
 
 For single-block commands in strip mode a command is two chunks and 652 wire
 bytes (5.216 us), so 64 slots hold 32 commands and the same reasoning gives
@@ -383,50 +392,62 @@ Resources
      - 1
      - 1,200 LUTs and 1 EBR with the framer
    * - request engine
-     - 4,255
+     - 4,566
      - 354
      - 48
-     - 3,355
+     - 3,404
      - 7
      - 2,500 LUTs and 4 EBR
 
 The engine's EBRs are the command queue (3), the slot table (2), the chunk
 records (1) and the timer table (1). The descriptors alone (8 ports, 32
 entries, 168 bits) need 2.3 blocks, and the slot table is 59 bits wide, so
-neither fits in fewer. The engine is 1.7 times its LUT estimate, and about
+neither fits in fewer. The engine is 1.8 times its LUT estimate, and about
 1,400 of its flip-flops hold the eight ``desc`` outputs, because the engine
 holds its own copy of every descriptor. Selecting one of eight 180-bit
 descriptors at the intake took 4,900 LUT4 in the engine and 162 in each
-parser. The word-wide handover takes 4,255 and 260, so about 650 LUTs moved
+parser. The word-wide handover took 4,255 and 260, so about 650 LUTs moved
 from the engine into the parsers and the design as a whole gained about 140.
+The registered record read and the registered loss test then brought the
+engine to 4,566.
 
-``make ooc`` places and routes the engine alone with nextpnr-ecp5
-``--out-of-context`` against 116.7 MHz, a third above ``clk_core``.
+``make ooc`` and the ``ooc`` target of ``tb/unit/request`` place and route
+each unit alone with nextpnr-ecp5 ``--out-of-context`` against 116.7 MHz, a
+third above ``clk_core``. The table gives seed 1 before the handover rework
+(``SEED=1 scripts/ooc.sh`` on commit adc646a) and after it (``make -C
+tb/unit/request synth ooc SEED=1`` on the commit that adds this table).
 
-.. list-table:: Engine out of context, 116.7 MHz target
+.. list-table:: Out of context, seed 1, 116.7 MHz target
    :header-rows: 1
 
-   * - Seed
-     - Fmax (MHz)
-   * - 1
+   * - Unit
+     - Before (MHz)
+     - Before (LUTs)
+     - After (MHz)
+     - After (LUTs)
+   * - command parser
+     - 148.99
+     - 296
+     - 146.84
+     - 394
+   * - request engine
      - 120.88
-   * - 2
-     - 124.91
-   * - 3
-     - 130.33
-   * - 4
-     - 126.25
+     - 6,248
+     - 131.03
+     - 5,914
 
-The worst path on seed 1 (8.27 ns) runs from the registered chunker
-requests through the round-robin pick of the queue read port into the
-chunker state. The stage 2 paths of the slot pipeline follow at about 7.5 ns.
+The LUT counts are the TRELLIS_COMB cells after packing. The engine's worst
+path on seed 1 before the rework ran from the registered chunker requests
+through the round-robin pick of the queue read port into the chunker state
+(8.27 ns). Only seed 1 has been run after it.
 
 Verification
 ------------
 
 ``tb/unit/request`` holds a self-checking Verilator testbench for each unit,
 and ``make`` there runs lint, both testbenches, the planted faults, synthesis
-and an out-of-context place and route of the engine.
+and an out-of-context place and route of both units against the core clock
+file of ``make ooc``.
 
 The parser testbench sends every parse rule, path-down and disabled ports,
 a full table, a full reject queue, 3,000 random commands with back-pressure
@@ -446,7 +467,8 @@ traffic. It checks every read request (tag order, generation step, epoch,
 fields, no read while the link is down or after an abort), every head (slot
 order, fields, completeness of data chunks, the cause of the first void
 status of each command), that every command ends, that no open read outlives
-the timeout by more than a scan round, and the four statistics. The timeout
+the timeout by more than a scan round, the four statistics, and at every
+cycle the registered loss test against its definition. The timeout
 count is checked within a range, because a third failure by timeout is not
 visible outside the engine. After the clean traffic, a directed phase sends
 the two pieces of one chunk 1 to 6 cycles apart with nothing else in the
@@ -460,10 +482,11 @@ seeds`` runs both testbenches with seeds 1 to 20.
 Known weaknesses
 ----------------
 
-- The engine meets the 116.7 MHz of ``make ooc`` but not the 7.6 ns
-  (131.6 MHz) of ``ooc_clock.py``, which the ``ooc`` target of
-  ``tb/unit/request`` checks. Its worst path is 8.27 ns on seed 1.
-- The engine uses 1.7 times its LUT estimate and three more EBRs than
+- The head outputs still pass through a few LUTs of the engine, and
+  ``head_pop`` and ``abort`` from the PI engine still feed the head pointer,
+  the sticky void state and the chunkers through logic in the same cycle.
+  Making them registers would move the head handshake by a cycle.
+- The engine uses 1.8 times its LUT estimate and three more EBRs than
   estimated. Much of the excess is the ``desc`` registers.
 - The statistics after the core reset are not checked, because events lost in
   the reset make them unpredictable.
