@@ -10,9 +10,9 @@ module tb_request_engine;
 
   logic          rst_core;
   logic          rst_core_por;
-  logic [7:0]    cmd_valid;
-  cmd_desc_t     cmd [8];
-  logic [7:0]    cmd_ready;
+  logic [7:0]       cmd_valid;
+  logic [7:0][35:0] cmd_word;
+  logic [7:0]       cmd_take;
   logic          issue_valid;
   issue_t        issue;
   logic          issue_ready;
@@ -137,6 +137,8 @@ module tb_request_engine;
   Read          event_read_queue [$];
 
   bit host_enabled = 1;
+  int handover_drop = -1;
+  longint drop_start = -1;
   bit pops_enabled = 1;
   int issue_ready_percent = 85;
   int pop_percent = 70;
@@ -502,6 +504,8 @@ module tb_request_engine;
   // stimulus and checks, all on the rising edge
   logic link_up_before = 1'b1;
   logic rst_core_before = 1'b1;
+  logic [36*DESC_WORDS-1:0] sending [8];
+  int send_word [8] = '{default: 0};
 
   always @(posedge clk_core) begin
     cycle++;
@@ -547,11 +551,21 @@ module tb_request_engine;
 
       // commands
       for (int p = 0; p < 8; p++)
-        if (cmd_valid[p] && cmd_ready[p]) begin
+        if (cmd_valid[p] && cmd_take[p]) begin
           automatic Command c = pending[p].pop_front();
           c.accept_cycle = cycle;
           open_commands[p].push_back(c);
+          sending[p] = pack_desc(c.d);
+          send_word[p] = 1;
+          if (handover_drop >= 0)
+            drop_start = cycle + handover_drop;
         end
+
+      // link loss placed inside a handover
+      if (cycle == drop_start)
+        link_up <= 1'b0;
+      else if (cycle == drop_start + 2)
+        link_up <= 1'b1;
 
       // reads and events
       if (issue_valid && issue_ready)
@@ -575,9 +589,19 @@ module tb_request_engine;
     end
 
     // drive the next cycle
+    // Each port behaves like a parser: word 0 waits with the valid, and after
+    // a take the valid drops and words 1 to 4 follow one a cycle.
     for (int p = 0; p < 8; p++) begin
-      cmd_valid[p] <= pending[p].size() != 0 && !rst_core;
-      if (pending[p].size() != 0) cmd[p] <= pending[p][0].d;
+      if (rst_core)
+        send_word[p] = 0;
+      if (send_word[p] != 0) begin
+        cmd_valid[p] <= 1'b0;
+        cmd_word[p] <= sending[p][36*send_word[p] +: 36];
+        send_word[p] = send_word[p] == DESC_WORDS - 1 ? 0 : send_word[p] + 1;
+      end else begin
+        cmd_valid[p] <= pending[p].size() != 0 && !rst_core;
+        if (pending[p].size() != 0) cmd_word[p] <= pack_desc(pending[p][0].d)[35:0];
+      end
     end
 
     issue_ready <= $urandom_range(1, 100) <= issue_ready_percent;
@@ -604,6 +628,13 @@ module tb_request_engine;
         end
       end
   end
+
+  // registered loss test against its definition
+  always @(posedge clk_core)
+    if (!rst_core)
+      for (int p = 0; p < 8; p++)
+        if (dut.in_loss[p] != (dut.loss_active[p] && dut.head_ptr[p] != dut.loss_end[p]))
+          fail($sformatf("port %0d in_loss disagrees with the loss range", p));
 
   always @(posedge clk_core)
     if (debug && dut.slots.s3_valid && dut.slots.s3_tag == 9'(debug_tag))
@@ -771,6 +802,21 @@ module tb_request_engine;
     end
   endtask
 
+  // A two-cycle link loss starts 0 to 2 cycles after the take is seen, while
+  // the engine writes the descriptor and before its write pointer moves.
+  // The command counts as taken, so it must end with PATH_DOWN.
+  task automatic loss_in_handover();
+    for (int delay = 0; delay <= 2; delay++) begin
+      automatic Command c = new_command(0);
+      handover_drop = delay;
+      pending[0].push_back(c);
+      drain("loss in handover", 100000);
+      handover_drop = -1;
+      if (!c.in_void || c.first_void != ST_PATH_DOWN)
+        fail($sformatf("loss in handover: delay %0d, command not ended with PATH_DOWN", delay));
+    end
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("commands=%d", commands_per_port)) ;
@@ -797,7 +843,7 @@ module tb_request_engine;
     desc_pop = '0;
     abort = '0;
     tag_timeout_us = 16'(timeout_us);
-    for (int p = 0; p < 8; p++) cmd[p] = '0;
+    cmd_word = '0;
     wait_cycles(4);
     rst_core_por <= 1'b0;
     wait_cycles(2);
@@ -817,6 +863,9 @@ module tb_request_engine;
     // pieces of one chunk at set spacings
     spaced_pieces();
     check_counters("spaced pieces");
+
+    loss_in_handover();
+    check_counters("loss in handover");
 
     // faults, stale pieces, aborts and retries
     fault_percent = 6;
