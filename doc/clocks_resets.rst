@@ -202,7 +202,7 @@ are ``rst_rx`` into the ``clk_core`` acknowledge synchronizer of the receive
 FIFO, ``rst_tx`` into the ``clk_core`` status synchronizer of the TX frame
 buffer, and ``rst_core`` into the clear of the station address flag in
 ``clk_rx``. The host link spans the die from bank 6 to bank 3, so it takes a
-copy per block and per crossing: training, piece checks, monitor, each side of
+copy per block and per crossing: training, decoder, piece checks, monitor, each side of
 its three FIFOs and each gearing synchronizer.
 
 ================  ===============================================================  ======
@@ -215,11 +215,11 @@ Domain reset      Taken by                                                      
                   framer n, engines 0 and 1, packetizers 0 and 1, request
                   engine, host link
 ``rst_core_por``  request engine, register unit, reset controller                  3
-``rst_link_rx``   host link                                                        7
+``rst_link_rx``   host link                                                        8
 ``rst_link_tx``   host link                                                        3
 ================  ===============================================================  ======
 
-The synthesized netlist must hold 184 flip-flops from ``reset_copy.sv`` (88
+The synthesized netlist must hold 186 flip-flops from ``reset_copy.sv`` (89
 unit copies and 4 relays of two flip-flops), each with ``keep``, and 13
 ``keep`` flip-flops in the reset controller (the power-on replicas). Every
 domain reset output of the controller must drive copies only, the first

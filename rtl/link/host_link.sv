@@ -54,12 +54,13 @@ module host_link
   logic                  train_word_zero;
 
   // own copies of the domain resets, one per block and one per crossing use
-  logic train_reset, piece_reset, issue_read_reset, request_write_reset, event_write_reset;
+  logic train_reset, decoder_reset, piece_reset, issue_read_reset, request_write_reset, event_write_reset;
   logic request_read_reset, tx_reset;
   logic issue_write_reset, event_read_reset, monitor_reset, rx_gear_core_reset, tx_gear_core_reset;
   logic rx_gear_domain_reset, tx_gear_domain_reset, monitor_link_reset, core_reset_sample;
 
   reset_copy train_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(train_reset));
+  reset_copy decoder_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(decoder_reset));
   reset_copy piece_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(piece_reset));
   reset_copy issue_read_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(issue_read_reset));
   reset_copy request_write_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(request_write_reset));
@@ -149,7 +150,7 @@ module host_link
 
   link_decoder decoder (
     .clk_link_rx  (clk_link_rx),
-    .rst_link_rx  (train_reset),
+    .rst_link_rx  (decoder_reset),
     .trained      (trained),
     .code_in      (train_code),
     .word_in      (train_word),
@@ -161,14 +162,14 @@ module host_link
   );
 
   always_ff @(posedge clk_link_rx)
-    if (train_reset)
+    if (decoder_reset)
       framing_lost <= 1'b0;
     else if (sequence_lost || piece_framing_error)
       framing_lost <= 1'b1;
 
   // clock activity for the monitor
   always_ff @(posedge clk_link_rx)
-    if (train_reset)
+    if (decoder_reset)
       activity <= '0;
     else
       activity <= activity + 3'd1;

@@ -10,7 +10,7 @@ COPIES = {
     "rst_tx": 16,
     "rst_core": 43,
     "rst_core_por": 3,
-    "rst_link_rx": 7,
+    "rst_link_rx": 8,
     "rst_link_tx": 3,
 }
 # relay copies between the controller and the unit copies, and the unit copies behind each
