@@ -11,6 +11,7 @@ int main(int argc, char** argv) {
   uint64_t seed = 0;
   bool verbose = false;
   unsigned idle_between = 0;
+  double window_us = 0.0;
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
     if (arg == "--test" && i + 1 < argc) name = argv[++i];
@@ -18,11 +19,12 @@ int main(int argc, char** argv) {
     else if (arg == "--coverage" && i + 1 < argc) coverage = argv[++i];
     else if (arg == "--verbose") verbose = true;
     else if (arg == "--idle-between" && i + 1 < argc) idle_between = unsigned(std::strtoul(argv[++i], nullptr, 0));
+    else if (arg == "--window" && i + 1 < argc) window_us = std::strtod(argv[++i], nullptr);
     else if (arg == "--list") {
       for (const auto& test : test_cases()) std::printf("%s\n", test.name);
       return 0;
     } else {
-      std::fprintf(stderr, "usage: %s --test NAME [--seed N] [--coverage FILE] [--verbose] [--idle-between WORDS] | --list\n", argv[0]);
+      std::fprintf(stderr, "usage: %s --test NAME [--seed N] [--coverage FILE] [--verbose] [--idle-between WORDS] [--window US] | --list\n", argv[0]);
       return 2;
     }
   }
@@ -40,6 +42,7 @@ int main(int argc, char** argv) {
   options.seed = seed ? seed : std::hash<std::string>()(name);
   options.verbose = verbose;
   options.shelf.idle_between_pieces = idle_between;
+  options.shelf.window = static_cast<Time>(window_us * 1e6);
   if (name.rfind("rate", 0) == 0) options.tag_timeout_us = 500;
 
   SenderDevice device(coverage);

@@ -168,10 +168,14 @@ bool Shelf::next_piece_word(uint8_t& code, uint64_t& word) {
     if (config_.idle_probability > 0.0 &&
         std::uniform_real_distribution<double>(0.0, 1.0)(random_) < config_.idle_probability)
       return false;
-    HostRead* read = nullptr;
+    double due = kNever;
+    HostRead* read = config_.window ? due_read(due) : nullptr;
     for (int i = 0; i < 8 && !read; ++i) {
       int port = (next_port_ + i) % 8;
       read = choose_read(port);
+
+      // nothing may still be on the link when a held group has to start
+      if (read && next_word_ + (read->pieces[read->next_piece].count + 2) * word_time() > due) read = nullptr;
       if (read) next_port_ = (port + 1) % 8;
     }
     if (!read) return false;
@@ -213,7 +217,7 @@ HostRead* Shelf::choose_read(int port) {
       for (HostRead* read : eligible)
         if (read->sequence / kShuffleWindow == group && (!best || read->sequence > best->sequence))
           best = read;
-      return best;
+      return best && held_to_deadline(*best) ? nullptr : best;
     }
   }
   return nullptr;
@@ -235,6 +239,57 @@ bool Shelf::group_released(int port, uint64_t group) {
   }
   if (release) released_groups_[port] = group + 1;
   return release;
+}
+
+// the oldest read of a group whose youngest has been requested waits for the group's deadline
+bool Shelf::held_to_deadline(const HostRead& read) const {
+  if (!config_.window || config_.shuffle != Shuffle::Held32 || read.sequence % kShuffleWindow != 0) return false;
+  return group_youngest_[read.port].count(read.sequence / kShuffleWindow) != 0;
+}
+
+// The rest of each port's oldest group is a job that must end by the group's
+// deadline. The jobs are placed back to back from the latest deadline down, and
+// the read to send is returned once the first of them is due. Otherwise start
+// is set to the time at which it will be.
+HostRead* Shelf::due_read(double& start) {
+  struct Job {
+    int port;
+    uint64_t group;
+    double deadline;
+    double words;
+  };
+  std::vector<Job> jobs;
+  for (int port = 0; port < 8; ++port) {
+    auto& queue = pending_[port];
+    if (queue.empty()) continue;
+    uint64_t oldest = queue.front()->sequence;
+    for (HostRead* read : queue) oldest = std::min(oldest, read->sequence);
+    uint64_t group = oldest / kShuffleWindow;
+    auto youngest = group_youngest_[port].find(group);
+    if (youngest == group_youngest_[port].end()) continue;
+    Job job{port, group, double(youngest->second + config_.window), 0.0};
+    for (HostRead* read : queue)
+      if (read->sequence / kShuffleWindow == group && !read->stale)
+        for (size_t i = read->next_piece; i < read->pieces.size(); ++i) job.words += read->pieces[i].count + 2;
+    jobs.push_back(job);
+  }
+  if (jobs.empty()) return nullptr;
+
+  std::sort(jobs.begin(), jobs.end(), [](const Job& a, const Job& b) { return a.deadline < b.deadline; });
+  double latest = jobs.back().deadline;
+  for (size_t j = jobs.size(); j-- > 0;) {
+    latest = std::min(latest, jobs[j].deadline) - jobs[j].words * word_time();
+    if (j == 0) start = latest;
+  }
+  if (next_word_ + word_time() <= start) return nullptr;
+
+  // youngest first, so the oldest read goes last
+  HostRead* best = nullptr;
+  for (HostRead* read : pending_[jobs.front().port])
+    if (read->sequence / kShuffleWindow == jobs.front().group && !read->stale &&
+        (!best || read->sequence > best->sequence))
+      best = read;
+  return best;
 }
 
 bool Shelf::all_requested(int port) const {
@@ -308,8 +363,12 @@ void Shelf::load_piece(HostRead& read) {
           longest_overtake_[port] = std::max(longest_overtake_[port], newest_done_[port] - read.sequence);
         if (++group_done_[port][group] == kShuffleWindow) {
           auto youngest = group_youngest_[port].find(group);
-          if (youngest != group_youngest_[port].end())
-            longest_window_[port] = std::max(longest_window_[port], now - youngest->second);
+          Time end = static_cast<Time>(std::llround(next_word_ + double(piece_words_.size()) * word_time()));
+          if (youngest != group_youngest_[port].end()) {
+            longest_window_[port] = std::max(longest_window_[port], end - youngest->second);
+            shortest_window_[port] = std::min(shortest_window_[port], end - youngest->second);
+            ++windows_[port];
+          }
           group_done_[port].erase(group);
           group_youngest_[port].erase(group);
         }

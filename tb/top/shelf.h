@@ -35,6 +35,9 @@ struct ShelfConfig {
   unsigned idle_between_pieces = 0;
   int delayed_chunk = -1;                    // first issue of this chunk index of every command waits
   Time delay = 0;
+  // Held32 only: when set, the rest of each group goes out so that its last piece, the oldest read,
+  // ends this long after the request of the group's youngest read
+  Time window = 0;
 };
 
 // one issue of a host read as the shelf controller saw it
@@ -107,10 +110,12 @@ class Shelf {
   Time first_chunk_sent(int port, size_t command) const;
   // every piece of the port's first 64 reads handed to the link, the window that the sender issues at once
   Time first_window_sent(int port) const { return first_window_sent_[port]; }
-  // after the first window: the longest time from the request of a group's youngest read to the last
-  // piece of the group (host latency plus the return time of the window), and the most reads that
-  // completed ahead of an older one
+  // after the first window: the longest and shortest time from the end of the request of a group's
+  // youngest read to the end of the group's last piece (host latency plus the return time of the
+  // window), the number of groups, and the most reads that completed ahead of an older one
   Time longest_window(int port) const { return longest_window_[port]; }
+  Time shortest_window(int port) const { return shortest_window_[port]; }
+  uint64_t windows(int port) const { return windows_[port]; }
   uint64_t longest_overtake(int port) const { return longest_overtake_[port]; }
   // no further command will come, so Held32 lets a group go once the known commands are requested
   void last_commands_sent() { last_commands_ = true; }
@@ -144,6 +149,9 @@ class Shelf {
   HostRead* choose_read(int port);
   bool group_released(int port, uint64_t group);
   bool all_requested(int port) const;
+  double word_time() const { return 2 * 2 * kBitPs * (1.0 + config_.ppm * 1e-6); }
+  HostRead* due_read(double& start);
+  bool held_to_deadline(const HostRead& read) const;
   void load_piece(HostRead& read);
 
   // receive side, sender to controller
@@ -187,6 +195,8 @@ class Shelf {
   std::array<std::map<uint64_t, Time>, 8> group_youngest_;
   std::array<uint64_t, 8> newest_done_{};
   std::array<Time, 8> longest_window_{};
+  std::array<Time, 8> shortest_window_{kNever, kNever, kNever, kNever, kNever, kNever, kNever, kNever};
+  std::array<uint64_t, 8> windows_{};
   std::array<uint64_t, 8> longest_overtake_{};
   std::array<unsigned, 8> first_window_count_{};
   std::array<Time, 8> first_window_sent_{kNever, kNever, kNever, kNever, kNever, kNever, kNever, kNever};

@@ -962,7 +962,11 @@ struct RateRun {
   unsigned backlog;                              // commands kept open or queued per port
   Time length;
   Time latency = 20 * kUs;
+  Time window = 0;                               // oldest read of each group held to this window
 };
+
+// host latency plus the return time of the window that the interface gives the shelf controller
+constexpr Time kAllowance = 81500 * kNs;
 
 bool rate(Bench& bench, const RateRun& run) {
   bench.set_payload_size(1482);
@@ -971,10 +975,15 @@ bool rate(Bench& bench, const RateRun& run) {
   bench.shelf.config().latency_jitter = 2 * kUs;
   bench.shelf.config().min_piece = 16;
   bench.shelf.config().max_piece = 40;
+  // a window given on the command line replaces the allowance in the edge runs
+  Time held = run.window && bench.shelf.config().window ? bench.shelf.config().window : run.window;
+  bench.shelf.config().window = held;
   TB_INFO("rate run: %s, %s blocks, %u-block commands, %u kept per port, %.0f us of commands, host latency "
           "%.0f to %.0f us", run.mode < 0 ? "every mode in turn" : kModeNames[run.mode],
           run.block_4k ? "4,096-byte" : "512-byte", run.blocks, run.backlog, run.length / 1e6, run.latency / 1e6,
           (run.latency + 2 * kUs) / 1e6);
+  if (held)
+    TB_INFO("the oldest read of every group ends %.3f us after the request of the youngest", held / 1e6);
 
   // commands kept queued so that no port runs dry, the next one sent as soon as a status arrives
   std::array<unsigned, 8> sent{};
@@ -1040,13 +1049,29 @@ bool rate(Bench& bench, const RateRun& run) {
             "%.1f MB/s, longest gap %.2f us at %.3f us", port, settled / 1e6, size_t(frames.end() - first),
             span * 1e6, percent, payload, gap / 1e6, gap_at / 1e6);
     double window = bench.shelf.longest_window(port) / 1e6;
-    TB_INFO("port %d: longest window %.1f us (host latency and return of 32 reads), a read overtaken by up to %llu",
-            port, window, static_cast<unsigned long long>(bench.shelf.longest_overtake(port)));
+    double shortest = bench.shelf.windows(port) ? bench.shelf.shortest_window(port) / 1e6 : 0.0;
+    double allowance = kAllowance / 1e6;
+    TB_INFO("port %d: windows %.3f to %.3f us over %llu groups (host latency and return of 32 reads), a read "
+            "overtaken by up to %llu", port, shortest, window,
+            static_cast<unsigned long long>(bench.shelf.windows(port)),
+            static_cast<unsigned long long>(bench.shelf.longest_overtake(port)));
     if (bench.shelf.longest_overtake(port) < 31)
       TB_ERROR("port %d: no read was overtaken by 31 younger ones, so the worst shuffle was not reached", port);
-    if (percent < 99.0 && window > 83.7) {
-      TB_ERROR("port %d below line rate: %.2f%% busy after the first window, with the shelf beyond its 83.7 us "
-               "obligation, so the run cannot judge the port", port, percent);
+
+    // A run held to the allowance fails when the shelf goes beyond it, because it
+    // could then blame the sender for the shelf's delay, and when no window comes
+    // within 0.2 us of it, because it would then not test the allowance.
+    if (held && (bench.shelf.longest_window(port) > held || bench.shelf.windows(port) == 0)) {
+      TB_ERROR("port %d: window of %.3f us beyond the %.3f us allowed, so the run cannot judge the port", port,
+               window, held / 1e6);
+      fast = false;
+    } else if (held && bench.shelf.longest_window(port) + 200 * kNs < held) {
+      TB_ERROR("port %d: longest window %.3f us, short of the %.3f us allowed", port, window, held / 1e6);
+      fast = false;
+    }
+    if (percent < 99.0 && window > allowance) {
+      TB_ERROR("port %d below line rate: %.2f%% busy after the first window, with the shelf beyond the %.1f us "
+               "allowance, so the run cannot judge the port", port, percent, allowance);
       fast = false;
     } else if (percent < 99.0) {
       TB_ERROR("port %d below line rate: %.2f%% busy after the first window", port, percent);
@@ -1079,8 +1104,10 @@ bool rate_single_pass(Bench& bench) { return rate(bench, {2, false, 1, 32, kSing
 bool rate_single_insert_4k(Bench& bench) { return rate(bench, {0, true, 1, 31, kSingleRun}); }
 bool rate_single_strip_4k(Bench& bench) { return rate(bench, {1, true, 1, 31, kSingleRun}); }
 bool rate_single_pass_4k(Bench& bench) { return rate(bench, {2, true, 1, 31, kSingleRun}); }
-// host latency raised until the longest windows come within 3% of the shelf's obligation
-bool rate_single_strip_edge(Bench& bench) { return rate(bench, {1, false, 1, 32, kSingleRun, 30 * kUs}); }
+// the oldest read of every group at the end of the allowance
+bool rate_single_insert_edge(Bench& bench) { return rate(bench, {0, false, 1, 32, kSingleRun, 20 * kUs, kAllowance}); }
+bool rate_single_strip_edge(Bench& bench) { return rate(bench, {1, false, 1, 32, kSingleRun, 20 * kUs, kAllowance}); }
+bool rate_single_pass_edge(Bench& bench) { return rate(bench, {2, false, 1, 32, kSingleRun, 20 * kUs, kAllowance}); }
 
 }  // namespace
 
@@ -1140,7 +1167,9 @@ const std::vector<TestCase>& test_cases() {
       {"rate_single_insert_4k", rate_single_insert_4k},
       {"rate_single_strip_4k", rate_single_strip_4k},
       {"rate_single_pass_4k", rate_single_pass_4k},
+      {"rate_single_insert_edge", rate_single_insert_edge},
       {"rate_single_strip_edge", rate_single_strip_edge},
+      {"rate_single_pass_edge", rate_single_pass_edge},
   };
   return cases;
 }
