@@ -495,7 +495,7 @@ Shelf controller obligations
    * - average piece size at full load
      - 16 words or more (assumed)
    * - host latency plus the return time of the window at line rate
-     - below 83.7 us (assumed)
+     - 81.5 us at most (assumed)
    * - once a request for a tag has been received, no piece of an earlier
        request for that tag is started
      - required
@@ -505,6 +505,15 @@ Shelf controller obligations
      - required
    * - request wait in the sender, link transit both ways and event wait
      - below 1 us in all (assumed)
+
+The window is taken at the shelf controller's pins. It runs from the last
+word of the request for the youngest of any 32 consecutive reads of a port to
+the last word of the last piece that answers those reads. The figure is what
+remains of 16 command times of single-block strip commands once the sender's
+own delays are taken off, as derived in Command parser and request engine,
+Host-latency allowance. Commands of a single 512-byte block reach line rate
+only with shorter windows, because an initiator's 32 open commands bind them
+first (same chapter, Single-block commands).
 
 The generation has 3 bits, so a late piece of an issue eight issues old would
 match. The first two obligations and the 1 us figure keep such a piece out,

@@ -293,17 +293,100 @@ slot of chunk n+31 is freed when chunk n-33 has been consumed, which is 32
 chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 83.7 us for its latency plus the return time of the window.
 
-The engine's own delays come off that figure. A pop reaches the allocator
-after at most 7 cycles, the allocation takes 3 cycles, the pipeline 3 and the
-request builder about 9, and a completing event makes the head ready after 5.
-With all eight ports allocating and events alternating, the wait for the
-allocator and the pipeline adds at most 48 cycles. That is about 75 cycles
-(0.86 us), so the allowance left for the shelf controller is 82.8 us.
-
 For single-block commands in strip mode a command is two chunks and 652 wire
 bytes (5.216 us), so 64 slots hold 32 commands and the same reasoning gives
-16 command times, 83.5 us. The 32-entry command queues of the parser and the
-engine cover this.
+16 command times, 83.46 us. This is the smaller of the two figures, and the
+allowance is taken from it.
+
+The sender's own delays come off that figure. In the request engine a pop
+reaches the allocator after at most 7 cycles, the allocation takes 3 cycles,
+the pipeline 3 and the request builder about 9, and a completing event makes
+the head ready after 5. With all eight ports allocating and events
+alternating, the wait for the allocator and the pipeline adds at most 48
+cycles.
+
+On the link a lone request takes 9 clk_link_rx cycles through the issue FIFO,
+the pointer stages, the holding register and the table write, then 23
+clk_link_tx cycles through the request FIFO, the ready flop, the seven check
+steps, its eight words and the output cells. Each request ahead of it adds
+nine clk_link_tx cycles, and at most twelve can be ahead. On the way back the
+last word of a piece passes the input cells, the deskew and the piece
+pipeline in about 90 ns, and the event FIFO's crossing takes up to five core
+cycles.
+
+.. list-table:: Sender delays in the allowance
+   :header-rows: 1
+
+   * - Delay
+     - Time
+   * - request engine, about 75 clk_core cycles
+     - 857 ns
+   * - twelve requests ahead in the issue and request FIFOs
+     - 720 ns
+   * - a request from its issue to the pins
+     - 213 ns
+   * - a piece from the pins to its event in clk_core
+     - 150 ns
+   * - total
+     - 1,940 ns
+
+This leaves 83.46 - 1.94 = 81.52 us, and the interface gives the shelf
+controller 81.5 us for its latency plus the return time of the window. The
+request builder offers at most one request every nine core cycles (103 ns),
+which is slower than the transmitter's 60 ns, so the twelve requests ahead
+are a bound and not a usual wait.
+
+Single-block commands
+~~~~~~~~~~~~~~~~~~~~~
+
+Single-block commands are bound by the command table before the slots. An
+initiator keeps at most 32 commands of a port open and learns from a status
+frame that one has closed. Command k+15 holds the youngest read of the window
+that ends with the first chunk of command k, so it can be sent only once the
+status frame of command k-17 has arrived, which is exactly 16 command times
+before command k must start on the wire. Those 83.46 us must hold the window
+and the sender's delays above, and also the initiator's reply, the command
+frame itself (0.58 us with its preamble), its way through the receive FIFO
+and the parser, and the reading and framing of command k after its last
+piece. None of these is in the 1.94 us.
+
+With the window at the full 81.5 us, single-block commands therefore fall
+below line rate in every mode. A deeper look-ahead in the engine cannot
+recover this. The slots of command k+15 were those of command k-17, and they
+were freed when that command was read, before its status frame left, so the
+reads wait only for the command itself.
+
+.. list-table:: Slowest port with single-block commands and every window held
+   :header-rows: 1
+
+   * - Window
+     - Insert
+     - Strip
+     - Pass
+   * - 78.0 us
+     - 99.64%
+     - 99.22%
+     - 99.45%
+   * - 78.5 us
+     - not run
+     - 98.80%
+     - not run
+   * - 79.5 us
+     - 98.96%
+     - 98.26%
+     - 98.77%
+   * - 81.5 us
+     - 98.28%
+     - 98.02%
+     - 98.44%
+
+The figures come from the edge rate runs at commit 9a34a41 with their default
+seeds, the 81.5 us row from ``make rate`` and the others from
+``build/tb/sim/Vtb_top --test NAME --window US`` (record Rate runs at the
+host-latency allowance). Single-block commands hold 99% of line rate in every
+mode with windows of 78.0 us, 3.5 us short of the allowance, and strip mode
+misses it at 78.5 us. The design review
+keeps this as finding 23 of its third table.
 
 Resources
 ~~~~~~~~~

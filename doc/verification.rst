@@ -315,10 +315,10 @@ Tests
    * - rate_single_insert_4k, rate_single_strip_4k, rate_single_pass_4k
      - as rate_single_block with one 4,096-byte block, one mode on every
        port, 31 kept open per port
-   * - rate_single_strip_edge
-     - as rate_single_strip with a host latency of 30 to 32 us, which puts
-       the longest windows within 3% of the shelf controller's 83.7 us
-       obligation
+   * - rate_single_insert_edge, rate_single_strip_edge,
+       rate_single_pass_edge
+     - as rate_single_block, one mode on every port, with the oldest read
+       of every group held to the end of the 81.5 us allowance
 
 Every run uses P = 1,482, TAG_TIMEOUT 500 us, pieces of 16 to 40 words and,
 unless stated, a host latency of 20 to 22 us. The shelf controller holds
@@ -342,14 +342,20 @@ busy for at least 99% of that time and on every port a read was overtaken by
 31 younger ones, which shows that the worst shuffle was reached.
 
 Each run also reports the payload rate, which is at most 125 MB/s x 1,482 /
-1,538 = 120.4 MB/s with full frames, and for each port the longest window.
-That is the time from the request of a group's youngest read to the last
-piece of the group, the host latency plus the return time of the window that
-the shelf controller obligations bound at 83.7 us. It is taken at the shelf
-controller from the arrival of the request to the hand-off of the last
-piece, so it is up to about 0.5 us shorter than seen from the sender. A port
-that falls below line rate while its window exceeded that bound cannot be
-judged, and the run fails with a message that says so.
+1,538 = 120.4 MB/s with full frames, and for each port the shortest and
+longest window. A window is the time from the end of the request of a
+group's youngest read to the end of the group's last piece, taken at the
+shelf controller's pins as the interface defines it. A port that falls below
+line rate while a window exceeded the 81.5 us allowance cannot be judged,
+and the run fails with a message that says so.
+
+In the three edge runs the shelf controller sends the rest of each group so
+that its oldest read ends exactly 81.5 us after the youngest read's request.
+The groups of all ports are placed back to back before their deadlines, and
+no other piece is started that would still be on the link when one of them
+is due, so some windows end a little earlier. Such a run fails when a window
+exceeds the allowance and when no window of a port comes within 0.2 us of
+it. ``--window US`` runs them with another window.
 
 Running
 -------
