@@ -58,7 +58,7 @@ commit changed the RTL, the figure was not made again unless this says so.
 
 | Item | Figure | Run |
 |---|---|---|
-| specification, interface, review table | `doc/`, 23 review rows, rows 20 to 23 still open (items 4 and 6 below) | committed |
+| specification, interface, review table | `doc/`, 22 review rows, rows 19 to 22 still open (item 6 below) | committed |
 | CI run time | 18 min 35 s for `bash .ci/run` on a fresh clone (15 cores, shared with a netlist build), 50 passed, 0 failed | a3983f9 |
 | Murphi models | link_protocol 18,204,680 states in 157 s, slot_pipeline (read latency two) 5,221,600 states in 53 s, no error | `make model` with the slot model of f9c8263 |
 | reference model unit tests | 56 passed, 0 failed | `make test` (CI) |
@@ -69,7 +69,7 @@ commit changed the RTL, the figure was not made again unless this says so.
 | top-level testbench | 41 of 41 pass (40 tests and the model self-test), no listed miss | `make sim-short` at 214c94d and f7354ed, and in CI at 4036495 |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests, `make test` |
 | planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1 and 2 left the table when their lines were removed, and row 5 was drawn | `make test` at 4036495 |
-| line rate | 14 of 17 runs hold at least 99.68% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones; the three single-block edge runs at the 81.5 us allowance fail (item 4) | `make rate` at 9a34a41, `runs/rate-run2.md` (earlier `runs/rate-run1.md`) |
+| line rate | 14 of 15 runs hold at least 99.3% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones (all 15 at 286834a and 2bae1a9) | `make rate` at 214c94d, `runs/rate-run1.md` |
 | line coverage | 95.8% of RTL lines (3,182 of 3,322) | `make coverage` at 214c94d |
 | netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 214c94d |
 | four-state run | no unknown control output after reset | `make icarus` at 214c94d |
@@ -102,19 +102,21 @@ These are the known issues, each with its reason.
    specification's for outstanding requests, which a rejected command never
    became. A port keeps at most 24 rejections, and a 25th is dropped without
    a status.
-4. The rate runs rate_single_insert_edge, rate_single_strip_edge and
-   rate_single_pass_edge fail at 9a34a41. They hold every window at the
-   81.5 us allowance, and single-block commands then reach only 98.02 to
-   99.32% of line rate, because an initiator's 32 open commands bind them
-   before the slots (review row 23). Every mode holds 99% with the windows
-   at 78.0 us (`runs/rate-run2.md`).
+4. The rate run rate_single_strip_edge fails at 214c94d. Its host latency of
+   30 to 32 us now gives windows of up to 87.2 us, beyond the shelf's 83.7 us
+   obligation, because the added pipeline stages lengthen the sender's own
+   part of the window, so the run cannot judge ports 0 and 5 (98.22% and
+   98.70% of line rate). It passed at 286834a with 99.30%. The run's host
+   latency must be set again from the new allowance, which first needs
+   review row 19 settled.
 5. With single 4,096-byte blocks the design answers TABLE_FULL to a 32nd
    open command where the reference model accepts it, because a table entry
    is freed up to about 2 us after the status frame has left. The interface
    manual does not say when a command stops counting as open, so the rate
    runs keep 31 such commands open (`runs/rate-run1.md`).
-6. Three review findings on the latest changes are open, none yet covered
-   by a test (review rows 20 to 22): the 1 us minimum tag timeout can fire
+6. Four review findings on the latest changes are open, none yet covered by
+   a test (review rows 19 to 22): the host-latency allowance leaves out the
+   link's own delay of about 0.9 us, the 1 us minimum tag timeout can fire
    with a piece in flight, a transmit reset during a flush can still send a
    second status, and the reset tests time the first access from the reset
    controller instead of from the units' own copies, two cycles later.
