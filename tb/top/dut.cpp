@@ -49,6 +49,7 @@ void SenderDevice::eval(Pins& pins, Time now) {
   pins.probe_rst_core = top.probe_rst_core;
   pins.probe_rst_link_rx = top.probe_rst_link_rx;
   pins.probe_rst_link_tx = top.probe_rst_link_tx;
+  pins.probe_cmd_taken = top.probe_cmd_taken;
 
   // an $error or $fatal in the RTL fails the test
   if (context_->gotError() || context_->gotFinish())

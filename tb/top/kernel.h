@@ -49,6 +49,9 @@ struct Pins {
   uint8_t probe_rst_core = 0;
   uint8_t probe_rst_link_rx = 0;
   uint8_t probe_rst_link_tx = 0;
+
+  // command handed from a port's parser to the request engine
+  uint8_t probe_cmd_taken = 0;
 };
 
 inline void set_bit8(uint8_t& field, int bit, bool value) {

@@ -292,6 +292,11 @@ HostRead* Shelf::due_read(double& start) {
   return best;
 }
 
+Time Shelf::group_end(int port, uint64_t group) const {
+  auto found = group_end_[port].find(group);
+  return found == group_end_[port].end() ? kNever : found->second;
+}
+
 bool Shelf::all_requested(int port) const {
   const PortCommands& own = ports_[port];
   uint32_t chunk = own.cursor_chunk;
@@ -364,6 +369,7 @@ void Shelf::load_piece(HostRead& read) {
         if (++group_done_[port][group] == kShuffleWindow) {
           auto youngest = group_youngest_[port].find(group);
           Time end = static_cast<Time>(std::llround(next_word_ + double(piece_words_.size()) * word_time()));
+          group_end_[port][group] = end;
           if (youngest != group_youngest_[port].end()) {
             longest_window_[port] = std::max(longest_window_[port], end - youngest->second);
             shortest_window_[port] = std::min(shortest_window_[port], end - youngest->second);

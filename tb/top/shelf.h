@@ -116,6 +116,8 @@ class Shelf {
   Time longest_window(int port) const { return longest_window_[port]; }
   Time shortest_window(int port) const { return shortest_window_[port]; }
   uint64_t windows(int port) const { return windows_[port]; }
+  // end of the last piece of a group after the first window, kNever when not seen
+  Time group_end(int port, uint64_t group) const;
   uint64_t longest_overtake(int port) const { return longest_overtake_[port]; }
   // no further command will come, so Held32 lets a group go once the known commands are requested
   void last_commands_sent() { last_commands_ = true; }
@@ -197,6 +199,7 @@ class Shelf {
   std::array<Time, 8> longest_window_{};
   std::array<Time, 8> shortest_window_{kNever, kNever, kNever, kNever, kNever, kNever, kNever, kNever};
   std::array<uint64_t, 8> windows_{};
+  std::array<std::map<uint64_t, Time>, 8> group_end_;
   std::array<uint64_t, 8> longest_overtake_{};
   std::array<unsigned, 8> first_window_count_{};
   std::array<Time, 8> first_window_sent_{kNever, kNever, kNever, kNever, kNever, kNever, kNever, kNever};

@@ -28,7 +28,8 @@ module tb_top (
   output logic        probe_rst_tx,
   output logic        probe_rst_core,
   output logic        probe_rst_link_rx,
-  output logic        probe_rst_link_tx
+  output logic        probe_rst_link_tx,
+  output logic [7:0]  probe_cmd_taken
 );
 
   // MDIO is open drain with a board pull-up
@@ -67,5 +68,8 @@ module tb_top (
   assign probe_rst_core    = dut.rst_core;
   assign probe_rst_link_rx = dut.rst_link_rx;
   assign probe_rst_link_tx = dut.rst_link_tx;
+
+  // a command handed from the parser to the request engine, for the turnaround figures
+  assign probe_cmd_taken = dut.cmd_valid & dut.cmd_ready;
 
 endmodule

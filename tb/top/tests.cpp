@@ -966,7 +966,88 @@ struct RateRun {
 };
 
 // host latency plus the return time of the window that the interface gives the shelf controller
-constexpr Time kAllowance = 81500 * kNs;
+constexpr Time kAllowance = 75000 * kNs;
+
+// The initiator tops up its commands at this period, which is also the reply
+// time after a status frame that the interface asks of the initiator driver.
+constexpr Time kInitiatorReply = 500 * kNs;
+
+// command turnaround at the pins
+struct Turnaround {
+  size_t groups = 0;
+  Time reply = 0;
+  Time frame = 0;
+  Time receive = 0;
+  Time engine = 0;
+  Time window = 0;
+  size_t idle = 0;
+  Time framing = 0;
+  Time total = 0;
+  Time command_time = 0;
+};
+
+// Command y of a single-block run is sent on the status frame of command y-32,
+// and its second chunk is the youngest read of the group whose oldest read is
+// the first chunk of command y-15. Each part of that loop is taken for every
+// group after the first window, and the longest is kept. The time from the last
+// piece to the data frame counts only where the port was idle before the frame,
+// because elsewhere it holds the wait for the wire.
+bool turnaround(Bench& bench, int port, const std::vector<std::shared_ptr<Submitted>>& issued,
+                const std::vector<Time>& taken, Turnaround& longest) {
+  std::vector<const Bench::WireFrame*> data, status;
+  for (const auto& frame : bench.wire_frames(port)) (frame.payload ? data : status).push_back(&frame);
+  if (data.size() != issued.size() || status.size() != issued.size() || taken.size() != issued.size()) {
+    TB_ERROR("port %d: %zu data and %zu status frames and %zu commands taken for %zu sent, so the turnaround "
+             "cannot be taken", port, data.size(), status.size(), taken.size(), issued.size());
+    return false;
+  }
+  std::map<uint64_t, const HostRead*> reads;
+  for (const HostRead& read : bench.shelf.history())
+    if (read.port == port && read.attempt == 0) reads[read.sequence] = &read;
+
+  longest.command_time = Time(data[0]->wire_bytes + status[0]->wire_bytes) * 8 * kNs;
+  for (uint64_t group = 2;; ++group) {
+    auto oldest = reads.find(group * 32);
+    auto youngest = reads.find(group * 32 + 31);
+    if (oldest == reads.end() || youngest == reads.end()) break;
+    size_t first = oldest->second->command;
+    size_t last = youngest->second->command;
+    Time end = bench.shelf.group_end(port, group);
+    if (end == kNever || oldest->second->chunk != 0 || last != first + 15 || last < 32) {
+      TB_ERROR("port %d: group %llu does not run from command %zu to %zu, so the turnaround cannot be taken", port,
+               static_cast<unsigned long long>(group), first, last);
+      return false;
+    }
+    const Submitted& command = *issued[last];
+    Time request = youngest->second->arrival;
+    Time status_end = status[last - 32]->end;
+    longest.reply = std::max(longest.reply, command.start - status_end);
+    longest.frame = std::max(longest.frame, command.end - command.start);
+    longest.receive = std::max(longest.receive, taken[last] - command.end);
+    longest.engine = std::max(longest.engine, request - taken[last]);
+    longest.window = std::max(longest.window, end - request);
+    if (data[first]->start > status[first - 1]->end + 200 * kNs) {
+      longest.framing = std::max(longest.framing, data[first]->start - end);
+      ++longest.idle;
+    }
+    longest.total = std::max(longest.total, data[first]->start - status_end);
+    ++longest.groups;
+  }
+  if (longest.groups == 0) {
+    TB_ERROR("port %d: no group after the first window, so the turnaround cannot be taken", port);
+    return false;
+  }
+  TB_INFO("port %d: turnaround over %zu groups, longest: reply %.3f, command frame %.3f, to the engine %.3f, "
+          "to the request at the shelf %.3f, window %.3f, status to data frame %.3f us (16 command times %.3f us)",
+          port, longest.groups, longest.reply / 1e6, longest.frame / 1e6, longest.receive / 1e6,
+          longest.engine / 1e6, longest.window / 1e6, longest.total / 1e6, 16 * longest.command_time / 1e6);
+  if (longest.idle)
+    TB_INFO("port %d: last piece to data frame %.3f us at most, over %zu groups with the port idle before it", port,
+            longest.framing / 1e6, longest.idle);
+  else
+    TB_INFO("port %d: last piece to data frame not seen, no group found the port idle", port);
+  return true;
+}
 
 bool rate(Bench& bench, const RateRun& run) {
   bench.set_payload_size(1482);
@@ -987,15 +1068,22 @@ bool rate(Bench& bench, const RateRun& run) {
 
   // commands kept queued so that no port runs dry, the next one sent as soon as a status arrives
   std::array<unsigned, 8> sent{};
+  std::array<std::vector<std::shared_ptr<Submitted>>, 8> issued;
+  auto taken = std::make_shared<std::array<std::vector<Time>, 8>>();
+  bench.kernel.watch([&kernel = bench.kernel, taken](const Pins& before) {
+    unsigned rising = kernel.pins().probe_cmd_taken & ~before.probe_cmd_taken & 0xFFu;
+    for (int port = 0; rising; ++port, rising >>= 1)
+      if (rising & 1) (*taken)[port].push_back(kernel.now());
+  });
   Time start = bench.kernel.now();
   while (bench.kernel.now() < start + run.length) {
     for (int port = 0; port < 8; ++port)
       while (bench.open_accepted(port) + bench.phy_tx[port]->queued() < run.backlog) {
         PiMode mode = kModes[run.mode < 0 ? (port + sent[port] / 4) % 3 : unsigned(run.mode)];
-        bench.send(port, make(bench, mode, run.block_4k, run.blocks));
+        issued[port].push_back(bench.send(port, make(bench, mode, run.block_4k, run.blocks)));
         ++sent[port];
       }
-    bench.kernel.run_for(500 * kNs);
+    bench.kernel.run_for(kInitiatorReply);
   }
   bench.shelf.last_commands_sent();
   bool ok = done(bench, 2000 * kUs);
@@ -1058,12 +1146,13 @@ bool rate(Bench& bench, const RateRun& run) {
     if (bench.shelf.longest_overtake(port) < 31)
       TB_ERROR("port %d: no read was overtaken by 31 younger ones, so the worst shuffle was not reached", port);
 
-    // A run held to the allowance fails when the shelf goes beyond it, because it
-    // could then blame the sender for the shelf's delay, and when no window comes
-    // within 0.2 us of it, because it would then not test the allowance.
-    if (held && (bench.shelf.longest_window(port) > held || bench.shelf.windows(port) == 0)) {
+    // A held run fails when the shelf goes beyond the held window or the allowance,
+    // because it could then blame the sender for the shelf's delay, and when no
+    // window comes within 0.2 us of the held one, because it would then not test it.
+    Time allowed = std::min(held, kAllowance);
+    if (held && (bench.shelf.longest_window(port) > allowed || bench.shelf.windows(port) == 0)) {
       TB_ERROR("port %d: window of %.3f us beyond the %.3f us allowed, so the run cannot judge the port", port,
-               window, held / 1e6);
+               window, allowed / 1e6);
       fast = false;
     } else if (held && bench.shelf.longest_window(port) + 200 * kNs < held) {
       TB_ERROR("port %d: longest window %.3f us, short of the %.3f us allowed", port, window, held / 1e6);
@@ -1077,6 +1166,9 @@ bool rate(Bench& bench, const RateRun& run) {
       TB_ERROR("port %d below line rate: %.2f%% busy after the first window", port, percent);
       fast = false;
     }
+    Turnaround parts;
+    if (held && run.blocks == 1 && !run.block_4k && !turnaround(bench, port, issued[port], (*taken)[port], parts))
+      fast = false;
     worst = std::min(worst, percent);
   }
   TB_INFO("slowest port %.2f%% of line rate after the first window (pass at 99%%), payload at full frames "
