@@ -252,15 +252,23 @@ known issues of the README.
        crossings out, and the piece pipeline and event crossing back, about
        0.9 us in all. Chunk n is then ready about 85.2 us after the slot of
        chunk n+31 was freed, against 83.7 us, and the port idles about
-       1.5 us in every 32 chunks (98% of line rate).
+       1.5 us in every 32 chunks (98% of line rate). With single-block
+       commands the initiator's 32 open commands bind first, and the 16
+       command times from the status frame of command k-17 to the start of
+       command k must also hold the initiator's reply, the command frame,
+       the command's intake and the framing of command k, which no budget
+       took off. With every window at 81.5 us, the figure taken off the
+       link's and engine's delays alone, the ports reach 98.0 to 99.3% of
+       line rate.
      - medium
-     - The allowance takes off the link's worst wait (933 ns out, 150 ns
-       back) as well as the engine's 857 ns, from the 83.46 us of
-       single-block strip commands, and the interface gives the shelf
-       controller 81.5 us.
+     - The allowance is the 16 command times of single-block commands less
+       every part of that loop: the initiator's 0.5 us reply, now an
+       interface obligation, the command frame, the RTL count of the engine
+       and the link out, and the receive path and framing as measured in
+       the edge runs. The interface gives the shelf controller 75.0 us.
      - rate runs rate_single_insert_edge, rate_single_strip_edge and
-       rate_single_pass_edge, which hold every window between 81.25 and
-       81.5 us. They fail the 99% mark for the reason in row 23.
+       rate_single_pass_edge, which hold every window at 75.0 us and time
+       each part of the loop
    * - 20
      - TAG_TIMEOUT is 1 us and a reissue waits behind twelve requests. It
        reaches the shelf controller 720 ns, two crossings and its own eight
@@ -299,20 +307,3 @@ known issues of the README.
      - The bench probes one unit copy of each domain reset and times the
        access from its release.
      - none yet
-   * - 23
-     - Single-block commands are bound by the command table before the
-       slots. Command k+15 holds the youngest read of the window that ends
-       with command k, and it is sent only when the status frame of command
-       k-17 has arrived, because the initiator can keep 32 commands open.
-       The 16 command times from that status to the start of command k must
-       then also hold the initiator's reply, the command's intake and the
-       reading and framing of command k, which the allowance leaves out.
-       With every window at 81.5 us the ports reach 98.0 to 99.3% of line
-       rate, with idle gaps of up to 2.9 to 4.3 us.
-     - medium
-     - None in the request engine, because the slots of command k+15 are
-       free before the status of command k-17 leaves. The allowance for
-       single-block commands must come from the command table's span, or
-       the initiator must be allowed more open commands.
-     - the three edge rate runs fail at 81.5 us and pass with every window
-       held at 78.0 us

@@ -108,6 +108,12 @@ breaks gives its rejection:
    PORT_CONTROL bit 0 is clear, a command gets PATH_DOWN.
 3. A command that finds 32 commands open on its port gets TABLE_FULL.
 
+An initiator that keeps 32 commands of a port open must hand the next one to
+its PHY within 0.5 us of the end of the status frame that closes one.
+Single-block commands reach line rate only when this reply time is met,
+because it is one of the delays that the host-latency allowance is derived
+from (Command parser and request engine, Host-latency allowance).
+
 Protection information
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -495,7 +501,7 @@ Shelf controller obligations
    * - average piece size at full load
      - 16 words or more (assumed)
    * - host latency plus the return time of the window at line rate
-     - 81.5 us at most (assumed)
+     - 75.0 us at most (assumed)
    * - once a request for a tag has been received, no piece of an earlier
        request for that tag is started
      - required
@@ -508,12 +514,10 @@ Shelf controller obligations
 
 The window is taken at the shelf controller's pins. It runs from the last
 word of the request for the youngest of any 32 consecutive reads of a port to
-the last word of the last piece that answers those reads. The figure is what
-remains of 16 command times of single-block strip commands once the sender's
-own delays are taken off, as derived in Command parser and request engine,
-Host-latency allowance. Commands of a single 512-byte block reach line rate
-only with shorter windows, because an initiator's 32 open commands bind them
-first (same chapter, Single-block commands).
+the last word of the last piece that answers those reads. The 75.0 us figure
+is what remains of 16 command times of single-block commands once the
+initiator's reply, the command frame and the sender's own delays are taken
+off (Command parser and request engine, Host-latency allowance).
 
 The generation has 3 bits, so a late piece of an issue eight issues old would
 match. The first two obligations and the 1 us figure keep such a piece out,

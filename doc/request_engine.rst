@@ -292,101 +292,110 @@ Under the worst shuffle within 32 tags, chunk n arrives after chunk n+31. The
 slot of chunk n+31 is freed when chunk n-33 has been consumed, which is 32
 chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 83.7 us for its latency plus the return time of the window.
+Less the request direction (1.733 us, counted below) and the way back to the
+head (about 0.2 us), about 81.7 us is left for commands of several chunks.
 
-For single-block commands in strip mode a command is two chunks and 652 wire
-bytes (5.216 us), so 64 slots hold 32 commands and the same reasoning gives
-16 command times, 83.46 us. This is the smaller of the two figures, and the
-allowance is taken from it.
+Single-block commands are bound earlier, by the initiator's 32 open commands
+of a port. A strip command of one 512-byte block is two chunks and 652 wire
+bytes with its status frame (5.216 us), and an insert or pass command is 660
+bytes (5.280 us). The youngest read of the group whose oldest read is the
+first chunk of command k belongs to command k+15. With 32 commands open,
+command k+15 can be sent only once the status frame of command k-17 has
+arrived. From the end of that status frame to the start of command k on the
+wire there are the 12 idle bytes after the status frame and 16 command times,
+83.552 us in strip mode and 84.576 us in the other two. The whole loop must
+fit in them, and the window gets what the other parts leave.
 
-The sender's own delays come off that figure. In the request engine a pop
-reaches the allocator after at most 7 cycles, the allocation takes 3 cycles,
-the pipeline 3 and the request builder about 9, and a completing event makes
-the head ready after 5. With all eight ports allocating and events
-alternating, the wait for the allocator and the pipeline adds at most 48
-cycles.
-
-On the link a lone request takes 9 clk_link_rx cycles through the issue FIFO,
-the pointer stages, the holding register and the table write, then 23
-clk_link_tx cycles through the request FIFO, the ready flop, the seven check
-steps, its eight words and the output cells. Each request ahead of it adds
-nine clk_link_tx cycles, and at most twelve can be ahead. On the way back the
-last word of a piece passes the input cells, the deskew and the piece
-pipeline in about 90 ns, and the event FIFO's crossing takes up to five core
-cycles.
-
-.. list-table:: Sender delays in the allowance
+.. list-table:: Command turnaround of single-block commands (us)
    :header-rows: 1
 
-   * - Delay
-     - Time
-   * - request engine, about 75 clk_core cycles
-     - 857 ns
-   * - twelve requests ahead in the issue and request FIFOs
-     - 720 ns
-   * - a request from its issue to the pins
-     - 213 ns
-   * - a piece from the pins to its event in clk_core
-     - 150 ns
-   * - total
-     - 1,940 ns
-
-This leaves 83.46 - 1.94 = 81.52 us, and the interface gives the shelf
-controller 81.5 us for its latency plus the return time of the window. The
-request builder offers at most one request every nine core cycles (103 ns),
-which is slower than the transmitter's 60 ns, so the twelve requests ahead
-are a bound and not a usual wait.
-
-Single-block commands
-~~~~~~~~~~~~~~~~~~~~~
-
-Single-block commands are bound by the command table before the slots. An
-initiator keeps at most 32 commands of a port open and learns from a status
-frame that one has closed. Command k+15 holds the youngest read of the window
-that ends with the first chunk of command k, so it can be sent only once the
-status frame of command k-17 has arrived, which is exactly 16 command times
-before command k must start on the wire. Those 83.46 us must hold the window
-and the sender's delays above, and also the initiator's reply, the command
-frame itself (0.58 us with its preamble), its way through the receive FIFO
-and the parser, and the reading and framing of command k after its last
-piece. None of these is in the 1.94 us.
-
-With the window at the full 81.5 us, single-block commands therefore fall
-below line rate in every mode. A deeper look-ahead in the engine cannot
-recover this. The slots of command k+15 were those of command k-17, and they
-were freed when that command was read, before its status frame left, so the
-reads wait only for the command itself.
-
-.. list-table:: Slowest port with single-block commands and every window held
-   :header-rows: 1
-
-   * - Window
-     - Insert
+   * - Part
+     - Source
      - Strip
+     - Insert
      - Pass
-   * - 78.0 us
-     - 99.64%
-     - 99.22%
-     - 99.45%
-   * - 78.5 us
-     - not run
-     - 98.80%
-     - not run
-   * - 79.5 us
-     - 98.96%
-     - 98.26%
-     - 98.77%
-   * - 81.5 us
-     - 98.28%
-     - 98.02%
-     - 98.44%
+   * - end of the status frame of command k-17 to the start of command k
+     - wire time
+     - 83.552
+     - 84.576
+     - 84.576
+   * - initiator's reply, and the start of the command frame on the next
+       byte clock of its PHY (8 ns)
+     - initiator obligation
+     - 0.508
+     - 0.508
+     - 0.508
+   * - command frame, 72 bytes with the preamble
+     - wire time
+     - 0.576
+     - 0.576
+     - 0.576
+   * - MAC receive path, receive FIFO and parser, to the engine's intake
+     - measured
+     - 0.418
+     - 0.548
+     - 0.484
+   * - engine's intake to the last word of the read request at the shelf
+       controller
+     - RTL count
+     - 1.733
+     - 1.733
+     - 1.733
+   * - last word of the last piece at the shelf controller to the start of
+       the data frame of command k
+     - measured
+     - 4.908
+     - 5.207
+     - 5.054
+   * - left for the window
+     -
+     - 75.409
+     - 76.004
+     - 76.221
 
-The figures come from the edge rate runs at commit 9a34a41 with their default
-seeds, the 81.5 us row from ``make rate`` and the others from
-``build/tb/sim/Vtb_top --test NAME --window US`` (record Rate runs at the
-host-latency allowance). Single-block commands hold 99% of line rate in every
-mode with windows of 78.0 us, 3.5 us short of the allowance, and strip mode
-misses it at 78.5 us. The design review
-keeps this as finding 23 of its third table.
+The interface gives the shelf controller the smallest of these, rounded down
+to 75.0 us, for its latency plus the return time of the window. The 32 open
+commands and the 0.5 us reply are interface figures and are not changed to
+suit the sender.
+
+The RTL count covers the request direction. A pop reaches the allocator
+after at most 7 cycles, the allocation takes 3 cycles, the pipeline 3 and the
+request builder about 9. With all eight ports allocating and events
+alternating, the wait for the allocator and the pipeline adds at most 48
+cycles, so the engine's part is 70 clk_core cycles (800 ns). On the link a
+lone request takes 9 clk_link_rx cycles through the issue FIFO, the pointer
+stages, the holding register and the table write, then 23 clk_link_tx cycles
+through the request FIFO, the ready flop, the seven check steps, its eight
+words and the output cells (213 ns). Each request ahead of it adds nine
+clk_link_tx cycles, and at most twelve can be ahead (720 ns). The request
+builder offers at most one request every nine core cycles (103 ns), which is
+slower than the transmitter's 60 ns, so the twelve requests ahead are a bound
+and not a usual wait. The edge runs saw at most 1.030 us for this part, which
+is below the count, so the count is used.
+
+The two measured parts have no stage count. The first runs from the end of
+the command frame at the PHY to the cycle in which the engine takes the
+command (``cmd_valid`` and ``cmd_ready``, brought out as a testbench probe),
+and it holds the MAC's receive path, the receive FIFO's commit crossing, the
+parser's eight words and the intake's wait behind other ports. The last part
+holds the piece's way back through the input cells, the deskew and the piece
+pipeline (about 90 ns), the event FIFO's crossing, the head and the reading
+and framing of command k up to the first byte of its data frame at the PHY.
+It varied from 2.7 to 5.2 us between ports and groups. It is taken only at
+groups before which the port was idle, so that no wait for the wire is
+counted in it, and it was therefore seen only with the window held at
+81.5 us, where every port fell behind. Both figures are the longest seen in
+the three edge runs (rate_single_insert_edge, rate_single_strip_edge,
+rate_single_pass_edge) with their default seeds at commit 77a3b34, run with
+``build/tb/sim/Vtb_top --test NAME --window 81.5`` and at the 75.0 us
+allowance (record Rate runs at the host-latency allowance). Each run times
+five groups on each of eight ports, so the figures are samples and not
+bounds, and the rounding to 75.0 us is their only margin.
+
+A deeper look-ahead in the engine would not shorten the loop. The slots of
+command k+15 were those of command k-17 and were freed when that command was
+read, before its status frame left, so the reads wait only for the command
+itself.
 
 Resources
 ~~~~~~~~~

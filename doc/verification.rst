@@ -318,14 +318,16 @@ Tests
    * - rate_single_insert_edge, rate_single_strip_edge,
        rate_single_pass_edge
      - as rate_single_block, one mode on every port, with the oldest read
-       of every group held to the end of the 81.5 us allowance
+       of every group held to the end of the 75.0 us allowance
 
 Every run uses P = 1,482, TAG_TIMEOUT 500 us, pieces of 16 to 40 words and,
 unless stated, a host latency of 20 to 22 us. The shelf controller holds
 each aligned group of 32 reads of a port until its youngest read is ready
 and then answers it youngest first, so that read n follows read n+31 in
 every group. A single-block initiator sends its next command as soon as a
-status frame arrives and keeps 32 open, the size of the command table. With
+status frame arrives and keeps 32 open, the size of the command table. It
+looks for statuses every 0.5 us, the reply time that the interface asks of an
+initiator driver, and the same constant sets both. With
 4,096-byte blocks it keeps 31. The sender frees a table entry only when
 ``txb_consumed`` has passed the status frame, up to about 2 us after the
 frame has left when it follows a long data frame, so a 32nd command sent on
@@ -346,16 +348,31 @@ Each run also reports the payload rate, which is at most 125 MB/s x 1,482 /
 longest window. A window is the time from the end of the request of a
 group's youngest read to the end of the group's last piece, taken at the
 shelf controller's pins as the interface defines it. A port that falls below
-line rate while a window exceeded the 81.5 us allowance cannot be judged,
-and the run fails with a message that says so.
+line rate while a window exceeded the 75.0 us allowance cannot be judged,
+and the run fails with a message that says so. The multi-block runs hold no
+window, and their longest windows exceed the allowance because the engine
+runs ahead of the wire there.
 
 In the three edge runs the shelf controller sends the rest of each group so
-that its oldest read ends exactly 81.5 us after the youngest read's request.
+that its oldest read ends exactly 75.0 us after the youngest read's request.
 The groups of all ports are placed back to back before their deadlines, and
 no other piece is started that would still be on the link when one of them
 is due, so some windows end a little earlier. Such a run fails when a window
-exceeds the allowance and when no window of a port comes within 0.2 us of
-it. ``--window US`` runs them with another window.
+exceeds the held window or the allowance, and when no window of a port comes
+within 0.2 us of the held one. ``--window US`` runs them with another window,
+so a window beyond the allowance always fails.
+
+The edge runs also time the command turnaround on every port, for each group
+after the first window: the initiator's reply from the end of a status frame
+to the start of the command frame that it frees, the command frame, its way
+to the engine's intake (a testbench probe on ``cmd_valid`` and
+``cmd_ready``), the way from there to the read request at the shelf
+controller, the window and the time from the group's last piece to the start
+of the data frame of its oldest command. The last is taken only where the
+port was idle before that frame. A run fails when the frames, the probe or
+the reads do not line up with the commands, because the figures could not
+be taken. The Host-latency allowance section of the request engine chapter
+uses the longest of each.
 
 Running
 -------
