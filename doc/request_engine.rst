@@ -381,7 +381,7 @@ parser's eight words and the intake's wait behind other ports. The last part
 holds the piece's way back through the input cells, the deskew and the piece
 pipeline (about 90 ns), the event FIFO's crossing, the head and the reading
 and framing of command k up to the first byte of its data frame at the PHY.
-It varied from 2.7 to 5.2 us between ports and groups. It is taken only at
+Its longest on a port ranged from 2.7 to 5.2 us. It is taken only at
 groups before which the port was idle, so that no wait for the wire is
 counted in it, and it was therefore seen only with the window held at
 81.5 us, where every port fell behind. Both figures are the longest seen in
