@@ -349,9 +349,9 @@ longest window. A window is the time from the end of the request of a
 group's youngest read to the end of the group's last piece, taken at the
 shelf controller's pins as the interface defines it. A port that falls below
 line rate while a window exceeded the 75.0 us allowance cannot be judged,
-and the run fails with a message that says so. The multi-block runs hold no
-window, and their longest windows exceed the allowance because the engine
-runs ahead of the wire there.
+and the run fails with a message that says so. The runs without a held
+window do not keep the shelf controller to the allowance, and their longest
+windows exceed it (up to 111.0 us) while every port stays at line rate.
 
 In the three edge runs the shelf controller sends the rest of each group so
 that its oldest read ends exactly 75.0 us after the youngest read's request.

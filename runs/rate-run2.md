@@ -195,6 +195,18 @@ FAIL rate_single_strip_edge
 The strip run still reached 99.92% at 76.0 us, so the allowance stands
 about 3 us below the 78.0 us at which every mode was last seen to pass.
 
+The check that the frames, the probe and the reads line up with the commands
+was seen to fail once on a copy of the bench that drops port 0's probe
+(a separate build of 53d2b9c, not committed):
+
+```
+907.938 us ERROR port 0: 126 data and 126 status frames and 0 commands taken for 126 sent, so the turnaround cannot be taken
+FAIL rate_single_strip_edge
+```
+
+`make sim-short TB_JOBS=3` at 8acf097, with the new probe in the testbench,
+passed 41 of 41 in 12 min 12 s.
+
 ## Before and after
 
 | Run | 9a34a41 (held to 81.5 us) | 53d2b9c (held to 75.0 us) |
