@@ -117,6 +117,12 @@ clocks. An initiator that starts a command only after it has received a status
 frame will find that status frame's entry free, because a command frame
 lasts 0.58 us on the wire with its preamble.
 
+An initiator that keeps 32 commands of a port open must hand the next one to
+its PHY within 0.5 us of the end of the status frame that closes one.
+Single-block commands reach line rate only when this reply time is met,
+because it is one of the delays that the host-latency allowance is derived
+from (Command parser and request engine, Host-latency allowance).
+
 Protection information
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -504,7 +510,7 @@ Shelf controller obligations
    * - average piece size at full load
      - 16 words or more (assumed)
    * - host latency plus the return time of the window at line rate
-     - below 83.7 us (assumed)
+     - 75.0 us at most (assumed)
    * - once a request for a tag has been received, no piece of an earlier
        request for that tag is started
      - required
@@ -514,6 +520,13 @@ Shelf controller obligations
      - required
    * - request wait in the sender, link transit both ways and event wait
      - below 2 us in all (assumed)
+
+The window is taken at the shelf controller's pins. It runs from the last
+word of the request for the youngest of any 32 consecutive reads of a port to
+the last word of the last piece that answers those reads. The 75.0 us figure
+is what remains of 16 command times of single-block commands once the
+initiator's reply, the command frame and the sender's own delays are taken
+off (Command parser and request engine, Host-latency allowance).
 
 The generation has 3 bits, so a late piece of an issue eight issues old would
 match. The first two obligations and the 2 us figure keep such a piece out,

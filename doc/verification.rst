@@ -333,21 +333,23 @@ Tests
    * - rate_single_insert_4k, rate_single_strip_4k, rate_single_pass_4k
      - as rate_single_block with one 4,096-byte block, one mode on every
        port, 31 kept open per port
-   * - rate_single_strip_edge
-     - as rate_single_strip with a host latency of 30 to 32 us, which puts
-       the longest windows within 3% of the shelf controller's 83.7 us
-       obligation
+   * - rate_single_insert_edge, rate_single_strip_edge,
+       rate_single_pass_edge
+     - as rate_single_block, one mode on every port, with the oldest read
+       of every group held to the end of the 75.0 us allowance
 
 Every run uses P = 1,482, TAG_TIMEOUT 500 us, pieces of 16 to 40 words and,
 unless stated, a host latency of 20 to 22 us. The shelf controller holds
 each aligned group of 32 reads of a port until its youngest read is ready
 and then answers it youngest first, so that read n follows read n+31 in
 every group. A single-block initiator sends its next command as soon as a
-status frame arrives and keeps 32 open, the size of the command table. Such a
-command ends at least 0.58 us after the status frame, so by the interface's
-open-command rule it always finds the entry free. With 4,096-byte blocks the
-runs keep 31. That margin dates from a sent position that lagged a long data
-frame by up to 2 us, and the runs have not been repeated with 32.
+status frame arrives and keeps 32 open, the size of the command table. It
+looks for statuses every 0.5 us, the reply time that the interface asks of an
+initiator driver, and the same constant sets both. Such a command ends at
+least 0.58 us after the status frame, so by the interface's open-command rule
+it always finds the entry free. With 4,096-byte blocks the runs keep 31. That
+margin dates from a sent position that lagged a long data frame by up to 2 us,
+and the runs have not been repeated with 32.
 
 A port's rate is the wire time of its frames (frame, preamble and 12 bytes
 of gap, 8 ns a byte) divided by the time from the start of the first frame
@@ -360,14 +362,35 @@ busy for at least 99% of that time and on every port a read was overtaken by
 31 younger ones, which shows that the worst shuffle was reached.
 
 Each run also reports the payload rate, which is at most 125 MB/s x 1,482 /
-1,538 = 120.4 MB/s with full frames, and for each port the longest window.
-That is the time from the request of a group's youngest read to the last
-piece of the group, the host latency plus the return time of the window that
-the shelf controller obligations bound at 83.7 us. It is taken at the shelf
-controller from the arrival of the request to the hand-off of the last
-piece, so it is up to about 0.5 us shorter than seen from the sender. A port
-that falls below line rate while its window exceeded that bound cannot be
-judged, and the run fails with a message that says so.
+1,538 = 120.4 MB/s with full frames, and for each port the shortest and
+longest window. A window is the time from the end of the request of a
+group's youngest read to the end of the group's last piece, taken at the
+shelf controller's pins as the interface defines it. A port that falls below
+line rate while a window exceeded the 75.0 us allowance cannot be judged,
+and the run fails with a message that says so. The runs without a held
+window do not keep the shelf controller to the allowance, and their longest
+windows exceed it (up to 111.0 us) while every port stays at line rate.
+
+In the three edge runs the shelf controller sends the rest of each group so
+that its oldest read ends exactly 75.0 us after the youngest read's request.
+The groups of all ports are placed back to back before their deadlines, and
+no other piece is started that would still be on the link when one of them
+is due, so some windows end a little earlier. Such a run fails when a window
+exceeds the held window or the allowance, and when no window of a port comes
+within 0.2 us of the held one. ``--window US`` runs them with another window,
+so a window beyond the allowance always fails.
+
+The edge runs also time the command turnaround on every port, for each group
+after the first window: the initiator's reply from the end of a status frame
+to the start of the command frame that it frees, the command frame, its way
+to the engine's intake (a testbench probe on ``cmd_valid`` and
+``cmd_ready``), the way from there to the read request at the shelf
+controller, the window and the time from the group's last piece to the start
+of the data frame of its oldest command. The last is taken only where the
+port was idle before that frame. A run fails when the frames, the probe or
+the reads do not line up with the commands, because the figures could not
+be taken. The Host-latency allowance section of the request engine chapter
+uses the longest of each.
 
 Running
 -------

@@ -30,7 +30,8 @@ module tb_top (
   output logic        probe_rst_link_rx,
   output logic        probe_rst_link_tx,
   output logic [7:0]  probe_unit_rst_rx,
-  output logic        probe_unit_rst_core
+  output logic        probe_unit_rst_core,
+  output logic [7:0]  probe_cmd_taken
 );
 
   // MDIO is open drain with a board pull-up
@@ -77,5 +78,7 @@ module tb_top (
     assign probe_unit_rst_rx[p] = dut.g_port[p].u_mac.port_logic.rx_reset;
   end
   assign probe_unit_rst_core = dut.g_port[0].parser_reset;
+  // a command handed from the parser to the request engine, for the turnaround figures
+  assign probe_cmd_taken = dut.cmd_valid & dut.cmd_take;
 
 endmodule
