@@ -498,27 +498,27 @@ The netlist of the current RTL has 145 block RAMs in these settings.
 
    * - Widths (A/B)
      - Write modes
+     - ``REGMODE``
      - ``RESETMODE``
      - Blocks
    * - 36/36
      - not set
-     - ``SYNC`` (``RSTB`` driven)
-     - 80
-   * - 36/36
-     - not set
+     - ``NOREG``
      - ``ASYNC`` (``RSTB`` tied low)
-     - 30
+     - 110
    * - 18/18
-     - ``READBEFOREWRITE``
-     - ``ASYNC`` (``RSTB`` tied low)
+     - ``NORMAL``
+     - ``OUTREG``
+     - ``SYNC`` (``RSTB`` tied low)
      - 33
    * - 9/9, 9/18
      - ``READBEFOREWRITE``
+     - ``NOREG``
      - ``ASYNC`` (``RSTB`` tied low)
      - 1 each
 
-Every block has ``REGMODE`` ``NOREG``, ``CSDECODE`` ``0b000`` with the chip
-selects tied low, ``GSR`` ``DISABLED`` and the clocks not inverted. One block
+Every block has ``CSDECODE`` ``0b000`` with the chip selects tied low,
+``GSR`` ``DISABLED`` and the clocks not inverted. One block
 has initial contents. The model stops the simulation with ``$fatal`` on a
 width, ``REGMODE``, ``WRITEMODE`` or ``RESETMODE`` that it does not know,
 and Verilator rejects any parameter that it does not declare, such as the

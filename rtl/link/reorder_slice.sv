@@ -28,11 +28,13 @@ module reorder_slice (
 
   // pair p holds words 512p to 512p+511, so address bits 11..9 pick the pair
   logic [PAIRS-1:0][71:0] pair_data;
-  logic [71:0] selected;
+  logic [2:0]  read_pair;
   logic        read_valid;
 
-  // The pairs that are not addressed clear their output register on the read
-  // (the EBR's synchronous reset), so the pair select is a plain OR.
+  // The pair is picked after the EBRs, from a registered copy of the address
+  // bits. A clear of the pairs that are not addressed would use the EBR's
+  // synchronous reset, which nextpnr times against the write clock in this
+  // mode, so a core-clock path would be judged as a crossing.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     logic [71:0] ram [512];
 
@@ -42,20 +44,15 @@ module reorder_slice (
 
     always_ff @(posedge clk_core)
       if (rd_en)
-        pair_data[p] <= (raddr[11:9] == 3'(p)) ? ram[raddr[8:0]] : '0;
-  end
-
-  // pair select
-  always_comb begin
-    selected = '0;
-    for (int p = 0; p < PAIRS; p++)
-      selected = selected | pair_data[p];
+        pair_data[p] <= ram[raddr[8:0]];
   end
 
   always_ff @(posedge clk_core) begin
     read_valid <= rd_en;
+    if (rd_en)
+      read_pair <= raddr[11:9];
     if (read_valid)
-      rd_data <= selected;
+      rd_data <= pair_data[read_pair];
   end
 
 endmodule
