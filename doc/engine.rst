@@ -61,7 +61,7 @@ path runs from the port flags through the choice into the chunk fields.
      - CRC loop, guard compare, checks combined in check order, inserted PI word
    * - 9
      - retire
-     - pass or failure, end of command, pops and ``abort[p]``
+     - pass or failure, end of command, pop due and abort
    * - 10
      - write
      - entry with the good bytes, good bytes and reference tag update, FIFO write
@@ -206,6 +206,18 @@ and every further chunk of the command is popped without a read until one with
 ``last`` set has gone, which also pops the descriptor. The request engine may
 present the voided rest of the command either behind the current head or in its
 place. Both work because the engine only counts on the last flag.
+
+``head_pop``, ``desc_pop`` and ``abort[p]`` leave registers, because the request
+engine is placed away from the engines and a pop decided from ``head_valid`` would
+otherwise return to the head pointer in the same cycle. A pop is decided in the
+cycle after the retire and reaches the request engine a cycle later. The request
+engine drops ``head_valid`` only at the edge after it sees the pop, so the engine
+masks the port's head in the cycle of its own ``head_pop``, to avoid popping it
+again or choosing it. ``abort[p]`` is delayed by one more register, so it reaches
+the request engine together with the pops of the same retire, two cycles after
+the retire stage. The request engine then shows the port's next head at least
+eight cycles after the pop decision, two more than with a combinational handshake,
+which the other ports of the group cover.
 
 A void chunk with status RETRIES ends the command with that status and the good
 bytes of the blocks completed before it. A void chunk with PATH_DOWN ends it with

@@ -273,11 +273,54 @@ or the command was aborted. The status of a void chunk is, in this order, the
 status that voided the command first, RETRIES for a failed chunk, the
 record's status, and PATH_DOWN for a lost chunk.
 
-A head is loaded three cycles after its record read is granted. Every term of
-the void and status outputs is a register. The test of the head pointer
-against the lost range is worked out from the next head and allocation
-pointers, so only a few LUTs lie between those registers and the PI engine,
-whose pop returns to the head pointer in the same cycle.
+A head is loaded three cycles after its record read is granted. The test of
+the head pointer against the lost range is worked out from the next head and
+allocation pointers, so every term of the void and status logic is a register.
+
+``head_valid`` and ``head[p]`` are registers, loaded in every cycle from the
+head state, and ``head_pop``, ``desc_pop`` and ``abort`` come from registers
+in the PI engine. No path therefore runs from the registers of one unit
+through the logic of the other and back, which matters because the two are
+placed apart. A pop acts a cycle after the PI engine decides it, so the
+popped head is still shown in that cycle. The PI engine masks it there, and
+the engine clears ``head_valid`` at the next edge without waiting for its own
+head state.
+
+.. list-table:: Head handshake, cycle 0 being the cycle in which the PI engine decides a pop
+   :header-rows: 1
+
+   * - Cycle
+     - PI engine
+     - Request engine
+   * - 0
+     - sees ``head_valid`` and decides the pop
+     - shows the head
+   * - 1
+     - ``head_pop`` high, with ``desc_pop`` for a last chunk, and the head masked
+     - still shows the head, updates the sticky void state
+   * - 2
+     - sees ``head_valid`` low
+     - head pointer moved, next record requested
+   * - 3 to 6
+     -
+     - flags of the new slot read, record read granted and read
+   * - 7
+     -
+     - next head loaded
+   * - 8
+     - sees the next head, at the earliest
+     - shows the next head
+
+The void flag and code of the head are kept for one cycle as they were shown.
+A pop sets the sticky void state from the head that the PI engine saw, even
+when a link loss or a failure voids the chunk in the cycle in between.
+``abort`` leaves the PI engine a cycle later than its own end of the command,
+so it stays in step with ``desc_pop`` and an abort in the cycle of the final
+pop is still recognised.
+
+The registers cost each port two cycles per chunk, one on the pop and one on
+the head, against about 50 cycles from the choice of a chunk to its pop. The
+PI engine fills them with the other three ports of its group.
 
 Timeouts and retries
 ~~~~~~~~~~~~~~~~~~~~
@@ -365,11 +408,11 @@ chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 83.7 us for its latency plus the return time of the window.
 
 The engine's own delays come off that figure. A pop reaches the allocator
-after at most 7 cycles, the allocation takes 3 cycles, the pipeline 3 and the
-request builder about 10, and a completing event makes the head ready after 5.
+after at most 8 cycles, the allocation takes 3 cycles, the pipeline 3 and the
+request builder about 10, and a completing event makes the head ready after 6.
 With all eight ports allocating and events alternating, the wait for the
-allocator and the pipeline adds at most 48 cycles. That is about 76 cycles
-(0.87 us), so the allowance left for the shelf controller is 82.8 us.
+allocator and the pipeline adds at most 48 cycles. That is about 78 cycles
+(0.89 us), so the allowance left for the shelf controller is 82.8 us.
 
 For single-block commands in strip mode a command is two chunks and 652 wire
 bytes (5.216 us), so 64 slots hold 32 commands and the same reasoning gives
@@ -487,10 +530,6 @@ seeds`` runs both testbenches with seeds 1 to 20.
 Known weaknesses
 ----------------
 
-- The head outputs still pass through a few LUTs of the engine, and
-  ``head_pop`` and ``abort`` from the PI engine still feed the head pointer,
-  the sticky void state and the chunkers through logic in the same cycle.
-  Making them registers would move the head handshake by a cycle.
 - The engine uses 1.8 times its LUT estimate and three more EBRs than
   estimated. Much of the excess is the ``desc`` registers.
 - The statistics after the core reset are not checked, because events lost in

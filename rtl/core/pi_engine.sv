@@ -68,19 +68,30 @@ module pi_engine
   logic [3:0][31:0] good_bytes;
 
   // chunk pops
+  // The request engine still shows a head in the cycle of its registered pop, so the
+  // head is masked in that cycle to avoid popping or choosing it a second time.
+  logic [3:0] head_ok;
   logic [3:0] pop_now;
+  logic [3:0] last_pop;
+  logic [3:0] abort_hit;
   logic [3:0] retire_chunk_last;
   logic [3:0] retire_end;
 
   always_comb
-    for (int p = 0; p < 4; p++)
-      pop_now[p] = head_valid[p] && (pop_due[p] || (ended[p] && !busy[p]));
+    for (int p = 0; p < 4; p++) begin
+      head_ok[p]  = head_valid[p] && !head_pop[p];
+      pop_now[p]  = head_ok[p] && (pop_due[p] || (ended[p] && !busy[p]));
+      last_pop[p] = pop_now[p] && head[p].last;
+    end
 
-  assign head_pop = pop_now;
-
-  always_comb
-    for (int p = 0; p < 4; p++)
-      desc_pop[p] = pop_now[p] && head[p].last;
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      head_pop <= '0;
+      desc_pop <= '0;
+    end else begin
+      head_pop <= pop_now;
+      desc_pop <= last_pop;
+    end
 
   // issue
   typedef enum logic [2:0] {
@@ -119,7 +130,7 @@ module pi_engine
 
   always_comb
     for (int p = 0; p < 4; p++)
-      candidate[p] = head_valid[p] && desc_valid[p] && !busy[p] && !pop_due[p] && !ended[p]
+      candidate[p] = head_ok[p] && desc_valid[p] && !busy[p] && !pop_due[p] && !ended[p]
                      && ring_ok[p] && fifo_room;
 
   always_comb begin
@@ -589,10 +600,11 @@ module pi_engine
   // port state
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      busy    <= '0;
-      pop_due <= '0;
-      ended   <= '0;
-      abort   <= '0;
+      busy      <= '0;
+      pop_due   <= '0;
+      ended     <= '0;
+      abort     <= '0;
+      abort_hit <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (take && chosen == 2'(p))
@@ -607,10 +619,12 @@ module pi_engine
 
         if (retire_end[p])
           ended[p] <= 1'b1;
-        else if (desc_pop[p])
+        else if (last_pop[p])
           ended[p] <= 1'b0;
 
-        abort[p] <= port_o == 2'(p) && (failed || (!dead && slot_o.kind == SLOT_VOID && slot_o.forced));
+        // a cycle late, to stay in step with the registered pops
+        abort[p]     <= abort_hit[p];
+        abort_hit[p] <= port_o == 2'(p) && (failed || (!dead && slot_o.kind == SLOT_VOID && slot_o.forced));
       end
     end
   end

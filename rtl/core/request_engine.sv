@@ -711,8 +711,7 @@ module request_engine
   logic build_live;
 
   assign build_port   = build_tag[8:6];
-  assign build_popped = head_pop[build_port] && head_valid[build_port] &&
-                        head_ptr[build_port][5:0] == build_tag[5:0];
+  assign build_popped = head_pop[build_port] && head_ptr[build_port][5:0] == build_tag[5:0];
 
   always_ff @(posedge clk_core) begin
     build_start         <= live_start[build_port];
@@ -825,6 +824,10 @@ module request_engine
   logic [7:0]       in_loss;
   logic [7:0]       head_void;
   logic [7:0][1:0]  head_code;
+  logic [7:0]       head_show;
+  logic [7:0][1:0]  shown_code;
+  logic [7:0]       popped_void;
+  logic [7:0][1:0]  popped_code;
   logic [7:0]       head_popping;
   logic [7:0]       alloc_firing;
   logic [7:0][6:0]  head_step;
@@ -842,10 +845,23 @@ module request_engine
         head_code[p] = VOID_RETRIES;
       else
         head_code[p] = VOID_PATH_DOWN;
-      head_valid[p] = head_loaded[p] && (head_void[p] || head_ready[p]);
-      head[p] = '{slot: head_ptr[p][5:0], words: head_words[p], first: head_first[p],
-                  last: head_last[p], void_chunk: head_void[p],
-                  status: head_void[p] ? void_status(head_code[p]) : ST_GOOD};
+      head_show[p] = head_loaded[p] && (head_void[p] || head_ready[p]);
+    end
+
+  // head outputs
+  // A pop arrives a cycle after the PI engine saw the head, so head_valid is
+  // cleared by the pop itself and the void state is kept as it was shown. The
+  // pop then acts on the head that the PI engine saw, even if the chunk turned
+  // void in the cycle between.
+  always_ff @(posedge clk_core)
+    for (int p = 0; p < 8; p++) begin
+      head_valid[p]  <= !rst_core && head_show[p] && !head_pop[p];
+      head[p]        <= '{slot: head_ptr[p][5:0], words: head_words[p], first: head_first[p],
+                          last: head_last[p], void_chunk: head_void[p],
+                          status: head_void[p] ? void_status(head_code[p]) : ST_GOOD};
+      shown_code[p]  <= head_code[p];
+      popped_void[p] <= head[p].void_chunk;
+      popped_code[p] <= shown_code[p];
     end
 
   always_ff @(posedge clk_core)
@@ -885,17 +901,17 @@ module request_engine
 
       for (int p = 0; p < 8; p++) begin
         // after the first void chunk the rest of the command is void too
-        if (head_pop[p] && head_valid[p] && head_last[p])
+        if (head_pop[p] && head_last[p])
           sticky_void[p] <= 1'b0;
         else if (abort[p] && !desc_pop[p] && !sticky_void[p]) begin
           sticky_void[p] <= 1'b1;
           sticky_code[p] <= VOID_GOOD;
-        end else if (head_pop[p] && head_valid[p] && head_void[p] && !sticky_void[p]) begin
+        end else if (head_pop[p] && popped_void[p] && !sticky_void[p]) begin
           sticky_void[p] <= 1'b1;
-          sticky_code[p] <= head_code[p];
+          sticky_code[p] <= popped_code[p];
         end
 
-        if (head_pop[p] && head_valid[p]) begin
+        if (head_pop[p]) begin
           head_ptr[p]    <= head_ptr[p] + 7'd1;
           head_loaded[p] <= 1'b0;
         end else begin
@@ -923,7 +939,7 @@ module request_engine
   // allocation only select among them.
   always_comb
     for (int p = 0; p < 8; p++) begin
-      head_popping[p] = head_pop[p] && head_valid[p];
+      head_popping[p] = head_pop[p];
       alloc_firing[p] = alloc_fire && alloc_port == 3'(p);
       head_step[p]    = head_ptr[p] + 7'd1;
       alloc_step[p]   = alloc_ptr[p] + 7'd1;

@@ -535,6 +535,12 @@ module tb_engine;
     for (int p = 0; p < 4; p++) begin
       if (link_seen && !link_up)
         void_behind_head(p);
+      // a pop must meet a valid head, so the engine may not pop again in the
+      // cycle after a pop, while head_valid still shows the popped chunk
+      if (head_pop[p] && !head_valid[p]) begin
+        $display("%0d: port %0d head_pop without a head", cycle, p);
+        errors++;
+      end
       if (head_valid[p] && head_pop[p]) begin
         void'(chunks[p].pop_front());
         loaded[p] <= 0;

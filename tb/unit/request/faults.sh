@@ -19,7 +19,7 @@ faults=(
   "request_slots.sv|engine|judge_age > {1'b0, tag_timeout_us};|judge_age > {2'b0, tag_timeout_us[15:1]};|timeout at half the setting"
   "request_engine.sv|engine|default: in_loss[p] <= head_ptr[p] != alloc_ptr[p];|default: in_loss[p] <= 1'b0;|chunks kept across a link loss"
   "request_engine.sv|engine|in_loss[p] <= in_loss[p] \&\& !(head_popping[p] \&\& head_step[p] == loss_end[p]);|in_loss[p] <= in_loss[p] \&\& !(head_popping[p] \&\& head_ptr[p] == loss_end[p]);|lost range one chunk long"
-  "request_engine.sv|engine|end else if (head_pop[p] \&\& head_valid[p] \&\& head_void[p] \&\& !sticky_void[p]) begin|end else if (1'b0) begin|void chunk does not end the command"
+  "request_engine.sv|engine|end else if (head_pop[p] \&\& popped_void[p] \&\& !sticky_void[p]) begin|end else if (1'b0) begin|void chunk does not end the command"
   "request_engine.sv|engine|cmd_take[intake_pick] <= 1'b1;|cmd_take[intake_port] <= 1'b1;|take sent to the last port served"
   "request_engine.sv|engine|queue_write[p] + 6'(intake_busy \&\& intake_port == 3'(p));|queue_write[p];|command under intake not doomed"
 )

@@ -415,8 +415,12 @@ module tb_request_engine;
   endfunction
 
   // head check and pop
+  // The head is the one shown when the pop was decided, a cycle before the pop.
+  chunk_head_t popped_head [8];
+
   function automatic void take_head(int p);
-    chunk_head_t h = head[p];
+    chunk_head_t h = popped_head[p];
+    longint seen = cycle - 1;
     Command c = oldest(p);
     int s = head_slot[p];
     if (debug && p * 64 + s == debug_tag)
@@ -463,9 +467,9 @@ module tb_request_engine;
       chunks_data++;
       if (c.in_void)
         fail($sformatf("port %0d data chunk after a void chunk of the command", p));
-      if (c.aborted && cycle > c.abort_cycle + 1)
+      if (c.aborted && seen > c.abort_cycle + 1)
         fail($sformatf("port %0d data chunk after an abort", p));
-      if (link_low_between(c.accept_cycle + 2, cycle - 2))
+      if (link_low_between(c.accept_cycle + 2, seen - 2))
         fail($sformatf("port %0d data chunk %0d of a command open across a link loss (accepted %0d, slot %0d)",
                        p, k, c.accept_cycle, s));
       if (slot_command[p][s] != c || slot_chunk[p][s] != k)
@@ -625,8 +629,20 @@ module tb_request_engine;
         else begin
           head_pop[p] <= 1'b1;
           desc_pop[p] <= head[p].last;
+          popped_head[p] <= head[p];
         end
       end
+  end
+
+  // a popped head is gone from head_valid in the cycle after the pop
+  logic [7:0] pop_seen;
+
+  always @(posedge clk_core) begin
+    pop_seen <= rst_core ? '0 : head_pop;
+    if (!rst_core)
+      for (int p = 0; p < 8; p++)
+        if (pop_seen[p] && head_valid[p])
+          fail($sformatf("port %0d head still valid in the cycle after its pop", p));
   end
 
   // registered loss test against its definition
