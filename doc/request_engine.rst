@@ -300,10 +300,10 @@ head state.
      - still shows the head, updates the sticky void state
    * - 2
      - sees ``head_valid`` low
-     - head pointer moved, next record requested
+     - head pointer moved
    * - 3 to 6
      -
-     - flags of the new slot read, record read granted and read
+     - flags of the new slot read, record read requested, granted and read
    * - 7
      -
      - next head loaded
@@ -320,7 +320,11 @@ pop is still recognised.
 
 The registers cost each port two cycles per chunk, one on the pop and one on
 the head, against about 50 cycles from the choice of a chunk to its pop. The
-PI engine fills them with the other three ports of its group.
+PI engine fills them with the other three ports of its group. Single-block
+strip commands have the most chunks per byte, and the rate run
+``rate_single_strip`` (seed 0x8572d9ce716e814f, run alone through
+``tb/top/run.py`` on commit 3e833ae) kept every port at 100.01% of line rate
+after the first window.
 
 Timeouts and retries
 ~~~~~~~~~~~~~~~~~~~~
@@ -489,6 +493,47 @@ path on seed 1 before the rework ran from the registered chunker requests
 through the round-robin pick of the queue read port into the chunker state
 (8.27 ns). Only seed 1 has been run after it.
 
+The registered head handshake was compared with the commit before it
+(090f15e) by the same synthesis and out-of-context place and route of each
+unit against the core clock file, seeds 1 to 3. The RTL was that of commit
+3e833ae, whose comments differ.
+
+.. list-table:: Out of context before and after the registered head handshake, 116.7 MHz target
+   :header-rows: 1
+
+   * - Unit
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
+     - Seed 3 (MHz)
+   * - request engine before
+     - 131.03
+     - 124.35
+     - 130.68
+   * - request engine after
+     - 122.77
+     - 123.59
+     - 125.49
+   * - PI engine before
+     - 181.92
+     - 176.65
+     - 179.57
+   * - PI engine after
+     - 170.59
+     - 172.47
+     - 177.37
+
+Every run passes, but the figures after the change are lower on every
+seed. The worst paths lie outside the head interface in both versions: the
+slot pipeline's result into stage 3 and the chunker enables in the request
+engine, and the good bytes adder and the output register in the PI engine.
+The head interface itself is shorter. Before the change a pop crossed both
+units in one cycle, with 4 LUT levels from the head registers to ``head``, 2
+in the PI engine to ``desc_pop`` and 7 from ``head_pop``, ``desc_pop`` and
+``abort`` back to the head pointer and the chunkers. After it the path ends
+in the receiving unit, at most 6 levels from the PI engine's registers into
+the request engine and 5 from the head registers into the PI engine. The
+levels were counted on the synthesized netlists.
+
 Verification
 ------------
 
@@ -530,6 +575,9 @@ seeds`` runs both testbenches with seeds 1 to 20.
 Known weaknesses
 ----------------
 
+- Out of context both units place and route 1 to 11 MHz slower after the
+  registered head handshake, on paths that the change does not touch. The
+  full design has not been routed with it.
 - The engine uses 1.8 times its LUT estimate and three more EBRs than
   estimated. Much of the excess is the ``desc`` registers.
 - The statistics after the core reset are not checked, because events lost in
