@@ -273,11 +273,58 @@ or the command was aborted. The status of a void chunk is, in this order, the
 status that voided the command first, RETRIES for a failed chunk, the
 record's status, and PATH_DOWN for a lost chunk.
 
-A head is loaded three cycles after its record read is granted. Every term of
-the void and status outputs is a register. The test of the head pointer
-against the lost range is worked out from the next head and allocation
-pointers, so only a few LUTs lie between those registers and the PI engine,
-whose pop returns to the head pointer in the same cycle.
+A head is loaded three cycles after its record read is granted. The test of
+the head pointer against the lost range is worked out from the next head and
+allocation pointers, so every term of the void and status logic is a register.
+
+``head_valid`` and ``head[p]`` are registers, loaded in every cycle from the
+head state, and ``head_pop``, ``desc_pop`` and ``abort`` come from registers
+in the PI engine. No path therefore runs from the registers of one unit
+through the logic of the other and back, which matters because the two are
+placed apart. A pop acts a cycle after the PI engine decides it, so the
+popped head is still shown in that cycle. The PI engine masks it there, and
+the engine clears ``head_valid`` at the next edge without waiting for its own
+head state.
+
+.. list-table:: Head handshake, cycle 0 being the cycle in which the PI engine decides a pop
+   :header-rows: 1
+
+   * - Cycle
+     - PI engine
+     - Request engine
+   * - 0
+     - sees ``head_valid`` and decides the pop
+     - shows the head
+   * - 1
+     - ``head_pop`` high, with ``desc_pop`` for a last chunk, and the head masked
+     - still shows the head, updates the sticky void state
+   * - 2
+     - sees ``head_valid`` low
+     - head pointer moved
+   * - 3 to 6
+     -
+     - flags of the new slot read, record read requested, granted and read
+   * - 7
+     -
+     - next head loaded
+   * - 8
+     - sees the next head, at the earliest
+     - shows the next head
+
+The void flag and code of the head are kept for one cycle as they were shown.
+A pop sets the sticky void state from the head that the PI engine saw, even
+when a link loss or a failure voids the chunk in the cycle in between.
+``abort`` leaves the PI engine a cycle later than its own end of the command,
+so it stays in step with ``desc_pop`` and an abort in the cycle of the final
+pop is still recognised.
+
+The registers cost each port two cycles per chunk, one on the pop and one on
+the head, against about 50 cycles from the choice of a chunk to its pop. The
+PI engine fills them with the other three ports of its group. Single-block
+strip commands have the most chunks per byte, and the rate run
+``rate_single_strip`` (seed 0x8572d9ce716e814f, run alone through
+``tb/top/run.py`` on commit 3e833ae) kept every port at 100.01% of line rate
+after the first window.
 
 Timeouts and retries
 ~~~~~~~~~~~~~~~~~~~~
@@ -363,7 +410,7 @@ Under the worst shuffle within 32 tags, chunk n arrives after chunk n+31. The
 slot of chunk n+31 is freed when chunk n-33 has been consumed, which is 32
 chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 83.7 us for its latency plus the return time of the window.
-Less the request direction (1.744 us, counted below) and the way back to the
+Less the request direction (1.767 us, counted below) and the way back to the
 head (about 0.2 us), about 81.7 us is left for commands of several chunks.
 The RTL count is that of the commit that holds this text, and the measured
 parts below were taken at commit 77a3b34, before the chunk record read gained
@@ -412,9 +459,9 @@ fit in them, and the window gets what the other parts leave.
    * - engine's intake to the last word of the read request at the shelf
        controller
      - RTL count
-     - 1.744
-     - 1.744
-     - 1.744
+     - 1.767
+     - 1.767
+     - 1.767
    * - last word of the last piece at the shelf controller to the start of
        the data frame of command k
      - measured
@@ -423,9 +470,9 @@ fit in them, and the window gets what the other parts leave.
      - 5.054
    * - left for the window
      -
-     - 75.398
-     - 75.993
-     - 76.210
+     - 75.375
+     - 75.970
+     - 76.187
 
 The interface gives the shelf controller the smallest of these, rounded down
 to 75.0 us, for its latency plus the return time of the window. The 32 open
@@ -433,11 +480,12 @@ commands and the 0.5 us reply are interface figures and are not changed to
 suit the sender.
 
 The RTL count covers the request direction. A pop reaches the allocator
-after at most 7 cycles, the allocation takes 3 cycles, the pipeline 3 and the
+after at most 8 cycles, the allocation takes 3 cycles, the pipeline 3 and the
 request builder about 10, since the chunk record is read through a register.
 With all eight ports allocating and events alternating, the wait for the
-allocator and the pipeline adds at most 48 cycles, so the engine's part is 71
-clk_core cycles (811 ns). On the link a
+allocator and the pipeline adds at most 48 cycles, and the register slice in
+front of the issue FIFO one more, so the engine's part is 73 clk_core cycles
+(834 ns). On the link a
 lone request takes 9 clk_link_rx cycles through the issue FIFO, the pointer
 stages, the holding register and the table write, then 23 clk_link_tx cycles
 through the request FIFO, the ready flop, the seven check steps, its eight
@@ -542,6 +590,47 @@ path on seed 1 before the rework ran from the registered chunker requests
 through the round-robin pick of the queue read port into the chunker state
 (8.27 ns). Only seed 1 has been run after it.
 
+The registered head handshake was compared with the commit before it
+(090f15e) by the same synthesis and out-of-context place and route of each
+unit against the core clock file, seeds 1 to 3. The RTL was that of commit
+3e833ae, whose comments differ.
+
+.. list-table:: Out of context before and after the registered head handshake, 116.7 MHz target
+   :header-rows: 1
+
+   * - Unit
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
+     - Seed 3 (MHz)
+   * - request engine before
+     - 131.03
+     - 124.35
+     - 130.68
+   * - request engine after
+     - 122.77
+     - 123.59
+     - 125.49
+   * - PI engine before
+     - 181.92
+     - 176.65
+     - 179.57
+   * - PI engine after
+     - 170.59
+     - 172.47
+     - 177.37
+
+Every run passes, but the figures after the change are lower on every
+seed. The worst paths lie outside the head interface in both versions: the
+slot pipeline's result into stage 3 and the chunker enables in the request
+engine, and the good bytes adder and the output register in the PI engine.
+The head interface itself is shorter. Before the change a pop crossed both
+units in one cycle, with 4 LUT levels from the head registers to ``head``, 2
+in the PI engine to ``desc_pop`` and 7 from ``head_pop``, ``desc_pop`` and
+``abort`` back to the head pointer and the chunkers. After it the path ends
+in the receiving unit, at most 6 levels from the PI engine's registers into
+the request engine and 5 from the head registers into the PI engine. The
+levels were counted on the synthesized netlists.
+
 Verification
 ------------
 
@@ -583,10 +672,9 @@ seeds`` runs both testbenches with seeds 1 to 20.
 Known weaknesses
 ----------------
 
-- The head outputs still pass through a few LUTs of the engine, and
-  ``head_pop`` and ``abort`` from the PI engine still feed the head pointer,
-  the sticky void state and the chunkers through logic in the same cycle.
-  Making them registers would move the head handshake by a cycle.
+- Out of context both units place and route 1 to 11 MHz slower after the
+  registered head handshake, on paths that the change does not touch. The
+  full design has not been routed with it.
 - The engine uses 1.8 times its LUT estimate and three more EBRs than
   estimated. Much of the excess is the ``desc`` registers.
 - The statistics after the core reset are not checked, because events lost in
