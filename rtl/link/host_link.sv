@@ -183,27 +183,17 @@ module host_link
   logic   slice_valid;
   issue_t slice_issue;
   logic   slice_ready;
-  logic   spare_valid;
-  issue_t spare_issue;
-  logic   slice_open;
 
-  assign issue_ready = slice_open && !spare_valid;
-
-  always_ff @(posedge clk_core)
-    if (issue_write_reset) begin
-      slice_open  <= 1'b0;
-      slice_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!slice_open)
-      slice_open <= 1'b1;
-    else if (!slice_valid || slice_ready) begin
-      slice_valid <= spare_valid || issue_valid;
-      slice_issue <= spare_valid ? spare_issue : issue;
-      spare_valid <= 1'b0;
-    end else if (issue_valid && !spare_valid) begin
-      spare_valid <= 1'b1;
-      spare_issue <= issue;
-    end
+  pipe_skid #(.WIDTH($bits(issue_t))) issue_slice (
+    .clk       (clk_core),
+    .rst       (issue_write_reset),
+    .in_valid  (issue_valid),
+    .in_data   (issue),
+    .in_ready  (issue_ready),
+    .out_valid (slice_valid),
+    .out_data  (slice_issue),
+    .out_ready (slice_ready)
+  );
 
   cdc_fifo #(.WIDTH($bits(issue_t)), .ADDR_BITS(2)) issue_fifo (
     .wclk    (clk_core),
@@ -267,6 +257,10 @@ module host_link
   );
 
   // piece events, link_rx to core, one EBR deep
+  logic         fifo_event_valid;
+  piece_event_t fifo_event;
+  logic         fifo_event_ready;
+
   cdc_fifo #(.WIDTH($bits(piece_event_t)), .ADDR_BITS(9)) event_fifo (
     .wclk    (clk_link_rx),
     .wrst    (event_write_reset),
@@ -275,9 +269,24 @@ module host_link
     .w_ready (rx_event_ready),
     .rclk    (clk_core),
     .rrst    (event_read_reset),
-    .r_valid (event_valid),
-    .r_data  (event_data),
-    .r_ready (event_ready)
+    .r_valid (fifo_event_valid),
+    .r_data  (fifo_event),
+    .r_ready (fifo_event_ready)
+  );
+
+  // The event FIFO sits by link_piece at the left edge, and its valid flag
+  // reached the request engine's slot arbiter through logic on seeds 1 and 2
+  // of a trial at d89177e. A two-entry slice gives the engine its events from
+  // flip-flops.
+  pipe_skid #(.WIDTH($bits(piece_event_t))) event_slice (
+    .clk       (clk_core),
+    .rst       (event_read_reset),
+    .in_valid  (fifo_event_valid),
+    .in_data   (fifo_event),
+    .in_ready  (fifo_event_ready),
+    .out_valid (event_valid),
+    .out_data  (event_data),
+    .out_ready (event_ready)
   );
 
   // transmit

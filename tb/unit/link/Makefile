@@ -10,7 +10,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 LINK_RTL := rtl/common/rrs_pkg.sv rtl/link/link_crc_pkg.sv rtl/link/ecc_secded.sv rtl/link/ecp5_blackboxes.sv \
-  rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv rtl/common/reset_copy.sv \
+  rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv rtl/common/pipe_skid.sv rtl/common/reset_copy.sv \
   rtl/link/link_rx_io.sv rtl/link/link_tx_io.sv rtl/link/link_gear_sync.sv \
   rtl/link/link_train.sv rtl/link/link_decoder.sv rtl/link/link_piece.sv \
   rtl/link/link_tx.sv rtl/link/link_monitor.sv rtl/link/reorder_slice.sv rtl/link/host_link.sv
