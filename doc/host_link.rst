@@ -358,11 +358,12 @@ overwritten.
      -
 
 The request engine sits in the middle of the die and the link's receive
-units at its left edge. A two-entry register slice (``pipe_skid``) on the
-core side of the issue FIFO and another on the core side of the event FIFO
-make that distance a hop between flip-flops in each direction. Each adds one
-clk_core cycle to its path, and ``issue_ready`` and ``event_valid`` come
-from flip-flops.
+units at its left edge. Two-entry register slices (``pipe_skid``) make that
+distance a hop between flip-flops in each direction: two on the issue path,
+one by the engine and one by the issue FIFO, because the engine's
+``issue_valid`` comes through its fire logic, and one on the core side of the
+event FIFO. Each slice adds one clk_core cycle to its path, and
+``issue_ready`` and ``event_valid`` come from flip-flops.
 
 The issue and request FIFOs are kept short because a read request must
 reach the wire well within the shortest tag timeout (2 us). With both FIFOs

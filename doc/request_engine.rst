@@ -410,7 +410,7 @@ Under the worst shuffle within 32 tags, chunk n arrives after chunk n+31. The
 slot of chunk n+31 is freed when chunk n-33 has been consumed, which is 32
 chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 83.7 us for its latency plus the return time of the window.
-Less the request direction (1.767 us, counted below) and the way back to the
+Less the request direction (1.779 us, counted below) and the way back to the
 head (about 0.2 us), about 81.7 us is left for commands of several chunks.
 The RTL count is that of the commit that holds this text, and the measured
 parts below were taken at commit 77a3b34, before the chunk record read gained
@@ -459,9 +459,9 @@ fit in them, and the window gets what the other parts leave.
    * - engine's intake to the last word of the read request at the shelf
        controller
      - RTL count
-     - 1.767
-     - 1.767
-     - 1.767
+     - 1.779
+     - 1.779
+     - 1.779
    * - last word of the last piece at the shelf controller to the start of
        the data frame of command k
      - measured
@@ -470,9 +470,9 @@ fit in them, and the window gets what the other parts leave.
      - 5.054
    * - left for the window
      -
-     - 75.375
-     - 75.970
-     - 76.187
+     - 75.363
+     - 75.958
+     - 76.175
 
 The interface gives the shelf controller the smallest of these, rounded down
 to 75.0 us, for its latency plus the return time of the window. The 32 open
@@ -483,9 +483,9 @@ The RTL count covers the request direction. A pop reaches the allocator
 after at most 8 cycles, the allocation takes 3 cycles, the pipeline 3 and the
 request builder about 10, since the chunk record is read through a register.
 With all eight ports allocating and events alternating, the wait for the
-allocator and the pipeline adds at most 48 cycles, and the register slice in
-front of the issue FIFO one more, so the engine's part is 73 clk_core cycles
-(834 ns). On the link a
+allocator and the pipeline adds at most 48 cycles, and the two register
+slices in front of the issue FIFO two more, so the engine's part is 74
+clk_core cycles (846 ns). On the link a
 lone request takes 9 clk_link_rx cycles through the issue FIFO, the pointer
 stages, the holding register and the table write, then 23 clk_link_tx cycles
 through the request FIFO, the ready flop, the seven check steps, its eight

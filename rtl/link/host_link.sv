@@ -180,16 +180,32 @@ module host_link
   // link pins, so the issue crosses that distance between two registers of a
   // two-entry slice. Without it the FIFO's LUT RAM was placed midway and its
   // read address took up to 7.6 ns of the 6.67 ns clk_link_rx period.
+  // The request engine's issue_valid comes through its fire logic, so a first
+  // slice by the engine registers it before the long hop to the second.
+  logic   engine_slice_valid;
+  issue_t engine_slice_issue;
+  logic   engine_slice_ready;
   logic   slice_valid;
   issue_t slice_issue;
   logic   slice_ready;
 
-  pipe_skid #(.WIDTH($bits(issue_t))) issue_slice (
+  pipe_skid #(.WIDTH($bits(issue_t))) issue_engine_slice (
     .clk       (clk_core),
     .rst       (issue_write_reset),
     .in_valid  (issue_valid),
     .in_data   (issue),
     .in_ready  (issue_ready),
+    .out_valid (engine_slice_valid),
+    .out_data  (engine_slice_issue),
+    .out_ready (engine_slice_ready)
+  );
+
+  pipe_skid #(.WIDTH($bits(issue_t))) issue_slice (
+    .clk       (clk_core),
+    .rst       (issue_write_reset),
+    .in_valid  (engine_slice_valid),
+    .in_data   (engine_slice_issue),
+    .in_ready  (engine_slice_ready),
     .out_valid (slice_valid),
     .out_data  (slice_issue),
     .out_ready (slice_ready)

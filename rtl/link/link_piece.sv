@@ -286,8 +286,17 @@ module link_piece
   logic [71:0] c_code;
   logic [71:0] b_code;
 
+  // The encoder has its own copy of the stage B word. b_word also feeds the
+  // header checks and the CRC compare, and on two seeds at e8fa9b2 the placer
+  // left it 4 ns from the encoder's four levels (7.4 and 8.2 ns at clk_link_rx).
+  logic [63:0] b_word_ecc;
+
+  (* keep *)
+  always_ff @(posedge clk_link_rx)
+    b_word_ecc <= stream_word;
+
   ecc_encode encoder (
-    .data (b_word),
+    .data (b_word_ecc),
     .code (b_code)
   );
 
