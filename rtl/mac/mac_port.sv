@@ -1,4 +1,6 @@
-module mac_port (
+module mac_port #(
+  parameter int RX_DELAY_TAPS = 39
+) (
   input  logic        clk_rx,
   input  logic        clk_tx,
   input  logic        clk_tx_shift,
@@ -52,8 +54,11 @@ module mac_port (
   // receive pins, the input delay balances the rxc insertion delay on the primary net
   assign rx_pins = {rgmii_rx_ctl, rgmii_rxd};
 
+  // The delay is given in taps, because read_slang puts the default DEL_VALUE of 0 on every
+  // DELAYG and nextpnr-ecp5 takes any DEL_VALUE over the taps of the mode. 39 taps is what
+  // nextpnr-ecp5 sets for SCLK_CENTERED.
   for (genvar i = 0; i < 5; i++) begin : rx_io
-    DELAYG #(.DEL_MODE("SCLK_CENTERED")) delay (.A(rx_pins[i]), .Z(rx_delayed[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) delay (.A(rx_pins[i]), .Z(rx_delayed[i]));
     IDDRX1F iddr (.D(rx_delayed[i]), .SCLK(clk_rx), .RST(1'b0), .Q0(rx_rise[i]), .Q1(rx_fall[i]));
   end
 

@@ -141,8 +141,10 @@ module rrs_top
     reset_copy u_tx_relay (.clk(clk_tx), .domain_reset(rst_tx), .rst(rst_tx_pair[g]));
   end
 
+  // rxc[4] on E13 reaches its DCCA through fabric routing, about 1.22 ns later than over a
+  // PCLKT wire, so its data wait 49 taps more than the other ports
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    mac_port u_mac (
+    mac_port #(.RX_DELAY_TAPS(p == 4 ? 88 : 39)) u_mac (
       .clk_rx        (rgmii_rxc[p]),
       .clk_tx,
       .clk_tx_shift,

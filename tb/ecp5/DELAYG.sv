@@ -12,10 +12,17 @@ module DELAYG #(
   output Z
 );
 
-  // 25 ps per tap is an assumed figure, and modes other than "USER_DEFINED"
-  // give zero delay
+  // The testbench clocks have no insertion delay, so the 39 taps that nextpnr-ecp5 sets for
+  // SCLK_CENTERED, which balance a clock on its PCLKT route, are left out and only the taps
+  // above them delay the data. 25 ps per tap is an assumed figure.
   localparam real TAP_NS = 0.025;
-  localparam int  TAPS = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
+  localparam int  CENTERED_TAPS = 39;
+  localparam int  SETTING = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : CENTERED_TAPS;
+  localparam int  TAPS = (SETTING > CENTERED_TAPS) ? SETTING - CENTERED_TAPS : 0;
+
+  initial
+    if (DEL_MODE != "USER_DEFINED" && DEL_MODE != "SCLK_CENTERED")
+      $fatal(1, "DELAYG %m: DEL_MODE %s is not modelled", DEL_MODE);
 
   reg delayed = 1'b0;
 
