@@ -125,44 +125,100 @@ yosys -q -l "$rgmii/yosys.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $(
 scripts/pnr.sh "$rgmii/rgmii_top.json" "$rgmii/rgmii_top.lpf" "$rgmii/seed1" 1
 
 # E13 (port 4) has no route to a DCCA through its PCLKT input in the nextpnr-ecp5 database, so
-# the budget must fail on that port's general route and on nothing else
+# the budget must find that port on general routing with its 88 taps of input delay, and the other
+# ports on PCLKT routes with 39 taps
 status=0
 python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/budget" "$rgmii/seed1" > "$rgmii/budget.txt" || status=$?
 cat "$rgmii/budget.txt"
-if [ "$(grep -c -E '^ +[0-7] +PCLKT ' "$rgmii/budget.txt")" != 7 ] || grep '^problem:' "$rgmii/budget.txt" | grep -v -q '^problem: port 4: '; then
+if [ "$(grep -c -E '^ +[0-35-7] +PCLKT +([0-9.]+ +){5}[0-9.-]+ +39 +\+0\.00 ' "$rgmii/budget.txt")" != 7 ] ||
+   grep '^problem:' "$rgmii/budget.txt" | grep -v -q '^problem: port 4: '; then
   echo "FAIL the RGMII budget rejects a receive port other than port 4"
   exit 1
 fi
 echo "PASS the RGMII budget accepts ports 0 to 3 and 5 to 7"
-if [ "$status" = 0 ] ||
-   ! grep -q 'problem: port 4: rgmii_rxc\[4\] reaches its DCCA at X[0-9]*/Y[0-9]*/[A-Z]*DCC[0-9]* through general routing' "$rgmii/budget.txt"; then
-  echo "FAIL the RGMII budget does not reject the general route of port 4"
+if ! grep -q -E '^ +4 +general +([0-9.]+ +){5}[0-9.-]+ +88 +\+1\.23 ' "$rgmii/budget.txt" ||
+   ! grep -q 'note: port 4: rgmii_rxc\[4\] reaches its DCCA at X[0-9]*/Y[0-9]*/[A-Z]*DCC[0-9]* through general routing .*made up for by 88 taps' "$rgmii/budget.txt"; then
+  echo "FAIL the RGMII budget does not report the general route and the input delay of port 4"
   exit 1
 fi
-echo "PASS the RGMII budget rejects the general route of port 4"
+echo "PASS the RGMII budget reports the general route and the input delay of port 4"
 
-# the same design with the rgmii_rxc[4] buffer on TDCC3, one of the three DCCAs that the PCLKT1_1
-# clock wire feeds, still reaches it through general routing
+# nextpnr puts that buffer on TDCC1 here, a shorter route than the one that the delay was set for,
+# so port 4 must fail on setup
+if [ "$status" = 0 ] || ! grep -q 'problem: port 4: margin -[0-9.]* ns setup' "$rgmii/budget.txt"; then
+  echo "FAIL the RGMII budget accepts port 4 with its delay on a shorter clock route"
+  exit 1
+fi
+echo "PASS the RGMII budget rejects port 4 with its delay on a shorter clock route"
+
+# the same design with the rgmii_rxc[4] buffer on TDCC3, the DCCA and route of rrs_top, which
+# still reaches it through general routing, and which the input delay of port 4 must make up for
 mkdir -p "$rgmii/tdcc3"
 RGMII_DCCA=X67/Y0/TDCC3 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$rgmii/rgmii_top.json" --lpf "$rgmii/rgmii_top.lpf" --placer heap --router router2 --seed 1 \
   --pre-place $cases/rgmii_dcca.py --write "$rgmii/tdcc3/routed.json" --log "$rgmii/tdcc3/nextpnr.log" > "$rgmii/tdcc3/nextpnr.out" 2>&1 || true
-python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/tdcc3/budget" "$rgmii/tdcc3" > "$rgmii/tdcc3/budget.txt" || true
+status=0
+python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/tdcc3/budget" "$rgmii/tdcc3" > "$rgmii/tdcc3/budget.txt" || status=$?
 cat "$rgmii/tdcc3/budget.txt"
 if ! grep -q 'rgmii_dcca: .* on X67/Y0/TDCC3' "$rgmii/tdcc3/nextpnr.out" ||
-   ! grep -q 'problem: port 4: rgmii_rxc\[4\] reaches its DCCA at X67/Y0/TDCC3 through general routing' "$rgmii/tdcc3/budget.txt"; then
+   ! grep -q 'note: port 4: rgmii_rxc\[4\] reaches its DCCA at X67/Y0/TDCC3 through general routing .*made up for by 88 taps' "$rgmii/tdcc3/budget.txt"; then
   echo "FAIL port 4 with its buffer on TDCC3 is not seen on general routing"
   exit 1
 fi
-echo "PASS port 4 with its buffer on TDCC3 is seen on general routing"
+if [ "$status" != 0 ] || grep -q '^problem:' "$rgmii/tdcc3/budget.txt"; then
+  echo "FAIL the RGMII budget rejects port 4 with its buffer on TDCC3"
+  exit 1
+fi
+echo "PASS the RGMII budget accepts port 4 with its buffer on TDCC3 and its input delay"
 
-# the routed design without the route from the rgmii_rxc[3] pad to its global buffer
+# the TDCC3 design with port 4 left at 39 taps in the routed netlist, which the budget must reject
+# on the general route and on hold
+mkdir -p "$rgmii/short"
+python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+cells = design["modules"]["top"]["cells"]
+count = 0
+for name, cell in cells.items():
+    if cell["type"] in ("IOLOGIC", "SIOLOGIC") and name.split("$")[0] in sys.argv[3:]:
+        cell["parameters"]["DELAY.DEL_VALUE"] = format(39, "032b")
+        count += 1
+if count != 5:
+    sys.exit(f"{count} i/o logic cells of port 4 found")
+json.dump(design, open(sys.argv[2], "w"))' "$rgmii/tdcc3/routed.json" "$rgmii/short/routed.json" \
+  'rgmii_rxd[16]' 'rgmii_rxd[17]' 'rgmii_rxd[18]' 'rgmii_rxd[19]' 'rgmii_rx_ctl[4]'
+python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/short/budget" "$rgmii/short" > "$rgmii/short/budget.txt" || true
+cat "$rgmii/short/budget.txt"
+if ! grep -q 'problem: port 4: rgmii_rxc\[4\] reaches its DCCA at X67/Y0/TDCC3 through general routing .*no data delay makes up for it' "$rgmii/short/budget.txt" ||
+   ! grep -q 'problem: port 4: margin [0-9.]* ns setup, -[0-9.]* ns hold' "$rgmii/short/budget.txt" ||
+   ! grep -q 'RGMII receive budget incomplete or not met' "$rgmii/short/budget.txt"; then
+  echo "FAIL the RGMII budget does not reject port 4 on TDCC3 without its input delay"
+  exit 1
+fi
+echo "PASS the RGMII budget rejects port 4 on TDCC3 without its input delay"
+
+# the TDCC3 routes without the input delay of rgmii_rxd[5]
+mkdir -p "$rgmii/no_delay"
+cp "$rgmii/tdcc3/budget/routed.sdf" "$rgmii/no_delay/"
+python3 -c 'import json, sys
+routes = json.load(open(sys.argv[1]))
+del routes["iologic"]["rgmii_rxd[5]$tr_io$IOL"]["DELAY.DEL_VALUE"]
+json.dump(routes, open(sys.argv[2], "w"))' "$rgmii/tdcc3/budget/rgmii_routes.json" "$rgmii/no_delay/rgmii_routes.json"
+python3 scripts/rgmii_budget.py --work "$rgmii/no_delay" > "$rgmii/no_delay/budget.txt" || true
+cat "$rgmii/no_delay/budget.txt"
+if ! grep -q 'problem: port 1: no input delay of rgmii_rxd\[5\]' "$rgmii/no_delay/budget.txt" ||
+   ! grep -q 'RGMII receive budget incomplete or not met' "$rgmii/no_delay/budget.txt"; then
+  echo "FAIL the RGMII budget does not reject a pin without its input delay"
+  exit 1
+fi
+echo "PASS the RGMII budget rejects a pin without its input delay"
+
+# the TDCC3 design without the route from the rgmii_rxc[3] pad to its global buffer
 mkdir -p "$rgmii/cut"
 python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
 nets = design["modules"]["top"]["netnames"]
 del nets["rgmii_rxc[3]$TRELLIS_IO_IN"]["attributes"]["ROUTING"]
-json.dump(design, open(sys.argv[2], "w"))' "$rgmii/seed1/routed.json" "$rgmii/cut/routed.json"
+json.dump(design, open(sys.argv[2], "w"))' "$rgmii/tdcc3/routed.json" "$rgmii/cut/routed.json"
 python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/cut/budget" "$rgmii/cut" > "$rgmii/cut/budget.txt" || true
 cat "$rgmii/cut/budget.txt"
 if ! grep -q 'problem: port 3: the rgmii_rxc\[3\] route to its global buffer does not reach the pad' "$rgmii/cut/budget.txt" ||
@@ -172,17 +228,17 @@ if ! grep -q 'problem: port 3: the rgmii_rxc\[3\] route to its global buffer doe
 fi
 echo "PASS the RGMII budget rejects the missing RXC route"
 
-# the routes with 1.50 ns more on the rgmii_rxc[2] pad to its global buffer, which leaves a
+# the TDCC3 routes with 1.50 ns more on the rgmii_rxc[2] pad to its global buffer, which leaves a
 # negative hold margin on port 2
 mkdir -p "$rgmii/late"
-cp "$rgmii/budget/routed.sdf" "$rgmii/late/"
+cp "$rgmii/tdcc3/budget/routed.sdf" "$rgmii/late/"
 python3 -c 'import json, sys
 routes = json.load(open(sys.argv[1]))
 for net in routes["nets"]:
     if net["driver"] == "rgmii_rxc[2]$tr_io":
         for sink in net["sinks"]:
             sink["delay"] += 1.5
-json.dump(routes, open(sys.argv[2], "w"))' "$rgmii/budget/rgmii_routes.json" "$rgmii/late/rgmii_routes.json"
+json.dump(routes, open(sys.argv[2], "w"))' "$rgmii/tdcc3/budget/rgmii_routes.json" "$rgmii/late/rgmii_routes.json"
 python3 scripts/rgmii_budget.py --work "$rgmii/late" > "$rgmii/late/budget.txt" || true
 cat "$rgmii/late/budget.txt"
 if ! grep -q 'problem: port 2: margin [0-9.]* ns setup, -[0-9.]* ns hold' "$rgmii/late/budget.txt" ||

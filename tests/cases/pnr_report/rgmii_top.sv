@@ -1,5 +1,5 @@
-// the eight receive ports of rrs_top with their I/O cells as in mac_port, each folded into one
-// output so that synthesis keeps them
+// the eight receive ports of rrs_top with their I/O cells and input delays as in mac_port, each
+// folded into one output so that synthesis keeps them
 module rgmii_top (
   input  logic [7:0]  rgmii_rxc,
   input  logic [7:0]  rgmii_rx_ctl,
@@ -14,7 +14,7 @@ module rgmii_top (
     assign pins = {rgmii_rx_ctl[port], rgmii_rxd[4 * port +: 4]};
 
     for (genvar i = 0; i < 5; i++) begin : g_pin
-      DELAYG #(.DEL_MODE("SCLK_CENTERED")) delay (.A(pins[i]), .Z(delayed[i]));
+      DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(port == 4 ? 88 : 39)) delay (.A(pins[i]), .Z(delayed[i]));
       IDDRX1F iddr (.D(delayed[i]), .SCLK(rgmii_rxc[port]), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
     end
 
