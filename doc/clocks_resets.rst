@@ -404,7 +404,10 @@ Model          Behaviour
                DEL_VALUE, a rising MOVE adds a tap (DIRECTION low) or removes one (DIRECTION high), and
                CFLAG is high at the end of the range in the selected direction. Only DEL_MODE
                "USER_DEFINED" is modelled, other modes start at zero taps.
-``DELAYG``     Fixed transport delay of DEL_VALUE taps of 25 ps.
+``DELAYG``     Transport delay of 25 ps (assumed) per tap above 39, the SCLK_CENTERED setting that
+               balances a clock on its PCLKT route, because the testbench clocks have no insertion
+               delay. DEL_MODE "USER_DEFINED" takes DEL_VALUE taps and "SCLK_CENTERED" 39, and other
+               modes stop the simulation.
 ``BB``         Bidirectional pad, T high releases the pad.
 ``DCCA``       Clock gate, CE takes effect while CLKI is low.
 =============  ===========================================================================================

@@ -258,7 +258,9 @@ LUTs. The last cases route ``rgmii_top.sv``, the eight receive ports of
 ``rrs_top`` with their I/O cells on the same pins, and run the RGMII receive
 budget on it (RGMII MAC, Receive routes).
 
-The results below are from ``make pnr-report-check`` at commit 1da62e5.
+The results below are from ``make pnr-report-check`` at commit 1da62e5, and
+those of ``rgmii_top`` at commit 6d76ff2, where port 4 has 88 taps of input
+delay and the other ports 39.
 
 .. list-table::
    :header-rows: 1
@@ -283,13 +285,18 @@ The results below are from ``make pnr-report-check`` at commit 1da62e5.
      - ``clk_core`` hold slack -3.78 ns from ``clk_osc``, which nextpnr does
        not report
    * - ``rgmii_top``, seed 1
-     - ports 0 to 3 and 5 to 7 pass, port 4 fails on general routing
+     - ports 0 to 3 and 5 to 7 pass, port 4 is reported on general routing
+       (TDCC1, 0.57 ns) and fails setup by 0.12 ns
    * - ``rgmii_top``, seed 1, the port 4 buffer moved to TDCC3
-     - port 4 still on general routing, hold margin -0.84 ns
-   * - ``rgmii_top``, seed 1, without the ``rgmii_rxc[3]`` route, and with
-       1.50 ns added to the ``rgmii_rxc[2]`` route
-     - fail on the incomplete route of port 3 and on -1.12 ns of hold margin
-       on port 2
+     - every port passes, port 4 on general routing (1.47 ns) with 0.58 ns
+       setup and 0.38 ns hold margin
+   * - the TDCC3 design with port 4 at 39 taps in the routed netlist
+     - fails on the general route of port 4 and on -0.84 ns of hold margin
+   * - the TDCC3 design without the ``rgmii_rxc[3]`` route, with 1.50 ns
+       added to the ``rgmii_rxc[2]`` route, and without the DEL_VALUE of
+       ``rgmii_rxd[5]``
+     - fail on the incomplete route of port 3, on -1.12 ns of hold margin on
+       port 2 and on the missing input delay of port 1
 
 Four-state run
 --------------

@@ -14,6 +14,19 @@ the port stays silent.
 them. The logic is split into ``mac_rx`` and ``mac_rx_fifo`` on the receive
 side and ``mac_tx_buffer`` and ``mac_tx`` on the transmit side.
 
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Use
+   * - ``RX_DELAY_TAPS``
+     - 39
+     - DELAYG taps on every RXD and RX_CTL input, 88 on port 4 of ``rrs_top``
+
 Ports
 -----
 
@@ -52,7 +65,7 @@ Ports
 Receive path
 ------------
 
-RXD and RX_CTL each pass a DELAYG in ``SCLK_CENTERED`` mode into an
+RXD and RX_CTL each pass a DELAYG of ``RX_DELAY_TAPS`` taps into an
 IDDRX1F clocked by ``clk_rx``. The low nibble is taken on the rising edge and
 the high nibble on the falling edge. RX_DV is the rising-edge value of
 RX_CTL and RX_ER the exclusive or of both values.
@@ -351,9 +364,34 @@ Receive
 ~~~~~~~
 
 RXC reaches the IDDRX1F cells over a primary clock net from its PCLKT pin.
-The DELAYG in ``SCLK_CENTERED`` mode (39 taps in nextpnr-ecp5) delays the data
-by about the clock insertion delay, so the eye that is centred at the pins is
-also centred at the capture flip-flops.
+The DELAYG on each data input delays the data by about the clock insertion
+delay, so the eye that is centred at the pins is also centred at the capture
+flip-flops. Its default of 39 taps is the value that nextpnr-ecp5 sets for
+``SCLK_CENTERED`` mode, the setting that the data sheet figure below assumes.
+
+The taps are given in ``USER_DEFINED`` mode. read_slang writes the default
+DEL_VALUE of 0 on every DELAYG that it takes from the cell library, and
+nextpnr-ecp5 uses any DEL_VALUE on the cell in place of the taps of the mode,
+so a DELAYG in ``SCLK_CENTERED`` mode is built with no delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - DELAYG tap
+     - 25 ps
+     - assumed, to be confirmed against the ECP5 data sheet
+   * - DEL_VALUE range
+     - 0 to 127 taps
+     - seven-bit word in the Trellis database
+   * - ``SCLK_CENTERED``
+     - 39 taps
+     - nextpnr-ecp5 0.11.1 packer
+   * - ``SCLK_ZEROHOLD``, the longest fixed mode
+     - 59 taps
+     - nextpnr-ecp5 0.11.1 packer
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +412,8 @@ also centred at the capture flip-flops.
      - 1.10
      - 1.10
      -
-   * - IDDRX1F with DELAYG ``SCLK_CENTERED``, clock on a PCLKT pin
+   * - IDDRX1F with DELAYG at 39 taps (``SCLK_CENTERED``), clock on a PCLKT
+       pin
      - 0.52
      - 0.52
      - assumed, to be replaced by the ECP5 data sheet's
@@ -394,15 +433,21 @@ routes add. ``make rgmii-budget`` loads the routed design of the committed seed
 into nextpnr-ecp5 without placing or routing it, writes its SDF and sums the
 pip delays of three routes on every port: RXC from its pad to its DCCA, the
 primary clock from the DCCA to each IDDRX1F, and each RXD and RX_CTL from its
-pad to its IDDRX1F. A clock that arrives later than the data is taken from the
-hold margin and data that arrive later than the clock from the setup margin,
-and neither is credited to the other side. This charges the dedicated clock
-route a second time, which takes 0.10 to 0.20 ns from the hold margin of a port
-on that route. The target fails on a missing or incomplete route, a receive pin
-without an IDDRX1F, or a negative margin. It also fails a port whose RXC route
-to its DCCA does not pass the PCLKT clock wire of its pin (``G_JPCLKT``), at
-any margin, because the IDDRX1F figure assumes that path and a route through
-general routing changes with placement.
+pad to its IDDRX1F. Each data route is lengthened by the DELAYG taps above 39
+at 25 ps a tap, read from DEL_VALUE of the pin's I/O logic cell in the routed
+design. A clock that arrives later than the data is taken from the hold
+margin and data that arrive later than the clock from the setup margin, and
+neither is credited to the other side. This charges the dedicated clock route
+a second time, which takes 0.10 to 0.20 ns from the hold margin of a port on
+that route. The target fails on a missing or incomplete route, a receive pin
+without an IDDRX1F or without a readable DEL_VALUE, or a negative margin.
+
+A port whose RXC route to its DCCA does not pass the PCLKT clock wire of its
+pin (``G_JPCLKT``) is always reported, because the IDDRX1F figure assumes
+that path and a route through general routing changes with placement. Such a
+port fails at any margin when its data have no more than 39 taps. With more
+taps it is a stated condition: the report names the route and the taps, and
+the port passes or fails on its margins.
 
 nextpnr gives no figure for the input buffers, the DELAYG, the IDDRX1F setup
 and hold, or the DCCA, whose SDF delay is zero. It also times the primary
@@ -415,7 +460,10 @@ The figures below come from seed 1 of ``make pnr-staged`` at commit 3ee85f4
 (``SEEDS`` 1 to 4, the link, reorder and MAC units kept as their own
 hierarchy), read from that run's ``pnr/seed1`` folder with
 ``python3 scripts/rgmii_budget.py --lpf constraints/rrs.lpf``, the command that
-``make rgmii-budget`` runs. That run did not meet setup on every clock, and
+``make rgmii-budget`` runs. The script of that commit did not read the taps,
+and its DELAYG cells were still in ``SCLK_CENTERED`` mode, which is built with
+no delay, so its hold margins are about 0.98 ns better than the netlist it was
+made from. That run did not meet setup on every clock, and
 ``make rgmii-budget`` replaces the figures at a release.
 
 .. list-table:: Receive clock and data routes, ns
@@ -511,9 +559,12 @@ E13, and the shortest path in the database takes 8 pips through a CIB into a
 PCLKCIB input of the top DCCAs (``G_JTRQPCLKCIB0`` at X74/Y1). The router
 chooses its own general route, so the delay follows the placement, as the
 runs below show. The ``rgmii_top`` rows are seed 1 of the design that
-``make pnr-report-check`` routes, at commit 1da62e5. The moved buffers were
-bound before placement by ``tests/cases/pnr_report/rgmii_dcca.py`` with
-``RGMII_DCCA`` set to the bel.
+``make pnr-report-check`` routes. Route and hold margin at 39 taps are from
+commit 1da62e5, and the margins with 88 taps on port 4 from commit 6d76ff2,
+whose routes are the same. The moved buffers were bound before placement by
+``tests/cases/pnr_report/rgmii_dcca.py`` with ``RGMII_DCCA`` set to the bel
+(TDCC5 with ``RGMII_DCCA=X67/Y0/TDCC5`` and the nextpnr-ecp5 command of the
+TDCC3 case).
 
 .. list-table:: Route of ``rgmii_rxc[4]`` to its DCCA
    :header-rows: 1
@@ -523,40 +574,82 @@ bound before placement by ``tests/cases/pnr_report/rgmii_dcca.py`` with
      - Entry
      - Pips
      - Delay (ns)
-     - Hold margin (ns)
+     - Hold margin at 39 taps (ns)
+     - Setup and hold margin at 88 taps (ns)
    * - ``rrs_top`` at 3ee85f4, seeds 1 to 4
      - TDCC3, placed by nextpnr
      - ``G_JTLQPCLKCIB1``
      - 11
      - 1.47
      - -0.84
+     - 0.58 and 0.38, calculated
    * - ``rgmii_top``
      - TDCC1, placed by nextpnr
      - ``G_JTLQPCLKCIB0``
      - 9
      - 0.57
      - 0.06
+     - -0.12 and 0.58
    * - ``rgmii_top``
      - TDCC3, bound
      - ``G_JTLQPCLKCIB1``
      - 11
      - 1.47
      - -0.84
+     - 0.58 and 0.38
    * - ``rgmii_top``
      - TDCC5, bound
      - ``G_JTRQPCLKCIB0``
      - 10
      - 1.27
      - -0.64
+     - 0.58 and 0.58
 
-No placement of the DCCA gives E13 its dedicated route, so neither the
-constraints nor the RTL can fix port 4 with this nextpnr-ecp5, and its budget
-fails. The only other way from the pad onto ``G_JPCLKT11`` passes through the
+No placement of the DCCA gives E13 its dedicated route, so port 4 delays its
+data by the extra clock insertion instead. On every seed of ``rrs_top`` at
+3ee85f4, ``rgmii_rxc[4]`` took 1.47 ns from its pad to its DCCA, 1.22 ns more
+than the 0.25 ns of the PCLKT route of the other ports. ``SCLK_ZEROHOLD`` adds
+only 20 taps to ``SCLK_CENTERED``, so the taps are set in ``USER_DEFINED``
+mode.
+
+.. list-table:: Input delay of port 4
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - extra clock insertion, 1.47 ns less 0.25 ns
+     - 1.22 ns
+   * - taps at 25 ps (assumed)
+     - 48.8, rounded to 49
+   * - ``RX_DELAY_TAPS`` of port 4, 39 + 49
+     - 88
+   * - data delay over the other ports
+     - 1.23 ns
+
+The data of port 4 then keep the relation to their clock that the other ports
+have, and on the route of ``rrs_top`` the calculated margins are 0.58 ns setup
+and 0.38 ns hold, as on ports 0 to 3 and 7. The ``rgmii_top`` case on TDCC3
+gives the same figures from the budget itself. With data routes of 0.15 ns
+and a traced clock tree of 0.10 ns, 88 taps pass for an RXC route of about
+0.70 to 1.85 ns from pad to DCCA. A shorter route fails setup and a longer one
+hold. If the tap is 20 or 30 ps instead of 25 ps, the 49 taps give 0.98 or
+1.47 ns, and the calculated margins on the ``rrs_top`` route stay positive
+(0.14 ns hold at 20 ps, 0.53 ns setup at 30 ps with the same tree).
+
+nextpnr chooses the DCCA and the router the route, and the route has taken
+0.57 to 1.47 ns in the runs above. The input delay therefore fits only the
+route that it was derived from, and the budget of port 4 is judged on the
+routed release seed alone (``make rgmii-budget`` on the committed seed of
+``make pnr``). A release on which ``rgmii_rxc[4]`` takes another route must
+have its taps derived again from that route. ``make pnr-report-check`` shows
+both sides on ``rgmii_top``. Port 4 passes with its buffer bound to TDCC3 and
+fails setup on the TDCC1 route that nextpnr picks for that design.
+
+The only other way from the pad onto ``G_JPCLKT11`` passes through the
 DLLDELD, whose delay is set by a DDRDLLA code for a 90 degree clock shift.
-That would change the receive capture scheme and has not been tried. The
-missing tie from the E13 pad to ``X69/Y0/JPADDI`` has to be added to the
-device database and nextpnr-ecp5 rebuilt with it before port 4 can be routed
-as the pin plan intends.
+That would change the receive capture scheme and has not been tried. A route
+that does not depend on placement needs the missing tie from the E13 pad to
+``X69/Y0/JPADDI`` in the device database and nextpnr-ecp5 rebuilt with it.
 
 Transmit
 ~~~~~~~~
@@ -774,8 +867,9 @@ handshake, and that no control output is unknown after the first reset.
    * - ``make synth``
      - see Implementation
 
-Not covered: the DELAYG model has no delay in these modes, so the I/O budgets
-are not simulated; frames longer than 2,047 bytes; saturation of the pending
-event counters; a flush or a core reset that meets a tx reset; a stopped
-``clk_tx``; in-band link status, which the receiver ignores; the exact frame
-at which a new ``port_mac`` takes effect.
+Not covered: the testbench clocks have no insertion delay and the DELAYG
+model delays only by the taps above 39, so the I/O budgets are not simulated;
+frames longer than 2,047 bytes; saturation of the pending event counters; a
+flush or a core reset that meets a tx reset; a stopped ``clk_tx``; in-band
+link status, which the receiver ignores; the exact frame at which a new
+``port_mac`` takes effect.
