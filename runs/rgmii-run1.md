@@ -57,3 +57,11 @@ routes `rgmii_rxc[4]` differently from 3ee85f4, the taps must be derived again.
 The 25 ps tap is assumed. The testbench clocks have no insertion delay, so
 simulation checks only that 49 taps (1.23 ns) leave the data inside the 2 ns
 RXC delay of the PHY model, not the budget.
+
+`make netlist-smoke` at 8f18e4d stops before simulation in its model check,
+on `$scopeinfo` (no model) and the eight kept `reorder_slice` modules (stub
+models), none of them a DELAYG. With that check skipped by hand, the Verilator
+build of the netlist testbench did not finish within 50 minutes and was
+stopped, so the DELAYG model has not run in the netlist. The synthesized
+netlist holds DEL_VALUE 39 on ports 0 to 3 and 5 to 7 and 88 on port 4, all
+in `USER_DEFINED` mode. `make icarus` passes.
