@@ -87,7 +87,10 @@ Floorplan
 ---------
 
 ``constraints/floorplan.py`` runs in nextpnr before placement and puts every
-block RAM on a fixed site. The logic is not constrained. HeAP places it after
+block RAM on a fixed site. It also fixes the clock buffer of
+``rgmii_rxc[4]`` on TDCC3, because that pin reaches a buffer only through
+general routing and the port's input delay is derived for the route to
+TDCC3 (RGMII MAC, Receive routes). The logic is not constrained. HeAP places it after
 its RAMs and pins, and it cannot legalise a carry, wide-multiplexer or LUT-RAM
 cluster whose cells fall on both sides of a region edge, which rules out
 region constraints drawn along the instance hierarchy.
