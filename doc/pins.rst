@@ -54,6 +54,13 @@ Bank 0 and bank 1 have no C or D sites, so their second PCLKT pin is the A
 site of the next pair. The complement pins (PCLKC) are used as ordinary
 single-ended pins.
 
+E13 is the exception. The Trellis database has no wire from its pad to its
+PCLKT input, so nextpnr-ecp5 reaches a clock buffer from it through general
+routing, as from a GR_PCLK pin. The board fixes the pin, so port 4 keeps it.
+Its clock buffer is fixed on TDCC3 by the floorplan, and its data inputs
+carry a longer input delay that the routed delay of that path is derived
+for (RGMII MAC, Receive routes).
+
 The forwarded link clock ``link_rx_clk`` is placed on H3 (PCLKT6_1), so the
 edge clock of bank 6 and the CLKDIVF beside it are reached without fabric
 routing. H2 (PCLKT6_0) is left free.
