@@ -78,17 +78,21 @@ print("floorplan: %d block RAMs placed" % len(plan))
 # Port 4's receive clock pin E13 has no dedicated wire to a clock buffer in the device
 # database, so its buffer is fixed on TDCC3, where the routed delay is the one that the port's
 # input delay is derived for (RGMII MAC, Receive routes). A buffer already there swaps sites.
-rx4_buffer = ctx.cells["$gbuf$rgmii_rxc[4]$TRELLIS_IO_IN"]
+rx4_buffer = None
+for name, cell in ctx.cells:
+    if name == "$gbuf$rgmii_rxc[4]$TRELLIS_IO_IN":
+        rx4_buffer = cell
 rx4_site = None
 for bel in ctx.getBels():
     if str(bel) == "X67/Y0/TDCC3":
         rx4_site = bel
-rx4_holder = ctx.getBoundBelCell(rx4_site)
-rx4_previous = rx4_buffer.bel
-if rx4_holder is None or rx4_holder.name != rx4_buffer.name:
-    ctx.unbindBel(rx4_previous)
-    if rx4_holder is not None:
-        ctx.unbindBel(rx4_site)
-        ctx.bindBel(rx4_previous, rx4_holder, STRENGTH_LOCKED)
-    ctx.bindBel(rx4_site, rx4_buffer, STRENGTH_LOCKED)
-print("floorplan: %s on X67/Y0/TDCC3" % rx4_buffer.name)
+if rx4_buffer is not None:
+    rx4_holder = ctx.getBoundBelCell(rx4_site)
+    rx4_previous = rx4_buffer.bel
+    if rx4_holder is None or rx4_holder.name != rx4_buffer.name:
+        ctx.unbindBel(rx4_previous)
+        if rx4_holder is not None:
+            ctx.unbindBel(rx4_site)
+            ctx.bindBel(rx4_previous, rx4_holder, STRENGTH_LOCKED)
+        ctx.bindBel(rx4_site, rx4_buffer, STRENGTH_LOCKED)
+    print("floorplan: %s on X67/Y0/TDCC3" % rx4_buffer.name)

@@ -143,9 +143,25 @@ if ! grep -q -E '^ +4 +general +([0-9.]+ +){5}[0-9.-]+ +88 +\+1\.23 ' "$rgmii/bu
 fi
 echo "PASS the RGMII budget reports the general route and the input delay of port 4"
 
-# nextpnr puts that buffer on TDCC1 here, a shorter route than the one that the delay was set for,
-# so port 4 must fail on setup
-if [ "$status" = 0 ] || ! grep -q 'problem: port 4: margin -[0-9.]* ns setup' "$rgmii/budget.txt"; then
+# the floorplan puts that buffer on TDCC3, the route that the delay was set for
+if ! grep -q 'note: port 4: rgmii_rxc\[4\] reaches its DCCA at X67/Y0/TDCC3 ' "$rgmii/budget.txt" ||
+   [ "$status" != 0 ]; then
+  echo "FAIL the floorplan does not put the port 4 buffer on TDCC3, or the budget is not met there"
+  exit 1
+fi
+echo "PASS the floorplan puts the port 4 buffer on TDCC3 and the budget is met"
+
+# on TDCC1, the buffer that nextpnr picks for this design without the floorplan, the route is
+# shorter than the one that the delay was set for, so port 4 must fail on setup
+mkdir -p "$rgmii/tdcc1"
+RGMII_DCCA=X67/Y0/TDCC1 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$rgmii/rgmii_top.json" --lpf "$rgmii/rgmii_top.lpf" --placer heap --router router2 --seed 1 \
+  --pre-place $cases/rgmii_dcca.py --write "$rgmii/tdcc1/routed.json" --log "$rgmii/tdcc1/nextpnr.log" > "$rgmii/tdcc1/nextpnr.out" 2>&1 || true
+status=0
+python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/tdcc1/budget" "$rgmii/tdcc1" > "$rgmii/tdcc1/budget.txt" || status=$?
+cat "$rgmii/tdcc1/budget.txt"
+if ! grep -q 'rgmii_dcca: .* on X67/Y0/TDCC1' "$rgmii/tdcc1/nextpnr.out" ||
+   [ "$status" = 0 ] || ! grep -q 'problem: port 4: margin -[0-9.]* ns setup' "$rgmii/tdcc1/budget.txt"; then
   echo "FAIL the RGMII budget accepts port 4 with its delay on a shorter clock route"
   exit 1
 fi

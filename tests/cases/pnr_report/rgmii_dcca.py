@@ -11,12 +11,13 @@ for candidate in ctx.getBels():
 if bel is None or ctx.getBelType(bel) != "DCCA":
     raise RuntimeError("no DCCA bel " + target)
 
-# a buffer already on that bel swaps with ours
+# a buffer already on that bel swaps with ours, and ours may be there already
 holder = ctx.getBoundBelCell(bel)
-previous = buffer.bel
-ctx.unbindBel(previous)
-if holder is not None:
-    ctx.unbindBel(bel)
-    ctx.bindBel(previous, holder, STRENGTH_LOCKED)
-ctx.bindBel(bel, buffer, STRENGTH_LOCKED)
+if holder is None or holder.name != buffer.name:
+    previous = buffer.bel
+    ctx.unbindBel(previous)
+    if holder is not None:
+        ctx.unbindBel(bel)
+        ctx.bindBel(previous, holder, STRENGTH_LOCKED)
+    ctx.bindBel(bel, buffer, STRENGTH_LOCKED)
 print("rgmii_dcca: %s on %s" % (buffer.name, target))
