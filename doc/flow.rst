@@ -732,7 +732,8 @@ new file dates. ``scripts/stage.py`` therefore decides by content.
 output, in order, and the tag match what ``stage.py record`` stored in
 ``build/stamps/NAME``, and 1 otherwise. ``synth-staged`` stamps the RTL, the
 cell library, ``SYNTH_DEFINES`` and the Yosys version. ``pnr-staged`` stamps
-the netlist, the LPF, ``scripts/pnr.sh``, the seeds and the nextpnr version,
+the netlist, the LPF, ``scripts/pnr.sh``, the floorplan script, the seeds and
+the nextpnr version,
 with the routed configurations as outputs. A matching stamp only touches the
 products, so that make's date rules see them as current.
 
