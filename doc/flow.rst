@@ -393,6 +393,12 @@ type must have a definition that contains an ``always`` or ``assign``
 statement, or the target fails. Reading the unfiltered ``cells_sim.v`` fails
 this rule with ``module DP16KD is defined 2 times``.
 
+The build also sets ``NETLIST``, under which the testbench takes the
+controller's reset outputs in place of the units' own reset copies, because
+the flattened netlist has no unit scopes to probe. The tests that time an
+access from those copies (reset_rx, reset_core) are not in
+``NETLIST_TESTS``.
+
 When synthesis keeps the link, reorder and MAC units as modules of their own,
 the netlist defines those modules as well as the top level. Cells whose type
 is one of them are left out of the list of cells to be modelled, and so is

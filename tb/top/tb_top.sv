@@ -74,10 +74,17 @@ module tb_top (
   // Units leave reset through their own copies two domain cycles after the
   // controller, so an access is timed from one of those copies: each port's
   // receive MAC, and port 0's command parser.
+  // The synthesized netlist has no unit scopes, so its build takes the
+  // controller's outputs. The reset tests that need the copies do not run on it.
+`ifdef NETLIST
+  assign probe_unit_rst_rx   = dut.rst_rx;
+  assign probe_unit_rst_core = dut.rst_core;
+`else
   for (genvar p = 0; p < 8; p++) begin : g_probe
     assign probe_unit_rst_rx[p] = dut.g_port[p].u_mac.port_logic.rx_reset;
   end
   assign probe_unit_rst_core = dut.g_port[0].parser_reset;
+`endif
   // a command handed from the parser to the request engine, for the turnaround figures
   assign probe_cmd_taken = dut.cmd_valid & dut.cmd_take;
 
