@@ -19,7 +19,7 @@ SPI.
 | `tb/` | behavioural ECP5 primitive models (`tb/ecp5`), the top-level testbench (`tb/top`), unit testbenches (`tb/unit`), the four-state testbench (`tb/icarus`) |
 | `doc/` | specification and design chapters (reStructuredText), starting with `overview.rst` and `interface.rst` |
 | `scripts/` | flow and check scripts |
-| `runs/` | records of the place-and-route, out-of-context and rate runs |
+| `runs/` | records of the release, place-and-route, out-of-context, RGMII budget and rate runs, and the placement picture |
 | `tests/` | test lists (`tests/cases`), the mutation table and the known misses |
 
 ## Build and test
@@ -29,8 +29,10 @@ reference model's unit tests, checks the pins against the Trellis database,
 runs the short top-level testbench against the model, synthesizes the whole
 design and counts its reset and write-bus copies, packs it for the device,
 checks that each planted fault of the mutation table is caught, and checks
-the place-and-route report on a small routed crossing design. Every check runs even when an earlier one fails,
-and the closing line counts the checks and tests that passed and failed.
+the place-and-route report and the RGMII receive budget on small routed
+designs, each also on copies with a planted fault. Every check runs even when
+an earlier one fails, and the closing line counts the checks and tests that
+passed and failed.
 `bash .ci/run` installs the packages it needs and runs `make test`.
 
 | Target | Stage |
@@ -44,6 +46,8 @@ and the closing line counts the checks and tests that passed and failed.
 | `make netlist-smoke` | smoke test on the synthesized netlist |
 | `make icarus` | short four-state run in Icarus Verilog |
 | `make bitstream` | golden and update images with their boot addresses |
+| `make rgmii-budget` | RGMII receive budget from the routes of the committed seed |
+| `make release` | every stage above from one checkout, with one verdict per stage |
 
 Tools: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11 with the Trellis
 database, ecppack, Verilator 5.046, Icarus Verilog 13, g++ 12, Python 3 and
@@ -51,99 +55,94 @@ Debian's rumur. `build/` holds every product and is never committed.
 
 ## Status
 
-The figures below name the commit of the run that made them. Where a later
-commit changed the RTL, the figure was not made again unless this says so.
+Release 1.0 was run with `make release` on a fresh clone of commit fb62d95,
+and the figures below come from that run unless a row names another commit.
+Later commits change the testbench's netlist build (d88f4f8), documents and
+records only; the RTL and constraints are those of fb62d95. The run record
+is `runs/release-1.0.md`.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| specification, interface, review table | `doc/`, 22 review rows, rows 19 to 22 still open (item 6 below) | committed |
-| CI run time | 18 min 35 s for `bash .ci/run` on a fresh clone (15 cores, shared with a netlist build), 50 passed, 0 failed | a3983f9 |
-| Murphi models | link_protocol 18,204,680 states in 157 s, slot_pipeline (read latency two) 5,221,600 states in 53 s, no error | `make model` with the slot model of f9c8263 |
-| reference model unit tests | 56 passed, 0 failed | `make test` (CI) |
-| lint | `verilator --lint-only -Wall` clean on the whole design | `make test` (CI) |
-| pins | 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make test` (CI) |
-| synthesis | 36,681 LUT4, 2,910 CCU2C, 735 LUT RAM, 32,787 FF, 145 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` at 214c94d |
-| packing for LFE5U-85F-8BG554 | passes | `make test` (CI) |
-| top-level testbench | 41 of 41 pass (40 tests and the model self-test), no listed miss | `make sim-short` at 214c94d and f7354ed, and in CI at 4036495 |
-| link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests, `make test` |
-| planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1 and 2 left the table when their lines were removed, and row 5 was drawn | `make test` at 4036495 |
-| line rate | 14 of 15 runs hold at least 99.3% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones (all 15 at 286834a and 2bae1a9) | `make rate` at 214c94d, `runs/rate-run1.md` |
-| line coverage | 95.8% of RTL lines (3,182 of 3,322) | `make coverage` at 214c94d |
-| netlist smoke test | spi_registers passes on the synthesized netlist | `make netlist-smoke` at 214c94d |
-| four-state run | no unknown control output after reset | `make icarus` at 214c94d |
-| full design routed | 4 of 4 seeds with no overused wire, no hold violation reported and every crossing within its bound; on seeds 1 and 2 every clock but clk_core meets its target | `make pnr` at f7354ed, `runs/pnr-run4.md` (earlier runs `runs/pnr-run2.md`, `runs/pnr-run3.md`) |
-| crossing report check | passes on a routed crossing design and fails on a copy with one delay raised | `make test` (CI) |
-| units alone, out of context | 13 of 13 unit clocks a third faster than their clock; engine 176.7 to 181.9 MHz and packetizer 165.7 to 166.7 MHz against their own 150 MHz runs, link units 233.7 to 345.7 MHz against 230 | `make ooc` at c8376b0 (`runs/ooc-run1.md`), request engine at f9c8263, engine, packetizer and link units with raised targets at 5e4a039 and a3ba748 |
+| specification, interface, review table | `doc/`, 22 review rows, each with its test or run | fb62d95 |
+| clk_core at 87.5 MHz after routing | 92.01, 92.73, 93.99 and 90.93 MHz on seeds 1 to 4 | `make release` at fb62d95, `runs/release-1.0.md` |
+| every clock and hold on one seed | seed 3: clk_core 93.99, clk_link_rx 157.18, clk_link_tx 195.54, clk_tx 147.43, rgmii_rxc 147.32 to 190.26 MHz, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at fb62d95 |
+| hold shown | worst hold slack per clock from the SDF on every seed (0.33 to 0.41 ns); the report check fails on a nextpnr hold line, a missing SDF, a clock without a figure and a late capture clock | `make release` at fb62d95, `make test` |
+| RGMII receive budget | every port meets, 0.58 ns setup and 0.35 to 0.48 ns hold margin on seed 1 (0.38 to 0.48 on seed 3), port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed | `make rgmii-budget` in the release, `runs/rgmii-run1.md` |
+| golden and update images | packed from seed 3, where both the golden and the update routing meet every clock (update: clk_core 100.59, clk_link_rx 158.10 MHz); 2,263,835 bytes each, boot addresses read back as 0x400000 (golden) and 0x000000 (update) | the recipe of `make bitstream` with SEED=3 on the release build of fb62d95 |
+| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 122.77, every other unit 150.2 to 335.8 MHz | `make ooc` in the release |
+| line rate | 17 of 17 runs hold at least 99.84% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones, and one single-block run per mode with every window held at the 75.0 us allowance (100.00%) | `make rate` in the release, `runs/rate-run2.md` |
+| line coverage | 96.0% of RTL lines (3,288 of 3,426) | `make coverage` in the release |
+| top-level testbench | 44 of 44 pass (43 tests and the model self-test), no listed miss | `make sim-short` in the release |
+| netlist smoke test | spi_registers and short_frames (host link, reorder slice, engine, packetizer, framer and MAC) pass on the synthesized netlist; model built in 700 s, tests 216 s, 15 min 42 s in all | `make netlist-smoke` at d88f4f8 on the release netlist (the RTL of fb62d95) |
+| four-state run | no unknown control output for 23.5 us after reset, VERSION reads back | `make icarus` in the release |
+| Murphi models | link_protocol 18,204,680 states in 182 s, slot_pipeline 5,221,600 states in 71 s, no error; link_protocol_gen1 (one-bit generation) finds the expected reuse past a wrap | `make model` in the release |
+| reference model unit tests, lint, pins, packing | pass; 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make release`, `make test` |
+| synthesis | 38,487 LUT4, 2,981 CCU2C, 744 LUT RAM, 35,540 FF, 145 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
+| planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint) | `make mutation` in the release |
+| link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests |
+| CI run time | 17 min 20 s for `bash .ci/run` on a fresh clone with an empty HOME (15 threads, shared with a routing run for its first minutes), 53 passed, 0 failed | 66b26bb |
 
 ### Not met and open
 
 These are the known issues, each with its reason.
 
-1. clk_core misses its target on every seed: after routing it reaches 74.2
-   to 81.6 MHz against 87.5 (`runs/pnr-run4.md`, commit f7354ed, `make
-   pnr`), the best figure of three attempts (61.8 to 64.3 MHz at 286834a in
-   `runs/pnr-run2.md`, 70.7 to 77.3 MHz at 214c94d in `runs/pnr-run3.md`).
-   Its worst paths now run from a framer's op_ready through the framer's
-   logic into the packetizer's registers (10 cells) and from the request
-   engine's intake select across the die to a parser (one net 5.3 ns). On
-   seeds 1 and 2 every other clock meets its target; on seed 3 clk_tx
-   (120.4 MHz) and on seed 4 clk_link_rx (128.5) and rgmii_rxc[6] (117.5)
-   miss. Every crossing is within its bound on all seeds. No seed meets
-   every clock, so no bitstream has been packed.
-2. The request engine's unit testbench has its own out-of-context target of
-   7.6 ns (131.6 MHz), stricter than the 116.7 MHz of `make ooc`, and the
-   engine misses it (120.9 MHz on seed 1), so the last step of `make` in
-   `tb/unit/request` fails.
-3. A rejection status dropped at a link loss is sent again only after the
-   hold that lets the accepted commands' PATH_DOWN statuses go first (57.9 us
-   after the loss in rejection_behind_frame). The 50 us bound is the
-   specification's for outstanding requests, which a rejected command never
-   became. A port keeps at most 24 rejections, and a 25th is dropped without
-   a status.
-4. The rate run rate_single_strip_edge fails at 214c94d. Its host latency of
-   30 to 32 us now gives windows of up to 87.2 us, beyond the shelf's 83.7 us
-   obligation, because the added pipeline stages lengthen the sender's own
-   part of the window, so the run cannot judge ports 0 and 5 (98.22% and
-   98.70% of line rate). It passed at 286834a with 99.30%. The run's host
-   latency must be set again from the new allowance, which first needs
-   review row 19 settled.
-5. With single 4,096-byte blocks the design answers TABLE_FULL to a 32nd
-   open command where the reference model accepts it, because a table entry
-   is freed up to about 2 us after the status frame has left. The interface
-   manual does not say when a command stops counting as open, so the rate
-   runs keep 31 such commands open (`runs/rate-run1.md`).
-6. Four review findings on the latest changes are open, none yet covered by
-   a test (review rows 19 to 22): the host-latency allowance leaves out the
-   link's own delay of about 0.9 us, the 1 us minimum tag timeout can fire
-   with a piece in flight, a transmit reset during a flush can still send a
-   second status, and the reset tests time the first access from the reset
-   controller instead of from the units' own copies, two cycles later.
-7. Resources against the estimates: the request engine uses about 6,250
-   logic cells and 7 EBRs against 2,500 LUTs and 4 EBRs (about 930 LUTs
-   select one of eight 168-bit descriptors at the intake), the packetizer
-   about 2,160 against 1,500, each framer about 1,630 LUTs with its
-   rejection table, and the design 145 EBRs against the specification's 132
-   (the plan's 148 is derived in `doc/overview.rst`).
-8. The netlist smoke test runs one test (spi_registers) on the netlist, not
-   the short set.
-9. The RGMII receive budget is not checked against routed delays. Every I/O
-   budget rests on assumed PHY, board and device figures, marked as such in
-   the chapters.
-10. The Murphi models do not reach a wrap of the 3-bit generation, the slot
-    pipeline model leaves out the request queue, its room rule and the lap
-    and builder checks, and the link model does not show that the tag-table
-    clear at a core reset is needed (the link unit testbench does). The slot
-    model's new counterexample (a timeout read in the cycle of the completing
-    write) is covered by the unit testbench, not by a top-level test.
-11. Yosys flattens the design, and its mapper deepens short paths toward the
-    deepest one, so link paths held to four levels alone come out at five to
-    six levels in the full netlist. A trial synthesis that kept the link
-    units as their own hierarchy held them at four, but that is not part of
-    the flow and was not placed and routed.
-12. Region constraints on the logic could not be used. HeAP stopped with no
-    legal site for a wide-multiplexer or LUT-RAM cell both with each engine's
-    half of the die as a region and with a column band per port, although
-    cells joined by dedicated wires were kept in one region. The floorplan
-    therefore fixes only the block RAM sites.
+1. clk_link_rx misses its 150 MHz target on three of four seeds, so only
+   one seed meets every clock and it is not the committed seed: 105.46,
+   138.68, 157.18 and 124.05 MHz on seeds 1 to 4 (`make release` at
+   fb62d95). The worst paths lie in the crowded lower left of the die: a
+   reorder slice's write-bus register placed 28 columns from one of its
+   RAMs (seed 1, one net 6.19 ns), the payload CRC of `link_piece` (seed 2,
+   one net 4.99 ns between neighbouring tiles) and the ECC encoder's copy of
+   the stage B word 11 rows from the encoder (seed 4, 5.14 ns). The kept
+   hierarchy, the register slices on the issue and event paths, the
+   decoder's own reset copy and the encoder's own word each removed the
+   cause that a run showed (`runs/pnr-run5.md` to `runs/pnr-run8.md`), and
+   the best seed went from 128.5 to 157.2 MHz. `make pnr` and `make
+   bitstream` with the committed seed therefore fail.
+2. The release run is not clean on one commit. The netlist smoke test did
+   not build at fb62d95, because the reset tests' probes name unit scopes
+   that the netlist lacks; d88f4f8 fixes the bench, and the smoke test was
+   run again there on the release netlist. The images were packed from
+   seed 3 (`make bitstream SEED=3`), not from the committed seed.
+3. Port 4's receive clock pin E13 has no dedicated wire to a clock buffer in
+   the Trellis database, so it reaches TDCC3 through general routing
+   (1.47 to 1.51 ns). Its buffer is fixed there by the floorplan and its
+   data carry 49 more input-delay taps. The tap size (25 ps), the PHY, board
+   and IDDRX1F figures are assumed, and the budget holds only for the route
+   it was derived for.
+4. A rejection status dropped at a link loss is sent again only after the
+   accepted commands' PATH_DOWN statuses (57.9 us after the loss in
+   rejection_behind_frame). A port keeps at most 24 rejections, and a 25th
+   is dropped without a status.
+5. Resources against the estimates: the request engine takes about 5,300
+   logic cells and 7 EBRs out of context against 2,500 LUTs and 4 EBRs, the
+   packetizer about 2,160 against 1,500, each framer about 1,600 LUTs with
+   its rejection table, and the design 145 EBRs against the specification's
+   132 (the TX frame buffers need 8 KB each, derived in the overview chapter).
+6. The host-latency allowance (75.0 us) rests on two parts measured in the
+   edge runs, five groups per port and one seed each, which are samples and
+   not bounds. The time from a group's last piece to its data frame varied
+   from 2.7 to 5.2 us and was not traced.
+7. Inside the 0.3 us after a status frame either answer to a new command is
+   allowed, but the reference model always answers TABLE_FULL there, so
+   random traffic that hits that window would fail the bench. The 4,096-byte
+   single-block rate runs still keep 31 commands open.
+8. The Murphi slot model leaves out the request queue, its room rule and the
+   lap and builder checks. Requests dropped before they leave still count
+   as generation issues, and the 3-bit argument needs fewer than five of
+   them in a row, which no model or test bounds. The two-bit generation run
+   is kept but not part of `make model`.
+9. Registering the head handshake slowed the request engine out of context
+   from 131.0 to 122.8 MHz (seed 1), and its chunk and queue logic now has
+   9-level paths. The framer's intake relies on the packetizer's op order,
+   which the engine testbench asserts.
+10. The block RAM model in Verilator can see assignments that a testbench
+    task makes at the same clock edge, so the MAC and link benches drive
+    those inputs 1 ns after the edge.
+11. Region constraints on the logic could not be used. HeAP stopped with no
+    legal site for a wide-multiplexer or LUT-RAM cell both with each
+    engine's half of the die as a region and with a column band per port.
+    The floorplan therefore fixes only the block RAM sites and port 4's
+    clock buffer.
