@@ -100,7 +100,10 @@ These are the known issues, each with its reason.
    decoder's own reset copy and the encoder's own word each removed the
    cause that a run showed (`runs/pnr-run5.md` to `runs/pnr-run8.md`), and
    the best seed went from 128.5 to 157.2 MHz. `make pnr` and `make
-   bitstream` with the committed seed therefore fail.
+   bitstream` with the committed seed therefore fail. No fix has been tried
+   yet for the slice write bus (a register per RAM pair, so that no single
+   register has to reach ten RAMs) or for the CRC and ECC depth of
+   `link_piece` (two stages each).
 2. The release run is not clean on one commit. The netlist smoke test did
    not build at fb62d95, because the reset tests' probes name unit scopes
    that the netlist lacks; d88f4f8 fixes the bench, and the smoke test was

@@ -1,7 +1,8 @@
 # Release 1.0 run
 
 `make release` on a fresh clone of commit fb62d95 into an empty build
-folder, started 05:27 UTC. Synthesis ran once, then place and route on seeds
+folder, started 05:27 UTC. It took 62 min 47 s and ended with 59 verdicts
+passed and 3 failed (pnr, netlist-smoke, bitstream). Synthesis ran once, then place and route on seeds
 1 to 4 beside the update image's routing, the netlist build and the
 continuous-integration set, then the model check, the out-of-context runs,
 the rate runs, coverage, the four-state run and the RGMII budget, and the
@@ -83,7 +84,31 @@ at the same time.
 
 ## Images
 
-@@BITSTREAM@@
+The release's `make bitstream` uses the committed seed and failed. The
+images were then packed from seed 3, whose golden routing meets every clock,
+with the commands of the `bitstream` rule and SEED=3, on the same build
+folder: the update netlist routed on seed 3 (`scripts/pnr.sh`), its report
+(`scripts/pnr_report.py --committed 3`, no problem line, seed 3 meeting
+every clock) and `scripts/bitstream.sh`. The rule itself could not be run
+with SEED=3, because its place-and-route prerequisite re-routes all seeds
+while no stamp is recorded.
+
+| Clock (MHz) | Target | Update image, seed 3 |
+|---|---|---|
+| clk_core | 87.50 | 100.59 |
+| clk_link_rx | 150.01 | 158.10 |
+| clk_link_tx | 150.01 | 202.59 |
+| clk_tx | 125.00 | 146.69 |
+| rgmii_rxc, worst of 8 | 125.00 | 147.65 |
+
+    golden    2263835 bytes  boot address 0x400000  control 0 0x40100000
+    update    2263835 bytes  boot address 0x000000  control 0 0x40100000
+    PASS bitstream
+
+The RGMII budget of seed 3 (`scripts/rgmii_budget.py` on `build/pnr/seed3`)
+is met on every port, with 0.58 ns of setup margin and 0.38 to 0.48 ns of
+hold margin, port 4 on TDCC3 through 1.47 ns of general routing and its 88
+taps. No image is committed.
 
 ## Not run or not checked
 
