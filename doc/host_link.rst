@@ -172,7 +172,8 @@ stage later, and only the state part of the CRC stays in its loop.
      - event registers, trailer result added in W2
    * - S (in each slice)
      -
-     - slice bus register, RAM written at the end of the cycle
+     - slice data register and a pair enable and address register per RAM
+       pair, RAM written at the end of the cycle
      - third event register, event written into its FIFO
 
 A piece is dropped, and nothing of it is written, when any of these holds.
@@ -684,8 +685,9 @@ routing.
 The copies of the write bus exist only after synthesis, so they are counted
 in the synthesized full netlist with ``make -f tb/unit/link/Makefile
 bus-copies NETLIST=build/synth/rrs_top.json``. It fails unless every slice
-has its own 85 bus flip-flops and the two W2 copies have 84 each, none of
-them shared.
+has its own 122 bus flip-flops (72 data bits, and an enable and 9 address
+bits for each of its five RAM pairs) and the two W2 copies have 84 each,
+none of them shared.
 
 The testbench does not cover the gearing start sequence against real
 silicon behaviour (the models start in step anyway), a full event FIFO,

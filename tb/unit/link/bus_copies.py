@@ -13,7 +13,11 @@ import sys
 
 SLICES = 8
 HALVES = 2
-WIDTHS = {"write_enable": 1, "write_address": 12, "write_data": 72}
+PAIRS = 5
+WIDTHS = {"write_data": 72}
+for pair in range(PAIRS):
+    WIDTHS[f"g_pair[{pair}].pair_enable"] = 1
+    WIDTHS[f"g_pair[{pair}].pair_address"] = 9
 HALF_WIDTHS = {"ro_waddr": 12, "ro_wdata": 72}
 
 

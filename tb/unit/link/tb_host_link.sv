@@ -68,8 +68,27 @@ module tb_host_link;
       .rd_data     (rd_data[p])
     );
 
-    assign ram_we[p]    = slice.write_enable;
-    assign ram_waddr[p] = slice.write_address;
+    // the slice writes through one enable and address register per RAM pair
+    logic [4:0] pair_enable;
+    logic [8:0] pair_address [5];
+
+    assign pair_enable     = {slice.g_pair[4].pair_enable, slice.g_pair[3].pair_enable,
+                              slice.g_pair[2].pair_enable, slice.g_pair[1].pair_enable,
+                              slice.g_pair[0].pair_enable};
+    assign pair_address[0] = slice.g_pair[0].pair_address;
+    assign pair_address[1] = slice.g_pair[1].pair_address;
+    assign pair_address[2] = slice.g_pair[2].pair_address;
+    assign pair_address[3] = slice.g_pair[3].pair_address;
+    assign pair_address[4] = slice.g_pair[4].pair_address;
+
+    always_comb begin
+      ram_we[p]    = |pair_enable;
+      ram_waddr[p] = '0;
+      for (int k = 0; k < 5; k++)
+        if (pair_enable[k])
+          ram_waddr[p] = {3'(k), pair_address[k]};
+    end
+
     assign ram_wdata[p] = slice.write_data;
   end
 
