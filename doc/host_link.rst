@@ -462,7 +462,9 @@ Reorder slice
 A slice holds 64 slots of 40 words, 2,560 words of 72 bits, in five pairs of
 512x36 EBR. Word address ``slot * 40 + word`` selects the pair with bits 11
 to 9 and the word in the pair with bits 8 to 0. Writes come from the
-slice's own register of the write bus (S) on clk_link_rx. The read port runs
+slice's own registers of the write bus (S) on clk_link_rx: one for the data,
+and for each pair one that holds its decoded enable and the word address,
+so that no enable or address register has to reach more than two EBRs. The read port runs
 on clk_core. On a read
 every pair registers its output, and a register keeps address bits 11 to 9,
 which select one of the five words into a second register. The EBRs' own
@@ -470,7 +472,7 @@ synchronous reset is not used for the select, because nextpnr times the
 reset pin of a pseudo-dual-port EBR against the write clock, which would
 turn this core-clock path into a false crossing. Read data is valid two
 cycles after ``rd_en``, and holds until the next read. Yosys maps a slice to
-10 DP16KD, 221 LUT4 and 161 flip-flops, 85 of them the bus register.
+10 DP16KD, 221 LUT4 and 198 flip-flops, 122 of them the bus registers.
 
 ECC
 ---
