@@ -57,9 +57,11 @@ Debian's rumur. `build/` holds every product and is never committed.
 
 Release 1.0 was run with `make release` on a fresh clone of commit fb62d95,
 and the figures below come from that run unless a row names another commit.
-Later commits change the testbench's netlist build (d88f4f8), documents and
-records only; the RTL and constraints are those of fb62d95. The run record
-is `runs/release-1.0.md`.
+The run record is `runs/release-1.0.md`. After it, d88f4f8 fixed the
+testbench's netlist build, and af0bf28 gave each reorder RAM pair its own
+write registers. That RTL was routed on four seeds (`runs/pnr-run9.md`) and
+passed `make sim-short` and CI, but the rate runs, coverage, the netlist
+smoke test and the images were not made again at it.
 
 ### Met
 
@@ -91,7 +93,8 @@ These are the known issues, each with its reason.
 1. clk_link_rx misses its 150 MHz target on three of four seeds, so only
    one seed meets every clock and it is not the committed seed: 105.46,
    138.68, 157.18 and 124.05 MHz on seeds 1 to 4 (`make release` at
-   fb62d95). The worst paths lie in the crowded lower left of the die: a
+   fb62d95), and 125.41, 150.94, 144.18 and 140.88 MHz at af0bf28, where
+   seed 2 meets every clock and clk_core misses on seed 1 (86.88 MHz). The worst paths lie in the crowded lower left of the die: a
    reorder slice's write-bus register placed 28 columns from one of its
    RAMs (seed 1, one net 6.19 ns), the payload CRC of `link_piece` (seed 2,
    one net 4.99 ns between neighbouring tiles) and the ECC encoder's copy of
@@ -100,9 +103,11 @@ These are the known issues, each with its reason.
    decoder's own reset copy and the encoder's own word each removed the
    cause that a run showed (`runs/pnr-run5.md` to `runs/pnr-run8.md`), and
    the best seed went from 128.5 to 157.2 MHz. `make pnr` and `make
-   bitstream` with the committed seed therefore fail. No fix has been tried
-   yet for the slice write bus (a register per RAM pair, so that no single
-   register has to reach ten RAMs) or for the CRC and ECC depth of
+   bitstream` with the committed seed therefore fail. The per-pair write
+   registers of af0bf28 took the slice enable and address off the worst
+   paths; what is left is the slice's data register, which still reaches
+   five RAMs, and detours of about 5 ns on the link's receive nets. No fix
+   has been tried yet for the data register or for the CRC and ECC depth of
    `link_piece` (two stages each).
 2. The release run is not clean on one commit. The netlist smoke test did
    not build at fb62d95, because the reset tests' probes name unit scopes
