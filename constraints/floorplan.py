@@ -9,11 +9,15 @@ import collections
 
 sites = collections.defaultdict(list)
 bel_at = {}
+rx4_site = None
 for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "DP16KD":
+    kind = ctx.getBelType(bel)
+    if kind == "DP16KD":
         loc = ctx.getBelLocation(bel)
         sites[loc.y].append(loc.x)
         bel_at[(loc.x, loc.y)] = bel
+    elif kind == "DCCA" and str(bel) == "X67/Y0/TDCC3":
+        rx4_site = bel
 for y in sites:
     sites[y].sort()
 top_row, middle_row, lower_row, bottom_row = sorted(sites)
@@ -82,10 +86,6 @@ rx4_buffer = None
 for name, cell in ctx.cells:
     if name == "$gbuf$rgmii_rxc[4]$TRELLIS_IO_IN":
         rx4_buffer = cell
-rx4_site = None
-for bel in ctx.getBels():
-    if str(bel) == "X67/Y0/TDCC3":
-        rx4_site = bel
 if rx4_buffer is not None:
     rx4_holder = ctx.getBoundBelCell(rx4_site)
     rx4_previous = rx4_buffer.bel
