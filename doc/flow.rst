@@ -262,8 +262,13 @@ LUTs. The last cases route ``rgmii_top.sv``, the eight receive ports of
 budget on it (RGMII MAC, Receive routes).
 
 The results below are from ``make pnr-report-check`` at commit 1da62e5, and
-those of ``rgmii_top`` at commit 6d76ff2, where port 4 has 88 taps of input
-delay and the other ports 39.
+those of ``rgmii_top`` from the same target on the commit that holds this
+text, where port 4 has 88 taps of input delay and the other ports 39. Seed 1
+of ``rgmii_top`` is routed with the floorplan, which fixes the port 4 buffer
+on TDCC3, and the TDCC1 route that nextpnr picks for it without the
+floorplan is bound by ``tests/cases/pnr_report/rgmii_dcca.py``. The port 4
+figures are the same as at commit 6d76ff2, where the two routes were made the
+other way round.
 
 .. list-table::
    :header-rows: 1
@@ -287,12 +292,12 @@ delay and the other ports 39.
    * - ``hold_top``, seed 1
      - ``clk_core`` hold slack -3.78 ns from ``clk_osc``, which nextpnr does
        not report
-   * - ``rgmii_top``, seed 1
-     - ports 0 to 3 and 5 to 7 pass, port 4 is reported on general routing
-       (TDCC1, 0.57 ns) and fails setup by 0.12 ns
-   * - ``rgmii_top``, seed 1, the port 4 buffer moved to TDCC3
+   * - ``rgmii_top``, seed 1, the port 4 buffer on TDCC3 by the floorplan
      - every port passes, port 4 on general routing (1.47 ns) with 0.58 ns
        setup and 0.38 ns hold margin
+   * - ``rgmii_top``, seed 1, the port 4 buffer bound to TDCC1
+     - ports 0 to 3 and 5 to 7 pass, port 4 is reported on general routing
+       (0.57 ns) and fails setup by 0.12 ns
    * - the TDCC3 design with port 4 at 39 taps in the routed netlist
      - fails on the general route of port 4 and on -0.84 ns of hold margin
    * - the TDCC3 design without the ``rgmii_rxc[3]`` route, with 1.50 ns

@@ -575,7 +575,7 @@ commit 1da62e5, and the margins with 88 taps on port 4 from commit 6d76ff2,
 whose routes are the same. The moved buffers were bound before placement by
 ``tests/cases/pnr_report/rgmii_dcca.py`` with ``RGMII_DCCA`` set to the bel
 (TDCC5 with ``RGMII_DCCA=X67/Y0/TDCC5`` and the nextpnr-ecp5 command of the
-TDCC3 case).
+TDCC1 case).
 
 .. list-table:: Route of ``rgmii_rxc[4]`` to its DCCA
    :header-rows: 1

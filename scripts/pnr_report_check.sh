@@ -143,13 +143,18 @@ if ! grep -q -E '^ +4 +general +([0-9.]+ +){5}[0-9.-]+ +88 +\+1\.23 ' "$rgmii/bu
 fi
 echo "PASS the RGMII budget reports the general route and the input delay of port 4"
 
-# the floorplan puts that buffer on TDCC3, the route that the delay was set for
-if ! grep -q 'note: port 4: rgmii_rxc\[4\] reaches its DCCA at X67/Y0/TDCC3 ' "$rgmii/budget.txt" ||
-   [ "$status" != 0 ]; then
-  echo "FAIL the floorplan does not put the port 4 buffer on TDCC3, or the budget is not met there"
+# the floorplan puts that buffer on TDCC3, the DCCA and route of rrs_top, which still reaches it
+# through general routing, and which the input delay of port 4 must make up for
+if ! grep -q 'note: port 4: rgmii_rxc\[4\] reaches its DCCA at X67/Y0/TDCC3 ' "$rgmii/budget.txt"; then
+  echo "FAIL the floorplan does not put the port 4 buffer on TDCC3"
   exit 1
 fi
-echo "PASS the floorplan puts the port 4 buffer on TDCC3 and the budget is met"
+echo "PASS the floorplan puts the port 4 buffer on TDCC3"
+if [ "$status" != 0 ] || grep -q '^problem:' "$rgmii/budget.txt"; then
+  echo "FAIL the RGMII budget rejects port 4 with its buffer on TDCC3"
+  exit 1
+fi
+echo "PASS the RGMII budget accepts port 4 with its buffer on TDCC3 and its input delay"
 
 # on TDCC1, the buffer that nextpnr picks for this design without the floorplan, the route is
 # shorter than the one that the delay was set for, so port 4 must fail on setup
@@ -167,26 +172,6 @@ if ! grep -q 'rgmii_dcca: .* on X67/Y0/TDCC1' "$rgmii/tdcc1/nextpnr.out" ||
 fi
 echo "PASS the RGMII budget rejects port 4 with its delay on a shorter clock route"
 
-# the same design with the rgmii_rxc[4] buffer on TDCC3, the DCCA and route of rrs_top, which
-# still reaches it through general routing, and which the input delay of port 4 must make up for
-mkdir -p "$rgmii/tdcc3"
-RGMII_DCCA=X67/Y0/TDCC3 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --json "$rgmii/rgmii_top.json" --lpf "$rgmii/rgmii_top.lpf" --placer heap --router router2 --seed 1 \
-  --pre-place $cases/rgmii_dcca.py --write "$rgmii/tdcc3/routed.json" --log "$rgmii/tdcc3/nextpnr.log" > "$rgmii/tdcc3/nextpnr.out" 2>&1 || true
-status=0
-python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/tdcc3/budget" "$rgmii/tdcc3" > "$rgmii/tdcc3/budget.txt" || status=$?
-cat "$rgmii/tdcc3/budget.txt"
-if ! grep -q 'rgmii_dcca: .* on X67/Y0/TDCC3' "$rgmii/tdcc3/nextpnr.out" ||
-   ! grep -q 'note: port 4: rgmii_rxc\[4\] reaches its DCCA at X67/Y0/TDCC3 through general routing .*made up for by 88 taps' "$rgmii/tdcc3/budget.txt"; then
-  echo "FAIL port 4 with its buffer on TDCC3 is not seen on general routing"
-  exit 1
-fi
-if [ "$status" != 0 ] || grep -q '^problem:' "$rgmii/tdcc3/budget.txt"; then
-  echo "FAIL the RGMII budget rejects port 4 with its buffer on TDCC3"
-  exit 1
-fi
-echo "PASS the RGMII budget accepts port 4 with its buffer on TDCC3 and its input delay"
-
 # the TDCC3 design with port 4 left at 39 taps in the routed netlist, which the budget must reject
 # on the general route and on hold
 mkdir -p "$rgmii/short"
@@ -200,7 +185,7 @@ for name, cell in cells.items():
         count += 1
 if count != 5:
     sys.exit(f"{count} i/o logic cells of port 4 found")
-json.dump(design, open(sys.argv[2], "w"))' "$rgmii/tdcc3/routed.json" "$rgmii/short/routed.json" \
+json.dump(design, open(sys.argv[2], "w"))' "$rgmii/seed1/routed.json" "$rgmii/short/routed.json" \
   'rgmii_rxd[16]' 'rgmii_rxd[17]' 'rgmii_rxd[18]' 'rgmii_rxd[19]' 'rgmii_rx_ctl[4]'
 python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/short/budget" "$rgmii/short" > "$rgmii/short/budget.txt" || true
 cat "$rgmii/short/budget.txt"
@@ -214,11 +199,11 @@ echo "PASS the RGMII budget rejects port 4 on TDCC3 without its input delay"
 
 # the TDCC3 routes without the input delay of rgmii_rxd[5]
 mkdir -p "$rgmii/no_delay"
-cp "$rgmii/tdcc3/budget/routed.sdf" "$rgmii/no_delay/"
+cp "$rgmii/budget/routed.sdf" "$rgmii/no_delay/"
 python3 -c 'import json, sys
 routes = json.load(open(sys.argv[1]))
 del routes["iologic"]["rgmii_rxd[5]$tr_io$IOL"]["DELAY.DEL_VALUE"]
-json.dump(routes, open(sys.argv[2], "w"))' "$rgmii/tdcc3/budget/rgmii_routes.json" "$rgmii/no_delay/rgmii_routes.json"
+json.dump(routes, open(sys.argv[2], "w"))' "$rgmii/budget/rgmii_routes.json" "$rgmii/no_delay/rgmii_routes.json"
 python3 scripts/rgmii_budget.py --work "$rgmii/no_delay" > "$rgmii/no_delay/budget.txt" || true
 cat "$rgmii/no_delay/budget.txt"
 if ! grep -q 'problem: port 1: no input delay of rgmii_rxd\[5\]' "$rgmii/no_delay/budget.txt" ||
@@ -234,7 +219,7 @@ python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
 nets = design["modules"]["top"]["netnames"]
 del nets["rgmii_rxc[3]$TRELLIS_IO_IN"]["attributes"]["ROUTING"]
-json.dump(design, open(sys.argv[2], "w"))' "$rgmii/tdcc3/routed.json" "$rgmii/cut/routed.json"
+json.dump(design, open(sys.argv[2], "w"))' "$rgmii/seed1/routed.json" "$rgmii/cut/routed.json"
 python3 scripts/rgmii_budget.py --lpf "$rgmii/rgmii_top.lpf" --work "$rgmii/cut/budget" "$rgmii/cut" > "$rgmii/cut/budget.txt" || true
 cat "$rgmii/cut/budget.txt"
 if ! grep -q 'problem: port 3: the rgmii_rxc\[3\] route to its global buffer does not reach the pad' "$rgmii/cut/budget.txt" ||
@@ -247,14 +232,14 @@ echo "PASS the RGMII budget rejects the missing RXC route"
 # the TDCC3 routes with 1.50 ns more on the rgmii_rxc[2] pad to its global buffer, which leaves a
 # negative hold margin on port 2
 mkdir -p "$rgmii/late"
-cp "$rgmii/tdcc3/budget/routed.sdf" "$rgmii/late/"
+cp "$rgmii/budget/routed.sdf" "$rgmii/late/"
 python3 -c 'import json, sys
 routes = json.load(open(sys.argv[1]))
 for net in routes["nets"]:
     if net["driver"] == "rgmii_rxc[2]$tr_io":
         for sink in net["sinks"]:
             sink["delay"] += 1.5
-json.dump(routes, open(sys.argv[2], "w"))' "$rgmii/tdcc3/budget/rgmii_routes.json" "$rgmii/late/rgmii_routes.json"
+json.dump(routes, open(sys.argv[2], "w"))' "$rgmii/budget/rgmii_routes.json" "$rgmii/late/rgmii_routes.json"
 python3 scripts/rgmii_budget.py --work "$rgmii/late" > "$rgmii/late/budget.txt" || true
 cat "$rgmii/late/budget.txt"
 if ! grep -q 'problem: port 2: margin [0-9.]* ns setup, -[0-9.]* ns hold' "$rgmii/late/budget.txt" ||
