@@ -11,6 +11,8 @@ import json
 import re
 import sys
 
+from netlist_tree import flattened
+
 SLICES = 8
 HALVES = 2
 PAIRS = 5
@@ -21,47 +23,14 @@ for pair in range(PAIRS):
 HALF_WIDTHS = {"ro_waddr": 12, "ro_wdata": 72}
 
 
-def flattened(modules, top):
-    """Opens up the modules kept as hierarchy, naming their nets and cells by instance path."""
-    cells, netnames = {}, {}
-    next_bit = [1 + max([b for m in modules.values() for n in m["netnames"].values()
-                         for b in n["bits"] if isinstance(b, int)] + [0])]
-
-    def expand(module, mapping, prefix):
-        def outer(bit):
-            if not isinstance(bit, int):
-                return bit
-            if bit not in mapping:
-                mapping[bit] = next_bit[0]
-                next_bit[0] += 1
-            return mapping[bit]
-
-        for name, net in module["netnames"].items():
-            netnames.setdefault(prefix + name, {"bits": [outer(b) for b in net["bits"]]})
-        for name, cell in module["cells"].items():
-            connections = {port: [outer(b) for b in bits] for port, bits in cell["connections"].items()}
-            inner = modules.get(cell["type"])
-            if inner is not None and not inner.get("attributes", {}).get("blackbox"):
-                inner_mapping = {}
-                for port, bits in connections.items():
-                    for inner_bit, bit in zip(inner["ports"][port]["bits"], bits):
-                        if isinstance(inner_bit, int):
-                            inner_mapping[inner_bit] = bit
-                expand(inner, inner_mapping, f"{prefix}{name}.")
-            else:
-                cells[prefix + name] = dict(cell, connections=connections)
-
-    expand(top, {b: b for n in top["netnames"].values() for b in n["bits"] if isinstance(b, int)}, "")
-    return {"cells": cells, "netnames": netnames}
-
-
 def main():
     path = sys.argv[1]
     top = sys.argv[2] if len(sys.argv) > 2 else "rrs_top"
     modules = json.load(open(path))["modules"]
     if top not in modules:
         sys.exit(f"FAIL bus copies: module {top} not in {path}")
-    module = flattened(modules, modules[top])
+    cells, netnames = flattened(modules, modules[top])
+    module = {"cells": cells, "netnames": netnames}
 
     # flip-flop behind every driven bit
     flop_of = {}

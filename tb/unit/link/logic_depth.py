@@ -19,6 +19,8 @@ import json
 import sys
 from collections import defaultdict
 
+from netlist_tree import flattened
+
 if len(sys.argv) < 3:
     sys.exit("usage: logic_depth.py NETLIST LIMIT [CLOCK ...]")
 netlist_path, limit, wanted = sys.argv[1], int(sys.argv[2]), set(sys.argv[3:])
@@ -30,42 +32,7 @@ if len(tops) != 1:
     sys.exit(f"FAIL {netlist_path}: expected one top module, found {len(tops)}")
 top = modules[tops[0]]
 
-# Modules kept as hierarchy are opened up, with their inner nets numbered
-# after the top's own and their names prefixed by the instance path.
-cells = {}
-netnames = {}
-next_bit = [1 + max([b for m in modules.values() for n in m["netnames"].values()
-                     for b in n["bits"] if isinstance(b, int)] + [0])]
-
-
-def expand(module, mapping, prefix):
-    def outer(bit):
-        if not isinstance(bit, int):
-            return bit
-        if bit not in mapping:
-            mapping[bit] = next_bit[0]
-            next_bit[0] += 1
-        return mapping[bit]
-
-    for name, net in module["netnames"].items():
-        netnames.setdefault(prefix + name, {"bits": [outer(b) for b in net["bits"]],
-                                            "hide_name": net.get("hide_name", 0)})
-    for name, cell in module["cells"].items():
-        connections = {port: [outer(b) for b in bits_of]
-                       for port, bits_of in cell["connections"].items()}
-        inner = modules.get(cell["type"])
-        if inner is not None and not inner.get("attributes", {}).get("blackbox"):
-            inner_mapping = {}
-            for port, bits_of in connections.items():
-                for inner_bit, bit in zip(inner["ports"][port]["bits"], bits_of):
-                    if isinstance(inner_bit, int):
-                        inner_mapping[inner_bit] = bit
-            expand(inner, inner_mapping, f"{prefix}{name}.")
-        else:
-            cells[prefix + name] = dict(cell, connections=connections)
-
-
-expand(top, {b: b for n in top["netnames"].values() for b in n["bits"] if isinstance(b, int)}, "")
+cells, netnames = flattened(modules, top)
 
 # readable name per net bit: a port name first, then the shortest plain name
 ports = set(top["ports"])
