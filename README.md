@@ -84,7 +84,7 @@ smoke test and the images were not made again at it.
 | synthesis | 38,487 LUT4, 2,981 CCU2C, 744 LUT RAM, 35,540 FF, 145 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
 | planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint) | `make mutation` in the release |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests |
-| CI run time | 19 min 6 s for `bash .ci/run` on a fresh clone with an empty HOME (15 threads, shared with four routing runs), 53 passed, 0 failed; 17 min 20 s at 66b26bb | 9016c92 (later commits change documents and records only) |
+| CI run time | 18 min 49 s for `bash .ci/run` on a fresh clone with an empty HOME (15 threads), 53 passed, 0 failed; 19 min 6 s at 9016c92 and 17 min 20 s at 66b26bb | 833d3a8 (later commits change documents and records only) |
 
 ### Not met and open
 
