@@ -392,6 +392,44 @@ the reads do not line up with the commands, because the figures could not
 be taken. The Host-latency allowance section of the request engine chapter
 uses the longest of each.
 
+Planted faults
+--------------
+
+``tests/mutation/table.csv`` lists faults planted in copies of the design,
+two in the RTL and one in the constraints. ``scripts/mutate.py draw`` picks
+each row's line and operator with a fixed seed from a fixed operator list,
+and ``make mutation`` builds every row in a copy of the checkout and fails
+unless the row's check (lint and the CI testbench set for the RTL, the pin
+check for the constraints) fails on it. The table only grows. A row whose
+line keeps its text but moves is renumbered. A row whose line has changed
+stays in the table as drawn, is listed with the commit that changed the line
+in ``tests/mutation/gone.txt``, and a new row is drawn in its place. The run
+fails when a row listed as gone still finds its line. A row shown to be
+equivalent goes to ``tests/mutation/equivalent.txt`` with its argument, and
+another is drawn.
+
+.. list-table:: Rows of the mutation table
+   :header-rows: 1
+
+   * - Row
+     - Line
+     - State
+   * - 1, 2
+     - PI engine chunk issue and reference-tag compare
+     - gone at 5e4a039, replaced by row 5
+   * - 3
+     - receive clock frequency of port 5 in the LPF
+     - run
+   * - 4
+     - parser's MAC address word select
+     - run
+   * - 5
+     - PI engine descriptor pop
+     - gone at 3e833ae (``desc_pop`` became ``last_pop``), replaced by row 6
+   * - 6
+     - parser's rejection level update
+     - run
+
 Running
 -------
 

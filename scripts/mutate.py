@@ -10,6 +10,7 @@ from pathlib import Path
 
 TABLE = Path("tests/mutation/table.csv")
 EQUIVALENT = Path("tests/mutation/equivalent.txt")
+GONE = Path("tests/mutation/gone.txt")
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
 
 # fixed operator list: name, pattern, replacement
@@ -64,6 +65,15 @@ def load():
         return list(csv.DictReader(handle))
 
 
+def listed(path):
+    ids = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                ids.add(line.split()[0])
+    return ids
+
+
 def draw(args):
     rows = load()
     rng = random.Random(args.seed)
@@ -93,11 +103,8 @@ def run(args):
         return 1
     results = Path(args.results)
     results.mkdir(parents=True, exist_ok=True)
-    equivalent = set()
-    if EQUIVALENT.exists():
-        for line in EQUIVALENT.read_text().splitlines():
-            if line.strip() and not line.startswith("#"):
-                equivalent.add(line.split()[0])
+    equivalent = listed(EQUIVALENT)
+    gone = listed(GONE)
     failures = 0
     verdicts = []
     jobs = []
@@ -105,6 +112,15 @@ def run(args):
         name = f"mutant-{row['id']}"
         if row["id"] in equivalent:
             print(f"{name} ({row['operator']} at {row['file']}:{row['line']}): shown equivalent, not run")
+            continue
+        if row["id"] in gone:
+            lines = Path(row["file"]).read_text().splitlines() if Path(row["file"]).exists() else []
+            if row["original"] in lines:
+                print(f"FAIL {name}: listed as gone, but its line is still in {row['file']}")
+                verdicts.append(f"FAIL {name}")
+                failures += 1
+            else:
+                print(f"{name} ({row['operator']} at {row['file']}:{row['line']}): line gone, not run")
             continue
         work = Path(args.work) / name
         if work.exists():
