@@ -89,11 +89,7 @@ model:
 	bash murphi/run.sh $(BUILD)/murphi
 
 # full place and route: committed seed and three others side by side
-pnr: $(BUILD)/synth/$(TOP).json
-	@mkdir -p $(BUILD)/pnr
-	for seed in $(SEEDS); do \
-	  scripts/pnr.sh $< $(LPF) $(BUILD)/pnr/seed$$seed $$seed & \
-	done; wait
+pnr: pnr-staged
 	python3 scripts/pnr_report.py --committed $(SEED) $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
 # every stage from a clean checkout, each with its verdict in build/results

@@ -34,8 +34,10 @@ Stages
      - ``read_json``, ``write_verilog``, the Verilator testbench
      - one model for every cell, and every test in ``NETLIST_TESTS`` passes
    * - ``bitstream``
-     - ``pnr-staged``, update synthesis and routing, ``scripts/bitstream.sh``
-     - both images packed, sized and carrying their boot addresses
+     - the committed seed's staged routing, update synthesis and routing,
+       ``scripts/bitstream.sh``
+     - both routings meet every clock and hold, both images packed, sized
+       and carrying their boot addresses
    * - ``ooc``
      - ``scripts/ooc.sh``, ``nextpnr-ecp5 --out-of-context``
      - every unit meets its clock targets
@@ -654,8 +656,10 @@ packed image:
   difference in the read-back other than the BOOTADDR line, and the
   multi-boot bit clear in that pack.
 
-The update run must also show no problem in ``scripts/pnr_report.py``. The
-report's rule of a second passing seed does not apply to it.
+Before packing, ``scripts/bitstream.sh`` reads the golden and the update
+routing each alone with ``scripts/pnr_report.py`` and refuses either unless
+it meets every clock and hold with no problem. The report's rule of a second
+passing seed does not apply to a single run.
 
 Out-of-context timing
 ---------------------
@@ -742,11 +746,16 @@ new file dates. ``scripts/stage.py`` therefore decides by content.
 ``stage.py check NAME FILE...`` exits 0 when the SHA-256 of every input and
 output, in order, and the tag match what ``stage.py record`` stored in
 ``build/stamps/NAME``, and 1 otherwise. ``synth-staged`` stamps the RTL, the
-cell library, ``SYNTH_DEFINES`` and the Yosys version. ``pnr-staged`` stamps
-the netlist, the LPF, ``scripts/pnr.sh``, the floorplan script, the seeds and
-the nextpnr version,
-with the routed configurations as outputs. A matching stamp only touches the
-products, so that make's date rules see them as current.
+cell library, ``SYNTH_DEFINES`` and the Yosys version. ``pnr-staged`` keeps
+one stamp per seed (``pnr-seedN``) of the netlist, the LPF, ``scripts/pnr.sh``,
+the floorplan script, the seed and the nextpnr version, with the routed
+configuration as output. A seed's stamp is recorded whenever nextpnr finishes
+normally, also when a clock misses and nextpnr exits with 1, so a failed
+timing verdict does not route the seed again. ``make pnr`` and ``make
+bitstream`` therefore reuse a routing whose inputs are unchanged, and ``make
+bitstream SEED=n`` routes only seed n when its stamp is missing. A matching
+stamp only touches the products, so that make's date rules see them as
+current.
 
 Not covered
 -----------

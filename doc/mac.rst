@@ -440,8 +440,8 @@ Receive routes
 
 The data sheet figure above covers the I/O cells with the clock on the
 dedicated path from a PCLKT pin, so the routed design is checked for what its
-routes add. ``make rgmii-budget`` loads the routed design of the committed seed
-into nextpnr-ecp5 without placing or routing it, writes its SDF and sums the
+routes add. ``make rgmii-budget`` loads the routed design of each seed of
+``make pnr`` into nextpnr-ecp5 without placing or routing it, writes its SDF and sums the
 pip delays of three routes on every port: RXC from its pad to its DCCA, the
 primary clock from the DCCA to each IDDRX1F, and each RXD and RX_CTL from its
 pad to its IDDRX1F. Each data route is lengthened by the DELAYG taps above 39
@@ -649,9 +649,11 @@ hold. If the tap is 20 or 30 ps instead of 25 ps, the 49 taps give 0.98 or
 
 nextpnr chooses the DCCA and the router the route, and the route has taken
 0.57 to 1.47 ns in the runs above. The input delay therefore fits only the
-route that it was derived from, and the budget of port 4 is judged on the
-routed release seed alone (``make rgmii-budget`` on the committed seed of
-``make pnr``). A release on which ``rgmii_rxc[4]`` takes another route must
+route that it was derived from, and the budget of port 4 is judged on every
+routing that is claimed to meet every clock. ``make rgmii-budget``
+(``scripts/rgmii_seeds.sh``) computes the budget on all seeds of ``make pnr``
+and fails when the committed seed or any seed that meets every clock misses
+it. A seed that misses a clock is printed but not judged. A release on which ``rgmii_rxc[4]`` takes another route must
 have its taps derived again from that route. ``make pnr-report-check`` shows
 both sides on ``rgmii_top``. Port 4 passes with its buffer bound to TDCC3 and
 fails setup on the TDCC1 route that nextpnr picks for that design.

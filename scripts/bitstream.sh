@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR
+# usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR SEED
 set -euo pipefail
-golden_run=${1:?usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR}
-update_run=${2:?usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR}
-out=${3:?usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR}
+usage="usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR SEED"
+golden_run=${1:?$usage}
+update_run=${2:?$usage}
+out=${3:?$usage}
+seed=${4:?$usage}
 mkdir -p "$out"
 rm -f "$out"/*.bit "$out/result"
 
@@ -22,6 +24,17 @@ for run in "$golden_run" "$update_run"; do
   [ -s "$run/rrs_top.config" ] || fail "$run: no routed configuration"
   grep -q "Program finished normally" "$run/nextpnr.log" || fail "$run: nextpnr did not finish normally"
 done
+
+# each routing meets every clock and hold on its own; a single run cannot pass the report's
+# second-seed rule, so only its own verdict and problems count
+for run in "$golden_run" "$update_run"; do
+  python3 scripts/pnr_report.py --committed "$seed" "$run" > "$run/single-report.txt" || true
+  grep -q "^runs meeting every clock with no hold violation: seed$seed\$" "$run/single-report.txt" \
+    || fail "$run: $(grep -E '^runs meeting|MHz .*(miss|fail)|problem:' "$run/single-report.txt" | tr '\n' ' ')"
+  ! grep -qE 'problem:|not among the runs|does not meet timing' "$run/single-report.txt" \
+    || fail "$run: $(grep -E 'problem:|not among the runs|does not meet timing' "$run/single-report.txt" | tr '\n' ' ')"
+done
+
 if cmp -s "$golden_run/rrs_top.config" "$update_run/rrs_top.config"; then
   fail "the update configuration is the golden one, UPDATE_IMAGE did not reach the build"
 fi

@@ -116,14 +116,13 @@ $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config: $(UPDATE_BUILD)/synth/$(TOP).json
 
 update-pnr: $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
 
-# the single update run cannot pass the report's second-seed rule, so only its own problems count
-bitstream: pnr-staged $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
+# the golden image is the committed seed's routing of pnr, which is only routed again when its
+# inputs change; each single run cannot pass the report's second-seed rule, so only its own
+# problems count
+bitstream: golden-staged $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
 	@mkdir -p $(BUILD)/results
-	scripts/run_check.sh bitstream $(BUILD)/results -- bash -c "\
-	  python3 scripts/pnr_report.py --committed $(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) > $(UPDATE_BUILD)/pnr/report.txt; \
-	  grep -q '^runs meeting every clock' $(UPDATE_BUILD)/pnr/report.txt && \
-	  ! grep -E 'problem:|not among the runs|does not meet timing' $(UPDATE_BUILD)/pnr/report.txt && \
-	  scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream"
+	scripts/run_check.sh bitstream $(BUILD)/results -- \
+	  scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream $(SEED)
 
 # units alone, out of context, against clocks a third faster than the real ones
 ooc:
@@ -144,17 +143,29 @@ synth-staged:
 	  $(MAKE) --no-print-directory synth && BUILD=$(BUILD) scripts/stage.py record $(SYNTH_STAGE); \
 	fi
 
-PNR_CONFIGS := $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/$(TOP).config)
-PNR_STAGE := pnr --tag "$(SEEDS) $(shell nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9.]*')" \
-  $(addprefix --output ,$(PNR_CONFIGS)) $(BUILD)/synth/$(TOP).json $(LPF) scripts/pnr.sh \
+# one stamp per seed, recorded when nextpnr finishes even if a clock misses (it then exits 1), so
+# that the report and the images do not route a seed again while its inputs are unchanged
+NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9.]*')
+PNR_SEED_STAGE = pnr-seed$$seed --tag "seed$$seed $(NEXTPNR_VERSION)" \
+  --output $(BUILD)/pnr/seed$$seed/$(TOP).config $(BUILD)/synth/$(TOP).json $(LPF) scripts/pnr.sh \
   constraints/floorplan.py
 
 pnr-staged: synth-staged
-	if BUILD=$(BUILD) scripts/stage.py check $(PNR_STAGE); then \
-	  touch $(PNR_CONFIGS); \
-	else \
-	  $(MAKE) --no-print-directory pnr && BUILD=$(BUILD) scripts/stage.py record $(PNR_STAGE); \
-	fi
+	@mkdir -p $(BUILD)/pnr
+	for seed in $(SEEDS); do \
+	  if BUILD=$(BUILD) scripts/stage.py check $(PNR_SEED_STAGE); then \
+	    echo "seed $$seed: routing is current"; \
+	    touch $(BUILD)/pnr/seed$$seed/$(TOP).config; \
+	  else \
+	    rm -f $(BUILD)/stamps/pnr-seed$$seed; \
+	    { scripts/pnr.sh $(BUILD)/synth/$(TOP).json $(LPF) $(BUILD)/pnr/seed$$seed $$seed; \
+	      ! grep -q 'Program finished normally' $(BUILD)/pnr/seed$$seed/nextpnr.log || \
+	      BUILD=$(BUILD) scripts/stage.py record $(PNR_SEED_STAGE); } & \
+	  fi; \
+	done; wait
+
+golden-staged: synth-staged
+	$(MAKE) --no-print-directory pnr-staged SEEDS=$(SEED)
 
 # place and route report on the small crossing design, routed seeds and a raised copy
 .PHONY: pnr-report-check
@@ -163,10 +174,10 @@ pnr-report-check:
 	@mkdir -p $(BUILD)/results
 	scripts/run_check.sh pnr-report-check $(BUILD)/results -- scripts/pnr_report_check.sh $(BUILD)/pnr_report_check
 
-# RGMII receive budget from the routes of the committed seed
+# RGMII receive budget from the routes of the committed seed and of every seed that meets every clock
 .PHONY: rgmii-budget
 
 rgmii-budget:
 	@mkdir -p $(BUILD)/results
 	scripts/run_check.sh rgmii-budget $(BUILD)/results -- \
-	  python3 scripts/rgmii_budget.py --lpf $(LPF) --work $(BUILD)/rgmii/seed$(SEED) $(BUILD)/pnr/seed$(SEED)
+	  scripts/rgmii_seeds.sh $(LPF) $(BUILD) $(SEED) $(SEEDS)

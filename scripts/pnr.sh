@@ -6,6 +6,7 @@ lpf=$2
 out=$3
 seed=$4
 mkdir -p "$out"
+rm -f "$out/failed" "$out/nextpnr.log"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \

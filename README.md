@@ -46,7 +46,7 @@ passed and failed.
 | `make netlist-smoke` | smoke test on the synthesized netlist |
 | `make icarus` | short four-state run in Icarus Verilog |
 | `make bitstream` | golden and update images with their boot addresses |
-| `make rgmii-budget` | RGMII receive budget from the routes of the committed seed |
+| `make rgmii-budget` | RGMII receive budget from the routes of the committed seed and of every seed that meets every clock |
 | `make release` | every stage above from one checkout, with one verdict per stage |
 
 Tools: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11 with the Trellis
@@ -57,7 +57,7 @@ Debian's rumur. `build/` holds every product and is never committed.
 
 Release 1.0 was run with `make release` on a fresh clone of commit fb62d95,
 and the figures below come from that run unless a row names another commit.
-The run record is `runs/release-1.0.md`. After it, d88f4f8 fixed the
+The run record is `runs/release-1.0-fb62d95.md`. After it, d88f4f8 fixed the
 testbench's netlist build, and af0bf28 gave each reorder RAM pair its own
 write registers. That RTL was routed on four seeds (`runs/pnr-run9.md`) and
 passed `make sim-short` and CI, but the rate runs, coverage, the netlist
@@ -68,7 +68,7 @@ smoke test and the images were not made again at it.
 | Item | Figure | Run |
 |---|---|---|
 | specification, interface, review table | `doc/`, 22 review rows, each with its test or run | fb62d95 |
-| clk_core at 87.5 MHz after routing | 92.01, 92.73, 93.99 and 90.93 MHz on seeds 1 to 4 | `make release` at fb62d95, `runs/release-1.0.md` |
+| clk_core at 87.5 MHz after routing | 92.01, 92.73, 93.99 and 90.93 MHz on seeds 1 to 4 | `make release` at fb62d95, `runs/release-1.0-fb62d95.md` |
 | every clock and hold on one seed | seed 3: clk_core 93.99, clk_link_rx 157.18, clk_link_tx 195.54, clk_tx 147.43, rgmii_rxc 147.32 to 190.26 MHz, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at fb62d95 |
 | hold shown | worst hold slack per clock from the SDF on every seed (0.33 to 0.41 ns); the report check fails on a nextpnr hold line, a missing SDF, a clock without a figure and a late capture clock | `make release` at fb62d95, `make test` |
 | RGMII receive budget | every port meets, 0.58 ns setup and 0.35 to 0.48 ns hold margin on seed 1 (0.38 to 0.48 on seed 3), port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed | `make rgmii-budget` in the release, `runs/rgmii-run1.md` |

@@ -2,7 +2,7 @@
 
 Four seeds of `scripts/pnr.sh`, side by side, on the netlist of commit
 af0bf28, synthesized with `make synth` into its own build folder. Against the
-release (fb62d95, `release-1.0.md`) it changes only the reorder slice: each
+release (fb62d95, `release-1.0-fb62d95.md`) it changes only the reorder slice: each
 of its five RAM pairs has its own kept enable and address register, and the
 data register stays one per slice. The netlist has 38,483 LUT4, 35,836
 flip-flops and 145 DP16KD, and the bus-copy check counts 122 own flip-flops

@@ -1,4 +1,4 @@
-# Release 1.0 run
+# Release 1.0 run at fb62d95 (failed)
 
 `make release` on a fresh clone of commit fb62d95 into an empty build
 folder, started 05:27 UTC. It took 62 min 47 s and ended with 59 verdicts
@@ -61,8 +61,24 @@ but did not remove it. The write-bus register of a slice can be placed far
 from its ten RAMs because the bus also has to reach it from the half's
 register.
 
-The placement picture (`placement.png`) shows seed 3: MACs red, parsers
-orange, framers yellow, request engine purple, link blue, slices cyan.
+The placement picture (`placement.png`) shows seed 3, one square per tile
+in the colour of the unit that has most cells there
+(`scripts/placement_png.py`):
+
+| Colour | Unit |
+|---|---|
+| red | MACs |
+| orange | command parsers |
+| yellow | response framers |
+| purple | request engine |
+| blue | host link |
+| cyan | reorder slices |
+| green | PI engines |
+| light green | packetizers |
+| pink | register unit |
+| grey | other logic (clocks, resets, top level, I/O cells) |
+| black | block RAMs |
+| white | no cell placed |
 
 ## Netlist smoke test
 
@@ -117,3 +133,15 @@ its prerequisite re-ran the four seeds because the place-and-route stamp is
 recorded only when the committed seed meets. The rate runs' turnaround
 figures were not compared with the allowance's derivation beyond the check
 that every edge window stays at or below 75.0 us.
+
+## What followed
+
+This run did not make the release, because the committed seed missed
+clk_link_rx and the netlist smoke test did not build. d88f4f8 fixed the
+testbench's netlist build, and the smoke test then passed on this run's
+netlist. af0bf28 gave each reorder RAM pair its own enable and address
+registers (`pnr-run9.md`). The bitstream rule was changed to pack the
+committed seed's own routing without routing the four seeds again, and to
+accept any seed with `make bitstream SEED=n`. The RGMII budget is now judged
+on every seed that meets every clock. The release was run again from one
+clean checkout, recorded in `release-1.0.md`.
