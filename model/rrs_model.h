@@ -16,7 +16,8 @@ using Bytes = std::vector<uint8_t>;
 constexpr int kPorts = 8;
 constexpr int kCommandEntries = 32;
 // A closed command may still count for this long after its status frame has left.
-// The design may answer either way inside the window, and the model says TABLE_FULL.
+// The design may answer either way inside the window. The model says TABLE_FULL
+// unless the caller passes the answer that the design gave.
 constexpr uint64_t kCloseWindowPs = 300000;
 constexpr uint64_t kNoTimePs = ~0ull;
 constexpr int kRejectQueue = 8;
@@ -262,6 +263,9 @@ struct PortCounters {
 
 enum class Offered : uint8_t { Accepted, Rejected, Ignored, Dropped };
 
+// the table check of a command that meets a full table inside the window
+enum class TableAnswer : uint8_t { Predicted, Accepted, Full };
+
 class Port {
  public:
   explicit Port(int index = 0, uint64_t mac = 0);
@@ -273,9 +277,12 @@ class Port {
   unsigned payload_size() const { return payload_size_; }
 
   // times in ps: arrival is the end of the command frame, status_end the end of a status frame
-  Offered submit(const Command& command, bool link_up, uint64_t arrival = kNoTimePs);
+  Offered submit(const Command& command, bool link_up, uint64_t arrival = kNoTimePs,
+                 TableAnswer answer = TableAnswer::Predicted);
   Offered offer_frame(const Bytes& frame, bool link_up, const Command* faults = nullptr,
-                      uint64_t arrival = kNoTimePs);
+                      uint64_t arrival = kNoTimePs, TableAnswer answer = TableAnswer::Predicted);
+  // true when the frame reaches the table check at a time where either answer can come
+  bool table_answer_free(const Bytes& frame, bool link_up, uint64_t arrival) const;
   void note_closed(unsigned count = 1, uint64_t status_end = 0);
   void end_command(size_t index, Status status);
 
@@ -289,6 +296,10 @@ class Port {
   std::vector<ErrlogEntry> errlog() const;
 
  private:
+  enum class Intake : uint8_t { Short, FcsError, Filtered, NotCommand, Malformed, Command };
+  Intake intake(const Bytes& frame, ReadCommand& fields) const;
+  unsigned counting_at(uint64_t arrival, unsigned& in_window) const;
+
   struct Entry {
     Command command;
     unsigned payload_size;

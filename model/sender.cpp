@@ -203,46 +203,94 @@ void Port::set_payload_size(unsigned bytes) {
     payload_size_ = bytes;
 }
 
-Offered Port::submit(const Command& command, bool link_up, uint64_t arrival) {
-  return offer_frame(build_command_frame(mac_, command.fields), link_up, &command, arrival);
+Offered Port::submit(const Command& command, bool link_up, uint64_t arrival, TableAnswer answer) {
+  return offer_frame(build_command_frame(mac_, command.fields), link_up, &command, arrival, answer);
 }
 
-Offered Port::offer_frame(const Bytes& frame, bool link_up, const Command* faults, uint64_t arrival) {
-  // MAC receive filter
-  if (frame.size() < 64 || frame.size() > 1518) {
-    ++rx_dropped_;
-    return Offered::Dropped;
-  }
+// MAC receive filter and parser format checks
+Port::Intake Port::intake(const Bytes& frame, ReadCommand& fields) const {
+  if (frame.size() < 64 || frame.size() > 1518)
+    return Intake::Short;
   Frame parsed = parse_frame(frame);
-  if (!parsed.fcs_ok) {
-    ++rx_fcs_errors_;
-    return Offered::Dropped;
-  }
-  if (parsed.destination != mac_ || parsed.ether_type != kEtherType) {
-    ++rx_dropped_;
-    return Offered::Dropped;
-  }
-  ++rx_frames_;
-
-  // parser
-  ReadCommand fields;
+  if (!parsed.fcs_ok)
+    return Intake::FcsError;
+  if (parsed.destination != mac_ || parsed.ether_type != kEtherType)
+    return Intake::Filtered;
   ParseResult result = parse_command_header(frame.data(), fields);
-  if (result == ParseResult::NotCommand) {
-    ++rx_dropped_;
-    return Offered::Ignored;
+  if (result == ParseResult::NotCommand)
+    return Intake::NotCommand;
+  return result == ParseResult::Malformed ? Intake::Malformed : Intake::Command;
+}
+
+// Commands that count against the table at the arrival: the open ones, those whose
+// status frame ended after the arrival, and those closed within the window before it.
+// The last group may or may not still count, and in_window gives its size.
+unsigned Port::counting_at(uint64_t arrival, unsigned& in_window) const {
+  unsigned open = open_;
+  in_window = 0;
+  for (uint64_t end : closing_) {
+    if (arrival < end)
+      ++open;
+    else if (arrival - end < kCloseWindowPs)
+      ++in_window;
   }
+  return open;
+}
+
+bool Port::table_answer_free(const Bytes& frame, bool link_up, uint64_t arrival) const {
+  ReadCommand fields;
+  if (!link_up || intake(frame, fields) != Intake::Command)
+    return false;
+  unsigned in_window = 0;
+  unsigned open = counting_at(arrival, in_window);
+  return open < unsigned(kCommandEntries) && open + in_window >= unsigned(kCommandEntries);
+}
+
+Offered Port::offer_frame(const Bytes& frame, bool link_up, const Command* faults, uint64_t arrival,
+                          TableAnswer answer) {
+  ReadCommand fields;
+  Intake kind = intake(frame, fields);
+  switch (kind) {
+    case Intake::Short:
+    case Intake::Filtered:
+      ++rx_dropped_;
+      return Offered::Dropped;
+    case Intake::FcsError:
+      ++rx_fcs_errors_;
+      return Offered::Dropped;
+    case Intake::NotCommand:
+      ++rx_frames_;
+      ++rx_dropped_;
+      return Offered::Ignored;
+    default:
+      ++rx_frames_;
+      break;
+  }
+  if (answer != TableAnswer::Predicted && !table_answer_free(frame, link_up, arrival))
+    throw std::logic_error("a table answer given outside the window after a status frame");
 
   Status reject = Status::Good;
-  if (result == ParseResult::Malformed)
+  if (kind == Intake::Malformed)
     reject = Status::Malformed;
   else if (!link_up)
     reject = Status::PathDown;
   else {
-    // a closed command still counts until the window after its status frame has passed
+    unsigned in_window = 0;
+    unsigned open = counting_at(arrival, in_window);
+    if (answer == TableAnswer::Accepted) {
+      // the oldest close inside the window no longer counts
+      auto oldest = closing_.end();
+      for (auto it = closing_.begin(); it != closing_.end(); ++it)
+        if (arrival >= *it && arrival - *it < kCloseWindowPs && (oldest == closing_.end() || *it < *oldest))
+          oldest = it;
+      closing_.erase(oldest);
+    } else if (answer == TableAnswer::Full || open + in_window >= unsigned(kCommandEntries)) {
+      reject = Status::TableFull;
+    }
+    // closes that no longer count for this or any later arrival
     closing_.erase(std::remove_if(closing_.begin(), closing_.end(),
                                   [arrival](uint64_t end) { return arrival >= end && arrival - end >= kCloseWindowPs; }),
                    closing_.end());
-    if (open_ + closing_.size() >= unsigned(kCommandEntries)) reject = Status::TableFull;
   }
 
   if (reject != Status::Good) {

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <stdexcept>
 
 #include "check.h"
 #include "reference.h"
@@ -155,6 +156,38 @@ TEST(open_until_window_after_status) {
                     status_end + 2 * rrs::kCloseWindowPs) == rrs::Offered::Rejected);
   CHECK_EQ(port.rejections().size(), 3u);
   CHECK(port.rejections()[1].status == rrs::Status::TableFull);
+}
+
+TEST(either_answer_inside_window) {
+  rrs::Port port(6, rrs::default_port_mac(6));
+  auto command = [](uint64_t lba) { return reference::make_command(PiMode::Pass, false, lba, 1); };
+  for (int i = 0; i < rrs::kCommandEntries; ++i)
+    CHECK(port.submit(command(uint64_t(i) * 8), true, 1000) == rrs::Offered::Accepted);
+  const uint64_t status_end = 20000000;
+  port.note_closed(1, status_end);
+
+  // the answer is free only inside the window and only while the link is up
+  rrs::Bytes frame = rrs::build_command_frame(port.mac(), command(700).fields);
+  CHECK(!port.table_answer_free(frame, true, status_end - 1));
+  CHECK(port.table_answer_free(frame, true, status_end));
+  CHECK(port.table_answer_free(frame, true, status_end + rrs::kCloseWindowPs - 1));
+  CHECK(!port.table_answer_free(frame, true, status_end + rrs::kCloseWindowPs));
+  CHECK(!port.table_answer_free(frame, false, status_end + 1000));
+  bool refused = false;
+  try {
+    port.submit(command(710), true, status_end + rrs::kCloseWindowPs, rrs::TableAnswer::Full);
+  } catch (const std::logic_error&) {
+    refused = true;
+  }
+  CHECK(refused);
+
+  // a rejection keeps the close counting, an acceptance uses it up
+  CHECK(port.submit(command(720), true, status_end + 1000, rrs::TableAnswer::Full) == rrs::Offered::Rejected);
+  CHECK(port.submit(command(730), true, status_end + 2000, rrs::TableAnswer::Accepted) == rrs::Offered::Accepted);
+  CHECK(!port.table_answer_free(frame, true, status_end + 3000));
+  CHECK(port.submit(command(740), true, status_end + 3000) == rrs::Offered::Rejected);
+  CHECK_EQ(port.accepted_count(), size_t(rrs::kCommandEntries) + 1);
+  CHECK_EQ(port.rejections().size(), 2u);
 }
 
 TEST(failed_command_frames) {
