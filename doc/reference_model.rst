@@ -144,7 +144,12 @@ frame number modulo 65,536.
 
 The parser's checks are applied in this order: MALFORMED, then PATH_DOWN
 while the caller says that the link is down, then TABLE_FULL while 32
-accepted commands are open. A command is malformed when its flags have bit 3
+accepted commands are open. A command counts as open until 0.3 us after the
+end of its status frame. Within that window the design may answer either way
+and the model predicts TABLE_FULL, unless the caller passes the answer that
+the design gave. ``table_answer_free`` tells when that is allowed, and an
+answer passed at any other time throws. An acceptance there stops the oldest
+close of the window from counting. A command is malformed when its flags have bit 3
 to 7 set or PI mode 3, its LBA has any of bits 63 to 48 set, or its block
 count is zero. A frame whose first transport byte is not 0x11 gets no reply
 and counts in both RX_FRAMES and RX_DROPPED. The MAC filter drops frames
@@ -209,10 +214,14 @@ API
      - the fields of any frame, and a one-line text form
    * - ``predict(command, P)``
      - status, good bytes, detail, committed frames and counter increments
-   * - ``Port::submit(command, link_up)``, ``Port::offer_frame``
-     - pass a command or a raw frame through the MAC filter and parser
-   * - ``Port::note_closed(count)``
-     - accepted commands whose status frame has started, for TABLE_FULL
+   * - ``Port::submit(command, link_up, arrival, answer)``, ``Port::offer_frame``
+     - pass a command or a raw frame through the MAC filter and parser, with
+       the end of its frame and, inside the window, the design's table answer
+   * - ``Port::table_answer_free(frame, link_up, arrival)``
+     - the frame reaches the table check inside the window after a status
+       frame, where either answer can come
+   * - ``Port::note_closed(count, status_end)``
+     - accepted commands whose status frame has ended, for TABLE_FULL
    * - ``Port::end_command(index, status)``
      - end an accepted command with PATH_DOWN or ABORTED
    * - ``Port::reply(index)``, ``Port::rejections()``

@@ -70,6 +70,11 @@ Models on the pins
        ``rst_link_tx`` inside ``rrs_top``
      - Read only, so that a test can start a frame in the first receive
        cycle after a reset ends and can tell which frames met a reset.
+   * - Verdict probe
+     - ``cmd_accepted`` and ``cmd_rejected`` of each port's parser
+     - Read only. Gives the parser's answer to a command that ends inside
+       the window after a status frame (Checks). The netlist build ties it
+       low.
 
 The embedded assertions of the RTL (the Gray-pointer checks of every
 dual-clock FIFO and of the MAC buffers) are compiled in, and an ``$error``
@@ -97,6 +102,17 @@ on and send its whole reply. Any other command may do either, and its first
 frame after the reset decides which. On each port the commands that end must
 come before those that go on. A command that has sent its status frame is
 closed and must get no second one.
+
+A command that ends within 0.3 us after the last byte of a status frame, and
+finds the table full only because of that frame's command, may be accepted or
+get TABLE_FULL (Interface, "Read command"). The testbench holds such a
+command back from the model until the verdict probe pulses on its port, which
+happens about 0.3 us after the command's end, and then passes the parser's
+answer to the model. The rest of the prediction follows that answer, and the
+frames on the pins must match it. The model refuses a given answer anywhere
+else, so outside the window its own answer is the only one accepted. A
+command that gets no verdict within 2 us fails the test, which is what
+happens on the netlist build.
 
 A core reset ends every open command without a status. Of such a
 command only frames that start within 2.5 us of the event may appear, and it
@@ -234,6 +250,14 @@ Tests
        the port's first status frame, and 0.3 us and 0.34 us after it
      - the aim met within 12 ns, TABLE_FULL for the two early commands and
        acceptance for the two late ones
+   * - table_window
+     - 160 us of single-block commands in every mode with 32 kept open on
+       every port, host latency 1 to 2 us. When a command's last data
+       frame starts, one more command is aimed to end between 40 ns before
+       and 340 ns after that command's status frame, in 10 ns steps, and a
+       command that gets TABLE_FULL is replaced at once
+     - inside the window both answers seen, each followed through the rest
+       of the run, and outside it the fixed answer
    * - link_clock_stop, link_clock_stop_4k
      - heavy traffic on every port, 512-byte strip or 4,096-byte pass, link
        clock stopped, restarted after 10 us

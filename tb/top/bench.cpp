@@ -48,6 +48,7 @@ Bench::Bench(Device& device, const BenchOptions& bench_options)
   }
 
   kernel.watch([this](const Pins& before) { track_resets(before); });
+  kernel.watch([this](const Pins& before) { take_verdicts(before); });
 
   // PHYs leave reset a microsecond after PHY_RESET is cleared
   kernel.watch([this](const Pins& before) {
@@ -215,10 +216,56 @@ void Bench::decide(Submitted& submitted) {
 
   bool link = shelf.link_up() && link_open && port_open[port];
   rrs::Port& model_port = model.port(port);
+
+  // Inside the window after a status frame that leaves the table otherwise full, the
+  // parser may answer either way, so the command waits for its verdict on the probe.
+  // Only the one answer that the model gives is allowed anywhere else.
+  if (model_port.table_answer_free(submitted.frame, link, submitted.end)) {
+    if (waiting_[port])
+      TB_ERROR("port %d command 0x%04x ended before the parser's verdict on the one ahead of it", port,
+               submitted.command.fields.cid);
+    submitted.decided = false;
+    submitted.answer_free = true;
+    submitted.window_offset = submitted.end - boards_[port].last_status_end;
+    waiting_[port] = &submitted;
+    waiting_link_[port] = link;
+    kernel.after(2 * kUs, [this, port, &submitted] {
+      if (waiting_[port] != &submitted) return;
+      TB_ERROR("port %d command 0x%04x: no parser verdict within 2 us", port, submitted.command.fields.cid);
+      waiting_[port] = nullptr;
+      submitted.decided = true;
+      offer(submitted, waiting_link_[port], rrs::TableAnswer::Predicted);
+    });
+    return;
+  }
+  offer(submitted, link, rrs::TableAnswer::Predicted);
+}
+
+// the verdict probe pulses one core cycle after the parser has checked a command
+void Bench::take_verdicts(const Pins& before) {
+  unsigned accepted = pins.probe_cmd_accepted & ~before.probe_cmd_accepted & 0xFFu;
+  unsigned rejected = pins.probe_cmd_rejected & ~before.probe_cmd_rejected & 0xFFu;
+  for (int port = 0; port < 8; ++port) {
+    if (!waiting_[port] || !((accepted | rejected) >> port & 1)) continue;
+    Submitted& submitted = *waiting_[port];
+    waiting_[port] = nullptr;
+    submitted.decided = true;
+    bool taken = accepted >> port & 1;
+    ++window_answers_[taken];
+    if (Log::get().verbose())
+      TB_INFO("port %d command 0x%04x %.1f ns after a status frame, %s", port, submitted.command.fields.cid,
+              submitted.window_offset / 1e3, taken ? "accepted" : "TABLE_FULL");
+    offer(submitted, waiting_link_[port], taken ? rrs::TableAnswer::Accepted : rrs::TableAnswer::Full);
+  }
+}
+
+void Bench::offer(Submitted& submitted, bool link, rrs::TableAnswer answer) {
+  int port = submitted.port;
+  rrs::Port& model_port = model.port(port);
   if (submitted.raw) {
-    submitted.offered = model_port.offer_frame(submitted.frame, link, nullptr, submitted.end);
+    submitted.offered = model_port.offer_frame(submitted.frame, link, nullptr, submitted.end, answer);
   } else {
-    submitted.offered = model_port.submit(submitted.command, link, submitted.end);
+    submitted.offered = model_port.submit(submitted.command, link, submitted.end, answer);
   }
 
   Board& board = boards_[port];

@@ -71,6 +71,8 @@ struct Submitted {
   rrs::Offered offered = rrs::Offered::Dropped;
   bool decided = false;
   bool lost = false;                             // cut by a receive reset, not offered
+  bool answer_free = false;                      // met a full table inside the window after a status frame
+  Time window_offset = 0;                        // from the end of the port's last status frame
   size_t index = 0;                              // accepted index on the port
   Time start = 0;
   Time end = 0;
@@ -138,6 +140,8 @@ class Bench {
   Time core_reset_end() const { return core_reset_end_; }
   unsigned frames_in_tx_reset() const { return frames_in_tx_reset_; }
   Time tx_reset_start() const { return tx_reset_start_; }
+  // commands inside the window after a status frame, by the parser's answer
+  unsigned window_answers(bool accepted) const { return window_answers_[accepted]; }
 
   uint64_t port_mac(int port) const { return macs_[port]; }
   uint64_t initiator_mac(int port) const { return 0x020000000100ull + unsigned(port); }
@@ -188,6 +192,8 @@ class Bench {
   void osc_edge();
   void on_frame(int port, const rrs::Bytes& frame, Time start, Time end);
   void decide(Submitted& submitted);
+  void offer(Submitted& submitted, bool link, rrs::TableAnswer answer);
+  void take_verdicts(const Pins& before);
   bool rx_reset_seen(int port, Time start, Time end) const;
   const std::pair<Time, Time>* core_reset_seen(Time start, Time end) const;
   void track_resets(const Pins& before);
@@ -202,6 +208,9 @@ class Bench {
   std::vector<std::pair<Time, Time>> core_reset_windows_;
   std::array<uint32_t, 8> core_dropped_{};
   std::vector<std::shared_ptr<Submitted>> submitted_;
+  std::array<Submitted*, 8> waiting_{};
+  std::array<bool, 8> waiting_link_{};
+  std::array<unsigned, 2> window_answers_{};
   bool tx_loose_ = false;
   bool link_loose_ = false;
   std::map<int, std::function<void(const uint32_t*)>> custom_;

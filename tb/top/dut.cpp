@@ -52,6 +52,8 @@ void SenderDevice::eval(Pins& pins, Time now) {
   pins.probe_unit_rst_rx = top.probe_unit_rst_rx;
   pins.probe_unit_rst_core = top.probe_unit_rst_core;
   pins.probe_cmd_taken = top.probe_cmd_taken;
+  pins.probe_cmd_accepted = top.probe_cmd_accepted;
+  pins.probe_cmd_rejected = top.probe_cmd_rejected;
 
   // an $error or $fatal in the RTL fails the test
   if (context_->gotError() || context_->gotFinish())

@@ -54,6 +54,10 @@ struct Pins {
 
   // command handed from a port's parser to the request engine
   uint8_t probe_cmd_taken = 0;
+
+  // the parser's verdict on a command of each port
+  uint8_t probe_cmd_accepted = 0;
+  uint8_t probe_cmd_rejected = 0;
 };
 
 inline void set_bit8(uint8_t& field, int bit, bool value) {

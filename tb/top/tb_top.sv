@@ -31,7 +31,9 @@ module tb_top (
   output logic        probe_rst_link_tx,
   output logic [7:0]  probe_unit_rst_rx,
   output logic        probe_unit_rst_core,
-  output logic [7:0]  probe_cmd_taken
+  output logic [7:0]  probe_cmd_taken,
+  output logic [7:0]  probe_cmd_accepted,
+  output logic [7:0]  probe_cmd_rejected
 );
 
   // MDIO is open drain with a board pull-up
@@ -87,5 +89,18 @@ module tb_top (
 `endif
   // a command handed from the parser to the request engine, for the turnaround figures
   assign probe_cmd_taken = dut.cmd_valid & dut.cmd_take;
+
+  // The parser's verdict, which the testbench follows for a command that ends inside
+  // the window after a status frame. The netlist keeps no port statistics by name, so
+  // there the probe stays low and such a command fails for want of a verdict.
+`ifdef NETLIST
+  assign probe_cmd_accepted = '0;
+  assign probe_cmd_rejected = '0;
+`else
+  for (genvar p = 0; p < 8; p++) begin : g_probe_verdict
+    assign probe_cmd_accepted[p] = dut.port_stats[p].cmd_accepted;
+    assign probe_cmd_rejected[p] = dut.port_stats[p].cmd_rejected;
+  end
+`endif
 
 endmodule

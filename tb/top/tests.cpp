@@ -560,6 +560,100 @@ bool open_boundary(Bench& bench) {
                                      {7, window + 40 * int64_t(kNs)}});
 }
 
+// Every port keeps 32 single-block commands open, and whenever the last data frame of
+// a command starts it aims one more command to end near that command's status frame,
+// at an offset that steps from 40 ns before the frame's end to 40 ns beyond the window.
+// A command that meets TABLE_FULL is replaced at once, so the table is full again
+// before the next aim. The window allows either answer, and the test fails unless
+// both were seen there.
+bool table_window(Bench& bench) {
+  constexpr Time kCommandWire = (8 + 64) * 8 * kNs;
+  constexpr Time kStatusWire = (8 + 64) * 8 * kNs;
+  constexpr unsigned kSteps = 39;
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+  bench.shelf.config().latency = 1 * kUs;
+  bench.shelf.config().latency_jitter = 1 * kUs;
+
+  struct Aim {
+    std::shared_ptr<Submitted> command;
+    Time status_end = 0;
+  };
+  std::array<unsigned, 8> aims{};
+  std::array<unsigned, 8> sent{};
+  std::array<std::shared_ptr<Aim>, 8> current;
+  std::vector<std::shared_ptr<Aim>> all;
+
+  Time start = bench.kernel.now();
+  while (bench.kernel.now() < start + 160 * kUs) {
+    for (int port = 0; port < 8; ++port) {
+      if (current[port]) {
+        if (!current[port]->command->decided) continue;
+        bench.phy_tx[port]->set_start_gate(nullptr);
+        current[port].reset();
+      }
+      PiMode mode = kModes[(port + sent[port]) % 3];
+      ++sent[port];
+      if (bench.open_accepted(port) + bench.phy_tx[port]->queued() < 32) {
+        bench.send(port, make(bench, mode, false, 1));
+        continue;
+      }
+
+      // the status frame follows the last data frame after the 12-byte gap
+      auto aim = std::make_shared<Aim>();
+      int64_t offset = (int64_t((aims[port] * 7 + unsigned(port) * 3) % kSteps) * 10 - 40) * int64_t(kNs);
+      ++aims[port];
+      PhyReceiver& receiver = *bench.phy_rx[port];
+      bench.phy_tx[port]->set_start_gate([&bench, &receiver, aim, offset, kCommandWire, kStatusWire] {
+        if (!aim->status_end) {
+          const rrs::Bytes& bytes = receiver.bytes_so_far();
+          if (!receiver.in_frame() || bytes.size() < 40 || bytes[8 + 14] != 0x12 || !(bytes[8 + 15] & 1)) return false;
+          unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
+          aim->status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + kStatusWire;
+        }
+        return int64_t(bench.kernel.now()) >= int64_t(aim->status_end) + offset - int64_t(kCommandWire);
+      });
+      aim->command = bench.send(port, make(bench, mode, false, 1));
+      current[port] = aim;
+      all.push_back(aim);
+    }
+    bench.kernel.run_for(200 * kNs);
+  }
+  for (int port = 0; port < 8; ++port) bench.phy_tx[port]->set_start_gate(nullptr);
+  bool ok = done(bench, 900 * kUs);
+
+  // the answers against the offset from the status frame
+  unsigned inside = 0;
+  std::array<unsigned, 2> answers{};
+  std::array<unsigned, 2> outside{};
+  std::array<Time, 2> earliest{kNever, kNever};
+  std::array<Time, 2> latest{};
+  for (const auto& aim : all) {
+    const Submitted& command = *aim->command;
+    if (!command.answer_free) {
+      ++outside[command.offered == rrs::Offered::Accepted];
+      continue;
+    }
+    ++inside;
+    bool accepted = command.offered == rrs::Offered::Accepted;
+    ++answers[accepted];
+    earliest[accepted] = std::min(earliest[accepted], command.window_offset);
+    latest[accepted] = std::max(latest[accepted], command.window_offset);
+  }
+  TB_INFO("%zu commands aimed, %u inside the window: %u TABLE_FULL (%.1f to %.1f ns after the status frame), "
+          "%u accepted (%.1f to %.1f ns)", all.size(), inside, answers[0], answers[0] ? earliest[0] / 1e3 : 0.0,
+          latest[0] / 1e3, answers[1], answers[1] ? earliest[1] / 1e3 : 0.0, latest[1] / 1e3);
+  TB_INFO("outside the window, where the answer is fixed: %u TABLE_FULL, %u accepted", outside[0], outside[1]);
+  if (bench.window_answers(false) + bench.window_answers(true) != inside)
+    TB_ERROR("%u window answers taken from the probe, %u of the aimed commands inside the window",
+             bench.window_answers(false) + bench.window_answers(true), inside);
+  if (!answers[0] || !answers[1]) {
+    TB_ERROR("only %s was seen inside the window", answers[1] ? "acceptance" : "TABLE_FULL");
+    ok = false;
+  }
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok && Log::get().errors() == 0;
+}
+
 bool link_stop(Bench& bench, bool block_4k) {
   bench.set_payload_size(1482);
   bench.shelf.config().latency = 1 * kUs;
@@ -1426,6 +1520,7 @@ const std::vector<TestCase>& test_cases() {
       {"malformed", malformed},
       {"table_full", table_full},
       {"open_boundary", open_boundary},
+      {"table_window", table_window},
       {"link_clock_stop", link_clock_stop},
       {"link_clock_stop_4k", link_clock_stop_4k},
       {"framing_lost", framing_lost},
