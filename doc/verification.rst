@@ -356,7 +356,7 @@ Tests
      - as rate_single_block, one mode on every port
    * - rate_single_insert_4k, rate_single_strip_4k, rate_single_pass_4k
      - as rate_single_block with one 4,096-byte block, one mode on every
-       port, 31 kept open per port
+       port
    * - rate_single_insert_edge, rate_single_strip_edge,
        rate_single_pass_edge
      - as rate_single_block, one mode on every port, with the oldest read
@@ -367,13 +367,11 @@ unless stated, a host latency of 20 to 22 us. The shelf controller holds
 each aligned group of 32 reads of a port until its youngest read is ready
 and then answers it youngest first, so that read n follows read n+31 in
 every group. A single-block initiator sends its next command as soon as a
-status frame arrives and keeps 32 open, the size of the command table. It
-looks for statuses every 0.5 us, the reply time that the interface asks of an
-initiator driver, and the same constant sets both. Such a command ends at
-least 0.58 us after the status frame, so by the interface's open-command rule
-it always finds the entry free. With 4,096-byte blocks the runs keep 31. That
-margin dates from a sent position that lagged a long data frame by up to 2 us,
-and the runs have not been repeated with 32.
+status frame arrives and keeps 32 open, the size of the command table, with
+either block size. It looks for statuses every 0.5 us, the reply time that the
+interface asks of an initiator driver, and the same constant sets both. Such a
+command ends at least 0.58 us after the status frame, so by the interface's
+open-command rule it always finds the entry free.
 
 A port's rate is the wire time of its frames (frame, preamble and 12 bytes
 of gap, 8 ns a byte) divided by the time from the start of the first frame

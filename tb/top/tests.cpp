@@ -1481,12 +1481,9 @@ bool rate_pass_4k(Bench& bench) { return rate(bench, {2, true, 4, 4, kBlockRun})
 bool rate_single_insert(Bench& bench) { return rate(bench, {0, false, 1, 32, kSingleRun}); }
 bool rate_single_strip(Bench& bench) { return rate(bench, {1, false, 1, 32, kSingleRun}); }
 bool rate_single_pass(Bench& bench) { return rate(bench, {2, false, 1, 32, kSingleRun}); }
-// A 4,096-byte command ends with a long frame, and the sender frees its table entry up to
-// about 2 us after the status frame has left, so a command sent on that status can meet
-// TABLE_FULL with 32 kept open. 31 cover more than 1 ms of wire time.
-bool rate_single_insert_4k(Bench& bench) { return rate(bench, {0, true, 1, 31, kSingleRun}); }
-bool rate_single_strip_4k(Bench& bench) { return rate(bench, {1, true, 1, 31, kSingleRun}); }
-bool rate_single_pass_4k(Bench& bench) { return rate(bench, {2, true, 1, 31, kSingleRun}); }
+bool rate_single_insert_4k(Bench& bench) { return rate(bench, {0, true, 1, 32, kSingleRun}); }
+bool rate_single_strip_4k(Bench& bench) { return rate(bench, {1, true, 1, 32, kSingleRun}); }
+bool rate_single_pass_4k(Bench& bench) { return rate(bench, {2, true, 1, 32, kSingleRun}); }
 // the oldest read of every group at the end of the allowance
 bool rate_single_insert_edge(Bench& bench) { return rate(bench, {0, false, 1, 32, kSingleRun, 20 * kUs, kAllowance}); }
 bool rate_single_strip_edge(Bench& bench) { return rate(bench, {1, false, 1, 32, kSingleRun, 20 * kUs, kAllowance}); }
