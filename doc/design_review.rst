@@ -264,10 +264,11 @@ known issues of the README.
      - The allowance is the 16 command times of single-block commands less
        every part of that loop: the initiator's 0.5 us reply, now an
        interface obligation, the command frame, the RTL count of the engine
-       and the link out, and the receive path and framing as measured in
-       the edge runs. The interface gives the shelf controller 75.0 us.
+       and the link out, the receive path as measured in the edge runs,
+       and the framing of the command at its derived worst case. The
+       interface gives the shelf controller 68.0 us.
      - rate runs rate_single_insert_edge, rate_single_strip_edge and
-       rate_single_pass_edge, which hold every window at 75.0 us and time
+       rate_single_pass_edge, which hold every window at 68.0 us and time
        each part of the loop
    * - 20
      - TAG_TIMEOUT is 1 us and a reissue waits behind twelve requests. It

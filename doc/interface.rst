@@ -510,7 +510,7 @@ Shelf controller obligations
    * - average piece size at full load
      - 16 words or more (assumed)
    * - host latency plus the return time of the window at line rate
-     - 75.0 us at most (assumed)
+     - 68.0 us at most (assumed)
    * - once a request for a tag has been received, no piece of an earlier
        request for that tag is started
      - required
@@ -523,10 +523,11 @@ Shelf controller obligations
 
 The window is taken at the shelf controller's pins. It runs from the last
 word of the request for the youngest of any 32 consecutive reads of a port to
-the last word of the last piece that answers those reads. The 75.0 us figure
+the last word of the last piece that answers those reads. The 68.0 us figure
 is what remains of 16 command times of single-block commands once the
 initiator's reply, the command frame and the sender's own delays are taken
-off (Command parser and request engine, Host-latency allowance).
+off, the last of them at their worst case (Command parser and request engine,
+Host-latency allowance).
 
 The generation has 3 bits, so a late piece of an issue eight issues old would
 match. The first two obligations and the 2 us figure keep such a piece out,

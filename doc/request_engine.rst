@@ -412,9 +412,7 @@ chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 83.7 us for its latency plus the return time of the window.
 Less the request direction (1.779 us, counted below) and the way back to the
 head (about 0.2 us), about 81.7 us is left for commands of several chunks.
-The RTL count is that of the commit that holds this text, and the measured
-parts below were taken at commit 77a3b34, before the chunk record read gained
-its register.
+The RTL count is that of the commit that holds this text.
 
 Single-block commands are bound earlier, by the initiator's 32 open commands
 of a port. A strip command of one 512-byte block is two chunks and 652 wire
@@ -464,18 +462,18 @@ fit in them, and the window gets what the other parts leave.
      - 1.779
    * - last word of the last piece at the shelf controller to the start of
        the data frame of command k
-     - measured
-     - 4.908
-     - 5.207
-     - 5.054
+     - derived below
+     - 11.900
+     - 11.913
+     - 11.913
    * - left for the window
      -
-     - 75.363
-     - 75.958
-     - 76.175
+     - 68.371
+     - 69.255
+     - 69.319
 
 The interface gives the shelf controller the smallest of these, rounded down
-to 75.0 us, for its latency plus the return time of the window. The 32 open
+to 68.0 us, for its latency plus the return time of the window. The 32 open
 commands and the 0.5 us reply are interface figures and are not changed to
 suit the sender.
 
@@ -496,24 +494,152 @@ slower than the transmitter's 60 ns, so the twelve requests ahead are a bound
 and not a usual wait. The edge runs saw at most 1.030 us for this part, which
 is below the count, so the count is used.
 
-The two measured parts have no stage count. The first runs from the end of
-the command frame at the PHY to the cycle in which the engine takes the
+The way to the engine's intake is the one measured part. It runs from the end
+of the command frame at the PHY to the cycle in which the engine takes the
 command (``cmd_valid`` and ``cmd_ready``, brought out as a testbench probe),
 and it holds the MAC's receive path, the receive FIFO's commit crossing, the
-parser's eight words and the intake's wait behind other ports. The last part
-holds the piece's way back through the input cells, the deskew and the piece
-pipeline (about 90 ns), the event FIFO's crossing, the head and the reading
-and framing of command k up to the first byte of its data frame at the PHY.
-Its longest on a port ranged from 2.7 to 5.2 us. It is taken only at
-groups before which the port was idle, so that no wait for the wire is
-counted in it, and it was therefore seen only with the window held at
-81.5 us, where every port fell behind. Both figures are the longest seen in
-the three edge runs (rate_single_insert_edge, rate_single_strip_edge,
-rate_single_pass_edge) with their default seeds at commit 77a3b34, run with
-``build/tb/sim/Vtb_top --test NAME --window 81.5`` and at the 75.0 us
-allowance (record Rate runs at the host-latency allowance). Each run times
-five groups on each of eight ports, so the figures are samples and not
-bounds, and the rounding to 75.0 us is their only margin.
+parser's eight words and the intake's wait behind other ports. The figures
+are the longest seen in the three edge runs at commit 77a3b34, so they are
+samples and not bounds.
+
+Framing of command k
+~~~~~~~~~~~~~~~~~~~~
+
+The last piece of the group is the first chunk of command k, whose second
+chunk came earlier. From the last word of that piece at the shelf
+controller's pins the data frame of command k waits for the following
+parts. A port that is behind is not waiting for the wire, so the MAC's
+queue adds nothing here.
+
+.. list-table:: Last piece to the data frame of a single-block command
+   :header-rows: 1
+
+   * - Part
+     - Cost
+     - Worst case (us)
+   * - link receive latency L_rx: input cells, deskew, piece pipeline, write
+       bus and event FIFO crossing, to the event taken by the engine
+     - about 15 clk_link_rx and 5 clk_core cycles
+     - 0.155
+   * - event to the head shown: slot pipeline, ready table, head record
+       read
+     - 12 cycles, 19 with events of other ports ahead
+     - 0.217
+   * - PI engine's wait for chunk 0: one chunk of each other port of the
+       engine, round robin
+     - 3 x 43 + 2 cycles
+     - 1.497
+   * - chunk 0 read to its pop: load, two start slots, 40 words, retire
+     - 49 cycles
+     - 0.560
+   * - wait for chunk 1: its own pop and head reload (about 20 cycles) under
+       the other ports' chunks
+     - 3 x 43 + 2 cycles
+     - 1.497
+   * - chunk 1 read to its pop: load, 25 words or 24 and the inserted PI,
+       end slot, retire
+     - 35 cycles
+     - 0.400
+   * - the four rows above with the output FIFO at its limit
+     - 772 entries at 1.2 packetizer cycles
+     - 10.585
+   * - pop to the commit: output FIFO, packetizer, framer intake and ring
+       write, PASS
+     - 7 cycles
+     - 0.080
+   * - commit to the first preamble byte: commit shadow over the 69-word
+       record (70 in insert and pass modes), Gray crossing, descriptor read
+       and wait
+     - 69 or 70 clk_core and 9 clk_tx cycles
+     - 0.861, 0.872
+
+The engine serves one chunk at a time and chooses among its four ports round
+robin at the end of each chunk, so a port whose head has just become valid
+waits for at most three chunks of 43 slots (load, two start slots and 40
+words, or load, 40 words, an inserted PI word and an end slot) and the
+registered choice. Chunk 0 cannot be followed by chunk 1 before it has
+retired and been popped and the next head has been loaded, and the other
+ports fill that time, so the second wait has the same bound. Without a
+backlog in the output FIFO the parts give 0.155 + 0.217 + 1.497 + 0.560 +
+1.497 + 0.400 + 0.080 + 0.861 = 5.267 us in strip mode.
+
+The output FIFO is the term that dominates the bound. The engine starts a
+chunk while 128 of the FIFO's 512 entries are free, so the FIFO holds at most
+440 entries (PI engine and response framing, "Space and ordering"). The
+packetizer spends one cycle per output word, five per frame header, one per
+block end and change of port, and about five while the framer writes a
+status frame, which is 80 cycles for the 68 entries of a single-block
+command, or 1.2 cycles per entry. With single-block commands on every port
+the packetizer is therefore slower than the engine, and when the groups of
+several ports complete together the FIFO fills up to its limit. Ahead of the
+last entry of command k there can then be the 440 entries in the FIFO, six
+chunks of the other ports of at most 44 entries each and the 68 of command
+k, 772 entries or 926 cycles (10.585 us) from the head, which take the
+place of the two waits and the two chunks in the sum. The worst case is
+0.155 + 0.217 + 10.585 + 0.080 + 0.861 = 11.898 us in strip mode and
+11.909 us in the others. It needs the groups of all four ports of an engine
+to complete within a few microseconds of each other after those ports had
+run dry, which the edge runs come close to but do not reach.
+
+Only L_rx depends on the host link's receive pipeline. Three more
+clk_link_rx cycles would add 20 ns and take the strip figure to 68.353 us,
+which still rounds down to 68.0 us.
+
+The parts were traced in the three edge runs held at 81.5 us, so that the
+ports fell behind and were idle before some data frames, with
+``build/tb/sim/Vtb_top --test NAME --window 81.5`` on the commit that adds
+this section and the seed of each test's name. Probes on the piece events,
+``head_valid``, the slice read enables, ``head_pop`` and ``txb_commit``
+time each part of every group before which the port was idle, and the run
+logs the group with the longest way and the longest of each part.
+
+.. list-table:: Longest traced parts over eight ports and three to five groups each (us)
+   :header-rows: 1
+
+   * - Part
+     - Strip
+     - Insert
+     - Pass
+   * - L_rx
+     - 0.155
+     - 0.154
+     - 0.155
+   * - event to head
+     - 0.206
+     - 0.217
+     - 0.206
+   * - wait for chunk 0
+     - 1.109
+     - 1.029
+     - 1.474
+   * - chunk 0
+     - 0.560
+     - 0.560
+     - 0.560
+   * - wait for chunk 1
+     - 1.383
+     - 1.383
+     - 1.474
+   * - chunk 1
+     - 0.400
+     - 0.400
+     - 0.400
+   * - pop to commit, with the backlog
+     - 0.766
+     - 0.880
+     - 0.880
+   * - commit to the wire
+     - 0.855
+     - 0.866
+     - 0.866
+   * - longest whole way
+     - 5.029
+     - 4.864
+     - 5.008
+
+The waits reached 129 of their 131 cycles in pass mode, and the backlog
+reached 0.80 us. The whole way stayed inside the 5.267 us that the parts give
+without a backlog.
 
 A deeper look-ahead in the engine would not shorten the loop. The slots of
 command k+15 were those of command k-17 and were freed when that command was

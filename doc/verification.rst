@@ -360,7 +360,7 @@ Tests
    * - rate_single_insert_edge, rate_single_strip_edge,
        rate_single_pass_edge
      - as rate_single_block, one mode on every port, with the oldest read
-       of every group held to the end of the 75.0 us allowance
+       of every group held to the end of the 68.0 us allowance
 
 Every run uses P = 1,482, TAG_TIMEOUT 500 us, pieces of 16 to 40 words and,
 unless stated, a host latency of 20 to 22 us. The shelf controller holds
@@ -388,13 +388,13 @@ Each run also reports the payload rate, which is at most 125 MB/s x 1,482 /
 longest window. A window is the time from the end of the request of a
 group's youngest read to the end of the group's last piece, taken at the
 shelf controller's pins as the interface defines it. A port that falls below
-line rate while a window exceeded the 75.0 us allowance cannot be judged,
+line rate while a window exceeded the 68.0 us allowance cannot be judged,
 and the run fails with a message that says so. The runs without a held
 window do not keep the shelf controller to the allowance, and their longest
 windows exceed it (up to 111.0 us) while every port stays at line rate.
 
 In the three edge runs the shelf controller sends the rest of each group so
-that its oldest read ends exactly 75.0 us after the youngest read's request.
+that its oldest read ends exactly 68.0 us after the youngest read's request.
 The groups of all ports are placed back to back before their deadlines, and
 no other piece is started that would still be on the link when one of them
 is due, so some windows end a little earlier. Such a run fails when a window
@@ -409,7 +409,9 @@ to the engine's intake (a testbench probe on ``cmd_valid`` and
 ``cmd_ready``), the way from there to the read request at the shelf
 controller, the window and the time from the group's last piece to the start
 of the data frame of its oldest command. The last is taken only where the
-port was idle before that frame. A run fails when the frames, the probe or
+port was idle before that frame, and probes on the piece events,
+``head_valid``, the slice read enables, ``head_pop`` and ``txb_commit``
+split it into the parts that the request engine chapter derives. A run fails when the frames, the probe or
 the reads do not line up with the commands, because the figures could not
 be taken. The Host-latency allowance section of the request engine chapter
 uses the longest of each.

@@ -54,6 +54,11 @@ void SenderDevice::eval(Pins& pins, Time now) {
   pins.probe_cmd_taken = top.probe_cmd_taken;
   pins.probe_cmd_accepted = top.probe_cmd_accepted;
   pins.probe_cmd_rejected = top.probe_cmd_rejected;
+  pins.probe_event = top.probe_event;
+  pins.probe_head = top.probe_head;
+  pins.probe_read = top.probe_read;
+  pins.probe_pop = top.probe_pop;
+  pins.probe_commit = top.probe_commit;
 
   // an $error or $fatal in the RTL fails the test
   if (context_->gotError() || context_->gotFinish())

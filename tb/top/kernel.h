@@ -58,6 +58,13 @@ struct Pins {
   // the parser's verdict on a command of each port
   uint8_t probe_cmd_accepted = 0;
   uint8_t probe_cmd_rejected = 0;
+
+  // a chunk's way to the TX frame buffer, one bit per port
+  uint8_t probe_event = 0;
+  uint8_t probe_head = 0;
+  uint8_t probe_read = 0;
+  uint8_t probe_pop = 0;
+  uint8_t probe_commit = 0;
 };
 
 inline void set_bit8(uint8_t& field, int bit, bool value) {

@@ -33,7 +33,12 @@ module tb_top (
   output logic        probe_unit_rst_core,
   output logic [7:0]  probe_cmd_taken,
   output logic [7:0]  probe_cmd_accepted,
-  output logic [7:0]  probe_cmd_rejected
+  output logic [7:0]  probe_cmd_rejected,
+  output logic [7:0]  probe_event,
+  output logic [7:0]  probe_head,
+  output logic [7:0]  probe_read,
+  output logic [7:0]  probe_pop,
+  output logic [7:0]  probe_commit
 );
 
   // MDIO is open drain with a board pull-up
@@ -101,6 +106,30 @@ module tb_top (
     assign probe_cmd_accepted[p] = dut.port_stats[p].cmd_accepted;
     assign probe_cmd_rejected[p] = dut.port_stats[p].cmd_rejected;
   end
+`endif
+
+  // A chunk's way from its last piece to the TX frame buffer, for the turnaround
+  // figures of the rate runs: the piece event taken by the request engine, the head
+  // shown to the PI engine, the engine reading the slice, the pop and the commit.
+`ifdef NETLIST
+  assign probe_event  = '0;
+  assign probe_head   = '0;
+  assign probe_read   = '0;
+  assign probe_pop    = '0;
+  assign probe_commit = '0;
+`else
+  logic [7:0][10:0] commit_last;
+
+  always_ff @(posedge dut.clk_core)
+    commit_last <= dut.txb_commit;
+
+  for (genvar p = 0; p < 8; p++) begin : g_probe_trace
+    assign probe_event[p]  = dut.event_valid && dut.event_ready && dut.event_data.tag[8:6] == 3'(p);
+    assign probe_commit[p] = dut.txb_commit[p] != commit_last[p];
+  end
+  assign probe_head = dut.head_valid;
+  assign probe_read = dut.slice_rd_en;
+  assign probe_pop  = dut.head_pop;
 `endif
 
 endmodule

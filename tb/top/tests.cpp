@@ -1257,11 +1257,35 @@ struct RateRun {
 };
 
 // host latency plus the return time of the window that the interface gives the shelf controller
-constexpr Time kAllowance = 75000 * kNs;
+constexpr Time kAllowance = 68000 * kNs;
 
 // The initiator tops up its commands at this period, which is also the reply
 // time after a status frame that the interface asks of the initiator driver.
 constexpr Time kInitiatorReply = 500 * kNs;
+
+// rising edges of the trace probes of each port: piece event taken, head shown, slice
+// read, head popped, commit moved
+enum TraceStage { kTraceEvent, kTraceHead, kTraceRead, kTracePop, kTraceCommit, kTraceStages };
+using Trace = std::array<std::array<std::vector<Time>, 8>, kTraceStages>;
+
+Time first_at_or_after(const std::vector<Time>& times, Time when) {
+  auto it = std::lower_bound(times.begin(), times.end(), when);
+  return it == times.end() ? kNever : *it;
+}
+
+// the way from a group's last piece to the data frame of its oldest command, whose
+// two chunks the PI engine reads in turn
+struct FramingParts {
+  Time link = 0;                                 // last piece at the shelf to the event taken
+  Time head = 0;                                 // event to the head shown
+  Time wait_first = 0;                           // head to the engine's read of chunk 0
+  Time first = 0;                                // read of chunk 0 to its pop
+  Time wait_second = 0;                          // pop to the read of chunk 1
+  Time second = 0;                               // read of chunk 1 to its pop
+  Time commit = 0;                               // pop to the commit of the data frame
+  Time wire = 0;                                 // commit to the frame's start at the pins
+  Time total = 0;
+};
 
 // command turnaround at the pins
 struct Turnaround {
@@ -1275,6 +1299,9 @@ struct Turnaround {
   Time framing = 0;
   Time total = 0;
   Time command_time = 0;
+  FramingParts longest_framing;                  // the group with the longest way to its frame
+  FramingParts part_max;                         // each part's longest over the groups
+  size_t traced = 0;
 };
 
 // Command y of a single-block run is sent on the status frame of command y-32,
@@ -1284,7 +1311,7 @@ struct Turnaround {
 // piece to the data frame counts only where the port was idle before the frame,
 // because elsewhere it holds the wait for the wire.
 bool turnaround(Bench& bench, int port, const std::vector<std::shared_ptr<Submitted>>& issued,
-                const std::vector<Time>& taken, Turnaround& longest) {
+                const std::vector<Time>& taken, const Trace& trace, Turnaround& longest) {
   std::vector<const Bench::WireFrame*> data, status;
   for (const auto& frame : bench.wire_frames(port)) (frame.payload ? data : status).push_back(&frame);
   if (data.size() != issued.size() || status.size() != issued.size() || taken.size() != issued.size()) {
@@ -1320,6 +1347,41 @@ bool turnaround(Bench& bench, int port, const std::vector<std::shared_ptr<Submit
     if (data[first]->start > status[first - 1]->end + 200 * kNs) {
       longest.framing = std::max(longest.framing, data[first]->start - end);
       ++longest.idle;
+      FramingParts parts;
+      Time event = first_at_or_after(trace[kTraceEvent][port], end);
+      Time head = first_at_or_after(trace[kTraceHead][port], event);
+      Time read_first = first_at_or_after(trace[kTraceRead][port], head);
+      Time pop_first = first_at_or_after(trace[kTracePop][port], read_first);
+      Time read_second = first_at_or_after(trace[kTraceRead][port], pop_first);
+      Time pop_second = first_at_or_after(trace[kTracePop][port], read_second);
+      Time commit = first_at_or_after(trace[kTraceCommit][port], pop_second);
+      Time frame = data[first]->start;
+      if (commit >= frame || commit == kNever) {
+        TB_ERROR("port %d: the trace probes of group %llu do not lead to its data frame, so its parts cannot be "
+                 "taken", port, static_cast<unsigned long long>(group));
+        return false;
+      }
+      parts.link = event - end;
+      parts.head = head - event;
+      parts.wait_first = read_first - head;
+      parts.first = pop_first - read_first;
+      parts.wait_second = read_second - pop_first;
+      parts.second = pop_second - read_second;
+      parts.commit = commit - pop_second;
+      parts.wire = frame - commit;
+      parts.total = frame - end;
+      if (parts.total > longest.longest_framing.total) longest.longest_framing = parts;
+      FramingParts& most = longest.part_max;
+      most.link = std::max(most.link, parts.link);
+      most.head = std::max(most.head, parts.head);
+      most.wait_first = std::max(most.wait_first, parts.wait_first);
+      most.first = std::max(most.first, parts.first);
+      most.wait_second = std::max(most.wait_second, parts.wait_second);
+      most.second = std::max(most.second, parts.second);
+      most.commit = std::max(most.commit, parts.commit);
+      most.wire = std::max(most.wire, parts.wire);
+      most.total = std::max(most.total, parts.total);
+      ++longest.traced;
     }
     longest.total = std::max(longest.total, data[first]->start - status_end);
     ++longest.groups;
@@ -1332,10 +1394,18 @@ bool turnaround(Bench& bench, int port, const std::vector<std::shared_ptr<Submit
           "to the request at the shelf %.3f, window %.3f, status to data frame %.3f us (16 command times %.3f us)",
           port, longest.groups, longest.reply / 1e6, longest.frame / 1e6, longest.receive / 1e6,
           longest.engine / 1e6, longest.window / 1e6, longest.total / 1e6, 16 * longest.command_time / 1e6);
-  if (longest.idle)
+  auto show = [port](const char* what, const FramingParts& parts) {
+    TB_INFO("port %d: %s: event %.3f, head %.3f, engine wait %.3f, chunk 0 %.3f, wait %.3f, chunk 1 %.3f, "
+            "commit %.3f, to the wire %.3f, in all %.3f us", port, what, parts.link / 1e6, parts.head / 1e6,
+            parts.wait_first / 1e6, parts.first / 1e6, parts.wait_second / 1e6, parts.second / 1e6,
+            parts.commit / 1e6, parts.wire / 1e6, parts.total / 1e6);
+  };
+  if (longest.idle) {
     TB_INFO("port %d: last piece to data frame %.3f us at most, over %zu groups with the port idle before it", port,
             longest.framing / 1e6, longest.idle);
-  else
+    show("longest way to the data frame", longest.longest_framing);
+    show("longest of each part", longest.part_max);
+  } else
     TB_INFO("port %d: last piece to data frame not seen, no group found the port idle", port);
   return true;
 }
@@ -1366,6 +1436,19 @@ bool rate(Bench& bench, const RateRun& run) {
     for (int port = 0; rising; ++port, rising >>= 1)
       if (rising & 1) (*taken)[port].push_back(kernel.now());
   });
+  auto trace = std::make_shared<Trace>();
+  if (held) {
+    bench.kernel.watch([&kernel = bench.kernel, trace](const Pins& before) {
+      const Pins& now = kernel.pins();
+      const uint8_t Pins::*probes[kTraceStages] = {&Pins::probe_event, &Pins::probe_head, &Pins::probe_read,
+                                                   &Pins::probe_pop, &Pins::probe_commit};
+      for (int stage = 0; stage < kTraceStages; ++stage) {
+        unsigned rising = now.*probes[stage] & ~(before.*probes[stage]) & 0xFFu;
+        for (int port = 0; rising; ++port, rising >>= 1)
+          if (rising & 1) (*trace)[stage][port].push_back(kernel.now());
+      }
+    });
+  }
   Time start = bench.kernel.now();
   while (bench.kernel.now() < start + run.length) {
     for (int port = 0; port < 8; ++port)
@@ -1458,7 +1541,7 @@ bool rate(Bench& bench, const RateRun& run) {
       fast = false;
     }
     Turnaround parts;
-    if (held && run.blocks == 1 && !run.block_4k && !turnaround(bench, port, issued[port], (*taken)[port], parts))
+    if (held && run.blocks == 1 && !run.block_4k && !turnaround(bench, port, issued[port], (*taken)[port], *trace, parts))
       fast = false;
     worst = std::min(worst, percent);
   }
