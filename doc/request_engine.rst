@@ -798,6 +798,14 @@ seeds`` runs both testbenches with seeds 1 to 20.
 Known weaknesses
 ----------------
 
+- The framing part of the host-latency allowance is dominated by the PI
+  engine's output FIFO, which can hold 440 entries that the packetizer takes
+  at 1.2 cycles each with single-block commands. That is 9.1 us of the
+  11.9 us bound and lowers the allowance from the 75.0 us that the traced
+  runs would support to 68.0 us. The traced runs reached 0.80 us of it.
+- The way to the engine's intake in the allowance is still the longest seen
+  in the edge runs at commit 77a3b34 and has no stage count.
+
 - Out of context both units place and route 1 to 11 MHz slower after the
   registered head handshake, on paths that the change does not touch. The
   full design has not been routed with it.

@@ -107,7 +107,8 @@ A command that ends within 0.3 us after the last byte of a status frame, and
 finds the table full only because of that frame's command, may be accepted or
 get TABLE_FULL (Interface, "Read command"). The testbench holds such a
 command back from the model until the verdict probe pulses on its port, which
-happens about 0.3 us after the command's end, and then passes the parser's
+happens ahead of the engine's intake and so within about 0.5 us of the
+command's end, and then passes the parser's
 answer to the model. The rest of the prediction follows that answer, and the
 frames on the pins must match it. The model refuses a given answer anywhere
 else, so outside the window its own answer is the only one accepted. A
