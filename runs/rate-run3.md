@@ -105,6 +105,10 @@ With 48 cycles it answered TABLE_FULL after the window:
 200.448 us ERROR port 1 expected data frame: 02:ab:00:00:11:95 > 02:00:00:00:01:01 data cid 0x0107 seq 0 offset 0 length 512 last
 ```
 
+`make sim-short BUILD=build/d TB_JOBS=4` on the tree of 49ff9d5 passed 45 of
+45 (44 tests and the self-test), table_window among them in 109 s with the
+same answers as above.
+
 ## Before and after
 
 | Figure | Before (rate runs at the allowance) | After |
