@@ -70,6 +70,11 @@ Models on the pins
        ``rst_link_tx`` inside ``rrs_top``
      - Read only, so that a test can start a frame in the first receive
        cycle after a reset ends and can tell which frames met a reset.
+   * - Verdict probe
+     - ``cmd_accepted`` and ``cmd_rejected`` of each port's parser
+     - Read only. Gives the parser's answer to a command that ends inside
+       the window after a status frame (Checks). The netlist build ties it
+       low.
 
 The embedded assertions of the RTL (the Gray-pointer checks of every
 dual-clock FIFO and of the MAC buffers) are compiled in, and an ``$error``
@@ -97,6 +102,18 @@ on and send its whole reply. Any other command may do either, and its first
 frame after the reset decides which. On each port the commands that end must
 come before those that go on. A command that has sent its status frame is
 closed and must get no second one.
+
+A command that ends within 0.3 us after the last byte of a status frame, and
+finds the table full only because of that frame's command, may be accepted or
+get TABLE_FULL (Interface, "Read command"). The testbench holds such a
+command back from the model until the verdict probe pulses on its port, which
+happens ahead of the engine's intake and so within about 0.5 us of the
+command's end, and then passes the parser's
+answer to the model. The rest of the prediction follows that answer, and the
+frames on the pins must match it. The model refuses a given answer anywhere
+else, so outside the window its own answer is the only one accepted. A
+command that gets no verdict within 2 us fails the test, which is what
+happens on the netlist build.
 
 A core reset ends every open command without a status. Of such a
 command only frames that start within 2.5 us of the event may appear, and it
@@ -234,6 +251,14 @@ Tests
        the port's first status frame, and 0.3 us and 0.34 us after it
      - the aim met within 12 ns, TABLE_FULL for the two early commands and
        acceptance for the two late ones
+   * - table_window
+     - 160 us of single-block commands in every mode with 32 kept open on
+       every port, host latency 1 to 2 us. When a command's last data
+       frame starts, one more command is aimed to end between 40 ns before
+       and 340 ns after that command's status frame, in 10 ns steps, and a
+       command that gets TABLE_FULL is replaced at once
+     - inside the window both answers seen, each followed through the rest
+       of the run, and outside it the fixed answer
    * - link_clock_stop, link_clock_stop_4k
      - heavy traffic on every port, 512-byte strip or 4,096-byte pass, link
        clock stopped, restarted after 10 us
@@ -332,24 +357,22 @@ Tests
      - as rate_single_block, one mode on every port
    * - rate_single_insert_4k, rate_single_strip_4k, rate_single_pass_4k
      - as rate_single_block with one 4,096-byte block, one mode on every
-       port, 31 kept open per port
+       port
    * - rate_single_insert_edge, rate_single_strip_edge,
        rate_single_pass_edge
      - as rate_single_block, one mode on every port, with the oldest read
-       of every group held to the end of the 75.0 us allowance
+       of every group held to the end of the 68.0 us allowance
 
 Every run uses P = 1,482, TAG_TIMEOUT 500 us, pieces of 16 to 40 words and,
 unless stated, a host latency of 20 to 22 us. The shelf controller holds
 each aligned group of 32 reads of a port until its youngest read is ready
 and then answers it youngest first, so that read n follows read n+31 in
 every group. A single-block initiator sends its next command as soon as a
-status frame arrives and keeps 32 open, the size of the command table. It
-looks for statuses every 0.5 us, the reply time that the interface asks of an
-initiator driver, and the same constant sets both. Such a command ends at
-least 0.58 us after the status frame, so by the interface's open-command rule
-it always finds the entry free. With 4,096-byte blocks the runs keep 31. That
-margin dates from a sent position that lagged a long data frame by up to 2 us,
-and the runs have not been repeated with 32.
+status frame arrives and keeps 32 open, the size of the command table, with
+either block size. It looks for statuses every 0.5 us, the reply time that the
+interface asks of an initiator driver, and the same constant sets both. Such a
+command ends at least 0.58 us after the status frame, so by the interface's
+open-command rule it always finds the entry free.
 
 A port's rate is the wire time of its frames (frame, preamble and 12 bytes
 of gap, 8 ns a byte) divided by the time from the start of the first frame
@@ -366,13 +389,13 @@ Each run also reports the payload rate, which is at most 125 MB/s x 1,482 /
 longest window. A window is the time from the end of the request of a
 group's youngest read to the end of the group's last piece, taken at the
 shelf controller's pins as the interface defines it. A port that falls below
-line rate while a window exceeded the 75.0 us allowance cannot be judged,
+line rate while a window exceeded the 68.0 us allowance cannot be judged,
 and the run fails with a message that says so. The runs without a held
 window do not keep the shelf controller to the allowance, and their longest
 windows exceed it (up to 111.0 us) while every port stays at line rate.
 
 In the three edge runs the shelf controller sends the rest of each group so
-that its oldest read ends exactly 75.0 us after the youngest read's request.
+that its oldest read ends exactly 68.0 us after the youngest read's request.
 The groups of all ports are placed back to back before their deadlines, and
 no other piece is started that would still be on the link when one of them
 is due, so some windows end a little earlier. Such a run fails when a window
@@ -387,7 +410,9 @@ to the engine's intake (a testbench probe on ``cmd_valid`` and
 ``cmd_ready``), the way from there to the read request at the shelf
 controller, the window and the time from the group's last piece to the start
 of the data frame of its oldest command. The last is taken only where the
-port was idle before that frame. A run fails when the frames, the probe or
+port was idle before that frame, and probes on the piece events,
+``head_valid``, the slice read enables, ``head_pop`` and ``txb_commit``
+split it into the parts that the request engine chapter derives. A run fails when the frames, the probe or
 the reads do not line up with the commands, because the figures could not
 be taken. The Host-latency allowance section of the request engine chapter
 uses the longest of each.

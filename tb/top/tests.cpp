@@ -560,6 +560,100 @@ bool open_boundary(Bench& bench) {
                                      {7, window + 40 * int64_t(kNs)}});
 }
 
+// Every port keeps 32 single-block commands open, and whenever the last data frame of
+// a command starts it aims one more command to end near that command's status frame,
+// at an offset that steps from 40 ns before the frame's end to 40 ns beyond the window.
+// A command that meets TABLE_FULL is replaced at once, so the table is full again
+// before the next aim. The window allows either answer, and the test fails unless
+// both were seen there.
+bool table_window(Bench& bench) {
+  constexpr Time kCommandWire = (8 + 64) * 8 * kNs;
+  constexpr Time kStatusWire = (8 + 64) * 8 * kNs;
+  constexpr unsigned kSteps = 39;
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+  bench.shelf.config().latency = 1 * kUs;
+  bench.shelf.config().latency_jitter = 1 * kUs;
+
+  struct Aim {
+    std::shared_ptr<Submitted> command;
+    Time status_end = 0;
+  };
+  std::array<unsigned, 8> aims{};
+  std::array<unsigned, 8> sent{};
+  std::array<std::shared_ptr<Aim>, 8> current;
+  std::vector<std::shared_ptr<Aim>> all;
+
+  Time start = bench.kernel.now();
+  while (bench.kernel.now() < start + 160 * kUs) {
+    for (int port = 0; port < 8; ++port) {
+      if (current[port]) {
+        if (!current[port]->command->decided) continue;
+        bench.phy_tx[port]->set_start_gate(nullptr);
+        current[port].reset();
+      }
+      PiMode mode = kModes[(port + sent[port]) % 3];
+      ++sent[port];
+      if (bench.open_accepted(port) + bench.phy_tx[port]->queued() < 32) {
+        bench.send(port, make(bench, mode, false, 1));
+        continue;
+      }
+
+      // the status frame follows the last data frame after the 12-byte gap
+      auto aim = std::make_shared<Aim>();
+      int64_t offset = (int64_t((aims[port] * 7 + unsigned(port) * 3) % kSteps) * 10 - 40) * int64_t(kNs);
+      ++aims[port];
+      PhyReceiver& receiver = *bench.phy_rx[port];
+      bench.phy_tx[port]->set_start_gate([&bench, &receiver, aim, offset, kCommandWire, kStatusWire] {
+        if (!aim->status_end) {
+          const rrs::Bytes& bytes = receiver.bytes_so_far();
+          if (!receiver.in_frame() || bytes.size() < 40 || bytes[8 + 14] != 0x12 || !(bytes[8 + 15] & 1)) return false;
+          unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
+          aim->status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + kStatusWire;
+        }
+        return int64_t(bench.kernel.now()) >= int64_t(aim->status_end) + offset - int64_t(kCommandWire);
+      });
+      aim->command = bench.send(port, make(bench, mode, false, 1));
+      current[port] = aim;
+      all.push_back(aim);
+    }
+    bench.kernel.run_for(200 * kNs);
+  }
+  for (int port = 0; port < 8; ++port) bench.phy_tx[port]->set_start_gate(nullptr);
+  bool ok = done(bench, 900 * kUs);
+
+  // the answers against the offset from the status frame
+  unsigned inside = 0;
+  std::array<unsigned, 2> answers{};
+  std::array<unsigned, 2> outside{};
+  std::array<Time, 2> earliest{kNever, kNever};
+  std::array<Time, 2> latest{};
+  for (const auto& aim : all) {
+    const Submitted& command = *aim->command;
+    if (!command.answer_free) {
+      ++outside[command.offered == rrs::Offered::Accepted];
+      continue;
+    }
+    ++inside;
+    bool accepted = command.offered == rrs::Offered::Accepted;
+    ++answers[accepted];
+    earliest[accepted] = std::min(earliest[accepted], command.window_offset);
+    latest[accepted] = std::max(latest[accepted], command.window_offset);
+  }
+  TB_INFO("%zu commands aimed, %u inside the window: %u TABLE_FULL (%.1f to %.1f ns after the status frame), "
+          "%u accepted (%.1f to %.1f ns)", all.size(), inside, answers[0], answers[0] ? earliest[0] / 1e3 : 0.0,
+          latest[0] / 1e3, answers[1], answers[1] ? earliest[1] / 1e3 : 0.0, latest[1] / 1e3);
+  TB_INFO("outside the window, where the answer is fixed: %u TABLE_FULL, %u accepted", outside[0], outside[1]);
+  if (bench.window_answers(false) + bench.window_answers(true) != inside)
+    TB_ERROR("%u window answers taken from the probe, %u of the aimed commands inside the window",
+             bench.window_answers(false) + bench.window_answers(true), inside);
+  if (!answers[0] || !answers[1]) {
+    TB_ERROR("only %s was seen inside the window", answers[1] ? "acceptance" : "TABLE_FULL");
+    ok = false;
+  }
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok && Log::get().errors() == 0;
+}
+
 bool link_stop(Bench& bench, bool block_4k) {
   bench.set_payload_size(1482);
   bench.shelf.config().latency = 1 * kUs;
@@ -1163,11 +1257,35 @@ struct RateRun {
 };
 
 // host latency plus the return time of the window that the interface gives the shelf controller
-constexpr Time kAllowance = 75000 * kNs;
+constexpr Time kAllowance = 68000 * kNs;
 
 // The initiator tops up its commands at this period, which is also the reply
 // time after a status frame that the interface asks of the initiator driver.
 constexpr Time kInitiatorReply = 500 * kNs;
+
+// rising edges of the trace probes of each port: piece event taken, head shown, slice
+// read, head popped, commit moved
+enum TraceStage { kTraceEvent, kTraceHead, kTraceRead, kTracePop, kTraceCommit, kTraceStages };
+using Trace = std::array<std::array<std::vector<Time>, 8>, kTraceStages>;
+
+Time first_at_or_after(const std::vector<Time>& times, Time when) {
+  auto it = std::lower_bound(times.begin(), times.end(), when);
+  return it == times.end() ? kNever : *it;
+}
+
+// the way from a group's last piece to the data frame of its oldest command, whose
+// two chunks the PI engine reads in turn
+struct FramingParts {
+  Time link = 0;                                 // last piece at the shelf to the event taken
+  Time head = 0;                                 // event to the head shown
+  Time wait_first = 0;                           // head to the engine's read of chunk 0
+  Time first = 0;                                // read of chunk 0 to its pop
+  Time wait_second = 0;                          // pop to the read of chunk 1
+  Time second = 0;                               // read of chunk 1 to its pop
+  Time commit = 0;                               // pop to the commit of the data frame
+  Time wire = 0;                                 // commit to the frame's start at the pins
+  Time total = 0;
+};
 
 // command turnaround at the pins
 struct Turnaround {
@@ -1181,6 +1299,9 @@ struct Turnaround {
   Time framing = 0;
   Time total = 0;
   Time command_time = 0;
+  FramingParts longest_framing;                  // the group with the longest way to its frame
+  FramingParts part_max;                         // each part's longest over the groups
+  size_t traced = 0;
 };
 
 // Command y of a single-block run is sent on the status frame of command y-32,
@@ -1190,7 +1311,7 @@ struct Turnaround {
 // piece to the data frame counts only where the port was idle before the frame,
 // because elsewhere it holds the wait for the wire.
 bool turnaround(Bench& bench, int port, const std::vector<std::shared_ptr<Submitted>>& issued,
-                const std::vector<Time>& taken, Turnaround& longest) {
+                const std::vector<Time>& taken, const Trace& trace, Turnaround& longest) {
   std::vector<const Bench::WireFrame*> data, status;
   for (const auto& frame : bench.wire_frames(port)) (frame.payload ? data : status).push_back(&frame);
   if (data.size() != issued.size() || status.size() != issued.size() || taken.size() != issued.size()) {
@@ -1226,6 +1347,41 @@ bool turnaround(Bench& bench, int port, const std::vector<std::shared_ptr<Submit
     if (data[first]->start > status[first - 1]->end + 200 * kNs) {
       longest.framing = std::max(longest.framing, data[first]->start - end);
       ++longest.idle;
+      FramingParts parts;
+      Time event = first_at_or_after(trace[kTraceEvent][port], end);
+      Time head = first_at_or_after(trace[kTraceHead][port], event);
+      Time read_first = first_at_or_after(trace[kTraceRead][port], head);
+      Time pop_first = first_at_or_after(trace[kTracePop][port], read_first);
+      Time read_second = first_at_or_after(trace[kTraceRead][port], pop_first);
+      Time pop_second = first_at_or_after(trace[kTracePop][port], read_second);
+      Time commit = first_at_or_after(trace[kTraceCommit][port], pop_second);
+      Time frame = data[first]->start;
+      if (commit >= frame || commit == kNever) {
+        TB_ERROR("port %d: the trace probes of group %llu do not lead to its data frame, so its parts cannot be "
+                 "taken", port, static_cast<unsigned long long>(group));
+        return false;
+      }
+      parts.link = event - end;
+      parts.head = head - event;
+      parts.wait_first = read_first - head;
+      parts.first = pop_first - read_first;
+      parts.wait_second = read_second - pop_first;
+      parts.second = pop_second - read_second;
+      parts.commit = commit - pop_second;
+      parts.wire = frame - commit;
+      parts.total = frame - end;
+      if (parts.total > longest.longest_framing.total) longest.longest_framing = parts;
+      FramingParts& most = longest.part_max;
+      most.link = std::max(most.link, parts.link);
+      most.head = std::max(most.head, parts.head);
+      most.wait_first = std::max(most.wait_first, parts.wait_first);
+      most.first = std::max(most.first, parts.first);
+      most.wait_second = std::max(most.wait_second, parts.wait_second);
+      most.second = std::max(most.second, parts.second);
+      most.commit = std::max(most.commit, parts.commit);
+      most.wire = std::max(most.wire, parts.wire);
+      most.total = std::max(most.total, parts.total);
+      ++longest.traced;
     }
     longest.total = std::max(longest.total, data[first]->start - status_end);
     ++longest.groups;
@@ -1238,10 +1394,18 @@ bool turnaround(Bench& bench, int port, const std::vector<std::shared_ptr<Submit
           "to the request at the shelf %.3f, window %.3f, status to data frame %.3f us (16 command times %.3f us)",
           port, longest.groups, longest.reply / 1e6, longest.frame / 1e6, longest.receive / 1e6,
           longest.engine / 1e6, longest.window / 1e6, longest.total / 1e6, 16 * longest.command_time / 1e6);
-  if (longest.idle)
+  auto show = [port](const char* what, const FramingParts& parts) {
+    TB_INFO("port %d: %s: event %.3f, head %.3f, engine wait %.3f, chunk 0 %.3f, wait %.3f, chunk 1 %.3f, "
+            "commit %.3f, to the wire %.3f, in all %.3f us", port, what, parts.link / 1e6, parts.head / 1e6,
+            parts.wait_first / 1e6, parts.first / 1e6, parts.wait_second / 1e6, parts.second / 1e6,
+            parts.commit / 1e6, parts.wire / 1e6, parts.total / 1e6);
+  };
+  if (longest.idle) {
     TB_INFO("port %d: last piece to data frame %.3f us at most, over %zu groups with the port idle before it", port,
             longest.framing / 1e6, longest.idle);
-  else
+    show("longest way to the data frame", longest.longest_framing);
+    show("longest of each part", longest.part_max);
+  } else
     TB_INFO("port %d: last piece to data frame not seen, no group found the port idle", port);
   return true;
 }
@@ -1272,6 +1436,19 @@ bool rate(Bench& bench, const RateRun& run) {
     for (int port = 0; rising; ++port, rising >>= 1)
       if (rising & 1) (*taken)[port].push_back(kernel.now());
   });
+  auto trace = std::make_shared<Trace>();
+  if (held) {
+    bench.kernel.watch([&kernel = bench.kernel, trace](const Pins& before) {
+      const Pins& now = kernel.pins();
+      const uint8_t Pins::*probes[kTraceStages] = {&Pins::probe_event, &Pins::probe_head, &Pins::probe_read,
+                                                   &Pins::probe_pop, &Pins::probe_commit};
+      for (int stage = 0; stage < kTraceStages; ++stage) {
+        unsigned rising = now.*probes[stage] & ~(before.*probes[stage]) & 0xFFu;
+        for (int port = 0; rising; ++port, rising >>= 1)
+          if (rising & 1) (*trace)[stage][port].push_back(kernel.now());
+      }
+    });
+  }
   Time start = bench.kernel.now();
   while (bench.kernel.now() < start + run.length) {
     for (int port = 0; port < 8; ++port)
@@ -1364,7 +1541,7 @@ bool rate(Bench& bench, const RateRun& run) {
       fast = false;
     }
     Turnaround parts;
-    if (held && run.blocks == 1 && !run.block_4k && !turnaround(bench, port, issued[port], (*taken)[port], parts))
+    if (held && run.blocks == 1 && !run.block_4k && !turnaround(bench, port, issued[port], (*taken)[port], *trace, parts))
       fast = false;
     worst = std::min(worst, percent);
   }
@@ -1387,12 +1564,9 @@ bool rate_pass_4k(Bench& bench) { return rate(bench, {2, true, 4, 4, kBlockRun})
 bool rate_single_insert(Bench& bench) { return rate(bench, {0, false, 1, 32, kSingleRun}); }
 bool rate_single_strip(Bench& bench) { return rate(bench, {1, false, 1, 32, kSingleRun}); }
 bool rate_single_pass(Bench& bench) { return rate(bench, {2, false, 1, 32, kSingleRun}); }
-// A 4,096-byte command ends with a long frame, and the sender frees its table entry up to
-// about 2 us after the status frame has left, so a command sent on that status can meet
-// TABLE_FULL with 32 kept open. 31 cover more than 1 ms of wire time.
-bool rate_single_insert_4k(Bench& bench) { return rate(bench, {0, true, 1, 31, kSingleRun}); }
-bool rate_single_strip_4k(Bench& bench) { return rate(bench, {1, true, 1, 31, kSingleRun}); }
-bool rate_single_pass_4k(Bench& bench) { return rate(bench, {2, true, 1, 31, kSingleRun}); }
+bool rate_single_insert_4k(Bench& bench) { return rate(bench, {0, true, 1, 32, kSingleRun}); }
+bool rate_single_strip_4k(Bench& bench) { return rate(bench, {1, true, 1, 32, kSingleRun}); }
+bool rate_single_pass_4k(Bench& bench) { return rate(bench, {2, true, 1, 32, kSingleRun}); }
 // the oldest read of every group at the end of the allowance
 bool rate_single_insert_edge(Bench& bench) { return rate(bench, {0, false, 1, 32, kSingleRun, 20 * kUs, kAllowance}); }
 bool rate_single_strip_edge(Bench& bench) { return rate(bench, {1, false, 1, 32, kSingleRun, 20 * kUs, kAllowance}); }
@@ -1426,6 +1600,7 @@ const std::vector<TestCase>& test_cases() {
       {"malformed", malformed},
       {"table_full", table_full},
       {"open_boundary", open_boundary},
+      {"table_window", table_window},
       {"link_clock_stop", link_clock_stop},
       {"link_clock_stop_4k", link_clock_stop_4k},
       {"framing_lost", framing_lost},
