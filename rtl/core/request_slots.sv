@@ -138,6 +138,37 @@ module request_slots
     table_rdata_q <= table_rdata;
   end
 
+  // generation of the last read that left each slot
+  // Every issue counts on from this copy and not from the slot table, so a
+  // request that is dropped before it leaves uses up no generation. No bypass
+  // is needed. A read leaves only while its chunk is unpopped, and the slot's
+  // next allocation reads this copy at least seven cycles after the pop.
+  (* no_rw_check *)
+  logic [2:0] sent_ram [0:511];
+  logic [2:0] sent_rdata;
+  logic [2:0] sent_rdata_q;
+
+  always_ff @(posedge clk_core) begin
+    if (arm_valid && arm_ready)
+      sent_ram[arm_tag] <= arm_gen;
+    sent_rdata   <= sent_ram[table_raddr];
+    sent_rdata_q <= sent_rdata;
+  end
+
+`ifndef SYNTHESIS
+  // each read that leaves a slot carries the generation after the one before
+  logic [511:0] sent_known;
+
+  initial sent_known = '0;
+
+  always @(posedge clk_core)
+    if (arm_valid && arm_ready) begin
+      if (sent_known[arm_tag] && arm_gen != sent_ram[arm_tag] + 3'd1)
+        $error("%m: slot %0d sent generation %0d after %0d", arm_tag, arm_gen, sent_ram[arm_tag]);
+      sent_known[arm_tag] <= 1'b1;
+    end
+`endif
+
   // microsecond strobe, 87 and 88 cycles in turn at 87.5 MHz
   logic [6:0]  tick_count;
   logic        tick_long;
@@ -519,7 +550,7 @@ module request_slots
         result.state = S_FREE;
       default: begin
         result.state = s2.void_chunk ? S_VOID : S_OPEN;
-        result.gen   = current.gen + 3'(!s2.void_chunk);
+        result.gen   = sent_rdata_q + 3'(!s2.void_chunk);
         result.tries = 2'd1;
         result.lap   = s2.lap;
         result.entry = s2.entry;
@@ -535,7 +566,7 @@ module request_slots
           !(s2_abort_active && current.entry == s2_abort_entry) &&
           !(s2_ended_active && current.entry == s2_ended_entry)) begin
         reissue      = 1'b1;
-        result.gen   = current.gen + 3'd1;
+        result.gen   = sent_rdata_q + 3'd1;
         result.tries = current.tries + 2'd1;
         result.marks = above(current.words);
       end else begin

@@ -16,6 +16,7 @@ faults=(
   "request_slots.sv|engine|else if (hit_wb)|else if (1'b0)|no first write-behind forwarding"
   "request_slots.sv|engine|else if (hit_wb2)|else if (1'b0)|no second write-behind forwarding"
   "request_slots.sv|engine|s2.epoch_ok \&\& current.state == S_OPEN \&\& s2.gen == current.gen;|s2.epoch_ok \&\& current.state == S_OPEN;|event generation ignored"
+  "request_slots.sv|engine|result.gen   = sent_rdata_q + 3'(!s2.void_chunk);|result.gen   = current.gen + 3'(!s2.void_chunk);|dropped request uses up a generation"
   "request_slots.sv|engine|judge_age > {1'b0, tag_timeout_us};|judge_age > {2'b0, tag_timeout_us[15:1]};|timeout at half the setting"
   "request_engine.sv|engine|default: in_loss[p] <= head_ptr[p] != alloc_ptr[p];|default: in_loss[p] <= 1'b0;|chunks kept across a link loss"
   "request_engine.sv|engine|in_loss[p] <= in_loss[p] \&\& !(head_popping[p] \&\& head_step[p] == loss_end[p]);|in_loss[p] <= in_loss[p] \&\& !(head_popping[p] \&\& head_ptr[p] == loss_end[p]);|lost range one chunk long"

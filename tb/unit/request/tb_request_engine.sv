@@ -107,7 +107,7 @@ module tb_request_engine;
   bit         slot_bad [8][64];
   bit         slot_third_bad [8][64];
   int         head_slot [8];
-  bit         slot_dropped [8][64];
+  int         slot_sent [8][64];
   longint     slot_pop_cycle [8][64];
 
   int         epoch_model = 0;
@@ -203,13 +203,11 @@ module tb_request_engine;
       fail("read issued while the link is down");
     if (epoch_known && int'(issue.epoch) != epoch_model)
       fail($sformatf("issue epoch %0d expected %0d", issue.epoch, epoch_model));
-    // a request dropped for a chunk that was consumed void leaves its generation unseen
-    if (slot_gen[p][s] >= 0 && int'(issue.gen) != (slot_gen[p][s] + 1) % 8 &&
-        !(slot_dropped[p][s] && int'(issue.gen) != slot_gen[p][s] &&
-          (int'(issue.gen) - slot_gen[p][s] + 8) % 8 <= 4))
-      fail($sformatf("port %0d slot %0d gen %0d after %0d", p, s, issue.gen, slot_gen[p][s]));
+    // requests dropped before they leave use up no generation, across resets and link losses too
+    if (slot_sent[p][s] >= 0 && int'(issue.gen) != (slot_sent[p][s] + 1) % 8)
+      fail($sformatf("port %0d slot %0d gen %0d after %0d", p, s, issue.gen, slot_sent[p][s]));
     slot_gen[p][s] = int'(issue.gen);
-    slot_dropped[p][s] = 0;
+    slot_sent[p][s] = int'(issue.gen);
 
     if (slot_command[p][s] != null) begin
       // reissue of the chunk in the slot
@@ -484,7 +482,6 @@ module tb_request_engine;
       c.popped++;
     end
 
-    if (h.void_chunk) slot_dropped[p][s] = 1;
     slot_pop_cycle[p][s] = cycle;
     slot_command[p][s] = null;
     foreach (open_reads[p][i])
@@ -522,6 +519,9 @@ module tb_request_engine;
     rst_core_before <= rst_core;
 
     if (rst_core) begin
+      // a read can still leave in the first cycle of the reset, and it uses up its generation
+      if (issue_valid && issue_ready)
+        slot_sent[issue.tag[8:6]][issue.tag[5:0]] = int'(issue.gen);
       for (int p = 0; p < 8; p++) begin
         open_commands[p].delete();
         foreach (open_reads[p][i]) old_reads[p].push_back(open_reads[p][i]);
@@ -845,6 +845,7 @@ module tb_request_engine;
       for (int s = 0; s < 64; s++) begin
         slot_command[p][s] = null;
         slot_gen[p][s] = -1;
+        slot_sent[p][s] = -1;
       end
     end
 
