@@ -13,15 +13,23 @@ const
   READ_DEPTH: 2;
   RETURN_DEPTH: 1;
   EVENT_DEPTH: 1;
+  QUEUE_DEPTH: 2;
+  ABORTS: 0;
 
   -- shelf controller drops older reads of a tag when a new request for it arrives
   SUPERSEDE: true;
   -- a timeout waits until the request, earlier pieces and their events have gone through
   TIMEOUT_AFTER_ROUND_TRIP: true;
+  -- an abort waits in the same way for the slots of its command
+  ABORT_AFTER_ROUND_TRIP: true;
   -- a core reset clears the receiver's table, and no issue is taken until the clear is done
   CLEAR_TABLE_AT_RESET: true;
   -- a core reset clears the generation table
   CLEAR_GEN_AT_RESET: false;
+  -- issues wait in the engine's queue and are dropped there when their chunk is gone
+  ISSUE_QUEUE: false;
+  -- an issue counts on from the last generation sent, not from the slot table
+  GEN_FROM_SENT: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -35,7 +43,7 @@ type
   ChunkCount: 0..CHUNKS;
   Try: 1..TRIES;
 
-  CommandState: enum { C_IDLE, C_OPEN, C_GOOD, C_RETRIES, C_PATH_DOWN, C_RESET };
+  CommandState: enum { C_IDLE, C_OPEN, C_GOOD, C_RETRIES, C_PATH_DOWN, C_RESET, C_ABORTED };
   SlotState: enum { S_FREE, S_OPEN, S_DONE, S_VOID };
 
   -- a word as written into the reorder ram, tagged with the issue that read it
@@ -110,6 +118,10 @@ var
   losses: 0..LINK_LOSSES;
   resets: 0..CORE_RESETS;
   faults: 0..PIECE_FAULTS;
+  aborts: 0..ABORTS;
+  sent: array [Slot] of Gen;
+  queue: array [0..QUEUE_DEPTH-1] of Request;
+  queue_count: 0..QUEUE_DEPTH;
 
   -- link receiver
   copy: array [Slot] of CopyEntry;
@@ -125,13 +137,13 @@ var
   pieces: array [0..RETURN_DEPTH-1] of Piece;
   piece_count: 0..RETURN_DEPTH;
 
--- command 0 has chunks 0 and 1, command 1 has chunk 2, and every last chunk is short
+-- command 0 has chunks 0 and 1, every later command one chunk, and every last chunk is short
 function command_of(c: Chunk): Command;
 begin
   if c < 2 then
     return 0;
   else
-    return 1;
+    return c - 1;
   endif;
 end;
 
@@ -139,10 +151,8 @@ function first_chunk(c: CommandCount): ChunkCount;
 begin
   if c = 0 then
     return 0;
-  elsif c = 1 then
-    return 2;
   else
-    return 3;
+    return c + 1;
   endif;
 end;
 
@@ -180,37 +190,62 @@ end;
 
 -- issue path
 
-procedure send_request(s: Slot);
+procedure send_request(q: Request);
 begin
   if request_count = REQUEST_DEPTH then
     error "request channel overflow";
   endif;
 
   -- the receiver copy is updated before the request leaves
-  copy[s].open := true;
-  copy[s].gen := slot[s].gen;
-  copy[s].epoch := epoch;
-  copy[s].length := chunk_length(slot[s].chunk);
+  copy[q.slot].open := true;
+  copy[q.slot].gen := q.gen;
+  copy[q.slot].epoch := q.epoch;
+  copy[q.slot].length := q.length;
+  sent[q.slot] := q.gen;
 
-  requests[request_count].slot := s;
-  requests[request_count].gen := slot[s].gen;
-  requests[request_count].epoch := epoch;
-  requests[request_count].length := chunk_length(slot[s].chunk);
-  requests[request_count].chunk := slot[s].chunk;
-  requests[request_count].try := slot[s].try;
+  requests[request_count] := q;
   request_count := request_count + 1;
 end;
 
-procedure issue(s: Slot);
+function issue_room(): boolean;
 begin
-  slot[s].gen := (slot[s].gen + 1) % GENS;
+  if ISSUE_QUEUE then
+    return queue_count < QUEUE_DEPTH;
+  else
+    return request_count < REQUEST_DEPTH;
+  endif;
+end;
+
+procedure issue(s: Slot);
+var q: Request;
+begin
+  if GEN_FROM_SENT then
+    slot[s].gen := (sent[s] + 1) % GENS;
+  else
+    slot[s].gen := (slot[s].gen + 1) % GENS;
+  endif;
   for w: Word do
     slot[s].marks[w] := false;
   end;
 
   -- older contents fail the data check exactly like unwritten words, so forget them
   undefine ram[s];
-  send_request(s);
+
+  q.slot := s;
+  q.gen := slot[s].gen;
+  q.epoch := epoch;
+  q.length := chunk_length(slot[s].chunk);
+  q.chunk := slot[s].chunk;
+  q.try := slot[s].try;
+  if ISSUE_QUEUE then
+    if queue_count = QUEUE_DEPTH then
+      error "issue queue overflow";
+    endif;
+    queue[queue_count] := q;
+    queue_count := queue_count + 1;
+  else
+    send_request(q);
+  endif;
 end;
 
 procedure void_command(c: Command);
@@ -237,7 +272,7 @@ begin
   endif;
 end;
 
-function tag_quiet(s: Slot): boolean;
+function link_quiet(s: Slot): boolean;
 begin
   for i: 0..REQUEST_DEPTH-1 do
     if i < request_count & requests[i].slot = s then
@@ -259,6 +294,17 @@ begin
   return true;
 end;
 
+-- the timer is armed only when the request leaves
+function tag_quiet(s: Slot): boolean;
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count & queue[i].slot = s then
+      return false;
+    endif;
+  end;
+  return link_quiet(s);
+end;
+
 -- queues
 
 procedure pop_request();
@@ -270,6 +316,17 @@ begin
   end;
   undefine requests[REQUEST_DEPTH-1];
   request_count := request_count - 1;
+end;
+
+procedure pop_queue();
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < QUEUE_DEPTH-1 then
+      queue[i] := queue[i+1];
+    endif;
+  end;
+  undefine queue[QUEUE_DEPTH-1];
+  queue_count := queue_count - 1;
 end;
 
 procedure pop_piece();
@@ -309,6 +366,8 @@ begin
   request_count := 0;
   undefine pieces;
   piece_count := 0;
+  undefine queue;
+  queue_count := 0;
   for r: 0..READ_DEPTH-1 do
     undefine reads[r];
     reads[r].valid := false;
@@ -327,6 +386,7 @@ begin
     undefine slot[s];
     slot[s].state := S_FREE;
     slot[s].gen := 0;
+    sent[s] := 0;
   end;
   next_alloc := 0;
   next_head := 0;
@@ -335,6 +395,7 @@ begin
   losses := 0;
   resets := 0;
   faults := 0;
+  aborts := 0;
   undefine ram;
   undefine events;
   event_count := 0;
@@ -354,7 +415,7 @@ end;
 
 rule "allocate chunk"
   next_alloc < first_chunk(accepted) & slot[alloc_slot].state = S_FREE &
-  request_count < REQUEST_DEPTH & !clearing
+  issue_room() & !clearing
 ==>
 var c: Command;
 begin
@@ -376,7 +437,7 @@ end;
 
 -- every rule that may issue waits for room in the request fifo
 rule "take event"
-  event_count > 0 & request_count < REQUEST_DEPTH
+  event_count > 0 & issue_room()
 ==>
 var e: Event;
     s: Slot;
@@ -419,7 +480,7 @@ end;
 
 ruleset s: Slot do
   rule "tag timeout"
-    slot[s].state = S_OPEN & link_up & request_count < REQUEST_DEPTH &
+    slot[s].state = S_OPEN & link_up & issue_room() &
     (!TIMEOUT_AFTER_ROUND_TRIP | tag_quiet(s))
   ==>
   begin
@@ -461,6 +522,48 @@ begin
   undefine slot[head_slot].marks;
   next_head := next_head + 1;
   head_slot := (head_slot + 1) % SLOTS;
+end;
+
+-- the issue builder drops a request whose chunk has been consumed or lost, and
+-- one whose command has ended may leave or be dropped
+function request_live(q: Request): boolean;
+begin
+  return link_up & q.epoch = epoch & slot[q.slot].state != S_FREE & slot[q.slot].chunk = q.chunk &
+         (slot[q.slot].state = S_VOID | slot[q.slot].try = q.try);
+end;
+
+rule "request leaves"
+  queue_count > 0 & request_count < REQUEST_DEPTH & !clearing & request_live(queue[0])
+==>
+var q: Request;
+begin
+  q := queue[0];
+  pop_queue();
+  send_request(q);
+end;
+
+rule "request dropped"
+  queue_count > 0 &
+  (!request_live(queue[0]) | command[command_of(queue[0].chunk)] != C_OPEN)
+==>
+begin
+  pop_queue();
+end;
+
+-- the protection-information engine ends the command that it is reading
+rule "abort"
+  aborts < ABORTS & next_head < next_alloc & command[command_of(next_head)] = C_OPEN &
+  (!ABORT_AFTER_ROUND_TRIP |
+   forall s: Slot do
+     (slot[s].state = S_OPEN & command_of(slot[s].chunk) = command_of(next_head)) -> link_quiet(s)
+   endforall)
+==>
+var c: Command;
+begin
+  aborts := aborts + 1;
+  c := command_of(next_head);
+  end_command(c, C_ABORTED);
+  void_command(c);
 end;
 
 rule "link loss"
@@ -506,8 +609,11 @@ begin
     undefine slot[s].marks;
     if CLEAR_GEN_AT_RESET then
       slot[s].gen := 0;
+      sent[s] := 0;
     endif;
   end;
+  undefine queue;
+  queue_count := 0;
   next_alloc := first_chunk(accepted);
   next_head := next_alloc;
   alloc_slot := 0;

@@ -31,13 +31,15 @@ runs='
 link_protocol      | link_protocol.m | pass
 link_protocol_gen2 | link_protocol.m | pass                             | GENS=4
 link_protocol_gen1 | link_protocol.m | consumed word from another issue | GENS=2 CORE_RESETS=0 LINK_LOSSES=0
+link_protocol_drops | link_protocol.m | pass | ISSUE_QUEUE=true ABORTS=5 SLOTS=1 COMMANDS=6 CHUNKS=7 CORE_RESETS=0 LINK_LOSSES=0 PIECE_FAULTS=1
+link_protocol_drops_old | link_protocol.m | invariant "a piece or event of this epoch is at most two issues old" failed | ISSUE_QUEUE=true ABORTS=5 SLOTS=1 COMMANDS=6 CHUNKS=7 CORE_RESETS=0 LINK_LOSSES=0 PIECE_FAULTS=1 GEN_FROM_SENT=false
 slot_pipeline      | slot_pipeline.m | pass
 '
 
 # the 2-bit run is left out by default, because the age invariant of the 3-bit run already
 # shows that no piece gets old enough for two bits to wrap, and it doubles the time
 if [ $# -eq 0 ]; then
-    set -- link_protocol link_protocol_gen1 slot_pipeline
+    set -- link_protocol link_protocol_gen1 link_protocol_drops link_protocol_drops_old slot_pipeline
 fi
 for pick in "$@"; do
     if ! echo "$runs" | grep -q "^$pick "; then
