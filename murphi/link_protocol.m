@@ -15,6 +15,8 @@ const
   EVENT_DEPTH: 1;
   QUEUE_DEPTH: 2;
   ABORTS: 0;
+  -- drops of one slot in a row that a run must reach with an older piece in flight
+  DROPS_IN_ROW: 0;
 
   -- shelf controller drops older reads of a tag when a new request for it arrives
   SUPERSEDE: true;
@@ -122,6 +124,7 @@ var
   sent: array [Slot] of Gen;
   queue: array [0..QUEUE_DEPTH-1] of Request;
   queue_count: 0..QUEUE_DEPTH;
+  dropped: array [Slot] of 0..DROPS_IN_ROW;
 
   -- link receiver
   copy: array [Slot] of CopyEntry;
@@ -202,6 +205,7 @@ begin
   copy[q.slot].epoch := q.epoch;
   copy[q.slot].length := q.length;
   sent[q.slot] := q.gen;
+  dropped[q.slot] := 0;
 
   requests[request_count] := q;
   request_count := request_count + 1;
@@ -387,6 +391,7 @@ begin
     slot[s].state := S_FREE;
     slot[s].gen := 0;
     sent[s] := 0;
+    dropped[s] := 0;
   end;
   next_alloc := 0;
   next_head := 0;
@@ -547,6 +552,9 @@ rule "request dropped"
   (!request_live(queue[0]) | command[command_of(queue[0].chunk)] != C_OPEN)
 ==>
 begin
+  if dropped[queue[0].slot] < DROPS_IN_ROW then
+    dropped[queue[0].slot] := dropped[queue[0].slot] + 1;
+  endif;
   pop_queue();
 end;
 
@@ -806,6 +814,16 @@ invariant "complete chunk has every word marked"
   forall s: Slot do
     (slot[s].state = S_DONE) -> all_marked(s)
   endforall;
+
+-- no request of the slot has left since the drops began, so the piece is older than all of them
+cover "the set number of drops in a row with an older piece of the slot in flight"
+  DROPS_IN_ROW = 0 |
+  exists s: Slot do
+    dropped[s] = DROPS_IN_ROW &
+    exists i: 0..RETURN_DEPTH-1 do
+      i < piece_count & pieces[i].slot = s & pieces[i].epoch = epoch
+    endexists
+  endexists;
 
 liveness "every command ends and every slot drains"
   accepted = COMMANDS & next_head = CHUNKS & next_alloc = CHUNKS &

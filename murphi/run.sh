@@ -31,8 +31,8 @@ runs='
 link_protocol      | link_protocol.m | pass
 link_protocol_gen2 | link_protocol.m | pass                             | GENS=4
 link_protocol_gen1 | link_protocol.m | consumed word from another issue | GENS=2 CORE_RESETS=0 LINK_LOSSES=0
-link_protocol_drops | link_protocol.m | pass | ISSUE_QUEUE=true ABORTS=5 SLOTS=1 COMMANDS=6 CHUNKS=7 CORE_RESETS=0 LINK_LOSSES=0 PIECE_FAULTS=1
-link_protocol_drops_old | link_protocol.m | invariant "a piece or event of this epoch is at most two issues old" failed | ISSUE_QUEUE=true ABORTS=5 SLOTS=1 COMMANDS=6 CHUNKS=7 CORE_RESETS=0 LINK_LOSSES=0 PIECE_FAULTS=1 GEN_FROM_SENT=false
+link_protocol_drops | link_protocol.m | pass | ISSUE_QUEUE=true ABORTS=5 DROPS_IN_ROW=5 SLOTS=1 COMMANDS=6 CHUNKS=7 CORE_RESETS=0 LINK_LOSSES=0 PIECE_FAULTS=1
+link_protocol_drops_old | link_protocol.m | invariant "a piece or event of this epoch is at most two issues old" failed | ISSUE_QUEUE=true ABORTS=5 DROPS_IN_ROW=5 SLOTS=1 COMMANDS=6 CHUNKS=7 CORE_RESETS=0 LINK_LOSSES=0 PIECE_FAULTS=1 GEN_FROM_SENT=false
 slot_pipeline      | slot_pipeline.m | pass
 '
 
@@ -123,10 +123,13 @@ echo "$runs" | while IFS='|' read -r name file expect constants; do
     traces=$(grep -c 'error trace for the error' "$log")
     reason=$(grep -A2 'error trace for the error' "$log" | sed -n 3p | sed 's/^[[:space:]]*//; s/[[:space:]]*$//')
     line=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired in [0-9]+s\.' "$log" | sed 's/^[[:space:]]*//')
+    # rumur reports a cover that no state reached as an error
+    uncovered=$(grep -c '^[[:space:]]*cover ".*" not hit[[:space:]]*$' "$log")
 
     if [ "$expect" = pass ]; then
-        if [ $status -ne 0 ] || [ "$passed" -ne 1 ] || [ "$counts" -ne 1 ] || [ "$traces" -ne 0 ]; then
-            echo "FAIL: $name: exit $status, summary lines $passed, count lines $counts, traces $traces ${reason:+($reason)}, see $log" >&2
+        if [ $status -ne 0 ] || [ "$passed" -ne 1 ] || [ "$counts" -ne 1 ] || [ "$traces" -ne 0 ] ||
+           [ "$uncovered" -ne 0 ]; then
+            echo "FAIL: $name: exit $status, summary lines $passed, count lines $counts, traces $traces, covers not hit $uncovered ${reason:+($reason)}, see $log" >&2
             echo 1 >> "$build/failed"
             continue
         fi
