@@ -312,3 +312,27 @@ known issues of the README.
        access from its release. No design fault was found.
      - top-level tests reset_rx (each port's receive MAC copy) and reset_core
        (port 0's parser copy), which pass before and after the bench change
+   * - 23
+     - The shelf controller holds a read of slot 9 with generation 2. The
+       slot's reissue after a timeout, and then the reads of the next four
+       chunks allocated to the slot, wait in the request queue while their
+       commands are aborted, and all five are dropped. Each still advanced
+       the slot's generation, so the next read leaves with generation 0, and
+       two more allocations 731 ns apart bring generation 2 back within
+       1.5 us. A piece of the held read, started just before the shelf
+       controller received the generation-0 request, then matches the
+       receiver's table and the slot, and completes the new chunk with old
+       data.
+     - high
+     - Every issue takes the generation of the last read that left the slot,
+       plus one, from a 512-entry table written when the read is armed. A
+       dropped request uses no generation, so the reads of a slot step by
+       exactly one and the timing bound of the protocol models holds for any
+       number of drops.
+     - link_protocol_drops in make model, whose cover is hit by five drops
+       of one slot in a row with a piece of the held read in the link, with
+       no error, and link_protocol_drops_old, whose age property fails with
+       the earlier rule. The engine testbench checks a generation step of
+       exactly one per slot, and its planted fault restores the earlier
+       rule. No top-level test, because the top-level testbench has no
+       control that keeps a request queued until an abort reaches it

@@ -4,10 +4,10 @@ Protocol models
 The host-link read protocol and the request engine's slot pipeline are
 checked with two Murphi models before their RTL is written. Both run under
 rumur as explicit-state searches. ``make model`` runs ``murphi/run.sh``, which
-makes three runs. A run takes a model, changes some of its constants in a
+makes five runs. A run takes a model, changes some of its constants in a
 copy, generates C with rumur, compiles it with ``gcc -O2 -mcx16`` and runs the
-verifier with a limit of 1,200 s (``MURPHI_LIMIT``). Run names given to ``murphi/run.sh`` select
-other runs.
+verifier with a limit of 1,200 s (``MURPHI_LIMIT``). Run names given to
+``murphi/run.sh`` select other runs.
 
 .. list-table:: Runs of the protocol models
    :header-rows: 1
@@ -29,6 +29,17 @@ other runs.
      - host-link model, ``GENS`` 4 (2-bit generation)
      - no error
      - no
+   * - ``link_protocol_drops``
+     - host-link model with the issue queue and aborts (see Dropped
+       requests), one slot, six commands, five aborts, one faulty piece, no
+       link loss and no core reset, ``DROPS_IN_ROW`` 5
+     - no error, and the cover of five drops in a row is hit
+     - yes
+   * - ``link_protocol_drops_old``
+     - as ``link_protocol_drops``, with each issue counted on from the slot
+       table (``GEN_FROM_SENT`` false)
+     - the age property fails
+     - yes
    * - ``slot_pipeline``
      - slot-pipeline model as written
      - no error
@@ -36,7 +47,7 @@ other runs.
 
 A run that expects no error passes only when the verifier exits cleanly,
 prints its "No error found." line and exactly one line of state and rule
-counts, and prints no error trace. A run that expects an error passes only
+counts, and prints no error trace and no cover that was not hit. A run that expects an error passes only
 when the verifier exits with an error, reports exactly one error with one
 trace and one count line, and that error is the expected one. Such a run uses
 one thread, so the search is breadth-first in a fixed order and finds the
@@ -149,6 +160,53 @@ stale generation, and any event for a free or void slot.
    * - deadlock
      - stuck states are errors
 
+Dropped requests
+~~~~~~~~~~~~~~~~
+
+In the RTL an issue waits in the request queue and the issue builder before
+its read leaves, and the builder drops it when its chunk has been consumed or
+lost, or its command aborted, in the meantime. With ``ISSUE_QUEUE`` set, the
+model puts every issue into a queue of two entries in front of the request
+channel. The rule "request leaves" takes the oldest entry while its chunk is
+still allocated to the slot with the same issue and the epoch is unchanged,
+writes the receiver's table and sends the request. The rule "request dropped"
+removes it when that no longer holds, or when its command has ended, in
+which case either rule may fire. The rule "abort" ends the command of the
+head chunk with ABORTED and voids its open slots, as the
+protection-information engine does, up to ``ABORTS`` times per run. The
+timer is armed only when a request leaves, so a timeout also waits for an
+empty queue. Every command after the first has one chunk, so the drop runs
+can have enough commands for several aborts in a row.
+
+``GEN_FROM_SENT`` selects how an issue numbers its read. When set, the issue
+takes the generation of the last request of the slot that left, plus one,
+which is the rule of the RTL (rule L9). When clear, it takes the slot
+table's generation plus one, which was the earlier rule and counts dropped
+issues too. Without the queue both rules give the same states, because every
+issue leaves at once. The committed model has it set.
+``link_protocol_drops_old`` clears it only in its own copy of the model
+(``build/murphi/link_protocol_drops_old.m``), which ``murphi/run.sh`` writes
+before every run, so the earlier rule is never committed as the model.
+
+The model counts the drops of each slot since a request of the slot last
+left, up to ``DROPS_IN_ROW``. A cover asks for a state in which a slot has
+had that many drops in a row and a piece of the slot, of the current epoch,
+is in the link. No request of the slot has left since the drops began, so
+the piece belongs to an older read that the shelf controller still holds.
+rumur reports a cover that no state reaches as an error, so the drop run
+fails if the search never meets the case. A copy with ``ABORTS`` 2 reports
+the cover as not hit after 2,396,099 states and fails. The constant is 0 in
+the other runs, where the counter stays at zero and adds no state.
+
+An abort waits, like a timeout, until the requests, older pieces and their
+events of its slots have gone through (``ABORT_AFTER_ROUND_TRIP``). The
+model has no clock, and in the RTL a slot is allocated again only after the
+port's other 63 slots (731 ns). Without the wait, the model issues a slot
+three times while the shelf controller still holds an older read, with no
+request dropped, and the age property fails after 43,217 states. The wait
+does not stop an abort from meeting a queued request, which is the case that
+the drop runs are for.
+
 Slot-pipeline model
 -------------------
 
@@ -254,6 +312,46 @@ a release runs the models beside the rate runs and coverage.
      - 5,221,600
      - 71,553,208
      - 166 s
+
+The drop runs were added later. ``MURPHI_THREADS=3 make model`` on commit
+379b7d2, on the same host at a load of about 20, took 435 s and gave the
+figures below. The three runs that were there before give the same state
+counts as in the table above, because without the issue queue the model's
+states are unchanged.
+
+.. list-table:: Runs with the drop runs
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - link_protocol
+     - no error
+     - 18,204,680
+     - 81,140,645
+     - 226 s
+   * - link_protocol_gen1
+     - the expected error
+     - 135,517
+     - 426,287
+     - 3 s
+   * - link_protocol_drops
+     - no error
+     - 3,985,602
+     - 10,507,513
+     - 52 s
+   * - link_protocol_drops_old
+     - the expected error
+     - 29,088
+     - 82,831
+     - 0 s
+   * - slot_pipeline
+     - no error
+     - 5,221,600
+     - 71,553,208
+     - 126 s
 
 The first version of the host-link model, with two pieces and two events in
 flight, two chunks per command and no fault budget, explored more than 200
@@ -432,6 +530,11 @@ specification.
        generation. Pieces of reads issued before the reset, including those
        that arrive during the clear, are dropped as not open until their tag
        is issued again, and by their generation after that (rule L4).
+   * - L9
+     - Every issue of a slot, new chunk or reissue, carries the generation
+       of the last read that left for the slot, plus one. A request that is
+       dropped before it leaves uses no generation, so the reads of a slot
+       that leave the engine step by exactly one generation.
 
 .. list-table:: Slot-pipeline rules
    :header-rows: 1
@@ -498,11 +601,13 @@ allocation follows at once when the slot is the oldest of a port whose other
 The directed test ``reuse_after_retries`` sends a late piece after its slot
 has been allocated again in this way, and the device drops it.
 
-In the RTL, let issue g+1 of a slot be made at time t0. A piece of issue g
-that the shelf controller started before it received the request of issue
-g+1, and the event of such a piece, are looked up before t0 + 1 us, because
-the request wait in the sender, the link transit both ways and the event wait
-stay below 1 us (an assumed figure in "Interface", section "Shelf controller
+In the RTL only reads that leave the request engine count as issues, because
+a request that is dropped before it leaves uses no generation (rule L9). Let
+issue g+1 of a slot leave at time t0. A piece of issue g that the shelf
+controller started before it received the request of issue g+1, and the
+event of such a piece, are looked up before t0 + 2 us, because the request
+wait in the sender, the link transit both ways and the event wait stay below
+2 us (an assumed figure in "Interface", section "Shelf controller
 obligations"). After t0 the slot can be issued again only as follows.
 
 .. list-table:: Issues of a slot after t0
@@ -516,8 +621,8 @@ obligations"). After t0 the slot can be issued again only as follows.
      - the pieces of a younger issue follow the late piece on the link and
        in the event FIFO (rule L4)
    * - timeout
-     - 1 us after the issue that it fails
-     - TAG_TIMEOUT is at least 1 us, is counted from when the request
+     - 2 us after the issue that it fails
+     - TAG_TIMEOUT is at least 2 us, is counted from when the request
        leaves, and never expires early
    * - allocation of a new chunk
      - 731 ns after the previous allocation of the slot
@@ -525,24 +630,46 @@ obligations"). After t0 the slot can be issued again only as follows.
        the slot's chunk each take one slot-pipeline cycle (64 cycles of
        11.43 ns)
 
-Within 1 us after t0 the slot is issued at most twice more, by an allocation
-at once and by another 731 ns later, so a late piece is at most three issues
-old. A 2-bit generation would hold with no margin, because a window just over
-1 us lets a timeout follow the first allocation and another allocation follow
-the timeout. The fastest way to eight issues is the retry at t0, an
-allocation, and then a timeout and an allocation every microsecond, which
-needs a window of 3 us. The 3-bit generation is therefore safe while the
-window stays below 3 us, three times the obligation. With TAG_TIMEOUT at its
-reset value of 500 us only allocations count, and eight issues need 4.39 us.
+Within 2 us after t0 the slot is issued at most three times more, by an
+allocation at once and by two more 731 ns apart, so a late piece is at most
+four issues old. A 2-bit generation is therefore too narrow for the device.
+A timeout adds no issue in the window, because it fails an issue at least
+2 us old. Allocations are the fastest way to eight issues, and the seventh
+after t0 comes 6 x 731 ns = 4.39 us after t0. The 3-bit generation is
+therefore safe while the window stays below 4.39 us, about twice the
+obligation.
 
-The request engine drops a request whose chunk is consumed or lost, or whose
-command is aborted, while it waits ("Command parser and request engine",
-section "Generations and epoch"). Such an issue reaches neither the
-receiver's table nor the shelf controller, so it does not supersede a read
-that the shelf controller still holds, and it adds one to the age of that
-read's pieces. The bound above therefore also needs fewer than five issues
-of a slot in a row to be dropped while the shelf controller holds a read of
-it. Neither the model nor a test bounds that number.
+The bound holds for any number of requests dropped in a row. Such a request
+reaches neither the receiver's table nor the shelf controller and does not
+supersede a read that the shelf controller still holds. Before rule L9 it
+still advanced the slot's generation and so aged that read's pieces. After
+k drops the next read that leaves is k + 1 issues younger than the held
+read, and the three issues of the window bring the age to k + 4, so four
+drops in a row were enough for a piece of the held read to match.
+``link_protocol_drops_old`` shows the ageing with the earlier rule:
+
+1. Chunk 0 is issued on the only slot with generation 1, and the shelf
+   controller takes the read and holds it.
+2. The tag times out, and the reissue with generation 2 waits in the queue.
+3. Command 0 is aborted, chunk 0 is consumed, and the void chunk 1 is
+   allocated and consumed.
+4. Chunk 2 is allocated with generation 3, and the reissue of chunk 0 is
+   dropped. Command 1 is aborted and chunk 2 is consumed.
+5. Chunk 3 is allocated with generation 4 while the request of chunk 2
+   still waits, and the shelf controller sends a piece of the held read,
+   which is now three issues old.
+
+With rule L9, chunks 2 and 3 are issued with generation 2.
+``link_protocol_drops`` reaches five drops of the slot in a row with a piece
+of the held read in the link, and keeps every piece at most two issues old.
+
+A read that has left the engine can still be flushed from the issue crossing
+by a core reset, and it keeps the generation that it used. It belongs to the
+old epoch, so a held read of the slot can match again only after four core
+resets have brought the epoch back. One such flush at each of the four
+resets and three issues in the window after the next read that reaches the
+shelf controller add up to exactly eight, so that case is excluded only by
+its timing, which no model or test covers.
 
 Not modelled
 ------------
@@ -553,8 +680,11 @@ The models leave out the following, which the testbench has to cover.
   32-read shuffle window. The window is never the limit at 2 slots.
 - Time. The model cannot show that the 3-bit generation is enough, which
   rests on the timing argument of the section on the generation wrap.
-- Requests that the request engine drops before they leave. Every issue of
-  the model reaches the request channel.
+- Dropped requests and aborts together with link losses, core resets or a
+  second slot. Only the drop runs have the issue queue and aborts, and they
+  have neither resets nor a second slot.
+- Reads flushed from the issue crossing by a core reset after they left the
+  engine.
 - More than one link loss and four core resets per run. The 2-bit epoch
   wraps once in the model, and a second wrap is not reached.
 - The timing of the table clear. The table is cleared in one step, and the
@@ -568,11 +698,12 @@ The models leave out the following, which the testbench has to cover.
 - The event overtaking its data when the link clock stops. The model writes
   the RAM and posts the event in one step, which is the fix.
 - The crossing of the receiver's table update. Rule L1 is taken as atomic.
-- Command aborts from the protection-information engine.
 - The status sent when a core reset ends a command. The framer is reset too,
   so the model only checks that every command ends once.
 - In the slot-pipeline model, 3 issues per chunk, a generation wider than
-  1 bit, and the request queue with its room rule.
+  1 bit, the request queue with its room rule, and the table of sent
+  generations. The model's issues count on from the slot table, which gives
+  the same generations while every issue leaves.
 
 Directed tests
 --------------

@@ -156,20 +156,33 @@ written by the pipeline. Nothing but void chunks is allocated while
 Generations and epoch
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every slot has a 3-bit generation that the pipeline increments at every read
-issued for the slot, whether a new chunk or a reissue. A void allocation does
-not change it. The 2-bit epoch is cleared only by ``rst_core_por`` and is
-incremented when ``rst_core`` is released and when ``link_up`` falls outside a
-core reset. The link monitor drops ``link_up`` while the core is in reset, and
-that fall is not counted, so a core reset advances the epoch by exactly one. Read
+Every slot has a 3-bit generation. A second table of 512 entries holds the
+generation of the last read that left each slot, written when the read is
+armed. The pipeline gives every issue, new chunk or reissue, that generation
+plus one, and a void allocation takes it unchanged. The table is read with
+the slot table and needs no bypass. A read leaves only while its chunk is
+unpopped, and the slot's next allocation reads the table at least seven
+cycles after the pop. A reissue needs a timeout or an event of the read, which
+both come long after it was armed.
+
+The 2-bit epoch is cleared only by ``rst_core_por`` and is incremented when
+``rst_core`` is released and when ``link_up`` falls outside a core reset. The
+link monitor drops ``link_up`` while the core is in reset, and that fall is
+not counted, so a core reset advances the epoch by exactly one. Read
 requests carry the slot's generation and the current epoch. A piece event is
 acted on only when its epoch equals the engine's epoch, the slot is open and
 its generation equals the slot's.
 
 A request that waits while its chunk is consumed or lost, or while its
-command is aborted, is dropped before it leaves. Its generation then goes
-unused, so the next generation seen on the link for that slot can be two
-ahead. A request carries the lap bit of its chunk, so a request whose slot
+command is aborted, is dropped before it leaves. The next issue of the slot
+then carries the same generation again, so the reads of a slot that leave
+the engine step by exactly one generation, however many requests are
+dropped in a row. This keeps the timing argument for the 3-bit generation
+("Protocol models", section "Generation wrap") free of any count of drops.
+A read that leaves in the first cycle of a core reset, or that a core reset
+flushes from the link's issue crossing, keeps its generation.
+
+A request carries the lap bit of its chunk, so a request whose slot
 has been freed and allocated to a later chunk while it waited is dropped
 too. The check is made in two registered steps, and pops and link loss of
 the last two cycles are taken in directly, so no request leaves for a chunk
@@ -549,7 +562,8 @@ Resources
      - 2,500 LUTs and 4 EBR
 
 The engine's EBRs are the command queue (3), the slot table (2), the chunk
-records (1) and the timer table (1). The descriptors alone (8 ports, 32
+records (1), the timer table (1) and the table of sent generations (1), which
+the synthesis table above predates. The descriptors alone (8 ports, 32
 entries, 168 bits) need 2.3 blocks, and the slot table is 59 bits wide, so
 neither fits in fewer. The engine is 1.8 times its LUT estimate, and about
 1,400 of its flip-flops hold the eight ``desc`` outputs, because the engine
@@ -631,6 +645,37 @@ in the receiving unit, at most 6 levels from the PI engine's registers into
 the request engine and 5 from the head registers into the PI engine. The
 levels were counted on the synthesized netlists.
 
+The table of sent generations was measured by synthesis alone, with
+``make -C tb/unit/request synth`` on commit 8d06409 (before) and on commit
+1d9b969 (after). Neither version was placed and routed.
+
+.. list-table:: Request engine synthesized alone, before and after the table of sent generations
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - CCU2C
+     - Flip-flops
+     - EBR
+   * - before
+     - 3,963
+     - 354
+     - 3,596
+     - 7
+   * - after
+     - 4,312
+     - 354
+     - 3,599
+     - 8
+
+The added logic is a 3-bit read register and the choice of the increment's
+operand, yet the LUT4 count rose by 349. Most of that is the spread of ABC's
+mapping. Writing the old increment on commit 8d06409 as
+``s2.void_chunk ? current.gen : current.gen + 3'd1``, which is the same
+function, gives 4,277 LUT4 with the same synthesis. The new operand comes
+from a register instead of the bypass select. Logic levels were not counted
+on the netlist, and the out-of-context figures above predate the table.
+
 Verification
 ------------
 
@@ -653,8 +698,9 @@ loses pieces, curses some chunks so that every issue fails, sends EV_STALE and
 EV_HEADER events and old pieces of earlier issues and epochs, and its
 consumer aborts commands. It then drops the link twice, once for 5 cycles,
 slows the consumer until all 64 slots fill, and resets the core in mid-
-traffic. It checks every read request (tag order, generation step, epoch,
-fields, no read while the link is down or after an abort), every head (slot
+traffic. It checks every read request (tag order, a generation step of
+exactly one per slot across link losses and core resets, epoch, fields, no
+read while the link is down or after an abort), every head (slot
 order, fields, completeness of data chunks, the cause of the first void
 status of each command), that every command ends, that no open read outlives
 the timeout by more than a scan round, the four statistics, and at every
@@ -675,14 +721,25 @@ Known weaknesses
 - Out of context both units place and route 1 to 11 MHz slower after the
   registered head handshake, on paths that the change does not touch. The
   full design has not been routed with it.
-- The engine uses 1.8 times its LUT estimate and three more EBRs than
-  estimated. Much of the excess is the ``desc`` registers.
+- The engine uses 1.8 times its LUT estimate and four more EBRs than
+  estimated, one of them the table of sent generations. Much of the LUT
+  excess is the ``desc`` registers.
 - The statistics after the core reset are not checked, because events lost in
   the reset make them unpredictable.
 - The engine testbench checks the status of a void chunk by its cause but
   does not predict good bytes, which is left to the top-level test.
 - A reissue that is queued while its command is aborted can still have been
   counted in ``tag_timeout`` for the timeout that caused it.
+- A read that leaves in the first cycle of a core reset, or that the reset
+  flushes from the link's issue crossing, keeps its generation although the
+  shelf controller never sees it. The generation bound then rests on the
+  timing of such flushes ("Protocol models", section "Generation wrap").
+- No top-level test drops requests of one slot several times in a row while
+  an older read of it is held. The top-level testbench has no control that
+  keeps a request in the 16-entry queue until an abort reaches it, so such
+  drops happen there only by chance. The rule of sent generations is checked
+  by the engine testbench's exact generation step and by the drop runs of
+  the protocol models.
 - The interface specification does not say whether a late piece of a voided
   or consumed chunk is stale. The engine does not count it, because the
   receiver wrote it, and the top-level reference model agrees.

@@ -138,10 +138,14 @@ These are the known issues, each with its reason.
    random traffic that hits that window would fail the bench. The 4,096-byte
    single-block rate runs still keep 31 commands open.
 8. The Murphi slot model leaves out the request queue, its room rule and the
-   lap and builder checks. Requests dropped before they leave still count
-   as generation issues, and the 3-bit argument needs fewer than five of
-   them in a row, which no model or test bounds. The two-bit generation run
-   is kept but not part of `make model`.
+   lap and builder checks. Dropped requests are modelled only in the
+   host-link model's drop runs, with one slot and neither link loss nor core
+   reset, and no top-level test drops requests of one slot in a row,
+   because the bench cannot hold a request in the engine's queue until an
+   abort reaches it. A read that a core reset flushes after it has left the
+   engine keeps its generation, and only timing keeps four such flushes out
+   of the 3-bit argument. The two-bit generation run is kept but not part
+   of `make model`.
 9. Registering the head handshake slowed the request engine out of context
    from 131.0 to 122.8 MHz (seed 1), and its chunk and queue logic now has
    9-level paths. The framer's intake relies on the packetizer's op order,
