@@ -314,10 +314,11 @@ a release runs the models beside the rate runs and coverage.
      - 166 s
 
 The drop runs were added later. ``MURPHI_THREADS=3 make model`` on commit
-379b7d2, on the same host at a load of about 20, took 435 s and gave the
+dad4846, on the same host at a load of about 15, took 514 s and gave the
 figures below. The three runs that were there before give the same state
 counts as in the table above, because without the issue queue the model's
-states are unchanged.
+states are unchanged. The cover of ``link_protocol_drops`` was hit in 744
+states.
 
 .. list-table:: Runs with the drop runs
    :header-rows: 1
@@ -331,17 +332,17 @@ states are unchanged.
      - no error
      - 18,204,680
      - 81,140,645
-     - 226 s
+     - 235 s
    * - link_protocol_gen1
      - the expected error
      - 135,517
      - 426,287
      - 3 s
    * - link_protocol_drops
-     - no error
-     - 3,985,602
-     - 10,507,513
-     - 52 s
+     - no error, cover hit
+     - 4,268,004
+     - 11,301,947
+     - 65 s
    * - link_protocol_drops_old
      - the expected error
      - 29,088
@@ -351,7 +352,7 @@ states are unchanged.
      - no error
      - 5,221,600
      - 71,553,208
-     - 126 s
+     - 165 s
 
 The first version of the host-link model, with two pieces and two events in
 flight, two chunks per command and no fault budget, explored more than 200
