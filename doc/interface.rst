@@ -420,7 +420,9 @@ carries request bits 16k+15 to 16k.
      - port in bits 8 to 6, slot in bits 5 to 0
    * - 11 to 9
      - generation
-     - incremented at every issue of the tag
+     - one more, modulo 8, than in the previous request for the tag, except
+       after a core reset or a link loss, either of which can discard a
+       request that has already taken its generation
    * - 13 to 12
      - epoch
      - the sender's link epoch
