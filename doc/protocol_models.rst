@@ -47,9 +47,10 @@ verifier with a limit of 1,200 s (``MURPHI_LIMIT``). Run names given to
 
 A run that expects no error passes only when the verifier exits cleanly,
 prints its "No error found." line and exactly one line of state and rule
-counts, and prints no error trace and no cover that was not hit. A run that expects an error passes only
-when the verifier exits with an error, reports exactly one error with one
-trace and one count line, and that error is the expected one. Such a run uses
+counts, and prints no error trace and no cover that was not hit. A run that
+expects an error passes only when the verifier exits with an error, reports
+exactly one error with one trace and one count line, and that error is the
+expected one. Such a run uses
 one thread, so the search is breadth-first in a fixed order and finds the
 same, shortest trace every time. The other runs use ``MURPHI_THREADS``
 threads, or every hardware thread when it is unset. A constant that is not
@@ -203,7 +204,9 @@ events of its slots have gone through (``ABORT_AFTER_ROUND_TRIP``). The
 model has no clock, and in the RTL a slot is allocated again only after the
 port's other 63 slots (731 ns). Without the wait, the model issues a slot
 three times while the shelf controller still holds an older read, with no
-request dropped, and the age property fails after 43,217 states. The wait
+request dropped. A copy of ``link_protocol_drops`` with
+``ABORT_AFTER_ROUND_TRIP`` false, run on one thread at commit 6f64fc7,
+reports the age property after 44,177 states. The wait
 does not stop an abort from meeting a queued request, which is the case that
 the drop runs are for.
 
