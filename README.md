@@ -125,10 +125,12 @@ These are the known issues, each with its reason.
    rejection_behind_frame). A port keeps at most 24 rejections, and a 25th
    is dropped without a status.
 5. Resources against the estimates: the request engine takes about 5,300
-   logic cells and 7 EBRs out of context against 2,500 LUTs and 4 EBRs, the
-   packetizer about 2,160 against 1,500, each framer about 1,600 LUTs with
-   its rejection table, and the design 145 EBRs against the specification's
-   132 (the TX frame buffers need 8 KB each, derived in the overview chapter).
+   logic cells out of context, measured before its table of sent
+   generations, and 8 EBRs with that table, against 2,500 LUTs and 4 EBRs,
+   the packetizer about 2,160 against 1,500, each framer about 1,600 LUTs
+   with its rejection table, and the design 146 EBRs (`make synth` at
+   057bd61) against the specification's 132 (the TX frame buffers need 8 KB
+   each, derived in the overview chapter).
 6. The host-latency allowance (75.0 us) rests on two parts measured in the
    edge runs, five groups per port and one seed each, which are samples and
    not bounds. The time from a group's last piece to its data frame varied
