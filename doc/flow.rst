@@ -512,7 +512,8 @@ returns the old contents in the model, because the writes are nonblocking.
 The silicon does not define this case, and Yosys adds its own bypass logic
 wherever the RTL depends on it.
 
-The netlist of the current RTL has 145 block RAMs in these settings.
+The netlist of the current RTL has 146 block RAMs in these settings
+(``make synth`` at 057bd61).
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +538,11 @@ The netlist of the current RTL has 145 block RAMs in these settings.
      - ``NOREG``
      - ``ASYNC`` (``RSTB`` tied low)
      - 1 each
+   * - 4/4
+     - ``READBEFOREWRITE``
+     - ``NOREG``
+     - ``ASYNC`` (``RSTB`` tied low)
+     - 1
 
 Every block has ``CSDECODE`` ``0b000`` with the chip selects tied low,
 ``GSR`` ``DISABLED`` and the clocks not inverted. One block
@@ -595,7 +601,9 @@ The following are not modelled or not checked:
 * The layout of the narrow widths, the data pins used below 9 bits and the
   order of the ``CSDECODE`` bits follow the Yosys mapping and the Lattice
   ECP5 memory usage guide, and are not confirmed on a device. The netlist
-  uses no width below 9 and no chip select.
+  uses no chip select and one block below 9 bits, the request engine's
+  table of sent generations at 4/4. The model testbench places width 4
+  only against widths 36 and 1.
 * ``GSR`` and ``ASYNC_RESET_RELEASE`` have no effect, and an asynchronous
   reset is released at once.
 * The output register takes the latch regardless of ``CEx`` and clears at a
