@@ -715,6 +715,13 @@ handed over within 300 cycles.
 Each planted fault in ``faults.sh`` must make a testbench fail. ``make
 seeds`` runs both testbenches with seeds 1 to 20.
 
+The slot pipeline also asserts in simulation that each read that leaves a
+slot carries the generation after the slot's previous one. The planted fault
+that counts dropped requests again is stopped by that assertion first. With
+the assertion removed from a copy, the testbench's own generation check
+reports 20 errors on seed 1 (the first at cycle 45,926), so the testbench
+catches the fault without it.
+
 Known weaknesses
 ----------------
 
