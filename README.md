@@ -125,10 +125,12 @@ These are the known issues, each with its reason.
    rejection_behind_frame). A port keeps at most 24 rejections, and a 25th
    is dropped without a status.
 5. Resources against the estimates: the request engine takes about 5,300
-   logic cells and 7 EBRs out of context against 2,500 LUTs and 4 EBRs, the
-   packetizer about 2,160 against 1,500, each framer about 1,600 LUTs with
-   its rejection table, and the design 145 EBRs against the specification's
-   132 (the TX frame buffers need 8 KB each, derived in the overview chapter).
+   logic cells out of context, measured before its table of sent
+   generations, and 8 EBRs with that table, against 2,500 LUTs and 4 EBRs,
+   the packetizer about 2,160 against 1,500, each framer about 1,600 LUTs
+   with its rejection table, and the design 146 EBRs (`make synth` at
+   057bd61) against the specification's 132 (the TX frame buffers need 8 KB
+   each, derived in the overview chapter).
 6. The host-latency allowance (75.0 us) rests on two parts measured in the
    edge runs, five groups per port and one seed each, which are samples and
    not bounds. The time from a group's last piece to its data frame varied
@@ -138,10 +140,14 @@ These are the known issues, each with its reason.
    random traffic that hits that window would fail the bench. The 4,096-byte
    single-block rate runs still keep 31 commands open.
 8. The Murphi slot model leaves out the request queue, its room rule and the
-   lap and builder checks. Requests dropped before they leave still count
-   as generation issues, and the 3-bit argument needs fewer than five of
-   them in a row, which no model or test bounds. The two-bit generation run
-   is kept but not part of `make model`.
+   lap and builder checks. Dropped requests are modelled only in the
+   host-link model's drop runs, with one slot and neither link loss nor core
+   reset, and no top-level test drops requests of one slot in a row,
+   because the bench cannot hold a request in the engine's queue until an
+   abort reaches it. A read that a core reset flushes after it has left the
+   engine keeps its generation, and only timing keeps four such flushes out
+   of the 3-bit argument. The two-bit generation run is kept but not part
+   of `make model`.
 9. Registering the head handshake slowed the request engine out of context
    from 131.0 to 122.8 MHz (seed 1), and its chunk and queue logic now has
    9-level paths. The framer's intake relies on the packetizer's op order,
