@@ -263,7 +263,12 @@ Entries enter through a two-entry skid register, so ``in_ready`` is a flip-flop 
 no path runs from the engine's output register into the sequencer's decision. The
 sequencer works on the context of one port, held in a working register. An entry
 of another port first swaps the working register with that port's saved context,
-which takes one cycle, about once per chunk.
+which takes one cycle, about once per chunk. Whether the entry belongs to the
+working port is kept in a flip-flop (``same_port``), formed wherever the entry or
+the port is loaded, so the swap and the sequencer's step both start from registers
+and not from a compare of the two port numbers. The second entry of the skid
+register follows the input while it is empty, so its enable does not wait for the
+sequencer's decision.
 
 The sequencer never compares the bytes left in the frame. Three flags are kept with
 them (at most 8 left, exactly 8 left, and a frame end that needs two ring words)

@@ -52,7 +52,9 @@ module packetizer
   assign in_ready = !spare_valid && !rst_core;
   assign push     = in_valid && in_ready;
 
-  // the data registers load without looking at in_valid, the valid flags say what counts
+  // The data registers load without looking at in_valid, the valid flags say
+  // what counts. spare follows the input while it is empty, so its enable
+  // does not wait for pop.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       entry_valid <= 1'b0;
@@ -65,7 +67,7 @@ module packetizer
 
     if (!entry_valid || pop)
       entry <= spare_valid ? spare : in;
-    if (entry_valid && !pop && !spare_valid)
+    if (!spare_valid)
       spare <= in;
   end
 
@@ -82,12 +84,23 @@ module packetizer
   logic [2:0]  header_word;
   logic        header_first;
 
+  logic        same_port;
   logic        swap;
   logic        stall;
   logic        go;
 
-  assign swap = entry_valid && entry.port != port;
-  assign go   = entry_valid && !swap && !stall;
+  // same_port holds entry.port == port and is formed wherever either is
+  // loaded, so that the swap and go decisions start from a flip-flop. From
+  // the port compare, go reached the context enables through seven LUTs
+  // (11.51 ns on seed 1 at af0bf28).
+  always_ff @(posedge clk_core)
+    if (swap)
+      same_port <= 1'b1;
+    else if (!entry_valid || pop)
+      same_port <= (spare_valid ? spare.port : in.port) == port;
+
+  assign swap = entry_valid && !same_port;
+  assign go   = entry_valid && same_port && !stall;
 
   // a data word inside an open frame needs no dispatch cycle
   assign current = (step == STEP_ENTRY && entry.kind == ENTRY_DATA && cur.frame_open) ? STEP_WORD
