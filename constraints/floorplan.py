@@ -1,10 +1,10 @@
 # block RAM floorplan, run by nextpnr before placement
 # The ports' RAMs sit in the top EBR row in port order under their pins, the reorder
 # slices side by side in the two lower rows with engine 0's slices on the left, and the
-# engines, the request engine and the register unit in the middle row. The logic is left
-# to the placer, which follows its RAMs and pins. Region constraints on the logic are not
-# used, because HeAP cannot legalise a wide-multiplexer or carry cluster whose cells fall
-# on both sides of a region edge.
+# engines, the request engine, the register unit and the link's event FIFO in the middle
+# row. The logic is left to the placer, which follows its RAMs and pins. Region
+# constraints on the logic are not used, because HeAP cannot legalise a wide-multiplexer
+# or carry cluster whose cells fall on both sides of a region edge.
 import collections
 
 sites = collections.defaultdict(list)
@@ -58,7 +58,7 @@ for s in range(8):
     slots = [(x, lower_row) for x in half(lower_row, right)[first:first + 5]]
     slots += [(x, bottom_row) for x in half(bottom_row, right)[first:first + 5]]
     put(unit_rams("g_slice[%d]." % s), slots)
-put(unit_rams("u_link."), [(x, y) for y in (lower_row, bottom_row) for x in half(y, False)[:2]])
+put(unit_rams("u_link.piece."), [(x, y) for y in (lower_row, bottom_row) for x in half(y, False)[:2]])
 
 
 # engines in their halves of the middle row, the request engine and registers between them
@@ -73,6 +73,11 @@ near(unit_rams("g_engine[0]."), 31)
 near(unit_rams("g_engine[1]."), 95)
 near(unit_rams("u_request."), 60)
 near(unit_rams("u_regs."), 75)
+
+# The event FIFO sits between link_piece and the request engine, which keeps its logic out
+# of the lower left, where the deskew, the piece checks and the first slices crowd the
+# routing. The event reaches it through the four registers of the event path.
+near(unit_rams("u_link.event_fifo."), 42)
 near(sorted(n for names in rams.values() for n in names if n not in plan), 63)
 
 for name, (x, y) in plan.items():

@@ -114,7 +114,7 @@ die). The sites are given out as follows.
    * - reorder slices 4 to 7
      - 70 and 82
      - five adjacent sites in each row, right half, in slice order
-   * - host link
+   * - host link tag table
      - 70 and 82
      - the two leftmost sites of each row, next to bank 6
    * - engines 0 and 1
@@ -123,10 +123,15 @@ die). The sites are given out as follows.
    * - request engine, register unit
      - 46
      - nearest to columns 60 and 75
+   * - host link event FIFO
+     - 46
+     - nearest to column 42, between the link and the request engine
 
 Each engine's slices are in its own half, and the write bus gives each half
 its own copy (Host link, "Write bus and event path"), so no bus net crosses
-the die.
+the die. The event FIFO is kept away from the link pins, because the deskew,
+the piece checks and the first slices already crowd the routing of the lower
+left. Its RAM is written from the last of the event path's four registers.
 
 Place and route report
 ----------------------
