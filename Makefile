@@ -51,9 +51,11 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNTH_DEFINES ?=
 
 # the link, reorder and MAC units keep their own hierarchy, because ABC on the flattened design
-# deepens their short paths toward the deepest one of the core
+# deepens their short paths toward the deepest one of the core, and so do the payload CRC and
+# the staged ECC encoder inside link_piece, whose loop and parity trees would otherwise be
+# mapped against the piece checks
 KEEP_UNITS := link_decoder link_piece link_train link_tx reorder_slice mac_rx mac_tx mac_tx_buffer \
-  mac_rx_fifo cdc_fifo
+  mac_rx_fifo cdc_fifo piece_crc ecc_check_staged
 KEEP_SELECT := $(foreach unit,$(KEEP_UNITS),$(unit)\$$*)
 
 $(BUILD)/synth/$(TOP).json: $(RTL)

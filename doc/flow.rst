@@ -55,9 +55,12 @@ Synthesis hierarchy
 ``KEEP_UNITS``: the link receive units (``link_decoder``, ``link_piece``,
 ``link_train``), ``link_tx``, ``reorder_slice``, and the MAC units
 (``mac_rx``, ``mac_tx``, ``mac_tx_buffer``, ``mac_rx_fifo``) with every
-``cdc_fifo``. ABC maps a flat design against its single deepest path, so on
-the flat netlist it deepened the short paths of the fast clocks toward the
-depth of the core. The core units stay flattened, because keeping them too
+``cdc_fifo``, and inside ``link_piece`` the payload CRC (``piece_crc``) and
+the staged ECC encoder (``ecc_check_staged``). ABC maps a flat design against
+its single deepest path, so on the flat netlist it deepened the short paths
+of the fast clocks toward the depth of the core. For the same reason the CRC
+loop and the ECC parts are kept apart from the piece checks, whose deepest
+parity trees would otherwise set the depth of theirs. The core units stay flattened, because keeping them too
 added about 12% to the LUT count and did not shorten clk_core's paths. A kept
 module keeps its ports, so no logic is shared or removed across its edge.
 

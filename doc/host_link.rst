@@ -140,7 +140,27 @@ header and trailer. Every check is split over the stages so that, as
 written, no path between two registers of clk_link_rx needs more than three
 LUT levels. The header check and the data part of the payload CRC are
 linear, so they are formed in parts from the decoder's input and summed a
-stage later, and only the state part of the CRC stays in its loop.
+stage later, and only the state part of the CRC stays in its loop. The
+decoder's input is the training unit's output register, and ``link_piece``
+keeps its own copy of it (``next_word``), loaded from the same aligned word
+on the same edge, so that the route from the deskew ends at a flip-flop
+rather than in the checks.
+
+One step of the CRC-32 state over a 64-bit word reads 10 to 19 state bits
+per output bit, which with the data part took three LUT levels in one cycle
+of the loop. The CRC (``piece_crc``) therefore has two accumulators that
+take the payload words in turn. While one adds its word's data part to the
+registered step of the other, the other's step over two words is formed and
+registered in two parts, from state bits 15 to 0 and 31 to 16, at most 11
+bits each. The loop thus holds a parity of at most 11 bits in one cycle and
+a sum of three terms in the next. At the header the accumulator of the odd
+words is loaded with the initial value and that of the even words with
+zero. The CRC of the piece is the accumulator of the last word plus the
+other accumulator stepped by one word, formed while the trailer is in stage
+B and compared with it in four bytes while the trailer is in stage C. Yosys
+keeps ``piece_crc`` and the ECC encoder as modules of their own
+(Implementation flow, Synthesis hierarchy), so that ABC maps them against
+their own depth.
 
 .. list-table:: Piece pipeline, clk_link_rx
    :header-rows: 1
@@ -156,25 +176,30 @@ stage later, and only the state part of the CRC stays in its loop.
    * - A (decoder output)
      - header check compared, table entry in the EBR output register, range
        end and slot base added
-     - data part of the CRC-32 summed
+     - data part of the CRC-32 summed, ECC check bits formed in two parts
+       (even and odd data bits)
      -
    * - B
      - table entry compared in three parts, chunk base address added
-     - CRC-32 updated, ECC encoded
-     - CRC-32 compared in four bytes, piece event formed
+     - CRC-32 accumulator updated, ECC check bits summed
+     - CRC-32 of the piece formed, piece event formed
    * - C
      - piece accepted or dropped
      - write address assigned
-     -
+     - CRC-32 compared in four bytes
    * - W1, W2
      -
      - write bus registers, W2 once per half of the die
-     - event registers, trailer result added in W2
+     - event registers
    * - S (in each slice)
      -
-     - slice data register and a pair enable and address register per RAM
-       pair, RAM written at the end of the cycle
-     - third event register, event written into its FIFO
+     - slice register of enable, address and data
+     - third event register, trailer result added
+   * - P (in each slice)
+     -
+     - enable, address and data register of each RAM pair, RAM written at
+       the end of the cycle
+     - fourth event register, event written into its FIFO
 
 A piece is dropped, and nothing of it is written, when any of these holds.
 
@@ -258,8 +283,9 @@ protocol models).
 Write bus and event path
 ------------------------
 
-Payload words are ECC-encoded in stage B and pass three registers on the way
-to the RAMs: W1, W2 and a register inside each slice (S). The address is
+Payload words are ECC-encoded in stages A and B and pass four registers on
+the way to the RAMs: W1, W2, a register inside each slice (S) and one for
+each RAM pair of the slice (P). The address is
 ``slot * 40 + offset`` for the first word and counts up, and ``ro_we`` has one
 bit per port (tag bits 8 to 6).
 
@@ -267,11 +293,13 @@ The 80 slice RAMs fill EBR rows across the whole die, slices 0 to 3 in the
 half of engine 0 and slices 4 to 7 in the other. W2 therefore holds one copy
 of address and data per half (``ro_waddr[h]``, ``ro_wdata[h]``, h being the
 engine), and each slice registers the copy of its half beside its own ten
-RAMs. A W2 copy drives the four slice registers of its half, and each slice
-register drives only its own RAMs, so while the floorplan holds the RAMs of
-every slice in its half, no net of the bus spans the die in one cycle. The
-copies hold equal values and Yosys would merge them, so their ``always_ff``
-blocks carry the ``keep`` attribute.
+RAMs. A W2 copy drives the four slice registers of its half, each slice
+register drives the five pair registers of its slice, and each pair register
+drives only its own two RAMs. While the floorplan holds the RAMs of every
+slice in its half, no net of the bus spans the die in one cycle, and the
+last hop into a RAM is that from the register beside it. The copies hold
+equal values and Yosys would merge them, so their ``always_ff`` blocks carry
+the ``keep`` attribute.
 
 .. list-table:: Write bus registers
    :header-rows: 1
@@ -295,20 +323,24 @@ blocks carry the ``keep`` attribute.
    * - S
      - 8
      - 85
-     - ten DP16KD of its slice
+     - five pair registers of its slice
+   * - P
+     - 40
+     - 82
+     - two DP16KD of its pair
 
 The piece event is formed while the trailer is in stage B and the last
-payload word in stage C, and it passes three registers too. The result of
-the trailer's CRC-32 compare joins it in W2. It is written into the event
+payload word in stage C, and it passes four registers too. The result of
+the trailer's CRC-32 compare joins it in the third. It is written into the event
 FIFO on the clock edge on which the slice writes the piece's last word into
 its RAM. The event path must keep exactly as many registers as the write
 path, because only then does a stopped link clock stop the data and the
 event together, so that the core never sees an event whose words are still
 in the pipeline.
 
-The slice register has no reset, because a reset net would span the die
-again. When the link clock stops, the words held in W2 and S are written at
-the first two edges after the clock returns, while the link_rx domain is
+The slice and pair registers have no reset, because a reset net would span
+the die again. When the link clock stops, the words held in W2, S and P are
+written at the first three edges after the clock returns, while the link_rx domain is
 still in reset. They go to the addresses for which their headers were
 checked, and their events are lost with the flush of the event FIFO. No tag
 can be issued again before the link retrains, so no newer data can be
@@ -462,10 +494,10 @@ Reorder slice
 A slice holds 64 slots of 40 words, 2,560 words of 72 bits, in five pairs of
 512x36 EBR. Word address ``slot * 40 + word`` selects the pair with bits 11
 to 9 and the word in the pair with bits 8 to 0. Writes come from the
-slice's own registers of the write bus (S) on clk_link_rx: one for the data,
-and for each pair one that holds its decoded enable and the word address,
-so that no enable or address register has to reach more than two EBRs. The read port runs
-on clk_core. On a read
+slice's own registers of the write bus on clk_link_rx: the slice register
+(S) of enable, address and data, and for each pair a register (P) of its
+decoded enable, the word address and the data, so that no bus register has
+to reach more than two EBRs. The read port runs on clk_core. On a read
 every pair registers its output, and a register keeps address bits 11 to 9,
 which select one of the five words into a second register. The EBRs' own
 synchronous reset is not used for the select, because nextpnr times the
@@ -481,7 +513,9 @@ Each reorder word is a Hsiao (72,64) code word, with the data in bits 63 to
 0 and the check bits in 71 to 64. Check bit r is the even parity of the data
 bits whose column has bit r set. The 64 data columns are the 56 columns of
 weight 3 and eight columns of weight 5, so every check bit covers 26 data
-bits.
+bits. The encoder of ``link_piece`` (``ecc_check_staged``) forms each check
+bit in two parts, from the even and from the odd data bits (16 at most),
+while the word is in stage A, and adds the parts in stage B.
 
 .. list-table:: Check matrix columns, data bit to column (hex)
    :header-rows: 1
@@ -634,7 +668,7 @@ reads, with IDLE gaps between pieces.
      - every read request on the transmit lanes equals its issue, and its
        check word matches an independent CRC-16/CCITT
    * - shuffled pieces
-     - every write at the RAM write port of a slice (after S) is a clean ECC
+     - every write at the RAM write port of a slice (after P) is a clean ECC
        code word with the expected data at the expected slice and address,
        no other word is written, and both W2 copies are equal in every cycle
    * - every EV_PIECE entering the event FIFO
@@ -687,9 +721,9 @@ routing.
 The copies of the write bus exist only after synthesis, so they are counted
 in the synthesized full netlist with ``make -f tb/unit/link/Makefile
 bus-copies NETLIST=build/synth/rrs_top.json``. It fails unless every slice
-has its own 122 bus flip-flops (72 data bits, and an enable and 9 address
-bits for each of its five RAM pairs) and the two W2 copies have 84 each,
-none of them shared.
+has its own 495 bus flip-flops (85 in S, and an enable, 9 address bits and
+72 data bits for each of its five RAM pairs) and the two W2 copies have 84
+each, none of them shared, and no two of them merged within a slice.
 
 The testbench does not cover the gearing start sequence against real
 silicon behaviour (the models start in step anyway), a full event FIFO,

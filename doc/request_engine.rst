@@ -502,7 +502,7 @@ command (``cmd_valid`` and ``cmd_ready``, brought out as a testbench probe),
 and it holds the MAC's receive path, the receive FIFO's commit crossing, the
 parser's eight words and the intake's wait behind other ports. The last part
 holds the piece's way back through the input cells, the deskew and the piece
-pipeline (about 90 ns), the event FIFO's crossing, the head and the reading
+pipeline (about 97 ns), the event FIFO's crossing, the head and the reading
 and framing of command k up to the first byte of its data frame at the PHY.
 Its longest on a port ranged from 2.7 to 5.2 us. It is taken only at
 groups before which the port was idle, so that no wait for the wire is
@@ -513,7 +513,11 @@ rate_single_pass_edge) with their default seeds at commit 77a3b34, run with
 ``build/tb/sim/Vtb_top --test NAME --window 81.5`` and at the 75.0 us
 allowance (record Rate runs at the host-latency allowance). Each run times
 five groups on each of eight ports, so the figures are samples and not
-bounds, and the rounding to 75.0 us is their only margin.
+bounds, and the rounding to 75.0 us is their only margin. The piece pipeline
+has since gained one clk_link_rx cycle (6.7 ns), the register of each reorder
+RAM pair, which the event path matches. It lengthens the last part by that
+much and leaves 75.356 us for the window in strip mode, which still rounds
+down to 75.0 us. The edge runs were not repeated for it.
 
 A deeper look-ahead in the engine would not shorten the loop. The slots of
 command k+15 were those of command k-17 and were freed when that command was

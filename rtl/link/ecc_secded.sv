@@ -35,6 +35,25 @@ module ecc_encode
 
 endmodule
 
+// check bits over two cycles, each of their two parts from at most 16 data bits
+module ecc_check_staged
+  import ecc_secded_pkg::*;
+(
+  input  logic        clk_link_rx,
+  input  logic [63:0] data,
+  output logic [7:0]  check
+);
+
+  logic [1:0][7:0] part;
+
+  always_ff @(posedge clk_link_rx) begin
+    for (int h = 0; h < 2; h++)
+      part[h] <= ecc_check(data & (64'h5555555555555555 << h));
+    check <= part[0] ^ part[1];
+  end
+
+endmodule
+
 module ecc_decode
   import ecc_secded_pkg::*;
 (

@@ -49,6 +49,8 @@ module host_link
   logic [LANES-1:0][3:0] lane_bits;
 
   logic                  trained;
+  logic [3:0]            aligned_code;
+  logic [63:0]           aligned_word;
   logic [3:0]            train_code;
   logic [63:0]           train_word;
   logic                  train_word_zero;
@@ -143,6 +145,8 @@ module host_link
     .delay_direction (delay_direction),
     .delay_move      (delay_move),
     .trained         (trained),
+    .aligned_code    (aligned_code),
+    .aligned_word    (aligned_word),
     .code            (train_code),
     .word            (train_word),
     .word_zero       (train_word_zero)
@@ -238,8 +242,8 @@ module host_link
     .clk_link_rx    (clk_link_rx),
     .rst_link_rx    (piece_reset),
     .core_reset     (core_reset),
-    .next_code      (train_code),
-    .next_word      (train_word),
+    .aligned_code   (aligned_code),
+    .aligned_word   (aligned_word),
     .stream_valid   (stream_valid),
     .stream_code    (stream_code),
     .stream_word    (stream_word),

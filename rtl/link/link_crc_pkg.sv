@@ -77,12 +77,27 @@ package link_crc_pkg;
     return masks;
   endfunction
 
+  // state step over two words, for the interleaved payload CRC
+  typedef logic [31:0][31:0] crc32_step_masks_t;
+
+  function automatic crc32_step_masks_t crc32_two_word_masks();
+    crc32_step_masks_t masks = '0;
+    logic [31:0]       out;
+    for (int i = 0; i < 32; i++) begin
+      out = crc32_serial(crc32_serial(32'd1 << i, 64'd0), 64'd0);
+      for (int j = 0; j < 32; j++)
+        masks[j][i] = out[j];
+    end
+    return masks;
+  endfunction
+
   localparam crc32_masks_t CRC32_MASKS = crc32_masks();
+  localparam crc32_step_masks_t CRC32_TWO_WORD_MASKS = crc32_two_word_masks();
   localparam crc16_masks_t CRC16_HEADER_MASKS = crc16_header_masks();
   localparam crc16_word_masks_t CRC16_WORD_MASKS = crc16_word_masks();
 
   // The payload CRC is split into its two linear parts, so that the data part
-  // can be formed a cycle ahead and only the state part stays in the loop.
+  // can be formed a cycle ahead and only the state steps stay in the loop.
   function automatic logic [31:0] crc32_data(input logic [63:0] data);
     logic [31:0] part;
     for (int j = 0; j < 32; j++)
@@ -90,10 +105,19 @@ package link_crc_pkg;
     return part;
   endfunction
 
-  function automatic logic [31:0] crc32_state(input logic [31:0] crc);
+  // The state steps are also formed in two parts, from state bits 15..0 and
+  // 31..16, so that each part is a parity of at most 16 bits.
+  function automatic logic [31:0] crc32_state_part(input logic [31:0] crc, input int half);
     logic [31:0] part;
     for (int j = 0; j < 32; j++)
-      part[j] = ^(crc & CRC32_MASKS[j][31:0]);
+      part[j] = ^(crc & CRC32_MASKS[j][31:0] & (32'hFFFF << 16 * half));
+    return part;
+  endfunction
+
+  function automatic logic [31:0] crc32_two_word_part(input logic [31:0] crc, input int half);
+    logic [31:0] part;
+    for (int j = 0; j < 32; j++)
+      part[j] = ^(crc & CRC32_TWO_WORD_MASKS[j] & (32'hFFFF << 16 * half));
     return part;
   endfunction
 

@@ -6,8 +6,8 @@ module link_piece
   input  logic         rst_link_rx,
   input  logic         core_reset,
 
-  input  logic [3:0]   next_code,
-  input  logic [63:0]  next_word,
+  input  logic [3:0]   aligned_code,
+  input  logic [63:0]  aligned_word,
   input  logic         stream_valid,
   input  logic [3:0]   stream_code,
   input  logic [63:0]  stream_word,
@@ -35,6 +35,20 @@ module link_piece
     logic [1:0] epoch;
     logic [5:0] words;
   } entry_t;
+
+  // handover from the deskew
+  // The trainer's aligned word is taken a cycle ahead of its output register
+  // and registered here, in step with that register, so the decoder's input
+  // and next_word hold the same word. The route from the trainer then ends at
+  // a flip-flop. From its output register it ran into the CRC data part,
+  // 6.41 ns for one net on seed 4 at af0bf28.
+  logic [3:0]  next_code;
+  logic [63:0] next_word;
+
+  always_ff @(posedge clk_link_rx) begin
+    next_code <= aligned_code;
+    next_word <= aligned_word;
+  end
 
   // stage A is the decoder output
   logic a_header, a_payload, a_trailer;
@@ -259,45 +273,24 @@ module link_piece
       b_payload_count <= b_payload_count + 6'd1;
   end
 
-  // payload CRC, updated in stage B and compared with the trailer in four bytes
-  logic [31:0] crc;
-  logic [3:0]  c_crc_match;
-  logic        c_trailer_zero;
-
-  always_ff @(posedge clk_link_rx) begin
-    if (b_header)
-      crc <= 32'hFFFFFFFF;
-    else if (b_payload)
-      crc <= crc32_state(crc) ^ b_data_crc;
-
-    for (int i = 0; i < 4; i++)
-      c_crc_match[i] <= ~crc[8*i +: 8] == b_word[8*i +: 8];
-    c_trailer_zero <= b_trailer_zero;
-  end
-
   // stage C: header checks in parts, ECC
   logic        c_header, c_payload;
   logic        c_header_ok;
   logic        c_open;
   logic        c_generation_ok;
   logic        c_range_ok;
-  logic [25:0] c_word;
+  logic [31:0] c_word;
   logic [11:0] c_base;
-  logic [71:0] c_code;
-  logic [71:0] b_code;
+  logic [63:0] c_data;
 
-  // The encoder has its own copy of the stage B word. b_word also feeds the
-  // header checks and the CRC compare, and on two seeds at e8fa9b2 the placer
-  // left it 4 ns from the encoder's four levels (7.4 and 8.2 ns at clk_link_rx).
-  logic [63:0] b_word_ecc;
+  // The ECC check bits take two steps from stage A to C, because the encoder
+  // took four levels in one.
+  logic [7:0] c_check;
 
-  (* keep *)
-  always_ff @(posedge clk_link_rx)
-    b_word_ecc <= stream_word;
-
-  ecc_encode encoder (
-    .data (b_word_ecc),
-    .code (b_code)
+  ecc_check_staged encoder (
+    .clk_link_rx (clk_link_rx),
+    .data        (stream_word),
+    .check       (c_check)
   );
 
   always_ff @(posedge clk_link_rx)
@@ -310,13 +303,34 @@ module link_piece
     end
 
   always_ff @(posedge clk_link_rx) begin
-    c_word          <= b_word[25:0];
-    c_code          <= b_code;
+    c_word          <= b_word[31:0];
+    c_data          <= b_word;
     c_header_ok     <= b_header_ok;
     c_open          <= table_entry.open && !entry_closed;
     c_generation_ok <= table_entry.gen == b_word[11:9] && table_entry.epoch == b_word[13:12];
     c_range_ok      <= !b_count_zero && b_range_end <= {1'b0, table_entry.words};
     c_base          <= b_slot_base + {6'd0, b_word[19:14]};
+  end
+
+  // payload CRC, compared with the trailer while the trailer is in stage C
+  // The CRC is a unit of its own, which Yosys keeps apart, so that ABC maps
+  // its loop against its own depth and not against the deepest path of the
+  // piece checks.
+  logic [3:0] crc_match;
+  logic       c_trailer_zero;
+  logic       trailer_zero;
+
+  piece_crc payload_crc (
+    .clk_link_rx (clk_link_rx),
+    .header      (b_header),
+    .data_part   (b_data_crc),
+    .trailer     (c_word),
+    .match       (crc_match)
+  );
+
+  always_ff @(posedge clk_link_rx) begin
+    c_trailer_zero <= b_trailer_zero;
+    trailer_zero   <= c_trailer_zero;
   end
 
   // piece context, valid from the cycle after the header leaves stage C
@@ -373,7 +387,7 @@ module link_piece
 
   always_ff @(posedge clk_link_rx) begin
     w1_waddr <= write_address;
-    w1_wdata <= c_code;
+    w1_wdata <= {c_check, c_data};
   end
 
   (* keep *)
@@ -384,34 +398,40 @@ module link_piece
     end
 
   // The event is formed while the trailer is in stage B and the last payload
-  // word in stage C. It passes three registers, as the data does with the
-  // slice's own register, so it enters the FIFO on the edge that writes the
-  // last word into the RAM, and a stopped link clock stops both together.
+  // word in stage C. It passes four registers, as the data does with the
+  // slice's own register and that of the RAM pair, so it enters the FIFO on
+  // the edge that writes the last word into the RAM, and a stopped link clock
+  // stops both together.
   logic         w1_event_valid;
   logic         w2_event_valid;
+  logic         w3_event_valid;
   piece_event_t w1_event;
   piece_event_t w2_event;
+  piece_event_t w3_event;
 
   always_ff @(posedge clk_link_rx)
     if (rst_link_rx) begin
       w1_event_valid <= 1'b0;
       w2_event_valid <= 1'b0;
+      w3_event_valid <= 1'b0;
       event_valid    <= 1'b0;
       framing_error  <= 1'b0;
     end else begin
       w1_event_valid <= b_trailer;
       w2_event_valid <= w1_event_valid;
-      event_valid    <= w2_event_valid;
+      w3_event_valid <= w2_event_valid;
+      event_valid    <= w3_event_valid;
       framing_error  <= b_trailer && piece_header_ok && b_payload_count != piece_count;
     end
 
-  // the trailer result joins in W2, when the trailer is in stage C
+  // the trailer result joins in W3
   always_ff @(posedge clk_link_rx) begin
     w1_event <= '{kind: piece_kind, tag: piece_tag, gen: piece_gen, epoch: piece_epoch,
                   offset: piece_offset, count: piece_count, crc_ok: piece_kind == EV_PIECE};
     w2_event        <= w1_event;
-    w2_event.crc_ok <= w1_event.crc_ok && &c_crc_match && c_trailer_zero;
-    event_data      <= w2_event;
+    w3_event        <= w2_event;
+    w3_event.crc_ok <= w2_event.crc_ok && &crc_match && trailer_zero;
+    event_data      <= w3_event;
   end
 
 endmodule

@@ -13,6 +13,8 @@ module link_train #(
   output logic [LANES-1:0]      delay_move,
 
   output logic                  trained,
+  output logic [3:0]            aligned_code,
+  output logic [63:0]           aligned_word,
   output logic [3:0]            code,
   output logic [63:0]           word,
   output logic                  word_zero
@@ -333,8 +335,8 @@ module link_train #(
 
   // aligned word, one register more than needed, so that the zero flag of
   // the word can be formed in two steps
-  logic [3:0]       aligned_code;
-  logic [63:0]      aligned_word;
+  // link_piece takes the aligned word and registers it itself, in step with
+  // code and word.
   logic [FRAME-1:0] nibble_zero;
 
   always_ff @(posedge clk_link_rx) begin

@@ -15,11 +15,16 @@ module reorder_slice (
   // own register of the write bus
   // The slices of one half see the same bus, and keep stops Yosys from
   // merging their registers into one that drives the whole half.
+  logic        write_enable;
+  logic [11:0] write_address;
   logic [71:0] write_data;
 
   (* keep *)
-  always_ff @(posedge clk_link_rx)
-    write_data <= wdata;
+  always_ff @(posedge clk_link_rx) begin
+    write_enable  <= we;
+    write_address <= waddr;
+    write_data    <= wdata;
+  end
 
   // pair p holds words 512p to 512p+511, so address bits 11..9 pick the pair
   logic [PAIRS-1:0][71:0] pair_data;
@@ -34,19 +39,21 @@ module reorder_slice (
     logic [71:0] ram [512];
     logic        pair_enable;
     logic [8:0]  pair_address;
+    logic [71:0] pair_write_data;
 
-    // Each pair has its own enable and address register beside its two EBRs.
-    // One register for the slice had to reach all ten, and on seed 1 of the
-    // release run it sat 28 columns from one of them (9.48 ns at clk_link_rx).
+    // Each pair has its own enable, address and data register beside its two
+    // EBRs, loaded from the slice register. One register for the slice had to
+    // reach all ten, 6.41 ns for one data net on seed 3 at af0bf28.
     (* keep *)
     always_ff @(posedge clk_link_rx) begin
-      pair_enable  <= we && waddr[11:9] == 3'(p);
-      pair_address <= waddr[8:0];
+      pair_enable     <= write_enable && write_address[11:9] == 3'(p);
+      pair_address    <= write_address[8:0];
+      pair_write_data <= write_data;
     end
 
     always_ff @(posedge clk_link_rx)
       if (pair_enable)
-        ram[pair_address] <= write_data;
+        ram[pair_address] <= pair_write_data;
 
     always_ff @(posedge clk_core)
       if (rd_en)

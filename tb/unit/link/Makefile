@@ -12,7 +12,7 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LINK_RTL := rtl/common/rrs_pkg.sv rtl/link/link_crc_pkg.sv rtl/link/ecc_secded.sv rtl/link/ecp5_blackboxes.sv \
   rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv rtl/common/pipe_skid.sv rtl/common/reset_copy.sv \
   rtl/link/link_rx_io.sv rtl/link/link_tx_io.sv rtl/link/link_gear_sync.sv \
-  rtl/link/link_train.sv rtl/link/link_decoder.sv rtl/link/link_piece.sv \
+  rtl/link/link_train.sv rtl/link/link_decoder.sv rtl/link/piece_crc.sv rtl/link/link_piece.sv \
   rtl/link/link_tx.sv rtl/link/link_monitor.sv rtl/link/reorder_slice.sv rtl/link/host_link.sv
 
 SIM_MODELS := tb/ecp5/ECLKSYNCB.sv tb/ecp5/CLKDIVF.sv tb/ecp5/DELAYF.sv \
@@ -44,12 +44,14 @@ sim: $(BUILD)/sim/Vtb_host_link
 faults:
 	tb/unit/link/plant_faults.sh $(BUILD)/faults
 
+# the CRC and the staged ECC encoder keep their hierarchy inside link_piece, as in the full flow
 synth:
 	@mkdir -p $(BUILD)
 	for top in host_link reorder_slice link_train link_decoder link_piece link_tx link_monitor; do \
-	  yosys -q -l $(BUILD)/$$top.yosys.log -p "read_slang -D SYNTHESIS --timescale 1ns/1ps \
-	    --empty-blackboxes $(ECP5_CELLS) $(LINK_RTL) --top $$top; synth_ecp5 -top $$top -json $(BUILD)/$$top.json; \
-	    tee -q -o $(BUILD)/$$top.stat stat"; \
+	  yosys -q -l $(BUILD)/$$top.yosys.log -p "read_slang -D SYNTHESIS --timescale 1ns/1ps --keep-hierarchy \
+	    --empty-blackboxes $(ECP5_CELLS) $(LINK_RTL) --top $$top; hierarchy -top $$top; \
+	    setattr -mod -set keep_hierarchy 1 piece_crc* ecc_check_staged*; \
+	    synth_ecp5 -top $$top -json $(BUILD)/$$top.json; tee -q -o $(BUILD)/$$top.stat stat"; \
 	done
 
 # out-of-context timing, 5 ns for the link clocks and 7.6 ns for clk_core

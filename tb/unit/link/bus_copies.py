@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Counts the flip-flops of the reorder write bus in a synthesized netlist.
 
-Every slice must keep its own register for each bit of the bus, and the two
-W2 copies of address and data must stay apart. Fails on a merged copy, a
-missing bus name or a netlist without flip-flops.
+Every slice must keep its own register for each bit of the bus, and each of
+its RAM pairs its own register behind that, and the two W2 copies of address
+and data must stay apart. Fails on a merged copy, a missing bus name or a
+netlist without flip-flops.
 
 usage: bus_copies.py NETLIST.json [TOP]
 """
@@ -16,10 +17,11 @@ from netlist_tree import flattened
 SLICES = 8
 HALVES = 2
 PAIRS = 5
-WIDTHS = {"write_data": 72}
+WIDTHS = {"write_enable": 1, "write_address": 12, "write_data": 72}
 for pair in range(PAIRS):
     WIDTHS[f"g_pair[{pair}].pair_enable"] = 1
     WIDTHS[f"g_pair[{pair}].pair_address"] = 9
+    WIDTHS[f"g_pair[{pair}].pair_write_data"] = 72
 HALF_WIDTHS = {"ro_waddr": 12, "ro_wdata": 72}
 
 
@@ -74,11 +76,12 @@ def main():
                 owners.setdefault(flop, set()).add(label)
                 members[label].append(flop)
 
-    # a copy owns the flip-flops that no other copy shares
+    # a copy owns the flip-flops that no other copy shares, each counted once, so
+    # that two pair registers merged inside a slice fail as well
     print(f"{'copy':<12} {'flip-flops':>10} {'own':>5}")
     total = 0
     for label, _, widths, _ in copies:
-        own = sum(1 for flop in members[label] if len(owners[flop]) == 1)
+        own = len({flop for flop in members[label] if len(owners[flop]) == 1})
         total += own
         print(f"{label:<12} {len(members[label]):>10} {own:>5}")
         if own != sum(widths.values()):

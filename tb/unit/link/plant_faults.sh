@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 faults=(
   "rtl/link/link_piece.sv|table_entry.gen == b_word\[11:9\] \&\&|1'b1 \&\&|generation not compared"
-  "rtl/link/link_piece.sv|event_valid    <= w2_event_valid;|event_valid    <= w1_event_valid;|event a cycle ahead of its last RAM write"
+  "rtl/link/link_piece.sv|event_valid    <= w3_event_valid;|event_valid    <= w2_event_valid;|event a cycle ahead of its last RAM write"
   "rtl/link/link_piece.sv|b_header_ok    <= (a_check_low ^ a_check_high) == stream_word\[63:48\]|b_header_ok    <= 1'b1|header check ignored"
   "rtl/link/ecc_secded.sv|8'h07, 8'h0B, 8'h13, 8'h23, 8'h43, 8'h83|8'h07, 8'h0B, 8'h13, 8'h23, 8'h43, 8'h07|duplicate ECC column"
   "rtl/link/link_tx.sv|check <= 16'hFFFF;|check <= 16'h0000;|request check initial value"

@@ -68,9 +68,10 @@ module tb_host_link;
       .rd_data     (rd_data[p])
     );
 
-    // the slice writes through one enable and address register per RAM pair
-    logic [4:0] pair_enable;
-    logic [8:0] pair_address [5];
+    // the slice writes through one enable, address and data register per RAM pair
+    logic [4:0]  pair_enable;
+    logic [8:0]  pair_address [5];
+    logic [71:0] pair_data [5];
 
     assign pair_enable     = {slice.g_pair[4].pair_enable, slice.g_pair[3].pair_enable,
                               slice.g_pair[2].pair_enable, slice.g_pair[1].pair_enable,
@@ -80,16 +81,22 @@ module tb_host_link;
     assign pair_address[2] = slice.g_pair[2].pair_address;
     assign pair_address[3] = slice.g_pair[3].pair_address;
     assign pair_address[4] = slice.g_pair[4].pair_address;
+    assign pair_data[0]    = slice.g_pair[0].pair_write_data;
+    assign pair_data[1]    = slice.g_pair[1].pair_write_data;
+    assign pair_data[2]    = slice.g_pair[2].pair_write_data;
+    assign pair_data[3]    = slice.g_pair[3].pair_write_data;
+    assign pair_data[4]    = slice.g_pair[4].pair_write_data;
 
     always_comb begin
       ram_we[p]    = |pair_enable;
       ram_waddr[p] = '0;
+      ram_wdata[p] = '0;
       for (int k = 0; k < 5; k++)
-        if (pair_enable[k])
+        if (pair_enable[k]) begin
           ram_waddr[p] = {3'(k), pair_address[k]};
+          ram_wdata[p] = pair_data[k];
+        end
     end
-
-    assign ram_wdata[p] = slice.write_data;
   end
 
   int errors = 0;
