@@ -90,6 +90,12 @@ module host_link
   logic                  rx_issue_valid;
   issue_t                rx_issue;
   logic                  rx_issue_ready;
+  logic                  fifo_issue_valid;
+  issue_t                fifo_issue;
+  logic                  fifo_issue_ready;
+  logic                  piece_request_valid;
+  issue_t                piece_request;
+  logic                  piece_request_ready;
   logic                  request_valid;
   issue_t                request;
   logic                  request_ready;
@@ -223,9 +229,25 @@ module host_link
     .w_ready (slice_ready),
     .rclk    (clk_link_rx),
     .rrst    (issue_read_reset),
-    .r_valid (rx_issue_valid),
-    .r_data  (rx_issue),
-    .r_ready (rx_issue_ready)
+    .r_valid (fifo_issue_valid),
+    .r_data  (fifo_issue),
+    .r_ready (fifo_issue_ready)
+  );
+
+  // A slice on the read side keeps the FIFO's read pointer, LUT RAM and
+  // output register together, away from link_piece. Without it they spread
+  // over 30 columns between the request engine and the piece checks, and the
+  // read address or the output register's load took up to 6.74 ns. The
+  // slice drops its entries with the core reset, as the FIFO does.
+  pipe_skid #(.WIDTH($bits(issue_t))) issue_link_slice (
+    .clk       (clk_link_rx),
+    .rst       (issue_read_reset || core_reset),
+    .in_valid  (fifo_issue_valid),
+    .in_data   (fifo_issue),
+    .in_ready  (fifo_issue_ready),
+    .out_valid (rx_issue_valid),
+    .out_data  (rx_issue),
+    .out_ready (rx_issue_ready)
   );
 
   // The core reset reaches link_piece through the same two stages as the
@@ -250,15 +272,29 @@ module host_link
     .issue_valid    (rx_issue_valid),
     .issue          (rx_issue),
     .issue_ready    (rx_issue_ready),
-    .request_valid  (request_valid),
-    .request        (request),
-    .request_ready  (request_ready),
+    .request_valid  (piece_request_valid),
+    .request        (piece_request),
+    .request_ready  (piece_request_ready),
     .ro_we          (ro_we),
     .ro_waddr       (ro_waddr),
     .ro_wdata       (ro_wdata),
     .event_valid    (rx_event_valid),
     .event_data     (rx_event),
     .framing_error  (piece_framing_error)
+  );
+
+  // The piece's holding register also writes the tag table, so a slice takes
+  // the request from it toward link_tx. Without it the holding register was
+  // pulled 32 columns from its load enable (5.49 to 6.55 ns for that net).
+  pipe_skid #(.WIDTH($bits(issue_t))) request_slice (
+    .clk       (clk_link_rx),
+    .rst       (request_write_reset),
+    .in_valid  (piece_request_valid),
+    .in_data   (piece_request),
+    .in_ready  (piece_request_ready),
+    .out_valid (request_valid),
+    .out_data  (request),
+    .out_ready (request_ready)
   );
 
   // link_rx to link_tx, kept short because a read request must reach the
