@@ -93,9 +93,6 @@ module host_link
   logic                  fifo_issue_valid;
   issue_t                fifo_issue;
   logic                  fifo_issue_ready;
-  logic                  piece_request_valid;
-  issue_t                piece_request;
-  logic                  piece_request_ready;
   logic                  request_valid;
   issue_t                request;
   logic                  request_ready;
@@ -272,29 +269,15 @@ module host_link
     .issue_valid    (rx_issue_valid),
     .issue          (rx_issue),
     .issue_ready    (rx_issue_ready),
-    .request_valid  (piece_request_valid),
-    .request        (piece_request),
-    .request_ready  (piece_request_ready),
+    .request_valid  (request_valid),
+    .request        (request),
+    .request_ready  (request_ready),
     .ro_we          (ro_we),
     .ro_waddr       (ro_waddr),
     .ro_wdata       (ro_wdata),
     .event_valid    (rx_event_valid),
     .event_data     (rx_event),
     .framing_error  (piece_framing_error)
-  );
-
-  // The piece's holding register also writes the tag table, so a slice takes
-  // the request from it toward link_tx. Without it the holding register was
-  // pulled 32 columns from its load enable (5.49 to 6.55 ns for that net).
-  pipe_skid #(.WIDTH($bits(issue_t))) request_slice (
-    .clk       (clk_link_rx),
-    .rst       (request_write_reset),
-    .in_valid  (piece_request_valid),
-    .in_data   (piece_request),
-    .in_ready  (piece_request_ready),
-    .out_valid (request_valid),
-    .out_data  (request),
-    .out_ready (request_ready)
   );
 
   // link_rx to link_tx, kept short because a read request must reach the

@@ -116,8 +116,17 @@ module link_piece
     if (!held)
       hold <= issue;
 
+  // The request leaves from a copy of the holding register that loads on
+  // every edge, so no enable reaches it and it can sit by the request FIFO
+  // while the holding register stays by the tag table. The copy settles a
+  // cycle after the holding register, and written is set no earlier than
+  // that. With the holding register driving the request FIFO itself, its
+  // load enable took up to 6.55 ns, and a slice there moved the miss to the
+  // slice's own enable.
   assign request_valid = written;
-  assign request       = hold;
+
+  always_ff @(posedge clk_link_rx)
+    request <= hold;
 
   always_comb begin
     table_we    = clearing || issue_write;
