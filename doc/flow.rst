@@ -57,9 +57,12 @@ Synthesis hierarchy
 ``KEEP_UNITS``: the link receive units (``link_decoder``, ``link_piece``,
 ``link_train``), ``link_tx``, ``reorder_slice``, and the MAC units
 (``mac_rx``, ``mac_tx``, ``mac_tx_buffer``, ``mac_rx_fifo``) with every
-``cdc_fifo``. ABC maps a flat design against its single deepest path, so on
-the flat netlist it deepened the short paths of the fast clocks toward the
-depth of the core. The core units stay flattened, because keeping them too
+``cdc_fifo``, and inside ``link_piece`` the payload CRC (``piece_crc``) and
+the staged ECC encoder (``ecc_check_staged``). ABC maps a flat design against
+its single deepest path, so on the flat netlist it deepened the short paths
+of the fast clocks toward the depth of the core. For the same reason the CRC
+loop and the ECC parts are kept apart from the piece checks, whose deepest
+parity trees would otherwise set the depth of theirs. The core units stay flattened, because keeping them too
 added about 12% to the LUT count and did not shorten clk_core's paths. A kept
 module keeps its ports, so no logic is shared or removed across its edge.
 
@@ -116,7 +119,7 @@ die). The sites are given out as follows.
    * - reorder slices 4 to 7
      - 70 and 82
      - five adjacent sites in each row, right half, in slice order
-   * - host link
+   * - host link tag table
      - 70 and 82
      - the two leftmost sites of each row, next to bank 6
    * - engines 0 and 1
@@ -125,10 +128,15 @@ die). The sites are given out as follows.
    * - request engine, register unit
      - 46
      - nearest to columns 60 and 75
+   * - host link event FIFO
+     - 46
+     - nearest to column 42, between the link and the request engine
 
 Each engine's slices are in its own half, and the write bus gives each half
 its own copy (Host link, "Write bus and event path"), so no bus net crosses
-the die.
+the die. The event FIFO is kept away from the link pins, because the deskew,
+the piece checks and the first slices already crowd the routing of the lower
+left. Its RAM is written from the last of the event path's four registers.
 
 Place and route report
 ----------------------

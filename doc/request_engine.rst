@@ -596,7 +596,9 @@ run dry, which the edge runs come close to but do not reach.
 
 Only L_rx depends on the host link's receive pipeline. Three more
 clk_link_rx cycles would add 20 ns and take the strip figure to 68.353 us,
-which still rounds down to 68.0 us.
+which still rounds down to 68.0 us. The register of each reorder RAM pair,
+which the piece event matches with a fourth register, has since added one
+such cycle (6.7 ns). The traced figures below were taken before it.
 
 The parts were traced in the three edge runs held at 81.5 us, so that the
 ports fell behind and were idle before some data frames, with

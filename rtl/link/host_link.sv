@@ -49,6 +49,8 @@ module host_link
   logic [LANES-1:0][3:0] lane_bits;
 
   logic                  trained;
+  logic [3:0]            aligned_code;
+  logic [63:0]           aligned_word;
   logic [3:0]            train_code;
   logic [63:0]           train_word;
   logic                  train_word_zero;
@@ -88,6 +90,9 @@ module host_link
   logic                  rx_issue_valid;
   issue_t                rx_issue;
   logic                  rx_issue_ready;
+  logic                  fifo_issue_valid;
+  issue_t                fifo_issue;
+  logic                  fifo_issue_ready;
   logic                  request_valid;
   issue_t                request;
   logic                  request_ready;
@@ -143,6 +148,8 @@ module host_link
     .delay_direction (delay_direction),
     .delay_move      (delay_move),
     .trained         (trained),
+    .aligned_code    (aligned_code),
+    .aligned_word    (aligned_word),
     .code            (train_code),
     .word            (train_word),
     .word_zero       (train_word_zero)
@@ -219,9 +226,25 @@ module host_link
     .w_ready (slice_ready),
     .rclk    (clk_link_rx),
     .rrst    (issue_read_reset),
-    .r_valid (rx_issue_valid),
-    .r_data  (rx_issue),
-    .r_ready (rx_issue_ready)
+    .r_valid (fifo_issue_valid),
+    .r_data  (fifo_issue),
+    .r_ready (fifo_issue_ready)
+  );
+
+  // A slice on the read side keeps the FIFO's read pointer, LUT RAM and
+  // output register together, away from link_piece. Without it they spread
+  // over 30 columns between the request engine and the piece checks, and the
+  // read address or the output register's load took up to 6.74 ns. The
+  // slice drops its entries with the core reset, as the FIFO does.
+  pipe_skid #(.WIDTH($bits(issue_t))) issue_link_slice (
+    .clk       (clk_link_rx),
+    .rst       (issue_read_reset || core_reset),
+    .in_valid  (fifo_issue_valid),
+    .in_data   (fifo_issue),
+    .in_ready  (fifo_issue_ready),
+    .out_valid (rx_issue_valid),
+    .out_data  (rx_issue),
+    .out_ready (rx_issue_ready)
   );
 
   // The core reset reaches link_piece through the same two stages as the
@@ -238,8 +261,8 @@ module host_link
     .clk_link_rx    (clk_link_rx),
     .rst_link_rx    (piece_reset),
     .core_reset     (core_reset),
-    .next_code      (train_code),
-    .next_word      (train_word),
+    .aligned_code   (aligned_code),
+    .aligned_word   (aligned_word),
     .stream_valid   (stream_valid),
     .stream_code    (stream_code),
     .stream_word    (stream_word),
