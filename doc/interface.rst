@@ -56,7 +56,7 @@ every reply.
      - 1
      - flags
      - bits 1 to 0 PI mode, bit 2 block size (0 for 512, 1 for 4,096),
-       bits 7 to 3 zero
+       bits 7 to 3 volume number (0 to 31)
    * - 2
      - 2
      - command id
@@ -97,6 +97,12 @@ every reply.
      - verify and pass
      - data and PI
      - data and PI
+
+The volume number selects the reference-tag offset that the command uses
+(Protection information) and is passed to the shelf controller in every read
+request of the command. Every volume number is accepted, and a flags byte of
+0x09, for example, is a verify-and-strip command of 512-byte blocks on volume
+1.
 
 A frame whose first transport byte is not 0x11 gets no reply and is counted
 in RX_DROPPED, as are frames of another EtherType or another destination
@@ -148,15 +154,47 @@ directly after its data.
 The guard is CRC-16 with polynomial 0x8BB7, initial value zero, no reflection
 and no final inversion, taken over the data bytes in stream order. Its check
 value over the ASCII string 123456789 is 0xD0DB. The reference tag follows
-Type 1 protection: block i of a command (counting from 0) carries the low 32
-bits of LBA + i.
+Type 1 protection: towards the initiator, block i of a command (counting
+from 0) carries the low 32 bits of LBA + i.
+
+The shelf controller stores the blocks of volume v with a reference tag that
+is shifted by the volume's offset, REF_OFFSET[v] (Reference-tag offsets).
+The sender checks the stored form and hands the initiator the unshifted one.
+Every sum is taken modulo 2^32.
+
+.. list-table:: Reference tag per mode, block i of a command of volume v
+   :header-rows: 1
+
+   * - Mode
+     - Received reference tag checked against
+     - Reference tag sent to the initiator
+   * - insert
+     - not checked (no PI in the host stream)
+     - LBA + i
+   * - verify and strip
+     - LBA + i + REF_OFFSET[v]
+     - none (PI dropped)
+   * - verify and pass
+     - LBA + i + REF_OFFSET[v]
+     - LBA + i, in place of the received tag
 
 In insert mode the sender writes the guard it computes, the command's
-application tag and the expected reference tag. In the two verify modes it
-checks, for each block in order, the guard, then the application tag under
-the mask, then the reference tag. A block whose application tag is 0xFFFF is
-not checked at all. The first failing check ends the command with the
-matching status.
+application tag and the reference tag of the table. In the two verify modes
+it checks, for each block in order, the guard, then the application tag
+under the mask, then the reference tag, and the first failing check ends the
+command with the matching status. In verify-and-pass mode only the reference
+tag of a passed block is replaced, and its guard and application tag are sent
+as received. The guard covers only the data, so it stays valid.
+
+A block whose received application tag is 0xFFFF is not checked at all, and
+in verify-and-pass mode its PI field is sent exactly as received, reference
+tag included. The detail of a REF_TAG status is the reference tag as
+received, before any offset is taken off.
+
+The offset of a command is fixed for the whole command, as given under
+Reference-tag offsets. A command of volume v gives the same frames as the
+same command of volume 0 when both offsets are equal. With REF_OFFSET[0] at
+zero, a command of volume 0 gives exactly the frames of release 1.0.
 
 Data frame
 ~~~~~~~~~~
@@ -433,7 +471,10 @@ carries request bits 16k+15 to 16k.
    * - 21 to 16
      - words
      - chunk length, 1 to 40 words
-   * - 31 to 22
+   * - 26 to 22
+     - volume
+     - the command's volume number
+   * - 31 to 27
      - reserved
      - zero
    * - 79 to 32
@@ -596,7 +637,8 @@ than GOOD, rejections included, adds an entry to the error log.
      - VERSION
      - RO
      - build
-     - bits 31 to 16 version, bit 0 set in the update image
+     - bits 31 to 16 release (0x0001 for 1.0, 0x0002 for 1.1), bit 0 set
+       in the update image
    * - 0x002
      - CONTROL
      - RW
@@ -708,6 +750,11 @@ than GOOD, rejections included, adds an entry to the error log.
      - RO
      - 0
      - entries lost to a full log
+   * - 0x040 + v
+     - REF_OFFSET[v]
+     - RW
+     - 0
+     - reference-tag offset of volume v, v = 0 to 31
 
 Port n has a block of registers at 0x100 + 0x20 n.
 
@@ -832,3 +879,155 @@ Port n has a block of registers at 0x100 + 0x20 n.
      - RO
      - 0
      - frames dropped at a flush
+
+Reference-tag offsets
+~~~~~~~~~~~~~~~~~~~~~
+
+REF_OFFSET[v] reads back the value last written. Every power-on reset, the
+one that follows a loss of PLL lock included, sets all 32 offsets to zero
+before the host link trains, so no command is served with an offset from
+before the reset. A core soft reset leaves the offsets as they are.
+
+The engine takes a command's offset once, when it starts serving the
+command, and uses that value for every block of it. A write reaches the
+engines within a fixed number of core cycles after the 56th rising SCK edge
+of its transaction, which is always before any command that arrives after
+that edge starts. The outcome of a write for each command is therefore as
+follows, where the command's arrival is the last byte of its frame at the
+port pins.
+
+.. list-table:: Offset write and the commands of its volume
+   :header-rows: 1
+
+   * - Command
+     - Offset used
+   * - ended (status frame sent whole) before the 56th rising SCK edge
+     - old value
+   * - arrived before the 56th rising SCK edge and not ended at it
+     - old or new value, the same for every block
+   * - arrived after the 56th rising SCK edge
+     - new value
+
+Writes to one offset take effect in the order of their transactions. A write
+cannot meet the clearing after a power-on reset, because the clearing is over
+long before a transaction that starts after the reset can complete. Nor can
+it meet a core soft reset, which ends within about 20 core cycles of its
+SOFT_RESET write, while the next transaction takes 56 SCK periods.
+
+Tag-error log
+~~~~~~~~~~~~~
+
+Port n has a tag-error log at 0x200 + 0x20 n.
+
+.. list-table:: Tag-error log registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - TAG_LOG_COUNT
+     - RO
+     - 0
+     - bits 15 to 0 tag errors since the last clear, saturating at 0xFFFF
+   * - 0x01
+     - TAG_LOG_CLEAR
+     - WO
+     -
+     - bits 15 to 0 the count last read, which clears the log if it still
+       matches
+   * - 0x10 + 4 e + w
+     - TAG_LOG_ENTRY
+     - RO
+     - 0
+     - word w (0 to 3) of entry e (0 to 3), entry 0 the oldest
+
+A tag error is a checked block whose first failing check is the application
+tag or the reference tag. It is counted in APP_TAG_ERRORS or REF_TAG_ERRORS
+and reported once to the tag-error log of its port. A command ends at its
+first failing block, so it has at most one tag error. Guard and ECC failures
+and blocks with the 0xFFFF application tag are not logged. A tag error is
+logged even when its command later ends PATH_DOWN or ABORTED, and a status
+frame that is sent again does not log it again.
+
+TAG_LOG_COUNT counts every tag error of the port since the log was last
+cleared, and it stops at 0xFFFF. The log keeps the first four of them as
+entries 0 to 3, in the order in which they were found, so min(count, 4)
+entries are valid and later errors are only counted. An entry becomes valid
+together with the count that includes it, after all four of its words have
+been written, and it does not change until the log is cleared. Every word of
+an entry that is not valid reads zero. Software that reads the count and
+then the first min(count, 4) entries therefore reads whole entries.
+
+.. list-table:: Tag-error log entry
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 15 to 0
+     - command id
+   * - 0
+     - 20 to 16
+     - volume
+   * - 0
+     - 25 to 24
+     - kind, 1 for the reference tag, 2 for the application tag
+   * - 1
+     - 15 to 0
+     - block index in the command, 0 for the first block
+   * - 2
+     - 31 to 0
+     - expected tag: for the reference tag LBA + i + REF_OFFSET[v] with the
+       offset that the command used, for the application tag the command's
+       tag in bits 15 to 0 and its mask in bits 31 to 16
+   * - 3
+     - 31 to 0
+     - received tag: the reference tag as received, or the application tag
+       in bits 15 to 0
+
+Every other bit of an entry is zero.
+
+A write to TAG_LOG_CLEAR compares its bits 15 to 0 with the count when the
+write takes effect. If they are equal, the count and every entry are
+cleared, and otherwise the write does nothing. Software clears the log by
+writing back the count that it read, so a tag error that arrives between
+its read and its clear is never lost. Bits 31 to 16 of the write are
+ignored. A saturated count of 0xFFFF does not show errors that came after
+it, and a clear with 0xFFFF discards them too, while APP_TAG_ERRORS and
+REF_TAG_ERRORS keep the full totals. TAG_LOG_CLEAR reads zero. The count
+and the log are cleared only by a matching clear and by a power-on reset,
+and a core soft reset leaves them.
+
+Where a tag error meets an access to its port's log, the order is free and
+no error is lost:
+
+* A tag error that meets a read of TAG_LOG_COUNT is in that read or in the
+  next one.
+* A tag error that meets a clear is either counted first, so the clear no
+  longer matches and nothing is cleared, or counted after the clear, so it
+  is kept in the emptied log (as entry 0 with a count of 1 when it is the
+  only one). Until the count saturates, the values carried by the matching
+  clears since power-on plus the current count therefore always equal the
+  port's tag errors since power-on.
+* A tag error whose command's status frame has been sent whole before CS_N
+  falls for a read or a clear is counted before that transaction.
+* Tag errors of two ports in the same cycle, one from each engine, are both
+  logged, and so are tag errors that one engine finds in consecutive cycles.
+
+Release 1.0 images
+------------------
+
+The golden image in the configuration flash stays the image that was
+programmed there, so a release 1.0 image can run after a reload or a power
+cycle. A release 1.0 image answers a command with any of flag bits 7 to 3
+set with MALFORMED, sends zero in bits 26 to 22 of every read request, and
+has neither the offsets nor the tag-error log, so their addresses read zero
+and ignore writes. VERSION bits 31 to 16 read 0x0001 in a release 1.0 image
+and 0x0002 in a release 1.1 image, and the management processor must read
+them before it writes offsets or lets initiators send volume numbers other
+than zero. Commands of volume 0 get the same answers from both releases while
+REF_OFFSET[0] is zero.
