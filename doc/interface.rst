@@ -1017,6 +1017,8 @@ no error is lost:
   falls for a read or a clear is counted before that transaction.
 * Tag errors of two ports in the same cycle, one from each engine, are both
   logged, and so are tag errors that one engine finds in consecutive cycles.
+* A core soft reset that meets a tag error either keeps both its pulse of
+  APP_TAG_ERRORS or REF_TAG_ERRORS and its log report, or loses both.
 
 Release 1.0 images
 ------------------
