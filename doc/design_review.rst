@@ -1,6 +1,9 @@
 Design review
 =============
 
+Release 1.0
+-----------
+
 The architecture was reviewed before design work with only the requirements
 and the plan at hand. Each finding below came with a failing case
 worked through the plan, and each was fixed in the plan before the RTL was
@@ -312,3 +315,149 @@ known issues of the README.
        access from its release. No design fault was found.
      - top-level tests reset_rx (each port's receive MAC copy) and reset_core
        (port 0's parser copy), which pass before and after the bench change
+
+Release 1.1
+-----------
+
+Release 1.1 adds the volume number, reference-tag remapping and the per-port
+tag-error log. The change was reviewed in the same way, with the
+requirements, the plan's section on the release and the release 1.0
+interface, engine, register and request-engine chapters at hand. The findings
+are numbered on from the release 1.0 tables. The second table holds the
+points that the review left to the design, each with the case that forced the
+choice. None of the tests named below has been run yet.
+
+.. list-table:: Findings on the release 1.1 change
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Offset 2 is written as 0x10, PLL B loses lock and the power-on reset
+       is asserted again without reconfiguration. The engines' LUT RAM
+       copies keep 0x10 while the register unit and the model read zero, so a
+       verify-and-strip read of volume 2 tagged LBA + i ends REF_TAG where
+       GOOD is expected, and a block tagged LBA + i + 0x10 is delivered where
+       REF_TAG is expected.
+     - high
+     - After every power-on reset the register unit writes zero into all 32
+       entries of its own copy and of both engine copies, through the normal
+       write path, and the host link does not train until this is done. A
+       core soft reset leaves the offsets.
+     - top-level test remap_power_on_reset, which writes offsets, forces a
+       power-on reset and reads a volume with each tag (not yet run)
+   * - 24
+     - Port 5's command fails its reference tag. The engine counts it and
+       writes END into its output FIFO behind a framer stalled at the error
+       log, and then the link is lost. The framer ends the command PATH_DOWN,
+       so a log fed from the framer's status has no entry while
+       REF_TAG_ERRORS went up. An END entry also has no room for the volume,
+       the block index and the expected tag.
+     - medium
+     - The report leaves each engine's retire stage beside the counter pulse,
+       on its own registered bus to the register unit, which queues the
+       reports of both engines and never drops one.
+     - top-level tests tag_log_path_down (a tag error followed by a link
+       loss) and tag_log_both_engines (both engines reporting in one cycle),
+       not yet run
+   * - 25
+     - Software reads port 2's count and log, a reference-tag error arrives
+       2 us later, and the clear write lands 9.6 us after the read at 10 MHz
+       SCK and empties the log, so the error is never seen.
+     - medium
+     - TAG_LOG_CLEAR carries the count that software read and clears only if
+       it equals the current count.
+     - top-level test tag_log_stale_clear, a clear with a stale count (not
+       yet run)
+   * - 26
+     - After a clear, one error gives one valid entry, while a count of only
+       the errors that found the log full reads zero, lower than the number
+       of valid entries.
+     - low
+     - The count is every tag error since the last clear, saturating at
+       0xFFFF, and min(count, 4) entries are valid.
+     - top-level test tag_log_fill, which reads the count and the entries
+       after each of five errors (not yet run)
+   * - 27
+     - Flags 0x09 with every offset zero is MALFORMED in release 1.0 and a
+       volume 1 command in release 1.1, so the claim that the output equals
+       that of release 1.0 fails, and so does the release 1.0 test of flag
+       bits 7 to 3.
+     - low
+     - The claim covers commands with flag bits 7 to 3 zero. The MALFORMED
+       rule on those bits is dropped, and its case in the test malformed is
+       replaced by tests of every volume number and of flags 0x09. The
+       other cases of malformed stay.
+     - top-level tests volume_numbers, volume_flags_09 and
+       v10_format_zero_offsets (not yet run)
+
+.. list-table:: Points left to the design of release 1.1
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - Both engines report in one cycle, and engine 0 reports for its other
+       three ports within the next six cycles (each ending a 17-block
+       4,096-byte command in a one-word chunk), while the log needs several
+       cycles per report on a block RAM write port that it shares with the
+       error log. A queue that is too short loses a report.
+     - high
+     - Reports wait in an 8-entry queue and are never dropped or held back.
+       A command gives at most one report, and the first PI word of a new
+       command is at least 65 host words in, so an engine reports at most
+       four times before a gap of at least 65 cycles, and the two engines at
+       most eight times. A testbench assertion checks that the queue never
+       overflows and that one engine's reports are at least two cycles apart.
+     - tag_log_both_engines and the queue assertion in every top-level test
+       (not yet run)
+   * - 29
+     - The port register blocks have 10 free offsets, while a port's log
+       needs 18 (count, clear and 16 entry words).
+     - low
+     - Each port has a log block at 0x200 + 0x20 n with the count at 0x00,
+       the clear at 0x01 and word w of entry e at 0x10 + 4 e + w. Offsets
+       are global registers at 0x040 + v.
+     - tag_log_fill, which reads every log address of its port (not yet run)
+   * - 30
+     - After a power-on reset that software did not see, or a write that went
+       wrong, the offsets in use cannot be checked, and blocks of a volume
+       fail or pass unexpectedly.
+     - low
+     - REF_OFFSET[v] reads back the register unit's own copy, which every
+       write and the power-on sweep update together with the engine copies.
+     - remap_power_on_reset, which reads the offsets before and after the
+       reset (not yet run)
+   * - 31
+     - The allowance is a tenth of the release 1.0 logic cells out of
+       context, about 300 cells for the engine and 245 for the register
+       unit, and the engine's LUT RAM copy alone takes about 64.
+     - medium
+     - Estimated before synthesis at about 270 cells for the engine (table
+       copy 64, the read of the per-port offset 64, the offset adder 32, the
+       report fields and block index about 80, the rest control) and about
+       330 for the register unit, of which the report queue in LUT RAM and
+       the merge of the two engines' reports take about 210. No block RAM is
+       added. By this estimate the register unit is over its allowance.
+     - out-of-context runs of both units at the release 1.0 commit and at
+       the change, with the same script and seed (not yet run)
+   * - 32
+     - Port 2's count reads 3, and a reference-tag error reaches the log in
+       the cycle in which the clear carrying 3 is compared. If the clear
+       empties the log after the report has been counted, or the report is
+       written into the old entry 3 and then cleared, the error is lost.
+     - medium
+     - The log handles one report or one clear at a time, so either the
+       report is counted first and the clear no longer matches, or the clear
+       is done first and the report becomes entry 0 of the emptied log. The
+       interface states that the order is free.
+     - tag_log_stale_clear and the register unit testbench, which places a
+       report in each cycle around a clear (not yet run)

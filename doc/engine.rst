@@ -136,7 +136,10 @@ the partial stage of the port's next PI word, at least 64 slots later.
    * - saved CRC advanced over 64 bits
      - 16
      - retire
-   * - expected reference tag
+   * - expected reference tag (initiator form, LBA + i)
+     - 32
+     - write
+   * - reference-tag offset of the command
      - 32
      - write
    * - good bytes (output bytes of passed blocks)
@@ -229,6 +232,90 @@ the command with ABORTED.
 
 ECC corrected and uncorrectable words are counted for every word read, including
 words of a command that has already failed.
+
+Reference-tag remapping
+-----------------------
+
+Each engine holds its own copy of the 32 reference-tag offsets in a 32 x 32 LUT
+RAM (16 DPR16X4) without reset. The register unit sends every offset write to
+both engines on a bus that leaves a register in the register unit, and each engine
+registers it once more beside the table before the write, because the two engines
+sit on opposite halves of the die. The input register is reset by
+``rst_core_por`` alone, so a core soft reset neither drops a write nor writes a
+stale one. After every power-on reset the register unit sweeps zeros through the
+same path into all 32 entries before the host link can train.
+
+.. list-table:: Offset write bus, register unit to each engine
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``offset_write``
+     - 1
+     - one-cycle write strobe
+   * - ``offset_index``
+     - 5
+     - volume
+   * - ``offset_data``
+     - 32
+     - new offset
+
+The offset is read once per command. At the command's start slot the engine
+reads the table at the descriptor's volume (``desc[p].volume``, packed in the
+spare bits 71 to 67 of the descriptor word) and writes the value into the port
+context at the write stage, beside the expected reference tag. Every block of
+the command then uses that value, even when the table changes while the command
+is served. The partial stage adds the offset to the expected tag that it reads,
+so the term stage compares the received tag with LBA + i + offset, and the carry
+chain is the only logic level added to the partial stage. The expected tag in the
+context keeps its initiator form, which is the value that insert mode writes and
+that verify-and-pass mode puts in place of the received reference tag of a passed
+block. The check stage does this with the mux that already builds the inserted
+PI word. A block with the escape application tag takes neither path and passes
+its PI word unchanged.
+
+An application-tag or reference-tag failure that decides a block's status loads
+the report register in the same cycle and from the same retire-stage condition
+as the ``app_tag_error`` or ``ref_tag_error`` pulse. A core reset therefore keeps
+or drops the report and the counter pulse together. The register unit registers
+the bus again on arrival. The block index is the low 16 bits of the expected
+reference tag less the LBA, because a command has at most 65,535 blocks.
+
+.. list-table:: Tag report bus, each engine to the register unit
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``report_valid``
+     - 1
+     - one-cycle strobe
+   * - ``report_port``
+     - 3
+     - global port number
+   * - ``report_kind``
+     - 2
+     - 1 reference tag, 2 application tag
+   * - ``report_cid``
+     - 16
+     - command id
+   * - ``report_volume``
+     - 5
+     - volume
+   * - ``report_block``
+     - 16
+     - block index in the command
+   * - ``report_expected``
+     - 32
+     - LBA + i + offset, or the mask and the application tag
+   * - ``report_received``
+     - 32
+     - reference tag, or the application tag in bits 15 to 0
+
+A command reports at most once, because its first failure ends it, and an engine
+reports at most once per chunk. A chunk takes at least two cycles, so the reports
+of one engine are at least two cycles apart.
 
 Packetizer rotation
 -------------------

@@ -3,7 +3,8 @@ Register unit
 
 The register unit (``reg_unit``) is the SPI slave of the management processor.
 It holds the register map of the Interface chapter, the statistics counters,
-the error log, the MDIO master, the keyed reload and the soft reset requests.
+the error log, the reference-tag offsets, the tag-error logs, the MDIO master,
+the keyed reload and the soft reset requests.
 It runs on clk_core and is reset by rst_core_por alone, so a soft reset of the
 core domain leaves the registers, counters and error log as they were.
 
@@ -57,6 +58,15 @@ Ports
      - in, in, out
      - 8, 8 x errlog_t, 8
      - one valid/ready stream per framer
+   * - offset_write, offset_index, offset_data
+     - out
+     - 1, 5, 32
+     - offset write bus to both engines, from a register
+   * - report_valid, report_port, report_kind, report_cid, report_volume,
+       report_block, report_expected, report_received
+     - in
+     - 2 x (1, 3, 2, 16, 5, 16, 32, 32)
+     - tag report bus of each engine
    * - soft_reset
      - out
      - 12
@@ -78,8 +88,9 @@ Ports
      - 1
      - low while PHY_RESET bit 0 is set
 
-The parameters BUILD_VERSION (VERSION bits 31 to 16) and UPDATE_IMAGE
-(VERSION bit 0) are set when the image is built. The asynchronous inputs pass
+The parameters BUILD_VERSION (VERSION bits 31 to 16, 0x0002 in release 1.1)
+and UPDATE_IMAGE (VERSION bit 0) are set when the image is built. The
+asynchronous inputs pass
 through ``cdc_sync``. The soft reset and retrain pulses come from SPI writes,
 which are more than 400 clk_core cycles apart at 10 MHz.
 
@@ -189,7 +200,7 @@ resolved as follows.
        lock
    * - TAG_TIMEOUT
      - a write of 0 or of a value above 65,535 is ignored
-   * - SOFT_RESET, LINK_CONTROL, RELOAD, ERRLOG_POP
+   * - SOFT_RESET, LINK_CONTROL, RELOAD, ERRLOG_POP, TAG_LOG_CLEAR
      - read as zero
    * - MDIO_COMMAND
      - bit 31 reads as the busy flag and the other fields read back as
@@ -280,6 +291,61 @@ full log is accepted, dropped and counted in ERRLOG_OVERFLOWS, which wraps at
 oldest entry and does nothing to an empty log. The upper half of the RAM
 holds the copy of the port registers, and a pending copy write holds off the
 next grant until it is written.
+
+Offsets and tag-error log
+-------------------------
+
+The release 1.1 registers live in words of the error log's block RAM that
+release 1.0 left unused, so no block RAM is added.
+
+.. list-table:: Error log block RAM
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0x000 to 0x0FF
+     - error log, 64 entries of four words (the fourth unused)
+   * - 0x100 to 0x11F
+     - copy of the port registers
+   * - 0x120 to 0x13F
+     - REF_OFFSET[v] at 0x120 + v
+   * - 0x140 to 0x147
+     - TAG_LOG_COUNT of port n at 0x140 + n
+   * - 0x180 to 0x1FF
+     - tag-error log, word w of entry e of port n at 0x180 + 16 n + 4 e + w
+
+A REF_OFFSET write goes into the RAM and, from a register, onto the offset write
+bus of both engines in the same cycle. A read returns the RAM word. After every
+power-on reset the sequencer that writes the port register copy goes on to write
+zero into the 32 offset words and onto the bus, one entry per cycle, and the
+register unit holds the host link's run bit of ``cfg`` low until it has finished,
+about 64 cycles after ``rst_core_por`` falls. The first SPI write after the reset
+needs 56 SCK periods, so none can meet the sweep.
+
+Each engine's reports arrive in a register. When both registers hold a report,
+engine 0's is written into the report queue first and engine 1's waits a cycle
+in its register. The reports of one engine are at least two cycles apart, so a
+register is always free again before its next report. The queue holds eight
+reports of 106 bits in distributed RAM.
+
+A log sequencer takes one report or one TAG_LOG_CLEAR write at a time and works
+on the port's count word. A report reads the count, writes the four entry words
+when the count is below four, and then writes the count plus one, saturating at
+0xFFFF. The count is written last, so an entry becomes valid only with all its
+words in place. A clear reads the count and writes zero if it equals the written
+value. The entry words are not erased, because a read returns zero for every
+entry at or above the count. Report and clear are therefore never interleaved,
+which gives the two outcomes that the interface allows. The sequencer shares the
+RAM's write port with the error log, the copy and the offsets, and takes at most
+ten cycles per report with those writes between.
+
+The queue bound follows from the engine. A command reports at most once, and
+the first PI word of a new command is at least 65 host words in, so after each
+of an engine's four ports has reported once, its next report is at least 65
+engine cycles later. The two engines can thus give eight reports within eight
+cycles and then at most about one in 33 cycles, while the sequencer takes one in
+ten. The testbench asserts in every cycle that the queue never overflows and that
+the reports of one engine are at least two cycles apart.
 
 MDIO master
 -----------
