@@ -328,14 +328,15 @@ in its register. The reports of one engine are at least two cycles apart, so a
 register is always free again before its next report. The queue holds eight
 reports of 106 bits in distributed RAM.
 
-A log sequencer takes one report or one TAG_LOG_CLEAR write at a time and works
-on the port's count word. A report reads the count, writes the four entry words
+A log sequencer takes one report or one TAG_LOG_CLEAR write at a time, so a
+report and a clear are never interleaved, and either order gives one of the two
+outcomes that the interface allows. Both work on the port's count word. A report
+reads the count, writes the four entry words
 when the count is below four, and then writes the count plus one, saturating at
 0xFFFF. The count is written last, so an entry becomes valid only with all its
 words in place. A clear reads the count and writes zero if it equals the written
 value. The entry words are not erased, because a read returns zero for every
-entry at or above the count. Report and clear are therefore never interleaved,
-which gives the two outcomes that the interface allows. The sequencer shares the
+entry at or above the count. The sequencer shares the
 RAM's write port with the error log, the copy and the offsets, and takes at most
 ten cycles per report with those writes between.
 
