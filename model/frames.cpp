@@ -98,7 +98,7 @@ ParseResult parse_command_header(const uint8_t* first32, ReadCommand& command) {
 
   if (command.version_type != 0x11)
     return ParseResult::NotCommand;
-  bool flags_ok = (command.flags & 0xF8) == 0 && (command.flags & 3) != 3;
+  bool flags_ok = (command.flags & 3) != 3;
   bool lba_ok = (command.lba >> 48) == 0;
   bool count_ok = command.block_count != 0;
   return flags_ok && lba_ok && count_ok ? ParseResult::Ok : ParseResult::Malformed;

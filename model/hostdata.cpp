@@ -5,7 +5,13 @@
 namespace rrs {
 
 void ReadCommand::set_mode(PiMode mode, bool block_4k) {
-  flags = static_cast<uint8_t>(static_cast<unsigned>(mode) | (block_4k ? 4u : 0u));
+  flags = static_cast<uint8_t>((flags & 0xF8u) | static_cast<unsigned>(mode) | (block_4k ? 4u : 0u));
+}
+
+void ReadCommand::set_volume(unsigned volume) {
+  if (volume >= unsigned(kVolumes))
+    throw std::invalid_argument("volume beyond 31");
+  flags = static_cast<uint8_t>((flags & 7u) | volume << 3);
 }
 
 unsigned block_data_bytes(const ReadCommand& command) {
@@ -128,7 +134,7 @@ std::array<uint8_t, 8> host_pi(const Command& command, uint32_t block) {
   uint64_t lba = fields.lba + block;
   uint16_t guard = block_guard(lba, block_data_bytes(fields));
   uint16_t app_tag = fields.app_tag;
-  uint32_t ref_tag = static_cast<uint32_t>(lba);
+  uint32_t ref_tag = static_cast<uint32_t>(lba) + command.stored_offset.value_or(command.offset);
 
   auto fault = command.block_faults.find(block);
   if (fault != command.block_faults.end()) {
@@ -165,9 +171,17 @@ Bytes output_bytes(const Command& command, uint64_t offset, size_t length) {
                       [&](uint32_t block) {
                         if (mode == PiMode::Insert)
                           return inserted_pi(fields, block);
-                        if (mode == PiMode::Pass)
-                          return host_pi(command, block);
-                        return std::array<uint8_t, 8>{};
+                        if (mode == PiMode::Strip)
+                          return std::array<uint8_t, 8>{};
+
+                        // the initiator's tag replaces the stored one, except in an escape block
+                        std::array<uint8_t, 8> pi = host_pi(command, block);
+                        if (pi[2] == 0xFF && pi[3] == 0xFF)
+                          return pi;
+                        uint32_t ref_tag = static_cast<uint32_t>(fields.lba + block);
+                        for (int k = 0; k < 4; ++k)
+                          pi[4 + k] = static_cast<uint8_t>(ref_tag >> (24 - 8 * k));
+                        return pi;
                       });
 }
 

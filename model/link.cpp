@@ -8,7 +8,7 @@ namespace rrs {
 RequestWords build_request(const ReadRequest& request) {
   uint64_t low = (uint64_t(request.tag) & 0x1FF) | (uint64_t(request.gen & 7) << 9) |
                  (uint64_t(request.epoch & 3) << 12) | (uint64_t(request.pi_present) << 14) |
-                 (uint64_t(request.block_4k) << 15) | (uint64_t(request.words & 0x3F) << 16) |
+                 (uint64_t(request.block_4k) << 15) | (uint64_t(request.words & 0x3F) << 16) | (uint64_t(request.volume & 0x1F) << 22) |
                  ((request.lba & 0xFFFFFFFFull) << 32);
   uint64_t high = ((request.lba >> 32) & 0xFFFF) | (uint64_t(request.offset) << 16);
   high |= uint64_t(crc16_ccitt_field(high, low, 112)) << 48;
@@ -33,11 +33,12 @@ bool parse_request(const RequestWords& words, ReadRequest& request) {
   request.pi_present = (low >> 14) & 1;
   request.block_4k = (low >> 15) & 1;
   request.words = static_cast<uint8_t>((low >> 16) & 0x3F);
+  request.volume = static_cast<uint8_t>((low >> 22) & 0x1F);
   request.lba = (low >> 32) | ((high & 0xFFFF) << 32);
   request.offset = static_cast<uint32_t>(high >> 16);
 
   uint16_t check = static_cast<uint16_t>(high >> 48);
-  bool reserved_zero = ((low >> 22) & 0x3FF) == 0;
+  bool reserved_zero = ((low >> 27) & 0x1F) == 0;
   bool words_ok = request.words >= 1 && request.words <= kChunkWords;
   return check == crc16_ccitt_field(high & 0xFFFFFFFFFFFFull, low, 112) && reserved_zero &&
          words_ok;
@@ -51,6 +52,7 @@ ReadRequest expected_request(const Command& command, uint32_t chunk) {
   request.words = static_cast<uint8_t>(chunk_words(fields, chunk));
   request.lba = fields.lba & 0xFFFFFFFFFFFFull;
   request.offset = chunk * kChunkBytes;
+  request.volume = static_cast<uint8_t>(fields.volume());
   return request;
 }
 

@@ -4,6 +4,7 @@
 #include <cstddef>
 #include <cstdint>
 #include <map>
+#include <optional>
 #include <set>
 #include <string>
 #include <vector>
@@ -28,6 +29,9 @@ constexpr unsigned kPayloadMax = 1482;
 constexpr unsigned kPiBytes = 8;
 constexpr unsigned kMinFrameBytes = 60;     // without FCS
 constexpr uint16_t kEtherType = 0x88B5;
+constexpr int kVolumes = 32;
+constexpr unsigned kTagLogEntries = 4;
+constexpr uint32_t kTagCountLimit = 0xFFFF;
 
 enum class PiMode : uint8_t { Insert = 0, Strip = 1, Pass = 2 };
 
@@ -73,7 +77,9 @@ struct ReadCommand {
 
   PiMode pi_mode() const { return static_cast<PiMode>(flags & 3); }
   bool block_4k() const { return (flags & 4) != 0; }
-  void set_mode(PiMode mode, bool block_4k);
+  unsigned volume() const { return flags >> 3; }
+  void set_mode(PiMode mode, bool block_4k);      // keeps the volume
+  void set_volume(unsigned volume);
 };
 
 enum class ParseResult : uint8_t { Ok, Malformed, NotCommand };
@@ -105,6 +111,8 @@ struct Issue {
 
 struct Command {
   ReadCommand fields;
+  uint32_t offset = 0;                        // offset[volume] as the engine loaded it
+  std::optional<uint32_t> stored_offset;      // offset in the host's reference tags, unset: offset
   std::map<uint32_t, uint8_t> block_faults;   // block index to BlockFault bits
   std::set<uint64_t> ecc_words;               // host stream word with an uncorrectable ECC error
   std::map<uint32_t, std::vector<Issue>> issues;  // chunk index to its issues in order
@@ -145,6 +153,7 @@ struct ReadRequest {
   uint8_t words = 0;
   uint64_t lba = 0;
   uint32_t offset = 0;
+  uint8_t volume = 0;
 };
 
 using RequestWords = std::array<uint16_t, 8>;
@@ -199,6 +208,63 @@ Bytes build_status_frame(uint64_t port_mac, uint64_t initiator_mac, uint16_t cid
 Frame parse_frame(const Bytes& bytes);
 std::string describe_frame(const Bytes& bytes);
 
+// tag-error reports and log
+enum class TagKind : uint8_t { Reference = 1, Application = 2 };
+
+struct TagReport {
+  TagKind kind = TagKind::Reference;
+  uint16_t cid = 0;
+  uint8_t volume = 0;
+  uint16_t block = 0;                         // within the command
+  uint32_t expected = 0;                      // application: tag in bits 15..0, mask in 31..16
+  uint32_t received = 0;
+  std::array<uint32_t, 4> words() const;
+};
+
+bool operator==(const TagReport& a, const TagReport& b);
+bool operator<(const TagReport& a, const TagReport& b);
+
+struct TagLogState {
+  uint32_t count = 0;
+  std::vector<TagReport> entries;             // oldest first, at most four
+  std::array<uint32_t, 16> words() const;     // entry e word w at 4 e + w, zero where not valid
+};
+
+// The possible contents of one port's log. Slot n stands for the port's command n and holds
+// its report for each offset that the command may use (key), with kNoReport where it may
+// give none. The engine serves a port in order, so the reports reach the log in slot order,
+// and a slot below `settled` has reported (or never will) by the time of the observation.
+class TagLog {
+ public:
+  using Variants = std::map<int64_t, std::optional<TagReport>>;
+  static constexpr int64_t kNoReport = -1;
+
+  size_t add(Variants variants);
+  void update(size_t slot, Variants variants);
+  void settle(size_t settled);
+  std::vector<TagLogState> states(size_t settled) const;
+  bool observe_count(size_t settled, uint32_t count);
+  bool observe(size_t settled, const std::array<uint32_t, 17>& count_and_words);
+  void clear(size_t settled, uint32_t value);
+  void reset();
+  size_t slots() const { return slots_.size(); }
+  size_t branches() const { return branches_.size(); }
+
+ private:
+  struct Branch {
+    size_t position = 0;                      // slots taken into account
+    TagLogState state;
+    std::map<size_t, int64_t> choices;        // open slots passed, and the key taken
+  };
+  friend bool operator<(const Branch& a, const Branch& b);
+
+  std::vector<Branch> reach(const Branch& from, size_t low, size_t high, size_t settled) const;
+  std::vector<Branch> reach_all(size_t settled) const;
+
+  std::vector<Variants> slots_;
+  std::vector<Branch> branches_{Branch{}};
+};
+
 // sender
 struct Outcome {
   Status status = Status::Good;
@@ -214,6 +280,7 @@ struct Outcome {
   uint32_t tag_timeouts = 0;
   uint32_t header_errors = 0;
   bool counters_exact = true;
+  std::optional<TagReport> tag_report;        // the block that ended the command on a tag check
 };
 
 Outcome predict(const Command& command, unsigned payload_size);
@@ -281,20 +348,46 @@ class Port {
 
   unsigned open_commands() const { return open_; }
   size_t accepted_count() const { return accepted_.size(); }
+  size_t settled() const { return accepted_.size() - open_; }
+  const Command& command(size_t index) const { return accepted_.at(index).command; }
   Reply reply(size_t index) const;
+  Reply reply(size_t index, uint32_t offset) const;
   const Outcome& outcome(size_t index) const { return accepted_[index].outcome; }
+
+  // reference-tag offsets, written at the SCK edge that takes the write
+  void write_offset(unsigned volume, uint32_t value);
+  uint32_t offset(unsigned volume) const { return offsets_.at(volume); }
+  std::vector<uint32_t> offset_choices(size_t index) const;
+  void choose_offsets(size_t index, const std::vector<uint32_t>& kept);
+  bool may_fail(size_t index) const;
+
+  // tag-error log, settled as it stood when the device sampled
+  TagLog& tag_log() { return tag_log_; }
+  const TagLog& tag_log() const { return tag_log_; }
+  void clear_tag_log(uint32_t value) { tag_log_.clear(settled(), value); }
+  void power_on_reset();
   const std::vector<Rejection>& rejections() const { return rejections_; }
   PortCounters counters() const;
   uint32_t header_errors() const;
   std::vector<ErrlogEntry> errlog() const;
 
  private:
+  struct Choice {
+    uint32_t offset;
+    Outcome outcome;
+  };
+
   struct Entry {
     Command command;
     unsigned payload_size;
     Outcome outcome;
     bool any_prefix;
+    std::vector<Choice> choices;              // first one in command.offset and outcome
+    size_t slot;
   };
+
+  TagLog::Variants variants(const Entry& entry) const;
+  void use_choice(Entry& entry);
 
   int index_;
   uint64_t mac_;
@@ -306,6 +399,8 @@ class Port {
   uint32_t rx_frames_ = 0;
   uint32_t rx_fcs_errors_ = 0;
   uint32_t rx_dropped_ = 0;
+  std::array<uint32_t, kVolumes> offsets_{};
+  TagLog tag_log_;
 };
 
 class Sender {
@@ -316,6 +411,9 @@ class Sender {
   void set_payload_size(unsigned bytes);
   uint32_t header_errors() const;
   std::vector<ErrlogEntry> errlog() const;
+  void write_offset(unsigned volume, uint32_t value);
+  uint32_t offset(unsigned volume) const { return ports_[0].offset(volume); }
+  void power_on_reset();
 
  private:
   std::array<Port, kPorts> ports_;

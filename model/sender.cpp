@@ -60,6 +60,8 @@ ChunkResult play_chunk(const Command& command, uint32_t chunk) {
 struct PiCheck {
   Status status = Status::Good;
   uint32_t detail = 0;
+  uint32_t expected = 0;
+  uint32_t received = 0;
 };
 
 PiCheck check_pi(const Command& command, uint32_t block, uint16_t computed_guard) {
@@ -68,6 +70,7 @@ PiCheck check_pi(const Command& command, uint32_t block, uint16_t computed_guard
   uint16_t app_tag = static_cast<uint16_t>(pi[2] << 8 | pi[3]);
   uint32_t ref_tag = uint32_t(pi[4]) << 24 | uint32_t(pi[5]) << 16 | uint32_t(pi[6]) << 8 | pi[7];
   const ReadCommand& fields = command.fields;
+  uint32_t stored_tag = static_cast<uint32_t>(fields.lba + block) + command.offset;
 
   PiCheck check;
   if (app_tag == 0xFFFF)
@@ -79,9 +82,13 @@ PiCheck check_pi(const Command& command, uint32_t block, uint16_t computed_guard
   } else if ((app_tag ^ fields.app_tag) & fields.app_mask) {
     check.status = Status::AppTag;
     check.detail = uint32_t(app_tag) << 16;
-  } else if (ref_tag != static_cast<uint32_t>(fields.lba + block)) {
+    check.expected = uint32_t(fields.app_mask) << 16 | fields.app_tag;
+    check.received = app_tag;
+  } else if (ref_tag != stored_tag) {
     check.status = Status::RefTag;
     check.detail = ref_tag;
+    check.expected = stored_tag;
+    check.received = ref_tag;
   }
   return check;
 }
@@ -145,6 +152,16 @@ Outcome predict(const Command& command, unsigned payload_size) {
       if (check.status != Status::Good) {
         outcome.status = check.status;
         outcome.detail = check.detail;
+        if (check.status != Status::Guard) {
+          TagReport report;
+          report.kind = check.status == Status::RefTag ? TagKind::Reference : TagKind::Application;
+          report.cid = fields.cid;
+          report.volume = static_cast<uint8_t>(fields.volume());
+          report.block = static_cast<uint16_t>(block);
+          report.expected = check.expected;
+          report.received = check.received;
+          outcome.tag_report = report;
+        }
         outcome.good_bytes = static_cast<uint32_t>(block * output_block);
         end_position = start + host_block - kPiBytes;
         ended = true;
@@ -254,13 +271,19 @@ Offered Port::offer_frame(const Bytes& frame, bool link_up, const Command* fault
     return Offered::Rejected;
   }
 
+  // the host's tags are fixed at acceptance, and a later offset write changes only the check
   Entry entry;
   if (faults)
     entry.command = *faults;
   entry.command.fields = fields;
+  entry.command.offset = offsets_[fields.volume()];
+  if (!entry.command.stored_offset)
+    entry.command.stored_offset = entry.command.offset;
   entry.payload_size = payload_size_;
   entry.outcome = predict(entry.command, payload_size_);
   entry.any_prefix = false;
+  entry.choices = {{entry.command.offset, entry.outcome}};
+  entry.slot = tag_log_.add(variants(entry));
   accepted_.push_back(entry);
   ++open_;
   return Offered::Accepted;
@@ -270,6 +293,75 @@ void Port::note_closed(unsigned count, uint64_t status_end) {
   unsigned closed = count > open_ ? open_ : count;
   open_ -= closed;
   closing_.insert(closing_.end(), closed, status_end);
+  tag_log_.settle(settled());
+}
+
+// offsets and tag log
+
+TagLog::Variants Port::variants(const Entry& entry) const {
+  TagLog::Variants result;
+  for (const Choice& choice : entry.choices)
+    result[choice.offset] = choice.outcome.tag_report;
+  if (entry.any_prefix)
+    result[TagLog::kNoReport] = std::nullopt;
+  return result;
+}
+
+void Port::use_choice(Entry& entry) {
+  entry.command.offset = entry.choices.front().offset;
+  if (!entry.any_prefix)
+    entry.outcome = entry.choices.front().outcome;
+}
+
+// a command open at the write may use either value, so it gains the new one as a choice
+void Port::write_offset(unsigned volume, uint32_t value) {
+  offsets_.at(volume) = value;
+  for (size_t index = settled(); index < accepted_.size(); ++index) {
+    Entry& entry = accepted_[index];
+    if (entry.command.fields.volume() != volume)
+      continue;
+    bool known = false;
+    for (const Choice& choice : entry.choices)
+      known = known || choice.offset == value;
+    if (known)
+      continue;
+    Command command = entry.command;
+    command.offset = value;
+    entry.choices.push_back({value, predict(command, entry.payload_size)});
+    tag_log_.update(entry.slot, variants(entry));
+  }
+}
+
+std::vector<uint32_t> Port::offset_choices(size_t index) const {
+  std::vector<uint32_t> result;
+  for (const Choice& choice : accepted_.at(index).choices)
+    result.push_back(choice.offset);
+  return result;
+}
+
+void Port::choose_offsets(size_t index, const std::vector<uint32_t>& kept) {
+  Entry& entry = accepted_.at(index);
+  std::vector<Choice> remaining;
+  for (const Choice& choice : entry.choices)
+    if (std::find(kept.begin(), kept.end(), choice.offset) != kept.end())
+      remaining.push_back(choice);
+  if (remaining.empty())
+    throw std::invalid_argument("no offset choice left for the command");
+  entry.choices = std::move(remaining);
+  use_choice(entry);
+  tag_log_.update(entry.slot, variants(entry));
+}
+
+bool Port::may_fail(size_t index) const {
+  for (const Choice& choice : accepted_.at(index).choices)
+    if (choice.outcome.status != Status::Good)
+      return true;
+  return false;
+}
+
+void Port::power_on_reset() {
+  offsets_.fill(0);
+  tag_log_.reset();
 }
 
 // link loss or transmit reset, timing decides which frames and errors came first
@@ -283,25 +375,39 @@ void Port::end_command(size_t index, Status status) {
   outcome.ref_tag_errors = 0;
   outcome.app_tag_errors = 0;
   outcome.counters_exact = false;
+  outcome.tag_report.reset();
   entry.any_prefix = true;
+  tag_log_.update(entry.slot, variants(entry));
 }
 
 Reply Port::reply(size_t index) const {
+  return reply(index, accepted_.at(index).command.offset);
+}
+
+Reply Port::reply(size_t index, uint32_t offset) const {
   const Entry& entry = accepted_.at(index);
   const ReadCommand& fields = entry.command.fields;
+  const Choice* choice = nullptr;
+  for (const Choice& own : entry.choices)
+    if (own.offset == offset)
+      choice = &own;
+  if (!choice)
+    throw std::invalid_argument("reply for an offset that the command cannot use");
+
   Reply reply;
   reply.command = entry.command;
+  reply.command.offset = offset;
   reply.payload_size = entry.payload_size;
-  reply.outcome = entry.outcome;
+  reply.outcome = entry.any_prefix ? entry.outcome : choice->outcome;
   reply.any_prefix = entry.any_prefix;
 
   // frames that would be committed had the command not been ended from outside
-  Outcome own = entry.any_prefix ? predict(entry.command, entry.payload_size) : entry.outcome;
+  const Outcome& own = choice->outcome;
   uint64_t total = output_stream_bytes(fields);
   for (uint32_t sequence = 0; sequence < own.data_frames; ++sequence) {
     uint64_t offset = uint64_t(sequence) * entry.payload_size;
     uint64_t length = total - offset < entry.payload_size ? total - offset : entry.payload_size;
-    Bytes payload = output_bytes(entry.command, offset, length);
+    Bytes payload = output_bytes(reply.command, offset, length);
     bool last = own.status == Status::Good && offset + length == total;
     reply.data_frames.push_back(build_data_frame(mac_, fields.initiator_mac, fields.cid,
                                                  static_cast<uint32_t>(offset), payload.data(),
@@ -309,8 +415,8 @@ Reply Port::reply(size_t index) const {
                                                  static_cast<uint16_t>(sequence), last));
   }
   reply.status_frame = build_status_frame(mac_, fields.initiator_mac, fields.cid,
-                                          entry.outcome.status, entry.outcome.good_bytes,
-                                          entry.outcome.detail);
+                                          reply.outcome.status, reply.outcome.good_bytes,
+                                          reply.outcome.detail);
   return reply;
 }
 
@@ -375,6 +481,16 @@ uint32_t Sender::header_errors() const {
   for (const Port& port : ports_)
     count += port.header_errors();
   return count;
+}
+
+void Sender::write_offset(unsigned volume, uint32_t value) {
+  for (Port& port : ports_)
+    port.write_offset(volume, value);
+}
+
+void Sender::power_on_reset() {
+  for (Port& port : ports_)
+    port.power_on_reset();
 }
 
 std::vector<ErrlogEntry> Sender::errlog() const {

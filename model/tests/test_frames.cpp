@@ -235,10 +235,21 @@ TEST(command_parse_rules) {
           rrs::ParseResult::Ok);
   }
 
-  // each MALFORMED case
-  for (int bit = 3; bit < 8; bit++)
-    CHECK(rrs::parse_command_header(transport_header(0x11, uint8_t(1u << bit), 0, 1).data(),
+  // bits 7 to 3 carry the volume
+  for (unsigned volume = 0; volume < 32; volume++) {
+    for (uint8_t mode : {0x00, 0x01, 0x06}) {
+      uint8_t flags = uint8_t(volume << 3 | mode);
+      CHECK(rrs::parse_command_header(transport_header(0x11, flags, 0, 1).data(), parsed) ==
+            rrs::ParseResult::Ok);
+      CHECK_EQ(parsed.flags, flags);
+      CHECK_EQ(parsed.volume(), volume);
+      CHECK_EQ(static_cast<unsigned>(parsed.pi_mode()), mode & 3u);
+    }
+    CHECK(rrs::parse_command_header(transport_header(0x11, uint8_t(volume << 3 | 3), 0, 1).data(),
                                     parsed) == rrs::ParseResult::Malformed);
+  }
+
+  // each MALFORMED case
   CHECK(rrs::parse_command_header(transport_header(0x11, 0x03, 0, 1).data(), parsed) ==
         rrs::ParseResult::Malformed);
   CHECK(rrs::parse_command_header(transport_header(0x11, 0x07, 0, 1).data(), parsed) ==
@@ -262,7 +273,7 @@ TEST(command_malformed_through_port) {
     uint64_t lba;
     uint16_t blocks;
   };
-  const Case cases[] = {{0x08, 0, 1}, {0x80, 0, 1}, {0x03, 0, 1}, {0x00, 1ull << 48, 1},
+  const Case cases[] = {{0xFB, 0, 1}, {0x83, 0, 1}, {0x03, 0, 1}, {0x00, 1ull << 48, 1},
                         {0x00, 1ull << 63, 1}, {0x00, 0, 0}};
   rrs::Port port(4, port_mac);
   uint16_t cid = 0x300;

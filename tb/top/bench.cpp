@@ -101,6 +101,135 @@ void Bench::set_payload_size(unsigned bytes) {
   model.set_payload_size(bytes);
 }
 
+// offsets
+
+void Bench::write_offset(unsigned volume, uint32_t value) {
+  if (volume >= unsigned(rrs::kVolumes)) {
+    TB_ERROR("REF_OFFSET write to volume %u", volume);
+    return;
+  }
+  offsets_written_.insert(volume);
+  bool done = false;
+  spi.transfer(false, uint16_t(reg::kRefOffset + volume), value, [&](uint32_t) { done = true; }, 56,
+               [this, volume, value] {
+                 model.write_offset(volume, value);
+                 for (int port = 0; port < 8; ++port) update_may_stop(port);
+               });
+  if (!kernel.run_until([&] { return done; }, kernel.now() + 50 * kUs))
+    TB_ERROR("SPI write of REF_OFFSET[%u] did not finish", volume);
+}
+
+bool Bench::check_offset(unsigned volume) {
+  uint32_t value = read(uint16_t(reg::kRefOffset + volume));
+  if (value == model.offset(volume)) return true;
+  TB_ERROR("REF_OFFSET[%u] reads 0x%08x, expected 0x%08x", volume, value, model.offset(volume));
+  return false;
+}
+
+void Bench::update_may_stop(int port) {
+  const rrs::Port& model_port = model.port(port);
+  for (size_t index = model_port.settled(); index < model_port.accepted_count(); ++index)
+    if (model_port.may_fail(index)) shelf.may_stop(port, index);
+}
+
+// A command open at an offset write has one reply per offset it may use. The frames
+// that match narrow the choice, so the rest of the command follows the value the device took.
+void Bench::follow_offset(int port, Expected& expected, const rrs::Bytes& bytes) {
+  rrs::Port& model_port = model.port(port);
+  std::vector<uint32_t> choices = model_port.offset_choices(expected.index);
+  if (choices.size() < 2) return;
+
+  std::vector<uint32_t> kept;
+  for (uint32_t offset : choices) {
+    rrs::Reply reply = model_port.reply(expected.index, offset);
+    bool data = expected.next_data < reply.data_frames.size() && bytes == reply.data_frames[expected.next_data];
+    bool status = bytes == reply.status_frame &&
+                  (expected.next_data == reply.data_frames.size() || reply.any_prefix);
+    if (data || status) kept.push_back(offset);
+  }
+  if (kept.empty() || kept.size() == choices.size()) return;
+  model_port.choose_offsets(expected.index, kept);
+  expected.reply.reset();
+  if (Log::get().verbose())
+    TB_INFO("port %d command %zu took offset 0x%08x", port, expected.index, kept.front());
+}
+
+// tag-error logs
+
+std::vector<uint32_t> Bench::tag_counts(int port) const {
+  const rrs::Port& model_port = model.port(port);
+  std::vector<uint32_t> counts;
+  for (const rrs::TagLogState& state : model_port.tag_log().states(model_port.settled()))
+    counts.push_back(state.count);
+  counts.erase(std::unique(counts.begin(), counts.end()), counts.end());
+  return counts;
+}
+
+namespace {
+
+std::string count_list(const std::vector<uint32_t>& counts) {
+  std::string text;
+  for (uint32_t count : counts) text += (text.empty() ? "" : " or ") + std::to_string(count);
+  return text.empty() ? "nothing" : text;
+}
+
+}  // namespace
+
+// the settled commands are taken before the read, since a status seen during it may be later
+uint32_t Bench::read_tag_count(int port) {
+  rrs::Port& model_port = model.port(port);
+  size_t settled = model_port.settled();
+  uint32_t value = read(reg::tag_log(port, reg::kTagLogCount));
+  if (!model_port.tag_log().observe_count(settled, value))
+    TB_ERROR("port %d TAG_LOG_COUNT reads %u, expected %s", port, value,
+             count_list(tag_counts(port)).c_str());
+  return value;
+}
+
+// The count is read before and after the entries. The count moves only once an entry is
+// whole, so two equal counts show that no entry changed between them.
+bool Bench::expect_tag_log(int port) {
+  rrs::Port& model_port = model.port(port);
+  std::array<uint32_t, 17> seen{};
+  for (int attempt = 0; attempt < 4; ++attempt) {
+    size_t settled = model_port.settled();
+    seen[0] = read(reg::tag_log(port, reg::kTagLogCount));
+    for (unsigned word = 0; word < 16; ++word)
+      seen[1 + word] = read(reg::tag_log(port, uint16_t(reg::tag_entry(word / 4, word % 4))));
+    uint32_t after = read(reg::tag_log(port, reg::kTagLogCount));
+    if (after != seen[0]) continue;
+    if (model_port.tag_log().observe(settled, seen)) return true;
+
+    TB_ERROR("port %d tag-error log differs from every state the model allows, count %u", port, seen[0]);
+    for (unsigned entry = 0; entry < rrs::kTagLogEntries; ++entry)
+      TB_ERROR("  entry %u read   %08x %08x %08x %08x", entry, seen[1 + 4 * entry], seen[2 + 4 * entry],
+               seen[3 + 4 * entry], seen[4 + 4 * entry]);
+    for (const rrs::TagLogState& state : model_port.tag_log().states(settled)) {
+      std::array<uint32_t, 16> words = state.words();
+      TB_ERROR("  allowed count %u", state.count);
+      for (unsigned entry = 0; entry < rrs::kTagLogEntries; ++entry)
+        TB_ERROR("  entry %u model  %08x %08x %08x %08x", entry, words[4 * entry], words[4 * entry + 1],
+                 words[4 * entry + 2], words[4 * entry + 3]);
+    }
+    return false;
+  }
+  TB_ERROR("port %d TAG_LOG_COUNT moved during each of four reads of the log", port);
+  return false;
+}
+
+void Bench::clear_tag_log(int port, uint32_t count) {
+  bool done = false;
+  spi.transfer(false, reg::tag_log(port, reg::kTagLogClear), count, [&](uint32_t) { done = true; }, 56,
+               [this, port, count] { model.port(port).clear_tag_log(count); });
+  if (!kernel.run_until([&] { return done; }, kernel.now() + 50 * kUs))
+    TB_ERROR("SPI write of port %d TAG_LOG_CLEAR did not finish", port);
+}
+
+void Bench::note_power_on_reset() {
+  model.power_on_reset();
+  offsets_written_.clear();
+}
+
 bool Bench::wait_link_up(Time limit) {
   Time end = kernel.now() + limit;
   if (!kernel.run_until([&] { return shelf.link_up(); }, end)) {
@@ -125,6 +254,7 @@ bool Bench::bring_up() {
     return false;
   }
   write(reg::kPhyReset, 0);
+  release11_ = (read(reg::kVersion) >> 16) >= reg::kRelease11;
 
   // own addresses, so frames for the reset value are filtered out
   for (int port = 0; port < 8; ++port) {
@@ -231,8 +361,8 @@ void Bench::decide(Submitted& submitted) {
     Expected expected;
     expected.index = submitted.index;
     board.accepted.push_back(std::move(expected));
-    const rrs::Outcome& outcome = model_port.outcome(submitted.index);
-    shelf.add_command(port, submitted.command, outcome.status != rrs::Status::Good);
+    // the model's copy carries the offsets that the host's tags were stored with
+    shelf.add_command(port, model_port.command(submitted.index), model_port.may_fail(submitted.index));
   } else if (submitted.offered == rrs::Offered::Rejected) {
     board.rejections.push_back(model_port.rejections().back());
   }
@@ -354,6 +484,7 @@ void Bench::on_frame(int port, const rrs::Bytes& bytes, Time start, Time end) {
   for (;;) {
     if (board.cursor >= board.accepted.size()) break;
     Expected& expected = board.accepted[board.cursor];
+    follow_offset(port, expected, bytes);
     if (!expected.reply) expected.reply = model_port.reply(expected.index);
     const rrs::Reply& reply = *expected.reply;
 
@@ -732,11 +863,24 @@ bool Bench::check_errlog() {
   return true;
 }
 
+// every offset written and every port's log, where the image has them
+bool Bench::check_tag_logs() {
+  if (!release11_) {
+    Log::get().note_unchecked("reference-tag offsets and tag-error logs (VERSION below 0x0002)");
+    return true;
+  }
+  bool ok = true;
+  for (unsigned volume : offsets_written_) ok = check_offset(volume) && ok;
+  for (int port = 0; port < 8; ++port) ok = expect_tag_log(port) && ok;
+  return ok;
+}
+
 bool Bench::final_check() {
   kernel.run_for(5 * kUs);
   if (!quiet()) TB_ERROR("replies still outstanding at the final check");
   check_counters();
   check_errlog();
+  check_tag_logs();
   TB_INFO("SPI: MISO stable %.1f ns before the sampling edge at worst", spi.worst_setup_ns());
   for (const auto& item : Log::get().unchecked()) TB_INFO("not checked: %s", item.c_str());
   return Log::get().errors() == 0;

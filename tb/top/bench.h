@@ -5,6 +5,7 @@
 #include <map>
 #include <memory>
 #include <optional>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -40,6 +41,7 @@ constexpr uint16_t kErrlogEntry1 = 0x022;
 constexpr uint16_t kErrlogEntry2 = 0x023;
 constexpr uint16_t kErrlogPop = 0x024;
 constexpr uint16_t kErrlogOverflows = 0x025;
+constexpr uint16_t kRefOffset = 0x040;         // + volume
 
 constexpr uint16_t port(int index, uint16_t offset) { return uint16_t(0x100 + 0x20 * index + offset); }
 constexpr uint16_t kMacLow = 0x00;
@@ -49,7 +51,13 @@ constexpr uint16_t kPortStatus = 0x03;
 constexpr uint16_t kRxFrames = 0x08;            // first of the 18 port counters
 constexpr uint16_t kTxDropped = 0x19;
 
+constexpr uint16_t tag_log(int index, uint16_t offset) { return uint16_t(0x200 + 0x20 * index + offset); }
+constexpr uint16_t kTagLogCount = 0x00;
+constexpr uint16_t kTagLogClear = 0x01;
+constexpr uint16_t tag_entry(unsigned entry, unsigned word) { return uint16_t(0x10 + 4 * entry + word); }
+
 constexpr uint32_t kIdValue = 0x52525331;
+constexpr uint32_t kRelease11 = 0x0002;         // VERSION bits 31..16
 }  // namespace reg
 
 struct BenchOptions {
@@ -87,6 +95,19 @@ class Bench {
   void write_partial(uint16_t address, uint32_t data, unsigned bits);
   bool wait_link_up(Time limit);
   void set_payload_size(unsigned bytes);
+
+  // reference-tag offsets, written at the 56th SCK edge into the model too
+  void write_offset(unsigned volume, uint32_t value);
+  bool check_offset(unsigned volume);            // REF_OFFSET read back against the model
+
+  // tag-error logs, compared with every state that the model allows and narrowed to the one read
+  uint32_t read_tag_count(int port);
+  bool expect_tag_log(int port);                 // count and all 16 entry words
+  void clear_tag_log(int port, uint32_t count);  // TAG_LOG_CLEAR, either order with a report in flight
+  std::vector<uint32_t> tag_counts(int port) const;
+  // a power-on reset of the device was seen: model offsets and logs back to zero
+  void note_power_on_reset();
+  bool release11() const { return release11_; }
 
   // commands
   rrs::Command command(rrs::PiMode mode, bool block_4k, uint64_t lba, uint16_t blocks,
@@ -193,6 +214,9 @@ class Bench {
   void track_resets(const Pins& before);
   bool check_counters();
   bool check_errlog();
+  bool check_tag_logs();
+  void follow_offset(int port, Expected& expected, const rrs::Bytes& bytes);
+  void update_may_stop(int port);
 
   std::array<uint64_t, 8> macs_{};
   std::array<Board, 8> boards_;
@@ -217,6 +241,8 @@ class Bench {
   unsigned expected_losses_ = 0;
   unsigned expected_framing_ = 0;
   unsigned expected_retrains_ = 0;
+  bool release11_ = false;
+  std::set<unsigned> offsets_written_;
 };
 
 }  // namespace tb

@@ -13,14 +13,15 @@ constexpr size_t kShuffleWindow = 32;
 
 bool same_fields(const rrs::ReadRequest& a, const rrs::ReadRequest& b) {
   return a.pi_present == b.pi_present && a.block_4k == b.block_4k && a.words == b.words &&
-         a.lba == b.lba && a.offset == b.offset;
+         a.lba == b.lba && a.offset == b.offset && a.volume == b.volume;
 }
 
 std::string request_text(const rrs::ReadRequest& r) {
   char text[160];
-  std::snprintf(text, sizeof text, "tag %u.%u gen %u epoch %u pi %d 4k %d words %u lba 0x%llx offset %u",
+  std::snprintf(text, sizeof text,
+                "tag %u.%u gen %u epoch %u pi %d 4k %d words %u lba 0x%llx offset %u volume %u",
                 r.tag >> 6, r.tag & 63, r.gen, r.epoch, r.pi_present, r.block_4k, r.words,
-                static_cast<unsigned long long>(r.lba), r.offset);
+                static_cast<unsigned long long>(r.lba), r.offset, r.volume);
   return text;
 }
 
@@ -60,6 +61,10 @@ Time Shelf::first_chunk_sent(int port, size_t command) const {
 
 void Shelf::end_command(int port, size_t index) {
   if (index < ports_[port].ended.size()) ports_[port].ended[index] = true;
+}
+
+void Shelf::may_stop(int port, size_t index) {
+  if (index < ports_[port].may_stop.size()) ports_[port].may_stop[index] = true;
 }
 
 // transmit side

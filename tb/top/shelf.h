@@ -73,6 +73,7 @@ class Shelf {
   // the accepted commands of each port, in order, as the model holds them
   void add_command(int port, const rrs::Command& command, bool may_stop);
   void end_command(int port, size_t index);  // no more reads expected for it
+  void may_stop(int port, size_t index);     // an offset write may now fail it early
 
   // link state as seen from the controller
   bool link_up() const { return state_ == State::Up; }

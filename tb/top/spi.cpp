@@ -16,9 +16,10 @@ SpiMaster::SpiMaster(Kernel& kernel) : kernel_(kernel) {
 }
 
 void SpiMaster::transfer(bool read, uint16_t address, uint32_t data,
-                         std::function<void(uint32_t)> done, unsigned bits) {
+                         std::function<void(uint32_t)> done, unsigned bits,
+                         std::function<void()> taken) {
   uint64_t mosi = (uint64_t(read) << 55) | (uint64_t(address & 0x7FFF) << 40) | data;
-  queue_.push_back(Transfer{mosi, read, bits, std::move(done)});
+  queue_.push_back(Transfer{mosi, read, bits, std::move(done), std::move(taken)});
   if (!active_) begin();
 }
 
@@ -43,7 +44,10 @@ void SpiMaster::rise(unsigned bit) {
     if (setup < worst_setup_) worst_setup_ = setup;
   }
   pins.spi_sck = 1;
-  if (bit + 1 == kBits) last_write_edge_ = kernel_.now();
+  if (bit + 1 == kBits) {
+    last_write_edge_ = kernel_.now();
+    if (current_.taken) current_.taken();
+  }
   kernel_.after(kPeriod / 2, [this, bit] { fall(bit); });
 }
 

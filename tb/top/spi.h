@@ -12,9 +12,9 @@ class SpiMaster {
  public:
   explicit SpiMaster(Kernel& kernel);
 
-  // bits below 56 end the transaction early
+  // bits below 56 end the transaction early, taken runs at the 56th rising edge
   void transfer(bool read, uint16_t address, uint32_t data, std::function<void(uint32_t)> done,
-                unsigned bits = 56);
+                unsigned bits = 56, std::function<void()> taken = nullptr);
   bool busy() const { return active_ || !queue_.empty(); }
   double worst_setup_ns() const { return worst_setup_ / 1000.0; }
   Time last_write_edge() const { return last_write_edge_; }
@@ -27,6 +27,7 @@ class SpiMaster {
     bool read;
     unsigned bits;
     std::function<void(uint32_t)> done;
+    std::function<void()> taken;
   };
 
   void begin();
