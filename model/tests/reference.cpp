@@ -67,6 +67,11 @@ std::array<uint8_t, 8> pi_bytes(const Pi& pi) {
           static_cast<uint8_t>(pi.ref_tag >> 8),  static_cast<uint8_t>(pi.ref_tag)};
 }
 
+Bytes pi_bytes_vector(const Pi& pi) {
+  std::array<uint8_t, 8> bytes = pi_bytes(pi);
+  return Bytes(bytes.begin(), bytes.end());
+}
+
 unsigned data_bytes(const rrs::Command& command) { return (command.fields.flags & 4) ? 4096 : 512; }
 
 Pi computed_pi(const rrs::Command& command, uint32_t block) {
@@ -76,8 +81,13 @@ Pi computed_pi(const rrs::Command& command, uint32_t block) {
           static_cast<uint32_t>(lba)};
 }
 
+uint32_t stored_offset(const rrs::Command& command) {
+  return command.stored_offset ? *command.stored_offset : command.offset;
+}
+
 Pi sent_pi(const rrs::Command& command, uint32_t block) {
   Pi pi = computed_pi(command, block);
+  pi.ref_tag += stored_offset(command);
   auto fault = command.block_faults.find(block);
   if (fault == command.block_faults.end()) return pi;
   uint16_t mask = command.fields.app_mask;
@@ -112,7 +122,9 @@ Bytes output_stream(const rrs::Command& command) {
       auto pi = pi_bytes(computed_pi(command, block));
       stream.insert(stream.end(), pi.begin(), pi.end());
     } else if (mode == 2) {
-      auto pi = pi_bytes(sent_pi(command, block));
+      Pi sent = sent_pi(command, block);
+      if (sent.app_tag != 0xFFFF) sent.ref_tag = computed_pi(command, block).ref_tag;
+      auto pi = pi_bytes(sent);
       stream.insert(stream.end(), pi.begin(), pi.end());
     }
   }

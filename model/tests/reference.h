@@ -28,8 +28,10 @@ struct Pi {
 };
 
 std::array<uint8_t, 8> pi_bytes(const Pi& pi);
+Bytes pi_bytes_vector(const Pi& pi);
 unsigned data_bytes(const rrs::Command& command);
 Pi computed_pi(const rrs::Command& command, uint32_t block);
+uint32_t stored_offset(const rrs::Command& command);
 Pi sent_pi(const rrs::Command& command, uint32_t block);
 Bytes host_stream(const rrs::Command& command);
 Bytes output_stream(const rrs::Command& command);
