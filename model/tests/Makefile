@@ -16,6 +16,10 @@ all: $(PROGRAM)
 run: $(PROGRAM)
 	$(PROGRAM)
 
+# planted model faults, each of which must fail a test
+faults:
+	$(TESTS_DIR)/faults.sh $(BUILD)/faults
+
 # the model's own makefile decides whether the library is stale
 $(LIBRARY): FORCE
 	$(MAKE) -C $(MODEL_DIR) BUILD=$(BUILD)
@@ -34,4 +38,4 @@ clean:
 
 FORCE:
 
-.PHONY: all run clean FORCE
+.PHONY: all run faults clean FORCE
