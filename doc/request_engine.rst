@@ -32,8 +32,7 @@ The verdict is taken at the last word, in this order.
      - dropped, ``rx_dropped``
    * - first transport byte other than 0x11
      - dropped, ``rx_dropped``
-   * - PI mode 3, a flag bit 7 to 3 set, LBA bit 63 to 48 set, or block
-       count zero
+   * - PI mode 3, LBA bit 63 to 48 set, or block count zero
      - rejected with MALFORMED
    * - ``link_up`` low, CONTROL bit 0 clear, or the port's accept bit clear
      - rejected with PATH_DOWN
