@@ -8,7 +8,8 @@ namespace rrs {
 RequestWords build_request(const ReadRequest& request) {
   uint64_t low = (uint64_t(request.tag) & 0x1FF) | (uint64_t(request.gen & 7) << 9) |
                  (uint64_t(request.epoch & 3) << 12) | (uint64_t(request.pi_present) << 14) |
-                 (uint64_t(request.block_4k) << 15) | (uint64_t(request.words & 0x3F) << 16) | (uint64_t(request.volume & 0x1F) << 22) |
+                 (uint64_t(request.block_4k) << 15) | (uint64_t(request.words & 0x3F) << 16) |
+                 (uint64_t(request.volume & 0x1F) << 22) |
                  ((request.lba & 0xFFFFFFFFull) << 32);
   uint64_t high = ((request.lba >> 32) & 0xFFFF) | (uint64_t(request.offset) << 16);
   high |= uint64_t(crc16_ccitt_field(high, low, 112)) << 48;
