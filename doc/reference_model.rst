@@ -41,9 +41,13 @@ has LBA ``LBA + i``, so the data depends only on the volume address and two
 commands that read the same block see the same data.
 
 In the verify modes every block is followed by its PI field: the guard over
-the block's data, the command's application tag and the low 32 bits of
-``LBA + i``. A fault can be set per block in ``Command::block_faults``. The
-faults can be combined.
+the block's data, the command's application tag and the stored reference tag
+``low32(LBA + i) + stored_offset`` (modulo 2^32). ``Command::stored_offset``
+is the offset that the host's data was written with. When it is unset the
+port fills it in at acceptance with the offset of the command's volume at
+that moment, so a correctly configured volume passes and a later offset
+write changes only the check. A fault can be set per block in
+``Command::block_faults``. The faults can be combined.
 
 .. list-table:: Block faults
    :header-rows: 1
@@ -63,7 +67,8 @@ faults can be combined.
      - reference tag XOR 1
    * - 0x8
      - ``kFaultEscape``
-     - application tag 0xFFFF, which disables every check of the block
+     - application tag 0xFFFF, which disables every check of the block and
+       the rewrite of its reference tag
 
 ``Command::ecc_words`` lists host stream words (byte offset / 8) that the
 engine is to find uncorrectable. The host data itself is unchanged, so a
@@ -131,10 +136,18 @@ events:
 
 Within a block ECC comes first, then the guard, the application tag and the
 reference tag, and a block with the application tag 0xFFFF is not checked.
-Insert mode has no PI checks. For ECC and the PI checks the good bytes are
-the output bytes of the blocks before the failing block. For RETRIES they are
-the output bytes of the blocks whose host bytes all lie before the failed
-chunk.
+The reference tag is checked against ``low32(LBA + i) + offset`` (modulo
+2^32), where ``Command::offset`` is the offset of the command's volume as
+the engine loaded it. A REF_TAG status reports the received tag in its
+detail. Insert mode has no PI checks and writes ``low32(LBA + i)`` whatever
+the offset. In verify-and-pass mode the outgoing PI word keeps the received
+guard and application tag and carries ``low32(LBA + i)`` as its reference
+tag, except in an escape block, whose PI word leaves as received. With
+volume 0 and an offset of zero the output is exactly that of release 1.0.
+
+For ECC and the PI checks the good bytes are the output bytes of the blocks
+before the failing block. For RETRIES they are the output bytes of the
+blocks whose host bytes all lie before the failed chunk.
 
 A data frame is committed when its payload ends at or before the good
 bytes. A command that succeeds therefore sends ``ceil(S / P)`` frames for an
@@ -144,10 +157,14 @@ frame number modulo 65,536.
 
 The parser's checks are applied in this order: MALFORMED, then PATH_DOWN
 while the caller says that the link is down, then TABLE_FULL while 32
-accepted commands are open. A command is malformed when its flags have bit 3
-to 7 set or PI mode 3, its LBA has any of bits 63 to 48 set, or its block
-count is zero. A frame whose first transport byte is not 0x11 gets no reply
-and counts in both RX_FRAMES and RX_DROPPED. The MAC filter drops frames
+accepted commands are open. A command is malformed when its flags have PI
+mode 3, its LBA has any of bits 63 to 48 set, or its block count is zero.
+Flags bits 7 to 3 carry the volume (0 to 31), which the read requests carry
+in bits 26 to 22. A release 1.0 image answers a command with any of these
+bits set with MALFORMED. The model predicts only the release 1.1 answer, so a
+test that sends a non-zero volume fails on a release 1.0 image. A frame whose
+first transport byte is not 0x11 gets no reply and counts in both RX_FRAMES
+and RX_DROPPED. The MAC filter drops frames
 outside 64 to 1,518 bytes (RX_DROPPED), then frames with a bad FCS
 (RX_FCS_ERRORS), then frames for another address or EtherType (RX_DROPPED).
 The parser rejects commands with PATH_DOWN while the CONTROL or PORT_CONTROL
@@ -219,11 +236,90 @@ API
      - expected frames of an accepted command, and of the rejections
    * - ``Port::counters()``, ``Port::errlog()``, ``Sender::header_errors()``
      - expected counters and error log entries
+   * - ``Port::write_offset``, ``Sender::write_offset``, ``offset(volume)``
+     - the offset table, and the choices of the commands open at a write
+   * - ``Port::offset_choices``, ``reply(index, offset)``,
+       ``choose_offsets``, ``may_fail``
+     - the values an open command may use, and the reply of each
+   * - ``Port::tag_log()``, ``Port::settled()``, ``Port::clear_tag_log``
+     - the possible tag-error log states, and a clear
 
 ``Port`` and ``Sender`` take the port MAC addresses (reset value
 02:00:00:00:00:0n) and P through ``set_mac`` and ``set_payload_size``. P is
 captured when a command is accepted, and values outside 256 to 1,482 are
 ignored, as in the PAYLOAD_SIZE register.
+
+Reference-tag offsets
+---------------------
+
+Each ``Port`` holds the 32 offsets, zero after construction and after
+``power_on_reset``. ``Sender::write_offset`` writes one volume's offset on
+every port, and the caller must call it at the SCK edge that takes the
+REF_OFFSET write. A command accepted after that call uses the new value. A
+command that is still open at the call may use either value, but one value
+for all its blocks, so it then holds one choice per value. ``reply(index,
+offset)`` gives the reply for one choice, ``choose_offsets`` keeps the
+choices that the device has shown, and ``may_fail`` tells whether any
+choice ends the command early. Until a choice is made, ``reply(index)``,
+the outcome and the counters follow the first choice, which is the value
+the command had at acceptance.
+
+Tag-error log
+-------------
+
+A command whose first failing check is the application or the reference tag
+gives one report, in ``Outcome::tag_report``. Guard and ECC errors give
+none. The report fills the four words of a log entry as below.
+
+.. list-table:: Tag-error log entry
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - bits 15 to 0 command id, bits 20 to 16 volume, bits 25 to 24 kind
+       (1 reference tag, 2 application tag)
+   * - 1
+     - bits 15 to 0 block index within the command
+   * - 2
+     - expected tag: ``low32(LBA + i) + offset`` for the reference tag, or
+       the command's application tag in bits 15 to 0 and its mask in bits 31
+       to 16
+   * - 3
+     - received tag: 32 bits for the reference tag, bits 15 to 0 for the
+       application tag
+
+A port's ``TagLog`` holds every state that the device's log may be in,
+because a report can meet a read or a clear in either order. The engine
+serves a port's commands in order, so the reports reach the log in command
+order, one slot per accepted command. Each slot holds the report of each
+offset choice, and a command ended from outside (``end_command``) may also
+give none. A command whose status frame has been seen (``settled``) has
+reported by then. The log counts every report up to 0xFFFF and keeps the
+first four since the last clear.
+
+.. list-table:: Tag log calls
+   :header-rows: 1
+
+   * - Call
+     - Effect
+   * - ``states(settled)``
+     - every count and entry list that the log may show now
+   * - ``observe_count(settled, count)``, ``observe(settled, words)``
+     - keep the states that match a read of the count, or of the count and
+       the 16 entry words; false when none does
+   * - ``Port::clear_tag_log(value)``
+     - a clear at the SCK edge that takes it, which empties the log only
+       where the count equals bits 15 to 0 of the value
+   * - ``Port::power_on_reset``, ``Sender::power_on_reset``
+     - offsets to zero, log empty, and no report of an earlier command can
+       arrive
+
+For a read, ``settled`` must be taken before the SPI transaction starts,
+because a status frame seen during the read may come from a report made
+after the device sampled. A clear uses the value at the SCK edge. Choices
+made through ``choose_offsets`` also remove the log states that took
+another value for that command.
 
 Counters
 --------
@@ -256,6 +352,78 @@ a failed command, because reads already issued for later chunks may or may
 not be answered first, when stale duplicates follow the last issue of a
 chunk, and after ``end_command``.
 
+Testbench calls
+---------------
+
+The top-level testbench (``tb/top/bench.h``) wraps the new registers so
+that a test never handles the model's choices itself.
+
+.. list-table:: Bench calls for release 1.1
+   :header-rows: 1
+
+   * - Call
+     - Action
+   * - ``write_offset(volume, value)``
+     - SPI write of REF_OFFSET (0x040 + volume), entered in the model at the
+       56th SCK edge
+   * - ``check_offset(volume)``
+     - reads REF_OFFSET and compares it with the model
+   * - ``read_tag_count(port)``
+     - reads TAG_LOG_COUNT (0x200 + 0x20 n), checks it against the counts
+       the model allows and keeps only the states with the value read
+   * - ``expect_tag_log(port)``
+     - reads the count, the 16 entry words and the count again, repeats
+       while the count moves, and checks the whole log
+   * - ``clear_tag_log(port, count)``
+     - SPI write of TAG_LOG_CLEAR, entered in the model at the 56th SCK edge
+   * - ``tag_counts(port)``
+     - the counts that the model allows now
+   * - ``note_power_on_reset()``
+     - zeroes the model's offsets and logs once a test has seen the device
+       go through a power-on reset
+
+A command with a volume is built with ``fields.set_volume(v)``, and a test
+that wants the host's tags stored with another offset sets
+``Command::stored_offset``. The bench follows an open command's offset from
+its frames, hands the shelf controller model the command with its stored
+offset, and lets a command that may now fail stop its reads early. At the
+final check it reads back every offset written and each port's log, where
+VERSION bits 31 to 16 are 0x0002 or more. With a release 1.0 image these are
+listed as not checked. The bench cannot force a power-on reset itself.
+
+Unit tests
+----------
+
+``make model-test`` runs the unit tests in ``model/tests``, each in its own
+process. Expected values come from a second, plainer implementation of the
+streams and PI fields (``model/tests/reference.cpp``) or are worked out by
+hand. For release 1.1 the tests cover the volume in the flags and in the read
+request, the remapped check and the rewritten tag in strip and pass mode
+with both block sizes, a mismatch under remapping, an application-tag report,
+an offset whose sum wraps past 2^32, escape blocks, insert mode with an
+offset, volume 0 against the release 1.0 output, a log filled past four,
+clears with a matching, a stale and an in-flight count, saturation at
+0xFFFF, commands ended from outside, an offset written while a command is
+open, and a power-on reset against a core reset.
+
+``make -C model/tests faults`` plants one fault per copy of the model,
+compiles only the changed file and fails unless a unit test fails on each.
+The 31 faults are in the volume parse, the remapped check and the pass-mode
+rewrite, escape and insert blocks, the offset table and its choices, the tag
+report fields, the log's order, count and saturation, the clear, the
+power-on reset and the read request's volume field. Every release 1.1 unit
+test fails on at least one of them. At ecfaf47 all 31 were caught in 3 min
+15 s (``make -C model/tests faults BUILD=$PWD/build/model``). The script
+itself fails on a fault that no test catches and on a line that is gone,
+which was seen with a no-op change and a missing line.
+
+The testbench's offset and log checks were seen to fail once on a release
+1.0 image, with the VERSION test forced open and a write of 0x1234 to
+REF_OFFSET[5] added before the final check. At ecfaf47 ``ref_tag_errors``
+then reported REF_OFFSET[5] reading zero, and the logs of ports 0 to 6
+reading a count of 0 where the model allowed only 1. Port 7 had no tag error
+in that test. Neither check has yet run against a release 1.1 image.
+
 Limits
 ------
 
@@ -271,4 +439,6 @@ wait on a port. ECC_CORRECTED and ECC_UNCORRECTABLE are not predicted,
 because the number of words that the engine reads beyond a failure is not
 fixed. The error log is given per port, with entries
 for rejections and accepted commands in two separate orders, and the limit
-of 64 entries is left to the testbench.
+of 64 entries is left to the testbench. A power-on reset clears only the
+offsets and the tag-error logs in the model, and the counters, the error log
+and the registers that it also resets are left to the caller.
