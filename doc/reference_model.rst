@@ -442,3 +442,12 @@ for rejections and accepted commands in two separate orders, and the limit
 of 64 entries is left to the testbench. A power-on reset clears only the
 offsets and the tag-error logs in the model, and the counters, the error log
 and the registers that it also resets are left to the caller.
+
+The tag log keeps one branch per combination of choices of the open
+commands, so its work grows exponentially with the open commands that hold
+two offset choices. A program that opens n verify-and-strip commands of
+volume 1 on one port, writes that volume's offset and asks for the log
+states took 0.10 s for n = 12, 0.47 s for 14 and 2.3 s for 16 at 48578e9.
+A test should therefore read or clear a log only while few commands of a
+rewritten volume are open. The final check is not affected, because every
+command has settled by then.
