@@ -221,9 +221,9 @@ Tests
        0.1 us
      - TAG_TIMEOUT keeps its value after the two writes, no timeout
    * - malformed
-     - reserved flags, PI mode 3, LBA bits 63 to 48, block count 0, version
-       0x21, another address, another EtherType, bad FCS, 1,519 and 60-byte
-       frames, a command in a 1,518-byte frame
+     - PI mode 3 with volume 0 and with volume 31, LBA bits 63 to 48, block
+       count 0, version 0x21, another address, another EtherType, bad FCS,
+       1,519 and 60-byte frames, a command in a 1,518-byte frame
      - MALFORMED statuses, MAC filter counters
    * - table_full
      - host held, 34 commands on one port

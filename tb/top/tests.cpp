@@ -407,15 +407,12 @@ bool malformed(Bench& bench) {
     bench.send(port, make(bench, PiMode::Insert, false, 1));
     rrs::ReadCommand f = fields;
     switch (port % 4) {
-      case 0: f.flags = 0x08; break;                         // reserved flag bit
+      case 0: f.flags = 0xFB; break;                         // PI mode 3 with volume 31
       case 1: f.flags = 0x03; break;                         // PI mode 3
       case 2: f.lba |= 1ull << 48; break;                    // LBA bits 63..48
       default: f.block_count = 0; break;
     }
     raw(f, uint16_t(fields.cid + 1));
-    f = fields;
-    f.flags = uint8_t(0x80 >> (port % 5));                   // flags bit 7..3
-    raw(f, uint16_t(fields.cid + 2));
 
     // not a command: no reply, counted as dropped
     f = fields;
@@ -895,12 +892,12 @@ bool rejection_behind_frame(Bench& bench) {
       return false;
     }
 
-    // a reserved flag bit gives MALFORMED; the command ahead has ended at the framer,
+    // PI mode 3 gives MALFORMED; the command ahead has ended at the framer,
     // so the rejection is taken at once and its status frame waits in the ring
     rrs::ReadCommand fields = make(bench, PiMode::Strip, false, 1).fields;
     fields.initiator_mac = bench.initiator_mac(port);
     fields.cid = uint16_t(0xE100 + port);
-    fields.flags = 0x08;
+    fields.flags = 0x03;
     auto rejected = bench.send_raw(port, rrs::build_command_frame(bench.port_mac(port), fields));
     bench.kernel.run_until([&] { return rejected->decided; }, bench.kernel.now() + 5 * kUs);
     if (rejected->offered != rrs::Offered::Rejected) {
