@@ -310,6 +310,76 @@ Tests
    * - reload_key
      - wrong keys, then the key
      - ``reload_n`` low once for 1 us
+   * - remap_strip, remap_pass
+     - non-zero offsets on volumes 0, 5, 17 and 31, host tags stored under
+       them, both engines, 512- and 4,096-byte blocks
+     - GOOD for every command; in pass mode every PI field read back from
+       the frames: guard over the data sent, application tag as stored,
+       reference tag low32(LBA + i)
+   * - remap_wrap
+     - stored tags that carry out of bit 31, LBAs whose low half wraps
+       inside the command, offset 0xFFFFFFFF, both verify modes, and a
+       reference-tag fault after the carry
+     - as above; the failing command's detail and log entry hold the
+       wrapped values
+   * - remap_ref_mismatch
+     - tags stored under the right offset with one tag off by one, not
+       remapped at all, and under another volume's offset
+     - REF_TAG with the received tag as detail, good bytes,
+       REF_TAG_ERRORS 1 and the log entry read word by word
+   * - remap_offset_in_flight
+     - REF_OFFSET written while commands of its volume are served (a data
+       frame already sent), while they are open with the host held, and
+       with command frames aimed to end 16 ns, 100 ns and 1 us after the
+       write's 56th SCK edge and 200 ns before it
+     - the old value for a command in service, the new one for every
+       command that ends after the edge (aim met within 12 ns), one value
+       for every block of a command open at the write
+   * - volume_numbers
+     - every volume 0 to 31 with its own offset, every mode
+     - REF_OFFSET read back, GOOD for every command, the volume in every
+       read request
+   * - v10_format_zero_offsets
+     - flag bits 7 to 3 zero with every offset zero, then with volumes 1 to
+       31 remapped, every mode, guard, application-tag, reference-tag and
+       escape faults
+     - VERSION 0x0002, REF_OFFSET zero after power-on; frames as release
+       1.0 gives them
+   * - remap_escape
+     - escape blocks with and without faulty tags under an offset, and an
+       escape block ahead of a block whose tag was stored without it
+     - escape PI fields sent as stored in pass mode, the other blocks
+       rewritten, REF_TAG on the later block, no log entry for an escape
+   * - remap_power_on_reset
+     - offsets written, an extra oscillator edge that makes every PLL lose
+       lock, volume 2 read with tags LBA + i and LBA + i + 0x10, then a new
+       offset and a core soft reset
+     - REF_OFFSET zero, GOOD and REF_TAG on both engines, the offset and
+       the log kept over the core reset
+   * - tag_log_path_down
+     - a reference-tag error on port 1 and an application-tag error on port
+       5 behind a 40-block command, link clock stopped once both counters
+       show them
+     - both commands end PATH_DOWN, each log keeps its entry
+   * - tag_log_both_engines
+     - three rounds of the same failing commands on ports n and n + 4 at
+       once, the last with 17-block 4,096-byte commands that fail in their
+       last block
+     - three entries on every port in order, tag counters
+   * - tag_log_stale_clear
+     - clears with a stale count, a count too high, another port's count,
+       bits 31 to 16 set, then clears that race a stream of errors
+     - stale clears change nothing, matching clears empty the log, entries
+       left run without a gap to the last error
+   * - tag_log_fill
+     - seven tag errors of both kinds on one port, with a guard error and
+       an escape block between them and a command with two failing blocks
+     - count after each command, only the first four entries, one report
+       per command, other ports empty, a matching clear
+   * - volume_flags_09
+     - flags 0x09, 0x08, 0x0A and 0x0D with volume 1 remapped, and 0x0B
+     - GOOD for the first four with volume 1 in every read request,
+       MALFORMED for PI mode 3
 
 .. list-table:: Rate runs (``make rate``)
    :header-rows: 1
@@ -437,3 +507,13 @@ Not covered
   testbench writes a frame in that cycle.
 * The rate runs use one host latency per run, and the start of each run,
   where every port issues 64 reads at once, is reported but not judged.
+* Two engines reporting tag errors in the same core cycle, and one engine
+  reporting in consecutive cycles, cannot be caused on purpose from the pins.
+  tag_log_both_engines makes them likely and checks that no report is lost.
+* A clear that meets a report is not aimed at the report's cycle.
+  tag_log_stale_clear races clears against a stream of errors and checks the
+  outcome, which is the same either way.
+* The count's saturation at 0xFFFF would take 65,535 failing commands and is
+  left to the model's unit tests.
+* The zeroing of the engine copies after a power-on reset is seen only by its
+  result, not held against the start of link training.

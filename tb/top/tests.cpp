@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cmath>
 #include <iterator>
+#include <map>
 
 namespace tb {
 
@@ -1147,6 +1148,952 @@ bool reload_key(Bench& bench) {
   return Log::get().errors() == 0;
 }
 
+// volumes, reference-tag offsets and tag-error logs
+
+rrs::Command volume_command(Bench& bench, PiMode mode, bool block_4k, uint16_t blocks, unsigned volume,
+                            uint16_t mask = 0xFFFF) {
+  rrs::Command command = make(bench, mode, block_4k, blocks, mask);
+  command.fields.set_volume(volume);
+  return command;
+}
+
+uint32_t low32(uint64_t value) { return static_cast<uint32_t>(value); }
+
+// The frames each port sends, kept beside the bench's own comparison so that a test can
+// hold a reply against the interface rules without the model.
+class Capture {
+ public:
+  explicit Capture(Bench& bench) : bench_(bench) {
+    for (int port = 0; port < 8; ++port) {
+      previous_[port] = bench.phy_rx[port]->on_frame;
+      bench.phy_rx[port]->on_frame = [this, port](const rrs::Bytes& bytes, Time start, Time end) {
+        take(port, bytes);
+        previous_[port](bytes, start, end);
+      };
+    }
+  }
+  ~Capture() {
+    for (int port = 0; port < 8; ++port) bench_.phy_rx[port]->on_frame = previous_[port];
+  }
+  Capture(const Capture&) = delete;
+  Capture& operator=(const Capture&) = delete;
+
+  // the status frames of one command, normally exactly one
+  std::vector<rrs::Frame> statuses(int port, uint16_t cid) const {
+    auto it = replies_.find({port, cid});
+    return it == replies_.end() ? std::vector<rrs::Frame>{} : it->second.statuses;
+  }
+
+  // the data payload from offset 0 up to the first gap
+  rrs::Bytes payload(int port, uint16_t cid) const {
+    rrs::Bytes bytes;
+    auto it = replies_.find({port, cid});
+    if (it == replies_.end()) return bytes;
+    for (const auto& [offset, data] : it->second.data) {
+      if (offset != bytes.size()) break;
+      bytes.insert(bytes.end(), data.begin(), data.end());
+    }
+    return bytes;
+  }
+
+ private:
+  struct Reply {
+    std::map<uint32_t, rrs::Bytes> data;
+    std::vector<rrs::Frame> statuses;
+  };
+
+  void take(int port, const rrs::Bytes& bytes) {
+    rrs::Frame frame = rrs::parse_frame(bytes);
+    if (!frame.fcs_ok) return;
+    Reply& reply = replies_[{port, frame.cid}];
+    if (frame.type == 2) reply.data[frame.payload_offset] = frame.payload;
+    if (frame.type == 3) reply.statuses.push_back(frame);
+  }
+
+  Bench& bench_;
+  std::array<std::function<void(const rrs::Bytes&, Time, Time)>, 8> previous_;
+  std::map<std::pair<int, uint16_t>, Reply> replies_;
+};
+
+bool expect_status(const Capture& capture, const Submitted& sent, Status status, uint32_t good_bytes,
+                   uint32_t detail) {
+  uint16_t cid = sent.command.fields.cid;
+  std::vector<rrs::Frame> seen = capture.statuses(sent.port, cid);
+  if (seen.size() != 1) {
+    TB_ERROR("port %d command 0x%04x: %zu status frames, expected one", sent.port, cid, seen.size());
+    return false;
+  }
+  const rrs::Frame& frame = seen.front();
+  if (frame.status == status && frame.good_bytes == good_bytes && frame.detail == detail) return true;
+  TB_ERROR("port %d command 0x%04x: status %s, good bytes %u, detail 0x%08x, expected %s, %u, 0x%08x", sent.port,
+           cid, rrs::status_name(frame.status), frame.good_bytes, frame.detail, rrs::status_name(status),
+           good_bytes, detail);
+  return false;
+}
+
+// The PI fields of a verify-and-pass reply. The guard and application tag leave as the host
+// stored them and the reference tag becomes low32(LBA + i), except in an escape block, which
+// leaves whole. Only the blocks in the payload received are checked, and at least `blocks`
+// must be there.
+bool expect_pass_fields(const Capture& capture, const Submitted& sent, uint32_t stored_offset, uint32_t blocks) {
+  const rrs::ReadCommand& fields = sent.command.fields;
+  unsigned data_bytes = rrs::block_data_bytes(fields);
+  unsigned block_bytes = data_bytes + rrs::kPiBytes;
+  rrs::Bytes payload = capture.payload(sent.port, fields.cid);
+  uint32_t received = uint32_t(payload.size() / block_bytes);
+  if (received < blocks) {
+    TB_ERROR("port %d command 0x%04x: %u blocks received, expected %u", sent.port, fields.cid, received, blocks);
+    return false;
+  }
+
+  bool ok = true;
+  for (uint32_t block = 0; block < received; ++block) {
+    const uint8_t* data = payload.data() + size_t(block) * block_bytes;
+    const uint8_t* pi = data + data_bytes;
+    uint8_t faults = 0;
+    auto fault = sent.command.block_faults.find(block);
+    if (fault != sent.command.block_faults.end()) faults = fault->second;
+
+    uint16_t guard = rrs::crc16_t10dif(data, data_bytes);
+    if (faults & rrs::kFaultGuard) guard ^= 0x0101;
+    uint16_t app_tag = fields.app_tag;
+    if (faults & rrs::kFaultAppTag) app_tag ^= fields.app_mask ? uint16_t(fields.app_mask & -fields.app_mask) : 1;
+    bool escape = faults & rrs::kFaultEscape;
+    if (escape) app_tag = 0xFFFF;
+    uint32_t stored = low32(fields.lba + block) + stored_offset;
+    if (faults & rrs::kFaultRefTag) stored ^= 1;
+    uint32_t ref_tag = escape ? stored : low32(fields.lba + block);
+
+    uint16_t seen_guard = uint16_t(pi[0] << 8 | pi[1]);
+    uint16_t seen_app = uint16_t(pi[2] << 8 | pi[3]);
+    uint32_t seen_ref = uint32_t(pi[4]) << 24 | uint32_t(pi[5]) << 16 | uint32_t(pi[6]) << 8 | pi[7];
+    if (seen_guard != guard || seen_app != app_tag || seen_ref != ref_tag) {
+      TB_ERROR("port %d command 0x%04x block %u%s: PI %04x %04x %08x, expected %04x %04x %08x", sent.port,
+               fields.cid, block, escape ? " (escape)" : "", seen_guard, seen_app, seen_ref, guard, app_tag,
+               ref_tag);
+      ok = false;
+    }
+  }
+  return ok;
+}
+
+// one tag-error log entry as the interface lays it out
+struct TagEntry {
+  unsigned kind = 0;
+  uint16_t cid = 0;
+  unsigned volume = 0;
+  uint32_t block = 0;
+  uint32_t expected = 0;
+  uint32_t received = 0;
+
+  std::array<uint32_t, 4> words() const {
+    return {uint32_t(cid) | uint32_t(volume) << 16 | uint32_t(kind) << 24, block, expected, received};
+  }
+};
+
+// a reference-tag error of a block stored under stored_offset while the engine held offset
+TagEntry reference_entry(const Submitted& sent, uint32_t block, uint32_t offset, uint32_t stored_offset) {
+  const rrs::ReadCommand& fields = sent.command.fields;
+  uint32_t stored = low32(fields.lba + block) + stored_offset;
+  auto fault = sent.command.block_faults.find(block);
+  if (fault != sent.command.block_faults.end() && (fault->second & rrs::kFaultRefTag)) stored ^= 1;
+  return {1, fields.cid, fields.volume(), block, low32(fields.lba + block) + offset, stored};
+}
+
+TagEntry application_entry(const Submitted& sent, uint32_t block) {
+  const rrs::ReadCommand& fields = sent.command.fields;
+  uint16_t received = fields.app_tag ^ (fields.app_mask ? uint16_t(fields.app_mask & -fields.app_mask) : 1);
+  return {2, fields.cid, fields.volume(), block, uint32_t(fields.app_mask) << 16 | fields.app_tag, received};
+}
+
+// The count and all 16 entry words, read straight from the registers: min(count, 4) entries
+// oldest first, every word of the others zero, and bits 31 to 16 of the count zero.
+bool expect_log(Bench& bench, int port, uint32_t count, const std::vector<TagEntry>& kept) {
+  uint32_t seen_count = bench.read(reg::tag_log(port, reg::kTagLogCount));
+  std::array<uint32_t, 16> seen{};
+  for (unsigned word = 0; word < 16; ++word)
+    seen[word] = bench.read(reg::tag_log(port, reg::tag_entry(word / 4, word % 4)));
+
+  bool ok = seen_count == count;
+  if (!ok) TB_ERROR("port %d TAG_LOG_COUNT reads 0x%08x, expected %u", port, seen_count, count);
+  for (unsigned entry = 0; entry < rrs::kTagLogEntries; ++entry) {
+    std::array<uint32_t, 4> want{};
+    if (entry < kept.size()) want = kept[entry].words();
+    bool same = std::equal(want.begin(), want.end(), seen.begin() + 4 * entry);
+    if (!same)
+      TB_ERROR("port %d tag log entry %u reads %08x %08x %08x %08x, expected %08x %08x %08x %08x", port, entry,
+               seen[4 * entry], seen[4 * entry + 1], seen[4 * entry + 2], seen[4 * entry + 3], want[0], want[1],
+               want[2], want[3]);
+    ok = ok && same;
+  }
+  return ok;
+}
+
+uint32_t read_counter(Bench& bench, int port, uint16_t counter) {
+  return bench.read(reg::port(port, uint16_t(reg::kRxFrames + counter)));
+}
+
+constexpr uint16_t kRefTagErrors = 8;
+constexpr uint16_t kAppTagErrors = 9;
+
+// Non-zero offsets on volume 0 and three others, both engines, both block sizes. The host
+// stores every tag under its volume's offset, so every command must end GOOD.
+bool remap(Bench& bench, PiMode mode) {
+  bench.set_payload_size(mode == PiMode::Strip ? 333 : 1001);
+  const unsigned volumes[4] = {0, 5, 17, 31};
+  const uint32_t offsets[4] = {0x00000001, 0x80000000, 0x12345678, 0xFFFF0000};
+  for (int i = 0; i < 4; ++i) bench.write_offset(volumes[i], offsets[i]);
+
+  Capture capture(bench);
+  std::vector<std::pair<std::shared_ptr<Submitted>, uint32_t>> sent;
+  for (int round = 0; round < 2; ++round)
+    for (int port = 0; port < 8; ++port) {
+      int i = (port + round) % 4;
+      bool block_4k = (port + round) % 3 == 2;
+      auto command = volume_command(bench, mode, block_4k, uint16_t(block_4k ? 2 : 5), volumes[i]);
+      sent.push_back({bench.send(port, command), offsets[i]});
+    }
+  bool ok = done(bench, 600 * kUs);
+
+  for (const auto& [command, offset] : sent) {
+    uint32_t blocks = command->command.fields.block_count;
+    uint32_t bytes = blocks * rrs::output_block_bytes(command->command.fields);
+    ok = expect_status(capture, *command, Status::Good, bytes, 0) && ok;
+    if (mode == PiMode::Pass) ok = expect_pass_fields(capture, *command, offset, blocks) && ok;
+  }
+  for (int i = 0; i < 4; ++i) ok = bench.check_offset(volumes[i]) && ok;
+  return ok && Log::get().errors() == 0;
+}
+
+bool remap_strip(Bench& bench) { return remap(bench, PiMode::Strip); }
+bool remap_pass(Bench& bench) { return remap(bench, PiMode::Pass); }
+
+// low32(LBA + i) + offset[v] taken modulo 2^32: sums that carry out of bit 31, LBAs whose
+// low half wraps inside the command, offset 0xFFFFFFFF, and a mismatch after the wrap
+bool remap_wrap(Bench& bench) {
+  bench.set_payload_size(777);
+  bench.write_offset(3, 0x00000010);
+  bench.write_offset(12, 0x80000010);
+  bench.write_offset(29, 0xFFFFFFFF);
+
+  struct Case {
+    int port;
+    PiMode mode;
+    bool block_4k;
+    uint16_t blocks;
+    unsigned volume;
+    uint64_t lba;
+    uint32_t offset;
+  };
+  const Case cases[] = {
+      {0, PiMode::Strip, false, 8, 3, 0x00001234FFFFFFFCull, 0x00000010},
+      {4, PiMode::Pass, false, 8, 3, 0x00005678FFFFFFFAull, 0x00000010},
+      {1, PiMode::Pass, false, 4, 12, 0x000000017FFFFFF0ull, 0x80000010},
+      {5, PiMode::Strip, true, 3, 12, 0x00000002FFFFFFFFull, 0x80000010},
+      {2, PiMode::Pass, true, 2, 29, 0x0000000300000000ull, 0xFFFFFFFF},
+      {6, PiMode::Strip, false, 5, 29, 0x0000BEEFFFFFFFFEull, 0xFFFFFFFF},
+  };
+  Capture capture(bench);
+  std::vector<std::pair<std::shared_ptr<Submitted>, const Case*>> sent;
+  for (const Case& c : cases) {
+    rrs::Command command = bench.command(c.mode, c.block_4k, c.lba, c.blocks, uint16_t(0x2000 + c.port));
+    command.fields.set_volume(c.volume);
+    sent.push_back({bench.send(c.port, command), &c});
+  }
+
+  // every stored tag of this one carries out of bit 31
+  rrs::Command faulty = bench.command(PiMode::Pass, false, 0x00002222FFFFFFF8ull, 7, 0x3333);
+  faulty.fields.set_volume(3);
+  faulty.block_faults[5] = rrs::kFaultRefTag;
+  auto failing = bench.send(7, faulty);
+  bool ok = done(bench, 600 * kUs);
+
+  for (const auto& [command, c] : sent) {
+    uint32_t bytes = c->blocks * rrs::output_block_bytes(command->command.fields);
+    ok = expect_status(capture, *command, Status::Good, bytes, 0) && ok;
+    if (c->mode == PiMode::Pass) ok = expect_pass_fields(capture, *command, c->offset, c->blocks) && ok;
+  }
+  TagEntry entry = reference_entry(*failing, 5, 0x10, 0x10);
+  if (entry.expected != 0x0000000D) TB_ERROR("the wrapped case is not the one meant: expected tag 0x%08x", entry.expected);
+  ok = expect_status(capture, *failing, Status::RefTag, 5 * 520, entry.received) && ok;
+  ok = expect_pass_fields(capture, *failing, 0x10, 2) && ok;
+  ok = expect_log(bench, 7, 1, {entry}) && ok;
+  return ok && Log::get().errors() == 0;
+}
+
+// A reference tag that misses the remapped value ends the command REF_TAG with the received
+// tag in the detail, counts once in REF_TAG_ERRORS and leaves one log entry with the stored
+// form that was checked.
+bool remap_ref_mismatch(Bench& bench) {
+  bench.set_payload_size(500);
+  const uint32_t x = 0x0BAD0000, y = 0x70000001;
+  bench.write_offset(7, x);
+  bench.write_offset(20, y);
+
+  Capture capture(bench);
+  struct Case {
+    int port;
+    std::shared_ptr<Submitted> sent;
+    uint32_t block;
+    uint32_t offset;
+    uint32_t stored;
+  };
+  std::vector<Case> cases;
+  auto add = [&](int port, PiMode mode, bool block_4k, uint16_t blocks, unsigned volume, uint32_t offset,
+                 uint32_t stored, int fault_block, uint32_t failing) {
+    rrs::Command command = volume_command(bench, mode, block_4k, blocks, volume);
+    command.stored_offset = stored;
+    if (fault_block >= 0) command.block_faults[uint32_t(fault_block)] = rrs::kFaultRefTag;
+    cases.push_back({port, bench.send(port, command), failing, offset, stored});
+  };
+
+  // stored under the right offset with one tag off by one, in a block split across frames
+  add(2, PiMode::Strip, false, 4, 7, x, x, 2, 2);
+  // the host's tags not remapped at all
+  add(6, PiMode::Pass, false, 3, 7, x, 0, -1, 0);
+  // stored under another volume's offset
+  add(3, PiMode::Pass, true, 2, 20, y, x, -1, 0);
+  add(5, PiMode::Strip, false, 3, 20, y, y, 1, 1);
+  // a good command behind each on the same port
+  for (int port : {2, 3, 5, 6}) bench.send(port, volume_command(bench, PiMode::Strip, false, 2, 7));
+  bool ok = done(bench, 600 * kUs);
+
+  for (const Case& c : cases) {
+    const rrs::ReadCommand& fields = c.sent->command.fields;
+    TagEntry entry = reference_entry(*c.sent, c.block, c.offset, c.stored);
+    uint32_t good = c.block * rrs::output_block_bytes(fields);
+    ok = expect_status(capture, *c.sent, Status::RefTag, good, entry.received) && ok;
+    if (fields.pi_mode() == PiMode::Pass) ok = expect_pass_fields(capture, *c.sent, c.stored, 0) && ok;
+    uint32_t errors = read_counter(bench, c.port, kRefTagErrors);
+    if (errors != 1) TB_ERROR("port %d REF_TAG_ERRORS reads %u, expected 1", c.port, errors);
+    ok = expect_log(bench, c.port, 1, {entry}) && errors == 1 && ok;
+    ok = bench.expect_tag_log(c.port) && ok;
+  }
+  return ok && Log::get().errors() == 0;
+}
+
+// An offset write while commands of its volume are open. A command whose data has started
+// to leave keeps the old value for every block. One whose frame ends after the write's 56th
+// SCK edge takes the new value. One open at the write may take either, never both: the host
+// stores its tags under one value, so a switch inside the command ends it REF_TAG on a later
+// block, which neither reply has.
+bool remap_offset_in_flight(Bench& bench) {
+  constexpr unsigned kVolume = 9;
+  const uint32_t values[4] = {0x00A00000, 0x00B00001, 0x00C00002, 0x00D00003};
+  bench.set_payload_size(1482);
+  bench.write_offset(kVolume, values[0]);
+  bool ok = true;
+
+  // in service: a data frame has left before the write
+  std::vector<std::shared_ptr<Submitted>> serving;
+  for (int port : {1, 5})
+    serving.push_back(bench.send(port, volume_command(bench, port == 1 ? PiMode::Strip : PiMode::Pass, false, 40,
+                                                      kVolume)));
+  bool started = bench.kernel.run_until([&] { return bench.frames_seen(1) > 0 && bench.frames_seen(5) > 0; },
+                                        bench.kernel.now() + 100 * kUs);
+  if (!started) TB_ERROR("no data frame before the offset write");
+  bench.write_offset(kVolume, values[1]);
+  ok = done(bench, 600 * kUs) && ok;
+  for (const auto& command : serving) {
+    const rrs::Port& port = bench.model.port(command->port);
+    std::vector<uint32_t> taken = port.offset_choices(command->index);
+    Status status = port.outcome(command->index).status;
+    if (taken.size() != 1 || taken.front() != values[0] || status != Status::Good)
+      TB_ERROR("port %d command in service at the write ended %s, not GOOD under the old offset", command->port,
+               rrs::status_name(status));
+  }
+
+  // after the write: the new value, whatever the host stored
+  for (int port : {1, 5}) {
+    bench.send(port, volume_command(bench, PiMode::Strip, false, 3, kVolume));
+    rrs::Command old = volume_command(bench, PiMode::Pass, false, 3, kVolume);
+    old.stored_offset = values[0];
+    bench.send(port, old);
+  }
+  ok = done(bench, 300 * kUs) && ok;
+
+  // open at the write with the host held
+  bench.shelf.hold(true);
+  std::vector<std::shared_ptr<Submitted>> open;
+  for (int port : {2, 6})
+    open.push_back(bench.send(port, volume_command(bench, port == 2 ? PiMode::Pass : PiMode::Strip, false, 6, kVolume)));
+  bench.wait_sent(10 * kUs);
+  bench.kernel.run_for(2 * kUs);
+  bench.write_offset(kVolume, values[2]);
+  bench.shelf.hold(false);
+  ok = done(bench, 300 * kUs) && ok;
+  for (const auto& command : open) {
+    const rrs::Port& port = bench.model.port(command->port);
+    TB_INFO("port %d command open at the write took offset 0x%08x and ended %s", command->port,
+            port.offset_choices(command->index).front(), rrs::status_name(port.outcome(command->index).status));
+  }
+
+  // Frames aimed to end at given times from the write's last SCK edge. The write starts at
+  // once with the master idle, so that edge falls 50 ns + 55 SCK periods after the call, and
+  // a 64-byte command frame with its preamble lasts 72 byte times from its first symbol.
+  struct Aim {
+    int port;
+    int64_t after_ns;
+  };
+  const Aim aims[] = {{3, 16}, {7, 100}, {0, 1000}, {4, -200}};
+  constexpr Time kFrame = 72 * 8 * kNs;
+  bench.kernel.run_for(1 * kUs);
+  Time edge = bench.kernel.now() + 50 * kNs + 55 * SpiMaster::kPeriod;
+  std::vector<std::shared_ptr<Submitted>> aimed;
+  for (const Aim& aim : aims) {
+    Time start = Time(int64_t(edge) + aim.after_ns * int64_t(kNs)) - kFrame;
+    bench.phy_tx[aim.port]->set_start_gate([&bench, start] { return bench.kernel.now() >= start; });
+    rrs::Command command = volume_command(bench, PiMode::Strip, false, 4, kVolume);
+    // stored under the new value, except the one that may take either
+    command.stored_offset = aim.after_ns > 0 ? values[3] : values[2];
+    aimed.push_back(bench.send(aim.port, command));
+  }
+  bench.write_offset(kVolume, values[3]);
+  Time taken = bench.spi.last_write_edge();
+  if (taken != edge) TB_ERROR("the write's last SCK edge came at %.3f us, aimed at %.3f us", taken / 1e6, edge / 1e6);
+  bench.kernel.run_until([&] {
+    for (const auto& command : aimed)
+      if (!command->decided) return false;
+    return true;
+  }, bench.kernel.now() + 10 * kUs);
+  for (const Aim& aim : aims) bench.phy_tx[aim.port]->set_start_gate(nullptr);
+  ok = done(bench, 300 * kUs) && ok;
+
+  for (size_t i = 0; i < aimed.size(); ++i) {
+    const Submitted& command = *aimed[i];
+    double after = (double(command.end) - double(taken)) / 1e3;
+    const rrs::Port& port = bench.model.port(command.port);
+    Status status = command.decided ? port.outcome(command.index).status : Status::Aborted;
+    TB_INFO("port %d command frame ends %.1f ns after the write's last SCK edge (aimed %lld ns), %s", command.port,
+            after, static_cast<long long>(aims[i].after_ns), rrs::status_name(status));
+    if (std::fabs(after - double(aims[i].after_ns)) > 12.0)
+      TB_ERROR("port %d command frame missed its aim by %.1f ns", command.port, after - double(aims[i].after_ns));
+    if (aims[i].after_ns > 0 && status != Status::Good)
+      TB_ERROR("port %d command that arrived after the write did not take the new offset", command.port);
+  }
+  return ok && Log::get().errors() == 0;
+}
+
+// Every volume number with its own offset, in every mode. A volume taken from the wrong
+// bits reads another volume's offset and fails its tags; insert mode ignores the offset.
+bool volume_numbers(Bench& bench) {
+  bench.set_payload_size(600);
+  std::array<uint32_t, 32> offsets{};
+  for (unsigned volume = 0; volume < 32; ++volume) {
+    offsets[volume] = 0x01000001u * (volume + 1) ^ (volume << 20);
+    bench.write_offset(volume, offsets[volume]);
+  }
+  for (unsigned volume = 0; volume < 32; ++volume) {
+    uint32_t value = bench.read(uint16_t(reg::kRefOffset + volume));
+    if (value != offsets[volume])
+      TB_ERROR("REF_OFFSET[%u] reads 0x%08x, wrote 0x%08x", volume, value, offsets[volume]);
+  }
+
+  Capture capture(bench);
+  std::vector<std::shared_ptr<Submitted>> sent;
+  for (unsigned volume = 0; volume < 32; ++volume) {
+    int port = int(volume % 8);
+    PiMode mode = kModes[(volume / 8 + volume) % 3];
+    bool block_4k = volume % 7 == 3;
+    sent.push_back(bench.send(port, volume_command(bench, mode, block_4k, uint16_t(block_4k ? 1 : 2), volume)));
+  }
+  bool ok = done(bench, 600 * kUs);
+
+  for (const auto& command : sent) {
+    const rrs::ReadCommand& fields = command->command.fields;
+    uint32_t bytes = fields.block_count * rrs::output_block_bytes(fields);
+    ok = expect_status(capture, *command, Status::Good, bytes, 0) && ok;
+    if (fields.pi_mode() == PiMode::Pass)
+      ok = expect_pass_fields(capture, *command, offsets[fields.volume()], fields.block_count) && ok;
+  }
+
+  // the read requests carry the volume in bits 26 to 22
+  std::array<unsigned, 32> reads{};
+  for (const HostRead& read : bench.shelf.history()) {
+    const Submitted* owner = nullptr;
+    for (const auto& command : sent)
+      if (command->port == read.port && command->index == read.command) owner = command.get();
+    if (!owner) continue;
+    unsigned volume = owner->command.fields.volume();
+    ++reads[volume];
+    if (read.request.volume != volume)
+      TB_ERROR("port %d read request of a volume %u command carries volume %u", read.port, volume,
+               read.request.volume);
+  }
+  for (unsigned volume = 0; volume < 32; ++volume)
+    if (!reads[volume]) TB_ERROR("no read request seen for volume %u", volume);
+  return ok && Log::get().errors() == 0;
+}
+
+// Commands with flag bits 7 to 3 zero, first with every offset at its power-on zero and then
+// with all other volumes remapped, in every mode with the faults of the release 1.0 tests. The
+// model's output for them is that of release 1.0, and VERSION tells the release.
+bool v10_format_zero_offsets(Bench& bench) {
+  uint32_t version = bench.read(reg::kVersion);
+  if (version >> 16 != reg::kRelease11) TB_ERROR("VERSION reads 0x%08x, expected 0x%04x in bits 31 to 16", version, reg::kRelease11);
+  for (unsigned volume = 0; volume < 32; ++volume) {
+    uint32_t value = bench.read(uint16_t(reg::kRefOffset + volume));
+    if (value != 0) TB_ERROR("REF_OFFSET[%u] reads 0x%08x after power-on", volume, value);
+  }
+
+  bench.set_payload_size(257);
+  bool ok = true;
+  for (int pass = 0; pass < 2; ++pass) {
+    if (pass == 1)
+      for (unsigned volume = 1; volume < 32; ++volume) bench.write_offset(volume, 0x9E3779B9u * volume);
+    for (int port = 0; port < 8; ++port) {
+      int k = (port + pass) % 6;
+      bool block_4k = k >= 3;
+      bench.send(port, make(bench, kModes[k % 3], block_4k, uint16_t(block_4k ? 1 : 3)));
+    }
+    // one fault of each kind in each verify mode, and an escape over a faulty block
+    int port = pass * 4;
+    const uint8_t faults[] = {rrs::kFaultGuard, rrs::kFaultAppTag, rrs::kFaultRefTag,
+                              rrs::kFaultEscape | rrs::kFaultRefTag | rrs::kFaultGuard};
+    for (uint8_t fault : faults) {
+      for (PiMode mode : {PiMode::Strip, PiMode::Pass}) {
+        rrs::Command command = make(bench, mode, false, 3, 0x0FF0);
+        command.block_faults[1] = fault;
+        bench.send(port, command);
+      }
+      port = (port + 1) % 8;
+    }
+    ok = done(bench, 900 * kUs) && ok;
+  }
+  return ok;
+}
+
+// Escape blocks under a non-zero offset: none of their checks is made and pass mode sends
+// their PI field as stored, while the other blocks of the command are checked and rewritten.
+bool remap_escape(Bench& bench) {
+  bench.set_payload_size(300);
+  const uint32_t x = 0x5A5A0000;
+  bench.write_offset(14, x);
+  Capture capture(bench);
+  std::vector<std::shared_ptr<Submitted>> good;
+  for (int port = 0; port < 8; ++port) {
+    PiMode mode = port % 2 ? PiMode::Pass : PiMode::Strip;
+    bool block_4k = port >= 6;
+    uint16_t blocks = block_4k ? 2 : 4;
+    rrs::Command command = volume_command(bench, mode, block_4k, blocks, 14);
+    command.block_faults[port % blocks] = rrs::kFaultEscape | rrs::kFaultGuard | rrs::kFaultRefTag;
+    command.block_faults[(port + 1) % blocks] |= rrs::kFaultEscape;
+    good.push_back(bench.send(port, command));
+  }
+
+  // an escape block whose tags were stored without the offset, then a block that fails
+  rrs::Command unmapped = volume_command(bench, PiMode::Pass, false, 3, 14);
+  unmapped.stored_offset = 0;
+  unmapped.block_faults[0] = rrs::kFaultEscape;
+  auto failing = bench.send(3, unmapped);
+  bool ok = done(bench, 600 * kUs);
+
+  for (const auto& command : good) {
+    const rrs::ReadCommand& fields = command->command.fields;
+    ok = expect_status(capture, *command, Status::Good, fields.block_count * rrs::output_block_bytes(fields), 0) && ok;
+    if (fields.pi_mode() == PiMode::Pass) ok = expect_pass_fields(capture, *command, x, fields.block_count) && ok;
+  }
+  TagEntry entry = reference_entry(*failing, 1, x, 0);
+  ok = expect_status(capture, *failing, Status::RefTag, 520, entry.received) && ok;
+  for (int port = 0; port < 8; ++port)
+    ok = expect_log(bench, port, port == 3 ? 1 : 0, port == 3 ? std::vector<TagEntry>{entry} : std::vector<TagEntry>{}) && ok;
+  return ok && Log::get().errors() == 0;
+}
+
+// An extra oscillator edge, 10 ns into a half period, makes every PLL lose lock, so the
+// power-on reset comes back without a reconfiguration. The registers are then set up as at
+// bring-up.
+bool power_on_reset(Bench& bench) {
+  uint8_t level = bench.pins.osc_clk;
+  bench.kernel.run_until([&] { return bench.pins.osc_clk != level; }, bench.kernel.now() + kUs);
+  bench.kernel.after(10 * kNs, [&bench] { bench.pins.osc_clk ^= 1; });
+  if (!bench.kernel.run_until([&] { return bench.pins.probe_rst_core != 0; }, bench.kernel.now() + 5 * kUs)) {
+    TB_ERROR("no power-on reset after the oscillator glitch");
+    return false;
+  }
+  Time start = bench.kernel.now();
+  bench.note_power_on_reset();
+  bench.loosen_link_counters();
+  if (!bench.kernel.run_until([&] { return bench.pins.probe_rst_core == 0; }, bench.kernel.now() + 50 * kUs)) {
+    TB_ERROR("the power-on reset did not end");
+    return false;
+  }
+  TB_INFO("power-on reset for %.3f us", (bench.kernel.now() - start) / 1e6);
+
+  bench.kernel.run_for(1 * kUs);
+  bench.write(reg::kPhyReset, 0);
+  for (int port = 0; port < 8; ++port) {
+    bench.write(reg::port(port, reg::kMacLow), uint32_t(bench.port_mac(port)));
+    bench.write(reg::port(port, reg::kMacHigh), uint32_t(bench.port_mac(port) >> 32));
+  }
+  bench.set_payload_size(bench.options.payload_size);
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return bench.wait_link_up(400 * kUs);
+}
+
+// Offsets written, then a power-on reset: the register unit and both engine copies must be
+// zero again, so volume 2 passes with tags LBA + i and fails with LBA + i + 0x10. A core soft
+// reset afterwards leaves a new offset in place.
+bool remap_power_on_reset(Bench& bench) {
+  bench.write_offset(2, 0x10);
+  bench.write_offset(9, 0xFFFFFFF0);
+  bench.write_offset(31, 0x13572468);
+  for (unsigned volume : {2u, 9u, 31u}) bench.check_offset(volume);
+  if (!power_on_reset(bench)) return false;
+  for (unsigned volume = 0; volume < 32; ++volume) {
+    uint32_t value = bench.read(uint16_t(reg::kRefOffset + volume));
+    if (value != 0) TB_ERROR("REF_OFFSET[%u] reads 0x%08x after the power-on reset", volume, value);
+  }
+
+  Capture capture(bench);
+  std::vector<std::shared_ptr<Submitted>> good, stale;
+  for (int port : {1, 6}) {
+    PiMode mode = port == 1 ? PiMode::Strip : PiMode::Pass;
+    for (unsigned volume : {2u, 9u, 31u}) good.push_back(bench.send(port, volume_command(bench, mode, false, 3, volume)));
+    rrs::Command old = volume_command(bench, mode, false, 3, 2);
+    old.stored_offset = 0x10;
+    stale.push_back(bench.send(port, old));
+  }
+  bool ok = done(bench, 300 * kUs);
+  for (const auto& command : good)
+    ok = expect_status(capture, *command, Status::Good, 3 * rrs::output_block_bytes(command->command.fields), 0) && ok;
+  for (const auto& command : stale) {
+    TagEntry entry = reference_entry(*command, 0, 0, 0x10);
+    ok = expect_status(capture, *command, Status::RefTag, 0, entry.received) && ok;
+    ok = expect_log(bench, command->port, 1, {entry}) && ok;
+  }
+
+  // a core soft reset keeps the offsets and the logs
+  bench.write_offset(2, 0x20);
+  bench.write(reg::kSoftReset, 1u << 9);
+  bench.kernel.run_for(5 * kUs);
+  ok = bench.check_offset(2) && ok;
+  std::vector<std::shared_ptr<Submitted>> kept;
+  for (int port : {1, 6}) kept.push_back(bench.send(port, volume_command(bench, PiMode::Pass, false, 2, 2)));
+  ok = done(bench, 300 * kUs) && ok;
+  for (const auto& command : kept) {
+    ok = expect_status(capture, *command, Status::Good, 2 * 520, 0) && ok;
+    ok = expect_pass_fields(capture, *command, 0x20, 2) && ok;
+  }
+  for (const auto& command : stale) ok = bench.expect_tag_log(command->port) && ok;
+  return ok && Log::get().errors() == 0;
+}
+
+// Flags 0x09 is verify and strip of volume 1, no longer MALFORMED. The other modes and the
+// 4,096-byte size carry volume 1 too, and PI mode 3 stays MALFORMED with it.
+bool volume_flags_09(Bench& bench) {
+  const uint32_t x = 0x00090009;
+  bench.write_offset(1, x);
+  Capture capture(bench);
+  std::vector<std::shared_ptr<Submitted>> sent;
+  std::vector<std::shared_ptr<Submitted>> malformed;
+  for (int port : {0, 7}) {
+    for (uint8_t flags : {0x09, 0x08, 0x0A, 0x0D}) {
+      rrs::Command command = make(bench, PiMode::Strip, false, 2);
+      command.fields.flags = flags;
+      sent.push_back(bench.send(port, command));
+    }
+    rrs::Command command = make(bench, PiMode::Strip, false, 2);
+    command.fields.flags = 0x0B;
+    malformed.push_back(bench.send(port, command));
+  }
+  bool ok = done(bench, 300 * kUs);
+
+  for (const auto& command : sent) {
+    const rrs::ReadCommand& fields = command->command.fields;
+    if (fields.volume() != 1) TB_ERROR("flags 0x%02x taken as volume %u by the model", fields.flags, fields.volume());
+    ok = expect_status(capture, *command, Status::Good, 2 * rrs::output_block_bytes(fields), 0) && ok;
+    if (fields.pi_mode() == PiMode::Pass) ok = expect_pass_fields(capture, *command, x, 2) && ok;
+  }
+  for (const auto& command : malformed) ok = expect_status(capture, *command, Status::Malformed, 0, 0) && ok;
+  for (const HostRead& read : bench.shelf.history())
+    if (read.request.volume != 1)
+      TB_ERROR("port %d read request carries volume %u, expected 1", read.port, read.request.volume);
+  return ok && Log::get().errors() == 0;
+}
+
+// A tag error found by the engine, then a link loss before the command's status frame has
+// started: the command ends PATH_DOWN and its log entry stays. A long command ahead on the
+// same port keeps the error's status frame behind its data in the TX buffer.
+bool tag_log_path_down(Bench& bench) {
+  bench.set_payload_size(1482);
+  bench.shelf.config().latency = 1 * kUs;
+  bench.shelf.config().latency_jitter = 0;
+  const uint32_t x = 0x40000000;
+  bench.write_offset(4, x);
+
+  bench.send(1, volume_command(bench, PiMode::Strip, false, 40, 4));
+  rrs::Command reference = volume_command(bench, PiMode::Strip, false, 4, 4);
+  reference.block_faults[1] = rrs::kFaultRefTag;
+  auto first = bench.send(1, reference);
+  bench.send(5, volume_command(bench, PiMode::Pass, false, 40, 4));
+  rrs::Command application = volume_command(bench, PiMode::Pass, false, 4, 4);
+  application.block_faults[2] = rrs::kFaultAppTag;
+  auto second = bench.send(5, application);
+  bench.wait_sent(10 * kUs);
+
+  // both errors counted while their status frames still wait
+  Time limit = bench.kernel.now() + 300 * kUs;
+  uint32_t references = 0, applications = 0;
+  while (bench.kernel.now() < limit && (!references || !applications)) {
+    references = read_counter(bench, 1, kRefTagErrors);
+    applications = read_counter(bench, 5, kAppTagErrors);
+  }
+  if (!references || !applications) {
+    TB_ERROR("REF_TAG_ERRORS on port 1 reads %u and APP_TAG_ERRORS on port 5 reads %u, no error to lose",
+             references, applications);
+    return false;
+  }
+  bench.shelf.stop_clock();
+  bench.kernel.run_for(20 * kNs);
+  Time loss = bench.shelf.clock_stop_time();
+  bench.mark_open_commands(loss, Status::PathDown);
+  bench.expect_link_loss(false);
+  bool ok = check_loss_bound(bench, loss, "link loss behind tag errors");
+  bench.kernel.run_for(5 * kUs);
+  bench.shelf.restart_clock();
+  ok = recover(bench) && ok;
+
+  for (const auto& command : {first, second}) {
+    Status status = bench.model.port(command->port).outcome(command->index).status;
+    if (status != Status::PathDown)
+      TB_ERROR("port %d command with the tag error ended %s, so its status frame left before the loss",
+               command->port, rrs::status_name(status));
+  }
+  TagEntry reference_error = reference_entry(*first, 1, x, x);
+  TagEntry application_error = application_entry(*second, 2);
+  ok = expect_log(bench, 1, 1, {reference_error}) && ok;
+  ok = expect_log(bench, 5, 1, {application_error}) && ok;
+  ok = bench.expect_tag_log(1) && ok;
+  ok = bench.expect_tag_log(5) && ok;
+
+  // A tag status that the framer committed before the loss was dropped and sent again as
+  // PATH_DOWN. It counts in STATUS_FRAMES, like the GOOD status of the command ahead, and its
+  // error log entry comes ahead of the PATH_DOWN entries. Those entries are taken off here,
+  // so that the final check finds the log as the model gives it.
+  for (int port : {1, 5})
+    bench.custom_check(port, 6, [&bench, port](const uint32_t* v) {
+      uint32_t least = bench.model.port(port).counters().status_frames;
+      if (v[6] < least || v[6] > least + 2)
+        TB_ERROR("port %d STATUS_FRAMES reads %u, expected %u to %u", port, v[6], least, least + 2);
+    });
+  struct Committed {
+    const Submitted* command;
+    Status status;
+    uint32_t good_bytes;
+    uint32_t detail;
+    bool seen;
+  };
+  Committed committed[] = {{first.get(), Status::RefTag, 512, reference_error.received, false},
+                           {second.get(), Status::AppTag, 2 * 520, application_error.received << 16, false}};
+  for (;;) {
+    if (bench.read(reg::kErrlogCount) == 0) break;
+    uint32_t head = bench.read(reg::kErrlogEntry0);
+    uint32_t good = bench.read(reg::kErrlogEntry1);
+    uint32_t detail = bench.read(reg::kErrlogEntry2);
+    Committed* match = nullptr;
+    for (Committed& own : committed)
+      if (!own.seen && int((head >> 24) & 7) == own.command->port && (head & 0xFFFF) == own.command->command.fields.cid &&
+          ((head >> 16) & 0xFF) == uint32_t(own.status))
+        match = &own;
+    if (!match) break;
+    match->seen = true;
+    if (good != match->good_bytes || detail != match->detail)
+      TB_ERROR("port %d error log entry of the dropped %s status: good bytes %u, detail 0x%08x", match->command->port,
+               rrs::status_name(match->status), good, detail);
+    bench.write(reg::kErrlogPop, 1);
+    TB_INFO("port %d: the dropped %s status is in the error log", match->command->port, rrs::status_name(match->status));
+  }
+  return ok && Log::get().errors() == 0;
+}
+
+// Both engines report at once: the same failing commands go to ports p and p + 4 together.
+// The last round has 17-block 4,096-byte commands that fail in their last block, whose PI
+// word is a one-word chunk, so each engine reports for its four ports within a few cycles.
+// Every report must be kept, in order.
+bool tag_log_both_engines(Bench& bench) {
+  bench.set_payload_size(1482);
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+  const uint32_t x = 0x00F00F00;
+  bench.write_offset(11, x);
+
+  std::array<std::vector<TagEntry>, 8> entries;
+  struct Round {
+    bool block_4k;
+    uint16_t blocks;
+    uint32_t block;
+  };
+  const Round rounds[] = {{false, 3, 1}, {false, 2, 0}, {true, 17, 16}};
+  bool ok = true;
+  for (const Round& round : rounds) {
+    std::array<rrs::Command, 4> commands;
+    for (int lane = 0; lane < 4; ++lane) {
+      commands[lane] = volume_command(bench, lane % 2 ? PiMode::Pass : PiMode::Strip, round.block_4k, round.blocks, 11,
+                                      uint16_t(0xFF00 >> lane));
+      commands[lane].block_faults[round.block] = lane < 2 ? rrs::kFaultRefTag : rrs::kFaultAppTag;
+    }
+    for (int port = 0; port < 8; ++port) {
+      rrs::Command command = commands[port % 4];
+      command.fields.lba = take_lba(round.blocks);
+      auto sent = bench.send(port, command);
+      entries[port].push_back(port % 4 < 2 ? reference_entry(*sent, round.block, x, x)
+                                            : application_entry(*sent, round.block));
+    }
+    ok = done(bench, 1500 * kUs) && ok;
+  }
+  for (int port = 0; port < 8; ++port) {
+    ok = expect_log(bench, port, uint32_t(entries[port].size()), entries[port]) && ok;
+    uint32_t errors = read_counter(bench, port, port % 4 < 2 ? kRefTagErrors : kAppTagErrors);
+    if (errors != entries[port].size()) TB_ERROR("port %d tag error counter reads %u, expected %zu", port, errors, entries[port].size());
+  }
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok && Log::get().errors() == 0;
+}
+
+std::shared_ptr<Submitted> failing_command(Bench& bench, int port, unsigned volume, uint32_t block) {
+  rrs::Command command = volume_command(bench, PiMode::Strip, false, uint16_t(block + 1), volume);
+  command.block_faults[block] = rrs::kFaultRefTag;
+  return bench.send(port, command);
+}
+
+// A clear that carries a stale count does nothing, one that matches empties the log, and a
+// clear of one port leaves the others. Then clears race a stream of errors on port 3: either
+// order is allowed, but no report may be lost.
+bool tag_log_stale_clear(Bench& bench) {
+  const uint32_t x = 0x66666666;
+  bench.write_offset(6, x);
+  bool ok = true;
+
+  auto first = failing_command(bench, 2, 6, 1);
+  ok = done(bench, 200 * kUs) && ok;
+  uint32_t count = bench.read_tag_count(2);
+  if (count != 1) TB_ERROR("port 2 TAG_LOG_COUNT reads %u after one error", count);
+
+  auto second = failing_command(bench, 2, 6, 0);
+  ok = done(bench, 200 * kUs) && ok;
+  std::vector<TagEntry> both = {reference_entry(*first, 1, x, x), reference_entry(*second, 0, x, x)};
+  bench.clear_tag_log(2, count);
+  ok = expect_log(bench, 2, 2, both) && ok;
+  bench.clear_tag_log(2, 3);
+  bench.clear_tag_log(2, 0);
+  ok = expect_log(bench, 2, 2, both) && ok;
+  ok = bench.expect_tag_log(2) && ok;
+
+  // port 6 has one error of its own, and a clear with port 2's count leaves it
+  auto other = failing_command(bench, 6, 6, 0);
+  ok = done(bench, 200 * kUs) && ok;
+  bench.clear_tag_log(6, 2);
+  ok = expect_log(bench, 6, 1, {reference_entry(*other, 0, x, x)}) && ok;
+  bench.clear_tag_log(2, 2);
+  ok = expect_log(bench, 2, 0, {}) && ok;
+  ok = expect_log(bench, 6, 1, {reference_entry(*other, 0, x, x)}) && ok;
+  // bits 31 to 16 of a clear are ignored, and the register reads zero
+  bench.clear_tag_log(6, 0xABCD0001);
+  ok = expect_log(bench, 6, 0, {}) && ok;
+  uint32_t clear = bench.read(reg::tag_log(6, reg::kTagLogClear));
+  if (clear != 0) TB_ERROR("port 6 TAG_LOG_CLEAR reads 0x%08x", clear);
+
+  auto third = failing_command(bench, 2, 6, 2);
+  ok = done(bench, 200 * kUs) && ok;
+  ok = expect_log(bench, 2, 1, {reference_entry(*third, 2, x, x)}) && ok;
+
+  // clears while errors arrive
+  constexpr int kStream = 12;
+  std::vector<std::shared_ptr<Submitted>> stream;
+  for (int i = 0; i < kStream; ++i) stream.push_back(failing_command(bench, 3, 6, uint32_t(i % 3)));
+  int clears = 0;
+  while (!bench.quiet() && clears < 40) {
+    uint32_t seen = bench.read_tag_count(3);
+    bench.clear_tag_log(3, seen);
+    ++clears;
+  }
+  ok = done(bench, 300 * kUs) && ok;
+  auto last = failing_command(bench, 3, 6, 0);
+  stream.push_back(last);
+  ok = done(bench, 200 * kUs) && ok;
+
+  // the entries left run without a gap up to the last error
+  uint32_t left = bench.read_tag_count(3);
+  uint32_t oldest = bench.read(reg::tag_log(3, reg::tag_entry(0, 0))) & 0xFFFF;
+  size_t from = stream.size();
+  for (size_t i = 0; i < stream.size(); ++i)
+    if (stream[i]->command.fields.cid == oldest) from = i;
+  if (from == stream.size() || from + left != stream.size()) {
+    TB_ERROR("port 3 log holds %u errors from command 0x%04x after %d clears, a report was lost", left, oldest, clears);
+    ok = false;
+  } else {
+    std::vector<TagEntry> kept;
+    for (size_t i = from; i < stream.size() && kept.size() < 4; ++i) {
+      const rrs::Command& command = stream[i]->command;
+      kept.push_back(reference_entry(*stream[i], command.fields.block_count - 1, x, x));
+    }
+    ok = expect_log(bench, 3, left, kept) && ok;
+    TB_INFO("port 3: %d clears during %d errors, %u left in the log", clears, kStream, left);
+  }
+  ok = bench.expect_tag_log(3) && ok;
+  return ok && Log::get().errors() == 0;
+}
+
+// Six tag errors and a few that are not tag errors on one port, the count read after each:
+// the count follows every tag error and only the first four stay.
+bool tag_log_fill(Bench& bench) {
+  bench.set_payload_size(700);
+  const std::map<unsigned, uint32_t> offsets = {{0, 0}, {3, 0x33330000}, {17, 0x0000FFFF}, {31, 0xFFFFFFFE}};
+  for (const auto& [volume, offset] : offsets)
+    if (offset) bench.write_offset(volume, offset);
+  constexpr int kPort = 4;
+
+  struct Step {
+    PiMode mode;
+    bool block_4k;
+    uint16_t blocks;
+    unsigned volume;
+    uint16_t mask;
+    std::map<uint32_t, uint8_t> faults;
+    int kind;                                    // of the entry, 0 for none
+    uint32_t block;
+  };
+  const std::vector<Step> steps = {
+      {PiMode::Strip, false, 4, 3, 0xFFFF, {{2, rrs::kFaultRefTag}}, 1, 2},
+      {PiMode::Pass, false, 2, 0, 0x0FF0, {{0, rrs::kFaultAppTag}}, 2, 0},
+      // guard first, so neither tag is logged
+      {PiMode::Strip, false, 3, 17, 0xFFFF, {{1, rrs::kFaultGuard | rrs::kFaultRefTag | rrs::kFaultAppTag}}, 0, 0},
+      // an escape block is not checked
+      {PiMode::Pass, false, 3, 17, 0xFFFF, {{1, rrs::kFaultEscape | rrs::kFaultRefTag}}, 0, 0},
+      {PiMode::Pass, true, 2, 31, 0xFFFF, {{1, rrs::kFaultRefTag}}, 1, 1},
+      // application tag before reference tag, and one report for two failing blocks
+      {PiMode::Strip, false, 5, 17, 0x00FF, {{1, rrs::kFaultAppTag | rrs::kFaultRefTag}, {3, rrs::kFaultRefTag}}, 2, 1},
+      {PiMode::Strip, false, 2, 31, 0xFFFF, {{0, rrs::kFaultRefTag}}, 1, 0},
+      {PiMode::Pass, true, 1, 3, 0xF000, {{0, rrs::kFaultAppTag}}, 2, 0},
+      {PiMode::Strip, false, 1, 17, 0xFFFF, {{0, rrs::kFaultRefTag}}, 1, 0},
+  };
+
+  std::vector<TagEntry> entries;
+  bool ok = true;
+  for (const Step& step : steps) {
+    rrs::Command command = volume_command(bench, step.mode, step.block_4k, step.blocks, step.volume, step.mask);
+    command.block_faults = step.faults;
+    auto sent = bench.send(kPort, command);
+    ok = done(bench, 200 * kUs) && ok;
+    uint32_t offset = offsets.at(step.volume);
+    if (step.kind == 1) entries.push_back(reference_entry(*sent, step.block, offset, offset));
+    if (step.kind == 2) entries.push_back(application_entry(*sent, step.block));
+
+    uint32_t count = bench.read_tag_count(kPort);
+    if (count != entries.size()) TB_ERROR("port %d TAG_LOG_COUNT reads %u after %zu tag errors", kPort, count, entries.size());
+    if (entries.size() == 1 || entries.size() >= 4)
+      ok = expect_log(bench, kPort, uint32_t(entries.size()),
+                      std::vector<TagEntry>(entries.begin(), entries.begin() + std::min<size_t>(entries.size(), 4))) && ok;
+  }
+  if (entries.size() < 6) TB_ERROR("only %zu tag errors, the log was not filled past four", entries.size());
+  for (int port = 0; port < 8; ++port)
+    if (port != kPort) ok = expect_log(bench, port, 0, {}) && ok;
+
+  bench.clear_tag_log(kPort, uint32_t(entries.size()));
+  ok = expect_log(bench, kPort, 0, {}) && ok;
+  return ok && Log::get().errors() == 0;
+}
+
 // rate runs
 
 struct RateRun {
@@ -1442,6 +2389,20 @@ const std::vector<TestCase>& test_cases() {
       {"spi_registers", spi_registers},
       {"accept_control", accept_control},
       {"reload_key", reload_key},
+      {"remap_strip", remap_strip},
+      {"remap_pass", remap_pass},
+      {"remap_wrap", remap_wrap},
+      {"remap_ref_mismatch", remap_ref_mismatch},
+      {"remap_offset_in_flight", remap_offset_in_flight},
+      {"volume_numbers", volume_numbers},
+      {"v10_format_zero_offsets", v10_format_zero_offsets},
+      {"remap_escape", remap_escape},
+      {"remap_power_on_reset", remap_power_on_reset},
+      {"tag_log_path_down", tag_log_path_down},
+      {"tag_log_both_engines", tag_log_both_engines},
+      {"tag_log_stale_clear", tag_log_stale_clear},
+      {"tag_log_fill", tag_log_fill},
+      {"volume_flags_09", volume_flags_09},
       {"rate_blocks", rate_blocks},
       {"rate_single_block", rate_single_block},
       {"rate_insert", rate_insert},
