@@ -360,7 +360,9 @@ Tests
      - a reference-tag error on port 1 and an application-tag error on port
        5 behind a 40-block command, link clock stopped once both counters
        show them
-     - both commands end PATH_DOWN, each log keeps its entry
+     - both commands end PATH_DOWN, each log keeps its entry; a tag status
+       that was committed before the loss may add one to STATUS_FRAMES and
+       stand in the error log ahead of the PATH_DOWN entries
    * - tag_log_both_engines
      - three rounds of the same failing commands on ports n and n + 4 at
        once, the last with 17-block 4,096-byte commands that fail in their

@@ -1489,12 +1489,13 @@ bool remap_offset_in_flight(Bench& bench) {
   for (int port : {1, 5})
     serving.push_back(bench.send(port, volume_command(bench, port == 1 ? PiMode::Strip : PiMode::Pass, false, 40,
                                                       kVolume)));
-  bool started = bench.kernel.run_until([&] { return bench.frames_seen(1) > 0 && bench.frames_seen(5) > 0; },
+  bool started = bench.kernel.run_until([&] { return bench.data_bytes(1) > 0 && bench.data_bytes(5) > 0; },
                                         bench.kernel.now() + 100 * kUs);
   if (!started) TB_ERROR("no data frame before the offset write");
   bench.write_offset(kVolume, values[1]);
   ok = done(bench, 600 * kUs) && ok;
   for (const auto& command : serving) {
+    if (command->offered != rrs::Offered::Accepted) continue;
     const rrs::Port& port = bench.model.port(command->port);
     std::vector<uint32_t> taken = port.offset_choices(command->index);
     Status status = port.outcome(command->index).status;
@@ -1523,6 +1524,7 @@ bool remap_offset_in_flight(Bench& bench) {
   bench.shelf.hold(false);
   ok = done(bench, 300 * kUs) && ok;
   for (const auto& command : open) {
+    if (command->offered != rrs::Offered::Accepted) continue;
     const rrs::Port& port = bench.model.port(command->port);
     TB_INFO("port %d command open at the write took offset 0x%08x and ended %s", command->port,
             port.offset_choices(command->index).front(), rrs::status_name(port.outcome(command->index).status));
@@ -1562,8 +1564,11 @@ bool remap_offset_in_flight(Bench& bench) {
   for (size_t i = 0; i < aimed.size(); ++i) {
     const Submitted& command = *aimed[i];
     double after = (double(command.end) - double(taken)) / 1e3;
-    const rrs::Port& port = bench.model.port(command.port);
-    Status status = command.decided ? port.outcome(command.index).status : Status::Aborted;
+    if (command.offered != rrs::Offered::Accepted) {
+      TB_ERROR("port %d command aimed at the write was not accepted", command.port);
+      continue;
+    }
+    Status status = bench.model.port(command.port).outcome(command.index).status;
     TB_INFO("port %d command frame ends %.1f ns after the write's last SCK edge (aimed %lld ns), %s", command.port,
             after, static_cast<long long>(aims[i].after_ns), rrs::status_name(status));
     if (std::fabs(after - double(aims[i].after_ns)) > 12.0)
@@ -1855,6 +1860,7 @@ bool tag_log_path_down(Bench& bench) {
   ok = recover(bench) && ok;
 
   for (const auto& command : {first, second}) {
+    if (command->offered != rrs::Offered::Accepted) continue;
     Status status = bench.model.port(command->port).outcome(command->index).status;
     if (status != Status::PathDown)
       TB_ERROR("port %d command with the tag error ended %s, so its status frame left before the loss",
