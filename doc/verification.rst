@@ -364,10 +364,10 @@ Tests
        that was committed before the loss may add one to STATUS_FRAMES and
        stand in the error log ahead of the PATH_DOWN entries
    * - tag_log_both_engines
-     - three rounds of the same failing commands on ports n and n + 4 at
-       once, the last with 17-block 4,096-byte commands that fail in their
-       last block
-     - three entries on every port in order, tag counters
+     - the same failing commands on ports n and n + 4 at once, two
+       single-block ones back to back on every port, and 17-block 4,096-byte
+       ones that fail in their last block
+     - four entries on every port in order, tag counters
    * - tag_log_stale_clear
      - clears with a stale count, a count too high, another port's count,
        bits 31 to 16 set, then clears that race a stream of errors

@@ -1914,9 +1914,10 @@ bool tag_log_path_down(Bench& bench) {
 }
 
 // Both engines report at once: the same failing commands go to ports p and p + 4 together.
-// The last round has 17-block 4,096-byte commands that fail in their last block, whose PI
-// word is a one-word chunk, so each engine reports for its four ports within a few cycles.
-// Every report must be kept, in order.
+// The second round sends two single-block commands to every port back to back, so that the
+// reports of both engines come in a burst, and the last has 17-block 4,096-byte commands
+// that fail in their last block, whose PI word is a one-word chunk. Every report must be
+// kept, in order.
 bool tag_log_both_engines(Bench& bench) {
   bench.set_payload_size(1482);
   bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
@@ -1928,8 +1929,9 @@ bool tag_log_both_engines(Bench& bench) {
     bool block_4k;
     uint16_t blocks;
     uint32_t block;
+    int repeat;
   };
-  const Round rounds[] = {{false, 3, 1}, {false, 2, 0}, {true, 17, 16}};
+  const Round rounds[] = {{false, 3, 1, 1}, {false, 1, 0, 2}, {true, 17, 16, 1}};
   bool ok = true;
   for (const Round& round : rounds) {
     std::array<rrs::Command, 4> commands;
@@ -1938,13 +1940,14 @@ bool tag_log_both_engines(Bench& bench) {
                                       uint16_t(0xFF00 >> lane));
       commands[lane].block_faults[round.block] = lane < 2 ? rrs::kFaultRefTag : rrs::kFaultAppTag;
     }
-    for (int port = 0; port < 8; ++port) {
-      rrs::Command command = commands[port % 4];
-      command.fields.lba = take_lba(round.blocks);
-      auto sent = bench.send(port, command);
-      entries[port].push_back(port % 4 < 2 ? reference_entry(*sent, round.block, x, x)
-                                            : application_entry(*sent, round.block));
-    }
+    for (int again = 0; again < round.repeat; ++again)
+      for (int port = 0; port < 8; ++port) {
+        rrs::Command command = commands[port % 4];
+        command.fields.lba = take_lba(round.blocks);
+        auto sent = bench.send(port, command);
+        entries[port].push_back(port % 4 < 2 ? reference_entry(*sent, round.block, x, x)
+                                              : application_entry(*sent, round.block));
+      }
     ok = done(bench, 1500 * kUs) && ok;
   }
   for (int port = 0; port < 8; ++port) {
