@@ -1482,6 +1482,7 @@ bool remap_offset_in_flight(Bench& bench) {
   const uint32_t values[4] = {0x00A00000, 0x00B00001, 0x00C00002, 0x00D00003};
   bench.set_payload_size(1482);
   bench.write_offset(kVolume, values[0]);
+  Capture capture(bench);
   bool ok = true;
 
   // in service: a data frame has left before the write
@@ -1495,23 +1496,29 @@ bool remap_offset_in_flight(Bench& bench) {
   bench.write_offset(kVolume, values[1]);
   ok = done(bench, 600 * kUs) && ok;
   for (const auto& command : serving) {
+    ok = expect_status(capture, *command, Status::Good, 40 * rrs::output_block_bytes(command->command.fields), 0) && ok;
     if (command->offered != rrs::Offered::Accepted) continue;
-    const rrs::Port& port = bench.model.port(command->port);
-    std::vector<uint32_t> taken = port.offset_choices(command->index);
-    Status status = port.outcome(command->index).status;
-    if (taken.size() != 1 || taken.front() != values[0] || status != Status::Good)
-      TB_ERROR("port %d command in service at the write ended %s, not GOOD under the old offset", command->port,
-               rrs::status_name(status));
+    std::vector<uint32_t> taken = bench.model.port(command->port).offset_choices(command->index);
+    if (taken.size() != 1 || taken.front() != values[0])
+      TB_ERROR("port %d command in service at the write did not keep the old offset", command->port);
   }
 
   // after the write: the new value, whatever the host stored
+  std::vector<std::pair<std::shared_ptr<Submitted>, bool>> later;
   for (int port : {1, 5}) {
-    bench.send(port, volume_command(bench, PiMode::Strip, false, 3, kVolume));
+    later.push_back({bench.send(port, volume_command(bench, PiMode::Strip, false, 3, kVolume)), true});
     rrs::Command old = volume_command(bench, PiMode::Pass, false, 3, kVolume);
     old.stored_offset = values[0];
-    bench.send(port, old);
+    later.push_back({bench.send(port, old), false});
   }
   ok = done(bench, 300 * kUs) && ok;
+  for (const auto& [command, good] : later) {
+    const rrs::ReadCommand& fields = command->command.fields;
+    if (good)
+      ok = expect_status(capture, *command, Status::Good, 3 * 512, 0) && ok;
+    else
+      ok = expect_status(capture, *command, Status::RefTag, 0, low32(fields.lba) + values[0]) && ok;
+  }
 
   // open at the write with the host held
   bench.shelf.hold(true);
@@ -1524,10 +1531,9 @@ bool remap_offset_in_flight(Bench& bench) {
   bench.shelf.hold(false);
   ok = done(bench, 300 * kUs) && ok;
   for (const auto& command : open) {
-    if (command->offered != rrs::Offered::Accepted) continue;
-    const rrs::Port& port = bench.model.port(command->port);
-    TB_INFO("port %d command open at the write took offset 0x%08x and ended %s", command->port,
-            port.offset_choices(command->index).front(), rrs::status_name(port.outcome(command->index).status));
+    std::vector<rrs::Frame> statuses = capture.statuses(command->port, command->command.fields.cid);
+    TB_INFO("port %d command open at the write ended %s", command->port,
+            statuses.empty() ? "without a status" : rrs::status_name(statuses.front().status));
   }
 
   // Frames aimed to end at given times from the write's last SCK edge. The write starts at
@@ -1564,17 +1570,13 @@ bool remap_offset_in_flight(Bench& bench) {
   for (size_t i = 0; i < aimed.size(); ++i) {
     const Submitted& command = *aimed[i];
     double after = (double(command.end) - double(taken)) / 1e3;
-    if (command.offered != rrs::Offered::Accepted) {
-      TB_ERROR("port %d command aimed at the write was not accepted", command.port);
-      continue;
-    }
-    Status status = bench.model.port(command.port).outcome(command.index).status;
+    std::vector<rrs::Frame> statuses = capture.statuses(command.port, command.command.fields.cid);
     TB_INFO("port %d command frame ends %.1f ns after the write's last SCK edge (aimed %lld ns), %s", command.port,
-            after, static_cast<long long>(aims[i].after_ns), rrs::status_name(status));
+            after, static_cast<long long>(aims[i].after_ns),
+            statuses.empty() ? "no status" : rrs::status_name(statuses.front().status));
     if (std::fabs(after - double(aims[i].after_ns)) > 12.0)
       TB_ERROR("port %d command frame missed its aim by %.1f ns", command.port, after - double(aims[i].after_ns));
-    if (aims[i].after_ns > 0 && status != Status::Good)
-      TB_ERROR("port %d command that arrived after the write did not take the new offset", command.port);
+    if (aims[i].after_ns > 0) ok = expect_status(capture, command, Status::Good, 4 * 512, 0) && ok;
   }
   return ok && Log::get().errors() == 0;
 }
@@ -1826,6 +1828,7 @@ bool tag_log_path_down(Bench& bench) {
   bench.shelf.config().latency_jitter = 0;
   const uint32_t x = 0x40000000;
   bench.write_offset(4, x);
+  Capture capture(bench);
 
   bench.send(1, volume_command(bench, PiMode::Strip, false, 40, 4));
   rrs::Command reference = volume_command(bench, PiMode::Strip, false, 4, 4);
@@ -1859,13 +1862,8 @@ bool tag_log_path_down(Bench& bench) {
   bench.shelf.restart_clock();
   ok = recover(bench) && ok;
 
-  for (const auto& command : {first, second}) {
-    if (command->offered != rrs::Offered::Accepted) continue;
-    Status status = bench.model.port(command->port).outcome(command->index).status;
-    if (status != Status::PathDown)
-      TB_ERROR("port %d command with the tag error ended %s, so its status frame left before the loss",
-               command->port, rrs::status_name(status));
-  }
+  // one status frame each, PATH_DOWN, or the tag status left before the loss
+  for (const auto& command : {first, second}) ok = expect_status(capture, *command, Status::PathDown, 0, 0) && ok;
   TagEntry reference_error = reference_entry(*first, 1, x, x);
   TagEntry application_error = application_entry(*second, 2);
   ok = expect_log(bench, 1, 1, {reference_error}) && ok;
