@@ -9,14 +9,24 @@ module reg_errlog
   output logic [PORTS-1:0]    entry_ready,
 
   input  logic                copy_valid,
-  input  logic [4:0]          copy_address,
+  input  logic [5:0]          copy_address,
   input  logic [31:0]         copy_data,
   output logic                copy_ready,
+
+  input  logic                tag_hold,
+  output logic                tag_idle,
+  input  logic                tag_write,
+  input  logic                tag_write_next,
+  input  logic [6:0]          tag_write_index,
+  input  logic [31:0]         tag_write_data,
+  input  logic                tag_read,
+  input  logic                tag_valid,
+  input  logic [6:0]          tag_read_index,
 
   input  logic                pop,
   input  logic                read_req,
   input  logic                read_copy,
-  input  logic [4:0]          read_index,
+  input  logic [5:0]          read_index,
   output logic                read_done,
   output logic [31:0]         read_data,
   output logic [6:0]          count,
@@ -63,6 +73,7 @@ module reg_errlog
   end
 
   logic        write_enable;
+  logic        write_next;
   logic [7:0]  write_address;
   logic [31:0] write_data;
   logic        commit;
@@ -71,22 +82,24 @@ module reg_errlog
   logic        popping;
 
   assign popping    = pop && count != 0;
+  assign write_next = state != IDLE && granted_valid && !drop;
   assign next_count = count + 7'(commit) - 7'(popping);
 
-  // a copy write waits for the entry in progress and holds off the next grant
+  // a copy write or a tag report waits for the entry in progress and holds off the next grant
   always_comb begin
     next_state = IDLE;
     case (state)
-      IDLE:    if (granted_valid && !copy_valid) next_state = WORD0;
+      IDLE:    if (granted_valid && !copy_valid && !tag_hold) next_state = WORD0;
       WORD0:   if (granted_valid) next_state = WORD1;
       WORD1:   if (granted_valid) next_state = WORD2;
       default: ;
     endcase
   end
 
+  // address and data are zero unless written, so the three writers merge with an OR
   always_ff @(posedge clk) begin
-    write_address <= {tail, state == WORD0 ? 2'd0 : state == WORD1 ? 2'd1 : 2'd2};
-    write_data    <= word_data;
+    write_address <= write_next ? {tail, state == WORD0 ? 2'd0 : state == WORD1 ? 2'd1 : 2'd2} : '0;
+    write_data    <= write_next ? word_data : '0;
 
     if (rst) begin
       state        <= IDLE;
@@ -100,7 +113,7 @@ module reg_errlog
       word_select  <= '0;
     end else begin
       state        <= next_state;
-      write_enable <= state != IDLE && granted_valid && !drop;
+      write_enable <= write_next;
       commit       <= state == WORD2 && granted_valid && !drop;
 
       if (state == IDLE) drop <= next_count == 7'(ENTRIES);
@@ -118,20 +131,34 @@ module reg_errlog
     end
   end
 
-  // entries of three words in the lower half, the copy of the port registers above
+  // Entries of three words in the lower half. Above them the copy of the port registers and
+  // the reference-tag offsets (0x100), and the tag-error log (0x180, port, entry, word).
   logic [31:0] ram [512];
   logic [31:0] ram_data;
   logic        read_pending;
   logic        read_empty;
   logic [8:0]  read_address;
+  logic        copy_write;
+  logic [5:0]  copy_write_address;
+  logic [31:0] copy_write_data;
 
-  assign copy_ready   = !write_enable;
-  assign read_address = read_copy ? {4'b1000, read_index} : {1'b0, head, read_index[1:0]};
+  assign tag_idle     = state == IDLE;
+  assign read_address = tag_read  ? {2'b11, tag_read_index} :
+                        read_copy ? {3'b100, read_index} : {1'b0, head, read_index[1:0]};
+
+  // a copy write takes the next cycle in which neither log writes
+  assign copy_ready = !write_next && !tag_write_next;
 
   always_ff @(posedge clk) begin
-    if (write_enable || copy_valid)
-      ram[write_enable ? {1'b0, write_address} : {4'b1000, copy_address}] <= write_enable ? write_data
-                                                                                         : copy_data;
+    copy_write         <= !rst && copy_valid && copy_ready;
+    copy_write_address <= copy_valid && copy_ready ? copy_address : '0;
+    copy_write_data    <= copy_valid && copy_ready ? copy_data : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable || tag_write || copy_write)
+      ram[{tag_write || copy_write, write_address | {tag_write, tag_write_index} | 8'(copy_write_address)}] <=
+        write_data | tag_write_data | copy_write_data;
     ram_data <= ram[read_address];
   end
 
@@ -140,8 +167,8 @@ module reg_errlog
       read_pending <= 1'b0;
       read_done    <= 1'b0;
     end else begin
-      read_pending <= read_req;
-      read_empty   <= count == 0 && !read_copy;
+      read_pending <= read_req || tag_read;
+      read_empty   <= tag_read ? !tag_valid : count == 0 && !read_copy;
       read_done    <= read_pending;
       if (read_pending) read_data <= read_empty ? 32'd0 : ram_data;
     end

@@ -1,7 +1,7 @@
 module reg_unit
   import rrs_pkg::*;
 #(
-  parameter logic [15:0] BUILD_VERSION = 16'h0001,
+  parameter logic [15:0] BUILD_VERSION = 16'h0002,
   parameter bit          UPDATE_IMAGE  = 1'b0
 ) (
   input  logic                      clk_core,
@@ -37,6 +37,12 @@ module reg_unit
   input  logic [PORTS-1:0]          errlog_valid,
   input  errlog_t [PORTS-1:0]       errlog_entry,
   output logic [PORTS-1:0]          errlog_ready,
+
+  // reference-tag offsets to both engines, tag-error reports from them
+  output logic                      offset_write,
+  output logic [4:0]                offset_index,
+  output logic [31:0]               offset_data,
+  input  tag_report_t               tag_report [2],
 
   // control pulses
   output logic [11:0]               soft_reset,
@@ -79,6 +85,8 @@ module reg_unit
   localparam logic [4:0]  P_FIRST_COUNTER    = 5'h08;
   localparam logic [4:0]  P_LAST_COUNTER     = 5'h19;
 
+  localparam logic [4:0]  T_CLEAR            = 5'h01;
+
   // spi slave
   logic        spi_read, spi_write;
   logic [14:0] address;
@@ -100,12 +108,14 @@ module reg_unit
   );
 
   // address decode
-  logic       global_page, port_page;
+  logic       global_page, offset_page, port_page, tag_page;
   logic [2:0] port;
   logic [4:0] offset;
 
   assign global_page = address[14:6] == '0;
+  assign offset_page = address[14:5] == 10'h002;
   assign port_page   = address[14:8] == 7'h01;
+  assign tag_page    = address[14:8] == 7'h02;
   assign port        = address[7:5];
   assign offset      = address[4:0];
 
@@ -215,8 +225,11 @@ module reg_unit
     end
   end
 
+  // the link trains only once the offsets are swept after power-on
+  logic swept;
+
   assign cfg.enable         = control[0];
-  assign cfg.link_enable    = control[1];
+  assign cfg.link_enable    = control[1] && swept;
   assign cfg.payload_size   = payload_size;
   assign cfg.tag_timeout_us = tag_timeout;
   assign cfg.port_enable    = port_accept;
@@ -264,14 +277,47 @@ module reg_unit
     .read_count (counter_value)
   );
 
+  // tag-error log
+  logic        tag_read, tag_clear;
+  logic        tag_done;
+  logic [15:0] tag_count;
+  logic        tag_entry_read, tag_entry_valid;
+  logic [6:0]  tag_entry_index;
+  logic        tag_idle, tag_hold;
+  logic        tag_write, tag_write_next;
+  logic [6:0]  tag_write_index;
+  logic [31:0] tag_write_data;
+
+  reg_taglog taglog (
+    .clk         (clk_core),
+    .rst         (rst_core_por),
+    .report      (tag_report),
+    .read_req    (tag_read),
+    .clear_req   (tag_clear),
+    .port        (port),
+    .offset      (offset),
+    .clear_value (write_data[15:0]),
+    .read_done   (tag_done),
+    .read_count  (tag_count),
+    .entry_read  (tag_entry_read),
+    .entry_valid (tag_entry_valid),
+    .entry_index (tag_entry_index),
+    .log_idle    (tag_idle),
+    .hold        (tag_hold),
+    .write       (tag_write),
+    .write_next  (tag_write_next),
+    .write_index (tag_write_index),
+    .write_data  (tag_write_data)
+  );
+
   // error log
   logic        entry_read, entry_copy, entry_done;
-  logic [4:0]  entry_index;
+  logic [5:0]  entry_index;
   logic [31:0] entry_value;
   logic [6:0]  errlog_count;
   logic [31:0] errlog_overflows;
   logic        copy_valid, copy_ready;
-  logic [4:0]  copy_address;
+  logic [5:0]  copy_address;
   logic [31:0] copy_data;
 
   reg_errlog errlog (
@@ -284,6 +330,15 @@ module reg_unit
     .copy_address(copy_address),
     .copy_data   (copy_data),
     .copy_ready  (copy_ready),
+    .tag_hold    (tag_hold),
+    .tag_idle    (tag_idle),
+    .tag_write   (tag_write),
+    .tag_write_next  (tag_write_next),
+    .tag_write_index (tag_write_index),
+    .tag_write_data  (tag_write_data),
+    .tag_read    (tag_entry_read),
+    .tag_valid   (tag_entry_valid),
+    .tag_read_index  (tag_entry_index),
     .pop         (errlog_pop),
     .read_req    (entry_read),
     .read_copy   (entry_copy),
@@ -301,53 +356,79 @@ module reg_unit
     counter_read <= 1'b0;
     entry_read   <= 1'b0;
     plain_read   <= 1'b0;
+    tag_read     <= 1'b0;
 
     if (!rst_core_por && spi_read) begin
-      if (link_counter || port_counter)   counter_read <= 1'b1;
-      else if (errlog_word || port_copy)  entry_read   <= 1'b1;
-      else                                plain_read   <= 1'b1;
+      if (link_counter || port_counter)                  counter_read <= 1'b1;
+      else if (errlog_word || port_copy || offset_page)  entry_read   <= 1'b1;
+      else if (tag_page)                                 tag_read     <= 1'b1;
+      else                                               plain_read   <= 1'b1;
     end
 
     counter_group <= link_counter ? 4'(PORTS) : {1'b0, port};
     counter_index <= link_counter ? {3'd0, address[1:0]} : offset - P_FIRST_COUNTER;
-    entry_copy    <= port_copy;
-    entry_index   <= port_copy ? {port, offset[1:0]} : {3'd0, address[1:0] - 2'd1};
+    entry_copy    <= port_copy || offset_page;
+    entry_index   <= offset_page ? {1'b1, offset} :
+                     port_copy   ? {1'b0, port, offset[1:0]} : {4'd0, address[1:0] - 2'd1};
   end
 
-  // the port registers read back from a copy in the error log memory, which costs far
-  // fewer LUTs than a mux over the flip-flops. the copy gets the reset values right after
-  // power-on, long before the first SPI read.
-  logic [5:0] copy_count;
+  always_ff @(posedge clk_core)
+    tag_clear <= !rst_core_por && spi_write && tag_page && offset == T_CLEAR;
+
+  // The port registers and the offsets read back from a copy in the error log memory,
+  // which costs far fewer LUTs than a mux over the flip-flops. After power-on the
+  // sequencer zeroes the offsets, here and in both engines, then writes the reset values
+  // of the port registers. Only then may the link train, because the engines' offset
+  // memories have no reset.
+  logic [6:0] copy_count;
+  logic       copy_new;
+  logic       whole, low_half;
+
+  assign swept    = copy_count[6];
+  assign whole    = offset_page || offset[1:0] == 2'd0;
+  assign low_half = whole || offset[1:0] == 2'd1;
 
   always_ff @(posedge clk_core)
     if (rst_core_por) begin
-      copy_count <= '0;
-      copy_valid <= 1'b0;
+      copy_count   <= '0;
+      copy_valid   <= 1'b0;
+      copy_new     <= 1'b0;
+      copy_address <= '0;
+      copy_data    <= '0;
     end else begin
       if (copy_ready) copy_valid <= 1'b0;
+      copy_new <= 1'b0;
 
-      if (!copy_count[5] && (!copy_valid || copy_ready)) begin
+      if (!copy_count[6] && (!copy_valid || copy_ready)) begin
         copy_valid   <= 1'b1;
-        copy_address <= copy_count[4:0];
-        case (copy_count[1:0])
-          2'd0:    copy_data <= 32'(copy_count[4:2]);
-          2'd1:    copy_data <= 32'h0200;
-          2'd2:    copy_data <= 32'd1;
-          default: copy_data <= '0;
-        endcase
-        copy_count <= copy_count + 6'd1;
+        copy_new     <= 1'b1;
+        copy_address <= {!copy_count[5], copy_count[4:0]};
+        if (!copy_count[5])
+          copy_data <= '0;
+        else
+          case (copy_count[1:0])
+            2'd0:    copy_data <= 32'(copy_count[4:2]);
+            2'd1:    copy_data <= 32'h0200;
+            2'd2:    copy_data <= 32'd1;
+            default: copy_data <= '0;
+          endcase
+        copy_count <= copy_count + 7'd1;
       end
 
-      if (spi_write && port_copy) begin
+      if (spi_write && (port_copy || offset_page)) begin
         copy_valid   <= 1'b1;
-        copy_address <= {port, offset[1:0]};
-        case (offset[1:0])
-          2'd0:    copy_data <= write_data;
-          2'd1:    copy_data <= {16'd0, write_data[15:0]};
-          default: copy_data <= {31'd0, write_data[0]};
-        endcase
+        copy_new     <= 1'b1;
+        copy_address <= offset_page ? {1'b1, offset} : {1'b0, port, offset[1:0]};
+        copy_data    <= write_data & {{16{whole}}, {15{low_half}}, 1'b1};
       end
     end
+
+  // offset bus, a registered copy of every new copy write to the offset area
+  always_ff @(posedge clk_core) begin
+    offset_write <= !rst_core_por && copy_new && copy_address[5];
+    offset_index <= copy_address[4:0];
+    offset_data  <= copy_data;
+  end
 
   // one-hot read selects, decoded in the request cycle so that the mux is a plain AND-OR
   localparam int GLOBAL_READS = 11;
@@ -402,9 +483,11 @@ module reg_unit
       plain_value |= {23'd0, rx_running[n], 2'd0, open_count[n]} & {32{status_select[n]}};
   end
 
-  // only the read in progress has its selects or its done pulse set, so the results can be ORed
+  // Only the read in progress has its selects or its done pulse set, so the results can be
+  // ORed. The tag count is zero unless its read is done.
   always_ff @(posedge clk_core)
-    if (plain_read || counter_done || entry_done)
-      read_data <= plain_value | (counter_value & {32{counter_done}}) | (entry_value & {32{entry_done}});
+    if (plain_read || counter_done || entry_done || tag_done)
+      read_data <= plain_value | (counter_value & {32{counter_done}}) | (entry_value & {32{entry_done}}) |
+                   32'(tag_count);
 
 endmodule

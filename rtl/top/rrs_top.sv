@@ -1,7 +1,7 @@
 module rrs_top
   import rrs_pkg::*;
 #(
-  parameter logic [15:0] BUILD_VERSION = 16'h0001,
+  parameter logic [15:0] BUILD_VERSION = 16'h0002,
   parameter bit          UPDATE_IMAGE  = 1'b0
 ) (
   input  logic        osc_clk,
@@ -329,6 +329,12 @@ module rrs_top
     );
   end
 
+  // offset write bus and tag reports between the register unit and both engines
+  logic        offset_write;
+  logic [4:0]  offset_index;
+  logic [31:0] offset_data;
+  tag_report_t tag_report [2];
+
   // engines, packetizers and framers
   for (genvar e = 0; e < 2; e++) begin : g_engine
     localparam int BASE = e * PORTS_PER_ENGINE;
@@ -501,6 +507,10 @@ module rrs_top
     .errlog_valid,
     .errlog_entry,
     .errlog_ready,
+    .offset_write,
+    .offset_index,
+    .offset_data,
+    .tag_report,
     .soft_reset,
     .retrain,
     .reload_n,
@@ -512,5 +522,15 @@ module rrs_top
   );
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+  // The release 1.0 engines neither take offsets nor report tag errors, so the report buses
+  // stay idle and the offset bus is left open until the engines have those ports.
+  assign tag_report[0] = '0;
+  assign tag_report[1] = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic offset_unused;
+  assign offset_unused = ^{offset_write, offset_index, offset_data};
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -62,8 +62,17 @@ module reg_unit_tb;
   logic                     reload_n;
   logic                     mdc, mdio_out, mdio_oe, mdio_in;
   logic                     phy_reset_n;
+  logic                     offset_write;
+  logic [4:0]               offset_index;
+  logic [31:0]              offset_data;
+  tag_report_t              tag_report [2];
 
-  reg_unit #(.BUILD_VERSION(16'h0102), .UPDATE_IMAGE(1'b1)) dut (
+  initial begin
+    tag_report[0] = '0;
+    tag_report[1] = '0;
+  end
+
+  reg_unit #(.UPDATE_IMAGE(1'b1)) dut (
     .clk_core         (clk),
     .rst_core_por     (rst),
     .spi_sck          (pin_sck),
@@ -92,11 +101,16 @@ module reg_unit_tb;
     .mdio_out         (mdio_out),
     .mdio_oe          (mdio_oe),
     .mdio_in          (mdio_in),
-    .phy_reset_n      (phy_reset_n)
+    .phy_reset_n      (phy_reset_n),
+    .offset_write     (offset_write),
+    .offset_index     (offset_index),
+    .offset_data      (offset_data),
+    .tag_report       (tag_report)
   );
 
   // spi master
   realtime last_master_rise = 0.0;
+  realtime final_edge = 0.0;
   int      miso_changes = 0;
   realtime miso_latest = 0.0;
   realtime miso_earliest = 1.0e9;
@@ -129,6 +143,7 @@ module reg_unit_tb;
     for (int k = 0; k < bits; k++) begin
       master_sck = 1'b1;
       last_master_rise = $realtime;
+      if (k == 55) final_edge = $realtime;
       if (k > 0 && master_miso !== early)
         fail($sformatf("MISO bit %0d moved between the budget point and the SCK edge", 55 - k));
       frame_in[55 - k] = (k == 0) ? master_miso : early;
@@ -177,7 +192,7 @@ module reg_unit_tb;
         fail("read data not ready at the 24th SCK edge");
       end
     end
-    if (dut.plain_read || dut.counter_done || dut.entry_done) read_outstanding <= 1'b0;
+    if (dut.plain_read || dut.counter_done || dut.entry_done || dut.tag_done) read_outstanding <= 1'b0;
     if (dut.spi_read) begin
       read_outstanding <= 1'b1;
       reads_started++;
@@ -286,7 +301,8 @@ module reg_unit_tb;
   always @(posedge clk) begin
     cycle++;
     if (dut.spi.rise && dut.spi.selected && dut.spi.bit_count == 6'd15) edge_cycle = cycle;
-    if ((dut.plain_read || dut.counter_done || dut.entry_done) && int'(cycle - edge_cycle) > read_latency_max)
+    if ((dut.plain_read || dut.counter_done || dut.entry_done || dut.tag_done) &&
+        int'(cycle - edge_cycle) > read_latency_max)
       read_latency_max = int'(cycle - edge_cycle);
   end
 
@@ -496,6 +512,442 @@ module reg_unit_tb;
     end while (value[31]);
   endtask
 
+  // engine copies of the offsets, which have no reset
+  localparam int      VOLUMES = 32;
+  localparam realtime CORE_PERIOD = 11.428;
+
+  logic [31:0] engine_offset [VOLUMES];
+  logic [31:0] offset_value [VOLUMES];
+  int          offset_writes = 0;
+  bit          offset_write_timed = 1'b0;
+  realtime     offset_latency_max = 0.0;
+
+  initial
+    for (int v = 0; v < VOLUMES; v++) engine_offset[v] = $urandom;
+
+  always @(posedge clk)
+    if (!rst && offset_write) begin
+      engine_offset[offset_index] = offset_data;
+      offset_writes++;
+    end
+
+  // the write leaves on the bus at most five core cycles and a synchronizer window after
+  // the last SCK edge reaches the pin
+  always @(posedge offset_write)
+    if (offset_write_timed) begin
+      automatic realtime latency = $realtime - final_edge - SCK_IN;
+      if (latency > offset_latency_max) offset_latency_max = latency;
+      if (latency > 5.125 * CORE_PERIOD)
+        fail($sformatf("offset write left %0.1f ns after the last SCK edge", latency));
+    end
+
+  // power-on sweep: every engine entry zeroed before the link may train
+  bit [VOLUMES-1:0] swept_zero = '0;
+  bit               sweep_open = 1'b1;
+  int               sweep_cycle = 0;
+  int               sweep_length = -1;
+  int               sweeps_done = 0;
+
+  always @(posedge clk)
+    if (rst) begin
+      sweep_open  = 1'b1;
+      sweep_cycle = 0;
+      swept_zero  = '0;
+      if (cfg.link_enable !== 1'b0) fail("link enabled in power-on reset");
+    end else if (sweep_open) begin
+      sweep_cycle++;
+      if (offset_write) begin
+        if (offset_data !== '0) fail("the power-on sweep wrote a non-zero offset");
+        swept_zero[offset_index] = 1'b1;
+      end
+      if (cfg.link_enable) begin
+        sweep_open   = 1'b0;
+        sweep_length = sweep_cycle;
+        sweeps_done++;
+        if (swept_zero != '1) fail($sformatf("link enabled before the sweep reached every offset: %08h", swept_zero));
+        for (int v = 0; v < VOLUMES; v++)
+          if (engine_offset[v] !== '0) fail($sformatf("engine offset %0d is %08h when the link is enabled", v, engine_offset[v]));
+      end
+      if (sweep_cycle > 200) fail("link not enabled after the sweep");
+    end
+
+  // tag-error reports and the log model
+  tag_report_t model_entry [PORTS][4];
+  int unsigned model_count [PORTS];
+  longint      last_report [PORTS];
+  bit          rate_check = 1'b1;
+  bit          commit_check = 1'b1;
+  int          queue_most [2] = '{0, 0};
+  int          reports_sent = 0;
+
+  function automatic tag_report_t make_report(int p);
+    tag_report_t r;
+    r.valid    = 1'b1;
+    r.port     = 3'(p);
+    r.kind     = 2'($urandom_range(1, 2));
+    r.cid      = 16'($urandom);
+    r.volume   = 5'($urandom);
+    r.block    = 16'($urandom);
+    r.expected = $urandom;
+    r.received = $urandom;
+    return r;
+  endfunction
+
+  function automatic logic [31:0] report_word(tag_report_t r, int w);
+    case (w)
+      0:       return {6'd0, r.kind, 3'd0, r.volume, r.cid};
+      1:       return {16'd0, r.block};
+      2:       return r.expected;
+      default: return r.received;
+    endcase
+  endfunction
+
+  function automatic void model_report(tag_report_t r);
+    if (model_count[r.port] < 4) model_entry[r.port][model_count[r.port]] = r;
+    if (model_count[r.port] < 32'hFFFF) model_count[r.port]++;
+  endfunction
+
+  // one cycle of both report buses, engine 0 serves ports 0 to 3 and engine 1 ports 4 to 7
+  task automatic drive_reports(input tag_report_t r0, input tag_report_t r1, input bit to_model = 1'b1);
+    @(negedge clk);
+    tag_report[0] = r0;
+    tag_report[1] = r1;
+    if (r0.valid) reports_sent++;
+    if (r1.valid) reports_sent++;
+    if (to_model && r0.valid) model_report(r0);
+    if (to_model && r1.valid) model_report(r1);
+  endtask
+
+  task automatic drive_idle();
+    drive_reports('0, '0);
+  endtask
+
+  task automatic wait_tag_idle();
+    repeat (2) @(posedge clk);
+    while (dut.taglog.hold || dut.taglog.reporting) @(posedge clk);
+    repeat (2) @(posedge clk);
+  endtask
+
+  // The queue must take every report, and the stimulus keeps to the engines' rate. A report
+  // is written at most 55 cycles after it arrives: 5 to reach the head of its queue, seven
+  // reports of six cycles ahead of it, one SPI operation of two and its own six.
+  localparam int REPORT_LATENCY = 55;
+
+  longint tag_cycle = 0;
+  longint arrivals [2][$];
+  int     report_latency_max = 0;
+
+  always @(posedge clk) begin
+    tag_cycle++;
+    if (dut.tag_clear) clear_cycle = tag_cycle;
+    if (tag_report[0].valid || tag_report[1].valid) report_cycle = tag_cycle;
+    if (rst) begin
+      arrivals[0].delete();
+      arrivals[1].delete();
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (tag_report[e].valid) arrivals[e].push_back(tag_cycle);
+        if (dut.taglog.pop[e] && arrivals[e].size() > 0) begin
+          automatic int latency = int'(tag_cycle + 1 - arrivals[e].pop_front());
+          if (latency > report_latency_max) report_latency_max = latency;
+          if (latency > REPORT_LATENCY) fail($sformatf("report written %0d cycles after it arrived", latency));
+        end
+      end
+      for (int e = 0; e < 2; e++) begin
+        automatic int held = $countones(dut.taglog.filled[e]);
+        if (held > queue_most[e]) queue_most[e] = held;
+        if (tag_report[e].valid) begin
+          if (!dut.taglog.arrival_ready[e]) fail($sformatf("report queue of engine %0d overflowed", e));
+          if (int'(tag_report[e].port) / 4 != e) fail("testbench sent a report to the wrong engine");
+          if (rate_check && tag_cycle - last_report[tag_report[e].port] < 65)
+            fail($sformatf("testbench sent port %0d two reports %0d cycles apart", tag_report[e].port,
+                           tag_cycle - last_report[tag_report[e].port]));
+          last_report[tag_report[e].port] = tag_cycle;
+        end
+      end
+    end
+  end
+
+  // an entry becomes valid only once its four words are in the memory
+  logic [15:0] seen_count [PORTS];
+
+  always @(posedge clk)
+    if (!rst && !dut.taglog.init)
+      for (int p = 0; p < PORTS; p++) begin
+        automatic logic [15:0] c = dut.taglog.counts[p];
+        if (commit_check && {1'b0, c} == {1'b0, seen_count[p]} + 17'd1 && c <= 16'd4)
+          for (int w = 0; w < 4; w++)
+            if (dut.errlog.ram[384 + 16 * p + 4 * (int'(c) - 1) + w] !== report_word(model_entry[p][c - 1], w))
+              fail($sformatf("port %0d count moved to %0d before word %0d of its entry was written", p, c, w));
+        seen_count[p] = c;
+      end
+
+  function automatic logic [14:0] tag_address(int p, int offset);
+    return 15'(32'h200 + 32'h20 * p + offset);
+  endfunction
+
+  task automatic check_tag_count(int p, input string phase);
+    expect_read(tag_address(p, 0), model_count[p], $sformatf("%s: port %0d TAG_LOG_COUNT", phase, p));
+  endtask
+
+  task automatic check_tag_log(int p, input string phase);
+    check_tag_count(p, phase);
+    for (int e = 0; e < 4; e++)
+      for (int w = 0; w < 4; w++)
+        expect_read(tag_address(p, 16 + 4 * e + w), e < model_count[p] ? report_word(model_entry[p][e], w) : 32'd0,
+                    $sformatf("%s: port %0d entry %0d word %0d", phase, p, e, w));
+  endtask
+
+  task automatic clear_tag_log(int p, logic [31:0] value);
+    spi_write(tag_address(p, 1), value);
+    if (value[15:0] == model_count[p][15:0]) model_count[p] = 0;
+  endtask
+
+  // count reads while reports arrive, checked only for their timing
+  task automatic poll_tag_counts(int reads);
+    logic [31:0] value;
+    for (int n = 0; n < reads; n++) spi_read(tag_address($urandom_range(0, PORTS - 1), 0), value);
+  endtask
+
+  // every port of one engine reports 65 to 90 cycles after its last report
+  task automatic random_reports(int engine, int cycles);
+    longint next [4];
+    for (int k = 0; k < 4; k++) next[k] = tag_cycle + longint'($urandom_range(1, 80));
+    repeat (cycles) begin
+      tag_report_t r;
+      r = '0;
+      for (int k = 0; k < 4; k++)
+        if (!r.valid && tag_cycle + 1 >= next[k]) begin
+          r = make_report(4 * engine + k);
+          next[k] = tag_cycle + 1 + longint'($urandom_range(65, 90));
+        end
+      @(negedge clk);
+      tag_report[engine] = r;
+      if (r.valid) begin
+        reports_sent++;
+        model_report(r);
+      end
+    end
+    @(negedge clk);
+    tag_report[engine] = '0;
+  endtask
+
+  // a clear write that meets a report, the report is driven a set number of cycles after the
+  // second last SCK edge is seen
+  longint clear_cycle = 0, report_cycle = 0;
+
+  int race_first_report = 0, race_first_clear = 0, race_same_cycle = 0;
+
+  task automatic race_clear(int p, int delay);
+    tag_report_t r;
+    logic [31:0] value;
+    int unsigned earlier;
+    r = make_report(p);
+    earlier = model_count[p];
+    fork
+      spi_write(tag_address(p, 1), earlier);
+      begin
+        do @(posedge clk); while (!(dut.spi.rise && dut.spi.selected && dut.spi.bit_count == 6'd54));
+        repeat (delay) @(negedge clk);
+        if (p < 4) drive_reports(r, '0, 1'b0);
+        else       drive_reports('0, r, 1'b0);
+        drive_idle();
+      end
+    join
+    wait_tag_idle();
+    if (report_cycle == clear_cycle) race_same_cycle++;
+    spi_read(tag_address(p, 0), value);
+    if (value == earlier + 1) begin
+      race_first_report++;
+      model_report(r);
+    end else if (value == 1) begin
+      race_first_clear++;
+      model_count[p] = 0;
+      model_report(r);
+    end else
+      fail($sformatf("report %0d cycles after a clear of count %0d left count %0d", report_cycle - clear_cycle,
+                     earlier, value));
+  endtask
+
+  // offsets and the tag-error log
+  task automatic test_offsets();
+    // offsets after power-on, write and read back
+    for (int v = 0; v < VOLUMES; v++) expect_read(15'(32'h040 + v), 32'd0, "REF_OFFSET after power-on");
+    offset_write_timed = 1'b1;
+    for (int v = 0; v < VOLUMES; v++) begin
+      automatic int earlier = offset_writes;
+      offset_value[v] = $urandom;
+      spi_write(15'(32'h040 + v), offset_value[v]);
+      if (offset_writes != earlier + 1) fail($sformatf("REF_OFFSET %0d gave %0d bus writes", v, offset_writes - earlier));
+      if (engine_offset[v] !== offset_value[v]) fail($sformatf("engine offset %0d not written", v));
+    end
+    offset_write_timed = 1'b0;
+    for (int v = 0; v < VOLUMES; v++) expect_read(15'(32'h040 + v), offset_value[v], "REF_OFFSET");
+    begin
+      automatic int earlier = offset_writes;
+      spi_write(15'h03F, 32'hFFFF_FFFF);
+      spi_write(15'h060, 32'hFFFF_FFFF);
+      spi_write(15'h07F, 32'hFFFF_FFFF);
+      if (offset_writes != earlier) fail("a write outside REF_OFFSET reached the offset bus");
+    end
+    expect_read(15'h040, offset_value[0], "REF_OFFSET 0 after nearby writes");
+    expect_read(15'h05F, offset_value[31], "REF_OFFSET 31 after nearby writes");
+    for (int n = 0; n < PORTS; n++) begin
+      expect_read(15'(32'h100 + 32'h20 * n), 32'hA5A5_0000 + 32'(n), "MAC_LOW beside the offsets");
+      expect_read(15'(32'h101 + 32'h20 * n), 32'h0000_1230 + 32'(n), "MAC_HIGH beside the offsets");
+    end
+    $display("offsets done, offset write on the bus at most %0.1f ns after the last SCK edge", offset_latency_max);
+
+  endtask
+
+  task automatic test_tag_log();
+    logic [31:0] value;
+    // tag log empty after power-on
+    for (int p = 0; p < PORTS; p++) check_tag_count(p, "power-on");
+    check_tag_log(0, "power-on");
+    check_tag_log(7, "power-on");
+    expect_read(tag_address(3, 1), 32'd0, "TAG_LOG_CLEAR");
+    expect_read(tag_address(3, 2), 32'd0, "tag page offset 0x02");
+    expect_read(tag_address(3, 15), 32'd0, "tag page offset 0x0F");
+
+    // log filled past four, count after each report
+    for (int n = 0; n < 6; n++) begin
+      drive_reports(make_report(2), '0);
+      drive_idle();
+      wait_tag_idle();
+      check_tag_count(2, $sformatf("fill %0d", n + 1));
+      if (n == 3) check_tag_log(2, "fill 4");
+    end
+    check_tag_log(2, "fill 6");
+    spi_write(tag_address(2, 0), 32'h0);
+    spi_write(tag_address(2, 16), 32'h0);
+    check_tag_log(2, "writes to read-only words");
+
+    // both engines in one cycle, then one engine on consecutive cycles
+    drive_reports(make_report(1), make_report(6));
+    drive_idle();
+    wait_tag_idle();
+    check_tag_log(1, "both engines");
+    check_tag_log(6, "both engines");
+    drive_reports('0, make_report(4));
+    drive_reports('0, make_report(5));
+    drive_reports(make_report(0), make_report(7));
+    drive_idle();
+    wait_tag_idle();
+    for (int p = 0; p < PORTS; p++) check_tag_count(p, "consecutive cycles");
+    check_tag_log(5, "consecutive cycles");
+    $display("tag log fill done");
+
+    // stale and matching clears
+    spi_read(tag_address(3, 0), value);
+    drive_reports(make_report(3), '0);
+    drive_idle();
+    wait_tag_idle();
+    clear_tag_log(3, value);
+    check_tag_log(3, "stale clear");
+    clear_tag_log(3, 32'hABCD_0000 | model_count[3]);
+    if (model_count[3] != 0) fail("matching clear not modelled");
+    check_tag_log(3, "matching clear");
+    clear_tag_log(3, 32'd0);
+    check_tag_count(3, "clear of an empty log");
+    drive_reports(make_report(3), '0);
+    drive_idle();
+    wait_tag_idle();
+    check_tag_log(3, "report after a clear");
+    for (int p = 0; p < PORTS; p++) check_tag_count(p, "after clears");
+    $display("tag log clears done");
+
+    // bursts, four ports of each engine in four consecutive cycles and again 65 cycles later,
+    // while the framers fill the error log and port registers are written
+    for (int p = 0; p < PORTS; p++) clear_tag_log(p, model_count[p]);
+    fork
+      begin
+        for (int round = 0; round < 8; round++) begin
+          for (int k = 0; k < 4; k++) drive_reports(make_report(k), make_report(4 + k));
+          drive_idle();
+          repeat (60) @(negedge clk);
+        end
+      end
+      begin
+        for (int p = 0; p < PORTS; p++)
+          for (int n = 0; n < 2; n++) pending_entries[p].push_back(make_entry(p, n));
+      end
+      begin
+        for (int n = 0; n < 3; n++) spi_write(15'(32'h100 + 32'h20 * n), 32'h5A5A_0000 + 32'(n));
+        poll_tag_counts(3);
+      end
+    join
+    wait_tag_idle();
+    repeat (200) @(posedge clk);
+    for (int p = 0; p < PORTS; p++) check_tag_log(p, "bursts");
+    for (int n = 0; n < 3; n++) expect_read(15'(32'h100 + 32'h20 * n), 32'h5A5A_0000 + 32'(n), "MAC_LOW during the bursts");
+    drain_and_check_log(16, "during the bursts");
+    $display("tag log bursts done, queues held at most %0d and %0d reports", queue_most[0], queue_most[1]);
+
+    // random reports at the engines' highest rate, with reads
+    fork
+      begin
+        random_reports(0, 3000);
+      end
+      begin
+        random_reports(1, 3000);
+      end
+      begin
+        poll_tag_counts(5);
+      end
+    join
+    wait_tag_idle();
+    for (int p = 0; p < PORTS; p++) check_tag_log(p, "random reports");
+    $display("tag log random reports done, %0d reports, queues held at most %0d and %0d", reports_sent,
+             queue_most[0], queue_most[1]);
+    $display("tag log: reports written at most %0d cycles after arrival", report_latency_max);
+
+    // saturation
+    commit_check = 1'b0;
+    dut.taglog.counts[5] = 16'hFFFD;
+    model_count[5] = 32'hFFFD;
+    commit_check = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      repeat (70) @(posedge clk);
+      drive_reports('0, make_report(5));
+      drive_idle();
+      wait_tag_idle();
+      check_tag_count(5, $sformatf("saturation %0d", n));
+    end
+    check_tag_log(5, "saturated");
+    clear_tag_log(5, 32'h0000_FFFF);
+    check_tag_log(5, "saturated count cleared");
+    $display("tag log saturation done");
+
+    // a report meeting a clear, in both orders
+    commit_check = 1'b0;
+    rate_check = 1'b0;
+    for (int delay = 0; delay < 24; delay++) race_clear(delay % 2 == 0 ? 4 : 1, delay);
+    commit_check = 1'b1;
+    rate_check = 1'b1;
+    check_tag_log(4, "report meeting a clear");
+    check_tag_log(1, "report meeting a clear");
+    if (race_first_report == 0 || race_first_clear == 0 || race_same_cycle == 0)
+      fail($sformatf("clear races: %0d report first, %0d clear first, %0d in one cycle", race_first_report,
+                     race_first_clear, race_same_cycle));
+    $display("tag log clear races done, %0d report first, %0d clear first, %0d in one cycle", race_first_report,
+             race_first_clear, race_same_cycle);
+
+    // a core soft reset leaves the offsets and the log
+    begin
+      automatic int   earlier = offset_writes;
+      automatic logic link_enable = cfg.link_enable;
+      spi_write(15'h006, 32'h200);
+      repeat (100) @(posedge clk);
+      if (offset_writes != earlier) fail("soft reset wrote the offset bus");
+      if (cfg.link_enable !== link_enable) fail("soft reset changed link_enable");
+    end
+    for (int v = 0; v < VOLUMES; v += 7) expect_read(15'(32'h040 + v), offset_value[v], "REF_OFFSET after soft reset");
+    for (int p = 0; p < PORTS; p++) check_tag_count(p, "after soft reset");
+    check_tag_log(2, "after soft reset");
+    $display("soft reset done");
+  endtask
+
   // test sequence
   initial begin
     logic [31:0] value;
@@ -505,11 +957,19 @@ module reg_unit_tb;
       visit_age[c] = 0;
       since_visit[c] = 0;
     end
+    for (int p = 0; p < PORTS; p++) begin
+      model_count[p] = 0;
+      last_report[p] = -1000;
+      seen_count[p]  = '0;
+    end
 
     repeat (20) @(posedge clk);
     if (reload_n !== 1'b1) fail("reload_n not high in reset");
     rst = 1'b0;
     repeat (5) @(posedge clk);
+    if (cfg.link_enable !== 1'b0) fail("link enabled during the power-on sweep");
+    repeat (100) @(posedge clk);
+    if (sweeps_done != 1) fail("no power-on sweep");
 
     // reset values
     if (phy_reset_n !== 1'b0) fail("PHYs not held in reset after power-on");
@@ -520,7 +980,7 @@ module reg_unit_tb;
       if (port_mac[n] !== {16'h0200, 32'(n)}) fail($sformatf("port %0d MAC reset value", n));
 
     expect_read(15'h000, 32'h5252_5331, "ID");
-    expect_read(15'h001, 32'h0102_0001, "VERSION");
+    expect_read(15'h001, 32'h0002_0001, "VERSION");
     expect_read(15'h002, 32'h3, "CONTROL");
     expect_read(15'h004, 32'd1482, "PAYLOAD_SIZE");
     expect_read(15'h005, 32'd500, "TAG_TIMEOUT");
@@ -607,7 +1067,7 @@ module reg_unit_tb;
     spi_write(15'h202, 32'h0);
     spi_write(15'h4102, 32'h0);
     expect_read(15'h000, 32'h5252_5331, "ID after write");
-    expect_read(15'h001, 32'h0102_0001, "VERSION after write");
+    expect_read(15'h001, 32'h0002_0001, "VERSION after write");
     expect_read(15'h010, 32'd0, "LINK_RETRAINS after write");
     expect_read(15'h020, 32'd0, "ERRLOG_COUNT after write");
     expect_read(15'h108, 32'd0, "RX_FRAMES after write");
@@ -619,7 +1079,8 @@ module reg_unit_tb;
     expect_read(15'h0FF, 32'd0, "unmapped 0x0FF");
     expect_read(15'h104, 32'd0, "unmapped port offset 0x04");
     expect_read(15'h11A, 32'd0, "unmapped port offset 0x1A");
-    expect_read(15'h200, 32'd0, "unmapped 0x200");
+    expect_read(15'h060, 32'd0, "unmapped 0x060");
+    expect_read(15'h300, 32'd0, "unmapped 0x300");
     expect_read(15'h7FFF, 32'd0, "unmapped 0x7FFF");
 
     // transactions that end early
@@ -784,6 +1245,9 @@ module reg_unit_tb;
     drain_and_check_log(2, "after a withdrawn entry");
     $display("error log done");
 
+    test_offsets();
+    test_tag_log();
+
     // mdio
     phy_registers[5][2] = 16'h0141;
     phy_registers[7][31] = 16'hBEEF;
@@ -805,6 +1269,28 @@ module reg_unit_tb;
     repeat (3000) @(posedge clk);
     if (mdio_writes != 1 || mdio_reads != 2) fail($sformatf("MDIO frames %0d writes %0d reads", mdio_writes, mdio_reads));
     $display("mdio done");
+
+    // power-on reset after offsets and log entries were written
+    rst = 1'b1;
+    repeat (20) @(posedge clk);
+    rst = 1'b0;
+    repeat (5) @(posedge clk);
+    if (cfg.link_enable !== 1'b0) fail("link enabled during the second power-on sweep");
+    repeat (100) @(posedge clk);
+    if (sweeps_done != 2) fail("no sweep after the second power-on reset");
+    for (int v = 0; v < VOLUMES; v++) expect_read(15'(32'h040 + v), 32'd0, "REF_OFFSET after a power-on reset");
+    for (int p = 0; p < PORTS; p++) begin
+      model_count[p] = 0;
+      check_tag_count(p, "after a power-on reset");
+    end
+    check_tag_log(2, "after a power-on reset");
+    expect_read(15'h100, 32'd0, "MAC_LOW after a power-on reset");
+    drive_reports(make_report(2), make_report(6));
+    drive_idle();
+    wait_tag_idle();
+    check_tag_log(2, "report after a power-on reset");
+    check_tag_log(6, "report after a power-on reset");
+    $display("power-on reset done, sweep of %0d cycles", sweep_length);
 
     // summary
     $display("SPI: %0d reads, MISO moved %0.2f to %0.2f ns after SCK, budget %0.2f ns",

@@ -12,6 +12,13 @@ module reg_unit_xcheck_tb;
   logic [PORTS-1:0]       errlog_ready;
   logic [11:0]            soft_reset;
   logic                   spi_miso, retrain, reload_n, mdc, mdio_out, mdio_oe, phy_reset_n;
+  logic                   offset_write;
+  logic [4:0]             offset_index;
+  logic [31:0]            offset_data;
+  tag_report_t            tag_report [2];
+
+  assign tag_report[0] = '0;
+  assign tag_report[1] = '0;
 
   reg_unit dut (
     .clk_core         (clk),
@@ -42,14 +49,18 @@ module reg_unit_xcheck_tb;
     .mdio_out         (mdio_out),
     .mdio_oe          (mdio_oe),
     .mdio_in          (1'b1),
-    .phy_reset_n      (phy_reset_n)
+    .phy_reset_n      (phy_reset_n),
+    .offset_write     (offset_write),
+    .offset_index     (offset_index),
+    .offset_data      (offset_data),
+    .tag_report       (tag_report)
   );
 
-  localparam int WIDTH = $bits(config_t) + PORTS * 48 + PORTS + 12 + 7;
+  localparam int WIDTH = $bits(config_t) + PORTS * 48 + PORTS + 12 + 7 + 38;
 
   logic [WIDTH-1:0] outputs;
   assign outputs = {cfg, port_mac, errlog_ready, soft_reset, spi_miso, retrain, reload_n, mdc,
-                    mdio_out, mdio_oe, phy_reset_n};
+                    mdio_out, mdio_oe, phy_reset_n, offset_write, offset_index, offset_data};
 
   function automatic int unknown_bits(logic [WIDTH-1:0] value);
     int count;
