@@ -16,6 +16,16 @@ units="pi_engine:core packetizer:core resp_framer:core request_engine:core cmd_p
   reg_unit:core reorder_slice:core mac_port_logic:mac_port_logic
   link_train:link_rx link_decoder:link_rx link_piece:link_rx"
 
+# OOC_UNITS restricts the run to the units that it names
+if [ -n "${OOC_UNITS:-}" ]; then
+  chosen=
+  for entry in $units; do
+    [[ " $OOC_UNITS " == *" ${entry%%:*} "* ]] && chosen="$chosen $entry"
+  done
+  [ -n "$chosen" ] || { echo "FAIL ooc: no unit matches OOC_UNITS=$OOC_UNITS"; exit 1; }
+  units=$chosen
+fi
+
 run_unit() {
   local unit=$1
   local dir=$out/$unit

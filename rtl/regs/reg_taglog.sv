@@ -1,16 +1,22 @@
 module reg_taglog
   import rrs_pkg::*;
 #(
-  // a port reports at most once per command and its next command fails no sooner than one
-  // protected block of 65 words later, so an engine has at most four reports in any 65
-  // cycles. every report is written within 56 cycles of its arrival, so four stages per
-  // engine are enough.
+  // A port's reports are at least 65 cycles apart and each is written within 57 cycles, so an
+  // engine never holds more than one report of each of its four ports.
   parameter int DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst,
 
-  input  tag_report_t report [2],
+  // report bus of each engine
+  input  logic [1:0]       report_valid,
+  input  logic [1:0][2:0]  report_port,
+  input  logic [1:0][1:0]  report_kind,
+  input  logic [1:0][15:0] report_cid,
+  input  logic [1:0][4:0]  report_volume,
+  input  logic [1:0][15:0] report_block,
+  input  logic [1:0][31:0] report_expected,
+  input  logic [1:0][31:0] report_received,
 
   // spi side, the address and clear value hold until the next transaction
   input  logic        read_req,
@@ -43,10 +49,10 @@ module reg_taglog
     logic [31:0] received;
   } entry_t;
 
-  // report queues
-  // Every stage loads from the one behind it, so the queue needs no data mux. The last
-  // stage is the arrival register and the first is the report being written.
-  logic [1:0]       arriving;
+  // report queue of each engine
+  // Every stage loads only from the one behind it, so the queue needs no data mux and costs
+  // flip-flops rather than LUTs. The last stage is the arrival register and the first holds
+  // the report being written.
   entry_t           arrival [2];
   entry_t           stage  [2][DEPTH];
   logic [DEPTH-1:0] filled [2];
@@ -61,14 +67,10 @@ module reg_taglog
       arrival_ready[e] = ready[e][DEPTH-1];
     end
 
-  // fields through a local copy, as Icarus cannot select a member of an array element
-  always_comb
-    for (int e = 0; e < 2; e++) begin
-      tag_report_t r;
-      r           = report[e];
-      arriving[e] = r.valid;
-      arrival[e]  = '{r.port, r.kind, r.cid, r.volume, r.block, r.expected, r.received};
-    end
+  for (genvar e = 0; e < 2; e++) begin : arrivals
+    assign arrival[e] = {report_port[e], report_kind[e], report_cid[e], report_volume[e], report_block[e],
+                         report_expected[e], report_received[e]};
+  end
 
   always_ff @(posedge clk)
     for (int e = 0; e < 2; e++) begin
@@ -82,7 +84,7 @@ module reg_taglog
       if (rst) filled[e] <= '0;
       else
         for (int k = 0; k < DEPTH; k++)
-          if (ready[e][k]) filled[e][k] <= k == DEPTH - 1 ? arriving[e] : filled[e][k+1];
+          if (ready[e][k]) filled[e][k] <= k == DEPTH - 1 ? report_valid[e] : filled[e][k+1];
 
   logic [2:0]       head_port [2];
   logic [3:0][31:0] head_word [2];
@@ -97,9 +99,9 @@ module reg_taglog
     end
 
   // sequencer
-  // One operation at a time: a report takes six cycles (count lookup, four word writes),
-  // a clear two and a read one. The count memory is written in the last cycle of an
-  // operation, so the next operation always reads the new count.
+  // One operation at a time, so a report and a clear never interleave. A report takes six
+  // cycles, a clear two and a read one. The count is written in the last cycle of an
+  // operation, so the next one always reads the new count.
   logic       init;
   logic [2:0] init_port;
   logic       reporting, clearing, reading;

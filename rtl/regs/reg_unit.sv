@@ -38,11 +38,18 @@ module reg_unit
   input  errlog_t [PORTS-1:0]       errlog_entry,
   output logic [PORTS-1:0]          errlog_ready,
 
-  // reference-tag offsets to both engines, tag-error reports from them
+  // offset writes to both engines, tag reports from each
   output logic                      offset_write,
   output logic [4:0]                offset_index,
   output logic [31:0]               offset_data,
-  input  tag_report_t               tag_report [2],
+  input  logic [1:0]                report_valid,
+  input  logic [1:0][2:0]           report_port,
+  input  logic [1:0][1:0]           report_kind,
+  input  logic [1:0][15:0]          report_cid,
+  input  logic [1:0][4:0]           report_volume,
+  input  logic [1:0][15:0]          report_block,
+  input  logic [1:0][31:0]          report_expected,
+  input  logic [1:0][31:0]          report_received,
 
   // control pulses
   output logic [11:0]               soft_reset,
@@ -291,7 +298,14 @@ module reg_unit
   reg_taglog taglog (
     .clk         (clk_core),
     .rst         (rst_core_por),
-    .report      (tag_report),
+    .report_valid,
+    .report_port,
+    .report_kind,
+    .report_cid,
+    .report_volume,
+    .report_block,
+    .report_expected,
+    .report_received,
     .read_req    (tag_read),
     .clear_req   (tag_clear),
     .port        (port),

@@ -16,8 +16,14 @@ faults=(
   "regs/reg_unit.sv|localparam int          RELOAD_LOW  = 128;|localparam int          RELOAD_LOW  = 80;|reload pulse below 1 us"
   "regs/reg_errlog.sv|drop <= next_count == 7'(ENTRIES);|drop <= next_count == 7'(ENTRIES - 1);|log full one entry early"
   "regs/reg_mdio.sv|parameter int HALF_PERIOD = 18|parameter int HALF_PERIOD = 17|MDC above 2.5 MHz"
-  "regs/reg_unit.sv|2'd1:    copy_data <= {16'd0, write_data[15:0]};|2'd1:    copy_data <= write_data;|MAC_HIGH read back unmasked"
+  "regs/reg_unit.sv|copy_data    <= write_data \& {{16{whole}}, {15{low_half}}, 1'b1};|copy_data    <= write_data \& {{16{low_half}}, {15{low_half}}, 1'b1};|MAC_HIGH read back unmasked"
   "regs/reg_errlog.sv|commit       <= state == WORD2 \&\& granted_valid \&\& !drop;|commit       <= state == WORD2 \&\& !drop;|withdrawn entry counted"
+  "regs/reg_unit.sv|assign cfg.link_enable    = control[1] \&\& swept;|assign cfg.link_enable    = control[1];|link trains before the offset sweep"
+  "regs/reg_unit.sv|offset_write <= !rst_core_por \&\& copy_new \&\& copy_address[5];|offset_write <= !rst_core_por \&\& copy_new;|port register writes reach the offset bus"
+  "regs/reg_taglog.sv|(clearing \&\& phase == 3'd0 \&\& matched)|(clearing \&\& phase == 3'd0)|clear ignores a stale count"
+  "regs/reg_taglog.sv|room  <= !full;|room  <= 1'b1;|entries past four overwrite the log"
+  "regs/reg_taglog.sv|parameter int DEPTH = 4|parameter int DEPTH = 3|report queue one stage short"
+  "regs/reg_taglog.sv|phase == 3'(w + 1) \&\& room ?|phase == 3'(w + 1) \&\& room \&\& w != 3 ?|last entry word not written"
 )
 
 status=0

@@ -105,7 +105,14 @@ module reg_unit_tb;
     .offset_write     (offset_write),
     .offset_index     (offset_index),
     .offset_data      (offset_data),
-    .tag_report       (tag_report)
+    .report_valid     ({tag_report[1].valid, tag_report[0].valid}),
+    .report_port      ({tag_report[1].port, tag_report[0].port}),
+    .report_kind      ({tag_report[1].kind, tag_report[0].kind}),
+    .report_cid       ({tag_report[1].cid, tag_report[0].cid}),
+    .report_volume    ({tag_report[1].volume, tag_report[0].volume}),
+    .report_block     ({tag_report[1].block, tag_report[0].block}),
+    .report_expected  ({tag_report[1].expected, tag_report[0].expected}),
+    .report_received  ({tag_report[1].received, tag_report[0].received})
   );
 
   // spi master
@@ -629,9 +636,9 @@ module reg_unit_tb;
   endtask
 
   // The queue must take every report, and the stimulus keeps to the engines' rate. A report
-  // is written at most 55 cycles after it arrives: 5 to reach the head of its queue, seven
-  // reports of six cycles ahead of it, one SPI operation of two and its own six.
-  localparam int REPORT_LATENCY = 55;
+  // leaves its queue at most 57 cycles after it arrives: ten on its own, seven reports of six
+  // cycles ahead of it, the rest of an error log entry and one SPI operation.
+  localparam int REPORT_LATENCY = 57;
 
   longint tag_cycle = 0;
   longint arrivals [2][$];
@@ -650,7 +657,7 @@ module reg_unit_tb;
         if (dut.taglog.pop[e] && arrivals[e].size() > 0) begin
           automatic int latency = int'(tag_cycle + 1 - arrivals[e].pop_front());
           if (latency > report_latency_max) report_latency_max = latency;
-          if (latency > REPORT_LATENCY) fail($sformatf("report written %0d cycles after it arrived", latency));
+          if (latency > REPORT_LATENCY) fail($sformatf("report left its queue %0d cycles after it arrived", latency));
         end
       end
       for (int e = 0; e < 2; e++) begin
@@ -900,7 +907,7 @@ module reg_unit_tb;
     for (int p = 0; p < PORTS; p++) check_tag_log(p, "random reports");
     $display("tag log random reports done, %0d reports, queues held at most %0d and %0d", reports_sent,
              queue_most[0], queue_most[1]);
-    $display("tag log: reports written at most %0d cycles after arrival", report_latency_max);
+    $display("tag log: reports left their queue at most %0d cycles after arrival", report_latency_max);
 
     // saturation
     commit_check = 1'b0;

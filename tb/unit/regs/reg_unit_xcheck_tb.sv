@@ -15,10 +15,6 @@ module reg_unit_xcheck_tb;
   logic                   offset_write;
   logic [4:0]             offset_index;
   logic [31:0]            offset_data;
-  tag_report_t            tag_report [2];
-
-  assign tag_report[0] = '0;
-  assign tag_report[1] = '0;
 
   reg_unit dut (
     .clk_core         (clk),
@@ -53,7 +49,14 @@ module reg_unit_xcheck_tb;
     .offset_write     (offset_write),
     .offset_index     (offset_index),
     .offset_data      (offset_data),
-    .tag_report       (tag_report)
+    .report_valid     ('0),
+    .report_port      ('0),
+    .report_kind      ('0),
+    .report_cid       ('0),
+    .report_volume    ('0),
+    .report_block     ('0),
+    .report_expected  ('0),
+    .report_received  ('0)
   );
 
   localparam int WIDTH = $bits(config_t) + PORTS * 48 + PORTS + 12 + 7 + 38;
