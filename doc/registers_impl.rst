@@ -210,9 +210,10 @@ resolved as follows.
 
 MAC_LOW, MAC_HIGH and PORT_CONTROL are held in flip-flops for the outputs
 and read back from a copy in the error log memory, because a mux over 392
-flip-flops would cost about 300 LUTs. After power-on a sequencer writes the
-reset values into the copy in about 32 cycles, and every SPI write to one of
-these registers updates the copy within four cycles.
+flip-flops would cost about 300 LUTs. After power-on a sequencer writes zero
+into the 32 reference-tag offsets and then the reset values into the copy, one
+word per cycle, and every SPI write to one of these registers updates the copy
+within four cycles.
 
 Statistics counters
 -------------------
@@ -295,8 +296,8 @@ next grant until it is written.
 Offsets and tag-error log
 -------------------------
 
-The release 1.1 registers live in words of the error log's block RAM that
-release 1.0 left unused, so no block RAM is added.
+The offsets and the tag-error log entries live in words of the error log's
+block RAM that release 1.0 left unused, so no block RAM is added.
 
 .. list-table:: Error log block RAM
    :header-rows: 1
@@ -309,44 +310,109 @@ release 1.0 left unused, so no block RAM is added.
      - copy of the port registers
    * - 0x120 to 0x13F
      - REF_OFFSET[v] at 0x120 + v
-   * - 0x140 to 0x147
-     - TAG_LOG_COUNT of port n at 0x140 + n
    * - 0x180 to 0x1FF
      - tag-error log, word w of entry e of port n at 0x180 + 16 n + 4 e + w
 
-A REF_OFFSET write goes into the RAM and, from a register, onto the offset write
-bus of both engines in the same cycle. A read returns the RAM word. After every
-power-on reset the sequencer that writes the port register copy goes on to write
-zero into the 32 offset words and onto the bus, one entry per cycle, and the
-register unit holds the host link's run bit of ``cfg`` low until it has finished,
-about 64 cycles after ``rst_core_por`` falls. The first SPI write after the reset
-needs 56 SCK periods, so none can meet the sweep.
+Words 0x140 to 0x17F are unused. The eight TAG_LOG_COUNT values are held in a
+16 x 16 LUT RAM (four DPR16X4) beside the log sequencer, which reads a count in
+the same cycle as it selects the port. The LUT RAM has no reset, so the
+sequencer writes zero into the eight counts in the first eight cycles after
+``rst_core_por`` falls and starts no operation before.
 
-Each engine's reports arrive in a register. When both registers hold a report,
-engine 0's is written into the report queue first and engine 1's waits a cycle
-in its register. The reports of one engine are at least two cycles apart, so a
-register is always free again before its next report. The queue holds eight
-reports of 106 bits in distributed RAM.
+Offsets
+~~~~~~~
 
-A log sequencer takes one report or one TAG_LOG_CLEAR write at a time, so a
-report and a clear are never interleaved, and either order gives one of the two
-outcomes that the interface allows. Both work on the port's count word. A report
-reads the count, writes the four entry words
-when the count is below four, and then writes the count plus one, saturating at
-0xFFFF. The count is written last, so an entry becomes valid only with all its
-words in place. A clear reads the count and writes zero if it equals the written
-value. The entry words are not erased, because a read returns zero for every
-entry at or above the count. The sequencer shares the
-RAM's write port with the error log, the copy and the offsets, and takes at most
-ten cycles per report with those writes between.
+A REF_OFFSET write passes through the copy register like a port register
+write. It goes into the RAM when the write port is free, and in the cycle after
+the copy register is loaded it leaves on the offset write bus from a register
+of its own, whether or not the RAM has taken it yet. A read returns the RAM
+word. The SPI slave applies a write in the second cycle after the 56th rising
+SCK edge is seen, so ``offset_write`` is asserted in the fourth cycle after that
+cycle, and each engine registers it once more. The testbench measured the
+strobe at most 57.0 ns (five core cycles) after the last SCK edge reached the
+pin, and fails above 5.125 core periods.
 
-The queue bound follows from the engine. A command reports at most once, and
-the first PI word of a new command is at least 65 host words in, so after each
-of an engine's four ports has reported once, its next report is at least 65
-engine cycles later. The two engines can thus give eight reports within eight
-cycles and then at most about one in 33 cycles, while the sequencer takes one in
-ten. The testbench asserts in every cycle that the queue never overflows and that
-the reports of one engine are at least two cycles apart.
+After every power-on reset the copy sequencer writes zero into the 32 offset
+words and onto the bus, one volume per cycle, before it writes the reset values
+of the port registers. The run bit of the host link in ``cfg``
+(``link_enable``) stays low until both are done, which the testbench measured
+as 65 cycles after ``rst_core_por`` falls. The first SPI write after the reset
+needs 56 SCK periods, so none can meet the sweep. A core soft reset does not
+reach the register unit, so it leaves the offsets as they are.
+
+Report queues
+~~~~~~~~~~~~~
+
+Each engine has its own queue of four 106-bit stages in flip-flops, the last of
+which registers the report bus on arrival. A stage loads only from the one
+behind it, and a report moves up by one stage in every cycle in which the stage
+ahead is free or is being emptied. The head stage holds the report that the
+sequencer is writing and is emptied in the fifth cycle of its operation.
+Reports of one engine in consecutive cycles are taken like any others.
+
+The queues are in flip-flops because LUTs are the scarce resource. One queue of
+eight reports in LUT RAM would need a LUT per bit to merge the two buses (106)
+and 106 LUTs for the RAM itself (27 DPR16X4), which alone would take most of
+the unit's allowance of a tenth of its release 1.0 logic cells. The two
+flip-flop queues need 848 flip-flops and no LUT for their data.
+
+The depth follows from the engine and from the time that a report spends in
+its queue:
+
+* A port's reports are at least 65 cycles apart. A command reports at most
+  once, the first PI word of the port's next command is at least 65 host
+  words in, and the engine reads at most one host word per cycle.
+* A report leaves its queue at most 57 cycles after its strobe. Alone it
+  takes ten cycles, one into the arrival stage, three to the head stage, one
+  to start and five to the end of its fifth cycle. The engines take turns when
+  both have a report waiting, so a report behind three of its own engine waits
+  for at most seven reports of six cycles. Reads and clears go first, but SPI
+  transactions are at least 490 cycles apart at 10 MHz, so at most one of them
+  (two cycles) meets a report. An error log entry that has already started
+  delays the first report by at most three cycles. That gives
+  10 + 7 x 6 + 2 + 3 = 57 cycles.
+
+A fifth report of one engine comes from a port that already has a report in
+the four stages, and that report is at least 65 cycles older and therefore
+gone. Four stages per engine never overflow, and the two queues together hold
+at most eight reports. A report is counted one cycle after it leaves its
+queue, so within 58 cycles of its strobe. The testbench asserts in every cycle that no report arrives at a full
+queue and that every report leaves its queue within 57 cycles, while its
+stimulus keeps each port's reports at least 65 cycles apart.
+
+Log sequencer
+~~~~~~~~~~~~~
+
+The log sequencer runs one operation at a time, so a report and a
+TAG_LOG_CLEAR write are never interleaved, and either order gives one of the
+two outcomes that the interface allows.
+
+.. list-table:: Log sequencer operations
+   :header-rows: 1
+
+   * - Operation
+     - Cycles
+     - Steps
+   * - count or entry read
+     - 1
+     - read the count of the addressed port, and for an entry word start a
+       RAM read that returns zero unless the entry is below min(count, 4)
+   * - clear
+     - 2
+     - compare the count with bits 15 to 0 of the write, write zero if they
+       are equal
+   * - report
+     - 6
+     - read the count, write the four entry words if the count is below four,
+       write the count plus one, saturating at 0xFFFF
+
+Reads go first, then clears, then reports. The count is written in the last
+cycle of an operation, so the next one always reads the new value, and an
+entry becomes valid only when all four of its words are in the RAM. A clear
+leaves the entry words in place, because every entry at or above the count
+reads zero. A report starts only while the error log is idle, and while a
+report waits or is written the error log grants no new entry. A copy or offset
+write takes the next cycle in which neither log writes the RAM.
 
 MDIO master
 -----------
