@@ -135,6 +135,7 @@ module reg_taglog
       engine        <= 1'b0;
       last_engine   <= 1'b0;
       phase         <= '0;
+      pop           <= '0;
       read_waiting  <= 1'b0;
       clear_waiting <= 1'b0;
     end else begin
@@ -147,6 +148,8 @@ module reg_taglog
       else if (start_clear) clear_waiting <= 1'b0;
 
       phase <= free ? 3'd0 : phase + 3'd1;
+      // the head stage empties in the fifth cycle, from a flop to keep the ready chain short
+      pop   <= {2{reporting && phase == 3'd3}} & {engine, !engine};
       if (free) begin
         reading   <= start_read;
         clearing  <= start_clear;
@@ -172,7 +175,6 @@ module reg_taglog
   assign count      = counts[count_port];
   assign full       = count[15:2] != '0;
   assign matched    = count == clear_value;
-  assign pop        = {2{reporting && phase == 3'd4}} & {engine, !engine};
 
   always_ff @(posedge clk) begin
     count_write   <= init || (reporting && phase == 3'd4) || (clearing && phase == 3'd0 && matched);
