@@ -743,7 +743,8 @@ module reg_unit_tb;
   // second last SCK edge is seen
   longint clear_cycle = 0, report_cycle = 0;
 
-  int race_first_report = 0, race_first_clear = 0, race_same_cycle = 0;
+  int     race_first_report = 0, race_first_clear = 0, race_same_cycle = 0;
+  bit [6:0] race_offsets = '0;
 
   task automatic race_clear(int p, int delay);
     tag_report_t r;
@@ -763,6 +764,8 @@ module reg_unit_tb;
     join
     wait_tag_idle();
     if (report_cycle == clear_cycle) race_same_cycle++;
+    if (report_cycle + 3 >= clear_cycle && report_cycle <= clear_cycle + 3)
+      race_offsets[int'(report_cycle + 3 - clear_cycle)] = 1'b1;
     spi_read(tag_address(p, 0), value);
     if (value == earlier + 1) begin
       race_first_report++;
@@ -926,17 +929,20 @@ module reg_unit_tb;
     check_tag_log(5, "saturated count cleared");
     $display("tag log saturation done");
 
-    // a report meeting a clear, in both orders
+    // A report meeting a clear, in both orders. The SPI phase moves the clear by a cycle
+    // against the report, so the sweep repeats until the report has come in each cycle from
+    // three before the clear to three after it.
     commit_check = 1'b0;
     rate_check = 1'b0;
-    for (int delay = 0; delay < 24; delay++) race_clear(delay % 2 == 0 ? 4 : 1, delay);
+    for (int attempt = 0; attempt < 96 && !(attempt >= 24 && &race_offsets); attempt++)
+      race_clear(attempt % 2 == 0 ? 4 : 1, attempt % 24);
     commit_check = 1'b1;
     rate_check = 1'b1;
     check_tag_log(4, "report meeting a clear");
     check_tag_log(1, "report meeting a clear");
-    if (race_first_report == 0 || race_first_clear == 0 || race_same_cycle == 0)
-      fail($sformatf("clear races: %0d report first, %0d clear first, %0d in one cycle", race_first_report,
-                     race_first_clear, race_same_cycle));
+    if (race_first_report == 0 || race_first_clear == 0 || !(&race_offsets))
+      fail($sformatf("clear races: %0d report first, %0d clear first, offsets -3 to 3 seen %b", race_first_report,
+                     race_first_clear, race_offsets));
     $display("tag log clear races done, %0d report first, %0d clear first, %0d in one cycle", race_first_report,
              race_first_clear, race_same_cycle);
 
