@@ -325,7 +325,9 @@ requirements, the plan's section on the release and the release 1.0
 interface, engine, register and request-engine chapters at hand. The findings
 are numbered on from the release 1.0 tables. The second table holds the
 points that the review left to the design, each with the case that forced the
-choice. None of the tests named below has been run yet.
+choice. Of the tests and runs named below, only the register unit
+testbench and the register unit's out-of-context runs have been run, on the
+RTL of d035099.
 
 .. list-table:: Findings on the release 1.1 change
    :header-rows: 1
@@ -411,14 +413,17 @@ choice. None of the tests named below has been run yet.
        cycles per report on a block RAM write port that it shares with the
        error log. A queue that is too short loses a report.
      - high
-     - Reports wait in an 8-entry queue and are never dropped or held back.
-       A command gives at most one report, and the first PI word of a new
-       command is at least 65 host words in, so an engine reports at most
-       four times before a gap of at least 65 cycles, and the two engines at
-       most eight times. A testbench assertion checks that the queue never
-       overflows and that one engine's reports are at least two cycles apart.
-     - tag_log_both_engines and the queue assertion in every top-level test
-       (not yet run)
+     - Reports wait in a queue of four flip-flop stages per engine, eight in
+       all, and are never dropped or held back. A command gives at most one
+       report, and the first PI word of a new command is at least 65 host
+       words in, so a port's reports are at least 65 cycles apart. A report
+       leaves its queue within 57 cycles, so a fifth report of one engine
+       always finds the older report of its port gone. Reports of one engine
+       in consecutive cycles are taken too.
+     - register unit testbench assertions that no report meets a full queue
+       and that each leaves it within 57 cycles, under both engines in one
+       cycle, bursts of four per engine and random reports (pass, at most 49
+       cycles seen); tag_log_both_engines (not yet run)
    * - 29
      - The port register blocks have 10 free offsets, while a port's log
        needs 18 (count, clear and 16 entry words).
@@ -446,9 +451,14 @@ choice. None of the tests named below has been run yet.
        report fields and block index about 80, the rest control) and about
        330 for the register unit, of which the report queue in LUT RAM and
        the merge of the two engines' reports take about 210. No block RAM is
-       added. By this estimate the register unit is over its allowance.
-     - out-of-context runs of both units at the release 1.0 commit and at
-       the change, with the same script and seed (not yet run)
+       added. By this estimate the register unit is over its allowance, so
+       its report queues were built from flip-flops, which need no merge and
+       no LUT for their data. Measured, the register unit grows from 2,476
+       to 2,703 logic cells (+9.2%) and from 2,934 to 4,149 flip-flops, with
+       no block RAM added.
+     - out-of-context runs of the register unit at 8d06409 and d035099 with
+       the same script on seeds 1 to 3 (``runs/ooc-run2.md``); the engine's
+       runs are not yet made
    * - 32
      - Port 2's count reads 3, and a reference-tag error reaches the log in
        the cycle in which the clear carrying 3 is compared. If the clear
@@ -459,5 +469,6 @@ choice. None of the tests named below has been run yet.
        report is counted first and the clear no longer matches, or the clear
        is done first and the report becomes entry 0 of the emptied log. The
        interface states that the order is free.
-     - tag_log_stale_clear and the register unit testbench, which places a
-       report in each cycle around a clear (not yet run)
+     - the register unit testbench, which places a report in every cycle
+       from three before to three after its port's clear and accepts either
+       outcome (passes); tag_log_stale_clear (not yet run)

@@ -452,37 +452,49 @@ Resources and timing
 --------------------
 
 The unit alone was synthesized with yosys (synth_ecp5) and placed and routed
-with nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context at a
-clk_core target of 7.6 ns, on seeds 1, 2 and 3.
+with nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context at the
+116.7 MHz core target, on seeds 1, 2 and 3 (``OOC_UNITS=reg_unit
+scripts/ooc.sh``). The release 1.0 column is commit 8d06409 and the release
+1.1 column is d035099. The run record is ``runs/ooc-run2.md``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Result
+     - Release 1.0
+     - Release 1.1
      - Budget
    * - LUTs and carry halves (TRELLIS_COMB)
-     - 2,454
-     - 2,500
+     - 2,476
+     - 2,703
+     - 2,723 (a tenth above release 1.0)
+   * - LUT RAM (TRELLIS_RAMW)
+     - 0
+     - 4
+     -
    * - flip-flops
      - 2,934
+     - 4,149
      -
    * - block RAMs (DP16KD)
      - 4
      - 4
+     - 4
    * - clk_core Fmax, seeds 1, 2, 3
-     - 164.0, 165.2, 164.3 MHz
-     - 131.6 MHz (7.6 ns)
+     - 158.9, 162.9, 163.4 MHz
+     - 156.4, 154.3, 153.4 MHz
+     - 116.7 MHz
 
 The block RAMs hold the counts, the last LFSR values, the LFSR decode ROM,
-and the error log with the port register copy. Before packing, yosys gives
-the counters about 1,200 LUTs, the error log 680, the register file and read
-path 420, the SPI slave 90 and the MDIO master 80. The worst path (6.10 ns) runs
-from a block RAM output through one LUT into a register, and 4.26 ns of it is
-the RAM's clock to output. Out of context the inputs and outputs are
-unconstrained and the placement is compact, so the figures will be worse in
-the full design. The nextpnr report covers setup only, and hold was not
-analysed.
+and the error log with the port register copy, the offsets and the tag-error
+log. Before packing, yosys gave the release 1.0 counters about 1,200 LUTs, the
+error log 680, the register file and read path 420, the SPI slave 90 and the
+MDIO master 80, and release 1.1 adds about 180 LUTs in the log sequencer and
+its queues. The worst path (6.39 ns on seed 1) runs from a block RAM output
+through one LUT into a register, and 4.10 ns of it is the RAM's clock to
+output. Out of context the inputs and outputs are unconstrained and the
+placement is compact, so the figures will be worse in the full design. The
+nextpnr report covers setup only, and hold was not analysed.
 
 Verification
 ------------
@@ -508,11 +520,28 @@ random phase to the core clock. The testbench checks the following:
   withdrawn before and in their transfer cycle,
 * MDIO writes and reads against a PHY model that answers 300 ns after MDC,
   with checks of the MDC period, high and low times, setup and hold and bus
-  contention.
+  contention,
+* the offsets: zero after power-on, every one written and read back, writes
+  beside the offset page, the bus write of each SPI write and its time after
+  the last SCK edge, the sweep against an engine model that starts from
+  random values, the link held off until the sweep is done, a soft reset that
+  leaves them, and a second power-on reset after they were written,
+* the tag-error log against a model of the interface rules: the empty log,
+  a log filled past four with the count read after each error, both engines
+  in one cycle, one engine in consecutive cycles, stale, matching and empty
+  clears, bursts of four reports per engine beside error log entries and
+  port register writes, 3,000 cycles of random reports at the highest rate
+  that the engines allow with count reads in between, saturation at 0xFFFF,
+  a report in every cycle from three before to three after its port's clear,
+  and the count and entries after a power-on reset,
+* in every cycle, that no report arrives at a full queue, that a report
+  leaves its queue within 57 cycles, and that no count moves before all four
+  words of its entry are in the RAM.
 
-It runs with random initial values in every flop and memory, on several
-seeds, and again with the metastability model of ``cdc_sync``. A script plants
-nine faults in copies of the RTL and requires the testbench to fail on each.
+It runs with random initial values in every flop and memory, on seeds 1 to 4,
+and again with the metastability model of ``cdc_sync``. A script plants
+fifteen faults in copies of the RTL and requires the testbench to fail on
+each.
 A shorter pause around an inserted counter read was tried as a fault and is
 equivalent, for the reason given under Statistics counters. A four-state run
 in Icarus checks that no output is unknown after reset.
