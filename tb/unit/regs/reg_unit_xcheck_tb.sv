@@ -12,6 +12,9 @@ module reg_unit_xcheck_tb;
   logic [PORTS-1:0]       errlog_ready;
   logic [11:0]            soft_reset;
   logic                   spi_miso, retrain, reload_n, mdc, mdio_out, mdio_oe, phy_reset_n;
+  logic                   offset_write;
+  logic [4:0]             offset_index;
+  logic [31:0]            offset_data;
 
   reg_unit dut (
     .clk_core         (clk),
@@ -42,14 +45,25 @@ module reg_unit_xcheck_tb;
     .mdio_out         (mdio_out),
     .mdio_oe          (mdio_oe),
     .mdio_in          (1'b1),
-    .phy_reset_n      (phy_reset_n)
+    .phy_reset_n      (phy_reset_n),
+    .offset_write     (offset_write),
+    .offset_index     (offset_index),
+    .offset_data      (offset_data),
+    .report_valid     ('0),
+    .report_port      ('0),
+    .report_kind      ('0),
+    .report_cid       ('0),
+    .report_volume    ('0),
+    .report_block     ('0),
+    .report_expected  ('0),
+    .report_received  ('0)
   );
 
-  localparam int WIDTH = $bits(config_t) + PORTS * 48 + PORTS + 12 + 7;
+  localparam int WIDTH = $bits(config_t) + PORTS * 48 + PORTS + 12 + 7 + 38;
 
   logic [WIDTH-1:0] outputs;
   assign outputs = {cfg, port_mac, errlog_ready, soft_reset, spi_miso, retrain, reload_n, mdc,
-                    mdio_out, mdio_oe, phy_reset_n};
+                    mdio_out, mdio_oe, phy_reset_n, offset_write, offset_index, offset_data};
 
   function automatic int unknown_bits(logic [WIDTH-1:0] value);
     int count;
