@@ -482,7 +482,7 @@ RTL of d035099.
        to 2,703 logic cells (+9.2%) and from 2,934 to 4,149 flip-flops, with
        no block RAM added.
      - out-of-context runs of the register unit at 8d06409 and d035099 with
-       the same script on seeds 1 to 3 (``runs/ooc-run2.md``); the engine's
+       the same script on seeds 1 to 3 (record Register unit alone, before and after release 1.1); the engine's
        runs are not yet made
    * - 33
      - Port 2's count reads 3, and a reference-tag error reaches the log in

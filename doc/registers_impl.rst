@@ -455,7 +455,7 @@ The unit alone was synthesized with yosys (synth_ecp5) and placed and routed
 with nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context at the
 116.7 MHz core target, on seeds 1, 2 and 3 (``OOC_UNITS=reg_unit
 scripts/ooc.sh``). The release 1.0 column is commit 8d06409 and the release
-1.1 column is d035099. The run record is ``runs/ooc-run2.md``.
+1.1 column is d035099. The run record is Register unit alone, before and after release 1.1.
 
 .. list-table::
    :header-rows: 1
