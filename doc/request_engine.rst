@@ -32,8 +32,7 @@ The verdict is taken at the last word, in this order.
      - dropped, ``rx_dropped``
    * - first transport byte other than 0x11
      - dropped, ``rx_dropped``
-   * - PI mode 3, a flag bit 7 to 3 set, LBA bit 63 to 48 set, or block
-       count zero
+   * - PI mode 3, LBA bit 63 to 48 set, or block count zero
      - rejected with MALFORMED
    * - ``link_up`` low, CONTROL bit 0 clear, or the port's accept bit clear
      - rejected with PATH_DOWN
@@ -41,6 +40,13 @@ The verdict is taken at the last word, in this order.
      - rejected with TABLE_FULL
    * - otherwise
      - accepted, ``cmd_accepted``
+
+Flag bits 7 to 3 hold the volume number, and every value is accepted. Release
+1.0 rejected a command with any of them set as MALFORMED, so a 1.0 golden image
+still does. The volume is kept in the table with the other flags and travels in
+descriptor word 1 (bits 71 to 67 of the packed descriptor) to the read request,
+which carries it in bits 26 to 22, and to the PI engine, which selects the
+volume's reference-tag offset with it.
 
 A command is open from its acceptance until 16 cycles (183 ns) after its
 ``cmd_closed`` pulse, and ``open_count`` gives the number. The framer pulses
@@ -639,7 +645,8 @@ and ``make`` there runs lint, both testbenches, the planted faults, synthesis
 and an out-of-context place and route of both units against the core clock
 file of ``make ooc``.
 
-The parser testbench sends every parse rule, path-down and disabled ports,
+The parser testbench sends every parse rule, a command with flags 0x09 (volume
+1, verify and strip), every volume number, path-down and disabled ports,
 a full table, a full reject queue, 3,000 random commands with back-pressure
 and link changes, and a core reset in mid-frame followed at once by a
 command. It checks every descriptor and rejection in order, ``open_count``
@@ -653,8 +660,9 @@ loses pieces, curses some chunks so that every issue fails, sends EV_STALE and
 EV_HEADER events and old pieces of earlier issues and epochs, and its
 consumer aborts commands. It then drops the link twice, once for 5 cycles,
 slows the consumer until all 64 slots fill, and resets the core in mid-
-traffic. It checks every read request (tag order, generation step, epoch,
-fields, no read while the link is down or after an abort), every head (slot
+traffic. Every command has a random volume number. It checks every read
+request (tag order, generation step, epoch, fields including the volume, no
+read while the link is down or after an abort), every head (slot
 order, fields, completeness of data chunks, the cause of the first void
 status of each command), that every command ends, that no open read outlives
 the timeout by more than a scan round, the four statistics, and at every

@@ -59,6 +59,7 @@ package rrs_pkg;
     logic [15:0] block_count;
     logic [15:0] app_tag;
     logic [15:0] app_mask;
+    logic [4:0]  volume;
   } cmd_desc_t;
 
   // A descriptor crosses from the parser and sits in the engine's queue as
@@ -67,7 +68,7 @@ package rrs_pkg;
   localparam int DESC_WORDS = 5;
 
   function automatic logic [36*DESC_WORDS-1:0] pack_desc(input cmd_desc_t d);
-    return {12'd0, d.initiator_mac, d.cid, d.app_tag, d.app_mask, 5'd0,
+    return {12'd0, d.initiator_mac, d.cid, d.app_tag, d.app_mask, d.volume,
             d.block_4k, d.pi_mode, d.block_count, d.lba};
   endfunction
 
@@ -78,6 +79,7 @@ package rrs_pkg;
     d.block_count   = w[63:48];
     d.pi_mode       = pi_mode_e'(w[65:64]);
     d.block_4k      = w[66];
+    d.volume        = w[71:67];
     d.app_mask      = w[87:72];
     d.app_tag       = w[103:88];
     d.cid           = w[119:104];
@@ -101,6 +103,7 @@ package rrs_pkg;
     logic        pi_present;
     logic        block_4k;
     logic [5:0]  words;        // 1..40
+    logic [4:0]  volume;
     logic [47:0] lba;
     logic [31:0] offset;       // byte offset of the chunk in the command's host stream
   } issue_t;

@@ -88,7 +88,7 @@ module cmd_parser
         4'd2: source_mac[31:0] <= rxf_data;
         4'd3: begin
           is_read    <= rxf_data[15:8] == {VERSION, TYPE_READ};
-          format_bad <= rxf_data[1:0] == 2'd3 || rxf_data[7:3] != 5'd0;
+          format_bad <= rxf_data[1:0] == 2'd3;
         end
         4'd4: begin
           cid <= rxf_data[31:16];
@@ -266,6 +266,7 @@ module cmd_parser
         3'd3: begin
           cmd.pi_mode  <= pi_mode_e'(table_rdata[1:0]);
           cmd.block_4k <= table_rdata[2];
+          cmd.volume   <= table_rdata[7:3];
         end
         3'd4: cmd.cid <= table_rdata[31:16];
         3'd5: cmd.lba[47:16] <= table_rdata;

@@ -800,6 +800,7 @@ module request_engine
         issue.lba[47:36]  <= desc_rdata_q[11:0];
         issue.pi_present  <= desc_rdata_q[65-36:64-36] != 2'(PI_INSERT);
         issue.block_4k    <= desc_rdata_q[66-36];
+        issue.volume      <= desc_rdata_q[71-36:67-36];
       end
     end
     if (build_state == BUILD_WAIT)

@@ -91,7 +91,7 @@ module link_tx
     if (preparing)
       prepare_message <= {prepare_message[95:0], prepare_message[111:96]};
     else if (!prepared)
-      prepare_message <= {request.offset, request.lba, 10'd0, request.words,
+      prepare_message <= {request.offset, request.lba, 5'd0, request.volume, request.words,
                           request.block_4k, request.pi_present, request.epoch,
                           request.gen, request.tag};
 

@@ -895,12 +895,12 @@ bool rejection_behind_frame(Bench& bench) {
       return false;
     }
 
-    // a reserved flag bit gives MALFORMED; the command ahead has ended at the framer,
+    // PI mode 3 gives MALFORMED; the command ahead has ended at the framer,
     // so the rejection is taken at once and its status frame waits in the ring
     rrs::ReadCommand fields = make(bench, PiMode::Strip, false, 1).fields;
     fields.initiator_mac = bench.initiator_mac(port);
     fields.cid = uint16_t(0xE100 + port);
-    fields.flags = 0x08;
+    fields.flags = 0x03;
     auto rejected = bench.send_raw(port, rrs::build_command_frame(bench.port_mac(port), fields));
     bench.kernel.run_until([&] { return rejected->decided; }, bench.kernel.now() + 5 * kUs);
     if (rejected->offered != rrs::Offered::Rejected) {

@@ -296,11 +296,12 @@ module tb_host_link;
           request.fields.pi_present = message[14];
           request.fields.block_4k   = message[15];
           request.fields.words      = message[21:16];
+          request.fields.volume     = message[26:22];
           request.fields.lba        = message[79:32];
           request.fields.offset     = message[111:80];
           request.check             = message[127:112];
           request.arrival           = $realtime;
-          if (message[31:22] != 0)
+          if (message[31:27] != 0)
             fail("read request reserved bits set");
           if (ref_crc16(message, 112) != message[127:112])
             fail($sformatf("read request check %h, expected %h", message[127:112],
@@ -593,6 +594,7 @@ module tb_host_link;
       request.pi_present = r[0];
       request.block_4k   = r[1];
       request.words      = 6'((r % 5 == 4) ? 1 + r % 7 : CHUNK_WORDS);
+      request.volume     = 5'(r * 7);
       request.lba        = 48'h1234_0000_0000 + 48'(r);
       request.offset     = 32'(r * 320);
       issued.push_back(request);
@@ -893,6 +895,7 @@ module tb_host_link;
       held.pi_present = 1'b0;
       held.block_4k   = 1'b0;
       held.words      = 6'(CHUNK_WORDS);
+      held.volume     = 5'd31;
       held.lba        = 48'h5678_0000_0000;
       held.offset     = 32'h0001_0000;
       seen = requests_seen.size();

@@ -10,8 +10,11 @@ mkdir -p "$out"
 # file|bench|before|after|name
 faults=(
   "cmd_parser.sv|parser|rxf_data[1:0] == 2'd3|rxf_data[1:0] == 2'd2|PI mode 3 accepted"
+  "cmd_parser.sv|parser|format_bad <= rxf_data[1:0] == 2'd3;|format_bad <= (rxf_data[7:0] \& 8'hFB) >= 8'h03;|volume rejected as MALFORMED"
+  "cmd_parser.sv|parser|cmd.volume   <= table_rdata[7:3];|cmd.volume   <= 5'd0;|volume not kept"
   "cmd_parser.sv|parser|assign table_full  = open_count[5];|assign table_full  = open_count == 6'd31;|table full one command early"
   "cmd_parser.sv|parser|assign next_word  = cmd_pop ? 3'd1|assign next_word  = cmd_pop ? 3'd2|handover skips word 1"
+  "request_engine.sv|engine|issue.volume      <= desc_rdata_q[71-36:67-36];|issue.volume      <= desc_rdata_q[70-36:66-36];|read request volume off by a bit"
   "request_slots.sv|engine|if (hit_s3)|if (1'b0)|no stage 3 forwarding"
   "request_slots.sv|engine|else if (hit_wb)|else if (1'b0)|no first write-behind forwarding"
   "request_slots.sv|engine|else if (hit_wb2)|else if (1'b0)|no second write-behind forwarding"

@@ -121,13 +121,14 @@ module tb_cmd_parser;
     c.block_count = 16'($urandom_range(1, 65535));
     c.app_tag = 16'($urandom);
     c.app_mask = 16'($urandom);
+    c.volume = 5'($urandom);
     return c;
   endfunction
 
   // One command with a chosen defect, the expected outcome queued as it is sent.
-  typedef enum int {GOOD, BAD_MODE, BAD_FLAGS, BAD_LBA, BAD_COUNT, OTHER_TYPE, OTHER_VERSION, SHORT} kind_e;
+  typedef enum int {GOOD, BAD_MODE, FLAGS_09, BAD_LBA, BAD_COUNT, OTHER_TYPE, OTHER_VERSION, SHORT} kind_e;
 
-  task automatic send_command(input kind_e kind);
+  task automatic send_command(input kind_e kind, input int volume = -1);
     cmd_desc_t c = random_cmd();
     logic [7:0] flags;
     logic [7:0] version_type = 8'h11;
@@ -141,12 +142,19 @@ module tb_cmd_parser;
     repeat ($urandom_range(0, 6)) @(posedge clk_core);
     hold_close = 1'b1;
     repeat (CLOSE_DELAY + 4) @(posedge clk_core);
-    flags = {5'd0, c.block_4k, c.pi_mode};
+    if (volume >= 0)
+      c.volume = 5'(volume);
+    flags = {c.volume, c.block_4k, c.pi_mode};
     if (reject_ready_percent > 0)
       while (expect_reject.size() >= 8) @(posedge clk_core);
     case (kind)
       BAD_MODE:      begin flags[1:0] = 2'd3; malformed = 1'b1; end
-      BAD_FLAGS:     begin flags[3 + $urandom_range(0, 4)] = 1'b1; malformed = 1'b1; end
+      FLAGS_09:      begin
+        c.pi_mode = PI_STRIP;
+        c.block_4k = 1'b0;
+        c.volume = 5'd1;
+        flags = 8'h09;
+      end
       BAD_LBA:       begin lba_high = 16'(1 << $urandom_range(0, 15)); malformed = 1'b1; end
       BAD_COUNT:     begin c.block_count = 16'd0; malformed = 1'b1; end
       OTHER_TYPE:    begin version_type = {4'd1, 4'($urandom_range(2, 15))}; dropped = 1'b1; end
@@ -262,7 +270,7 @@ module tb_cmd_parser;
     // rule by rule
     send_command(GOOD);
     send_command(BAD_MODE);
-    send_command(BAD_FLAGS);
+    send_command(FLAGS_09);
     send_command(BAD_LBA);
     send_command(BAD_COUNT);
     send_command(OTHER_TYPE);
@@ -271,6 +279,19 @@ module tb_cmd_parser;
     send_command(GOOD);
     drain(40);
     check_counts("rules");
+
+    // every volume number, with the table emptied halfway
+    close_credit = open_model;
+    drain(400);
+    for (int v = 0; v < 32; v++) begin
+      send_command(GOOD, v);
+      if (v == 15) begin
+        close_credit = open_model;
+        drain(400);
+      end
+    end
+    drain(100);
+    check_counts("volumes");
 
     // path down, format checked first
     link_up = 1'b0;

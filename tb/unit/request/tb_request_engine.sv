@@ -171,6 +171,7 @@ module tb_request_engine;
     else c.d.block_count = 16'($urandom_range(1, 3));
     c.d.app_tag = 16'($urandom);
     c.d.app_mask = 16'($urandom);
+    c.d.volume = 5'($urandom);
     c.words = stream_words(c.d);
     c.chunks = (c.words + 39) / 40;
     return c;
@@ -259,7 +260,7 @@ module tb_request_engine;
     end
 
     if (int'(issue.words) != chunk_words(c, k) || issue.pi_present != (c.d.pi_mode != PI_INSERT) ||
-        issue.block_4k != c.d.block_4k)
+        issue.block_4k != c.d.block_4k || issue.volume != c.d.volume)
       fail($sformatf("port %0d slot %0d issue fields wrong", p, s));
 
     slot_issue_cycle[p][s] = cycle;
