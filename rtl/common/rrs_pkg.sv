@@ -173,6 +173,18 @@ package rrs_pkg;
     logic [31:0] detail;
   } errlog_t;
 
+  // tag error report, engine to register unit
+  typedef struct packed {
+    logic        valid;
+    logic [2:0]  port;
+    logic [1:0]  kind;
+    logic [15:0] cid;
+    logic [4:0]  volume;
+    logic [15:0] block;
+    logic [31:0] expected;
+    logic [31:0] received;
+  } tag_report_t;
+
   // register unit configuration, core_clk
   typedef struct packed {
     logic        enable;

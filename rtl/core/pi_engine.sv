@@ -1,7 +1,9 @@
 module pi_engine
   import rrs_pkg::*;
   import pi_pkg::*;
-(
+#(
+  parameter logic ENGINE = 1'b0
+) (
   input  logic             clk_core,
   input  logic             rst_core,
   input  logic             link_up,
@@ -30,7 +32,20 @@ module pi_engine
   output logic [3:0]       ref_tag_error,
   output logic [3:0]       app_tag_error,
   output logic [3:0]       ecc_corrected,
-  output logic [3:0]       ecc_uncorrectable
+  output logic [3:0]       ecc_uncorrectable,
+
+  input  logic             offset_write,
+  input  logic [4:0]       offset_index,
+  input  logic [31:0]      offset_data,
+
+  output logic             report_valid,
+  output logic [2:0]       report_port,
+  output logic [1:0]       report_kind,
+  output logic [15:0]      report_cid,
+  output logic [4:0]       report_volume,
+  output logic [15:0]      report_block,
+  output logic [31:0]      report_expected,
+  output logic [31:0]      report_received
 );
 
   typedef enum logic [2:0] {
@@ -66,6 +81,27 @@ module pi_engine
   logic [3:0][15:0] saved_advanced;
   logic [3:0][31:0] ref_expected;
   logic [3:0][31:0] good_bytes;
+
+  // offset of the command's volume, loaded with the command
+  (* ram_style = "distributed" *)
+  logic [31:0]      port_offset [4];
+
+  // reference tag offsets
+  // The write register and the RAM have no reset, so a write that arrives during a
+  // core soft reset still reaches this copy. The register unit clears every entry
+  // after a power-on reset.
+  logic        offset_write_q;
+  logic [4:0]  offset_index_q;
+  logic [31:0] offset_data_q;
+  logic [31:0] offset_ram [32];
+
+  always_ff @(posedge clk_core) begin
+    offset_write_q <= offset_write;
+    offset_index_q <= offset_index;
+    offset_data_q  <= offset_data;
+    if (offset_write_q)
+      offset_ram[offset_index_q] <= offset_data_q;
+  end
 
   // chunk pops
   // The request engine still shows a head in the cycle of its registered pop, so the
@@ -353,6 +389,8 @@ module pi_engine
   logic        e_corrected;
   logic        e_uncorrectable;
   logic [15:0] e_seed;
+  logic [31:0] e_initiator;
+  logic [31:0] e_offset;
 
   pi_ecc u_ecc (
     .code          (read_code),
@@ -371,6 +409,8 @@ module pi_engine
     e_corrected     <= slot_y.kind == SLOT_READ && decoded_corrected;
     e_uncorrectable <= slot_y.kind == SLOT_READ && decoded_uncorrectable;
     e_seed          <= slot_y.restore ? saved_advanced[slot_y.port] : 16'h0000;
+    e_initiator     <= ref_expected[slot_y.port];
+    e_offset        <= port_offset[slot_y.port];
   end
 
   // crc partial terms, and the port's tags for the compares
@@ -380,7 +420,8 @@ module pi_engine
   logic        p_uncorrectable;
   logic [15:0] p_app_tag;
   logic [15:0] p_app_mask;
-  logic [31:0] p_ref_expected;
+  logic [31:0] p_initiator;
+  logic [31:0] p_stored;
   logic [15:0] p_saved_crc;
 
   always_ff @(posedge clk_core) begin
@@ -393,7 +434,8 @@ module pi_engine
     p_uncorrectable <= e_uncorrectable;
     p_app_tag       <= desc[slot_e.port].app_tag;
     p_app_mask      <= desc[slot_e.port].app_mask;
-    p_ref_expected  <= ref_expected[slot_e.port];
+    p_initiator     <= e_initiator;
+    p_stored        <= e_initiator + e_offset;
     p_saved_crc     <= saved_crc[slot_e.port];
   end
 
@@ -406,6 +448,11 @@ module pi_engine
   logic        t_app_ok;
   logic        t_escape;
   logic        t_ref_ok;
+  logic        t_insert;
+  logic        t_rewrite;
+  logic [31:0] t_app_expected;
+  logic [31:0] t_initiator;
+  logic [31:0] t_stored;
   logic        t_resume_ok;
   logic [15:0] t_saved_crc;
   logic [15:0] crc;
@@ -424,17 +471,23 @@ module pi_engine
       slot_t_ <= '0;
       t_word  <= 1'b0;
     end else begin
-      slot_t_ <= slot_p;
-      t_word  <= slot_p.kind == SLOT_READ && !slot_p.pi;
+      slot_t_   <= slot_p;
+      t_word    <= slot_p.kind == SLOT_READ && !slot_p.pi;
+      t_insert  <= slot_p.kind == SLOT_INSERT;
+      t_rewrite <= slot_p.kind == SLOT_READ && slot_p.pi && desc[slot_p.port].pi_mode == PI_PASS &&
+                   p_app != 16'hFFFF;
     end
     t_data          <= p_data;
     t_corrected     <= p_corrected;
     t_uncorrectable <= p_uncorrectable;
     t_app_ok    <= ((p_app ^ p_app_tag) & p_app_mask) == 16'h0000;
     t_escape    <= p_app == 16'hFFFF;
-    t_ref_ok    <= p_ref == p_ref_expected;
+    t_ref_ok    <= p_ref == p_stored;
     t_resume_ok <= p_guard == p_saved_crc;
     t_saved_crc <= p_saved_crc;
+    t_app_expected <= {p_app_mask, p_app_tag};
+    t_initiator    <= p_initiator;
+    t_stored       <= p_stored;
   end
 
   pi_crc u_crc (
@@ -460,6 +513,7 @@ module pi_engine
   logic        o_strip;
   logic [31:0] o_block_bytes;
   logic [31:0] o_total_bytes;
+  logic [31:0] o_expected;
 
   logic [15:0] t_app_tag;
   logic [31:0] t_ref;
@@ -473,8 +527,8 @@ module pi_engine
   assign t_mode    = desc[slot_t_.port].pi_mode;
   assign t_4k      = desc[slot_t_.port].block_4k;
   assign t_blocks  = desc[slot_t_.port].block_count;
-  assign t_app_tag = desc[slot_t_.port].app_tag;
-  assign t_ref     = ref_expected[slot_t_.port];
+  assign t_app_tag = t_app_expected[15:0];
+  assign t_ref     = t_initiator;
   assign guard_ok  = slot_t_.pi_resume ? t_resume_ok : crc == {t_data[7:0], t_data[15:8]};
   assign checks_ok = t_escape || (guard_ok && t_app_ok && t_ref_ok);
 
@@ -493,11 +547,15 @@ module pi_engine
       slot_o <= '0;
     else
       slot_o <= slot_t_;
-    if (slot_t_.kind == SLOT_INSERT)
-      o_data <= pack_bytes(crc[15:8], crc[7:0], t_app_tag[15:8], t_app_tag[7:0],
-                           t_ref[31:24], t_ref[23:16], t_ref[15:8], t_ref[7:0]);
+    // the pass mode rewrite keeps a failing reference tag, which the status reports
+    if (t_insert)
+      o_data[31:0] <= {t_app_tag[7:0], t_app_tag[15:8], crc[7:0], crc[15:8]};
     else
-      o_data <= t_data;
+      o_data[31:0] <= t_data[31:0];
+    if (t_insert || (t_rewrite && t_ref_ok))
+      o_data[63:32] <= {t_ref[7:0], t_ref[15:8], t_ref[23:16], t_ref[31:24]};
+    else
+      o_data[63:32] <= t_data[63:32];
     o_corrected     <= t_corrected;
     o_uncorrectable <= t_uncorrectable;
     o_fail     <= slot_t_.kind == SLOT_READ && (t_uncorrectable || (slot_t_.pi && !checks_ok));
@@ -505,6 +563,7 @@ module pi_engine
                   (slot_t_.kind == SLOT_READ && slot_t_.pi && !t_uncorrectable && checks_ok);
     o_status   <= check_status;
     o_computed <= slot_t_.pi_resume ? t_saved_crc : crc;
+    o_expected <= t_app_ok ? t_stored : t_app_expected;
 
     // command sizes, read a stage early to keep them off the retire decision
     o_strip       <= t_mode == PI_STRIP;
@@ -645,6 +704,11 @@ module pi_engine
   logic [31:0]     r_block_bytes;
   logic            r_corrected;
   logic            r_uncorrectable;
+  logic            r_offset_load;
+  logic [31:0]     r_offset;
+  logic [15:0]     r_cid;
+  logic [4:0]      r_volume;
+  logic [31:0]     r_expected;
   pi_entry_t       write_entry;
 
   always_ff @(posedge clk_core) begin
@@ -653,6 +717,7 @@ module pi_engine
       r_failed        <= 1'b0;
       r_passed        <= 1'b0;
       r_start         <= 1'b0;
+      r_offset_load   <= 1'b0;
       r_corrected     <= 1'b0;
       r_uncorrectable <= 1'b0;
     end else begin
@@ -660,6 +725,7 @@ module pi_engine
       r_failed        <= failed;
       r_passed        <= passed;
       r_start         <= slot_o.kind == SLOT_START_A;
+      r_offset_load   <= slot_o.kind == SLOT_START_B;
       r_corrected     <= slot_o.kind == SLOT_READ && o_corrected;
       r_uncorrectable <= slot_o.kind == SLOT_READ && o_uncorrectable;
     end
@@ -671,7 +737,17 @@ module pi_engine
     r_status      <= o_status;
     r_use_good    <= use_good;
     r_block_bytes <= o_block_bytes;
+    r_cid         <= desc[port_o].cid;
+    r_volume      <= desc[port_o].volume;
+    r_expected    <= o_expected;
+    r_offset      <= offset_ram[desc[port_o].volume];
   end
+
+  // The table is read once per command, at the retire stage of its second start slot,
+  // so a write while the command is served never gives it two offsets.
+  always_ff @(posedge clk_core)
+    if (r_offset_load)
+      port_offset[r_port] <= r_offset;
 
   always_comb begin
     write_entry = '{port: r_port, kind: r_kind, info: r_info, data: r_word};
@@ -688,6 +764,26 @@ module pi_engine
       good_bytes[r_port]   <= good_bytes[r_port] + r_block_bytes;
       ref_expected[r_port] <= ref_expected[r_port] + 32'd1;
     end
+
+  // tag error report, beside the counter pulses
+  logic r_ref_kind;
+
+  assign r_ref_kind = r_status == ST_REF_TAG;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      report_valid <= 1'b0;
+    else
+      report_valid <= r_failed && (r_ref_kind || r_status == ST_APP_TAG);
+    report_port     <= {ENGINE, r_port};
+    report_kind     <= r_ref_kind ? 2'd1 : 2'd2;
+    report_cid      <= r_cid;
+    report_volume   <= r_volume;
+    report_block    <= ref_expected[r_port][15:0] - desc[r_port].lba[15:0];
+    report_expected <= r_expected;
+    report_received[31:16] <= r_ref_kind ? r_detail[31:16] : 16'h0000;
+    report_received[15:0]  <= r_ref_kind ? r_detail[15:0] : r_detail[31:16];
+  end
 
   // statistics
   always_ff @(posedge clk_core) begin

@@ -329,6 +329,12 @@ module rrs_top
     );
   end
 
+  // offset write bus and tag reports between the register unit and both engines
+  logic        offset_write;
+  logic [4:0]  offset_index;
+  logic [31:0] offset_data;
+  tag_report_t tag_report [2];
+
   // engines, packetizers and framers
   for (genvar e = 0; e < 2; e++) begin : g_engine
     localparam int BASE = e * PORTS_PER_ENGINE;
@@ -371,7 +377,7 @@ module rrs_top
     always_ff @(posedge clk_core)
       engine_link_up <= link_up;
 
-    pi_engine u_engine (
+    pi_engine #(.ENGINE(1'(e))) u_engine (
       .clk_core,
       .rst_core          (engine_reset),
       .link_up           (engine_link_up),
@@ -393,7 +399,18 @@ module rrs_top
       .ref_tag_error,
       .app_tag_error,
       .ecc_corrected,
-      .ecc_uncorrectable
+      .ecc_uncorrectable,
+      .offset_write,
+      .offset_index,
+      .offset_data,
+      .report_valid      (tag_report[e].valid),
+      .report_port       (tag_report[e].port),
+      .report_kind       (tag_report[e].kind),
+      .report_cid        (tag_report[e].cid),
+      .report_volume     (tag_report[e].volume),
+      .report_block      (tag_report[e].block),
+      .report_expected   (tag_report[e].expected),
+      .report_received   (tag_report[e].received)
     );
 
     packetizer u_packetizer (
@@ -512,5 +529,17 @@ module rrs_top
   );
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+  // Tie-off: this register unit has no offset table and no tag-error log, so the
+  // offset write bus stays idle (every offset stays zero) and the reports are not
+  // taken. Both move to the register unit's own ports once it has them.
+  assign offset_write = 1'b0;
+  assign offset_index = '0;
+  assign offset_data  = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_report_t tag_report_unused [2];
+  assign tag_report_unused = tag_report;
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
