@@ -17,6 +17,7 @@ module tb_engine;
   localparam int FAULT_ALL     = 8;
   localparam int FAULT_APP_REF = 9;
   localparam int FAULT_ECC_ALL = 10;
+  localparam int FAULT_ESCAPE_STORED = 11;   // escape block whose tag is the stored tag
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -48,6 +49,10 @@ module tb_engine;
   logic [3:0]       app_tag_error;
   logic [3:0]       ecc_corrected;
   logic [3:0]       ecc_uncorrectable;
+  logic             offset_write = 1'b0;
+  logic [4:0]       offset_index = '0;
+  logic [31:0]      offset_data = '0;
+  tag_report_t      report;
   logic [10:0]      payload_size;
   logic [47:0]      port_mac [4];
   logic [3:0]       op_valid;
@@ -72,12 +77,17 @@ module tb_engine;
   errlog_t          errlog [4];
   logic             errlog_ready [4];
 
-  pi_engine u_engine (
+  // engine 1, so that the reports carry global ports 4 to 7
+  pi_engine #(.ENGINE (1'b1)) u_engine (
     .clk_core (clk), .rst_core (rst), .link_up (link_up),
     .head_valid, .head, .head_pop, .desc_valid, .desc, .desc_pop, .abort (abort_req),
     .rd_en, .raddr, .rd_data, .ring_free,
     .out_valid (entry_valid), .out (entry), .out_ready (entry_ready),
-    .guard_error, .ref_tag_error, .app_tag_error, .ecc_corrected, .ecc_uncorrectable
+    .guard_error, .ref_tag_error, .app_tag_error, .ecc_corrected, .ecc_uncorrectable,
+    .offset_write, .offset_index, .offset_data,
+    .report_valid (report.valid), .report_port (report.port), .report_kind (report.kind),
+    .report_cid (report.cid), .report_volume (report.volume), .report_block (report.block),
+    .report_expected (report.expected), .report_received (report.received)
   );
 
   packetizer u_packetizer (
@@ -229,6 +239,12 @@ module tb_engine;
   int           seen_app [4];
   int           seen_ref [4];
 
+  // reference tag offsets as the engine should hold them, and the expected tag reports
+  logic [31:0]  offset_model [32] = '{default: 32'd0};
+  int           pin_volume = -1;
+  tag_report_t  expect_report [4][$];
+  int           reports_checked = 0;
+
   function automatic void push_header(int port, logic [47:0] dest, byte unsigned kind,
                                       byte unsigned flags, logic [15:0] cid, int length,
                                       ref byte unsigned frame[$]);
@@ -283,6 +299,9 @@ module tb_engine;
     logic [15:0] app_mask;
     logic [15:0] cid;
     logic [47:0] initiator;
+    logic [4:0]  volume;
+    logic [31:0] offset;
+    tag_report_t report_want;
     byte unsigned out_stream[$];
     byte unsigned block_data[];
     status_e     status = ST_GOOD;
@@ -298,13 +317,18 @@ module tb_engine;
     app_tag   = 16'($urandom);
     app_mask  = 16'($urandom) | 16'h0010;
     if (app_tag == 16'hFFFF) app_tag = 16'h1234;
+    volume    = pin_volume >= 0 ? 5'(pin_volume) : 5'($urandom);
+    if (fault == FAULT_ESCAPE_STORED && volume == 5'd0)
+      volume = 5'd5;
+    offset    = offset_model[volume];
+    report_want = '0;
     block_data = new[data_bytes];
 
     // host stream and output stream
     for (int b = 0; b < blocks; b++) begin
       logic [15:0] guard = 16'h0000;
       logic [15:0] pi_app = app_tag ^ (16'($urandom) & ~app_mask);
-      logic [31:0] pi_ref = lba[31:0] + 32'(b);
+      logic [31:0] pi_ref = lba[31:0] + 32'(b) + offset;
       logic [15:0] computed;
       byte unsigned pi[8];
       int          word_base = base + b * host_block / 8;
@@ -334,6 +358,10 @@ module tb_engine;
             guard  = guard ^ 16'h8000;
             pi_ref = ~pi_ref;
           end
+          FAULT_ESCAPE_STORED: begin
+            pi_app = 16'hFFFF;
+            guard  = guard ^ 16'h8000;
+          end
           default: ;
         endcase
       if (!verify)
@@ -362,9 +390,15 @@ module tb_engine;
         end else if (verify && (fault == FAULT_APP || fault == FAULT_APP_REF)) begin
           status = ST_APP_TAG;
           detail = {pi_app, 16'h0000};
+          report_want = '{valid: 1'b1, port: {1'b1, 2'(port)}, kind: 2'd2, cid: cid,
+                          volume: volume, block: 16'(b), expected: {app_mask, app_tag},
+                          received: {16'h0000, pi_app}};
         end else if (verify && fault == FAULT_REF) begin
           status = ST_REF_TAG;
           detail = pi_ref;
+          report_want = '{valid: 1'b1, port: {1'b1, 2'(port)}, kind: 2'd1, cid: cid,
+                          volume: volume, block: 16'(b), expected: lba[31:0] + 32'(b) + offset,
+                          received: pi_ref};
         end
         if (status != ST_GOOD) begin
           good = 32'(b * out_block);
@@ -380,13 +414,21 @@ module tb_engine;
         bad_bits[port].push_back(1);
       end
 
+      // insert and pass send the initiator's tag, except that an escape block passes as is
       for (int i = 0; i < data_bytes; i++) out_stream.push_back(block_data[i]);
-      if (mode == PI_INSERT) begin
-        pi = '{computed[15:8], computed[7:0], app_tag[15:8], app_tag[7:0],
-               pi_ref[31:24], pi_ref[23:16], pi_ref[15:8], pi_ref[7:0]};
-        for (int k = 0; k < 8; k++) out_stream.push_back(pi[k]);
-      end else if (mode == PI_PASS)
-        for (int k = 0; k < 8; k++) out_stream.push_back(pi[k]);
+      begin
+        logic [31:0] initiator_ref = lba[31:0] + 32'(b);
+        if (mode == PI_INSERT) begin
+          pi = '{computed[15:8], computed[7:0], app_tag[15:8], app_tag[7:0],
+                 initiator_ref[31:24], initiator_ref[23:16], initiator_ref[15:8], initiator_ref[7:0]};
+          for (int k = 0; k < 8; k++) out_stream.push_back(pi[k]);
+        end else if (mode == PI_PASS) begin
+          if (pi_app != 16'hFFFF)
+            for (int k = 0; k < 4; k++)
+              pi[4 + k] = initiator_ref[31 - 8*k -: 8];
+          for (int k = 0; k < 8; k++) out_stream.push_back(pi[k]);
+        end
+      end
     end
     host_fill[port] = base + host_words;
 
@@ -459,6 +501,8 @@ module tb_engine;
       foreach (frame[i]) expect_bytes[port].push_back(frame[i]);
       expect_len[port].push_back(frame.size());
     end
+    if (report_want.valid && status inside {ST_REF_TAG, ST_APP_TAG} && !loose)
+      expect_report[port].push_back(report_want);
     if (status != ST_GOOD && !loose)
       expect_log[port].push_back('{port: 3'(port), status: status, cid: cid, good_bytes: good,
                                    detail: detail});
@@ -470,7 +514,7 @@ module tb_engine;
     commands[port].push_back('{desc: '{initiator_mac: initiator, cid: cid, pi_mode: mode,
                                        block_4k: block_4k, lba: lba,
                                        block_count: 16'(blocks), app_tag: app_tag,
-                                       app_mask: app_mask},
+                                       app_mask: app_mask, volume: volume},
                                id: command_id});
     command_id++;
   endtask
@@ -899,6 +943,76 @@ module tb_engine;
         starts_taken[p]++;
     end
 
+  // tag reports, each beside its counter pulse
+  always @(posedge clk)
+    if (!rst) begin
+      for (int p = 0; p < 4; p++)
+        if ((ref_tag_error[p] || app_tag_error[p]) &&
+            !(report.valid && report.port == {1'b1, 2'(p)} &&
+              report.kind == (ref_tag_error[p] ? 2'd1 : 2'd2))) begin
+          $display("%0d: port %0d tag error pulse without its report", cycle, p);
+          errors++;
+        end
+      if (report.valid) begin
+        int p;
+        p = int'(report.port[1:0]);
+        if (!report.port[2] || !(ref_tag_error[p] || app_tag_error[p])) begin
+          $display("%0d: report %h without a tag error pulse of global port %0d", cycle, report,
+                   report.port);
+          errors++;
+        end else if (loose) ;
+        else if (expect_report[p].size() == 0) begin
+          $display("%0d: port %0d unexpected tag report %h", cycle, p, report);
+          errors++;
+        end else begin
+          tag_report_t want;
+          want = expect_report[p].pop_front();
+          if (report != want) begin
+            $display("%0d: port %0d tag report %h, expected %h", cycle, p, report, want);
+            errors++;
+          end
+          reports_checked++;
+        end
+      end
+    end
+
+  task automatic write_offset(int volume, logic [31:0] value);
+    @(posedge clk);
+    offset_write <= 1'b1;
+    offset_index <= 5'(volume);
+    offset_data  <= value;
+    @(posedge clk);
+    offset_write <= 1'b0;
+    offset_model[volume] = value;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // a strobe on the bus in cycle n is in the engine's copy for a read in cycle n + 2
+  logic        offset_strobe_1 = 1'b0;
+  logic        offset_strobe_2 = 1'b0;
+  logic [4:0]  offset_index_1;
+  logic [4:0]  offset_index_2;
+  logic [31:0] offset_data_1;
+  logic [31:0] offset_data_2;
+  int          offsets_checked = 0;
+
+  always @(posedge clk) begin
+    offset_strobe_1 <= offset_write;
+    offset_index_1  <= offset_index;
+    offset_data_1   <= offset_data;
+    offset_strobe_2 <= offset_strobe_1;
+    offset_index_2  <= offset_index_1;
+    offset_data_2   <= offset_data_1;
+    if (offset_strobe_2) begin
+      offsets_checked++;
+      if (u_engine.offset_ram[offset_index_2] !== offset_data_2) begin
+        $display("%0d: offset %0d is %h two cycles after its write of %h", cycle, offset_index_2,
+                 u_engine.offset_ram[offset_index_2], offset_data_2);
+        errors++;
+      end
+    end
+  end
+
   // engine output stream checks
   always @(posedge clk)
     if (!rst && entry_valid && entry_ready && entry.kind == ENTRY_END && entry.info > 4'd9) begin
@@ -1063,6 +1177,11 @@ module tb_engine;
       run_phase($sformatf("good, P %0d", payload_sizes[s]));
     end
 
+    // From here every volume but 0 has an offset, and volumes 1 and 2 wrap past 2^32
+    // for almost every LBA. Volume 0 keeps the output of release 1.0.
+    for (int v = 1; v < 32; v++)
+      write_offset(v, v == 1 ? 32'hFFFF_FFFF : v == 2 ? 32'h8000_0001 : v == 3 ? 32'd1 : $urandom);
+
     foreach (payload_sizes[s]) begin
       payload_size = 11'(payload_sizes[s]);
       fault_matrix(1'b0, 6);
@@ -1085,6 +1204,9 @@ module tb_engine;
     want(1, PI_STRIP, 1'b0, 4, FAULT_FIXED, 1, 0);
     want(2, PI_PASS, 1'b1, 2, FAULT_ECC, 1, 0);
     want(3, PI_STRIP, 1'b0, 3, FAULT_ESCAPE, 1, 0);
+    want(2, PI_PASS, 1'b0, 3, FAULT_ESCAPE, 1, 0);
+    want(2, PI_PASS, 1'b1, 2, FAULT_ESCAPE, 0, 0);
+    want(3, PI_PASS, 1'b0, 3, FAULT_ESCAPE_STORED, 1, 0);
     want(0, PI_PASS, 1'b0, 5, FAULT_RETRIES, 0, 5);
     want(1, PI_INSERT, 1'b0, 5, FAULT_RETRIES, 0, 0);
     want(3, PI_PASS, 1'b0, 3, FAULT_ALL, 1, 0);
@@ -1094,6 +1216,24 @@ module tb_engine;
     add_reject(2, 16'hBEF0, ST_MALFORMED);
     want(2, PI_INSERT, 1'b0, 2, FAULT_NONE, 0, 0);
     run_phase("ecc, escape, retries, rejects");
+
+    // An offset written while a command of its volume is served applies from the next
+    // command on. The first command has four 4,096-byte blocks, so every one of its tags
+    // is checked after the write, and the second has a reference tag error.
+    pin_volume = 9;
+    write_offset(9, 32'h1111_0000);
+    add_command(0, PI_PASS, 1'b1, 4, FAULT_NONE, 0, 0);
+    offset_model[9] = 32'h2222_0000;
+    add_command(0, PI_STRIP, 1'b0, 3, FAULT_REF, 2, 0);
+    offset_model[9] = 32'h1111_0000;
+    pin_volume = -1;
+    fork
+      begin
+        do @(posedge clk); while (!(u_engine.r_offset_load && u_engine.r_port == 2'd0));
+        write_offset(9, 32'h2222_0000);
+      end
+    join_none
+    run_phase("offset write in a command");
 
     // link loss with full rings, then a tx reset of port 1, both checked per command
     for (int p = 0; p < 4; p++) begin
@@ -1184,9 +1324,16 @@ module tb_engine;
         $display("port %0d: %0d error log entries missing", p, expect_log[p].size());
         errors++;
       end
+      if (expect_report[p].size() != 0) begin
+        $display("port %0d: %0d tag reports missing", p, expect_report[p].size());
+        errors++;
+      end
     end
 
     $display("packetizer held for ring space in %0d cycles", space_holds);
+    $display("%0d tag reports and %0d offset writes checked", reports_checked, offsets_checked);
+    if (reports_checked == 0 || offsets_checked == 0)
+      errors++;
     if (errors != 0 || checked_frames == 0) begin
       $display("FAIL: %0d errors, %0d frames checked", errors, checked_frames);
       $fatal(1, "FAIL");
