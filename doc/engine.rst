@@ -49,22 +49,29 @@ path runs from the port flags through the choice into the chunk fields.
      - ECC syndrome of the selected word
    * - 5
      - correct
-     - ECC correction and flags from the registered syndrome
+     - ECC correction and flags from the registered syndrome, port's initiator tag
+       and offset read
    * - 6
      - partial
-     - CRC data term of each 16-bit quarter, port's tags and saved CRC read
+     - CRC data term of each 16-bit quarter, port's application tag, mask and
+       saved CRC read, stored tag formed
    * - 7
      - term
      - CRC data term, application and reference tag compares
    * - 8
      - check
-     - CRC loop, guard compare, checks combined in check order, inserted PI word
+     - CRC loop, guard compare, checks combined in check order, inserted or
+       rewritten PI word
    * - 9
      - retire
-     - pass or failure, end of command, pop due and abort
+     - pass or failure, end of command, pop due and abort, offset table read
    * - 10
      - write
-     - entry with the good bytes, good bytes and reference tag update, FIFO write
+     - entry with the good bytes, good bytes and initiator tag update, port offset
+       write, FIFO write
+   * - 11
+     - report
+     - statistics pulses and tag report registers
 
 Every stage is at most five LUT levels deep, as counted in Timing and resources.
 
@@ -115,8 +122,8 @@ block), so that a chunk starts without comparing the position. The retire and
 write stages keep the rest. A port has at most one chunk in the pipeline, and its
 next chunk is not chosen before the previous one has retired and been popped, so
 every stage reads a context that no other slot of the port is changing. Inside a
-chunk the reference tag is written at the write stage of a PI word and read at
-the partial stage of the port's next PI word, at least 64 slots later.
+chunk the initiator tag is written at the write stage of a PI word and read at
+the correction stage of the port's next PI word, at least 64 slots later.
 
 .. list-table:: Port context
    :header-rows: 1
@@ -136,7 +143,10 @@ the partial stage of the port's next PI word, at least 64 slots later.
    * - saved CRC advanced over 64 bits
      - 16
      - retire
-   * - expected reference tag
+   * - initiator tag, low 32 bits of LBA plus the block index
+     - 32
+     - write
+   * - offset of the command's volume (LUT RAM, 4 x 32)
      - 32
      - write
    * - good bytes (output bytes of passed blocks)
@@ -188,15 +198,21 @@ PI operations
      - the PI word is checked and dropped, a MARK entry follows
      - data
    * - verify and pass
-     - the PI word is checked and sent with the pass flag
+     - the PI word is checked, its reference tag replaced, and sent with the pass
+       flag
      - data and PI
 
-The inserted PI word holds the computed guard, the command's application tag and
-the low 32 bits of LBA plus the block index, each most significant byte first. In
-the verify modes the checks of a block run in this order: an uncorrectable ECC word
-anywhere in the block, the guard, the application tag under the mask, the reference
-tag. A received application tag of 0xFFFF turns off the guard and both tag checks
-of the block. An uncorrectable ECC word still fails it.
+The initiator tag of block i is low32(LBA + i), and the stored tag is the initiator
+tag plus the offset of the command's volume, modulo 2^32. The inserted PI word holds
+the computed guard, the command's application tag and the initiator tag, each most
+significant byte first. In the verify modes the checks of a block run in this
+order: an uncorrectable ECC word anywhere in the block, the guard, the application
+tag under the mask, the reference tag against the stored tag. Verify and pass
+sends a block that passes with its reference tag replaced by the initiator tag,
+and its guard and application tag as received. A received application tag of
+0xFFFF turns off the guard and both tag checks of the block, and such a block is
+passed without the replacement. An uncorrectable ECC word still fails it. With
+volume 0 and a zero offset the output is that of release 1.0.
 
 The first failure of a command emits an END entry with the status, the good bytes
 (output bytes of the passed blocks) and the detail, pulses ``abort[p]`` and the
@@ -229,6 +245,133 @@ the command with ABORTED.
 
 ECC corrected and uncorrectable words are counted for every word read, including
 words of a command that has already failed.
+
+Reference-tag offsets
+---------------------
+
+Each engine holds its own copy of the 32 offsets in a 32 x 32 LUT RAM (16
+DPR16X4), written from the offset write bus of the register unit. The bus is
+registered at the register unit and once more in the engine, and the RAM is
+written from that register. Neither the register nor the RAM has a reset, so a
+write that arrives during a core soft reset still reaches the copy. The register
+unit writes every entry with zero after each power-on reset.
+
+.. list-table:: Offset write bus, register unit to each engine
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``offset_write``
+     - 1
+     - one-cycle write strobe
+   * - ``offset_index``
+     - 5
+     - volume number
+   * - ``offset_data``
+     - 32
+     - offset
+
+A write whose strobe is on the bus in core cycle n is taken by the engine's
+register at the end of cycle n and written into the RAM at the end of cycle n + 1,
+so a read in cycle n + 2 returns the new offset. The write latency is therefore two
+core cycles from the register unit's strobe to both copies, and the unit testbench
+checks it after every write.
+
+The engine reads the table once per command, at the retire stage of the
+command's second start slot (the offset read), with the volume from ``desc[p]``.
+The offset is written into a four-entry LUT RAM of port offsets in the write
+stage and stays there until the port's next command. Every PI word of the
+command reads the port's initiator tag and offset at the correction stage, and
+the partial stage adds them into the stored tag, so the tag compare is the
+equality of two registers as in release 1.0. A write that lands while a command
+is served therefore never gives that command two offsets. The command sees the
+new offset if the offset read comes at least two cycles after the strobe and the
+old one otherwise.
+
+The offset read of a command comes at least 39 core cycles after the cycle in
+which its parser accepts it, and the parser accepts a command only after the
+frame's last byte has crossed the MAC's receive path. The chain is:
+
+.. list-table:: Shortest path from the parser's verdict to the offset read
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - verdict, the write entry moves on
+   * - 2 to 9
+     - table words 1 to 7 read and placed in the descriptor register
+   * - 10
+     - ``cmd_valid``
+   * - 11
+     - the request engine sees the registered valid and raises ``cmd_take``
+   * - 12 to 16
+     - descriptor words 0 to 4 taken, the queue write pointer moves on
+   * - 18
+     - the descriptor read job starts, if no other job is waiting
+   * - 26
+     - ``desc_valid``, if the port had no descriptor shown
+   * - 27
+     - the engine's registered choice, taken at once when it is idle
+   * - 30, 31
+     - first and second start slot issued
+   * - 39
+     - retire stage of the second start slot, offset read
+
+The chain assumes that the first chunk's head is already shown, which in practice
+needs the host's data or a void chunk, so the real figure is longer. 39 cycles
+exceed the two-cycle write latency by 37 cycles, which is the budget left for the
+register unit to turn the SPI write into its strobe. The top-level testbench
+asserts on every command that its offset read comes at least 39 cycles after its
+acceptance.
+
+Tag reports
+-----------
+
+A block whose first failing check is the application or the reference tag gives
+one report, registered at the engine in the cycle of its ``app_tag_error`` or
+``ref_tag_error`` pulse. Guard and ECC failures give none. The report leaves on its
+own bus to the register unit, so a command that later ends PATH_DOWN or ABORTED is
+still reported.
+
+.. list-table:: Tag report bus, each engine to the register unit
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``report_valid``
+     - 1
+     - one cycle per report
+   * - ``report_port``
+     - 3
+     - global port number (engine 1 serves ports 4 to 7)
+   * - ``report_kind``
+     - 2
+     - 1 reference tag, 2 application tag
+   * - ``report_cid``
+     - 16
+     - command id
+   * - ``report_volume``
+     - 5
+     - volume number
+   * - ``report_block``
+     - 16
+     - block index within the command, 0 for the first block
+   * - ``report_expected``
+     - 32
+     - reference: the stored tag that was checked. Application: the command's tag
+       in bits 15 to 0 and its mask in bits 31 to 16
+   * - ``report_received``
+     - 32
+     - reference: the tag as received. Application: the tag as received in bits
+       15 to 0, bits 31 to 16 zero
+
+Each engine reports at most once per cycle, and a command at most once, since its
+first failure ends it. The block index is the initiator tag less the LBA, modulo
+2^16, taken in the write stage. The expected tag is selected at the check stage
+from the stored tag and the application tag and mask carried down the pipeline.
 
 Packetizer rotation
 -------------------

@@ -88,4 +88,39 @@ module tb_top (
   // a command handed from the parser to the request engine, for the turnaround figures
   assign probe_cmd_taken = dut.cmd_valid & dut.cmd_take;
 
+`ifndef NETLIST
+  // Command to offset read. Each engine reads the offset of a command's volume at least
+  // OFFSET_READ_MIN core cycles after the parser accepted it, which must exceed the two
+  // cycles that an offset write takes from the register unit's strobe to the engines.
+  localparam int OFFSET_READ_MIN = 39;
+  localparam int OFFSET_WRITE_CYCLES = 2;
+
+  longint core_cycle = 0;
+
+  always @(posedge dut.clk_core)
+    core_cycle <= core_cycle + 1;
+
+  for (genvar p = 0; p < 8; p++) begin : g_offset_read
+    longint accepted [$];
+
+    always @(posedge dut.clk_core)
+      if (dut.rst_core)
+        accepted.delete();
+      else begin
+        if (dut.g_port[p].u_parser.verdict_accept)
+          accepted.push_back(core_cycle);
+        if (dut.g_engine[p / 4].u_engine.r_offset_load && dut.g_engine[p / 4].u_engine.r_port == 2'(p % 4)) begin
+          if (accepted.size() == 0)
+            $error("port %0d: offset read without an accepted command", p);
+          else if (core_cycle - 1 - accepted[0] < longint'(OFFSET_READ_MIN) ||
+                   OFFSET_READ_MIN <= OFFSET_WRITE_CYCLES)
+            $error("port %0d: offset read %0d core cycles after the command was accepted", p,
+                   core_cycle - 1 - accepted[0]);
+          if (accepted.size() != 0)
+            void'(accepted.pop_front());
+        end
+      end
+  end
+`endif
+
 endmodule
