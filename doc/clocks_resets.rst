@@ -105,8 +105,9 @@ the target domain whatever the phase of its clock. The controller releases the
 domain reset three of the domain's own cycles after the request ends, and the
 units leave reset two cycles after that (see Reset distribution).
 ``link_rx_reset_req`` is a level and holds ``rst_link_rx`` for as long as it
-is high. ``rst_core_por`` resets the register unit, the counters and the
-epoch, so a core soft reset does not clear them.
+is high. ``rst_core_por`` resets the register unit, the counters, the
+epoch and the engines' offset write registers, so a core soft reset does not
+clear them.
 
 A reset request is always a flip-flop output or an OR of flip-flop outputs
 from different domains. Such a signal can pulse low for a moment when two of
@@ -214,12 +215,13 @@ Domain reset      Taken by                                                      
 ``rst_core``      MAC n core side, MAC n ``rst_core`` crossing, parser n,          43
                   framer n, engines 0 and 1, packetizers 0 and 1, request
                   engine, host link
-``rst_core_por``  request engine, register unit, reset controller                  3
+``rst_core_por``  request engine, engines 0 and 1, register unit, reset            5
+                  controller
 ``rst_link_rx``   host link                                                        8
 ``rst_link_tx``   host link                                                        3
 ================  ===============================================================  ======
 
-The synthesized netlist must hold 186 flip-flops from ``reset_copy.sv`` (89
+The synthesized netlist must hold 190 flip-flops from ``reset_copy.sv`` (91
 unit copies and 4 relays of two flip-flops), each with ``keep``, and 13
 ``keep`` flip-flops in the reset controller (the power-on replicas). Every
 domain reset output of the controller must drive copies only, the first

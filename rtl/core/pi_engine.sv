@@ -6,6 +6,7 @@ module pi_engine
 ) (
   input  logic             clk_core,
   input  logic             rst_core,
+  input  logic             rst_core_por,
   input  logic             link_up,
 
   input  logic [3:0]       head_valid,
@@ -87,21 +88,26 @@ module pi_engine
   logic [31:0]      port_offset [4];
 
   // reference tag offsets
-  // The write register and the RAM have no reset, so a write that arrives during a
-  // core soft reset still reaches this copy. The register unit clears every entry
-  // after a power-on reset.
+  // The write register is reset by the power-on reset alone, so a write that arrives
+  // during a core soft reset still reaches this copy. The RAM has no reset, and the
+  // register unit writes zero into every entry after a power-on reset.
   logic        offset_write_q;
   logic [4:0]  offset_index_q;
   logic [31:0] offset_data_q;
   logic [31:0] offset_ram [32];
 
   always_ff @(posedge clk_core) begin
-    offset_write_q <= offset_write;
+    if (rst_core_por)
+      offset_write_q <= 1'b0;
+    else
+      offset_write_q <= offset_write;
     offset_index_q <= offset_index;
     offset_data_q  <= offset_data;
+  end
+
+  always_ff @(posedge clk_core)
     if (offset_write_q)
       offset_ram[offset_index_q] <= offset_data_q;
-  end
 
   // chunk pops
   // The request engine still shows a head in the cycle of its registered pop, so the

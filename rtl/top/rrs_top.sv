@@ -366,9 +366,11 @@ module rrs_top
     end
 
     logic engine_reset;
+    logic engine_reset_por;
     logic packetizer_reset;
 
     reset_copy u_engine_reset (.clk(clk_core), .domain_reset(rst_core), .rst(engine_reset));
+    reset_copy u_engine_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(engine_reset_por));
     reset_copy u_packetizer_reset (.clk(clk_core), .domain_reset(rst_core), .rst(packetizer_reset));
 
     logic engine_link_up;
@@ -380,6 +382,7 @@ module rrs_top
     pi_engine #(.ENGINE(1'(e))) u_engine (
       .clk_core,
       .rst_core          (engine_reset),
+      .rst_core_por      (engine_reset_por),
       .link_up           (engine_link_up),
       .head_valid        (head_valid[BASE +: 4]),
       .head              (engine_head),
