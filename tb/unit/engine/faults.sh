@@ -17,7 +17,10 @@ faults=(
   "report_block    <= ref_expected[r_port][15:0] - desc[r_port].lba[15:0];#report_block    <= ref_expected[r_port][15:0] - desc[r_port].lba[15:0] - 16'd1;#report block index one low"
   "report_received[31:16] <= r_ref_kind ? r_detail[31:16] : 16'h0000;#report_received[31:16] <= r_detail[31:16];#application report keeps the tag in bits 31 to 16"
   "report_valid <= r_failed \&\& (r_ref_kind#report_valid <= r_failed \&\& (r_ref_kind \&\& 1'b0#no report for a reference tag error"
-  "logic [31:0] offset_ram [32];\n\n  always_ff @(posedge clk_core) begin\n    offset_write_q <= offset_write;#logic [31:0] offset_ram [32];\n  logic        offset_write_late;\n\n  always_ff @(posedge clk_core) begin\n    offset_write_late <= offset_write;\n    offset_write_q <= offset_write_late;#offset write a cycle late"
+  "  always_ff @(posedge clk_core) begin\n    if (rst_core_por)\n      offset_write_q <= 1'b0;\n    else\n      offset_write_q <= offset_write;#  logic offset_write_late;\n\n  always_ff @(posedge clk_core) begin\n    offset_write_late <= offset_write;\n    if (rst_core_por)\n      offset_write_q <= 1'b0;\n    else\n      offset_write_q <= offset_write_late;#offset write a cycle late"
+  "if (rst_core_por)\n      offset_write_q <= 1'b0;#if (rst_core_por || rst_core)\n      offset_write_q <= 1'b0;#offset write dropped in a core reset"
+  "if (rst_core_por)\n      offset_write_q <= 1'b0;#if (1'b0)\n      offset_write_q <= 1'b0;#offset write taken in a power-on reset"
+  "port_offset[r_port] <= r_offset;#port_offset[r_port] <= offset_ram[desc[r_port].volume];#table read a cycle late"
 )
 
 rtl="rtl/common/rrs_pkg.sv rtl/common/pipe_skid.sv rtl/core/pi_pkg.sv rtl/link/ecc_secded.sv

@@ -15,7 +15,7 @@ done
 yosys -q -l "$out/ecc_equiv.log" tb/unit/engine/ecc_equiv.ys > /dev/null
 grep -q "SAT proof finished - no model found: SUCCESS" "$out/ecc_equiv.log"
 
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_engine \
+verilator --binary --timing -j "${JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style --top-module tb_engine \
   -Mdir "$out/sim" tb/unit/engine/lint.vlt $rtl tb/unit/engine/tb_engine.sv > "$out/sim_build.log"
 "$out/sim/Vtb_engine" | tee "$out/sim.log"
 grep -q "^PASS" "$out/sim.log"

@@ -21,6 +21,8 @@ module tb_engine;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic por = 1'b1;
+  logic engine_reset = 1'b0;
   logic link_up = 1'b1;
   always #5.714 clk = ~clk;
 
@@ -79,7 +81,7 @@ module tb_engine;
 
   // engine 1, so that the reports carry global ports 4 to 7
   pi_engine #(.ENGINE (1'b1)) u_engine (
-    .clk_core (clk), .rst_core (rst), .link_up (link_up),
+    .clk_core (clk), .rst_core (rst || engine_reset), .rst_core_por (por), .link_up (link_up),
     .head_valid, .head, .head_pop, .desc_valid, .desc, .desc_pop, .abort (abort_req),
     .rd_en, .raddr, .rd_data, .ring_free,
     .out_valid (entry_valid), .out (entry), .out_ready (entry_ready),
@@ -181,6 +183,7 @@ module tb_engine;
   int          chunk_count [4];
   int          command_id = 0;
   int          head_delay [4];
+  int          head_delay_max = 12;
   logic [71:0] slice_ram [4][SLICE_WORDS];
   int          abort_style = 0;
 
@@ -588,7 +591,7 @@ module tb_engine;
       if (head_valid[p] && head_pop[p]) begin
         void'(chunks[p].pop_front());
         loaded[p] <= 0;
-        head_delay[p] = $urandom_range(0, 12);
+        head_delay[p] = $urandom_range(0, head_delay_max);
       end
       if (desc_valid[p] && desc_pop[p]) begin
         if (!(head_valid[p] && head_pop[p] && head[p].last)) begin
@@ -976,34 +979,51 @@ module tb_engine;
       end
     end
 
+  // offset writes, one strobe a cycle from a queue or at a set cycle
+  typedef struct {
+    int          volume;
+    logic [31:0] value;
+  } offset_entry_t;
+
+  offset_entry_t offset_queue [$];
+
   task automatic write_offset(int volume, logic [31:0] value);
-    @(posedge clk);
-    offset_write <= 1'b1;
-    offset_index <= 5'(volume);
-    offset_data  <= value;
-    @(posedge clk);
-    offset_write <= 1'b0;
-    offset_model[volume] = value;
-    repeat (2) @(posedge clk);
+    offset_queue.push_back('{volume, value});
+    while (offset_queue.size() != 0)
+      @(posedge clk);
+    repeat (3) @(posedge clk);
   endtask
 
-  // a strobe on the bus in cycle n is in the engine's copy for a read in cycle n + 2
+  // A strobe on the bus in cycle n is in the engine's copy for a read in cycle n + 2. A
+  // strobe in a cycle of the power-on reset is dropped, so its entry keeps the model's value.
   logic        offset_strobe_1 = 1'b0;
   logic        offset_strobe_2 = 1'b0;
+  logic        offset_dropped_1 = 1'b0;
+  logic        offset_dropped_2 = 1'b0;
   logic [4:0]  offset_index_1;
   logic [4:0]  offset_index_2;
   logic [31:0] offset_data_1;
   logic [31:0] offset_data_2;
   int          offsets_checked = 0;
+  int          offsets_dropped = 0;
 
   always @(posedge clk) begin
-    offset_strobe_1 <= offset_write;
-    offset_index_1  <= offset_index;
-    offset_data_1   <= offset_data;
-    offset_strobe_2 <= offset_strobe_1;
-    offset_index_2  <= offset_index_1;
-    offset_data_2   <= offset_data_1;
-    if (offset_strobe_2) begin
+    offset_strobe_1  <= offset_write;
+    offset_dropped_1 <= por;
+    offset_index_1   <= offset_index;
+    offset_data_1    <= offset_data;
+    offset_strobe_2  <= offset_strobe_1;
+    offset_dropped_2 <= offset_dropped_1;
+    offset_index_2   <= offset_index_1;
+    offset_data_2    <= offset_data_1;
+    if (offset_strobe_2 && offset_dropped_2) begin
+      offsets_dropped++;
+      if (u_engine.offset_ram[offset_index_2] !== offset_model[offset_index_2]) begin
+        $display("%0d: offset %0d is %h after a write of %h in the power-on reset", cycle,
+                 offset_index_2, u_engine.offset_ram[offset_index_2], offset_data_2);
+        errors++;
+      end
+    end else if (offset_strobe_2) begin
       offsets_checked++;
       if (u_engine.offset_ram[offset_index_2] !== offset_data_2) begin
         $display("%0d: offset %0d is %h two cycles after its write of %h", cycle, offset_index_2,
@@ -1012,6 +1032,80 @@ module tb_engine;
       end
     end
   end
+
+  // The offset of a command is read from the table a fixed number of cycles after the
+  // engine loads the command's first chunk (LOAD_TO_READ). Each table read must meet a
+  // load of the same port.
+  localparam int LOAD_TO_READ = 11;
+
+  int load_cycle [4] = '{default: -1};
+  int offset_reads = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (u_engine.state == 3'd1 && head[u_engine.cur_port].first)
+        load_cycle[u_engine.cur_port] = cycle;
+      if (u_engine.r_offset_load) begin
+        int p;
+        p = int'(u_engine.r_port);
+        offset_reads++;
+        if (load_cycle[p] < 0 || cycle - 1 - load_cycle[p] != LOAD_TO_READ) begin
+          $display("%0d: port %0d offset read %0d cycles after its load", cycle, p,
+                   cycle - 1 - load_cycle[p]);
+          errors++;
+        end
+        load_cycle[p] = -1;
+      end
+    end
+
+  // An offset write that lands right beside a command's read: a strobe two cycles ahead
+  // of the read gives the new offset, one cycle ahead the old one.
+  int          boundary_port = -1;
+  int          boundary_lead = 0;
+  logic [31:0] boundary_value;
+  int          boundary_volume;
+  int          boundary_at = -1;
+
+  always @(posedge clk)
+    if (boundary_port >= 0 && u_engine.state == 3'd1 &&
+        u_engine.cur_port == 2'(boundary_port) && head[boundary_port].first) begin
+      boundary_at = cycle + LOAD_TO_READ - boundary_lead;
+      boundary_port = -1;
+    end
+
+  always @(posedge clk) begin
+    offset_write <= 1'b0;
+    if (boundary_at >= 0 && cycle + 1 == boundary_at) begin
+      offset_write <= 1'b1;
+      offset_index <= 5'(boundary_volume);
+      offset_data  <= boundary_value;
+      offset_model[boundary_volume] = boundary_value;
+      boundary_at = -1;
+    end else if (offset_queue.size() != 0) begin
+      offset_entry_t entry;
+      entry = offset_queue.pop_front();
+      offset_write <= 1'b1;
+      offset_index <= 5'(entry.volume);
+      offset_data  <= entry.value;
+      if (!por)
+        offset_model[entry.volume] = entry.value;
+    end
+  end
+
+  // reports of one engine are at least two cycles apart
+  int report_last = -100;
+  int report_gap = 1 << 30;
+
+  always @(posedge clk)
+    if (!rst && report.valid) begin
+      if (cycle - report_last < report_gap)
+        report_gap = cycle - report_last;
+      if (cycle - report_last < 2) begin
+        $display("%0d: tag reports %0d cycle apart", cycle, cycle - report_last);
+        errors++;
+      end
+      report_last = cycle;
+    end
 
   // engine output stream checks
   always @(posedge clk)
@@ -1164,6 +1258,7 @@ module tb_engine;
 
     repeat (5) @(posedge clk);
     rst <= 1'b0;
+    por <= 1'b0;
     repeat (5) @(posedge clk);
 
     // every mode and block size, several payload sizes
@@ -1217,6 +1312,15 @@ module tb_engine;
     want(2, PI_INSERT, 1'b0, 2, FAULT_NONE, 0, 0);
     run_phase("ecc, escape, retries, rejects");
 
+    // Seventeen 4,096-byte blocks end in a one-word chunk that holds the last PI word. With
+    // the heads shown at once every port reaches it in the same round, so the four reports
+    // come as close together as the engine allows.
+    head_delay_max = 0;
+    for (int p = 0; p < 4; p++)
+      want(p, p[0] ? PI_PASS : PI_STRIP, 1'b1, 17, p == 2 ? FAULT_APP : FAULT_REF, 16, 0);
+    run_phase("one-word chunks, 4 reports");
+    head_delay_max = 12;
+
     // An offset written while a command of its volume is served applies from the next
     // command on. The first command has four 4,096-byte blocks, so every one of its tags
     // is checked after the write, and the second has a reference tag error.
@@ -1234,6 +1338,28 @@ module tb_engine;
       end
     join_none
     run_phase("offset write in a command");
+
+    // offset writes two cycles and one cycle ahead of a command's table read
+    pin_volume = 10;
+    write_offset(10, 32'h0000_0100);
+    boundary_volume = 10;
+    boundary_value = 32'h0000_0200;
+    boundary_lead = 2;
+    boundary_port = 1;
+    offset_model[10] = 32'h0000_0200;
+    add_command(1, PI_PASS, 1'b0, 2, FAULT_NONE, 0, 0);
+    offset_model[10] = 32'h0000_0100;
+    run_phase("offset write 2 cycles ahead");
+    boundary_value = 32'h0000_0300;
+    boundary_lead = 1;
+    boundary_port = 1;
+    add_command(1, PI_PASS, 1'b0, 2, FAULT_NONE, 0, 0);
+    run_phase("offset write 1 cycle ahead");
+    pin_volume = -1;
+    if (offset_model[10] != 32'h0000_0300) begin
+      $display("the boundary writes were not both made");
+      errors++;
+    end
 
     // link loss with full rings, then a tx reset of port 1, both checked per command
     for (int p = 0; p < 4; p++) begin
@@ -1308,6 +1434,37 @@ module tb_engine;
     run_phase("slow mac, P 257");
     mac_bytes_per_cycle = 8;
 
+    // A write during a core soft reset reaches the copy, and one during a power-on reset
+    // is dropped. The soft reset keeps every offset. Both resets reach the engine alone,
+    // which is idle, so the rest of the bench needs no reset.
+    engine_reset <= 1'b1;
+    repeat (3) @(posedge clk);
+    write_offset(4, 32'h7FFF_FFF0);
+    engine_reset <= 1'b0;
+    repeat (5) @(posedge clk);
+    por <= 1'b1;
+    engine_reset <= 1'b1;
+    repeat (3) @(posedge clk);
+    write_offset(4, 32'h0000_0040);
+    por <= 1'b0;
+    engine_reset <= 1'b0;
+    repeat (5) @(posedge clk);
+    payload_size = 11'd1482;
+    for (int p = 0; p < 4; p++) begin
+      want(p, PI_PASS, p[0], 3, p < 2 ? FAULT_NONE : FAULT_REF, 1, 0);
+      want(p, PI_STRIP, 1'b0, 2, FAULT_NONE, 0, 0);
+    end
+    pin_volume = 4;
+    run_phase("resets, volume 4");
+    pin_volume = -1;
+    for (int p = 0; p < 4; p++)
+      want(p, pi_mode_e'(p % 3), 1'b0, 4, p == 3 ? FAULT_APP : FAULT_NONE, 2, 0);
+    run_phase("resets, every volume");
+    if (offsets_dropped != 1) begin
+      $display("%0d offset writes dropped in the power-on reset, expected 1", offsets_dropped);
+      errors++;
+    end
+
     for (int p = 0; p < 4; p++) begin
       if (seen_closed[p] != expect_closed[p]) begin
         $display("port %0d cmd_closed %0d, expected %0d", p, seen_closed[p], expect_closed[p]);
@@ -1332,7 +1489,9 @@ module tb_engine;
 
     $display("packetizer held for ring space in %0d cycles", space_holds);
     $display("%0d tag reports and %0d offset writes checked", reports_checked, offsets_checked);
-    if (reports_checked == 0 || offsets_checked == 0)
+    $display("%0d offset reads, each %0d cycles after its load, reports at least %0d cycles apart",
+             offset_reads, LOAD_TO_READ, report_gap);
+    if (reports_checked == 0 || offsets_checked == 0 || offset_reads == 0)
       errors++;
     if (errors != 0 || checked_frames == 0) begin
       $display("FAIL: %0d errors, %0d frames checked", errors, checked_frames);
