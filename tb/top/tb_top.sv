@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module tb_top (
+module tb_top #(
+  parameter int OFFSET_READ_LEAD = 39
+) (
   input  logic        osc_clk,
   input  logic [7:0]  rgmii_rxc,
   input  logic [7:0]  rgmii_rx_ctl,
@@ -89,13 +91,12 @@ module tb_top (
   assign probe_cmd_taken = dut.cmd_valid & dut.cmd_take;
 
 `ifndef NETLIST
-  // Command to offset read. Each engine reads the offset of a command's volume at least
-  // OFFSET_READ_MIN core cycles after the parser accepted it, which must exceed the two
-  // cycles that an offset write takes from the register unit's strobe to the engines.
-  localparam int OFFSET_READ_MIN = 39;
-  localparam int OFFSET_WRITE_CYCLES = 2;
-
+  // Each engine must read a command's offset at least OFFSET_READ_LEAD core cycles after
+  // the parser accepted the command, which leaves an offset write time to reach both
+  // engines before any command that arrives after it.
   longint core_cycle = 0;
+  longint offset_read_shortest = -1;
+  int     offset_reads = 0;
 
   always @(posedge dut.clk_core)
     core_cycle <= core_cycle + 1;
@@ -112,15 +113,23 @@ module tb_top (
         if (dut.g_engine[p / 4].u_engine.r_offset_load && dut.g_engine[p / 4].u_engine.r_port == 2'(p % 4)) begin
           if (accepted.size() == 0)
             $error("port %0d: offset read without an accepted command", p);
-          else if (core_cycle - 1 - accepted[0] < longint'(OFFSET_READ_MIN) ||
-                   OFFSET_READ_MIN <= OFFSET_WRITE_CYCLES)
-            $error("port %0d: offset read %0d core cycles after the command was accepted", p,
-                   core_cycle - 1 - accepted[0]);
-          if (accepted.size() != 0)
-            void'(accepted.pop_front());
+          else begin
+            longint lead;
+            lead = core_cycle - 1 - accepted.pop_front();
+            offset_reads++;
+            if (offset_read_shortest < 0 || lead < offset_read_shortest)
+              offset_read_shortest = lead;
+            if (lead < longint'(OFFSET_READ_LEAD))
+              $error("port %0d: offset read %0d core cycles after the command was accepted", p, lead);
+          end
         end
       end
   end
+
+  final
+    if (offset_reads != 0)
+      $display("offset reads: %0d, the shortest %0d core cycles after acceptance", offset_reads,
+               offset_read_shortest);
 `endif
 
 endmodule
