@@ -31,6 +31,13 @@ module tb_engine;
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // stop a run that has gone wrong, which keeps the planted fault runs short
+  always @(posedge clk)
+    if (errors > 100) begin
+      $display("FAIL: more than 100 errors by cycle %0d", cycle);
+      $fatal(1, "FAIL");
+    end
+
   // dut
   logic [3:0]       head_valid;
   chunk_head_t      head [4];
