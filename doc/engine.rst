@@ -49,22 +49,29 @@ path runs from the port flags through the choice into the chunk fields.
      - ECC syndrome of the selected word
    * - 5
      - correct
-     - ECC correction and flags from the registered syndrome
+     - ECC correction and flags from the registered syndrome, port's expected
+       reference tag and offset read
    * - 6
      - partial
-     - CRC data term of each 16-bit quarter, port's tags and saved CRC read
+     - CRC data term of each 16-bit quarter, port's application tag, mask and
+       saved CRC read, offset added to the expected tag
    * - 7
      - term
      - CRC data term, application and reference tag compares
    * - 8
      - check
-     - CRC loop, guard compare, checks combined in check order, inserted PI word
+     - CRC loop, guard compare, checks combined in check order, inserted or
+       rewritten PI word
    * - 9
      - retire
-     - pass or failure, end of command, pop due and abort
+     - pass or failure, end of command, pop due and abort, offset table read
    * - 10
      - write
-     - entry with the good bytes, good bytes and reference tag update, FIFO write
+     - entry with the good bytes, good bytes and reference tag update, port
+       offset write, FIFO write
+   * - 11
+     - report
+     - statistics pulses and tag report
 
 Every stage is at most five LUT levels deep, as counted in Timing and resources.
 
@@ -116,7 +123,10 @@ write stages keep the rest. A port has at most one chunk in the pipeline, and it
 next chunk is not chosen before the previous one has retired and been popped, so
 every stage reads a context that no other slot of the port is changing. Inside a
 chunk the reference tag is written at the write stage of a PI word and read at
-the partial stage of the port's next PI word, at least 64 slots later.
+the correction stage of the port's next PI word, at least 64 slots later. The
+offset is written at the write stage of the command's second start slot and
+first read at the correction stage of its first PI word, at least 60 cycles
+later.
 
 .. list-table:: Port context
    :header-rows: 1
@@ -316,6 +326,93 @@ reference tag less the LBA, because a command has at most 65,535 blocks.
 A command reports at most once, because its first failure ends it, and an engine
 reports at most once per chunk. A chunk takes at least two cycles, so the reports
 of one engine are at least two cycles apart.
+
+In the RTL the table is read at the retire stage of the command's second start
+slot and the value is kept in a four-entry LUT RAM of port offsets (8 DPR16X4).
+The correction stage reads the expected tag and the port's offset, so the
+partial stage holds the adder alone. The report bus leaves a register that is
+loaded from the write stage, in the same cycle as the counter pulses.
+
+Offset timing
+-------------
+
+An offset write whose strobe is on the bus in core cycle n is taken by the
+engine's input register at the end of cycle n and written into the table at the
+end of cycle n + 1. A table read in cycle n + 2 or later therefore returns the
+new offset, and a read in cycle n + 1 or earlier the old one. The table is read
+in exactly one cycle per command, 11 cycles after the cycle in which the
+command's first chunk is loaded from ``head[p]`` and ``desc[p]`` (the descriptor
+load). A write with its strobe in cycle n thus applies to every command whose
+descriptor load comes in cycle n - 9 or later, and a command loaded in cycle
+n - 10 or earlier uses the old offset for all its blocks.
+
+.. list-table:: Offset timing in core cycles
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - strobe on the offset write bus
+     - first table read that returns the new offset
+     - 2
+   * - descriptor load
+     - table read
+     - 11
+   * - ``desc_valid[p]`` of an idle engine, head already shown
+     - table read
+     - 13 at least
+   * - acceptance of the command by its parser
+     - table read
+     - 39 at least
+
+The descriptor load is followed by the two start slots in the next two cycles,
+and the second start slot reaches the retire stage nine cycles after its issue.
+An idle engine registers its choice in the cycle after ``desc_valid[p]`` rises
+and loads the chunk in the cycle after that. The last row is the shortest path
+through the parser's table readout, the request engine's intake and its
+descriptor job, as follows.
+
+.. list-table:: Shortest path from the parser's verdict to the table read
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - verdict, the write entry moves on
+   * - 2 to 9
+     - table words 1 to 7 read and placed in the descriptor register
+   * - 10
+     - ``cmd_valid``
+   * - 11
+     - the request engine sees the registered valid and raises ``cmd_take``
+   * - 12 to 16
+     - descriptor words 0 to 4 taken, the queue write pointer moves on
+   * - 18
+     - the descriptor read job starts, if no other job is waiting
+   * - 26
+     - ``desc_valid``, if the port had no descriptor shown
+   * - 27
+     - the engine's registered choice, taken at once when it is idle
+   * - 28
+     - descriptor load
+   * - 39
+     - table read
+
+The path assumes that the first chunk's head is already shown, which needs the
+host's data or a void chunk, so in practice the figure is longer. The 39 cycles
+exceed the two cycles of the write by 37, and the receive path from the port
+pins to the parser's verdict comes on top. That is the time left to the register
+unit to turn the 56th rising SCK edge of a write into its strobe, if every
+command that arrives after that edge is to see the new offset.
+
+The first three figures were counted from the engine's RTL, and the unit
+testbench checks the first two on every write and every command (Verification).
+The path from the verdict was counted from the RTL of the parser and the request
+engine. The top-level testbench asserts it on every command. In ``make
+sim-short`` at commit 25ebc67 (42 tests with commands, 904 table reads) the
+shortest lead was 125 cycles, in ``tag_timeout_minimum``, and the same test fails
+when the assertion asks for 126 cycles (Verilator option
+``-GOFFSET_READ_LEAD=126``). No test reached the 39-cycle path.
 
 Packetizer rotation
 -------------------
@@ -678,6 +775,37 @@ and the packetizer 1,015, up to eight.
      - 0
      - 1,200 LUTs and 1 EBR with the parser
 
+Release 1.1 may add a tenth of the engine's logic cells at release 1.0 and no
+block RAM. With the commands of ``scripts/ooc.sh`` on ``pi_engine`` alone (seed 1,
+clk_core at 116.7 MHz), the engine placed 2,979 TRELLIS_COMB at release 1.0
+(commit 8d06409) and 3,203 with remapping and tag reports (commit 787457b), 224
+or 7.5% more against an allowance of 297. The change adds 24 DPR16X4 (the table
+and the port offsets), 24 CCU2C and 456 flip-flops, keeps two DP16KD, and
+runs at 169.7 MHz against 170.6 MHz before (run record "PI engine out of
+context, before and after reference-tag remapping").
+
+.. list-table:: Release 1.1 change out of context, seed 1
+   :header-rows: 1
+
+   * - Commit
+     - TRELLIS_COMB
+     - LUT4, CCU2C, DPR16X4 after synthesis
+     - TRELLIS_FF
+     - DP16KD
+     - Fmax
+   * - 8d06409
+     - 2,979
+     - 2,637, 126, 0
+     - 1,669
+     - 2
+     - 170.59 MHz
+   * - 787457b
+     - 3,203
+     - 2,661, 150, 24
+     - 2,125
+     - 2
+     - 169.69 MHz
+
 The engine's and the packetizer's rows give the placed TRELLIS_COMB and TRELLIS_FF
 counts of seed 1 of the 150 MHz runs, 5,132 cells for the pair against 5,500
 estimated. Before the changes they were 3,201 and 1,367, and 2,437 and 1,116. The
@@ -759,6 +887,42 @@ The framer's transmit-reset release and its rejection table are exercised agains
 the real MAC by the top-level tests ``reset_tx_after_status`` and
 ``rejection_behind_frame``. The unit testbench passes with both in place.
 
+The testbench drives engine 1, so every report carries a global port of 4 to 7.
+Every command gets a volume, and after the first good phases every volume but 0
+has an offset. Volumes 1 and 2 (0xFFFFFFFF and 0x80000001) wrap past 2^32 for
+almost every LBA, and the LBA 0xFFFFFFFE of every third command wraps the
+initiator tag as well. The fault phases therefore run under remapping in both
+verify modes, and verify and pass must send the initiator tag in every passed
+block except the escape blocks, one of which carries the stored tag itself. Every
+tag error pulse must come with its report in the same cycle, every report must
+equal the one computed from the command, and the reports of the engine must be at
+least two cycles apart. A phase of 17-block 4,096-byte commands on all four ports
+ends each in a one-word chunk whose PI word fails a tag, which brings the reports
+to 3 cycles apart.
+
+The offset timing is checked from the other side of each figure. A monitor reads
+the table two cycles after every strobe and expects the new value, and another
+expects every table read exactly 11 cycles after the load of its port's first
+chunk. Two phases put a strobe two cycles and one cycle ahead of a command's table
+read and expect the new and the old offset in its tags. A further phase writes an
+offset while a four-block 4,096-byte command of that volume is served, and expects
+the old value for that command and the new one for the next. At the end the
+engine alone is held in a core reset while an offset is written, which must reach
+the table, and then in a power-on reset while another is written, which must be
+dropped. The commands after both resets must use the kept offsets.
+
+``tb/unit/engine/faults.sh OUTDIR`` plants one fault per copy of ``pi_engine.sv``
+and fails unless the testbench fails on each. Its 13 faults cover the offset in
+the check, a saturating sum, an offset read per block instead of per command,
+the pass-mode rewrite left out, applied to a failing tag and applied to an escape
+block, the block index, the received tag of an application report, a missing
+reference report, the write a cycle late, the write register cleared by the core
+reset or not cleared by the power-on reset, and the table read a cycle late.
+
+The top-level testbench asserts on every command that its engine reads the table
+at least 39 core cycles after its parser accepted it (``tb_top``, parameter
+``OFFSET_READ_LEAD``), and prints the shortest lead of each test.
+
 Known limits
 ------------
 
@@ -786,6 +950,15 @@ Known limits
   sent committed frames. The testbench does not reach this case.
 - The engine's output FIFO RAM drives the output register directly, so its
   clock-to-output of about 4.2 ns is the largest single delay left in the engine.
+- The offset write bus and the tag report bus are tied off in ``rrs_top`` until
+  the register unit has its offset table and tag-error log. The top-level tests
+  therefore run with every offset zero and leave the reports unused, and the
+  power-on sweep of zeros into the tables is not there yet.
+- The top-level assertion of the offset lead pairs each table read with the
+  oldest accepted command of its port that has not had one. A command that was
+  accepted and never read would shift the pairing to older acceptances and make
+  the leads look longer, so the assertion can miss a short lead after such a
+  command.
 - Timing was only run out of context, and the level count on the synthesized
   netlist. The engine and the packetizer have not been placed and routed in the
   full design since their pipelines changed. The full device adds routing delay.

@@ -154,3 +154,7 @@ These are the known issues, each with its reason.
     engine's half of the die as a region and with a column band per port.
     The floorplan therefore fixes only the block RAM sites and port 4's
     clock buffer.
+12. Release 1.1 is not complete at the top level. The engines remap the
+    reference tag and send tag reports, but the register unit does not yet
+    drive the offset write bus or take the reports, so `rrs_top` ties both
+    off, every offset stays zero and the tag-error log is absent.
