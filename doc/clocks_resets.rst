@@ -215,13 +215,13 @@ Domain reset      Taken by                                                      
 ``rst_core``      MAC n core side, MAC n ``rst_core`` crossing, parser n,          43
                   framer n, engines 0 and 1, packetizers 0 and 1, request
                   engine, host link
-``rst_core_por``  request engine, engines 0 and 1, register unit, reset            5
-                  controller
+``rst_core_por``  request engine, register unit (also the engines' offset          3
+                  write registers), reset controller
 ``rst_link_rx``   host link                                                        8
 ``rst_link_tx``   host link                                                        3
 ================  ===============================================================  ======
 
-The synthesized netlist must hold 190 flip-flops from ``reset_copy.sv`` (91
+The synthesized netlist must hold 186 flip-flops from ``reset_copy.sv`` (89
 unit copies and 4 relays of two flip-flops), each with ``keep``, and 13
 ``keep`` flip-flops in the reset controller (the power-on replicas). Every
 domain reset output of the controller must drive copies only, the first

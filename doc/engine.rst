@@ -331,7 +331,9 @@ In the RTL the table is read at the retire stage of the command's second start
 slot and the value is kept in a four-entry LUT RAM of port offsets (8 DPR16X4).
 The correction stage reads the expected tag and the port's offset, so the
 partial stage holds the adder alone. The report bus leaves a register that is
-loaded from the write stage, in the same cycle as the counter pulses.
+loaded from the write stage, in the same cycle as the counter pulses. In
+``rrs_top`` the engines' input registers take the register unit's copy of
+``rst_core_por``, which runs beside the offset write bus.
 
 Offset timing
 -------------

@@ -330,6 +330,9 @@ module rrs_top
   end
 
   // offset write bus and tag reports between the register unit and both engines
+  // The engines' bus registers take the register unit's copy of the power-on reset,
+  // which runs beside the bus.
+  logic        regs_reset_por;
   logic        offset_write;
   logic [4:0]  offset_index;
   logic [31:0] offset_data;
@@ -366,11 +369,9 @@ module rrs_top
     end
 
     logic engine_reset;
-    logic engine_reset_por;
     logic packetizer_reset;
 
     reset_copy u_engine_reset (.clk(clk_core), .domain_reset(rst_core), .rst(engine_reset));
-    reset_copy u_engine_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(engine_reset_por));
     reset_copy u_packetizer_reset (.clk(clk_core), .domain_reset(rst_core), .rst(packetizer_reset));
 
     logic engine_link_up;
@@ -382,7 +383,7 @@ module rrs_top
     pi_engine #(.ENGINE(1'(e))) u_engine (
       .clk_core,
       .rst_core          (engine_reset),
-      .rst_core_por      (engine_reset_por),
+      .rst_core_por      (regs_reset_por),
       .link_up           (engine_link_up),
       .head_valid        (head_valid[BASE +: 4]),
       .head              (engine_head),
@@ -486,8 +487,6 @@ module rrs_top
   end
 
   // registers
-  logic regs_reset_por;
-
   reset_copy u_regs_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(regs_reset_por));
 
   logic regs_link_up;

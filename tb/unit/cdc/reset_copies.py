@@ -9,7 +9,7 @@ COPIES = {
     "rst_rx": 16,
     "rst_tx": 16,
     "rst_core": 43,
-    "rst_core_por": 5,
+    "rst_core_por": 3,
     "rst_link_rx": 8,
     "rst_link_tx": 3,
 }
