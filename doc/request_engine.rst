@@ -41,6 +41,13 @@ The verdict is taken at the last word, in this order.
    * - otherwise
      - accepted, ``cmd_accepted``
 
+Flag bits 7 to 3 hold the volume number, and every value is accepted. Release
+1.0 rejected a command with any of them set as MALFORMED, so a 1.0 golden image
+still does. The volume is kept in the table with the other flags and travels in
+descriptor word 1 (bits 71 to 67 of the packed descriptor) to the read request,
+which carries it in bits 26 to 22, and to the PI engine, which selects the
+volume's reference-tag offset with it.
+
 A command is open from its acceptance until 16 cycles (183 ns) after its
 ``cmd_closed`` pulse, and ``open_count`` gives the number. The framer pulses
 ``cmd_closed`` about 0.1 us after the status frame has left the wire, which can
@@ -811,7 +818,8 @@ and ``make`` there runs lint, both testbenches, the planted faults, synthesis
 and an out-of-context place and route of both units against the core clock
 file of ``make ooc``.
 
-The parser testbench sends every parse rule, path-down and disabled ports,
+The parser testbench sends every parse rule, a command with flags 0x09 (volume
+1, verify and strip), every volume number, path-down and disabled ports,
 a full table, a full reject queue, 3,000 random commands with back-pressure
 and link changes, and a core reset in mid-frame followed at once by a
 command. It checks every descriptor and rejection in order, ``open_count``
@@ -825,8 +833,9 @@ loses pieces, curses some chunks so that every issue fails, sends EV_STALE and
 EV_HEADER events and old pieces of earlier issues and epochs, and its
 consumer aborts commands. It then drops the link twice, once for 5 cycles,
 slows the consumer until all 64 slots fill, and resets the core in mid-
-traffic. It checks every read request (tag order, a generation step of
-exactly one per slot across link losses and core resets, epoch, fields, no
+traffic. Every command has a random volume number. It checks every read
+request (tag order, a generation step of exactly one per slot across link
+losses and core resets, epoch, fields including the volume, no
 read while the link is down or after an abort), every head (slot
 order, fields, completeness of data chunks, the cause of the first void
 status of each command), that every command ends, that no open read outlives

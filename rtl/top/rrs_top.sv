@@ -330,6 +330,9 @@ module rrs_top
   end
 
   // offset write bus and tag reports between the register unit and both engines
+  // The engines' bus registers take the register unit's copy of the power-on reset,
+  // which runs beside the bus.
+  logic        regs_reset_por;
   logic        offset_write;
   logic [4:0]  offset_index;
   logic [31:0] offset_data;
@@ -377,9 +380,10 @@ module rrs_top
     always_ff @(posedge clk_core)
       engine_link_up <= link_up;
 
-    pi_engine u_engine (
+    pi_engine #(.ENGINE(1'(e))) u_engine (
       .clk_core,
       .rst_core          (engine_reset),
+      .rst_core_por      (regs_reset_por),
       .link_up           (engine_link_up),
       .head_valid        (head_valid[BASE +: 4]),
       .head              (engine_head),
@@ -399,7 +403,18 @@ module rrs_top
       .ref_tag_error,
       .app_tag_error,
       .ecc_corrected,
-      .ecc_uncorrectable
+      .ecc_uncorrectable,
+      .offset_write,
+      .offset_index,
+      .offset_data,
+      .report_valid      (tag_report[e].valid),
+      .report_port       (tag_report[e].port),
+      .report_kind       (tag_report[e].kind),
+      .report_cid        (tag_report[e].cid),
+      .report_volume     (tag_report[e].volume),
+      .report_block      (tag_report[e].block),
+      .report_expected   (tag_report[e].expected),
+      .report_received   (tag_report[e].received)
     );
 
     packetizer u_packetizer (
@@ -472,8 +487,6 @@ module rrs_top
   end
 
   // registers
-  logic regs_reset_por;
-
   reset_copy u_regs_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(regs_reset_por));
 
   logic regs_link_up;
@@ -530,14 +543,5 @@ module rrs_top
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
 
-  // The release 1.0 engines neither take offsets nor report tag errors, so the report buses
-  // stay idle and the offset bus is left open until the engines have those ports.
-  assign tag_report[0] = '0;
-  assign tag_report[1] = '0;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic offset_unused;
-  assign offset_unused = ^{offset_write, offset_index, offset_data};
-  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
