@@ -90,9 +90,6 @@ module host_link
   logic                  rx_issue_valid;
   issue_t                rx_issue;
   logic                  rx_issue_ready;
-  logic                  fifo_issue_valid;
-  issue_t                fifo_issue;
-  logic                  fifo_issue_ready;
   logic                  request_valid;
   issue_t                request;
   logic                  request_ready;
@@ -226,25 +223,9 @@ module host_link
     .w_ready (slice_ready),
     .rclk    (clk_link_rx),
     .rrst    (issue_read_reset),
-    .r_valid (fifo_issue_valid),
-    .r_data  (fifo_issue),
-    .r_ready (fifo_issue_ready)
-  );
-
-  // A slice on the read side keeps the FIFO's read pointer, LUT RAM and
-  // output register together, away from link_piece. Without it they spread
-  // over 30 columns between the request engine and the piece checks, and the
-  // read address or the output register's load took up to 6.74 ns. The
-  // slice drops its entries with the core reset, as the FIFO does.
-  pipe_skid #(.WIDTH($bits(issue_t))) issue_link_slice (
-    .clk       (clk_link_rx),
-    .rst       (issue_read_reset || core_reset),
-    .in_valid  (fifo_issue_valid),
-    .in_data   (fifo_issue),
-    .in_ready  (fifo_issue_ready),
-    .out_valid (rx_issue_valid),
-    .out_data  (rx_issue),
-    .out_ready (rx_issue_ready)
+    .r_valid (rx_issue_valid),
+    .r_data  (rx_issue),
+    .r_ready (rx_issue_ready)
   );
 
   // The core reset reaches link_piece through the same two stages as the
