@@ -8,7 +8,11 @@ seed=$4
 mkdir -p "$out"
 rm -f "$out/failed" "$out/nextpnr.log"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# A seed whose router does not converge keeps climbing in overused wires for hours, so each
+# run is stopped after PNR_TIMEOUT seconds and counts as failed.
+limit=${PNR_TIMEOUT:-4800}
+code=0
+timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer heap --router router2 --seed "$seed" \
   --pre-place constraints/floorplan.py \
@@ -16,4 +20,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/routed.sdf" \
   --write "$out/routed.json" \
-  --log "$out/nextpnr.log" > /dev/null 2>&1 || echo "nextpnr exit $? for seed $seed" > "$out/failed"
+  --log "$out/nextpnr.log" > /dev/null 2>&1 || code=$?
+if [ "$code" -eq 124 ]; then
+  echo "nextpnr stopped after $limit s for seed $seed" > "$out/failed"
+elif [ "$code" -ne 0 ]; then
+  echo "nextpnr exit $code for seed $seed" > "$out/failed"
+fi
