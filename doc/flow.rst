@@ -149,7 +149,7 @@ slack and every cross-domain delay is within the bound of its clock pair.
 ``make pnr`` passes when the committed seed and at least one other seed are
 met. A figure that is missing or cannot be parsed fails the seed, and so does
 a clock pair that has no bound. Each run of nextpnr is stopped after
-``PNR_TIMEOUT`` seconds (4,800 by default), because a seed whose router does
+``PNR_TIMEOUT`` seconds (3,600 by default), because a seed whose router does
 not converge keeps gaining overused wires for hours. A stopped seed has no
 routed figures and fails.
 

@@ -10,7 +10,7 @@ rm -f "$out/failed" "$out/nextpnr.log"
 
 # A seed whose router does not converge keeps climbing in overused wires for hours, so each
 # run is stopped after PNR_TIMEOUT seconds and counts as failed.
-limit=${PNR_TIMEOUT:-4800}
+limit=${PNR_TIMEOUT:-3600}
 code=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
