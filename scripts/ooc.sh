@@ -11,10 +11,10 @@ mkdir -p "$out"
 rm -rf "${out:?}"/*
 printf '%s\n' "$@" > "$out/files.f"
 
-# unit and clock file, OOC_UNITS picks some of them
-units=${OOC_UNITS:-"pi_engine:core packetizer:core resp_framer:core request_engine:core cmd_parser:core
+# unit and clock file
+units="pi_engine:core packetizer:core resp_framer:core request_engine:core cmd_parser:core
   reg_unit:core reorder_slice:core mac_port_logic:mac_port_logic
-  link_train:link_rx link_decoder:link_rx link_piece:link_rx"}
+  link_train:link_rx link_decoder:link_rx link_piece:link_rx"
 
 # OOC_UNITS restricts the run to the units that it names
 if [ -n "${OOC_UNITS:-}" ]; then
