@@ -55,68 +55,61 @@ Debian's rumur. `build/` holds every product and is never committed.
 
 ## Status
 
-Release 1.0 was run with `make release` on a fresh clone of commit fb62d95,
-and the figures below come from that run unless a row names another commit.
-The run record is `runs/release-1.0-fb62d95.md`. After it, d88f4f8 fixed the
-testbench's netlist build, and af0bf28 gave each reorder RAM pair its own
-write registers. That RTL was routed on four seeds (`runs/pnr-run9.md`) and
-passed `make sim-short` and CI, but the rate runs, coverage, the netlist
-smoke test and the images were not made again at it.
+Release 1.0 was run with `make release` on a fresh clone of commit b4db57e,
+and the figures below come from that run unless a row names another run.
+The run record is `runs/release-1.0.md`; the earlier attempt at fb62d95 is
+kept as `runs/release-1.0-fb62d95.md`. The run passed 60 verdicts and failed
+3, all three from place and route: only seed 3 meets every clock.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| specification, interface, review table | `doc/`, 22 review rows, each with its test or run | fb62d95 |
-| clk_core at 87.5 MHz after routing | 92.01, 92.73, 93.99 and 90.93 MHz on seeds 1 to 4 | `make release` at fb62d95, `runs/release-1.0-fb62d95.md` |
-| every clock and hold on one seed | seed 3: clk_core 93.99, clk_link_rx 157.18, clk_link_tx 195.54, clk_tx 147.43, rgmii_rxc 147.32 to 190.26 MHz, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at fb62d95 |
-| hold shown | worst hold slack per clock from the SDF on every seed (0.33 to 0.41 ns); the report check fails on a nextpnr hold line, a missing SDF, a clock without a figure and a late capture clock | `make release` at fb62d95, `make test` |
-| RGMII receive budget | every port meets, 0.58 ns setup and 0.35 to 0.48 ns hold margin on seed 1 (0.38 to 0.48 on seed 3), port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed | `make rgmii-budget` in the release, `runs/rgmii-run1.md` |
-| golden and update images | packed from seed 3, where both the golden and the update routing meet every clock (update: clk_core 100.59, clk_link_rx 158.10 MHz); 2,263,835 bytes each, boot addresses read back as 0x400000 (golden) and 0x000000 (update) | the recipe of `make bitstream` with SEED=3 on the release build of fb62d95 |
-| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 122.77, every other unit 150.2 to 335.8 MHz | `make ooc` in the release |
-| line rate | 17 of 17 runs hold at least 99.84% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands, reads overtaken by 31 younger ones, and one single-block run per mode with every window held at the 75.0 us allowance (100.00%) | `make rate` in the release, `runs/rate-run2.md` |
-| line coverage | 96.0% of RTL lines (3,288 of 3,426) | `make coverage` in the release |
-| top-level testbench | 44 of 44 pass (43 tests and the model self-test), no listed miss | `make sim-short` in the release |
-| netlist smoke test | spi_registers and short_frames (host link, reorder slice, engine, packetizer, framer and MAC) pass on the synthesized netlist; model built in 700 s, tests 216 s, 15 min 42 s in all | `make netlist-smoke` at d88f4f8 on the release netlist (the RTL of fb62d95) |
+| specification, interface, review table | `doc/`, 23 review rows, each with its test or run | b4db57e |
+| every clock and hold on one seed | seed 3: clk_core 93.80, clk_link_rx 162.68, clk_link_tx 227.12, clk_tx 150.20, rgmii_rxc 160.85 MHz or more, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at b4db57e |
+| hold shown | worst hold slack per clock from the SDF; the report check fails on a nextpnr hold line, a missing SDF, a clock without a figure, a late capture clock and a stopped run | `make release`, `make test` |
+| RGMII receive budget on the seed that meets | every port meets on seed 3, 0.58 ns setup and 0.38 to 0.48 ns hold margin, port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed | `scripts/rgmii_seeds.sh` on the release build, `runs/release-1.0.md` |
+| golden image without re-routing | `make bitstream SEED=3` found seed 3's routing current and routed only the update netlist | the release build of b4db57e |
+| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 122.68, every other unit 143.3 to 335.8 MHz | `make ooc` in the release |
+| line rate | 17 of 17 runs hold at least 99.85% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands with 32 open, reads overtaken by 31 younger ones, and one single-block run per mode with every window held at the 68.0 us allowance (100.00%) | `make rate` in the release |
+| host-latency allowance | 68.0 us, from the derived worst case of the framing part (11.90 us) and the measured way to the engine | request engine chapter, `runs/rate-run3.md` |
+| either answer in the 0.3 us window | the bench follows the parser's verdict there; table_window lands commands in the window and sees both answers | `make sim-short` in the release |
+| line coverage | 96.0% of RTL lines (3,325 of 3,463) | `make coverage` in the release |
+| top-level testbench | 45 of 45 pass (44 tests and the model self-test), no listed miss | `make sim-short` in the release |
+| netlist smoke test | spi_registers and short_frames pass on the synthesized netlist | `make netlist-smoke` in the release |
 | four-state run | no unknown control output for 23.5 us after reset, VERSION reads back | `make icarus` in the release |
-| Murphi models | link_protocol 18,204,680 states in 182 s, slot_pipeline 5,221,600 states in 71 s, no error; link_protocol_gen1 (one-bit generation) finds the expected reuse past a wrap | `make model` in the release |
-| reference model unit tests, lint, pins, packing | pass; 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make release`, `make test` |
-| synthesis | 38,487 LUT4, 2,981 CCU2C, 744 LUT RAM, 35,540 FF, 145 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
-| planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint) | `make mutation` in the release |
+| Murphi models | link_protocol 18,204,680 states, link_protocol_drops 4,268,004 states with five drops of one slot in a row while an older piece is in flight, slot_pipeline 5,221,600 states, no error; link_protocol_gen1 and link_protocol_drops_old (the earlier generation rule) fail as expected | `make model` in the release |
+| generation after dropped requests | a dropped request uses no generation, so the 3-bit argument holds for any number of drops | link_protocol_drops in `make model` |
+| reference model unit tests, lint, pins, packing | pass; 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make release` |
+| synthesis | 38,002 LUT4, 2,981 CCU2C, 744 LUT RAM, 39,238 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
+| planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1, 2 and 5 gone with their reason, row 6 drawn | `make mutation` in the release |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests |
-| CI run time | 18 min 49 s for `bash .ci/run` on a fresh clone with an empty HOME (15 threads), 53 passed, 0 failed; 19 min 6 s at 9016c92 and 17 min 20 s at 66b26bb | 833d3a8 (later commits change documents and records only) |
 
 ### Not met and open
 
 These are the known issues, each with its reason.
 
-1. clk_link_rx misses its 150 MHz target on three of four seeds, so only
-   one seed meets every clock and it is not the committed seed: 105.46,
-   138.68, 157.18 and 124.05 MHz on seeds 1 to 4 (`make release` at
-   fb62d95), and 125.41, 150.94, 144.18 and 140.88 MHz at af0bf28, where
-   seed 2 meets every clock and clk_core misses on seed 1 (86.88 MHz). The worst paths lie in the crowded lower left of the die: a
-   reorder slice's write-bus register placed 28 columns from one of its
-   RAMs (seed 1, one net 6.19 ns), the payload CRC of `link_piece` (seed 2,
-   one net 4.99 ns between neighbouring tiles) and the ECC encoder's copy of
-   the stage B word 11 rows from the encoder (seed 4, 5.14 ns). The kept
-   hierarchy, the register slices on the issue and event paths, the
-   decoder's own reset copy and the encoder's own word each removed the
-   cause that a run showed (`runs/pnr-run5.md` to `runs/pnr-run8.md`), and
-   the best seed went from 128.5 to 157.2 MHz. `make pnr` and `make
-   bitstream` with the committed seed therefore fail. The per-pair write
-   registers of af0bf28 took the slice enable and address off the worst
-   paths; what is left is the slice's data register, which still reaches
-   five RAMs, and detours of about 5 ns on the link's receive nets. No fix
-   has been tried yet for the data register or for the CRC and ECC depth of
-   `link_piece` (two stages each).
-2. The release run is not clean on one commit. The netlist smoke test did
-   not build at fb62d95, because the reset tests' probes name unit scopes
-   that the netlist lacks; d88f4f8 fixes the bench, and the smoke test was
-   run again there on the release netlist. The images were packed from
-   seed 3 (`make bitstream SEED=3`), not from the committed seed.
+1. Place and route meets every clock on one seed of four, and not on the
+   committed seed, so `make pnr`, `make rgmii-budget` and `make bitstream`
+   fail at b4db57e. Seed 3 meets every clock (clk_link_rx 162.68, clk_core
+   93.80 MHz). Seeds 1, 2 and 4 did not finish routing: after 91 to 116
+   router2 iterations they were still gaining overused wires, and the
+   placer's estimates were clk_core 72.84 to 79.28 and clk_link_rx 142.25
+   to 160.67 MHz. Four routed runs since af0bf28 (`runs/pnr-run10.md` to
+   `runs/pnr-run12.md` and the release) added a data register per reorder
+   RAM pair, split the payload CRC and the ECC into two stages, registered
+   the deskew handover, moved the event FIFO, rebuilt the packetizer's swap
+   decision and the request's holding register, and tried register slices
+   on the issue path. clk_link_rx went from 125.41 to 169.89 MHz on the best
+   seed (2311f2f, seed 4), and its worst paths moved to the issue chain
+   between the request engine and `link_piece`, near column 90, where the
+   router now fails to converge. Runs are stopped after an hour
+   (`PNR_TIMEOUT`) since bef7867.
+2. The update image of seed 3 was routed after the release run, in its build
+   folder; the release itself made no image.
 3. Port 4's receive clock pin E13 has no dedicated wire to a clock buffer in
    the Trellis database, so it reaches TDCC3 through general routing
-   (1.47 to 1.51 ns). Its buffer is fixed there by the floorplan and its
+   (1.47 ns on seed 3). Its buffer is fixed there by the floorplan and its
    data carry 49 more input-delay taps. The tap size (25 ps), the PHY, board
    and IDDRX1F figures are assumed, and the budget holds only for the route
    it was derived for.
@@ -124,21 +117,21 @@ These are the known issues, each with its reason.
    accepted commands' PATH_DOWN statuses (57.9 us after the loss in
    rejection_behind_frame). A port keeps at most 24 rejections, and a 25th
    is dropped without a status.
-5. Resources against the estimates: the request engine takes about 5,300
-   logic cells out of context, measured before its table of sent
-   generations, and 8 EBRs with that table, against 2,500 LUTs and 4 EBRs,
-   the packetizer about 2,160 against 1,500, each framer about 1,600 LUTs
-   with its rejection table, and the design 146 EBRs (`make synth` at
-   057bd61) against the specification's 132 (the TX frame buffers need 8 KB
-   each, derived in the overview chapter).
-6. The host-latency allowance (75.0 us) rests on two parts measured in the
-   edge runs, five groups per port and one seed each, which are samples and
-   not bounds. The time from a group's last piece to its data frame varied
-   from 2.7 to 5.2 us and was not traced.
-7. Inside the 0.3 us after a status frame either answer to a new command is
-   allowed, but the reference model always answers TABLE_FULL there, so
-   random traffic that hits that window would fail the bench. The 4,096-byte
-   single-block rate runs still keep 31 commands open.
+5. Resources against the estimates: the request engine takes 5,660 logic
+   cells and 8 EBRs out of context with its table of sent generations,
+   against 2,500 LUTs and 4 EBRs, the packetizer 2,560 against 1,500, each
+   framer about 1,600 with its rejection table, and the design 146 EBRs
+   against the specification's 132 (the TX frame buffers need 8 KB each,
+   derived in the overview chapter).
+6. The host-latency allowance (68.0 us) takes the framing part as derived,
+   but the way from the command frame to the engine's intake is still the
+   longest seen in the edge runs, not a bound. The output FIFO's worst case,
+   which dominates the derivation, was never produced in a run, the
+   allowance check was not seen to fail at 68.0 us, and the probe that
+   times a command matches it by time. The 4,096-byte single-block runs at
+   32 open reach 99.85%, the lowest of the rate runs.
+7. The table_window test checks the answers of the commands that land in
+   the window but not the log's entries past 64.
 8. The Murphi slot model leaves out the request queue, its room rule and the
    lap and builder checks. Dropped requests are modelled only in the
    host-link model's drop runs, with one slot and neither link loss nor core
@@ -149,7 +142,7 @@ These are the known issues, each with its reason.
    of the 3-bit argument. The two-bit generation run is kept but not part
    of `make model`.
 9. Registering the head handshake slowed the request engine out of context
-   from 131.0 to 122.8 MHz (seed 1), and its chunk and queue logic now has
+   from 131.0 to 122.7 MHz (seed 1), and its chunk and queue logic now has
    9-level paths. The framer's intake relies on the packetizer's op order,
    which the engine testbench asserts.
 10. The block RAM model in Verilator can see assignments that a testbench
