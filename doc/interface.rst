@@ -893,9 +893,11 @@ before the reset. A core soft reset leaves the offsets as they are.
 
 The engine takes a command's offset once, when it starts serving the
 command, and uses that value for every block of it. A write reaches the
-engines within a fixed number of core cycles after the 56th rising SCK edge
-of its transaction, which is always before any command that arrives after
-that edge starts. The outcome of a write for each command is therefore as
+engines' tables within 7 core cycles (80 ns) after the 56th rising SCK edge
+of its transaction, 5 to the register unit's write bus and 2 more to the
+first table read that returns the new value. A command takes its offset at
+least 39 core cycles after its arrival is accepted by the parser, so every
+command that arrives after that edge takes the new value. The outcome of a write for each command is therefore as
 follows, where the command's arrival is the last byte of its frame at the
 port pins.
 
