@@ -4,10 +4,10 @@ Release 1.1 lets the PI engine and the register unit each grow by at most a
 tenth of their logic cells, with no new block RAM, and both must still meet
 116.7 MHz out of context. Both sides were run with the yosys and nextpnr
 commands of `scripts/ooc.sh`, seed 1, restricted to the two units: release
-1.0 at its release commit b4db57e, release 1.1 at 7be241d. The release 1.0
+1.0 at its release commit b4db57e, release 1.1 at b2f4d2d. The release 1.0
 figures equal those of `make ooc` in the release run of b4db57e.
 
-| Unit | Figure | 1.0 (b4db57e) | 1.1 (7be241d) | Change |
+| Unit | Figure | 1.0 (b4db57e) | 1.1 (b2f4d2d) | Change |
 |---|---|---|---|---|
 | pi_engine | logic cells (TRELLIS_COMB) | 2,979 | 3,203 | +224, +7.5% (limit +297) |
 | pi_engine | LUT RAM (TRELLIS_DPR16X4) | 0 | 24 | offset table copy 16, per-port offsets 8 |
