@@ -107,7 +107,10 @@ units leave reset two cycles after that (see Reset distribution).
 ``link_rx_reset_req`` is a level and holds ``rst_link_rx`` for as long as it
 is high. ``rst_core_por`` resets the register unit, the counters, the
 epoch and the engines' offset write registers, so a core soft reset does not
-clear them.
+clear them. After every power-on reset the register unit writes zero into
+all 32 reference-tag offsets of its own copy and of both engine copies, which
+takes 65 ``clk_core`` cycles, and keeps the host link from training until it
+is done.
 
 A reset request is always a flip-flop output or an OR of flip-flop outputs
 from different domains. Such a signal can pulse low for a moment when two of
