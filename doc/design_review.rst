@@ -350,9 +350,10 @@ requirements, the plan's section on the release and the release 1.0
 interface, engine, register and request-engine chapters at hand. The findings
 are numbered on from the release 1.0 tables. The second table holds the
 points that the review left to the design, each with the case that forced the
-choice. Of the tests and runs named below, only the register unit
-testbench and the register unit's out-of-context runs have been run, on the
-RTL of d035099.
+choice. The top-level tests named below passed in ``make sim-short`` at
+7788bb7 (59 of 59), the register unit testbench on the RTL of d035099, and
+the out-of-context runs of both units are in the record PI engine and
+register unit budgets, release 1.0 and 1.1.
 
 .. list-table:: Findings on the release 1.1 change
    :header-rows: 1
@@ -376,7 +377,7 @@ RTL of d035099.
        write path, and the host link does not train until this is done. A
        core soft reset leaves the offsets.
      - top-level test remap_power_on_reset, which writes offsets, forces a
-       power-on reset and reads a volume with each tag (not yet run)
+       power-on reset and reads a volume with each tag
    * - 25
      - Port 5's command fails its reference tag. The engine counts it and
        writes END into its output FIFO behind a framer stalled at the error
@@ -389,8 +390,7 @@ RTL of d035099.
        on its own registered bus to the register unit, which queues the
        reports of both engines and never drops one.
      - top-level tests tag_log_path_down (a tag error followed by a link
-       loss) and tag_log_both_engines (both engines reporting in one cycle),
-       not yet run
+       loss) and tag_log_both_engines (both engines reporting in one cycle)
    * - 26
      - Software reads port 2's count and log, a reference-tag error arrives
        2 us later, and the clear write lands 9.6 us after the read at 10 MHz
@@ -408,7 +408,7 @@ RTL of d035099.
      - The count is every tag error since the last clear, saturating at
        0xFFFF, and min(count, 4) entries are valid.
      - top-level test tag_log_fill, which reads the count and the entries
-       after each of five errors (not yet run)
+       after each of five errors
    * - 28
      - Flags 0x09 with every offset zero is MALFORMED in release 1.0 and a
        volume 1 command in release 1.1, so the claim that the output equals
@@ -420,7 +420,7 @@ RTL of d035099.
        replaced by tests of every volume number and of flags 0x09. The
        other cases of malformed stay.
      - top-level tests volume_numbers, volume_flags_09 and
-       v10_format_zero_offsets (not yet run)
+       v10_format_zero_offsets
 
 .. list-table:: Points left to the design of release 1.1
    :header-rows: 1
@@ -448,7 +448,7 @@ RTL of d035099.
      - register unit testbench assertions that no report meets a full queue
        and that each leaves it within 57 cycles, under both engines in one
        cycle, bursts of four per engine and random reports (pass, at most 49
-       cycles seen); tag_log_both_engines (not yet run)
+       cycles seen); tag_log_both_engines
    * - 30
      - The port register blocks have 10 free offsets, while a port's log
        needs 18 (count, clear and 16 entry words).
@@ -456,7 +456,7 @@ RTL of d035099.
      - Each port has a log block at 0x200 + 0x20 n with the count at 0x00,
        the clear at 0x01 and word w of entry e at 0x10 + 4 e + w. Offsets
        are global registers at 0x040 + v.
-     - tag_log_fill, which reads every log address of its port (not yet run)
+     - tag_log_fill, which reads every log address of its port
    * - 31
      - After a power-on reset that software did not see, or a write that went
        wrong, the offsets in use cannot be checked, and blocks of a volume
@@ -465,7 +465,7 @@ RTL of d035099.
      - REF_OFFSET[v] reads back the register unit's own copy, which every
        write and the power-on sweep update together with the engine copies.
      - remap_power_on_reset, which reads the offsets before and after the
-       reset (not yet run)
+       reset
    * - 32
      - The allowance is a tenth of the release 1.0 logic cells out of
        context, about 300 cells for the engine and 245 for the register
@@ -496,4 +496,4 @@ RTL of d035099.
        interface states that the order is free.
      - the register unit testbench, which places a report in every cycle
        from three before to three after its port's clear and accepts either
-       outcome (passes); tag_log_stale_clear (not yet run)
+       outcome (passes); tag_log_stale_clear
