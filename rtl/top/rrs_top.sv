@@ -1,7 +1,7 @@
 module rrs_top
   import rrs_pkg::*;
 #(
-  parameter logic [15:0] BUILD_VERSION = 16'h0001,
+  parameter logic [15:0] BUILD_VERSION = 16'h0002,
   parameter bit          UPDATE_IMAGE  = 1'b0
 ) (
   input  logic        osc_clk,
@@ -329,6 +329,15 @@ module rrs_top
     );
   end
 
+  // offset write bus and tag reports between the register unit and both engines
+  // The engines' bus registers take the register unit's copy of the power-on reset,
+  // which runs beside the bus.
+  logic        regs_reset_por;
+  logic        offset_write;
+  logic [4:0]  offset_index;
+  logic [31:0] offset_data;
+  tag_report_t tag_report [2];
+
   // engines, packetizers and framers
   for (genvar e = 0; e < 2; e++) begin : g_engine
     localparam int BASE = e * PORTS_PER_ENGINE;
@@ -371,9 +380,10 @@ module rrs_top
     always_ff @(posedge clk_core)
       engine_link_up <= link_up;
 
-    pi_engine u_engine (
+    pi_engine #(.ENGINE(1'(e))) u_engine (
       .clk_core,
       .rst_core          (engine_reset),
+      .rst_core_por      (regs_reset_por),
       .link_up           (engine_link_up),
       .head_valid        (head_valid[BASE +: 4]),
       .head              (engine_head),
@@ -393,7 +403,18 @@ module rrs_top
       .ref_tag_error,
       .app_tag_error,
       .ecc_corrected,
-      .ecc_uncorrectable
+      .ecc_uncorrectable,
+      .offset_write,
+      .offset_index,
+      .offset_data,
+      .report_valid      (tag_report[e].valid),
+      .report_port       (tag_report[e].port),
+      .report_kind       (tag_report[e].kind),
+      .report_cid        (tag_report[e].cid),
+      .report_volume     (tag_report[e].volume),
+      .report_block      (tag_report[e].block),
+      .report_expected   (tag_report[e].expected),
+      .report_received   (tag_report[e].received)
     );
 
     packetizer u_packetizer (
@@ -466,8 +487,6 @@ module rrs_top
   end
 
   // registers
-  logic regs_reset_por;
-
   reset_copy u_regs_reset_por (.clk(clk_core), .domain_reset(rst_core_por), .rst(regs_reset_por));
 
   logic regs_link_up;
@@ -501,6 +520,17 @@ module rrs_top
     .errlog_valid,
     .errlog_entry,
     .errlog_ready,
+    .offset_write,
+    .offset_index,
+    .offset_data,
+    .report_valid     ({tag_report[1].valid, tag_report[0].valid}),
+    .report_port      ({tag_report[1].port, tag_report[0].port}),
+    .report_kind      ({tag_report[1].kind, tag_report[0].kind}),
+    .report_cid       ({tag_report[1].cid, tag_report[0].cid}),
+    .report_volume    ({tag_report[1].volume, tag_report[0].volume}),
+    .report_block     ({tag_report[1].block, tag_report[0].block}),
+    .report_expected  ({tag_report[1].expected, tag_report[0].expected}),
+    .report_received  ({tag_report[1].received, tag_report[0].received}),
     .soft_reset,
     .retrain,
     .reload_n,
@@ -512,5 +542,6 @@ module rrs_top
   );
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
+
 
 endmodule

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module tb_top (
+module tb_top #(
+  parameter int OFFSET_READ_LEAD = 39
+) (
   input  logic        osc_clk,
   input  logic [7:0]  rgmii_rxc,
   input  logic [7:0]  rgmii_rx_ctl,
@@ -130,6 +132,48 @@ module tb_top (
   assign probe_head = dut.head_valid;
   assign probe_read = dut.slice_rd_en;
   assign probe_pop  = dut.head_pop;
+`endif
+
+`ifndef NETLIST
+  // Each engine must read a command's offset at least OFFSET_READ_LEAD core cycles after
+  // the parser accepted the command, which leaves an offset write time to reach both
+  // engines before any command that arrives after it.
+  longint core_cycle = 0;
+  longint offset_read_shortest = -1;
+  int     offset_reads = 0;
+
+  always @(posedge dut.clk_core)
+    core_cycle <= core_cycle + 1;
+
+  for (genvar p = 0; p < 8; p++) begin : g_offset_read
+    longint accepted [$];
+
+    always @(posedge dut.clk_core)
+      if (dut.rst_core)
+        accepted.delete();
+      else begin
+        if (dut.g_port[p].u_parser.verdict_accept)
+          accepted.push_back(core_cycle);
+        if (dut.g_engine[p / 4].u_engine.r_offset_load && dut.g_engine[p / 4].u_engine.r_port == 2'(p % 4)) begin
+          if (accepted.size() == 0)
+            $error("port %0d: offset read without an accepted command", p);
+          else begin
+            longint lead;
+            lead = core_cycle - 1 - accepted.pop_front();
+            offset_reads++;
+            if (offset_read_shortest < 0 || lead < offset_read_shortest)
+              offset_read_shortest = lead;
+            if (lead < longint'(OFFSET_READ_LEAD))
+              $error("port %0d: offset read %0d core cycles after the command was accepted", p, lead);
+          end
+        end
+      end
+  end
+
+  final
+    if (offset_reads != 0)
+      $display("offset reads: %0d, the shortest %0d core cycles after acceptance", offset_reads,
+               offset_read_shortest);
 `endif
 
 endmodule

@@ -17,9 +17,12 @@ module tb_engine;
   localparam int FAULT_ALL     = 8;
   localparam int FAULT_APP_REF = 9;
   localparam int FAULT_ECC_ALL = 10;
+  localparam int FAULT_ESCAPE_STORED = 11;   // escape block whose tag is the stored tag
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic por = 1'b1;
+  logic engine_reset = 1'b0;
   logic link_up = 1'b1;
   always #5.714 clk = ~clk;
 
@@ -27,6 +30,13 @@ module tb_engine;
   int checked_frames = 0;
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
+
+  // stop a run that has gone wrong, which keeps the planted fault runs short
+  always @(posedge clk)
+    if (errors > 100) begin
+      $display("FAIL: more than 100 errors by cycle %0d", cycle);
+      $fatal(1, "FAIL");
+    end
 
   // dut
   logic [3:0]       head_valid;
@@ -48,6 +58,10 @@ module tb_engine;
   logic [3:0]       app_tag_error;
   logic [3:0]       ecc_corrected;
   logic [3:0]       ecc_uncorrectable;
+  logic             offset_write = 1'b0;
+  logic [4:0]       offset_index = '0;
+  logic [31:0]      offset_data = '0;
+  tag_report_t      report;
   logic [10:0]      payload_size;
   logic [47:0]      port_mac [4];
   logic [3:0]       op_valid;
@@ -72,12 +86,17 @@ module tb_engine;
   errlog_t          errlog [4];
   logic             errlog_ready [4];
 
-  pi_engine u_engine (
-    .clk_core (clk), .rst_core (rst), .link_up (link_up),
+  // engine 1, so that the reports carry global ports 4 to 7
+  pi_engine #(.ENGINE (1'b1)) u_engine (
+    .clk_core (clk), .rst_core (rst || engine_reset), .rst_core_por (por), .link_up (link_up),
     .head_valid, .head, .head_pop, .desc_valid, .desc, .desc_pop, .abort (abort_req),
     .rd_en, .raddr, .rd_data, .ring_free,
     .out_valid (entry_valid), .out (entry), .out_ready (entry_ready),
-    .guard_error, .ref_tag_error, .app_tag_error, .ecc_corrected, .ecc_uncorrectable
+    .guard_error, .ref_tag_error, .app_tag_error, .ecc_corrected, .ecc_uncorrectable,
+    .offset_write, .offset_index, .offset_data,
+    .report_valid (report.valid), .report_port (report.port), .report_kind (report.kind),
+    .report_cid (report.cid), .report_volume (report.volume), .report_block (report.block),
+    .report_expected (report.expected), .report_received (report.received)
   );
 
   packetizer u_packetizer (
@@ -171,6 +190,7 @@ module tb_engine;
   int          chunk_count [4];
   int          command_id = 0;
   int          head_delay [4];
+  int          head_delay_max = 12;
   logic [71:0] slice_ram [4][SLICE_WORDS];
   int          abort_style = 0;
 
@@ -229,6 +249,12 @@ module tb_engine;
   int           seen_app [4];
   int           seen_ref [4];
 
+  // reference tag offsets as the engine should hold them, and the expected tag reports
+  logic [31:0]  offset_model [32] = '{default: 32'd0};
+  int           pin_volume = -1;
+  tag_report_t  expect_report [4][$];
+  int           reports_checked = 0;
+
   function automatic void push_header(int port, logic [47:0] dest, byte unsigned kind,
                                       byte unsigned flags, logic [15:0] cid, int length,
                                       ref byte unsigned frame[$]);
@@ -283,6 +309,9 @@ module tb_engine;
     logic [15:0] app_mask;
     logic [15:0] cid;
     logic [47:0] initiator;
+    logic [4:0]  volume;
+    logic [31:0] offset;
+    tag_report_t report_want;
     byte unsigned out_stream[$];
     byte unsigned block_data[];
     status_e     status = ST_GOOD;
@@ -298,13 +327,18 @@ module tb_engine;
     app_tag   = 16'($urandom);
     app_mask  = 16'($urandom) | 16'h0010;
     if (app_tag == 16'hFFFF) app_tag = 16'h1234;
+    volume    = pin_volume >= 0 ? 5'(pin_volume) : 5'($urandom);
+    if (fault == FAULT_ESCAPE_STORED && volume == 5'd0)
+      volume = 5'd5;
+    offset    = offset_model[volume];
+    report_want = '0;
     block_data = new[data_bytes];
 
     // host stream and output stream
     for (int b = 0; b < blocks; b++) begin
       logic [15:0] guard = 16'h0000;
       logic [15:0] pi_app = app_tag ^ (16'($urandom) & ~app_mask);
-      logic [31:0] pi_ref = lba[31:0] + 32'(b);
+      logic [31:0] pi_ref = lba[31:0] + 32'(b) + offset;
       logic [15:0] computed;
       byte unsigned pi[8];
       int          word_base = base + b * host_block / 8;
@@ -334,6 +368,10 @@ module tb_engine;
             guard  = guard ^ 16'h8000;
             pi_ref = ~pi_ref;
           end
+          FAULT_ESCAPE_STORED: begin
+            pi_app = 16'hFFFF;
+            guard  = guard ^ 16'h8000;
+          end
           default: ;
         endcase
       if (!verify)
@@ -362,9 +400,15 @@ module tb_engine;
         end else if (verify && (fault == FAULT_APP || fault == FAULT_APP_REF)) begin
           status = ST_APP_TAG;
           detail = {pi_app, 16'h0000};
+          report_want = '{valid: 1'b1, port: {1'b1, 2'(port)}, kind: 2'd2, cid: cid,
+                          volume: volume, block: 16'(b), expected: {app_mask, app_tag},
+                          received: {16'h0000, pi_app}};
         end else if (verify && fault == FAULT_REF) begin
           status = ST_REF_TAG;
           detail = pi_ref;
+          report_want = '{valid: 1'b1, port: {1'b1, 2'(port)}, kind: 2'd1, cid: cid,
+                          volume: volume, block: 16'(b), expected: lba[31:0] + 32'(b) + offset,
+                          received: pi_ref};
         end
         if (status != ST_GOOD) begin
           good = 32'(b * out_block);
@@ -380,13 +424,21 @@ module tb_engine;
         bad_bits[port].push_back(1);
       end
 
+      // insert and pass send the initiator's tag, except that an escape block passes as is
       for (int i = 0; i < data_bytes; i++) out_stream.push_back(block_data[i]);
-      if (mode == PI_INSERT) begin
-        pi = '{computed[15:8], computed[7:0], app_tag[15:8], app_tag[7:0],
-               pi_ref[31:24], pi_ref[23:16], pi_ref[15:8], pi_ref[7:0]};
-        for (int k = 0; k < 8; k++) out_stream.push_back(pi[k]);
-      end else if (mode == PI_PASS)
-        for (int k = 0; k < 8; k++) out_stream.push_back(pi[k]);
+      begin
+        logic [31:0] initiator_ref = lba[31:0] + 32'(b);
+        if (mode == PI_INSERT) begin
+          pi = '{computed[15:8], computed[7:0], app_tag[15:8], app_tag[7:0],
+                 initiator_ref[31:24], initiator_ref[23:16], initiator_ref[15:8], initiator_ref[7:0]};
+          for (int k = 0; k < 8; k++) out_stream.push_back(pi[k]);
+        end else if (mode == PI_PASS) begin
+          if (pi_app != 16'hFFFF)
+            for (int k = 0; k < 4; k++)
+              pi[4 + k] = initiator_ref[31 - 8*k -: 8];
+          for (int k = 0; k < 8; k++) out_stream.push_back(pi[k]);
+        end
+      end
     end
     host_fill[port] = base + host_words;
 
@@ -459,6 +511,8 @@ module tb_engine;
       foreach (frame[i]) expect_bytes[port].push_back(frame[i]);
       expect_len[port].push_back(frame.size());
     end
+    if (report_want.valid && status inside {ST_REF_TAG, ST_APP_TAG} && !loose)
+      expect_report[port].push_back(report_want);
     if (status != ST_GOOD && !loose)
       expect_log[port].push_back('{port: 3'(port), status: status, cid: cid, good_bytes: good,
                                    detail: detail});
@@ -470,7 +524,7 @@ module tb_engine;
     commands[port].push_back('{desc: '{initiator_mac: initiator, cid: cid, pi_mode: mode,
                                        block_4k: block_4k, lba: lba,
                                        block_count: 16'(blocks), app_tag: app_tag,
-                                       app_mask: app_mask},
+                                       app_mask: app_mask, volume: volume},
                                id: command_id});
     command_id++;
   endtask
@@ -544,7 +598,7 @@ module tb_engine;
       if (head_valid[p] && head_pop[p]) begin
         void'(chunks[p].pop_front());
         loaded[p] <= 0;
-        head_delay[p] = $urandom_range(0, 12);
+        head_delay[p] = $urandom_range(0, head_delay_max);
       end
       if (desc_valid[p] && desc_pop[p]) begin
         if (!(head_valid[p] && head_pop[p] && head[p].last)) begin
@@ -899,6 +953,167 @@ module tb_engine;
         starts_taken[p]++;
     end
 
+  // tag reports, each beside its counter pulse
+  always @(posedge clk)
+    if (!rst) begin
+      for (int p = 0; p < 4; p++)
+        if ((ref_tag_error[p] || app_tag_error[p]) &&
+            !(report.valid && report.port == {1'b1, 2'(p)} &&
+              report.kind == (ref_tag_error[p] ? 2'd1 : 2'd2))) begin
+          $display("%0d: port %0d tag error pulse without its report", cycle, p);
+          errors++;
+        end
+      if (report.valid) begin
+        int p;
+        p = int'(report.port[1:0]);
+        if (!report.port[2] || !(ref_tag_error[p] || app_tag_error[p])) begin
+          $display("%0d: report %h without a tag error pulse of global port %0d", cycle, report,
+                   report.port);
+          errors++;
+        end else if (loose) ;
+        else if (expect_report[p].size() == 0) begin
+          $display("%0d: port %0d unexpected tag report %h", cycle, p, report);
+          errors++;
+        end else begin
+          tag_report_t want;
+          want = expect_report[p].pop_front();
+          if (report != want) begin
+            $display("%0d: port %0d tag report %h, expected %h", cycle, p, report, want);
+            errors++;
+          end
+          reports_checked++;
+        end
+      end
+    end
+
+  // offset writes, one strobe a cycle from a queue or at a set cycle
+  typedef struct {
+    int          volume;
+    logic [31:0] value;
+  } offset_entry_t;
+
+  offset_entry_t offset_queue [$];
+
+  task automatic write_offset(int volume, logic [31:0] value);
+    offset_queue.push_back('{volume, value});
+    while (offset_queue.size() != 0)
+      @(posedge clk);
+    repeat (3) @(posedge clk);
+  endtask
+
+  // A strobe on the bus in cycle n is in the engine's copy for a read in cycle n + 2. A
+  // strobe in a cycle of the power-on reset is dropped, so its entry keeps the model's value.
+  logic        offset_strobe_1 = 1'b0;
+  logic        offset_strobe_2 = 1'b0;
+  logic        offset_dropped_1 = 1'b0;
+  logic        offset_dropped_2 = 1'b0;
+  logic [4:0]  offset_index_1;
+  logic [4:0]  offset_index_2;
+  logic [31:0] offset_data_1;
+  logic [31:0] offset_data_2;
+  int          offsets_checked = 0;
+  int          offsets_dropped = 0;
+
+  always @(posedge clk) begin
+    offset_strobe_1  <= offset_write;
+    offset_dropped_1 <= por;
+    offset_index_1   <= offset_index;
+    offset_data_1    <= offset_data;
+    offset_strobe_2  <= offset_strobe_1;
+    offset_dropped_2 <= offset_dropped_1;
+    offset_index_2   <= offset_index_1;
+    offset_data_2    <= offset_data_1;
+    if (offset_strobe_2 && offset_dropped_2) begin
+      offsets_dropped++;
+      if (u_engine.offset_ram[offset_index_2] !== offset_model[offset_index_2]) begin
+        $display("%0d: offset %0d is %h after a write of %h in the power-on reset", cycle,
+                 offset_index_2, u_engine.offset_ram[offset_index_2], offset_data_2);
+        errors++;
+      end
+    end else if (offset_strobe_2) begin
+      offsets_checked++;
+      if (u_engine.offset_ram[offset_index_2] !== offset_data_2) begin
+        $display("%0d: offset %0d is %h two cycles after its write of %h", cycle, offset_index_2,
+                 u_engine.offset_ram[offset_index_2], offset_data_2);
+        errors++;
+      end
+    end
+  end
+
+  // The offset of a command is read from the table a fixed number of cycles after the
+  // engine loads the command's first chunk (LOAD_TO_READ). Each table read must meet a
+  // load of the same port.
+  localparam int LOAD_TO_READ = 11;
+
+  int load_cycle [4] = '{default: -1};
+  int offset_reads = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (u_engine.state == 3'd1 && head[u_engine.cur_port].first)
+        load_cycle[u_engine.cur_port] = cycle;
+      if (u_engine.r_offset_load) begin
+        int p;
+        p = int'(u_engine.r_port);
+        offset_reads++;
+        if (load_cycle[p] < 0 || cycle - 1 - load_cycle[p] != LOAD_TO_READ) begin
+          $display("%0d: port %0d offset read %0d cycles after its load", cycle, p,
+                   cycle - 1 - load_cycle[p]);
+          errors++;
+        end
+        load_cycle[p] = -1;
+      end
+    end
+
+  // An offset write that lands right beside a command's read: a strobe two cycles ahead
+  // of the read gives the new offset, one cycle ahead the old one.
+  int          boundary_port = -1;
+  int          boundary_lead = 0;
+  logic [31:0] boundary_value;
+  int          boundary_volume;
+  int          boundary_at = -1;
+
+  always @(posedge clk)
+    if (boundary_port >= 0 && u_engine.state == 3'd1 &&
+        u_engine.cur_port == 2'(boundary_port) && head[boundary_port].first) begin
+      boundary_at = cycle + LOAD_TO_READ - boundary_lead;
+      boundary_port = -1;
+    end
+
+  always @(posedge clk) begin
+    offset_write <= 1'b0;
+    if (boundary_at >= 0 && cycle + 1 == boundary_at) begin
+      offset_write <= 1'b1;
+      offset_index <= 5'(boundary_volume);
+      offset_data  <= boundary_value;
+      offset_model[boundary_volume] = boundary_value;
+      boundary_at = -1;
+    end else if (offset_queue.size() != 0) begin
+      offset_entry_t entry;
+      entry = offset_queue.pop_front();
+      offset_write <= 1'b1;
+      offset_index <= 5'(entry.volume);
+      offset_data  <= entry.value;
+      if (!por)
+        offset_model[entry.volume] = entry.value;
+    end
+  end
+
+  // reports of one engine are at least two cycles apart
+  int report_last = -100;
+  int report_gap = 1 << 30;
+
+  always @(posedge clk)
+    if (!rst && report.valid) begin
+      if (cycle - report_last < report_gap)
+        report_gap = cycle - report_last;
+      if (cycle - report_last < 2) begin
+        $display("%0d: tag reports %0d cycle apart", cycle, cycle - report_last);
+        errors++;
+      end
+      report_last = cycle;
+    end
+
   // engine output stream checks
   always @(posedge clk)
     if (!rst && entry_valid && entry_ready && entry.kind == ENTRY_END && entry.info > 4'd9) begin
@@ -1050,6 +1265,7 @@ module tb_engine;
 
     repeat (5) @(posedge clk);
     rst <= 1'b0;
+    por <= 1'b0;
     repeat (5) @(posedge clk);
 
     // every mode and block size, several payload sizes
@@ -1062,6 +1278,11 @@ module tb_engine;
       want(2, PI_INSERT, 1'b0, 1, FAULT_NONE, 0, 0);
       run_phase($sformatf("good, P %0d", payload_sizes[s]));
     end
+
+    // From here every volume but 0 has an offset, and volumes 1 and 2 wrap past 2^32
+    // for almost every LBA. Volume 0 keeps the output of release 1.0.
+    for (int v = 1; v < 32; v++)
+      write_offset(v, v == 1 ? 32'hFFFF_FFFF : v == 2 ? 32'h8000_0001 : v == 3 ? 32'd1 : $urandom);
 
     foreach (payload_sizes[s]) begin
       payload_size = 11'(payload_sizes[s]);
@@ -1085,6 +1306,9 @@ module tb_engine;
     want(1, PI_STRIP, 1'b0, 4, FAULT_FIXED, 1, 0);
     want(2, PI_PASS, 1'b1, 2, FAULT_ECC, 1, 0);
     want(3, PI_STRIP, 1'b0, 3, FAULT_ESCAPE, 1, 0);
+    want(2, PI_PASS, 1'b0, 3, FAULT_ESCAPE, 1, 0);
+    want(2, PI_PASS, 1'b1, 2, FAULT_ESCAPE, 0, 0);
+    want(3, PI_PASS, 1'b0, 3, FAULT_ESCAPE_STORED, 1, 0);
     want(0, PI_PASS, 1'b0, 5, FAULT_RETRIES, 0, 5);
     want(1, PI_INSERT, 1'b0, 5, FAULT_RETRIES, 0, 0);
     want(3, PI_PASS, 1'b0, 3, FAULT_ALL, 1, 0);
@@ -1094,6 +1318,55 @@ module tb_engine;
     add_reject(2, 16'hBEF0, ST_MALFORMED);
     want(2, PI_INSERT, 1'b0, 2, FAULT_NONE, 0, 0);
     run_phase("ecc, escape, retries, rejects");
+
+    // Seventeen 4,096-byte blocks end in a one-word chunk that holds the last PI word. With
+    // the heads shown at once every port reaches it in the same round, so the four reports
+    // come as close together as the engine allows.
+    head_delay_max = 0;
+    for (int p = 0; p < 4; p++)
+      want(p, p[0] ? PI_PASS : PI_STRIP, 1'b1, 17, p == 2 ? FAULT_APP : FAULT_REF, 16, 0);
+    run_phase("one-word chunks, 4 reports");
+    head_delay_max = 12;
+
+    // An offset written while a command of its volume is served applies from the next
+    // command on. The first command has four 4,096-byte blocks, so every one of its tags
+    // is checked after the write, and the second has a reference tag error.
+    pin_volume = 9;
+    write_offset(9, 32'h1111_0000);
+    add_command(0, PI_PASS, 1'b1, 4, FAULT_NONE, 0, 0);
+    offset_model[9] = 32'h2222_0000;
+    add_command(0, PI_STRIP, 1'b0, 3, FAULT_REF, 2, 0);
+    offset_model[9] = 32'h1111_0000;
+    pin_volume = -1;
+    fork
+      begin
+        do @(posedge clk); while (!(u_engine.r_offset_load && u_engine.r_port == 2'd0));
+        write_offset(9, 32'h2222_0000);
+      end
+    join_none
+    run_phase("offset write in a command");
+
+    // offset writes two cycles and one cycle ahead of a command's table read
+    pin_volume = 10;
+    write_offset(10, 32'h0000_0100);
+    boundary_volume = 10;
+    boundary_value = 32'h0000_0200;
+    boundary_lead = 2;
+    boundary_port = 1;
+    offset_model[10] = 32'h0000_0200;
+    add_command(1, PI_PASS, 1'b0, 2, FAULT_NONE, 0, 0);
+    offset_model[10] = 32'h0000_0100;
+    run_phase("offset write 2 cycles ahead");
+    boundary_value = 32'h0000_0300;
+    boundary_lead = 1;
+    boundary_port = 1;
+    add_command(1, PI_PASS, 1'b0, 2, FAULT_NONE, 0, 0);
+    run_phase("offset write 1 cycle ahead");
+    pin_volume = -1;
+    if (offset_model[10] != 32'h0000_0300) begin
+      $display("the boundary writes were not both made");
+      errors++;
+    end
 
     // link loss with full rings, then a tx reset of port 1, both checked per command
     for (int p = 0; p < 4; p++) begin
@@ -1168,6 +1441,37 @@ module tb_engine;
     run_phase("slow mac, P 257");
     mac_bytes_per_cycle = 8;
 
+    // A write during a core soft reset reaches the copy, and one during a power-on reset
+    // is dropped. The soft reset keeps every offset. Both resets reach the engine alone,
+    // which is idle, so the rest of the bench needs no reset.
+    engine_reset <= 1'b1;
+    repeat (3) @(posedge clk);
+    write_offset(4, 32'h7FFF_FFF0);
+    engine_reset <= 1'b0;
+    repeat (5) @(posedge clk);
+    por <= 1'b1;
+    engine_reset <= 1'b1;
+    repeat (3) @(posedge clk);
+    write_offset(4, 32'h0000_0040);
+    por <= 1'b0;
+    engine_reset <= 1'b0;
+    repeat (5) @(posedge clk);
+    payload_size = 11'd1482;
+    for (int p = 0; p < 4; p++) begin
+      want(p, PI_PASS, p[0], 3, p < 2 ? FAULT_NONE : FAULT_REF, 1, 0);
+      want(p, PI_STRIP, 1'b0, 2, FAULT_NONE, 0, 0);
+    end
+    pin_volume = 4;
+    run_phase("resets, volume 4");
+    pin_volume = -1;
+    for (int p = 0; p < 4; p++)
+      want(p, pi_mode_e'(p % 3), 1'b0, 4, p == 3 ? FAULT_APP : FAULT_NONE, 2, 0);
+    run_phase("resets, every volume");
+    if (offsets_dropped != 1) begin
+      $display("%0d offset writes dropped in the power-on reset, expected 1", offsets_dropped);
+      errors++;
+    end
+
     for (int p = 0; p < 4; p++) begin
       if (seen_closed[p] != expect_closed[p]) begin
         $display("port %0d cmd_closed %0d, expected %0d", p, seen_closed[p], expect_closed[p]);
@@ -1184,9 +1488,18 @@ module tb_engine;
         $display("port %0d: %0d error log entries missing", p, expect_log[p].size());
         errors++;
       end
+      if (expect_report[p].size() != 0) begin
+        $display("port %0d: %0d tag reports missing", p, expect_report[p].size());
+        errors++;
+      end
     end
 
     $display("packetizer held for ring space in %0d cycles", space_holds);
+    $display("%0d tag reports and %0d offset writes checked", reports_checked, offsets_checked);
+    $display("%0d offset reads, each %0d cycles after its load, reports at least %0d cycles apart",
+             offset_reads, LOAD_TO_READ, report_gap);
+    if (reports_checked == 0 || offsets_checked == 0 || offset_reads == 0)
+      errors++;
     if (errors != 0 || checked_frames == 0) begin
       $display("FAIL: %0d errors, %0d frames checked", errors, checked_frames);
       $fatal(1, "FAIL");
