@@ -69,7 +69,7 @@ kept as `runs/release-1.0-fb62d95.md`. The run passed 60 verdicts and failed
 | every clock and hold on one seed | seed 3: clk_core 93.80, clk_link_rx 162.68, clk_link_tx 227.12, clk_tx 150.20, rgmii_rxc 160.85 MHz or more, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at b4db57e |
 | hold shown | worst hold slack per clock from the SDF; the report check fails on a nextpnr hold line, a missing SDF, a clock without a figure, a late capture clock and a stopped run | `make release`, `make test` |
 | RGMII receive budget on the seed that meets | every port meets on seed 3, 0.58 ns setup and 0.38 to 0.48 ns hold margin, port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed | `scripts/rgmii_seeds.sh` on the release build, `runs/release-1.0.md` |
-| golden image without re-routing | `make bitstream SEED=3` found seed 3's routing current and routed only the update netlist | the release build of b4db57e |
+| golden and update images | `make bitstream SEED=3` found seed 3's routing current, routed only the update netlist (clk_core 99.87, clk_link_rx 170.71 MHz, every clock met) and packed both images, 2,266,153 bytes each, boot addresses read back as 0x400000 (golden) and 0x000000 (update) | the release build of b4db57e, after the release |
 | units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 122.68, every other unit 143.3 to 335.8 MHz | `make ooc` in the release |
 | line rate | 17 of 17 runs hold at least 99.85% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands with 32 open, reads overtaken by 31 younger ones, and one single-block run per mode with every window held at the 68.0 us allowance (100.00%) | `make rate` in the release |
 | host-latency allowance | 68.0 us, from the derived worst case of the framing part (11.90 us) and the measured way to the engine | request engine chapter, `runs/rate-run3.md` |
@@ -105,8 +105,9 @@ These are the known issues, each with its reason.
    between the request engine and `link_piece`, near column 90, where the
    router now fails to converge. Runs are stopped after an hour
    (`PNR_TIMEOUT`) since bef7867.
-2. The update image of seed 3 was routed after the release run, in its build
-   folder; the release itself made no image.
+2. The release's own `make bitstream` made no image, because the committed
+   seed has no routing. The images were packed from seed 3 after the run, in
+   its build folder and at its commit, with `make bitstream SEED=3`.
 3. Port 4's receive clock pin E13 has no dedicated wire to a clock buffer in
    the Trellis database, so it reaches TDCC3 through general routing
    (1.47 ns on seed 3). Its buffer is fixed there by the floorplan and its

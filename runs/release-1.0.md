@@ -104,8 +104,23 @@ tap and IDDRX1F figures are assumed.
 The release's `make bitstream` failed because the committed seed has no
 routing. `make bitstream SEED=3` was then run in the same clone and build
 folder. Its golden prerequisite found seed 3's routing current and did not
-route again (`seed 3: routing is current`), and it routed the update netlist
-on seed 3.
+route again (`seed 3: routing is current`), it routed the update netlist on
+seed 3, checked that routing alone with the report check, and packed both
+images. It took 21 min.
+
+| Clock (MHz) | Target | Update image, seed 3 |
+|---|---|---|
+| clk_core | 87.50 | 99.87 |
+| clk_link_rx | 150.01 | 170.71 |
+| clk_link_tx | 150.01 | 216.12 |
+| clk_tx | 125.00 | 158.10 |
+| rgmii_rxc, worst of 8 | 125.00 | 148.72 |
+
+    golden    2266153 bytes  boot address 0x400000  control 0 0x40100000
+    update    2266153 bytes  boot address 0x000000  control 0 0x40100000
+    PASS bitstream
+
+No image is committed.
 
 ## Not run or not checked
 
