@@ -419,6 +419,10 @@ Tests
        every port (the mode changes every four commands), four kept per port
    * - rate_insert, rate_strip, rate_pass
      - as rate_blocks, one mode on every port
+   * - rate_strip_remap, rate_pass_remap
+     - as rate_strip and rate_pass, with a non-zero offset on every volume
+       (four of them carry past 2^32 within a command) and each port's
+       commands taking the volumes in turn
    * - rate_insert_4k, rate_strip_4k, rate_pass_4k
      - 1.2 ms of 4-block commands, 4,096-byte blocks, one mode on every
        port, four kept per port

@@ -2205,6 +2205,7 @@ struct RateRun {
   Time length;
   Time latency = 20 * kUs;
   Time window = 0;                               // oldest read of each group held to this window
+  bool remap = false;                            // every volume offset non-zero, volumes in turn
 };
 
 // host latency plus the return time of the window that the interface gives the shelf controller
@@ -2378,6 +2379,13 @@ bool rate(Bench& bench, const RateRun& run) {
   if (held)
     TB_INFO("the oldest read of every group ends %.3f us after the request of the youngest", held / 1e6);
 
+  // offsets spread over the 32-bit range, some of them carrying past 2^32 within a command
+  if (run.remap) {
+    for (unsigned volume = 0; volume < 32; ++volume)
+      bench.write_offset(volume, volume % 4 == 3 ? 0xFFFFFF00u + volume : 0x01000193u * (volume + 1));
+    TB_INFO("every volume has a non-zero offset, and each port's commands take the volumes in turn");
+  }
+
   // commands kept queued so that no port runs dry, the next one sent as soon as a status arrives
   std::array<unsigned, 8> sent{};
   std::array<std::vector<std::shared_ptr<Submitted>>, 8> issued;
@@ -2405,7 +2413,9 @@ bool rate(Bench& bench, const RateRun& run) {
     for (int port = 0; port < 8; ++port)
       while (bench.open_accepted(port) + bench.phy_tx[port]->queued() < run.backlog) {
         PiMode mode = kModes[run.mode < 0 ? (port + sent[port] / 4) % 3 : unsigned(run.mode)];
-        issued[port].push_back(bench.send(port, make(bench, mode, run.block_4k, run.blocks)));
+        rrs::Command command = make(bench, mode, run.block_4k, run.blocks);
+        if (run.remap) command.fields.set_volume((port * 4 + sent[port]) % 32);
+        issued[port].push_back(bench.send(port, command));
         ++sent[port];
       }
     bench.kernel.run_for(kInitiatorReply);
@@ -2508,7 +2518,17 @@ bool rate_blocks(Bench& bench) { return rate(bench, {-1, false, 32, 4, kBlockRun
 bool rate_single_block(Bench& bench) { return rate(bench, {-1, false, 1, 32, kSingleRun}); }
 bool rate_insert(Bench& bench) { return rate(bench, {0, false, 32, 4, kBlockRun}); }
 bool rate_strip(Bench& bench) { return rate(bench, {1, false, 32, 4, kBlockRun}); }
+bool rate_strip_remap(Bench& bench) {
+  RateRun run{1, false, 32, 4, kBlockRun};
+  run.remap = true;
+  return rate(bench, run);
+}
 bool rate_pass(Bench& bench) { return rate(bench, {2, false, 32, 4, kBlockRun}); }
+bool rate_pass_remap(Bench& bench) {
+  RateRun run{2, false, 32, 4, kBlockRun};
+  run.remap = true;
+  return rate(bench, run);
+}
 bool rate_insert_4k(Bench& bench) { return rate(bench, {0, true, 4, 4, kBlockRun}); }
 bool rate_strip_4k(Bench& bench) { return rate(bench, {1, true, 4, 4, kBlockRun}); }
 bool rate_pass_4k(Bench& bench) { return rate(bench, {2, true, 4, 4, kBlockRun}); }
@@ -2590,6 +2610,8 @@ const std::vector<TestCase>& test_cases() {
       {"rate_insert", rate_insert},
       {"rate_strip", rate_strip},
       {"rate_pass", rate_pass},
+      {"rate_strip_remap", rate_strip_remap},
+      {"rate_pass_remap", rate_pass_remap},
       {"rate_insert_4k", rate_insert_4k},
       {"rate_strip_4k", rate_strip_4k},
       {"rate_pass_4k", rate_pass_4k},
