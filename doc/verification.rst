@@ -421,8 +421,8 @@ Tests
      - as rate_blocks, one mode on every port
    * - rate_strip_remap, rate_pass_remap
      - as rate_strip and rate_pass, with a non-zero offset on every volume
-       (four of them carry past 2^32 within a command) and each port's
-       commands taking the volumes in turn
+       (eight of them within 256 of 2^32, so that the sum carries past it)
+       and each port's commands taking the volumes in turn
    * - rate_insert_4k, rate_strip_4k, rate_pass_4k
      - 1.2 ms of 4-block commands, 4,096-byte blocks, one mode on every
        port, four kept per port
