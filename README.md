@@ -55,84 +55,108 @@ Debian's rumur. `build/` holds every product and is never committed.
 
 ## Status
 
-Release 1.0 was run with `make release` on a fresh clone of commit b4db57e,
+Release 1.1 was run with `make release` on a fresh clone of commit b299220,
 and the figures below come from that run unless a row names another run.
-The run record is `runs/release-1.0.md`; the earlier attempt at fb62d95 is
-kept as `runs/release-1.0-fb62d95.md`. The run passed 60 verdicts and failed
-3, all three from place and route: only seed 3 meets every clock.
+The run record is `runs/release-1.1.md`. Release 1.0 was run at b4db57e
+(`runs/release-1.0.md`), and the earlier 1.0 attempt at fb62d95 is kept as
+`runs/release-1.0-fb62d95.md`. Release 1.1 adds the volume number,
+per-volume reference-tag offsets in both PI engines and a per-port tag-error
+log in the register unit, on the pins, I/O standards and clocks of release
+1.0 (`git diff b4db57e b299220 -- constraints/` is empty). Both release runs
+fail only in place and route and in the stages that need the committed
+seed's routing: one seed of four meets every clock, not the committed one.
+The release 1.1 run passed 75 verdicts and failed 2 (pnr, bitstream), the
+release 1.0 run passed 60 and failed 3 (pnr, rgmii-budget, bitstream). The
+placement picture (`runs/placement.png`) shows seed 4 of the release 1.1
+run.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| specification, interface, review table | `doc/`, 23 review rows, each with its test or run | b4db57e |
-| every clock and hold on one seed | seed 3: clk_core 93.80, clk_link_rx 162.68, clk_link_tx 227.12, clk_tx 150.20, rgmii_rxc 160.85 MHz or more, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at b4db57e |
+| specification, interface, review table | `doc/`, 23 release 1.0 review rows and 10 release 1.1 rows, each with its test or run | b299220 |
+| every clock and hold on one seed | seed 4: clk_core 91.83, clk_link_rx 171.56, clk_link_tx 185.91, clk_tx 159.87, rgmii_rxc 151.52 MHz or more, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at b299220 |
 | hold shown | worst hold slack per clock from the SDF; the report check fails on a nextpnr hold line, a missing SDF, a clock without a figure, a late capture clock and a stopped run | `make release`, `make test` |
-| RGMII receive budget on the seed that meets | every port meets on seed 3, 0.58 ns setup and 0.38 to 0.48 ns hold margin, port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed | `scripts/rgmii_seeds.sh` on the release build, `runs/release-1.0.md` |
-| golden and update images | `make bitstream SEED=3` found seed 3's routing current, routed only the update netlist (clk_core 99.87, clk_link_rx 170.71 MHz, every clock met) and packed both images, 2,266,153 bytes each, boot addresses read back as 0x400000 (golden) and 0x000000 (update) | the release build of b4db57e, after the release |
-| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 122.68, every other unit 143.3 to 335.8 MHz | `make ooc` in the release |
-| line rate | 17 of 17 runs hold at least 99.85% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands with 32 open, reads overtaken by 31 younger ones, and one single-block run per mode with every window held at the 68.0 us allowance (100.00%) | `make rate` in the release |
+| RGMII receive budget | every port meets on the committed seed 1 and on seed 4, 0.58 ns setup and 0.38 to 0.48 ns hold margin, port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed | `make rgmii-budget` in the release |
+| release 1.0 images | `make bitstream SEED=3` at b4db57e found seed 3's routing current, routed only the update netlist (every clock met) and packed both images, boot addresses read back as 0x400000 (golden) and 0x000000 (update) | the release 1.0 build, after its run |
+| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 122.29, every other unit 143.3 to 335.8 MHz | `make ooc` in the release |
+| PI engine and register unit budgets | PI engine 2,979 to 3,203 logic cells (+7.5%), register unit 2,476 to 2,703 (+9.2%), no block RAM added, 169.69 and 156.40 MHz against 116.7 | `runs/budget-1.1.md`, `scripts/ooc.sh` seed 1 at b4db57e and b2f4d2d |
+| line rate | 17 of 17 runs hold at least 99.75% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands with 32 open, reads overtaken by 31 younger ones, and one single-block run per mode with every window held at the 68.0 us allowance (100.00%) | `make rate` in the release |
+| line rate with remapping | rate_strip_remap and rate_pass_remap, a non-zero offset on every volume: 100.00% of line rate on every port | `tests/cases/rate.txt` runs at b8b2e1e (bench change only) |
 | host-latency allowance | 68.0 us, from the derived worst case of the framing part (11.90 us) and the measured way to the engine | request engine chapter, `runs/rate-run3.md` |
 | either answer in the 0.3 us window | the bench follows the parser's verdict there; table_window lands commands in the window and sees both answers | `make sim-short` in the release |
-| line coverage | 96.0% of RTL lines (3,325 of 3,463) | `make coverage` in the release |
-| top-level testbench | 45 of 45 pass (44 tests and the model self-test), no listed miss | `make sim-short` in the release |
+| line coverage | 96.1% of RTL lines (3,462 of 3,601), the new RTL included | `make coverage` in the release |
+| top-level testbench | 59 of 59 pass (58 tests and the model self-test), among them the 14 tests of release 1.1, no listed miss | `make sim-short` in the release |
 | netlist smoke test | spi_registers and short_frames pass on the synthesized netlist | `make netlist-smoke` in the release |
 | four-state run | no unknown control output for 23.5 us after reset, VERSION reads back | `make icarus` in the release |
 | Murphi models | link_protocol 18,204,680 states, link_protocol_drops 4,268,004 states with five drops of one slot in a row while an older piece is in flight, slot_pipeline 5,221,600 states, no error; link_protocol_gen1 and link_protocol_drops_old (the earlier generation rule) fail as expected | `make model` in the release |
 | generation after dropped requests | a dropped request uses no generation, so the 3-bit argument holds for any number of drops | link_protocol_drops in `make model` |
 | reference model unit tests, lint, pins, packing | pass; 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make release` |
-| synthesis | 38,002 LUT4, 2,981 CCU2C, 744 LUT RAM, 39,238 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
+| synthesis | 38,269 LUT4, 3,038 CCU2C, 798 LUT RAM, 41,444 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
 | planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1, 2 and 5 gone with their reason, row 6 drawn | `make mutation` in the release |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests |
+| CI | `bash .ci/run` on a fresh clone with an empty HOME: 68 passed, 0 failed, 55 min 12 s and 45 min 25 s on a host running the release 1.1 run (known issue 3) | b299220 and 0754bf0 |
 
 ### Not met and open
 
 These are the known issues, each with its reason.
 
-1. Place and route meets every clock on one seed of four, and not on the
-   committed seed, so `make pnr`, `make rgmii-budget` and `make bitstream`
-   fail at b4db57e. Seed 3 meets every clock (clk_link_rx 162.68, clk_core
-   93.80 MHz). Seeds 1, 2 and 4 did not finish routing: after 91 to 116
-   router2 iterations they were still gaining overused wires, and the
-   placer's estimates were clk_core 72.84 to 79.28 and clk_link_rx 142.25
-   to 160.67 MHz. Four routed runs since af0bf28 (`runs/pnr-run10.md` to
-   `runs/pnr-run12.md` and the release) added a data register per reorder
-   RAM pair, split the payload CRC and the ECC into two stages, registered
-   the deskew handover, moved the event FIFO, rebuilt the packetizer's swap
-   decision and the request's holding register, and tried register slices
-   on the issue path. clk_link_rx went from 125.41 to 169.89 MHz on the best
-   seed (2311f2f, seed 4), and its worst paths moved to the issue chain
-   between the request engine and `link_piece`, near column 90, where the
-   router now fails to converge. Runs are stopped after an hour
-   (`PNR_TIMEOUT`) since bef7867.
-2. The release's own `make bitstream` made no image, because the committed
-   seed has no routing. The images were packed from seed 3 after the run, in
-   its build folder and at its commit, with `make bitstream SEED=3`.
-3. Port 4's receive clock pin E13 has no dedicated wire to a clock buffer in
+1. Place and route meets every clock on one seed of four at both releases,
+   and not on the committed seed, so `make pnr`, the RGMII budget of the
+   committed seed and `make bitstream` from the committed seed fail. At
+   release 1.1 (b299220) seed 4 meets every clock; seeds 1 and 3 miss
+   clk_link_rx (143.88 and 134.26 MHz) on a path in the lane trainer's
+   delay search, from the tap count through the three-level end-of-sweep
+   decode to the centre-step register's enable (one net 3.77 ns over 20
+   rows), and seed 2 was still gaining overused wires when the one-hour
+   limit stopped it. At release 1.0 (b4db57e) seed 3 meets every clock
+   (clk_link_rx 162.68, clk_core 93.80 MHz) and seeds 1, 2 and 4 did not
+   finish routing. Four routed runs since af0bf28 (`runs/pnr-run10.md` to
+   `runs/pnr-run12.md` and the release 1.0 run) added a data register per
+   reorder RAM pair, split the payload CRC and the ECC into two stages,
+   registered the deskew handover, moved the event FIFO, rebuilt the
+   packetizer's swap decision and the request's holding register, and tried
+   register slices on the issue path. clk_link_rx went from 125.41 to
+   171.56 MHz on the best seed, and the worst paths moved from the reorder
+   write bus and the piece checks to the issue chain near column 90, where
+   the router fails to converge on some seeds, and at release 1.1 to the
+   trainer. No fix was tried for the trainer's decode.
+2. Release 1.1 has no image. The committed seed's golden routing misses
+   clk_link_rx, and on seed 4, whose golden routing meets every clock, the
+   update netlist's routing misses clk_link_rx (145.07 MHz) and port 3's
+   receive clock (123.15 MHz), so `make bitstream SEED=4` fails. The
+   release 1.0 images were packed after its run, at its commit and in its
+   build folder, from seed 3 (`make bitstream SEED=3`), not from the
+   committed seed.
+3. The CI time of this release is not known on a quiet host. `bash .ci/run`
+   took 55 min 12 s at b299220 on a host that was running the release 1.1
+   run at the same time; the last quiet figure, 18 min 49 s at 833d3a8, had
+   14 fewer top-level tests. The short set now runs 59 tests, the longest of
+   them 527 s in that loaded run, and each planted RTL fault runs the whole
+   set again, so `.ci/run` may take longer than the twenty minutes aimed at.
+4. Port 4's receive clock pin E13 has no dedicated wire to a clock buffer in
    the Trellis database, so it reaches TDCC3 through general routing
-   (1.47 ns on seed 3). Its buffer is fixed there by the floorplan and its
-   data carry 49 more input-delay taps. The tap size (25 ps), the PHY, board
-   and IDDRX1F figures are assumed, and the budget holds only for the route
-   it was derived for.
-4. A rejection status dropped at a link loss is sent again only after the
+   (1.47 ns on the seeds judged). Its buffer is fixed there by the
+   floorplan and its data carry 49 more input-delay taps. The tap size
+   (25 ps), the PHY, board and IDDRX1F figures are assumed, and the budget
+   holds only for the route it was derived for.
+5. A rejection status dropped at a link loss is sent again only after the
    accepted commands' PATH_DOWN statuses (57.9 us after the loss in
    rejection_behind_frame). A port keeps at most 24 rejections, and a 25th
    is dropped without a status.
-5. Resources against the estimates: the request engine takes 5,660 logic
+6. Resources against the estimates: the request engine takes 5,660 logic
    cells and 8 EBRs out of context with its table of sent generations,
    against 2,500 LUTs and 4 EBRs, the packetizer 2,560 against 1,500, each
    framer about 1,600 with its rejection table, and the design 146 EBRs
    against the specification's 132 (the TX frame buffers need 8 KB each,
    derived in the overview chapter).
-6. The host-latency allowance (68.0 us) takes the framing part as derived,
+7. The host-latency allowance (68.0 us) takes the framing part as derived,
    but the way from the command frame to the engine's intake is still the
    longest seen in the edge runs, not a bound. The output FIFO's worst case,
    which dominates the derivation, was never produced in a run, the
    allowance check was not seen to fail at 68.0 us, and the probe that
-   times a command matches it by time. The 4,096-byte single-block runs at
-   32 open reach 99.85%, the lowest of the rate runs.
-7. The table_window test checks the answers of the commands that land in
-   the window but not the log's entries past 64.
+   times a command matches it by time. The table_window test does not check
+   the log's entries past 64.
 8. The Murphi slot model leaves out the request queue, its room rule and the
    lap and builder checks. Dropped requests are modelled only in the
    host-link model's drop runs, with one slot and neither link loss nor core
@@ -140,8 +164,7 @@ These are the known issues, each with its reason.
    because the bench cannot hold a request in the engine's queue until an
    abort reaches it. A read that a core reset flushes after it has left the
    engine keeps its generation, and only timing keeps four such flushes out
-   of the 3-bit argument. The two-bit generation run is kept but not part
-   of `make model`.
+   of the 3-bit argument.
 9. Registering the head handshake slowed the request engine out of context
    from 131.0 to 122.7 MHz (seed 1), and its chunk and queue logic now has
    9-level paths. The framer's intake relies on the packetizer's op order,
@@ -154,7 +177,15 @@ These are the known issues, each with its reason.
     engine's half of the die as a region and with a column band per port.
     The floorplan therefore fixes only the block RAM sites and port 4's
     clock buffer.
-12. Release 1.1 is not complete at the top level. The engines remap the
-    reference tag and send tag reports, but the register unit does not yet
-    drive the offset write bus or take the reports, so `rrs_top` ties both
-    off, every offset stays zero and the tag-error log is absent.
+12. Release 1.1 limits. The register unit is within its tenth by 20 logic
+    cells, and its flip-flops grew by 41% (report queues of four stages per
+    engine). Tag reports of one engine two cycles apart are allowed but the
+    engine testbench never produced them (three was the closest). The
+    top-level offset-lead check pairs each offset read with the oldest
+    accepted command of its port, so a command that is accepted but never
+    read could hide a short lead. The reference model's tag log keeps a
+    branch per choice of open commands that saw an offset write, so its cost
+    grows exponentially with them (2.3 s with 16 such commands). The model
+    predicts only the release 1.1 answer to a non-zero volume, which a
+    release 1.0 image rejects as MALFORMED. The remapped rate runs are not
+    part of the release 1.1 run, which predates them.
