@@ -208,6 +208,14 @@ state logic. Every write passes through one read-modify-write pipeline, which
 is the structure checked by the slot-pipeline model in the protocol models
 chapter.
 
+The slot table, the table of sent generations and the timer table have no
+reset. After a power-on reset, including one that follows a loss of PLL lock,
+every entry of the three is written once (free, generation 0, disarmed), one
+slot per cycle in 512 cycles (5.9 us), while the pipeline and the timer scan
+are held idle. The first read of each slot after power-on therefore carries
+generation 1, and no slot can time out before its first read has left. A core
+reset alone keeps the three tables.
+
 .. list-table:: Pipeline stages
    :header-rows: 1
 

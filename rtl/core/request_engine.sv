@@ -968,6 +968,7 @@ module request_engine
   request_slots slots (
     .clk_core,
     .rst_core,
+    .rst_core_por,
     .epoch,
     .tag_timeout_us,
     .head_ptr,

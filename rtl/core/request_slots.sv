@@ -3,6 +3,7 @@ module request_slots
 (
   input  logic            clk_core,
   input  logic            rst_core,
+  input  logic            rst_core_por,
   input  logic [1:0]      epoch,
   input  logic [15:0]     tag_timeout_us,
 
@@ -117,6 +118,24 @@ module request_slots
   logic take_alloc;
   logic take_event;
 
+  // power-on clear
+  // The slot, sent-generation and timer tables have no reset. A power-on reset
+  // writes every entry once, with the pipeline and the timer scan idle, so that
+  // no slot starts open or armed with contents left from before the reset.
+  logic       clear_active;
+  logic [8:0] clear_index;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_por) begin
+      clear_active <= 1'b1;
+      clear_index  <= '0;
+    end else if (clear_active) begin
+      clear_index <= clear_index + 9'd1;
+      if (&clear_index)
+        clear_active <= 1'b0;
+    end
+  end
+
   // slot table, one write and a read of two cycles
   // The read data is registered once more in the fabric to keep the block
   // RAM's clock-to-output off stage 2. A read in the cycle of a write to the
@@ -149,7 +168,9 @@ module request_slots
   logic [2:0] sent_rdata_q;
 
   always_ff @(posedge clk_core) begin
-    if (arm_valid && arm_ready)
+    if (clear_active)
+      sent_ram[clear_index] <= '0;
+    else if (arm_valid && arm_ready)
       sent_ram[arm_tag] <= arm_gen;
     sent_rdata   <= sent_ram[table_raddr];
     sent_rdata_q <= sent_rdata;
@@ -162,7 +183,9 @@ module request_slots
   initial sent_known = '0;
 
   always @(posedge clk_core)
-    if (arm_valid && arm_ready) begin
+    if (clear_active)
+      sent_known[clear_index] <= 1'b1;
+    else if (arm_valid && arm_ready) begin
       if (sent_known[arm_tag] && arm_gen != sent_ram[arm_tag] + 3'd1)
         $error("%m: slot %0d sent generation %0d after %0d", arm_tag, arm_gen, sent_ram[arm_tag]);
       sent_known[arm_tag] <= 1'b1;
@@ -259,14 +282,15 @@ module request_slots
   // a fire that finds a timeout still waiting is left for the next round
   assign fire = fire_due && !fire_stale && (!timeout_pending || timeout_take);
 
-  assign timer_we    = fire || (arm_valid && arm_ready);
-  assign timer_waddr = fire ? fire_tag : arm_tag;
-  assign timer_wdata = fire ? '{armed: 1'b0, gen: fire_gen, stamp: fire_stamp}
+  assign timer_we    = clear_active || fire || (arm_valid && arm_ready);
+  assign timer_waddr = clear_active ? clear_index : fire ? fire_tag : arm_tag;
+  assign timer_wdata = clear_active ? '0
+                     : fire ? '{armed: 1'b0, gen: fire_gen, stamp: fire_stamp}
                             : '{armed: 1'b1, gen: arm_gen, stamp: now_us};
   assign arm_ready   = !fire;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core || clear_active) begin
       scan_index      <= '0;
       read_valid      <= 1'b0;
       look_valid      <= 1'b0;
@@ -602,9 +626,9 @@ module request_slots
     wb2_data     <= wb_data;
   end
 
-  assign table_we    = s3_valid;
-  assign table_waddr = s3_tag;
-  assign table_wdata = s3_data;
+  assign table_we    = s3_valid || clear_active;
+  assign table_waddr = clear_active ? clear_index : s3_tag;
+  assign table_wdata = clear_active ? '0 : s3_data;
 
   assign pushes_in_flight = 2'(fetch_valid && fetch.op != OP_CONSUME) + 2'(s2_valid && s2.op != OP_CONSUME) +
                             2'(s3_valid && s3_op != OP_CONSUME);
@@ -612,7 +636,8 @@ module request_slots
   // ready and lap flags, one small ram per port
   // Each entry holds the lap of the chunk that last completed or was consumed in
   // the slot, so the head reads ready when the lap matches its own and no clear
-  // is needed. The rams are swept after a core reset.
+  // is needed. The rams are swept after a core reset, and the sweep repeats
+  // until the power-on clear has ended, which keeps the pipeline idle.
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -620,7 +645,7 @@ module request_slots
       sweep_index  <= '0;
     end else if (sweep_active) begin
       sweep_index <= sweep_index + 6'd1;
-      if (sweep_index == 6'd63)
+      if (sweep_index == 6'd63 && !clear_active)
         sweep_active <= 1'b0;
     end
   end

@@ -12,7 +12,9 @@ module mac_tx
   input  logic        stop_request,
   input  logic        jump,
   input  logic        drop_count,
-  output logic [10:0] consumed_gray,
+  /* verilator lint_off PROCASSINIT */
+  output logic [10:0] consumed_gray = '0,
+  /* verilator lint_on PROCASSINIT */
   output logic        stopped,
   output logic        done,
 
@@ -52,11 +54,16 @@ module mac_tx
   logic        position_valid;
   logic        pending;
   logic [10:0] position;
-  logic [10:0] finished;
   logic [10:0] last_end;
-  logic [10:0] consumed_bin;
   logic [10:0] consumed_next;
-  logic        step_phase;
+
+  // The consumed pointer keeps stepping through a reset, so its registers
+  // start from the configuration's zeros instead of a reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [10:0] finished = '0;
+  logic [10:0] consumed_bin = '0;
+  logic        step_phase = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [10:0] length;
   logic [10:0] length_last;
   logic        word_load;

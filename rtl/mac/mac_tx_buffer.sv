@@ -54,8 +54,11 @@ module mac_tx_buffer (
   logic [10:0] jump_target;
   logic        flushing;
   logic [10:0] consumed_sync;
-  logic [10:0] consumed_last;
-  logic [1:0]  consumed_still;
+  // the settle count runs through resets and starts from the configuration's zeros
+  /* verilator lint_off PROCASSINIT */
+  logic [10:0] consumed_last = '0;
+  logic [1:0]  consumed_still = '0;
+  /* verilator lint_on PROCASSINIT */
   logic        stopped_core;
   logic        done_core;
   logic        tx_reset_core;
