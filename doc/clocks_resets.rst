@@ -207,7 +207,7 @@ FIFO, ``rst_tx`` into the ``clk_core`` status synchronizer of the TX frame
 buffer, and ``rst_core`` into the clear of the station address flag in
 ``clk_rx``. The host link spans the die from bank 6 to bank 3, so it takes a
 copy per block and per crossing: training, decoder, piece checks, monitor, each side of
-its three FIFOs and each gearing synchronizer.
+its three FIFOs and the receive gearing synchronizer.
 
 ================  ===============================================================  ======
 Domain reset      Taken by                                                         Copies
@@ -215,16 +215,16 @@ Domain reset      Taken by                                                      
 ``rst_rx[n]``     MAC n receive side, MAC n ``rst_rx`` crossing                    16
 ``rst_tx``        MAC n transmit side, MAC n ``rst_tx`` crossing, each behind the  16
                   relay of ports 2k and 2k+1 (4 relays)
-``rst_core``      MAC n core side, MAC n ``rst_core`` crossing, parser n,          43
+``rst_core``      MAC n core side, MAC n ``rst_core`` crossing, parser n,          42
                   framer n, engines 0 and 1, packetizers 0 and 1, request
                   engine, host link
 ``rst_core_por``  request engine, register unit (also the engines' offset          3
                   write registers), reset controller
 ``rst_link_rx``   host link                                                        8
-``rst_link_tx``   host link                                                        3
+``rst_link_tx``   host link                                                        2
 ================  ===============================================================  ======
 
-The synthesized netlist must hold 186 flip-flops from ``reset_copy.sv`` (89
+The synthesized netlist must hold 182 flip-flops from ``reset_copy.sv`` (87
 unit copies and 4 relays of two flip-flops), each with ``keep``, and 13
 ``keep`` flip-flops in the reset controller (the power-on replicas). Every
 domain reset output of the controller must drive copies only, the first
@@ -283,7 +283,8 @@ Domain reset       Effect
                    tag table and the reorder write bus. The core sees the link go down (``link_up``
                    low), and the issue and event crossings are flushed.
 ``clk_link_tx``    Resets the link transmitter. Read requests in the request crossing are lost and are
-                   issued again when their tag times out.
+                   issued again when their tag times out. The transmitter sends LINK_UP eight times
+                   and no TRAIN_REQ, and the link stays up.
 =================  ========================================================================================
 
 The effect on each unit is given in that unit's own description. The

@@ -233,10 +233,6 @@ the unclocked start points are input pins and PLL lock outputs.
      - ``clk_link_tx``
      - epoch, soft reset
      - 6.67
-   * - ``clk_link_tx``
-     - ``clk_core``
-     - ``rst_link_tx`` for the gearing start
-     - 11.43
    * - ``clk_osc``
      - ``clk_core``
      - clock monitor flags, power-on reset

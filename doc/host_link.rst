@@ -51,8 +51,10 @@ The x2 cells need the edge clock and the divider to start together. At
 every reset of the link_rx domain, ``link_gear_sync`` (in clk_core, because
 clk_link_rx stops meanwhile) stops the edge clock, resets CLKDIVF and the
 IDDRX2F cells, releases them, and starts the edge clock again, holding each
-step for eight core cycles. The same sequence runs for the transmit side at
-every reset of the link_tx domain. Word alignment is done in the fabric, so
+step for eight core cycles. The transmit cells start with the device's
+configuration and are never restarted. A restart would cut a word on the wire
+and move the word boundary of the shelf controller, which only TRAIN_REQ sets
+again, so a reset of the link_tx domain resets only the fabric logic. Word alignment is done in the fabric, so
 ALIGNWD is tied low.
 
 Training and deskew
@@ -385,7 +387,7 @@ overwritten.
      - clk_core to clk_link_tx
      - cdc_sync, quasi-static
      -
-   * - link_rx and link_tx resets
+   * - link_rx reset
      - to clk_core (gearing start)
      - cdc_sync
      -
@@ -412,7 +414,10 @@ Transmitter
 -----------
 
 The transmitter sends CONTROL messages of two words (word 0, then word 1).
-While the receiver is not trained it repeats TRAIN_REQ. Once the training is
+While the receiver is not trained it repeats TRAIN_REQ. After a link_tx reset
+it stays silent for three cycles, until the trained flag has passed its
+synchronizer, and starts with LINK_UP if the receiver is trained, so a reset
+of the transmitter alone sends no TRAIN_REQ and the link stays up. Once the training is
 done it sends LINK_UP with the epoch eight times, and then IDLE words and
 read requests. It goes back to TRAIN_REQ when the receiver loses its
 training, which happens at every retrain. The epoch for LINK_UP comes from

@@ -59,7 +59,6 @@ CROSSINGS = [
     ("core reset to the tag table", "clk_core", "clk_link_rx", "level"),
     ("trained flag", "clk_link_rx", "clk_link_tx", "level"),
     ("epoch", "clk_core", "clk_link_tx", "level"),
-    ("link_tx reset to the gearing start", "clk_link_tx", "clk_core", "level"),
 
     # registers, status and clock monitors
     ("SPI and MDIO input pins", UNCLOCKED, "clk_core", "level"),

@@ -41,8 +41,6 @@ module host_link
 
   logic                  rx_eclk_stop;
   logic                  rx_gear_reset;
-  logic                  tx_eclk_stop;
-  logic                  tx_gear_reset;
   logic                  delay_loadn;
   logic                  delay_direction;
   logic [LANES-1:0]      delay_move;
@@ -58,8 +56,8 @@ module host_link
   // own copies of the domain resets, one per block and one per crossing use
   logic train_reset, decoder_reset, piece_reset, issue_read_reset, request_write_reset, event_write_reset;
   logic request_read_reset, tx_reset;
-  logic issue_write_reset, event_read_reset, monitor_reset, rx_gear_core_reset, tx_gear_core_reset;
-  logic rx_gear_domain_reset, tx_gear_domain_reset, monitor_link_reset, core_reset_sample;
+  logic issue_write_reset, event_read_reset, monitor_reset, rx_gear_core_reset;
+  logic rx_gear_domain_reset, monitor_link_reset, core_reset_sample;
 
   reset_copy train_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(train_reset));
   reset_copy decoder_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(decoder_reset));
@@ -73,9 +71,7 @@ module host_link
   reset_copy event_read_copy (.clk(clk_core), .domain_reset(rst_core), .rst(event_read_reset));
   reset_copy monitor_copy (.clk(clk_core), .domain_reset(rst_core), .rst(monitor_reset));
   reset_copy rx_gear_core_copy (.clk(clk_core), .domain_reset(rst_core), .rst(rx_gear_core_reset));
-  reset_copy tx_gear_core_copy (.clk(clk_core), .domain_reset(rst_core), .rst(tx_gear_core_reset));
   reset_copy rx_gear_domain_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(rx_gear_domain_reset));
-  reset_copy tx_gear_domain_copy (.clk(clk_link_tx), .domain_reset(rst_link_tx), .rst(tx_gear_domain_reset));
   reset_copy monitor_link_copy (.clk(clk_link_rx), .domain_reset(rst_link_rx), .rst(monitor_link_reset));
   reset_copy core_reset_copy (.clk(clk_core), .domain_reset(rst_core), .rst(core_reset_sample));
   logic                  stream_valid;
@@ -113,14 +109,6 @@ module host_link
     .domain_reset (rx_gear_domain_reset),
     .eclk_stop    (rx_eclk_stop),
     .gear_reset   (rx_gear_reset)
-  );
-
-  link_gear_sync tx_gear (
-    .clk_core     (clk_core),
-    .rst_core     (tx_gear_core_reset),
-    .domain_reset (tx_gear_domain_reset),
-    .eclk_stop    (tx_eclk_stop),
-    .gear_reset   (tx_gear_reset)
   );
 
   // receive
@@ -310,10 +298,13 @@ module host_link
   );
 
   // transmit
+  // The transmit gearing is never restarted. A restart cuts a word on the wire
+  // and moves the shelf controller's word boundary, which only TRAIN_REQ sets
+  // again, and that retrains the link.
   link_tx_io tx_io (
     .eclk_link_tx  (eclk_link_tx),
-    .eclk_stop     (tx_eclk_stop),
-    .gear_reset    (tx_gear_reset),
+    .eclk_stop     (1'b0),
+    .gear_reset    (1'b0),
     .clk_link_tx   (clk_link_tx),
     .tx_code       (tx_code),
     .tx_word       (tx_word),

@@ -30,6 +30,7 @@ module link_tx
   logic         trained_sync;
   logic [1:0]   epoch_sync;
   logic [3:0]   count;
+  logic [1:0]   settle;
   logic [111:0] message;
 
   logic [6:0]   prepare_steps;
@@ -45,8 +46,8 @@ module link_tx
     .q   (trained_sync)
   );
 
-  // The epoch changes only while the link is down, long before LINK_UP is
-  // sent, so two flops per bit are enough.
+  // The epoch is read only for the LINK_UP words of a training, which come
+  // long after any change, so two flops per bit are enough.
   cdc_sync #(.WIDTH(2)) epoch_cross (
     .clk (clk_link_tx),
     .rst (rst_link_tx),
@@ -101,6 +102,15 @@ module link_tx
     else if (!prepared)
       check <= 16'hFFFF;
 
+  // The trained flag is cleared with the synchronizer by a link_tx reset, so
+  // TRAIN stays silent until the flag has passed both stages. A receiver that
+  // stayed trained then gets no TRAIN_REQ.
+  always_ff @(posedge clk_link_tx)
+    if (rst_link_tx)
+      settle <= '0;
+    else if (!(&settle))
+      settle <= settle + 2'd1;
+
   // message sequencer
   always_ff @(posedge clk_link_tx)
     if (rst_link_tx) begin
@@ -115,14 +125,20 @@ module link_tx
 
       case (state)
         // control messages are two words, word 0 then word 1
-        TRAIN: begin
-          tx_code <= FC_CONTROL;
-          tx_word <= count[0] ? 16'h0000 : CTRL_TRAIN_REQ;
-          if (count[0] && trained_sync) begin
+        TRAIN:
+          if (!(&settle))
+            count <= '0;
+          else if (!count[0] && trained_sync) begin
             count <= '0;
             state <= LINK_UP;
+          end else begin
+            tx_code <= FC_CONTROL;
+            tx_word <= count[0] ? 16'h0000 : CTRL_TRAIN_REQ;
+            if (count[0] && trained_sync) begin
+              count <= '0;
+              state <= LINK_UP;
+            end
           end
-        end
 
         LINK_UP: begin
           tx_code <= FC_CONTROL;

@@ -8,10 +8,10 @@ import sys
 COPIES = {
     "rst_rx": 16,
     "rst_tx": 16,
-    "rst_core": 43,
+    "rst_core": 42,
     "rst_core_por": 3,
     "rst_link_rx": 8,
-    "rst_link_tx": 3,
+    "rst_link_tx": 2,
 }
 # relay copies between the controller and the unit copies, and the unit copies behind each
 RELAYS = {
