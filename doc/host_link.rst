@@ -398,7 +398,10 @@ distance a hop between flip-flops in each direction: two on the issue path,
 one by the engine and one by the issue FIFO, because the engine's
 ``issue_valid`` comes through its fire logic, and one on the core side of the
 event FIFO. Each slice adds one clk_core cycle to its path, and
-``issue_ready`` and ``event_valid`` come from flip-flops.
+``issue_ready`` and ``event_valid`` come from flip-flops. Both issue slices
+are held empty while ``link_up`` is low, because the flush of the issue FIFO
+at a retrain does not reach them, and a request they held would leave after
+the retrain with the old epoch.
 
 The issue and request FIFOs are kept short because a read request must
 reach the wire well within the shortest tag timeout (2 us). With both FIFOs

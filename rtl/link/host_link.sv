@@ -174,16 +174,22 @@ module host_link
   // read address took up to 7.6 ns of the 6.67 ns clk_link_rx period.
   // The request engine's issue_valid comes through its fire logic, so a first
   // slice by the engine registers it before the long hop to the second.
+  // A link loss empties both slices, because the FIFO's flush does not reach
+  // them and what they hold would leave after the retrain with the old epoch.
   logic   engine_slice_valid;
   issue_t engine_slice_issue;
   logic   engine_slice_ready;
   logic   slice_valid;
   issue_t slice_issue;
   logic   slice_ready;
+  logic   slice_flush;
+
+  always_ff @(posedge clk_core)
+    slice_flush <= issue_write_reset || !link_up;
 
   pipe_skid #(.WIDTH($bits(issue_t))) issue_engine_slice (
     .clk       (clk_core),
-    .rst       (issue_write_reset),
+    .rst       (slice_flush),
     .in_valid  (issue_valid),
     .in_data   (issue),
     .in_ready  (issue_ready),
@@ -194,7 +200,7 @@ module host_link
 
   pipe_skid #(.WIDTH($bits(issue_t))) issue_slice (
     .clk       (clk_core),
-    .rst       (issue_write_reset),
+    .rst       (slice_flush),
     .in_valid  (engine_slice_valid),
     .in_data   (engine_slice_issue),
     .in_ready  (engine_slice_ready),
