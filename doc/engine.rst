@@ -579,8 +579,8 @@ Transmit reset
 A transmit reset (``txb_tx_reset``) empties the ring. The framer stops and holds its
 pointers at zero while the reset lasts. It takes ``txb_consumed`` from the first
 cycle of the reset as the sent position, and while ``txb_tx_reset`` stays high it
-takes every later value except zero. Zero is the restart point, to which the MAC
-moves ``txb_consumed`` at its jump, and it says nothing about what was sent. When
+takes every later value. The MAC moves ``txb_consumed`` to the restart point only
+as ``txb_tx_reset`` falls, so any ring position, zero included, is a sent position. When
 ``txb_tx_reset`` falls, the framer releases the entries whose status frames lie
 before the sent position, moves both send pointers back to the heads, writes an
 ABORTED status frame for every accepted command left, writes the status frames of
@@ -935,9 +935,6 @@ Known limits
 
 - The testbench runs one engine with a behavioural request engine and MAC. The real
   request engine, slices and MAC have not been connected.
-- A sent position of exactly zero is ignored, because it is the restart point of
-  the pointers, so a command whose status frame ends exactly where the pointer
-  wraps to zero can still get a second status (ABORTED).
 - A rejection whose status frame a link loss drops is sent again only after the
   hold, which lasts up to 46.8 us after the flush while the link stays down.
 - A port keeps at most 24 rejections (8 in the parser's queue and 16 in the

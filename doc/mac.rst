@@ -253,7 +253,7 @@ Transmit resets
 ``txb_tx_reset`` rises within three core cycles of an asserted ``rst_tx``
 and at every core reset. The same stop and jump sequence then runs without
 the walk, with ``txb_commit`` sampled when the transmit side has stopped and
-``txb_consumed`` set to it at the jump. A tx reset cuts the frame on the wire, which the link partner
+``txb_consumed`` set to it as ``txb_tx_reset`` falls. A tx reset cuts the frame on the wire, which the link partner
 discards on its FCS, and drops every committed frame. A core reset lets the
 frame in progress finish and moves both pointers to the value of
 ``txb_commit`` after the reset. ``txb_tx_reset`` falls when the pointers

@@ -451,9 +451,9 @@ module resp_framer
             end
           end
 
-        // The ring is empty after a tx reset and the pointers restart at zero. The
-        // MAC moves txb_consumed to the restart point at its jump, and that value
-        // says nothing about what was sent, so it is not taken.
+        // The ring is empty after a tx reset and the pointers restart at zero.
+        // Until txb_tx_reset falls the MAC keeps txb_consumed at the end of
+        // frames that have left, and any ring position can be such an end.
         MODE_RESET: begin
           sf_active     <= 1'b0;
           txb_flush_req <= 1'b0;
@@ -463,7 +463,7 @@ module resp_framer
           txb_commit    <= '0;
           txb_we        <= 1'b0;
           if (txb_tx_reset) begin
-            if (follow_sent && txb_consumed != txb_commit)
+            if (follow_sent)
               sent_held <= txb_consumed;
           end else begin
             mode          <= MODE_CLOSE;

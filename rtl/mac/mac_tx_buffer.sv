@@ -218,16 +218,17 @@ module mac_tx_buffer (
           end
 
         // The tx side moved consumed to its last frame end before it raised
-        // stopped, and the gray value settles within three cycles. After a tx
-        // reset taken before the jump, txb_consumed holds the end of the last
-        // frame sent until txb_tx_reset falls.
+        // stopped, and the gray value settles within three cycles. During a tx
+        // reset txb_consumed holds the end of the last frame sent, or of the
+        // frames dropped before it, until txb_tx_reset falls.
         SAMPLE: begin
           if (wait_count != 3'd3)
             wait_count <= wait_count + 1'b1;
           if (sample_done) begin
-            state        <= JUMP;
-            jump         <= 1'b1;
-            txb_consumed <= flushing || keep_sent ? consumed_sync : jump_target;
+            state <= JUMP;
+            jump  <= 1'b1;
+            if (flushing || keep_sent)
+              txb_consumed <= consumed_sync;
           end
         end
         JUMP:
