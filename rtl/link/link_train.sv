@@ -75,6 +75,8 @@ module link_train #(
   logic [LANES-1:0]      run_empty;
   logic [LANES-1:0]      run_longer;
   logic [LANES-1:0]      centre_left;
+  logic                  centre_load;
+  logic [LANES-1:0]      centre_step;
 
   // bit history, newest nibble in bits 19..16
   always_ff @(posedge clk_link_rx)
@@ -130,6 +132,22 @@ module link_train #(
       last <= ending;
 
   assign delay_direction = 1'b0;
+
+  // Steps to each eye's centre, loaded through the load state and counted down
+  // at count 3 of every move. The enables are registered a cycle ahead, because
+  // the state decode in front of 119 enables spread over 20 rows of the left
+  // edge missed clk_link_rx. A load that runs on into the first move cycle
+  // writes the same values again.
+  always_ff @(posedge clk_link_rx) begin
+    centre_load <= state == CENTRE_LOAD;
+    for (int i = 0; i < LANES; i++) begin
+      centre_step[i] <= state == CENTRE_MOVE && count[1:0] == 2'd2 && centre_left[i];
+      if (centre_load)
+        centre_steps[i] <= best_start[i] + best_length[i][7:1];
+      else if (centre_step[i])
+        centre_steps[i] <= centre_steps[i] - 7'd1;
+    end
+  end
 
   always_ff @(posedge clk_link_rx)
     if (rst_link_rx) begin
@@ -221,8 +239,6 @@ module link_train #(
         CENTRE_LOAD: begin
           delay_loadn <= 1'b0;
           tap         <= '0;
-          for (int i = 0; i < LANES; i++)
-            centre_steps[i] <= best_start[i] + best_length[i][7:1];
           if (last) begin
             delay_loadn <= 1'b1;
             count       <= '0;
@@ -232,11 +248,8 @@ module link_train #(
 
         // one move every four cycles, placed after the centre_left update
         CENTRE_MOVE: begin
-          for (int i = 0; i < LANES; i++) begin
+          for (int i = 0; i < LANES; i++)
             delay_move[i] <= (count[1:0] == 2'd1) && centre_left[i];
-            if (count[1:0] == 2'd3 && centre_left[i])
-              centre_steps[i] <= centre_steps[i] - 7'd1;
-          end
           if (count[1:0] == 2'd3)
             tap <= tap + 8'd1;
           if (tap[7] && count[1:0] == 2'd3) begin
