@@ -674,7 +674,11 @@ packed image:
 Before packing, ``scripts/bitstream.sh`` reads the golden and the update
 routing each alone with ``scripts/pnr_report.py`` and refuses either unless
 it meets every clock and hold with no problem. The report's rule of a second
-passing seed does not apply to a single run.
+passing seed does not apply to a single run. It then computes the RGMII
+receive budget of every port on each of the two routings with
+``scripts/rgmii_budget.py`` and refuses to pack unless both meet it, because
+port 4's receive clock reaches its buffer through general routing that
+differs between the two syntheses.
 
 Out-of-context timing
 ---------------------

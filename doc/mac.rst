@@ -653,7 +653,9 @@ route that it was derived from, and the budget of port 4 is judged on every
 routing that is claimed to meet every clock. ``make rgmii-budget``
 (``scripts/rgmii_seeds.sh``) computes the budget on all seeds of ``make pnr``
 and fails when the committed seed or any seed that meets every clock misses
-it. A seed that misses a clock is printed but not judged. A release on which ``rgmii_rxc[4]`` takes another route must
+it. A seed that misses a clock is printed but not judged. ``make bitstream``
+computes it again on the golden and the update routing and packs neither image
+unless both meet it. A release on which ``rgmii_rxc[4]`` takes another route must
 have its taps derived again from that route. ``make pnr-report-check`` shows
 both sides on ``rgmii_top``. Port 4 passes with its buffer bound to TDCC3 and
 fails setup on the TDCC1 route that nextpnr picks for that design.

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR SEED
+# usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR SEED LPF
 set -euo pipefail
-usage="usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR SEED"
+usage="usage: bitstream.sh GOLDEN_PNR_DIR UPDATE_PNR_DIR OUTDIR SEED LPF"
 golden_run=${1:?$usage}
 update_run=${2:?$usage}
 out=${3:?$usage}
 seed=${4:?$usage}
+lpf=${5:?$usage}
 mkdir -p "$out"
 rm -f "$out"/*.bit "$out/result"
 
@@ -33,6 +34,17 @@ for run in "$golden_run" "$update_run"; do
     || fail "$run: $(grep -E '^runs meeting|MHz .*(miss|fail)|problem:' "$run/single-report.txt" | tr '\n' ' ')"
   ! grep -qE 'problem:|not among the runs|does not meet timing' "$run/single-report.txt" \
     || fail "$run: $(grep -E 'problem:|not among the runs|does not meet timing' "$run/single-report.txt" | tr '\n' ' ')"
+done
+
+# port 4's receive clock reaches its buffer through general routing, so the RGMII receive budget
+# holds only for the routes it was computed on, and each image's own routing is judged
+for run in "$golden_run" "$update_run"; do
+  if python3 scripts/rgmii_budget.py --lpf "$lpf" --work "$run/rgmii" "$run" > "$run/rgmii-budget.txt"; then
+    echo "$run: RGMII receive budget met"
+  else
+    cat "$run/rgmii-budget.txt"
+    fail "$run: RGMII receive budget missed or not computed"
+  fi
 done
 
 if cmp -s "$golden_run/rrs_top.config" "$update_run/rrs_top.config"; then

@@ -122,7 +122,7 @@ update-pnr: $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
 bitstream: golden-staged $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
 	@mkdir -p $(BUILD)/results
 	scripts/run_check.sh bitstream $(BUILD)/results -- \
-	  scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream $(SEED)
+	  scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream $(SEED) $(LPF)
 
 # units alone, out of context, against clocks a third faster than the real ones
 ooc:
