@@ -5,30 +5,35 @@ The sender uses 153 of the 259 user pins of the LFE5U-85F in the CABGA554
 package. Every site, bank and pin function below is taken from the Trellis
 database of the device (``iodb.json`` and the PIO tile data), and
 ``scripts/check_pins.py`` checks the constraint file against that database and
-against the port list of ``rtl/top/rrs_top.sv``.
+against the port list of ``rtl/top/rrs_top.sv``. The specification gives only
+the sides of the PHYs and of the LVDS pairs and the 2.5 V of the PHYs. Every
+other board fact in this chapter is assumed: the site of every port (the
+RGMII sites and E13 among them), the wiring of ``reload_n`` to PROGRAMN and
+the VCCIO of banks 4, 6 and 8.
 
 Banks
 -----
 
-The RGMII ports need 96 pins plus MDC, MDIO and the PHY reset. The top banks
-0 and 1 have only 72 pins, so two ports are placed in each of banks 7, 0, 1
-and 2, all at 2.5 V. Ports 0 to 3 are on the left half of the die (bank 7
-and bank 0, columns 4 to 65) and ports 4 to 7 on the right half (bank 1,
-columns 69 to 121, and bank 2), which matches the split of the ports between
-the two protection-information engines.
+The RGMII ports need 96 pins plus MDC, MDIO and the PHY reset, 99 in all.
+The top banks 0 and 1 have only 72 pins, so the specification's board
+constraint that puts the PHYs on the top side is not met. Two ports are
+placed in each of banks 7, 0, 1 and 2, all at 2.5 V. Ports 0 to 3 are on the
+left half of the die (bank 7 and bank 0, columns 4 to 65) and ports 4 to 7 on
+the right half (bank 1, columns 69 to 121, and bank 2), which matches the
+split of the ports between the two protection-information engines.
 
-====  ======  ====  ====  =====  ==============================================
-Bank  Side    Pins  Used  VCCIO  Use
-====  ======  ====  ====  =====  ==============================================
-7     left    32    24    2.5 V  RGMII ports 0 and 1
-0     top     32    27    2.5 V  RGMII ports 2 and 3, MDC, MDIO, PHY reset
-1     top     40    24    2.5 V  RGMII ports 4 and 5
-2     right   32    24    2.5 V  RGMII ports 6 and 7
-6     left    48    36    2.5 V  18 LVDS receive pairs
-3     right   48    13    2.5 V  6 LVDS transmit pairs, oscillator
-4     bottom  14    5     3.3 V  SPI, reload request
-8     bottom  13    0     3.3 V  configuration flash (sysCONFIG pins)
-====  ======  ====  ====  =====  ==============================================
+====  ======  ====  ====  ===============  ==============================================
+Bank  Side    Pins  Used  VCCIO            Use
+====  ======  ====  ====  ===============  ==============================================
+7     left    32    24    2.5 V            RGMII ports 0 and 1
+0     top     32    27    2.5 V            RGMII ports 2 and 3, MDC, MDIO, PHY reset
+1     top     40    24    2.5 V            RGMII ports 4 and 5
+2     right   32    24    2.5 V            RGMII ports 6 and 7
+6     left    48    36    2.5 V (assumed)  18 LVDS receive pairs
+3     right   48    13    2.5 V            6 LVDS transmit pairs, oscillator
+4     bottom  14    5     3.3 V (assumed)  SPI, reload request
+8     bottom  13    0     3.3 V (assumed)  configuration flash (sysCONFIG pins)
+====  ======  ====  ====  ===============  ==============================================
 
 The used count includes the complement pin of every LVDS pair.
 
@@ -56,7 +61,8 @@ single-ended pins.
 
 E13 is the exception. The Trellis database has no wire from its pad to its
 PCLKT input, so nextpnr-ecp5 reaches a clock buffer from it through general
-routing, as from a GR_PCLK pin. The board fixes the pin, so port 4 keeps it.
+routing, as from a GR_PCLK pin. Port 4 keeps the pin, on the assumption
+that the board wires its RXC there.
 Its clock buffer is fixed on TDCC3 by the floorplan, and its data inputs
 carry a longer input delay that the routed delay of that path is derived
 for (RGMII MAC, Receive routes).
@@ -229,7 +235,7 @@ spi_sck           AA22  4     A    LVCMOS33  -              SPI clock
 spi_cs_n          AA23  4     B    LVCMOS33  -              SPI select
 spi_mosi          AB24  4     A    LVCMOS33  -              SPI data in
 spi_miso          AA24  4     B    LVCMOS33  -              SPI data out
-reload_n          AB25  4     A    LVCMOS33  -              reload request to PROGRAMN
+reload_n          AB25  4     A    LVCMOS33  -              reload request, to PROGRAMN (assumed)
 ================  ====  ====  ===  ========  =============  =============================
 
 Constraint file
@@ -249,7 +255,7 @@ pins, because nextpnr-ecp5 only sets DRIVE on 3.3 V pins.
   complement pin of an LVDS pair used by another port,
 * an LVDS input or output on a site whose tile does not offer it,
 * two I/O standards in one bank that need different VCCIO, or a standard
-  that does not match the bank voltages of the board (table above),
+  that does not match the bank voltages of the table above,
 * an RGMII receive clock or ``link_rx_clk`` off a PCLKT pin, or the
   oscillator off the LRC_GPLL0T_IN pin,
 * a missing or wrong FREQUENCY constraint on a clock port,

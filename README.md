@@ -91,7 +91,7 @@ run.
 | four-state run | no unknown control output for 23.5 us after reset, VERSION reads back | `make icarus` in the release |
 | Murphi models | link_protocol 18,204,680 states, link_protocol_drops 4,268,004 states with five drops of one slot in a row while an older piece is in flight, slot_pipeline 5,221,600 states, no error; link_protocol_gen1 and link_protocol_drops_old (the earlier generation rule) fail as expected | `make model` in the release |
 | generation after dropped requests | a dropped request uses no generation, so the 3-bit argument holds for any number of drops | link_protocol_drops in `make model` |
-| reference model unit tests, lint, pins, packing | pass; 129 ports on their sites, I/O standards and clock pins checked against the Trellis database | `make release` |
+| reference model unit tests, lint, pin check, packing | pass; 129 ports on their assumed sites, I/O standards and clock pins checked against the Trellis database, the PHYs not on the top side (known issue 13) | `make release` |
 | synthesis | 38,269 LUT4, 3,038 CCU2C, 798 LUT RAM, 41,444 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
 | planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1, 2 and 5 gone with their reason, row 6 drawn | `make mutation` in the release |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests |
@@ -134,12 +134,12 @@ These are the known issues, each with its reason.
    14 fewer top-level tests. The short set now runs 59 tests, the longest of
    them 527 s in that loaded run, and each planted RTL fault runs the whole
    set again, so `.ci/run` may take longer than the twenty minutes aimed at.
-4. Port 4's receive clock pin E13 has no dedicated wire to a clock buffer in
-   the Trellis database, so it reaches TDCC3 through general routing
-   (1.47 ns on the seeds judged). Its buffer is fixed there by the
-   floorplan and its data carry 49 more input-delay taps. The tap size
-   (25 ps), the PHY, board and IDDRX1F figures are assumed, and the budget
-   holds only for the route it was derived for.
+4. Port 4's receive clock pin E13 (an assumed board site) has no dedicated
+   wire to a clock buffer in the Trellis database, so it reaches TDCC3
+   through general routing (1.47 ns on the seeds judged). Its buffer is
+   fixed there by the floorplan and its data carry 49 more input-delay taps.
+   The tap size (25 ps), the PHY, board and IDDRX1F figures are assumed, and
+   the budget holds only for the route it was derived for.
 5. A rejection status dropped at a link loss is sent again only after the
    accepted commands' PATH_DOWN statuses (57.9 us after the loss in
    rejection_behind_frame). A port keeps at most 24 rejections, and a 25th
@@ -189,3 +189,11 @@ These are the known issues, each with its reason.
     predicts only the release 1.1 answer to a non-zero volume, which a
     release 1.0 image rejects as MALFORMED. The remapped rate runs are not
     part of the release 1.1 run, which predates them.
+13. The board constraint that the PHYs sit on the top side at 2.5 V is not
+    met. The Trellis database gives 72 user pins on the top side (banks 0
+    and 1), and eight RGMII ports with MDC, MDIO and the PHY reset need 99.
+    The pin plan places ports 0 and 1 in bank 7 on the left side, ports 2 to
+    5 in banks 0 and 1 on the top side and ports 6 and 7 in bank 2 on the
+    right side, all at 2.5 V. The specification gives no pin site, so every
+    site of the pin plan (E13 included), the wiring of the reload pin to
+    PROGRAMN and the VCCIO of banks 4, 6 and 8 are assumed board facts.
