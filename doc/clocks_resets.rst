@@ -374,8 +374,8 @@ request FIFO                     link rx, link tx    FIFO, 16 words             
 piece event FIFO                 link rx, core       FIFO, 512 words                 ``cdc_fifo``
 reorder RAM                      link rx, core       RAM, ordered by the event FIFO  none (data ages in RAM before the event)
 link status levels               link rx, core       levels                          ``cdc_sync``
-trained flag, epoch              link rx/core, tx    level, 2-bit value              ``cdc_sync`` (epoch changes only while
-                                                                                     the link is down)
+trained flag, epoch              link rx/core, tx    level, 2-bit value              ``cdc_sync`` (epoch read only for LINK_UP,
+                                                                                     see Host link, Transmitter)
 SPI and MDIO input pins          pins, core          levels, oversampled             ``cdc_sync``
 status flags and PLL locks       osc/PLLs, core      levels                          ``cdc_sync``
 clock monitor beats              rx n, link rx, osc  level                           ``cdc_sync``

@@ -242,7 +242,7 @@ known issues of the README.
        bound.
      - medium
      - Rejections are held from the loss until the link is up again, or for
-       at most 46.8 us after the flush. The budget is 42.6 us with every
+       at most 46.8 us after the flush. The budget is 44.3 us with every
        term.
      - engine unit testbench order check, and the four top-level link-loss
        tests (17.6 us at most measured on the pins)

@@ -215,9 +215,10 @@ A piece is dropped, and nothing of it is written, when any of these holds.
      - EV_STALE
    * - generation or epoch differs from the table copy
      - EV_STALE
-   * - word count zero, or offset plus count beyond the chunk length in the
-       table copy
+   * - offset plus count beyond the chunk length in the table copy
      - EV_STALE
+   * - word count zero
+     - EV_STALE, and framing is lost at the trailer (Decoder)
 
 A piece that passes is written at once, whatever its trailer says, and its
 event is EV_PIECE with ``crc_ok`` set when the trailer holds the CRC-32 of the
@@ -416,8 +417,12 @@ While the receiver is not trained it repeats TRAIN_REQ. Once the training is
 done it sends LINK_UP with the epoch eight times, and then IDLE words and
 read requests. It goes back to TRAIN_REQ when the receiver loses its
 training, which happens at every retrain. The epoch for LINK_UP comes from
-the request engine through two flops per bit, which is safe because the
-epoch changes only while the link is down, long before LINK_UP is sent.
+the request engine through two flops per bit. The transmitter reads it only
+for the LINK_UP words at the end of a training, and a link fall changes it a
+whole training before them. A core reset changes it as the reset ends, and
+with the link up no LINK_UP follows. Only a core reset that ends while the
+link trains, within two link_tx cycles of the epoch word of a LINK_UP
+message, can give that message a mix of the old and new epoch bits.
 
 A read request is taken from the link_rx to link_tx FIFO. The check
 (CRC-16/CCITT of bits 111 to 0) is computed over 7 cycles, one 16-bit word

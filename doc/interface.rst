@@ -39,7 +39,8 @@ A read command is normally a minimum-size frame (64 bytes with FCS). Bytes
 after the transport header are padding and are ignored, so a longer command
 frame is accepted too. The destination address must be
 the port's own MAC address. The source address becomes the destination of
-every reply.
+every reply. Every reply carries the port's MAC address (MAC_LOW, MAC_HIGH)
+as its source address.
 
 .. list-table:: Read command transport header
    :header-rows: 1
@@ -123,11 +124,13 @@ clocks. An initiator that starts a command only after it has received a status
 frame will find that status frame's entry free, because a command frame
 lasts 0.58 us on the wire with its preamble.
 
-An initiator that keeps 32 commands of a port open must hand the next one to
-its PHY within 0.5 us of the end of the status frame that closes one.
-Single-block commands reach line rate only when this reply time is met,
-because it is one of the delays that the host-latency allowance is derived
-from (Command parser and request engine, Host-latency allowance).
+A port reaches line rate only while its initiator keeps commands of the port
+open, 32 of them with single-block commands and at least two with longer
+ones, and hands the next command to its PHY within 0.5 us of the end of the
+status frame that closes one. This reply time is one of the delays that the
+host-latency allowance is derived from (Command parser and request engine,
+Host-latency allowance). Line rate is counted over the port's frames that
+start after the shelf controller has answered its first 64 reads.
 
 Protection information
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -200,9 +203,13 @@ Data frame
 ~~~~~~~~~~
 
 The sender cuts each command's output stream into payloads of P bytes, where
-P is the PAYLOAD_SIZE register sampled when the command starts. Only the last
-payload of a command may be shorter. Payload edges fall at any byte of a
-block. The last data frame ends on a block edge because the stream ends
+P is one value of PAYLOAD_SIZE that the command uses for all its frames.
+After a PAYLOAD_SIZE write, every command that arrives (the last byte of its
+frame at the port pins) after the 56th rising SCK edge of the write uses the
+new value. A command that arrived earlier and had sent no data frame at that
+edge may use either value, and every other command uses the old one. Only
+the last payload of a command may be shorter. Payload edges fall at any byte
+of a block. The last data frame ends on a block edge because the stream ends
 there.
 
 .. list-table:: Data frame transport header
@@ -249,8 +256,8 @@ Status frame
 
 Every accepted command ends with exactly one status frame, after its data
 frames. A rejected command gets one status frame and no data. A status frame
-is a minimum-size frame. The one exception follows a transmit reset, as the
-ordering rules below describe.
+is a minimum-size frame, except one that a transmit reset cuts on the wire,
+which ends early with a bad FCS.
 
 .. list-table:: Status frame transport header
    :header-rows: 1
@@ -411,9 +418,10 @@ its 4 lanes. In payload words, stream byte k of the word sits in bits 8k+7 to
      - link control
 
 Every pair of valid codes differs in at least two bits. Any other code, a
-PAYLOAD or TRAILER word outside a piece, a HEADER inside a piece, or a piece
-whose trailer does not follow its last payload word is a framing error, and
-the receiver declares framing lost.
+PAYLOAD or TRAILER word outside a piece, a HEADER inside a piece, a piece
+whose header passes its check with a word count of zero, or a piece whose
+trailer does not follow its last payload word is a framing error, and the
+receiver declares framing lost.
 
 Training
 ~~~~~~~~
@@ -463,7 +471,10 @@ carries request bits 16k+15 to 16k.
        request that has already taken its generation
    * - 13 to 12
      - epoch
-     - the sender's link epoch
+     - the sender's link epoch, zero after power-on and one more at every
+       fall of the link and at every core reset (once for a core reset,
+       which also takes the link down), unchanged by a further loss while
+       the link is already down
    * - 14
      - PI present
      - the host stream carries PI (verify modes)
@@ -646,12 +657,16 @@ than GOOD, rejections included, adds an entry to the error log.
      - CONTROL
      - RW
      - 0x3
-     - bit 0 accept commands, bit 1 run the host link
+     - bit 0 accept commands, bit 1 run the host link. While bit 1 is
+       clear the link receiver is held in reset. A link that is up then goes
+       down as at a loss, so every open command ends PATH_DOWN, LINK_LOSSES
+       and LINK_RETRAINS count one each, and TRAIN_REQ is sent. The link
+       trains again once the bit is set.
    * - 0x003
      - STATUS
      - RO
      -
-     - bit 0 tx PLL lock, bit 1 core PLL lock, bit 2 link PLL lock, bit 3
+     - bit 0 link PLL lock, bit 1 core PLL lock, bit 2 tx PLL lock, bit 3
        link up, bits 5 to 4 the epoch that read requests carry now (LINK_UP
        carries the epoch at training, and a core reset changes it without a
        new LINK_UP), bits 15 to 8 receive clock running per port, bit 16 link clock
@@ -665,10 +680,10 @@ than GOOD, rejections included, adds an entry to the error log.
      - TAG_TIMEOUT
      - RW
      - 500
-     - microseconds, 2 to 65,535, writes of 0 and 1 are ignored; below about
-       155 a read can time out at full load while the shelf controller is
-       still answering it, because the 512 chunks that can be open take 143
-       to 154 us of link time
+     - microseconds, 2 to 65,535, writes of 0, 1 and above 65,535 are
+       ignored. Below about 155 a read can time out at full load while the
+       shelf controller is still answering it, because the 512 chunks that
+       can be open take 143 to 154 us of link time
    * - 0x006
      - SOFT_RESET
      - WO
@@ -706,7 +721,10 @@ than GOOD, rejections included, adds an entry to the error log.
      - LINK_RETRAINS
      - RO
      - 0
-     - counter
+     - counter, one at every fall of the link whatever its causes, and one
+       for each stop of the link clock, framing loss or LINK_CONTROL retrain
+       while the link trains (not while the link receiver is held in
+       reset). A core reset is not counted.
    * - 0x011
      - FRAMING_ERRORS
      - RO
@@ -721,7 +739,10 @@ than GOOD, rejections included, adds an entry to the error log.
      - LINK_LOSSES
      - RO
      - 0
-     - counter
+     - counter, one at every fall of the link other than by LINK_CONTROL
+       bit 0, whatever its causes, among them a stop of the link clock, a
+       framing loss, SOFT_RESET bit 10 and a cleared CONTROL bit 1. A core
+       reset is not counted.
    * - 0x020
      - ERRLOG_COUNT
      - RO

@@ -244,8 +244,8 @@ The walk reads one descriptor every five ``clk_tx`` cycles (40 ns), the
 buffer read latency of three cycles plus one register that keeps the length
 adder off the address path. The acknowledgement therefore comes about 0.3 us
 after the end of the frame in progress plus 40 ns for each dropped record.
-Status frames (9 words) give 4.6 us for a full buffer and the smallest
-records (5 words) 8.2 us.
+Status frames are the smallest records (5 words), which give 8.2 us for a
+full buffer.
 
 Transmit resets
 ~~~~~~~~~~~~~~~

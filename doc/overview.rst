@@ -134,9 +134,9 @@ an error status on its port within 50 us. The core-clock monitor declares the
 link lost within 2 us. Every frame that has not started on the wire is then
 dropped, committed or not, so each port has at most the frame in progress to
 finish before the status frames. The MAC drops the committed frames record by
-record after the frame in progress, at 32 ns a record, and acknowledges the
-flush about 0.3 us after the frame in progress ends. The worst case is a ring
-full of the smallest records (204 records of 5 words).
+record after the frame in progress, at 40 ns a record (RGMII MAC, Flush), and
+acknowledges the flush about 0.3 us after the frame in progress ends. The
+worst case is a ring full of the smallest records (204 records of 5 words).
 
 After the flush the framer writes a PATH_DOWN status for every open command
 and sends no data frame of an open command, including commands whose data had
@@ -157,20 +157,20 @@ and are written again after the hold.
      - 12.3 us
    * - flush acknowledgement after the frame in progress
      - 0.3 us
-   * - dropping the committed frames, 204 records at 32 ns
-     - 6.5 us
+   * - dropping the committed frames, 204 records at 40 ns
+     - 8.2 us
    * - PATH_DOWN status frames for 32 open commands, 84 bytes each
      - 21.5 us
    * - rejections ahead of the last PATH_DOWN status
      - 0 us
    * - total
-     - 42.6 us
+     - 44.3 us
 
-The bound holds with a margin of 7.4 us. The rejection row is zero only while
+The bound holds with a margin of 5.7 us. The rejection row is zero only while
 ``link_up`` stays low until the last PATH_DOWN status is written, which is
 about 21 us after the loss, against at least one 43 us training pass before
 ``link_up`` can rise again. If the link came back sooner, up to eight queued
-rejections (5.4 us) could come first, and the total would be 48.0 us. The
+rejections (5.4 us) could come first, and the total would be 49.7 us. The
 engine unit testbench checks the order and measures the time from the loss to
 the last PATH_DOWN status with an immediate flush acknowledgement. The
 link-loss tests measure the bound on the pins.

@@ -169,9 +169,12 @@ in bits 26 to 22. A release 1.0 image answers a command with any of these
 bits set with MALFORMED. The model predicts only the release 1.1 answer, so a
 test that sends a non-zero volume fails on a release 1.0 image. A frame whose
 first transport byte is not 0x11 gets no reply and counts in both RX_FRAMES
-and RX_DROPPED. The MAC filter drops frames
-outside 64 to 1,518 bytes (RX_DROPPED), then frames with a bad FCS
-(RX_FCS_ERRORS), then frames for another address or EtherType (RX_DROPPED).
+and RX_DROPPED. The MAC filter counts a frame with a bad FCS or RX_ER in
+RX_FCS_ERRORS, whatever its length, and drops any other frame outside 64 to
+1,518 bytes or for another address or EtherType (RX_DROPPED), as in the MAC
+chapter (Frame outcomes). ``Port::intake`` tests the length before the FCS,
+so for a frame outside that range with a bad FCS it predicts RX_DROPPED where
+the design counts RX_FCS_ERRORS. No top-level test sends such a frame.
 The parser rejects commands with PATH_DOWN while the CONTROL or PORT_CONTROL
 accept bit is clear, so the caller passes ``link_up`` false in that case
 too.
@@ -254,8 +257,10 @@ API
      - the possible tag-error log states, and a clear
 
 ``Port`` and ``Sender`` take the port MAC addresses (reset value
-02:00:00:00:00:0n) and P through ``set_mac`` and ``set_payload_size``. P is
-captured when a command is accepted, and values outside 256 to 1,482 are
+02:00:00:00:00:0n) and P through ``set_mac`` and ``set_payload_size``. A
+command takes P when it is accepted, which is one of the values that the
+interface allows (Interface, Data frame) when ``set_payload_size`` is called
+at the SCK edge that takes the write. Values outside 256 to 1,482 are
 ignored, as in the PAYLOAD_SIZE register.
 
 Reference-tag offsets

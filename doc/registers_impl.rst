@@ -195,11 +195,6 @@ resolved as follows.
 
    * - Register
      - Behaviour
-   * - STATUS
-     - bit 2 is the tx PLL lock, bit 1 the core PLL lock, bit 0 the link PLL
-       lock
-   * - TAG_TIMEOUT
-     - a write of 0 or of a value above 65,535 is ignored
    * - SOFT_RESET, LINK_CONTROL, RELOAD, ERRLOG_POP, TAG_LOG_CLEAR
      - read as zero
    * - MDIO_COMMAND

@@ -452,13 +452,14 @@ open-command rule it always finds the entry free.
 
 A port's rate is the wire time of its frames (frame, preamble and 12 bytes
 of gap, 8 ns a byte) divided by the time from the start of the first frame
-to the end of the last. It is taken over the frames that start after the
-shelf controller has sent the port's first 64 reads. The sender issues those
-64 reads at once, and the oldest read of a held group comes last, so a port
-can wait for up to a whole window between its first and second command. The
-rate over the whole run is reported too. A run passes when every port is
-busy for at least 99% of that time and on every port a read was overtaken by
-31 younger ones, which shows that the worst shuffle was reached.
+to the end of the last. It is taken over the frames that the interface
+counts for line rate (Interface, Read command). The sender issues the port's
+first 64 reads at once, and the oldest read of a held group comes last, so a
+port can wait for up to a whole window between its first and second
+command. The rate over the whole run is reported too. A run passes when
+every port is busy for at least 99% of that time and on every port a read
+was overtaken by 31 younger ones, which shows that the worst shuffle was
+reached.
 
 Each run also reports the payload rate, which is at most 125 MB/s x 1,482 /
 1,538 = 120.4 MB/s with full frames, and for each port the shortest and
