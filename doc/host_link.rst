@@ -418,13 +418,13 @@ Transmitter
 -----------
 
 The transmitter sends CONTROL messages of two words (word 0, then word 1).
-While the receiver is not trained it repeats TRAIN_REQ. After a link_tx reset
-it stays silent for three cycles, until the trained flag has passed its
-synchronizer, and starts with LINK_UP if the receiver is trained, so a reset
-of the transmitter alone sends no TRAIN_REQ and the link stays up. Once the training is
+While the receiver is not trained it repeats TRAIN_REQ. Once the training is
 done it sends LINK_UP with the epoch eight times, and then IDLE words and
 read requests. It goes back to TRAIN_REQ when the receiver loses its
-training, which happens at every retrain. The epoch for LINK_UP comes from
+training, which happens at every retrain. After a link_tx reset it stays
+silent for three cycles, until the trained flag has passed its synchronizer,
+and starts with LINK_UP if the receiver is trained, so a reset of the
+transmitter alone sends no TRAIN_REQ and the link stays up. The epoch for LINK_UP comes from
 the request engine through two flops per bit. The transmitter reads it only
 for the LINK_UP words at the end of a training, and a link fall changes it a
 whole training before them. A core reset changes it as the reset ends, and

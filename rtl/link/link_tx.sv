@@ -46,8 +46,9 @@ module link_tx
     .q   (trained_sync)
   );
 
-  // The epoch is read only for the LINK_UP words of a training, which come
-  // long after any change, so two flops per bit are enough.
+  // The epoch is read only for the LINK_UP words at the end of a training,
+  // a whole training after a link fall changes it, so two flops per bit are
+  // enough. Only a core reset that ends next to such a word can mix its bits.
   cdc_sync #(.WIDTH(2)) epoch_cross (
     .clk (clk_link_tx),
     .rst (rst_link_tx),
