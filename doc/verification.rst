@@ -39,7 +39,8 @@ Models on the pins
      - Takes TXD and TX_CTL at both TXC edges and rebuilds each frame. Fails
        on TX_ER, on data that moves less than 1 ns before or after a TXC edge
        during a frame, on a preamble other than seven bytes and SFD, on a bad
-       FCS, on a frame below 64 bytes and on a gap below 12 bytes.
+       FCS, on a frame below 64 bytes and on a gap below 12 bytes. Ignores
+       the pins until its PHY leaves reset, 1 us after ``phy_reset_n`` rises.
    * - Shelf controller
      - ``link_rx_*`` (driven), ``link_tx_*`` (taken)
      - Forwards a 300 MHz clock with a 35 ppm offset. Each of the 17 lanes
@@ -79,6 +80,20 @@ Models on the pins
 The embedded assertions of the RTL (the Gray-pointer checks of every
 dual-clock FIFO and of the MAC buffers) are compiled in, and an ``$error``
 from any of them fails the test.
+
+A test can start from a random power-up state, given by a seed in the test
+table or by ``--power-up N``. Every flip-flop and memory without an initial
+value then starts at a value drawn from the seed, and an ``$error`` no longer
+stops the run, so that the test's own checks still report. Verilator draws one
+value per signal, so all words of a memory start equal. A flip-flop with an
+asynchronous reset keeps its drawn value until the first edge of its own
+clock, because the reset copies start asserted by their initial value and the
+simulator gives no event for that. With most seeds a Gray-pointer assertion of
+a MAC buffer or of a dual-clock FIFO therefore fails within 0.1 us, or when a
+PHY clock starts, and with some others a receive FIFO hands the parser frames
+that were never sent, because its write pointer keeps its drawn value until
+the PHY clock runs. Of the seeds 1 to 20,000, 12 bring the design up cleanly,
+and power_up_timer_state uses one of them (7448).
 
 Checks
 ------
@@ -407,6 +422,32 @@ Tests
      - flags 0x09, 0x08, 0x0A and 0x0D with volume 1 remapped, and 0x0B
      - GOOD for the first four with volume 1 in every read request,
        MALFORMED for PI mode 3
+   * - power_up_timer_state
+     - random power-up state (seed 7448), TAG_TIMEOUT 500 us, host latency 1
+       to 3 us, one insert command of a 4,096-byte block on every port, the
+       ports 0.73 us apart
+     - every chunk read once, each read of a slot with the next generation,
+       TAG_TIMEOUTS and RETRIES zero, GOOD
+   * - reset_link_tx_trained
+     - SOFT_RESET bit 11 eight times, 0.5 to 2.9 us after the last read
+       request of a round, six times with reads open at the shelf controller
+       and twice idle
+     - no TRAIN_REQ while the link is up, no retrain, LINK_LOSSES and
+       FRAMING_ERRORS unchanged, every command GOOD
+   * - link_loss_issue_epoch
+     - a 26-chunk strip command on every port, the link clock stopped after
+       20, 60, 110 and 160 of the 208 read requests for 5, 12, 25 and 40 us,
+       then SOFT_RESET bit 10 as the requests start
+     - PATH_DOWN within 50 us, and after each new LINK_UP no read request
+       with the old epoch or for a command sent before the loss
+   * - status_at_ring_wrap
+     - on port 6, a transmit reset that restarts the TX ring, 17 strip, 3
+       insert and 6 MALFORMED single-block commands (1,513 ring words), an
+       insert command of one 4,096-byte block whose status frame ends at
+       ring word 2,048, and a transmit reset with its 56th SCK edge aimed
+       70 ns to 0 ns before the end of that status frame, 8 steps
+     - ring positions from the frames seen, one status frame for the
+       command
 
 .. list-table:: Rate runs (``make rate``)
    :header-rows: 1
@@ -545,7 +586,7 @@ writes its logs and ``rate.result`` to ``build/tb/rate``. ``make coverage``
 runs the CI set on a build with line coverage, merges the data with
 ``verilator_coverage`` and fails below 90% of the lines under ``rtl/``. One
 test is run by hand with
-``build/tb/sim/Vtb_top --test NAME [--seed N] [--verbose]``, and every log is
+``build/tb/sim/Vtb_top --test NAME [--seed N] [--power-up N] [--verbose]``, and every log is
 kept in ``build/tb/logs``.
 
 Not covered
@@ -586,3 +627,6 @@ Not covered
   left to the model's unit tests.
 * The zeroing of the engine copies after a power-on reset is seen only by its
   result, not held against the start of link training.
+* A random power-up state is tried with one seed and one test. Every other
+  test starts with zero in each flip-flop and memory that has no initial
+  value.

@@ -56,6 +56,7 @@ Bench::Bench(Device& device, const BenchOptions& bench_options)
       phys_started_ = true;
       kernel.after(kUs, [this] {
         for (auto& phy : phy_tx) phy->start();
+        for (auto& phy : phy_rx) phy->start();
       });
     }
   });

@@ -8,9 +8,18 @@
 
 namespace tb {
 
-SenderDevice::SenderDevice(const std::string& coverage_file)
+SenderDevice::SenderDevice(const std::string& coverage_file, uint64_t power_up)
     : context_(std::make_unique<VerilatedContext>()), coverage_file_(coverage_file) {
   context_->fatalOnError(false);
+
+  // Initial values are drawn when the model is built, so the seed goes first. An $error
+  // then lets the run go on, so that a test from a random state still checks the pins after
+  // an RTL assertion.
+  if (power_up) {
+    context_->randReset(2);
+    context_->randSeed(int(power_up & 0x7FFFFFFF));
+    context_->errorLimit(1 << 30);
+  }
   top_ = std::make_unique<Vtb_top>(context_.get());
 }
 
@@ -61,7 +70,7 @@ void SenderDevice::eval(Pins& pins, Time now) {
   pins.probe_commit = top.probe_commit;
 
   // an $error or $fatal in the RTL fails the test
-  if (context_->gotError() || context_->gotFinish())
+  if (context_->gotError() || context_->gotFinish() || context_->errorCount())
     if (!reported_) {
       reported_ = true;
       TB_ERROR("the RTL reported an error or finished (see the messages above)");

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <cstdint>
 #include <memory>
 #include <string>
 
@@ -12,7 +13,8 @@ namespace tb {
 
 class SenderDevice : public Device {
  public:
-  explicit SenderDevice(const std::string& coverage_file);
+  // a non-zero power_up seed gives every flip-flop and memory without reset a random initial value
+  SenderDevice(const std::string& coverage_file, uint64_t power_up = 0);
   ~SenderDevice() override;
   void eval(Pins& pins, Time now) override;
   Time next_event() override;

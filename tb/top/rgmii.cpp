@@ -108,6 +108,7 @@ PhyReceiver::PhyReceiver(Kernel& kernel, int port) : kernel_(kernel), port_(port
 }
 
 void PhyReceiver::observe(const Pins& before) {
+  if (!started_) return;
   const Pins& pins = kernel_.pins();
   Time now = kernel_.now();
   uint8_t nibble = (pins.rgmii_txd >> (4 * port_)) & 0xF;

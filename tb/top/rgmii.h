@@ -76,6 +76,9 @@ class PhyReceiver {
   std::function<void(const rrs::Bytes&, Time start, Time end)> on_frame;
   std::function<void(Time start)> on_start;
 
+  // the PHY ignores its transmit pins until it leaves reset
+  void start() { started_ = true; }
+
   // the frame now on the wire may end cut by a transmit reset, and is then noted, not failed
   void allow_cut() { cut_start_ = in_frame_ ? frame_start_ : kNever; }
   uint64_t cut_frames = 0;
@@ -95,6 +98,7 @@ class PhyReceiver {
 
   Kernel& kernel_;
   int port_;
+  bool started_ = false;
   Time last_data_change_ = 0;
   Time last_clock_edge_ = 0;
   Time last_rise_ = 0;

@@ -57,7 +57,10 @@ bool rgmii_test(uint64_t seed) {
   }
 
   osc(kernel);
-  for (int port = 0; port < 8; ++port) tx[port]->start();
+  for (int port = 0; port < 8; ++port) {
+    tx[port]->start();
+    rx[port]->start();
+  }
   unsigned bad = 0;
   for (int port = 0; port < 8; ++port) {
     for (int i = 0; i < 40; ++i) {

@@ -494,6 +494,7 @@ void Shelf::receive_word(uint8_t code, uint16_t word) {
         control_half_ = 0;
         if (control_word0_ == 0x0001) {
           if (word != 0) TB_ERROR("shelf: TRAIN_REQ with word 1 = 0x%04x", word);
+          if (state_ == State::Up) ++train_requests_while_up_;
           go_training();
         } else {
           if (word > 3) TB_ERROR("shelf: LINK_UP with word 1 = 0x%04x", word);
@@ -600,6 +601,7 @@ void Shelf::handle_request(const rrs::RequestWords& words) {
   }
   ++requests_;
   if (Log::get().verbose()) TB_INFO("shelf: request %s", request_text(request).c_str());
+  if (on_any_request) on_any_request(request);
   if (state_ == State::Training)
     TB_ERROR("shelf: read request while the sender asks for training: %s", request_text(request).c_str());
   if (request.epoch != epoch_ && Log::get().verbose())

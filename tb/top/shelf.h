@@ -82,6 +82,8 @@ class Shelf {
   // epoch of the newest read request, or of LINK_UP when none came since
   unsigned current_epoch() const { return request_since_up_ ? request_epoch_ : epoch_; }
   unsigned link_ups() const { return link_ups_; }
+  // TRAIN_REQ messages that arrived while the link was up
+  unsigned train_requests_while_up() const { return train_requests_while_up_; }
   Time last_link_up() const { return last_link_up_; }
 
   // faults and stalls
@@ -126,6 +128,8 @@ class Shelf {
   double skew_bits(int lane) const { return skew_[lane] / kBitPs; }
 
   std::function<void(const HostRead&)> on_request;
+  // every read request whose check passes, before it is matched to a chunk
+  std::function<void(const rrs::ReadRequest&)> on_any_request;
   std::function<void()> on_link_up;
   std::function<void()> on_link_down;
 
@@ -225,6 +229,7 @@ class Shelf {
   unsigned request_epoch_ = 0;
   bool request_since_up_ = false;
   unsigned link_ups_ = 0;
+  unsigned train_requests_while_up_ = 0;
   unsigned link_up_words_ = 0;
   Time last_link_up_ = 0;
 

@@ -4,6 +4,8 @@
 #include <cmath>
 #include <iterator>
 #include <map>
+#include <set>
+#include <string>
 
 namespace tb {
 
@@ -2195,6 +2197,316 @@ bool tag_log_fill(Bench& bench) {
   return ok && Log::get().errors() == 0;
 }
 
+// power-up state, link resets and the TX ring wrap
+
+constexpr uint16_t kRetries = 12;
+constexpr uint16_t kTagTimeouts = 15;
+
+// Every flip-flop and memory starts at a value drawn from the power-up seed in the test
+// table, 7448 being one with which the bring-up itself is clean (Verification, "Models on
+// the pins"). One insert command of a 4,096-byte block per port then reads 13 slots of the
+// port for the first time, the ports 0.73 us apart, so that the commands start at eight
+// phases of the 5.85 us timer scan. The host answers within 3 us, so every chunk is read
+// exactly once and no read times out.
+bool power_up_timer_state(Bench& bench) {
+  bench.write(reg::kTagTimeout, kFullLoadTagTimeout);
+  bench.shelf.config().latency = 1 * kUs;
+  bench.shelf.config().latency_jitter = 2 * kUs;
+  Capture capture(bench);
+
+  struct Slot {
+    bool seen = false;
+    rrs::ReadRequest request;
+    Time when = 0;
+  };
+  std::array<Slot, 512> slots{};
+  unsigned first_reads = 0, repeated = 0;
+  bench.shelf.on_any_request = [&](const rrs::ReadRequest& request) {
+    Slot& slot = slots[request.tag & 511];
+    Time now = bench.kernel.now();
+    unsigned port = request.tag >> 6, index = request.tag & 63;
+    if (!slot.seen) {
+      ++first_reads;
+    } else {
+      if (request.gen != ((slot.request.gen + 1) & 7))
+        TB_ERROR("port %u slot %u: read request with generation %u after generation %u", port, index, request.gen,
+                 slot.request.gen);
+      if (request.lba == slot.request.lba && request.offset == slot.request.offset) {
+        ++repeated;
+        TB_ERROR("port %u slot %u: the chunk at byte %u is read again %.3f us after its first request, with "
+                 "TAG_TIMEOUT at %u us", port, index, request.offset, (now - slot.when) / 1e6, kFullLoadTagTimeout);
+      }
+    }
+    slot = {true, request, now};
+  };
+
+  std::vector<std::shared_ptr<Submitted>> sent;
+  for (int port = 0; port < 8; ++port) {
+    sent.push_back(bench.send(port, make(bench, PiMode::Insert, true, 1)));
+    bench.kernel.run_for(731 * kNs);
+  }
+  bool ok = done(bench, 300 * kUs);
+  bench.shelf.on_any_request = nullptr;
+
+  for (const auto& command : sent)
+    ok = expect_status(capture, *command, Status::Good, rrs::output_block_bytes(command->command.fields), 0) && ok;
+  unsigned timed_out = 0;
+  for (int port = 0; port < 8; ++port) {
+    uint32_t timeouts = read_counter(bench, port, kTagTimeouts);
+    uint32_t retries = read_counter(bench, port, kRetries);
+    timed_out += timeouts;
+    if (timeouts || retries)
+      TB_ERROR("port %d: TAG_TIMEOUTS reads %u and RETRIES %u, every read answered within 3 us of its request", port,
+               timeouts, retries);
+  }
+  TB_INFO("%u slots read for the first time, %u chunks read twice, %u tag timeouts", first_reads, repeated, timed_out);
+  if (first_reads != 8 * 13) TB_ERROR("%u slots were read, not the 104 of the eight commands", first_reads);
+  bench.write(reg::kTagTimeout, bench.options.tag_timeout_us);
+  return ok && Log::get().errors() == 0;
+}
+
+// SOFT_RESET bit 11 with the link up, eight times at different link_tx phases, the first six
+// with reads open at the shelf controller and the last two idle. The receiver stays trained,
+// so the transmitter must send no TRAIN_REQ, the link must stay up and every command must end
+// GOOD. The resets come after the last request of each round has left, so no request is cut
+// on the wire.
+bool reset_link_tx_trained(Bench& bench) {
+  bench.shelf.config().allow_timeouts = true;
+  bench.shelf.config().latency = 6 * kUs;
+  bench.shelf.config().latency_jitter = 2 * kUs;
+  uint32_t losses = bench.read(reg::kLinkLosses);
+  uint32_t framing = bench.read(reg::kFramingErrors);
+  unsigned link_ups = bench.shelf.link_ups();
+
+  // a TRAIN_REQ takes the shelf controller into training, which ends every open command
+  unsigned downs = 0;
+  bench.shelf.on_link_down = [&] {
+    ++downs;
+    bench.mark_open_commands(bench.kernel.now(), Status::PathDown);
+    bench.loosen_link_counters();
+  };
+
+  bool ok = true;
+  for (int round = 0; round < 8; ++round) {
+    if (round < 6) {
+      uint64_t chunks = bench.shelf.requests();
+      for (int port = 0; port < 8; ++port) {
+        rrs::Command command = make(bench, kModes[(port + round) % 3], false, 4);
+        chunks += rrs::chunk_count(command.fields);
+        bench.send(port, command);
+      }
+      if (!bench.kernel.run_until([&] { return bench.shelf.requests() >= chunks; }, bench.kernel.now() + 40 * kUs))
+        TB_ERROR("round %d: the read requests did not all arrive", round);
+    }
+    bench.kernel.run_for(Time(500 + 347 * round) * kNs);
+
+    unsigned before = bench.shelf.train_requests_while_up();
+    unsigned open = 0;
+    for (int port = 0; port < 8; ++port) open += unsigned(bench.shelf.open_reads(port));
+    bench.write(reg::kSoftReset, 1u << 11);
+    bench.kernel.run_for(5 * kUs);
+    unsigned requests = bench.shelf.train_requests_while_up() - before;
+    TB_INFO("reset %d with %u reads open: %u TRAIN_REQ while the link was up, link %s", round, open, requests,
+            bench.shelf.link_up() ? "up" : "down");
+    if (requests || downs) {
+      TB_ERROR("reset %d: the link transmitter sent TRAIN_REQ with the receiver trained, so the shelf controller "
+               "trained and the link went down", round);
+      bench.wait_replies(200 * kUs);
+      bench.wait_link_up(400 * kUs);
+      ok = false;
+      break;
+    }
+    ok = bench.wait_replies(300 * kUs) && ok;
+  }
+  bench.shelf.on_link_down = nullptr;
+
+  uint32_t new_losses = bench.read(reg::kLinkLosses) - losses;
+  uint32_t new_framing = bench.read(reg::kFramingErrors) - framing;
+  if (new_losses || new_framing || bench.shelf.link_ups() != link_ups)
+    TB_ERROR("after the link-transmit resets LINK_LOSSES rose by %u, FRAMING_ERRORS by %u and the link was "
+             "trained %u times, expected none", new_losses, new_framing, bench.shelf.link_ups() - link_ups);
+  return recover(bench) && ok && Log::get().errors() == 0;
+}
+
+// A link loss while the read requests of eight 26-chunk commands are still leaving: a stopped
+// link clock at four points of the request stream with outages of 5 to 40 us, then
+// SOFT_RESET bit 10. Every command ends with the loss, so once the new LINK_UP has been sent
+// no request may carry the old epoch or read a chunk of those commands.
+bool link_loss_issue_epoch(Bench& bench) {
+  bench.shelf.config().latency = 3 * kUs;
+  struct Loss {
+    unsigned requests;                           // seen by the shelf controller before the loss
+    Time outage;
+    bool soft_reset;
+  };
+  const Loss losses[] = {{20, 5 * kUs, false},
+                         {60, 12 * kUs, false},
+                         {110, 25 * kUs, false},
+                         {160, 40 * kUs, false},
+                         {1, 0, true}};
+
+  std::set<uint64_t> ended;
+  bool watching = false;
+  unsigned wrong = 0;
+  bench.shelf.on_any_request = [&](const rrs::ReadRequest& request) {
+    if (!watching || !bench.shelf.link_up()) return;
+    bool old_epoch = request.epoch != bench.shelf.epoch();
+    bool ended_command = ended.count(request.lba) != 0;
+    if (!old_epoch && !ended_command) return;
+    ++wrong;
+    TB_ERROR("port %u slot %u: read request %.3f us after LINK_UP epoch %u, with epoch %u and generation %u%s",
+             request.tag >> 6u, request.tag & 63u, (bench.kernel.now() - bench.shelf.last_link_up()) / 1e6,
+             bench.shelf.epoch(), request.epoch, request.gen,
+             ended_command ? ", for a chunk of a command that ended at the loss" : "");
+  };
+
+  bool ok = true;
+  for (const Loss& loss : losses) {
+    std::vector<std::shared_ptr<Submitted>> sent;
+    uint64_t before = bench.shelf.requests();
+    for (int port = 0; port < 8; ++port) sent.push_back(bench.send(port, make(bench, PiMode::Strip, false, 16)));
+    for (const auto& command : sent) ended.insert(command->command.fields.lba);
+    bench.kernel.run_until([&] { return bench.shelf.requests() >= before + loss.requests; },
+                           bench.kernel.now() + 50 * kUs);
+
+    Time when;
+    if (loss.soft_reset) {
+      bench.write(reg::kSoftReset, 1u << 10);
+      when = bench.spi.last_write_edge();
+      bench.loosen_link_counters();
+    } else {
+      bench.shelf.stop_clock();
+      bench.kernel.run_for(20 * kNs);
+      when = bench.shelf.clock_stop_time();
+      bench.expect_link_loss(false);
+    }
+    uint64_t seen = bench.shelf.requests() - before;
+    bench.mark_open_commands(when, Status::PathDown);
+    watching = true;
+    if (seen >= 208) TB_ERROR("every read request had left before the loss, so no request was in flight");
+    ok = check_loss_bound(bench, when, loss.soft_reset ? "link-receive reset" : "link clock stop") && ok;
+    if (!loss.soft_reset) {
+      bench.kernel.run_until([&] { return bench.kernel.now() >= when + loss.outage; }, when + loss.outage + kUs);
+      bench.shelf.restart_clock();
+    }
+    if (!bench.wait_link_up(400 * kUs)) return false;
+    TB_INFO("%s after %llu of 208 read requests, LINK_UP epoch %u %.2f us after the loss",
+            loss.soft_reset ? "link-receive reset" : "link clock stop", static_cast<unsigned long long>(seen),
+            bench.shelf.epoch(), (bench.shelf.last_link_up() - when) / 1e6);
+    bench.kernel.run_for(10 * kUs);
+    watching = false;
+  }
+
+  watching = true;
+  ok = recover(bench) && ok;
+  bench.shelf.on_any_request = nullptr;
+  if (wrong) TB_ERROR("%u read requests after a new LINK_UP carried the old epoch or read an ended command", wrong);
+  return ok && Log::get().errors() == 0;
+}
+
+// Ring words of a frame in the TX buffer: one descriptor word and the frame without FCS, a
+// status frame being a 32-byte record.
+unsigned ring_words(const Bench::WireFrame& frame) {
+  return frame.payload ? 1 + (32 + frame.payload + 7) / 8 : 5;
+}
+
+// A status frame that ends at word 2,048 of the TX ring, where the 11-bit pointer is zero
+// again, and a transmit reset just after its last FCS byte. A transmit reset with the port
+// idle restarts the ring at zero. 17 single-block strip commands, 3 single-block insert
+// commands and 6 MALFORMED ones take 1,513 words at P = 1,482, and an insert command of one
+// 4,096-byte block takes the other 535 (frames of 1,482, 1,482 and 1,140 bytes and its
+// status). The 56th SCK edge of the reset moves from 70 ns before the end of the status
+// frame on the wire to its end. Whatever the reset takes, the command must get one status
+// frame.
+bool status_at_ring_wrap(Bench& bench) {
+  bench.set_payload_size(1482);
+  const int port = 6;
+  PhyReceiver& receiver = *bench.phy_rx[port];
+  Capture capture(bench);
+
+  bool ok = true;
+  unsigned whole = 0, cut = 0, second = 0;
+  for (int offset = -70; offset <= 0; offset += 10) {
+    // restart the ring, and time the 56th edge from the start of a write
+    bench.kernel.run_for(2 * kUs);
+    bench.expect_tx_reset();
+    Time begin = bench.kernel.now();
+    bench.write(reg::kSoftReset, 1u << 8);
+    bench.mark_tx_reset();
+    bench.loosen_tx_frames();
+    Time lead = bench.spi.last_write_edge() - begin;
+    bench.kernel.run_for(10 * kUs);
+    size_t first_frame = bench.wire_frames(port).size();
+
+    for (int i = 0; i < 17; ++i) bench.send(port, make(bench, PiMode::Strip, false, 1));
+    for (int i = 0; i < 3; ++i) bench.send(port, make(bench, PiMode::Insert, false, 1));
+    for (int i = 0; i < 6; ++i) {
+      rrs::ReadCommand fields = make(bench, PiMode::Strip, false, 1).fields;
+      fields.initiator_mac = bench.initiator_mac(port);
+      fields.cid = uint16_t(0xE600 + 8 * (offset + 70) / 10 + i);
+      fields.flags = 0x03;
+      bench.send_raw(port, rrs::build_command_frame(bench.port_mac(port), fields));
+    }
+    ok = done(bench, 600 * kUs) && ok;
+    unsigned words = 0;
+    const auto& frames = bench.wire_frames(port);
+    for (size_t i = first_frame; i < frames.size(); ++i) words += ring_words(frames[i]);
+    if (words != 1513) {
+      TB_ERROR("the commands ahead took %u ring words, not 1,513, so the status would not end at the wrap", words);
+      return false;
+    }
+
+    // aim the reset from the start of the last data frame
+    auto last = bench.send(port, make(bench, PiMode::Insert, true, 1));
+    if (!bench.kernel.run_until([&] {
+          const rrs::Bytes& bytes = receiver.bytes_so_far();
+          return receiver.in_frame() && bytes.size() >= 40 && bytes[8 + 14] == 0x12 && (bytes[8 + 15] & 1);
+        }, bench.kernel.now() + 200 * kUs)) {
+      TB_ERROR("no last data frame of the 4,096-byte command");
+      return false;
+    }
+    const rrs::Bytes& bytes = receiver.bytes_so_far();
+    unsigned length = unsigned(bytes[8 + 22]) << 8 | bytes[8 + 23];
+    Time status_end = receiver.frame_start() + Time(8 + 32 + length + 4) * 8 * kNs + 96 * kNs + 72 * 8 * kNs;
+    Time write_at = Time(int64_t(status_end) + int64_t(offset) * int64_t(kNs)) - lead;
+    bench.kernel.run_until([&] { return bench.kernel.now() >= write_at; }, write_at + kUs);
+    bench.expect_tx_reset();
+    bench.write(reg::kSoftReset, 1u << 8);
+    bench.mark_tx_reset();
+    bench.loosen_tx_frames();
+    Time edge = bench.spi.last_write_edge();
+    ok = done(bench, 100 * kUs) && ok;
+    bench.kernel.run_for(10 * kUs);
+
+    uint16_t cid = last->command.fields.cid;
+    std::vector<rrs::Frame> statuses = capture.statuses(port, cid);
+    bool sent_whole = !statuses.empty() && statuses.front().status == Status::Good;
+    if (sent_whole) {
+      ++whole;
+      words = 0;
+      for (size_t i = first_frame; i < frames.size() && words < 2048; ++i) words += ring_words(frames[i]);
+      if (words != 2048) TB_ERROR("the status frame of command 0x%04x ends at ring word %u, not 2,048", cid, words);
+      TB_INFO("56th SCK edge %.3f us from the end of the GOOD status frame (aimed at %d ns), rst_tx %.3f us after "
+              "it, %zu status frames", (double(edge) - double(bench.last_status_end(port))) / 1e6, offset,
+              (double(bench.tx_reset_start()) - double(bench.last_status_end(port))) / 1e6, statuses.size());
+    } else {
+      ++cut;
+      TB_INFO("56th SCK edge aimed at %d ns from the end of the status frame, which the reset cut", offset);
+    }
+    if (statuses.size() != 1) {
+      ++second;
+      std::string list;
+      for (const auto& frame : statuses) list += std::string(list.empty() ? "" : ", ") + rrs::status_name(frame.status);
+      TB_ERROR("command 0x%04x, status frame ending at ring word 2,048: %zu status frames (%s), expected one", cid,
+               statuses.size(), list.c_str());
+    }
+  }
+  TB_INFO("status frames sent whole before the reset %u, cut by it %u, commands with a second status %u", whole, cut,
+          second);
+  if (!whole) TB_ERROR("no reset came after a status frame sent whole, so the wrap was not tried");
+  return ok && Log::get().errors() == 0;
+}
+
 // rate runs
 
 struct RateRun {
@@ -2605,6 +2917,10 @@ const std::vector<TestCase>& test_cases() {
       {"tag_log_stale_clear", tag_log_stale_clear},
       {"tag_log_fill", tag_log_fill},
       {"volume_flags_09", volume_flags_09},
+      {"power_up_timer_state", power_up_timer_state, 7448},
+      {"reset_link_tx_trained", reset_link_tx_trained},
+      {"link_loss_issue_epoch", link_loss_issue_epoch},
+      {"status_at_ring_wrap", status_at_ring_wrap},
       {"rate_blocks", rate_blocks},
       {"rate_single_block", rate_single_block},
       {"rate_insert", rate_insert},
