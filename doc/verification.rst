@@ -92,7 +92,7 @@ simulator gives no event for that. With most seeds a Gray-pointer assertion of
 a MAC buffer or of a dual-clock FIFO therefore fails within 0.1 us, or when a
 PHY clock starts, and with some others a receive FIFO hands the parser frames
 that were never sent, because its write pointer keeps its drawn value until
-the PHY clock runs. Of the seeds 1 to 20,000, 12 bring the design up cleanly,
+the PHY clock runs. Of the seeds 1 to 20,000, 12 brought the design at a5225f7 up cleanly,
 and power_up_timer_state uses one of them (7448).
 
 Checks
