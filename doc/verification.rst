@@ -543,7 +543,8 @@ two in the RTL and one in the constraints. ``scripts/mutate.py draw`` picks
 each row's line and operator with a fixed seed from a fixed operator list,
 and ``make mutation`` builds every row in a copy of the checkout and fails
 unless the row's check (lint and the CI testbench set for the RTL, the pin
-check for the constraints) fails on it. The table only grows. A row whose
+check for the constraints) fails on it. An RTL row's testbench set stops at
+its first failing test, which is enough for the verdict. The table only grows. A row whose
 line keeps its text but moves is renumbered. A row whose line has changed
 stays in the table as drawn, is listed with the commit that changed the line
 in ``tests/mutation/gone.txt``, and a new row is drawn in its place. The run

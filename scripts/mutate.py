@@ -143,8 +143,9 @@ def run(args):
         lines[index] = row["mutated"] + "\n"
         target.write_text("".join(lines))
         log = (results / f"{name}.log").open("w")
+        # a mutant is caught by its first failing test, so the rest of the set is not run
         command = ["make", "-C", str(work), "mutant-check-" + row["check"], f"BUILD={work}/build",
-                   f"TB_JOBS={args.jobs}"]
+                   f"TB_JOBS={args.jobs}", "FIRST_FAILURE=1"]
         jobs.append((name, row, log, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)))
 
     # mutants run side by side

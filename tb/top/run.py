@@ -2,6 +2,7 @@
 import argparse
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -16,8 +17,15 @@ def names(path):
     return result
 
 
+# set by the first failure when only a verdict is wanted (a planted fault's check)
+stop = threading.Event()
+
+
 def run(test, args):
     log = Path(args.logs) / f"{test}.log"
+    if stop.is_set():
+        log.write_text("not run: an earlier test failed\n")
+        return test, False, "not run, an earlier test failed", 0.0
     if test == "selftest":
         if not args.selftest:
             return test, False, "no self-test binary given", 0.0
@@ -27,17 +35,33 @@ def run(test, args):
         if args.coverage:
             command += ["--coverage", str(Path(args.coverage) / f"{test}.dat")]
     start = time.time()
+    stopped = False
     try:
-        done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                              timeout=args.timeout)
-        output = done.stdout.decode(errors="replace")
-        code = done.returncode
+        with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT) as process:
+            reader = threading.Thread(target=lambda: setattr(process, "output", process.stdout.read()))
+            reader.start()
+            code = None
+            while code is None and time.time() - start < args.timeout:
+                if stop.is_set():
+                    stopped = True
+                    break
+                try:
+                    code = process.wait(timeout=1)
+                except subprocess.TimeoutExpired:
+                    pass
+            if code is None:
+                process.kill()
+                process.wait()
+            reader.join()
+            output = process.output.decode(errors="replace")
+        if code is None and not stopped:
+            output += f"\ntimed out after {args.timeout} s\n"
+        if stopped:
+            output += "\nstopped: an earlier test failed\n"
+            code = -1
     except OSError as error:
         output = f"cannot run {command[0]}: {error}\n"
         code = -1
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode(errors="replace") + f"\ntimed out after {args.timeout} s\n"
-        code = None
     elapsed = time.time() - start
     log.write_text(output)
     lines = output.strip().splitlines()
@@ -46,6 +70,8 @@ def run(test, args):
     else:
         passed = code == 0 and bool(lines) and lines[-1] == f"PASS {test}"
     reason = "" if passed else (lines[-1] if lines else "no output") if code is not None else "timed out"
+    if not passed and args.first_failure and test not in args.known_names:
+        stop.set()
     return test, passed, reason, elapsed
 
 
@@ -60,10 +86,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--coverage")
+    parser.add_argument("--first-failure", action="store_true",
+                        help="stop at the first failing test, for checks that need only a verdict")
     args = parser.parse_args()
 
     tests = names(args.cases)
     known = set(names(args.known)) if Path(args.known).exists() and args.known != "/dev/null" else set()
+    args.known_names = known
     Path(args.logs).mkdir(parents=True, exist_ok=True)
     Path(args.results).parent.mkdir(parents=True, exist_ok=True)
     if args.coverage:

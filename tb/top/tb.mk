@@ -32,7 +32,8 @@ sim-short: tb
 	@mkdir -p $(BUILD)/results
 	python3 $(TB_DIR)/run.py --sim $(TB_BUILD)/sim/Vtb_top --selftest $(TB_BUILD)/selftest \
 	  --cases tests/cases/short.txt --known tests/known_misses.txt --logs $(TB_BUILD)/logs \
-	  --results $(BUILD)/results/tb.result --jobs $(TB_JOBS) --timeout 900
+	  --results $(BUILD)/results/tb.result --jobs $(TB_JOBS) --timeout 900 \
+	  $(if $(FIRST_FAILURE),--first-failure)
 
 rate: tb
 	python3 $(TB_DIR)/run.py --sim $(TB_BUILD)/sim/Vtb_top --cases tests/cases/rate.txt \
