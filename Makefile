@@ -53,10 +53,9 @@ SYNTH_DEFINES ?=
 # the link, reorder and MAC units keep their own hierarchy, because ABC on the flattened design
 # deepens their short paths toward the deepest one of the core, and so do the payload CRC and
 # the staged ECC encoder inside link_piece, whose loop and parity trees would otherwise be
-# mapped against the piece checks; each port's error-log word select keeps its own unit, so
-# that only a word of each entry crosses the die to the log
+# mapped against the piece checks
 KEEP_UNITS := link_decoder link_piece link_train link_tx reorder_slice mac_rx mac_tx mac_tx_buffer \
-  mac_rx_fifo cdc_fifo piece_crc ecc_check_staged reg_errlog_word
+  mac_rx_fifo cdc_fifo piece_crc ecc_check_staged
 KEEP_SELECT := $(foreach unit,$(KEEP_UNITS),$(unit)\$$*)
 
 $(BUILD)/synth/$(TOP).json: $(RTL)

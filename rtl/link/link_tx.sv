@@ -28,7 +28,6 @@ module link_tx
 
   state_e       state;
   logic         trained_sync;
-  logic         trained_seen;
   logic [1:0]   epoch_sync;
   logic [3:0]   count;
   logic [1:0]   settle;
@@ -46,14 +45,6 @@ module link_tx
     .d   (trained),
     .q   (trained_sync)
   );
-
-  // The synchronizer sits by the receiver's side, so the flag is registered
-  // again here before it reaches the message words.
-  always_ff @(posedge clk_link_tx or posedge rst_link_tx)
-    if (rst_link_tx)
-      trained_seen <= 1'b0;
-    else
-      trained_seen <= trained_sync;
 
   // The epoch is read only for the LINK_UP words at the end of a training,
   // a whole training after a link fall changes it, so two flops per bit are
@@ -76,14 +67,14 @@ module link_tx
     if (rst_link_tx)
       request_ready <= 1'b0;
     else
-      request_ready <= trained_seen && (state[1] || (state == LINK_UP && &count)) &&
+      request_ready <= trained_sync && (state[1] || (state == LINK_UP && &count)) &&
                        !(request_valid && request_ready) && !preparing &&
                        (!prepared || state == RUN);
 
   // check over request bits 111..0, one 16-bit word per cycle from the top,
   // while the previous request is sent
   always_ff @(posedge clk_link_tx)
-    if (rst_link_tx || !trained_seen) begin
+    if (rst_link_tx || !trained_sync) begin
       prepare_steps <= '0;
       prepared      <= 1'b0;
     end else if (request_valid && request_ready)
@@ -112,9 +103,9 @@ module link_tx
     else if (!prepared)
       check <= 16'hFFFF;
 
-  // The trained flag is cleared with its three stages by a link_tx reset, so
-  // TRAIN stays silent until the flag has passed them. A receiver that stayed
-  // trained then gets no TRAIN_REQ.
+  // The trained flag is cleared with the synchronizer by a link_tx reset, so
+  // TRAIN stays silent until the flag has passed both stages. A receiver that
+  // stayed trained then gets no TRAIN_REQ.
   always_ff @(posedge clk_link_tx)
     if (rst_link_tx)
       settle <= '0;
@@ -138,13 +129,13 @@ module link_tx
         TRAIN:
           if (!(&settle))
             count <= '0;
-          else if (!count[0] && trained_seen) begin
+          else if (!count[0] && trained_sync) begin
             count <= '0;
             state <= LINK_UP;
           end else begin
             tx_code <= FC_CONTROL;
             tx_word <= count[0] ? 16'h0000 : CTRL_TRAIN_REQ;
-            if (count[0] && trained_seen) begin
+            if (count[0] && trained_sync) begin
               count <= '0;
               state <= LINK_UP;
             end
@@ -158,7 +149,7 @@ module link_tx
         end
 
         RUN:
-          if (!trained_seen) begin
+          if (!trained_sync) begin
             count <= '0;
             state <= TRAIN;
           end else if (prepared) begin

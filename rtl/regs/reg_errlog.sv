@@ -55,21 +55,16 @@ module reg_errlog
   assign granted_valid = |(entry_valid & pointer);
   assign entry_ready   = state == WORD2 && !rst ? pointer : '0;
 
-  // Each port's word is selected in a unit of its own, which synthesis keeps, so that
-  // only 32 bits of each port travel to the log instead of its whole entry. The eight
-  // entries of 91 bits meeting in one mixed multiplexer were the most congested nets of
-  // the routing.
+  // one-hot select per port and word, which maps to far fewer LUTs than an indexed mux
   logic [2:0][PORTS-1:0] word_select;
   logic [31:0]           word_data;
 
   logic [PORTS-1:0][31:0] port_word;
 
   for (genvar p = 0; p < PORTS; p++) begin : port_words
-    reg_errlog_word select_word (
-      .entry  (entry[p]),
-      .select ({word_select[2][p], word_select[1][p], word_select[0][p]}),
-      .word   (port_word[p])
-    );
+    assign port_word[p] = ({5'd0, entry[p].port, entry[p].status, entry[p].cid} & {32{word_select[0][p]}}) |
+                          (entry[p].good_bytes & {32{word_select[1][p]}}) |
+                          (entry[p].detail & {32{word_select[2][p]}});
   end
 
   always_comb begin
