@@ -55,85 +55,70 @@ Debian's rumur. `build/` holds every product and is never committed.
 
 ## Status
 
-Release 1.1 was run with `make release` on a fresh clone of commit b299220,
-and the figures below come from that run unless a row names another run.
-The run record is `runs/release-1.1.md`. Release 1.0 was run at b4db57e
-(`runs/release-1.0.md`), and the earlier 1.0 attempt at fb62d95 is kept as
-`runs/release-1.0-fb62d95.md`. Release 1.1 adds the volume number,
-per-volume reference-tag offsets in both PI engines and a per-port tag-error
-log in the register unit, on the pins, I/O standards and clocks of release
-1.0 (`git diff b4db57e b299220 -- constraints/` is empty). Both release runs
-fail only in place and route and in the stages that need the committed
-seed's routing: one seed of four meets every clock, not the committed one.
-The release 1.1 run passed 75 verdicts and failed 2 (pnr, bitstream), the
-release 1.0 run passed 60 and failed 3 (pnr, rgmii-budget, bitstream). The
-placement picture (`runs/placement.png`) shows seed 4 of the release 1.1
-run.
+The figures below come from `make release` on a fresh clone of commit
+03c0537 (`runs/signoff-03c0537.md`) unless a row names another run. That
+commit mends four faults of release 1.1 (tables without defined contents
+after power-on, TRAIN_REQ and a gearing restart at a link_tx reset, issue
+slices that kept requests through a link loss, a sent position of zero at a
+transmit reset) and makes `make bitstream` judge the RGMII budget of both
+images. The run passed 78 verdicts and failed 3 (pnr, rgmii-budget,
+bitstream), all because only seed 4 of four meets every clock and the
+committed seed 1 did not finish routing. Release 1.1 was run at b299220
+(`runs/release-1.1.md`) and release 1.0 at b4db57e (`runs/release-1.0.md`).
+VERSION still reads 0x0002. The placement picture (`runs/placement.png`)
+shows seed 4 of the 03c0537 run.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| specification, interface, review table | `doc/`, 23 release 1.0 review rows and 10 release 1.1 rows, each with its test or run | b299220 |
-| every clock and hold on one seed | seed 4: clk_core 91.83, clk_link_rx 171.56, clk_link_tx 185.91, clk_tx 159.87, rgmii_rxc 151.52 MHz or more, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at b299220 |
+| specification, interface, review table | `doc/`, 23 release 1.0 review rows and 10 release 1.1 rows, each with its test or run | 03c0537 |
+| every clock and hold on one seed | seed 4: clk_core 90.72, clk_link_rx 154.34, clk_link_tx 166.20, clk_tx 156.30, rgmii_rxc 159.11 MHz or more, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at 03c0537 |
 | hold shown | worst hold slack per clock from the SDF; the report check fails on a nextpnr hold line, a missing SDF, a clock without a figure, a late capture clock and a stopped run | `make release`, `make test` |
-| RGMII receive budget | every port meets on the committed seed 1 and on seed 4, 0.58 ns setup and 0.38 to 0.48 ns hold margin, port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed | `make rgmii-budget` in the release |
-| release 1.0 images | `make bitstream SEED=3` at b4db57e found seed 3's routing current, routed only the update netlist (every clock met) and packed both images, boot addresses read back as 0x400000 (golden) and 0x000000 (update) | the release 1.0 build, after its run |
-| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 122.29, every other unit 143.3 to 335.8 MHz | `make ooc` in the release |
-| PI engine and register unit budgets | PI engine 2,979 to 3,203 logic cells (+7.5%), register unit 2,476 to 2,703 (+9.2%), no block RAM added, 169.69 and 156.40 MHz against 116.7 | `runs/budget-1.1.md`, `scripts/ooc.sh` seed 1 at b4db57e and b2f4d2d |
-| line rate | 17 of 17 runs hold at least 99.75% of line rate on every port: each mode with 512- and 4,096-byte blocks, single-block commands with 32 open, reads overtaken by 31 younger ones, and one single-block run per mode with every window held at the 68.0 us allowance (100.00%) | `make rate` in the release |
-| line rate with remapping | rate_strip_remap and rate_pass_remap, a non-zero offset on every volume: 100.00% of line rate on every port | `tests/cases/rate.txt` runs at b8b2e1e (bench change only) |
+| RGMII receive budget | every port meets on seed 4, 0.58 ns setup and 0.38 to 0.48 ns hold margin, port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed; `make bitstream` now also judges the update routing and refused a missing one and a planted zero-tap port 4 | `make release` at 03c0537, `runs/pnr-run13.md` |
+| release 1.0 images | `make bitstream SEED=3` at b4db57e packed both images, boot addresses 0x400000 (golden) and 0x000000 (update) | the release 1.0 build |
+| units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 128.29, every other unit 143.3 to 335.8 MHz | `make ooc` in the release |
+| PI engine and register unit budgets | PI engine 2,979 to 3,203 logic cells (+7.5%), register unit 2,476 to 2,703 (+9.2%), no block RAM added | `runs/budget-1.1.md`, at b4db57e and b2f4d2d |
+| line rate | 19 of 19 runs hold at least 99.75% of line rate on every port after the first window: each mode with 512- and 4,096-byte blocks, single-block commands with 32 open, remapped offsets on every volume, and the edge runs at the 68.0 us allowance | `make rate` in the release |
 | host-latency allowance | 68.0 us, from the derived worst case of the framing part (11.90 us) and the measured way to the engine | request engine chapter, `runs/rate-run3.md` |
-| either answer in the 0.3 us window | the bench follows the parser's verdict there; table_window lands commands in the window and sees both answers | `make sim-short` in the release |
-| line coverage | 96.1% of RTL lines (3,462 of 3,601), the new RTL included | `make coverage` in the release |
-| top-level testbench | 59 of 59 pass (58 tests and the model self-test), among them the 14 tests of release 1.1, no listed miss | `make sim-short` in the release |
+| top-level testbench | 63 of 63 pass (62 tests and the model self-test), among them power_up_timer_state, reset_link_tx_trained, link_loss_issue_epoch and status_at_ring_wrap, which fail on a5225f7 | `make sim-short` in the release |
+| line coverage | 96.2% of RTL lines (3,503 of 3,640) | `make coverage` in the release |
 | netlist smoke test | spi_registers and short_frames pass on the synthesized netlist | `make netlist-smoke` in the release |
 | four-state run | no unknown control output for 23.5 us after reset, VERSION reads back | `make icarus` in the release |
-| Murphi models | link_protocol 18,204,680 states, link_protocol_drops 4,268,004 states with five drops of one slot in a row while an older piece is in flight, slot_pipeline 5,221,600 states, no error; link_protocol_gen1 and link_protocol_drops_old (the earlier generation rule) fail as expected | `make model` in the release |
-| generation after dropped requests | a dropped request uses no generation, so the 3-bit argument holds for any number of drops | link_protocol_drops in `make model` |
+| Murphi models | link_protocol 18,204,680 states, link_protocol_drops 4,268,004, slot_pipeline 5,221,600, no error; link_protocol_gen1 and link_protocol_drops_old fail as expected | `make model` in the release |
 | reference model unit tests, lint, pin check, packing | pass; 129 ports on their assumed sites, I/O standards and clock pins checked against the Trellis database, the PHYs not on the top side (known issue 13) | `make release` |
-| synthesis | 38,269 LUT4, 3,038 CCU2C, 798 LUT RAM, 41,444 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
-| planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint); rows 1, 2 and 5 gone with their reason, row 6 drawn | `make mutation` in the release |
+| synthesis | 38,356 LUT4, 3,043 CCU2C, 798 LUT RAM, 41,459 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
+| planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint) | `make mutation` in the release |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests |
-| CI | `bash .ci/run` on a fresh clone with an empty HOME: 68 passed, 0 failed, 55 min 12 s and 45 min 25 s on a host running the release 1.1 run (known issue 3) | b299220 and 0754bf0 |
+| CI | `bash .ci/run` passed on the CI host in 2,281 s at a5225f7 (known issue 3) | a5225f7 |
 
 ### Not met and open
 
 These are the known issues, each with its reason.
 
-1. Place and route meets every clock on one seed of four at both releases,
-   and not on the committed seed, so `make pnr`, the RGMII budget of the
-   committed seed and `make bitstream` from the committed seed fail. At
-   release 1.1 (b299220) seed 4 meets every clock; seeds 1 and 3 miss
-   clk_link_rx (143.88 and 134.26 MHz) on a path in the lane trainer's
-   delay search, from the tap count through the three-level end-of-sweep
-   decode to the centre-step register's enable (one net 3.77 ns over 20
-   rows), and seed 2 was still gaining overused wires when the one-hour
-   limit stopped it. At release 1.0 (b4db57e) seed 3 meets every clock
-   (clk_link_rx 162.68, clk_core 93.80 MHz) and seeds 1, 2 and 4 did not
-   finish routing. Four routed runs since af0bf28 (`runs/pnr-run10.md` to
-   `runs/pnr-run12.md` and the release 1.0 run) added a data register per
-   reorder RAM pair, split the payload CRC and the ECC into two stages,
-   registered the deskew handover, moved the event FIFO, rebuilt the
-   packetizer's swap decision and the request's holding register, and tried
-   register slices on the issue path. clk_link_rx went from 125.41 to
-   171.56 MHz on the best seed, and the worst paths moved from the reorder
-   write bus and the piece checks to the issue chain near column 90, where
-   the router fails to converge on some seeds, and at release 1.1 to the
-   trainer. No fix was tried for the trainer's decode.
-2. Release 1.1 has no image. The committed seed's golden routing misses
-   clk_link_rx, and on seed 4, whose golden routing meets every clock, the
-   update netlist's routing misses clk_link_rx (145.07 MHz) and port 3's
-   receive clock (123.15 MHz), so `make bitstream SEED=4` fails. The
-   release 1.0 images were packed after its run, at its commit and in its
-   build folder, from seed 3 (`make bitstream SEED=3`), not from the
-   committed seed.
-3. The CI time of this release is not known on a quiet host. `bash .ci/run`
-   took 55 min 12 s at b299220 on a host that was running the release 1.1
-   run at the same time; the last quiet figure, 18 min 49 s at 833d3a8, had
-   14 fewer top-level tests. The short set now runs 59 tests, the longest of
-   them 527 s in that loaded run, and each planted RTL fault runs the whole
-   set again, so `.ci/run` may take longer than the twenty minutes aimed at.
+1. Place and route meets every clock on one seed of four, not on the
+   committed seed, so `make pnr`, the RGMII budget of the committed seed and
+   `make bitstream` fail. At 03c0537 seed 4 meets (clk_core 90.72,
+   clk_link_rx 154.34 MHz); seeds 1, 2 and 3 were still gaining overused
+   wires at the one-hour limit. The router2 congestion maps put the overuse
+   in the lower left quarter, led by the error log's eight 91-bit entry
+   buses. Selecting each port's word in a kept unit (cc6c762) let five of
+   eight seeds converge, but none met every clock: the reorder slices' own
+   write registers lay up to 40 columns from their RAM pairs (clk_link_rx
+   97.84 to 126.09 MHz), so the release keeps the netlist that met on seed 4
+   (`runs/pnr-run13.md`). Holding those registers in boxes over their RAMs
+   stopped HeAP (known issue 11). Earlier releases met on one seed too
+   (seed 3 at b4db57e, seed 4 at b299220).
+2. There is no image of the mended design. The committed seed has no golden
+   routing; seed 4's golden routing meets, but its update routing did not
+   converge, and the update netlist's seed 1 misses clk_core (82.71 MHz).
+   `make bitstream` routes a seed that the limit stopped again, for up to
+   another hour; in the release run that second routing was stopped after
+   seven minutes. The release 1.0 images were packed from seed 3 at b4db57e.
+3. `bash .ci/run` took 2,281 s on the CI host at a5225f7, above the twenty
+   minutes aimed at. Since then the short set has four more tests, and each
+   planted RTL fault now stops at its first failing test; the CI time of
+   this commit was not measured.
 4. Port 4's receive clock pin E13 (an assumed board site) has no dedicated
    wire to a clock buffer in the Trellis database, so it reaches TDCC3
    through general routing (1.47 ns on the seeds judged). Its buffer is
@@ -197,3 +182,23 @@ These are the known issues, each with its reason.
     right side, all at 2.5 V. The specification gives no pin site, so every
     site of the pin plan (E13 included), the wiring of the reload pin to
     PROGRAMN and the VCCIO of banks 4, 6 and 8 are assumed board facts.
+14. The transmit gearing is never restarted (a restart moved the shelf
+    controller's word boundary), so after a loss of PLL lock the transmit
+    x2 cells rely on starting in step with the edge clock. Before 4d335b8 the
+    restart ran only at a link_tx soft reset, never at power-on.
+15. The epoch crosses to link_tx on two flip-flops per bit. A core reset
+    that ends within two link_tx cycles of a LINK_UP epoch word can give
+    that message a mix of the old and new epoch bits.
+16. The initiator obligation for commands longer than one block (at least
+    two open) is necessary, not sufficient: by the request engine chapter's
+    derivation two open commands reach line rate only with about 63 chunks
+    each, and the rate runs keep four 52-chunk commands open.
+17. The reference model checks a frame's length before its FCS, while the
+    MAC and the reference-model chapter take a bad FCS first, so the model
+    predicts RX_DROPPED where the design counts RX_FCS_ERRORS for a frame
+    outside 64 to 1,518 bytes with a bad FCS. No test sends such a frame.
+18. A random power-up state brings the design up in Verilator for only 12
+    of 20,000 seeds (counted at a5225f7): a flip-flop whose asynchronous
+    reset starts asserted keeps its drawn value until its first clock edge,
+    so Gray-pointer assertions fire. power_up_timer_state uses one clean
+    seed (7448).
