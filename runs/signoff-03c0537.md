@@ -39,7 +39,7 @@ runs recorded there. `git diff a5225f7 03c0537 -- constraints/` is empty.
     problem: nextpnr stopped after 3600 s for seed 1
 
 On seed 4 every crossing is within its bound, nextpnr reports no hold
-violation and the worst hold slack from the SDF is 0.33 ns or more on every
+violation and the worst hold slack from the SDF is 0.41 ns on every
 clock. Seeds 1, 2 and 3 were still gaining overused wires when the limit
 stopped them (the same netlist's runs in `pnr-run13.md` had 4,740 to 5,059
 after 76 to 96 iterations); the congestion maps put it in the lower left
