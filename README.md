@@ -172,8 +172,8 @@ These are the known issues, each with its reason.
     branch per choice of open commands that saw an offset write, so its cost
     grows exponentially with them (2.3 s with 16 such commands). The model
     predicts only the release 1.1 answer to a non-zero volume, which a
-    release 1.0 image rejects as MALFORMED. The remapped rate runs are not
-    part of the release 1.1 run, which predates them.
+    release 1.0 image rejects as MALFORMED. The remapped rate runs are part of
+    the 03c0537 run, not of the release 1.1 run.
 13. The board constraint that the PHYs sit on the top side at 2.5 V is not
     met. The Trellis database gives 72 user pins on the top side (banks 0
     and 1), and eight RGMII ports with MDC, MDIO and the PHY reset need 99.
