@@ -628,7 +628,7 @@ Golden and update images
 
 The configuration flash holds two images. The golden image is loaded at every
 power-up, and its next boot address is the update image, so a keyed write of
-RELOAD, which pulls PROGRAMN low, starts the update. The update image names
+RELOAD, which drives reload_n low, starts the update. The update image names
 the golden image as its next boot address, so a reload from it or a power
 cycle returns to golden. ``ecppack --bootaddr`` writes the address into the
 8-bit BOOTADDR word of tile EFB1_PICB1 (flash address bits 23 to 16) and sets

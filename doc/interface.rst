@@ -125,12 +125,17 @@ frame will find that status frame's entry free, because a command frame
 lasts 0.58 us on the wire with its preamble.
 
 A port reaches line rate only while its initiator keeps commands of the port
-open, 32 of them with single-block commands and at least two with longer
-ones, and hands the next command to its PHY within 0.5 us of the end of the
-status frame that closes one. This reply time is one of the delays that the
-host-latency allowance is derived from (Command parser and request engine,
-Host-latency allowance). Line rate is counted over the port's frames that
-start after the shelf controller has answered its first 64 reads.
+open, 32 of them with single-block commands, and hands the next command to its
+PHY within 0.5 us of the end of the status frame that closes one. This reply
+time is one of the delays that the host-latency allowance is derived from
+(Command parser and request engine, Host-latency allowance). With longer
+commands a port reaches line rate while at least 100 chunks (Read request) of
+its open commands have not reached the initiator, which keeps the 64 chunks
+after the sender's current one open, as the allowance assumes. Four open
+commands of 52 chunks (32 blocks of 512 bytes or four of 4,096), each replaced
+within 0.5 us of its status frame, keep at least 155. Line rate is counted
+over the port's frames that start after the shelf controller has answered its
+first 64 reads.
 
 Protection information
 ~~~~~~~~~~~~~~~~~~~~~~

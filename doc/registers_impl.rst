@@ -78,7 +78,7 @@ Ports
    * - reload_n
      - out
      - 1
-     - low for 1.46 us after the reload key, to PROGRAMN
+     - low for 1.46 us after the reload key
    * - mdc, mdio_out, mdio_oe, mdio_in
      - out, out, out, in
      - 1
@@ -428,10 +428,10 @@ PHY_RESET resets to 1, so the PHYs stay in reset until software clears bit 0.
 Reload and the golden image
 ---------------------------
 
-A write of 0x5AFEB007 to RELOAD drives reload_n low for 128 cycles (1.46 us).
-The board wires reload_n to PROGRAMN, and the device then reconfigures from
-the configuration flash. Any other value, a write to another address or a
-transaction that ends early has no effect.
+A write of 0x5AFEB007 to RELOAD drives reload_n low for 128 cycles (1.46 us),
+which makes the device reconfigure from the configuration flash through the
+pin's board wiring (Pins and banks). Any other value, a write to another
+address or a transaction that ends early has no effect.
 
 The flash holds two images. The golden image sits at address 0 and is loaded
 at every power-up. Its bitstream sets the next boot address to the update

@@ -439,6 +439,18 @@ chunk times before chunk n is needed. The host therefore has 32 x 2.616 us =
 83.7 us for its latency plus the return time of the window.
 Less the request direction (1.779 us, counted below) and the way back to the
 head (about 0.2 us), about 81.7 us is left for commands of several chunks.
+That figure assumes that chunk n+31 belongs to an open command when chunk n-33
+is consumed, so 64 chunks of open commands after the one that the PI engine
+consumes. At every chunk start the words of the port's queued entries and of the
+new chunk fit in the free words of its ring (PI engine and response framing,
+"Space and ordering"), so between the PI engine and the initiator a port holds
+at most the ring's 1,024 words, 8,192 bytes. A command of two blocks or more
+puts at least 256 bytes of them in each chunk (a strip command of two
+512-byte blocks, four chunks), so those bytes hold at most 32 chunks, 34 with
+the partial commands at both ends, the chunk being consumed included. 100
+chunks that have not reached the initiator therefore leave at least 66 after
+the one being consumed, which is the interface's condition for commands of more than one
+block.
 The RTL count is that of the commit that holds this text.
 
 Single-block commands are bound earlier, by the initiator's 32 open commands

@@ -221,7 +221,7 @@ module reg_unit
           default: ;
         endcase
 
-      // keyed reload, PROGRAMN held low for 128 cycles (1.46 us)
+      // keyed reload, reload_n held low for 128 cycles (1.46 us)
       if (spi_write && address == A_RELOAD && write_data == RELOAD_KEY) begin
         reload_n     <= 1'b0;
         reload_count <= 8'(RELOAD_LOW - 1);
