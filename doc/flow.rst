@@ -655,7 +655,9 @@ and each EBR with initial contents adds 2,318 bytes. With all 208 EBRs the
 image is 2,409,869 bytes, well inside the 4 MB slot, so the flash must hold at
 least 64 Mbit. The update image is a synthesis of its own with
 ``-G UPDATE_IMAGE=1`` on ``rrs_top``, routed with the committed seed, and the
-golden image is the committed seed of ``pnr``. ecppack runs without
+golden image is the committed seed of ``pnr``. The two netlists differ only in
+the INIT of the LUT behind VERSION bit 0 (Register unit, Ports), so that one
+seed places and routes both alike. ecppack runs without
 ``--freq`` and ``--spimode``, so the device reads the flash at its default
 master clock in standard SPI mode.
 

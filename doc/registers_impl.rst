@@ -54,10 +54,11 @@ Ports
      - in
      - 8 x port_stats_t, link_stats_t
      - one-cycle event pulses
-   * - errlog_valid, errlog_entry, errlog_ready
-     - in, in, out
-     - 8, 8 x errlog_t, 8
-     - one valid/ready stream per framer
+   * - errlog_valid, errlog_data, errlog_step, errlog_ready
+     - in, in, out, out
+     - 8, 8 x 32, 8, 8
+     - one valid/ready stream per framer, its words from the port's
+       ``errlog_port``
    * - offset_write, offset_index, offset_data
      - out
      - 1, 5, 32
@@ -89,8 +90,10 @@ Ports
      - low while PHY_RESET bit 0 is set
 
 The parameters BUILD_VERSION (VERSION bits 31 to 16, 0x0002 in release 1.1)
-and UPDATE_IMAGE (VERSION bit 0) are set when the image is built. The
-asynchronous inputs pass
+and UPDATE_IMAGE (VERSION bit 0) are set when the image is built. VERSION bit
+0 comes from one LUT4 instance whose INIT is all zeros or all ones, so the two
+images' netlists have the same cells and nets and differ in that INIT alone.
+The asynchronous inputs pass
 through ``cdc_sync``. The soft reset and retrain pulses come from SPI writes,
 which are more than 400 clk_core cycles apart at 10 MHz.
 
@@ -279,7 +282,11 @@ The log holds 64 entries of three 32-bit words in the lower half of a block
 RAM. A pointer steps through the framers' streams while the log is idle, so
 the grant is round-robin. An entry takes four cycles. Its words are written
 straight from the granted stream while ready is low, and ready is asserted in
-the cycle of the third word, which is the transfer. A stream whose valid
+the cycle of the third word, which is the transfer. Each port's
+``errlog_port``, in the top level beside its framer, registers the entry's
+first word and shifts the next one up when ``errlog_step`` is high in the first
+two word cycles, so 32 bits of each port reach the log and not the entry's
+91. A stream whose valid
 falls before then (its framer was reset) leaves nothing behind. ERRLOG_COUNT
 includes an entry once all three words are written. An entry offered to a
 full log is accepted, dropped and counted in ERRLOG_OVERFLOWS, which wraps at

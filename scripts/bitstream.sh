@@ -51,6 +51,18 @@ if cmp -s "$golden_run/rrs_top.config" "$update_run/rrs_top.config"; then
   fail "the update configuration is the golden one, UPDATE_IMAGE did not reach the build"
 fi
 
+# the two netlists differ only in the INIT of the LUT behind VERSION bit 0, so on one seed the
+# update configuration should be the golden one with that LUT's INIT word set to all ones
+golden_only=$(diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" | grep -c '^<' || true)
+update_only=$(diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" | grep -c '^>' || true)
+if [ "$golden_only" -eq 1 ] && [ "$update_only" -eq 1 ] && \
+   diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" | grep -q '^< word: SLICE[A-D]\.K[01]\.INIT 0\{16\}$' && \
+   diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" | grep -q '^> word: SLICE[A-D]\.K[01]\.INIT 1\{16\}$'; then
+  echo "the update configuration is the golden one but for one LUT INIT word, all ones (VERSION bit 0)"
+else
+  echo "the update configuration differs from the golden one in $golden_only and $update_only lines"
+fi
+
 # the golden image starts the update on a reload, the update returns to golden
 ecppack --input "$golden_run/rrs_top.config" --bit "$out/golden.bit" --bootaddr $update_address \
   2> "$out/golden.pack.log" || fail "ecppack golden"

@@ -32,4 +32,14 @@ module DP16KD #(
 );
 endmodule
 
+// The four-input LUT, instantiated for the one bit that tells the images apart.
+(* blackbox *)
+module LUT4 #(
+  parameter [15:0] INIT = 16'h0000
+) (
+  input  A, B, C, D,
+  output Z
+);
+endmodule
+
 `endif

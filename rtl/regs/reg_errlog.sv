@@ -4,9 +4,10 @@ module reg_errlog
   input  logic                clk,
   input  logic                rst,
 
-  input  logic [PORTS-1:0]    entry_valid,
-  input  errlog_t [PORTS-1:0] entry,
-  output logic [PORTS-1:0]    entry_ready,
+  input  logic [PORTS-1:0]       entry_valid,
+  input  logic [PORTS-1:0][31:0] entry_word,
+  output logic [PORTS-1:0]       entry_step,
+  output logic [PORTS-1:0]       entry_ready,
 
   input  logic                copy_valid,
   input  logic [5:0]          copy_address,
@@ -43,9 +44,10 @@ module reg_errlog
   } log_state_e;
 
   // the pointer steps through the ports while idle, which makes the grant round-robin. the
-  // words are written straight from the granted port while ready is low, since the framer
-  // holds its entry until the transfer in WORD2. a framer that drops valid early (its own
-  // reset) leaves no entry.
+  // words are written straight from the granted port's errlog_port while ready is low, since
+  // the framer holds its entry until the transfer in WORD2, and entry_step moves that port's
+  // next word up after WORD0 and WORD1. a framer that drops valid early (its own reset)
+  // leaves no entry.
   log_state_e       state;
   logic [PORTS-1:0] pointer;
   logic             drop;
@@ -55,16 +57,15 @@ module reg_errlog
   assign granted_valid = |(entry_valid & pointer);
   assign entry_ready   = state == WORD2 && !rst ? pointer : '0;
 
-  // one-hot select per port and word, which maps to far fewer LUTs than an indexed mux
-  logic [2:0][PORTS-1:0] word_select;
-  logic [31:0]           word_data;
+  // one-hot select of the granted port in the three word cycles, which maps to far fewer LUTs
+  // than an indexed mux
+  logic [PORTS-1:0] word_select;
+  logic [31:0]      word_data;
 
   logic [PORTS-1:0][31:0] port_word;
 
   for (genvar p = 0; p < PORTS; p++) begin : port_words
-    assign port_word[p] = ({5'd0, entry[p].port, entry[p].status, entry[p].cid} & {32{word_select[0][p]}}) |
-                          (entry[p].good_bytes & {32{word_select[1][p]}}) |
-                          (entry[p].detail & {32{word_select[2][p]}});
+    assign port_word[p] = entry_word[p] & {32{word_select[p]}};
   end
 
   always_comb begin
@@ -111,6 +112,7 @@ module reg_errlog
       write_enable <= 1'b0;
       commit       <= 1'b0;
       word_select  <= '0;
+      entry_step   <= '0;
     end else begin
       state        <= next_state;
       write_enable <= write_next;
@@ -119,9 +121,8 @@ module reg_errlog
       if (state == IDLE) drop <= next_count == 7'(ENTRIES);
       if (next_state == IDLE) pointer <= {pointer[PORTS-2:0], pointer[PORTS-1]};
 
-      word_select[0] <= next_state == WORD0 ? pointer : '0;
-      word_select[1] <= next_state == WORD1 ? pointer : '0;
-      word_select[2] <= next_state == WORD2 ? pointer : '0;
+      word_select <= next_state != IDLE ? pointer : '0;
+      entry_step  <= next_state == WORD0 || next_state == WORD1 ? pointer : '0;
 
       // an entry counts once its last word is in the memory
       if (state == WORD2 && granted_valid && drop) overflows <= overflows + 32'd1;

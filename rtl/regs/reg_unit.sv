@@ -35,7 +35,8 @@ module reg_unit
 
   // error log entries from the framers
   input  logic [PORTS-1:0]          errlog_valid,
-  input  errlog_t [PORTS-1:0]       errlog_entry,
+  input  logic [PORTS-1:0][31:0]    errlog_data,
+  output logic [PORTS-1:0]          errlog_step,
   output logic [PORTS-1:0]          errlog_ready,
 
   // offset writes to both engines, tag reports from each
@@ -338,7 +339,8 @@ module reg_unit
     .clk         (clk_core),
     .rst         (rst_core_por),
     .entry_valid (errlog_valid),
-    .entry       (errlog_entry),
+    .entry_word  (errlog_data),
+    .entry_step  (errlog_step),
     .entry_ready (errlog_ready),
     .copy_valid  (copy_valid),
     .copy_address(copy_address),
@@ -472,12 +474,26 @@ module reg_unit
       status_select[n] <= spi_read && port_page && port == 3'(n) && offset == P_PORT_STATUS;
   end
 
+  // VERSION bit 0 comes from one LUT whose INIT alone tells the images apart, so that the
+  // golden and update netlists have the same cells and nets, and one seed places and routes
+  // both alike
+  logic image_bit;
+
+`ifdef SYNTHESIS
+  (* keep *)
+  LUT4 #(.INIT(UPDATE_IMAGE ? 16'hFFFF : 16'h0000)) u_image_bit (
+    .A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0), .Z(image_bit)
+  );
+`else
+  assign image_bit = UPDATE_IMAGE;
+`endif
+
   logic [GLOBAL_READS-1:0][31:0] global_value;
   logic [31:0]                   plain_value;
 
   assign global_value = {
     DEVICE_ID,
-    {BUILD_VERSION, 15'd0, UPDATE_IMAGE},
+    {BUILD_VERSION, 15'd0, image_bit},
     32'(control),
     {15'd0, link_running, rx_running, 2'd0, epoch, link_up, lock_tx, lock_core, lock_link},
     32'(payload_size),

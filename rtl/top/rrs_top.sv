@@ -57,6 +57,8 @@ module rrs_top
   logic                   retrain;
   logic [PORTS-1:0]       errlog_valid;
   errlog_t [PORTS-1:0]    errlog_entry;
+  logic [PORTS-1:0][31:0] errlog_word;
+  logic [PORTS-1:0]       errlog_step;
   logic [PORTS-1:0]       errlog_ready;
   logic                   mdio_out;
   logic                   mdio_oe;
@@ -471,6 +473,13 @@ module rrs_top
         .errlog_ready  (errlog_ready[P])
       );
 
+      errlog_port u_errlog_port (
+        .clk   (clk_core),
+        .entry (errlog_entry[P]),
+        .step  (errlog_step[P]),
+        .word  (errlog_word[P])
+      );
+
       assign port_stats[P].guard_error       = guard_error[i];
       assign port_stats[P].ref_tag_error     = ref_tag_error[i];
       assign port_stats[P].app_tag_error     = app_tag_error[i];
@@ -518,7 +527,8 @@ module rrs_top
     .port_stats,
     .link_stats,
     .errlog_valid,
-    .errlog_entry,
+    .errlog_data      (errlog_word),
+    .errlog_step,
     .errlog_ready,
     .offset_write,
     .offset_index,

@@ -57,6 +57,13 @@ module reg_unit_tb;
   logic [PORTS-1:0]         errlog_valid = '0;
   errlog_t [PORTS-1:0]      errlog_entry = '0;
   logic [PORTS-1:0]         errlog_ready;
+  logic [PORTS-1:0][31:0]   errlog_word;
+  logic [PORTS-1:0]         errlog_step;
+
+  // each framer's entry reaches the unit through its errlog_port, as in the top level
+  for (genvar p = 0; p < PORTS; p++) begin : g_errlog_port
+    errlog_port u_port (.clk(clk), .entry(errlog_entry[p]), .step(errlog_step[p]), .word(errlog_word[p]));
+  end
   logic [11:0]              soft_reset;
   logic                     retrain;
   logic                     reload_n;
@@ -92,7 +99,8 @@ module reg_unit_tb;
     .port_stats       (port_stats),
     .link_stats       (link_stats),
     .errlog_valid     (errlog_valid),
-    .errlog_entry     (errlog_entry),
+    .errlog_data      (errlog_word),
+    .errlog_step      (errlog_step),
     .errlog_ready     (errlog_ready),
     .soft_reset       (soft_reset),
     .retrain          (retrain),
