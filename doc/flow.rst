@@ -41,8 +41,10 @@ Stages
    * - ``ooc``
      - ``scripts/ooc.sh``, ``nextpnr-ecp5 --out-of-context``
      - every unit meets its clock targets
-   * - ``synth-staged``, ``pnr-staged``
-     - ``scripts/stage.py`` around ``synth`` and ``pnr``
+   * - ``synth-staged``, ``pnr-staged``, ``update-synth-staged``,
+       ``update-pnr``
+     - ``scripts/stage.py`` around synthesis, ``scripts/pnr_stage.sh``
+       around each seed's routing
      - as ``synth`` and ``pnr``
 
 The rules of ``icarus``, ``netlist-smoke``, ``bitstream``, ``ooc`` and the
@@ -767,16 +769,20 @@ new file dates. ``scripts/stage.py`` therefore decides by content.
 ``stage.py check NAME FILE...`` exits 0 when the SHA-256 of every input and
 output, in order, and the tag match what ``stage.py record`` stored in
 ``build/stamps/NAME``, and 1 otherwise. ``synth-staged`` stamps the RTL, the
-cell library, ``SYNTH_DEFINES`` and the Yosys version. ``pnr-staged`` keeps
-one stamp per seed (``pnr-seedN``) of the netlist, the LPF, ``scripts/pnr.sh``,
-the floorplan script, the seed and the nextpnr version, with the routed
-configuration as output. A seed's stamp is recorded whenever nextpnr finishes
-normally, also when a clock misses and nextpnr exits with 1, so a failed
-timing verdict does not route the seed again. ``make pnr`` and ``make
-bitstream`` therefore reuse a routing whose inputs are unchanged, and ``make
-bitstream SEED=n`` routes only seed n when its stamp is missing. A matching
-stamp only touches the products, so that make's date rules see them as
-current.
+cell library, ``SYNTH_DEFINES`` and the Yosys version, and
+``update-synth-staged`` does the same for the update netlist.
+``scripts/pnr_stage.sh`` keeps one stamp per seed (``pnr-seedN``, and
+``update-pnr-seedN`` for the update netlist) of the netlist, the LPF,
+``scripts/pnr.sh``, the floorplan script, the seed and the nextpnr version. A
+seed's stamp is recorded whenever nextpnr finishes normally, with the routed
+configuration as output, also when a clock misses and nextpnr exits with 1, so
+a failed timing verdict does not route the seed again. A run stopped at the
+time limit gets a stamp with its ``failed`` note as output and the limit in
+its tag, so it is not routed again either until its inputs or the limit
+change. ``make pnr`` and ``make bitstream`` therefore reuse a routing whose
+inputs are unchanged, and ``make bitstream SEED=n`` routes only seed n when
+its stamp is missing. A matching stamp only touches the products, so that
+make's date rules see them as current.
 
 Not covered
 -----------

@@ -1,4 +1,4 @@
-.PHONY: icarus netlist-smoke bitstream ooc synth-staged pnr-staged update-pnr
+.PHONY: icarus netlist-smoke bitstream ooc synth-staged pnr-staged update-synth-staged update-pnr
 
 YOSYS_DATDIR := $(shell yosys-config --datdir)
 ECP5_SIM := $(YOSYS_DATDIR)/ecp5
@@ -111,15 +111,14 @@ $(UPDATE_BUILD)/synth/$(TOP).json: $(RTL)
 	  hierarchy -top $(TOP); setattr -mod -set keep_hierarchy 1 $(KEEP_SELECT); \
 	  synth_ecp5 -top $(TOP) -json $@; tee -o $(UPDATE_BUILD)/synth/stat.txt stat" > /dev/null
 
-$(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config: $(UPDATE_BUILD)/synth/$(TOP).json
-	scripts/pnr.sh $< $(LPF) $(@D) $(SEED)
-
-update-pnr: $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
+update-pnr: update-synth-staged
+	BUILD=$(BUILD) scripts/pnr_stage.sh $(UPDATE_BUILD)/synth/$(TOP).json $(LPF) $(UPDATE_BUILD)/pnr/seed$(SEED) \
+	  $(SEED) update-pnr-seed$(SEED)
 
 # the golden image is the committed seed's routing of pnr, which is only routed again when its
 # inputs change; each single run cannot pass the report's second-seed rule, so only its own
 # problems count
-bitstream: golden-staged $(UPDATE_BUILD)/pnr/seed$(SEED)/$(TOP).config
+bitstream: golden-staged update-pnr
 	@mkdir -p $(BUILD)/results
 	scripts/run_check.sh bitstream $(BUILD)/results -- \
 	  scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream $(SEED) $(LPF)
@@ -143,25 +142,25 @@ synth-staged:
 	  $(MAKE) --no-print-directory synth && BUILD=$(BUILD) scripts/stage.py record $(SYNTH_STAGE); \
 	fi
 
-# one stamp per seed, recorded when nextpnr finishes even if a clock misses (it then exits 1), so
-# that the report and the images do not route a seed again while its inputs are unchanged
-NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9.]*')
-PNR_SEED_STAGE = pnr-seed$$seed --tag "seed$$seed $(NEXTPNR_VERSION)" \
-  --output $(BUILD)/pnr/seed$$seed/$(TOP).config $(BUILD)/synth/$(TOP).json $(LPF) scripts/pnr.sh \
-  constraints/floorplan.py
+UPDATE_SYNTH_STAGE := update-synth --tag "UPDATE_IMAGE=1 $(SYNTH_DEFINES) $(KEEP_UNITS) $(shell yosys -V)" \
+  --output $(UPDATE_BUILD)/synth/$(TOP).json $(RTL) $(ECP5_CELLS)
 
+update-synth-staged:
+	if BUILD=$(BUILD) scripts/stage.py check $(UPDATE_SYNTH_STAGE); then \
+	  touch $(UPDATE_BUILD)/synth/$(TOP).json; \
+	else \
+	  rm -f $(UPDATE_BUILD)/synth/$(TOP).json; \
+	  $(MAKE) --no-print-directory $(UPDATE_BUILD)/synth/$(TOP).json && \
+	  BUILD=$(BUILD) scripts/stage.py record $(UPDATE_SYNTH_STAGE); \
+	fi
+
+# one stamp per seed (scripts/pnr_stage.sh), so that the report and the images do not route a
+# seed again while its inputs are unchanged, neither one that finished nor one stopped at the limit
 pnr-staged: synth-staged
 	@mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	  if BUILD=$(BUILD) scripts/stage.py check $(PNR_SEED_STAGE); then \
-	    echo "seed $$seed: routing is current"; \
-	    touch $(BUILD)/pnr/seed$$seed/$(TOP).config; \
-	  else \
-	    rm -f $(BUILD)/stamps/pnr-seed$$seed; \
-	    { scripts/pnr.sh $(BUILD)/synth/$(TOP).json $(LPF) $(BUILD)/pnr/seed$$seed $$seed; \
-	      ! grep -q 'Program finished normally' $(BUILD)/pnr/seed$$seed/nextpnr.log || \
-	      BUILD=$(BUILD) scripts/stage.py record $(PNR_SEED_STAGE); } & \
-	  fi; \
+	  BUILD=$(BUILD) scripts/pnr_stage.sh $(BUILD)/synth/$(TOP).json $(LPF) $(BUILD)/pnr/seed$$seed $$seed \
+	    pnr-seed$$seed & \
 	done; wait
 
 golden-staged: synth-staged

@@ -6,7 +6,8 @@ lpf=$2
 out=$3
 seed=$4
 mkdir -p "$out"
-rm -f "$out/failed" "$out/nextpnr.log"
+rm -f "$out/failed" "$out/nextpnr.log" "$out/rrs_top.config" "$out/report.json" "$out/routed.sdf" \
+  "$out/routed.json"
 
 # A seed whose router does not converge keeps climbing in overused wires for hours, so each
 # run is stopped after PNR_TIMEOUT seconds and counts as failed.
