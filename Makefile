@@ -6,8 +6,9 @@ BUILD ?= build
 TOP := rrs_top
 DEVICE := --85k --package CABGA554 --speed 8
 LPF := constraints/rrs.lpf
-SEED ?= 1
-SEEDS ?= $(SEED) 2 3 4
+# committed seed of the layout and the images, and the three others routed beside it
+SEED ?= 3
+SEEDS ?= $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
 
 # files that declare packages go first, rrs_pkg ahead of the rest
 PKG := rtl/common/rrs_pkg.sv $(filter-out rtl/common/rrs_pkg.sv,$(sort $(shell grep -l '^package' rtl/*/*.sv)))

@@ -124,9 +124,12 @@ bitstream: golden-staged update-pnr
 	  scripts/bitstream.sh $(BUILD)/pnr/seed$(SEED) $(UPDATE_BUILD)/pnr/seed$(SEED) $(BUILD)/bitstream $(SEED) $(LPF)
 
 # units alone, out of context, against clocks a third faster than the real ones
+# (seed 1, apart from the layout's committed seed)
+OOC_SEED ?= 1
+
 ooc:
 	@mkdir -p $(BUILD)/results
-	scripts/run_check.sh ooc $(BUILD)/results -- env SEED=$(SEED) scripts/ooc.sh $(BUILD)/ooc $(RTL)
+	scripts/run_check.sh ooc $(BUILD)/results -- env SEED=$(OOC_SEED) scripts/ooc.sh $(BUILD)/ooc $(RTL)
 
 # content-stamped stages
 # a build folder can outlive its checkout, and a fresh checkout has new dates, so these redo
