@@ -13,7 +13,8 @@ seed=${4:?$usage}
 stage=${5:?$usage}
 export BUILD=${BUILD:-build}
 
-version=$(nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9.]*')
+version=$(nextpnr-ecp5 --version 2>&1 | grep -o 'nextpnr-[0-9][0-9.]*' | head -n 1)
+[ -n "$version" ] || { echo "pnr_stage.sh: no nextpnr version found" >&2; exit 1; }
 limit=${PNR_TIMEOUT:-3600}
 inputs=("$netlist" "$lpf" scripts/pnr.sh constraints/floorplan.py)
 routed=(--tag "seed$seed $version" --output "$out/rrs_top.config")

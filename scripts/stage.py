@@ -41,6 +41,9 @@ def main():
     if not args.files:
         print(f"stage.py: stage {args.name} has no input files", file=sys.stderr)
         return 2
+    if "\n" in args.tag:
+        print(f"stage.py: the tag of {args.name} spans lines, so a stamp could never match it", file=sys.stderr)
+        return 2
     if "/" in args.name or args.name.startswith("."):
         print(f"stage.py: bad stage name {args.name}", file=sys.stderr)
         return 2
