@@ -53,11 +53,12 @@ fi
 
 # the two netlists differ only in the INIT of the LUT behind VERSION bit 0, so on one seed the
 # update configuration should be the golden one with that LUT's INIT word set to all ones
-golden_only=$(diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" | grep -c '^<' || true)
-update_only=$(diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" | grep -c '^>' || true)
+changes=$(diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" || true)
+golden_only=$(grep -c '^<' <<< "$changes" || true)
+update_only=$(grep -c '^>' <<< "$changes" || true)
 if [ "$golden_only" -eq 1 ] && [ "$update_only" -eq 1 ] && \
-   diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" | grep -q '^< word: SLICE[A-D]\.K[01]\.INIT 0\{16\}$' && \
-   diff "$golden_run/rrs_top.config" "$update_run/rrs_top.config" | grep -q '^> word: SLICE[A-D]\.K[01]\.INIT 1\{16\}$'; then
+   grep -q '^< word: SLICE[A-D]\.K[01]\.INIT 0\{16\}$' <<< "$changes" && \
+   grep -q '^> word: SLICE[A-D]\.K[01]\.INIT 1\{16\}$' <<< "$changes"; then
   echo "the update configuration is the golden one but for one LUT INIT word, all ones (VERSION bit 0)"
 else
   echo "the update configuration differs from the golden one in $golden_only and $update_only lines"
