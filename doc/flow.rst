@@ -149,7 +149,8 @@ report after routing in its ``nextpnr.log``, on its ``report.json`` and on the
 reaches its frequency in the clock plan, every clock has a positive worst hold
 slack and every cross-domain delay is within the bound of its clock pair.
 ``make pnr`` passes when the committed seed and at least one other seed are
-met. A figure that is missing or cannot be parsed fails the seed, and so does
+met. The committed seed is ``SEED`` in the Makefile, 3, and ``SEEDS`` adds
+the first three others of 1 to 5, so seeds 3, 1, 2 and 4 are routed. A figure that is missing or cannot be parsed fails the seed, and so does
 a clock pair that has no bound. Each run of nextpnr is stopped after
 ``PNR_TIMEOUT`` seconds (3,600 by default), because a seed whose router does
 not converge keeps gaining overused wires for hours. A stopped seed has no
@@ -659,7 +660,9 @@ least 64 Mbit. The update image is a synthesis of its own with
 ``-G UPDATE_IMAGE=1`` on ``rrs_top``, routed with the committed seed, and the
 golden image is the committed seed of ``pnr``. The two netlists differ only in
 the INIT of the LUT behind VERSION bit 0 (Register unit, Ports), so that one
-seed places and routes both alike. ecppack runs without
+seed places and routes both alike. On seed 3 of 63b3fc6 the two
+configurations differed in that LUT's INIT word alone, and
+``scripts/bitstream.sh`` says whether that holds. ecppack runs without
 ``--freq`` and ``--spimode``, so the device reads the flash at its default
 master clock in standard SPI mode.
 
@@ -807,5 +810,6 @@ Not covered
 * The boot addresses are checked in the bitstream. Loading, reload and
   fallback on a device are not.
 * That ``UPDATE_IMAGE`` reached the update image is inferred from its
-  configuration differing from the golden one. VERSION is not read back
-  from the update netlist.
+  configuration differing from the golden one, and ``bitstream.sh`` names
+  the differing INIT word without failing on other differences. VERSION is
+  not read back from the update netlist.

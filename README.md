@@ -56,93 +56,89 @@ Debian's rumur. `build/` holds every product and is never committed.
 ## Status
 
 The figures below come from `make release` on a fresh clone of commit
-03c0537 (`runs/signoff-03c0537.md`) unless a row names another run. That
-commit mends four faults of release 1.1 (tables without defined contents
-after power-on, TRAIN_REQ and a gearing restart at a link_tx reset, issue
-slices that kept requests through a link loss, a sent position of zero at a
-transmit reset) and makes `make bitstream` judge the RGMII budget of both
-images. The run passed 78 verdicts and failed 3 (pnr, rgmii-budget,
-bitstream), all because only seed 4 of four meets every clock and the
-committed seed 1 did not finish routing. Release 1.1 was run at b299220
-(`runs/release-1.1.md`) and release 1.0 at b4db57e (`runs/release-1.0.md`).
-VERSION still reads 0x0002. The placement picture (`runs/placement.png`)
-shows seed 4 of the 03c0537 run.
+63b3fc6 (`runs/signoff-63b3fc6.md`) unless a row names another run. That
+commit sends each port's error-log entry to the register unit as 32-bit
+words from beside its framer, takes VERSION bit 0 from one LUT so that the
+golden and update netlists differ in that LUT's INIT alone, and commits
+seed 3 for the layout. The run passed 80 verdicts and failed 1 (pnr): the
+committed seed 3 meets every clock and hold, no second seed of four does.
+Its model verdict passed only on a second run of that stage, after rumur
+was installed on the machine. Both images were packed. The commits after
+63b3fc6 change the flow scripts (stamps of the routing runs, the image
+comparison) and records, not the RTL. Earlier release runs: 03c0537
+(`runs/signoff-03c0537.md`), release 1.1 at b299220 (`runs/release-1.1.md`)
+and release 1.0 at b4db57e (`runs/release-1.0.md`). VERSION still reads
+0x0002. The placement picture (`runs/placement.png`) shows seed 3 of the
+63b3fc6 run.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| specification, interface, review table | `doc/`, 23 release 1.0 review rows and 10 release 1.1 rows, each with its test or run | 03c0537 |
-| every clock and hold on one seed | seed 4: clk_core 90.72, clk_link_rx 154.34, clk_link_tx 166.20, clk_tx 156.30, rgmii_rxc 159.11 MHz or more, worst hold slack 0.41 ns on every clock, every crossing within its bound | `make release` at 03c0537 |
+| specification, interface, review table | `doc/`, 23 release 1.0 review rows and 10 release 1.1 rows, each with its test or run | 63b3fc6 |
+| every clock and hold on the committed seed | seed 3: clk_core 96.84, clk_link_rx 154.94, clk_link_tx 177.90, clk_tx 163.85, rgmii_rxc 167.53 MHz or more, worst hold slack 0.33 ns (clk_core) and 0.41 ns on every other clock, every crossing within its bound | `make release` at 63b3fc6 |
 | hold shown | worst hold slack per clock from the SDF; the report check fails on a nextpnr hold line, a missing SDF, a clock without a figure, a late capture clock and a stopped run | `make release`, `make test` |
-| RGMII receive budget | every port meets on seed 4, 0.58 ns setup and 0.38 to 0.48 ns hold margin, port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed; `make bitstream` now also judges the update routing and refused a missing one and a planted zero-tap port 4 | `make release` at 03c0537, `runs/pnr-run13.md` |
-| release 1.0 images | `make bitstream SEED=3` at b4db57e packed both images, boot addresses 0x400000 (golden) and 0x000000 (update) | the release 1.0 build |
+| RGMII receive budget | every port meets on seed 3, golden and update routing, 0.58 ns setup and 0.38 to 0.48 ns hold margin, port 4 through its 88-tap input delay; PHY, board, tap and IDDR figures assumed; `make bitstream` refused a missing update routing and a planted zero-tap port 4 | `make release` at 63b3fc6, `runs/pnr-run13.md` |
+| images | golden and update images packed from seed 3, 2,266,153 bytes each, boot addresses 0x400000 (golden) and 0x000000 (update); the two configurations differ in the INIT word of the VERSION bit 0 LUT only | `make release` at 63b3fc6, `scripts/bitstream.sh` at 3eeea00 on its routings |
 | units alone, out of context | 13 of 13 unit clocks a third faster than their clock (116.7 MHz core, 166.7 MHz MAC, 200 MHz link); request engine 128.29, every other unit 143.3 to 335.8 MHz | `make ooc` in the release |
 | PI engine and register unit budgets | PI engine 2,979 to 3,203 logic cells (+7.5%), register unit 2,476 to 2,703 (+9.2%), no block RAM added | `runs/budget-1.1.md`, at b4db57e and b2f4d2d |
 | line rate | 19 of 19 runs hold at least 99.75% of line rate on every port after the first window: each mode with 512- and 4,096-byte blocks in four open commands of 52 chunks per port, which meet the interface's condition for longer commands (at least 100 chunks not yet at the initiator), single-block commands with 32 open, remapped offsets on every volume, and the edge runs at the 68.0 us allowance | `make rate` in the release |
 | host-latency allowance | 68.0 us, from the derived worst case of the framing part (11.90 us) and the measured way to the engine | request engine chapter, `runs/rate-run3.md` |
 | top-level testbench | 63 of 63 pass (62 tests and the model self-test), among them power_up_timer_state, reset_link_tx_trained, link_loss_issue_epoch and status_at_ring_wrap, which fail on a5225f7 | `make sim-short` in the release |
-| line coverage | 96.2% of RTL lines (3,503 of 3,640) | `make coverage` in the release |
+| line coverage | 96.2% of RTL lines (3,507 of 3,644) | `make coverage` in the release |
 | netlist smoke test | spi_registers and short_frames pass on the synthesized netlist | `make netlist-smoke` in the release |
 | four-state run | no unknown control output for 23.5 us after reset, VERSION reads back | `make icarus` in the release |
-| Murphi models | link_protocol 18,204,680 states, link_protocol_drops 4,268,004, slot_pipeline 5,221,600, no error; link_protocol_gen1 and link_protocol_drops_old fail as expected | `make model` in the release |
-| reference model unit tests, lint, pin check, packing | pass; 129 ports on their assumed sites, I/O standards and clock pins checked against the Trellis database, the PHYs not on the top side (known issue 13) | `make release` |
-| synthesis | 38,356 LUT4, 3,043 CCU2C, 798 LUT RAM, 41,459 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
+| Murphi models | link_protocol 18,204,680 states, link_protocol_drops 4,268,004, slot_pipeline 5,221,600, no error; link_protocol_gen1 and link_protocol_drops_old fail as expected | `make model-check` in the release tree, second run (rumur installed) |
+| reference model unit tests, lint, pin check, packing | pass; 129 ports on their assumed sites, I/O standards and clock pins checked against the Trellis database, the PHYs not on the top side (known issue 12) | `make release` |
+| synthesis | 38,136 LUT4, 3,043 CCU2C, 798 LUT RAM, 42,219 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
 | planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint) | `make mutation` in the release |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests |
-| CI | `bash .ci/run` passed on the CI host in 2,281 s at a5225f7 (known issue 3) | a5225f7 |
+| CI | `bash .ci/run` passed on the CI host in 511 s at f8eeb6d | f8eeb6d |
 
 ### Not met and open
 
 These are the known issues, each with its reason.
 
-1. Place and route meets every clock on one seed of four, not on the
-   committed seed, so `make pnr`, the RGMII budget of the committed seed and
-   `make bitstream` fail. At 03c0537 seed 4 meets (clk_core 90.72,
-   clk_link_rx 154.34 MHz); seeds 1, 2 and 3 were still gaining overused
-   wires at the one-hour limit. The router2 congestion maps put the overuse
-   in the lower left quarter, led by the error log's eight 91-bit entry
-   buses. Selecting each port's word in a kept unit (cc6c762) let five of
-   eight seeds converge, but none met every clock: the reorder slices' own
-   write registers lay up to 40 columns from their RAM pairs (clk_link_rx
-   97.84 to 126.09 MHz), so the release keeps the netlist that met on seed 4
-   (`runs/pnr-run13.md`). Holding those registers in boxes over their RAMs
-   stopped HeAP (known issue 11). Earlier releases met on one seed too
-   (seed 3 at b4db57e, seed 4 at b299220).
-2. There is no image of the mended design. The committed seed has no golden
-   routing; seed 4's golden routing meets, but its update routing did not
-   converge, and the update netlist's seed 1 misses clk_core (82.71 MHz).
-   `make bitstream` routes a seed that the limit stopped again, for up to
-   another hour; in the release run that second routing was stopped after
-   seven minutes. The release 1.0 images were packed from seed 3 at b4db57e.
-3. `bash .ci/run` took 2,281 s on the CI host at a5225f7, above the twenty
-   minutes aimed at. Since then the short set has four more tests, and each
-   planted RTL fault now stops at its first failing test; the CI time of
-   this commit was not measured.
-4. Port 4's receive clock pin E13 (an assumed board site) has no dedicated
+1. Place and route meets every clock and hold on the committed seed 3 but
+   on no second seed of four, so `make pnr` fails. In the 63b3fc6 release
+   seeds 1 and 2 were still gaining overused wires at the one-hour limit
+   and seed 4 routed at clk_core 72.14 and clk_link_rx 123.08 MHz. Of eight
+   seeds of the same netlist six converged and one met
+   (`runs/pnr-run14.md`), against one of four converging at 2b3da5b: the
+   error log's 91-bit entry buses, first in the congestion maps, are now
+   32-bit words. The misses left are single nets that detour in the lower
+   left quarter, where the link receiver and engine 0's reorder slices sit
+   (reorder slice write data, the piece hold enable, an engine CRC, a slice
+   RAM output). Holding the slices' write registers in boxes over their
+   RAMs stopped HeAP (known issue 10). Earlier releases met on one seed too
+   (seed 3 at b4db57e, seed 4 at b299220 and at 03c0537).
+2. The images have been packed and read back, never loaded on a device.
+   Reload, fallback and the VERSION bit of the update image are checked in
+   the configuration only.
+3. Port 4's receive clock pin E13 (an assumed board site) has no dedicated
    wire to a clock buffer in the Trellis database, so it reaches TDCC3
    through general routing (1.47 ns on the seeds judged). Its buffer is
    fixed there by the floorplan and its data carry 49 more input-delay taps.
    The tap size (25 ps), the PHY, board and IDDRX1F figures are assumed, and
    the budget holds only for the route it was derived for.
-5. A rejection status dropped at a link loss is sent again only after the
+4. A rejection status dropped at a link loss is sent again only after the
    accepted commands' PATH_DOWN statuses (57.9 us after the loss in
    rejection_behind_frame). A port keeps at most 24 rejections, and a 25th
    is dropped without a status.
-6. Resources against the estimates: the request engine takes 5,660 logic
+5. Resources against the estimates: the request engine takes 5,660 logic
    cells and 8 EBRs out of context with its table of sent generations,
    against 2,500 LUTs and 4 EBRs, the packetizer 2,560 against 1,500, each
    framer about 1,600 with its rejection table, and the design 146 EBRs
    against the specification's 132 (the TX frame buffers need 8 KB each,
    derived in the overview chapter).
-7. The host-latency allowance (68.0 us) takes the framing part as derived,
+6. The host-latency allowance (68.0 us) takes the framing part as derived,
    but the way from the command frame to the engine's intake is still the
    longest seen in the edge runs, not a bound. The output FIFO's worst case,
    which dominates the derivation, was never produced in a run, the
    allowance check was not seen to fail at 68.0 us, and the probe that
    times a command matches it by time. The table_window test does not check
    the log's entries past 64.
-8. The Murphi slot model leaves out the request queue, its room rule and the
+7. The Murphi slot model leaves out the request queue, its room rule and the
    lap and builder checks. Dropped requests are modelled only in the
    host-link model's drop runs, with one slot and neither link loss nor core
    reset, and no top-level test drops requests of one slot in a row,
@@ -150,19 +146,19 @@ These are the known issues, each with its reason.
    abort reaches it. A read that a core reset flushes after it has left the
    engine keeps its generation, and only timing keeps four such flushes out
    of the 3-bit argument.
-9. Registering the head handshake slowed the request engine out of context
+8. Registering the head handshake slowed the request engine out of context
    from 131.0 to 122.7 MHz (seed 1), and its chunk and queue logic now has
    9-level paths. The framer's intake relies on the packetizer's op order,
    which the engine testbench asserts.
-10. The block RAM model in Verilator can see assignments that a testbench
+9. The block RAM model in Verilator can see assignments that a testbench
     task makes at the same clock edge, so the MAC and link benches drive
     those inputs 1 ns after the edge.
-11. Region constraints on the logic could not be used. HeAP stopped with no
+10. Region constraints on the logic could not be used. HeAP stopped with no
     legal site for a wide-multiplexer or LUT-RAM cell both with each
     engine's half of the die as a region and with a column band per port.
     The floorplan therefore fixes only the block RAM sites and port 4's
     clock buffer.
-12. Release 1.1 limits. The register unit is within its tenth by 20 logic
+11. Release 1.1 limits. The register unit is within its tenth by 20 logic
     cells, and its flip-flops grew by 41% (report queues of four stages per
     engine). Tag reports of one engine two cycles apart are allowed but the
     engine testbench never produced them (three was the closest). The
@@ -174,7 +170,7 @@ These are the known issues, each with its reason.
     predicts only the release 1.1 answer to a non-zero volume, which a
     release 1.0 image rejects as MALFORMED. The remapped rate runs are part of
     the 03c0537 run, not of the release 1.1 run.
-13. The board constraint that the PHYs sit on the top side at 2.5 V is not
+12. The board constraint that the PHYs sit on the top side at 2.5 V is not
     met. The Trellis database gives 72 user pins on the top side (banks 0
     and 1), and eight RGMII ports with MDC, MDIO and the PHY reset need 99.
     The pin plan places ports 0 and 1 in bank 7 on the left side, ports 2 to
@@ -182,18 +178,18 @@ These are the known issues, each with its reason.
     right side, all at 2.5 V. The specification gives no pin site, so every
     site of the pin plan (E13 included), the wiring of the reload pin to
     PROGRAMN and the VCCIO of banks 4, 6 and 8 are assumed board facts.
-14. The transmit gearing is never restarted (a restart moved the shelf
+13. The transmit gearing is never restarted (a restart moved the shelf
     controller's word boundary), so after a loss of PLL lock the transmit
     x2 cells rely on starting in step with the edge clock. Before 4d335b8 the
     restart ran only at a link_tx soft reset, never at power-on.
-15. The epoch crosses to link_tx on two flip-flops per bit. A core reset
+14. The epoch crosses to link_tx on two flip-flops per bit. A core reset
     that ends within two link_tx cycles of a LINK_UP epoch word can give
     that message a mix of the old and new epoch bits.
-16. The reference model checks a frame's length before its FCS, while the
+15. The reference model checks a frame's length before its FCS, while the
     MAC and the reference-model chapter take a bad FCS first, so the model
     predicts RX_DROPPED where the design counts RX_FCS_ERRORS for a frame
     outside 64 to 1,518 bytes with a bad FCS. No test sends such a frame.
-17. A random power-up state brings the design up in Verilator for only 12
+16. A random power-up state brings the design up in Verilator for only 12
     of 20,000 seeds (counted at a5225f7): a flip-flop whose asynchronous
     reset starts asserted keeps its drawn value until its first clock edge,
     so Gray-pointer assertions fire. power_up_timer_state uses one clean
