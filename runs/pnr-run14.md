@@ -83,3 +83,27 @@ into each run's `failed` note. Every log ends with "Program finished
 normally"; the notes were replaced from the logs (seed 3 has no errors,
 seeds 4 to 8 report their missed clocks as errors, which makes nextpnr
 exit with 1) before the report above was made.
+
+## Congestion of seed 4 at 63b3fc6
+
+Seed 4 of the 63b3fc6 netlist (the release's `build/synth/rrs_top.json`)
+was routed once more outside the flow with `--router2-heatmap`, the other
+options as in `scripts/pnr.sh`. It converged after 124 iterations with the
+release's figures (clk_core 72.14, clk_link_rx 123.08 MHz). Overused wires by net, grouped by name,
+with the bit indices dropped:
+
+    iteration 10: 4,554
+      717 g_slice[].u_slice.pair_data[]      252 g_slice[].u_slice.g_pair[].pair_write_data[]
+      232 g_slice[].u_slice.write_data[]     185 g_slice[].u_slice.rd_data
+      144 u_regs.counters.pending[]          137 u_regs.counters.block_pick
+    iteration 30: 388, led by pair_data[] (88)
+    iteration 60: 72, led by pair_data[] (19)
+
+By coordinate, 2,576 of the 4,542 overused wires at iteration 10 lie in
+columns 32 to 95 and rows 48 to 95, the band of the reorder slices' RAM
+rows. The error log no longer appears among the leading nets. The reorder
+slices now lead: each slice brings its five RAM pairs' 72-bit outputs to
+one read multiplexer (`pair_data`, 360 bits per slice) and its write bus
+to five pair registers. Splitting that read multiplexer with a register
+stage beside the pairs is the next change that these maps point to. It is
+not made here.
