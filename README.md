@@ -110,9 +110,10 @@ These are the known issues, each with its reason.
    half, where the link receiver and the reorder slices sit (reorder slice
    write data, the piece hold enable, an engine CRC, a slice RAM output),
    and the congestion maps of seed 4 now put the reorder slices' read
-   multiplexers (five 72-bit RAM pair outputs each) first. Holding the slices' write registers in boxes over their
-   RAMs stopped HeAP (known issue 10). Earlier releases met on one seed too
-   (seed 3 at b4db57e, seed 4 at b299220 and at 03c0537).
+   multiplexers (five 72-bit RAM pair outputs each) first. Holding the
+   slices' write registers in boxes over their RAMs stopped HeAP (known
+   issue 10). Earlier releases met on one seed too (seed 3 at b4db57e,
+   seed 4 at b299220 and at 03c0537).
 2. The images have been packed and read back, never loaded on a device.
    Reload, fallback and the VERSION bit of the update image are checked in
    the configuration only.
