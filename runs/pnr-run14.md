@@ -19,8 +19,8 @@ nextpnr placed 51,639 of 83,640 TRELLIS_COMB cells (seed 3 report).
 
 | Seed | router2 iterations | overused wires at the end | router time |
 |---|---|---|---|
-| 1 | 515 | 1,928, rising | stopped after about 46 min |
-| 2 | 383 | 3,279, rising | stopped after about 46 min |
+| 1 | 515 | 1,928, rising | stopped at about 46 min |
+| 2 | 383 | 3,279, rising | stopped at about 46 min |
 | 3 | 112 | 0 | 510 s |
 | 4 | 137 | 0 | 498 s |
 | 5 | 98 | 0 | 466 s |
@@ -29,8 +29,8 @@ nextpnr placed 51,639 of 83,640 TRELLIS_COMB cells (seed 3 report).
 | 8 | 163 | 0 | 661 s |
 
 Six of eight seeds converged, against one of four at 2b3da5b and five of
-eight with the kept-unit selection of cc6c762. Seeds 1 and 2 were stopped
-by hand once the release run was to start.
+eight with the kept-unit selection of cc6c762. Seeds 1 and 2 were stopped at about 46 minutes, with their overuse
+rising, to free the cores for the release run.
 
 ## Timing after routing (MHz)
 
