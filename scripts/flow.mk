@@ -137,25 +137,23 @@ ooc:
 SYNTH_STAGE := synth --tag "$(SYNTH_DEFINES) $(KEEP_UNITS) $(shell yosys -V)" --output $(BUILD)/synth/$(TOP).json \
   $(RTL) $(ECP5_CELLS)
 
-synth-staged:
-	if BUILD=$(BUILD) scripts/stage.py check $(SYNTH_STAGE); then \
-	  touch $(BUILD)/synth/$(TOP).json; \
+# $(call staged,STAGE,PRODUCT,TARGET): touch PRODUCT when the stamp of STAGE matches, else remove
+# it, make TARGET and record the stamp
+staged = if BUILD=$(BUILD) scripts/stage.py check $(1); then \
+	  touch $(2); \
 	else \
-	  rm -f $(BUILD)/synth/$(TOP).json; \
-	  $(MAKE) --no-print-directory synth && BUILD=$(BUILD) scripts/stage.py record $(SYNTH_STAGE); \
+	  rm -f $(2); \
+	  $(MAKE) --no-print-directory $(3) && BUILD=$(BUILD) scripts/stage.py record $(1); \
 	fi
+
+synth-staged:
+	$(call staged,$(SYNTH_STAGE),$(BUILD)/synth/$(TOP).json,synth)
 
 UPDATE_SYNTH_STAGE := update-synth --tag "UPDATE_IMAGE=1 $(SYNTH_DEFINES) $(KEEP_UNITS) $(shell yosys -V)" \
   --output $(UPDATE_BUILD)/synth/$(TOP).json $(RTL) $(ECP5_CELLS)
 
 update-synth-staged:
-	if BUILD=$(BUILD) scripts/stage.py check $(UPDATE_SYNTH_STAGE); then \
-	  touch $(UPDATE_BUILD)/synth/$(TOP).json; \
-	else \
-	  rm -f $(UPDATE_BUILD)/synth/$(TOP).json; \
-	  $(MAKE) --no-print-directory $(UPDATE_BUILD)/synth/$(TOP).json && \
-	  BUILD=$(BUILD) scripts/stage.py record $(UPDATE_SYNTH_STAGE); \
-	fi
+	$(call staged,$(UPDATE_SYNTH_STAGE),$(UPDATE_BUILD)/synth/$(TOP).json,$(UPDATE_BUILD)/synth/$(TOP).json)
 
 # one stamp per seed (scripts/pnr_stage.sh), so that the report and the images do not route a
 # seed again while its inputs are unchanged, neither one that finished nor one stopped at the limit

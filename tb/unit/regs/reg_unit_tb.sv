@@ -59,11 +59,6 @@ module reg_unit_tb;
   logic [PORTS-1:0]         errlog_ready;
   logic [PORTS-1:0][31:0]   errlog_word;
   logic [PORTS-1:0]         errlog_step;
-
-  // each framer's entry reaches the unit through its errlog_port, as in the top level
-  for (genvar p = 0; p < PORTS; p++) begin : g_errlog_port
-    errlog_port u_port (.clk(clk), .entry(errlog_entry[p]), .step(errlog_step[p]), .word(errlog_word[p]));
-  end
   logic [11:0]              soft_reset;
   logic                     retrain;
   logic                     reload_n;
@@ -77,6 +72,11 @@ module reg_unit_tb;
   initial begin
     tag_report[0] = '0;
     tag_report[1] = '0;
+  end
+
+  // each framer's entry reaches the unit through its errlog_port, as in the top level
+  for (genvar p = 0; p < PORTS; p++) begin : g_errlog_port
+    errlog_port u_port (.clk(clk), .entry(errlog_entry[p]), .step(errlog_step[p]), .word(errlog_word[p]));
   end
 
   reg_unit #(.UPDATE_IMAGE(1'b1)) dut (
