@@ -522,7 +522,8 @@ random phase to the core clock. The testbench checks the following:
   withdrawn before and in their transfer cycle,
 * MDIO writes and reads against a PHY model that answers 300 ns after MDC,
   with checks of the MDC period, high and low times, setup and hold and bus
-  contention,
+  contention, and reads whose bit 15 differs from bit 0 of the read before,
+  so that a shift that starts a bit late is seen,
 * the offsets: zero after power-on, every one written and read back, writes
   beside the offset page, the bus write of each SPI write and its time after
   the last SCK edge, the sweep against an engine model that starts from
@@ -542,7 +543,7 @@ random phase to the core clock. The testbench checks the following:
 
 It runs with random initial values in every flop and memory, on seeds 1 to 4,
 and again with the metastability model of ``cdc_sync``. A script plants
-fifteen faults in copies of the RTL and requires the testbench to fail on
+sixteen faults in copies of the RTL and requires the testbench to fail on
 each.
 A shorter pause around an inserted counter read was tried as a fault and is
 equivalent, for the reason given under Statistics counters. A four-state run

@@ -66,6 +66,22 @@ Models on the pins
        rising SCK edge itself, a whole period after the slave moved it, the
        latest point that the interface allows. Transactions can be ended
        early.
+   * - MDIO PHYs
+     - ``mdc`` (taken), ``mdio`` (pulled low, board pull-up)
+     - Clause 22 PHYs at the addresses that a test gives, answering only
+       while ``phy_reset_n`` is high. Each bit is read at the rising MDC
+       edge. A write to a PHY's address is stored. A read of it is
+       answered by pulling the line low for the second turnaround bit and
+       each zero data bit, 300 ns after the rising MDC edge, the latest
+       that the register chapter allows. A read of an address without a PHY
+       leaves the line to the pull-up. Fails on an MDC period below 400 ns,
+       a high or low time below 160 ns, an MDIO change that the master makes
+       less than 10 ns before or after a rising MDC edge, a preamble below
+       32 ones, an opcode other than read or write, a write turnaround other
+       than 10, a low line in a read's first turnaround bit, and, where the
+       test asks, MDC edges outside the 64 of each frame. The pins do not
+       show the master's output enable, so driving against the PHY is
+       checked only in the register unit's testbench.
    * - Reset probes
      - ``rst_rx``, ``rst_tx``, ``rst_core``, ``rst_link_rx``,
        ``rst_link_tx`` inside ``rrs_top``
@@ -185,10 +201,14 @@ Tests
      - the pin models against each other without the design: PHY into
        receiver, shelf controller against a small link end, SPI master
        against an oversampling slave, and once against a slave whose MISO
-       is late
+       is late, MDIO PHYs against a master written there, and once against
+       each of eight planted master faults (fast MDC, MDIO 5 ns before and
+       after the rising edge, 31 preamble ones, opcode 11, write turnaround
+       11, a read turnaround driven low, an MDC pulse after each frame)
      - frames come back whole, TX_ER reported, pieces cover every read
        once with the model's data, window rule, one reissue and one stale
-       piece, register round trip, the late slave must fail
+       piece, register round trip, MDIO frames decoded and read data
+       returned, the late slave and every planted MDIO fault must fail
    * - short_frames
      - P = 256, minimum-size commands back to back on every port, every
        mode, one block each
@@ -350,6 +370,17 @@ Tests
    * - reload_key
      - wrong keys, then the key
      - ``reload_n`` low once for 1 us
+   * - mdio_frames
+     - MDIO_COMMAND: a write to PHY 9, a second write while it is busy, then
+       reads of 0x8001 and 0x7FFE from PHY 5, of address 17 where no PHY
+       answers, and of the written register. Every data bit is read as one
+       and as zero, and bit 15 of each read differs from bit 0 of the read
+       before it.
+     - MDIO_STATUS busy after each start and clear within 40 reads (about
+       230 us), the read data, bits 30 to 16 zero, MDIO_COMMAND read back,
+       the write while busy ignored, each frame's opcode, PHY, register and
+       write data on the line, the MDIO PHYs' timing checks, no MDC edge
+       outside a frame
    * - remap_strip, remap_pass
      - non-zero offsets on volumes 0, 5, 17 and 31, host tags stored under
        them, both engines, 512- and 4,096-byte blocks
@@ -594,7 +625,8 @@ kept in ``build/tb/logs``.
 Not covered
 -----------
 
-* MDIO and the PHY reset timing beyond the level of ``phy_reset_n``.
+* The PHY reset timing beyond the level of ``phy_reset_n``, and MDIO
+  contention at the pins (see the MDIO PHYs above).
 * ECC errors in the reorder RAM, which cannot be caused from the pins, and
   the ECC status.
 * The fullness of the TX frame buffers at a link loss is inferred from the

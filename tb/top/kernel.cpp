@@ -44,7 +44,8 @@ void Kernel::step() {
     before_ = pins_;
     device_.eval(pins_, now_);
     ++evaluations_;
-    for (auto& observer : observers_) observer(before_);
+    for (auto& observer : observers_)
+      if (observer) observer(before_);
   }
 
   Time next = device_.next_event();
@@ -65,7 +66,8 @@ void Kernel::step() {
 
   device_.eval(pins_, now_);
   ++evaluations_;
-  for (auto& observer : observers_) observer(before_);
+  for (auto& observer : observers_)
+    if (observer) observer(before_);
 }
 
 bool Kernel::run_until(const std::function<bool()>& done, Time limit) {

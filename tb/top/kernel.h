@@ -93,10 +93,12 @@ class Kernel {
   }
   void after(Time delay, std::function<void()> action) { at(now_ + delay, std::move(action)); }
 
-  // called after every evaluation, with the previous pin state
-  void watch(std::function<void(const Pins& before)> observer) {
+  // called after every evaluation, with the previous pin state; the handle ends it
+  size_t watch(std::function<void(const Pins& before)> observer) {
     observers_.push_back(std::move(observer));
+    return observers_.size() - 1;
   }
+  void unwatch(size_t handle) { observers_.at(handle) = nullptr; }
 
   // runs until done() holds or the time limit passes; false on the limit
   bool run_until(const std::function<bool()>& done, Time limit);

@@ -1,6 +1,7 @@
 // The pin models run against each other, without the sender: the PHY
 // transmitter into the PHY receiver, the shelf controller against a small
-// link end written here, and the SPI master against a slave written here.
+// link end written here, the SPI master against a slave written here, and the
+// MDIO PHYs against a master written here.
 
 #include <cmath>
 #include <cstring>
@@ -8,6 +9,7 @@
 #include <set>
 
 #include "kernel.h"
+#include "mdio.h"
 #include "rgmii.h"
 #include "shelf.h"
 #include "spi.h"
@@ -487,6 +489,125 @@ bool spi_test(bool late_miso) {
   return ok;
 }
 
+// MDIO: a master that sends the register chapter's frames at its MDC of 36 core cycles, and
+// the same master with one planted fault at a time, each of which the PHYs must report
+
+class MdioBus : public Device {
+ public:
+  void eval(Pins& pins, Time) override {
+    pins.mdc = mdc;
+    pins.mdio = pins.mdio_pull_low ? 0 : (drive ? out : 1);
+  }
+  Time next_event() override { return kNever; }
+  uint8_t mdc = 0;
+  uint8_t drive = 0;
+  uint8_t out = 1;
+};
+
+enum class MdioFault {
+  None,
+  FastMdc,              // MDC of 26 core cycles
+  LateChange,           // MDIO changes 5 ns before the rising edge
+  EarlyChange,          // MDIO changes 5 ns after the rising edge
+  ShortPreamble,        // 31 ones
+  BadOpcode,            // 11
+  WriteTurnaround,      // 11 in a write
+  DrivenTurnaround,     // the master drives 0 in a read's first turnaround bit
+  StrayEdge,            // one MDC pulse after each frame
+};
+
+struct MdioAccess {
+  bool read;
+  unsigned phy;
+  unsigned reg;
+  uint16_t data;                              // written, or expected
+};
+
+bool mdio_test(MdioFault fault, const char* name) {
+  Time half_period = fault == MdioFault::FastMdc ? 148571 : 205714;
+  MdioBus bus;
+  Pins pins;
+  pins.phy_reset_n = 1;
+  Kernel kernel(bus, pins);
+  Log::get().set_time_source(&kernel);
+  int errors_before = Log::get().errors();
+  MdioPhys phys(kernel, {3, 12});
+  phys.reg(3, 1) = 0x8001;
+  phys.reg(12, 31) = 0x7FFE;
+
+  const std::vector<MdioAccess> accesses = {
+      {false, 3, 4, 0x1DE1}, {true, 3, 4, 0x1DE1}, {true, 3, 1, 0x8001},
+      {true, 12, 31, 0x7FFE}, {true, 7, 0, 0xFFFF}};
+  bool ok = true;
+  Time t0 = 1 * kUs;
+  std::vector<uint16_t> got(accesses.size(), 0);
+  for (size_t n = 0; n < accesses.size(); ++n) {
+    const MdioAccess& access = accesses[n];
+    unsigned opcode = fault == MdioFault::BadOpcode ? 3 : access.read ? 2 : 1;
+    unsigned turnaround = access.read || fault == MdioFault::WriteTurnaround ? 3 : 2;
+    uint64_t bits = (0xFFFFFFFFull << 32) | (1ull << 30) | (uint64_t(opcode) << 28) |
+                    (uint64_t(access.phy) << 23) | (uint64_t(access.reg) << 18) |
+                    (uint64_t(turnaround) << 16) | (access.read ? 0xFFFF : access.data);
+    int first = fault == MdioFault::ShortPreamble ? 1 : 0;
+    // the bit changes with the falling edge, the master takes a read bit at the rising one
+    for (int i = first; i < 64; ++i) {
+      Time fall = t0 + 2 * half_period * Time(i - first);
+      Time change = fault == MdioFault::LateChange ? fall + half_period - 5 * kNs
+                    : fault == MdioFault::EarlyChange && i > first ? fall - half_period + 5 * kNs
+                                                                   : fall;
+      uint8_t bit = (bits >> (63 - i)) & 1;
+      uint8_t drive = !(access.read && i >= 46);
+      if (fault == MdioFault::DrivenTurnaround && access.read && i == 46) {
+        bit = 0;
+        drive = 1;
+      }
+      kernel.at(fall, [&bus] { bus.mdc = 0; });
+      kernel.at(change, [&bus, bit, drive] {
+        bus.out = bit;
+        bus.drive = drive;
+      });
+      kernel.at(fall + half_period, [&bus, &kernel, &got, n, i, &access] {
+        bus.mdc = 1;
+        if (access.read && i >= 48) got[n] = uint16_t((got[n] << 1) | (kernel.pins().mdio & 1));
+      });
+    }
+    t0 += 2 * half_period * Time(64 - first);
+    kernel.at(t0, [&bus] {
+      bus.mdc = 0;
+      bus.drive = 0;
+    });
+    if (fault == MdioFault::StrayEdge) {
+      kernel.at(t0 + half_period, [&bus] { bus.mdc = 1; });
+      kernel.at(t0 + 2 * half_period, [&bus] { bus.mdc = 0; });
+    }
+    t0 += 1 * kUs;
+  }
+  bool finished = false;
+  kernel.at(t0, [&finished] { finished = true; });
+  kernel.run_until([&finished] { return finished; }, t0 + 1 * kUs);
+
+  for (size_t n = 0; n < accesses.size(); ++n) {
+    const MdioAccess& access = accesses[n];
+    if (access.read && got[n] != access.data) ok = false;
+    if (n >= phys.frames().size()) {
+      ok = false;
+      continue;
+    }
+    const MdioPhys::Frame& frame = phys.frames()[n];
+    if (frame.read != access.read || frame.phy != access.phy || frame.reg != access.reg ||
+        frame.data != access.data)
+      ok = false;
+  }
+  int errors = Log::get().errors() - errors_before;
+  ok = ok && phys.frames().size() == accesses.size() && phys.stray_edges() == 0 && errors == 0 &&
+       phys.reg(3, 4) == 0x1DE1;
+  std::printf("mdio self-test (%s): %zu frames, read 0x%04x 0x%04x 0x%04x 0x%04x, %d reports, "
+              "%u stray MDC edges: %s\n",
+              name, phys.frames().size(), got[1], got[2], got[3], got[4], errors, phys.stray_edges(),
+              ok ? "ok" : "FAILED");
+  return ok;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -501,6 +622,24 @@ int main(int argc, char** argv) {
   bool late = spi_test(true);
   std::printf("spi self-test with late MISO %s, as it must\n", late ? "PASSED" : "failed");
   ok = ok && !late;
+
+  // 36 core cycles of 11.43 ns per MDC period, as the sender runs it
+  ok = mdio_test(MdioFault::None, "no fault") && ok;
+  // the planted faults, each of which must fail
+  const std::pair<MdioFault, const char*> planted[] = {
+      {MdioFault::FastMdc, "MDC of 26 core cycles"},
+      {MdioFault::LateChange, "MDIO 5 ns before MDC rises"},
+      {MdioFault::EarlyChange, "MDIO 5 ns after MDC rises"},
+      {MdioFault::ShortPreamble, "31 preamble ones"},
+      {MdioFault::BadOpcode, "opcode 11"},
+      {MdioFault::WriteTurnaround, "write turnaround 11"},
+      {MdioFault::DrivenTurnaround, "read turnaround driven low"},
+      {MdioFault::StrayEdge, "MDC pulse after each frame"}};
+  for (const auto& [fault, name] : planted) {
+    bool passed = mdio_test(fault, name);
+    std::printf("mdio self-test with %s %s, as it must\n", name, passed ? "PASSED" : "failed");
+    ok = ok && !passed;
+  }
 
   std::printf("%s\n", ok ? "self-test passed" : "self-test FAILED");
   return ok ? 0 : 1;

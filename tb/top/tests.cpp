@@ -1,5 +1,7 @@
 #include "tests.h"
 
+#include "mdio.h"
+
 #include <algorithm>
 #include <cmath>
 #include <iterator>
@@ -1241,6 +1243,75 @@ bool reload_key(Bench& bench) {
   double delay = (double(low_start) - double(key)) / 1e6;
   TB_INFO("reload_n low for %.3f us, %.3f us after the key write", width, delay);
   if (width < 1.0 || width > 2.0) TB_ERROR("reload_n low for %.3f us, expected at least 1 us and at most 2 us", width);
+  return Log::get().errors() == 0;
+}
+
+// MDIO frames at the pins, against PHYs at addresses 5 and 9 on the shared line
+
+bool mdio_frames(Bench& bench) {
+  MdioPhys phys(bench.kernel, {5, 9});
+  phys.reg(5, 2) = 0x8001;
+  phys.reg(5, 3) = 0x7FFE;
+
+  // Every data bit is read as a one and as a zero, and the bit 15 of each read differs from
+  // the bit 0 read before it (MDIO_STATUS is zero after reset). Address 17 has no PHY, so its
+  // read is the pull-up's 0xFFFF.
+  struct Access {
+    bool read;
+    unsigned phy;
+    unsigned reg;
+    uint16_t data;                            // written, or expected
+  };
+  const std::vector<Access> accesses = {
+      {false, 9, 4, 0x1DE1}, {true, 5, 2, 0x8001}, {true, 5, 3, 0x7FFE}, {true, 17, 1, 0xFFFF},
+      {true, 9, 4, 0x1DE1}};
+
+  for (size_t n = 0; n < accesses.size(); ++n) {
+    const Access& access = accesses[n];
+    uint32_t command = (1u << 31) | (uint32_t(access.read) << 30) | (access.phy << 21) | (access.reg << 16) |
+                       (access.read ? 0u : access.data);
+    bench.write(reg::kMdioCommand, command);
+    uint32_t status = bench.read(reg::kMdioStatus);
+    if (!(status >> 31)) TB_ERROR("MDIO_STATUS 0x%08x right after the start of frame %zu, busy expected", status, n);
+    if (n == 0) {
+      // a write while busy is ignored
+      bench.write(reg::kMdioCommand, (1u << 31) | (9u << 21) | (5u << 16) | 0xFFFF);
+      uint32_t held = bench.read(reg::kMdioCommand);
+      if (held != command) TB_ERROR("MDIO_COMMAND reads 0x%08x while busy, expected 0x%08x", held, command);
+    }
+    int polls = 0;
+    do {
+      status = bench.read(reg::kMdioStatus);
+    } while ((status >> 31) && ++polls < 40);
+    if (status >> 31) {
+      TB_ERROR("MDIO_STATUS still busy after %d reads since the start of frame %zu", polls + 1, n);
+      return false;
+    }
+    if (status & 0x7FFF0000u) TB_ERROR("MDIO_STATUS 0x%08x has bits 30 to 16 set", status);
+    if (access.read && (status & 0xFFFF) != access.data)
+      TB_ERROR("MDIO_STATUS read data 0x%04x from PHY %u register %u, expected 0x%04x", status & 0xFFFF,
+               access.phy, access.reg, access.data);
+    uint32_t readback = bench.read(reg::kMdioCommand);
+    if (readback != (command & 0x7FFFFFFFu))
+      TB_ERROR("MDIO_COMMAND reads 0x%08x after frame %zu, expected 0x%08x", readback, n,
+               command & 0x7FFFFFFFu);
+
+    if (phys.frames().size() != n + 1) {
+      TB_ERROR("%zu MDIO frames on the line after %zu commands", phys.frames().size(), n + 1);
+      return false;
+    }
+    const MdioPhys::Frame& frame = phys.frames().back();
+    if (frame.read != access.read || frame.phy != access.phy || frame.reg != access.reg ||
+        (!access.read && frame.data != access.data))
+      TB_ERROR("MDIO frame %zu is a %s of PHY %u register %u data 0x%04x, expected a %s of PHY %u register %u",
+               n, frame.read ? "read" : "write", frame.phy, frame.reg, frame.data,
+               access.read ? "read" : "write", access.phy, access.reg);
+  }
+  if (phys.reg(9, 4) != 0x1DE1 || phys.reg(9, 5) != 0)
+    TB_ERROR("PHY 9 registers 4 and 5 hold 0x%04x and 0x%04x, expected 0x1DE1 and 0", phys.reg(9, 4),
+             phys.reg(9, 5));
+  if (phys.stray_edges()) TB_ERROR("%u rising MDC edges outside frames", phys.stray_edges());
+  TB_INFO("%zu MDIO frames, %u rising MDC edges", phys.frames().size(), phys.rising_edges());
   return Log::get().errors() == 0;
 }
 
@@ -2903,6 +2974,7 @@ const std::vector<TestCase>& test_cases() {
       {"spi_registers", spi_registers},
       {"accept_control", accept_control},
       {"reload_key", reload_key},
+      {"mdio_frames", mdio_frames},
       {"remap_strip", remap_strip},
       {"remap_pass", remap_pass},
       {"remap_wrap", remap_wrap},

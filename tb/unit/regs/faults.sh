@@ -16,6 +16,7 @@ faults=(
   "regs/reg_unit.sv|localparam int          RELOAD_LOW  = 128;|localparam int          RELOAD_LOW  = 80;|reload pulse below 1 us"
   "regs/reg_errlog.sv|drop <= next_count == 7'(ENTRIES);|drop <= next_count == 7'(ENTRIES - 1);|log full one entry early"
   "regs/reg_mdio.sv|parameter int HALF_PERIOD = 18|parameter int HALF_PERIOD = 17|MDC above 2.5 MHz"
+  "regs/reg_mdio.sv|if (reading \&\& bit_count >= 6'(DATA_BIT))|if (reading \&\& bit_count > 6'(DATA_BIT))|read data shift one bit late"
   "regs/reg_unit.sv|copy_data    <= write_data \& {{16{whole}}, {15{low_half}}, 1'b1};|copy_data    <= write_data \& {{16{low_half}}, {15{low_half}}, 1'b1};|MAC_HIGH read back unmasked"
   "regs/reg_errlog.sv|commit       <= state == WORD2 \&\& granted_valid \&\& !drop;|commit       <= state == WORD2 \&\& !drop;|withdrawn entry counted"
   "regs/reg_unit.sv|assign cfg.link_enable    = control[1] \&\& swept;|assign cfg.link_enable    = control[1];|link trains before the offset sweep"

@@ -1286,9 +1286,18 @@ module reg_unit_tb;
     wait_mdio_idle();
     expect_read(15'h00A, 32'hBEEF, "MDIO read data");
     expect_read(15'h009, {1'b0, 1'b1, 4'd0, 5'd7, 5'd31, 16'h0}, "MDIO_COMMAND after read");
+    // bit 15 of each of these reads differs from bit 0 of the read before it
+    phy_registers[3][1] = 16'h7FFE;
+    phy_registers[3][2] = 16'h8001;
+    spi_write(15'h009, {1'b1, 1'b1, 4'd0, 5'd3, 5'd1, 16'h0});
+    wait_mdio_idle();
+    expect_read(15'h00A, 32'h7FFE, "MDIO read data");
+    spi_write(15'h009, {1'b1, 1'b1, 4'd0, 5'd3, 5'd2, 16'h0});
+    wait_mdio_idle();
+    expect_read(15'h00A, 32'h8001, "MDIO read data");
     spi_write(15'h009, {1'b0, 1'b0, 4'd0, 5'd1, 5'd1, 16'h5555});
     repeat (3000) @(posedge clk);
-    if (mdio_writes != 1 || mdio_reads != 2) fail($sformatf("MDIO frames %0d writes %0d reads", mdio_writes, mdio_reads));
+    if (mdio_writes != 1 || mdio_reads != 4) fail($sformatf("MDIO frames %0d writes %0d reads", mdio_writes, mdio_reads));
     $display("mdio done");
 
     // power-on reset after offsets and log entries were written
