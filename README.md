@@ -65,7 +65,8 @@ committed seed 3 meets every clock and hold, no second seed of four does.
 Its model verdict passed only on a second run of that stage, after rumur
 was installed on the machine. Both images were packed. The commits after
 63b3fc6 change the flow scripts (stamps of the routing runs, the image
-comparison) and records, not the RTL. Earlier release runs: 03c0537
+comparison), the testbenches (MDIO PHY models and the mdio_frames test at
+7f51f1c) and records, not the RTL. Earlier release runs: 03c0537
 (`runs/signoff-03c0537.md`), release 1.1 at b299220 (`runs/release-1.1.md`)
 and release 1.0 at b4db57e (`runs/release-1.0.md`). VERSION still reads
 0x0002. The placement picture (`runs/placement.png`) shows seed 3 of the
@@ -85,6 +86,7 @@ and release 1.0 at b4db57e (`runs/release-1.0.md`). VERSION still reads
 | line rate | 19 of 19 runs hold at least 99.75% of line rate on every port after the first window: each mode with 512- and 4,096-byte blocks in four open commands of 52 chunks per port, which meet the interface's condition for longer commands (at least 100 chunks not yet at the initiator), single-block commands with 32 open, remapped offsets on every volume, and the edge runs at the 68.0 us allowance | `make rate` in the release |
 | host-latency allowance | 68.0 us, from the derived worst case of the framing part (11.90 us) and the measured way to the engine | request engine chapter, `runs/rate-run3.md` |
 | top-level testbench | 63 of 63 pass (62 tests and the model self-test), among them power_up_timer_state, reset_link_tx_trained, link_loss_issue_epoch and status_at_ring_wrap, which fail on a5225f7 | `make sim-short` in the release |
+| top-level testbench with the MDIO test | 64 of 64 pass; mdio_frames reads MDIO registers through the pins and fails when the MDIO read shift starts one bit late (all four reads wrong) | `bash .ci/run` on a clean clone of 7f51f1c |
 | line coverage | 96.2% of RTL lines (3,507 of 3,644) | `make coverage` in the release |
 | netlist smoke test | spi_registers and short_frames pass on the synthesized netlist | `make netlist-smoke` in the release |
 | four-state run | no unknown control output for 23.5 us after reset, VERSION reads back | `make icarus` in the release |
@@ -93,7 +95,7 @@ and release 1.0 at b4db57e (`runs/release-1.0.md`). VERSION still reads
 | synthesis | 38,136 LUT4, 3,043 CCU2C, 798 LUT RAM, 42,219 FF, 146 DP16KD, 0 multipliers; reset and write-bus copies counted | `make synth` in the release |
 | planted faults | 3 of 3 mutants caught (2 RTL, 1 constraint) | `make mutation` in the release |
 | link-loss bound | last error status at most 17.6 us after the loss, against 50 us | link_clock_stop and framing_lost tests |
-| CI | `bash .ci/run` passed on the CI host in 511 s at f8eeb6d | f8eeb6d |
+| CI | `bash .ci/run` passed on the CI host in 954 s at 019a26d; on this machine, a clean clone of 7f51f1c with an empty HOME, 73 passed, 0 failed in 565 s | 019a26d, 7f51f1c |
 
 ### Not met and open
 
