@@ -55,11 +55,9 @@ void MdioPhys::observe(const Pins& before) {
 void MdioPhys::rise() {
   const Pins& pins = kernel_.pins();
   unsigned level = pins.mdio & 1;
-  Time now = kernel_.now();
 
   if (bit_ < 0) {
     if (level) {
-      if (ones_ == 0) preamble_start_ = now;
       ++ones_;
     } else {
       if (ones_ >= kPreamble) {
@@ -112,9 +110,6 @@ void MdioPhys::rise() {
   done.phy = (shift_ >> 23) & 31;
   done.reg = (shift_ >> 18) & 31;
   done.data = uint16_t(shift_ & 0xFFFF);
-  done.answered = answering_;
-  done.start = preamble_start_;
-  done.end = now;
   unsigned turnaround = (shift_ >> 16) & 3;
   if (done.read) {
     if (answering_ && turnaround != 2)

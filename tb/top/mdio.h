@@ -29,10 +29,7 @@ class MdioPhys {
     bool read = false;
     unsigned phy = 0;
     unsigned reg = 0;
-    uint16_t data = 0;                          // written, or answered (0xFFFF when no PHY answers)
-    bool answered = false;
-    Time start = 0;                             // first rising edge of the preamble
-    Time end = 0;                               // last rising edge
+    uint16_t data = 0;                          // on the line: written, or read (0xFFFF when no PHY answers)
   };
 
   uint16_t& reg(unsigned phy, unsigned reg) { return registers_[phy][reg & 31]; }
@@ -64,7 +61,6 @@ class MdioPhys {
   Time last_rise_ = kNever;
   Time last_fall_ = kNever;
   Time last_change_ = 0;                        // of the line while the master drives it
-  Time preamble_start_ = 0;
   unsigned ones_ = 0;                           // ones in a row ahead of a start
   int bit_ = -1;                                // bit of the frame after the preamble, -1 outside
   uint64_t shift_ = 0;

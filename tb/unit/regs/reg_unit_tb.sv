@@ -527,6 +527,14 @@ module reg_unit_tb;
     end while (value[31]);
   endtask
 
+  // an MDIO read frame, then its data in MDIO_STATUS
+  task automatic mdio_read(input logic [4:0] phy, input logic [4:0] register_address,
+                           input logic [15:0] expected);
+    spi_write(15'h009, {1'b1, 1'b1, 4'd0, phy, register_address, 16'h0});
+    wait_mdio_idle();
+    expect_read(15'h00A, {16'h0, expected}, "MDIO read data");
+  endtask
+
   // engine copies of the offsets, which have no reset
   localparam int      VOLUMES = 32;
   localparam realtime CORE_PERIOD = 11.428;
@@ -1279,22 +1287,14 @@ module reg_unit_tb;
     wait_mdio_idle();
     if (phy_registers[9][4] !== 16'h1DE1) fail("MDIO write");
     expect_read(15'h009, {1'b0, 1'b0, 4'd0, 5'd9, 5'd4, 16'h1DE1}, "MDIO_COMMAND after write");
-    spi_write(15'h009, {1'b1, 1'b1, 4'd0, 5'd5, 5'd2, 16'h0});
-    wait_mdio_idle();
-    expect_read(15'h00A, 32'h0141, "MDIO read data");
-    spi_write(15'h009, {1'b1, 1'b1, 4'd0, 5'd7, 5'd31, 16'h0});
-    wait_mdio_idle();
-    expect_read(15'h00A, 32'hBEEF, "MDIO read data");
+    mdio_read(5'd5, 5'd2, 16'h0141);
+    mdio_read(5'd7, 5'd31, 16'hBEEF);
     expect_read(15'h009, {1'b0, 1'b1, 4'd0, 5'd7, 5'd31, 16'h0}, "MDIO_COMMAND after read");
     // bit 15 of each of these reads differs from bit 0 of the read before it
     phy_registers[3][1] = 16'h7FFE;
     phy_registers[3][2] = 16'h8001;
-    spi_write(15'h009, {1'b1, 1'b1, 4'd0, 5'd3, 5'd1, 16'h0});
-    wait_mdio_idle();
-    expect_read(15'h00A, 32'h7FFE, "MDIO read data");
-    spi_write(15'h009, {1'b1, 1'b1, 4'd0, 5'd3, 5'd2, 16'h0});
-    wait_mdio_idle();
-    expect_read(15'h00A, 32'h8001, "MDIO read data");
+    mdio_read(5'd3, 5'd1, 16'h7FFE);
+    mdio_read(5'd3, 5'd2, 16'h8001);
     spi_write(15'h009, {1'b0, 1'b0, 4'd0, 5'd1, 5'd1, 16'h5555});
     repeat (3000) @(posedge clk);
     if (mdio_writes != 1 || mdio_reads != 4) fail($sformatf("MDIO frames %0d writes %0d reads", mdio_writes, mdio_reads));
