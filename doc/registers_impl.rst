@@ -551,9 +551,7 @@ in Icarus checks that no output is unknown after reset.
 
 Not checked: the unit in the full design's timing, the real pad and board
 delays, a PHY or SPI master other than the models, the boot address
-arrangement on a device (no bitstream was built here) and gate-level
+arrangement on a device (the images were never loaded on a device) and gate-level
 simulation. The report spacing of at least 65 cycles per port is the
 engine chapter's figure, and the testbench keeps to it in its stimulus rather
-than taking it from the engine RTL. In this tree the engines have neither the
-offset bus nor the report bus, so ``rrs_top`` ties the report buses idle and
-no top-level test reaches the offsets or the tag-error log.
+than taking it from the engine RTL.
