@@ -42,10 +42,7 @@ void Kernel::step() {
   if (!started_) {
     started_ = true;
     before_ = pins_;
-    device_.eval(pins_, now_);
-    ++evaluations_;
-    for (auto& observer : observers_)
-      if (observer) observer(before_);
+    evaluate();
   }
 
   Time next = device_.next_event();
@@ -64,6 +61,10 @@ void Kernel::step() {
     action();
   }
 
+  evaluate();
+}
+
+void Kernel::evaluate() {
   device_.eval(pins_, now_);
   ++evaluations_;
   for (auto& observer : observers_)

@@ -120,6 +120,8 @@ class Kernel {
   };
 
   void step();
+  // the device, then the observers with the pins before this step
+  void evaluate();
 
   Device& device_;
   Pins& pins_;

@@ -1,7 +1,5 @@
 #include "mdio.h"
 
-#include <algorithm>
-
 namespace tb {
 
 // Bits after the preamble, counted from the first start bit: start 0 and 1, opcode 2 and 3,
@@ -14,8 +12,8 @@ constexpr unsigned kPreamble = 32;
 }  // namespace
 
 MdioPhys::MdioPhys(Kernel& kernel, const std::vector<unsigned>& addresses, Time delay)
-    : kernel_(kernel), addresses_(addresses), delay_(delay) {
-  for (unsigned address : addresses_) registers_[address].fill(0);
+    : kernel_(kernel), delay_(delay) {
+  for (unsigned address : addresses) registers_[address].fill(0);
   watch_ = kernel_.watch([this](const Pins& before) { observe(before); });
 }
 
@@ -87,8 +85,7 @@ void MdioPhys::rise() {
       return;
     }
     unsigned phy = (shift_ >> 5) & 31;
-    bool present = std::find(addresses_.begin(), addresses_.end(), phy) != addresses_.end();
-    answering_ = opcode == 2 && present && pins.phy_reset_n;
+    answering_ = opcode == 2 && registers_.count(phy) && pins.phy_reset_n;
     if (answering_) answer_ = registers_[phy][shift_ & 31];
     return;
   }

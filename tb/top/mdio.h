@@ -32,7 +32,8 @@ class MdioPhys {
     uint16_t data = 0;                          // on the line: written, or read (0xFFFF when no PHY answers)
   };
 
-  uint16_t& reg(unsigned phy, unsigned reg) { return registers_[phy][reg & 31]; }
+  // a register of a PHY that the model holds; another address throws
+  uint16_t& reg(unsigned phy, unsigned reg) { return registers_.at(phy)[reg & 31]; }
   const std::vector<Frame>& frames() const { return frames_; }
   unsigned rising_edges() const { return rises_; }
   // rising MDC edges outside the 64 of each whole frame
@@ -52,9 +53,8 @@ class MdioPhys {
 
   Kernel& kernel_;
   size_t watch_ = 0;
-  std::vector<unsigned> addresses_;
   Time delay_;
-  std::map<unsigned, std::array<uint16_t, 32>> registers_;
+  std::map<unsigned, std::array<uint16_t, 32>> registers_;   // one entry per PHY address
   std::vector<Frame> frames_;
 
   unsigned rises_ = 0;

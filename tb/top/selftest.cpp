@@ -516,13 +516,6 @@ enum class MdioFault {
   StrayEdge,            // one MDC pulse after each frame
 };
 
-struct MdioAccess {
-  bool read;
-  unsigned phy;
-  unsigned reg;
-  uint16_t data;                              // written, or expected
-};
-
 bool mdio_test(MdioFault fault, const char* name) {
   Time half_period = fault == MdioFault::FastMdc ? 148571 : 205714;
   MdioBus bus;
@@ -535,14 +528,15 @@ bool mdio_test(MdioFault fault, const char* name) {
   phys.reg(3, 1) = 0x8001;
   phys.reg(12, 31) = 0x7FFE;
 
-  const std::vector<MdioAccess> accesses = {
+  // each access is the frame that it must put on the line
+  const std::vector<MdioPhys::Frame> accesses = {
       {false, 3, 4, 0x1DE1}, {true, 3, 4, 0x1DE1}, {true, 3, 1, 0x8001},
       {true, 12, 31, 0x7FFE}, {true, 7, 0, 0xFFFF}};
   bool ok = true;
   Time t0 = 1 * kUs;
   std::vector<uint16_t> got(accesses.size(), 0);
   for (size_t n = 0; n < accesses.size(); ++n) {
-    const MdioAccess& access = accesses[n];
+    const MdioPhys::Frame& access = accesses[n];
     unsigned opcode = fault == MdioFault::BadOpcode ? 3 : access.read ? 2 : 1;
     unsigned turnaround = access.read || fault == MdioFault::WriteTurnaround ? 3 : 2;
     uint64_t bits = (0xFFFFFFFFull << 32) | (1ull << 30) | (uint64_t(opcode) << 28) |
@@ -587,7 +581,7 @@ bool mdio_test(MdioFault fault, const char* name) {
   kernel.run_until([&finished] { return finished; }, t0 + 1 * kUs);
 
   for (size_t n = 0; n < accesses.size(); ++n) {
-    const MdioAccess& access = accesses[n];
+    const MdioPhys::Frame& access = accesses[n];
     if (access.read && got[n] != access.data) ok = false;
     if (n >= phys.frames().size()) {
       ok = false;

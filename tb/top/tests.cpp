@@ -1255,19 +1255,13 @@ bool mdio_frames(Bench& bench) {
 
   // Every data bit is read as a one and as a zero, and the bit 15 of each read differs from
   // the bit 0 read before it (MDIO_STATUS is zero after reset). Address 17 has no PHY, so its
-  // read is the pull-up's 0xFFFF.
-  struct Access {
-    bool read;
-    unsigned phy;
-    unsigned reg;
-    uint16_t data;                            // written, or expected
-  };
-  const std::vector<Access> accesses = {
+  // read is the pull-up's 0xFFFF. Each access is the frame that it must put on the line.
+  const std::vector<MdioPhys::Frame> accesses = {
       {false, 9, 4, 0x1DE1}, {true, 5, 2, 0x8001}, {true, 5, 3, 0x7FFE}, {true, 17, 1, 0xFFFF},
       {true, 9, 4, 0x1DE1}};
 
   for (size_t n = 0; n < accesses.size(); ++n) {
-    const Access& access = accesses[n];
+    const MdioPhys::Frame& access = accesses[n];
     uint32_t command = (1u << 31) | (uint32_t(access.read) << 30) | (access.phy << 21) | (access.reg << 16) |
                        (access.read ? 0u : access.data);
     bench.write(reg::kMdioCommand, command);
